@@ -1,0 +1,282 @@
+=============================
+Corsham-VCAT design review
+=============================
+
+The plan was reviewed against the requirements alone by reviewers who had no
+part in it, who worked concrete cases through it and reported only faults that
+they could show. The findings of the first review are rows R1 to R15, those of
+a second review rows S1 to S5, and faults found while writing the
+specification and the reference model rows D1 to D5. Each row gives the
+failing case, its severity, the fix now in the specification or the reason for
+none, and the test or run that covers it. Runs are named by their testbench
+run name. The status column says whether the covering check exists and has
+passed.
+
+Two points were left to the specification without a fix: a POS-PHY null
+address, which three address bits cannot give, and per-group prefetch on the
+LINE side of the receive path.
+
+The review findings are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 27 25 23 12
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+     - Status
+   * - R1
+     - critical
+     - Shift groups staggered by clock delay lines of 2.5 ns. The scan flop's D
+       checks carry no scan-enable condition, so a group 0 to group 3 path
+       needs 10.7 ns of minimum delay in shift at the slow corner while the
+       same path may take only 7.9 ns in func. No buffering meets both.
+     - Stagger by whole pad cycles. The pad runs at 100 MHz in shift and a
+       phase counter opens one group gate per edge, so each group shifts at 25
+       MHz, 10 ns after the previous one. No lockup latch and no exception.
+     - Shift-mode setup and hold in sign-off at every corner, scan shift
+       simulation, flops-per-edge count in the scan check
+     - not yet run
+   * - R2
+     - major
+     - Scan enable from ``spi_mosi`` switched the stagger clock muxes. Falling
+       at 5 ns it raced group 3's edge, and rising at 21 ns it gave group 3 an
+       extra edge, so chains 6 and 7 unloaded one bit off.
+     - Removed with R1. Group gates are clock gates whose enables are timed as
+       gating checks, and the phase counter is held at zero while scan enable
+       is low.
+     - Scan shift simulation going shift, capture, shift with every unloaded
+       bit checked
+     - not yet written
+   * - R3
+     - critical
+     - A CORE soft reset written over SPI cleared the CORE half of the toggle
+       handshake. On release the CORE saw the still-set request as new and
+       executed the write again, so the reset repeated or the last command,
+       such as an LCAS add, was replayed.
+     - Soft reset pulses come from a counter that only ``rst_n`` resets, and a
+       reset handshake flop reloads from its synchronized partner on release.
+     - Bench run resets: one CORE reset by SPI gives exactly one pulse of the
+       stated length and no write runs twice
+     - not yet written
+   * - R4
+     - major
+     - A LINE reset alone in mid-traffic with the drop FIFO write pointer at 9
+       (gray 01101) jumped to 00000. The CORE could read 01000, pop six stale
+       words into contexts and deskew positions, and the far end saw MST =
+       FAIL.
+     - Each crossing FIFO is reset as a whole when either domain is reset, and
+       its port stays blocked until both halves are out of reset (see also S2).
+     - Bench run resets: each domain alone and all together, in mid-traffic, at
+       the minimum length, in each cycle of a crossing transfer, from a random
+       start state
+     - not yet written
+   * - R5
+     - major
+     - With ``rst_n`` released while the SPI master is idle, a synchronized SPI
+       reset released only on the second ``spi_clk`` edge of the first frame,
+       so the first command after every reset lost two bits.
+     - The SPI frame logic is cleared while ``spi_cs_n`` is high and released
+       when it falls. This reset is declared with its crossing scheme.
+     - Bench runs spi and resets: the first SPI access after each reset reads
+       and writes correctly
+     - not yet written
+   * - R6
+     - major
+     - (a) A switch that pauses one group for 0.4 ms fills its 64-byte queue
+       quickly, the reader skips the group, and after 0.38 ms the earliest
+       member overwrites unread deskew bytes. (b) A member that stops writing
+       after a failure stalls its whole group under the all-members-written
+       rule until the buffer overflows.
+     - A full queue ends the current frame with ``rx_err`` and drops its rest.
+       A failed member is read as filler until LCAS removes it.
+     - Bench run errors: a group held off for over 0.4 ms and a member failing
+       in mid-traffic, with other groups unaffected and later frames intact.
+       Model self test covers (b) at multiframe resolution.
+     - reference model passes, bench not yet written
+   * - R7
+     - major
+     - A 2,100-byte frame filled a 2,048-byte share before its end arrived.
+       Store and forward could not start it, ``tx_ptpa`` stayed low and the
+       group stopped for good.
+     - Largest frame 1,600 bytes. Longer frames are dropped as they arrive and
+       counted.
+     - Bench run errors: an oversize frame followed by normal frames on the
+       same group
+     - not yet written
+   * - R8
+     - major
+     - Back-to-back 2,000-byte frames with a 64-byte burst. When frame A ended
+       56 bytes were free, ``tx_ptpa`` stayed low with 16 bytes of frame B
+       missing, and the group sent idle frames for ever.
+     - Largest frame 1,600 bytes, and ``tx_ptpa`` rule of the specification
+       (section 12.3, see also S4).
+     - Bench run workload with back-to-back longest frames in the largest
+       group, ``payload_fill_pct`` at least 99%
+     - not yet written
+   * - R9
+     - minor
+     - An ``rx_prpa`` threshold of 128 bytes on a 64-byte queue never rose
+       during a long frame, and the group stalled into the deskew margin.
+     - ``rx_prpa`` on a burst, an end of frame or a full queue, with the burst
+       smaller than the queue less the words in flight.
+     - Bench run workload with long frames on every group and a slow-polling
+       switch
+     - not yet written
+   * - R10
+     - minor
+     - The first plan gave 22 ms to the first packet. The first whole K4 bit 2
+       packet comes after 32 to 48 ms, so runs sized on 22 ms ended before any
+       data flowed.
+     - The bit 2 history is kept while hunting, which bounds the first packet
+       at 31.5 ms from the first K4 byte.
+     - Model self test (first packet within 63 multiframes), bench run workload
+       prints the time to the first accepted packet
+     - reference model passes, bench not yet written
+   * - R11
+     - major
+     - SRAM inputs need 0.85 to 1.05 ns of hold at the slow corner on about
+       3,700 pins. Two delay cells a pin would take 7% to 14% of cell area
+       against the 10% hold buffer limit.
+     - Each macro is clocked about 0.8 ns ahead of its own registers, and the
+       mask bits of a byte lane share a register.
+     - Hold buffer area script after routing, hold slack in sign-off at every
+       corner
+     - not yet run
+   * - R12
+     - major
+     - Eight 512x64 banks stacked in one column took 2,171 um, and with the
+       context SRAM and sink FIFO 2,514 um of a 2,440 um core. Two such macros
+       did not fit across the west arm (1,649 against 1,627 um).
+     - Floorplan redrawn from the macro sizes (specification section 14.3).
+     - First placement with the floorplan check of macro legality, keep-outs
+       and pin sides
+     - not yet run
+   * - R13
+     - minor
+     - A 3.2 mm die gave 32 slots a side. The south needed 30 signals and a
+       core pair with no room for I/O supply beside 23 outputs into 10 pF, and
+       the core-facing east had 21 slots for 20 signals.
+     - The pad ring sets the die at 3.36 mm, with two I/O supply pads on the
+       south and on the east.
+     - Pad map and floorplan check
+     - not yet run
+   * - R14
+     - minor
+     - No unit generated V5, J2 or N2 on the add side, so a far-end sink seeing
+       signal label 000 reported the member unequipped.
+     - The K4 unit originates the whole VC-12 path overhead and checks V5 on
+       the drop side.
+     - Bench checks of BIP-2 and signal label of every member on the add bus
+       (workload)
+     - not yet written
+   * - R15
+     - minor
+     - ``rst_n`` during memory BIST drops A_BIST_EN one cycle after a BIST
+       access, which the macro datasheet forbids.
+     - No fix is possible for an asynchronous reset. Memory contents after a
+       reset are undefined, and BIST restarts from its first step.
+     - Bench run bist: reset during BIST, then a full BIST run passes
+     - not yet written
+   * - S1
+     - major
+     - A member being added that arrives later than its group joins at a packet
+       boundary before it has written that position, so the reader mixes its
+       stale bytes into the group.
+     - Its delay is checked to fit before MST = OK, the read order changes at
+       the packet boundary, and the group's read position waits there until the
+       joining member has written it (specification section 9.5).
+     - Model self test (later member added hitlessly), Murphi model of the LCAS
+       packets, bench run lcas with a member added at more delay than its group
+     - reference model passes, Murphi model and bench not checked here
+   * - S2
+     - major
+     - A soft reset of one domain asynchronously cleared crossing FIFO flops
+       that feed running logic in the other domain, in the middle of a
+       transfer.
+     - A soft reset is synchronized into the running domain, which blocks its
+       port and clears its own half synchronously. ``rst_n`` keeps asynchronous
+       assertion.
+     - Bench run resets in each cycle of a crossing transfer
+     - not yet written
+   * - S3
+     - major
+     - After a LINE-only reset in mid-frame, the source resumed in the middle
+       of a transmit frame and the receive side delivered a shortened frame.
+     - The source discards the open transmit frame and every word until the
+       next ``tx_sop``. The receive side discards the rest of an interrupted
+       frame and resumes at a frame start.
+     - Bench run resets with the scoreboard checking that no shortened frame
+       leaves without ``rx_err``
+     - not yet written
+   * - S4
+     - major
+     - ``tx_ptpa`` taken from the smaller of the burst and the open frame's
+       remaining bytes let a burst that ends one frame and starts the next
+       overflow the share, because the bus has no ``tx_stpa``.
+     - ``tx_ptpa`` is asserted only when a full burst plus the words in flight
+       fits (specification section 12.3).
+     - Bench run workload with back-to-back frames and bursts across frame
+       ends, with a share-overflow check
+     - not yet written
+   * - S5
+     - minor
+     - ``drop_spe`` was not defined for a V3 that carries data, and the
+       framer's J1 position was free, so the drop column counter could not find
+       the members.
+     - ``drop_spe`` is high only on VC-12 bytes, including a V3 that carries
+       data, and the framer delivers the VC-4 with J1 at row 0, column 9 (AU-4
+       pointer 522).
+     - Bench far end with pointer justifications in both directions
+     - not yet written
+   * - D1
+     - major
+     - At a packet boundary the reader waited for every aligned member of a
+       group, including one whose delay did not fit. In the reference model a
+       member 680 bytes later than its group stopped the group for good,
+       because the waiting let the other members overwrite their unread bytes.
+     - The reader waits only for live members and for members whose MST is OK.
+       A member that does not fit is never waited for, and is read as filler if
+       its packets put it in the order.
+     - Model self test (late member stays ADD, group unharmed), bench run lcas
+     - reference model passes, bench not yet written
+   * - D2
+     - major
+     - A packet spans 4,352 bytes, 8.5 times a member's 512-byte deskew area. A
+       byte index taken from the aligned position alone jumps by 256 at every
+       packet boundary, so half a buffer of unread bytes is overwritten.
+     - The byte index is (aligned + 256 (MFI mod 2)) mod 512, the position in
+       the 512 ms multiframe modulo 512.
+     - Model self test (buffer index against the absolute position), bench run
+       workload
+     - reference model passes, bench not yet written
+   * - D3
+     - minor
+     - The south side uses all 34 of its slots, so there is no room for a
+       filler between two adjacent supply pads.
+     - No two supply pads on the south are adjacent (specification section 2).
+     - Pad map and floorplan check
+     - not yet run
+   * - D4
+     - minor
+     - The MST of SQ *s* is sent only in packets whose MFI mod 8 is *s* div 8,
+       so an add can wait up to 8 packets (128 ms) for its MST, beyond a short
+       LCAS run.
+     - None in the design, since the format is standard. The lcas run uses SQ
+       values whose MST arrives within a few packets.
+     - Bench run lcas
+     - not yet written
+   * - D5
+     - minor
+     - After HUNT, when the PRESYNC frame was an idle frame, the descrambler
+       has not seen 43 bits of the previous payload area, so the first client
+       frame can arrive with a pFCS error.
+     - None in the design, since the scrambler is self-synchronous by standard.
+       The workload's measurement window starts after the first delivered frame
+       of every group.
+     - Model self test of descrambler synchronization, bench run workload
+     - reference model passes, bench not yet written
+

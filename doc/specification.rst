@@ -1,0 +1,1051 @@
+=============================
+Corsham-VCAT specification
+=============================
+
+1 Overview
+==========
+
+Corsham-VCAT maps Ethernet frames onto the 63 VC-12 members of an STM-1 and
+back. Frames from an Ethernet switch arrive on a 16-bit POS-PHY Level 2 bus,
+are encapsulated in frame-mapped GFP and are spread over the members of one of
+up to eight virtually concatenated groups. In the receive direction the members
+of each group are deskewed, reassembled in sequence order, delineated by the
+GFP core header and delivered to the switch. LCAS adds and removes members
+without errors in the client data. Configuration and status are reached over
+SPI.
+
+The part sits between an STM-1 framer, which interprets the AU-4 and TU-12
+pointers, and the switch. The chip is one flat level, ``vcat_chip``, in IHP
+SG13G2. It holds the pad ring and the core ``vcat_core``.
+
+The main figures of the design are listed below.
+
+=================================  ==========================================
+Item                               Value
+=================================  ==========================================
+Members                            63 VC-12, all at full rate
+Groups                             8 (``NUM_GROUPS``, legal 4 to 8)
+Client frames                      64 to 1,600 bytes
+Differential delay                 at least 1.5 ms within a group
+CORE clock                         118 MHz (8.474 ns)
+Placed cells                       about 32,000 (estimate)
+SRAM macros                        14
+Pads                               100 (80 signal)
+Core                               L-shaped, 52% utilization
+=================================  ==========================================
+
+The data path and the units that carry it are listed below.
+
+======================  ======================================================
+Module                  Function
+======================  ======================================================
+``vcat_line_if``        Drop and add bus registers, crossing FIFOs, column
+                        counters, member index of each TU-12 byte, core slot
+                        counter, add frame mirror
+``vcat_k4``             V5 and K4 per member, BIP-2, signal label, K4
+                        multiframe and packets, aligned position, add-side path
+                        overhead, context SRAM
+``vcat_lcas``           Source and sink state of every member and group,
+                        sequence tables in both directions
+``vcat_deskew``         Eight banks, write at the aligned position, per-group
+                        read position, read scheduler, delay check
+``vcat_gfp_sink``       Delineation, descrambling, header and pFCS checks,
+                        per-group queues in the sink FIFO
+``vcat_gfp_source``     Store and forward, headers, pFCS, scrambling, idle
+                        frames, member window
+``vcat_posphy_tx``      POS-PHY transmit, polling, selection, ``tx_ptpa``
+``vcat_posphy_rx``      POS-PHY receive, polling, ``rx_prpa``
+``vcat_spi``            SPI slave, handshake into the CORE
+``vcat_regs``           Register file and register bus master
+``vcat_mbist``          March test of all 14 macros
+``vcat_clock_reset``    Test clock muxes, shift group gates, phase counter,
+                        reset synchronizers, soft reset generators
+======================  ======================================================
+
+SRAMs, clock gates, clock muxes and synchronizers are used only through the
+wrappers ``vcat_sram_*``, ``vcat_clock_gate``, ``vcat_clock_mux``,
+``vcat_sync``, ``vcat_reset_sync`` and ``vcat_async_fifo``.
+
+2 Pad map
+=========
+
+The chip has 100 pads: 80 signal, 5 core VDD, 5 core VSS, 5 I/O VDD and 5 I/O
+VSS. Every side has 34 slots of 80 um between its corners (section 14). The
+telecom buses are on the west, POS-PHY receive and the transmit address on the
+south, POS-PHY transmit data on the east, and SPI, clocks, reset and test on
+the north. The northeast third of the core is empty (section 14), and the pads
+that face it hold only I/O supply pads and fillers.
+
+The pads of each side are listed below in order, west and east from north to
+south, north and south from west to east. Fillers take the remaining slots.
+
+=====  =====  =============================================================
+Side   Pads   Order
+=====  =====  =============================================================
+West   28     I/O VDD, ``add_c1j1``, ``add_spe``, ``add_v5``,
+              ``add_data[7:0]``, core VDD, core VSS, ``drop_c1j1``,
+              ``drop_spe``, ``drop_v5``, ``drop_data[7:0]``, core VDD,
+              core VSS, I/O VSS
+North  15     core VDD, core VSS, ``test_mode``, ``rst_n``, ``core_clk``,
+              ``spi_cs_n``, ``spi_clk``, ``spi_mosi``, ``spi_miso``,
+              core VDD, core VSS, I/O VSS, ``line_clk``, then in the
+              notch-facing part I/O VDD, I/O VSS
+South  34     ``rx_enb_n``, ``rx_adr[2:0]``, I/O VDD, ``rx_data[15:0]``,
+              ``rx_mod``, ``rx_sop``, core VDD, ``rx_eop``, ``rx_err``,
+              core VSS, ``rx_val``, ``rx_prpa``, I/O VSS, ``tx_adr[2:0]``,
+              ``tx_ptpa``
+East   23     in the notch-facing part I/O VDD, then ``tx_enb_n``,
+              ``tx_sop``, ``tx_eop``, ``tx_mod``, ``tx_data[15:8]``,
+              I/O VDD, I/O VSS, ``tx_data[7:0]``
+=====  =====  =============================================================
+
+``line_clk`` is the north pad nearest the notch, so that the jitter
+attenuator of the next revision can sit beside it. Buses keep their bit order
+along the side, highest bit first. The pad instances are placed by the flow
+from this order, and the flow writes the resulting slot table.
+
+3 Clocking
+==========
+
+3.1 Clocks
+----------
+
+The three functional clocks are asynchronous to each other. Their limits are
+listed below with the scan clocks that replace them in the test modes. Setup
+uncertainty is 3% of each period and hold uncertainty 50 ps.
+
+==================  ===========  =========  =========  ===========  ===========  =======
+Clock               Source       Frequency  Period     Setup        Hold         Modes
+                                                       uncertainty  uncertainty
+==================  ===========  =========  =========  ===========  ===========  =======
+``core_clk``        pad          118 MHz    8.474 ns   0.255 ns     0.05 ns      func
+``line_clk``        pad          19.44 MHz  51.440 ns  1.544 ns     0.05 ns      func
+``spi_clk``         pad          10 MHz     100.0 ns   3.0 ns       0.05 ns      func
+``scan_clk``        core pad     100 MHz    10.0 ns    0.3 ns       0.05 ns      shift
+group clocks (4)    group gates  25 MHz     40.0 ns    1.2 ns       0.05 ns      shift
+``scan_clk``        core pad     25 MHz     40.0 ns    1.2 ns       0.05 ns      capture
+==================  ===========  =========  =========  ===========  ===========  =======
+
+``line_clk`` clocks the telecom and POS-PHY buses. ``spi_clk`` runs only
+inside SPI frames. Every crossing between the domains goes through
+``vcat_sync`` or ``vcat_async_fifo`` and is bounded by a maximum delay of one
+``core_clk`` period.
+
+3.2 Core slot
+-------------
+
+The line carries one byte every 51.44 ns in each direction. The CORE gives
+every line byte a slot of six ``core_clk`` cycles, 50.844 ns, so slots run
+1.17% faster than bytes and the line FIFOs cannot fill. The counter
+``slot_phase`` (0 to 5) runs freely in the line interface, and units keep
+registered copies of it.
+
+3.3 Shift groups
+----------------
+
+Every flop belongs to one of four shift groups, and each group has its own
+clock gate at the root of its branch. In func and capture modes all four gates
+are open. In shift mode the tester runs the ``core_clk`` pad at 100 MHz, and a
+two-bit phase counter on the ungated pad clock opens exactly one gate on each
+pad edge. The enable of gate *g* is ``!test_mode | !scan_en | (phase == g)``.
+Each group therefore shifts at 25 MHz on its own edge, 10 ns after the
+previous group, and no edge clocks more than ceil(N/4) of the N scan flops.
+
+The counter is held at zero while ``scan_en`` is low, so the first shift edge
+after ``scan_en`` rises always clocks group 0. Group *g* is a generated clock
+at its gate with edges 2g+1, 2g+2 and 2g+9 of the pad clock, so it rises
+10g ns after the pad edge that starts a shift cycle. Because groups are a whole
+pad cycle apart, a path from one group into another has at least 10 ns and
+cannot fail hold. The stagger needs no exception and no lockup latch.
+
+Each group holds two of the eight chains, and no chain crosses a group. Each
+group spans the core, because a group that clusters in one region
+concentrates the shift current there. A clock gate and its flops always belong
+to one group, and a gate is cloned where a cluster must be split. LINE and SPI
+flops join group 0. Skew within each group must stay within 0.6 ns.
+
+3.4 Test clock muxes
+--------------------
+
+In both test modes ``line_clk`` and ``spi_clk`` are taken from the group 0
+branch of the ``core_clk`` pad through ``vcat_clock_mux``, so every flop is
+clocked from that pad.
+
+4 Resets
+========
+
+4.1 Reset sources
+-----------------
+
+The reset pad ``rst_n`` is asserted asynchronously and released through a
+``vcat_reset_sync`` in each of the CORE and LINE domains. The CORE and LINE
+domains can also be reset alone by SPI command (register ``SOFT_RESET``). The
+SPI frame logic is cleared while ``spi_cs_n`` is high, because ``spi_clk`` runs
+only inside frames and could not release a synchronized reset. In the test
+modes the reset synchronizers are bypassed, so ``rst_n`` drives every flop
+directly.
+
+The resets, their minimum lengths and what they clear are listed below.
+
+=================  ============================  ==================================
+Reset              Minimum length                Clears
+=================  ============================  ==================================
+``rst_n``          4 ``line_clk`` periods        every flop with a reset, in all
+                   (206 ns) with all clocks      domains, and every crossing FIFO
+                   running
+CORE soft reset    64 ``core_clk`` cycles        every CORE flop with a reset,
+                   (543 ns), generated           except the soft reset generator
+                                                 and the SPI handshake partner
+LINE soft reset    160 ``core_clk`` cycles       every LINE flop with a reset
+                   (1.356 us, over 26
+                   ``line_clk`` periods),
+                   generated
+SPI frame reset    ``spi_cs_n`` high for one     SPI shift register, bit counter
+                   ``spi_clk`` period (100 ns)   and read buffer
+=================  ============================  ==================================
+
+Anything that crosses into LINE needs at least three ``line_clk`` periods to
+pass a reset synchronizer. The LINE soft reset is longer than that because it
+must also cover the CORE half of every LINE crossing, which is cleared
+synchronously (section 4.3). SRAM contents are not cleared by any reset and
+are undefined after one.
+
+4.2 A reset of one domain alone
+-------------------------------
+
+A soft reset pulse comes from a counter in ``vcat_clock_reset`` that only
+``rst_n`` resets, so a domain's reset never clears its own command. A
+handshake flop that is reset reloads from its synchronized partner on release,
+so no request is replayed. No port accepts a transfer while the logic behind
+it is in reset.
+
+What each domain does while the other is in reset is listed below.
+
+==============  ====================================  ====================================
+Reset           CORE meanwhile                        LINE meanwhile
+==============  ====================================  ====================================
+CORE alone      in reset, every register including    ``tx_ptpa`` and ``rx_prpa`` low,
+                configuration returns to its reset    ``rx_val`` low, drop bytes discarded,
+                value                                 ``add_data`` and ``add_v5`` driven
+                                                      low
+LINE alone      keeps its state, stops popping the    in reset, outputs low
+                drop FIFO and pushing the add FIFO,
+                blocks both POS-PHY crossings
+==============  ====================================  ====================================
+
+After a CORE reset the chip must be provisioned again. The add side resumes at
+the first ``add_c1j1`` after both halves of the add FIFO are out of reset, and
+the K4 unit hunts every member again.
+
+After any reset that interrupts a frame, the data path recovers at frame
+boundaries, never in the middle of a frame:
+
+* The GFP source discards the open transmit frame and every transmit word
+  until the next ``tx_sop`` of that group.
+* The receive side discards the rest of an interrupted frame and resumes
+  delivery at the start of a frame. No shortened frame leaves the chip without
+  ``rx_err``.
+* A GFP sink whose stream was broken returns to HUNT.
+
+4.3 Crossing FIFO reset
+-----------------------
+
+Every crossing FIFO is reset as a whole when either of its two domains is
+reset, and its port stays blocked until both halves are out of reset. The two
+kinds of reset reach the FIFO differently:
+
+* ``rst_n`` asserts asynchronously on both halves, and each half is released
+  through its own synchronizer.
+* A soft reset of one domain is synchronized into the running domain, which
+  blocks its port and clears its own half synchronously. A running domain
+  therefore never sees an asynchronous clear in the middle of a transfer.
+
+Each side of ``vcat_async_fifo`` has an output ``ready`` that is low until
+both halves are out of reset.
+
+4.4 Reset during memory BIST
+----------------------------
+
+A reset during memory BIST may drop A_BIST_EN one cycle after a BIST access,
+which the macro datasheet forbids. No fix is possible for an asynchronous
+reset. Memory contents after a reset are undefined, and BIST restarts from its
+first step.
+
+5 Test modes
+============
+
+The chip has three modes, each with its own constraints.
+
+=========  =============  ==============================================
+Mode       ``test_mode``  Clocks
+=========  =============  ==============================================
+func       0              ``core_clk``, ``line_clk``, ``spi_clk``
+shift      1              pad at 100 MHz, four groups at 25 MHz
+capture    1              pad at 25 MHz, all groups open
+=========  =============  ==============================================
+
+The scan pins share functional pads, because the pad budget has no room for
+dedicated ones. The sharing in both test modes is listed below.
+
+==================  =======================  =============================
+Scan signal         Pad                      Note
+==================  =======================  =============================
+``scan_in[7:0]``    ``tx_data[7:0]``         chain *i* on bit *i*
+``scan_out[7:0]``   ``rx_data[7:0]``         muxed at the chip
+``scan_en``         ``spi_mosi``             also gates the phase counter
+==================  =======================  =============================
+
+Chains 2g and 2g+1 belong to shift group *g*, and the chains are balanced
+within 10% in length. The SRAM enables are forced off in both test modes.
+Memory BIST runs in func mode (section 13).
+
+6 Line interface
+================
+
+6.1 Frame structure
+-------------------
+
+An STM-1 frame has 2,430 byte positions in 125 us, 9 rows of 270 columns.
+Position *p* = 270 row + column. ``drop_c1j1`` and ``add_c1j1`` are high for
+exactly one ``line_clk`` cycle at row 0, column 0, and mark the frame start.
+The framer delivers the VC-4 with AU-4 pointer 522, so J1 is at row 0,
+column 9, and VC-4 column *k* (0 to 260) is line column 9 + *k* in every row.
+
+The VC-4 columns are used as listed below.
+
+===============  ==========================================================
+VC-4 column k    Content
+===============  ==========================================================
+0                VC-4 path overhead
+1, 2             fixed stuff
+3 to 8           TUG-3 null pointer indication and fixed stuff
+9 to 260         TU-12 bytes, j = k - 9: member j mod 63, TU-12 column j div 63
+===============  ==========================================================
+
+The member index is (K-1) + 3(L-1) + 21(M-1) in the K-L-M numbering of
+G.707, so member 62 is TU-12 (3, 7, 3). Each member has 36 bytes in each
+frame, in row order and within a row by TU-12 column. The byte in row 0,
+TU-12 column 0 is the member's V1, V2, V3 or V4 pointer byte in TU frames 0 to
+3 of the 500 us TU multiframe, and the other 35 are VC-12 bytes.
+
+A VC-12 multiframe has 140 bytes: V5 at index 0, J2 at 35, N2 at 70, K4 at
+105, and 136 payload bytes. Payload index *q* (0 to 135) numbers the payload
+bytes in order. A member carries 136 bytes in 500 us, or 272 bytes per ms.
+
+6.2 Drop side
+-------------
+
+``drop_spe`` is high exactly on VC-12 bytes, including a V3 that carries data
+at a negative justification, and low on the byte after V3 at a positive
+justification. ``drop_v5`` is high on a member's V5 byte, and ``drop_spe`` is
+high with it. The framer interprets the TU-12 pointers, so members may have
+different pointers and V5 positions.
+
+The line interface registers the pads, counts the position from
+``drop_c1j1``, computes the member from the column, and pushes only bytes with
+``drop_spe`` high into the drop FIFO as {v5, member[5:0], data[7:0]}. The CORE
+pops one word per slot.
+
+6.3 Add side
+------------
+
+The add frame is fixed. Every member is sent with TU-12 pointer 0, so V5 is
+the byte after V2, in TU frame 1, and all 63 members use the same V5
+position. The add TU frame index 0 to 3 counts from the first ``add_c1j1``
+after reset, and the framer follows ``add_v5`` when it builds the TU-12
+pointers.
+
+The CORE keeps a mirrored add position counter and pushes one add FIFO word
+for each of the 2,430 positions, {v5, data[7:0], frame_start}. Positions that
+are not VC-12 bytes carry 0. ``add_data`` and ``add_v5`` for position *p*
+appear ``ADD_LATENCY`` ``line_clk`` cycles after the cycle in which
+``add_c1j1`` marks position 0 (section 18). ``add_spe`` is checked against the
+mirrored pattern, and a mismatch sets a sticky alarm.
+
+The 252 TU-12 bytes of each row form four rounds of 63 consecutive positions,
+members 0 to 62 in order. In a round every member is at the same VC-12 byte
+index, so a round is a V-byte round, a path overhead round or a payload round.
+A 500 us multiframe has 144 rounds: 4 V-byte, 4 path overhead and 136 payload
+rounds.
+
+7 Core slot
+===========
+
+7.1 Drop slot
+-------------
+
+The drop direction runs one fixed six-cycle slot per byte, given below cycle by
+cycle.
+
+=====  ====================================================================
+Cycle  Drop slot
+=====  ====================================================================
+c0     Pop the drop FIFO, find the member, register the context address
+c1     Context SRAM read
+c2     Context word registered, V5 and K4 tracking, K4 bit and CRC-3 update,
+       packet decode
+c3     Aligned byte position, deskew bank and address registered toward the
+       bank
+c4     Context write-back
+c5     Free for an SPI access to the context SRAM
+=====  ====================================================================
+
+A byte reaches its context write-back within its own slot, and the next byte
+of the same member comes at least 63 bytes later, so no bypass is needed. The
+deskew write may land one or two cycles later at the bank, and a member's
+position counts as written only once it has.
+
+An SPI access to the context SRAM is served in c5, between the write-back of
+one slot and the read of the next. A 64-bit context word is reached as four
+16-bit slices, each written atomically with the bit mask. A slice written by
+SPI is seen by the member's next slot. Because the four slices of a word are
+separate accesses, a word rewritten by SPI while its member is running may be
+updated by traffic between the slices, so context words are written only for a
+member whose sink is disabled.
+
+7.2 Add slot
+------------
+
+The add side produces one add position per slot while the add FIFO is below
+its fill mark. In a payload round the K4 unit reads the member window in
+column order (section 11.3).
+
+8 VC-12 path overhead
+=====================
+
+8.1 Bit order
+-------------
+
+Bit 1 of an overhead byte is its most significant bit and is sent first, as in
+G.707. Every multi-bit field is sent most significant bit first.
+
+8.2 V5
+------
+
+The fields of V5 are listed below.
+
+======  =========================================================
+Bits    Field
+======  =========================================================
+1-2     BIP-2
+3       REI, set when the BIP-2 check of the same member in the
+        drop direction found an error in the last multiframe
+4       RFI, sent as 0
+5-7     signal label: 101 for a provisioned member, 000 for an
+        unprovisioned one
+8       RDI, from the LCAS controller (``member_rdi``)
+======  =========================================================
+
+BIP-2 bit 1 gives even parity over bits 1, 3, 5 and 7, and bit 2 over bits
+2, 4, 6 and 8, of all 140 bytes of the previous VC-12 multiframe, V5 included
+with its BIP bits as sent. V1 to V4 are not covered. J2 and N2 are sent as
+0x00. The drop side checks BIP-2 and counts errors, checks the signal label
+against 101, and raises loss of V5 when ``drop_v5`` is missing where it is
+expected.
+
+8.3 K4
+------
+
+Bit 1 of K4 carries a 32-bit extended signal label multiframe, and bit 2 the
+32-bit VCAT and LCAS packet. Bits 3 to 8 are sent as 0. A K4 multiframe takes
+32 VC-12 multiframes, or 16 ms.
+
+The bit 1 multiframe is listed below.
+
+=======  ================================================
+Bits     Content
+=======  ================================================
+1-11     MFAS 0111 1111 110
+12       0
+13-20    extended signal label 0x1B
+21       0
+22-32    reserved, 0
+=======  ================================================
+
+The bit 2 packet is aligned to the bit 1 multiframe, so packet bit 1 is in the
+same K4 byte as MFAS bit 1. Its fields are listed below.
+
+=======  ==================================================================
+Bits     Field
+=======  ==================================================================
+1-5      MFI, the packet count, incremented every 16 ms modulo 32
+6-11     SQ
+12-15    CTRL: 0000 FIXED, 0001 ADD, 0010 NORM, 0011 EOS, 0101 IDLE,
+         1111 DNU
+16       GID
+17-20    0000
+21       RS-Ack
+22-29    MST of SQ 8(MFI mod 8) to 8(MFI mod 8) + 7, first bit the lowest
+         SQ, 1 = FAIL
+30-32    CRC-3 over bits 1 to 29, g(x) = x^3 + x + 1, register cleared at
+         bit 1
+=======  ==================================================================
+
+With this bit order the CRC-3 of the ASCII string "123456789" is 3. A packet
+whose CRC-3 fails is discarded and counted, and the member keeps the fields of
+its last good packet.
+
+8.4 K4 alignment
+----------------
+
+The drop side finds the bit 1 multiframe when the last 11 bit 1 values equal
+the MFAS. Alignment is then checked once per multiframe and is lost after two
+consecutive multiframes whose MFAS does not match. The bit 2 history is kept
+while hunting, so the first packet is accepted at the end of the multiframe in
+which the MFAS is first found. From the first K4 byte, the first packet
+arrives after 16 ms at best and 31.5 ms at worst (reference model self test).
+
+The aligned position of a payload byte is 136 *f* + *q*, where *f* (0 to 31)
+is the VC-12 multiframe within the packet and *q* the payload index, so it
+runs from 0 to 4,351. With the MFI it gives the member's position in the
+512 ms multiframe.
+
+The member alarms are listed below. ``member_signal_fail`` is the OR of the
+first four.
+
+=======================  ================================================
+Alarm                    Condition
+=======================  ================================================
+loss of multiframe       no MFAS alignment
+signal label mismatch    received label other than 101
+loss of V5               no ``drop_v5`` where it is expected
+CRC-3 failure            set by the K4 unit's CRC-3 failure rule
+                         (section 18)
+BIP-2 errors             counted only
+=======================  ================================================
+
+9 Virtual concatenation and LCAS
+================================
+
+9.1 Distribution
+----------------
+
+The GFP stream of a group is split byte by byte over the members that carry
+its payload, in ascending SQ. In each payload round the group supplies one
+byte per payload member, the first to the lowest SQ. The receive side reads
+the members of a group in the same order at the same aligned position.
+
+9.2 Fixed groups
+----------------
+
+A group without LCAS sends CTRL = FIXED on every member, with the SQ from the
+member's configuration register. Every provisioned member carries payload all
+the time, and the sink reads its members in SQ order. The signoff workload
+uses fixed groups.
+
+9.3 LCAS timing
+---------------
+
+The CTRL that a member sends in packet *k* describes its payload in packet
+*k* + 1. Both sides therefore change the member order only at a packet
+boundary. The source applies its new tables (``src_*``) at
+``add_packet_start``, and the sink applies the order received in packet *k*
+when the group's reader reaches the first byte of packet *k* + 1
+(``rd_boundary``).
+
+9.4 Source
+----------
+
+The source states of a member, and the CTRL that it sends in each, are listed
+below.
+
+=======  ==============  =======================================================
+State    CTRL sent       Meaning
+=======  ==============  =======================================================
+IDLE     IDLE, SQ 63     not in the group
+ADD      ADD             SQ above the sequence, waiting for MST = OK
+NORM     NORM or EOS     carries payload, EOS on the highest SQ of the sequence
+DNU      DNU             in the sequence, keeps its SQ, carries no payload
+=======  ==============  =======================================================
+
+At each packet boundary the source applies the following, in this order:
+
+1. MST changes of sequence members: NORM to DNU on FAIL, DNU to NORM on OK.
+2. At most one change of the sequence. A pending remove command goes first:
+   the member goes to IDLE and the members above it move down one SQ. Otherwise
+   the ADD member whose SQ follows the sequence and whose MST is OK joins it as
+   NORM, and becomes EOS.
+3. New add commands: an IDLE member goes to ADD with the next free SQ.
+
+After a change of the sequence no other change is made until RS-Ack toggles
+or 16 packets have passed. A remove command for a failing member proceeds like
+any other, and an add command for a failing member leaves it in ADD until its
+MST is OK.
+
+9.5 Sink
+--------
+
+The read order of packet *k* + 1 is the members whose packet *k* carried NORM,
+EOS or FIXED, in the SQ that they sent. RS-Ack toggles at each read boundary
+at which this order changes. The MST of an SQ is OK when a member sending that
+SQ with a CTRL other than IDLE is aligned, has no signal fail and fits the
+deskew window (section 10.3). Every other SQ is reported FAIL.
+
+A member that is being added and arrives later than its group must not
+corrupt the group. Its delay is checked to fit before its MST is reported OK,
+and at the packet boundary at which it joins, the group's read position waits
+until the member has written it. The reader waits at a packet boundary for
+every live member and for every member whose MST is OK, but never for a member
+that does not fit the window. A member that does not fit, or that has failed,
+is read as filler if its packets put it in the order.
+
+The MST of SQ *s* is sent only in packets whose MFI mod 8 equals *s* div 8, so
+a full MST report takes 8 packets (128 ms).
+
+10 Deskew
+=========
+
+10.1 Bank mapping
+-----------------
+
+Member *m* uses bank *m* mod 8, and each member has 64 words of 64 bits, or
+512 bytes, in its bank. A packet spans 4,352 = 8.5 x 512 bytes, so the byte
+index inside the member's area is taken from the position in the 512 ms
+multiframe, which makes an odd MFI add 256. The mapping is given below.
+
+==============  =================================================
+Quantity        Value
+==============  =================================================
+bank            *m* mod 8
+byte index      (aligned + 256 (MFI mod 2)) mod 512
+word address    64 (*m* div 8) + byte index div 8
+byte lane       byte index mod 8, bits 8b+7 to 8b, one mask bit each
+==============  =================================================
+
+10.2 Depth
+----------
+
+At 272 bytes per ms, the 512 bytes of a member hold 1.882 ms. The required
+1.5 ms of differential delay is 408 bytes, which leaves 104 bytes (0.38 ms).
+Of these, 32 are given to the delay alarm, which allows a lead of 440 bytes
+(1.618 ms), and 72 bytes (0.265 ms) remain for read-side lag.
+
+10.3 Delay check
+----------------
+
+A live member whose write position leads the group read position by more than
+440 bytes, or trails it, is out of range. A joining member fits when it leads
+the read position by at most 440 bytes or trails the most advanced live member
+by at most 440 bytes, because the reader will wait for it. A member out of
+range raises ``member_delay_fail``, reports MST = FAIL and is read as filler.
+
+10.4 Reader
+-----------
+
+The read scheduler picks a group whose read position every live member has
+written, takes the next member in SQ order, and reads its byte. Address and
+read data are registered beside each bank, and the bank mux has a cycle of its
+own, so the path from the scheduler to a bank and back is three registered
+hops. Reads use a different slot cycle from writes, so a bank never sees both
+in one cycle. Whether a group's position is complete is updated one member per
+slot, never by a 63-input reduction in one cycle.
+
+The reader makes one read per slot, 19.67 million per second, against the
+17.14 million payload bytes per second of 63 members, so it has 14.8% to
+spare. A failed member is read as filler until LCAS removes it, so it never
+stops its group. When a group's sink queue is full the sink ends the current
+frame with ``rx_err`` and drops its rest, so the reader is never held up.
+
+11 GFP
+======
+
+11.1 Profile
+------------
+
+The chip uses frame-mapped GFP as G.7041 defines it, with the profile listed
+below. Every field is sent most significant byte and bit first.
+
+====================  ==========================================================
+Field                 Value
+====================  ==========================================================
+PLI                   16 bits, length of the payload area: client + 8
+cHEC                  CRC-16, x^16 + x^12 + x^5 + 1, register cleared, over
+                      the PLI
+core header XOR       B6 AB 31 E0 over PLI and cHEC
+type                  0x1001: PTI 000 client data, PFI 1, EXI 0000, UPI 0x01
+                      frame-mapped Ethernet
+tHEC                  CRC-16 as cHEC, over the type
+client frame          64 to 1,600 bytes, Ethernet FCS included
+pFCS                  CRC-32, IEEE 802.3 polynomial, register preset to ones,
+                      result complemented, not bit-reversed
+scrambler             x^43 + 1, self-synchronous, payload area only
+idle frame            PLI 0, cHEC 0, sent as B6 AB 31 E0
+====================  ==========================================================
+
+The known values of these checks are listed below. All are checked by the
+reference model's self test.
+
+=====================================  ===============
+Check                                  Value
+=====================================  ===============
+CRC-16 of "123456789"                  0x31C3
+pFCS CRC-32 of "123456789"             0xFC891918
+CRC-3 of "123456789"                   0x3
+idle frame as sent                     B6 AB 31 E0
+payload header as sent before
+scrambling                             10 01 13 52
+=====================================  ===============
+
+11.2 Scrambler
+--------------
+
+The scrambler sends each payload-area bit XORed with the bit it sent 43 bits
+earlier. It advances only on payload-area bytes and holds its state over core
+headers and idle frames. Scrambler and descrambler of each group start from
+zero after reset.
+
+11.3 Source
+-----------
+
+Each group stores whole frames in its share of the source buffers and sends
+them only when complete, with headers, pFCS and scrambling added as they are
+read. A group with no complete frame sends idle frames. A frame longer than
+1,600 bytes is dropped as it arrives and counted.
+
+The group streams reach the add side through a double-buffered member window,
+which holds one byte per member for a payload round. The GFP source fills one
+half in SQ order while the K4 unit reads the other in column order, and
+``win_swap`` exchanges them at the start of every payload round.
+
+11.4 Sink delineation
+---------------------
+
+Each group's sink delineates by the cHEC. In HUNT it checks a 4-byte window at
+every byte offset. One correct header moves it to PRESYNC, and the next correct
+header at PLI distance to SYNC. A cHEC error in PRESYNC or SYNC returns it to
+HUNT, whose window starts one byte after the first byte of the failed header.
+No single-bit correction is made. Frames are delivered only from SYNC, so the
+frame whose header ends HUNT is never delivered. The descrambler runs on
+payload areas in PRESYNC and SYNC.
+
+The outcome of each received frame is listed below.
+
+==============================  ==========================================
+Received frame                  Outcome
+==============================  ==========================================
+idle frame                      discarded
+payload area under 9 bytes      discarded and counted (PLI 1 to 8)
+tHEC error                      discarded and counted
+type other than 0x1001          discarded and counted
+pFCS error                      delivered, ``rx_err`` with ``rx_eop``
+client over 1,600 bytes         first 1,600 bytes delivered, ``rx_err``
+                                with ``rx_eop``, rest dropped, counted
+queue full                      frame ended with ``rx_err``, rest dropped
+good frame                      delivered
+==============================  ==========================================
+
+The first client frame after SYNC is descrambled correctly when the PRESYNC
+frame had at least 6 payload bytes or both sides have not sent a payload since
+reset. Otherwise it can arrive with a pFCS error.
+
+12 POS-PHY and flow control
+===========================
+
+12.1 Buses
+----------
+
+Both POS-PHY buses are Level 2, 16 bits wide, in the LINE domain, with one
+port per group (ports 0 to ``NUM_GROUPS`` - 1). ``tx_data[15:8]`` and
+``rx_data[15:8]`` carry the first byte of a word. ``*_mod`` is high on a last
+word whose second byte is not valid. Polling, selection and burst rules are in
+the interface description.
+
+12.2 Source share and largest frame
+-----------------------------------
+
+The four source buffers hold 4 x 512 x 8 = 16,384 bytes, an equal circular
+share per group of 2,048 bytes at eight groups. Space is freed as it is read.
+A longest frame takes 1,600 bytes of the share, or 1,608 with a length word.
+The share must hold one stored longest frame, one transmit burst and the words
+in flight, so the share condition is
+
+  1,608 + ``TX_BURST`` + ``TX_IN_FLIGHT`` <= 2,048 bytes,
+
+which leaves 440 bytes for the burst and the words in flight. At the planned
+burst of 64 bytes and 32 bytes in flight it is about 1,700 bytes, with 344 to
+spare.
+
+12.3 tx_ptpa
+------------
+
+``tx_ptpa`` for a group is asserted only when a full burst plus the words in
+flight fits in its free share:
+
+  free >= ``TX_BURST`` + ``TX_IN_FLIGHT``.
+
+A burst may run from the end of one frame into the next, and the bus has no
+``tx_stpa``, so a smaller threshold taken from the open frame's remaining
+length could let the next frame overflow the share. Because a complete frame
+is always read out and its space freed, the free share of a group returns to
+2,048 bytes when the switch stops, so the rule cannot leave a group waiting for
+space that never comes. A group sends idle frames only when the switch has
+nothing for it.
+
+12.4 rx_prpa
+------------
+
+``rx_prpa`` for a group is asserted when its queue holds a burst, holds an end
+of frame, or is full. The sink FIFO gives each group 32 words of 16 bits with
+flags, or 64 bytes. The receive burst ``RX_BURST`` must be smaller than the
+queue less the words in flight ``RX_IN_FLIGHT``, so that a long frame always
+raises ``rx_prpa``.
+
+13 Memories
+===========
+
+The 14 macros are the kit's single-port SRAMs with BIST ports, listed below.
+
+=================  ================================  =====  ==========================================
+Memory             Macro                             Count  Organisation
+=================  ================================  =====  ==========================================
+Context            RM_IHPSG13_1P_64x64_c2_bm_bist    1      one word per member, 63 used
+Deskew banks       RM_IHPSG13_1P_512x64_c2_bm_bist   8      member *m* in bank *m* mod 8, 64 words per
+                                                            member, byte writes by bit mask
+Source buffers     RM_IHPSG13_1P_512x64_c2_bm_bist   4      16 KB, 2 KB per group, freed as read
+Sink FIFO          RM_IHPSG13_1P_256x32_c2_bm_bist   1      32 words per group, 16-bit data and flags
+=================  ================================  =====  ==========================================
+
+Every SRAM ties A_DLY to 1. Its functional read data is registered at the
+macro's pins with no logic before the register. ``vcat_mbist`` runs a March C-
+test over all 14 macros through their BIST ports, with the broadcast
+registered on the way and a comparator on the registered read data beside
+each macro. A_BIST_EN changes only with both enables low for a cycle on either
+side, as the macro datasheet requires. The group count moves between 4 and 8
+without changing the macro count, because the source buffers stay four.
+
+14 Floorplan
+============
+
+14.1 Core
+---------
+
+The core is an L whose northeast third of each side is empty, with no cells,
+rows, signal wires or grid, for the jitter attenuator of the next revision.
+Its area follows from a utilization of 52%, counted as standard cells and
+macros over the L's area. The derivation is listed below.
+
+===============================  =====================================
+Quantity                         Value
+===============================  =====================================
+512x64 macro                     784.48 x 191.34 um, 0.150 mm2, 12 off
+64x64 macro                      784.48 x 64.36 um, 0.050 mm2
+256x32 macro                     416.64 x 118.78 um, 0.049 mm2
+macros                           1.90 mm2
+standard cells (estimate)        0.85 mm2 for 32,000 cells
+L area at 52%                    2.75 / 0.52 = 5.29 mm2
+bounding square                  sqrt(5.29 x 9/8) = 2.44 mm
+notch                            0.81 x 0.81 mm
+===============================  =====================================
+
+14.2 Die
+--------
+
+The pad ring, not the core, sets the die. The south side needs 26 receive
+pads, 4 transmit pads, one core supply pair and two I/O supply pads, which is
+34 slots of 80 um. With 70 um of seal ring, 70 um of bond pad and 180 um
+corners at each end, the side is 2 x (70 + 70 + 180) + 34 x 80 = 3,360 um.
+The ring is 320 um deep, which leaves 3,360 - 640 - 2,440 = 280 um, or 140 um
+on each side between the ring and the core. The core-facing part of the east
+side, 1.63 mm of core edge, faces 22 slots, which hold its 20 transmit pads
+and two I/O supply pads.
+
+The south side is full, so no two of its supply pads are adjacent, and none
+needs a filler beside it.
+
+14.3 Macro placement
+--------------------
+
+The macros block Metal1 to Metal4 and have their pins on one long edge, so
+signals cross a macro only on Metal5 and only east to west. Macros are placed
+in facing pairs with their pins toward a shared channel of logic, with halos
+of at least 40 um, and never between a pad side and the logic that serves it.
+A band of about 250 um along every pad-facing edge is kept for pad logic. The
+edges that face the notch need no band, so macros may sit flush against them.
+
+The placement follows the data flow and the macro sizes. A pair of 512x64
+macros with its channel takes about 784 x 443 um.
+
+* The eight deskew banks form two columns of two facing pairs in the south
+  arm, about 1,650 x 965 um, with the read scheduler and bank mux in the
+  centre gap, so that every bank is within about 0.9 mm of it.
+* The four source buffers form two facing pairs, about 784 x 965 um, against
+  the notch's west edge beside the GFP source logic and close to the west add
+  pads.
+* The context SRAM lies along the north band beside the K4 unit.
+* The sink FIFO lies in the south band beside the receive pads.
+
+The POS-PHY transmit path from the east pads to the source buffers runs
+through the channel between the deskew block and the notch line, registered on
+the way.
+
+15 Power
+========
+
+The grid uses Metal1 rails, Metal5 straps that also cross each SRAM's Metal4
+supply pins, TopMetal1 and TopMetal2, with a core ring on TopMetal1 and
+TopMetal2 that follows the L. Nothing of the grid enters the notch. It is fed
+only from the ten core supply pads, two pairs on the west, two on the north
+and one on the south toward the southeast corner. Signals route on Metal1 to
+Metal5.
+
+Static IR drop must stay within 2% per rail at 1.25 times the full-load power
+and at 1.25 times the scan-shift power with random fill. Static drop scales
+with current, so the limit at the workload's own power is 2% / 1.25 = 1.6%,
+or 19.2 mV at 1.2 V. A first estimate of core power is 30 to 60 mW, or 25 to
+50 mA, which is 5 to 10 mA for each of the five VDD pads. The chip is one
+level, so the whole budget belongs to it.
+
+16 Timing budgets
+=================
+
+16.1 SRAM read and hold
+-----------------------
+
+The binding path is the 512x64 SRAM read. The budgets at the slow corner are
+listed below.
+
+==================================  ========================================
+Item                                Value
+==================================  ========================================
+512x64 clock to output              6.42 to 6.56 ns, 6.9 ns with 5% derate
+uncertainty and capture setup       about 0.45 ns
+left for wire and skew              about 1.1 ns of the 8.474 ns period
+64x64 and 256x32 clock to output    5.2 to 5.3 ns, about 2.5 ns left
+SRAM input hold                     0.85 to 1.05 ns on about 3,700 pins
+macro clock advance                 about 0.8 ns ahead of its registers
+==================================  ========================================
+
+The read register sits at the macro's pins with no logic before it. Each
+macro's clock is taken about 0.8 ns ahead of its own registers, which covers
+the input hold and widens the read margin, and the mask bits of a byte lane
+share one register. Two delay cells on every SRAM input pin would take 7% to
+14% of cell area against the 10% hold buffer limit, which is why the clock
+advance is used instead.
+
+Every path that crosses the core is registered at least once on the way:
+scheduler to banks, POS-PHY transmit to the source buffers, source buffers to
+the west pads, and the MBIST broadcast. Input hold at the pads (2 ns against
+about 3 ns of clock insertion) needs hold buffers on input paths. All hold
+buffers together must stay under 10% of cell area.
+
+16.2 Ports
+----------
+
+The port budgets are taken at the pads against the clock pad's edge. An
+output budget is the period less the time by which the data must be valid.
+Outputs drive 10 pF, and inputs get an input transition at the pad. ``rst_n``
+is asynchronous and bounded, like every crossing, by a maximum delay of one
+``core_clk`` period. In shift mode every port is timed against a group clock,
+never against the 10 ns pad clock.
+
+The budgets by interface and mode are listed below.
+
+=======================  ===============  =====================  ======================
+Ports                    Mode             Input delay min, max   Output delay min, max
+=======================  ===============  =====================  ======================
+``drop_*``, ``add_*``    func             2.0, 22.0 ns           0.0, 23.44 ns
+``tx_*``, ``rx_*``       func             2.0, 26.0 ns           0.0, 27.44 ns
+``spi_*``                func             2.0, 45.0 ns           0.0, 50.0 ns
+all                      shift, capture   2.0, 20.0 ns           0.0, 10.0 ns
+=======================  ===============  =====================  ======================
+
+The telecom outputs must be valid 28 ns after ``line_clk``, which gives
+51.44 - 28 = 23.44 ns, and the POS-PHY outputs 24 ns after it, which gives
+27.44 ns.
+
+17 Verification
+===============
+
+17.1 Reference model
+--------------------
+
+The reference model in ``model/vcat_model`` is written in Python 3 with the
+standard library only, and is the authority on bit order. It covers GFP
+encapsulation and delineation, the K4 multiframe and packets, V5 and BIP-2,
+the line layout, distribution and reassembly with differential delay, the
+deskew mapping and the LCAS decisions of section 9. Its self test
+(``python3 -m model.vcat_model selftest``) checks the known values of section
+11.1, round trips and a loopback model of the chip with fixed and LCAS groups.
+It prints ``N passed, N failed`` and exits non-zero on a failure.
+``python3 -m model.vcat_model vectors`` writes the test vectors in
+``tests/cases``.
+
+The loopback model advances one VC-12 multiframe at a time and delays members
+by whole multiframes, so it checks the order and delay rules but not timing
+within a multiframe.
+
+17.2 Testbench runs
+-------------------
+
+The self-checking testbench drives ``vcat_chip`` with a far end that loops the
+add bus into the drop bus with a per-member delay, a POS-PHY switch model on
+both sides and an SPI master. Its runs are listed below.
+
+============  ====================================================================
+Run           Content
+============  ====================================================================
+workload      all 63 members in 8 fixed groups, saturating load, differential
+              delay up to 1.5 ms, prints ``payload_fill_pct``, the power window
+              and the time to the first accepted packet
+lcas          far-end add and remove within a few packets, hitless, including a
+              member added with more delay than its group
+resets        each domain alone and all together, in mid-traffic, at the
+              minimum length, an access in the first cycle after each reset, from
+              a random start state and in each cycle of a crossing transfer
+errors        CRC-3, cHEC, tHEC, pFCS, oversize frame, member failure in
+              mid-traffic, a full sink queue and a group held off for over
+              0.4 ms
+spi           register access, the first access after each reset, context SRAM
+              access against traffic
+bist          memory BIST passes, and a reset during BIST followed by a full
+              pass
+============  ====================================================================
+
+``payload_fill_pct`` is the share of payload bytes of payload-carrying
+members on the add bus that belong to GFP client data frames rather than idle
+frames, in the measurement window. It must be at least 99%, and the drop side
+must deliver every frame of the window intact.
+
+The time scales bound what a run can reach. An STM-1 frame is 125 us (14,750
+``core_clk`` cycles), a K4 packet 16 ms, and a full MST report 8 packets. The
+lcas run therefore uses SQ values whose MST arrives within a few packets.
+
+17.3 Project checks
+-------------------
+
+The project's own scripts cover a scan shift simulation through every chain,
+memory BIST on the final netlist, a four-state reset simulation in which no
+control output is unknown after reset, utilization of the L, shift group
+skew, hold buffer area, IR drop at 1.25 times scan-shift power, and the
+placed design against the floorplan and scan targets.
+
+17.4 Protocol models
+--------------------
+
+LCAS is model-checked before its RTL in two Murphi models in ``model/murphi``:
+one of the control packets between a source and a sink of one group with two
+members, and one of the drop slot pipeline with its context SRAM and the
+concurrent LCAS and SPI updates. ``make model`` runs them. What they leave out
+and what they found are recorded with them.
+
+18 Open items
+=============
+
+The details below are set by the unit designs and are recorded here when they
+are fixed.
+
+==================  ==========================================================
+Item                Where it is used
+==================  ==========================================================
+``ADD_LATENCY``     ``line_clk`` cycles from ``add_c1j1`` to position 0 on
+                    ``add_data`` (section 6.3)
+FIFO depths         drop FIFO, add FIFO and its fill mark, POS-PHY crossings
+CRC-3 failure       number of consecutive CRC-3 errors that set the member
+                    alarm (section 8.4)
+``TX_BURST``        transmit burst, planned 64 bytes (section 12)
+``TX_IN_FLIGHT``    transmit words in flight, planned at most 32 bytes
+``RX_BURST``        receive burst and ``RX_IN_FLIGHT``
+POS-PHY latencies   polling, selection and ``rx_val`` timing
+unit registers      contents of the per-group and per-member ranges
+GID                 value sent and whether the sink checks it
+==================  ==========================================================

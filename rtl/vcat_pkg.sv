@@ -1,0 +1,59 @@
+// ============================================================================
+// vcat_pkg.sv : shared sizes and constants
+// ============================================================================
+package vcat_pkg;
+
+  // Sizes
+  localparam int NUM_GROUPS      = 8;
+  localparam int NUM_MEMBERS     = 63;
+  localparam int MEMBER_W        = 6;
+  localparam int GROUP_W         = 3;
+  localparam int SQ_W            = 6;
+  localparam int COUNT_W         = 7;
+
+  // Line frame
+  localparam int LINE_POSITIONS  = 2430;
+  localparam int LINE_COLUMNS    = 270;
+  localparam int VC4_FIRST_COL   = 9;
+  localparam int TU_FIRST_K      = 9;
+  localparam int SLOT_CYCLES     = 6;
+
+  // VC-12 multiframe and K4 packet
+  localparam int VC12_BYTES      = 140;
+  localparam int PAYLOAD_BYTES   = 136;
+  localparam int PACKET_FRAMES   = 32;
+  localparam int ALIGNED_SPAN    = PACKET_FRAMES * PAYLOAD_BYTES;
+  localparam int POS_W           = 13;
+  localparam int MFI_W           = 5;
+
+  // K4 control words
+  localparam logic [3:0] CTRL_FIXED = 4'b0000;
+  localparam logic [3:0] CTRL_ADD   = 4'b0001;
+  localparam logic [3:0] CTRL_NORM  = 4'b0010;
+  localparam logic [3:0] CTRL_EOS   = 4'b0011;
+  localparam logic [3:0] CTRL_IDLE  = 4'b0101;
+  localparam logic [3:0] CTRL_DNU   = 4'b1111;
+
+  // Deskew banks
+  localparam int BANKS           = 8;
+  localparam int BANK_WORDS      = 512;
+  localparam int MEMBER_BYTES    = 512;
+
+  // Client frames
+  localparam int MAX_FRAME_BYTES = 1600;
+  localparam int MIN_FRAME_BYTES = 64;
+
+  // Memory BIST broadcast bus fields
+  localparam int BIST_ADDR_W     = 9;
+  localparam int BIST_EN_BIT     = 0;
+  localparam int BIST_MEN_BIT    = 1;
+  localparam int BIST_WEN_BIT    = 2;
+  localparam int BIST_REN_BIT    = 3;
+  localparam int BIST_CMP_BIT    = 4;
+  localparam int BIST_CLR_BIT    = 5;
+  localparam int BIST_DATA_LSB   = 6;
+  localparam int BIST_DATA_W     = 2;
+  localparam int BIST_ADDR_LSB   = 8;
+  localparam int BIST_BUS_W      = BIST_ADDR_LSB + BIST_ADDR_W;
+
+endpackage
