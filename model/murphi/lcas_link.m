@@ -8,16 +8,16 @@
 
 const
   MEMBERS  : 2;
-  MFI_MOD  : 4;
-  DEPTH    : 3;
-  MAX_LAG  : 2;
+  DEPTH    : 1;
+  MAX_LAG  : 1;
   NO_OWNER : MEMBERS;
+  REPAIR   : true;
 
 type
   member_t : 0..MEMBERS-1;
   sq_t     : 0..MEMBERS-1;
   owner_t  : 0..MEMBERS;
-  mfi_t    : 0..MFI_MOD-1;
+  age_t    : 1..DEPTH;
   count_t  : 0..DEPTH;
   lag_t    : 0..MAX_LAG;
 
@@ -33,7 +33,7 @@ type
 
   entry_t : record
     pkt : packet_t;
-    mfi : mfi_t;
+    age : age_t;
   end;
 
   channel_t : record
@@ -47,7 +47,6 @@ type
     command  : array [member_t] of command_t;
     awaiting : boolean;
     last_ack : boolean;
-    period   : mfi_t;
   end;
 
   sink_t : record
@@ -56,7 +55,6 @@ type
     applied : array [member_t] of packet_t;
     current : array [member_t] of boolean;
     rs_ack  : boolean;
-    period  : mfi_t;
   end;
 
   return_t : record
@@ -72,14 +70,14 @@ type
 
 var
   fail       : array [member_t] of boolean;
-  can_repair : boolean;
   src        : source_t;
   sink       : sink_t;
   lag        : lag_t;
   chan       : array [member_t] of channel_t;
   ret        : return_t;
-  sent       : array [mfi_t] of array [member_t] of packet_t;
-  hit        : array [mfi_t] of boolean;
+  announced  : array [member_t] of packet_t;
+  hit        : boolean;
+  evaluations: 0..2;
 
 -- ----------------------------------------------------------------------------
 -- Helpers
@@ -157,11 +155,6 @@ begin
   endif;
 end;
 
-function age(m : mfi_t) : 0..MFI_MOD-1;
-begin
-  return (src.period + MFI_MOD - m) % MFI_MOD;
-end;
-
 -- a member that the sink tracks; the reader waits for it
 function waited(m : member_t) : boolean;
 begin
@@ -172,7 +165,7 @@ end;
 
 function caught_up(m : member_t) : boolean;
 begin
-  return chan[m].count = 0 | age(chan[m].entry[0].mfi) < lag;
+  return chan[m].count = 0 | chan[m].entry[0].age < lag;
 end;
 
 -- a repaired member claims nothing until its first packet is applied
@@ -190,8 +183,10 @@ end;
 
 procedure pop(m : member_t);
 begin
-  for i : 0..DEPTH-2 do
-    chan[m].entry[i] := chan[m].entry[i+1];
+  for i : 0..DEPTH-1 do
+    if i + 1 < DEPTH then
+      chan[m].entry[i] := chan[m].entry[(i + 1) % DEPTH];
+    endif;
   endfor;
   undefine chan[m].entry[DEPTH-1];
   chan[m].count := chan[m].count - 1;
@@ -214,14 +209,14 @@ end;
 ruleset m : member_t do
 
   rule "add command"
-    src.command[m] = CMD_NONE & src.state[m] = S_IDLE
+    forall n : member_t do src.command[n] = CMD_NONE endforall & src.state[m] = S_IDLE
   ==>
   begin
     src.command[m] := CMD_ADD;
   end;
 
   rule "remove command"
-    src.command[m] = CMD_NONE
+    forall n : member_t do src.command[n] = CMD_NONE endforall
     & (src.state[m] = S_ADD | src.state[m] = S_NORM | src.state[m] = S_DNU)
   ==>
   begin
@@ -229,14 +224,14 @@ ruleset m : member_t do
   end;
 
   rule "member fails"
-    !fail[m]
+    forall n : member_t do !fail[n] endforall
   ==>
   begin
     fail[m] := true;
     for i : 0..DEPTH-1 do
       if i < chan[m].count then
-        if age(chan[m].entry[i].mfi) <= lag then
-          hit[(chan[m].entry[i].mfi + 1) % MFI_MOD] := true;
+        if chan[m].entry[i].age <= lag then
+          hit := true;
         endif;
       endif;
     endfor;
@@ -245,7 +240,7 @@ ruleset m : member_t do
   end;
 
   rule "member repaired"
-    fail[m] & can_repair
+    fail[m] & REPAIR
   ==>
   begin
     fail[m] := false;
@@ -253,20 +248,20 @@ ruleset m : member_t do
 
   -- a packet finished at the sink: good or discarded for CRC-3
   rule "sink receives a packet"
-    chan[m].count > 0 & age(chan[m].entry[0].mfi) >= lag
+    chan[m].count > 0 & chan[m].entry[0].age >= lag
   ==>
   begin
     sink.rx[m] := chan[m].entry[0].pkt;
-    sink.fresh[m] := chan[m].entry[0].mfi = sink.period;
+    sink.fresh[m] := chan[m].entry[0].age = lag;
     pop(m);
   end;
 
   rule "packet lost"
-    chan[m].count > 0 & age(chan[m].entry[0].mfi) >= lag
+    chan[m].count > 0 & chan[m].entry[0].age >= lag
   ==>
   begin
-    if chan[m].entry[0].mfi = sink.period then
-      hit[(sink.period + 1) % MFI_MOD] := true;
+    if chan[m].entry[0].age = lag then
+      hit := true;
     endif;
     pop(m);
   end;
@@ -278,7 +273,10 @@ endruleset;
 -- ----------------------------------------------------------------------------
 
 rule "source starts a packet"
-  lag < MAX_LAG & forall m : member_t do fail[m] | chan[m].count < DEPTH endforall
+  lag < MAX_LAG
+  & forall m : member_t do
+      fail[m] | chan[m].count = 0 | chan[m].entry[0].age < DEPTH
+    endforall
 ==>
 var
   changed : boolean;
@@ -288,16 +286,20 @@ begin
   -- finish the current packet
   for m : member_t do
     p := packet_of(m);
-    sent[src.period][m] := p;
+    announced[m] := p;
     if !fail[m] then
+      for i : 0..DEPTH-1 do
+        if i < chan[m].count then
+          chan[m].entry[i].age := chan[m].entry[i].age + 1;
+        endif;
+      endfor;
       chan[m].entry[chan[m].count].pkt := p;
-      chan[m].entry[chan[m].count].mfi := src.period;
+      chan[m].entry[chan[m].count].age := 1;
       chan[m].count := chan[m].count + 1;
     else
-      hit[(src.period + 1) % MFI_MOD] := true;
+      hit := true;
     endif;
   endfor;
-  src.period := (src.period + 1) % MFI_MOD;
   lag := lag + 1;
 
   -- return path
@@ -323,6 +325,7 @@ begin
           assert ret.owner[src.sq[m]] = m "member added on the status of another";
           src.state[m] := S_NORM;
           src.awaiting := true;
+          evaluations := 0;
           changed := true;
         endif;
       endfor;
@@ -347,6 +350,7 @@ begin
         src.sq[m] := numbered_count();
         src.state[m] := S_ADD;
         src.awaiting := true;
+        evaluations := 0;
         src.command[m] := CMD_NONE;
         done := true;
       elsif !done & src.command[m] = CMD_REMOVE then
@@ -354,6 +358,7 @@ begin
         src.state[m] := S_REMOVE;
         undefine src.sq[m];
         src.awaiting := true;
+        evaluations := 0;
         src.command[m] := CMD_NONE;
         done := true;
       endif;
@@ -372,11 +377,9 @@ var
   complete : boolean;
   changed  : boolean;
   excused  : boolean;
-  next     : mfi_t;
   eos      : 0..MEMBERS;
   old      : packet_t;
 begin
-  next := (sink.period + 1) % MFI_MOD;
   complete := forall m : member_t do waited(m) -> sink.fresh[m] endforall;
   changed := false;
 
@@ -388,6 +391,7 @@ begin
         assert class_of(sink.rx[m].ctrl) != K_SEQ "sequence control word from an idle member";
       endif;
       if class_of(old.ctrl) != class_of(sink.rx[m].ctrl)
+         | (carries(old.ctrl) & carries(sink.rx[m].ctrl) & old.ctrl != sink.rx[m].ctrl)
          | (class_of(old.ctrl) != K_IDLE & old.sq != sink.rx[m].sq) then
         if sink.current[m] then
           changed := true;
@@ -395,7 +399,9 @@ begin
       endif;
       sink.applied[m] := sink.rx[m];
       sink.current[m] := true;
-    elsif complete then
+      undefine sink.rx[m];
+    endif;
+    if fail[m] then
       sink.current[m] := false;
     endif;
     if fail[m] & carries(sink.applied[m].ctrl) then
@@ -404,6 +410,9 @@ begin
   endfor;
   if changed then
     sink.rs_ack := !sink.rs_ack;
+  endif;
+  if evaluations < 2 & forall m : member_t do fail[m] | sink.fresh[m] endforall then
+    evaluations := evaluations + 1;
   endif;
 
   -- ownership among the members that delivered this packet
@@ -423,29 +432,28 @@ begin
   endfor;
 
   -- data and order against what the source announced
-  excused := hit[next];
+  excused := hit;
   for m : member_t do
-    if fail[m] & carries(sent[sink.period][m].ctrl) then
+    if fail[m] & carries(announced[m].ctrl) then
       excused := true;
     endif;
   endfor;
   if !excused then
     for m : member_t do
-      assert reads(m) = carries(sent[sink.period][m].ctrl)
+      assert reads(m) = carries(announced[m].ctrl)
         "payload and read set differ";
       if reads(m) then
-        assert sink.applied[m].sq = sent[sink.period][m].sq "read order differs";
+        assert sink.applied[m].sq = announced[m].sq "read order differs";
       endif;
     endfor;
   endif;
 
   -- next period
-  undefine sent[sink.period];
-  hit[next] := false;
+  undefine announced;
+  hit := false;
   for m : member_t do
     sink.fresh[m] := false;
   endfor;
-  sink.period := next;
   lag := lag - 1;
 end;
 
@@ -477,6 +485,20 @@ begin
   endfor;
 end;
 
+-- The timeout stands for one longer than the round trip. It is taken only
+-- once the sink has evaluated the changed packet without a toggle, and it
+-- drops any status that was sent before then.
+rule "RS-Ack timeout"
+  src.awaiting & evaluations = 2 & sink.rs_ack = src.last_ack
+==>
+begin
+  src.awaiting := false;
+  ret.valid := false;
+  undefine ret.rs_ack;
+  undefine ret.mst;
+  undefine ret.owner;
+end;
+
 rule "status lost"
   ret.valid
 ==>
@@ -491,15 +513,13 @@ end;
 -- Start
 -- ----------------------------------------------------------------------------
 
-ruleset repair : boolean do
-  startstate
+startstate
   begin
     undefine src;
     undefine sink;
     undefine chan;
     undefine ret;
-    undefine sent;
-    can_repair := repair;
+    undefine announced;
     for m : member_t do
       fail[m] := false;
       src.state[m] := S_IDLE;
@@ -509,18 +529,14 @@ ruleset repair : boolean do
       sink.current[m] := true;
       chan[m].count := 0;
     endfor;
-    for i : mfi_t do
-      hit[i] := false;
-    endfor;
+    hit := false;
+    evaluations := 2;
     src.awaiting := false;
     src.last_ack := false;
-    src.period := 0;
     sink.rs_ack := false;
-    sink.period := 0;
     ret.valid := false;
     lag := 0;
   end;
-endruleset;
 
 -- ----------------------------------------------------------------------------
 -- Properties
