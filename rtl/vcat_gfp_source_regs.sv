@@ -1,0 +1,173 @@
+// ============================================================================
+// vcat_gfp_source_regs.sv : group source counters and status registers
+// ============================================================================
+module vcat_gfp_source_regs
+  import vcat_pkg::*;
+#(
+  parameter int SHARE_WORDS = 256,
+  parameter int POINTER_W   = $clog2(SHARE_WORDS) + 1
+) (
+  input  logic                                   clk,
+  input  logic                                   rst_n,
+
+  // Register bus
+  input  logic                                   reg_req,
+  input  logic                                   reg_write,
+  input  logic [15:0]                            reg_addr,
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic [15:0]                            reg_wdata,
+  /* verilator lint_on UNUSEDSIGNAL */
+  output logic                                   reg_ack,
+  output logic [15:0]                            reg_rdata,
+
+  // Counter events
+  input  logic [NUM_GROUPS-1:0]                  event_stored,
+  input  logic [NUM_GROUPS-1:0]                  event_sent,
+  input  logic [NUM_GROUPS-1:0]                  event_idle,
+  input  logic [NUM_GROUPS-1:0]                  event_oversize,
+  input  logic [NUM_GROUPS-1:0]                  event_undersize,
+  input  logic [NUM_GROUPS-1:0]                  event_aborted,
+  input  logic [NUM_GROUPS-1:0]                  event_overflow,
+
+  // Status
+  input  logic [NUM_GROUPS-1:0][POINTER_W-1:0]   used_words,
+  input  logic [NUM_GROUPS-1:0]                  frame_open,
+  input  logic [NUM_GROUPS-1:0]                  frame_waiting,
+  input  logic [NUM_GROUPS-1:0]                  frame_sending,
+  input  logic [NUM_GROUPS-1:0]                  space_ok
+);
+
+  // --------------------------------------------------------------------------
+  // Register map, 16 words per group
+  // --------------------------------------------------------------------------
+  localparam logic [7:0] RANGE_BASE      = 8'h01;
+  localparam logic [2:0] FRAMES_IN       = 3'd0;
+  localparam logic [2:0] FRAMES_SENT     = 3'd1;
+  localparam logic [2:0] IDLE_FRAMES     = 3'd2;
+  localparam logic [2:0] OVERSIZE_DROPS  = 3'd3;
+  localparam logic [2:0] UNDERSIZE_DROPS = 3'd4;
+  localparam logic [2:0] ABORTED_FRAMES  = 3'd5;
+  localparam logic [2:0] FREE_BYTES      = 3'd6;
+  localparam logic [2:0] GROUP_STATE     = 3'd7;
+
+  logic [NUM_GROUPS-1:0][15:0] frames_in;
+  logic [NUM_GROUPS-1:0][15:0] frames_sent;
+  logic [NUM_GROUPS-1:0][15:0] idle_frames;
+  logic [NUM_GROUPS-1:0][15:0] oversize_drops;
+  logic [NUM_GROUPS-1:0][15:0] undersize_drops;
+  logic [NUM_GROUPS-1:0][15:0] aborted_frames;
+  logic [NUM_GROUPS-1:0]       overflow;
+
+  logic                        access;
+  logic                        access_write;
+  logic [3:0]                  access_group;
+  logic [3:0]                  access_offset;
+  logic                        access_clear;
+  logic [GROUP_W-1:0]          group;
+  logic [15:0]                 free_bytes;
+  logic [15:0]                 read_value;
+
+  // --------------------------------------------------------------------------
+  // Counters
+  // --------------------------------------------------------------------------
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      frames_in       <= '0;
+      frames_sent     <= '0;
+      idle_frames     <= '0;
+      oversize_drops  <= '0;
+      undersize_drops <= '0;
+      aborted_frames  <= '0;
+    end else begin
+      for (int entry = 0; entry < NUM_GROUPS; entry++) begin
+        if (event_stored[entry]) begin
+          frames_in[entry] <= frames_in[entry] + 1'b1;
+        end
+        if (event_sent[entry]) begin
+          frames_sent[entry] <= frames_sent[entry] + 1'b1;
+        end
+        if (event_idle[entry]) begin
+          idle_frames[entry] <= idle_frames[entry] + 1'b1;
+        end
+        if (event_oversize[entry]) begin
+          oversize_drops[entry] <= oversize_drops[entry] + 1'b1;
+        end
+        if (event_undersize[entry]) begin
+          undersize_drops[entry] <= undersize_drops[entry] + 1'b1;
+        end
+        if (event_aborted[entry]) begin
+          aborted_frames[entry] <= aborted_frames[entry] + 1'b1;
+        end
+      end
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Overflow flag, write one to clear
+  // --------------------------------------------------------------------------
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      overflow <= '0;
+    end else begin
+      for (int entry = 0; entry < NUM_GROUPS; entry++) begin
+        if (event_overflow[entry]) begin
+          overflow[entry] <= 1'b1;
+        end else if (access && access_write && access_offset == {1'b0, GROUP_STATE} &&
+                     int'(access_group) == entry && access_clear) begin
+          overflow[entry] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Access
+  // --------------------------------------------------------------------------
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      access <= 1'b0;
+    end else begin
+      access <= reg_req && (reg_addr[15:8] == RANGE_BASE);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reg_req) begin
+      access_write  <= reg_write;
+      access_group  <= reg_addr[7:4];
+      access_offset <= reg_addr[3:0];
+      access_clear  <= reg_wdata[4];
+    end
+  end
+
+  assign group      = access_group[GROUP_W-1:0];
+  assign free_bytes = 16'(POINTER_W'(SHARE_WORDS) - used_words[group]) << 3;
+
+  always_comb begin
+    read_value = '0;
+    if (int'(access_group) < NUM_GROUPS && !access_offset[3]) begin
+      case (access_offset[2:0])
+        FRAMES_IN:       read_value = frames_in[group];
+        FRAMES_SENT:     read_value = frames_sent[group];
+        IDLE_FRAMES:     read_value = idle_frames[group];
+        OVERSIZE_DROPS:  read_value = oversize_drops[group];
+        UNDERSIZE_DROPS: read_value = undersize_drops[group];
+        ABORTED_FRAMES:  read_value = aborted_frames[group];
+        FREE_BYTES:      read_value = free_bytes;
+        default:         read_value = {11'd0, overflow[group], space_ok[group], frame_sending[group],
+                                       frame_waiting[group], frame_open[group]};
+      endcase
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      reg_ack   <= 1'b0;
+      reg_rdata <= '0;
+    end else begin
+      reg_ack   <= access;
+      reg_rdata <= (access && !access_write) ? read_value : '0;
+    end
+  end
+
+endmodule
