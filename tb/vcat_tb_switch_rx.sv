@@ -1,0 +1,252 @@
+// ============================================================================
+// vcat_tb_switch_rx.sv : switch side of the POS-PHY receive bus
+// ============================================================================
+`timescale 1ns/1ps
+module vcat_tb_switch_rx
+  import vcat_tb_pkg::*;
+  import vcat_tb_report::*;
+#(
+  parameter int PRPA_DELAY    = 2,
+  parameter int START_TIMEOUT = 16
+) (
+  input  logic        line_clk,
+  output logic        rx_enb_n,
+  output logic [2:0]  rx_adr,
+  input  logic [15:0] rx_data,
+  input  logic        rx_mod,
+  input  logic        rx_sop,
+  input  logic        rx_eop,
+  input  logic        rx_err,
+  input  logic        rx_val,
+  input  logic        rx_prpa
+);
+
+  localparam int BUFFER_BYTES = 2048;
+
+  // --------------------------------------------------------------------------
+  // Settings, set by the test
+  // --------------------------------------------------------------------------
+  bit  running;
+  bit  group_on      [GROUPS];
+  bit  paused        [GROUPS];
+  int  source_of     [GROUPS];
+  bit  lossy         [GROUPS];
+  int  lossy_until   [GROUPS];
+  bit  lossy_first   [GROUPS];
+  int  error_frame   [GROUPS];
+  bit  expect_prpa_low;
+
+  // Results
+  int     frames_good  [GROUPS];
+  int     frames_error [GROUPS];
+  int     frames_lost  [GROUPS];
+  longint bytes_good;
+  longint first_frame_ns;
+
+  // --------------------------------------------------------------------------
+  // Transfer state
+  // --------------------------------------------------------------------------
+  int         cycle;
+  int         poll_group;
+  int         driven_group [PRPA_DELAY + 1];
+  int         driven_cycle [PRPA_DELAY + 1];
+  int         transfer_end [GROUPS];
+  int         active_group;
+  bit         data_seen;
+  int         wait_cycles;
+  bit         frame_open   [GROUPS];
+  int         frame_count  [GROUPS];
+  int         next_index   [GROUPS];
+  logic [7:0] frame_buffer [GROUPS][BUFFER_BYTES];
+
+  initial begin
+    running = 1'b0;
+    expect_prpa_low = 1'b0;
+    bytes_good = 0;
+    first_frame_ns = -1;
+    cycle = 0;
+    poll_group = 0;
+    active_group = -1;
+    data_seen = 1'b0;
+    wait_cycles = 0;
+    for (int group = 0; group < GROUPS; group++) begin
+      group_on[group] = 1'b0;
+      paused[group] = 1'b0;
+      source_of[group] = group;
+      lossy[group] = 1'b0;
+      lossy_until[group] = -1;
+      lossy_first[group] = 1'b0;
+      error_frame[group] = -1;
+      frames_good[group] = 0;
+      frames_error[group] = 0;
+      frames_lost[group] = 0;
+      transfer_end[group] = -1;
+      frame_open[group] = 1'b0;
+      frame_count[group] = 0;
+      next_index[group] = 0;
+    end
+    for (int stage = 0; stage <= PRPA_DELAY; stage++) begin
+      driven_group[stage] = -1;
+      driven_cycle[stage] = 0;
+    end
+    rx_enb_n = 1'b1;
+    rx_adr = 3'd0;
+  end
+
+  // --------------------------------------------------------------------------
+  // Scoreboard
+  // --------------------------------------------------------------------------
+  function automatic int next_forwarded(int source, int index);
+    while (index < int'(frames_started[source]) && frame_length[source][index] > MAX_CLIENT)
+      index++;
+    return index;
+  endfunction
+
+  function automatic bit frame_matches(int group, int source, int index, int length);
+    if (index >= int'(frames_started[source])) return 1'b0;
+    if (int'(frame_length[source][index]) != length) return 1'b0;
+    for (int offset = 0; offset < length; offset++)
+      if (frame_buffer[group][offset] != frame_byte(source, index, offset)) return 1'b0;
+    return 1'b1;
+  endfunction
+
+  function automatic void close_frame(int group, bit error);
+    int source;
+    int expected;
+    int index;
+    int length;
+    source = source_of[group];
+    length = frame_count[group];
+    expected = next_forwarded(source, next_index[group]);
+    frame_open[group] = 1'b0;
+
+    if (error) begin
+      frames_error[group]++;
+      if (error_frame[group] >= 0) begin
+        if (expected != error_frame[group] && !lossy[group])
+          fail($sformatf("rx group %0d: frame %0d lost before the damaged frame %0d", group,
+                         expected, error_frame[group]));
+        if (length != int'(frame_length[source][error_frame[group]]))
+          fail($sformatf("rx group %0d: damaged frame %0d has %0d bytes, %0d sent", group,
+                         error_frame[group], length, frame_length[source][error_frame[group]]));
+        next_index[group] = error_frame[group] + 1;
+        error_frame[group] = -1;
+      end else if (!lossy[group]) begin
+        fail($sformatf("rx group %0d: frame after %0d has rx_err", group, expected));
+      end
+      return;
+    end
+
+    index = expected;
+    if (!frame_matches(group, source, index, length)) begin
+      index = -1;
+      if (lossy[group]) begin
+        for (int candidate = expected + 1; candidate < expected + 24; candidate++) begin
+          if (frame_matches(group, source, candidate, length)) begin
+            index = candidate;
+            break;
+          end
+        end
+      end
+      if (index < 0) begin
+        fail($sformatf("rx group %0d: %0d-byte frame is not frame %0d (%0d bytes)", group,
+                       length, expected, frame_length[source][expected]));
+        return;
+      end
+    end
+    if (error_frame[group] >= 0 && index >= error_frame[group]) begin
+      fail($sformatf("rx group %0d: frame %0d came without rx_err", group, error_frame[group]));
+      error_frame[group] = -1;
+    end
+    frames_lost[group] += index - expected;
+    frames_good[group]++;
+    bytes_good += length;
+    if (first_frame_ns < 0) first_frame_ns = $time;
+    next_index[group] = index + 1;
+    if (lossy[group] && (lossy_first[group] || (lossy_until[group] >= 0 && index > lossy_until[group]))) begin
+      lossy[group] = 1'b0;
+      lossy_first[group] = 1'b0;
+      lossy_until[group] = -1;
+    end
+  endfunction
+
+  function automatic void take_word(int group);
+    if (rx_sop) begin
+      if (frame_open[group] && !lossy[group])
+        fail($sformatf("rx group %0d: rx_sop inside a frame", group));
+      frame_open[group] = 1'b1;
+      frame_count[group] = 0;
+    end
+    if ((rx_err || rx_mod) && !rx_eop)
+      fail($sformatf("rx group %0d: rx_err or rx_mod without rx_eop", group));
+    if (!frame_open[group]) begin
+      if (!lossy[group]) fail($sformatf("rx group %0d: word outside a frame", group));
+      return;
+    end
+    if (frame_count[group] < BUFFER_BYTES - 1) begin
+      frame_buffer[group][frame_count[group]] = rx_data[15:8];
+      frame_buffer[group][frame_count[group] + 1] = rx_data[7:0];
+    end
+    frame_count[group] += (rx_eop && rx_mod) ? 1 : 2;
+    if (rx_eop) close_frame(group, rx_err);
+  endfunction
+
+  // --------------------------------------------------------------------------
+  // Per line cycle
+  // --------------------------------------------------------------------------
+  always @(posedge line_clk) begin
+    int sampled_group;
+    int sampled_cycle;
+
+    sampled_group = driven_group[PRPA_DELAY];
+    sampled_cycle = driven_cycle[PRPA_DELAY];
+    if (expect_prpa_low && rx_prpa !== 1'b0)
+      fail("rx_prpa high while the chip is in reset");
+    cycle++;
+
+    // Words of the cycle just ended
+    if (rx_val === 1'b1) begin
+      if (active_group < 0) fail("rx_val high with no port selected");
+      else take_word(active_group);
+      data_seen = 1'b1;
+    end
+
+    // End of a transfer: the chip drops rx_val after its last word
+    if (active_group >= 0) begin
+      wait_cycles++;
+      if (data_seen && rx_val !== 1'b1) begin
+        transfer_end[active_group] = cycle;
+        active_group = -1;
+      end else if (!data_seen && wait_cycles > START_TIMEOUT) begin
+        if (!lossy[active_group]) fail($sformatf("rx group %0d: selected after rx_prpa, no word came", active_group));
+        transfer_end[active_group] = cycle;
+        active_group = -1;
+      end
+    end
+
+    if (active_group < 0 && sampled_group >= 0 && rx_prpa === 1'b1 && running
+        && group_on[sampled_group] && !paused[sampled_group]
+        && sampled_cycle > transfer_end[sampled_group]) begin
+      active_group = sampled_group;
+      data_seen = 1'b0;
+      wait_cycles = 0;
+      rx_enb_n <= 1'b0;
+      rx_adr <= 3'(sampled_group);
+      driven_group[0] = -1;
+    end else if (active_group >= 0) begin
+      driven_group[0] = -1;
+    end else begin
+      rx_enb_n <= 1'b1;
+      poll_group = (poll_group + 1) % GROUPS;
+      rx_adr <= 3'(poll_group);
+      driven_group[0] = poll_group;
+    end
+    driven_cycle[0] = cycle;
+
+    for (int stage = PRPA_DELAY; stage > 0; stage--) begin
+      driven_group[stage] = driven_group[stage - 1];
+      driven_cycle[stage] = driven_cycle[stage - 1];
+    end
+  end
+
+endmodule
