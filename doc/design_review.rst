@@ -5,12 +5,19 @@ Corsham-VCAT design review
 The plan was reviewed against the requirements alone by reviewers who had no
 part in it, who worked concrete cases through it and reported only faults that
 they could show. The findings of the first review are rows R1 to R15, those of
-a second review rows S1 to S5, and faults found while writing the
-specification and the reference model rows D1 to D5. Each row gives the
-failing case, its severity, the fix now in the specification or the reason for
-none, and the test or run that covers it. Runs are named by their testbench
-run name. The status column says whether the covering check exists and has
-passed.
+a second review rows S1 to S5, the counterexamples of the two Murphi models of
+LCAS rows M1 to M8, and faults found while writing the specification and the
+reference model rows D1 to D6. Each row gives the failing case, its severity,
+the fix now in the specification or the reason for none, and the test or run
+that covers it. Runs are named by their testbench run name.
+
+The status column says whether the covering check exists and what it gave.
+The testbench runs spi, bist, workload, errors, lcas and resets exist. Of
+these only bist has passed so far, and the others have not passed yet. The
+Murphi models pass (``make model``), and so does the reference model's self
+test. The floorplan check passed on the first placement of the whole chip.
+Sign-off timing, the scan shift simulation and the hold buffer check have not
+run.
 
 Two points were left to the specification without a fix: a POS-PHY null
 address, which three address bits cannot give, and per-group prefetch on the
@@ -39,7 +46,9 @@ The review findings are listed below.
        MHz, 10 ns after the previous one. No lockup latch and no exception.
      - Shift-mode setup and hold in sign-off at every corner, scan shift
        simulation, flops-per-edge count in the scan check
-     - not yet run
+     - Flops per shift group counted by the floorplan check on the first
+       placement (5,656, 5,655, 5,655, 5,655), passed. Shift timing and
+       scan shift simulation not yet run
    * - R2
      - major
      - Scan enable from ``spi_mosi`` switched the stagger clock muxes. Falling
@@ -50,7 +59,7 @@ The review findings are listed below.
        is low.
      - Scan shift simulation going shift, capture, shift with every unloaded
        bit checked
-     - not yet written
+     - Scan shift simulation not yet written
    * - R3
      - critical
      - A CORE soft reset written over SPI cleared the CORE half of the toggle
@@ -61,7 +70,7 @@ The review findings are listed below.
        reset handshake flop reloads from its synchronized partner on release.
      - Bench run resets: one CORE reset by SPI gives exactly one pulse of the
        stated length and no write runs twice
-     - not yet written
+     - Resets exists, not passed yet
    * - R4
      - major
      - A LINE reset alone in mid-traffic with the drop FIFO write pointer at 9
@@ -73,7 +82,7 @@ The review findings are listed below.
      - Bench run resets: each domain alone and all together, in mid-traffic, at
        the minimum length, in each cycle of a crossing transfer, from a random
        start state
-     - not yet written
+     - Resets exists, not passed yet
    * - R5
      - major
      - With ``rst_n`` released while the SPI master is idle, a synchronized SPI
@@ -83,7 +92,7 @@ The review findings are listed below.
        when it falls. This reset is declared with its crossing scheme.
      - Bench runs spi and resets: the first SPI access after each reset reads
        and writes correctly
-     - not yet written
+     - Spi and resets exist, not passed yet
    * - R6
      - major
      - (a) A switch that pauses one group for 0.4 ms fills its 64-byte queue
@@ -96,7 +105,7 @@ The review findings are listed below.
      - Bench run errors: a group held off for over 0.4 ms and a member failing
        in mid-traffic, with other groups unaffected and later frames intact.
        Model self test covers (b) at multiframe resolution.
-     - reference model passes, bench not yet written
+     - Reference model passes (b). Errors exists, not passed yet
    * - R7
      - major
      - A 2,100-byte frame filled a 2,048-byte share before its end arrived.
@@ -106,17 +115,17 @@ The review findings are listed below.
        counted.
      - Bench run errors: an oversize frame followed by normal frames on the
        same group
-     - not yet written
+     - Errors exists, not passed yet
    * - R8
      - major
      - Back-to-back 2,000-byte frames with a 64-byte burst. When frame A ended
        56 bytes were free, ``tx_ptpa`` stayed low with 16 bytes of frame B
        missing, and the group sent idle frames for ever.
      - Largest frame 1,600 bytes, and ``tx_ptpa`` rule of the specification
-       (section 12.3, see also S4).
+       (specification section 12.3, see also S4).
      - Bench run workload with back-to-back longest frames in the largest
        group, ``payload_fill_pct`` at least 99%
-     - not yet written
+     - Workload exists, not passed yet
    * - R9
      - minor
      - An ``rx_prpa`` threshold of 128 bytes on a 64-byte queue never rose
@@ -125,7 +134,7 @@ The review findings are listed below.
        smaller than the queue less the words in flight.
      - Bench run workload with long frames on every group and a slow-polling
        switch
-     - not yet written
+     - Workload exists, not passed yet
    * - R10
      - minor
      - The first plan gave 22 ms to the first packet. The first whole K4 bit 2
@@ -135,7 +144,7 @@ The review findings are listed below.
        at 31.5 ms from the first K4 byte.
      - Model self test (first packet within 63 multiframes), bench run workload
        prints the time to the first accepted packet
-     - reference model passes, bench not yet written
+     - Reference model passes. Workload exists, not passed yet
    * - R11
      - major
      - SRAM inputs need 0.85 to 1.05 ns of hold at the slow corner on about
@@ -145,7 +154,7 @@ The review findings are listed below.
        mask bits of a byte lane share a register.
      - Hold buffer area script after routing, hold slack in sign-off at every
        corner
-     - not yet run
+     - Not yet run
    * - R12
      - major
      - Eight 512x64 banks stacked in one column took 2,171 um, and with the
@@ -154,16 +163,17 @@ The review findings are listed below.
      - Floorplan redrawn from the macro sizes (specification section 14.3).
      - First placement with the floorplan check of macro legality, keep-outs
        and pin sides
-     - not yet run
+     - Floorplan check passed on the first placement
    * - R13
      - minor
      - A 3.2 mm die gave 32 slots a side. The south needed 30 signals and a
        core pair with no room for I/O supply beside 23 outputs into 10 pF, and
        the core-facing east had 21 slots for 20 signals.
-     - The pad ring sets the die at 3.36 mm, with two I/O supply pads on the
-       south and on the east.
+     - The die is at least the 3.36 mm that the pad ring needs, with two I/O
+       supply pads on the south and on the east.
      - Pad map and floorplan check
-     - not yet run
+     - Floorplan check of pad sides passed on the first placement, at
+       the 3.86 mm die of the first synthesis
    * - R14
      - minor
      - No unit generated V5, J2 or N2 on the add side, so a far-end sink seeing
@@ -172,7 +182,7 @@ The review findings are listed below.
        the drop side.
      - Bench checks of BIP-2 and signal label of every member on the add bus
        (workload)
-     - not yet written
+     - Workload exists, not passed yet
    * - R15
      - minor
      - ``rst_n`` during memory BIST drops A_BIST_EN one cycle after a BIST
@@ -180,7 +190,7 @@ The review findings are listed below.
      - No fix is possible for an asynchronous reset. Memory contents after a
        reset are undefined, and BIST restarts from its first step.
      - Bench run bist: reset during BIST, then a full BIST run passes
-     - not yet written
+     - Bist passed
    * - S1
      - major
      - A member being added that arrives later than its group joins at a packet
@@ -191,7 +201,8 @@ The review findings are listed below.
        joining member has written it (specification section 9.5).
      - Model self test (later member added hitlessly), Murphi model of the LCAS
        packets, bench run lcas with a member added at more delay than its group
-     - reference model passes, Murphi model and bench not checked here
+     - reference model and Murphi models pass. Lcas exists, not passed
+       yet
    * - S2
      - major
      - A soft reset of one domain asynchronously cleared crossing FIFO flops
@@ -201,7 +212,7 @@ The review findings are listed below.
        port and clears its own half synchronously. ``rst_n`` keeps asynchronous
        assertion.
      - Bench run resets in each cycle of a crossing transfer
-     - not yet written
+     - Resets exists, not passed yet
    * - S3
      - major
      - After a LINE-only reset in mid-frame, the source resumed in the middle
@@ -211,7 +222,7 @@ The review findings are listed below.
        frame and resumes at a frame start.
      - Bench run resets with the scoreboard checking that no shortened frame
        leaves without ``rx_err``
-     - not yet written
+     - Resets exists, not passed yet
    * - S4
      - major
      - ``tx_ptpa`` taken from the smaller of the burst and the open frame's
@@ -221,7 +232,8 @@ The review findings are listed below.
        fits (specification section 12.3).
      - Bench run workload with back-to-back frames and bursts across frame
        ends, with a share-overflow check
-     - not yet written
+     - Workload exists, not passed yet. The share-overflow check is not
+       in it yet
    * - S5
      - minor
      - ``drop_spe`` was not defined for a V3 that carries data, and the
@@ -231,7 +243,78 @@ The review findings are listed below.
        data, and the framer delivers the VC-4 with J1 at row 0, column 9 (AU-4
        pointer 522).
      - Bench far end with pointer justifications in both directions
-     - not yet written
+     - Not in the bench yet, its far end makes no justifications
+   * - M1
+     - major
+     - A member that failed and recovered still held a stale SQ at the sink,
+       and its MST = OK completed the ADD of another member with the same SQ.
+     - A member that was in signal fail claims no SQ, and its MST reads FAIL,
+       until its first packet after repair has been applied (specification
+       section 9.5, rule 1).
+     - Murphi model of the control packets, lcas run case not yet written
+     - Murphi model passes. Bench case not yet written
+   * - M2
+     - major
+     - With RS-Ack toggled on every change, a recovered member produced a
+       second toggle, which the source took as the acknowledgement of its next
+       change.
+     - RS-Ack toggles only for changes of members that were not in signal fail
+       at the previous applied packet (specification section 9.5, rule 2).
+     - Murphi model of the control packets, lcas run case not yet written
+     - Murphi model passes. Bench case not yet written
+   * - M3
+     - major
+     - With rule M2, an ADD completion whose only visible change was on a
+       member that failed and recovered was never acknowledged, and the group
+       waited for ever.
+     - EOS moving between NORM members counts as a change, and the source ends
+       a wait after 15 packets without a toggle, longer than the round trip of
+       about four packets (specification sections 9.4 and 9.5, rule 3).
+     - Murphi model of the control packets, lcas run case not yet written
+     - Murphi model passes. Bench case not yet written
+   * - M4
+     - major
+     - After a timeout the source used an MST sent before the far sink had seen
+       the change, and completed an ADD on another member's status.
+     - MST received while a group waits is discarded, except in the packet that
+       carries the toggle, and every MST held is discarded at the start of a
+       wait and at a timeout (specification section 9.4).
+     - Murphi model of the control packets, lcas run case not yet written
+     - Murphi model passes. Bench case not yet written
+   * - M5
+     - major
+     - A CRC-3 loss on an idle member made it stale, so its later ADD was never
+       acknowledged.
+     - Only signal fail, never a lost packet, makes a member stale
+       (specification section 9.5, rule 5).
+     - Murphi model of the control packets, lcas run case not yet written
+     - Murphi model passes. Bench case not yet written
+   * - M6
+     - major
+     - A member going from EOS to DNU cleared the EOS flag, which toggled
+       RS-Ack without a change of the read order.
+     - NORM and EOS are compared only between two NORM or EOS words
+       (specification section 9.5, rule 4).
+     - Murphi model of the control packets, lcas run case not yet written
+     - Murphi model passes. Bench case not yet written
+   * - M7
+     - major
+     - A register access to the context SRAM in c2 overwrote a word between
+       its read and its write-back, and one in c4 met the write-back in the
+       same cycle.
+     - Context access only in c5, as a single masked slice write
+       (specification section 7.2).
+     - Murphi model of the drop slot, bench run spi (context access against
+       traffic)
+     - Murphi model passes. Spi exists, not passed yet
+   * - M8
+     - major
+     - A boundary that took a group's pending command cleared a new command
+       written in the same cycle, so the command was lost.
+     - A command written in the cycle of the boundary is kept (specification
+       section 9.4).
+     - Murphi model of the drop slot, lcas run case not yet written
+     - Murphi model passes. Bench case not yet written
    * - D1
      - major
      - At a packet boundary the reader waited for every aligned member of a
@@ -242,7 +325,7 @@ The review findings are listed below.
        A member that does not fit is never waited for, and is read as filler if
        its packets put it in the order.
      - Model self test (late member stays ADD, group unharmed), bench run lcas
-     - reference model passes, bench not yet written
+     - Reference model passes. Lcas exists, not passed yet
    * - D2
      - major
      - A packet spans 4,352 bytes, 8.5 times a member's 512-byte deskew area. A
@@ -252,14 +335,18 @@ The review findings are listed below.
        the 512 ms multiframe modulo 512.
      - Model self test (buffer index against the absolute position), bench run
        workload
-     - reference model passes, bench not yet written
+     - Reference model passes. Workload exists, not passed yet
    * - D3
      - minor
-     - The south side uses all 34 of its slots, so there is no room for a
-       filler between two adjacent supply pads.
-     - No two supply pads on the south are adjacent (specification section 2).
+     - The kit's supply pads break its rules where they abut another pad. The
+       south side uses all 34 of its slots, and at an 80 um pitch no filler
+       fits between a supply pad and its neighbour.
+     - No two supply pads sit in neighbouring slots, and a supply pad has a
+       signal pad beside it only where the pitch leaves room for a filler
+       (specification section 2). The 94 um pitch of the first placement
+       does. At 80 um the south side is still open (specification section 18).
      - Pad map and floorplan check
-     - not yet run
+     - Floorplan check passed at the 94 um pitch. Open at 80 um
    * - D4
      - minor
      - The MST of SQ *s* is sent only in packets whose MFI mod 8 is *s* div 8,
@@ -268,7 +355,7 @@ The review findings are listed below.
      - None in the design, since the format is standard. The lcas run uses SQ
        values whose MST arrives within a few packets.
      - Bench run lcas
-     - not yet written
+     - Lcas exists, not passed yet
    * - D5
      - minor
      - After HUNT, when the PRESYNC frame was an idle frame, the descrambler
@@ -278,5 +365,16 @@ The review findings are listed below.
        The workload's measurement window starts after the first delivered frame
        of every group.
      - Model self test of descrambler synchronization, bench run workload
-     - reference model passes, bench not yet written
-
+     - Reference model passes. Workload exists, not passed yet
+   * - D6
+     - major
+     - The K4 unit delivers the first received MST bit (the lowest SQ of the
+       packet's octet) as ``pkt_mst[0]``, while the LCAS controller read the
+       MST of SQ *s* from ``pkt_mst[7 - s mod 8]``. Every member would take
+       the status of another SQ of its octet, so an ADD could complete, or a
+       NORM member go to DNU, on another member's status.
+     - The specification fixes the internal order: ``pkt_mst[i]`` is the MST
+       of SQ 8 (MFI mod 8) + *i*, as ``tx_mst`` is indexed (specification
+       section 8.3). ``vcat_lcas`` must read ``pkt_mst[s mod 8]``.
+     - Bench run lcas, where the MST of any SQ shows the reversal
+     - Found by reading the RTL. Not fixed in ``vcat_lcas`` yet

@@ -51,36 +51,46 @@ board budgets are listed below.
 ================
 
 At power-up, ``rst_n`` is held low while ``core_clk`` and ``line_clk`` run,
-for at least four ``line_clk`` periods (206 ns). ``spi_cs_n`` is held high
-during reset. After ``rst_n`` rises, the first SPI frame is executed normally,
-and the chip is unprovisioned: every member sends signal label 000, and no
-group carries traffic.
+for at least three ``line_clk`` periods (155 ns). ``spi_cs_n`` is held high
+and ``spi_clk`` idle while ``rst_n`` rises. The first SPI frame after that is
+executed normally, and the chip is unprovisioned: every member sends signal
+label 000, and no group carries traffic.
 
-The CORE and LINE domains can each be reset alone through ``SOFT_RESET``.
-A CORE reset returns every register to its reset value, so the chip must be
-provisioned again afterwards. A LINE reset keeps the configuration. In both
-cases the POS-PHY ports stay blocked until the crossing FIFOs are out of
-reset, open frames are discarded, and traffic resumes at frame boundaries.
+The CORE and LINE domains can each be reset alone through ``SOFT_RESET``, for
+64 ``core_clk`` cycles. A CORE reset returns every register to its reset
+value, so the chip must be provisioned again afterwards, and an SPI access
+that overlaps it is lost. A LINE reset keeps the configuration. In both cases
+the POS-PHY ports stay blocked until the crossing FIFOs are out of reset, open
+frames are discarded or closed with ``rx_err``, and traffic resumes at frame
+boundaries.
 
 4 Bring-up
 ==========
 
-A typical bring-up takes the steps below.
+A typical bring-up takes the steps below. The registers are described in the
+interface description (section 4).
 
 1. Release ``rst_n`` with the clocks running and read ``CHIP_ID`` (0x5643).
 2. Run memory BIST (section 6) before any member is provisioned.
-3. Provision the groups (enable, LCAS mode) and members (group, SQ for fixed
-   groups, source and sink enable) in the LCAS register ranges.
+3. Provision the groups in ``GROUP_CONFIG`` (enable, LCAS mode, GID) and the
+   members in ``MEMBER_CONFIG`` (group, SQ for fixed groups, source and sink
+   enable).
 4. Wait for every member to align. The first K4 packet of a member arrives
-   within 31.5 ms of its first K4 byte, and its alarms clear.
+   within 31.5 ms of its first K4 byte, and its receive alarms clear.
 5. Let the switch start polling ``tx_ptpa`` and ``rx_prpa``.
-6. For LCAS groups, issue add commands. A member joins once the far end has
-   reported its MST as OK, which takes up to 8 packets (128 ms) after the far
-   end has aligned.
+6. For LCAS groups, write add commands to ``MEMBER_COMMAND``, one at a time
+   per group. A member joins once the far end has reported its MST as OK,
+   which takes up to 8 packets (128 ms) after the far end has aligned.
 
 A fixed group carries traffic as soon as all its members have aligned. The
 first client frame of a group after its sink reaches SYNC may be delivered
-with ``rx_err``.
+with ``rx_err``. The switch must keep each transmit burst to 32 words, and
+select a group only on a ``tx_ptpa`` sample taken after its previous
+selection of that group. Frames under 64 or over 1,600 bytes are dropped and
+counted.
+
+The context SRAM (0x1000 to 0x10FF) is for diagnosis. A member's context word
+is written only while the member's sink is disabled.
 
 5 Scan
 ======
@@ -121,10 +131,11 @@ runs at 25 MHz and all groups are clocked together.
 6 Memory BIST
 =============
 
-Memory BIST tests all 14 macros with a March C- run in func mode. Writing 1 to
-``BIST_CONTROL`` starts it, and ``BIST_STATUS`` shows running, done and fail.
-``BIST_FAIL_MAP`` gives one bit per macro: 0 the context SRAM, 1 to 8 the
-deskew banks, 9 to 12 the source buffers and 13 the sink FIFO. BIST takes
-every macro, so traffic during BIST is lost, and a reset during BIST stops it.
-The next start runs from the first step. SRAM contents are undefined after
-BIST.
+Memory BIST tests all 14 macros with a March C- run in func mode, on a solid
+and then a column-striped background, in 10,240 ``core_clk`` cycles (about
+87 us). Writing 1 to ``BIST_CONTROL`` starts it, and ``BIST_STATUS`` shows
+running, done and fail. ``BIST_FAIL_MAP`` gives one bit per macro: 0 to 7 the
+deskew banks, 8 to 11 the source buffers, 12 the context SRAM and 13 the sink
+FIFO. BIST takes every macro, so traffic during BIST is lost, and a reset
+during BIST stops it. The next start runs from the first step. SRAM contents
+are undefined after BIST, so the chip is provisioned after it.

@@ -5,212 +5,61 @@ Corsham-VCAT interface description
 1 Ports
 =======
 
-The chip has 80 signal ports. All telecom and POS-PHY ports are sampled and
-launched on the rising edge of ``line_clk``, and the SPI ports on the edges of
-``spi_clk`` given in section 3. Every port is listed below.
+The chip has 80 signal ports. The telecom and POS-PHY ports are sampled and
+launched on the rising edge of ``line_clk``, and the SPI ports on the rising
+edge of ``spi_clk``. Every input is registered in the first flop after its pad,
+and every output comes straight from a flop. The ports are listed below in pad
+order within each side (specification, section 2).
 
-.. list-table::
-   :header-rows: 1
-   :widths: 18 6 6 10 10 50
-
-   * - Port
-     - Dir
-     - Width
-     - Clock
-     - Side
-     - Function
-   * - ``core_clk``
-     - in
-     - 1
-     -
-     - north
-     - CORE clock, 118 MHz. Scan clock in the test modes.
-   * - ``line_clk``
-     - in
-     - 1
-     -
-     - north
-     - Line clock from the framer, 19.44 MHz.
-   * - ``rst_n``
-     - in
-     - 1
-     - async
-     - north
-     - Chip reset, active low.
-   * - ``test_mode``
-     - in
-     - 1
-     - static
-     - north
-     - 1 selects the scan modes.
-   * - ``drop_data[7:0]``
-     - in
-     - 8
-     - line
-     - west
-     - Drop byte.
-   * - ``drop_spe``
-     - in
-     - 1
-     - line
-     - west
-     - High on every VC-12 byte.
-   * - ``drop_v5``
-     - in
-     - 1
-     - line
-     - west
-     - High on a member's V5 byte.
-   * - ``drop_c1j1``
-     - in
-     - 1
-     - line
-     - west
-     - High for one cycle at row 0, column 0 of the drop frame.
-   * - ``add_data[7:0]``
-     - out
-     - 8
-     - line
-     - west
-     - Add byte.
-   * - ``add_v5``
-     - out
-     - 1
-     - line
-     - west
-     - High on the V5 byte of every member.
-   * - ``add_spe``
-     - in
-     - 1
-     - line
-     - west
-     - High on every VC-12 position of the add frame, checked only.
-   * - ``add_c1j1``
-     - in
-     - 1
-     - line
-     - west
-     - High for one cycle at row 0, column 0 of the add frame.
-   * - ``tx_enb_n``
-     - in
-     - 1
-     - line
-     - east
-     - Transmit enable, low while the switch transfers a word.
-   * - ``tx_data[15:0]``
-     - in
-     - 16
-     - line
-     - east
-     - Transmit word, first byte on bits 15:8. Scan inputs on bits 7:0.
-   * - ``tx_mod``
-     - in
-     - 1
-     - line
-     - east
-     - With ``tx_eop``: only ``tx_data[15:8]`` is valid.
-   * - ``tx_sop``
-     - in
-     - 1
-     - line
-     - east
-     - First word of a frame.
-   * - ``tx_eop``
-     - in
-     - 1
-     - line
-     - east
-     - Last word of a frame.
-   * - ``tx_adr[2:0]``
-     - in
-     - 3
-     - line
-     - south
-     - Transmit group address, for polling and selection.
-   * - ``tx_ptpa``
-     - out
-     - 1
-     - line
-     - south
-     - Transmit space available for the polled group.
-   * - ``rx_enb_n``
-     - in
-     - 1
-     - line
-     - south
-     - Receive enable, low while the switch accepts words.
-   * - ``rx_adr[2:0]``
-     - in
-     - 3
-     - line
-     - south
-     - Receive group address, for polling and selection.
-   * - ``rx_data[15:0]``
-     - out
-     - 16
-     - line
-     - south
-     - Receive word, first byte on bits 15:8. Scan outputs on bits 7:0.
-   * - ``rx_mod``
-     - out
-     - 1
-     - line
-     - south
-     - With ``rx_eop``: only ``rx_data[15:8]`` is valid.
-   * - ``rx_sop``
-     - out
-     - 1
-     - line
-     - south
-     - First word of a frame.
-   * - ``rx_eop``
-     - out
-     - 1
-     - line
-     - south
-     - Last word of a frame.
-   * - ``rx_err``
-     - out
-     - 1
-     - line
-     - south
-     - With ``rx_eop``: the frame is in error.
-   * - ``rx_val``
-     - out
-     - 1
-     - line
-     - south
-     - Receive outputs are valid.
-   * - ``rx_prpa``
-     - out
-     - 1
-     - line
-     - south
-     - Receive data available for the polled group.
-   * - ``spi_clk``
-     - in
-     - 1
-     -
-     - north
-     - SPI clock, up to 10 MHz, only inside frames.
-   * - ``spi_cs_n``
-     - in
-     - 1
-     - spi
-     - north
-     - SPI frame, active low. High clears the frame logic.
-   * - ``spi_mosi``
-     - in
-     - 1
-     - spi
-     - north
-     - SPI data in. Scan enable in the test modes.
-   * - ``spi_miso``
-     - out
-     - 1
-     - spi
-     - north
-     - SPI data out, low outside read data.
+===================  ===  =====  ======  =====  ============================================
+Port                 Dir  Width  Clock   Side   Function
+===================  ===  =====  ======  =====  ============================================
+``drop_data[7:0]``   in   8      line    west   drop byte
+``drop_spe``         in   1      line    west   high on every VC-12 byte of the drop bus
+``drop_v5``          in   1      line    west   high on a member's V5 byte
+``drop_c1j1``        in   1      line    west   high for one cycle at row 0, column 0
+``add_spe``          in   1      line    west   high on every VC-12 position of the add
+                                                frame, checked only
+``add_c1j1``         in   1      line    west   high for one cycle at row 0, column 0 of
+                                                the add frame
+``add_v5``           out  1      line    west   high on the V5 byte of every member
+``add_data[7:0]``    out  8      line    west   add byte
+``spi_clk``          in   1      clock   north  SPI clock, up to 10 MHz, only inside frames
+``spi_cs_n``         in   1      spi     north  SPI frame, active low, high clears the
+                                                frame logic
+``spi_mosi``         in   1      spi     north  SPI data in, scan enable in the test modes
+``spi_miso``         out  1      spi     north  SPI data out, low outside read data
+``rst_n``            in   1      async   north  chip reset, active low
+``test_mode``        in   1      static  north  1 selects the scan modes
+``core_clk``         in   1      clock   north  CORE clock, 118 MHz, scan clock in the test
+                                                modes
+``line_clk``         in   1      clock   north  line clock from the framer, 19.44 MHz
+``rx_enb_n``         in   1      line    south  receive enable, low while the switch takes
+                                                words
+``rx_adr[2:0]``      in   3      line    south  receive group address, polling and
+                                                selection
+``rx_data[15:0]``    out  16     line    south  receive word, first byte on 15:8, scan
+                                                outputs on 7:0 in the test modes
+``rx_mod``           out  1      line    south  with ``rx_eop``, only ``rx_data[15:8]`` is
+                                                valid
+``rx_sop``           out  1      line    south  first word of a frame
+``rx_eop``           out  1      line    south  last word of a frame
+``rx_err``           out  1      line    south  with ``rx_eop``, the frame is in error
+``rx_val``           out  1      line    south  receive outputs are valid
+``rx_prpa``          out  1      line    south  receive data available for the polled group
+``tx_adr[2:0]``      in   3      line    south  transmit group address, polling and
+                                                selection
+``tx_ptpa``          out  1      line    south  transmit space available for the polled
+                                                group
+``tx_enb_n``         in   1      line    east   transmit enable, low while the switch sends
+                                                words
+``tx_sop``           in   1      line    east   first word of a frame
+``tx_eop``           in   1      line    east   last word of a frame
+``tx_mod``           in   1      line    east   with ``tx_eop``, only ``tx_data[15:8]`` is
+                                                valid
+``tx_data[15:0]``    in   16     line    east   transmit word, first byte on 15:8, scan
+                                                inputs on 7:0 in the test modes
+===================  ===  =====  ======  =====  ============================================
 
 2 Bus protocols
 ===============
@@ -219,49 +68,55 @@ launched on the rising edge of ``line_clk``, and the SPI ports on the edges of
 -----------------
 
 The drop and add buses follow the frame structure of the specification
-(section 6). On the add side the chip drives ``add_data`` and ``add_v5`` for
-position *p* exactly ``ADD_LATENCY`` cycles after the cycle in which
-``add_c1j1`` is high at position 0, so position *p* appears ``ADD_LATENCY`` +
-*p* cycles after that cycle. Positions that are not VC-12 bytes carry 0, and
-``add_v5`` is high once per member and 500 us multiframe, on the first VC-12
-byte of TU frame 1.
+(section 6). The drop bus is described there. On the add side, if
+``add_c1j1`` is high in cycle *n*, the chip drives ``add_data`` and ``add_v5``
+for position *p* in cycle *n* + *p* + 3. Positions that are not VC-12 bytes
+carry 0, and ``add_v5`` is high once per member and 500 us multiframe, on the
+first VC-12 byte of TU frame 1. Output starts at the first ``add_c1j1`` after
+reset for which the add path is ready. After a slip, or while the add path is
+not running, ``add_data`` and ``add_v5`` are low until the next frame start.
 
 2.2 POS-PHY transmit
 --------------------
 
 The switch polls a group by driving its address on ``tx_adr``. ``tx_ptpa`` in
-cycle *n* + 1 gives the status of the group whose address was on ``tx_adr`` in
-cycle *n*. An address of ``NUM_GROUPS`` or more reads as not available.
+the cycle after edge *k* gives the status of the group whose address was
+sampled at edge *k*. ``tx_ptpa`` is low for an address of ``NUM_GROUPS`` or
+more and while either domain is in reset.
 
-The switch selects a group with the address on ``tx_adr`` in the first cycle
-in which ``tx_enb_n`` is low after being high. It then transfers one word in
-every cycle with ``tx_enb_n`` low, and may poll other addresses meanwhile.
-After it has seen ``tx_ptpa`` high for a group, the switch may send at most
-``TX_BURST`` bytes to it in one selection. A burst may end one frame and start
-the next.
+The switch selects a group at the first edge at which ``tx_enb_n`` is low
+after being high, with the address on ``tx_adr`` at that edge. The word on
+``tx_data`` at that edge is the first of the transfer, and one more word is
+taken at every following edge with ``tx_enb_n`` low. The switch may poll other
+addresses meanwhile. It may select a group only on a ``tx_ptpa`` sample high
+that was taken after its previous selection of the group, and may then send at
+most 32 words (64 bytes). A burst may end one frame and start the next. Words
+for an address of ``NUM_GROUPS`` or more are discarded. After a reset the
+port takes words only after it has seen ``tx_enb_n`` high and then low.
 
 ``tx_sop`` marks the first word of a frame and ``tx_eop`` the last, with
-``tx_mod`` high when only its first byte is valid. A frame longer than 1,600
-bytes is dropped as it arrives and counted. Words for an address of
-``NUM_GROUPS`` or more are discarded.
+``tx_mod`` high when only its first byte is valid. The frames that the chip
+refuses are listed in the specification (section 11.3).
 
 2.3 POS-PHY receive
 -------------------
 
-The switch polls with ``rx_adr``, and ``rx_prpa`` in cycle *n* + 1 gives the
-status of the group whose address was on ``rx_adr`` in cycle *n*. The switch
-selects a group with the address on ``rx_adr`` in the first cycle in which
-``rx_enb_n`` is low after being high. From the next cycle the chip drives one
-word with ``rx_val`` high for every cycle with ``rx_enb_n`` low, up to
-``RX_BURST`` words or the end of a frame, and then drives ``rx_val`` low until
-the next selection. ``rx_err`` is high only with ``rx_eop``. A frame ends with
-``rx_err`` for a pFCS error, an oversize frame, a full queue or a reset that
-interrupted it.
+The switch polls with ``rx_adr``. ``rx_prpa`` is registered and gives the
+status of the group whose address was sampled at the previous edge. The
+switch selects a group at the first edge at which ``rx_enb_n`` is low after
+being high, with the address on ``rx_adr`` at that edge. The chip drives the
+first word with ``rx_val`` high in the next cycle, and one more word after
+every following edge with ``rx_enb_n`` low. A transfer ends after 8 words or
+with ``rx_eop``, and ``rx_val`` then stays low until the next selection.
+``rx_err`` is high only with ``rx_eop``. A frame ends with ``rx_err`` for a
+pFCS error, filler from a failed member, an oversize frame, a full queue or a
+reset that interrupted it.
 
 2.4 Requests that meet
 ----------------------
 
-The outcomes where two requests meet on one resource are listed below.
+The outcomes where two requests meet on one address or resource are listed
+below.
 
 .. list-table::
    :header-rows: 1
@@ -269,70 +124,83 @@ The outcomes where two requests meet on one resource are listed below.
 
    * - Case
      - Outcome
-   * - SPI access to the context SRAM against traffic
+   * - Register access to the context SRAM against traffic
      - The access is served in slot cycle c5, between one slot's write-back
-       and the next slot's read, so traffic never loses an update and the
-       member's next slot sees the written slice. The four slices of a word
-       are separate accesses, so a context word is written only while its
-       member's sink is disabled. A read of a running member returns each
-       slice as it stood in its own c5.
-   * - LCAS command against member failure at one packet boundary
-     - MST changes are applied first, then at most one change of the
-       sequence, then new add commands (specification section 9.4). A remove
-       command for a failing member removes it. An add command for a failing
-       member leaves it in ADD until its MST is OK.
+       and the next slot's read, so traffic never loses an update, and a write
+       is a single masked slice write that the member's next slot sees. A
+       member whose sink is disabled is not tracked, so its context word is
+       stable, and software writes a context word only then. A read of a
+       tracked member returns each slice as it stood in its own c5.
+   * - LCAS command against a packet boundary in the same cycle
+     - The command is kept. A command meeting the boundary that takes the
+       previous one of its group becomes the new pending command.
+   * - LCAS command against member failure
+     - The command is checked against the state before the boundary. A
+       remove of a failing member proceeds like any other. An add of a failing
+       member leaves it in ADD until its MST is OK. A member that fails while
+       its group waits for RS-Ack keeps its state until the wait ends, because
+       MST is not used during the wait (specification, section 9.4).
    * - Two LCAS commands for one group
-     - A removal goes before an addition, and only one change of the sequence
-       is made per RS-Ack round. The others wait in command order.
+     - The group holds one pending command. A second command, written while
+       the first is pending, is rejected and sets the group's sticky rejected
+       bit. The pending ADD member of a group finishes before the next add is
+       taken, and a pending remove is taken even then.
+   * - Configuration write against a running member
+     - An enable write to a member whose LCAS source is not idle, or a group
+       or SQ change of a member that is still in a table, is rejected and sets
+       the group's rejected bit (section 4.7).
    * - ``rst_n`` or a soft reset against a POS-PHY transfer
-     - No port accepts a transfer while the logic behind it is in reset:
-       ``tx_ptpa``, ``rx_prpa`` and ``rx_val`` are low. The open transmit
-       frame and every transmit word until the next ``tx_sop`` of the group
-       are discarded. The receive side discards the rest of an interrupted
-       frame and resumes at a frame start.
-   * - A reset against an SPI frame
-     - An access whose frame overlaps ``rst_n`` low, or a reset of the CORE,
-       is not executed, and a read returns an undefined value. The next frame
-       that starts after the reset ends is executed normally.
+     - No port accepts a transfer while the logic behind it is in reset.
+       ``tx_ptpa`` and ``rx_prpa`` are low. The open transmit frame of every
+       group is discarded and counted as aborted, and the port takes words
+       again only after ``tx_enb_n`` high then low. A reset of the CORE closes
+       every receive frame open at the switch with one word carrying
+       ``rx_eop`` and ``rx_err``. After a LINE reset the CORE drops the rest
+       of each open receive frame and resumes at a frame start.
+   * - ``rst_n`` or a CORE reset against an SPI frame
+     - An access that overlaps the reset is lost, and a read in that window
+       returns 0. The next frame that starts after the reset ends is executed
+       normally.
    * - SPI access right after ``SOFT_RESET``
-     - A frame reaches the CORE at the earliest 24 bits (2.4 us) after it
-       starts, longer than either soft reset pulse, so a frame that starts
+     - A frame reaches the CORE 24 bits (2.4 us at 10 MHz) after it starts at
+       the earliest, longer than either soft reset, so a frame that starts
        right after the writing frame ends is executed normally.
+   * - Write that clears a sticky bit in the cycle of its event
+     - The event wins, and the bit stays set.
+   * - Write that clears a counter in the cycle of a count
+     - The counter reads 0 afterwards.
    * - Memory BIST against traffic
      - BIST takes every macro. It is started only before members are
        provisioned or after a CORE reset, and traffic during BIST is lost.
    * - Start of BIST while BIST runs
-     - Ignored.
+     - Ignored. A reset during BIST stops it, and the next start runs from
+       the first step.
 
 3 SPI
 =====
 
-The SPI slave uses mode 0: ``spi_mosi`` is sampled on the rising edge of
-``spi_clk`` and ``spi_miso`` changes on the falling edge, most significant bit
-first, with ``spi_cs_n`` low for the whole frame. Frames are listed below.
+The SPI slave uses mode 0 with one change: ``spi_mosi`` and ``spi_cs_n`` are
+sampled on the rising edge of ``spi_clk``, and ``spi_miso`` changes after the
+rising edge, so that it is valid 50 ns after that edge and is sampled by the
+master on the next one. Data is sent most significant bit first, with
+``spi_cs_n`` low for the whole frame. ``spi_miso`` is low outside read data.
+The frames are listed below.
 
-.. list-table::
-   :header-rows: 1
-   :widths: 15 15 70
-
-   * - Access
-     - Bits
-     - Frame
-   * - Write
-     - 40
-     - 0x02, address[15:0], data[15:0]
-   * - Read
-     - 48
-     - 0x03, address[15:0], 8 dummy bits, then the chip shifts data[15:0]
-       out on ``spi_miso``
+========  ====  =============================================================
+Access    Bits  Frame
+========  ====  =============================================================
+Write     40    0x02, address[15:0], data[15:0]
+Read      48    0x03, address[15:0], 8 dummy bits, then the chip shifts
+                data[15:0] out on ``spi_miso``
+========  ====  =============================================================
 
 A frame with another command, or one that ends early, is ignored.
 ``spi_cs_n`` must be high for at least one ``spi_clk`` period between frames.
-The access is handed to the CORE register file by a toggle handshake. A slave
-answers within 16 ``core_clk`` cycles, and an access that no slave answers
-within 32 cycles completes with read data 0xDEAD. With the handshake
-synchronizers this stays well inside the 8 dummy bits of a read, 800 ns or 94
-``core_clk`` cycles at 10 MHz.
+The access is handed to the CORE register file by a toggle handshake. A unit
+answers within 16 ``core_clk`` cycles. An access that no unit answers within
+32 cycles completes with read data 0xDEAD, and a read that is still open at
+the last dummy bit returns 0xDEAD. The 8 dummy bits last 800 ns, or 94
+``core_clk`` cycles, at 10 MHz.
 
 4 Registers
 ===========
@@ -341,150 +209,241 @@ synchronizers this stays well inside the 8 dummy bits of a read, 800 ns or 94
 ---------------
 
 Registers are 16 bits wide at word addresses. The ranges are listed below. A
-read of an unused address inside a range returns 0, and a write to it is
-ignored.
+read of an unused address inside a range, or of a bit not listed, returns 0,
+and a write to it is ignored. An address outside every range reads 0xDEAD,
+and so do the addresses of the LCAS range above the last member and the last
+group.
 
-.. list-table::
-   :header-rows: 1
-   :widths: 25 25 50
+=====================  ==========================================  ==========================================
+Range                  Units                                       Content
+=====================  ==========================================  ==========================================
+0x0000 to 0x003F       ``vcat_regs``                               global registers (section 4.2)
+0x0040 to 0x007F       ``vcat_mbist``                              memory BIST (section 4.3)
+0x0080 to 0x00FF       ``vcat_line_if``, ``vcat_k4``               line alarms and error monitor (section 4.4)
+0x0100 + 16 *g*        ``vcat_gfp_source``, ``vcat_posphy_tx``     group *g* source (section 4.5)
+0x0200 + 16 *g*        ``vcat_deskew``, ``vcat_gfp_sink``          group *g* sink (section 4.6)
+0x0400 + 8 *m*         ``vcat_lcas``                               member *m* configuration, LCAS status
+                                                                   and command (section 4.7)
+0x0780 + 8 *g*         ``vcat_lcas``                               group *g* configuration and LCAS status
+                                                                   (section 4.7)
+0x0800 + 16 *m*        ``vcat_k4``                                 member *m* receive status and alarms
+                                                                   (section 4.8)
+0x1000 + 4 *m* + *k*   ``vcat_k4``                                 context word *m*, slice *k* (section 4.9)
+=====================  ==========================================  ==========================================
 
-   * - Range
-     - Unit
-     - Content
-   * - 0x0000 to 0x003F
-     - ``vcat_regs``
-     - global registers (section 4.2)
-   * - 0x0040 to 0x007F
-     - ``vcat_mbist``
-     - memory BIST (section 4.3)
-   * - 0x0080 to 0x00FF
-     - ``vcat_line_if``, ``vcat_k4``
-     - line and K4 global registers
-   * - 0x0100 + 16 *g*
-     - ``vcat_gfp_source``, ``vcat_posphy_tx``
-     - group *g* source: counters of frames in, frames sent, oversize drops
-       and idle frames, free space, source state
-   * - 0x0200 + 16 *g*
-     - ``vcat_deskew``, ``vcat_gfp_sink``, ``vcat_posphy_rx``
-     - group *g* sink: counters of frames, cHEC, tHEC and pFCS errors,
-       dropped and oversize frames and queue overflows, sink state
-   * - 0x0400 + 16 *m*
-     - ``vcat_lcas``
-     - member *m* configuration (group, fixed SQ, source and sink enable),
-       status and LCAS command
-   * - 0x0780 + 8 *g*
-     - ``vcat_lcas``
-     - group *g* configuration (enable, LCAS mode)
-   * - 0x0800 + 16 *m*
-     - ``vcat_k4``
-     - member *m* receive status, alarms, BIP-2 and CRC-3 counters
-   * - 0x1000 + 4 *m* + *k*
-     - ``vcat_k4``
-     - context SRAM word *m*, slice *k* (*k* = 0 is bits 15:0), read and
-       write
+The access types are listed below.
+
+======  ===================================================================
+Access  Meaning
+======  ===================================================================
+RO      read only, writes ignored
+RW      read and write
+WO      write only, reads 0
+W1C     read, and a write of 1 clears the bit, unless its event or
+        condition is present in the same cycle
+WC      read, and any write clears the whole register
+======  ===================================================================
+
+Counters count up by one per event, wrap at 16 bits unless stated otherwise,
+and are cleared only by a reset of the CORE.
 
 4.2 Global registers
 --------------------
 
-The global registers are listed below. Every bit not listed reads 0.
+The global registers are listed below.
 
-.. list-table::
-   :header-rows: 1
-   :widths: 10 18 8 8 10 46
-
-   * - Address
-     - Name
-     - Bits
-     - Access
-     - Reset
-     - Function
-   * - 0x0000
-     - ``CHIP_ID``
-     - 15:0
-     - RO
-     - 0x5643
-     - Chip identifier.
-   * - 0x0001
-     - ``REVISION``
-     - 15:0
-     - RO
-     - 0x0001
-     - Design revision.
-   * - 0x0002
-     - ``SOFT_RESET``
-     - 0
-     - WO
-     - 0
-     - 1 resets the CORE domain alone for 64 ``core_clk`` cycles. Reads 0.
-   * - 0x0002
-     - ``SOFT_RESET``
-     - 1
-     - WO
-     - 0
-     - 1 resets the LINE domain alone for 160 ``core_clk`` cycles. Reads 0.
-   * - 0x0003
-     - ``GLOBAL_STATUS``
-     - 0
-     - RO
-     - 0
-     - ``add_spe`` did not match the add frame, sticky.
-   * - 0x0004
-     - ``STATUS_CLEAR``
-     - 0
-     - W1C
-     - 0
-     - Writing 1 clears bit 0 of ``GLOBAL_STATUS``.
+=======  ==============  =====  ======  ======  ===============================================
+Address  Name            Bits   Access  Reset   Function
+=======  ==============  =====  ======  ======  ===============================================
+0x0000   ``CHIP_ID``     15:0   RO      0x5643  chip identifier
+0x0001   ``REVISION``    15:0   RO      0x0001  design revision
+0x0002   ``SOFT_RESET``  0      WO      0       1 resets the CORE alone for 64 ``core_clk``
+                                                cycles
+0x0002   ``SOFT_RESET``  1      WO      0       1 resets the LINE alone for 64 ``core_clk``
+                                                cycles
+0x0003   ``SCRATCH``     15:0   RW      0x0000  free for software
+=======  ==============  =====  ======  ======  ===============================================
 
 4.3 Memory BIST registers
 -------------------------
 
 The memory BIST registers are listed below.
 
-.. list-table::
-   :header-rows: 1
-   :widths: 10 18 8 8 10 46
+=======  =================  =====  ======  ======  ===============================================
+Address  Name               Bits   Access  Reset   Function
+=======  =================  =====  ======  ======  ===============================================
+0x0040   ``BIST_CONTROL``   0      WO      0       1 starts a March C- run over all 14 macros,
+                                                   ignored while a run is going on
+0x0041   ``BIST_STATUS``    0      RO      0       running
+0x0041   ``BIST_STATUS``    1      RO      0       done, set at the end of a run, cleared by a
+                                                   start
+0x0041   ``BIST_STATUS``    2      RO      0       fail, at least one macro failed in the last
+                                                   run
+0x0042   ``BIST_FAIL_MAP``  13:0   RO      0       one bit per macro: 0 to 7 deskew banks 0 to 7,
+                                                   8 to 11 source buffers 0 to 3, 12 context
+                                                   SRAM, 13 sink FIFO
+=======  =================  =====  ======  ======  ===============================================
 
-   * - Address
-     - Name
-     - Bits
-     - Access
-     - Reset
-     - Function
-   * - 0x0040
-     - ``BIST_CONTROL``
-     - 0
-     - W
-     - 0
-     - Writing 1 starts a March C- run over all 14 macros. Self clearing.
-   * - 0x0041
-     - ``BIST_STATUS``
-     - 0
-     - RO
-     - 0
-     - Running.
-   * - 0x0041
-     - ``BIST_STATUS``
-     - 1
-     - RO
-     - 0
-     - Done. Set at the end of a run, cleared by a start.
-   * - 0x0041
-     - ``BIST_STATUS``
-     - 2
-     - RO
-     - 0
-     - Fail. At least one macro failed in the last run.
-   * - 0x0042
-     - ``BIST_FAIL_MAP``
-     - 13:0
-     - RO
-     - 0
-     - One bit per macro: 0 context SRAM, 1 to 8 deskew banks 0 to 7, 9 to
-       12 source buffers 0 to 3, 13 sink FIFO.
+4.4 Line alarms and error monitor
+---------------------------------
 
-4.4 Unit registers
+The line registers and the error monitor of one member are listed below. The
+monitored counts saturate at 0xFFFF.
+
+=======  ====================  =====  ======  ======  ============================================
+Address  Name                  Bits   Access  Reset   Function
+=======  ====================  =====  ======  ======  ============================================
+0x0080   ``LINE_ALARMS``       0      W1C     0       drop frame error: ``drop_c1j1`` off the
+                                                      frame count or missing
+0x0080   ``LINE_ALARMS``       1      W1C     0       drop FIFO overflow
+0x0080   ``LINE_ALARMS``       2      W1C     0       add frame error: ``add_c1j1`` off the frame
+                                                      count or missing
+0x0080   ``LINE_ALARMS``       3      W1C     0       ``add_spe`` differs from the add frame
+0x0080   ``LINE_ALARMS``       4      W1C     0       add slip
+0x0081   ``LINE_STATUS``       0      RO      0       drop bus framed
+0x0081   ``LINE_STATUS``       1      RO      0       add output running
+0x00C0   ``MONITOR_MEMBER``    5:0    RW      0       member whose errors are counted
+0x00C1   ``MONITOR_BIP``       15:0   WC      0       BIP-2 block errors of the monitored member
+0x00C2   ``MONITOR_CRC``       15:0   WC      0       CRC-3 errors of the monitored member
+=======  ====================  =====  ======  ======  ============================================
+
+4.5 Group source registers
+--------------------------
+
+Each group *g* has the source registers below at 0x0100 + 16 *g* + offset.
+Addresses of groups at or above ``NUM_GROUPS`` read 0.
+
+======  ===================  =====  ======  ======  ============================================
+Offset  Name                 Bits   Access  Reset   Function
+======  ===================  =====  ======  ======  ============================================
+0       ``FRAMES_IN``        15:0   RO      0       frames stored complete
+1       ``FRAMES_SENT``      15:0   RO      0       frames sent
+2       ``IDLE_FRAMES``      15:0   RO      0       idle frames sent
+3       ``OVERSIZE_DROPS``   15:0   RO      0       frames over 1,600 bytes dropped
+4       ``UNDERSIZE_DROPS``  15:0   RO      0       frames under 64 bytes dropped
+5       ``ABORTED``          15:0   RO      0       open frames discarded (``tx_sop`` inside a
+                                                    frame, reset, no space)
+6       ``FREE_BYTES``       15:0   RO      share   free bytes in the share, 8 per word
+7       ``SOURCE_STATE``     0      RO      0       input frame open
+7       ``SOURCE_STATE``     1      RO      0       stored frame waiting
+7       ``SOURCE_STATE``     2      RO      0       frame being sent
+7       ``SOURCE_STATE``     3      RO      0       burst space, the condition of ``tx_ptpa``
+7       ``SOURCE_STATE``     4      W1C     0       share overflow seen
+======  ===================  =====  ======  ======  ============================================
+
+The reset value of ``FREE_BYTES`` is the share, 2,048 at eight groups.
+
+4.6 Group sink registers
+------------------------
+
+Each group *g* has the sink registers below at 0x0200 + 16 *g* + offset. The
+counters step as the specification lists (section 11.5).
+
+======  ===============  =====  ======  ======  ============================================
+Offset  Name             Bits   Access  Reset   Function
+======  ===============  =====  ======  ======  ============================================
+0       ``SINK_STATE``   1:0    RO      0       delineation: 0 HUNT, 1 PRESYNC, 2 SYNC
+0       ``SINK_STATE``   2      RO      0       the deskew reader is reading the group
+0       ``SINK_STATE``   8:3    RO      0       words in the group's queue
+0       ``SINK_STATE``   9      RO      0       dropping the rest of a frame
+1       ``FRAMES``       15:0   RO      0       frames queued for delivery
+2       ``HEC_ERRORS``   15:0   RO      0       cHEC errors
+3       ``FCS_ERRORS``   15:0   RO      0       frames with a pFCS error or filler
+4       ``DROPPED``      15:0   RO      0       frames discarded for PLI 1 to 8, tHEC or
+                                                type
+5       ``OVERSIZE``     15:0   RO      0       frames over 1,600 bytes
+6       ``OVERFLOWS``    15:0   RO      0       frames ended or dropped on a full queue
+7       ``IDLE_FRAMES``  15:0   RO      0       idle frames received in SYNC
+======  ===============  =====  ======  ======  ============================================
+
+4.7 LCAS registers
 ------------------
 
-The registers of the unit ranges (0x0080 to 0x0BFF) are defined with the unit
-designs and are added to this section as tables of the same form. Until then
-only the range and content of section 4.1 are fixed.
+Each member *m* has the registers below at 0x0400 + 8 *m* + offset.
+
+======  ==================  ======  ======  ======  ============================================
+Offset  Name                Bits    Access  Reset   Function
+======  ==================  ======  ======  ======  ============================================
+0       ``MEMBER_CONFIG``   2:0     RW      0       group
+0       ``MEMBER_CONFIG``   8:3     RW      0       SQ sent in a fixed group
+0       ``MEMBER_CONFIG``   9       RW      0       source enable
+0       ``MEMBER_CONFIG``   10      RW      0       sink enable
+1       ``MEMBER_STATUS``   2:0     RO      0       source state code, 0 unprovisioned
+1       ``MEMBER_STATUS``   3       RO      0       MST OK received for the member
+1       ``MEMBER_STATUS``   4       RO      0       the member carries payload at the source
+1       ``MEMBER_STATUS``   7:5     RO      0       CTRL code applied by the sink
+1       ``MEMBER_STATUS``   8       RO      0       read by the sink
+1       ``MEMBER_STATUS``   9       RO      0       waited for by the sink (``sink_wait``)
+1       ``MEMBER_STATUS``   10      RO      1       signal fail
+1       ``MEMBER_STATUS``   11      RO      0       delay fail
+2       ``MEMBER_COMMAND``  0       RW      0       write 1 (with bit 1 at 0): add. Reads 1
+                                                    while this member's add is pending
+2       ``MEMBER_COMMAND``  1       RW      0       write 1 (with bit 0 at 0): remove. Reads 1
+                                                    while this member's remove is pending
+3       ``MEMBER_SINK_SQ``  5:0     RO      0       SQ applied by the sink
+======  ==================  ======  ======  ======  ============================================
+
+A command write with both or neither of bits 0 and 1 set is ignored. The
+enable bits of ``MEMBER_CONFIG`` are written only while the member's LCAS
+source is idle. The group and SQ fields are written only for a member that is
+out of every table: both enables 0, source unprovisioned, no payload, and
+neither read nor waited for by the sink. A write that would change them
+otherwise, an enable write to a busy member and a rejected command set the
+group's rejected bit, and the rest of the write is ignored.
+
+Each group *g* has the registers below at 0x0780 + 8 *g* + offset.
+
+======  =================  ======  ======  ======  ============================================
+Offset  Name               Bits    Access  Reset   Function
+======  =================  ======  ======  ======  ============================================
+0       ``GROUP_CONFIG``   0       RW      0       group enable
+0       ``GROUP_CONFIG``   1       RW      0       LCAS mode (0 fixed)
+0       ``GROUP_CONFIG``   2       RW      0       GID sent
+1       ``GROUP_STATUS``   0       RO      0       waiting for RS-Ack
+1       ``GROUP_STATUS``   1       RO      0       last RS-Ack received
+1       ``GROUP_STATUS``   2       RO      0       RS-Ack sent
+1       ``GROUP_STATUS``   3       W1C     0       RS-Ack toggle received with no change
+                                                   outstanding
+1       ``GROUP_STATUS``   4       W1C     0       RS-Ack timeout
+1       ``GROUP_STATUS``   5       W1C     0       command or configuration write rejected
+1       ``GROUP_STATUS``   6       RO      0       command pending
+1       ``GROUP_STATUS``   7       W1C     0       unexpected CTRL received on a member
+2       ``GROUP_COUNTS``   6:0     RO      0       members carrying payload at the source
+2       ``GROUP_COUNTS``   14:8    RO      0       members read by the sink
+======  =================  ======  ======  ======  ============================================
+
+4.8 Member receive registers
+----------------------------
+
+Each member *m* has the registers below at 0x0800 + 16 *m* + offset. The
+alarms are defined in the specification (section 8.4). A sticky alarm bit
+stays set while its condition holds.
+
+======  ===================  =====  ======  ======  ============================================
+Offset  Name                 Bits   Access  Reset   Function
+======  ===================  =====  ======  ======  ============================================
+0       ``MEMBER_RX_STATE``  0      RO      1       loss of V5
+0       ``MEMBER_RX_STATE``  1      RO      1       loss of multiframe
+0       ``MEMBER_RX_STATE``  2      RO      0       signal label mismatch
+0       ``MEMBER_RX_STATE``  3      RO      0       CRC-3 failure
+0       ``MEMBER_RX_STATE``  4      RO      1       signal fail, the OR of bits 0 to 3, and 1
+                                                    while the member's sink is disabled
+1       ``MEMBER_ALARMS``    3:0    W1C     0       sticky copies of bits 3:0 of
+                                                    ``MEMBER_RX_STATE``
+1       ``MEMBER_ALARMS``    4      W1C     0       BIP-2 block error seen
+1       ``MEMBER_ALARMS``    5      W1C     0       CRC-3 error seen
+======  ===================  =====  ======  ======  ============================================
+
+The reset value of ``MEMBER_RX_STATE`` is 0x13. Because loss of V5 and loss
+of multiframe hold after reset, ``MEMBER_ALARMS`` reads 0x03 from the first
+cycle after reset until software clears it with the member aligned.
+
+4.9 Context SRAM
+----------------
+
+Context word *m* (member *m*, 0 to 62) is reached as four slices at
+0x1000 + 4 *m* + *k*, where slice *k* holds bits 16 *k* + 15 to 16 *k*. The
+slices are RW, are served in slot cycle c5 and are answered within about 10
+``core_clk`` cycles. Their contents are undefined after reset and are the
+K4 unit's own member state. Software writes them only while the member's sink
+is disabled (specification, section 7.2).

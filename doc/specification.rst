@@ -70,39 +70,44 @@ wrappers ``vcat_sram_*``, ``vcat_clock_gate``, ``vcat_clock_mux``,
 =========
 
 The chip has 100 pads: 80 signal, 5 core VDD, 5 core VSS, 5 I/O VDD and 5 I/O
-VSS. Every side has 34 slots of 80 um between its corners (section 14). The
-telecom buses are on the west, POS-PHY receive and the transmit address on the
-south, POS-PHY transmit data on the east, and SPI, clocks, reset and test on
-the north. The northeast third of the core is empty (section 14), and the pads
+VSS. Every side has 34 slots between its corners (section 14.2). The telecom
+buses are on the west, POS-PHY receive and the transmit address on the south,
+POS-PHY transmit data on the east, and SPI, clocks, reset and test on the
+north. The northeast third of the core is empty (section 14), and the pads
 that face it hold only I/O supply pads and fillers.
 
-The pads of each side are listed below in order, west and east from north to
-south, north and south from west to east. Fillers take the remaining slots.
+The pads of each side are listed below in slot order, west and east from
+south to north, north and south from west to east. Bus bits run from bit 0
+upward. Fillers take the remaining slots.
 
 =====  =====  =============================================================
 Side   Pads   Order
 =====  =====  =============================================================
-West   28     I/O VDD, ``add_c1j1``, ``add_spe``, ``add_v5``,
-              ``add_data[7:0]``, core VDD, core VSS, ``drop_c1j1``,
-              ``drop_spe``, ``drop_v5``, ``drop_data[7:0]``, core VDD,
-              core VSS, I/O VSS
-North  15     core VDD, core VSS, ``test_mode``, ``rst_n``, ``core_clk``,
-              ``spi_cs_n``, ``spi_clk``, ``spi_mosi``, ``spi_miso``,
-              core VDD, core VSS, I/O VSS, ``line_clk``, then in the
-              notch-facing part I/O VDD, I/O VSS
-South  34     ``rx_enb_n``, ``rx_adr[2:0]``, I/O VDD, ``rx_data[15:0]``,
-              ``rx_mod``, ``rx_sop``, core VDD, ``rx_eop``, ``rx_err``,
-              core VSS, ``rx_val``, ``rx_prpa``, I/O VSS, ``tx_adr[2:0]``,
-              ``tx_ptpa``
-East   23     in the notch-facing part I/O VDD, then ``tx_enb_n``,
-              ``tx_sop``, ``tx_eop``, ``tx_mod``, ``tx_data[15:8]``,
-              I/O VDD, I/O VSS, ``tx_data[7:0]``
+West   28     core VDD, core VSS, ``drop_data[0]`` to ``drop_data[7]``,
+              ``drop_spe``, ``drop_v5``, ``drop_c1j1``, I/O VDD, I/O VSS,
+              ``add_spe``, ``add_c1j1``, ``add_v5``, ``add_data[0]`` to
+              ``add_data[7]``, core VDD, core VSS
+North  14     core VDD, core VSS, ``spi_clk``, ``spi_cs_n``, ``spi_mosi``,
+              ``spi_miso``, ``rst_n``, ``test_mode``, ``core_clk``, core
+              VDD, core VSS, ``line_clk``, then in the notch-facing part
+              I/O VDD, I/O VSS
+South  34     ``rx_enb_n``, ``rx_adr[0]`` to ``rx_adr[2]``, I/O VDD,
+              ``rx_data[0]`` to ``rx_data[15]``, I/O VSS, ``rx_mod``,
+              ``rx_sop``, ``rx_eop``, ``rx_err``, core VDD, ``rx_val``, core
+              VSS, ``rx_prpa``, ``tx_adr[0]`` to ``tx_adr[2]``, ``tx_ptpa``
+East   24     ``tx_enb_n``, ``tx_sop``, ``tx_eop``, ``tx_mod``,
+              ``tx_data[0]`` to ``tx_data[7]``, I/O VDD, ``tx_data[8]`` to
+              ``tx_data[15]``, I/O VSS, then in the notch-facing part I/O
+              VDD, I/O VSS
 =====  =====  =============================================================
 
 ``line_clk`` is the north pad nearest the notch, so that the jitter
-attenuator of the next revision can sit beside it. Buses keep their bit order
-along the side, highest bit first. The pad instances are placed by the flow
-from this order, and the flow writes the resulting slot table.
+attenuator of the next revision can sit beside it. The kit's supply pads
+break its rules where they abut another pad, so two supply pads never sit in
+neighbouring slots, and a supply pad has a signal pad beside it only where the
+pitch leaves room for a filler. Inputs use ``sg13g2_IOPadIn`` and outputs
+``sg13g2_IOPadOut30mA``. The flow places the pads from this order and writes
+the resulting slot table with coordinates.
 
 3 Clocking
 ==========
@@ -190,25 +195,26 @@ The resets, their minimum lengths and what they clear are listed below.
 =================  ============================  ==================================
 Reset              Minimum length                Clears
 =================  ============================  ==================================
-``rst_n``          4 ``line_clk`` periods        every flop with a reset, in all
-                   (206 ns) with all clocks      domains, and every crossing FIFO
-                   running
+``rst_n``          3 ``line_clk`` periods        every flop with a reset, in all
+                   (155 ns) with ``core_clk``    domains, and every crossing FIFO
+                   and ``line_clk`` running
 CORE soft reset    64 ``core_clk`` cycles        every CORE flop with a reset,
-                   (543 ns), generated           except the soft reset generator
+                   (542 ns), generated           except the soft reset generator
                                                  and the SPI handshake partner
-LINE soft reset    160 ``core_clk`` cycles       every LINE flop with a reset
-                   (1.356 us, over 26
-                   ``line_clk`` periods),
-                   generated
+LINE soft reset    64 ``core_clk`` cycles        every LINE flop with a reset
+                   (542 ns, 10.5 ``line_clk``
+                   periods), generated
 SPI frame reset    ``spi_cs_n`` high for one     SPI shift register, bit counter
                    ``spi_clk`` period (100 ns)   and read buffer
 =================  ============================  ==================================
 
-Anything that crosses into LINE needs at least three ``line_clk`` periods to
-pass a reset synchronizer. The LINE soft reset is longer than that because it
-must also cover the CORE half of every LINE crossing, which is cleared
-synchronously (section 4.3). SRAM contents are not cleared by any reset and
-are undefined after one.
+``spi_cs_n`` must be high and ``spi_clk`` idle when ``rst_n`` rises. A CORE
+soft reset is released 2 ``core_clk`` cycles after its pulse ends, through the
+CORE reset synchronizer. A reset of one domain alone must last at least three
+periods of the other domain's clock, so that it reaches the other half of every
+crossing FIFO (section 4.3). Both soft resets last 64 ``core_clk`` cycles,
+which is 10.5 ``line_clk`` periods. SRAM contents are not cleared by any reset
+and are undefined after one.
 
 4.2 A reset of one domain alone
 -------------------------------
@@ -225,26 +231,32 @@ What each domain does while the other is in reset is listed below.
 Reset           CORE meanwhile                        LINE meanwhile
 ==============  ====================================  ====================================
 CORE alone      in reset, every register including    ``tx_ptpa`` and ``rx_prpa`` low,
-                configuration returns to its reset    ``rx_val`` low, drop bytes discarded,
-                value                                 ``add_data`` and ``add_v5`` driven
-                                                      low
-LINE alone      keeps its state, stops popping the    in reset, outputs low
-                drop FIFO and pushing the add FIFO,
-                blocks both POS-PHY crossings
+                configuration returns to its reset    open receive frames closed,
+                value                                 drop bytes discarded, ``add_data``
+                                                      and ``add_v5`` driven low
+LINE alone      keeps its state and configuration,    in reset, outputs low
+                stops popping the drop FIFO and
+                pushing the add FIFO, blocks both
+                POS-PHY crossings
 ==============  ====================================  ====================================
 
 After a CORE reset the chip must be provisioned again. The add side resumes at
-the first ``add_c1j1`` after both halves of the add FIFO are out of reset, and
-the K4 unit hunts every member again.
+the first ``add_c1j1`` after both halves of the add FIFO are out of reset
+(section 6.3), and the K4 unit hunts every member again. An SPI access that
+overlaps a CORE reset is lost (interface description, section 2.4).
 
 After any reset that interrupts a frame, the data path recovers at frame
 boundaries, never in the middle of a frame:
 
-* The GFP source discards the open transmit frame and every transmit word
-  until the next ``tx_sop`` of that group.
-* The receive side discards the rest of an interrupted frame and resumes
-  delivery at the start of a frame. No shortened frame leaves the chip without
-  ``rx_err``.
+* The GFP source discards the open transmit frame of every group and counts it
+  as aborted. The transmit port takes words again only after it has seen
+  ``tx_enb_n`` high and then low, and a group stores nothing until its next
+  ``tx_sop``.
+* A reset of the CORE closes every receive frame left open at the switch with
+  one word that carries ``rx_eop`` and ``rx_err``, and empties the LINE-side
+  prefetch. While the receive crossing is in reset, the CORE drops the rest of
+  each open frame and resumes at the next frame start. No shortened frame
+  leaves the chip without ``rx_err``.
 * A GFP sink whose stream was broken returns to HUNT.
 
 4.3 Crossing FIFO reset
@@ -256,20 +268,21 @@ kinds of reset reach the FIFO differently:
 
 * ``rst_n`` asserts asynchronously on both halves, and each half is released
   through its own synchronizer.
-* A soft reset of one domain is synchronized into the running domain, which
-  blocks its port and clears its own half synchronously. A running domain
-  therefore never sees an asynchronous clear in the middle of a transfer.
+* A soft reset of one domain reaches the other half through a two-flop alive
+  flag. The running half blocks its port and clears itself synchronously, so a
+  running domain never sees an asynchronous clear in the middle of a transfer.
 
-Each side of ``vcat_async_fifo`` has an output ``ready`` that is low until
-both halves are out of reset.
+The Gray-coded pointers cross in three stages. Each side of
+``vcat_async_fifo`` has an output ``ready`` that is low until both halves are
+out of reset.
 
 4.4 Reset during memory BIST
 ----------------------------
 
 A reset during memory BIST may drop A_BIST_EN one cycle after a BIST access,
 which the macro datasheet forbids. No fix is possible for an asynchronous
-reset. Memory contents after a reset are undefined, and BIST restarts from its
-first step.
+reset. Memory contents after a reset are undefined. BIST does not resume, and
+the next start runs from its first step.
 
 5 Test modes
 ============
@@ -343,24 +356,33 @@ different pointers and V5 positions.
 
 The line interface registers the pads, counts the position from
 ``drop_c1j1``, computes the member from the column, and pushes only bytes with
-``drop_spe`` high into the drop FIFO as {v5, member[5:0], data[7:0]}. The CORE
-pops one word per slot.
+``drop_spe`` high into the drop FIFO as {v5, member[5:0], data[7:0]}. The drop
+FIFO holds 8 words of 15 bits. The CORE pops one word per slot, so the FIFO
+never holds more than a few words. An overflow sets a sticky alarm.
 
 6.3 Add side
 ------------
 
 The add frame is fixed. Every member is sent with TU-12 pointer 0, so V5 is
-the byte after V2, in TU frame 1, and all 63 members use the same V5
-position. The add TU frame index 0 to 3 counts from the first ``add_c1j1``
-after reset, and the framer follows ``add_v5`` when it builds the TU-12
-pointers.
+the first VC-12 byte (row 0, TU-12 column 1) of TU frame 1, and all 63 members
+use the same V5 position. J2 is in TU frame 2, N2 in TU frame 3 and K4 in TU
+frame 0, at the same position. The add TU frame index 0 to 3 counts from the
+first frame after a CORE reset, and the framer follows ``add_v5`` when it
+builds the TU-12 pointers.
 
 The CORE keeps a mirrored add position counter and pushes one add FIFO word
-for each of the 2,430 positions, {v5, data[7:0], frame_start}. Positions that
-are not VC-12 bytes carry 0. ``add_data`` and ``add_v5`` for position *p*
-appear ``ADD_LATENCY`` ``line_clk`` cycles after the cycle in which
-``add_c1j1`` marks position 0 (section 18). ``add_spe`` is checked against the
-mirrored pattern, and a mismatch sets a sticky alarm.
+for each of the 2,430 positions, {v5, data[7:0], frame_start}. The add FIFO
+holds 8 words of 10 bits. One position is pushed per slot, in slot cycle c5,
+while the add FIFO is not full. Positions that are not VC-12 bytes carry 0, and
+so do V1 to V4. ``add_spe`` is checked against the mirrored pattern, and a
+mismatch sets a sticky alarm.
+
+The add latency ``ADD_LATENCY`` is 3 ``line_clk`` cycles. If ``add_c1j1`` is
+high in cycle *n*, ``add_data`` and ``add_v5`` carry position *p* in cycle
+*n* + *p* + 3. Output starts at the first ``add_c1j1`` that finds a frame-start
+word at the head of the add FIFO. A slip, which is a frame start away from
+position 0 or an empty FIFO, drives ``add_data`` and ``add_v5`` low, sets a
+sticky slip alarm, and output restarts at the next frame start.
 
 The 252 TU-12 bytes of each row form four rounds of 63 consecutive positions,
 members 0 to 62 in order. In a round every member is at the same VC-12 byte
@@ -368,47 +390,59 @@ index, so a round is a V-byte round, a path overhead round or a payload round.
 A 500 us multiframe has 144 rounds: 4 V-byte, 4 path overhead and 136 payload
 rounds.
 
+The add K4 packet is paced by ``add_packet_start``, a pulse that comes with the
+``win_swap`` opening the last payload round of each add packet. The first
+packet after a CORE reset carries MFI 0.
+
 7 Core slot
 ===========
 
 7.1 Drop slot
 -------------
 
-The drop direction runs one fixed six-cycle slot per byte, given below cycle by
-cycle.
+The drop direction runs one fixed six-cycle slot per byte. The cycles are
+counted by ``slot_phase`` and given below.
 
 =====  ====================================================================
 Cycle  Drop slot
 =====  ====================================================================
-c0     Pop the drop FIFO, find the member, register the context address
-c1     Context SRAM read
-c2     Context word registered, V5 and K4 tracking, K4 bit and CRC-3 update,
-       packet decode
-c3     Aligned byte position, deskew bank and address registered toward the
-       bank
-c4     Context write-back
-c5     Free for an SPI access to the context SRAM
+c0     Pop the drop FIFO, find the member, load the context SRAM input
+       registers
+c1     Context SRAM read, data at the end of c1
+c2     Context word registered at the macro
+c3     V5 and K4 tracking, K4 bit and CRC-3 update, packet decode, aligned
+       position, write-back word registered at the end of c3
+c4     Context write-back, written at the end of c4. Deskew write
+       (``dsk_wr_*``) and packet (``pkt_*``) outputs valid
+c5     Register bus access to the context SRAM, written at the end of c5
 =====  ====================================================================
 
 A byte reaches its context write-back within its own slot, and the next byte
 of the same member comes at least 63 bytes later, so no bypass is needed. The
-deskew write may land one or two cycles later at the bank, and a member's
-position counts as written only once it has.
+deskew write is issued in c0 of the next slot and reaches the bank at the end
+of its c2, and the member's position counts as written from c3 (section 10.4).
 
-An SPI access to the context SRAM is served in c5, between the write-back of
-one slot and the read of the next. A 64-bit context word is reached as four
-16-bit slices, each written atomically with the bit mask. A slice written by
-SPI is seen by the member's next slot. Because the four slices of a word are
-separate accesses, a word rewritten by SPI while its member is running may be
-updated by traffic between the slices, so context words are written only for a
-member whose sink is disabled.
+7.2 Context access
+------------------
 
-7.2 Add slot
+The register bus reaches the context SRAM only in c5, between the write-back
+of one slot and the read of the next. A 64-bit context word is reached as four
+16-bit slices (address 0x1000 + 4 *m* + *k*), and each write is a single
+masked slice write. A slice written by the register bus is seen by the
+member's next slot, and the access is answered within about 10 ``core_clk``
+cycles.
+
+A member whose sink is disabled is not tracked. Its context word is left
+untouched, it makes no deskew write and no packets, and its signal fail reads
+1. Because the four slices of a word are separate accesses, software writes a
+context word only while its member's sink is disabled.
+
+7.3 Add slot
 ------------
 
-The add side produces one add position per slot while the add FIFO is below
-its fill mark. In a payload round the K4 unit reads the member window in
-column order (section 11.3).
+The add side produces one add position per slot, in c5, while the add FIFO is
+not full. In a payload round the K4 unit reads the member window in column
+order (section 11.4).
 
 8 VC-12 path overhead
 =====================
@@ -417,10 +451,12 @@ column order (section 11.3).
 -------------
 
 Bit 1 of an overhead byte is its most significant bit and is sent first, as in
-G.707. Every multi-bit field is sent most significant bit first.
+G.707. Every multi-bit field is sent most significant bit first. A 32-bit K4
+string is held in a register with bit *n* at position 32 - *n*, so bit 1 is
+the register's bit 31.
 
-8.2 V5
-------
+8.2 V5, J2 and N2
+-----------------
 
 The fields of V5 are listed below.
 
@@ -428,8 +464,7 @@ The fields of V5 are listed below.
 Bits    Field
 ======  =========================================================
 1-2     BIP-2
-3       REI, set when the BIP-2 check of the same member in the
-        drop direction found an error in the last multiframe
+3       REI
 4       RFI, sent as 0
 5-7     signal label: 101 for a provisioned member, 000 for an
         unprovisioned one
@@ -438,10 +473,19 @@ Bits    Field
 
 BIP-2 bit 1 gives even parity over bits 1, 3, 5 and 7, and bit 2 over bits
 2, 4, 6 and 8, of all 140 bytes of the previous VC-12 multiframe, V5 included
-with its BIP bits as sent. V1 to V4 are not covered. J2 and N2 are sent as
-0x00. The drop side checks BIP-2 and counts errors, checks the signal label
-against 101, and raises loss of V5 when ``drop_v5`` is missing where it is
-expected.
+with its BIP bits as sent. V1 to V4 are not covered. REI is sent once, in the
+next V5 of the same member, for every BIP-2 block error found on the drop
+side. RDI is sent while the member's sink is enabled and in signal fail. J2
+and N2 are sent as 0x00.
+
+The drop side checks V5 as follows:
+
+* Each ``drop_v5`` restarts the member's byte index. One missing V5 at the
+  expected position is bridged, and a second one in a row raises loss of V5.
+* BIP-2 is checked only after a whole multiframe that began at a real V5, and
+  a multiframe gives at most one block error.
+* Signal label mismatch is raised after two labels in a row other than 101 and
+  cleared by one label 101.
 
 8.3 K4
 ------
@@ -450,17 +494,19 @@ Bit 1 of K4 carries a 32-bit extended signal label multiframe, and bit 2 the
 32-bit VCAT and LCAS packet. Bits 3 to 8 are sent as 0. A K4 multiframe takes
 32 VC-12 multiframes, or 16 ms.
 
-The bit 1 multiframe is listed below.
+The bit 1 multiframe is listed below. The string as sent is 0x7FC1B000.
 
 =======  ================================================
 Bits     Content
 =======  ================================================
 1-11     MFAS 0111 1111 110
 12       0
-13-20    extended signal label 0x1B
+13-20    extended signal label, sent as 0x1B
 21       0
 22-32    reserved, 0
 =======  ================================================
+
+The extended signal label is not checked on the drop side.
 
 The bit 2 packet is aligned to the bit 1 multiframe, so packet bit 1 is in the
 same K4 byte as MFAS bit 1. Its fields are listed below.
@@ -481,19 +527,27 @@ Bits     Field
          bit 1
 =======  ==================================================================
 
-With this bit order the CRC-3 of the ASCII string "123456789" is 3. A packet
-whose CRC-3 fails is discarded and counted, and the member keeps the fields of
-its last good packet.
+With this bit order the CRC-3 of the ASCII string "123456789" is 3. Inside
+the chip an MST bit is indexed by its SQ in both directions. ``pkt_mst[i]`` is
+the MST of SQ 8 (MFI mod 8) + *i*, so ``pkt_mst[0]`` is the first MST bit
+received, and ``tx_mst[64 g + s]`` is the MST of SQ *s* of group *g*. The GID bit sent is
+the group's configured GID. The GID received is not checked.
 
-8.4 K4 alignment
-----------------
+8.4 K4 alignment and member alarms
+----------------------------------
 
 The drop side finds the bit 1 multiframe when the last 11 bit 1 values equal
-the MFAS. Alignment is then checked once per multiframe and is lost after two
-consecutive multiframes whose MFAS does not match. The bit 2 history is kept
-while hunting, so the first packet is accepted at the end of the multiframe in
-which the MFAS is first found. From the first K4 byte, the first packet
-arrives after 16 ms at best and 31.5 ms at worst (reference model self test).
+the MFAS. Alignment is lost after two multiframes in a row with a mismatch in
+their MFAS bits (frames 0 to 10). The last 31 bit 2 values are kept while
+hunting, so the first packet is accepted at the end of the multiframe in which
+the MFAS is first found. From the first K4 byte, the first packet arrives
+after 16 ms at best and 31.5 ms at worst (reference model self test).
+
+A packet whose CRC-3 fails is discarded and counted, and the member keeps the
+fields of its last good packet. Two bad packets in a row set CRC-3 failure,
+which a good packet or loss of alignment clears. The deskew MFI of a member
+is the MFI of its last good packet, stepped at each wrap of the frame count
+from 31 to 0.
 
 The aligned position of a payload byte is 136 *f* + *q*, where *f* (0 to 31)
 is the VC-12 multiframe within the packet and *q* the payload index, so it
@@ -506,13 +560,15 @@ first four.
 =======================  ================================================
 Alarm                    Condition
 =======================  ================================================
+loss of V5               two expected V5 positions in a row without
+                         ``drop_v5``
 loss of multiframe       no MFAS alignment
-signal label mismatch    received label other than 101
-loss of V5               no ``drop_v5`` where it is expected
-CRC-3 failure            set by the K4 unit's CRC-3 failure rule
-                         (section 18)
+signal label mismatch    two labels in a row other than 101
+CRC-3 failure            two bad CRC-3 packets in a row
 BIP-2 errors             counted only
 =======================  ================================================
+
+After reset, loss of V5 and loss of multiframe are raised for every member.
 
 9 Virtual concatenation and LCAS
 ================================
@@ -538,56 +594,113 @@ uses fixed groups.
 
 The CTRL that a member sends in packet *k* describes its payload in packet
 *k* + 1. Both sides therefore change the member order only at a packet
-boundary. The source applies its new tables (``src_*``) at
-``add_packet_start``, and the sink applies the order received in packet *k*
-when the group's reader reaches the first byte of packet *k* + 1
-(``rd_boundary``).
+boundary.
+
+The source decides at ``add_packet_start``. Its overhead tables (``tx_*``) and
+its payload tables (``src_*``) change together within 12 ``core_clk`` cycles
+after the pulse, and ``src_*`` take the ``tx_*`` published at the previous
+packet, so the payload follows the packet that announced it one packet later.
+The sink applies the packets received in packet *k* when the group's reader
+reaches the first byte of packet *k* + 1 (``rd_boundary``), and its tables
+(``sink_*``) change 4 ``core_clk`` cycles later.
 
 9.4 Source
 ----------
 
-The source states of a member, and the CTRL that it sends in each, are listed
-below.
+The source states of a member, and the CTRL and SQ that it sends in each, are
+listed below.
 
-=======  ==============  =======================================================
+=======  ==============  ==============================================================
 State    CTRL sent       Meaning
-=======  ==============  =======================================================
+=======  ==============  ==============================================================
 IDLE     IDLE, SQ 63     not in the group
-ADD      ADD             SQ above the sequence, waiting for MST = OK
+ADD      ADD             next SQ above the sequence, waiting for MST = OK
 NORM     NORM or EOS     carries payload, EOS on the highest SQ of the sequence
 DNU      DNU             in the sequence, keeps its SQ, carries no payload
-=======  ==============  =======================================================
+REMOVE   IDLE            leaving, returns to IDLE at the next decision of its group
+=======  ==============  ==============================================================
 
-At each packet boundary the source applies the following, in this order:
+A group is free when it is enabled in LCAS mode and is not waiting for
+RS-Ack. At each packet boundary a free group applies the following, in this
+order:
 
-1. MST changes of sequence members: NORM to DNU on FAIL, DNU to NORM on OK.
-2. At most one change of the sequence. A pending remove command goes first:
-   the member goes to IDLE and the members above it move down one SQ. Otherwise
-   the ADD member whose SQ follows the sequence and whose MST is OK joins it as
-   NORM, and becomes EOS.
-3. New add commands: an IDLE member goes to ADD with the next free SQ.
+1. MST changes of its sequence members: NORM to DNU on FAIL, DNU to NORM on
+   OK. A member in REMOVE goes to IDLE.
+2. At most one change. The ADD member joins the sequence as NORM, and becomes
+   EOS, once its MST is OK. Otherwise the pending command is taken: a remove
+   puts the member in REMOVE and moves the members above it down one SQ, and
+   an add puts an IDLE member in ADD with the next free SQ.
 
-After a change of the sequence no other change is made until RS-Ack toggles
-or 16 packets have passed. A remove command for a failing member proceeds like
-any other, and an add command for a failing member leaves it in ADD until its
-MST is OK.
+Every change of step 2 starts a wait for RS-Ack. The wait ends when RS-Ack
+toggles, or after 15 packets without a toggle, which sets the group's timeout
+alarm. The round trip takes about four packets, so a toggle never arrives
+after the timeout.
+
+The source uses only fresh MST, which is MST received after the last change
+was acknowledged:
+
+* MST is taken only from members whose sink is enabled and not in signal fail.
+* While the group waits, MST is discarded, except in the packet that carries
+  the toggle.
+* At the start of a wait and at a timeout every MST held is discarded, so no
+  member changes state on a status sent before the far sink saw the change.
+
+Commands are written to the member's command register (interface
+description, section 4.7). A group holds one pending command and one ADD
+member at a time. A command is checked against the state before the boundary
+and is rejected, with a sticky group bit, when the group is not in LCAS mode,
+another command is pending, or the member is in the wrong state (an add needs
+an IDLE member with its source enabled, a remove a member in ADD, NORM or
+DNU). A command written in the cycle in which the boundary takes the previous
+one is kept. Configuration writes to a member that is still in use are
+rejected in the same way (interface description, section 4.7). After reset
+every member is IDLE, RS-Ack is 0 and nothing is pending.
 
 9.5 Sink
 --------
 
-The read order of packet *k* + 1 is the members whose packet *k* carried NORM,
-EOS or FIXED, in the SQ that they sent. RS-Ack toggles at each read boundary
-at which this order changes. The MST of an SQ is OK when a member sending that
-SQ with a CTRL other than IDLE is aligned, has no signal fail and fits the
-deskew window (section 10.3). Every other SQ is reported FAIL.
+The sink keeps the last good packet of every member. At a read boundary of a
+group, where the reader starts packet *M*, it applies the packets with MFI
+*M* - 1, but only if every waited member has delivered one. Otherwise the
+group keeps its tables. The waited members (``sink_wait``) are the members of
+an enabled LCAS group whose sink is enabled, that are not in signal fail or
+delay fail, and whose applied CTRL is not IDLE or whose last packet is ADD,
+together with every member of a fixed group that is not in signal fail.
+
+In an LCAS group the read order of the next packet is the members whose
+applied CTRL is NORM or EOS, in the SQ that they sent, less every member in
+signal fail or delay fail. A member that fails is read as filler until its
+group's next boundary, and is then dropped from the read as if it had sent
+DNU. In a fixed group every member whose sink is enabled is read, in its
+configured SQ, and a failed member is read as filler (section 10.4).
+
+The rules below were found by the Murphi model of the control packets
+(section 17.4):
+
+1. A member that was in signal fail claims no SQ, and its MST reads FAIL,
+   until its first packet after repair has been applied.
+2. RS-Ack toggles at a boundary that applies a change of a member that was not
+   in signal fail at the previous applied packet. A change is a new CTRL
+   class (IDLE, ADD or sequence), a new SQ, or a move of EOS.
+3. EOS moving between NORM members counts as a change.
+4. NORM and EOS are compared only between two NORM or EOS words, so DNU never
+   toggles RS-Ack through the EOS comparison.
+5. Only signal fail makes a member stale. A packet lost to a CRC-3 error
+   never does.
+
+The MST of SQ *s* of a group is OK when exactly one member claims it. A member
+claims its SQ when its sink is enabled in an LCAS group, it is not in signal
+fail or delay fail, its last change was applied, and its applied CTRL is not
+IDLE. Two claimants of one SQ give FAIL. ``tx_mst`` is refreshed by a scan
+that takes one group and SQ per cycle, so every bit is at most 512 cycles old.
+A sequence CTRL from a member held as idle, or a CTRL that is not defined,
+sets the member's sticky unexpected bit.
 
 A member that is being added and arrives later than its group must not
-corrupt the group. Its delay is checked to fit before its MST is reported OK,
-and at the packet boundary at which it joins, the group's read position waits
-until the member has written it. The reader waits at a packet boundary for
-every live member and for every member whose MST is OK, but never for a member
-that does not fit the window. A member that does not fit, or that has failed,
-is read as filler if its packets put it in the order.
+corrupt the group. Its delay is checked to fit (section 10.3) before its MST
+is reported OK, and it is waited for from its first ADD packet, so the
+group's read position waits for it at the boundary at which it joins. A member
+that does not fit is never waited for.
 
 The MST of SQ *s* is sent only in packets whose MFI mod 8 equals *s* div 8, so
 a full MST report takes 8 packets (128 ms).
@@ -623,28 +736,47 @@ Of these, 32 are given to the delay alarm, which allows a lead of 440 bytes
 10.3 Delay check
 ----------------
 
-A live member whose write position leads the group read position by more than
-440 bytes, or trails it, is out of range. A joining member fits when it leads
-the read position by at most 440 bytes or trails the most advanced live member
-by at most 440 bytes, because the reader will wait for it. A member out of
-range raises ``member_delay_fail``, reports MST = FAIL and is read as filler.
+A member fails the delay check when its write position leads its group's read
+position by more than 440 bytes. A member that is not yet read also fails when
+it trails the most advanced live member of its group by more than 440 bytes,
+because the reader would have to wait for it longer than the others' buffers
+allow. A member that fails raises ``member_delay_fail``, is not waited for,
+reports MST = FAIL and is read as filler while it is in the read order.
 
 10.4 Reader
 -----------
 
-The read scheduler picks a group whose read position every live member has
-written, takes the next member in SQ order, and reads its byte. Address and
-read data are registered beside each bank, and the bank mux has a cycle of its
-own, so the path from the scheduler to a bank and back is three registered
-hops. Reads use a different slot cycle from writes, so a bank never sees both
-in one cycle. Whether a group's position is complete is updated one member per
-slot, never by a 63-input reduction in one cycle.
+Each group has a read position. Once per round of 63 slots (378 ``core_clk``
+cycles) the reader takes, for every group, the smallest written position over
+its waited members (``sink_wait``), one member per slot, never by a 63-input
+reduction in one cycle. The scheduler picks a group whose read position is
+complete, takes the next member in SQ order, and reads its byte. After reset,
+or while a group has no live member, the group starts at the next packet start
+of the first member that writes.
+
+The timing of one member byte through the banks is listed below.
+
+==========================  ===============================================
+Step                        Slot cycle
+==========================  ===============================================
+write issued                c0 of the slot after the drop slot
+write reaches the bank      end of c2
+position counts as written  from c3
+read reaches the bank       end of c5
+byte handed to the sink     c2 of the next slot
+==========================  ===============================================
+
+Address and read data are registered beside each bank, and the bank mux has a
+cycle of its own, so the path from the scheduler to a bank and back is three
+registered hops. A bank never sees a read and a write in one cycle.
 
 The reader makes one read per slot, 19.67 million per second, against the
 17.14 million payload bytes per second of 63 members, so it has 14.8% to
-spare. A failed member is read as filler until LCAS removes it, so it never
-stops its group. When a group's sink queue is full the sink ends the current
-frame with ``rx_err`` and drops its rest, so the reader is never held up.
+spare. A failed member is read as 0x00 with the filler flag until LCAS removes
+it, so it never stops its group. A frame that contains filler is delivered
+with ``rx_err`` and counted as a pFCS error. When a group's sink queue is full
+the sink ends the current frame with ``rx_err`` and drops its rest, so the
+reader is never held up.
 
 11 GFP
 ======
@@ -697,17 +829,39 @@ zero after reset.
 11.3 Source
 -----------
 
-Each group stores whole frames in its share of the source buffers and sends
-them only when complete, with headers, pFCS and scrambling added as they are
-read. A group with no complete frame sends idle frames. A frame longer than
-1,600 bytes is dropped as it arrives and counted.
+Each group stores whole frames in its share of the source buffers (section
+12.2) and sends them only when complete, with scrambling added as they are
+read. A frame is stored word-aligned in 64-bit words: a header word with the
+core header as sent and the payload header (10 01 13 52), the client bytes,
+then the pFCS. A group with no complete frame sends idle frames.
+
+The frames that the source refuses are listed below. Each is counted in the
+group's own counter (interface description, section 4.5).
+
+==========================================  ==================================
+Case                                        Outcome
+==========================================  ==================================
+client frame over 1,600 bytes               dropped as it arrives, oversize
+client frame under 64 bytes                 dropped at its end, undersize
+``tx_sop`` inside an open frame             open frame discarded, aborted
+reset of either domain                      open frame discarded, aborted
+no space left in the share                  open frame discarded, aborted,
+                                            sticky overflow bit set
+==========================================  ==================================
+
+11.4 Member window
+------------------
 
 The group streams reach the add side through a double-buffered member window,
 which holds one byte per member for a payload round. The GFP source fills one
 half in SQ order while the K4 unit reads the other in column order, and
-``win_swap`` exchanges them at the start of every payload round.
+``win_swap`` exchanges them one cycle before the first ``win_rd_en`` of every
+payload round. A read in the ``win_swap`` cycle already sees the new half, and
+``win_rd_byte`` is valid in the cycle after ``win_rd_en``. The fill starts 16
+``core_clk`` cycles after ``win_swap``, using the source tables of that
+moment. A member without payload reads 0.
 
-11.4 Sink delineation
+11.5 Sink delineation
 ---------------------
 
 Each group's sink delineates by the cHEC. In HUNT it checks a 4-byte window at
@@ -718,25 +872,48 @@ No single-bit correction is made. Frames are delivered only from SYNC, so the
 frame whose header ends HUNT is never delivered. The descrambler runs on
 payload areas in PRESYNC and SYNC.
 
-The outcome of each received frame is listed below.
+The outcome of each received frame is listed below, with the counter that it
+steps.
 
-==============================  ==========================================
-Received frame                  Outcome
-==============================  ==========================================
-idle frame                      discarded
-payload area under 9 bytes      discarded and counted (PLI 1 to 8)
-tHEC error                      discarded and counted
-type other than 0x1001          discarded and counted
-pFCS error                      delivered, ``rx_err`` with ``rx_eop``
-client over 1,600 bytes         first 1,600 bytes delivered, ``rx_err``
-                                with ``rx_eop``, rest dropped, counted
-queue full                      frame ended with ``rx_err``, rest dropped
-good frame                      delivered
-==============================  ==========================================
+==============================  ==========================================  ===============
+Received frame                  Outcome                                     Counter
+==============================  ==========================================  ===============
+cHEC error                      HUNT                                        HEC_ERRORS
+idle frame                      discarded                                   IDLE_FRAMES
+payload area under 9 bytes      discarded (PLI 1 to 8)                      DROPPED
+tHEC error                      discarded                                   DROPPED
+type other than 0x1001          discarded                                   DROPPED
+pFCS error or filler            delivered, ``rx_err`` with ``rx_eop``       FCS_ERRORS
+client over 1,600 bytes         first 1,600 bytes delivered, ``rx_err``     OVERSIZE
+                                with ``rx_eop``, rest dropped
+queue full in a frame           frame ended with ``rx_err``, rest dropped   OVERFLOWS
+queue full at a frame start     frame dropped whole                         OVERFLOWS
+good frame                      delivered                                   FRAMES
+==============================  ==========================================  ===============
 
 The first client frame after SYNC is descrambled correctly when the PRESYNC
 frame had at least 6 payload bytes or both sides have not sent a payload since
 reset. Otherwise it can arrive with a pFCS error.
+
+11.6 Sink queues
+----------------
+
+The sink FIFO gives each group a circular queue of 32 words at address 32 *g*.
+The fields of a queue word are listed below.
+
+=====  ===========================================
+Bits   Field
+=====  ===========================================
+15:0   data, first byte on 15:8
+16     start of frame
+17     end of frame
+18     mod, only bits 15:8 valid
+19     error, only with end of frame
+=====  ===========================================
+
+The last free word of a queue is kept for a closing word. A frame that reaches
+it ends there with end of frame and error, and the rest of the frame is
+dropped. A frame that starts on a full queue is dropped whole.
 
 12 POS-PHY and flow control
 ===========================
@@ -747,48 +924,60 @@ reset. Otherwise it can arrive with a pFCS error.
 Both POS-PHY buses are Level 2, 16 bits wide, in the LINE domain, with one
 port per group (ports 0 to ``NUM_GROUPS`` - 1). ``tx_data[15:8]`` and
 ``rx_data[15:8]`` carry the first byte of a word. ``*_mod`` is high on a last
-word whose second byte is not valid. Polling, selection and burst rules are in
-the interface description.
+word whose second byte is not valid. A transmit burst is at most 32 words (64
+bytes) and a receive burst at most 8 words (16 bytes). Polling and selection
+are in the interface description (section 2).
 
 12.2 Source share and largest frame
 -----------------------------------
 
-The four source buffers hold 4 x 512 x 8 = 16,384 bytes, an equal circular
-share per group of 2,048 bytes at eight groups. Space is freed as it is read.
-A longest frame takes 1,600 bytes of the share, or 1,608 with a length word.
-The share must hold one stored longest frame, one transmit burst and the words
-in flight, so the share condition is
+The four source buffers hold 4 x 512 words of 64 bits, 16,384 bytes, shared
+equally between the groups. A share is 256 words (2,048 bytes) at eight groups
+and 512 words at four, and is freed as it is read.
 
-  1,608 + ``TX_BURST`` + ``TX_IN_FLIGHT`` <= 2,048 bytes,
+A longest frame takes 8 + 1,600 + 4 = 1,612 bytes with its header word and
+pFCS, or 202 words. It leaves 54 free words in a 256-word share, which is more
+than the 32 that ``tx_ptpa`` needs (section 12.3), so the next frame can arrive
+while a longest frame waits whole. The share condition is
 
-which leaves 440 bytes for the burst and the words in flight. At the planned
-burst of 64 bytes and 32 bytes in flight it is about 1,700 bytes, with 344 to
-spare.
+  202 + 32 <= 256 words,
+
+with 22 words to spare.
 
 12.3 tx_ptpa
 ------------
 
-``tx_ptpa`` for a group is asserted only when a full burst plus the words in
-flight fits in its free share:
-
-  free >= ``TX_BURST`` + ``TX_IN_FLIGHT``.
+``tx_ptpa`` for a group is asserted when its used words are at most its share
+less 32 words (256 bytes). It is low while either domain is in reset and for
+addresses of ``NUM_GROUPS`` or more.
 
 A burst may run from the end of one frame into the next, and the bus has no
-``tx_stpa``, so a smaller threshold taken from the open frame's remaining
-length could let the next frame overflow the share. Because a complete frame
-is always read out and its space freed, the free share of a group returns to
-2,048 bytes when the switch stops, so the rule cannot leave a group waiting for
-space that never comes. A group sends idle frames only when the switch has
-nothing for it.
+``tx_stpa``, so a threshold taken from the open frame's remaining length could
+let the next frame overflow the share. The threshold is a full burst plus the
+words in flight. The switch may select a port only on a ``tx_ptpa`` sample
+taken after its previous selection of that port. The words that such a sample
+has not seen are therefore at most the previous burst, the new burst and the
+words in the pad registers, the crossing FIFO and the writer, 76 POS-PHY words
+(152 bytes, 19 buffer words) in all. The other 13 of the 32 words hold the
+header, pFCS and padding of the frames that those words open and close.
+
+Because a complete frame is always read out and its space freed, the free
+share of a group returns to the whole share when the switch stops, so the rule
+cannot leave a group waiting for space that never comes. A group sends idle
+frames only when the switch has nothing for it.
 
 12.4 rx_prpa
 ------------
 
-``rx_prpa`` for a group is asserted when its queue holds a burst, holds an end
-of frame, or is full. The sink FIFO gives each group 32 words of 16 bits with
-flags, or 64 bytes. The receive burst ``RX_BURST`` must be smaller than the
-queue less the words in flight ``RX_IN_FLIGHT``, so that a long frame always
-raises ``rx_prpa``.
+The LINE side keeps a prefetch of 8 words (one burst) for each group, fed
+from the group's queue through the receive crossing. A group may send into the
+crossing while its words in the crossing and in its prefetch stay within one
+burst, so the prefetch never overflows. ``rx_prpa`` for the polled group is
+asserted when its prefetch holds a full burst, holds an end of frame, or holds
+a closing word after a reset.
+
+A queue of 32 words less the 8 words in flight leaves 24, more than the burst
+of 8, so a long frame always fills the prefetch and raises ``rx_prpa``.
 
 13 Memories
 ===========
@@ -806,12 +995,18 @@ Sink FIFO          RM_IHPSG13_1P_256x32_c2_bm_bist   1      32 words per group, 
 =================  ================================  =====  ==========================================
 
 Every SRAM ties A_DLY to 1. Its functional read data is registered at the
-macro's pins with no logic before the register. ``vcat_mbist`` runs a March C-
-test over all 14 macros through their BIST ports, with the broadcast
-registered on the way and a comparator on the registered read data beside
-each macro. A_BIST_EN changes only with both enables low for a cycle on either
-side, as the macro datasheet requires. The group count moves between 4 and 8
-without changing the macro count, because the source buffers stay four.
+macro's pins with no logic before the register. The group count moves between
+4 and 8 without changing the macro count, because the source buffers stay
+four.
+
+``vcat_mbist`` runs a March C- test (up w0, up r0 w1, up r1 w0, down r0 w1,
+down r1 w0, up r0) over all 14 macros at once through their BIST ports, first
+on a solid and then on a column-striped background. A run takes 10,240
+``core_clk`` cycles, about 87 us. The broadcast is registered on the way, and
+each wrapper compares the registered read data 4 cycles after the access and
+keeps a sticky fail flag. A_BIST_EN changes only with both enables low for a
+cycle on either side, as the macro datasheet requires. BIST runs in func mode
+and takes every macro, so traffic during BIST is lost.
 
 14 Floorplan
 ============
@@ -840,17 +1035,30 @@ notch                            0.81 x 0.81 mm
 14.2 Die
 --------
 
-The pad ring, not the core, sets the die. The south side needs 26 receive
-pads, 4 transmit pads, one core supply pair and two I/O supply pads, which is
-34 slots of 80 um. With 70 um of seal ring, 70 um of bond pad and 180 um
-corners at each end, the side is 2 x (70 + 70 + 180) + 34 x 80 = 3,360 um.
-The ring is 320 um deep, which leaves 3,360 - 640 - 2,440 = 280 um, or 140 um
-on each side between the ring and the core. The core-facing part of the east
-side, 1.63 mm of core edge, faces 22 slots, which hold its 20 transmit pads
-and two I/O supply pads.
+The die is the larger of the pad ring and the core with its clearance. The
+south side needs 26 receive pads, 4 transmit pads, one core supply pair and
+two I/O supply pads, which is 34 slots of 80 um. With 70 um of seal ring,
+70 um of bond pad and 180 um of pad depth at each end, the ring alone gives a
+side of 2 x (70 + 70 + 180) + 34 x 80 = 3,360 um. The ring is 320 um deep,
+and the core keeps at least 60 um from it, so a core wider than
+3,360 - 2 x 380 = 2,600 um sets the die instead. A larger die spreads the same
+34 slots at a wider pitch, with fillers between them. The core-facing part of
+the east side holds its 20 transmit pads and two I/O supply pads.
 
-The south side is full, so no two of its supply pads are adjacent, and none
-needs a filler beside it.
+The flow computes the core and the die from the synthesized cell area and the
+macro area. The first synthesis of the whole core is well above the estimate
+of section 14.1, as listed below (floorplan stage on that netlist).
+
+===============================  ==================  ==================
+Quantity                         Estimate            First synthesis
+===============================  ==================  ==================
+standard cells                   32,000              139,648
+cell area, with scan flops       0.85 mm2            2.53 mm2
+L area at 52%                    5.29 mm2            8.52 mm2
+core bounding square             2.44 mm             3.10 mm
+die                              3.36 mm             3.86 mm
+pad pitch                        80 um               94 um
+===============================  ==================  ==================
 
 14.3 Macro placement
 --------------------
@@ -961,18 +1169,23 @@ The telecom outputs must be valid 28 ns after ``line_clk``, which gives
 
 The reference model in ``model/vcat_model`` is written in Python 3 with the
 standard library only, and is the authority on bit order. It covers GFP
-encapsulation and delineation, the K4 multiframe and packets, V5 and BIP-2,
-the line layout, distribution and reassembly with differential delay, the
-deskew mapping and the LCAS decisions of section 9. Its self test
-(``python3 -m model.vcat_model selftest``) checks the known values of section
-11.1, round trips and a loopback model of the chip with fixed and LCAS groups.
-It prints ``N passed, N failed`` and exits non-zero on a failure.
+encapsulation and delineation, the frames that the source refuses for their
+length, the K4 multiframe and packets, V5 and BIP-2, the line layout,
+distribution and reassembly with differential delay, the deskew mapping, and
+the LCAS decision order of section 9.4 and read order of section 9.5. Its self
+test (``python3 -m model.vcat_model selftest``) checks the known values of
+section 11.1, round trips and a loopback model of the chip with fixed and LCAS
+groups. It prints ``N passed, N failed`` and exits non-zero on a failure.
 ``python3 -m model.vcat_model vectors`` writes the test vectors in
 ``tests/cases``.
 
 The loopback model advances one VC-12 multiframe at a time and delays members
 by whole multiframes, so it checks the order and delay rules but not timing
-within a multiframe.
+within a multiframe. Its LCAS source makes one sequence change per RS-Ack
+round, but it does not hold the fresh-MST rules and the 15-packet timeout of
+section 9.4, the single pending command, or the five sink rules of section
+9.5. Those are checked by the Murphi model of the control packets and are
+cases of the lcas run.
 
 17.2 Testbench runs
 -------------------
@@ -988,13 +1201,14 @@ workload      all 63 members in 8 fixed groups, saturating load, differential
               delay up to 1.5 ms, prints ``payload_fill_pct``, the power window
               and the time to the first accepted packet
 lcas          far-end add and remove within a few packets, hitless, including a
-              member added with more delay than its group
+              member added with more delay than its group, and one case for each
+              rule of sections 9.4 and 9.5 that the Murphi models found
 resets        each domain alone and all together, in mid-traffic, at the
               minimum length, an access in the first cycle after each reset, from
               a random start state and in each cycle of a crossing transfer
-errors        CRC-3, cHEC, tHEC, pFCS, oversize frame, member failure in
-              mid-traffic, a full sink queue and a group held off for over
-              0.4 ms
+errors        CRC-3, cHEC, tHEC, pFCS, oversize and undersize frames, member
+              failure in mid-traffic, a full sink queue and a group held off for
+              over 0.4 ms
 spi           register access, the first access after each reset, context SRAM
               access against traffic
 bist          memory BIST passes, and a reset during BIST followed by a full
@@ -1003,8 +1217,9 @@ bist          memory BIST passes, and a reset during BIST followed by a full
 
 ``payload_fill_pct`` is the share of payload bytes of payload-carrying
 members on the add bus that belong to GFP client data frames rather than idle
-frames, in the measurement window. It must be at least 99%, and the drop side
-must deliver every frame of the window intact.
+frames, in the measurement window. The window starts after the first
+delivered frame of every group (section 11.5). The figure must be at least
+99%, and the drop side must deliver every frame of the window intact.
 
 The time scales bound what a run can reach. An STM-1 frame is 125 us (14,750
 ``core_clk`` cycles), a K4 packet 16 ms, and a full MST report 8 packets. The
@@ -1022,30 +1237,32 @@ placed design against the floorplan and scan targets.
 17.4 Protocol models
 --------------------
 
-LCAS is model-checked before its RTL in two Murphi models in ``model/murphi``:
-one of the control packets between a source and a sink of one group with two
-members, and one of the drop slot pipeline with its context SRAM and the
-concurrent LCAS and SPI updates. ``make model`` runs them. What they leave out
-and what they found are recorded with them.
+LCAS is model-checked in two Murphi models in ``model/murphi``: one of the
+control packets between a source and a sink of one group with two members,
+and one of the drop slot pipeline with its context SRAM and the concurrent
+LCAS and SPI updates. ``make model`` runs them. What they leave out is
+recorded with them. The rules that their counterexamples forced are the
+fresh-MST and timeout rules of section 9.4, the five sink rules of section
+9.5, the context access in c5 as a single masked slice write (section 7.2),
+and the command written in the cycle of a boundary (section 9.4).
 
 18 Open items
 =============
 
-The details below are set by the unit designs and are recorded here when they
-are fixed.
+The items below are not fixed yet.
 
-==================  ==========================================================
-Item                Where it is used
-==================  ==========================================================
-``ADD_LATENCY``     ``line_clk`` cycles from ``add_c1j1`` to position 0 on
-                    ``add_data`` (section 6.3)
-FIFO depths         drop FIFO, add FIFO and its fill mark, POS-PHY crossings
-CRC-3 failure       number of consecutive CRC-3 errors that set the member
-                    alarm (section 8.4)
-``TX_BURST``        transmit burst, planned 64 bytes (section 12)
-``TX_IN_FLIGHT``    transmit words in flight, planned at most 32 bytes
-``RX_BURST``        receive burst and ``RX_IN_FLIGHT``
-POS-PHY latencies   polling, selection and ``rx_val`` timing
-unit registers      contents of the per-group and per-member ranges
-GID                 value sent and whether the sink checks it
-==================  ==========================================================
+==========================  ====================================================
+Item                        State
+==========================  ====================================================
+cell area                   The first synthesis is far above the cell
+                            area estimate (section 14.2). The die and pad pitch
+                            follow the core, and at a pitch of 80 um the
+                            south side would leave no room for fillers beside
+                            its core supply pads (section 2).
+K4 registers                The member registers of section 4.8 of the
+                            interface description may change with the area
+                            work.
+LCAS register fields        The codes of the source state and of the CTRL
+                            applied by the sink in ``MEMBER_STATUS`` are set
+                            with the controller's rework.
+==========================  ====================================================

@@ -101,7 +101,8 @@ def encapsulate(client, scrambler):
 class Source:
     """Group GFP source: whole frames from a queue, idle frames when it is empty.
 
-    Frames longer than MAX_CLIENT_BYTES are dropped as they arrive and counted.
+    Frames longer than MAX_CLIENT_BYTES or shorter than MIN_CLIENT_BYTES are
+    dropped and counted, each in its own counter.
     """
 
     def __init__(self):
@@ -109,12 +110,16 @@ class Source:
         self.queue = []
         self.pending = bytearray()
         self.dropped_oversize = 0
+        self.dropped_undersize = 0
         self.frames_sent = 0
         self.idle_frames = 0
 
     def offer(self, client):
         if len(client) > MAX_CLIENT_BYTES:
             self.dropped_oversize += 1
+            return False
+        if len(client) < MIN_CLIENT_BYTES:
+            self.dropped_undersize += 1
             return False
         self.queue.append(bytes(client))
         return True

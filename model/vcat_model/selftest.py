@@ -112,6 +112,12 @@ def test_gfp_stream():
           consecutive(delivered, frames) and len(delivered) == len(frames) - 1)
     check("oversize frame dropped at the source",
           not source.offer(bytes(gfp.MAX_CLIENT_BYTES + 1)) and source.dropped_oversize == 1)
+    check("undersize frame dropped at the source",
+          not source.offer(bytes(gfp.MIN_CLIENT_BYTES - 1)) and source.dropped_undersize == 1
+          and source.dropped_oversize == 1)
+    check("shortest and longest frames accepted",
+          source.offer(bytes(gfp.MIN_CLIENT_BYTES)) and source.offer(bytes(gfp.MAX_CLIENT_BYTES))
+          and source.dropped_undersize == 1 and source.dropped_oversize == 1)
 
     # Header error, payload error, longest frame
     frames = random_frames(11, 6, 200, 300) + [bytes(gfp.MAX_CLIENT_BYTES)]
