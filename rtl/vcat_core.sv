@@ -386,6 +386,8 @@ module vcat_core (
   logic                   queue_out_valid;
   logic [GROUP_W-1:0]     queue_out_group;
   logic [19:0]            queue_out_word;
+  logic                   queue_out_last;
+  logic [NUM_GROUPS-1:0]  queue_ready;
 
   vcat_deskew u_deskew (
     .clk                (clk_deskew),
@@ -402,6 +404,7 @@ module vcat_core (
     .sink_group         (sink_group),
     .sink_sq            (sink_sq),
     .sink_count         (sink_count),
+    .sink_wait          (sink_wait),
     .group_enable       (group_enable),
     .rd_boundary        (rd_boundary),
     .rd_boundary_group  (rd_boundary_group),
@@ -430,6 +433,8 @@ module vcat_core (
     .queue_out_valid (queue_out_valid),
     .queue_out_group (queue_out_group),
     .queue_out_word  (queue_out_word),
+    .queue_out_last  (queue_out_last),
+    .queue_ready     (queue_ready),
     .reg_req         (reg_req),
     .reg_write       (reg_write),
     .reg_addr        (reg_addr),
@@ -448,6 +453,8 @@ module vcat_core (
     .queue_out_valid (queue_out_valid),
     .queue_out_group (queue_out_group),
     .queue_out_word  (queue_out_word),
+    .queue_out_last  (queue_out_last),
+    .queue_ready     (queue_ready),
     .queue_credit    (queue_credit),
     .rx_enb_n        (rx_enb_n),
     .rx_adr          (rx_adr),

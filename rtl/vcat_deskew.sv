@@ -18,6 +18,7 @@ module vcat_deskew
   input  logic [NUM_MEMBERS-1:0]          member_signal_fail,
 
   input  logic [NUM_MEMBERS-1:0]          sink_active,
+  input  logic [NUM_MEMBERS-1:0]          sink_wait,
   input  logic [NUM_MEMBERS*GROUP_W-1:0]  sink_group,
   input  logic [NUM_MEMBERS*SQ_W-1:0]     sink_sq,
   input  logic [NUM_GROUPS*COUNT_W-1:0]   sink_count,
@@ -153,10 +154,47 @@ module vcat_deskew
   end
 
   // --------------------------------------------------------------------------
-  // Member status and read scheduler
+  // Jumps in a member's writes
   // --------------------------------------------------------------------------
+  // After a LINE reset a member resumes at its next V5, past positions that
+  // still hold old bytes. The member then waits for the packet after the one
+  // being read, or the one after that when the jump lands within a member
+  // area of the next packet start.
+  localparam logic [POS_W-1:0] NEAR_END = POS_W'(ALIGNED_SPAN - MEMBER_BYTES);
+
+  logic                jump_found;
+  logic                jump_valid;
+  logic [MEMBER_W-1:0] jump_member;
+  logic [GROUP_W-1:0]  jump_group;
+  logic [1:0]          jump_mfi;
   logic [NUM_GROUPS*POS_W-1:0] read_pos;
   logic [NUM_GROUPS*MFI_W-1:0] read_mfi;
+
+  assign jump_found = written_done && next_valid[written_member]
+                   && ({written_mfi, written_pos}
+                       != {next_mfi[written_member*MFI_W +: MFI_W], next_pos[written_member*POS_W +: POS_W]});
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      jump_valid <= 1'b0;
+    end else begin
+      jump_valid <= jump_found;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (jump_found) begin
+      jump_member <= written_member;
+      jump_group  <= sink_group[written_member*GROUP_W +: GROUP_W];
+    end
+  end
+
+  assign jump_mfi = read_mfi[jump_group*MFI_W +: 2]
+                  + ((read_pos[jump_group*POS_W +: POS_W] >= NEAR_END) ? 2'd2 : 2'd1);
+
+  // --------------------------------------------------------------------------
+  // Member status and read scheduler
+  // --------------------------------------------------------------------------
   logic [NUM_MEMBERS-1:0]      member_live;
   logic [NUM_GROUPS-1:0]       live_rise;
   logic                        round_start;
@@ -176,10 +214,14 @@ module vcat_deskew
     .next_valid          (next_valid),
     .member_signal_fail  (member_signal_fail),
     .sink_active         (sink_active),
+    .sink_wait           (sink_wait),
     .sink_group          (sink_group),
     .group_enable        (group_enable),
     .read_pos            (read_pos),
     .read_mfi            (read_mfi),
+    .jump_valid          (jump_valid),
+    .jump_member         (jump_member),
+    .jump_mfi            (jump_mfi),
     .member_live         (member_live),
     .member_delay_fail   (member_delay_fail),
     .live_rise           (live_rise),

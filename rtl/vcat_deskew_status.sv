@@ -13,11 +13,16 @@ module vcat_deskew_status
   input  logic [NUM_MEMBERS-1:0]          next_valid,
   input  logic [NUM_MEMBERS-1:0]          member_signal_fail,
   input  logic [NUM_MEMBERS-1:0]          sink_active,
+  input  logic [NUM_MEMBERS-1:0]          sink_wait,
   input  logic [NUM_MEMBERS*GROUP_W-1:0]  sink_group,
   input  logic [NUM_GROUPS-1:0]           group_enable,
 
   input  logic [NUM_GROUPS*POS_W-1:0]     read_pos,
   input  logic [NUM_GROUPS*MFI_W-1:0]     read_mfi,
+
+  input  logic                            jump_valid,
+  input  logic [MEMBER_W-1:0]             jump_member,
+  input  logic [1:0]                      jump_mfi,
 
   output logic [NUM_MEMBERS-1:0]          member_live,
   output logic [NUM_MEMBERS-1:0]          member_delay_fail,
@@ -63,7 +68,16 @@ module vcat_deskew_status
   logic               member_valid;
   logic               member_failed;
   logic               member_active;
+  logic               member_waited;
+  logic               member_resume;
+  logic [1:0]         member_resume_mfi;
   logic [GROUP_W-1:0] group;
+
+  // A member whose writes jumped holds stale bytes below the jump, so it is
+  // neither read nor waited for until its group reads the packet whose low
+  // MFI bits were noted at the jump.
+  logic [NUM_MEMBERS-1:0]   resume;
+  logic [NUM_MEMBERS*2-1:0] resume_mfi;
 
   always_ff @(posedge clk) begin
     if (slot_phase == 3'd0) begin
@@ -72,6 +86,9 @@ module vcat_deskew_status
       member_valid  <= next_valid[member];
       member_failed <= member_signal_fail[member];
       member_active <= sink_active[member];
+      member_waited <= sink_wait[member] || sink_active[member];
+      member_resume <= resume[member];
+      member_resume_mfi <= resume_mfi[member*2 +: 2];
       group         <= sink_group[member*GROUP_W +: GROUP_W];
     end
   end
@@ -82,12 +99,14 @@ module vcat_deskew_status
   logic [MFI_W-1:0] mfi_step;
   logic [13:0]      pos_step;
   logic             enabled;
+  logic             resume_reached;
 
   always_ff @(posedge clk) begin
     if (slot_phase == 3'd1) begin
       mfi_step <= member_mfi - read_mfi[group*MFI_W +: MFI_W];
       pos_step <= {1'b0, member_pos} - {1'b0, read_pos[group*POS_W +: POS_W]};
       enabled  <= group_enable[group];
+      resume_reached <= read_mfi[group*MFI_W +: 2] == member_resume_mfi;
     end
   end
 
@@ -135,6 +154,9 @@ module vcat_deskew_status
   logic              check_fail;
   logic              check_live;
   logic              check_candidate;
+  logic              resuming;
+
+  assign resuming = member_resume && !resume_reached;
 
   assign spread = {group_max_lead[group*LEAD_W + LEAD_W - 1], group_max_lead[group*LEAD_W +: LEAD_W]}
                 - {lead[LEAD_W-1], lead};
@@ -145,10 +167,10 @@ module vcat_deskew_status
 
   always_ff @(posedge clk) begin
     if (slot_phase == 3'd3) begin
-      check_fail      <= !member_valid || lead_fail || spread_fail;
-      check_live      <= member_active && enabled && member_valid && !member_failed
-                      && !lead_fail && !spread_fail;
-      check_candidate <= member_valid && !member_failed;
+      check_fail      <= !member_valid || resuming || lead_fail || spread_fail;
+      check_live      <= member_waited && enabled && member_valid && !member_failed
+                      && !resuming && !lead_fail && !spread_fail;
+      check_candidate <= member_valid && !member_failed && !resuming;
     end
   end
 
@@ -177,6 +199,34 @@ module vcat_deskew_status
         member_live[member]       <= check_live;
         member_delay_fail[member] <= check_fail;
         live_rise[group]          <= check_live && !member_live[member];
+      end
+    end
+  end
+
+  // a jump after the member's fields were taken keeps its own mark
+  logic jumped;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      jumped <= 1'b0;
+    end else if (slot_phase == 3'd0) begin
+      jumped <= 1'b0;
+    end else if (jump_valid && (jump_member == member)) begin
+      jumped <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      resume     <= '0;
+      resume_mfi <= '0;
+    end else begin
+      if (slot_phase == 3'd4 && member_resume && !resuming && !jumped) begin
+        resume[member] <= 1'b0;
+      end
+      if (jump_valid) begin
+        resume[jump_member]             <= 1'b1;
+        resume_mfi[jump_member*2 +: 2]  <= jump_mfi;
       end
     end
   end

@@ -19,6 +19,8 @@ module vcat_gfp_sink
   output logic                       queue_out_valid,
   output logic [GROUP_W-1:0]         queue_out_group,
   output logic [19:0]                queue_out_word,
+  output logic                       queue_out_last,
+  output logic [NUM_GROUPS-1:0]      queue_ready,
 
   input  logic                       reg_req,
   input  logic                       reg_write,
@@ -133,7 +135,6 @@ module vcat_gfp_sink
   logic               s2_oversize;
   logic               s2_frame_err;
   logic               s2_hec_error;
-  logic               s2_idle;
   logic               s2_dropped;
   logic               s2_oversize_event;
 
@@ -164,7 +165,6 @@ module vcat_gfp_sink
       s2_oversize       <= oversize[g1];
       s2_frame_err      <= frame_err[g1];
       s2_hec_error      <= 1'b0;
-      s2_idle           <= 1'b0;
       s2_dropped        <= 1'b0;
       s2_oversize_event <= 1'b0;
 
@@ -193,7 +193,6 @@ module vcat_gfp_sink
             s2_deliver   <= pli > 16'(HEADER_GAP);
             s2_oversize  <= pli > 16'(MAX_FRAME_BYTES + HEADER_GAP);
             s2_frame_err <= 1'b0;
-            s2_idle      <= pli == '0;
             s2_dropped   <= (pli != '0) && (pli <= 16'(HEADER_GAP));
           end else begin
             // hunting resumes one byte after the first byte of this header
@@ -363,7 +362,7 @@ module vcat_gfp_sink
   logic [19:0]        word;
   logic               event_valid;
   logic [GROUP_W-1:0] event_group;
-  logic [4:0]         events;
+  logic [3:0]         events;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -373,8 +372,8 @@ module vcat_gfp_sink
     end else begin
       word_valid  <= s2_valid && word_write;
       event_valid <= s2_valid;
-      events      <= {5{s2_valid}}
-                   & {s2_hec_error, s2_idle, s2_dropped, s2_oversize_event, fcs_error};
+      events      <= {4{s2_valid}}
+                   & {s2_hec_error, s2_dropped, s2_oversize_event, fcs_error};
     end
   end
 
@@ -408,6 +407,8 @@ module vcat_gfp_sink
     .queue_out_valid   (queue_out_valid),
     .queue_out_group   (queue_out_group),
     .queue_out_word    (queue_out_word),
+    .queue_out_last    (queue_out_last),
+    .queue_ready       (queue_ready),
     .queue_fill        (queue_fill),
     .queue_dropping    (queue_dropping),
     .event_valid       (queue_event_valid),

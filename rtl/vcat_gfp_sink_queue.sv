@@ -17,6 +17,8 @@ module vcat_gfp_sink_queue
   output logic                       queue_out_valid,
   output logic [GROUP_W-1:0]         queue_out_group,
   output logic [19:0]                queue_out_word,
+  output logic                       queue_out_last,
+  output logic [NUM_GROUPS-1:0]      queue_ready,
 
   output logic [NUM_GROUPS*6-1:0]    queue_fill,
   output logic [NUM_GROUPS-1:0]      queue_dropping,
@@ -30,6 +32,7 @@ module vcat_gfp_sink_queue
 );
 
   localparam int          QUEUE_WORDS = 32;
+  localparam int          RX_BURST    = 16;
   localparam logic [5:0]  FULL        = 6'(QUEUE_WORDS);
   localparam int          SOP         = 16;
   localparam int          EOP         = 17;
@@ -69,6 +72,7 @@ module vcat_gfp_sink_queue
   logic [4:0] write_ptr [NUM_GROUPS];
   logic [4:0] read_ptr  [NUM_GROUPS];
   logic [5:0] count     [NUM_GROUPS];
+  logic [5:0] ends      [NUM_GROUPS];
 
   logic [5:0] take_count;
   logic       take_sop;
@@ -165,6 +169,32 @@ module vcat_gfp_sink_queue
   end
 
   // --------------------------------------------------------------------------
+  // Frame ends held and receive readiness
+  // --------------------------------------------------------------------------
+  // An end leaves the count only when its word comes out of the macro, which
+  // is still before that word can reach the LINE side.
+  logic store_end;
+  logic out_end;
+
+  assign store_end = take && store && (take_eop || cut);
+  assign out_end   = queue_out_valid && queue_out_word[EOP];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int g = 0; g < NUM_GROUPS; g++) begin
+        ends[g] <= '0;
+      end
+      queue_ready <= '0;
+    end else begin
+      for (int g = 0; g < NUM_GROUPS; g++) begin
+        ends[g] <= ends[g] + {5'd0, store_end && (pending_group == GROUP_W'(g))}
+                           - {5'd0, out_end && (queue_out_group == GROUP_W'(g))};
+        queue_ready[g] <= (count[g] >= 6'(RX_BURST)) || (ends[g] != '0);
+      end
+    end
+  end
+
+  // --------------------------------------------------------------------------
   // Macro request registers
   // --------------------------------------------------------------------------
   // Writes are issued at phase 0 and reads at phase 3, so the single port
@@ -220,6 +250,8 @@ module vcat_gfp_sink_queue
   logic               read_at_macro;
   logic [GROUP_W-1:0] issued_group;
   logic [GROUP_W-1:0] macro_group;
+  logic               issued_last;
+  logic               macro_last;
 
   always_ff @(posedge clk) begin
     read_data <= sram_dout[19:0];
@@ -240,9 +272,12 @@ module vcat_gfp_sink_queue
   always_ff @(posedge clk) begin
     if (pick) begin
       issued_group <= pick_group;
+      issued_last  <= count[pick_group] == 6'd1;
     end
     macro_group     <= issued_group;
+    macro_last      <= issued_last;
     queue_out_group <= macro_group;
+    queue_out_last  <= macro_last;
   end
 
   assign queue_out_word = read_data;

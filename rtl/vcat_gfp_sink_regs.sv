@@ -14,7 +14,7 @@ module vcat_gfp_sink_regs
 
   input  logic                       event_valid,
   input  logic [GROUP_W-1:0]         event_group,
-  input  logic [4:0]                 events,
+  input  logic [3:0]                 events,
   input  logic                       queue_event_valid,
   input  logic [GROUP_W-1:0]         queue_event_group,
   input  logic                       queue_frame,
@@ -29,7 +29,7 @@ module vcat_gfp_sink_regs
 );
 
   // --------------------------------------------------------------------------
-  // Counters, one incrementer per kind
+  // Counter events
   // --------------------------------------------------------------------------
   // Register offsets within a group's 16 words
   localparam int STATUS     = 0;
@@ -39,58 +39,114 @@ module vcat_gfp_sink_regs
   localparam int DROPPED    = 4;
   localparam int OVERSIZE   = 5;
   localparam int OVERFLOWS  = 6;
-  localparam int IDLES      = 7;
-  localparam int KINDS      = 7;
+  localparam int COUNTERS   = 6 * NUM_GROUPS;
+  localparam int INDEX_W    = 3 + GROUP_W;
 
-  logic [15:0]        counter [KINDS][NUM_GROUPS];
-  logic [KINDS-1:0]   bump;
-  logic [GROUP_W-1:0] bump_group [KINDS];
+  // The stream and the queue report at most one event each per cycle, in
+  // different slot cycles. A queue event that meets a stream event waits one
+  // cycle in its own register.
+  logic               stream_hit;
+  logic [2:0]         stream_kind;
+  logic               queue_hit;
+  logic [2:0]         queue_kind;
+  logic               held_valid;
+  logic [INDEX_W-1:0] held_index;
 
-  // events are {hec, idle, dropped, oversize, fcs}
+  // events are {hec, dropped, oversize, fcs}
+  assign stream_hit = event_valid && (|events);
+  assign queue_hit  = queue_event_valid && (queue_frame || queue_overflow);
+  assign queue_kind = queue_frame ? 3'(FRAMES - 1) : 3'(OVERFLOWS - 1);
+
   always_comb begin
-    bump[FRAMES - 1]        = queue_event_valid && queue_frame;
-    bump[HEC_ERRORS - 1]    = event_valid && events[4];
-    bump[FCS_ERRORS - 1]    = event_valid && events[0];
-    bump[DROPPED - 1]       = event_valid && events[2];
-    bump[OVERSIZE - 1]      = event_valid && events[1];
-    bump[OVERFLOWS - 1]     = queue_event_valid && queue_overflow;
-    bump[IDLES - 1]         = event_valid && events[3];
-    for (int k = 0; k < KINDS; k++) begin
-      bump_group[k] = event_group;
+    if (events[3]) begin
+      stream_kind = 3'(HEC_ERRORS - 1);
+    end else if (events[0]) begin
+      stream_kind = 3'(FCS_ERRORS - 1);
+    end else if (events[2]) begin
+      stream_kind = 3'(DROPPED - 1);
+    end else begin
+      stream_kind = 3'(OVERSIZE - 1);
     end
-    bump_group[FRAMES - 1]    = queue_event_group;
-    bump_group[OVERFLOWS - 1] = queue_event_group;
   end
+
+  logic               bump_valid;
+  logic [INDEX_W-1:0] bump_index;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      for (int k = 0; k < KINDS; k++) begin
-        for (int g = 0; g < NUM_GROUPS; g++) begin
-          counter[k][g] <= '0;
-        end
-      end
+      bump_valid <= 1'b0;
+      bump_index <= '0;
+      held_valid <= 1'b0;
+      held_index <= '0;
     end else begin
-      for (int k = 0; k < KINDS; k++) begin
-        if (bump[k]) begin
-          counter[k][bump_group[k]] <= counter[k][bump_group[k]] + 1'b1;
-        end
+      bump_valid <= stream_hit || queue_hit || held_valid;
+      if (stream_hit) begin
+        bump_index <= {stream_kind, event_group};
+      end else if (held_valid) begin
+        bump_index <= held_index;
+      end else begin
+        bump_index <= {queue_kind, queue_event_group};
+      end
+      held_valid <= queue_hit && (stream_hit || held_valid);
+      if (queue_hit) begin
+        held_index <= {queue_kind, queue_event_group};
       end
     end
   end
 
   // --------------------------------------------------------------------------
-  // Register read, answered in the cycle after the request
+  // Counter file, one shared read port and incrementer
+  // --------------------------------------------------------------------------
+  logic [15:0]        counter [COUNTERS];
+  logic [INDEX_W-1:0] file_index;
+  logic [15:0]        file_value;
+  logic [INDEX_W-1:0] read_index;
+
+  assign file_index = bump_valid ? bump_index : read_index;
+  assign file_value = (32'(file_index) < COUNTERS) ? counter[file_index] : '0;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int i = 0; i < COUNTERS; i++) begin
+        counter[i] <= '0;
+      end
+    end else if (bump_valid) begin
+      counter[bump_index] <= file_value + 1'b1;
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Register read, answered in a cycle without a counter event
   // --------------------------------------------------------------------------
   logic               in_range;
+  logic               request_open;
+  logic               request_read;
   logic [3:0]         offset;
   logic [3:0]         group_field;
   logic [GROUP_W-1:0] group;
+  logic               answer;
   logic [15:0]        value;
 
-  assign in_range    = reg_addr[15:8] == 8'h02;
-  assign group_field = reg_addr[7:4];
-  assign offset      = reg_addr[3:0];
-  assign group       = group_field[GROUP_W-1:0];
+  assign in_range   = reg_addr[15:8] == 8'h02;
+  assign group      = group_field[GROUP_W-1:0];
+  assign read_index = {3'(offset - 4'd1), group};
+  assign answer     = request_open && !bump_valid;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      request_open <= 1'b0;
+      request_read <= 1'b0;
+      offset       <= '0;
+      group_field  <= '0;
+    end else if (reg_req && in_range) begin
+      request_open <= 1'b1;
+      request_read <= !reg_write;
+      offset       <= reg_addr[3:0];
+      group_field  <= reg_addr[7:4];
+    end else if (answer) begin
+      request_open <= 1'b0;
+    end
+  end
 
   always_comb begin
     value = '0;
@@ -98,8 +154,8 @@ module vcat_gfp_sink_regs
       if (offset == 4'(STATUS)) begin
         value = {6'h00, queue_dropping[group], queue_fill[group*6 +: 6],
                  group_reading[group], sync_state[group*2 +: 2]};
-      end else if (offset >= 4'(FRAMES) && offset <= 4'(IDLES)) begin
-        value = counter[3'(offset - 4'd1)][group];
+      end else if (offset >= 4'(FRAMES) && offset <= 4'(OVERFLOWS)) begin
+        value = file_value;
       end
     end
   end
@@ -109,8 +165,8 @@ module vcat_gfp_sink_regs
       reg_ack   <= 1'b0;
       reg_rdata <= '0;
     end else begin
-      reg_ack   <= reg_req && in_range;
-      reg_rdata <= (reg_req && in_range && !reg_write) ? value : '0;
+      reg_ack   <= answer;
+      reg_rdata <= (answer && request_read) ? value : '0;
     end
   end
 

@@ -12,6 +12,8 @@ module vcat_posphy_rx
   input  logic                       queue_out_valid,
   input  logic [GROUP_W-1:0]         queue_out_group,
   input  logic [19:0]                queue_out_word,
+  input  logic                       queue_out_last,
+  input  logic [NUM_GROUPS-1:0]      queue_ready,
   output logic [NUM_GROUPS-1:0]      queue_credit,
 
   input  logic                       rx_enb_n,
@@ -25,86 +27,132 @@ module vcat_posphy_rx
   output logic                       rx_prpa
 );
 
-  localparam int         BURST       = 8;
-  localparam int         FIFO_DEPTH  = 8;
-  localparam int         WORD_W      = 20;
-  localparam int         CROSS_W     = GROUP_W + WORD_W;
-  localparam int         SOP         = 16;
-  localparam int         EOP         = 17;
-  localparam int         MOD         = 18;
-  localparam int         ERR         = 19;
-  localparam logic [3:0] PREFETCH    = 4'(BURST);
+  localparam int         RX_BURST   = 16;
+  localparam int         FIFO_DEPTH = 8;
+  localparam int         WORD_W     = 20;
+  localparam int         CROSS_W    = WORD_W + 2;
+  localparam int         SOP        = 16;
+  localparam int         EOP        = 17;
+  localparam int         MOD        = 18;
+  localparam int         ERR        = 19;
+  localparam int         LAST       = WORD_W + 1;
+  localparam int         VOID       = WORD_W;
 
-  function automatic logic [3:0] to_gray(input logic [3:0] value);
-    return value ^ (value >> 1);
-  endfunction
-
-  function automatic logic [3:0] from_gray(input logic [3:0] gray);
-    logic [3:0] value;
-    value[3] = gray[3];
-    for (int i = 2; i >= 0; i--) begin
-      value[i] = value[i+1] ^ gray[i];
-    end
-    return value;
-  endfunction
+  // Closing word of a frame cut by a reset
+  localparam logic [WORD_W-1:0] CLOSE_WORD = WORD_W'((1 << ERR) | (1 << EOP));
 
   // ==========================================================================
   // CORE side
   // ==========================================================================
-  logic                       core_ready;
-  logic                       cross_full;
-  logic                       push;
-  logic [NUM_GROUPS*4-1:0]    taken_gray_core;
-  logic [3:0]                 pushed    [NUM_GROUPS];
-  logic [NUM_GROUPS-1:0]      core_open;
-  logic [NUM_GROUPS-1:0]      core_skip;
+  logic                     core_ready;
+  logic                     cross_full;
+  logic                     push;
+  logic [CROSS_W-1:0]       push_word;
+  logic                     request_toggle_core;
+  logic [GROUP_W-1:0]       request_group_core;
+  logic                     seen_toggle;
+  logic                     busy;
+  logic [GROUP_W-1:0]       fetch_group;
+  logic [4:0]               burst_count;
+  logic [NUM_GROUPS-1:0]    core_open;
+  logic [NUM_GROUPS-1:0]    close_pending;
+  logic [NUM_GROUPS-1:0]    skip;
+  logic [NUM_GROUPS-1:0]    available;
 
   // --------------------------------------------------------------------------
-  // Credit per group
+  // Transfer request from the LINE side
   // --------------------------------------------------------------------------
-  // A group may send while its words in the crossing and in its prefetch
-  // stay within one burst, so the prefetch can never overflow.
+  // The LINE side sets the group one cycle before it flips the toggle, so the
+  // group is stable when the toggle is seen here.
+  logic new_request;
+  logic request_close;
+  logic request_void;
+
+  assign new_request   = core_ready && !busy && !cross_full && (request_toggle_core != seen_toggle);
+  assign request_close = close_pending[request_group_core];
+  assign request_void  = !request_close && !queue_ready[request_group_core];
+
+  // --------------------------------------------------------------------------
+  // Words read for the selected group
+  // --------------------------------------------------------------------------
+  // A word of a group that lost its frame to a LINE reset is dropped until the
+  // next frame start. When the dropped word is the last one of the transfer,
+  // an empty word still tells the LINE side that the transfer is over.
+  logic out_sop;
+  logic out_eop;
+  logic out_drop;
+  logic out_last;
+  logic out_take;
+
+  assign out_sop  = queue_out_word[SOP];
+  assign out_eop  = queue_out_word[EOP];
+  assign out_take = core_ready && busy && queue_out_valid;
+  assign out_drop = skip[queue_out_group] && !out_sop;
+  assign out_last = queue_out_last || (!out_drop && (burst_count == 5'(RX_BURST - 1)));
+
   always_comb begin
-    for (int g = 0; g < NUM_GROUPS; g++) begin
-      logic [3:0] in_flight;
-      in_flight       = pushed[g] - from_gray(taken_gray_core[g*4 +: 4]);
-      queue_credit[g] = core_ready && !cross_full && (in_flight < PREFETCH);
+    queue_credit = '0;
+    if (core_ready && busy && !cross_full) begin
+      queue_credit[fetch_group] = 1'b1;
     end
   end
 
-  // --------------------------------------------------------------------------
-  // Discard after a reset
-  // --------------------------------------------------------------------------
-  // While the receive port is in reset, the open frame of each group is
-  // marked, and its remaining words are dropped until the next frame start.
-  logic drop;
-  logic word_sop;
-  logic word_eop;
-
-  assign word_sop = queue_out_word[SOP];
-  assign word_eop = queue_out_word[EOP];
-  assign drop     = !core_ready || (core_skip[queue_out_group] && !word_sop);
-  assign push     = queue_out_valid && !drop;
+  always_comb begin
+    push      = 1'b0;
+    push_word = {1'b1, 1'b1, {WORD_W{1'b0}}};
+    if (new_request && request_close) begin
+      push      = 1'b1;
+      push_word = {1'b1, 1'b0, CLOSE_WORD};
+    end else if (new_request && request_void) begin
+      push      = 1'b1;
+    end else if (out_take && (!out_drop || out_last)) begin
+      push      = 1'b1;
+      push_word = {out_last, out_drop, queue_out_word};
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      core_open <= '0;
-      core_skip <= '0;
-      for (int g = 0; g < NUM_GROUPS; g++) begin
-        pushed[g] <= '0;
+      seen_toggle   <= 1'b0;
+      busy          <= 1'b0;
+      fetch_group   <= '0;
+      burst_count   <= '0;
+      core_open     <= '0;
+      close_pending <= '0;
+      skip          <= '0;
+      available     <= '0;
+    end else if (!core_ready) begin
+      // LINE side in reset: frames it had begun are closed later
+      seen_toggle   <= request_toggle_core;
+      busy          <= 1'b0;
+      core_open     <= '0;
+      close_pending <= close_pending | core_open;
+      skip          <= skip | core_open;
+      available     <= '0;
+      if (queue_out_valid && !out_eop) begin
+        skip[queue_out_group] <= 1'b1;
       end
     end else begin
-      for (int g = 0; g < NUM_GROUPS; g++) begin
-        if (queue_out_valid && queue_out_group == GROUP_W'(g)) begin
-          core_open[g] <= !word_eop;
-          core_skip[g] <= drop && !word_eop;
-        end else if (!core_ready) begin
-          core_skip[g] <= core_skip[g] || core_open[g];
+      available <= queue_ready | close_pending;
+      if (new_request) begin
+        seen_toggle <= request_toggle_core;
+        fetch_group <= request_group_core;
+        burst_count <= '0;
+        busy        <= !request_close && !request_void;
+        if (request_close) begin
+          close_pending[request_group_core] <= 1'b0;
         end
-        if (!core_ready) begin
-          pushed[g] <= '0;
-        end else if (push && queue_out_group == GROUP_W'(g)) begin
-          pushed[g] <= pushed[g] + 1'b1;
+      end
+      if (out_take) begin
+        if (out_sop) begin
+          skip[queue_out_group] <= 1'b0;
+        end
+        if (!out_drop) begin
+          burst_count                <= burst_count + 1'b1;
+          core_open[queue_out_group] <= !out_eop;
+        end
+        if (out_last) begin
+          busy <= 1'b0;
         end
       end
     end
@@ -113,12 +161,15 @@ module vcat_posphy_rx
   // ==========================================================================
   // Crossing
   // ==========================================================================
-  logic                 line_ready;
-  logic                 cross_empty;
-  logic [CROSS_W-1:0]   cross_word;
-  logic [NUM_GROUPS*4-1:0] taken_gray;
+  logic                        line_ready;
+  logic                        cross_empty;
+  logic                        pop;
+  logic [CROSS_W-1:0]          cross_word;
   logic [$clog2(FIFO_DEPTH):0] cross_count_core;
   logic [$clog2(FIFO_DEPTH):0] cross_count_line;
+  logic                        request_toggle;
+  logic [GROUP_W-1:0]          request_group;
+  logic [NUM_GROUPS-1:0]       available_line;
   logic                        unused;
 
   assign unused = ^{cross_count_core, cross_count_line};
@@ -130,13 +181,13 @@ module vcat_posphy_rx
     .wr_clk   (clk),
     .wr_rst_n (rst_n),
     .wr_en    (push),
-    .wr_data  ({queue_out_group, queue_out_word}),
+    .wr_data  (push_word),
     .wr_full  (cross_full),
     .wr_ready (core_ready),
     .wr_count (cross_count_core),
     .rd_clk   (line_clk),
     .rd_rst_n (line_rst_n),
-    .rd_en    (!cross_empty),
+    .rd_en    (pop),
     .rd_data  (cross_word),
     .rd_empty (cross_empty),
     .rd_ready (line_ready),
@@ -144,171 +195,106 @@ module vcat_posphy_rx
   );
 
   vcat_sync #(
-    .WIDTH (NUM_GROUPS*4)
-  ) u_taken_sync (
+    .WIDTH (GROUP_W + 1)
+  ) u_request_sync (
     .clk   (clk),
     .rst_n (rst_n),
-    .d     (taken_gray),
-    .q     (taken_gray_core)
+    .d     ({request_group, request_toggle}),
+    .q     ({request_group_core, request_toggle_core})
+  );
+
+  vcat_sync #(
+    .WIDTH (NUM_GROUPS)
+  ) u_available_sync (
+    .clk   (line_clk),
+    .rst_n (line_rst_n),
+    .d     (available),
+    .q     (available_line)
   );
 
   // ==========================================================================
   // LINE side
   // ==========================================================================
-  logic [WORD_W-1:0] prefetch [NUM_GROUPS][BURST];
-  logic [2:0]        write_ptr [NUM_GROUPS];
-  logic [2:0]        read_ptr  [NUM_GROUPS];
-  logic [3:0]        held      [NUM_GROUPS];
-  logic [3:0]        ends      [NUM_GROUPS];
+  // The port is selected by rx_adr in the cycle in which rx_enb_n falls. The
+  // words of the transfer follow as they cross, one per cycle with rx_enb_n
+  // low, until the word marked last.
+  logic                  enable_last;
+  logic                  transfer_open;
+  logic                  request_flip;
+  logic [GROUP_W-1:0]    transfer_group;
   logic [NUM_GROUPS-1:0] line_open;
   logic [NUM_GROUPS-1:0] abort;
+  logic                  select;
+  logic                  select_valid;
+  logic [WORD_W-1:0]     head;
 
-  logic                 arrive;
-  logic [GROUP_W-1:0]   arrive_group;
-  logic [WORD_W-1:0]    arrive_word;
-
-  assign arrive       = !cross_empty;
-  assign arrive_group = cross_word[CROSS_W-1 -: GROUP_W];
-  assign arrive_word  = cross_word[WORD_W-1:0];
-
-  // --------------------------------------------------------------------------
-  // Transfer control
-  // --------------------------------------------------------------------------
-  // The port is selected by rx_adr in the cycle in which rx_enb_n falls, and
-  // the chip answers in the next cycle. A transfer ends after a burst or at
-  // the end of a frame.
-  logic               enable_last;
-  logic               transfer_open;
-  logic [2:0]         transfer_count;
-  logic [GROUP_W-1:0] transfer_group;
-
-  logic               select;
-  logic [GROUP_W-1:0] group;
-  logic               open_now;
-  logic [2:0]         count_now;
-  logic [WORD_W-1:0]  head;
-  logic               send_abort;
-  logic               send_word;
-  logic               pop;
-
-  assign select     = !rx_enb_n && enable_last;
-  assign group      = select ? rx_adr : transfer_group;
-  assign open_now   = select || transfer_open;
-  assign count_now  = select ? 3'd0 : transfer_count;
-  assign head       = prefetch[group][read_ptr[group]];
-  assign send_abort = line_ready && !rx_enb_n && open_now && abort[group];
-  assign send_word  = line_ready && !rx_enb_n && open_now && !abort[group] && (held[group] != '0);
-  assign pop        = send_word;
-
-  // --------------------------------------------------------------------------
-  // Packet available, for the address polled in this cycle
-  // --------------------------------------------------------------------------
-  logic [3:0] poll_held;
-  logic [3:0] poll_ends;
-  logic       poll_pop;
-
-  assign poll_pop  = pop && (rx_adr == group);
-  assign poll_held = held[rx_adr] - {3'd0, poll_pop};
-  assign poll_ends = ends[rx_adr] - {3'd0, poll_pop && head[EOP]};
+  assign select       = line_ready && !rx_enb_n && enable_last && !transfer_open;
+  assign select_valid = {1'b0, rx_adr} < (GROUP_W+1)'(NUM_GROUPS);
+  assign pop          = line_ready && transfer_open && !rx_enb_n && !cross_empty;
+  assign head         = cross_word[WORD_W-1:0];
 
   always_ff @(posedge line_clk or negedge line_rst_n) begin
     if (!line_rst_n) begin
       enable_last    <= 1'b1;
       transfer_open  <= 1'b0;
-      transfer_count <= '0;
+      request_flip   <= 1'b0;
+      request_toggle <= 1'b0;
+      request_group  <= '0;
       transfer_group <= '0;
+      line_open      <= '0;
+      abort          <= '0;
+      rx_prpa        <= 1'b0;
       rx_val         <= 1'b0;
       rx_sop         <= 1'b0;
       rx_eop         <= 1'b0;
       rx_err         <= 1'b0;
       rx_mod         <= 1'b0;
       rx_data        <= '0;
-      rx_prpa        <= 1'b0;
     end else begin
-      enable_last    <= rx_enb_n;
-      transfer_group <= group;
-      rx_prpa        <= line_ready && (abort[rx_adr] || poll_held == PREFETCH || poll_ends != '0);
-      rx_val         <= send_abort || send_word;
-      if (send_abort) begin
+      enable_last  <= rx_enb_n;
+      request_flip <= 1'b0;
+      rx_prpa      <= line_ready && select_valid
+                   && (abort[rx_adr[GROUP_W-1:0]] || available_line[rx_adr[GROUP_W-1:0]]);
+      rx_val       <= 1'b0;
+      rx_sop       <= 1'b0;
+      rx_eop       <= 1'b0;
+      rx_err       <= 1'b0;
+      rx_mod       <= 1'b0;
+
+      if (request_flip) begin
+        request_toggle <= !request_toggle;
+      end
+
+      if (!line_ready) begin
+        // CORE side in reset: frames open at the switch are closed later
+        abort         <= abort | line_open;
+        line_open     <= '0;
         transfer_open <= 1'b0;
-        rx_data       <= '0;
-        rx_sop        <= 1'b0;
-        rx_eop        <= 1'b1;
-        rx_err        <= 1'b1;
-        rx_mod        <= 1'b0;
-      end else if (send_word) begin
-        transfer_open  <= !head[EOP] && (count_now != 3'(BURST - 1));
-        transfer_count <= count_now + 1'b1;
-        rx_data        <= head[15:0];
-        rx_sop         <= head[SOP];
-        rx_eop         <= head[EOP];
-        rx_err         <= head[ERR];
-        rx_mod         <= head[MOD];
-      end else begin
-        transfer_open  <= open_now;
-        transfer_count <= count_now;
-        rx_sop         <= 1'b0;
-        rx_eop         <= 1'b0;
-        rx_err         <= 1'b0;
-        rx_mod         <= 1'b0;
-      end
-    end
-  end
-
-  // --------------------------------------------------------------------------
-  // Prefetch pointers, open frames and aborts
-  // --------------------------------------------------------------------------
-  // When the CORE half is reset, every frame left open at the switch is
-  // closed by one word with rx_eop and rx_err, and the prefetch is emptied.
-  // The count of words taken from each prefetch is kept in Gray code, so that
-  // the CORE reads it through a plain synchronizer.
-  always_ff @(posedge line_clk or negedge line_rst_n) begin
-    if (!line_rst_n) begin
-      line_open <= '0;
-      abort     <= '0;
-      for (int g = 0; g < NUM_GROUPS; g++) begin
-        write_ptr[g] <= '0;
-        read_ptr[g]  <= '0;
-        held[g]      <= '0;
-        ends[g]      <= '0;
-      end
-      taken_gray <= '0;
-    end else if (!line_ready) begin
-      abort     <= abort | line_open;
-      line_open <= '0;
-      for (int g = 0; g < NUM_GROUPS; g++) begin
-        write_ptr[g] <= '0;
-        read_ptr[g]  <= '0;
-        held[g]      <= '0;
-        ends[g]      <= '0;
-      end
-      taken_gray <= '0;
-    end else begin
-      for (int g = 0; g < NUM_GROUPS; g++) begin
-        logic add;
-        logic remove;
-        add    = arrive && (arrive_group == GROUP_W'(g));
-        remove = pop && (group == GROUP_W'(g));
-        if (add) begin
-          write_ptr[g] <= write_ptr[g] + 1'b1;
+      end else if (select && select_valid && abort[rx_adr[GROUP_W-1:0]]) begin
+        abort[rx_adr[GROUP_W-1:0]] <= 1'b0;
+        rx_val                     <= 1'b1;
+        rx_eop                     <= 1'b1;
+        rx_err                     <= 1'b1;
+        rx_data                    <= '0;
+      end else if (select && select_valid) begin
+        transfer_open  <= 1'b1;
+        transfer_group <= rx_adr[GROUP_W-1:0];
+        request_group  <= rx_adr[GROUP_W-1:0];
+        request_flip   <= 1'b1;
+      end else if (pop) begin
+        if (cross_word[LAST]) begin
+          transfer_open <= 1'b0;
         end
-        if (remove) begin
-          read_ptr[g]  <= read_ptr[g] + 1'b1;
-          taken_gray[g*4 +: 4] <= to_gray(from_gray(taken_gray[g*4 +: 4]) + 1'b1);
-          line_open[g] <= !head[EOP];
+        if (!cross_word[VOID]) begin
+          line_open[transfer_group] <= !head[EOP];
+          rx_val                    <= 1'b1;
+          rx_data                   <= head[15:0];
+          rx_sop                    <= head[SOP];
+          rx_eop                    <= head[EOP];
+          rx_err                    <= head[ERR];
+          rx_mod                    <= head[MOD];
         end
-        if (send_abort && (group == GROUP_W'(g))) begin
-          abort[g] <= 1'b0;
-        end
-        held[g] <= held[g] + {3'd0, add} - {3'd0, remove};
-        ends[g] <= ends[g] + {3'd0, add && arrive_word[EOP]} - {3'd0, remove && head[EOP]};
       end
-    end
-  end
-
-  always_ff @(posedge line_clk) begin
-    if (arrive) begin
-      prefetch[arrive_group][write_ptr[arrive_group]] <= arrive_word;
     end
   end
 
