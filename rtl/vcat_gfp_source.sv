@@ -105,6 +105,7 @@ module vcat_gfp_source
   ) u_writer (
     .clk             (clk),
     .rst_n           (rst_n),
+    .test_mode       (test_mode),
     .link_ready      (tx_link_ready),
     .word_valid      (tx_word_valid),
     .word_pop        (tx_word_pop),
@@ -163,6 +164,7 @@ module vcat_gfp_source
   ) u_reader (
     .clk             (clk),
     .rst_n           (rst_n),
+    .test_mode       (test_mode),
     .fill_start      (fill_start),
     .group_count     (group_count),
     .committed_word  (committed_word),
@@ -187,6 +189,7 @@ module vcat_gfp_source
   vcat_gfp_source_window u_window (
     .clk             (clk),
     .rst_n           (rst_n),
+    .test_mode       (test_mode),
     .win_swap        (win_swap),
     .win_rd_en       (win_rd_en),
     .win_rd_member   (win_rd_member),
@@ -209,6 +212,7 @@ module vcat_gfp_source
   ) u_regs (
     .clk             (clk),
     .rst_n           (rst_n),
+    .test_mode       (test_mode),
     .reg_req         (reg_req),
     .reg_write       (reg_write),
     .reg_addr        (reg_addr),

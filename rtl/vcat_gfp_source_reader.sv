@@ -10,6 +10,7 @@ module vcat_gfp_source_reader
 ) (
   input  logic                                   clk,
   input  logic                                   rst_n,
+  input  logic                                   test_mode,
 
   // Round control
   input  logic                                   fill_start,
@@ -131,7 +132,7 @@ module vcat_gfp_source_reader
       state        <= IDLE;
       group_index  <= '0;
       count        <= '0;
-      member_rank     <= '0;
+      member_rank  <= '0;
       byte_pointer <= '0;
       in_frame     <= 1'b0;
       idle_frame   <= 1'b0;
@@ -164,7 +165,7 @@ module vcat_gfp_source_reader
             last         <= saved_last[group];
             scrambler    <= saved_scrambler[group];
             count        <= group_count[group];
-            member_rank     <= '0;
+            member_rank  <= '0;
             word_held    <= 1'b0;
             if (group_count[group] == '0) begin
               group_index <= group_index + 1'b1;
@@ -201,7 +202,7 @@ module vcat_gfp_source_reader
 
         EMIT: begin
           member_rank <= member_rank + 1'b1;
-          index    <= index + 1'b1;
+          index       <= index + 1'b1;
           if (scrambled) begin
             scrambler <= {scrambler[SCRAMBLER_W-9:0], line_byte};
           end
@@ -252,22 +253,48 @@ module vcat_gfp_source_reader
   // --------------------------------------------------------------------------
   // Context store
   // --------------------------------------------------------------------------
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      saved_byte      <= '0;
-      saved_in_frame  <= '0;
-      saved_idle      <= '0;
-      saved_index     <= '0;
-      saved_last      <= '0;
-      saved_scrambler <= '0;
-    end else if (state == SAVE) begin
-      saved_byte[group]      <= byte_pointer;
-      saved_in_frame[group]  <= in_frame;
-      saved_idle[group]      <= idle_frame;
-      saved_index[group]     <= index;
-      saved_last[group]      <= last;
-      saved_scrambler[group] <= scrambler;
+  // Each group's context has its own clock gate, opened in its save cycle.
+  for (genvar entry = 0; entry < NUM_GROUPS; entry++) begin : g_context
+    logic context_clk;
+
+    vcat_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (state == SAVE && int'(group) == entry),
+      .test_enable (test_mode),
+      .gated_clk   (context_clk)
+    );
+
+    logic [BYTE_W-1:0]      context_byte;
+    logic                   context_in_frame;
+    logic                   context_idle;
+    logic [INDEX_W-1:0]     context_index;
+    logic [INDEX_W-1:0]     context_last;
+    logic [SCRAMBLER_W-1:0] context_scrambler;
+
+    always_ff @(posedge context_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        context_byte      <= '0;
+        context_in_frame  <= 1'b0;
+        context_idle      <= 1'b0;
+        context_index     <= '0;
+        context_last      <= '0;
+        context_scrambler <= '0;
+      end else begin
+        context_byte      <= byte_pointer;
+        context_in_frame  <= in_frame;
+        context_idle      <= idle_frame;
+        context_index     <= index;
+        context_last      <= last;
+        context_scrambler <= scrambler;
+      end
     end
+
+    assign saved_byte[entry]      = context_byte;
+    assign saved_in_frame[entry]  = context_in_frame;
+    assign saved_idle[entry]      = context_idle;
+    assign saved_index[entry]     = context_index;
+    assign saved_last[entry]      = context_last;
+    assign saved_scrambler[entry] = context_scrambler;
   end
 
   // --------------------------------------------------------------------------

@@ -9,6 +9,7 @@ module vcat_gfp_source_regs
 ) (
   input  logic                                   clk,
   input  logic                                   rst_n,
+  input  logic                                   test_mode,
 
   // Register bus
   input  logic                                   reg_req,
@@ -50,12 +51,16 @@ module vcat_gfp_source_regs
   localparam logic [2:0] FREE_BYTES      = 3'd6;
   localparam logic [2:0] GROUP_STATE     = 3'd7;
 
-  logic [NUM_GROUPS-1:0][15:0] frames_in;
-  logic [NUM_GROUPS-1:0][15:0] frames_sent;
-  logic [NUM_GROUPS-1:0][15:0] idle_frames;
-  logic [NUM_GROUPS-1:0][15:0] oversize_drops;
-  logic [NUM_GROUPS-1:0][15:0] undersize_drops;
-  logic [NUM_GROUPS-1:0][15:0] aborted_frames;
+  localparam int SHARED = 5;
+
+  logic [SHARED-1:0][NUM_GROUPS-1:0]       shared_event;
+  logic [SHARED-1:0][NUM_GROUPS-1:0][15:0] shared_count;
+  logic [NUM_GROUPS-1:0][15:0]             frames_in;
+  logic [NUM_GROUPS-1:0][15:0]             frames_sent;
+  logic [NUM_GROUPS-1:0][15:0]             idle_frames;
+  logic [NUM_GROUPS-1:0][15:0]             oversize_drops;
+  logic [NUM_GROUPS-1:0][15:0]             undersize_drops;
+  logic [NUM_GROUPS-1:0][15:0]             aborted_frames;
   logic [NUM_GROUPS-1:0]       overflow;
 
   logic                        access;
@@ -68,33 +73,62 @@ module vcat_gfp_source_regs
   logic [15:0]                 read_value;
 
   // --------------------------------------------------------------------------
-  // Counters
+  // Counters with one incrementer per kind
   // --------------------------------------------------------------------------
+  // These events come for one group at a time, so each kind shares one
+  // incrementer and every counter has its own clock gate.
+  assign shared_event = {event_undersize, event_oversize, event_idle, event_sent, event_stored};
+
+  for (genvar kind = 0; kind < SHARED; kind++) begin : g_kind
+    logic [GROUP_W-1:0] event_group;
+    logic [15:0]        next_count;
+
+    always_comb begin
+      event_group = '0;
+      for (int entry = 0; entry < NUM_GROUPS; entry++) begin
+        if (shared_event[kind][entry]) begin
+          event_group = event_group | GROUP_W'(entry);
+        end
+      end
+    end
+
+    assign next_count = shared_count[kind][event_group] + 16'd1;
+
+    for (genvar entry = 0; entry < NUM_GROUPS; entry++) begin : g_group
+      logic        counter_clk;
+      logic [15:0] count_q;
+
+      vcat_clock_gate u_gate (
+        .clk         (clk),
+        .enable      (shared_event[kind][entry]),
+        .test_enable (test_mode),
+        .gated_clk   (counter_clk)
+      );
+
+      always_ff @(posedge counter_clk or negedge rst_n) begin
+        if (!rst_n) begin
+          count_q <= '0;
+        end else begin
+          count_q <= next_count;
+        end
+      end
+
+      assign shared_count[kind][entry] = count_q;
+    end
+  end
+
+  assign frames_in       = shared_count[0];
+  assign frames_sent     = shared_count[1];
+  assign idle_frames     = shared_count[2];
+  assign oversize_drops  = shared_count[3];
+  assign undersize_drops = shared_count[4];
+
+  // A reset of the crossing aborts the frames of several groups at once.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      frames_in       <= '0;
-      frames_sent     <= '0;
-      idle_frames     <= '0;
-      oversize_drops  <= '0;
-      undersize_drops <= '0;
-      aborted_frames  <= '0;
+      aborted_frames <= '0;
     end else begin
       for (int entry = 0; entry < NUM_GROUPS; entry++) begin
-        if (event_stored[entry]) begin
-          frames_in[entry] <= frames_in[entry] + 1'b1;
-        end
-        if (event_sent[entry]) begin
-          frames_sent[entry] <= frames_sent[entry] + 1'b1;
-        end
-        if (event_idle[entry]) begin
-          idle_frames[entry] <= idle_frames[entry] + 1'b1;
-        end
-        if (event_oversize[entry]) begin
-          oversize_drops[entry] <= oversize_drops[entry] + 1'b1;
-        end
-        if (event_undersize[entry]) begin
-          undersize_drops[entry] <= undersize_drops[entry] + 1'b1;
-        end
         if (event_aborted[entry]) begin
           aborted_frames[entry] <= aborted_frames[entry] + 1'b1;
         end

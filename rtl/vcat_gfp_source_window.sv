@@ -6,6 +6,7 @@ module vcat_gfp_source_window
 (
   input  logic                          clk,
   input  logic                          rst_n,
+  input  logic                          test_mode,
 
   // Add side, column order
   input  logic                          win_swap,
@@ -26,37 +27,42 @@ module vcat_gfp_source_window
   input  logic [NUM_MEMBERS*SQ_W-1:0]   src_sq
 );
 
-  localparam int FILL_DELAY = 2;
+  localparam int FILL_DELAY = 16;
 
-  logic [1:0][NUM_MEMBERS-1:0][7:0] window;
-  logic                             fill_half;
-  logic                             read_half;
-  logic                             initial_clear;
-  logic [FILL_DELAY-1:0]            swap_delay;
+  logic                             initial_fill;
+  logic [4:0]                       delay_count;
   logic [NUM_MEMBERS-1:0]           match;
   logic [7:0]                       match_byte;
+  logic [NUM_MEMBERS-1:0]           member_clk;
+  logic [NUM_MEMBERS-1:0][7:0]      staged;
+  logic [NUM_MEMBERS-1:0]           written;
+  logic                             shown_clk;
+  logic [NUM_MEMBERS-1:0][7:0]      shown;
+  logic [NUM_MEMBERS-1:0]           shown_written;
   logic [7:0]                       read_byte;
+  logic                             read_written;
 
   // --------------------------------------------------------------------------
-  // Half selection
+  // Fill start
   // --------------------------------------------------------------------------
-  // The fill starts two cycles after the swap, so the source tables must
-  // hold their new values from then on when they change at a swap.
+  // The fill of the next round starts 16 cycles after the swap, so that
+  // source tables changed at a packet start are used from the first round
+  // of the new packet.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      fill_half     <= 1'b0;
-      initial_clear <= 1'b1;
-      swap_delay    <= '0;
+      initial_fill <= 1'b1;
+      delay_count  <= '0;
     end else begin
-      initial_clear <= 1'b0;
-      swap_delay    <= {swap_delay[FILL_DELAY-2:0], win_swap};
+      initial_fill <= 1'b0;
       if (win_swap) begin
-        fill_half <= !fill_half;
+        delay_count <= 5'(FILL_DELAY);
+      end else if (delay_count != '0) begin
+        delay_count <= delay_count - 5'd1;
       end
     end
   end
 
-  assign fill_start = swap_delay[FILL_DELAY-1] || initial_clear;
+  assign fill_start = (delay_count == 5'd1) || initial_fill;
 
   // --------------------------------------------------------------------------
   // Member match
@@ -78,40 +84,79 @@ module vcat_gfp_source_window
   end
 
   // --------------------------------------------------------------------------
-  // Window bytes
+  // Fill half, member order
   // --------------------------------------------------------------------------
-  // Members without payload read zero, so the fill half is cleared first.
-  always_ff @(posedge clk) begin
-    for (int half = 0; half < 2; half++) begin
-      for (int member = 0; member < NUM_MEMBERS; member++) begin
-        if (initial_clear || (fill_start && fill_half == half[0])) begin
-          window[half][member] <= '0;
-        end else if (match[member] && fill_half == half[0]) begin
-          window[half][member] <= match_byte;
-        end
-      end
+  // Each member byte has its own clock gate, so the fill needs no load mux.
+  // Members that are not written in a round read zero through their flag.
+  for (genvar member = 0; member < NUM_MEMBERS; member++) begin : g_member
+    vcat_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (match[member]),
+      .test_enable (test_mode),
+      .gated_clk   (member_clk[member])
+    );
+
+    logic [7:0] member_byte;
+
+    always_ff @(posedge member_clk[member]) begin
+      member_byte <= match_byte;
+    end
+
+    assign staged[member] = member_byte;
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      written <= '0;
+    end else if (fill_start) begin
+      written <= '0;
+    end else begin
+      written <= written | match;
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Read half, copied at the swap
+  // --------------------------------------------------------------------------
+  // The add side never reads in the swap cycle, so the copy made at the end
+  // of it is seen by the first read of the round.
+  vcat_clock_gate u_shown_gate (
+    .clk         (clk),
+    .enable      (win_swap),
+    .test_enable (test_mode),
+    .gated_clk   (shown_clk)
+  );
+
+  always_ff @(posedge shown_clk) begin
+    shown <= staged;
+  end
+
+  always_ff @(posedge shown_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      shown_written <= '0;
+    end else begin
+      shown_written <= written;
     end
   end
 
   // --------------------------------------------------------------------------
   // Column order read
   // --------------------------------------------------------------------------
-  // A read in the cycle of the swap already sees the half just filled.
-  assign read_half = win_swap ? fill_half : !fill_half;
-
   // Member 63 does not exist and reads zero.
   always_comb begin
-    read_byte = '0;
+    read_byte    = '0;
+    read_written = 1'b0;
     for (int member = 0; member < NUM_MEMBERS; member++) begin
       if (win_rd_member == MEMBER_W'(member)) begin
-        read_byte = window[read_half][member];
+        read_byte    = shown[member];
+        read_written = shown_written[member];
       end
     end
   end
 
   always_ff @(posedge clk) begin
     if (win_rd_en) begin
-      win_rd_byte <= read_byte;
+      win_rd_byte <= read_written ? read_byte : 8'h00;
     end
   end
 

@@ -11,6 +11,7 @@ module vcat_gfp_source_writer
 ) (
   input  logic                                   clk,
   input  logic                                   rst_n,
+  input  logic                                   test_mode,
 
   // Words from POS-PHY transmit
   input  logic                                   link_ready,
@@ -155,7 +156,8 @@ module vcat_gfp_source_writer
   logic [15:0]           core_check;
   logic [63:0]           header_data;
   logic [ADDRESS_W-1:0]  data_address;
-  logic [63:0]           data_word;
+  logic [15:0]           data_pair;
+  logic                  frame_update;
   logic [7:0]            data_lanes;
 
   assign frame_open     = open;
@@ -266,7 +268,7 @@ module vcat_gfp_source_writer
   always_ff @(posedge clk) begin
     if (state == EVALUATE) begin
       data_address <= checked_byte[ADDRESS_W+2:3];
-      data_word    <= {4{in_data[7:0], in_data[15:8]}};
+      data_pair    <= {in_data[7:0], in_data[15:8]};
       data_lanes   <= (in_single ? 8'b01 : 8'b11) << checked_byte[2:0];
     end
   end
@@ -275,7 +277,7 @@ module vcat_gfp_source_writer
     case (state)
       WRITE_DATA: begin
         write_address = data_address;
-        write_data    = data_word;
+        write_data    = {4{data_pair}};
         write_lanes   = data_lanes;
       end
       WRITE_FCS: begin
@@ -308,8 +310,6 @@ module vcat_gfp_source_writer
       state           <= POP;
       link_lost       <= 1'b0;
       open            <= '0;
-      crc             <= '0;
-      next_byte       <= '0;
       allocated_end   <= '0;
       committed       <= '0;
       event_stored    <= '0;
@@ -377,8 +377,6 @@ module vcat_gfp_source_writer
               event_undersize[in_group] <= 1'b1;
             end else begin
               open[in_group]          <= !in_eop;
-              crc[in_group]           <= checked_crc;
-              next_byte[in_group]     <= checked_byte + (in_single ? BYTE_W'(1) : BYTE_W'(2));
               allocated_end[in_group] <= checked_byte[BYTE_W-1:3] + POINTER_W'(1);
               state                   <= WRITE_DATA;
             end
@@ -428,6 +426,40 @@ module vcat_gfp_source_writer
         end
       endcase
     end
+  end
+
+  // --------------------------------------------------------------------------
+  // Running pFCS and write position
+  // --------------------------------------------------------------------------
+  // Each group's pair has its own clock gate, opened when a word is accepted.
+  assign frame_update = (state == EVALUATE) && checked_accept && !checked_oversize &&
+                        !checked_no_space && !checked_undersize;
+
+  for (genvar entry = 0; entry < NUM_GROUPS; entry++) begin : g_frame
+    logic frame_clk;
+
+    vcat_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (frame_update && int'(in_group) == entry),
+      .test_enable (test_mode),
+      .gated_clk   (frame_clk)
+    );
+
+    logic [31:0]       frame_crc_q;
+    logic [BYTE_W-1:0] frame_byte_q;
+
+    always_ff @(posedge frame_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        frame_crc_q  <= '0;
+        frame_byte_q <= '0;
+      end else begin
+        frame_crc_q  <= checked_crc;
+        frame_byte_q <= checked_byte + (in_single ? BYTE_W'(1) : BYTE_W'(2));
+      end
+    end
+
+    assign crc[entry]       = frame_crc_q;
+    assign next_byte[entry] = frame_byte_q;
   end
 
   // --------------------------------------------------------------------------

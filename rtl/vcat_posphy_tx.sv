@@ -109,11 +109,14 @@ module vcat_posphy_tx
     .q     (space_line)
   );
 
+  // The address goes from the pad straight into the select, so tx_ptpa
+  // answers the tx_adr sampled at the same edge. Its input budget leaves
+  // about 25 ns for the mux.
   always_ff @(posedge line_clk or negedge line_rst_n) begin
     if (!line_rst_n) begin
       tx_ptpa <= 1'b0;
     end else begin
-      tx_ptpa <= line_ready && (int'(adr_q) < NUM_GROUPS) && space_line[adr_q[GROUP_W-1:0]];
+      tx_ptpa <= line_ready && (int'(tx_adr) < NUM_GROUPS) && space_line[tx_adr[GROUP_W-1:0]];
     end
   end
 
