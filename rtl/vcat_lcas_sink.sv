@@ -7,21 +7,31 @@ module vcat_lcas_sink
   input  logic                              clk,
   input  logic                              rst_n,
 
-  // configuration
+  // member access port
+  input  logic [NUM_MEMBERS-1:0]            access_select,
+  input  logic [NUM_MEMBERS-1:0]            visit_select,
+  input  logic                              visit_valid,
+  input  logic [1:0]                        visit_kind,
+  input  logic                              visit_pass,
+  input  logic                              visit_last,
+  input  logic [GROUP_W-1:0]                visit_group,
+  input  logic                              visit_sink_enable,
+  input  logic                              visit_signal_fail,
+  input  logic                              visit_delay_fail,
+  input  logic [1:0]                        packet_mfi,
+  input  logic [SQ_W-1:0]                   packet_sq,
+  input  logic [3:0]                        packet_ctrl,
+
+  // configuration and alarms
   input  logic [NUM_MEMBERS*GROUP_W-1:0]    member_group,
-  input  logic [NUM_MEMBERS*SQ_W-1:0]       member_fixed_sq,
   input  logic [NUM_MEMBERS-1:0]            member_sink_enable,
+  input  logic [NUM_MEMBERS*SQ_W-1:0]       member_sq,
+  input  logic [NUM_MEMBERS-1:0]            member_signal_fail,
+  input  logic [NUM_MEMBERS-1:0]            member_delay_fail,
   input  logic [NUM_GROUPS-1:0]             group_enable,
   input  logic [NUM_GROUPS-1:0]             group_lcas,
 
-  // received packets and alarms
-  input  logic                              pkt_valid,
-  input  logic [MEMBER_W-1:0]               pkt_member,
-  input  logic [MFI_W-1:0]                  pkt_mfi,
-  input  logic [SQ_W-1:0]                   pkt_sq,
-  input  logic [3:0]                        pkt_ctrl,
-  input  logic [NUM_MEMBERS-1:0]            member_signal_fail,
-  input  logic [NUM_MEMBERS-1:0]            member_delay_fail,
+  input  logic                              add_packet_start,
 
   // read packet boundary from the deskew reader
   input  logic                              rd_boundary,
@@ -30,7 +40,6 @@ module vcat_lcas_sink
 
   // tables to the deskew reader
   output logic [NUM_MEMBERS-1:0]            sink_active,
-  output logic [NUM_MEMBERS*GROUP_W-1:0]    sink_group,
   output logic [NUM_MEMBERS*SQ_W-1:0]       sink_sq,
   output logic [NUM_GROUPS*COUNT_W-1:0]     sink_count,
   output logic [NUM_MEMBERS-1:0]            sink_wait,
@@ -38,86 +47,33 @@ module vcat_lcas_sink
   // return direction overhead
   output logic [NUM_GROUPS-1:0]             tx_rs_ack,
   output logic [NUM_GROUPS*64-1:0]          tx_mst,
-  output logic [NUM_MEMBERS-1:0]            member_rdi,
 
-  // status
-  output logic [NUM_MEMBERS*3-1:0]          sink_class,
-  output logic [NUM_MEMBERS-1:0]            sink_member_ok,
-  output logic [NUM_MEMBERS-1:0]            sink_unexpected,
-  input  logic [NUM_MEMBERS-1:0]            sink_unexpected_clear
+  // visited member and group status
+  output logic [2:0]                        visit_code,
+  output logic [SQ_W-1:0]                   visit_sq,
+  output logic                              visit_reads,
+  output logic                              visit_waits,
+  output logic [NUM_GROUPS-1:0]             group_unexpected_ctrl,
+  input  logic [NUM_GROUPS-1:0]             clear_unexpected_ctrl
 );
 
   // --------------------------------------------------------------------------
   // Encodings
   // --------------------------------------------------------------------------
 
-  localparam logic [2:0] APPLIED_IDLE = 3'd0;
-  localparam logic [2:0] APPLIED_ADD  = 3'd1;
-  localparam logic [2:0] APPLIED_NORM = 3'd2;
-  localparam logic [2:0] APPLIED_EOS  = 3'd3;
-  localparam logic [2:0] APPLIED_DNU  = 3'd4;
+  localparam logic [1:0] KIND_SCAN    = 2'd0;
+  localparam logic [1:0] KIND_PACKET  = 2'd1;
 
-  localparam logic [1:0] CLASS_IDLE = 2'd0;
-  localparam logic [1:0] CLASS_ADD  = 2'd1;
-  localparam logic [1:0] CLASS_SEQ  = 2'd2;
+  localparam logic [2:0] APPLIED_IDLE  = 3'd0;
+  localparam logic [2:0] APPLIED_ADD   = 3'd1;
+  localparam logic [2:0] APPLIED_NORM  = 3'd2;
+  localparam logic [2:0] APPLIED_EOS   = 3'd3;
+  localparam logic [2:0] APPLIED_DNU   = 3'd4;
+  localparam logic [2:0] APPLIED_FIXED = 3'd5;
 
-  // --------------------------------------------------------------------------
-  // Received packet store
-  // --------------------------------------------------------------------------
-
-  logic [NUM_MEMBERS-1:0]       rx_valid;
-  logic [2:0]                   rx_ctrl   [NUM_MEMBERS];
-  logic [SQ_W-1:0]              rx_sq     [NUM_MEMBERS];
-  logic [MFI_W-1:0]             rx_mfi    [NUM_MEMBERS];
-
-  logic [2:0]                   pkt_code;
-  logic                         pkt_legal;
-
-  always_comb begin
-    pkt_legal = 1'b1;
-    case (pkt_ctrl)
-      CTRL_IDLE: pkt_code = APPLIED_IDLE;
-      CTRL_ADD:  pkt_code = APPLIED_ADD;
-      CTRL_NORM: pkt_code = APPLIED_NORM;
-      CTRL_EOS:  pkt_code = APPLIED_EOS;
-      CTRL_DNU:  pkt_code = APPLIED_DNU;
-      default: begin
-        pkt_code  = APPLIED_IDLE;
-        pkt_legal = 1'b0;
-      end
-    endcase
-  end
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      rx_valid <= '0;
-    end else if (pkt_valid && int'(pkt_member) < NUM_MEMBERS && pkt_legal) begin
-      rx_valid[pkt_member] <= 1'b1;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (pkt_valid && int'(pkt_member) < NUM_MEMBERS && pkt_legal) begin
-      rx_ctrl[pkt_member] <= pkt_code;
-      rx_sq[pkt_member]   <= pkt_sq;
-      rx_mfi[pkt_member]  <= pkt_mfi;
-    end
-  end
-
-  // --------------------------------------------------------------------------
-  // Member view
-  // --------------------------------------------------------------------------
-
-  logic [2:0]                   applied_ctrl [NUM_MEMBERS];
-  logic [SQ_W-1:0]              applied_sq   [NUM_MEMBERS];
-  logic [NUM_MEMBERS-1:0]       current;
-
-  logic [NUM_MEMBERS-1:0]       fail;
-  logic [NUM_MEMBERS-1:0]       in_lcas;
-  logic [NUM_MEMBERS-1:0]       in_fixed;
-  logic [NUM_MEMBERS-1:0]       claims;
-  logic [NUM_MEMBERS-1:0]       waited;
-  logic [GROUP_W-1:0]           group_of [NUM_MEMBERS];
+  localparam logic [1:0] CLASS_IDLE   = 2'd0;
+  localparam logic [1:0] CLASS_ADD    = 2'd1;
+  localparam logic [1:0] CLASS_SEQ    = 2'd2;
 
   function automatic logic [1:0] class_of(input logic [2:0] code);
     if (code == APPLIED_IDLE) begin
@@ -133,34 +89,113 @@ module vcat_lcas_sink
     return code == APPLIED_NORM || code == APPLIED_EOS;
   endfunction
 
-  always_comb begin
+  // --------------------------------------------------------------------------
+  // Member state
+  // --------------------------------------------------------------------------
+
+  logic [NUM_MEMBERS-1:0]       rx_valid;
+  logic [NUM_MEMBERS*3-1:0]     rx_ctrl;
+  logic [NUM_MEMBERS*SQ_W-1:0]  rx_sq;
+  logic [NUM_MEMBERS*2-1:0]     rx_mfi;
+  logic [NUM_MEMBERS-1:0]       rx_differs;
+  logic [NUM_MEMBERS*3-1:0]     applied_ctrl;
+  logic [NUM_MEMBERS-1:0]       current;
+
+  logic [NUM_MEMBERS-1:0]       fail;
+
+  assign fail = member_signal_fail | member_delay_fail;
+
+  // Visited member
+  logic                         visit_current;
+  logic                         visit_rx_valid;
+  logic [2:0]                   visit_rx_ctrl;
+
+  always_ff @(posedge clk) begin
+    visit_code     <= '0;
+    visit_sq       <= '0;
+    visit_reads    <= 1'b0;
+    visit_waits    <= 1'b0;
+    visit_current  <= 1'b0;
+    visit_rx_valid <= 1'b0;
+    visit_rx_ctrl  <= '0;
     for (int m = 0; m < NUM_MEMBERS; m++) begin
-      group_of[m] = member_group[m*GROUP_W +: GROUP_W];
-      fail[m]     = member_signal_fail[m] || member_delay_fail[m];
-      in_lcas[m]  = member_sink_enable[m]
-                    && group_enable[group_of[m]] && group_lcas[group_of[m]];
-      in_fixed[m] = member_sink_enable[m]
-                    && group_enable[group_of[m]] && !group_lcas[group_of[m]];
-      claims[m]   = in_lcas[m] && !fail[m] && current[m]
-                    && class_of(applied_ctrl[m]) != CLASS_IDLE;
-      waited[m]   = (in_lcas[m] && !fail[m]
-                     && (class_of(applied_ctrl[m]) != CLASS_IDLE
-                         || (rx_valid[m] && rx_ctrl[m] == APPLIED_ADD)))
-                    || (in_fixed[m] && !member_signal_fail[m]);
+      if (access_select[m]) begin
+        visit_code     <= applied_ctrl[m*3 +: 3];
+        visit_sq       <= sink_sq[m*SQ_W +: SQ_W];
+        visit_reads    <= sink_active[m];
+        visit_waits    <= sink_wait[m];
+        visit_current  <= current[m];
+        visit_rx_valid <= rx_valid[m];
+        visit_rx_ctrl  <= rx_ctrl[m*3 +: 3];
+      end
     end
   end
 
   // --------------------------------------------------------------------------
-  // Read boundary, stage 1: completeness and change
+  // Visit: received packets and the member scan
+  // --------------------------------------------------------------------------
+
+  logic                         visit_scan;
+  logic                         visit_packet;
+  logic                         visit_lcas;
+  logic                         visit_fixed;
+  logic                         visit_fail;
+  logic [2:0]                   packet_code;
+  logic                         packet_legal;
+  logic                         packet_differs;
+  logic                         packet_unexpected;
+  logic                         scan_waits;
+  logic                         scan_claims;
+
+  always_comb begin
+    visit_scan   = visit_valid && visit_kind == KIND_SCAN;
+    visit_packet = visit_valid && visit_kind == KIND_PACKET;
+    visit_lcas   = visit_sink_enable && group_enable[visit_group] && group_lcas[visit_group];
+    visit_fixed  = visit_sink_enable && group_enable[visit_group] && !group_lcas[visit_group];
+    visit_fail   = visit_signal_fail || visit_delay_fail;
+
+    packet_legal = 1'b1;
+    case (packet_ctrl)
+      CTRL_IDLE: packet_code = APPLIED_IDLE;
+      CTRL_ADD:  packet_code = APPLIED_ADD;
+      CTRL_NORM: packet_code = APPLIED_NORM;
+      CTRL_EOS:  packet_code = APPLIED_EOS;
+      CTRL_DNU:  packet_code = APPLIED_DNU;
+      default: begin
+        packet_code  = APPLIED_IDLE;
+        packet_legal = 1'b0;
+      end
+    endcase
+
+    // NORM and EOS are compared only between two NORM or EOS words.
+    packet_differs    = class_of(visit_code) != class_of(packet_code)
+                        || (class_of(visit_code) != CLASS_IDLE && visit_sq != packet_sq)
+                        || (carries(visit_code) && carries(packet_code)
+                            && visit_code != packet_code);
+    packet_unexpected = visit_packet && visit_lcas
+                        && (!packet_legal
+                            || (visit_current && class_of(visit_code) == CLASS_IDLE
+                                && class_of(packet_code) == CLASS_SEQ));
+
+    scan_waits  = (visit_lcas && !visit_fail
+                   && (class_of(visit_code) != CLASS_IDLE
+                       || (visit_rx_valid && visit_rx_ctrl == APPLIED_ADD)))
+                  || (visit_fixed && !visit_signal_fail);
+    scan_claims = visit_lcas && !visit_fail && visit_current
+                  && class_of(visit_code) != CLASS_IDLE;
+  end
+
+  // --------------------------------------------------------------------------
+  // Read boundary: evaluate, apply, count
   // --------------------------------------------------------------------------
 
   logic                         eval_valid;
   logic [GROUP_W-1:0]           eval_group;
-  logic [MFI_W-1:0]             eval_mfi;
+  logic [1:0]                   eval_mfi;
   logic [NUM_MEMBERS-1:0]       eval_member;
-  logic [NUM_MEMBERS-1:0]       fresh;
   logic [NUM_MEMBERS-1:0]       missing;
   logic [NUM_MEMBERS-1:0]       changed;
+  logic                         eval_lcas;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -171,239 +206,256 @@ module vcat_lcas_sink
       eval_valid <= rd_boundary;
       if (rd_boundary) begin
         eval_group <= rd_boundary_group;
-        eval_mfi   <= rd_boundary_mfi - MFI_W'(1);
+        eval_mfi   <= 2'(rd_boundary_mfi - MFI_W'(1));
       end
     end
   end
 
+  // Packets are compared by MFI modulo 4, which is enough because a waited
+  // member is never more than one packet away from its group.
   always_comb begin
+    eval_lcas = group_enable[eval_group] && group_lcas[eval_group];
     for (int m = 0; m < NUM_MEMBERS; m++) begin
-      eval_member[m] = group_of[m] == eval_group
-                       && member_sink_enable[m] && group_enable[eval_group];
-      fresh[m]       = rx_valid[m] && rx_mfi[m] == eval_mfi;
-      missing[m]     = eval_member[m] && in_lcas[m] && waited[m] && !fresh[m];
-      changed[m]     = eval_member[m] && in_lcas[m] && fresh[m] && current[m]
-                       && (class_of(applied_ctrl[m]) != class_of(rx_ctrl[m])
-                           || (class_of(applied_ctrl[m]) != CLASS_IDLE
-                               && applied_sq[m] != rx_sq[m])
-                           || (carries(applied_ctrl[m]) && carries(rx_ctrl[m])
-                               && applied_ctrl[m] != rx_ctrl[m]));
+      eval_member[m] = member_group[m*GROUP_W +: GROUP_W] == eval_group
+                       && member_sink_enable[m];
+      missing[m]     = eval_member[m] && eval_lcas && sink_wait[m] && !fail[m]
+                       && !(rx_valid[m] && rx_mfi[m*2 +: 2] == eval_mfi);
+      changed[m]     = eval_member[m] && eval_lcas && rx_valid[m]
+                       && rx_mfi[m*2 +: 2] == eval_mfi && current[m] && rx_differs[m];
     end
   end
 
   logic                         apply_valid;
   logic [GROUP_W-1:0]           apply_group;
+  logic [1:0]                   apply_mfi;
   logic                         apply_complete;
   logic                         apply_toggle;
-  logic [NUM_MEMBERS-1:0]       apply_fresh;
+  logic                         apply_lcas;
+  logic                         apply_fixed;
+  logic [NUM_MEMBERS-1:0]       apply_in_group;
   logic [NUM_MEMBERS-1:0]       apply_member;
+  logic [NUM_MEMBERS-1:0]       apply_fresh;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       apply_valid    <= 1'b0;
       apply_group    <= '0;
+      apply_mfi      <= '0;
       apply_complete <= 1'b0;
       apply_toggle   <= 1'b0;
-      apply_fresh    <= '0;
-      apply_member   <= '0;
     end else begin
       apply_valid    <= eval_valid;
       apply_group    <= eval_group;
+      apply_mfi      <= eval_mfi;
       apply_complete <= ~|missing;
       apply_toggle   <= (~|missing) && (|changed);
-      apply_fresh    <= fresh;
-      apply_member   <= eval_member;
+    end
+  end
+
+  logic [2:0]                   new_ctrl [NUM_MEMBERS];
+  logic [NUM_MEMBERS-1:0]       new_current;
+  logic [NUM_MEMBERS-1:0]       new_reads;
+  logic [NUM_MEMBERS-1:0]       take_packet;
+
+  always_comb begin
+    apply_lcas  = group_enable[apply_group] && group_lcas[apply_group];
+    apply_fixed = group_enable[apply_group] && !group_lcas[apply_group];
+    for (int m = 0; m < NUM_MEMBERS; m++) begin
+      apply_in_group[m] = apply_valid && member_group[m*GROUP_W +: GROUP_W] == apply_group;
+      apply_member[m]   = apply_in_group[m] && member_sink_enable[m];
+      apply_fresh[m]    = rx_valid[m] && rx_mfi[m*2 +: 2] == apply_mfi;
+      take_packet[m]    = apply_member[m] && apply_lcas && apply_complete && apply_fresh[m];
+      new_ctrl[m]       = applied_ctrl[m*3 +: 3];
+      new_current[m]    = current[m];
+      if (take_packet[m]) begin
+        new_ctrl[m]    = rx_ctrl[m*3 +: 3];
+        new_current[m] = !member_signal_fail[m];
+      end else if (apply_member[m] && apply_lcas) begin
+        if (fail[m] && carries(applied_ctrl[m*3 +: 3])) begin
+          new_ctrl[m] = APPLIED_DNU;
+        end
+      end else if (apply_member[m] && apply_fixed) begin
+        new_ctrl[m] = APPLIED_FIXED;
+      end else begin
+        new_ctrl[m] = APPLIED_IDLE;
+      end
+      new_reads[m] = apply_member[m]
+                     && (apply_fixed
+                         || (apply_lcas && !fail[m] && new_current[m] && carries(new_ctrl[m])));
     end
   end
 
   // --------------------------------------------------------------------------
-  // Read boundary, stage 2: apply the packets of the period that ended
+  // Member writes
   // --------------------------------------------------------------------------
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      for (int m = 0; m < NUM_MEMBERS; m++) begin
-        applied_ctrl[m] <= APPLIED_IDLE;
-        applied_sq[m]   <= '0;
-      end
-      current <= '1;
+      rx_valid     <= '0;
+      applied_ctrl <= '0;
+      sink_sq      <= '0;
+      current      <= '1;
+      sink_active  <= '0;
+      sink_wait    <= '0;
     end else begin
       for (int m = 0; m < NUM_MEMBERS; m++) begin
-        if (!in_lcas[m]) begin
-          applied_ctrl[m] <= APPLIED_IDLE;
-          current[m]      <= 1'b1;
-        end else begin
-          if (apply_valid && apply_member[m]) begin
-            if (apply_complete && apply_fresh[m]) begin
-              applied_ctrl[m] <= rx_ctrl[m];
-              applied_sq[m]   <= rx_sq[m];
-              current[m]      <= !member_signal_fail[m];
-            end else if (fail[m] && carries(applied_ctrl[m])) begin
-              applied_ctrl[m] <= APPLIED_DNU;
-            end
+        if (visit_select[m] && visit_packet && packet_legal) begin
+          rx_valid[m] <= 1'b1;
+        end
+        if (visit_select[m] && visit_scan) begin
+          sink_wait[m] <= scan_waits;
+          if (!visit_lcas) begin
+            current[m] <= 1'b1;
           end
-          // A member that was in signal fail reports no change when it returns.
-          if (member_signal_fail[m]) begin
-            current[m] <= 1'b0;
+          if (!visit_lcas && !visit_fixed) begin
+            applied_ctrl[m*3 +: 3] <= APPLIED_IDLE;
           end
+        end
+        if (take_packet[m]) begin
+          sink_sq[m*SQ_W +: SQ_W] <= rx_sq[m*SQ_W +: SQ_W];
+        end else if (apply_member[m] && apply_fixed) begin
+          sink_sq[m*SQ_W +: SQ_W] <= member_sq[m*SQ_W +: SQ_W];
+        end
+        if (apply_in_group[m]) begin
+          applied_ctrl[m*3 +: 3] <= new_ctrl[m];
+          current[m]             <= new_current[m];
+          sink_active[m]         <= new_reads[m];
+        end
+        // A member that was in signal fail claims no SQ until a packet is applied.
+        if (member_signal_fail[m]) begin
+          current[m] <= 1'b0;
         end
       end
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      tx_rs_ack <= '0;
-    end else if (apply_valid && apply_toggle) begin
-      tx_rs_ack[apply_group] <= !tx_rs_ack[apply_group];
+  always_ff @(posedge clk) begin
+    for (int m = 0; m < NUM_MEMBERS; m++) begin
+      if (visit_select[m] && visit_packet && packet_legal) begin
+        rx_ctrl[m*3 +: 3]      <= packet_code;
+        rx_sq[m*SQ_W +: SQ_W]  <= packet_sq;
+        rx_mfi[m*2 +: 2]       <= packet_mfi;
+        rx_differs[m]          <= packet_differs;
+      end
     end
   end
 
-  // --------------------------------------------------------------------------
-  // Stage 3: register what the group reads, stage 4: publish its tables
-  // --------------------------------------------------------------------------
+  // counts, one cycle after the tables
+  logic                         count_valid;
+  logic [GROUP_W-1:0]           count_group;
+  logic [NUM_MEMBERS-1:0]       count_mask;
+  logic [COUNT_W-1:0]           count_value;
 
-  logic                         select_valid;
-  logic [GROUP_W-1:0]           select_group;
-  logic [NUM_MEMBERS-1:0]       reads;
-  logic                         publish_valid;
-  logic [GROUP_W-1:0]           publish_group;
-  logic [NUM_MEMBERS-1:0]       publish_reads;
-  logic [NUM_MEMBERS-1:0]       publish_member;
-  logic [COUNT_W-1:0]           publish_count;
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      count_valid <= 1'b0;
+      count_group <= '0;
+    end else begin
+      count_valid <= apply_valid;
+      count_group <= apply_group;
+    end
+  end
 
   always_comb begin
     for (int m = 0; m < NUM_MEMBERS; m++) begin
-      reads[m] = (in_lcas[m] && !fail[m] && current[m] && carries(applied_ctrl[m]))
-                 || in_fixed[m];
-    end
-  end
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      select_valid   <= 1'b0;
-      select_group   <= '0;
-      publish_valid  <= 1'b0;
-      publish_group  <= '0;
-      publish_reads  <= '0;
-      publish_member <= '0;
-    end else begin
-      select_valid  <= apply_valid;
-      select_group  <= apply_group;
-      publish_valid <= select_valid;
-      publish_group <= select_group;
-      for (int m = 0; m < NUM_MEMBERS; m++) begin
-        publish_reads[m]  <= reads[m] && group_of[m] == select_group;
-        publish_member[m] <= group_of[m] == select_group;
-      end
+      count_mask[m] = sink_active[m] && member_group[m*GROUP_W +: GROUP_W] == count_group;
     end
   end
 
   vcat_lcas_count u_count (
-    .mask  (publish_reads),
-    .count (publish_count)
+    .mask  (count_mask),
+    .count (count_value)
   );
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      sink_active <= '0;
-      sink_group  <= '0;
-      sink_sq     <= '0;
-      sink_count  <= '0;
-    end else if (publish_valid) begin
-      for (int m = 0; m < NUM_MEMBERS; m++) begin
-        if (publish_member[m]) begin
-          sink_active[m]                   <= publish_reads[m];
-          sink_group[m*GROUP_W +: GROUP_W] <= publish_group;
-          sink_sq[m*SQ_W +: SQ_W]          <= in_fixed[m] ? member_fixed_sq[m*SQ_W +: SQ_W]
-                                                          : applied_sq[m];
-        end else if (sink_group[m*GROUP_W +: GROUP_W] == publish_group) begin
-          sink_active[m] <= 1'b0;
-        end
-      end
-      sink_count[publish_group*COUNT_W +: COUNT_W] <= publish_count;
+      sink_count <= '0;
+    end else if (count_valid) begin
+      sink_count[count_group*COUNT_W +: COUNT_W] <= count_value;
     end
   end
 
   // --------------------------------------------------------------------------
-  // Levels for the reader, the status registers and V5 RDI
+  // RS-Ack and unexpected control words
   // --------------------------------------------------------------------------
+
+  logic [NUM_GROUPS-1:0]        rs_ack;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      sink_wait       <= '0;
-      member_rdi      <= '0;
-      sink_member_ok  <= '0;
-      sink_unexpected <= '0;
-      sink_class      <= '0;
+      rs_ack                <= '0;
+      tx_rs_ack             <= '0;
+      group_unexpected_ctrl <= '0;
     end else begin
-      sink_wait      <= waited;
-      member_rdi     <= member_sink_enable & member_signal_fail;
-      sink_member_ok <= claims;
-      for (int m = 0; m < NUM_MEMBERS; m++) begin
-        sink_class[m*3 +: 3] <= applied_ctrl[m];
-        if (sink_unexpected_clear[m]) begin
-          sink_unexpected[m] <= 1'b0;
+      if (apply_valid && apply_toggle) begin
+        rs_ack[apply_group] <= !rs_ack[apply_group];
+      end
+      // The K4 packet carries a CRC over RS-Ack and MST, so both change only
+      // between packets.
+      if (add_packet_start) begin
+        tx_rs_ack <= rs_ack;
+      end
+      for (int g = 0; g < NUM_GROUPS; g++) begin
+        if (clear_unexpected_ctrl[g]) begin
+          group_unexpected_ctrl[g] <= 1'b0;
         end
       end
-      if (pkt_valid && int'(pkt_member) < NUM_MEMBERS && in_lcas[pkt_member]) begin
-        if (!pkt_legal
-            || (current[pkt_member]
-                && class_of(applied_ctrl[pkt_member]) == CLASS_IDLE
-                && class_of(pkt_code) == CLASS_SEQ)) begin
-          sink_unexpected[pkt_member] <= 1'b1;
-        end
+      if (packet_unexpected) begin
+        group_unexpected_ctrl[visit_group] <= 1'b1;
       end
     end
   end
 
   // --------------------------------------------------------------------------
-  // MST scan over every group and SQ
+  // MST of the next add packet
   // --------------------------------------------------------------------------
 
-  // One (group, SQ) position is refreshed per cycle, so every MST bit is at
-  // most 512 cycles old. A position with two claimants reports FAIL.
-  logic [GROUP_W-1:0]           scan_group;
-  logic [SQ_W-1:0]              scan_sq;
-  logic [63:0]                  scan_hit;
-  logic [7:0]                   chunk_one;
-  logic [7:0]                   chunk_two;
-  logic                         scan_ok;
+  // The pass after add_packet_start collects, for every group, the MST of the
+  // eight SQs that this packet reports (add MFI modulo 8). The same octet is
+  // driven in all eight octet positions of tx_mst, because the K4 unit reads
+  // only the octet of the current MFI. A position with two claimants is FAIL.
+  logic [2:0]                   octet_next;
+  logic [2:0]                   octet_target;
+  logic [63:0]                  mst_seen;
+  logic [63:0]                  mst_double;
+  logic [63:0]                  mst_fail;
+  logic                         pass_done;
+  logic [5:0]                   mst_index;
+
+  assign mst_index = {visit_group, visit_sq[2:0]};
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      octet_next   <= '0;
+      octet_target <= '0;
+      mst_seen     <= '0;
+      mst_double   <= '0;
+      mst_fail     <= '1;
+      pass_done    <= 1'b0;
+    end else begin
+      pass_done <= visit_last;
+      if (add_packet_start) begin
+        octet_target <= octet_next;
+        octet_next   <= octet_next + 3'd1;
+        mst_seen     <= '0;
+        mst_double   <= '0;
+      end else if (visit_scan && visit_pass && scan_claims && visit_sq[5:3] == octet_target) begin
+        if (mst_seen[mst_index]) begin
+          mst_double[mst_index] <= 1'b1;
+        end
+        mst_seen[mst_index] <= 1'b1;
+      end
+      if (pass_done) begin
+        mst_fail <= ~(mst_seen & ~mst_double);
+      end
+    end
+  end
 
   always_comb begin
-    scan_hit = '0;
-    for (int m = 0; m < NUM_MEMBERS; m++) begin
-      scan_hit[m] = claims[m] && group_of[m] == scan_group && applied_sq[m] == scan_sq;
-    end
-    for (int c = 0; c < 8; c++) begin
-      chunk_one[c] = |scan_hit[8*c +: 8];
-      chunk_two[c] = 1'b0;
-      for (int i = 0; i < 8; i++) begin
-        for (int j = i + 1; j < 8; j++) begin
-          chunk_two[c] = chunk_two[c] | (scan_hit[8*c+i] & scan_hit[8*c+j]);
-        end
+    for (int g = 0; g < NUM_GROUPS; g++) begin
+      for (int o = 0; o < 8; o++) begin
+        tx_mst[g*64 + o*8 +: 8] = mst_fail[g*8 +: 8];
       end
-    end
-    scan_ok = 1'b0;
-    for (int c = 0; c < 8; c++) begin
-      scan_ok = scan_ok | chunk_one[c];
-    end
-    for (int c = 0; c < 8; c++) begin
-      scan_ok = scan_ok & !chunk_two[c];
-      for (int d = c + 1; d < 8; d++) begin
-        scan_ok = scan_ok & !(chunk_one[c] & chunk_one[d]);
-      end
-    end
-  end
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      scan_group <= '0;
-      scan_sq    <= '0;
-      tx_mst     <= '1;
-    end else begin
-      {scan_group, scan_sq} <= {scan_group, scan_sq} + (GROUP_W + SQ_W)'(1);
-      tx_mst[scan_group*64 + int'(scan_sq)] <= !scan_ok;
     end
   end
 
