@@ -1,0 +1,123 @@
+# ============================================================================
+# Makefile : Corsham-VCAT chip flow
+# ============================================================================
+SHELL        := /bin/bash
+.SHELLFLAGS  := -o pipefail -c
+.DELETE_ON_ERROR:
+
+include tools/tools.mk
+
+FLOW_DIR     ?= build/flow
+THREADS      ?= 6
+RTL          ?= rtl/vcat_pkg.sv $(filter-out rtl/vcat_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+SDC          ?= constraints/vcat_func.sdc
+SDC_ALL       = $(sort $(wildcard $(dir $(SDC))*.sdc))
+SETTINGS     := flow/settings.tcl flow/common.tcl
+
+export FLOW_DIR THREADS
+export SDC_FILE      = $(abspath $(SDC))
+export SYNTH_DIR     = $(abspath $(FLOW_DIR))/synth
+export SYNTH_TOP     = vcat_chip
+export SYNTH_RTL     = $(abspath $(RTL))
+export SYNTH_SDC     = $(abspath $(SDC))
+export NETLIST       = $(abspath $(FLOW_DIR))/synth/vcat_chip.v
+
+.PHONY: all synth floorplan place flow-ci check-floorplan check-constraints pad-map image clean-flow FORCE
+
+all: place
+
+# ----------------------------------------------------------------------------
+# Content stamps
+# ----------------------------------------------------------------------------
+# A stage reruns when the content of its inputs changes, not their dates: its
+# stamp holds a checksum of the inputs and is rewritten only when that changes.
+define stamp
+$(FLOW_DIR)/stamps/$(1).sum: $(2) FORCE
+	@mkdir -p $$(@D)
+	@cat $(2) | sha256sum > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+endef
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+$(eval $(call stamp,synth,$(RTL) $(SDC_ALL) tools/synth.tcl tools/tools.mk))
+
+$(FLOW_DIR)/synth/vcat_chip.v: $(FLOW_DIR)/stamps/synth.sum
+	@mkdir -p $(@D) $(FLOW_DIR)/logs
+	$(SYNTHESIZE) > $(FLOW_DIR)/logs/synth.log 2>&1
+
+synth: $(FLOW_DIR)/synth/vcat_chip.v
+
+# ----------------------------------------------------------------------------
+# Layout stages: each reads the database of the one before
+# ----------------------------------------------------------------------------
+STAGES := floorplan pads macros scan_swap pdn global_place scan_stitch detail_place
+
+floorplan_input    := $(FLOW_DIR)/synth/vcat_chip.v
+pads_input         := $(FLOW_DIR)/floorplan/vcat_chip.odb
+macros_input       := $(FLOW_DIR)/pads/vcat_chip.odb
+scan_swap_input    := $(FLOW_DIR)/macros/vcat_chip.odb
+pdn_input          := $(FLOW_DIR)/scan_swap/vcat_chip.odb
+global_place_input := $(FLOW_DIR)/pdn/vcat_chip.odb
+scan_stitch_input  := $(FLOW_DIR)/global_place/vcat_chip.odb
+detail_place_input := $(FLOW_DIR)/scan_stitch/vcat_chip.odb
+
+define layout_stage
+$(eval $(call stamp,$(1),flow/$(1).tcl $(SETTINGS) $(SDC_ALL) tools/tools.mk $($(1)_input)))
+$(FLOW_DIR)/$(1)/vcat_chip.odb: $(FLOW_DIR)/stamps/$(1).sum
+	@mkdir -p $(FLOW_DIR)/logs
+	$$(PLACE_ROUTE) flow/$(1).tcl > $(FLOW_DIR)/logs/$(1).log 2>&1
+endef
+$(foreach stage,$(STAGES),$(eval $(call layout_stage,$(stage))))
+
+# Files written beside a stage's database
+$(FLOW_DIR)/floorplan/geometry.tcl: $(FLOW_DIR)/floorplan/vcat_chip.odb ;
+$(FLOW_DIR)/detail_place/vcat_chip.def: $(FLOW_DIR)/detail_place/vcat_chip.odb ;
+
+floorplan: $(FLOW_DIR)/pdn/vcat_chip.odb
+
+place: $(FLOW_DIR)/detail_place/vcat_chip.odb $(FLOW_DIR)/reports/setup.txt \
+       $(FLOW_DIR)/reports/vcat_chip.png check-floorplan
+
+# ----------------------------------------------------------------------------
+# Reports and picture
+# ----------------------------------------------------------------------------
+$(eval $(call stamp,report,flow/report.tcl $(SETTINGS) $(SDC_ALL) $(FLOW_DIR)/detail_place/vcat_chip.odb))
+
+$(FLOW_DIR)/reports/setup.txt: $(FLOW_DIR)/stamps/report.sum
+	$(PLACE_ROUTE) flow/report.tcl > $(FLOW_DIR)/logs/report.log 2>&1
+
+IMAGE_LEFS = $(shell tclsh scripts/lef_list.tcl)
+
+$(eval $(call stamp,image,scripts/layout_image.tcl $(FLOW_DIR)/detail_place/vcat_chip.def))
+
+$(FLOW_DIR)/reports/vcat_chip.png: $(FLOW_DIR)/stamps/image.sum
+	@mkdir -p $(@D)
+	IMAGE_DEF=$(abspath $(FLOW_DIR))/detail_place/vcat_chip.def IMAGE_PNG=$(abspath $@) IMAGE_WIDTH=1600 \
+	IMAGE_LEFS="$(IMAGE_LEFS)" $(DRAW_IMAGE) scripts/layout_image.tcl > $(FLOW_DIR)/logs/image.log 2>&1
+
+image: $(FLOW_DIR)/reports/vcat_chip.png
+
+# ----------------------------------------------------------------------------
+# Checks and generated documents
+# ----------------------------------------------------------------------------
+check-floorplan: $(FLOW_DIR)/detail_place/vcat_chip.odb
+	$(PLACE_ROUTE) scripts/check_floorplan.tcl 2>&1 | tee $(FLOW_DIR)/logs/check_floorplan.log | grep -E '^(check|PASS|FAIL)'
+
+check-constraints: $(FLOW_DIR)/global_place/vcat_chip.odb
+	$(CHECK_LOG) $(FLOW_DIR)/logs/global_place.log
+
+flow-ci: $(FLOW_DIR)/detail_place/vcat_chip.odb $(FLOW_DIR)/reports/setup.txt check-constraints check-floorplan
+
+pad-map: doc/pads.csv
+
+$(eval $(call stamp,pad_map,scripts/pad_map.tcl flow/settings.tcl $(FLOW_DIR)/floorplan/geometry.tcl))
+
+doc/pads.csv: $(FLOW_DIR)/stamps/pad_map.sum
+	tclsh scripts/pad_map.tcl $(FLOW_DIR)/floorplan/geometry.tcl > $@
+
+clean-flow:
+	rm -rf $(FLOW_DIR)
+
+FORCE:

@@ -1,0 +1,150 @@
+# ============================================================================
+# settings.tcl : flow settings by stage
+# ============================================================================
+
+# ----------------------------------------------------------------------------
+# Kit
+# ----------------------------------------------------------------------------
+set pdk_ref        $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+set platform_dir   $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set tech_lef       $pdk_ref/sg13g2_stdcell/lef/sg13g2_tech.lef
+set cell_lefs      [list \
+  $pdk_ref/sg13g2_stdcell/lef/sg13g2_stdcell.lef \
+  $pdk_ref/sg13g2_io/lef/sg13g2_io.lef \
+  $platform_dir/lef/bondpad_70x70.lef \
+  $pdk_ref/sg13g2_sram/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef \
+  $pdk_ref/sg13g2_sram/lef/RM_IHPSG13_1P_64x64_c2_bm_bist.lef \
+  $pdk_ref/sg13g2_sram/lef/RM_IHPSG13_1P_256x32_c2_bm_bist.lef]
+set slow_libs      [list \
+  $pdk_ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+  $pdk_ref/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib \
+  $pdk_ref/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib \
+  $pdk_ref/sg13g2_sram/lib/RM_IHPSG13_1P_64x64_c2_bm_bist_slow_1p08V_125C.lib \
+  $pdk_ref/sg13g2_sram/lib/RM_IHPSG13_1P_256x32_c2_bm_bist_slow_1p08V_125C.lib]
+set rc_script      $platform_dir/setRC.tcl
+set site_name      CoreSite
+set dont_use_cells {sg13g2_IOPad* sg13g2_sighold sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_dfrbp_2}
+
+# ----------------------------------------------------------------------------
+# Floorplan: pad ring and L-shaped core
+# ----------------------------------------------------------------------------
+set seal_ring_um      70.0
+set bond_pad_um       70.0
+set pad_depth_um      180.0
+set pad_width_um      80.0
+set pad_slots_side    34
+set target_util       0.52
+set notch_fraction    [expr {1.0 / 3.0}]
+set pad_to_core_min   60.0
+set row_height_um     3.78
+set site_width_um     0.48
+
+# ----------------------------------------------------------------------------
+# Pads: slot lists, west and north ends first (south and north sides from
+# west to east, west and east sides from south to north)
+# ----------------------------------------------------------------------------
+# A dash is an empty slot for fillers. VDD and VSS are core supply pads, IOVDD
+# and IOVSS the I/O supply. The kit's supply pads break its rules where they
+# abut another pad, so two supply pads never sit in neighbouring slots, and a
+# supply pad has a signal neighbour only where the pitch leaves a filler.
+set pad_bond_master   bondpad_70x70
+set pad_corner_master sg13g2_Corner
+set pad_fillers       {sg13g2_Filler10000 sg13g2_Filler4000 sg13g2_Filler2000 sg13g2_Filler1000 sg13g2_Filler400 sg13g2_Filler200}
+set supply_masters    {VDD sg13g2_IOPadVdd VSS sg13g2_IOPadVss IOVDD sg13g2_IOPadIOVdd IOVSS sg13g2_IOPadIOVss}
+
+set pads_south {
+  rx_enb_n rx_adr[0] rx_adr[1] rx_adr[2] IOVDD
+  rx_data[0] rx_data[1] rx_data[2] rx_data[3] rx_data[4] rx_data[5] rx_data[6] rx_data[7]
+  rx_data[8] rx_data[9] rx_data[10] rx_data[11] rx_data[12] rx_data[13] rx_data[14] rx_data[15]
+  IOVSS rx_mod rx_sop rx_eop rx_err VDD rx_val VSS rx_prpa
+  tx_adr[0] tx_adr[1] tx_adr[2] tx_ptpa
+}
+set pads_west {
+  - VDD - VSS
+  drop_data[0] drop_data[1] drop_data[2] drop_data[3] drop_data[4] drop_data[5] drop_data[6] drop_data[7]
+  drop_spe drop_v5 drop_c1j1 IOVDD - IOVSS add_spe add_c1j1 add_v5
+  add_data[0] add_data[1] add_data[2] add_data[3] add_data[4] add_data[5] add_data[6] add_data[7]
+  VDD - VSS - -
+}
+set pads_north {
+  - - VDD - VSS spi_clk spi_cs_n spi_mosi spi_miso - rst_n test_mode core_clk
+  - VDD - VSS - - - - line_clk
+  - - - - IOVDD - - IOVSS - - - -
+}
+set pads_east {
+  tx_enb_n tx_sop tx_eop tx_mod
+  tx_data[0] tx_data[1] tx_data[2] tx_data[3] tx_data[4] tx_data[5] tx_data[6] tx_data[7]
+  IOVDD
+  tx_data[8] tx_data[9] tx_data[10] tx_data[11] tx_data[12] tx_data[13] tx_data[14] tx_data[15]
+  IOVSS
+  - - - - IOVDD - - IOVSS - - - -
+}
+
+# ----------------------------------------------------------------------------
+# Macros
+# ----------------------------------------------------------------------------
+# Query patterns: master and hierarchy
+set macro_deskew      {RM_IHPSG13_1P_512x64_c2_bm_bist *deskew* 8}
+set macro_source      {RM_IHPSG13_1P_512x64_c2_bm_bist *source* 4}
+set macro_context     {RM_IHPSG13_1P_64x64_c2_bm_bist * 1}
+set macro_sink_fifo   {RM_IHPSG13_1P_256x32_c2_bm_bist * 1}
+
+# Spacing in um. The pin edge of a macro faces a channel of logic, where the
+# read registers sit at the pins; the other three edges keep the halo, and
+# two macros back to back share theirs. The channels and the centre gap were
+# widened from 60 and 160 um, at which global routing overflowed at the
+# channel mouths. The source buffers stand off the notch, so that the
+# channel of their upper pair opens east as well.
+set macro_halo        40.0
+set pin_channel       120.0
+set pin_clearance     2.0
+set centre_gap        240.0
+set source_notch_gap  150.0
+set pad_band          250.0
+set pad_band_least    150.0
+
+# ----------------------------------------------------------------------------
+# Power grid
+# ----------------------------------------------------------------------------
+# TopMetal1 and TopMetal2 carry no signals, so their straps are twice the
+# usual width, which took the placed estimate of static drop on VDD from
+# 1.43% to 1.30%.
+set ring_width        5.0
+set ring_spacing      2.0
+set ring_offset       4.5
+set rail_width        0.44
+set m5_strap_width    2.2
+set m5_strap_pitch    30.0
+set tm1_strap_width   4.4
+set tm1_strap_pitch   75.6
+set tm2_strap_width   4.4
+set tm2_strap_pitch   75.6
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+set scan_map {
+  sg13g2_dfrbp_1   sg13g2_sdfrbp_1
+  sg13g2_dfrbp_2   sg13g2_sdfrbp_2
+  sg13g2_dfrbpq_1  sg13g2_sdfrbpq_1
+  sg13g2_dfrbpq_2  sg13g2_sdfrbpq_2
+}
+set scan_groups       4
+set chains_per_group  2
+set scan_in_ports     {tx_data[0] tx_data[1] tx_data[2] tx_data[3] tx_data[4] tx_data[5] tx_data[6] tx_data[7]}
+set scan_out_ports    {rx_data[0] rx_data[1] rx_data[2] rx_data[3] rx_data[4] rx_data[5] rx_data[6] rx_data[7]}
+set scan_enable_port  spi_mosi
+set scan_enable_net   {u_core.u_clock_reset.scan_en}
+set test_mode_port    test_mode
+set scan_tile_um      100.0
+set gate_cluster_max  32
+set sync_first_stage  {*stage_q??0??* *first_q*}
+set clock_gate_cells  {sg13g2_slgcp_1 sg13g2_lgcp_1}
+set clock_pass_cells  {sg13g2_buf_* sg13g2_inv_* sg13g2_mux2_*}
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+set place_density     0.50
+set routing_layers    Metal2-Metal5
+set threads           [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 6}]
