@@ -1,0 +1,36 @@
+# ============================================================================
+# vcat_capture.sdc : scan capture mode
+# ============================================================================
+source /opt/signoff/sdc.tcl
+source [file join [file dirname [info script]] vcat_common.sdc]
+
+# ----------------------------------------------------------------------------
+# Mode
+# ----------------------------------------------------------------------------
+# Test mode with scan enable low: every group gate open, every flop on the pad
+set_case_analysis 1 [get_ports test_mode]
+set_case_analysis 0 [get_ports spi_mosi]
+
+# ----------------------------------------------------------------------------
+# scan_clk
+# ----------------------------------------------------------------------------
+create_clock -name scan_clk -period 40.0 [get_ports core_clk]
+set_clock_uncertainty -setup 1.2   [get_clocks scan_clk]
+set_clock_uncertainty -hold  0.050 [get_clocks scan_clk]
+
+# ----------------------------------------------------------------------------
+# Ports
+# ----------------------------------------------------------------------------
+set outside [at_mean_arrival scan_clk]
+set data_in  [get_ports {drop_* add_spe add_c1j1 tx_enb_n tx_data[*] tx_mod tx_sop tx_eop tx_adr[*] rx_enb_n rx_adr[*] spi_cs_n spi_clk line_clk}]
+set data_out [get_ports {add_data[*] add_v5 tx_ptpa rx_data[*] rx_mod rx_sop rx_eop rx_err rx_val rx_prpa spi_miso}]
+set_input_delay  {*}$outside -max 20.0 $data_in
+set_input_delay  {*}$outside -min 2.0  $data_in
+set_output_delay {*}$outside -max 10.0 $data_out
+set_output_delay {*}$outside -min 0.0  $data_out
+
+# ----------------------------------------------------------------------------
+# Asynchronous reset
+# ----------------------------------------------------------------------------
+set_max_delay 8.474 -ignore_clock_latency -from [get_ports rst_n]
+set_false_path -hold -from [get_ports rst_n]

@@ -1,0 +1,65 @@
+# ============================================================================
+# vcat_shift.sdc : scan shift mode
+# ============================================================================
+source /opt/signoff/sdc.tcl
+source [file join [file dirname [info script]] vcat_common.sdc]
+
+# ----------------------------------------------------------------------------
+# Mode
+# ----------------------------------------------------------------------------
+# Test mode with scan enable high; spi_mosi carries scan enable in test mode
+set_case_analysis 1 [get_ports test_mode]
+set_case_analysis 1 [get_ports spi_mosi]
+
+# ----------------------------------------------------------------------------
+# scan_clk and the four shift group clocks
+# ----------------------------------------------------------------------------
+# The tester runs the core_clk pad at 100 MHz. The phase counter opens one
+# group gate per pad cycle, so group g shifts on pad edges 2g+1 and 2g+9, at
+# 25 MHz and 10 ns after group g-1.
+create_clock -name scan_clk -period 10.0 [get_ports core_clk]
+set_clock_uncertainty -setup 0.3   [get_clocks scan_clk]
+set_clock_uncertainty -hold  0.050 [get_clocks scan_clk]
+
+foreach group {0 1 2 3} {
+  set gate_output [get_pins -hierarchical "*g_group?${group}?*u_gate*u_cell/GCLK"]
+  create_generated_clock -name scan_group$group -source [get_ports core_clk] -master_clock scan_clk \
+    -edges [list [expr {2 * $group + 1}] [expr {2 * $group + 2}] [expr {2 * $group + 9}]] $gate_output
+  set_clock_uncertainty -setup 1.2   [get_clocks scan_group$group]
+  set_clock_uncertainty -hold  0.050 [get_clocks scan_group$group]
+}
+
+# ----------------------------------------------------------------------------
+# Scan ports
+# ----------------------------------------------------------------------------
+# Chains 2g and 2g+1 belong to group g: scan inputs on tx_data, outputs on rx_data
+foreach group {0 1 2 3} {
+  set outside [at_mean_arrival scan_group$group]
+  set chain_in  [get_ports [list "tx_data[[expr {2 * $group}]]" "tx_data[[expr {2 * $group + 1}]]"]]
+  set chain_out [get_ports [list "rx_data[[expr {2 * $group}]]" "rx_data[[expr {2 * $group + 1}]]"]]
+  set_input_delay  {*}$outside -max 20.0 $chain_in
+  set_input_delay  {*}$outside -min 2.0  $chain_in
+  set_output_delay {*}$outside -max 10.0 $chain_out
+  set_output_delay {*}$outside -min 0.0  $chain_out
+}
+
+# ----------------------------------------------------------------------------
+# Other ports
+# ----------------------------------------------------------------------------
+# The functional pins still reach flop data inputs, so they are timed
+# against group 0, which also clocks the LINE and SPI flops in test mode.
+set outside [at_mean_arrival scan_group0]
+set other_in [get_ports {drop_* add_spe add_c1j1 tx_enb_n tx_data[8] tx_data[9] tx_data[1?] tx_mod tx_sop tx_eop tx_adr[*] rx_enb_n rx_adr[*] spi_cs_n spi_clk line_clk}]
+set other_out [get_ports {add_data[*] add_v5 tx_ptpa rx_data[8] rx_data[9] rx_data[1?] rx_mod rx_sop rx_eop rx_err rx_val rx_prpa spi_miso}]
+set_input_delay  {*}$outside -max 20.0 $other_in
+set_input_delay  {*}$outside -min 2.0  $other_in
+set_output_delay {*}$outside -max 10.0 $other_out
+set_output_delay {*}$outside -min 0.0  $other_out
+
+# ----------------------------------------------------------------------------
+# Asynchronous reset
+# ----------------------------------------------------------------------------
+# rst_n drives the flops directly in test mode and is held by the tester
+# during shift.
+set_max_delay 8.474 -ignore_clock_latency -from [get_ports rst_n]
+set_false_path -hold -from [get_ports rst_n]
