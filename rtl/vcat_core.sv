@@ -253,6 +253,7 @@ module vcat_core (
   logic [NUM_GROUPS-1:0]          tx_rs_ack;
   logic [NUM_GROUPS*64-1:0]       tx_mst;
   logic [NUM_MEMBERS-1:0]         member_rdi;
+  logic [NUM_MEMBERS-1:0]         sink_enable;
   logic                           win_swap;
   logic                           win_rd_en;
   logic [MEMBER_W-1:0]            win_rd_member;
@@ -264,6 +265,7 @@ module vcat_core (
     .clk                   (clk_k4),
     .rst_n                 (core_rst_n),
     .test_mode             (test_mode),
+    .sink_enable           (sink_enable),
     .slot_phase            (slot_phase),
     .drop_ready            (drop_ready),
     .drop_empty            (drop_empty),
@@ -362,6 +364,7 @@ module vcat_core (
     .sink_sq            (sink_sq),
     .sink_count         (sink_count),
     .sink_wait          (sink_wait),
+    .sink_enable        (sink_enable),
     .group_enable       (group_enable),
     .rd_boundary        (rd_boundary),
     .rd_boundary_group  (rd_boundary_group),

@@ -8,6 +8,7 @@ module vcat_k4
   input  logic                           rst_n,
   input  logic                           test_mode,
   input  logic [2:0]                     slot_phase,
+  input  logic [NUM_MEMBERS-1:0]         sink_enable,
 
   // Drop FIFO
   input  logic                           drop_ready,
@@ -77,18 +78,14 @@ module vcat_k4
 
   logic                update_valid;
   logic [MEMBER_W-1:0] update_member;
-  logic                update_lov;
-  logic                update_lom;
-  logic                update_slm_write;
-  logic                update_slm;
-  logic                update_crc_write;
-  logic                update_crc_fail;
   logic                update_bip_error;
   logic                update_crc_error;
 
   logic                ctx_req;
   logic                ctx_write;
-  logic [7:0]          ctx_addr;
+  logic                ctx_raw;
+  logic [MEMBER_W-1:0] ctx_member;
+  logic [3:0]          ctx_field;
   logic [15:0]         ctx_wdata;
   logic                ctx_ack;
   logic [15:0]         ctx_rdata;
@@ -97,76 +94,69 @@ module vcat_k4
   // Drop slot
   // ---------------------------------------------------------------------------
   vcat_k4_drop u_drop (
+    .clk                (clk),
+    .rst_n              (rst_n),
+    .test_mode          (test_mode),
+    .slot_phase         (slot_phase),
+    .sink_enable        (sink_enable),
+    .drop_ready         (drop_ready),
+    .drop_empty         (drop_empty),
+    .drop_word          (drop_word),
+    .drop_pop           (drop_pop),
+    .dsk_wr_valid       (dsk_wr_valid),
+    .dsk_wr_member      (dsk_wr_member),
+    .dsk_wr_pos         (dsk_wr_pos),
+    .dsk_wr_mfi         (dsk_wr_mfi),
+    .dsk_wr_byte        (dsk_wr_byte),
+    .pkt_valid          (pkt_valid),
+    .pkt_member         (pkt_member),
+    .pkt_mfi            (pkt_mfi),
+    .pkt_sq             (pkt_sq),
+    .pkt_ctrl           (pkt_ctrl),
+    .pkt_gid            (pkt_gid),
+    .pkt_rs_ack         (pkt_rs_ack),
+    .pkt_mst            (pkt_mst),
+    .member_signal_fail (member_signal_fail),
+    .update_valid       (update_valid),
+    .update_member      (update_member),
+    .update_bip_error   (update_bip_error),
+    .update_crc_error   (update_crc_error),
+    .ctx_req            (ctx_req),
+    .ctx_write          (ctx_write),
+    .ctx_raw            (ctx_raw),
+    .ctx_member         (ctx_member),
+    .ctx_field          (ctx_field),
+    .ctx_wdata          (ctx_wdata),
+    .ctx_ack            (ctx_ack),
+    .ctx_rdata          (ctx_rdata),
+    .bist_bus           (bist_bus),
+    .bist_fail          (bist_fail)
+  );
+
+  // ---------------------------------------------------------------------------
+  // Error monitor and registers
+  // ---------------------------------------------------------------------------
+  vcat_k4_status u_status (
     .clk              (clk),
     .rst_n            (rst_n),
-    .test_mode        (test_mode),
-    .slot_phase       (slot_phase),
-    .drop_ready       (drop_ready),
-    .drop_empty       (drop_empty),
-    .drop_word        (drop_word),
-    .drop_pop         (drop_pop),
-    .dsk_wr_valid     (dsk_wr_valid),
-    .dsk_wr_member    (dsk_wr_member),
-    .dsk_wr_pos       (dsk_wr_pos),
-    .dsk_wr_mfi       (dsk_wr_mfi),
-    .dsk_wr_byte      (dsk_wr_byte),
-    .pkt_valid        (pkt_valid),
-    .pkt_member       (pkt_member),
-    .pkt_mfi          (pkt_mfi),
-    .pkt_sq           (pkt_sq),
-    .pkt_ctrl         (pkt_ctrl),
-    .pkt_gid          (pkt_gid),
-    .pkt_rs_ack       (pkt_rs_ack),
-    .pkt_mst          (pkt_mst),
     .update_valid     (update_valid),
     .update_member    (update_member),
-    .update_lov       (update_lov),
-    .update_lom       (update_lom),
-    .update_slm_write (update_slm_write),
-    .update_slm       (update_slm),
-    .update_crc_write (update_crc_write),
-    .update_crc_fail  (update_crc_fail),
     .update_bip_error (update_bip_error),
     .update_crc_error (update_crc_error),
     .ctx_req          (ctx_req),
     .ctx_write        (ctx_write),
-    .ctx_addr         (ctx_addr),
+    .ctx_raw          (ctx_raw),
+    .ctx_member       (ctx_member),
+    .ctx_field        (ctx_field),
     .ctx_wdata        (ctx_wdata),
     .ctx_ack          (ctx_ack),
     .ctx_rdata        (ctx_rdata),
-    .bist_bus         (bist_bus),
-    .bist_fail        (bist_fail)
-  );
-
-  // ---------------------------------------------------------------------------
-  // Member status and registers
-  // ---------------------------------------------------------------------------
-  vcat_k4_status u_status (
-    .clk                (clk),
-    .rst_n              (rst_n),
-    .update_valid       (update_valid),
-    .update_member      (update_member),
-    .update_lov         (update_lov),
-    .update_lom         (update_lom),
-    .update_slm_write   (update_slm_write),
-    .update_slm         (update_slm),
-    .update_crc_write   (update_crc_write),
-    .update_crc_fail    (update_crc_fail),
-    .update_bip_error   (update_bip_error),
-    .update_crc_error   (update_crc_error),
-    .member_signal_fail (member_signal_fail),
-    .ctx_req            (ctx_req),
-    .ctx_write          (ctx_write),
-    .ctx_addr           (ctx_addr),
-    .ctx_wdata          (ctx_wdata),
-    .ctx_ack            (ctx_ack),
-    .ctx_rdata          (ctx_rdata),
-    .reg_req            (reg_req),
-    .reg_write          (reg_write),
-    .reg_addr           (reg_addr),
-    .reg_wdata          (reg_wdata),
-    .reg_ack_k4         (reg_ack_k4),
-    .reg_rdata_k4       (reg_rdata_k4)
+    .reg_req          (reg_req),
+    .reg_write        (reg_write),
+    .reg_addr         (reg_addr),
+    .reg_wdata        (reg_wdata),
+    .reg_ack_k4       (reg_ack_k4),
+    .reg_rdata_k4     (reg_rdata_k4)
   );
 
   // ---------------------------------------------------------------------------

@@ -43,17 +43,19 @@ module vcat_k4_add
   output logic [MFI_W-1:0]              add_mfi
 );
 
-  localparam logic [1:0]  KIND_NONE    = 2'd0;
-  localparam logic [1:0]  KIND_V_BYTE  = 2'd1;
-  localparam logic [1:0]  KIND_POH     = 2'd2;
-  localparam logic [1:0]  KIND_PAYLOAD = 2'd3;
+  localparam logic [1:0]  KIND_NONE      = 2'd0;
+  localparam logic [1:0]  KIND_POH       = 2'd2;
+  localparam logic [1:0]  KIND_PAYLOAD   = 2'd3;
 
-  localparam logic [1:0]  TU_FRAME_K4  = 2'd0;
-  localparam logic [1:0]  TU_FRAME_V5  = 2'd1;
+  localparam logic [1:0]  TU_FRAME_K4    = 2'd0;
+  localparam logic [1:0]  TU_FRAME_V5    = 2'd1;
+
+  // Payload rounds in a TU frame: two in row 0, four in each other row
+  localparam int          PAYLOAD_ROUNDS = 34;
 
   // Extended signal label multiframe: MFAS, 0, label 0x1B, 0, eleven zeros
-  localparam logic [31:0] K4_BIT1      = 32'h7FC1_B000;
-  localparam logic [2:0]  LABEL        = 3'b101;
+  localparam logic [31:0] K4_BIT1        = 32'h7FC1_B000;
+  localparam logic [2:0]  LABEL          = 3'b101;
 
   logic [64*4-1:0]        ctrl_table;
   logic [64*SQ_W-1:0]     sq_table;
@@ -64,6 +66,11 @@ module vcat_k4_add
 
   logic [4:0]             add_frame;
   logic                   v5_round;
+  logic                   round_start;
+  logic [5:0]             payload_rounds;
+  logic                   last_round;
+  logic                   snapshot_load;
+  logic [8*NUM_GROUPS-1:0] mst_snapshot;
   logic [NUM_MEMBERS-1:0] rei;
 
   // Stage 1
@@ -124,25 +131,56 @@ module vcat_k4_add
   // ---------------------------------------------------------------------------
   // a0: member tables, K4 frame count, REI flags
   // ---------------------------------------------------------------------------
-  assign v5_round = token_valid && token_kind == KIND_POH && token_tu_frame == TU_FRAME_V5
-                 && token_member == '0;
+  assign v5_round    = token_valid && token_kind == KIND_POH && token_tu_frame == TU_FRAME_V5
+                    && token_member == '0;
+  assign round_start = token_valid && token_member == '0;
 
-  // The first V5 round after reset starts packet 0, so both counts reset to 31.
+  // Payload rounds of the TU frame, counted from its path overhead round
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      payload_rounds <= '0;
+    end else if (round_start && token_kind == KIND_POH) begin
+      payload_rounds <= '0;
+    end else if (round_start && token_kind == KIND_PAYLOAD) begin
+      payload_rounds <= payload_rounds + 6'd1;
+    end
+  end
+
+  // The last payload round of TU frame 0 ends the VC-12 multiframe that
+  // carries K4 frame 31, so no K4 byte of the old packet follows it.
+  assign last_round = round_start && token_kind == KIND_PAYLOAD && token_tu_frame == TU_FRAME_K4
+                   && payload_rounds == 6'(PAYLOAD_ROUNDS - 1) && add_frame == 5'd31;
+
+  // Both counts reset to 31, so the first packet start after reset, at the
+  // end of TU frame 0, begins MFI 0 and the V5 round after it is frame 0.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       add_frame        <= 5'd31;
       add_mfi          <= 5'd31;
       add_packet_start <= 1'b0;
       win_swap         <= 1'b0;
+      snapshot_load    <= 1'b0;
     end else begin
-      add_packet_start <= 1'b0;
-      win_swap         <= token_valid && token_kind == KIND_PAYLOAD && token_member == '0;
+      add_packet_start <= last_round;
+      win_swap         <= round_start && token_kind == KIND_PAYLOAD;
+      snapshot_load    <= add_packet_start;
       if (v5_round) begin
         add_frame <= add_frame + 5'd1;
-        if (add_frame == 5'd31) begin
-          add_mfi          <= add_mfi + 5'd1;
-          add_packet_start <= 1'b1;
-        end
+      end
+      if (last_round) begin
+        add_mfi <= add_mfi + 5'd1;
+      end
+    end
+  end
+
+  // The MST bits of a packet are taken once, at its start, because the sink
+  // refreshes its table at any time and the CRC-3 must cover the bits sent.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      mst_snapshot <= '1;
+    end else if (snapshot_load) begin
+      for (int g = 0; g < NUM_GROUPS; g++) begin
+        mst_snapshot[g*8 +: 8] <= tx_mst[g*64 + int'(add_mfi[2:0])*8 +: 8];
       end
     end
   end
@@ -202,7 +240,7 @@ module vcat_k4_add
   // ---------------------------------------------------------------------------
   // a1: group fields, packet bits 1-29, window read
   // ---------------------------------------------------------------------------
-  assign mst = tx_mst[{s1_group, add_mfi[2:0], 3'b000} +: 8];
+  assign mst = mst_snapshot[s1_group*8 +: 8];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
