@@ -1,0 +1,14 @@
+# ============================================================================
+# simulate.mk : simulator of the project's own checks
+# ============================================================================
+SIM_TOOL     := poppy
+SIM_THREADS  ?= 4
+SIM_TIMEOUT  ?= 600
+
+# Four-state run of a file list and a testbench top; the simulator exits
+# non-zero on $error, $fatal or a failed assertion
+simulate     = timeout $(SIM_TIMEOUT) $(SIM_TOOL) sim -f $(1) --top $(2) --seed 1 \
+               --threads $(SIM_THREADS) --build-threads $(SIM_THREADS)
+
+# Netlists run from X on zero-delay cell models
+simulate_netlist = $(call simulate,$(1),$(2)) -nospecify
