@@ -6,6 +6,7 @@ SHELL        := /bin/bash
 .DELETE_ON_ERROR:
 
 include tools/tools.mk
+include tools/simulate.mk
 
 FLOW_DIR     ?= build/flow
 THREADS      ?= 6
@@ -121,3 +122,4 @@ clean-flow:
 	rm -rf $(FLOW_DIR)
 
 FORCE:
+include scripts/checks.mk

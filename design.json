@@ -26,6 +26,10 @@
     "rtl/vcat_k4_crc3.sv",
     "rtl/vcat_k4_drop.sv",
     "rtl/vcat_k4_status.sv",
+    "rtl/vcat_lcas.sv",
+    "rtl/vcat_lcas_count.sv",
+    "rtl/vcat_lcas_sink.sv",
+    "rtl/vcat_lcas_source.sv",
     "rtl/vcat_line_add.sv",
     "rtl/vcat_line_drop.sv",
     "rtl/vcat_line_if.sv",
@@ -40,8 +44,7 @@
     "rtl/vcat_sram_512x64.sv",
     "rtl/vcat_sram_64x64.sv",
     "rtl/vcat_sram_bist.sv",
-    "rtl/vcat_sync.sv",
-    "rtl/vcat_lcas.sv"
+    "rtl/vcat_sync.sv"
   ],
   "inc": [],
   "clocks": [

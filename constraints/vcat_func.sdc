@@ -78,3 +78,12 @@ foreach from {core_clk line_clk spi_clk} {
 # each domain, so it carries a bound and no hold check.
 set_max_delay 8.474 -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
+
+# ----------------------------------------------------------------------------
+# Scan inputs
+# ----------------------------------------------------------------------------
+# tx_data[7:0] also feed the scan data pins at the heads of the chains. Those
+# pins capture only while scan enable is high, which test_mode 0 rules out in
+# this mode, so the paths from the ports to them are false here.
+set_false_path -from [get_ports {tx_data[0] tx_data[1] tx_data[2] tx_data[3] tx_data[4] tx_data[5] tx_data[6] tx_data[7]}] \
+  -to [get_pins -hierarchical */SCD]
