@@ -111,10 +111,6 @@ module vcat_deskew
   logic [POS_W-1:0]    written_pos;
   logic [MFI_W-1:0]    written_mfi;
 
-  logic [NUM_MEMBERS*POS_W-1:0] next_pos;
-  logic [NUM_MEMBERS*MFI_W-1:0] next_mfi;
-  logic [NUM_MEMBERS-1:0]       next_valid;
-
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       written_valid <= 1'b0;
@@ -125,54 +121,81 @@ module vcat_deskew
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (write_valid) begin
-      written_member <= write_member;
-      written_pos    <= write_pos;
-      written_mfi    <= write_mfi;
-    end
-  end
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      next_valid <= '0;
-    end else if (written_done) begin
-      next_valid[written_member] <= 1'b1;
-    end
-  end
+  // The write fields hold from one issue to the next, so these copies load
+  // every cycle.
+  logic [POS_W-1:0] following_pos;
+  logic [MFI_W-1:0] following_mfi;
 
   always_ff @(posedge clk) begin
-    if (written_done) begin
-      if (written_pos == LAST_POS) begin
-        next_pos[written_member*POS_W +: POS_W] <= '0;
-        next_mfi[written_member*MFI_W +: MFI_W] <= written_mfi + 1'b1;
+    written_member <= write_member;
+    written_pos    <= write_pos;
+    written_mfi    <= write_mfi;
+    following_pos  <= (write_pos == LAST_POS) ? '0 : write_pos + 1'b1;
+    following_mfi  <= (write_pos == LAST_POS) ? write_mfi + 1'b1 : write_mfi;
+  end
+
+  // Each member's entry has a gated clock of its own, because it is loaded
+  // only by that member's writes and a gate costs less than an enable
+  // multiplexer on every bit.
+  localparam int ENTRY_W = 1 + MFI_W + POS_W;
+
+  logic [NUM_MEMBERS*ENTRY_W-1:0] next_entry;
+
+  for (genvar m = 0; m < NUM_MEMBERS; m++) begin : g_next
+    logic               entry_clk;
+    logic [ENTRY_W-1:0] entry_q;
+
+    vcat_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (written_done && (written_member == MEMBER_W'(m))),
+      .test_enable (test_mode),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        entry_q <= '0;
       end else begin
-        next_pos[written_member*POS_W +: POS_W] <= written_pos + 1'b1;
-        next_mfi[written_member*MFI_W +: MFI_W] <= written_mfi;
+        entry_q <= {1'b1, following_mfi, following_pos};
       end
     end
+
+    assign next_entry[m*ENTRY_W +: ENTRY_W] = entry_q;
   end
+
+  // --------------------------------------------------------------------------
+  // Member lookup
+  // --------------------------------------------------------------------------
+  // The status walk samples its member in phase 0 and the jump check uses
+  // the written member in phase 3, so one multiplexer serves both.
+  logic [MEMBER_W-1:0] walk_member;
+  logic [MEMBER_W-1:0] lookup_member;
+  logic                lookup_valid;
+  logic [MFI_W-1:0]    lookup_mfi;
+  logic [POS_W-1:0]    lookup_pos;
+  logic [GROUP_W-1:0]  lookup_group;
+
+  assign lookup_member = written_done ? written_member : walk_member;
+  assign {lookup_valid, lookup_mfi, lookup_pos} = next_entry[lookup_member*ENTRY_W +: ENTRY_W];
+  assign lookup_group  = sink_group[lookup_member*GROUP_W +: GROUP_W];
 
   // --------------------------------------------------------------------------
   // Jumps in a member's writes
   // --------------------------------------------------------------------------
   // After a LINE reset a member resumes at its next V5, past positions that
-  // still hold old bytes. The member then waits for the packet after the one
-  // being read, or the one after that when the jump lands within a member
-  // area of the next packet start.
-  localparam logic [POS_W-1:0] NEAR_END = POS_W'(ALIGNED_SPAN - MEMBER_BYTES);
-
+  // still hold old bytes, and after any reset its first write may land ahead
+  // of a group that is already reading. Such a member is neither read nor
+  // waited for until its group reaches the first packet start at or after
+  // the write.
   logic                jump_found;
   logic                jump_valid;
   logic [MEMBER_W-1:0] jump_member;
-  logic [GROUP_W-1:0]  jump_group;
   logic [1:0]          jump_mfi;
   logic [NUM_GROUPS*POS_W-1:0] read_pos;
   logic [NUM_GROUPS*MFI_W-1:0] read_mfi;
 
-  assign jump_found = written_done && next_valid[written_member]
-                   && ({written_mfi, written_pos}
-                       != {next_mfi[written_member*MFI_W +: MFI_W], next_pos[written_member*POS_W +: POS_W]});
+  assign jump_found = written_done
+                   && (!lookup_valid || ({written_mfi, written_pos} != {lookup_mfi, lookup_pos}));
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -185,12 +208,9 @@ module vcat_deskew
   always_ff @(posedge clk) begin
     if (jump_found) begin
       jump_member <= written_member;
-      jump_group  <= sink_group[written_member*GROUP_W +: GROUP_W];
+      jump_mfi    <= written_mfi[1:0] + {1'b0, written_pos != '0};
     end
   end
-
-  assign jump_mfi = read_mfi[jump_group*MFI_W +: 2]
-                  + ((read_pos[jump_group*POS_W +: POS_W] >= NEAR_END) ? 2'd2 : 2'd1);
 
   // --------------------------------------------------------------------------
   // Member status and read scheduler
@@ -208,14 +228,16 @@ module vcat_deskew
   vcat_deskew_status u_status (
     .clk                 (clk),
     .rst_n               (rst_n),
+    .test_mode           (test_mode),
     .slot_phase          (slot_phase),
-    .next_pos            (next_pos),
-    .next_mfi            (next_mfi),
-    .next_valid          (next_valid),
+    .walk_member         (walk_member),
+    .lookup_pos          (lookup_pos),
+    .lookup_mfi          (lookup_mfi),
+    .lookup_valid        (lookup_valid),
+    .lookup_group        (lookup_group),
     .member_signal_fail  (member_signal_fail),
     .sink_active         (sink_active),
     .sink_wait           (sink_wait),
-    .sink_group          (sink_group),
     .group_enable        (group_enable),
     .read_pos            (read_pos),
     .read_mfi            (read_mfi),
@@ -243,6 +265,7 @@ module vcat_deskew
   vcat_deskew_reader u_reader (
     .clk                 (clk),
     .rst_n               (rst_n),
+    .test_mode           (test_mode),
     .slot_phase          (slot_phase),
     .sink_active         (sink_active),
     .sink_group          (sink_group),

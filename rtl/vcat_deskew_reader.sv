@@ -6,6 +6,7 @@ module vcat_deskew_reader
 (
   input  logic                            clk,
   input  logic                            rst_n,
+  input  logic                            test_mode,
   input  logic [2:0]                      slot_phase,
 
   input  logic [NUM_MEMBERS-1:0]          sink_active,
@@ -315,13 +316,27 @@ module vcat_deskew_reader
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int g = 0; g < NUM_GROUPS; g++) begin
-      if (round_end && fresh[g] && round_live[g] && anchored[g]) begin
-        limit_pos[g*POS_W +: POS_W] <= round_min_pos[g*POS_W +: POS_W];
-        limit_mfi[g*MFI_W +: MFI_W] <= round_min_mfi[g*MFI_W +: MFI_W];
-      end
+  // Limits change only at the end of a round, through one gated clock per
+  // group.
+  for (genvar g = 0; g < NUM_GROUPS; g++) begin : g_limit
+    logic             limit_clk;
+    logic [POS_W-1:0] limit_pos_q;
+    logic [MFI_W-1:0] limit_mfi_q;
+
+    vcat_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (round_end && fresh[g] && round_live[g] && anchored[g]),
+      .test_enable (test_mode),
+      .gated_clk   (limit_clk)
+    );
+
+    always_ff @(posedge limit_clk) begin
+      limit_pos_q <= round_min_pos[g*POS_W +: POS_W];
+      limit_mfi_q <= round_min_mfi[g*MFI_W +: MFI_W];
     end
+
+    assign limit_pos[g*POS_W +: POS_W] = limit_pos_q;
+    assign limit_mfi[g*MFI_W +: MFI_W] = limit_mfi_q;
   end
 
   // --------------------------------------------------------------------------

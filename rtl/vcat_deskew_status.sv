@@ -6,15 +6,17 @@ module vcat_deskew_status
 (
   input  logic                            clk,
   input  logic                            rst_n,
+  input  logic                            test_mode,
   input  logic [2:0]                      slot_phase,
 
-  input  logic [NUM_MEMBERS*POS_W-1:0]    next_pos,
-  input  logic [NUM_MEMBERS*MFI_W-1:0]    next_mfi,
-  input  logic [NUM_MEMBERS-1:0]          next_valid,
+  output logic [MEMBER_W-1:0]             walk_member,
+  input  logic [POS_W-1:0]                lookup_pos,
+  input  logic [MFI_W-1:0]                lookup_mfi,
+  input  logic                            lookup_valid,
+  input  logic [GROUP_W-1:0]              lookup_group,
   input  logic [NUM_MEMBERS-1:0]          member_signal_fail,
   input  logic [NUM_MEMBERS-1:0]          sink_active,
   input  logic [NUM_MEMBERS-1:0]          sink_wait,
-  input  logic [NUM_MEMBERS*GROUP_W-1:0]  sink_group,
   input  logic [NUM_GROUPS-1:0]           group_enable,
 
   input  logic [NUM_GROUPS*POS_W-1:0]     read_pos,
@@ -48,6 +50,7 @@ module vcat_deskew_status
   logic                last_member;
 
   assign last_member = (member == MEMBER_W'(NUM_MEMBERS - 1));
+  assign walk_member = member;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -57,8 +60,16 @@ module vcat_deskew_status
     end
   end
 
-  assign round_start = (slot_phase == 3'd0) && (member == '0);
-  assign round_end   = (slot_phase == 3'd5) && last_member;
+  // Round marks are registered, because they fan out to every group.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      round_start <= 1'b0;
+      round_end   <= 1'b0;
+    end else begin
+      round_start <= (slot_phase == 3'd5) && last_member;
+      round_end   <= (slot_phase == 3'd4) && last_member;
+    end
+  end
 
   // --------------------------------------------------------------------------
   // Phase 0: member fields
@@ -73,23 +84,23 @@ module vcat_deskew_status
   logic [1:0]         member_resume_mfi;
   logic [GROUP_W-1:0] group;
 
-  // A member whose writes jumped holds stale bytes below the jump, so it is
-  // neither read nor waited for until its group reads the packet whose low
-  // MFI bits were noted at the jump.
+  // A member whose writes jumped, or began, holds stale bytes below that
+  // write, so it is neither read nor waited for until its group reads the
+  // first packet that starts at or after it. Two MFI bits mark that packet.
   logic [NUM_MEMBERS-1:0]   resume;
   logic [NUM_MEMBERS*2-1:0] resume_mfi;
 
   always_ff @(posedge clk) begin
     if (slot_phase == 3'd0) begin
-      member_pos    <= next_pos[member*POS_W +: POS_W];
-      member_mfi    <= next_mfi[member*MFI_W +: MFI_W];
-      member_valid  <= next_valid[member];
+      member_pos    <= lookup_pos;
+      member_mfi    <= lookup_mfi;
+      member_valid  <= lookup_valid;
       member_failed <= member_signal_fail[member];
       member_active <= sink_active[member];
       member_waited <= sink_wait[member] || sink_active[member];
       member_resume <= resume[member];
       member_resume_mfi <= resume_mfi[member*2 +: 2];
-      group         <= sink_group[member*GROUP_W +: GROUP_W];
+      group         <= lookup_group;
     end
   end
 
@@ -100,13 +111,18 @@ module vcat_deskew_status
   logic [13:0]      pos_step;
   logic             enabled;
   logic             resume_reached;
+  logic [1:0]       resume_step;
+
+  // The resume packet is one or two packets ahead of the read while the
+  // member waits, and reached once the read is at it or one past it.
+  assign resume_step = read_mfi[group*MFI_W +: 2] - member_resume_mfi;
 
   always_ff @(posedge clk) begin
     if (slot_phase == 3'd1) begin
       mfi_step <= member_mfi - read_mfi[group*MFI_W +: MFI_W];
       pos_step <= {1'b0, member_pos} - {1'b0, read_pos[group*POS_W +: POS_W]};
       enabled  <= group_enable[group];
-      resume_reached <= read_mfi[group*MFI_W +: 2] == member_resume_mfi;
+      resume_reached <= (resume_step == 2'd0) || (resume_step == 2'd1);
     end
   end
 
@@ -158,11 +174,20 @@ module vcat_deskew_status
 
   assign resuming = member_resume && !resume_reached;
 
-  assign spread = {group_max_lead[group*LEAD_W + LEAD_W - 1], group_max_lead[group*LEAD_W +: LEAD_W]}
-                - {lead[LEAD_W-1], lead};
+  // The group's largest lead is taken a cycle early, off the delay check
+  // path. It changes only at the end of a round.
+  logic [LEAD_W-1:0] max_lead;
+  logic              max_valid;
+
+  always_ff @(posedge clk) begin
+    max_lead  <= group_max_lead[group*LEAD_W +: LEAD_W];
+    max_valid <= group_max_valid[group];
+  end
+
+  assign spread = {max_lead[LEAD_W-1], max_lead} - {lead[LEAD_W-1], lead};
 
   assign lead_fail   = far_ahead || (!far_behind && !lead[LEAD_W-1] && (lead > LEAD_W'(DELAY_LIMIT)));
-  assign spread_fail = !member_active && group_max_valid[group]
+  assign spread_fail = !member_active && max_valid
                     && (far_behind || (!spread[LEAD_W] && (spread > (LEAD_W+1)'(DELAY_LIMIT))));
 
   always_ff @(posedge clk) begin
@@ -170,7 +195,7 @@ module vcat_deskew_status
       check_fail      <= !member_valid || resuming || lead_fail || spread_fail;
       check_live      <= member_waited && enabled && member_valid && !member_failed
                       && !resuming && !lead_fail && !spread_fail;
-      check_candidate <= member_valid && !member_failed && !resuming;
+      check_candidate <= member_valid && !member_failed;
     end
   end
 
@@ -250,21 +275,59 @@ module vcat_deskew_status
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (round_end) begin
-      group_max_lead <= round_max_lead;
-    end else if (slot_phase == 3'd4) begin
-      if (check_live && new_min) begin
-        round_min_pos[group*POS_W +: POS_W] <= member_pos;
-        round_min_mfi[group*MFI_W +: MFI_W] <= member_mfi;
-      end
-      if (check_live && new_max) begin
-        round_max_lead[group*LEAD_W +: LEAD_W] <= far_behind ? {1'b1, {(LEAD_W-1){1'b0}}} : lead;
-      end
-      if (check_candidate && !round_candidate[group]) begin
-        round_candidate_mfi[group*MFI_W +: MFI_W] <= member_mfi;
-      end
+  // Accumulators have gated clocks: one per group for the round values and
+  // one for the copy taken at the end of each round.
+  localparam int ROUND_W = POS_W + MFI_W + LEAD_W + MFI_W;
+
+  logic [POS_W-1:0]  min_pos_next;
+  logic [MFI_W-1:0]  min_mfi_next;
+  logic [LEAD_W-1:0] max_lead_next;
+  logic [MFI_W-1:0]  candidate_mfi_next;
+  logic              take_min;
+  logic              take_max;
+  logic              take_candidate;
+
+  assign take_min       = check_live && new_min;
+  assign take_max       = check_live && new_max;
+  assign take_candidate = check_candidate && !round_candidate[group];
+
+  assign min_pos_next       = take_min ? member_pos : round_min_pos[group*POS_W +: POS_W];
+  assign min_mfi_next       = take_min ? member_mfi : round_min_mfi[group*MFI_W +: MFI_W];
+  assign max_lead_next      = !take_max ? round_max_lead[group*LEAD_W +: LEAD_W]
+                            : far_behind ? {1'b1, {(LEAD_W-1){1'b0}}} : lead;
+  assign candidate_mfi_next = take_candidate ? member_mfi : round_candidate_mfi[group*MFI_W +: MFI_W];
+
+  for (genvar g = 0; g < NUM_GROUPS; g++) begin : g_round
+    logic               round_clk;
+    logic [ROUND_W-1:0] round_q;
+
+    vcat_clock_gate u_gate (
+      .clk         (clk),
+      .enable      ((slot_phase == 3'd4) && (group == GROUP_W'(g))
+                    && (take_min || take_max || take_candidate)),
+      .test_enable (test_mode),
+      .gated_clk   (round_clk)
+    );
+
+    always_ff @(posedge round_clk) begin
+      round_q <= {min_pos_next, min_mfi_next, max_lead_next, candidate_mfi_next};
     end
+
+    assign {round_min_pos[g*POS_W +: POS_W], round_min_mfi[g*MFI_W +: MFI_W],
+            round_max_lead[g*LEAD_W +: LEAD_W], round_candidate_mfi[g*MFI_W +: MFI_W]} = round_q;
+  end
+
+  logic copy_clk;
+
+  vcat_clock_gate u_copy_gate (
+    .clk         (clk),
+    .enable      (round_end),
+    .test_enable (test_mode),
+    .gated_clk   (copy_clk)
+  );
+
+  always_ff @(posedge copy_clk) begin
+    group_max_lead <= round_max_lead;
   end
 
 endmodule

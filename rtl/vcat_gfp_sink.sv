@@ -74,23 +74,33 @@ module vcat_gfp_sink
   // --------------------------------------------------------------------------
   // Group state
   // --------------------------------------------------------------------------
-  logic [1:0]  state      [NUM_GROUPS];
-  logic [2:0]  fill       [NUM_GROUPS];
-  logic [1:0]  header_cnt [NUM_GROUPS];
-  logic [15:0] area_left  [NUM_GROUPS];
-  logic [10:0] area_index [NUM_GROUPS];
-  logic [31:0] window     [NUM_GROUPS];
-  logic [42:0] history    [NUM_GROUPS];
-  logic        deliver    [NUM_GROUPS];
-  logic        oversize   [NUM_GROUPS];
-  logic        frame_err  [NUM_GROUPS];
-  logic [31:0] crc        [NUM_GROUPS];
-  logic        half       [NUM_GROUPS];
-  logic        first      [NUM_GROUPS];
-  logic        final_held [NUM_GROUPS];
-  logic        final_mod  [NUM_GROUPS];
-  logic [7:0]  hold_high  [NUM_GROUPS];
-  logic [7:0]  hold_low   [NUM_GROUPS];
+  typedef struct packed {
+    logic [1:0]  state;
+    logic [2:0]  fill;
+    logic [1:0]  header_cnt;
+    logic [15:0] area_left;
+    logic [10:0] area_index;
+    logic        deliver;
+    logic        oversize;
+    logic        frame_err;
+    logic        half;
+    logic        first;
+    logic        final_held;
+    logic        final_mod;
+  } control_t;
+
+  typedef struct packed {
+    logic [23:0] window;
+    logic [42:0] history;
+    logic [31:0] crc;
+    logic [7:0]  hold_high;
+    logic [7:0]  hold_low;
+  } data_t;
+
+  control_t control [NUM_GROUPS];
+  data_t    data    [NUM_GROUPS];
+  control_t control_next;
+  data_t    data_next;
 
   // --------------------------------------------------------------------------
   // Stage 1: delineation and descrambling
@@ -107,12 +117,12 @@ module vcat_gfp_sink
   logic               type_ok;
 
   assign g1          = dsk_out_group;
-  assign state_1     = state[g1];
-  assign left_1      = area_left[g1];
-  assign index_1     = area_index[g1];
+  assign state_1     = control[g1].state;
+  assign left_1      = control[g1].area_left;
+  assign index_1     = control[g1].area_index;
   assign in_area     = (state_1 != HUNT) && (left_1 != '0);
-  assign descrambled = dsk_out_byte ^ history[g1][42:35];
-  assign window_1    = {window[g1][23:0], in_area ? descrambled : dsk_out_byte};
+  assign descrambled = dsk_out_byte ^ data[g1].history[42:35];
+  assign window_1    = {data[g1].window, in_area ? descrambled : dsk_out_byte};
   assign pli         = window_1[31:16] ^ CORE_MASK[31:16];
   assign core_ok     = hec16(pli) == (window_1[15:0] ^ CORE_MASK[15:0]);
   assign type_ok     = (window_1[31:16] == CLIENT_TYPE) && (hec16(window_1[31:16]) == window_1[15:0]);
@@ -129,7 +139,7 @@ module vcat_gfp_sink
   logic [1:0]         s2_header_cnt;
   logic [15:0]        s2_left;
   logic [10:0]        s2_index;
-  logic [31:0]        s2_window;
+  logic [23:0]        s2_window;
   logic [42:0]        s2_history;
   logic               s2_deliver;
   logic               s2_oversize;
@@ -146,76 +156,75 @@ module vcat_gfp_sink
     end
   end
 
+  // Stage registers load every cycle and are used only with s2_valid.
   always_ff @(posedge clk) begin
-    if (dsk_out_valid) begin
-      s2_group          <= g1;
-      s2_byte           <= descrambled;
-      s2_area           <= in_area;
-      s2_left_before    <= left_1;
-      s2_index_before   <= index_1;
-      s2_start          <= 1'b0;
-      s2_state          <= state_1;
-      s2_fill           <= fill[g1];
-      s2_header_cnt     <= header_cnt[g1];
-      s2_left           <= left_1;
-      s2_index          <= index_1;
-      s2_window         <= window_1;
-      s2_history        <= history[g1];
-      s2_deliver        <= deliver[g1];
-      s2_oversize       <= oversize[g1];
-      s2_frame_err      <= frame_err[g1];
-      s2_hec_error      <= 1'b0;
-      s2_dropped        <= 1'b0;
-      s2_oversize_event <= 1'b0;
+    s2_group          <= g1;
+    s2_byte           <= descrambled;
+    s2_area           <= in_area;
+    s2_left_before    <= left_1;
+    s2_index_before   <= index_1;
+    s2_start          <= 1'b0;
+    s2_state          <= state_1;
+    s2_fill           <= control[g1].fill;
+    s2_header_cnt     <= control[g1].header_cnt;
+    s2_left           <= left_1;
+    s2_index          <= index_1;
+    s2_window         <= window_1[23:0];
+    s2_history        <= data[g1].history;
+    s2_deliver        <= control[g1].deliver;
+    s2_oversize       <= control[g1].oversize;
+    s2_frame_err      <= control[g1].frame_err;
+    s2_hec_error      <= 1'b0;
+    s2_dropped        <= 1'b0;
+    s2_oversize_event <= 1'b0;
 
-      if (state_1 == HUNT) begin
-        // hunt: a correct core header in any four-byte window
-        if (fill[g1] == 3'd3 && core_ok) begin
-          s2_state      <= PRESYNC;
-          s2_fill       <= '0;
-          s2_header_cnt <= '0;
-          s2_left       <= pli;
-          s2_index      <= '0;
-          s2_start      <= 1'b1;
-          s2_deliver    <= 1'b0;
-        end else if (fill[g1] != 3'd3) begin
-          s2_fill <= fill[g1] + 1'b1;
+    if (state_1 == HUNT) begin
+      // hunt: a correct core header in any four-byte window
+      if (control[g1].fill == 3'd3 && core_ok) begin
+        s2_state      <= PRESYNC;
+        s2_fill       <= '0;
+        s2_header_cnt <= '0;
+        s2_left       <= pli;
+        s2_index      <= '0;
+        s2_start      <= 1'b1;
+        s2_deliver    <= 1'b0;
+      end else if (control[g1].fill != 3'd3) begin
+        s2_fill <= control[g1].fill + 1'b1;
+      end
+    end else if (!in_area) begin
+      // core header in presync and sync
+      s2_header_cnt <= control[g1].header_cnt + 1'b1;
+      if (control[g1].header_cnt == 2'd3) begin
+        if (core_ok) begin
+          s2_state     <= SYNC;
+          s2_left      <= pli;
+          s2_index     <= '0;
+          s2_start     <= 1'b1;
+          s2_deliver   <= pli > 16'(HEADER_GAP);
+          s2_oversize  <= pli > 16'(MAX_FRAME_BYTES + HEADER_GAP);
+          s2_frame_err <= 1'b0;
+          s2_dropped   <= (pli != '0) && (pli <= 16'(HEADER_GAP));
+        end else begin
+          // hunting resumes one byte after the first byte of this header
+          s2_state     <= HUNT;
+          s2_fill      <= 3'd3;
+          s2_hec_error <= 1'b1;
         end
-      end else if (!in_area) begin
-        // core header in presync and sync
-        s2_header_cnt <= header_cnt[g1] + 1'b1;
-        if (header_cnt[g1] == 2'd3) begin
-          if (core_ok) begin
-            s2_state     <= SYNC;
-            s2_left      <= pli;
-            s2_index     <= '0;
-            s2_start     <= 1'b1;
-            s2_deliver   <= pli > 16'(HEADER_GAP);
-            s2_oversize  <= pli > 16'(MAX_FRAME_BYTES + HEADER_GAP);
-            s2_frame_err <= 1'b0;
-            s2_dropped   <= (pli != '0) && (pli <= 16'(HEADER_GAP));
-          end else begin
-            // hunting resumes one byte after the first byte of this header
-            s2_state     <= HUNT;
-            s2_fill      <= 3'd3;
-            s2_hec_error <= 1'b1;
-          end
-        end
-      end else begin
-        // payload area
-        s2_history <= {history[g1][34:0], dsk_out_byte};
-        s2_left    <= left_1 - 1'b1;
-        if (index_1 != '1) begin
-          s2_index <= index_1 + 1'b1;
-        end
-        if (dsk_out_filler && deliver[g1]) begin
-          s2_frame_err <= 1'b1;
-        end
-        if (index_1 == 11'd3 && deliver[g1]) begin
-          s2_deliver        <= type_ok;
-          s2_dropped        <= !type_ok;
-          s2_oversize_event <= type_ok && oversize[g1];
-        end
+      end
+    end else begin
+      // payload area
+      s2_history <= {data[g1].history[34:0], dsk_out_byte};
+      s2_left    <= left_1 - 1'b1;
+      if (index_1 != '1) begin
+        s2_index <= index_1 + 1'b1;
+      end
+      if (dsk_out_filler && control[g1].deliver) begin
+        s2_frame_err <= 1'b1;
+      end
+      if (index_1 == 11'd3 && control[g1].deliver) begin
+        s2_deliver        <= type_ok;
+        s2_dropped        <= !type_ok;
+        s2_oversize_event <= type_ok && control[g1].oversize;
       end
     end
   end
@@ -242,9 +251,9 @@ module vcat_gfp_sink
     if (s2_area && s2_index_before == 11'd3) begin
       crc_next = '1;
     end else if (s2_area && s2_index_before >= 11'd4) begin
-      crc_next = fcs32(crc[g2], s2_byte);
+      crc_next = fcs32(data[g2].crc, s2_byte);
     end else begin
-      crc_next = crc[g2];
+      crc_next = data[g2].crc;
     end
   end
 
@@ -260,14 +269,14 @@ module vcat_gfp_sink
 
   always_comb begin
     word_write = 1'b0;
-    word_data  = {hold_high[g2], s2_byte};
-    word_sop   = first[g2];
+    word_data  = {data[g2].hold_high, s2_byte};
+    word_sop   = control[g2].first;
     word_eop   = 1'b0;
     word_mod   = 1'b0;
     word_err   = 1'b0;
     fcs_error  = 1'b0;
     if (client_byte) begin
-      if (!half[g2]) begin
+      if (!control[g2].half) begin
         word_data = {s2_byte, 8'h00};
         word_mod  = 1'b1;
       end
@@ -275,14 +284,14 @@ module vcat_gfp_sink
         word_write = 1'b1;
         word_eop   = 1'b1;
         word_err   = 1'b1;
-      end else if (half[g2] && !last_client) begin
+      end else if (control[g2].half && !last_client) begin
         word_write = 1'b1;
       end
-    end else if (fcs_last && final_held[g2]) begin
+    end else if (fcs_last && control[g2].final_held) begin
       word_write = 1'b1;
-      word_data  = {hold_high[g2], hold_low[g2]};
+      word_data  = {data[g2].hold_high, data[g2].hold_low};
       word_eop   = 1'b1;
-      word_mod   = final_mod[g2];
+      word_mod   = control[g2].final_mod;
       word_err   = !fcs_ok || s2_frame_err;
       fcs_error  = !fcs_ok || s2_frame_err;
     end
@@ -291,67 +300,76 @@ module vcat_gfp_sink
   // --------------------------------------------------------------------------
   // State write-back, two cycles after the byte
   // --------------------------------------------------------------------------
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      for (int g = 0; g < NUM_GROUPS; g++) begin
-        state[g]      <= HUNT;
-        fill[g]       <= '0;
-        header_cnt[g] <= '0;
-        area_left[g]  <= '0;
-        area_index[g] <= '0;
-        deliver[g]    <= 1'b0;
-        oversize[g]   <= 1'b0;
-        frame_err[g]  <= 1'b0;
-        half[g]       <= 1'b0;
-        first[g]      <= 1'b0;
-        final_held[g] <= 1'b0;
-        final_mod[g]  <= 1'b0;
-      end
-    end else if (s2_valid) begin
-      state[g2]      <= s2_state;
-      fill[g2]       <= s2_fill;
-      header_cnt[g2] <= s2_header_cnt;
-      area_left[g2]  <= s2_left;
-      area_index[g2] <= s2_index;
-      deliver[g2]    <= s2_deliver;
-      oversize[g2]   <= s2_oversize;
-      frame_err[g2]  <= s2_frame_err;
-      if (s2_start) begin
-        half[g2]       <= 1'b0;
-        first[g2]      <= 1'b1;
-        final_held[g2] <= 1'b0;
+  logic half_2;
+  logic final_2;
+
+  assign half_2  = control[g2].half;
+  assign final_2 = client_byte && last_client && !s2_oversize;
+
+  always_comb begin
+    control_next.state      = s2_state;
+    control_next.fill       = s2_fill;
+    control_next.header_cnt = s2_header_cnt;
+    control_next.area_left  = s2_left;
+    control_next.area_index = s2_index;
+    control_next.deliver    = s2_deliver;
+    control_next.oversize   = s2_oversize;
+    control_next.frame_err  = s2_frame_err;
+    control_next.half       = client_byte ? !half_2 : half_2;
+    control_next.first      = control[g2].first && !word_write;
+    control_next.final_held = (control[g2].final_held || final_2) && !fcs_last;
+    control_next.final_mod  = final_2 ? !half_2 : control[g2].final_mod;
+    if (s2_start) begin
+      control_next.half       = 1'b0;
+      control_next.first      = 1'b1;
+      control_next.final_held = 1'b0;
+      control_next.final_mod  = control[g2].final_mod;
+    end
+  end
+
+  always_comb begin
+    data_next.window    = s2_window;
+    data_next.history   = s2_history;
+    data_next.crc       = crc_next;
+    data_next.hold_high = data[g2].hold_high;
+    data_next.hold_low  = data[g2].hold_low;
+    if (client_byte) begin
+      if (!half_2) begin
+        data_next.hold_high = s2_byte;
+        data_next.hold_low  = 8'h00;
       end else begin
-        if (client_byte) begin
-          half[g2] <= !half[g2];
-          if (last_client && !s2_oversize) begin
-            final_held[g2] <= 1'b1;
-            final_mod[g2]  <= !half[g2];
-          end
-        end
-        if (word_write) begin
-          first[g2] <= 1'b0;
-        end
-        if (fcs_last) begin
-          final_held[g2] <= 1'b0;
-        end
+        data_next.hold_low  = s2_byte;
       end
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (s2_valid) begin
-      window[g2]  <= s2_window;
-      history[g2] <= s2_history;
-      crc[g2]     <= crc_next;
-      if (client_byte) begin
-        if (!half[g2]) begin
-          hold_high[g2] <= s2_byte;
-          hold_low[g2]  <= 8'h00;
-        end else begin
-          hold_low[g2]  <= s2_byte;
-        end
+  // Each group's state has a gated clock, loaded only by that group's bytes.
+  for (genvar g = 0; g < NUM_GROUPS; g++) begin : g_state
+    logic     state_clk;
+    control_t control_q;
+    data_t    data_q;
+
+    vcat_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (s2_valid && (g2 == GROUP_W'(g))),
+      .test_enable (test_mode),
+      .gated_clk   (state_clk)
+    );
+
+    always_ff @(posedge state_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        control_q <= '0;
+      end else begin
+        control_q <= control_next;
       end
     end
+
+    always_ff @(posedge state_clk) begin
+      data_q <= data_next;
+    end
+
+    assign control[g] = control_q;
+    assign data[g]    = data_q;
   end
 
   // --------------------------------------------------------------------------
@@ -378,11 +396,9 @@ module vcat_gfp_sink
   end
 
   always_ff @(posedge clk) begin
-    if (s2_valid) begin
-      word_group  <= g2;
-      word        <= {word_err, word_mod, word_eop, word_sop, word_data};
-      event_group <= g2;
-    end
+    word_group  <= g2;
+    word        <= {word_err, word_mod, word_eop, word_sop, word_data};
+    event_group <= g2;
   end
 
   // --------------------------------------------------------------------------
@@ -423,13 +439,14 @@ module vcat_gfp_sink
 
   always_comb begin
     for (int g = 0; g < NUM_GROUPS; g++) begin
-      sync_state[g*2 +: 2] = state[g];
+      sync_state[g*2 +: 2] = control[g].state;
     end
   end
 
   vcat_gfp_sink_regs u_regs (
     .clk               (clk),
     .rst_n             (rst_n),
+    .test_mode         (test_mode),
     .sync_state        (sync_state),
     .group_reading     (group_reading),
     .queue_fill        (queue_fill),

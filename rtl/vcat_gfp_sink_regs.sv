@@ -6,6 +6,7 @@ module vcat_gfp_sink_regs
 (
   input  logic                       clk,
   input  logic                       rst_n,
+  input  logic                       test_mode,
 
   input  logic [NUM_GROUPS*2-1:0]    sync_state,
   input  logic [NUM_GROUPS-1:0]      group_reading,
@@ -97,26 +98,64 @@ module vcat_gfp_sink_regs
   // --------------------------------------------------------------------------
   // Counter file, one shared read port and incrementer
   // --------------------------------------------------------------------------
-  logic [15:0]        counter [COUNTERS];
+  // A bump reads its counter in one cycle and writes the sum in the next. A
+  // bump that meets the write of the same counter takes the new sum instead.
   logic [INDEX_W-1:0] file_index;
   logic [15:0]        file_value;
+  logic [15:0]        value_q;
+  logic [15:0]        value_next;
+  logic               step_valid;
+  logic [INDEX_W-1:0] step_index;
   logic [INDEX_W-1:0] read_index;
+  logic [COUNTERS*16-1:0] counters;
 
   assign file_index = bump_valid ? bump_index : read_index;
-  assign file_value = (32'(file_index) < COUNTERS) ? counter[file_index] : '0;
+  assign file_value = (32'(file_index) < COUNTERS) ? counters[file_index*16 +: 16] : '0;
+  assign value_next = value_q + 1'b1;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      for (int i = 0; i < COUNTERS; i++) begin
-        counter[i] <= '0;
-      end
-    end else if (bump_valid) begin
-      counter[bump_index] <= file_value + 1'b1;
+      step_valid <= 1'b0;
+      step_index <= '0;
+    end else begin
+      step_valid <= bump_valid;
+      step_index <= bump_index;
     end
   end
 
+  always_ff @(posedge clk) begin
+    if (step_valid && bump_valid && (bump_index == step_index)) begin
+      value_q <= value_next;
+    end else begin
+      value_q <= file_value;
+    end
+  end
+
+  // Each counter has a gated clock, loaded only by its own write.
+  for (genvar i = 0; i < COUNTERS; i++) begin : g_counter
+    logic        counter_clk;
+    logic [15:0] counter_q;
+
+    vcat_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (step_valid && (step_index == INDEX_W'(i))),
+      .test_enable (test_mode),
+      .gated_clk   (counter_clk)
+    );
+
+    always_ff @(posedge counter_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        counter_q <= '0;
+      end else begin
+        counter_q <= value_next;
+      end
+    end
+
+    assign counters[i*16 +: 16] = counter_q;
+  end
+
   // --------------------------------------------------------------------------
-  // Register read, answered in a cycle without a counter event
+  // Register read, taken in a cycle without a bump and answered in the next
   // --------------------------------------------------------------------------
   logic               in_range;
   logic               request_open;
@@ -125,12 +164,13 @@ module vcat_gfp_sink_regs
   logic [3:0]         group_field;
   logic [GROUP_W-1:0] group;
   logic               answer;
+  logic               selected;
   logic [15:0]        value;
 
   assign in_range   = reg_addr[15:8] == 8'h02;
   assign group      = group_field[GROUP_W-1:0];
   assign read_index = {3'(offset - 4'd1), group};
-  assign answer     = request_open && !bump_valid;
+  assign answer     = selected;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -143,8 +183,16 @@ module vcat_gfp_sink_regs
       request_read <= !reg_write;
       offset       <= reg_addr[3:0];
       group_field  <= reg_addr[7:4];
-    end else if (answer) begin
+    end else if (request_open && !bump_valid) begin
       request_open <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      selected <= 1'b0;
+    end else begin
+      selected <= request_open && !bump_valid;
     end
   end
 
@@ -155,7 +203,7 @@ module vcat_gfp_sink_regs
         value = {6'h00, queue_dropping[group], queue_fill[group*6 +: 6],
                  group_reading[group], sync_state[group*2 +: 2]};
       end else if (offset >= 4'(FRAMES) && offset <= 4'(OVERFLOWS)) begin
-        value = file_value;
+        value = value_q;
       end
     end
   end

@@ -44,20 +44,25 @@ module vcat_posphy_rx
   // ==========================================================================
   // CORE side
   // ==========================================================================
-  logic                     core_ready;
-  logic                     cross_full;
-  logic                     push;
-  logic [CROSS_W-1:0]       push_word;
-  logic                     request_toggle_core;
-  logic [GROUP_W-1:0]       request_group_core;
-  logic                     seen_toggle;
-  logic                     busy;
-  logic [GROUP_W-1:0]       fetch_group;
-  logic [4:0]               burst_count;
-  logic [NUM_GROUPS-1:0]    core_open;
-  logic [NUM_GROUPS-1:0]    close_pending;
-  logic [NUM_GROUPS-1:0]    skip;
-  logic [NUM_GROUPS-1:0]    available;
+  logic                               core_ready;
+  logic                               cross_full;
+  logic                               push;
+  logic [CROSS_W-1:0]                 push_word;
+  logic                               request_toggle_core;
+  logic [GROUP_W-1:0]                 request_group_core;
+  logic                               seen_toggle;
+  logic                               busy;
+  logic [GROUP_W-1:0]                 fetch_group;
+  logic [4:0]                         burst_count;
+  logic [NUM_GROUPS-1:0]              core_open;
+  logic [NUM_GROUPS-1:0]              close_pending;
+  logic [NUM_GROUPS-1:0]              skip;
+  logic [NUM_GROUPS-1:0]              available;
+  logic                               draining;
+  logic [NUM_GROUPS-1:0]              parked_valid;
+  logic [NUM_GROUPS*WORD_W-1:0]       parked_word;
+  logic [NUM_GROUPS-1:0]              parked_ready;
+  logic [WORD_W-1:0]                  request_word;
 
   // --------------------------------------------------------------------------
   // Transfer request from the LINE side
@@ -65,12 +70,47 @@ module vcat_posphy_rx
   // The LINE side sets the group one cycle before it flips the toggle, so the
   // group is stable when the toggle is seen here.
   logic new_request;
+  logic request_waiting;
   logic request_close;
+  logic request_parked;
   logic request_void;
 
-  assign new_request   = core_ready && !busy && !cross_full && (request_toggle_core != seen_toggle);
-  assign request_close = close_pending[request_group_core];
-  assign request_void  = !request_close && !queue_ready[request_group_core];
+  assign request_waiting = request_toggle_core != seen_toggle;
+  assign new_request     = core_ready && !busy && !cross_full && request_waiting;
+  assign request_close   = close_pending[request_group_core];
+  assign request_parked  = !request_close && parked_valid[request_group_core];
+  assign request_word    = parked_word[request_group_core*WORD_W +: WORD_W];
+  assign request_void    = !request_close && !request_parked && !queue_ready[request_group_core];
+
+  // --------------------------------------------------------------------------
+  // Drain after a LINE reset
+  // --------------------------------------------------------------------------
+  // The rest of a frame cut by a LINE reset is read out and dropped here,
+  // between transfers, so that the switch is never offered a group that has
+  // only dropped words. The frame start that ends the drain is parked until
+  // the group is next selected. A drain yields to a waiting selection after
+  // its current word.
+  logic                  drain_start;
+  logic [NUM_GROUPS-1:0] drain_candidates;
+  logic [GROUP_W-1:0]    drain_group;
+
+  assign drain_candidates = skip & queue_ready;
+  assign drain_start      = core_ready && !busy && !request_waiting && (drain_candidates != '0);
+
+  always_comb begin
+    for (int g = 0; g < NUM_GROUPS; g++) begin
+      parked_ready[g] = parked_valid[g] && (parked_word[g*WORD_W + EOP] || queue_ready[g]);
+    end
+  end
+
+  always_comb begin
+    drain_group = '0;
+    for (int g = NUM_GROUPS - 1; g >= 0; g--) begin
+      if (drain_candidates[g]) begin
+        drain_group = GROUP_W'(g);
+      end
+    end
+  end
 
   // --------------------------------------------------------------------------
   // Words read for the selected group
@@ -88,11 +128,11 @@ module vcat_posphy_rx
   assign out_eop  = queue_out_word[EOP];
   assign out_take = core_ready && busy && queue_out_valid;
   assign out_drop = skip[queue_out_group] && !out_sop;
-  assign out_last = queue_out_last || (!out_drop && (burst_count == 5'(RX_BURST - 1)));
+  assign out_last = queue_out_last || (!out_drop && (out_eop || (burst_count == 5'(RX_BURST - 1))));
 
   always_comb begin
     queue_credit = '0;
-    if (core_ready && busy && !cross_full) begin
+    if (core_ready && busy && (draining || !cross_full)) begin
       queue_credit[fetch_group] = 1'b1;
     end
   end
@@ -103,9 +143,12 @@ module vcat_posphy_rx
     if (new_request && request_close) begin
       push      = 1'b1;
       push_word = {1'b1, 1'b0, CLOSE_WORD};
+    end else if (new_request && request_parked) begin
+      push      = 1'b1;
+      push_word = {request_word[EOP], 1'b0, request_word};
     end else if (new_request && request_void) begin
       push      = 1'b1;
-    end else if (out_take && (!out_drop || out_last)) begin
+    end else if (out_take && !draining && (!out_drop || out_last)) begin
       push      = 1'b1;
       push_word = {out_last, out_drop, queue_out_word};
     end
@@ -121,6 +164,8 @@ module vcat_posphy_rx
       close_pending <= '0;
       skip          <= '0;
       available     <= '0;
+      draining      <= 1'b0;
+      parked_valid  <= '0;
     end else if (!core_ready) begin
       // LINE side in reset: frames it had begun are closed later
       seen_toggle   <= request_toggle_core;
@@ -129,21 +174,40 @@ module vcat_posphy_rx
       close_pending <= close_pending | core_open;
       skip          <= skip | core_open;
       available     <= '0;
+      draining      <= 1'b0;
       if (queue_out_valid && !out_eop) begin
         skip[queue_out_group] <= 1'b1;
       end
     end else begin
-      available <= queue_ready | close_pending;
+      available <= (queue_ready & ~skip) | close_pending | parked_ready;
       if (new_request) begin
         seen_toggle <= request_toggle_core;
         fetch_group <= request_group_core;
-        burst_count <= '0;
-        busy        <= !request_close && !request_void;
+        burst_count <= request_parked ? 5'd1 : 5'd0;
+        busy        <= !request_close && !request_void && !(request_parked && request_word[EOP]);
         if (request_close) begin
           close_pending[request_group_core] <= 1'b0;
         end
+        if (request_parked) begin
+          parked_valid[request_group_core] <= 1'b0;
+          core_open[request_group_core]    <= !request_word[EOP];
+        end
+      end else if (drain_start) begin
+        fetch_group <= drain_group;
+        burst_count <= '0;
+        busy        <= 1'b1;
+        draining    <= 1'b1;
       end
-      if (out_take) begin
+      if (out_take && draining) begin
+        if (out_sop) begin
+          skip[queue_out_group]         <= 1'b0;
+          parked_valid[queue_out_group] <= 1'b1;
+        end
+        if (out_sop || queue_out_last || request_waiting) begin
+          busy     <= 1'b0;
+          draining <= 1'b0;
+        end
+      end else if (out_take) begin
         if (out_sop) begin
           skip[queue_out_group] <= 1'b0;
         end
@@ -155,6 +219,12 @@ module vcat_posphy_rx
           busy <= 1'b0;
         end
       end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (out_take && draining && out_sop) begin
+      parked_word[queue_out_group*WORD_W +: WORD_W] <= queue_out_word;
     end
   end
 
