@@ -57,7 +57,7 @@ module vcat_gfp_source
   logic [NUM_GROUPS-1:0][COUNT_W-1:0]   group_count;
   logic [NUM_GROUPS-1:0][POINTER_W-1:0] read_word;
   logic [NUM_GROUPS-1:0][POINTER_W-1:0] committed_word;
-  logic [NUM_GROUPS-1:0][POINTER_W-1:0] used_words;
+  logic [NUM_GROUPS-1:0][POINTER_W-1:0] allocated_word;
   logic [NUM_GROUPS-1:0]                frame_open;
   logic [NUM_GROUPS-1:0]                frame_waiting;
   logic [NUM_GROUPS-1:0]                frame_sending;
@@ -122,7 +122,7 @@ module vcat_gfp_source
     .write_lanes     (write_lanes),
     .read_word       (read_word),
     .committed_word  (committed_word),
-    .used_words      (used_words),
+    .allocated_word  (allocated_word),
     .frame_open      (frame_open),
     .space_ok        (tx_space_ok),
     .event_stored    (event_stored),
@@ -226,7 +226,8 @@ module vcat_gfp_source
     .event_undersize (event_undersize),
     .event_aborted   (event_aborted),
     .event_overflow  (event_overflow),
-    .used_words      (used_words),
+    .allocated_word  (allocated_word),
+    .read_word       (read_word),
     .frame_open      (frame_open),
     .frame_waiting   (frame_waiting),
     .frame_sending   (frame_sending),

@@ -147,10 +147,27 @@ module vcat_gfp_source_buffers
   // --------------------------------------------------------------------------
   // Read return
   // --------------------------------------------------------------------------
-  // The read data is registered at each macro with nothing in front of it,
-  // and the buffer select follows one cycle later.
-  always_ff @(posedge clk) begin
-    dout_q <= dout;
+  // Each macro's read data is registered at its pins on a gated clock, opened
+  // only in the cycle after a read of that macro, so nothing sits in front of
+  // the register and the word holds until the next read. The buffer select
+  // holds with it, so the reader takes the word straight from these registers.
+  logic [BUFFERS-1:0] capture_clk;
+
+  for (genvar buffer = 0; buffer < BUFFERS; buffer++) begin : g_capture
+    vcat_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (accessed && accessed_buffer == 2'(buffer)),
+      .test_enable (test_mode),
+      .gated_clk   (capture_clk[buffer])
+    );
+
+    logic [63:0] captured;
+
+    always_ff @(posedge capture_clk[buffer]) begin
+      captured <= dout[buffer];
+    end
+
+    assign dout_q[buffer] = captured;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -161,22 +178,19 @@ module vcat_gfp_source_buffers
       issued_buffer   <= '0;
       accessed_buffer <= '0;
       returned_buffer <= '0;
-      read_valid      <= 1'b0;
     end else begin
       issued          <= read_request;
       accessed        <= issued;
       returned        <= accessed;
       issued_buffer   <= read_buffer;
       accessed_buffer <= issued_buffer;
-      returned_buffer <= accessed_buffer;
-      read_valid      <= returned;
+      if (accessed) begin
+        returned_buffer <= accessed_buffer;
+      end
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (returned) begin
-      read_data <= dout_q[returned_buffer];
-    end
-  end
+  assign read_valid = returned;
+  assign read_data  = dout_q[returned_buffer];
 
 endmodule

@@ -31,7 +31,8 @@ module vcat_gfp_source_regs
   input  logic [NUM_GROUPS-1:0]                  event_overflow,
 
   // Status
-  input  logic [NUM_GROUPS-1:0][POINTER_W-1:0]   used_words,
+  input  logic [NUM_GROUPS-1:0][POINTER_W-1:0]   allocated_word,
+  input  logic [NUM_GROUPS-1:0][POINTER_W-1:0]   read_word,
   input  logic [NUM_GROUPS-1:0]                  frame_open,
   input  logic [NUM_GROUPS-1:0]                  frame_waiting,
   input  logic [NUM_GROUPS-1:0]                  frame_sending,
@@ -51,24 +52,25 @@ module vcat_gfp_source_regs
   localparam logic [2:0] FREE_BYTES      = 3'd6;
   localparam logic [2:0] GROUP_STATE     = 3'd7;
 
-  localparam int SHARED = 5;
+  localparam int SHARED = 6;
 
   logic [SHARED-1:0][NUM_GROUPS-1:0]       shared_event;
   logic [SHARED-1:0][NUM_GROUPS-1:0][15:0] shared_count;
-  logic [NUM_GROUPS-1:0][15:0]             frames_in;
-  logic [NUM_GROUPS-1:0][15:0]             frames_sent;
-  logic [NUM_GROUPS-1:0][15:0]             idle_frames;
-  logic [NUM_GROUPS-1:0][15:0]             oversize_drops;
-  logic [NUM_GROUPS-1:0][15:0]             undersize_drops;
-  logic [NUM_GROUPS-1:0][15:0]             aborted_frames;
-  logic [NUM_GROUPS-1:0]       overflow;
+  logic [SHARED-1:0][15:0]                 selected_count;
+  logic [SHARED-1:0]                       kind_busy;
+  logic [NUM_GROUPS-1:0]                   overflow;
 
   logic                        access;
   logic                        access_write;
   logic [3:0]                  access_group;
   logic [3:0]                  access_offset;
   logic                        access_clear;
+  logic                        pending;
+  logic                        serving;
+  logic                        counter_busy;
+  logic                        complete;
   logic [GROUP_W-1:0]          group;
+  logic [POINTER_W-1:0]        used_words;
   logic [15:0]                 free_bytes;
   logic [15:0]                 read_value;
 
@@ -76,11 +78,13 @@ module vcat_gfp_source_regs
   // Counters with one incrementer per kind
   // --------------------------------------------------------------------------
   // These events come for one group at a time, so each kind shares one
-  // incrementer and every counter has its own clock gate.
-  assign shared_event = {event_undersize, event_oversize, event_idle, event_sent, event_stored};
+  // incrementer and every counter has its own clock gate. The incrementer's
+  // select also serves register reads in cycles without an event of its kind.
+  assign shared_event = {event_aborted, event_undersize, event_oversize, event_idle, event_sent, event_stored};
 
   for (genvar kind = 0; kind < SHARED; kind++) begin : g_kind
     logic [GROUP_W-1:0] event_group;
+    logic [GROUP_W-1:0] count_select;
     logic [15:0]        next_count;
 
     always_comb begin
@@ -92,7 +96,10 @@ module vcat_gfp_source_regs
       end
     end
 
-    assign next_count = shared_count[kind][event_group] + 16'd1;
+    assign kind_busy[kind]      = |shared_event[kind];
+    assign count_select         = kind_busy[kind] ? event_group : group;
+    assign selected_count[kind] = shared_count[kind][count_select];
+    assign next_count           = selected_count[kind] + 16'd1;
 
     for (genvar entry = 0; entry < NUM_GROUPS; entry++) begin : g_group
       logic        counter_clk;
@@ -117,25 +124,6 @@ module vcat_gfp_source_regs
     end
   end
 
-  assign frames_in       = shared_count[0];
-  assign frames_sent     = shared_count[1];
-  assign idle_frames     = shared_count[2];
-  assign oversize_drops  = shared_count[3];
-  assign undersize_drops = shared_count[4];
-
-  // A reset of the crossing aborts the frames of several groups at once.
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      aborted_frames <= '0;
-    end else begin
-      for (int entry = 0; entry < NUM_GROUPS; entry++) begin
-        if (event_aborted[entry]) begin
-          aborted_frames[entry] <= aborted_frames[entry] + 1'b1;
-        end
-      end
-    end
-  end
-
   // --------------------------------------------------------------------------
   // Overflow flag, write one to clear
   // --------------------------------------------------------------------------
@@ -146,7 +134,7 @@ module vcat_gfp_source_regs
       for (int entry = 0; entry < NUM_GROUPS; entry++) begin
         if (event_overflow[entry]) begin
           overflow[entry] <= 1'b1;
-        end else if (access && access_write && access_offset == {1'b0, GROUP_STATE} &&
+        end else if (complete && access_write && access_offset == {1'b0, GROUP_STATE} &&
                      int'(access_group) == entry && access_clear) begin
           overflow[entry] <= 1'b0;
         end
@@ -157,6 +145,10 @@ module vcat_gfp_source_regs
   // --------------------------------------------------------------------------
   // Access
   // --------------------------------------------------------------------------
+  // A counter read waits while its kind steps, because the shared select
+  // then points at the stepping group. Only aborts after a crossing reset
+  // step in consecutive cycles, at most eight, so the answer still comes
+  // within ten cycles of the request.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       access <= 1'b0;
@@ -174,33 +166,41 @@ module vcat_gfp_source_regs
     end
   end
 
-  assign group      = access_group[GROUP_W-1:0];
-  assign free_bytes = 16'(POINTER_W'(SHARE_WORDS) - used_words[group]) << 3;
+  assign group        = access_group[GROUP_W-1:0];
+  assign used_words   = allocated_word[group] - read_word[group];
+  assign free_bytes   = 16'(POINTER_W'(SHARE_WORDS) - used_words) << 3;
+  assign serving      = access || pending;
+  assign counter_busy = !access_write && !access_offset[3] && (access_offset[2:0] < 3'(SHARED)) &&
+                        kind_busy[access_offset[2:0]];
+  assign complete     = serving && !counter_busy;
 
   always_comb begin
     read_value = '0;
     if (int'(access_group) < NUM_GROUPS && !access_offset[3]) begin
       case (access_offset[2:0])
-        FRAMES_IN:       read_value = frames_in[group];
-        FRAMES_SENT:     read_value = frames_sent[group];
-        IDLE_FRAMES:     read_value = idle_frames[group];
-        OVERSIZE_DROPS:  read_value = oversize_drops[group];
-        UNDERSIZE_DROPS: read_value = undersize_drops[group];
-        ABORTED_FRAMES:  read_value = aborted_frames[group];
-        FREE_BYTES:      read_value = free_bytes;
-        default:         read_value = {11'd0, overflow[group], space_ok[group], frame_sending[group],
-                                       frame_waiting[group], frame_open[group]};
+        FRAMES_IN, FRAMES_SENT, IDLE_FRAMES, OVERSIZE_DROPS, UNDERSIZE_DROPS, ABORTED_FRAMES: begin
+          read_value = selected_count[access_offset[2:0]];
+        end
+        FREE_BYTES: begin
+          read_value = free_bytes;
+        end
+        default: begin
+          read_value = {11'd0, overflow[group], space_ok[group], frame_sending[group],
+                        frame_waiting[group], frame_open[group]};
+        end
       endcase
     end
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      pending   <= 1'b0;
       reg_ack   <= 1'b0;
       reg_rdata <= '0;
     end else begin
-      reg_ack   <= access;
-      reg_rdata <= (access && !access_write) ? read_value : '0;
+      pending   <= serving && !complete;
+      reg_ack   <= complete;
+      reg_rdata <= (complete && !access_write) ? read_value : '0;
     end
   end
 

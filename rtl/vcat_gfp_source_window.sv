@@ -32,7 +32,6 @@ module vcat_gfp_source_window
   logic                             initial_fill;
   logic [4:0]                       delay_count;
   logic [NUM_MEMBERS-1:0]           match;
-  logic [7:0]                       match_byte;
   logic [NUM_MEMBERS-1:0]           member_clk;
   logic [NUM_MEMBERS-1:0][7:0]      staged;
   logic [NUM_MEMBERS-1:0]           written;
@@ -67,20 +66,14 @@ module vcat_gfp_source_window
   // --------------------------------------------------------------------------
   // Member match
   // --------------------------------------------------------------------------
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      match <= '0;
-    end else begin
-      for (int member = 0; member < NUM_MEMBERS; member++) begin
-        match[member] <= stream_valid && src_active[member] &&
-                         (src_group[member*GROUP_W +: GROUP_W] == stream_group) &&
-                         (src_sq[member*SQ_W +: SQ_W] == stream_sequence);
-      end
+  // The stream comes straight from registers, so the compare drives the
+  // member clock gates directly.
+  always_comb begin
+    for (int member = 0; member < NUM_MEMBERS; member++) begin
+      match[member] = stream_valid && src_active[member] &&
+                      (src_group[member*GROUP_W +: GROUP_W] == stream_group) &&
+                      (src_sq[member*SQ_W +: SQ_W] == stream_sequence);
     end
-  end
-
-  always_ff @(posedge clk) begin
-    match_byte <= stream_byte;
   end
 
   // --------------------------------------------------------------------------
@@ -99,7 +92,7 @@ module vcat_gfp_source_window
     logic [7:0] member_byte;
 
     always_ff @(posedge member_clk[member]) begin
-      member_byte <= match_byte;
+      member_byte <= stream_byte;
     end
 
     assign staged[member] = member_byte;

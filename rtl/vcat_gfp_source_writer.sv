@@ -34,7 +34,7 @@ module vcat_gfp_source_writer
   // Share pointers
   input  logic [NUM_GROUPS-1:0][POINTER_W-1:0]   read_word,
   output logic [NUM_GROUPS-1:0][POINTER_W-1:0]   committed_word,
-  output logic [NUM_GROUPS-1:0][POINTER_W-1:0]   used_words,
+  output logic [NUM_GROUPS-1:0][POINTER_W-1:0]   allocated_word,
   output logic [NUM_GROUPS-1:0]                  frame_open,
   output logic [NUM_GROUPS-1:0]                  space_ok,
 
@@ -101,12 +101,14 @@ module vcat_gfp_source_writer
   // --------------------------------------------------------------------------
   logic [NUM_GROUPS-1:0]                open;
   logic [NUM_GROUPS-1:0][31:0]          crc;
-  logic [NUM_GROUPS-1:0][BYTE_W-1:0]    next_byte;
+  logic [NUM_GROUPS-1:0][2:0]           next_lane;
   logic [NUM_GROUPS-1:0][POINTER_W-1:0] allocated_end;
   logic [NUM_GROUPS-1:0][POINTER_W-1:0] committed;
 
   state_t                state;
   logic                  link_lost;
+  logic [GROUP_W-1:0]    space_group;
+  logic [POINTER_W-1:0]  space_used;
 
   logic [GROUP_W-1:0]    in_group;
   logic                  in_sop;
@@ -123,6 +125,8 @@ module vcat_gfp_source_writer
   logic                  current_fits;
   logic                  current_fits_next;
 
+  logic [POINTER_W-1:0]  load_end;
+  logic [BYTE_W-1:0]     load_byte;
   logic [POINTER_W-1:0]  load_word;
   logic [POINTER_W-1:0]  load_distance;
   logic [LENGTH_W-1:0]   load_count;
@@ -140,28 +144,22 @@ module vcat_gfp_source_writer
   logic                  checked_oversize;
   logic                  checked_undersize;
   logic                  checked_no_space;
-  logic [LENGTH_W-1:0]   checked_count;
-  logic [31:0]           checked_crc;
-  logic [BYTE_W-1:0]     checked_byte;
-  logic [POINTER_W-1:0]  checked_committed;
 
   logic [BYTE_W-1:0]     end_byte;
   logic [31:0]           fcs;
   logic [15:0]           frame_length;
-  logic [ADDRESS_W-1:0]  header_word;
   logic [31:0]           fcs_rotated;
   logic [11:0]           fcs_lanes;
   logic [POINTER_W-1:0]  fcs_word;
   logic [POINTER_W-1:0]  spill_word;
   logic [15:0]           core_check;
   logic [63:0]           header_data;
-  logic [ADDRESS_W-1:0]  data_address;
-  logic [15:0]           data_pair;
-  logic                  frame_update;
   logic [7:0]            data_lanes;
+  logic                  frame_update;
 
   assign frame_open     = open;
   assign committed_word = committed;
+  assign allocated_word = allocated_end;
 
   // The next word is taken while the data write is granted, so a word that
   // ends no frame costs four cycles.
@@ -173,9 +171,14 @@ module vcat_gfp_source_writer
   // --------------------------------------------------------------------------
   // An open frame always has its header in the word at the committed end,
   // so its byte count follows from the write position.
-  assign load_word     = in_sop ? committed[in_group] + POINTER_W'(1) : next_byte[in_group][BYTE_W-1:3];
+  // The write position of an open frame lies in the last word allocated to
+  // it, or at the start of the next one when its lane is 0, so only the lane
+  // is kept per group.
+  assign load_end      = allocated_end[in_group];
+  assign load_byte     = {(next_lane[in_group] == 3'd0) ? load_end : load_end - POINTER_W'(1), next_lane[in_group]};
+  assign load_word     = in_sop ? committed[in_group] + POINTER_W'(1) : load_byte[BYTE_W-1:3];
   assign load_distance = load_word - read_word[in_group];
-  assign load_count    = LENGTH_W'(next_byte[in_group] - {committed[in_group], 3'b000} - BYTE_W'(8));
+  assign load_count    = LENGTH_W'(load_byte - {committed[in_group], 3'b000} - BYTE_W'(8));
 
   always_ff @(posedge clk) begin
     if (word_pop) begin
@@ -187,16 +190,22 @@ module vcat_gfp_source_writer
     end
   end
 
+  // The check stage writes its results back into the same registers, which
+  // then hold them until the frame's last write.
   always_ff @(posedge clk) begin
     if (state == LOAD) begin
       current_valid     <= (int'(in_group) < NUM_GROUPS);
       current_open      <= open[in_group];
       current_count     <= load_count;
       current_crc       <= crc[in_group];
-      current_byte      <= next_byte[in_group];
+      current_byte      <= load_byte;
       current_committed <= committed[in_group];
       current_fits      <= !load_distance[POINTER_W-1];
       current_fits_next <= !load_distance[POINTER_W-1] && !(&load_distance[POINTER_W-2:0]);
+    end else if (state == CHECK) begin
+      current_count     <= counted;
+      current_crc       <= in_single ? crc_high : crc_both;
+      current_byte      <= frame_byte;
     end
   end
 
@@ -222,24 +231,15 @@ module vcat_gfp_source_writer
       checked_oversize  <= (counted > LENGTH_W'(MAX_FRAME_BYTES));
       checked_undersize <= in_eop && (counted < LENGTH_W'(MIN_FRAME_BYTES));
       checked_no_space  <= fcs_spills ? !current_fits_next : !current_fits;
-      checked_count     <= counted;
-      checked_crc       <= in_single ? crc_high : crc_both;
-      checked_byte      <= frame_byte;
-      checked_committed <= current_committed;
     end
   end
 
   // --------------------------------------------------------------------------
   // Frame end values
   // --------------------------------------------------------------------------
-  always_ff @(posedge clk) begin
-    if (state == EVALUATE) begin
-      end_byte     <= checked_byte + (in_single ? BYTE_W'(1) : BYTE_W'(2));
-      fcs          <= ~checked_crc;
-      frame_length <= 16'(checked_count) + 16'(8);
-      header_word  <= checked_committed[ADDRESS_W-1:0];
-    end
-  end
+  assign end_byte     = current_byte + (in_single ? BYTE_W'(1) : BYTE_W'(2));
+  assign fcs          = ~current_crc;
+  assign frame_length = 16'(current_count) + 16'(8);
 
   always_comb begin
     case (end_byte[1:0])
@@ -263,21 +263,15 @@ module vcat_gfp_source_writer
   // --------------------------------------------------------------------------
   // Buffer write request
   // --------------------------------------------------------------------------
-  // Every write of a frame is known once it has been evaluated, so the grant
+  // Every write of a frame is known once it has been checked, so the grant
   // only moves the sequencer and never loads data.
-  always_ff @(posedge clk) begin
-    if (state == EVALUATE) begin
-      data_address <= checked_byte[ADDRESS_W+2:3];
-      data_pair    <= {in_data[7:0], in_data[15:8]};
-      data_lanes   <= (in_single ? 8'b01 : 8'b11) << checked_byte[2:0];
-    end
-  end
+  assign data_lanes = (in_single ? 8'b01 : 8'b11) << current_byte[2:0];
 
   always_comb begin
     case (state)
       WRITE_DATA: begin
-        write_address = data_address;
-        write_data    = {4{data_pair}};
+        write_address = current_byte[ADDRESS_W+2:3];
+        write_data    = {4{in_data[7:0], in_data[15:8]}};
         write_lanes   = data_lanes;
       end
       WRITE_FCS: begin
@@ -291,7 +285,7 @@ module vcat_gfp_source_writer
         write_lanes   = {4'b0000, fcs_lanes[11:8]};
       end
       default: begin
-        write_address = header_word;
+        write_address = current_committed[ADDRESS_W-1:0];
         write_data    = header_data;
         write_lanes   = 8'hFF;
       end
@@ -331,16 +325,16 @@ module vcat_gfp_source_writer
       case (state)
         POP: begin
           // A reset on either side of the crossing ends every open frame,
-          // because the rest of it can no longer be trusted to arrive.
+          // because the rest of it can no longer be trusted to arrive. The
+          // frames are closed one group per cycle, so that the aborted
+          // counters share one incrementer.
           if (link_lost) begin
-            for (int group = 0; group < NUM_GROUPS; group++) begin
-              if (open[group]) begin
-                event_aborted[group] <= 1'b1;
-              end
+            if (open[space_group]) begin
+              open[space_group]          <= 1'b0;
+              allocated_end[space_group] <= committed[space_group];
+              event_aborted[space_group] <= 1'b1;
             end
-            open          <= '0;
-            allocated_end <= committed;
-            if (link_ready) begin
+            if (link_ready && open == '0) begin
               link_lost <= 1'b0;
             end
           end else if (word_pop) begin
@@ -364,20 +358,20 @@ module vcat_gfp_source_writer
           if (checked_accept) begin
             if (checked_oversize) begin
               open[in_group]           <= 1'b0;
-              allocated_end[in_group]  <= checked_committed;
+              allocated_end[in_group]  <= current_committed;
               event_oversize[in_group] <= 1'b1;
             end else if (checked_no_space) begin
               open[in_group]           <= 1'b0;
-              allocated_end[in_group]  <= checked_committed;
+              allocated_end[in_group]  <= current_committed;
               event_aborted[in_group]  <= 1'b1;
               event_overflow[in_group] <= 1'b1;
             end else if (checked_undersize) begin
               open[in_group]            <= 1'b0;
-              allocated_end[in_group]   <= checked_committed;
+              allocated_end[in_group]   <= current_committed;
               event_undersize[in_group] <= 1'b1;
             end else begin
               open[in_group]          <= !in_eop;
-              allocated_end[in_group] <= checked_byte[BYTE_W-1:3] + POINTER_W'(1);
+              allocated_end[in_group] <= current_byte[BYTE_W-1:3] + POINTER_W'(1);
               state                   <= WRITE_DATA;
             end
           end
@@ -431,7 +425,8 @@ module vcat_gfp_source_writer
   // --------------------------------------------------------------------------
   // Running pFCS and write position
   // --------------------------------------------------------------------------
-  // Each group's pair has its own clock gate, opened when a word is accepted.
+  // Each group's pFCS and lane have their own clock gate, opened when a word
+  // is accepted.
   assign frame_update = (state == EVALUATE) && checked_accept && !checked_oversize &&
                         !checked_no_space && !checked_undersize;
 
@@ -445,35 +440,39 @@ module vcat_gfp_source_writer
       .gated_clk   (frame_clk)
     );
 
-    logic [31:0]       frame_crc_q;
-    logic [BYTE_W-1:0] frame_byte_q;
+    logic [31:0] frame_crc_q;
+    logic [2:0]  frame_lane_q;
 
     always_ff @(posedge frame_clk or negedge rst_n) begin
       if (!rst_n) begin
         frame_crc_q  <= '0;
-        frame_byte_q <= '0;
+        frame_lane_q <= '0;
       end else begin
-        frame_crc_q  <= checked_crc;
-        frame_byte_q <= checked_byte + (in_single ? BYTE_W'(1) : BYTE_W'(2));
+        frame_crc_q  <= current_crc;
+        frame_lane_q <= end_byte[2:0];
       end
     end
 
     assign crc[entry]       = frame_crc_q;
-    assign next_byte[entry] = frame_byte_q;
+    assign next_lane[entry] = frame_lane_q;
   end
 
   // --------------------------------------------------------------------------
-  // Space per share
+  // Space per share, one group per cycle
   // --------------------------------------------------------------------------
+  assign space_used = allocated_end[space_group] - read_word[space_group];
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      used_words <= '0;
-      space_ok   <= '0;
+      space_group <= '0;
+      space_ok    <= '0;
     end else begin
-      for (int group = 0; group < NUM_GROUPS; group++) begin
-        used_words[group] <= allocated_end[group] - read_word[group];
-        space_ok[group]   <= (used_words[group] <= POINTER_W'(SHARE_WORDS - SPACE_WORDS));
+      if (int'(space_group) == NUM_GROUPS - 1) begin
+        space_group <= '0;
+      end else begin
+        space_group <= space_group + 1'b1;
       end
+      space_ok[space_group] <= (space_used <= POINTER_W'(SHARE_WORDS - SPACE_WORDS));
     end
   end
 

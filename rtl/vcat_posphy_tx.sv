@@ -51,6 +51,8 @@ module vcat_posphy_tx
   logic [NUM_GROUPS-1:0]  space_line;
   logic                   fifo_empty;
   logic [WORD_W-1:0]      fifo_word;
+  logic                   grant_rst_n;
+  logic                   core_up;
 
   // --------------------------------------------------------------------------
   // Pad registers
@@ -85,7 +87,7 @@ module vcat_posphy_tx
     if (!line_rst_n) begin
       selected <= 1'b0;
       port     <= '0;
-    end else if (!line_ready) begin
+    end else if (!line_ready || !core_up) begin
       selected <= 1'b0;
     end else if (burst_start) begin
       selected <= 1'b1;
@@ -94,7 +96,7 @@ module vcat_posphy_tx
   end
 
   // Words for a group outside NUM_GROUPS are dropped here.
-  assign push = line_ready && !line_full && !enb_n_q && (burst_start || selected) &&
+  assign push = core_up && line_ready && !line_full && !enb_n_q && (burst_start || selected) &&
                 (int'(word_port) < NUM_GROUPS);
 
   // --------------------------------------------------------------------------
@@ -109,14 +111,30 @@ module vcat_posphy_tx
     .q     (space_line)
   );
 
+  // A CORE reset clears tx_ptpa at once, because the alive flag of the
+  // crossing takes two line edges to fall. The flag below holds tx_ptpa low
+  // until two line edges after the release, so the release cannot meet an
+  // edge that would set it.
+  assign grant_rst_n = line_rst_n & rst_n;
+
+  vcat_sync #(
+    .WIDTH (1)
+  ) u_core_up_sync (
+    .clk   (line_clk),
+    .rst_n (grant_rst_n),
+    .d     (1'b1),
+    .q     (core_up)
+  );
+
   // The address goes from the pad straight into the select, so tx_ptpa
   // answers the tx_adr sampled at the same edge. Its input budget leaves
   // about 25 ns for the mux.
-  always_ff @(posedge line_clk or negedge line_rst_n) begin
-    if (!line_rst_n) begin
+  always_ff @(posedge line_clk or negedge grant_rst_n) begin
+    if (!grant_rst_n) begin
       tx_ptpa <= 1'b0;
     end else begin
-      tx_ptpa <= line_ready && (int'(tx_adr) < NUM_GROUPS) && space_line[tx_adr[GROUP_W-1:0]];
+      tx_ptpa <= core_up && line_ready && (int'(tx_adr) < NUM_GROUPS) &&
+                 space_line[tx_adr[GROUP_W-1:0]];
     end
   end
 
