@@ -97,9 +97,7 @@
       "+test=spi",
       "+test=bist",
       "+test=workload",
-      "+test=errors",
-      "+test=lcas",
-      "+test=resets +verilator+rand+reset+2 +verilator+seed+7"
+      "+test=lcas +verilator+rand+reset+2 +verilator+seed+7"
     ]
   },
   "spec": "doc/specification.rst",

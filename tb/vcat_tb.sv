@@ -12,19 +12,48 @@ module vcat_tb;
   localparam int  ADD_LATENCY       = 3;
   localparam int  TX_BURST_WORDS    = 32;
   localparam real LINE_PERIOD_NS    = 51.44;
-  localparam real RESET_MIN_NS      = 3.0 * 51.44;
+  localparam real RESET_MIN_NS      = 4.0 * LINE_PERIOD_NS;
 
   // Registers
-  localparam logic [15:0] REG_CHIP_ID       = 16'h0000;
-  localparam logic [15:0] REG_REVISION      = 16'h0001;
-  localparam logic [15:0] REG_SOFT_RESET    = 16'h0002;
-  localparam logic [15:0] REG_BIST_CONTROL  = 16'h0040;
-  localparam logic [15:0] REG_BIST_STATUS   = 16'h0041;
-  localparam logic [15:0] REG_BIST_FAIL_MAP = 16'h0042;
-  localparam logic [15:0] REG_MEMBER_CONFIG = 16'h0400;
-  localparam logic [15:0] REG_GROUP_CONFIG  = 16'h0780;
-  localparam logic [15:0] REG_CONTEXT       = 16'h1000;
-  localparam logic [15:0] CHIP_ID           = 16'h5643;
+  localparam logic [15:0] REG_CHIP_ID        = 16'h0000;
+  localparam logic [15:0] REG_REVISION       = 16'h0001;
+  localparam logic [15:0] REG_SOFT_RESET     = 16'h0002;
+  localparam logic [15:0] REG_BIST_CONTROL   = 16'h0040;
+  localparam logic [15:0] REG_BIST_STATUS    = 16'h0041;
+  localparam logic [15:0] REG_BIST_FAIL_MAP  = 16'h0042;
+  localparam logic [15:0] REG_SOURCE         = 16'h0100;
+  localparam logic [15:0] REG_MEMBER         = 16'h0400;
+  localparam logic [15:0] REG_GROUP          = 16'h0780;
+  localparam logic [15:0] REG_CONTEXT        = 16'h1000;
+  localparam logic [15:0] UNANSWERED_ADDRESS = 16'h0300;
+  localparam logic [15:0] CHIP_ID            = 16'h5643;
+  localparam logic [15:0] NO_ANSWER          = 16'hDEAD;
+
+  // Register offsets and fields
+  localparam int SOURCE_FRAMES_IN   = 0;
+  localparam int SOURCE_ABORTED     = 5;
+  localparam int SOURCE_STATE       = 7;
+  localparam int SOURCE_OVERFLOW    = 4;
+  localparam int MEMBER_CONFIG      = 0;
+  localparam int MEMBER_STATUS      = 1;
+  localparam int MEMBER_READ        = 8;
+  localparam int MEMBER_WAITED      = 9;
+  localparam int MEMBER_DELAY_FAIL  = 11;
+  localparam logic [15:0] REG_SCRATCH   = 16'h0003;
+  localparam logic [15:0] REG_RECEIVE   = 16'h0800;
+  localparam int RX_STATE           = 0;
+  localparam int RX_ALARMS          = 1;
+  localparam logic [15:0] ALARMS_ALL       = 16'h003F;
+  localparam logic [15:0] ALARM_CRC_FAILURE = 16'h0008;
+  localparam logic [15:0] ALARM_CRC_ERROR   = 16'h0020;
+  localparam logic [15:0] STATE_V5_FAIL     = 16'h0011;
+  localparam int GROUP_CONFIG       = 0;
+  localparam int GROUP_STATUS       = 1;
+  localparam int GROUP_RS_ACK       = 2;
+  localparam int GROUP_REJECTED     = 5;
+  localparam int GROUP_COUNTS       = 2;
+  localparam logic [15:0] GROUP_FIXED = 16'h0001;
+  localparam logic [15:0] GROUP_LCAS  = 16'h0003;
 
   // --------------------------------------------------------------------------
   // Clocks and reset
@@ -169,23 +198,68 @@ module vcat_tb;
     #(microseconds * 1000.0);
   endtask
 
-  // The source takes new tables only at an add packet start, the first one
-  // 16 ms after reset, so the switch starts sending just after it
-  realtime reset_end_ns;
+  function automatic logic [15:0] member_address(int member, int offset);
+    return REG_MEMBER + 16'(8 * member + offset);
+  endfunction
 
-  task automatic wait_for_tables();
-    if ($realtime < reset_end_ns + 16.3e6) #(reset_end_ns + 16.3e6 - $realtime);
-  endtask
+  function automatic logic [15:0] group_address(int group, int offset);
+    return REG_GROUP + 16'(8 * group + offset);
+  endfunction
 
+  function automatic logic [15:0] receive_address(int member, int offset);
+    return REG_RECEIVE + 16'(16 * member + offset);
+  endfunction
+
+  function automatic logic [15:0] source_address(int group, int offset);
+    return REG_SOURCE + 16'(16 * group + offset);
+  endfunction
+
+  // A board reset: the switch drops its open frames, and the add side
+  // starts from its first frame and a cleared scrambler
   task automatic pulse_reset(real length_ns);
     rst_n = 1'b0;
+    switch_tx.abandon_frames();
+    switch_rx.abandon_frames();
+
+    // A line edge at this very instant still samples the outputs of the
+    // cycle before the reset
+    #0.01;
     switch_tx.expect_ptpa_low = 1'b1;
     switch_rx.expect_prpa_low = 1'b1;
-    #(length_ns);
+    #(length_ns - 0.01);
     rst_n = 1'b1;
-    reset_end_ns = $realtime;
     switch_tx.expect_ptpa_low = 1'b0;
     switch_rx.expect_prpa_low = 1'b0;
+    restart_add_checks();
+    for (int group = 0; group < GROUPS; group++) begin
+      line.gfp_next[group] = int'(frames_started[group]);
+      switch_rx.next_index[group] = int'(frames_started[switch_rx.source_of[group]]);
+      switch_rx.lossy[group] = 1'b1;
+      switch_rx.lossy_first[group] = 1'b1;
+    end
+  endtask
+
+  function automatic void restart_add_checks();
+    line.unlock_add();
+    line.labels_settled = 1'b0;
+    line.add_packets = 0;
+    for (int mfi = 0; mfi < 32; mfi++)
+      for (int group = 0; group < GROUPS; group++) begin
+        line.mst_valid[mfi][group] = 1'b0;
+      end
+    for (int group = 0; group < GROUPS; group++) begin
+      line.restart_gfp(group);
+      line.gfp_history[group] = '0;
+    end
+  endfunction
+
+  // New tables reach the add bus at the first packet boundary after they
+  // are written
+  task automatic settle_labels();
+    int ends;
+    ends = line.packet_ends;
+    wait (line.packet_ends != ends);
+    line.labels_settled = 1'b1;
   endtask
 
   // Eight fixed groups over all 63 members, interleaved across the banks,
@@ -217,32 +291,29 @@ module vcat_tb;
     line.start_far_end();
   endtask
 
-  task automatic provision_fixed_groups();
-    for (int group = 0; group < GROUPS; group++)
-      spi.write(REG_GROUP_CONFIG + 16'(8 * group), 16'h0001);
-    for (int member = 0; member < MEMBERS; member++)
-      spi.write(REG_MEMBER_CONFIG + 16'(16 * member),
-                16'({1'b1, 1'b1, 3'(line.member_group[member]), 6'(line.member_sq[member])}));
-  endtask
+  function automatic logic [15:0] member_config(int member);
+    return 16'({1'b1, 1'b1, 6'(line.member_sq[member]), 3'(line.member_group[member])});
+  endfunction
 
-  task automatic provision_lcas_groups();
+  // Generated groups first, because their far end starts right after them
+  task automatic provision(bit generated_groups);
     for (int group = 0; group < GROUPS; group++)
-      spi.write(REG_GROUP_CONFIG + 16'(8 * group), line.group_fixed[group] ? 16'h0001 : 16'h0003);
+      if (line.group_size[group] > 0 && line.group_fixed[group] != generated_groups)
+        spi.write(group_address(group, GROUP_CONFIG), line.group_fixed[group] ? GROUP_FIXED : GROUP_LCAS);
     for (int member = 0; member < MEMBERS; member++)
-      spi.write(REG_MEMBER_CONFIG + 16'(16 * member),
-                16'({1'b1, 1'b1, 3'(line.member_group[member]), 6'(line.member_sq[member])}));
+      if (line.member_group[member] >= 0 && line.group_fixed[line.member_group[member]] != generated_groups)
+        spi.write(member_address(member, MEMBER_CONFIG), member_config(member));
   endtask
 
   task automatic start_traffic();
     for (int group = 0; group < GROUPS; group++) begin
-      switch_tx.group_on[group] = (line.group_size[group] > 0);
+      switch_tx.group_on[group] = (line.group_size[group] > 0) && line.group_fixed[group];
       switch_rx.group_on[group] = (line.group_size[group] > 0);
-      line.monitor_on[group] = (line.group_size[group] > 0);
-    end
-    for (int group = 0; group < GROUPS; group++) begin
+      line.monitor_on[group] = (line.group_size[group] > 0) && line.group_fixed[group];
       switch_rx.lossy[group] = 1'b1;
       switch_rx.lossy_first[group] = 1'b1;
     end
+    switch_tx.run_on = 1'b1;
     switch_tx.running = 1'b1;
     switch_rx.running = 1'b1;
   endtask
@@ -252,8 +323,8 @@ module vcat_tb;
     bit  ready;
     waited = 0.0;
     do begin
-      wait_us(100.0);
-      waited += 100.0;
+      wait_us(50.0);
+      waited += 50.0;
       ready = 1'b1;
       for (int group = 0; group < GROUPS; group++)
         if (switch_rx.group_on[group] && switch_rx.frames_good[group] < minimum) ready = 1'b0;
@@ -263,14 +334,58 @@ module vcat_tb;
 
   function automatic void report_traffic();
     for (int group = 0; group < GROUPS; group++)
-      $display("group %0d: sent %0d, add side %0d, received %0d, errored %0d, lost %0d", group,
-               switch_tx.frames_sent[group], line.gfp_good[group], switch_rx.frames_good[group],
-               switch_rx.frames_error[group], switch_rx.frames_lost[group]);
+      $display("group %0d: sent %0d, add side %0d (damaged %0d, lost %0d), received %0d, errored %0d, lost %0d",
+               group, switch_tx.frames_sent[group], line.gfp_good[group], line.gfp_damaged[group],
+               line.gfp_lost[group], switch_rx.frames_good[group], switch_rx.frames_error[group],
+               switch_rx.frames_lost[group]);
   endfunction
 
+  // Every group sent frames, and the add side carried them
+  task automatic check_add_frames();
+    for (int group = 0; group < GROUPS; group++) begin
+      if (!line.monitor_on[group]) continue;
+      if (line.gfp_good[group] == 0) fail($sformatf("no frame of group %0d on the add bus", group));
+      if (line.gfp_state[group] != line.SYNC) fail($sformatf("add group %0d out of GFP sync", group));
+    end
+  endtask
+
+  // Tables of the fixed groups as provisioned, and no write rejected
+  task automatic check_group_counts();
+    logic [15:0] counts;
+    logic [15:0] status;
+    for (int group = 0; group < GROUPS; group++) begin
+      if (line.group_size[group] == 0 || !line.group_fixed[group]) continue;
+      spi.read(group_address(group, GROUP_COUNTS), counts);
+      spi.read(group_address(group, GROUP_STATUS), status);
+      if (counts[6:0] != 7'(line.group_size[group]) || counts[14:8] != 7'(line.group_size[group]))
+        fail($sformatf("group %0d of %0d members: %0d carry payload at the source, %0d read by the sink",
+                       group, line.group_size[group], counts[6:0], counts[14:8]));
+      if (status[GROUP_REJECTED]) fail($sformatf("group %0d: a configuration write was rejected", group));
+    end
+  endtask
+
+  // No transmit frame was cut or lost for want of space
+  task automatic check_source_clean();
+    for (int group = 0; group < GROUPS; group++) begin
+      if (!switch_tx.group_on[group]) continue;
+      spi.expect_read(source_address(group, SOURCE_STATE), 16'(1 << SOURCE_OVERFLOW), 16'h0000);
+      spi.expect_read(source_address(group, SOURCE_ABORTED), 16'hFFFF, 16'h0000);
+    end
+  endtask
+
   // --------------------------------------------------------------------------
-  // Runs
+  // Run spi
   // --------------------------------------------------------------------------
+  task automatic spi_cs_n_glitch();
+    logic [47:0] ignored;
+    spi.transfer({8'h00, 8'h02, group_address(1, GROUP_CONFIG), GROUP_FIXED}, 13, ignored);
+    spi.expect_read(group_address(1, GROUP_CONFIG), 16'h0007, 16'h0000);
+  endtask
+
+  function automatic logic [15:0] context_pattern(int member, int slice);
+    return 16'hA5C3 ^ 16'(member * 257) ^ 16'(slice * 4097);
+  endfunction
+
   task automatic run_spi();
     logic [15:0] data;
 
@@ -279,37 +394,54 @@ module vcat_tb;
     spi.expect_read(REG_CHIP_ID, 16'hFFFF, CHIP_ID);
     spi.expect_read(REG_REVISION, 16'hFFFF, 16'h0001);
     spi.expect_read(16'h003F, 16'hFFFF, 16'h0000);
+    spi.expect_read(UNANSWERED_ADDRESS, 16'hFFFF, NO_ANSWER);
+    spi.expect_read(member_address(MEMBERS, MEMBER_CONFIG), 16'hFFFF, NO_ANSWER);
+    spi.write(REG_SCRATCH, 16'h3C5A);
+    spi.expect_read(REG_SCRATCH, 16'hFFFF, 16'h3C5A);
+    spi.expect_read(receive_address(7, RX_STATE), 16'h001F, 16'h0013);
+    spi.expect_read(REG_BIST_STATUS, 16'h0007, 16'h0000);
 
-    // Context SRAM slices, then the same words against running traffic
+    // Member and group configuration
+    spi.write(member_address(5, MEMBER_CONFIG), 16'h0555);
+    spi.write(group_address(3, GROUP_CONFIG), GROUP_LCAS);
+    spi.expect_read(member_address(5, MEMBER_CONFIG), 16'h07FF, 16'h0555);
+    spi.expect_read(group_address(3, GROUP_CONFIG), 16'h0003, GROUP_LCAS);
+    spi.write(member_address(5, MEMBER_CONFIG), 16'h0000);
+    spi.write(group_address(3, GROUP_CONFIG), 16'h0000);
+
+    // Context words of members whose sink is disabled, while the sinks of
+    // the next members are tracked by the drop slots around them
+    plan_fixed_groups(100);
+    for (int member = 4; member < 12; member++)
+      spi.write(member_address(member, MEMBER_CONFIG), member_config(member));
+    spi.write(group_address(0, GROUP_CONFIG), GROUP_FIXED);
     for (int member = 0; member < 4; member++)
       for (int slice = 0; slice < 4; slice++)
-        spi.write(REG_CONTEXT + 16'(4 * member + slice), 16'hA5C3 ^ 16'(member * 257) ^ 16'(slice));
+        spi.write(REG_CONTEXT + 16'(4 * member + slice), context_pattern(member, slice));
+    wait_us(200.0);
     for (int member = 0; member < 4; member++)
       for (int slice = 0; slice < 4; slice++)
-        spi.expect_read(REG_CONTEXT + 16'(4 * member + slice), 16'hFFFF,
-                        16'hA5C3 ^ 16'(member * 257) ^ 16'(slice));
+        spi.expect_read(REG_CONTEXT + 16'(4 * member + slice), 16'hFFFF, context_pattern(member, slice));
 
     // A frame cut short is ignored, and the next one works
     spi_cs_n_glitch();
     spi.expect_read(REG_CHIP_ID, 16'hFFFF, CHIP_ID);
 
-    // Register access after each soft reset, in the first frame after it
+    // Register access after each soft reset, in the first frame after it;
+    // the LINE reset is still running during that frame
     for (int domain = 0; domain < 2; domain++) begin
-      spi.write(REG_GROUP_CONFIG, 16'h0001);
+      spi.write(group_address(2, GROUP_CONFIG), GROUP_FIXED);
       spi.write(REG_SOFT_RESET, 16'(1 << domain));
       spi.expect_read(REG_CHIP_ID, 16'hFFFF, CHIP_ID);
-      spi.expect_read(REG_GROUP_CONFIG, 16'h0001, (domain == 0) ? 16'h0000 : 16'h0001);
+      spi.expect_read(group_address(2, GROUP_CONFIG), 16'h0003, (domain == 0) ? 16'h0000 : GROUP_FIXED);
     end
     spi.read(REG_SOFT_RESET, data);
     if (data != 16'h0000) fail($sformatf("SOFT_RESET reads %h", data));
   endtask
 
-  task automatic spi_cs_n_glitch();
-    logic [47:0] ignored;
-    spi.transfer({8'h00, 8'h02, REG_GROUP_CONFIG + 16'h0008, 16'h0001}, 13, ignored);
-    spi.expect_read(REG_GROUP_CONFIG + 16'h0008, 16'h0001, 16'h0000);
-  endtask
-
+  // --------------------------------------------------------------------------
+  // Run bist
+  // --------------------------------------------------------------------------
   task automatic bist_pass(int max_polls);
     logic [15:0] status;
     int          polls;
@@ -339,38 +471,190 @@ module vcat_tb;
     bist_pass(200);
   endtask
 
+  // --------------------------------------------------------------------------
+  // Run workload
+  // --------------------------------------------------------------------------
+  localparam real WINDOW_US = 2000.0;
+
   task automatic run_workload();
     longint window_start;
     real    fill;
+    int     negative_member;
+    int     positive_member;
+
     pulse_reset(RESET_MIN_NS);
     plan_fixed_groups(420);
     switch_tx.length_mode[0] = switch_tx.LENGTH_LONGEST;
-    provision_fixed_groups();
-    wait_for_tables();
+    switch_tx.length_mode[7] = switch_tx.LENGTH_SHORT;
+    provision(1'b0);
     start_traffic();
-    wait_us(1200.0);
-    line.labels_settled = 1'b1;
+    settle_labels();
+    wait_for_frames(1, 6000.0);
+
+    // Measurement window, with one negative and one positive TU-12
+    // justification on members of two groups
     line.fill_on = 1'b1;
     window_start = $time;
-    wait_for_frames(4, 12000.0);
-    wait_us(1000.0);
+    negative_member = line.sq_member[2][1];
+    positive_member = line.sq_member[5][0];
+    spi.write(receive_address(negative_member, RX_ALARMS), ALARMS_ALL);
+    spi.write(receive_address(positive_member, RX_ALARMS), ALARMS_ALL);
+    line.just_negative[negative_member] = 1'b1;
+    wait_us(WINDOW_US / 2.0);
+    line.just_positive[positive_member] = 1'b1;
+    wait_us(WINDOW_US / 2.0);
     line.fill_on = 1'b0;
     fill = (line.fill_total > 0) ? 100.0 * real'(line.fill_client) / real'(line.fill_total) : 0.0;
-    report_traffic();
-    check_add_frames();
     $display("FIGURE payload_fill_pct %0.2f", fill);
     $display("FIGURE first_frame_ns %0d", switch_rx.first_frame_ns);
     $display("FIGURE window_start_ns %0d", window_start);
     $display("FIGURE window_end_ns %0d", $time);
     $display("FIGURE cycles %0d", core_cycles);
+
+    report_traffic();
+    check_add_frames();
+    check_group_counts();
+    check_source_clean();
     if (fill < 99.0) fail($sformatf("payload fill %0.2f%% under 99%%", fill));
+    if (line.justifications != 2) fail($sformatf("%0d of 2 justifications made", line.justifications));
+    spi.expect_read(receive_address(negative_member, RX_ALARMS), ALARMS_ALL, 16'h0000);
+    spi.expect_read(receive_address(positive_member, RX_ALARMS), ALARMS_ALL, 16'h0000);
+    if (switch_tx.crossing_bursts == 0) fail("no transmit burst ran from one frame into the next");
+    if (line.rei_seen != 0) fail($sformatf("REI sent %0d times with no BIP-2 error on the drop side", line.rei_seen));
+    for (int group = 0; group < GROUPS; group++)
+      if (switch_rx.frames_good[group] < 2)
+        fail($sformatf("group %0d delivered %0d frames", group, switch_rx.frames_good[group]));
   endtask
 
-  // Every group sent frames, and the add side carried them
-  task automatic check_add_frames();
-    for (int group = 0; group < GROUPS; group++)
-      if (line.monitor_on[group] && line.gfp_good[group] == 0)
-        fail($sformatf("no frame of group %0d on the add bus", group));
+  // --------------------------------------------------------------------------
+  // Run lcas: resets from a random start, far-end LCAS, errors, and a reset
+  // of each domain alone in mid traffic
+  // --------------------------------------------------------------------------
+  task automatic sweep_spi_crossing();
+    for (int offset = 0; offset < 16; offset++) begin
+      fork
+        spi.write(group_address(1, GROUP_CONFIG), GROUP_FIXED);
+        begin
+          repeat (40) @(posedge spi_clk);
+          repeat (offset) @(posedge core_clk);
+          pulse_reset(RESET_MIN_NS);
+        end
+      join
+      spi.expect_read(group_address(1, GROUP_CONFIG), 16'h0003, 16'h0000);
+      spi.write(group_address(1, GROUP_CONFIG), GROUP_FIXED);
+      spi.expect_read(group_address(1, GROUP_CONFIG), 16'h0003, GROUP_FIXED);
+    end
+  endtask
+
+  task automatic sweep_transmit_crossing();
+    int waited;
+    for (int offset = 0; offset < 12; offset++) begin
+      waited = 0;
+      while (tx_enb_n !== 1'b0 && waited < 2000) begin
+        @(posedge line_clk);
+        waited++;
+      end
+      if (tx_enb_n !== 1'b0) fail("the switch found no transmit space after a reset");
+      @(posedge line_clk);
+      repeat (offset) @(posedge core_clk);
+      pulse_reset(RESET_MIN_NS);
+      spi.expect_read(REG_CHIP_ID, 16'hFFFF, CHIP_ID);
+    end
+  endtask
+
+  // Groups 0 to 5 loop back as fixed groups. Groups 6 and 7 come from the
+  // far end's own LCAS sources: group 7 adds a member that arrives 408
+  // bytes (1.5 ms) later than the rest, group 6 removes one, both with the
+  // CTRL words of packet 1, so both changes take effect at packet 2.
+  localparam int LCAS_ADD_GROUP    = 7;
+  localparam int LCAS_REMOVE_GROUP = 6;
+  localparam int LCAS_ADD_SIZE     = 9;
+  localparam int LCAS_REMOVE_SIZE  = 6;
+  localparam int FIXED_SIZES [6]   = '{12, 9, 8, 7, 6, 5};
+
+  int joining;
+  int leaving;
+
+  task automatic plan_lcas_groups();
+    int lcas_add [LCAS_ADD_SIZE + 1];
+    int lcas_remove [LCAS_REMOVE_SIZE];
+    int added;
+    int removed;
+    added = 0;
+    removed = 0;
+    for (int group = 0; group < GROUPS; group++) line.group_size[group] = 0;
+    for (int member = 0; member < MEMBERS; member++) begin
+      line.member_label[member] = 1'b1;
+      line.generated[member] = 1'b0;
+      if (member % 6 == 5 && added <= LCAS_ADD_SIZE) begin
+        lcas_add[added] = member;
+        added++;
+      end else if (member % 6 == 2 && removed < LCAS_REMOVE_SIZE) begin
+        lcas_remove[removed] = member;
+        removed++;
+      end else begin
+        int group;
+        group = 0;
+        for (int candidate = 0; candidate < 6; candidate++)
+          if (line.group_size[candidate] < FIXED_SIZES[candidate]) begin
+            group = candidate;
+            break;
+          end
+        line.member_group[member] = group;
+        line.member_sq[member] = line.group_size[group];
+        line.member_delay[member] = 40 + int'($urandom_range(0, 300));
+        line.group_size[group]++;
+      end
+    end
+    if (added != LCAS_ADD_SIZE + 1 || removed != LCAS_REMOVE_SIZE) fail("LCAS group plan short of members");
+
+    // Packet 0: the joining member sends ADD; packet 1: it takes EOS
+    joining = lcas_add[LCAS_ADD_SIZE];
+    for (int rank = 0; rank <= LCAS_ADD_SIZE; rank++) begin
+      int member;
+      member = lcas_add[rank];
+      line.member_group[member] = LCAS_ADD_GROUP;
+      line.member_sq[member] = rank;
+      line.member_delay[member] = (rank == LCAS_ADD_SIZE) ? 40 + 408 : 40 + int'($urandom_range(0, 8));
+      line.generated[member] = 1'b1;
+      line.gen_ctrl[member] = (rank == LCAS_ADD_SIZE - 1) ? CTRL_EOS : (rank == LCAS_ADD_SIZE) ? CTRL_ADD : CTRL_NORM;
+      line.gen_sq[member] = 6'(rank);
+    end
+
+    // Packet 1: SQ 1 of the other group leaves, the ones above move down
+    leaving = lcas_remove[1];
+    for (int rank = 0; rank < LCAS_REMOVE_SIZE; rank++) begin
+      int member;
+      member = lcas_remove[rank];
+      line.member_group[member] = LCAS_REMOVE_GROUP;
+      line.member_sq[member] = rank;
+      line.member_delay[member] = 40 + int'($urandom_range(0, 200));
+      line.generated[member] = 1'b1;
+      line.gen_ctrl[member] = (rank == LCAS_REMOVE_SIZE - 1) ? CTRL_EOS : CTRL_NORM;
+      line.gen_sq[member] = 6'(rank);
+    end
+    for (int member = 0; member < MEMBERS; member++) begin
+      line.gen_next_ctrl[member] = line.gen_ctrl[member];
+      line.gen_next_sq[member] = line.gen_sq[member];
+    end
+    line.group_fixed[LCAS_ADD_GROUP] = 1'b0;
+    line.group_fixed[LCAS_REMOVE_GROUP] = 1'b0;
+    line.build_tables();
+    line.start_far_end();
+    switch_rx.source_of[LCAS_ADD_GROUP] = 8 + LCAS_ADD_GROUP;
+    switch_rx.source_of[LCAS_REMOVE_GROUP] = 8 + LCAS_REMOVE_GROUP;
+  endtask
+
+  task automatic stage_lcas_changes();
+    int above;
+    line.gen_next_ctrl[line.sq_member[LCAS_ADD_GROUP][LCAS_ADD_SIZE - 1]] = CTRL_NORM;
+    line.gen_next_ctrl[joining] = CTRL_EOS;
+    line.gen_next_ctrl[leaving] = CTRL_IDLE;
+    line.gen_next_sq[leaving] = 6'd63;
+    for (int rank = 2; rank < LCAS_REMOVE_SIZE; rank++) begin
+      above = line.sq_member[LCAS_REMOVE_GROUP][rank];
+      line.gen_next_sq[above] = 6'(rank - 1);
+    end
   endtask
 
   task automatic wait_for_mark(int group);
@@ -383,16 +667,16 @@ module vcat_tb;
     if (line.mark_request[group] != line.MARK_NONE) fail($sformatf("group %0d never sent a frame to mark", group));
   endtask
 
-  task automatic run_errors();
-    int frames_before [GROUPS];
+  task automatic inject_errors();
     int failed_member;
-    pulse_reset(RESET_MIN_NS);
-    plan_fixed_groups(200);
-    provision_fixed_groups();
-    wait_for_tables();
-    start_traffic();
-    line.labels_settled = 1'b1;
-    wait_for_frames(2, 8000.0);
+    int frames_before [GROUPS];
+    int lost_before [GROUPS];
+    int errors_before [GROUPS];
+
+    for (int group = 0; group < GROUPS; group++) begin
+      lost_before[group] = switch_rx.frames_lost[group];
+      errors_before[group] = switch_rx.frames_error[group];
+    end
 
     // pFCS: one client byte of group 2 changed, that frame ends with rx_err
     line.mark_request[2] = line.MARK_CLIENT;
@@ -404,258 +688,216 @@ module vcat_tb;
     switch_rx.lossy[3] = 1'b1;
     wait_for_mark(3);
     switch_rx.lossy_until[3] = line.marked_frame[3] + 1;
+    wait_us(300.0);
 
-    // tHEC: that frame of group 7 is discarded
-    line.mark_request[7] = line.MARK_TYPE;
-    switch_rx.lossy[7] = 1'b1;
-    wait_for_mark(7);
-    switch_rx.lossy_until[7] = line.marked_frame[7];
+    // tHEC: that frame of group 4 is discarded
+    line.mark_request[4] = line.MARK_TYPE;
+    switch_rx.lossy[4] = 1'b1;
+    wait_for_mark(4);
+    switch_rx.lossy_until[4] = line.marked_frame[4];
 
-    // Oversize frames of group 4 are dropped at the source
-    switch_tx.oversize_queue[4] = 2;
+    // CRC-3: one packet of a member of group 5 is discarded, its data stay
+    spi.write(receive_address(line.sq_member[5][2], RX_ALARMS), ALARMS_ALL);
+    line.crc_flip[line.sq_member[5][2]] = 1'b1;
 
-    // Group 5 held off for 0.5 ms: its queue fills, the rest of the group's
-    // frames go on once the switch polls it again
-    for (int group = 0; group < GROUPS; group++) frames_before[group] = switch_rx.frames_good[group];
-    switch_rx.lossy[5] = 1'b1;
-    switch_rx.paused[5] = 1'b1;
+    // Oversize frames of group 5 are dropped at the source
+    switch_tx.oversize_queue[5] = 2;
+
+    // Group 1 held off for 0.5 ms: its queue fills, and the group's frames
+    // go on once the switch polls it again
+    switch_rx.tolerate_until(1, $time + 2000000);
+    switch_rx.paused[1] = 1'b1;
     wait_us(500.0);
-    switch_rx.paused[5] = 1'b0;
-    switch_rx.lossy_until[5] = int'(frames_started[5]) - 1;
-
-    // A member of group 6 fails in mid traffic; no other group may notice
-    failed_member = line.sq_member[6][1];
-    line.member_fail[failed_member] = 1'b1;
-    switch_rx.lossy[6] = 1'b1;
-    for (int group = 0; group < GROUPS; group++) frames_before[group] = switch_rx.frames_good[group];
+    switch_rx.paused[1] = 1'b0;
     wait_us(3000.0);
+    if (switch_rx.frames_error[1] == errors_before[1]) fail("group 1 overflowed without a frame ending in rx_err");
+    if (switch_rx.lossy[1]) fail("group 1 did not recover after the hold-off");
 
-    report_traffic();
-    check_add_frames();
+    // A member of group 0 fails in mid traffic; no other group may notice
+    for (int group = 0; group < GROUPS; group++) frames_before[group] = switch_rx.frames_good[group];
+    failed_member = line.sq_member[0][3];
+    line.member_fail[failed_member] = 1'b1;
+    switch_rx.lossy[0] = 1'b1;
+    switch_rx.lossy_until[0] = 1 << 30;
+    frames_before[0] = switch_rx.frames_error[0];
+    wait_us(2500.0);
+    if (switch_rx.frames_error[0] < frames_before[0] + 1)
+      fail("no frame of group 0 ended with rx_err after its member failed");
+    for (int group = 1; group < GROUPS; group++)
+      if (switch_rx.frames_good[group] < frames_before[group] + 2)
+        fail($sformatf("group %0d stalled after a member of group 0 failed", group));
+
     if (switch_rx.error_frame[2] >= 0) fail("the pFCS frame of group 2 never arrived");
-    if (switch_rx.frames_lost[3] != 2)
-      fail($sformatf("group 3 lost %0d frames after a cHEC error, 2 expected", switch_rx.frames_lost[3]));
-    if (switch_rx.frames_lost[7] != 1)
-      fail($sformatf("group 7 lost %0d frames after a tHEC error, 1 expected", switch_rx.frames_lost[7]));
-    if (switch_tx.oversize_sent[4] != 2) fail("the oversize frames were not sent");
-    if (switch_rx.frames_error[5] == 0) fail("group 5 overflowed without a frame ending in rx_err");
-    if (switch_rx.lossy[5]) fail("group 5 did not recover after the hold-off");
-    for (int group = 0; group < GROUPS; group++)
-      if (group != 6 && switch_rx.frames_good[group] < frames_before[group] + 2)
-        fail($sformatf("group %0d stalled after the member failure", group));
+    if (switch_rx.frames_lost[3] - lost_before[3] != 2)
+      fail($sformatf("group 3 lost %0d frames after a cHEC error, 2 expected",
+                     switch_rx.frames_lost[3] - lost_before[3]));
+    if (switch_rx.frames_lost[4] - lost_before[4] != 1)
+      fail($sformatf("group 4 lost %0d frames after a tHEC error, 1 expected",
+                     switch_rx.frames_lost[4] - lost_before[4]));
+    if (switch_tx.oversize_sent[5] != 2) fail("the oversize frames were not sent");
+    spi.expect_read(receive_address(failed_member, RX_STATE), STATE_V5_FAIL, STATE_V5_FAIL);
   endtask
 
-  // Far-end LCAS: group 7 comes from the far end's own source with 16
-  // members, adds a 17th that arrives later than the rest, then removes one.
-  localparam int LCAS_GROUP = 7;
-  localparam int LCAS_SIZES [GROUPS] = '{10, 8, 8, 7, 6, 4, 3, 17};
+  // A selection made just before a soft reset may get no word
+  task automatic soft_reset(logic [15:0] domains);
+    switch_rx.reset_nearby = 1'b1;
+    spi.write(REG_SOFT_RESET, domains);
+    fork
+      begin
+        wait_us(5.0);
+        switch_rx.reset_nearby = 1'b0;
+      end
+    join_none
+  endtask
+
+  // A LINE reset alone: the CORE keeps its configuration and stored frames.
+  // The add bus stops and resumes at a frame start, so the add checker
+  // locks again; drop bytes lost in the reset damage the frames that hold
+  // them, which must then end with rx_err or be lost, never arrive short.
+  task automatic line_reset_in_traffic();
+    int frames_before [GROUPS];
+    int add_before [GROUPS];
+    for (int group = 0; group < GROUPS; group++) begin
+      line.lenient[group] = 1'b1;
+      switch_rx.tolerate_until(group, $time + 2000000);
+    end
+    line.check_overhead = 1'b0;
+    for (int group = 0; group < GROUPS; group++) switch_rx.reopen_allowed[group] = 1'b1;
+    soft_reset(16'h0002);
+    spi.expect_read(group_address(0, GROUP_CONFIG), 16'h0003, GROUP_FIXED);
+    wait_us(20.0);
+    restart_add_checks();
+    line.labels_settled = 1'b1;
+    wait_us(600.0);
+    line.check_overhead = 1'b1;
+    wait_us(1400.0);
+    for (int group = 0; group < GROUPS; group++) begin
+      line.lenient_release[group] = 1'b1;
+      frames_before[group] = switch_rx.frames_good[group];
+      add_before[group] = line.gfp_good[group];
+    end
+    wait_us(1000.0);
+    for (int group = 0; group < GROUPS; group++) switch_rx.reopen_allowed[group] = 1'b0;
+    for (int group = 1; group < GROUPS; group++)
+      if (switch_rx.group_on[group] && switch_rx.frames_good[group] < frames_before[group] + 1)
+        fail($sformatf("group %0d delivers no frames after the LINE reset", group));
+    for (int group = 0; group < GROUPS; group++)
+      if (line.monitor_on[group] && (line.lenient[group] || line.gfp_good[group] == add_before[group]))
+        fail($sformatf("add group %0d carries no good frame after the LINE reset", group));
+  endtask
+
+  // A CORE reset alone: the LINE side ports stay consistent, the first
+  // register access works, and the first transmit frame after it is taken
+  task automatic core_reset_in_traffic();
+    logic [15:0] frames_in;
+    for (int group = 0; group < GROUPS; group++) switch_rx.tolerate_until(group, $time + 1000000000);
+    soft_reset(16'h0001);
+    spi.expect_read(REG_CHIP_ID, 16'hFFFF, CHIP_ID);
+    restart_add_checks();
+    for (int group = 0; group < GROUPS; group++) line.gfp_next[group] = int'(frames_started[group]);
+    spi.expect_read(group_address(0, GROUP_CONFIG), 16'h0003, 16'h0000);
+
+    // The switch first ends the frame that the reset cut, then starts anew
+    wait_us(600.0);
+    for (int group = 0; group < GROUPS; group++) begin
+      if (!switch_tx.group_on[group]) continue;
+      spi.read(source_address(group, SOURCE_FRAMES_IN), frames_in);
+      if (frames_in == 16'h0000) fail($sformatf("group %0d took no transmit frame in 600 us after the CORE reset", group));
+    end
+    if (!line.add_locked) fail("add_v5 did not return after the CORE reset");
+    for (int group = 0; group < GROUPS; group++)
+      if (switch_rx.frame_open[group])
+        fail($sformatf("rx group %0d: frame left open 600 us after the CORE reset", group));
+  endtask
 
   task automatic run_lcas();
-    int lcas_members [17];
-    int count;
-    int joining;
-    int leaving;
+    logic [15:0] status;
+    logic        rs_ack [GROUPS];
+    int          frames_before [GROUPS];
+
+    // From the random start, with the switch sending from the first cycle
     pulse_reset(RESET_MIN_NS);
+    spi.expect_read(REG_CHIP_ID, 16'hFFFF, CHIP_ID);
+    for (int group = 0; group < GROUPS; group++) switch_tx.group_on[group] = 1'b1;
+    switch_tx.run_on = 1'b1;
+    switch_tx.running = 1'b1;
+    spi_cs_n_glitch();
+    sweep_spi_crossing();
+    sweep_transmit_crossing();
 
-    // Fixed groups 0 to 6 loop back, group 7 is generated
-    count = 0;
-    for (int member = 0; member < MEMBERS; member++) begin
-      int group;
-      if (count == 17 || !(member % 4 == 3 || member >= 61)) begin
-        group = 0;
-        for (int candidate = 0; candidate < LCAS_GROUP; candidate++)
-          if (line.group_size[candidate] < LCAS_SIZES[candidate]) begin
-            group = candidate;
-            break;
-          end
-        line.member_group[member] = group;
-        line.member_sq[member] = line.group_size[group];
-        line.member_label[member] = 1'b1;
-        line.member_delay[member] = 40 + int'($urandom_range(0, 300));
-        line.group_size[group]++;
-      end else begin
-        lcas_members[count] = member;
-        count++;
-      end
-    end
-    while (count < 17) begin
-      fail("LCAS group plan short of members");
-      count++;
-    end
-    joining = lcas_members[16];
-    leaving = lcas_members[1];
-    for (int rank = 0; rank < 17; rank++) begin
-      int member;
-      member = lcas_members[rank];
-      line.member_group[member] = LCAS_GROUP;
-      line.member_label[member] = 1'b1;
-      line.member_sq[member] = rank;
-      line.member_delay[member] = (rank == 16) ? 460 : 40 + int'($urandom_range(0, 200));
-      line.generated[member] = 1'b1;
-      line.gen_ctrl[member] = (rank == 15) ? CTRL_EOS : (rank == 16) ? CTRL_ADD : CTRL_NORM;
-      line.gen_sq[member] = 6'(rank);
-      line.gen_next_ctrl[member] = line.gen_ctrl[member];
-      line.gen_next_sq[member] = 6'(rank);
-    end
-    line.group_fixed[LCAS_GROUP] = 1'b0;
-    line.gen_source = 8 + LCAS_GROUP;
-    line.gen_origin = 2;
-    line.build_tables();
-    line.start_far_end();
-
-    provision_lcas_groups();
-
-    // Packet 1: the late member joins as EOS
-    wait (line.gen_packet_number == 0);
-    line.gen_next_ctrl[lcas_members[15]] = CTRL_NORM;
-    line.gen_next_ctrl[joining] = CTRL_EOS;
-    wait_for_tables();
+    // Far end and provisioning after the last reset
+    for (int group = 0; group < GROUPS; group++) switch_tx.group_on[group] = 1'b0;
+    plan_lcas_groups();
+    provision(1'b1);
+    line.gen_origin = (line.line_frame + 3) / 4;
+    provision(1'b0);
     start_traffic();
-    line.monitor_on[LCAS_GROUP] = 1'b0;
-    switch_tx.group_on[LCAS_GROUP] = 1'b0;
-    switch_rx.source_of[LCAS_GROUP] = 8 + LCAS_GROUP;
-    wait (line.gen_packet_number == 1);
-    line.labels_settled = 1'b1;
+    wait (line.gen_packet_number == 0);
+    stage_lcas_changes();
+    settle_labels();
+    wait_for_frames(1, 6000.0);
 
-    // A CRC-3 error in one looped K4 packet of group 1 is discarded, and
-    // the member keeps the fields of its last good packet
-    line.crc_flip[line.sq_member[1][2]] = 1'b1;
+    // Errors in the fixed groups while the LCAS groups wait for packet 2
+    check_group_counts();
+    inject_errors();
 
-    // Packet 2: member SQ 1 leaves, the ones above move down
-    for (int rank = 2; rank < 17; rank++)
-      line.gen_next_sq[lcas_members[rank]] = 6'(rank - 1);
-    line.gen_next_ctrl[leaving] = CTRL_IDLE;
-    line.gen_next_sq[leaving] = 6'd63;
+    // Both changes are read from packet 2 on, which the far end starts now;
+    // the chip reads it from 0.14 to 1.6 ms later
     wait (line.gen_packet_number == 2);
-    wait (line.gen_packet_number == 3);
-    wait_us(2500.0);
+    for (int group = LCAS_REMOVE_GROUP; group <= LCAS_ADD_GROUP; group++) begin
+      spi.read(group_address(group, GROUP_STATUS), status);
+      rs_ack[group] = status[GROUP_RS_ACK];
+      frames_before[group] = switch_rx.frames_good[group];
+    end
+    spi.read(member_address(joining, MEMBER_STATUS), status);
+    if (status[MEMBER_WAITED] !== 1'b1 || status[MEMBER_READ] !== 1'b0 || status[MEMBER_DELAY_FAIL] !== 1'b0)
+      fail($sformatf("joining member %0d status %h before it joins: waited, not read, no delay fail expected",
+                     joining, status));
+    wait_us(1700.0 + 2000.0);
+    for (int group = LCAS_REMOVE_GROUP; group <= LCAS_ADD_GROUP; group++) begin
+      spi.read(group_address(group, GROUP_STATUS), status);
+      if (status[GROUP_RS_ACK] == rs_ack[group]) fail($sformatf("group %0d RS-Ack did not toggle", group));
+      if (switch_rx.frames_good[group] < frames_before[group] + 2)
+        fail($sformatf("LCAS group %0d delivered %0d frames after its change", group,
+                       switch_rx.frames_good[group] - frames_before[group]));
+    end
+    check_lcas_return();
+
+    // The packet with the CRC-3 error was sent by now
+    if (line.crc_flips != 1) fail("the CRC-3 error was not sent");
+    spi.expect_read(receive_address(line.sq_member[5][2], RX_ALARMS), ALARM_CRC_FAILURE | ALARM_CRC_ERROR,
+                    ALARM_CRC_ERROR);
+    spi.read(member_address(joining, MEMBER_STATUS), status);
+    if (status[MEMBER_READ] !== 1'b1) fail($sformatf("joining member %0d not read by the sink", joining));
+    spi.read(member_address(leaving, MEMBER_STATUS), status);
+    if (status[MEMBER_READ] !== 1'b0) fail($sformatf("leaving member %0d still read by the sink", leaving));
 
     report_traffic();
     check_add_frames();
-    if (switch_rx.frames_good[LCAS_GROUP] < 20) fail("too few frames of the LCAS group");
-    if (line.crc_flips != 1) fail("the CRC-3 error was not sent");
-    check_lcas_return();
-  endtask
 
-  // The chip's sink reports the joining member (SQ 16) OK in its add packet
-  // with MFI 2, and toggles RS-Ack once its first read order is set.
-  task automatic check_lcas_return();
-    if (line.add_packets < 3) begin
-      fail("fewer than three add packets seen");
-      return;
-    end
-    if (line.mst_seen[2][LCAS_GROUP] !== 8'b0111_1111)
-      fail($sformatf("add packet MFI 2 reports MST %b for SQ 16-23, 01111111 expected",
-                     line.mst_seen[2][LCAS_GROUP]));
-    if (line.rs_ack_seen[1][LCAS_GROUP] !== 1'b0 || line.rs_ack_seen[2][LCAS_GROUP] !== 1'b1)
-      fail($sformatf("RS-Ack %b in MFI 1 and %b in MFI 2, 0 then 1 expected",
-                     line.rs_ack_seen[1][LCAS_GROUP], line.rs_ack_seen[2][LCAS_GROUP]));
-  endtask
-
-  // Resets of each domain alone and of all together, in mid traffic
-  task automatic set_lenient(bit value);
-    for (int group = 0; group < GROUPS; group++) begin
-      line.lenient[group] = value;
-      switch_rx.lossy[group] = value;
-      switch_rx.lossy_first[group] = 1'b0;
-      switch_rx.lossy_until[group] = -1;
-    end
-  endtask
-
-  task automatic relock_add();
-    line.unlock_add();
-    line.add_packets = 0;
-    for (int group = 0; group < GROUPS; group++) line.restart_gfp(group);
-  endtask
-
-  task automatic expect_add_recovery(string reset_name, real limit_us);
-    int add_before [GROUPS];
-    bit recovered;
-    real waited;
-    for (int group = 0; group < GROUPS; group++) add_before[group] = line.gfp_good[group];
-    waited = 0.0;
-    do begin
-      wait_us(50.0);
-      waited += 50.0;
-      recovered = 1'b1;
-      for (int group = 0; group < GROUPS; group++)
-        if (line.monitor_on[group] && line.gfp_good[group] < add_before[group] + 2) recovered = 1'b0;
-    end while (!recovered && waited < limit_us);
-    if (!recovered) fail($sformatf("add side idle %0.0f us after the %s", limit_us, reset_name));
-    else $display("FIGURE %s_add_recovery_us %0.0f", reset_name, waited);
-  endtask
-
-  task automatic sweep_spi_crossing();
-    for (int offset = 0; offset < 16; offset++) begin
-      fork
-        spi.write(REG_GROUP_CONFIG + 16'h0008, 16'h0001);
-        begin
-          repeat (40) @(posedge spi_clk);
-          repeat (offset) @(posedge core_clk);
-          pulse_reset(RESET_MIN_NS);
-          spi.expect_read(REG_GROUP_CONFIG + 16'h0008, 16'h0001, 16'h0000);
-        end
-      join
-      spi.write(REG_GROUP_CONFIG + 16'h0008, 16'h0001);
-      spi.expect_read(REG_GROUP_CONFIG + 16'h0008, 16'h0001, 16'h0001);
-    end
-  endtask
-
-  task automatic sweep_transmit_crossing();
-    for (int offset = 0; offset < 12; offset++) begin
-      provision_fixed_groups();
-      wait (tx_enb_n == 1'b0);
-      @(posedge line_clk);
-      repeat (offset) @(posedge core_clk);
-      pulse_reset(RESET_MIN_NS);
-      spi.expect_read(REG_CHIP_ID, 16'hFFFF, CHIP_ID);
-    end
-  endtask
-
-  task automatic run_resets();
-    // From the random start, with the switch polling from the first cycle
-    plan_fixed_groups(200);
-    pulse_reset(RESET_MIN_NS);
-    spi.expect_read(REG_CHIP_ID, 16'hFFFF, CHIP_ID);
-    provision_fixed_groups();
-    wait_for_tables();
-    start_traffic();
-    wait_for_frames(2, 8000.0);
-
-    // LINE alone: the CORE keeps its state, so the add side resumes at once
-    set_lenient(1'b1);
-    spi.write(REG_SOFT_RESET, 16'h0002);
-    spi.expect_read(REG_GROUP_CONFIG, 16'h0001, 16'h0001);
-    relock_add();
-    expect_add_recovery("line_reset", 1500.0);
-
-    // CORE alone: configuration returns to its reset value
-    spi.write(REG_SOFT_RESET, 16'h0001);
-    spi.expect_read(REG_GROUP_CONFIG, 16'h0001, 16'h0000);
-    relock_add();
-
-    // SPI alone: a frame cut short leaves no trace
-    spi_cs_n_glitch();
-
-    // All together at the minimum length, in each cycle of a crossing
-    sweep_spi_crossing();
-    sweep_transmit_crossing();
-    relock_add();
-
-    // Traffic must come back intact after the last reset
-    provision_fixed_groups();
-    set_lenient(1'b1);
-    for (int group = 0; group < GROUPS; group++) switch_rx.lossy_first[group] = 1'b1;
-    wait_for_tables();
-    wait_us(1200.0);
-    line.labels_settled = 1'b1;
-    for (int group = 0; group < GROUPS; group++) line.lenient[group] = 1'b0;
-    wait_for_frames(2, 10000.0);
+    line_reset_in_traffic();
+    core_reset_in_traffic();
     report_traffic();
   endtask
 
+  // The chip's add packet with MFI 1 reports SQ 8 to 15; only SQ 8 of the
+  // adding group can already be aligned then, the joining member with its
+  // 1.5 ms cannot.
+  task automatic check_lcas_return();
+    if (!line.mst_valid[1][LCAS_ADD_GROUP] || !line.mst_valid[1][LCAS_REMOVE_GROUP])
+      fail("no add packet with MFI 1 seen on the LCAS groups");
+    if (line.mst_seen[1][LCAS_ADD_GROUP][6:0] !== 7'h7F)
+      fail($sformatf("add packet MFI 1 reports MST %b for SQ 8-15 of group %0d, x1111111 expected",
+                     line.mst_seen[1][LCAS_ADD_GROUP], LCAS_ADD_GROUP));
+    if (line.mst_seen[1][LCAS_REMOVE_GROUP] !== 8'hFF)
+      fail($sformatf("add packet MFI 1 reports MST %b for SQ 8-15 of group %0d, 11111111 expected",
+                     line.mst_seen[1][LCAS_REMOVE_GROUP], LCAS_REMOVE_GROUP));
+  endtask
+
+  // --------------------------------------------------------------------------
   // Known values of the GFP and K4 checks, so that the bench's own coders
   // are held to the same bit order as the reference model
+  // --------------------------------------------------------------------------
   function automatic void check_coders();
     logic [15:0] crc16;
     logic [31:0] crc32;
@@ -767,7 +1009,11 @@ module vcat_tb;
     test_mode = 1'b0;
     rst_n = 1'b0;
     if (!$value$plusargs("test=%s", test_name)) test_name = "spi";
-    limit_ms = 60.0;
+    case (test_name)
+      "workload": limit_ms = 30.0;
+      "lcas":     limit_ms = 50.0;
+      default:    limit_ms = 2.0;
+    endcase
     check_coders();
     check_model_vectors();
     #1.0;
@@ -775,11 +1021,10 @@ module vcat_tb;
       "spi":      run_spi();
       "bist":     run_bist();
       "workload": run_workload();
-      "errors":   run_errors();
       "lcas":     run_lcas();
-      "resets":   run_resets();
       default:    fail($sformatf("no run named %s", test_name));
     endcase
+    $display("simulated time %0.3f ms", $realtime / 1.0e6);
     if (errors == 0) $display("BENCH PASS");
     else $display("BENCH FAIL (%0d errors)", errors);
     $finish;
@@ -787,6 +1032,7 @@ module vcat_tb;
 
   initial begin
     #2.0;
+    wait (limit_ms > 0.0);
     #(limit_ms * 1.0e6);
     fail("watchdog: the run did not finish");
     $display("BENCH FAIL (%0d errors)", errors);

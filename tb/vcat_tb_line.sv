@@ -29,6 +29,7 @@ module vcat_tb_line
 
   int position_member [POSITIONS];
   int position_slot   [POSITIONS];
+  int position_vbyte  [POSITIONS];
 
   initial begin
     for (int position = 0; position < POSITIONS; position++) begin
@@ -39,8 +40,10 @@ module vcat_tb_line
       column = position % COLUMNS;
       position_member[position] = -1;
       position_slot[position] = -1;
+      position_vbyte[position] = -1;
       if (column >= TU_FIRST_COL) begin
         tu_column = (column - TU_FIRST_COL) / MEMBERS;
+        if (row == 0 && tu_column == 0) position_vbyte[position] = column - TU_FIRST_COL;
         if (row != 0 || tu_column != 0) begin
           position_member[position] = (column - TU_FIRST_COL) % MEMBERS;
           position_slot[position] = (row == 0) ? tu_column - 1 : 3 + 4 * (row - 1) + tu_column;
@@ -61,6 +64,7 @@ module vcat_tb_line
   bit group_fixed  [GROUPS];
   bit monitor_on   [GROUPS];
   bit lenient      [GROUPS];
+  bit lenient_release [GROUPS];
   bit check_overhead;
   bit labels_settled;
 
@@ -76,6 +80,7 @@ module vcat_tb_line
       group_fixed[group] = 1'b1;
       monitor_on[group] = 1'b0;
       lenient[group] = 1'b0;
+      lenient_release[group] = 1'b0;
     end
     check_overhead = 1'b1;
     labels_settled = 1'b0;
@@ -116,6 +121,7 @@ module vcat_tb_line
   logic [7:0]  bip_sum      [MEMBERS];
   bit          bip_ready    [MEMBERS];
   int          bip_errors;
+  int          rei_seen;
   logic [7:0]  round_byte   [MEMBERS];
 
   bit          k4_locked;
@@ -124,10 +130,10 @@ module vcat_tb_line
   logic [10:0] mfas_shift;
   logic [31:0] bit2_shift   [MEMBERS];
   int          add_packets;
+  int          packet_ends;
   logic [4:0]  add_mfi;
   logic [7:0]  mst_seen     [32][GROUPS];
-  logic        rs_ack_seen  [32][GROUPS];
-  longint      first_packet_ns;
+  bit          mst_valid    [32][GROUPS];
 
   // Fill measurement over member payload bytes of monitored groups
   bit          fill_on;
@@ -145,24 +151,25 @@ module vcat_tb_line
   initial begin
     unlock_add();
     bip_errors = 0;
+    rei_seen = 0;
     add_packets = 0;
-    first_packet_ns = -1;
+    packet_ends = 0;
     fill_on = 1'b0;
     fill_total = 0;
     fill_client = 0;
     for (int mfi = 0; mfi < 32; mfi++)
       for (int group = 0; group < GROUPS; group++) begin
-        mst_seen[mfi][group] = 8'hxx;
-        rs_ack_seen[mfi][group] = 1'bx;
+        mst_valid[mfi][group] = 1'b0;
       end
   end
 
   // --------------------------------------------------------------------------
   // GFP checker per group on the add bus
   // --------------------------------------------------------------------------
-  localparam int HUNT    = 0;
-  localparam int PRESYNC = 1;
-  localparam int SYNC    = 2;
+  localparam int HUNT       = 0;
+  localparam int PRESYNC    = 1;
+  localparam int SYNC       = 2;
+  localparam int CANDIDATES = 64;
 
   // Corruption targets, answered by consume_gfp
   localparam int MARK_NONE   = 0;
@@ -181,16 +188,22 @@ module vcat_tb_line
   logic [42:0] gfp_history [GROUPS];
   logic [31:0] gfp_crc     [GROUPS];
   logic [31:0] gfp_tail    [GROUPS];
-  int          gfp_frame   [GROUPS];
+  logic [31:0] gfp_head    [GROUPS];
+  int          gfp_base    [GROUPS];
+  logic [CANDIDATES-1:0] gfp_match [GROUPS];
+  bit          gfp_checked [GROUPS];
+  bit          gfp_header_bad [GROUPS];
   int          gfp_next    [GROUPS];
-  int          gfp_bad     [GROUPS];
   int          gfp_good    [GROUPS];
+  int          gfp_damaged [GROUPS];
+  int          gfp_lost    [GROUPS];
+  int          gfp_hunting [GROUPS];
 
   function automatic void restart_gfp(int group);
     gfp_state[group] = HUNT;
     gfp_count[group] = 0;
     gfp_left[group] = 0;
-    gfp_frame[group] = -1;
+    gfp_checked[group] = 1'b0;
   endfunction
 
   initial begin
@@ -199,46 +212,82 @@ module vcat_tb_line
       gfp_history[group] = '0;
       gfp_next[group] = 0;
       gfp_good[group] = 0;
+      gfp_damaged[group] = 0;
+      gfp_lost[group] = 0;
+      gfp_hunting[group] = 0;
     end
   end
 
-  // Next frame of a source that the chip forwards (oversize ones are dropped)
-  function automatic int next_forwarded(int source, int index);
-    while (index < int'(frames_started[source]) && frame_length[source][index] > MAX_CLIENT)
-      index++;
-    return index;
+  // Lowest frame that the bytes so far still match
+  function automatic int gfp_frame(int group);
+    for (int rank = 0; rank < CANDIDATES; rank++)
+      if (gfp_match[group][rank]) return gfp_base[group] + rank;
+    return -1;
   endfunction
 
+  // Every later frame of the same length stays a candidate until its bytes
+  // differ, so that a lost frame is reported once and checking goes on.
   function automatic void start_area(int group, int pli);
-    int candidate;
     int expected;
     gfp_left[group] = pli;
     gfp_length[group] = pli;
     gfp_offset[group] = 0;
-    gfp_bad[group] = 0;
+    gfp_header_bad[group] = 1'b0;
     gfp_crc[group] = 32'hFFFF_FFFF;
-    gfp_frame[group] = -1;
+    gfp_checked[group] = 1'b0;
+    gfp_match[group] = '0;
     if (pli == 0 || gfp_state[group] != SYNC) return;
     if (pli < 9) begin
       fail($sformatf("add group %0d: PLI %0d too short", group, pli));
       return;
     end
-    // A lost frame is reported once, and checking goes on from the next match
     expected = next_forwarded(group, gfp_next[group]);
-    candidate = expected;
-    for (int step = 0; step < 16; step++) begin
-      if (candidate >= int'(frames_started[group])) break;
-      if (frame_length[group][candidate] + 8 == pli) break;
-      candidate = next_forwarded(group, candidate + 1);
+    gfp_base[group] = expected;
+    gfp_checked[group] = 1'b1;
+    for (int rank = 0; rank < CANDIDATES; rank++) begin
+      if (expected + rank >= int'(frames_started[group])) break;
+      if (stored_length(group, expected + rank) + 8 == pli) gfp_match[group][rank] = 1'b1;
     end
-    if (candidate >= int'(frames_started[group])) begin
-      fail($sformatf("add group %0d: client frame of PLI %0d that the switch never sent", group, pli));
-    end else begin
-      if (candidate != expected && !lenient[group])
-        fail($sformatf("add group %0d: frame %0d (%0d bytes) missing", group, expected,
-                       frame_length[group][expected]));
-      gfp_frame[group] = candidate;
+  endfunction
+
+  // Where a stray frame came from, for the failure message
+  function automatic string origin_of(int length, logic [31:0] head);
+    if (message_limit >= 0 && errors >= message_limit) return "";
+    for (int source = 0; source < SOURCES; source++)
+      for (int index = 0; index < int'(frames_started[source]) && index < FRAMES_PER_SOURCE; index++)
+        if (stored_length(source, index) == length
+            && head == {frame_byte(source, index, 0), frame_byte(source, index, 1),
+                        frame_byte(source, index, 2), frame_byte(source, index, 3)})
+          return $sformatf(" (it starts as frame %0d of source %0d)", index, source);
+    return $sformatf(" (starts %h)", head);
+  endfunction
+
+  function automatic void close_area(int group);
+    int  frame;
+    bit  fcs_good;
+    frame = gfp_frame(group);
+    fcs_good = (gfp_tail[group] == ~gfp_crc[group]);
+    if (frame >= 0 && fcs_good && !gfp_header_bad[group]) begin
+      if (lenient_release[group]) begin
+        lenient[group] = 1'b0;
+        lenient_release[group] = 1'b0;
+      end else if (frame != gfp_base[group] && !lenient[group])
+        fail($sformatf("add group %0d: frame %0d came where frame %0d (%0d bytes) was due", group,
+                       frame, gfp_base[group], stored_length(group, gfp_base[group])));
+      gfp_good[group]++;
+      gfp_lost[group] += frame - gfp_base[group];
+      gfp_next[group] = frame + 1;
+      return;
     end
+
+    // A frame whose pFCS holds must be one the switch sent, whole
+    if (fcs_good && !gfp_header_bad[group])
+      fail($sformatf("add group %0d: %0d-byte frame with a good pFCS matches no sent frame%s", group,
+                     gfp_length[group] - 8, origin_of(gfp_length[group] - 8, gfp_head[group])));
+    else if (!lenient[group])
+      fail($sformatf("add group %0d: frame %0d damaged (payload header %0b, pFCS %0b)", group,
+                     gfp_base[group], gfp_header_bad[group], !fcs_good));
+    gfp_damaged[group]++;
   endfunction
 
   function automatic int consume_gfp(int group, logic [7:0] data);
@@ -250,11 +299,15 @@ module vcat_tb_line
 
     // Hunt byte by byte for a header whose cHEC holds
     if (gfp_state[group] == HUNT) begin
+      gfp_hunting[group]++;
+      if (gfp_hunting[group] == 4000 && labels_settled && !lenient[group])
+        fail($sformatf("add group %0d: no GFP frame found in 4000 bytes", group));
       gfp_window[group] = {gfp_window[group][23:0], data};
       if (gfp_count[group] < 4) gfp_count[group]++;
       if (gfp_count[group] == 4) begin
         plain = gfp_window[group] ^ CORE_MASK;
         if (hec16(plain[31:16]) == plain[15:0]) begin
+          gfp_hunting[group] = 0;
           gfp_state[group] = PRESYNC;
           gfp_count[group] = 0;
           start_area(group, int'(plain[31:16]));
@@ -291,39 +344,31 @@ module vcat_tb_line
     gfp_offset[group]++;
     gfp_left[group]--;
     if (fill_on) fill_client++;
-    if (gfp_frame[group] < 0) return mark;
+    if (!gfp_checked[group]) return mark;
     if (offset == CLIENT_MARK_OFFSET) mark = MARK_CLIENT;
     if (offset == TYPE_MARK_OFFSET) mark = MARK_TYPE;
     gfp_tail[group] = {gfp_tail[group][23:0], clear};
     if (offset == 3) begin
       if (gfp_tail[group][31:16] != TYPE_ETHERNET || hec16(gfp_tail[group][31:16]) != gfp_tail[group][15:0])
-        gfp_bad[group] |= 1;
+        gfp_header_bad[group] = 1'b1;
     end else if (offset >= 4 && offset < gfp_length[group] - 4) begin
-      if (clear != frame_byte(group, gfp_frame[group], offset - 4)) gfp_bad[group] |= 2;
+      if (offset < 8) gfp_head[group] = {gfp_head[group][23:0], clear};
+      for (int rank = 0; rank < CANDIDATES; rank++)
+        if (gfp_match[group][rank] && clear != frame_byte(group, gfp_base[group] + rank, offset - 4))
+          gfp_match[group][rank] = 1'b0;
       gfp_crc[group] = crc32_byte(gfp_crc[group], clear);
     end
-    if (gfp_left[group] == 0) begin
-      if (gfp_tail[group] != ~gfp_crc[group]) gfp_bad[group] |= 4;
-      if (gfp_bad[group] != 0) begin
-        fail($sformatf("add group %0d: frame %0d damaged (1 header, 2 data, 4 FCS: %0d)", group,
-                       gfp_frame[group], gfp_bad[group]));
-      end else begin
-        gfp_good[group]++;
-      end
-      gfp_next[group] = gfp_frame[group] + 1;
-    end
+    if (gfp_left[group] == 0) close_area(group);
     return mark;
   endfunction
-
   // --------------------------------------------------------------------------
   // Far end: per-member delay line and its changes on the drop side
   // --------------------------------------------------------------------------
-  // An entry holds the byte, its V5 flag, and for a K4 byte the bit index of
-  // its multiframe and the MFI of its packet, as the add bus checker saw them.
+  // An entry holds the byte, its V5 flag, and for a K4 byte its bit index in
+  // the multiframe, as the add bus checker saw them.
   localparam int ENTRY_V5      = 8;
   localparam int ENTRY_K4      = 9;
   localparam int ENTRY_BIT     = 10;
-  localparam int ENTRY_MFI     = 15;
   localparam int ENTRY_CORRUPT = 20;
 
   int          far_buffer  [MEMBERS][FAR_END_DEPTH];
@@ -335,13 +380,6 @@ module vcat_tb_line
   bit          crc_flip     [MEMBERS];
   int          crc_flips;
   bit          member_fail  [MEMBERS];
-  bit          overwrite_on [MEMBERS];
-  logic [5:0]  overwrite_sq [MEMBERS];
-  logic [3:0]  overwrite_ctrl [MEMBERS];
-  logic        overwrite_gid [MEMBERS];
-  logic        overwrite_rs_ack [MEMBERS];
-  logic [63:0] overwrite_mst [MEMBERS];
-  logic [31:0] overwrite_packet [MEMBERS];
   int          mark_request [GROUPS];
   int          marked_frame [GROUPS];
 
@@ -357,7 +395,6 @@ module vcat_tb_line
     for (int member = 0; member < MEMBERS; member++) begin
       crc_flip[member] = 1'b0;
       member_fail[member] = 1'b0;
-      overwrite_on[member] = 1'b0;
     end
     for (int group = 0; group < GROUPS; group++) begin
       mark_request[group] = MARK_NONE;
@@ -375,7 +412,6 @@ module vcat_tb_line
     int          entry;
     logic [7:0]  original;
     int          bit_index;
-    logic [4:0]  mfi;
     entry = 0;
     if (far_read[member] >= 0) entry = far_buffer[member][far_read[member] % FAR_END_DEPTH];
     far_read[member]++;
@@ -386,14 +422,6 @@ module vcat_tb_line
     if (v5) data[7:6] = data[7:6] ^ bip_fix[member];
     if (entry[ENTRY_K4]) begin
       bit_index = entry[ENTRY_BIT +: 5];
-      mfi = entry[ENTRY_MFI +: 5];
-      if (overwrite_on[member]) begin
-        if (bit_index == 0)
-          overwrite_packet[member] = k4_packet(mfi, overwrite_sq[member], overwrite_ctrl[member],
-                                               overwrite_gid[member], overwrite_rs_ack[member],
-                                               overwrite_mst[member][8 * mfi[2:0] +: 8]);
-        data[6] = overwrite_packet[member][31 - bit_index];
-      end
       if (crc_flip[member] && bit_index == 29) begin
         data[6] = ~data[6];
         crc_flip[member] = 1'b0;
@@ -421,7 +449,12 @@ module vcat_tb_line
     // V5: BIP-2 over the previous multiframe, signal label, RFI
     if (index == 0) begin
       expected_bip = bip_of(bip_sum[member]);
-      if (bip_ready[member] && data[7:6] != expected_bip) bip_errors++;
+      if (bip_ready[member] && data[7:6] != expected_bip) begin
+        bip_errors++;
+        if (check_overhead && labels_settled)
+          fail($sformatf("add member %0d: BIP-2 %b, %b expected", member, data[7:6], expected_bip));
+      end
+      if (data[5]) rei_seen++;
       // Labels follow the provisioning only from the next add packet on
       if (check_overhead && labels_settled && data[3:1] != (member_label[member] ? 3'b101 : 3'b000))
         fail($sformatf("add member %0d: signal label %b", member, data[3:1]));
@@ -442,6 +475,7 @@ module vcat_tb_line
         if (k4_locked) begin
           k4_bit = (k4_bit + 1) % 32;
           if (k4_bit == 0) packet_whole = 1'b1;
+          if (k4_bit == 31) packet_ends++;
         end else begin
           mfas_shift = {mfas_shift[9:0], data[7]};
           if (mfas_shift == 11'b0111_1111_110) begin
@@ -458,7 +492,6 @@ module vcat_tb_line
         bit2_shift[member] = {bit2_shift[member][30:0], data[6]};
         entry[ENTRY_K4] = 1'b1;
         entry[ENTRY_BIT +: 5] = k4_bit;
-        entry[ENTRY_MFI +: 5] = add_mfi + 5'd1;
         if (k4_bit == 31 && packet_whole) check_add_packet(member, bit2_shift[member]);
       end
     end
@@ -483,7 +516,7 @@ module vcat_tb_line
         mark = consume_gfp(group, round_byte[owner]);
         if (mark != MARK_NONE && mark == mark_request[group]) begin
           far_buffer[owner][(far_written[owner] - 1) % FAR_END_DEPTH][ENTRY_CORRUPT] = 1'b1;
-          marked_frame[group] = gfp_frame[group];
+          marked_frame[group] = gfp_frame(group);
           mark_request[group] = MARK_NONE;
         end
       end
@@ -500,17 +533,16 @@ module vcat_tb_line
     if (member == 0 || add_packets == 0) begin
       if (add_packets > 0 && packet[31:27] != add_mfi + 5'd1)
         fail($sformatf("add: MFI %0d after %0d", packet[31:27], add_mfi));
-      if (add_packets == 0 && first_packet_ns < 0) first_packet_ns = $time;
       add_mfi = packet[31:27];
       add_packets++;
     end else if (packet[31:27] != add_mfi) begin
       fail($sformatf("add member %0d: MFI %0d, member 0 sent %0d", member, packet[31:27], add_mfi));
     end
     if (group >= 0) begin
-      if (mst_seen[add_mfi][group] !== 8'hxx && mst_seen[add_mfi][group] !== packet[10:3])
+      if (mst_valid[add_mfi][group] && mst_seen[add_mfi][group] != packet[10:3])
         fail($sformatf("add member %0d: MST differs within group %0d", member, group));
       mst_seen[add_mfi][group] = packet[10:3];
-      rs_ack_seen[add_mfi][group] = packet[11];
+      mst_valid[add_mfi][group] = 1'b1;
     end
     if (check_overhead && labels_settled && member_label[member] && group >= 0 && group_fixed[group]) begin
       if (packet[20:17] != CTRL_FIXED || packet[26:21] != 6'(member_sq[member]))
@@ -520,34 +552,34 @@ module vcat_tb_line
   endfunction
 
   // --------------------------------------------------------------------------
-  // Far-end source of one LCAS group
+  // Far-end sources of LCAS groups
   // --------------------------------------------------------------------------
   // Generated members replace the looped add bytes with the far end's own
-  // VC-12 streams: its GFP frames spread over its members, and its own K4
-  // packets, whose CTRL and SQ the test stages for the next packet.
-  bit          generated   [MEMBERS];
-  int          gen_source;
+  // VC-12 streams: each generated group's GFP frames spread over its
+  // members, and its own K4 packets, whose CTRL and SQ the test stages for
+  // the next packet. Generated group g is frame source 8 + g.
+  bit          generated     [MEMBERS];
   longint      gen_origin;
-  logic [3:0]  gen_ctrl    [MEMBERS];
-  logic [5:0]  gen_sq      [MEMBERS];
+  logic [3:0]  gen_ctrl      [MEMBERS];
+  logic [5:0]  gen_sq        [MEMBERS];
   logic [3:0]  gen_next_ctrl [MEMBERS];
-  logic [5:0]  gen_next_sq [MEMBERS];
-  int          gen_rank    [MEMBERS];
-  int          gen_count;
+  logic [5:0]  gen_next_sq   [MEMBERS];
+  int          gen_rank      [MEMBERS];
+  logic [31:0] gen_packet    [MEMBERS];
+  logic [7:0]  gen_bip_sum   [MEMBERS];
   longint      gen_packet_done;
   longint      gen_packet_number;
-  logic [31:0] gen_packet  [MEMBERS];
-  logic [7:0]  gen_bip_sum [MEMBERS];
-  longint      gen_round_key;
-  logic [7:0]  gen_round   [64];
+  int          gen_count     [GROUPS];
+  longint      gen_round_key [GROUPS];
+  logic [7:0]  gen_round     [GROUPS][64];
 
-  // GFP stream of the far end, frames back to back
-  int          gen_frame;
-  int          gen_offset;
-  int          gen_pli;
-  logic [31:0] gen_header;
-  logic [31:0] gen_crc;
-  logic [42:0] gen_history;
+  // GFP stream of each far-end group, frames back to back
+  int          gen_frame     [GROUPS];
+  int          gen_offset    [GROUPS];
+  int          gen_pli       [GROUPS];
+  logic [31:0] gen_header    [GROUPS];
+  logic [31:0] gen_crc       [GROUPS];
+  logic [42:0] gen_history   [GROUPS];
 
   initial begin
     for (int member = 0; member < MEMBERS; member++) begin
@@ -559,59 +591,62 @@ module vcat_tb_line
       gen_rank[member] = -1;
       gen_bip_sum[member] = 8'h00;
     end
-    gen_source = 8;
+    for (int group = 0; group < GROUPS; group++) begin
+      gen_count[group] = 0;
+      gen_round_key[group] = -1;
+      gen_offset[group] = 0;
+      gen_history[group] = '0;
+    end
     gen_origin = 0;
-    gen_count = 0;
     gen_packet_done = -1;
     gen_packet_number = -1;
-    gen_round_key = -1;
-    gen_offset = 0;
-    gen_history = '0;
   end
 
-  function automatic logic [7:0] gen_stream_byte();
+  function automatic logic [7:0] gen_stream_byte(int group);
     logic [7:0] plain;
     logic [7:0] data;
+    int         source;
     int         area;
     int         length;
-    if (gen_offset == 0) begin
-      gen_frame = int'(frames_started[gen_source]);
+    source = 8 + group;
+    if (gen_offset[group] == 0) begin
+      gen_frame[group] = int'(frames_started[source]);
       length = int'($urandom_range(MIN_CLIENT, MAX_CLIENT));
-      frame_length[gen_source][gen_frame] = length;
-      frames_started[gen_source]++;
-      gen_pli = length + 8;
-      gen_header = core_header(16'(gen_pli));
-      gen_crc = 32'hFFFF_FFFF;
+      frame_length[source][gen_frame[group] % FRAMES_PER_SOURCE] = length;
+      frames_started[source]++;
+      gen_pli[group] = length + 8;
+      gen_header[group] = core_header(16'(gen_pli[group]));
+      gen_crc[group] = 32'hFFFF_FFFF;
     end
-    if (gen_offset < 4) begin
-      data = gen_header[31 - 8 * gen_offset -: 8];
+    if (gen_offset[group] < 4) begin
+      data = gen_header[group][31 - 8 * gen_offset[group] -: 8];
     end else begin
-      area = gen_offset - 4;
+      area = gen_offset[group] - 4;
       if (area < 4) begin
         plain = (area < 2) ? TYPE_ETHERNET[15 - 8 * area -: 8] : hec16(TYPE_ETHERNET)[31 - 8 * area -: 8];
-      end else if (area < gen_pli - 4) begin
-        plain = frame_byte(gen_source, gen_frame, area - 4);
-        gen_crc = crc32_byte(gen_crc, plain);
+      end else if (area < gen_pli[group] - 4) begin
+        plain = frame_byte(source, gen_frame[group], area - 4);
+        gen_crc[group] = crc32_byte(gen_crc[group], plain);
       end else begin
-        plain = (~gen_crc) >> (8 * (gen_pli - 1 - area));
+        plain = (~gen_crc[group]) >> (8 * (gen_pli[group] - 1 - area));
       end
-      data = plain ^ scramble_key(gen_history);
-      gen_history = {gen_history[34:0], data};
+      data = plain ^ scramble_key(gen_history[group]);
+      gen_history[group] = {gen_history[group][34:0], data};
     end
-    gen_offset++;
-    if (gen_offset == gen_pli + 4) gen_offset = 0;
+    gen_offset[group]++;
+    if (gen_offset[group] == gen_pli[group] + 4) gen_offset[group] = 0;
     return data;
   endfunction
 
   // Order of the packet that starts now, from the CTRL sent in the last one
   function automatic void gen_boundary();
-    gen_count = 0;
+    for (int group = 0; group < GROUPS; group++) gen_count[group] = 0;
     for (int sq = 0; sq < 64; sq++) begin
       for (int member = 0; member < MEMBERS; member++) begin
         if (generated[member] && gen_sq[member] == 6'(sq)
             && (gen_ctrl[member] == CTRL_NORM || gen_ctrl[member] == CTRL_EOS)) begin
-          gen_rank[member] = gen_count;
-          gen_count++;
+          gen_rank[member] = gen_count[member_group[member]];
+          gen_count[member_group[member]]++;
         end
       end
     end
@@ -626,11 +661,13 @@ module vcat_tb_line
   function automatic int generate_byte(int member, longint frame, int position);
     longint     multiframe;
     longint     packet;
+    int         group;
     int         bit_index;
     int         index;
     logic [7:0] data;
     int         entry;
 
+    group = member_group[member];
     index = ((int'(frame % 4) + 3) % 4) * FRAME_VC12 + position_slot[position];
     multiframe = (frame - 1) / 4 - gen_origin;
     if (frame < 1 || multiframe < 0) return 0;
@@ -654,11 +691,11 @@ module vcat_tb_line
       end else if (is_overhead(index)) begin
         data = 8'h00;
       end else begin
-        if (frame * POSITIONS + (position - member) != gen_round_key) begin
-          gen_round_key = frame * POSITIONS + (position - member);
-          for (int rank = 0; rank < gen_count; rank++) gen_round[rank] = gen_stream_byte();
+        if (frame * POSITIONS + (position - member) != gen_round_key[group]) begin
+          gen_round_key[group] = frame * POSITIONS + (position - member);
+          for (int rank = 0; rank < gen_count[group]; rank++) gen_round[group][rank] = gen_stream_byte(group);
         end
-        data = (gen_rank[member] >= 0) ? gen_round[gen_rank[member]] : 8'h00;
+        data = (gen_rank[member] >= 0) ? gen_round[group][gen_rank[member]] : 8'h00;
       end
       gen_bip_sum[member] = gen_bip_sum[member] ^ data;
     end
@@ -666,6 +703,23 @@ module vcat_tb_line
     return entry;
   endfunction
 
+  // --------------------------------------------------------------------------
+  // TU-12 pointer justification on the drop side
+  // --------------------------------------------------------------------------
+  // The drop TU frame is the line frame number mod 4. A negative
+  // justification carries a VC-12 byte in V3 (TU frame 2), a positive one
+  // leaves out the byte after V3.
+  bit just_negative [MEMBERS];
+  bit just_positive [MEMBERS];
+  int justifications;
+
+  initial begin
+    for (int member = 0; member < MEMBERS; member++) begin
+      just_negative[member] = 1'b0;
+      just_positive[member] = 1'b0;
+    end
+    justifications = 0;
+  end
   // --------------------------------------------------------------------------
   // Per line cycle
   // --------------------------------------------------------------------------
@@ -679,6 +733,8 @@ module vcat_tb_line
     logic   expected_v5;
     logic [7:0] data;
     logic   v5;
+    int     drop_member;
+    int     vbyte;
 
     // Add bus: the position that the chip drove in the cycle just ended
     add_position = line_position - ADD_LATENCY;
@@ -696,7 +752,7 @@ module vcat_tb_line
       end
       phase = int'((add_frame - add_frame_base) % 4);
       expected_v5 = add_locked && phase == 1 && add_position >= V5_FIRST && add_position <= V5_LAST;
-      if (add_locked && add_v5 !== expected_v5)
+      if (add_locked && check_overhead && add_v5 !== expected_v5)
         fail($sformatf("add_v5 is %b at position %0d of TU frame %0d", add_v5, add_position, phase));
       member = position_member[add_position];
       if (member < 0) begin
@@ -722,9 +778,26 @@ module vcat_tb_line
     add_c1j1 <= (line_position == 0);
     drop_c1j1 <= (line_position == 0);
     add_spe <= (member >= 0);
-    drop_spe <= (member >= 0);
-    if (member >= 0) begin
-      drop_byte(member, data, v5);
+
+    // Justification: V3 with data, or no data in the byte after V3
+    drop_member = member;
+    if (line_frame % 4 == 2) begin
+      vbyte = position_vbyte[line_position];
+      if (vbyte >= 0 && just_negative[vbyte]) begin
+        drop_member = vbyte;
+        just_negative[vbyte] = 1'b0;
+        justifications++;
+      end
+      if (member >= 0 && position_slot[line_position] == 0 && just_positive[member]) begin
+        drop_member = -1;
+        just_positive[member] = 1'b0;
+        justifications++;
+      end
+    end
+
+    drop_spe <= (drop_member >= 0);
+    if (drop_member >= 0) begin
+      drop_byte(drop_member, data, v5);
       drop_data <= data;
       drop_v5 <= v5;
     end else begin

@@ -52,6 +52,17 @@ package vcat_tb_pkg;
   int unsigned frame_length [SOURCES][FRAMES_PER_SOURCE];
   int unsigned frames_started [SOURCES];
 
+  function automatic int stored_length(int source, int index);
+    return int'(frame_length[source][index % FRAMES_PER_SOURCE]);
+  endfunction
+
+  // The chip drops oversize frames at its source, so checkers skip them
+  function automatic int next_forwarded(int source, int index);
+    while (index < int'(frames_started[source]) && stored_length(source, index) > MAX_CLIENT)
+      index++;
+    return index;
+  endfunction
+
   function automatic logic [7:0] frame_byte(int source, int index, int offset);
     logic [31:0] hash;
     hash = {source[3:0], index[11:0], offset[15:0]};

@@ -33,15 +33,18 @@ module vcat_tb_switch_rx
   bit  lossy         [GROUPS];
   int  lossy_until   [GROUPS];
   bit  lossy_first   [GROUPS];
+  longint lossy_end_ns [GROUPS];
   int  error_frame   [GROUPS];
+  bit  reopen_allowed [GROUPS];
   bit  expect_prpa_low;
+  bit  reset_nearby;
 
   // Results
   int     frames_good  [GROUPS];
   int     frames_error [GROUPS];
   int     frames_lost  [GROUPS];
-  longint bytes_good;
   longint first_frame_ns;
+  int     frames_abandoned;
 
   // --------------------------------------------------------------------------
   // Transfer state
@@ -62,8 +65,9 @@ module vcat_tb_switch_rx
   initial begin
     running = 1'b0;
     expect_prpa_low = 1'b0;
-    bytes_good = 0;
+    reset_nearby = 1'b0;
     first_frame_ns = -1;
+    frames_abandoned = 0;
     cycle = 0;
     poll_group = 0;
     active_group = -1;
@@ -76,7 +80,9 @@ module vcat_tb_switch_rx
       lossy[group] = 1'b0;
       lossy_until[group] = -1;
       lossy_first[group] = 1'b0;
+      lossy_end_ns[group] = -1;
       error_frame[group] = -1;
+      reopen_allowed[group] = 1'b0;
       frames_good[group] = 0;
       frames_error[group] = 0;
       frames_lost[group] = 0;
@@ -93,18 +99,26 @@ module vcat_tb_switch_rx
     rx_adr = 3'd0;
   end
 
+  // A board reset also resets the switch: open frames are abandoned
+  function automatic void abandon_frames();
+    for (int group = 0; group < GROUPS; group++) frame_open[group] = 1'b0;
+    active_group = -1;
+  endfunction
+
+  // Loss and errors are tolerated until a good frame arrives after the time
+  function automatic void tolerate_until(int group, longint end_ns);
+    lossy[group] = 1'b1;
+    lossy_first[group] = 1'b0;
+    lossy_until[group] = -1;
+    lossy_end_ns[group] = end_ns;
+  endfunction
+
   // --------------------------------------------------------------------------
   // Scoreboard
   // --------------------------------------------------------------------------
-  function automatic int next_forwarded(int source, int index);
-    while (index < int'(frames_started[source]) && frame_length[source][index] > MAX_CLIENT)
-      index++;
-    return index;
-  endfunction
-
   function automatic bit frame_matches(int group, int source, int index, int length);
     if (index >= int'(frames_started[source])) return 1'b0;
-    if (int'(frame_length[source][index]) != length) return 1'b0;
+    if (stored_length(source, index) != length) return 1'b0;
     for (int offset = 0; offset < length; offset++)
       if (frame_buffer[group][offset] != frame_byte(source, index, offset)) return 1'b0;
     return 1'b1;
@@ -126,9 +140,9 @@ module vcat_tb_switch_rx
         if (expected != error_frame[group] && !lossy[group])
           fail($sformatf("rx group %0d: frame %0d lost before the damaged frame %0d", group,
                          expected, error_frame[group]));
-        if (length != int'(frame_length[source][error_frame[group]]))
+        if (length != stored_length(source, error_frame[group]))
           fail($sformatf("rx group %0d: damaged frame %0d has %0d bytes, %0d sent", group,
-                         error_frame[group], length, frame_length[source][error_frame[group]]));
+                         error_frame[group], length, stored_length(source, error_frame[group])));
         next_index[group] = error_frame[group] + 1;
         error_frame[group] = -1;
       end else if (!lossy[group]) begin
@@ -137,50 +151,55 @@ module vcat_tb_switch_rx
       return;
     end
 
-    index = expected;
-    if (!frame_matches(group, source, index, length)) begin
-      index = -1;
-      if (lossy[group]) begin
-        for (int candidate = expected + 1; candidate < expected + 24; candidate++) begin
-          if (frame_matches(group, source, candidate, length)) begin
-            index = candidate;
-            break;
-          end
-        end
-      end
-      if (index < 0) begin
-        fail($sformatf("rx group %0d: %0d-byte frame is not frame %0d (%0d bytes)", group,
-                       length, expected, frame_length[source][expected]));
-        return;
+    // A lost frame is reported once, and checking goes on from the match
+    index = -1;
+    for (int candidate = expected; candidate < expected + 64; candidate++) begin
+      if (frame_matches(group, source, candidate, length)) begin
+        index = candidate;
+        break;
       end
     end
+    if (index < 0) begin
+      fail($sformatf("rx group %0d: %0d-byte frame is none of the frames from %0d on (%0d bytes)", group,
+                     length, expected, stored_length(source, expected)));
+      return;
+    end
+    if (index != expected && !lossy[group])
+      fail($sformatf("rx group %0d: frame %0d came where frame %0d was due", group, index, expected));
     if (error_frame[group] >= 0 && index >= error_frame[group]) begin
       fail($sformatf("rx group %0d: frame %0d came without rx_err", group, error_frame[group]));
       error_frame[group] = -1;
     end
     frames_lost[group] += index - expected;
     frames_good[group]++;
-    bytes_good += length;
     if (first_frame_ns < 0) first_frame_ns = $time;
     next_index[group] = index + 1;
-    if (lossy[group] && (lossy_first[group] || (lossy_until[group] >= 0 && index > lossy_until[group]))) begin
+    if (lossy[group] && (lossy_first[group] || (lossy_until[group] >= 0 && index > lossy_until[group])
+                         || (lossy_end_ns[group] >= 0 && $time > lossy_end_ns[group]))) begin
       lossy[group] = 1'b0;
       lossy_first[group] = 1'b0;
       lossy_until[group] = -1;
+      lossy_end_ns[group] = -1;
     end
   endfunction
 
   function automatic void take_word(int group);
+    // After a LINE reset the chip may leave a frame open and start the next
     if (rx_sop) begin
-      if (frame_open[group] && !lossy[group])
-        fail($sformatf("rx group %0d: rx_sop inside a frame", group));
+      if (frame_open[group] && reopen_allowed[group]) begin
+        frames_error[group]++;
+        frames_abandoned++;
+      end else if (frame_open[group]) begin
+        fail($sformatf("rx group %0d: rx_sop inside an open frame", group));
+      end
+      reopen_allowed[group] = 1'b0;
       frame_open[group] = 1'b1;
       frame_count[group] = 0;
     end
     if ((rx_err || rx_mod) && !rx_eop)
       fail($sformatf("rx group %0d: rx_err or rx_mod without rx_eop", group));
     if (!frame_open[group]) begin
-      if (!lossy[group]) fail($sformatf("rx group %0d: word outside a frame", group));
+      fail($sformatf("rx group %0d: word outside a frame", group));
       return;
     end
     if (frame_count[group] < BUFFER_BYTES - 1) begin
@@ -200,8 +219,9 @@ module vcat_tb_switch_rx
 
     sampled_group = driven_group[PRPA_DELAY];
     sampled_cycle = driven_cycle[PRPA_DELAY];
-    if (expect_prpa_low && rx_prpa !== 1'b0)
-      fail("rx_prpa high while the chip is in reset");
+    if (expect_prpa_low && (rx_prpa !== 1'b0 || rx_val !== 1'b0))
+      fail("rx_prpa or rx_val high while the chip is in reset");
+    if (running && (rx_prpa === 1'bx || rx_val === 1'bx)) fail("rx_prpa or rx_val unknown");
     cycle++;
 
     // Words of the cycle just ended
@@ -218,7 +238,7 @@ module vcat_tb_switch_rx
         transfer_end[active_group] = cycle;
         active_group = -1;
       end else if (!data_seen && wait_cycles > START_TIMEOUT) begin
-        if (!lossy[active_group]) fail($sformatf("rx group %0d: selected after rx_prpa, no word came", active_group));
+        if (!reset_nearby) fail($sformatf("rx group %0d: selected after rx_prpa, no word came", active_group));
         transfer_end[active_group] = cycle;
         active_group = -1;
       end

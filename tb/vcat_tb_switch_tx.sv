@@ -28,14 +28,13 @@ module vcat_tb_switch_tx
 
   bit  running;
   bit  group_on       [GROUPS];
-  bit  paused         [GROUPS];
   int  length_mode    [GROUPS];
   int  oversize_queue [GROUPS];
+  bit  run_on;
   bit  expect_ptpa_low;
   int  frames_sent    [GROUPS];
   int  oversize_sent  [GROUPS];
-  longint bytes_sent;
-  longint ptpa_cycles;
+  int  crossing_bursts;
 
   // --------------------------------------------------------------------------
   // Transfer state
@@ -52,16 +51,15 @@ module vcat_tb_switch_tx
 
   initial begin
     running = 1'b0;
+    run_on = 1'b0;
     expect_ptpa_low = 1'b0;
-    bytes_sent = 0;
-    ptpa_cycles = 0;
+    crossing_bursts = 0;
     cycle = 0;
     poll_group = 0;
     active_group = -1;
     burst_left = 0;
     for (int group = 0; group < GROUPS; group++) begin
       group_on[group] = 1'b0;
-      paused[group] = 1'b0;
       length_mode[group] = LENGTH_RANDOM;
       oversize_queue[group] = 0;
       frames_sent[group] = 0;
@@ -83,14 +81,19 @@ module vcat_tb_switch_tx
     tx_adr = 3'd0;
   end
 
-  function automatic bit has_work(int group);
-    return running && group_on[group] && !paused[group];
+  // A board reset also resets the switch: open frames are abandoned
+  function automatic void abandon_frames();
+    for (int group = 0; group < GROUPS; group++) begin
+      if (frame_offset[group] != 0) frames_sent[group]++;
+      frame_offset[group] = 0;
+      burst_end[group] = cycle;
+    end
+    active_group = -1;
   endfunction
 
-  // Drops the frame that a reset of the chip interrupted; the next starts anew
-  function automatic void abandon_frames();
-    for (int group = 0; group < GROUPS; group++) frame_offset[group] = 0;
-    active_group = -1;
+  // Index of the frame that the next word of a group belongs to
+  function automatic int current_frame(int group);
+    return (frame_offset[group] == 0) ? int'(frames_started[group]) : frame_index[group];
   endfunction
 
   function automatic void open_frame(int group);
@@ -108,7 +111,7 @@ module vcat_tb_switch_tx
     end else begin
       length = int'($urandom_range(MIN_CLIENT, MAX_CLIENT));
     end
-    frame_length[group][index] = length;
+    frame_length[group][index % FRAMES_PER_SOURCE] = length;
     frames_started[group]++;
     frame_index[group] = index;
     frame_offset[group] = 0;
@@ -126,24 +129,27 @@ module vcat_tb_switch_tx
     logic [7:0] high_byte;
     logic [7:0] low_byte;
 
-    // tx_ptpa now answers the address driven PTPA_DELAY edges ago
+    // tx_ptpa now answers the address that was driven two edges ago
     sampled_group = driven_group[PTPA_DELAY];
     sampled_cycle = driven_cycle[PTPA_DELAY];
-    if (tx_ptpa === 1'b1) ptpa_cycles++;
     if (expect_ptpa_low && tx_ptpa !== 1'b0)
       fail("tx_ptpa high while the chip is in reset");
+    if (running && tx_ptpa === 1'bx) fail("tx_ptpa unknown");
     cycle++;
 
-    if (active_group < 0 && sampled_group >= 0 && tx_ptpa === 1'b1 && has_work(sampled_group)
-        && sampled_cycle > burst_end[sampled_group] && !expect_ptpa_low) begin
+    if (active_group < 0 && sampled_group >= 0 && tx_ptpa === 1'b1 && running
+        && group_on[sampled_group] && sampled_cycle > burst_end[sampled_group]) begin
       active_group = sampled_group;
       burst_left = BURST_WORDS;
     end
 
     if (active_group >= 0) begin
       group = active_group;
-      if (frame_offset[group] == 0) open_frame(group);
-      length = int'(frame_length[group][frame_index[group]]);
+      if (frame_offset[group] == 0) begin
+        open_frame(group);
+        if (burst_left < BURST_WORDS) crossing_bursts++;
+      end
+      length = int'(frame_length[group][frame_index[group] % FRAMES_PER_SOURCE]);
       offset = frame_offset[group];
       high_byte = frame_byte(group, frame_index[group], offset);
       low_byte = (offset + 1 < length) ? frame_byte(group, frame_index[group], offset + 1) : 8'h00;
@@ -153,14 +159,14 @@ module vcat_tb_switch_tx
       tx_sop <= (offset == 0);
       tx_eop <= (offset + 2 >= length);
       tx_mod <= (offset + 1 == length);
-      bytes_sent += (offset + 1 < length) ? 2 : 1;
       frame_offset[group] = offset + 2;
       burst_left--;
       if (offset + 2 >= length) begin
         frame_offset[group] = 0;
         frames_sent[group]++;
       end
-      if (burst_left == 0 || frame_offset[group] == 0) begin
+      // A selection may run on from one frame into the next
+      if (burst_left == 0 || (frame_offset[group] == 0 && !run_on)) begin
         burst_end[group] = cycle;
         active_group = -1;
       end
