@@ -23,7 +23,7 @@ export SYNTH_RTL     = $(abspath $(RTL))
 export SYNTH_SDC     = $(abspath $(SDC))
 export NETLIST       = $(abspath $(FLOW_DIR))/synth/vcat_chip.v
 
-.PHONY: all synth floorplan place flow-ci check-floorplan check-constraints pad-map image clean-flow FORCE
+.PHONY: all synth floorplan place route-trial cts route flow-ci check-floorplan check-constraints pad-map image clean-flow FORCE
 
 all: place
 
@@ -72,6 +72,24 @@ $(FLOW_DIR)/$(1)/vcat_chip.odb: $(FLOW_DIR)/stamps/$(1).sum
 endef
 $(foreach stage,$(STAGES),$(eval $(call layout_stage,$(stage))))
 
+# After placement, outside CI
+LATE_STAGES := cts cts_repair global_route
+
+cts_input          := $(FLOW_DIR)/detail_place/vcat_chip.odb
+cts_repair_input   := $(FLOW_DIR)/cts/vcat_chip.odb
+global_route_input := $(FLOW_DIR)/cts_repair/vcat_chip.odb
+
+$(foreach stage,$(LATE_STAGES),$(eval $(call layout_stage,$(stage))))
+
+$(eval $(call stamp,report_cts,flow/report_cts.tcl $(SETTINGS) $(SDC_ALL) $(FLOW_DIR)/cts_repair/vcat_chip.odb))
+
+$(FLOW_DIR)/reports/cts.txt: $(FLOW_DIR)/stamps/report_cts.sum
+	$(PLACE_ROUTE) flow/report_cts.tcl > $(FLOW_DIR)/logs/report_cts.log 2>&1
+
+cts: $(FLOW_DIR)/cts_repair/vcat_chip.odb $(FLOW_DIR)/reports/cts.txt
+
+route: $(FLOW_DIR)/global_route/vcat_chip.odb
+
 # Files written beside a stage's database
 $(FLOW_DIR)/floorplan/geometry.tcl: $(FLOW_DIR)/floorplan/vcat_chip.odb ;
 $(FLOW_DIR)/detail_place/vcat_chip.def: $(FLOW_DIR)/detail_place/vcat_chip.odb ;
@@ -88,6 +106,16 @@ $(eval $(call stamp,report,flow/report.tcl $(SETTINGS) $(SDC_ALL) $(FLOW_DIR)/de
 
 $(FLOW_DIR)/reports/setup.txt: $(FLOW_DIR)/stamps/report.sum
 	$(PLACE_ROUTE) flow/report.tcl > $(FLOW_DIR)/logs/report.log 2>&1
+
+# Global route of the placed design, for congestion
+$(eval $(call stamp,route_trial,flow/route_trial.tcl $(SETTINGS) $(FLOW_DIR)/detail_place/vcat_chip.odb))
+
+$(FLOW_DIR)/reports/route_trial.txt: $(FLOW_DIR)/stamps/route_trial.sum
+	$(PLACE_ROUTE) flow/route_trial.tcl > $(FLOW_DIR)/logs/route_trial.log 2>&1
+	grep -A9 'Final congestion report' $(FLOW_DIR)/logs/route_trial.log > $@
+	grep -E 'GRT-90(10|11)' $(FLOW_DIR)/logs/route_trial.log >> $@
+
+route-trial: $(FLOW_DIR)/reports/route_trial.txt
 
 IMAGE_LEFS = $(shell tclsh scripts/lef_list.tcl)
 

@@ -6,8 +6,19 @@ source [file join [file dirname [info script]] settings.tcl]
 set flow_dir   $::env(FLOW_DIR)
 set sdc_file   [expr {[info exists ::env(SDC_FILE)] ? $::env(SDC_FILE) : {}}]
 
-foreach lib $slow_libs {
-  read_liberty $lib
+# Stages after the clock tree time both corners
+if {[info exists both_corners] && $both_corners} {
+  define_corners slow fast
+  foreach lib $slow_libs {
+    read_liberty -corner slow $lib
+  }
+  foreach lib $fast_libs {
+    read_liberty -corner fast $lib
+  }
+} else {
+  foreach lib $slow_libs {
+    read_liberty $lib
+  }
 }
 
 proc open_stage {database} {
@@ -55,14 +66,23 @@ proc net_driver {net} {
   return NULL
 }
 
-# The four group gates are the clock gates fed straight from the core_clk pad
+# The four group gates are the clock gates fed from the core_clk pad, after
+# the clock tree through its buffers
 proc group_gates {block} {
-  set pad_net [pad_core_net $block core_clk]
+  set nets [list [pad_core_net $block core_clk]]
   set gates {}
-  foreach iterm [$pad_net getITerms] {
-    set inst [$iterm getInst]
-    if {[[$inst getMaster] getName] in $::clock_gate_cells} {
-      lappend gates [$inst getName]
+  for {set index 0} {$index < [llength $nets]} {incr index} {
+    foreach iterm [[lindex $nets $index] getITerms] {
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      if {$master in $::clock_gate_cells} {
+        lappend gates [$inst getName]
+      } elseif {[string match sg13g2_buf_* $master]} {
+        lappend nets [[$inst findITerm X] getNet]
+      }
     }
   }
   set gates [lsort -dictionary $gates]

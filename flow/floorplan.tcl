@@ -53,11 +53,13 @@ set height    [expr {round($side / $row_height_um) * $row_height_um}]
 # Die: the pad ring of 34 slots a side, unless the core needs more
 # ----------------------------------------------------------------------------
 # A larger die spreads the same slots at a wider pitch, with fillers between.
+# Its side is rounded up to 20 um, because the floorplan moves a die of
+# another side onto that grid and the core with it.
 set ring_edge [expr {$seal_ring_um + $bond_pad_um}]
 set pad_inner [expr {$ring_edge + $pad_depth_um}]
 set ring_side [expr {2 * $pad_inner + $pad_slots_side * $pad_width_um}]
 set core_need [expr {max($width, $height) + 2 * ($pad_inner + $pad_to_core_min)}]
-set die_side  [expr {max($ring_side, 10.0 * ceil($core_need / 10.0))}]
+set die_side  [expr {max($ring_side, 20.0 * ceil($core_need / 20.0))}]
 set pad_pitch [expr {floor(($die_side - 2 * $pad_inner) / $pad_slots_side)}]
 
 set core_x0   [expr {round(($die_side - $width) / 2.0 / $site_width_um) * $site_width_um}]
@@ -72,6 +74,13 @@ initialize_floorplan -site $site_name \
   -die_area [list 0 0 $die_side 0 $die_side $die_side 0 $die_side] \
   -core_area [list $core_x0 $core_y0 $core_x1 $core_y0 $core_x1 $notch_y \
                    $notch_x $notch_y $notch_x $core_y1 $core_x0 $core_y1]
+
+set dbu [$block getDbUnitsPerMicron]
+set core_box [$block getCoreArea]
+if {[[$block getDieArea] xMax] != round($die_side * $dbu) ||
+    [$core_box xMax] != round($core_x1 * $dbu) || [$core_box yMax] != round($core_y1 * $dbu)} {
+  error "floorplan: die or core moved from the computed ($die_side um, $core_x1, $core_y1)"
+}
 
 # Tracks on the cells' own grid
 foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {

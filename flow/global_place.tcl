@@ -10,13 +10,9 @@ check_setup -verbose -unconstrained_endpoints -no_clock -generated_clocks -loops
 set_dont_use $dont_use_cells
 set_routing_layers -signal $routing_layers
 
-# Routability mode judges crowding by these reduced capacities, which the
-# router also uses. Without them the placer packed the LCAS logic tighter and
-# global routing overflowed about 40% more.
-set_global_routing_layer_adjustment Metal2 0.65
-set_global_routing_layer_adjustment Metal3 0.5
-set_global_routing_layer_adjustment Metal4 0.15
-set_global_routing_layer_adjustment Metal5 0.15
+foreach {layer share} $route_adjustments {
+  set_global_routing_layer_adjustment $layer $share
+}
 
 global_placement -timing_driven -routability_driven -density $place_density -random_seed 1
 

@@ -73,19 +73,26 @@ set deskew_y0 [snap_y [expr {$fifo_y + $fifo_h + $pin_channel + $macro_halo}]]
 set source_x   [snap_x [expr {$notch_x - $source_notch_gap - $bank_w}]]
 set column_h   [expr {[lindex [column_rows $core_y0] end] + $bank_h - $core_y0}]
 set deskew_top [expr {[lindex [column_rows $deskew_y0] end] + $bank_h}]
-set source_y0  [snap_y [expr {max($deskew_top + $macro_halo, $core_y1 - $pad_band - $column_h)}]]
+set source_y0  [expr {[snap_y [expr {$core_y1 - $source_north_band - $column_h}]] - $row_height_um}]
 set north_band [expr {$core_y1 - [lindex [column_rows $source_y0] end] - $bank_h}]
-if {$north_band < $pad_band_least} {
-  error [format "north band of %.0f um under %.0f um: the core is too small for the macros" \
-    $north_band $pad_band_least]
+set corridor   [expr {$source_y0 - $deskew_top}]
+if {$north_band < $pad_band_least || $corridor < $corridor_least} {
+  error [format "north band of %.0f um or corridor of %.0f um too narrow: the core is too small for the macros" \
+    $north_band $corridor]
 }
 if {$deskew_x0 + $deskew_w > $core_x1 - $pad_band} {
   error "deskew block reaches into the east band"
 }
 
-# Context SRAM in the north band, pins down toward the K4 logic
-set context_x [snap_x [expr {$core_x0 + $pad_band}]]
+# Context SRAM in the north band, pins down toward the K4 logic. It stands
+# west of the source buffers, so that no macro lies under its pins, and
+# reaches into the west band only at the corner, where the west side has no
+# signal pads.
+set context_x [snap_x [expr {min($core_x0 + $pad_band, $source_x - $macro_halo - $context_w)}]]
 set context_y [expr {[snap_y [expr {$core_y1 - $macro_halo - $context_h}]] - $row_height_um}]
+if {$context_x < $core_x0 + $macro_halo} {
+  error "context SRAM finds no room west of the source buffers"
+}
 
 # ----------------------------------------------------------------------------
 # Placement
@@ -154,6 +161,6 @@ odb::dbBlockage_create $block [expr {[lindex $notch_box 0] - $ring_zone}] [expr 
 odb::dbBlockage_create $block [expr {[lindex $notch_box 0] - $ring_zone}] [lindex $notch_box 1] \
   [lindex $notch_box 0] [lindex $notch_box 3]
 
-puts [format "macros: deskew at (%.1f, %.1f), source at (%.1f, %.1f), north band %.0f um" \
-  $deskew_x0 $deskew_y0 $source_x $source_y0 $north_band]
+puts [format "macros: deskew at (%.1f, %.1f), source at (%.1f, %.1f), north band %.0f um, corridor %.0f um" \
+  $deskew_x0 $deskew_y0 $source_x $source_y0 $north_band $corridor]
 save_stage macros

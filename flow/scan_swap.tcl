@@ -24,13 +24,55 @@ if {$scan_enable eq "NULL"} {
 }
 
 # ----------------------------------------------------------------------------
+# Test enable of the functional clock gates
+# ----------------------------------------------------------------------------
+# Synthesis ties the test enable of the gates that it infers low. Every
+# functional gate must be open in shift and capture, so a tied test enable
+# moves to test_mode. The group gates keep theirs at 0, because they make the
+# shift stagger.
+set group_gate_names [group_gates $block]
+set test_mode_net [pad_core_net $block $test_mode_port]
+set tied_gates {}
+foreach inst [$block getInsts] {
+  set test_enable [$inst findITerm SCE]
+  if {[[$inst getMaster] getName] ni $clock_gate_cells || $test_enable eq "NULL" ||
+      [$inst getName] in $group_gate_names} {
+    continue
+  }
+  set tie_net [$test_enable getNet]
+  if {$tie_net eq "NULL"} {
+    lappend tied_gates $inst
+    continue
+  }
+  set driver [net_driver $tie_net]
+  if {$driver ne "NULL" && [string match sg13g2_tielo* [[[$driver getInst] getMaster] getName]]} {
+    lappend tied_gates $inst
+  }
+}
+
+set retied 0
+foreach inst $tied_gates {
+  set test_enable [$inst findITerm SCE]
+  set tie_net [$test_enable getNet]
+  if {$tie_net ne "NULL"} {
+    $test_enable disconnect
+    if {[llength [$tie_net getITerms]] == 1} {
+      odb::dbInst_destroy [[net_driver $tie_net] getInst]
+      odb::dbNet_destroy $tie_net
+    }
+  }
+  $test_enable connect $test_mode_net
+  incr retied
+}
+puts "scan_swap: $retied clock gates take their test enable from test_mode"
+
+# ----------------------------------------------------------------------------
 # Swap each flop by a new instance of its scan twin under the same name
 # ----------------------------------------------------------------------------
 # The masters differ in pin count, so they cannot be swapped in place. Each
 # scan input first reads the flop's own output, the stitch stage replaces it.
 # Flops on no shift group clock (the phase counter) stay plain, because they
 # must run on every pad edge in shift.
-set group_gate_names [group_gates $block]
 set swapped 0
 set unscanned {}
 foreach inst [$block getInsts] {

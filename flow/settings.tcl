@@ -21,6 +21,12 @@ set slow_libs      [list \
   $pdk_ref/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib \
   $pdk_ref/sg13g2_sram/lib/RM_IHPSG13_1P_64x64_c2_bm_bist_slow_1p08V_125C.lib \
   $pdk_ref/sg13g2_sram/lib/RM_IHPSG13_1P_256x32_c2_bm_bist_slow_1p08V_125C.lib]
+set fast_libs      [list \
+  $pdk_ref/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+  $pdk_ref/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib \
+  $pdk_ref/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_fast_1p32V_m55C.lib \
+  $pdk_ref/sg13g2_sram/lib/RM_IHPSG13_1P_64x64_c2_bm_bist_fast_1p32V_m55C.lib \
+  $pdk_ref/sg13g2_sram/lib/RM_IHPSG13_1P_256x32_c2_bm_bist_fast_1p32V_m55C.lib]
 set rc_script      $platform_dir/setRC.tcl
 set site_name      CoreSite
 set dont_use_cells {sg13g2_IOPad* sg13g2_sighold sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_dfrbp_2}
@@ -103,6 +109,13 @@ set source_notch_gap  150.0
 set pad_band          250.0
 set pad_band_least    150.0
 
+# The source buffers stand high in the north band, where only supply pads
+# and line_clk face them, to widen the corridor over the deskew block. Into
+# that corridor the centre gap opens, and at 65 um it held most of the
+# overflow of global routing.
+set source_north_band 150.0
+set corridor_least    120.0
+
 # ----------------------------------------------------------------------------
 # Power grid
 # ----------------------------------------------------------------------------
@@ -148,3 +161,24 @@ set clock_pass_cells  {sg13g2_buf_* sg13g2_inv_* sg13g2_mux2_*}
 set place_density     0.50
 set routing_layers    Metal2-Metal5
 set threads           [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 6}]
+
+# Share of each layer's tracks held back from global routing. Placement
+# judges crowding by the same capacities, and without them it packed the
+# LCAS logic tighter and global routing overflowed about 40% more.
+set route_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+# Each SRAM is clocked ahead of its own registers, which covers the hold
+# time of its inputs and widens the read margin.
+set sram_clock_pins   {A_CLK A_BIST_CLK}
+set sram_clock_lead   0.8
+set cts_buffers       {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set cts_root_buffer   sg13g2_buf_16
+set cts_max_skew      0.3
+
+# Hold repair aims 0.1 ns above zero, which hold into the kit's SRAMs has
+# needed once routed
+set hold_margin       0.1
+

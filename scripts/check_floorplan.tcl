@@ -391,8 +391,8 @@ if {![file exists $description]} {
   }
   close $handle
 }
-# Nets that carry a signal unchanged through the buffers and inverter pairs
-# that repair inserts
+# Nets that carry a signal unchanged through the buffers, delay cells and
+# inverter pairs that repair inserts
 proc buffered {net} {
   set reach [list [list $net 0]]
   for {set index 0} {$index < [llength $reach]} {incr index} {
@@ -403,7 +403,7 @@ proc buffered {net} {
       if {![$iterm isInputSignal]} {
         continue
       }
-      if {[string match sg13g2_buf_* $master]} {
+      if {[string match sg13g2_buf_* $master] || [string match sg13g2_dlygate* $master]} {
         set next [list [[$inst findITerm X] getNet] $parity]
       } elseif {[string match sg13g2_inv_* $master]} {
         set next [list [[$inst findITerm Y] getNet] [expr {1 - $parity}]]
@@ -516,6 +516,55 @@ if {$spread > 0.10} {
 verdict scan [expr {[llength $scan_misses] == 0}] \
   [format "%d chains, groups %s of share %d, spread %.1f%% %s" [llength $chains] $per_group $share \
     [expr {100 * $spread}] [lrange $scan_misses 0 3]]
+
+# ----------------------------------------------------------------------------
+# Test enables of the clock gates
+# ----------------------------------------------------------------------------
+# Every functional gate is open in shift and capture, so its test enable is
+# test_mode. The group gates keep theirs low, because they make the stagger.
+# A tie cell, behind any buffers and inverters that repair put on its net
+proc tied_low {net} {
+  set inverted 0
+  while {$net ne "NULL" && [set driver [net_driver $net]] ne "NULL"} {
+    set master [[[$driver getInst] getMaster] getName]
+    if {[string match sg13g2_tielo* $master]} {
+      return [expr {!$inverted}]
+    }
+    if {[string match sg13g2_tiehi* $master]} {
+      return $inverted
+    }
+    if {[string match sg13g2_inv_* $master]} {
+      set inverted [expr {!$inverted}]
+    } elseif {![string match sg13g2_buf_* $master]} {
+      return 0
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  return 0
+}
+
+set test_mode_nets [buffered [pad_core_net $block $test_mode_port]]
+set gate_misses {}
+set functional_gates 0
+foreach inst [$block getInsts] {
+  set test_enable [$inst findITerm SCE]
+  if {[[$inst getMaster] getName] ni $clock_gate_cells || $test_enable eq "NULL"} {
+    continue
+  }
+  set net [$test_enable getNet]
+  if {[$inst getName] in $group_gate_names} {
+    if {![tied_low $net]} {
+      lappend gate_misses "group gate [$inst getName] test enable not tied low"
+    }
+  } else {
+    incr functional_gates
+    if {$net eq "NULL" || $net ni $test_mode_nets} {
+      lappend gate_misses "[$inst getName] test enable not on test_mode"
+    }
+  }
+}
+verdict clock_gates [expr {[llength $gate_misses] == 0}] \
+  "$functional_gates functional gates, [llength $gate_misses] misses [lrange $gate_misses 0 3]"
 
 if {$misses > 0} {
   puts "FAIL: $misses checks missed"
