@@ -60,9 +60,15 @@ The CORE and LINE domains can each be reset alone through ``SOFT_RESET``, for
 64 ``core_clk`` cycles. A CORE reset returns every register to its reset
 value, so the chip must be provisioned again afterwards, and an SPI access
 that overlaps it is lost. A LINE reset keeps the configuration. In both cases
-the POS-PHY ports stay blocked until the crossing FIFOs are out of reset, open
-frames are discarded or closed with ``rx_err``, and traffic resumes at frame
-boundaries.
+the POS-PHY ports stay blocked until the crossing FIFOs are out of reset, and
+``tx_ptpa`` stays low until two ``line_clk`` edges after both domains are out
+of reset. A transmit frame cut by the reset is discarded, so the switch starts
+the group again with a new frame. A receive frame that the switch had begun is
+closed at the group's next selection by one word with ``rx_eop`` and
+``rx_err``, and traffic resumes at frame boundaries. After a LINE reset the
+members of a group are read again only from the first K4 packet start after
+they write again (specification, section 10.4), so a group can deliver nothing
+for up to about 17 ms (0.93 ms without writes and one 16 ms packet).
 
 4 Bring-up
 ==========
@@ -86,8 +92,11 @@ A fixed group carries traffic as soon as all its members have aligned. The
 first client frame of a group after its sink reaches SYNC may be delivered
 with ``rx_err``. The switch must keep each transmit burst to 32 words, and
 select a group only on a ``tx_ptpa`` sample taken after its previous
-selection of that group. Frames under 64 or over 1,600 bytes are dropped and
-counted.
+selection of that group. On the receive side it selects a group only after
+seeing ``rx_prpa`` high, takes words only while ``rx_val`` is high, and keeps
+``rx_enb_n`` low until the transfer ends after 16 words or at ``rx_eop``. The
+first word comes up to about 10 ``line_clk`` cycles after the selection.
+Frames under 64 or over 1,600 bytes are dropped and counted.
 
 The context SRAM (0x1000 to 0x10FF) is for diagnosis. A member's context word
 is written only while the member's sink is disabled.
@@ -127,6 +136,10 @@ length *L* is loaded in 4 *L* pad cycles. Each scan input is applied, and each
 scan output strobed, against its own group's edge, which is 10 g ns after the
 pad edge that starts a shift cycle. In capture ``scan_en`` is low, the pad
 runs at 25 MHz and all groups are clocked together.
+
+The SRAMs are disabled in both test modes, so the flops that register SRAM
+read data capture an unknown value. The pattern generator must mask them at
+unload. The scan shift simulation of the placed netlist counted 1,716 of them.
 
 6 Memory BIST
 =============

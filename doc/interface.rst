@@ -82,7 +82,8 @@ not running, ``add_data`` and ``add_v5`` are low until the next frame start.
 The switch polls a group by driving its address on ``tx_adr``. ``tx_ptpa`` in
 the cycle after edge *k* gives the status of the group whose address was
 sampled at edge *k*. ``tx_ptpa`` is low for an address of ``NUM_GROUPS`` or
-more and while either domain is in reset.
+more. A CORE or LINE reset clears it at once, and it stays low until two
+``line_clk`` edges after both domains are out of reset.
 
 The switch selects a group at the first edge at which ``tx_enb_n`` is low
 after being high, with the address on ``tx_adr`` at that edge. The word on
@@ -92,7 +93,9 @@ addresses meanwhile. It may select a group only on a ``tx_ptpa`` sample high
 that was taken after its previous selection of the group, and may then send at
 most 32 words (64 bytes). A burst may end one frame and start the next. Words
 for an address of ``NUM_GROUPS`` or more are discarded. After a reset the
-port takes words only after it has seen ``tx_enb_n`` high and then low.
+port takes words only after it has seen ``tx_enb_n`` high and then low, and
+from the start of a CORE reset a group stores no word until its next
+``tx_sop``.
 
 ``tx_sop`` marks the first word of a frame and ``tx_eop`` the last, with
 ``tx_mod`` high when only its first byte is valid. The frames that the chip
@@ -102,15 +105,26 @@ refuses are listed in the specification (section 11.3).
 -------------------
 
 The switch polls with ``rx_adr``. ``rx_prpa`` is registered and gives the
-status of the group whose address was sampled at the previous edge. The
-switch selects a group at the first edge at which ``rx_enb_n`` is low after
-being high, with the address on ``rx_adr`` at that edge. The chip drives the
-first word with ``rx_val`` high in the next cycle, and one more word after
-every following edge with ``rx_enb_n`` low. A transfer ends after 8 words or
-with ``rx_eop``, and ``rx_val`` then stays low until the next selection.
+status of the group whose address was sampled at the previous edge, with the
+same latency as ``tx_ptpa``. It is low for an address of ``NUM_GROUPS`` or more
+and while either domain is in reset. The conditions that assert it are in the
+specification (section 12.4).
+
+The switch selects a group at the first edge at which ``rx_enb_n`` is low
+after being high, with the address on ``rx_adr`` at that edge, and it selects
+only a group whose ``rx_prpa`` it has seen high since its previous selection.
+The chip then fetches up to 16 words of that group and drives each word, with
+``rx_val`` high, in the cycle after an edge with ``rx_enb_n`` low at which the
+word is ready. The first word comes up to about 10 ``line_clk`` cycles after
+the selection, and ``rx_val`` may be low between words. A transfer ends after
+16 words or with ``rx_eop``. A selection of a group with no words ready ends
+with no word. While ``rx_enb_n`` is high the transfer pauses, and a new
+selection is taken only after the transfer has ended.
+
 ``rx_err`` is high only with ``rx_eop``. A frame ends with ``rx_err`` for a
 pFCS error, filler from a failed member, an oversize frame, a full queue or a
-reset that interrupted it.
+reset that interrupted it. The word that closes a frame cut by a reset carries
+``rx_eop`` and ``rx_err`` with data 0.
 
 2.4 Requests that meet
 ----------------------
@@ -126,14 +140,22 @@ below.
      - Outcome
    * - Register access to the context SRAM against traffic
      - The access is served in slot cycle c5, between one slot's write-back
-       and the next slot's read, so traffic never loses an update, and a write
-       is a single masked slice write that the member's next slot sees. A
-       member whose sink is disabled is not tracked, so its context word is
-       stable, and software writes a context word only then. A read of a
-       tracked member returns each slice as it stood in its own c5.
-   * - LCAS command against a packet boundary in the same cycle
-     - The command is kept. A command meeting the boundary that takes the
-       previous one of its group becomes the new pending command.
+       and the next slot's read, so traffic never loses an update. A read
+       returns the raw word, and a write is a single masked slice write that
+       the member's next slot sees. A member whose sink is disabled is not
+       tracked, so its context word is stable, and software writes a context
+       word only then. A read of a tracked member returns each slice as it
+       stood in its own c5.
+   * - Alarm clear against the member's own update
+     - A clear of ``MEMBER_ALARMS`` is a masked write of zeros in c5, after
+       the slot's write-back. An alarm whose condition still holds is set
+       again by the member's next byte.
+   * - LCAS command against the decision pass
+     - A command written during the pass that follows ``add_packet_start`` is
+       held and applied when the pass ends. A second command written in the
+       same pass is rejected and sets the group's rejected bit. A command that
+       meets the boundary taking the previous one of its group is kept as the
+       new pending command.
    * - LCAS command against member failure
      - The command is checked against the state before the boundary. A
        remove of a failing member proceeds like any other. An add of a failing
@@ -142,21 +164,25 @@ below.
        MST is not used during the wait (specification, section 9.4).
    * - Two LCAS commands for one group
      - The group holds one pending command. A second command, written while
-       the first is pending, is rejected and sets the group's sticky rejected
-       bit. The pending ADD member of a group finishes before the next add is
+       the first is pending, is rejected and sets the group's rejected bit.
+       The pending ADD member of a group finishes before the next add is
        taken, and a pending remove is taken even then.
    * - Configuration write against a running member
-     - An enable write to a member whose LCAS source is not idle, or a group
-       or SQ change of a member that is still in a table, is rejected and sets
-       the group's rejected bit (section 4.7).
+     - A write to a member whose LCAS source is busy is ignored. A group or
+       SQ change is accepted only for an idle member, with both enables off
+       and in no table. Otherwise the enables are still written, and group and
+       SQ are kept. Either refusal sets the group's rejected bit (section
+       4.7).
    * - ``rst_n`` or a soft reset against a POS-PHY transfer
      - No port accepts a transfer while the logic behind it is in reset.
-       ``tx_ptpa`` and ``rx_prpa`` are low. The open transmit frame of every
-       group is discarded and counted as aborted, and the port takes words
-       again only after ``tx_enb_n`` high then low. A reset of the CORE closes
-       every receive frame open at the switch with one word carrying
-       ``rx_eop`` and ``rx_err``. After a LINE reset the CORE drops the rest
-       of each open receive frame and resumes at a frame start.
+       ``tx_ptpa`` and ``rx_prpa`` are low, and ``tx_ptpa`` stays low until
+       two ``line_clk`` edges after both domains are out of reset. The open
+       transmit frame of every group is discarded and counted as aborted, and
+       the port takes words again only after ``tx_enb_n`` high then low. A
+       receive frame open at the switch is closed at the group's next
+       selection by one word carrying ``rx_eop`` and ``rx_err``. After a LINE
+       reset the rest of the cut frame is dropped and the group resumes at a
+       frame start.
    * - ``rst_n`` or a CORE reset against an SPI frame
      - An access that overlaps the reset is lost, and a read in that window
        returns 0. The next frame that starts after the reset ends is executed
@@ -311,7 +337,8 @@ Address  Name                  Bits   Access  Reset   Function
 --------------------------
 
 Each group *g* has the source registers below at 0x0100 + 16 *g* + offset.
-Addresses of groups at or above ``NUM_GROUPS`` read 0.
+Addresses of groups at or above ``NUM_GROUPS`` read 0. An access is answered
+within 10 ``core_clk`` cycles, and ``FREE_BYTES`` is current at the answer.
 
 ======  ===================  =====  ======  ======  ============================================
 Offset  Name                 Bits   Access  Reset   Function
@@ -337,7 +364,8 @@ The reset value of ``FREE_BYTES`` is the share, 2,048 at eight groups.
 ------------------------
 
 Each group *g* has the sink registers below at 0x0200 + 16 *g* + offset. The
-counters step as the specification lists (section 11.5).
+counters step as the specification lists (section 11.5). An access is answered
+within 3 ``core_clk`` cycles.
 
 ======  ===============  =====  ======  ======  ============================================
 Offset  Name             Bits   Access  Reset   Function
@@ -353,25 +381,28 @@ Offset  Name             Bits   Access  Reset   Function
                                                 type
 5       ``OVERSIZE``     15:0   RO      0       frames over 1,600 bytes
 6       ``OVERFLOWS``    15:0   RO      0       frames ended or dropped on a full queue
-7       ``IDLE_FRAMES``  15:0   RO      0       idle frames received in SYNC
+7       reserved         15:0   RO      0       reads 0
 ======  ===============  =====  ======  ======  ============================================
 
 4.7 LCAS registers
 ------------------
 
-Each member *m* has the registers below at 0x0400 + 8 *m* + offset.
+Each member *m* (0 to 62) has the registers below at 0x0400 + 8 *m* + offset.
+Offsets 4 to 7 read 0. A member register is answered within 3 to 4
+``core_clk`` cycles. The state codes follow the tables after it.
 
 ======  ==================  ======  ======  ======  ============================================
 Offset  Name                Bits    Access  Reset   Function
 ======  ==================  ======  ======  ======  ============================================
 0       ``MEMBER_CONFIG``   2:0     RW      0       group
-0       ``MEMBER_CONFIG``   8:3     RW      0       SQ sent in a fixed group
+0       ``MEMBER_CONFIG``   8:3     RW      0       SQ: the fixed SQ in a fixed group, the
+                                                    assigned SQ in an LCAS group
 0       ``MEMBER_CONFIG``   9       RW      0       source enable
 0       ``MEMBER_CONFIG``   10      RW      0       sink enable
-1       ``MEMBER_STATUS``   2:0     RO      0       source state code, 0 unprovisioned
+1       ``MEMBER_STATUS``   2:0     RO      0       source state code
 1       ``MEMBER_STATUS``   3       RO      0       MST OK received for the member
 1       ``MEMBER_STATUS``   4       RO      0       the member carries payload at the source
-1       ``MEMBER_STATUS``   7:5     RO      0       CTRL code applied by the sink
+1       ``MEMBER_STATUS``   7:5     RO      0       sink state code
 1       ``MEMBER_STATUS``   8       RO      0       read by the sink
 1       ``MEMBER_STATUS``   9       RO      0       waited for by the sink (``sink_wait``)
 1       ``MEMBER_STATUS``   10      RO      1       signal fail
@@ -383,15 +414,44 @@ Offset  Name                Bits    Access  Reset   Function
 3       ``MEMBER_SINK_SQ``  5:0     RO      0       SQ applied by the sink
 ======  ==================  ======  ======  ======  ============================================
 
-A command write with both or neither of bits 0 and 1 set is ignored. The
-enable bits of ``MEMBER_CONFIG`` are written only while the member's LCAS
-source is idle. The group and SQ fields are written only for a member that is
-out of every table: both enables 0, source unprovisioned, no payload, and
-neither read nor waited for by the sink. A write that would change them
-otherwise, an enable write to a busy member and a rejected command set the
-group's rejected bit, and the rest of the write is ignored.
+The source state codes are listed below.
 
-Each group *g* has the registers below at 0x0780 + 8 *g* + offset.
+====  ===========  ====================================================
+Code  State        Meaning
+====  ===========  ====================================================
+0     unprov       source disabled, or a fixed group disabled
+1     IDLE         source enabled in an LCAS group, not in the sequence
+2     ADD          being added
+3     NORM         carries payload
+4     EOS          carries payload, highest SQ of the sequence
+5     DNU          in the sequence, no payload
+6     REMOVE       leaving, IDLE at the next decision
+7     FIXED        source enabled in an enabled fixed group
+====  ===========  ====================================================
+
+The sink state codes give the CTRL applied by the sink and are listed below.
+
+====  =========================
+Code  Applied CTRL
+====  =========================
+0     IDLE
+1     ADD
+2     NORM
+3     EOS
+4     DNU
+5     FIXED
+====  =========================
+
+A command write with both or neither of bits 0 and 1 set is ignored. A write
+to ``MEMBER_CONFIG`` is ignored while the member's LCAS source is busy (ADD,
+NORM, EOS or DNU in an LCAS group, or REMOVE). The group and SQ fields change
+only for a member that is idle: both enables 0, source code 0, no payload,
+and neither read nor waited for by the sink. Both conditions are taken before
+the write, so one write can set group, SQ and both enables of an idle member.
+A refused write and a rejected command set the group's rejected bit.
+
+Each group *g* has the registers below at 0x0780 + 8 *g* + offset. Offsets 3
+to 7 read 0. A group register is answered in 1 ``core_clk`` cycle.
 
 ======  =================  ======  ======  ======  ============================================
 Offset  Name               Bits    Access  Reset   Function
@@ -407,17 +467,22 @@ Offset  Name               Bits    Access  Reset   Function
 1       ``GROUP_STATUS``   4       W1C     0       RS-Ack timeout
 1       ``GROUP_STATUS``   5       W1C     0       command or configuration write rejected
 1       ``GROUP_STATUS``   6       RO      0       command pending
-1       ``GROUP_STATUS``   7       W1C     0       unexpected CTRL received on a member
+1       ``GROUP_STATUS``   7       W1C     0       unexpected CTRL received on a member of
+                                                   the group
 2       ``GROUP_COUNTS``   6:0     RO      0       members carrying payload at the source
 2       ``GROUP_COUNTS``   14:8    RO      0       members read by the sink
 ======  =================  ======  ======  ======  ============================================
 
+Member 63 and groups at or above ``NUM_GROUPS`` are not answered, so their
+addresses read 0xDEAD.
+
 4.8 Member receive registers
 ----------------------------
 
-Each member *m* has the registers below at 0x0800 + 16 *m* + offset. The
-alarms are defined in the specification (section 8.4). A sticky alarm bit
-stays set while its condition holds.
+Each member *m* has the registers below at 0x0800 + 16 *m* + offset. They are
+read from the member's context word in slot cycle c5 and answered within about
+10 ``core_clk`` cycles. Offsets 2 to 15, and every offset of member 63, read
+0. The states are defined in the specification (section 8.4).
 
 ======  ===================  =====  ======  ======  ============================================
 Offset  Name                 Bits   Access  Reset   Function
@@ -428,15 +493,18 @@ Offset  Name                 Bits   Access  Reset   Function
 0       ``MEMBER_RX_STATE``  3      RO      0       CRC-3 failure
 0       ``MEMBER_RX_STATE``  4      RO      1       signal fail, the OR of bits 0 to 3, and 1
                                                     while the member's sink is disabled
-1       ``MEMBER_ALARMS``    3:0    W1C     0       sticky copies of bits 3:0 of
-                                                    ``MEMBER_RX_STATE``
+1       ``MEMBER_ALARMS``    0      W1C     0       loss of V5 seen
+1       ``MEMBER_ALARMS``    1      W1C     0       loss of multiframe seen
+1       ``MEMBER_ALARMS``    2      W1C     0       signal label mismatch seen
+1       ``MEMBER_ALARMS``    3      W1C     0       CRC-3 error seen (one bad packet)
 1       ``MEMBER_ALARMS``    4      W1C     0       BIP-2 block error seen
-1       ``MEMBER_ALARMS``    5      W1C     0       CRC-3 error seen
 ======  ===================  =====  ======  ======  ============================================
 
-The reset value of ``MEMBER_RX_STATE`` is 0x13. Because loss of V5 and loss
-of multiframe hold after reset, ``MEMBER_ALARMS`` reads 0x03 from the first
-cycle after reset until software clears it with the member aligned.
+A member that is not tracked (sink disabled, or no byte since its sink was
+enabled) reads 0x13 in ``MEMBER_RX_STATE`` and 0 in ``MEMBER_ALARMS``. A
+tracked member sets each alarm at every byte at which its condition holds, so
+its first byte sets bits 0 and 1, and a clear takes effect only once the
+condition is gone (section 2.4).
 
 4.9 Context SRAM
 ----------------
@@ -444,6 +512,8 @@ cycle after reset until software clears it with the member aligned.
 Context word *m* (member *m*, 0 to 62) is reached as four slices at
 0x1000 + 4 *m* + *k*, where slice *k* holds bits 16 *k* + 15 to 16 *k*. The
 slices are RW, are served in slot cycle c5 and are answered within about 10
-``core_clk`` cycles. Their contents are undefined after reset and are the
-K4 unit's own member state. Software writes them only while the member's sink
-is disabled (specification, section 7.2).
+``core_clk`` cycles. A read returns the raw word, whose fields are listed in
+the specification (section 7.2), and a write is a plain masked write of one
+slice. A word that has not been written since reset reads as the SRAM's own
+contents. Software writes a context word only while the member's sink is
+disabled (section 2.4).

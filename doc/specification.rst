@@ -28,7 +28,8 @@ Groups                             8 (``NUM_GROUPS``, legal 4 to 8)
 Client frames                      64 to 1,600 bytes
 Differential delay                 at least 1.5 ms within a group
 CORE clock                         118 MHz (8.474 ns)
-Placed cells                       about 32,000 (estimate)
+Cells                              about 32,000 planned, 65,732 after
+                                   synthesis (syn02, section 14.1)
 SRAM macros                        14
 Pads                               100 (80 signal)
 Core                               L-shaped, 52% utilization
@@ -231,9 +232,9 @@ What each domain does while the other is in reset is listed below.
 Reset           CORE meanwhile                        LINE meanwhile
 ==============  ====================================  ====================================
 CORE alone      in reset, every register including    ``tx_ptpa`` and ``rx_prpa`` low,
-                configuration returns to its reset    open receive frames closed,
-                value                                 drop bytes discarded, ``add_data``
-                                                      and ``add_v5`` driven low
+                configuration returns to its reset    open receive frames marked for a
+                value                                 closing word, drop bytes discarded,
+                                                      ``add_data`` and ``add_v5`` low
 LINE alone      keeps its state and configuration,    in reset, outputs low
                 stops popping the drop FIFO and
                 pushing the add FIFO, blocks both
@@ -245,19 +246,32 @@ the first ``add_c1j1`` after both halves of the add FIFO are out of reset
 (section 6.3), and the K4 unit hunts every member again. An SPI access that
 overlaps a CORE reset is lost (interface description, section 2.4).
 
+After a reset of the drop FIFO (``rst_n``, CORE or LINE), the K4 unit makes no
+deskew write and no packet for the next 16,384 drop bytes (about 0.93 ms), so
+that every member has passed a V5 before its bytes are placed. Each member
+then restarts in the deskew as section 10.4 describes, so a group is read
+again only from the first packet start after its members write again, up to
+about 17 ms after the reset (0.93 ms plus one 16 ms packet).
+
 After any reset that interrupts a frame, the data path recovers at frame
 boundaries, never in the middle of a frame:
 
-* The GFP source discards the open transmit frame of every group and counts it
-  as aborted. The transmit port takes words again only after it has seen
-  ``tx_enb_n`` high and then low, and a group stores nothing until its next
-  ``tx_sop``.
-* A reset of the CORE closes every receive frame left open at the switch with
-  one word that carries ``rx_eop`` and ``rx_err``, and empties the LINE-side
-  prefetch. While the receive crossing is in reset, the CORE drops the rest of
-  each open frame and resumes at the next frame start. No shortened frame
-  leaves the chip without ``rx_err``.
-* A GFP sink whose stream was broken returns to HUNT.
+* A CORE or LINE reset clears ``tx_ptpa`` asynchronously, and it stays low
+  until two ``line_clk`` edges after both domains are out of reset. The GFP
+  source discards the open transmit frame of every group and counts it as
+  aborted. The transmit port takes words again only after it has seen
+  ``tx_enb_n`` high and then low, and from the start of a CORE reset no word
+  is stored until the group's next ``tx_sop``.
+* After a CORE reset, the LINE side remembers every group whose receive frame
+  was open at the switch. The next selection of such a group gets one closing
+  word with ``rx_eop`` and ``rx_err`` set and data 0.
+* After a LINE reset alone, the CORE remembers every group whose frame was
+  open at the switch, sends the same closing word at that group's next
+  selection, and then drops the group's words up to the next frame start. The
+  rest of the cut frame is dropped between transfers, and the next frame start
+  is held back for the group's next selection.
+* A frame that lost drop bytes in the reset is delivered with ``rx_err`` or not
+  at all. No shortened frame leaves the chip without ``rx_err``.
 
 4.3 Crossing FIFO reset
 -----------------------
@@ -311,6 +325,14 @@ Scan signal         Pad                      Note
 Chains 2g and 2g+1 belong to shift group *g*, and the chains are balanced
 within 10% in length. The SRAM enables are forced off in both test modes.
 Memory BIST runs in func mode (section 13).
+
+Because the macros are disabled, the registers that take SRAM read data at the
+macro pins capture an unknown value in capture mode. The scan shift
+simulation on the placed netlist counted 1,716 such flops, and every pattern
+must mask them at unload. The scan stage of the flow adds the AND gate of
+scan enable into the group gates and the mux in front of each ``rx_data[7:0]``
+pad, because synthesis removes the RTL's own copies, and it leaves the phase
+counter flops out of the chains.
 
 6 Line interface
 ================
@@ -390,9 +412,12 @@ index, so a round is a V-byte round, a path overhead round or a payload round.
 A 500 us multiframe has 144 rounds: 4 V-byte, 4 path overhead and 136 payload
 rounds.
 
-The add K4 packet is paced by ``add_packet_start``, a pulse that comes with the
-``win_swap`` opening the last payload round of each add packet. The first
-packet after a CORE reset carries MFI 0.
+The add K4 packet is paced by ``add_packet_start``. It pulses with the
+``win_swap`` that opens the 34th and last payload round of TU frame 0, once the
+K4 byte of frame 31 of the packet has been sent, so no K4 byte of the old packet
+follows it, and ``add_mfi`` steps with it. The first pulse comes at the end of
+the first TU frame 0 after a CORE reset and starts MFI 0. The MST bits of each
+group for the new packet are latched once, one cycle after the pulse.
 
 7 Core slot
 ===========
@@ -427,15 +452,45 @@ of its c2, and the member's position counts as written from c3 (section 10.4).
 
 The register bus reaches the context SRAM only in c5, between the write-back
 of one slot and the read of the next. A 64-bit context word is reached as four
-16-bit slices (address 0x1000 + 4 *m* + *k*), and each write is a single
-masked slice write. A slice written by the register bus is seen by the
-member's next slot, and the access is answered within about 10 ``core_clk``
-cycles.
+16-bit slices (address 0x1000 + 4 *m* + *k*). A read returns the raw word, and
+a write is a single masked slice write. A slice written by the register bus is
+seen by the member's next slot, and the access is answered within about 10
+``core_clk`` cycles. The member status and alarm registers (interface
+description, section 4.8) are read from the same word in c5, with the same
+latency, and an alarm clear is a masked write of zeros to the alarm bits.
 
-A member whose sink is disabled is not tracked. Its context word is left
-untouched, it makes no deskew write and no packets, and its signal fail reads
-1. Because the four slices of a word are separate accesses, software writes a
-context word only while its member's sink is disabled.
+The fields of a context word are listed below, most significant first.
+
+=======  ==============  ====================================================
+Bits     Field           Content
+=======  ==============  ====================================================
+63:59    alarms          sticky alarms, bit 59 + *i* is bit *i* of
+                         ``MEMBER_ALARMS``
+58       crc_fail        CRC-3 failure
+57       crc_prev        last packet had a CRC-3 error
+56       slm             signal label mismatch
+55       slm_prev        last label was not 101
+54       mfi_valid       a good packet has set the MFI
+53:49    mfi             deskew MFI
+48:18    history         last 31 bit 2 values
+17       mfas_prev       last multiframe had an MFAS mismatch
+16:12    frame           VC-12 multiframe within the packet, or the hunt
+                         count while not aligned
+11       aligned         K4 multiframe found
+10       missed          one expected V5 was missing
+9:8      bip             BIP-2 of the current multiframe
+7:0      index           byte index in the VC-12 multiframe, 0xFF when V5 is
+                         lost
+=======  ==============  ====================================================
+
+A member is tracked from its first byte with its sink enabled. A member whose
+sink is disabled is not tracked: its context word is not written back, it makes
+no deskew write and no packet, and its signal fail reads 1 from the cycle after
+the enable drops. When the sink is enabled again the member starts afresh from
+loss of V5 at its next byte. A context word that has not been written since
+reset reads as the SRAM's own contents. Because the four slices of a word are
+separate accesses, software writes a context word only while its member's sink
+is disabled.
 
 7.3 Add slot
 ------------
@@ -554,21 +609,26 @@ is the VC-12 multiframe within the packet and *q* the payload index, so it
 runs from 0 to 4,351. With the MFI it gives the member's position in the
 512 ms multiframe.
 
-The member alarms are listed below. ``member_signal_fail`` is the OR of the
-first four.
+The member states are listed below. ``member_signal_fail`` is the OR of the
+four, and is also 1 while the member's sink is disabled.
 
 =======================  ================================================
-Alarm                    Condition
+State                    Condition
 =======================  ================================================
 loss of V5               two expected V5 positions in a row without
                          ``drop_v5``
 loss of multiframe       no MFAS alignment
 signal label mismatch    two labels in a row other than 101
 CRC-3 failure            two bad CRC-3 packets in a row
-BIP-2 errors             counted only
 =======================  ================================================
 
-After reset, loss of V5 and loss of multiframe are raised for every member.
+Each member also keeps five sticky alarms in its context word. Every byte of
+the member sets the alarms of loss of V5, loss of multiframe and signal label
+mismatch while these hold. A single bad CRC-3 packet sets the CRC-3 alarm, and
+a BIP-2 block error the BIP-2 alarm. Software clears them (interface
+description, section 4.8). A member that is not
+tracked reports loss of V5, loss of multiframe and signal fail, and no alarm.
+BIP-2 and CRC-3 errors of one member chosen by software are also counted.
 
 9 Virtual concatenation and LCAS
 ================================
@@ -596,13 +656,28 @@ The CTRL that a member sends in packet *k* describes its payload in packet
 *k* + 1. Both sides therefore change the member order only at a packet
 boundary.
 
-The source decides at ``add_packet_start``. Its overhead tables (``tx_*``) and
-its payload tables (``src_*``) change together within 12 ``core_clk`` cycles
-after the pulse, and ``src_*`` take the ``tx_*`` published at the previous
-packet, so the payload follows the packet that announced it one packet later.
+The source decides at ``add_packet_start``, and its tables change in two
+steps. The payload tables (``src_*``, ``src_count``), ``tx_rs_ack`` and
+``tx_gid`` change in the cycle after the pulse, and ``src_*`` take the
+``tx_*`` published at the previous packet, so the payload follows the packet
+that announced it one packet later. ``tx_ctrl``, ``tx_sq``, ``tx_provisioned``
+and ``tx_mst`` change during a pass over the 63 members that ends about 80
+cycles after the pulse. The K4 unit uses them only at V5 and K4 bytes, and the
+next of these comes at least one round (378 cycles) later. ``tx_mst`` carries
+each group's 8 MST bits of the current packet (add MFI mod 8), repeated in all
+8 octets, and RS-Ack and MST change only between packets.
+
 The sink applies the packets received in packet *k* when the group's reader
-reaches the first byte of packet *k* + 1 (``rd_boundary``), and its tables
-(``sink_*``) change 4 ``core_clk`` cycles later.
+reaches the first byte of packet *k* + 1 (``rd_boundary``). Its tables
+(``sink_*``) change 2 ``core_clk`` cycles later and ``sink_count`` 3 cycles
+later. A received packet is matched to the boundary by its MFI mod 4.
+``sink_wait`` is refreshed by the member scan and is at most about 64 cycles
+old.
+
+The controller reaches its member state through one access port, one member per
+cycle, written back in the next cycle. A received packet goes first, then a
+register access, then a held command, and the free-running member scan takes
+the remaining cycles.
 
 9.4 Source
 ----------
@@ -648,13 +723,20 @@ was acknowledged:
 Commands are written to the member's command register (interface
 description, section 4.7). A group holds one pending command and one ADD
 member at a time. A command is checked against the state before the boundary
-and is rejected, with a sticky group bit, when the group is not in LCAS mode,
-another command is pending, or the member is in the wrong state (an add needs
-an IDLE member with its source enabled, a remove a member in ADD, NORM or
-DNU). A command written in the cycle in which the boundary takes the previous
-one is kept. Configuration writes to a member that is still in use are
-rejected in the same way (interface description, section 4.7). After reset
-every member is IDLE, RS-Ack is 0 and nothing is pending.
+and is rejected, with the group's sticky rejected bit, when the group is not in
+LCAS mode, another command is pending, or the member is in the wrong state (an
+add needs an unprovisioned or IDLE member with its source enabled, a remove a
+member in ADD, NORM, EOS or DNU). A command written during the pass that
+follows ``add_packet_start`` is held and applied when the pass ends, and a
+second command written in the same pass is rejected. A command that meets the
+boundary taking the previous one of its group is kept.
+
+Group and SQ writes are accepted only for a member that is idle, with both
+enables off and in no table, and enable writes only while the member's LCAS
+source is not busy. Other writes are rejected in the same way (interface
+description, section 4.7). Each member has one SQ register, which holds the
+fixed SQ in a fixed group and the assigned SQ in an LCAS group. After reset
+every member is unprovisioned, RS-Ack is 0 and nothing is pending.
 
 9.5 Sink
 --------
@@ -691,16 +773,16 @@ The rules below were found by the Murphi model of the control packets
 The MST of SQ *s* of a group is OK when exactly one member claims it. A member
 claims its SQ when its sink is enabled in an LCAS group, it is not in signal
 fail or delay fail, its last change was applied, and its applied CTRL is not
-IDLE. Two claimants of one SQ give FAIL. ``tx_mst`` is refreshed by a scan
-that takes one group and SQ per cycle, so every bit is at most 512 cycles old.
-A sequence CTRL from a member held as idle, or a CTRL that is not defined,
-sets the member's sticky unexpected bit.
+IDLE. Two claimants of one SQ give FAIL. ``tx_mst`` is computed in the pass
+that follows ``add_packet_start`` (section 9.3). A sequence CTRL from a member
+held as idle, or a CTRL that is not defined, sets the sticky unexpected-CTRL
+bit of the member's group.
 
 A member that is being added and arrives later than its group must not
 corrupt the group. Its delay is checked to fit (section 10.3) before its MST
 is reported OK, and it is waited for from its first ADD packet, so the
-group's read position waits for it at the boundary at which it joins. A member
-that does not fit is never waited for.
+group's read position waits for it at the boundary at which it joins
+(section 10.4). A member that does not fit is never waited for.
 
 The MST of SQ *s* is sent only in packets whose MFI mod 8 equals *s* div 8, so
 a full MST report takes 8 packets (128 ms).
@@ -748,11 +830,21 @@ reports MST = FAIL and is read as filler while it is in the read order.
 
 Each group has a read position. Once per round of 63 slots (378 ``core_clk``
 cycles) the reader takes, for every group, the smallest written position over
-its waited members (``sink_wait``), one member per slot, never by a 63-input
-reduction in one cycle. The scheduler picks a group whose read position is
-complete, takes the next member in SQ order, and reads its byte. After reset,
-or while a group has no live member, the group starts at the next packet start
-of the first member that writes.
+the members that it waits for, one member per slot, never by a 63-input
+reduction in one cycle. It waits for every member in ``sink_wait`` or
+``sink_active`` and reads only those in ``sink_active``. A member that is
+waited for but not yet read is held to the 440-byte rule against the most
+advanced live member (section 10.3), so a member that joins later than its
+group holds the group's read position until it has written it. The scheduler
+picks a group whose read position is complete, takes the next member in SQ
+order, and reads its byte. After reset, or while a group has no live member,
+the group starts at the next packet start of the first member that writes.
+
+A member restarts after its first write following a reset, and after any
+jump in its write positions. From then until its group's read position reaches
+the first packet start at or after that write, the member is neither read
+(it gives filler) nor waited for, and it reports delay fail, so its MST is
+FAIL.
 
 The timing of one member byte through the banks is listed below.
 
@@ -856,8 +948,9 @@ The group streams reach the add side through a double-buffered member window,
 which holds one byte per member for a payload round. The GFP source fills one
 half in SQ order while the K4 unit reads the other in column order, and
 ``win_swap`` exchanges them one cycle before the first ``win_rd_en`` of every
-payload round. A read in the ``win_swap`` cycle already sees the new half, and
-``win_rd_byte`` is valid in the cycle after ``win_rd_en``. The fill starts 16
+payload round. A read in the ``win_swap`` cycle still returns the previous
+round's byte, and the K4 unit never reads in that cycle. ``win_rd_byte`` is
+valid in the cycle after ``win_rd_en``. The fill starts 16
 ``core_clk`` cycles after ``win_swap``, using the source tables of that
 moment. A member without payload reads 0.
 
@@ -879,7 +972,7 @@ steps.
 Received frame                  Outcome                                     Counter
 ==============================  ==========================================  ===============
 cHEC error                      HUNT                                        HEC_ERRORS
-idle frame                      discarded                                   IDLE_FRAMES
+idle frame                      discarded                                   none
 payload area under 9 bytes      discarded (PLI 1 to 8)                      DROPPED
 tHEC error                      discarded                                   DROPPED
 type other than 0x1001          discarded                                   DROPPED
@@ -925,7 +1018,7 @@ Both POS-PHY buses are Level 2, 16 bits wide, in the LINE domain, with one
 port per group (ports 0 to ``NUM_GROUPS`` - 1). ``tx_data[15:8]`` and
 ``rx_data[15:8]`` carry the first byte of a word. ``*_mod`` is high on a last
 word whose second byte is not valid. A transmit burst is at most 32 words (64
-bytes) and a receive burst at most 8 words (16 bytes). Polling and selection
+bytes) and a receive burst at most 16 words (32 bytes). Polling and selection
 are in the interface description (section 2).
 
 12.2 Source share and largest frame
@@ -948,18 +1041,21 @@ with 22 words to spare.
 ------------
 
 ``tx_ptpa`` for a group is asserted when its used words are at most its share
-less 32 words (256 bytes). It is low while either domain is in reset and for
-addresses of ``NUM_GROUPS`` or more.
+less 32 words (256 bytes). It is low for addresses of ``NUM_GROUPS`` or more,
+and after a reset as section 4.2 describes. The GFP source refreshes the
+condition of each group every 8 ``core_clk`` cycles.
 
 A burst may run from the end of one frame into the next, and the bus has no
 ``tx_stpa``, so a threshold taken from the open frame's remaining length could
 let the next frame overflow the share. The threshold is a full burst plus the
 words in flight. The switch may select a port only on a ``tx_ptpa`` sample
 taken after its previous selection of that port. The words that such a sample
-has not seen are therefore at most the previous burst, the new burst and the
-words in the pad registers, the crossing FIFO and the writer, 76 POS-PHY words
-(152 bytes, 19 buffer words) in all. The other 13 of the 32 words hold the
-header, pFCS and padding of the frames that those words open and close.
+has not seen are therefore at most the previous burst, the new burst, the words
+in the pad registers, the crossing FIFO and the writer, and up to 2 words that
+arrive while the condition waits for its refresh, 78 POS-PHY words (156 bytes,
+20 buffer words) in all. These words touch at most four frames, whose header
+words, pFCS and padding take at most 10 buffer words, and 20 + 10 is within the
+32.
 
 Because a complete frame is always read out and its space freed, the free
 share of a group returns to the whole share when the switch stops, so the rule
@@ -969,15 +1065,24 @@ frames only when the switch has nothing for it.
 12.4 rx_prpa
 ------------
 
-The LINE side keeps a prefetch of 8 words (one burst) for each group, fed
-from the group's queue through the receive crossing. A group may send into the
-crossing while its words in the crossing and in its prefetch stay within one
-burst, so the prefetch never overflows. ``rx_prpa`` for the polled group is
-asserted when its prefetch holds a full burst, holds an end of frame, or holds
-a closing word after a reset.
+The receive side fetches on selection and keeps no words for a group before
+it is selected. When the switch selects a group, the CORE reads up to one burst
+of 16 words from the group's queue into one 8-word crossing FIFO that all
+groups share, and the LINE side drives each word as it arrives, with
+``rx_val`` high. The first word comes up to about 10 ``line_clk`` cycles after
+the selection. A transfer ends after 16 words or with ``rx_eop``.
 
-A queue of 32 words less the 8 words in flight leaves 24, more than the burst
-of 8, so a long frame always fills the prefetch and raises ``rx_prpa``.
+``rx_prpa`` for the polled group is asserted when any of the following holds:
+
+* its queue holds at least 16 words or an end of frame, and the group is not
+  dropping the rest of a frame,
+* a closing word is pending for it after a reset (section 4.2),
+* a frame start held back after a LINE reset is ready.
+
+A queue has 32 words, and its last free word is kept for a closing word, so 31
+hold data. A long frame therefore always reaches 16 words and raises
+``rx_prpa``, and because no word leaves the queue before the selection, the
+burst needs no allowance for words in flight.
 
 13 Memories
 ===========
@@ -1017,20 +1122,40 @@ and takes every macro, so traffic during BIST is lost.
 The core is an L whose northeast third of each side is empty, with no cells,
 rows, signal wires or grid, for the jitter attenuator of the next revision.
 Its area follows from a utilization of 52%, counted as standard cells and
-macros over the L's area. The derivation is listed below.
+macros over the L's area. The macro sizes are listed below.
 
-===============================  =====================================
-Quantity                         Value
-===============================  =====================================
-512x64 macro                     784.48 x 191.34 um, 0.150 mm2, 12 off
-64x64 macro                      784.48 x 64.36 um, 0.050 mm2
-256x32 macro                     416.64 x 118.78 um, 0.049 mm2
-macros                           1.90 mm2
-standard cells (estimate)        0.85 mm2 for 32,000 cells
-L area at 52%                    2.75 / 0.52 = 5.29 mm2
-bounding square                  sqrt(5.29 x 9/8) = 2.44 mm
-notch                            0.81 x 0.81 mm
-===============================  =====================================
+=============  ==================================  =====  =========
+Macro          Size                                Count  Area
+=============  ==================================  =====  =========
+512x64         784.48 x 191.34 um, 0.150 mm2       12     1.80 mm2
+64x64          784.48 x 64.36 um, 0.050 mm2        1      0.05 mm2
+256x32         416.64 x 118.78 um, 0.049 mm2       1      0.05 mm2
+all                                                14     1.90 mm2
+=============  ==================================  =====  =========
+
+The plan estimated 32,000 cells. Synthesis of the whole chip (run syn02, eight
+groups) gives 65,732 instances, which are 65,618 standard cells, 100 pads and
+14 macros, and misses the plan by a factor of about two. The core is therefore
+derived from the measured area, as the floorplan stage of the flow does. The
+synthesized area of 4.636 mm2 holds 1.440 mm2 of pads (80 x 180 um each) and
+1.901 mm2 of macros, which leaves 1.295 mm2 of standard cells. The scan stage
+replaces plain flops by scan flops, which adds 0.250 mm2. The derivation is
+listed below for the plan and for syn02.
+
+===============================  ========================  ========================
+Quantity                         Plan                      syn02
+===============================  ========================  ========================
+standard cells                   32,000                    65,618
+cell area with scan flops        0.85 mm2                  1.295 + 0.250 = 1.545 mm2
+cells and macros                 2.75 mm2                  3.446 mm2
+L area at 52%                    5.29 mm2                  6.626 mm2
+bounding square                  sqrt(5.29 x 9/8)          sqrt(6.626 x 9/8)
+                                 = 2.44 mm                 = 2.730 mm
+notch                            0.81 x 0.81 mm            0.91 x 0.91 mm
+===============================  ========================  ========================
+
+A bounding square of side *a* less a notch of *a*/3 keeps 8/9 of the square,
+which gives the factor 9/8.
 
 14.2 Die
 --------
@@ -1041,24 +1166,22 @@ two I/O supply pads, which is 34 slots of 80 um. With 70 um of seal ring,
 70 um of bond pad and 180 um of pad depth at each end, the ring alone gives a
 side of 2 x (70 + 70 + 180) + 34 x 80 = 3,360 um. The ring is 320 um deep,
 and the core keeps at least 60 um from it, so a core wider than
-3,360 - 2 x 380 = 2,600 um sets the die instead. A larger die spreads the same
-34 slots at a wider pitch, with fillers between them. The core-facing part of
-the east side holds its 20 transmit pads and two I/O supply pads.
+3,360 - 2 x 380 = 2,600 um sets the die instead. Such a die is rounded up to
+20 um and spreads the same 34 slots at a wider pitch, with fillers between
+them. The core-facing part of the east side holds its 20 transmit pads and two
+I/O supply pads.
 
-The flow computes the core and the die from the synthesized cell area and the
-macro area. The first synthesis of the whole core is well above the estimate
-of section 14.1, as listed below (floorplan stage on that netlist).
+The die for the plan and for syn02 is listed below.
 
-===============================  ==================  ==================
-Quantity                         Estimate            First synthesis
-===============================  ==================  ==================
-standard cells                   32,000              139,648
-cell area, with scan flops       0.85 mm2            2.53 mm2
-L area at 52%                    5.29 mm2            8.52 mm2
-core bounding square             2.44 mm             3.10 mm
-die                              3.36 mm             3.86 mm
-pad pitch                        80 um               94 um
-===============================  ==================  ==================
+===============================  ==================  ==========================
+Quantity                         Plan                syn02
+===============================  ==================  ==========================
+core side                        2,440 um            2,730 um
+core with clearance              3,200 um            2,730 + 760 = 3,490 um
+die                              3,360 um (ring)     3,500 um (core)
+pad pitch                        80 um               (3,500 - 640) / 34 = 84 um
+gap between pads                 0                   4 um, for fillers
+===============================  ==================  ==========================
 
 14.3 Macro placement
 --------------------
@@ -1100,8 +1223,10 @@ Static IR drop must stay within 2% per rail at 1.25 times the full-load power
 and at 1.25 times the scan-shift power with random fill. Static drop scales
 with current, so the limit at the workload's own power is 2% / 1.25 = 1.6%,
 or 19.2 mV at 1.2 V. A first estimate of core power is 30 to 60 mW, or 25 to
-50 mA, which is 5 to 10 mA for each of the five VDD pads. The chip is one
-level, so the whole budget belongs to it.
+50 mA, which is 5 to 10 mA for each of the five VDD pads. That estimate was
+made for the planned 32,000 cells, and no power analysis has run on a
+synthesized netlist yet. The chip is one level, so the whole budget belongs to
+it.
 
 16 Timing budgets
 =================
@@ -1192,27 +1317,35 @@ cases of the lcas run.
 
 The self-checking testbench drives ``vcat_chip`` with a far end that loops the
 add bus into the drop bus with a per-member delay, a POS-PHY switch model on
-both sides and an SPI master. Its runs are listed below.
+both sides and an SPI master. Its four runs are listed below.
 
 ============  ====================================================================
 Run           Content
 ============  ====================================================================
-workload      all 63 members in 8 fixed groups, saturating load, differential
-              delay up to 1.5 ms, prints ``payload_fill_pct``, the power window
-              and the time to the first accepted packet
-lcas          far-end add and remove within a few packets, hitless, including a
-              member added with more delay than its group, and one case for each
-              rule of sections 9.4 and 9.5 that the Murphi models found
-resets        each domain alone and all together, in mid-traffic, at the
-              minimum length, an access in the first cycle after each reset, from
-              a random start state and in each cycle of a crossing transfer
-errors        CRC-3, cHEC, tHEC, pFCS, oversize and undersize frames, member
-              failure in mid-traffic, a full sink queue and a group held off for
-              over 0.4 ms
-spi           register access, the first access after each reset, context SRAM
-              access against traffic
-bist          memory BIST passes, and a reset during BIST followed by a full
-              pass
+spi           first access in the first cycle after ``rst_n``, global registers,
+              an unanswered address, member and group configuration, context
+              words of members whose sink is disabled while the next members
+              are tracked, a frame cut short, and an access right after each
+              soft reset
+bist          a full BIST pass, then a reset in mid-BIST followed by a full pass
+workload      eight fixed groups of 15, 11, 9, 8, 7, 6, 4 and 3 members over all
+              63 members, SQ in reverse member order, delays spread over 420
+              bytes, longest frames on one group and short ones on another,
+              saturating load, and one negative and one positive TU-12
+              justification in a 2 ms window. It prints ``payload_fill_pct`` and
+              the time to the first delivered frame, and checks V5, BIP-2, REI
+              and the GFP stream on the add bus, the group counts, that no
+              transmit frame is aborted or overflows, that a burst runs across a
+              frame end, and that every group delivers frames
+lcas          ``rst_n`` at its minimum length from a random start with the switch
+              sending, swept over 16 ``core_clk`` offsets of an SPI write and 12
+              of a transmit transfer. Then six fixed groups and two groups fed
+              by the far end's LCAS sources, one of which adds a member that
+              arrives 408 bytes (1.5 ms) later than the rest while the other
+              removes a member. pFCS, cHEC, tHEC and CRC-3 errors, oversize
+              frames, a group held off for 0.5 ms and a member failing in
+              mid-traffic. Last, a LINE soft reset and a CORE soft reset in
+              mid-traffic
 ============  ====================================================================
 
 ``payload_fill_pct`` is the share of payload bytes of payload-carrying
@@ -1223,16 +1356,35 @@ delivered frame of every group (section 11.5). The figure must be at least
 
 The time scales bound what a run can reach. An STM-1 frame is 125 us (14,750
 ``core_clk`` cycles), a K4 packet 16 ms, and a full MST report 8 packets. The
-lcas run therefore uses SQ values whose MST arrives within a few packets.
+traffic runs need a whole K4 packet before traffic flows, and the lcas run
+uses SQ values whose MST arrives within a few packets. No run yet sends
+undersize frames, resets both soft domains together, or holds the cases of the
+Murphi counterexamples (section 17.4). The design review lists which checks
+have run and with what result.
 
 17.3 Project checks
 -------------------
 
-The project's own scripts cover a scan shift simulation through every chain,
-memory BIST on the final netlist, a four-state reset simulation in which no
-control output is unknown after reset, utilization of the L, shift group
-skew, hold buffer area, IR drop at 1.25 times scan-shift power, and the
-placed design against the floorplan and scan targets.
+The project's own checks are listed below.
+
+=================  ==============================================================
+Check              Content
+=================  ==============================================================
+scan shift         simulation of the netlist through all eight chains: load,
+                   one capture at 25 MHz, unload, with every bit compared and
+                   the group order of each shift edge checked
+reset              four-state simulation of RTL, synthesized and placed netlists
+                   with ``rst_n`` held 3 ``line_clk`` periods, in which no control
+                   output may be unknown after reset
+shift groups       scan flops clocked on each shift edge, at most ceil(*N*/4)
+floorplan          the placed design against the floorplan and scan targets:
+                   utilization of the L, notch, pad sides, macros and halos,
+                   supplies, layers, chains and clock gates
+=================  ==============================================================
+
+Memory BIST on the final netlist, shift group skew, hold buffer area and IR
+drop at 1.25 times scan-shift power are planned as project checks and do not
+exist yet.
 
 17.4 Protocol models
 --------------------
@@ -1249,20 +1401,21 @@ and the command written in the cycle of a boundary (section 9.4).
 18 Open items
 =============
 
-The items below are not fixed yet.
+The items below are not settled yet.
 
 ==========================  ====================================================
 Item                        State
 ==========================  ====================================================
-cell area                   The first synthesis is far above the cell
-                            area estimate (section 14.2). The die and pad pitch
-                            follow the core, and at a pitch of 80 um the
-                            south side would leave no room for fillers beside
-                            its core supply pads (section 2).
-K4 registers                The member registers of section 4.8 of the
-                            interface description may change with the area
-                            work.
-LCAS register fields        The codes of the source state and of the CTRL
-                            applied by the sink in ``MEMBER_STATUS`` are set
-                            with the controller's rework.
+cell area                   Synthesis gives about 65,700 cells against the
+                            planned 32,000 (section 14.1). The group count
+                            stays 8, and four groups (56,008 cells in syn02)
+                            remain an option.
+timing                      syn02 misses the 118 MHz clock by an estimated
+                            0.84 ns.
+testbench                   The workload and lcas runs do not pass yet, and the
+                            cases listed in section 17.2 are not in any run.
+LINE reset recovery         A group can deliver nothing for up to about 17 ms
+                            after a LINE reset (section 4.2), while the lcas
+                            run expects frames within 3 ms. Either the restart
+                            rule of section 10.4 or the run must change.
 ==========================  ====================================================
