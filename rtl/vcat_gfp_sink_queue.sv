@@ -32,7 +32,7 @@ module vcat_gfp_sink_queue
 );
 
   localparam int          QUEUE_WORDS = 32;
-  localparam int          RX_BURST    = 16;
+  localparam int          READY_WORDS = 8;
   localparam logic [5:0]  FULL        = 6'(QUEUE_WORDS);
   localparam int          SOP         = 16;
   localparam int          EOP         = 17;
@@ -173,6 +173,9 @@ module vcat_gfp_sink_queue
   // --------------------------------------------------------------------------
   // An end leaves the count only when its word comes out of the macro, which
   // is still before that word can reach the LINE side.
+  // A queue is ready at 8 words rather than at a whole 16-word transfer, so
+  // that a group fed by 15 members still has 23 free words while a
+  // round-robin switch serves the other seven ports.
   logic store_end;
   logic out_end;
 
@@ -189,7 +192,7 @@ module vcat_gfp_sink_queue
       for (int g = 0; g < NUM_GROUPS; g++) begin
         ends[g] <= ends[g] + {5'd0, store_end && (pending_group == GROUP_W'(g))}
                            - {5'd0, out_end && (queue_out_group == GROUP_W'(g))};
-        queue_ready[g] <= (count[g] >= 6'(RX_BURST)) || (ends[g] != '0);
+        queue_ready[g] <= (count[g] >= 6'(READY_WORDS)) || (ends[g] != '0);
       end
     end
   end
