@@ -32,5 +32,7 @@ set_output_delay {*}$outside -min 0.0  $data_out
 # ----------------------------------------------------------------------------
 # Asynchronous reset
 # ----------------------------------------------------------------------------
+# rst_n drives the flops directly in test mode and is held by the tester
+# around capture, so it carries a bound and no hold check.
 set_max_delay 8.474 -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]

@@ -49,8 +49,12 @@ foreach group {0 1 2 3} {
 # The functional pins still reach flop data inputs, so they are timed
 # against group 0, which also clocks the LINE and SPI flops in test mode.
 set outside [at_mean_arrival scan_group0]
-set other_in [get_ports {drop_* add_spe add_c1j1 tx_enb_n tx_data[8] tx_data[9] tx_data[1?] tx_mod tx_sop tx_eop tx_adr[*] rx_enb_n rx_adr[*] spi_cs_n spi_clk line_clk}]
-set other_out [get_ports {add_data[*] add_v5 tx_ptpa rx_data[8] rx_data[9] rx_data[1?] rx_mod rx_sop rx_eop rx_err rx_val rx_prpa spi_miso}]
+set other_in [get_ports {drop_* add_spe add_c1j1 tx_enb_n tx_mod tx_sop tx_eop tx_adr[*] rx_enb_n rx_adr[*] spi_cs_n spi_clk line_clk}]
+set other_out [get_ports {add_data[*] add_v5 tx_ptpa rx_mod rx_sop rx_eop rx_err rx_val rx_prpa spi_miso}]
+foreach bit {8 9 10 11 12 13 14 15} {
+  set other_in  [concat $other_in [get_ports "tx_data\[$bit\]"]]
+  set other_out [concat $other_out [get_ports "rx_data\[$bit\]"]]
+}
 set_input_delay  {*}$outside -max 20.0 $other_in
 set_input_delay  {*}$outside -min 2.0  $other_in
 set_output_delay {*}$outside -max 10.0 $other_out
