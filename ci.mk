@@ -26,7 +26,7 @@ early: $(PLACED_DEF)
 # ----------------------------------------------------------------------------
 # Every step runs, each with its own log, so that one landing reports all of
 # its failures. A step that fails, or cannot run, fails the target at the end.
-CI_STEPS := function flow early floorplan
+CI_STEPS := function flow equivalence early floorplan
 
 ci_function    = signoff run $(SIGNOFF_CONFIG) --only lock,design,bench -j $(THREADS) --out $(CI_DIR)/signoff_function \
                  | tee $(CI_DIR)/signoff_function.txt \
