@@ -44,8 +44,8 @@ module vcat_tb;
   localparam int RX_STATE           = 0;
   localparam int RX_ALARMS          = 1;
   localparam logic [15:0] ALARMS_ALL       = 16'h003F;
-  localparam logic [15:0] ALARM_CRC_FAILURE = 16'h0008;
-  localparam logic [15:0] ALARM_CRC_ERROR   = 16'h0020;
+  localparam logic [15:0] ALARM_CRC_ERROR   = 16'h0008;
+  localparam logic [15:0] STATE_CRC_FAILURE = 16'h0008;
   localparam logic [15:0] STATE_V5_FAIL     = 16'h0011;
   localparam int GROUP_CONFIG       = 0;
   localparam int GROUP_STATUS       = 1;
@@ -253,12 +253,32 @@ module vcat_tb;
     end
   endfunction
 
-  // New tables reach the add bus at the first packet boundary after they
-  // are written
-  task automatic settle_labels();
-    int ends;
-    ends = line.packet_ends;
-    wait (line.packet_ends != ends);
+  // A fixed member carries payload from the second add packet start after
+  // its configuration write, one packet after its labels and CTRL change, so
+  // full source counts also mean settled labels.
+  localparam real COUNT_POLL_US  = 250.0;
+  localparam real COUNT_LIMIT_US = 40000.0;
+
+  task automatic wait_source_counts();
+    logic [15:0] counts;
+    bit          complete [GROUPS];
+    bit          all_complete;
+    real         waited;
+    for (int group = 0; group < GROUPS; group++)
+      complete[group] = (line.group_size[group] == 0) || !line.group_fixed[group];
+    waited = 0.0;
+    do begin
+      wait_us(COUNT_POLL_US);
+      waited += COUNT_POLL_US;
+      all_complete = 1'b1;
+      for (int group = 0; group < GROUPS; group++) begin
+        if (complete[group]) continue;
+        spi.read(group_address(group, GROUP_COUNTS), counts);
+        complete[group] = (counts[6:0] == 7'(line.group_size[group]));
+        if (!complete[group]) all_complete = 1'b0;
+      end
+    end while (!all_complete && waited < COUNT_LIMIT_US);
+    if (!all_complete) fail($sformatf("fixed groups short of payload members %0.0f us after provisioning", waited));
     line.labels_settled = 1'b1;
   endtask
 
@@ -295,7 +315,6 @@ module vcat_tb;
     return 16'({1'b1, 1'b1, 6'(line.member_sq[member]), 3'(line.member_group[member])});
   endfunction
 
-  // Generated groups first, because their far end starts right after them
   task automatic provision(bit generated_groups);
     for (int group = 0; group < GROUPS; group++)
       if (line.group_size[group] > 0 && line.group_fixed[group] != generated_groups)
@@ -487,8 +506,8 @@ module vcat_tb;
     switch_tx.length_mode[0] = switch_tx.LENGTH_LONGEST;
     switch_tx.length_mode[7] = switch_tx.LENGTH_SHORT;
     provision(1'b0);
+    wait_source_counts();
     start_traffic();
-    settle_labels();
     wait_for_frames(1, 6000.0);
 
     // Measurement window, with one negative and one positive TU-12
@@ -562,15 +581,17 @@ module vcat_tb;
     end
   endtask
 
-  // Groups 0 to 5 loop back as fixed groups. Groups 6 and 7 come from the
-  // far end's own LCAS sources: group 7 adds a member that arrives 408
-  // bytes (1.5 ms) later than the rest, group 6 removes one, both with the
-  // CTRL words of packet 1, so both changes take effect at packet 2.
+  // Groups 0 to 5 loop back as fixed groups, small enough to be provisioned
+  // before the first add packet starts, and the six members left over stay
+  // unequipped. Groups 6 and 7 come from the far end's own LCAS sources.
+  // Group 7 adds a member that arrives 408 bytes (1.5 ms) later than the
+  // rest, and group 6 removes one. Both changes are sent in the CTRL words
+  // of packet 1 and take effect at packet 2.
   localparam int LCAS_ADD_GROUP    = 7;
   localparam int LCAS_REMOVE_GROUP = 6;
   localparam int LCAS_ADD_SIZE     = 9;
   localparam int LCAS_REMOVE_SIZE  = 6;
-  localparam int FIXED_SIZES [6]   = '{12, 9, 8, 7, 6, 5};
+  localparam int FIXED_SIZES [6]   = '{11, 8, 7, 6, 5, 4};
 
   int joining;
   int leaving;
@@ -594,16 +615,20 @@ module vcat_tb;
         removed++;
       end else begin
         int group;
-        group = 0;
+        group = -1;
         for (int candidate = 0; candidate < 6; candidate++)
           if (line.group_size[candidate] < FIXED_SIZES[candidate]) begin
             group = candidate;
             break;
           end
         line.member_group[member] = group;
-        line.member_sq[member] = line.group_size[group];
         line.member_delay[member] = 40 + int'($urandom_range(0, 300));
-        line.group_size[group]++;
+        if (group < 0) begin
+          line.member_label[member] = 1'b0;
+        end else begin
+          line.member_sq[member] = line.group_size[group];
+          line.group_size[group]++;
+        end
       end
     end
     if (added != LCAS_ADD_SIZE + 1 || removed != LCAS_REMOVE_SIZE) fail("LCAS group plan short of members");
@@ -750,19 +775,25 @@ module vcat_tb;
     join_none
   endtask
 
+  localparam longint LINE_RECOVERY_NS = 22_000_000;
+
   // A LINE reset alone: the CORE keeps its configuration and stored frames.
   // The add bus stops and resumes at a frame start, so the add checker
   // locks again; drop bytes lost in the reset damage the frames that hold
   // them, which must then end with rx_err or be lost, never arrive short.
+  // A frame open at the switch is closed by a word with rx_eop and rx_err
+  // before the group's next rx_sop.
   task automatic line_reset_in_traffic();
-    int frames_before [GROUPS];
-    int add_before [GROUPS];
+    int     frames_before [GROUPS];
+    int     add_before [GROUPS];
+    longint reset_time;
+    bit     delivered;
     for (int group = 0; group < GROUPS; group++) begin
       line.lenient[group] = 1'b1;
       switch_rx.tolerate_until(group, $time + 2000000);
     end
     line.check_overhead = 1'b0;
-    for (int group = 0; group < GROUPS; group++) switch_rx.reopen_allowed[group] = 1'b1;
+    reset_time = $time;
     soft_reset(16'h0002);
     spi.expect_read(group_address(0, GROUP_CONFIG), 16'h0003, GROUP_FIXED);
     wait_us(20.0);
@@ -776,11 +807,22 @@ module vcat_tb;
       frames_before[group] = switch_rx.frames_good[group];
       add_before[group] = line.gfp_good[group];
     end
-    wait_us(1000.0);
-    for (int group = 0; group < GROUPS; group++) switch_rx.reopen_allowed[group] = 1'b0;
+
+    // The drop side is read again from the first packet start after its
+    // 0.93 ms pause, up to about 17 ms after the reset, and the add bus
+    // shows its K4 multiframe again within 21.5 ms. Group 0 still has its
+    // failed member.
+    do begin
+      wait_us(100.0);
+      delivered = 1'b1;
+      for (int group = 1; group < GROUPS; group++)
+        if (switch_rx.group_on[group] && switch_rx.frames_good[group] < frames_before[group] + 1) delivered = 1'b0;
+    end while (!(delivered && line.k4_locked) && $time - reset_time < LINE_RECOVERY_NS);
+    if (!line.k4_locked) fail("no K4 multiframe on the add bus since the LINE reset");
     for (int group = 1; group < GROUPS; group++)
       if (switch_rx.group_on[group] && switch_rx.frames_good[group] < frames_before[group] + 1)
-        fail($sformatf("group %0d delivers no frames after the LINE reset", group));
+        fail($sformatf("group %0d delivers no frames %0.1f ms after the LINE reset", group,
+                       real'($time - reset_time) / 1.0e6));
     for (int group = 0; group < GROUPS; group++)
       if (line.monitor_on[group] && (line.lenient[group] || line.gfp_good[group] == add_before[group]))
         fail($sformatf("add group %0d carries no good frame after the LINE reset", group));
@@ -825,16 +867,26 @@ module vcat_tb;
     sweep_spi_crossing();
     sweep_transmit_crossing();
 
-    // Far end and provisioning after the last reset
+    // The fixed groups are provisioned before the first add packet starts,
+    // at the end of the first TU frame 0 after the reset, so that they carry
+    // payload from the second. The last reset is released just after an add
+    // frame start.
     for (int group = 0; group < GROUPS; group++) switch_tx.group_on[group] = 1'b0;
+    wait (add_c1j1 === 1'b1);
+    @(posedge line_clk);
+    @(posedge line_clk);
+    pulse_reset(RESET_MIN_NS);
+
+    // Fixed groups first, then the LCAS groups, whose far end starts at the
+    // next multiframe
     plan_lcas_groups();
+    provision(1'b0);
     provision(1'b1);
     line.gen_origin = (line.line_frame + 3) / 4;
-    provision(1'b0);
     start_traffic();
     wait (line.gen_packet_number == 0);
     stage_lcas_changes();
-    settle_labels();
+    wait_source_counts();
     wait_for_frames(1, 6000.0);
 
     // Errors in the fixed groups while the LCAS groups wait for packet 2
@@ -865,8 +917,8 @@ module vcat_tb;
 
     // The packet with the CRC-3 error was sent by now
     if (line.crc_flips != 1) fail("the CRC-3 error was not sent");
-    spi.expect_read(receive_address(line.sq_member[5][2], RX_ALARMS), ALARM_CRC_FAILURE | ALARM_CRC_ERROR,
-                    ALARM_CRC_ERROR);
+    spi.expect_read(receive_address(line.sq_member[5][2], RX_ALARMS), ALARM_CRC_ERROR, ALARM_CRC_ERROR);
+    spi.expect_read(receive_address(line.sq_member[5][2], RX_STATE), STATE_CRC_FAILURE, 16'h0000);
     spi.read(member_address(joining, MEMBER_STATUS), status);
     if (status[MEMBER_READ] !== 1'b1) fail($sformatf("joining member %0d not read by the sink", joining));
     spi.read(member_address(leaving, MEMBER_STATUS), status);
@@ -1010,8 +1062,8 @@ module vcat_tb;
     rst_n = 1'b0;
     if (!$value$plusargs("test=%s", test_name)) test_name = "spi";
     case (test_name)
-      "workload": limit_ms = 30.0;
-      "lcas":     limit_ms = 50.0;
+      "workload": limit_ms = 60.0;
+      "lcas":     limit_ms = 75.0;
       default:    limit_ms = 2.0;
     endcase
     check_coders();

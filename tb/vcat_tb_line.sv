@@ -198,12 +198,16 @@ module vcat_tb_line
   int          gfp_damaged [GROUPS];
   int          gfp_lost    [GROUPS];
   int          gfp_hunting [GROUPS];
+  bit          gfp_presync_client [GROUPS];
+  bit          gfp_skip_allowed [GROUPS];
 
   function automatic void restart_gfp(int group);
     gfp_state[group] = HUNT;
     gfp_count[group] = 0;
     gfp_left[group] = 0;
     gfp_checked[group] = 1'b0;
+    gfp_presync_client[group] = 1'b0;
+    gfp_skip_allowed[group] = 1'b0;
   endfunction
 
   initial begin
@@ -271,14 +275,17 @@ module vcat_tb_line
       if (lenient_release[group]) begin
         lenient[group] = 1'b0;
         lenient_release[group] = 1'b0;
-      end else if (frame != gfp_base[group] && !lenient[group])
+      end else if (frame != gfp_base[group] && !lenient[group]
+                   && !(gfp_skip_allowed[group] && frame == gfp_base[group] + 1))
         fail($sformatf("add group %0d: frame %0d came where frame %0d (%0d bytes) was due", group,
                        frame, gfp_base[group], stored_length(group, gfp_base[group])));
       gfp_good[group]++;
       gfp_lost[group] += frame - gfp_base[group];
       gfp_next[group] = frame + 1;
+      gfp_skip_allowed[group] = 1'b0;
       return;
     end
+    gfp_skip_allowed[group] = 1'b0;
 
     // A frame whose pFCS holds must be one the switch sent, whole
     if (fcs_good && !gfp_header_bad[group])
@@ -309,6 +316,7 @@ module vcat_tb_line
         if (hec16(plain[31:16]) == plain[15:0]) begin
           gfp_hunting[group] = 0;
           gfp_state[group] = PRESYNC;
+          gfp_presync_client[group] = (plain[31:16] != 16'd0);
           gfp_count[group] = 0;
           start_area(group, int'(plain[31:16]));
         end
@@ -330,6 +338,9 @@ module vcat_tb_line
         gfp_count[group] = 3;
         return mark;
       end
+      // A client frame whose header found the delineation is lost to it,
+      // as at any receiver, so the first checked frame may be the next one
+      if (gfp_state[group] == PRESYNC) gfp_skip_allowed[group] = gfp_presync_client[group];
       gfp_state[group] = SYNC;
       start_area(group, int'(plain[31:16]));
       if (fill_on && plain[31:16] != 16'd0) fill_client += 4;
@@ -760,7 +771,8 @@ module vcat_tb_line
           fail($sformatf("add_data %h outside VC-12 bytes at position %0d", add_data, add_position));
       end else begin
         index = add_locked ? ((phase + 3) % 4) * FRAME_VC12 + position_slot[add_position] : -1;
-        entry = (index >= 0) ? check_add_byte(index, member, add_data, add_v5) : 0;
+        // Looped back unchecked until add_v5 shows the frame phase
+        entry = (index >= 0) ? check_add_byte(index, member, add_data, add_v5) : {23'd0, add_v5, add_data};
         if (generated[member]) entry = generate_byte(member, add_frame, add_position);
         far_buffer[member][far_written[member] % FAR_END_DEPTH] = entry;
         far_written[member]++;

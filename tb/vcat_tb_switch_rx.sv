@@ -7,7 +7,8 @@ module vcat_tb_switch_rx
   import vcat_tb_report::*;
 #(
   parameter int PRPA_DELAY    = 2,
-  parameter int START_TIMEOUT = 16
+  parameter int START_TIMEOUT = 16,
+  parameter int BURST_WORDS   = 16
 ) (
   input  logic        line_clk,
   output logic        rx_enb_n,
@@ -35,7 +36,6 @@ module vcat_tb_switch_rx
   bit  lossy_first   [GROUPS];
   longint lossy_end_ns [GROUPS];
   int  error_frame   [GROUPS];
-  bit  reopen_allowed [GROUPS];
   bit  expect_prpa_low;
   bit  reset_nearby;
 
@@ -44,7 +44,6 @@ module vcat_tb_switch_rx
   int     frames_error [GROUPS];
   int     frames_lost  [GROUPS];
   longint first_frame_ns;
-  int     frames_abandoned;
 
   // --------------------------------------------------------------------------
   // Transfer state
@@ -56,6 +55,7 @@ module vcat_tb_switch_rx
   int         transfer_end [GROUPS];
   int         active_group;
   bit         data_seen;
+  int         transfer_words;
   int         wait_cycles;
   bit         frame_open   [GROUPS];
   int         frame_count  [GROUPS];
@@ -67,11 +67,11 @@ module vcat_tb_switch_rx
     expect_prpa_low = 1'b0;
     reset_nearby = 1'b0;
     first_frame_ns = -1;
-    frames_abandoned = 0;
     cycle = 0;
     poll_group = 0;
     active_group = -1;
     data_seen = 1'b0;
+    transfer_words = 0;
     wait_cycles = 0;
     for (int group = 0; group < GROUPS; group++) begin
       group_on[group] = 1'b0;
@@ -82,7 +82,6 @@ module vcat_tb_switch_rx
       lossy_first[group] = 1'b0;
       lossy_end_ns[group] = -1;
       error_frame[group] = -1;
-      reopen_allowed[group] = 1'b0;
       frames_good[group] = 0;
       frames_error[group] = 0;
       frames_lost[group] = 0;
@@ -184,15 +183,8 @@ module vcat_tb_switch_rx
   endfunction
 
   function automatic void take_word(int group);
-    // After a LINE reset the chip may leave a frame open and start the next
     if (rx_sop) begin
-      if (frame_open[group] && reopen_allowed[group]) begin
-        frames_error[group]++;
-        frames_abandoned++;
-      end else if (frame_open[group]) begin
-        fail($sformatf("rx group %0d: rx_sop inside an open frame", group));
-      end
-      reopen_allowed[group] = 1'b0;
+      if (frame_open[group]) fail($sformatf("rx group %0d: rx_sop inside an open frame", group));
       frame_open[group] = 1'b1;
       frame_count[group] = 0;
     end
@@ -229,6 +221,9 @@ module vcat_tb_switch_rx
       if (active_group < 0) fail("rx_val high with no port selected");
       else take_word(active_group);
       data_seen = 1'b1;
+      transfer_words++;
+      if (transfer_words == BURST_WORDS + 1)
+        fail($sformatf("rx group %0d: transfer longer than %0d words", active_group, BURST_WORDS));
     end
 
     // End of a transfer: the chip drops rx_val after its last word
@@ -249,6 +244,7 @@ module vcat_tb_switch_rx
         && sampled_cycle > transfer_end[sampled_group]) begin
       active_group = sampled_group;
       data_seen = 1'b0;
+      transfer_words = 0;
       wait_cycles = 0;
       rx_enb_n <= 1'b0;
       rx_adr <= 3'(sampled_group);
