@@ -7,9 +7,13 @@ source [file join [file dirname [info script]] vcat_common.sdc]
 # ----------------------------------------------------------------------------
 # Mode
 # ----------------------------------------------------------------------------
+# Each held value is set on the pad's core-side pin too, so that it reaches
+# the logic in every tool that reads the netlist.
 # Test mode with scan enable low: every group gate open, every flop on the pad
 set_case_analysis 1 [get_ports test_mode]
+set_case_analysis 1 [get_pins u_pad_test_mode/p2c]
 set_case_analysis 0 [get_ports spi_mosi]
+set_case_analysis 0 [get_pins u_pad_spi_mosi/p2c]
 
 # ----------------------------------------------------------------------------
 # scan_clk

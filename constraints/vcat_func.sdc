@@ -7,8 +7,11 @@ source [file join [file dirname [info script]] vcat_common.sdc]
 # ----------------------------------------------------------------------------
 # Mode
 # ----------------------------------------------------------------------------
+# Each held value is set on the pad's core-side pin too, so that it reaches
+# the logic in every tool that reads the netlist.
 # Functional mode: pad clocks through the test clock muxes, group gates open
 set_case_analysis 0 [get_ports test_mode]
+set_case_analysis 0 [get_pins u_pad_test_mode/p2c]
 
 # ----------------------------------------------------------------------------
 # core_clk

@@ -7,9 +7,13 @@ source [file join [file dirname [info script]] vcat_common.sdc]
 # ----------------------------------------------------------------------------
 # Mode
 # ----------------------------------------------------------------------------
+# Each held value is set on the pad's core-side pin too, so that it reaches
+# the logic in every tool that reads the netlist.
 # Test mode with scan enable high; spi_mosi carries scan enable in test mode
 set_case_analysis 1 [get_ports test_mode]
+set_case_analysis 1 [get_pins u_pad_test_mode/p2c]
 set_case_analysis 1 [get_ports spi_mosi]
+set_case_analysis 1 [get_pins u_pad_spi_mosi/p2c]
 
 # ----------------------------------------------------------------------------
 # scan_clk and the four shift group clocks
@@ -59,6 +63,15 @@ set_input_delay  {*}$outside -max 20.0 $other_in
 set_input_delay  {*}$outside -min 2.0  $other_in
 set_output_delay {*}$outside -max 10.0 $other_out
 set_output_delay {*}$outside -min 0.0  $other_out
+
+# ----------------------------------------------------------------------------
+# Functional data pins
+# ----------------------------------------------------------------------------
+# tx_data[7:0] also reach the data pins of the POS-PHY transmit registers.
+# With scan enable high those pins capture nothing, so only the scan paths
+# from these ports are timed in this mode.
+set_false_path -from [get_ports {tx_data[0] tx_data[1] tx_data[2] tx_data[3] tx_data[4] tx_data[5] tx_data[6] tx_data[7]}] \
+  -to [get_pins -hierarchical */D]
 
 # ----------------------------------------------------------------------------
 # Asynchronous reset

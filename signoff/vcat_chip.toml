@@ -6,8 +6,8 @@ design  = "design.json"
 
 [files]
 synth = "build/flow/synth/vcat_chip.v"
-def   = "build/flow/final/vcat_chip.def"
-gds   = "build/flow/final/vcat_chip.gds"
+def   = "build/flow/detail_route/vcat_chip.def"
+gds   = "build/flow/gds/vcat_chip.gds"
 
 # ----------------------------------------------------------------------------
 # Modes
@@ -67,3 +67,66 @@ lef = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef",
        "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_stdcell.lef",
        "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lef/sg13g2_io.lef",
        "$FLOW_HOME/platforms/ihp-sg13g2/lef/bondpad_70x70.lef"]
+
+# ----------------------------------------------------------------------------
+# Crossings
+# ----------------------------------------------------------------------------
+# Test modes come first: the reset synchronizers are bypassed there, so rst_n
+# reaches every flop directly and is held by the tester around each capture.
+[[crossing]]
+scheme = "other"
+from   = ["rst_n"]
+modes  = ["capture", "shift"]
+reason = "test modes bypass the reset synchronizers; the tester holds rst_n steady around shift and capture"
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n", "u_core.u_clock_reset.core_soft_q", "u_core.u_clock_reset.line_soft_q"]
+modes  = ["func"]
+reason = "pad reset and soft reset pulses, asserted asynchronously and released through each domain's reset synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from   = ["u_core.u_line_if.u_add_fifo.rd_alive_q", "u_core.u_line_if.u_add_fifo.wr_alive_q", "u_core.u_line_if.u_drop_fifo.rd_alive_q", "u_core.u_line_if.u_drop_fifo.wr_alive_q", "u_core.u_posphy_rx.u_crossing.rd_alive_q", "u_core.u_posphy_rx.u_crossing.wr_alive_q", "u_core.u_posphy_tx.u_fifo.rd_alive_q", "u_core.u_posphy_tx.u_fifo.wr_alive_q"]
+reason = "alive flag of one half of a crossing FIFO, which clears the other half when its own domain is reset"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_core.u_gfp_source.u_writer.space_ok", "u_core.u_line_if.line_overflow_toggle", "u_core.u_line_if.u_add.frame_error_toggle", "u_core.u_line_if.u_add.running", "u_core.u_line_if.u_add.slip_toggle", "u_core.u_line_if.u_add.spe_error_toggle", "u_core.u_line_if.u_add_fifo.rd_gray_q", "u_core.u_line_if.u_add_fifo.wr_gray_q", "u_core.u_line_if.u_drop.frame_error_toggle", "u_core.u_line_if.u_drop.framed", "u_core.u_line_if.u_drop_fifo.rd_gray_q", "u_core.u_line_if.u_drop_fifo.wr_gray_q", "u_core.u_posphy_rx.available", "u_core.u_posphy_rx.request_group", "u_core.u_posphy_rx.request_toggle", "u_core.u_posphy_rx.u_crossing.rd_gray_q", "u_core.u_posphy_rx.u_crossing.wr_gray_q", "u_core.u_posphy_tx.u_fifo.rd_gray_q", "u_core.u_posphy_tx.u_fifo.wr_gray_q", "u_core.u_regs.answer_toggle", "u_core.u_spi.request_toggle"]
+reason = "Gray-coded FIFO pointers, toggle handshakes and slow status levels, each through a two- or three-stage synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_core.u_line_if.u_add_fifo.memory", "u_core.u_line_if.u_drop_fifo.memory", "u_core.u_posphy_tx.u_fifo.memory", "u_core.u_posphy_rx.u_crossing.memory"]
+reason = "FIFO words, read only once the synchronized write pointer shows them"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_core.u_spi.request_write", "u_core.u_spi.request_wdata", "u_core.u_spi.request_addr", "u_core.u_regs.answer_rdata"]
+reason = "SPI request and answer fields, held until the toggle handshake that carries them has been synchronized"
+
+[[crossing]]
+scheme = "other"
+from   = ["u_core.u_clock_reset.u_core_sync.second_q"]
+to     = ["u_core.u_posphy_tx.tx_ptpa", "u_core.u_posphy_tx.u_core_up_sync.stage_q"]
+reason = "the CORE reset clears tx_ptpa at once so that no transfer is accepted while the CORE is in reset; tx_ptpa is released only through its own synchronizer"
+
+[[crossing]]
+scheme = "other"
+from   = ["tx_data"]
+to     = ["u_core.u_posphy_tx.data_q"]
+reason = "tx_data is timed against line_clk by its input delay; only its branch to the scan chain heads carries a false path in func mode"
+
+# ----------------------------------------------------------------------------
+# Board loads and inserted scan
+# ----------------------------------------------------------------------------
+# Output pads drive the specification's 10 pF; their Liberty limits stop at
+# 2.6 pF, though their tables reach 30 pF.
+[[timing.macro_pin]]
+name   = ["g_pad_add_data*/pad", "u_pad_add_v5/pad", "u_pad_tx_ptpa/pad", "g_pad_rx_data*/pad", "u_pad_rx_mod/pad", "u_pad_rx_sop/pad", "u_pad_rx_eop/pad", "u_pad_rx_err/pad", "u_pad_rx_val/pad", "u_pad_rx_prpa/pad", "u_pad_spi_miso/pad"]
+reason = "board load of 10 pF from the specification, within the pad's timing tables"
+
+[[inserted]]
+hold   = { test_mode = 0 }
+stage  = "layout"
+reason = "scan flops, chains, the scan enable gate and the rx_data scan muxes are added by the layout flow; the netlists are compared in functional mode"
