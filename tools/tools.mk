@@ -21,6 +21,15 @@ IMAGE_TOOL     := openroad
 DRAW_IMAGE      = QT_QPA_PLATFORM=offscreen $(IMAGE_TOOL) -exit
 
 # ----------------------------------------------------------------------------
+# GDS stream, seal ring and fill
+# ----------------------------------------------------------------------------
+LAYOUT_TOOL    := klayout
+RUN_LAYOUT      = $(LAYOUT_TOOL) -zz -r
+KIT_KLAYOUT     = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout
+SEAL_RING       = PDK=ihp-sg13g2 KLAYOUT_PATH=$(KIT_KLAYOUT) $(LAYOUT_TOOL) -n sg13g2 -zz \
+                  -r $(KIT_KLAYOUT)/tech/scripts/sealring.py
+
+# ----------------------------------------------------------------------------
 # Hooks
 # ----------------------------------------------------------------------------
 CHECK_LOG       = tools/check_log.sh
