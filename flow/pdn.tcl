@@ -87,6 +87,21 @@ proc wires_of {net} {
   return $found
 }
 
+proc via_inside {net rect} {
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if {![$box isVia] || [$box getBlockVia] eq "NULL"} {
+        continue
+      }
+      if {[[[$box getBlockVia] getTopLayer] getName] eq "TopMetal2" &&
+          [overlaps $rect [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]]} {
+        return 1
+      }
+    }
+  }
+  return 0
+}
+
 set via_by_size [dict create]
 foreach net_name {VDD VSS} {
   foreach swire [[$block findNet $net_name] getSWires] {
@@ -159,6 +174,11 @@ foreach net_name {VDD VSS} {
       set cy0 [expr {max($ay0, $by0)}]
       set cx1 [expr {min($ax1, $bx1)}]
       set cy1 [expr {min($ay1, $by1)}]
+
+      # A strap that lies on the notch ring wire has its own via there
+      if {[via_inside $net [list $cx0 $cy0 $cx1 $cy1]]} {
+        continue
+      }
       set size "[expr {$cx1 - $cx0}] [expr {$cy1 - $cy0}]"
       if {![dict exists $via_by_size $size]} {
         error "no via of $size for the notch ring of $net_name"
@@ -174,11 +194,14 @@ foreach net_name {VDD VSS} {
 # Feed from the core supply pads alone
 # ----------------------------------------------------------------------------
 # Each core supply pad gets one strap from its bus to the ring wire of its
-# net: TopMetal1 on the north and south sides, TopMetal2 on the others. The
-# vias are copies of those at the ring's own corners.
+# net. In the pads the VSS bus lies between the VDD bus and the core on every
+# layer but TopMetal2, which carries VDD alone, so VDD straps run on
+# TopMetal2. VSS straps run on TopMetal1 on the north and south sides and on
+# TopMetal2 on the others. The vias are copies of those at the ring's own
+# corners.
 set half      [expr {round($ring_width * $dbu / 2)}]
 set die       [expr {round($die_side * $dbu)}]
-set bus_depth [dict create VDD {280.0 298.0} VSS {300.0 318.0}]
+set bus_depth [dict create VDD {281.5 296.5} VSS {300.0 318.0}]
 set straps 0
 
 proc shapes_on {block layer_name skip_net} {
@@ -259,14 +282,16 @@ foreach {net_name pad_master} {VDD sg13g2_IOPadVdd VSS sg13g2_IOPadVss} {
       error "no $net_name ring wire faces pad [$inst getName]"
     }
     lassign $target rx0 ry0 rx1 ry1
+    # The VDD pin on TopMetal2 stops 7.5 um short of the pad's ends
+    set inset [expr {$net_name eq "VDD" ? round(7.5 * $dbu) : 0}]
     if {$side in {south north}} {
-      set span_lo [expr {max([$pad xMin], $rx0) + $half}]
-      set span_hi [expr {min([$pad xMax], $rx1) - $half}]
+      set span_lo [expr {max([$pad xMin] + $inset, $rx0) + $half}]
+      set span_hi [expr {min([$pad xMax] - $inset, $rx1) - $half}]
       set centre  $centre_x
-      set layer_name TopMetal1
+      set layer_name [expr {$net_name eq "VDD" ? "TopMetal2" : "TopMetal1"}]
     } else {
-      set span_lo [expr {max([$pad yMin], $ry0) + $half}]
-      set span_hi [expr {min([$pad yMax], $ry1) - $half}]
+      set span_lo [expr {max([$pad yMin] + $inset, $ry0) + $half}]
+      set span_hi [expr {min([$pad yMax] - $inset, $ry1) - $half}]
       set centre  $centre_y
       set layer_name TopMetal2
     }
@@ -301,7 +326,9 @@ foreach {net_name pad_master} {VDD sg13g2_IOPadVdd VSS sg13g2_IOPadVss} {
 
     # Via on the ring wire, and on the pad bus where only TopMetal1 carries it
     if {$side in {south north}} {
-      odb::dbSBox_create $swire $corner_via [expr {($sx0 + $sx1) / 2}] [expr {($ry0 + $ry1) / 2}] STRIPE
+      if {$layer_name eq "TopMetal1"} {
+        odb::dbSBox_create $swire $corner_via [expr {($sx0 + $sx1) / 2}] [expr {($ry0 + $ry1) / 2}] STRIPE
+      }
     } else {
       odb::dbSBox_create $swire $corner_via [expr {($rx0 + $rx1) / 2}] [expr {($sy0 + $sy1) / 2}] STRIPE
       if {$net_name eq "VSS"} {

@@ -27,6 +27,13 @@ set fast_libs      [list \
   $pdk_ref/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_fast_1p32V_m55C.lib \
   $pdk_ref/sg13g2_sram/lib/RM_IHPSG13_1P_64x64_c2_bm_bist_fast_1p32V_m55C.lib \
   $pdk_ref/sg13g2_sram/lib/RM_IHPSG13_1P_256x32_c2_bm_bist_fast_1p32V_m55C.lib]
+set cell_layouts   [list \
+  $pdk_ref/sg13g2_stdcell/gds/sg13g2_stdcell.gds \
+  $pdk_ref/sg13g2_io/gds/sg13g2_io.gds \
+  $platform_dir/gds/bondpad_70x70.gds \
+  $pdk_ref/sg13g2_sram/gds/RM_IHPSG13_1P_512x64_c2_bm_bist.gds \
+  $pdk_ref/sg13g2_sram/gds/RM_IHPSG13_1P_64x64_c2_bm_bist.gds \
+  $pdk_ref/sg13g2_sram/gds/RM_IHPSG13_1P_256x32_c2_bm_bist.gds]
 set rc_script      $platform_dir/setRC.tcl
 set site_name      CoreSite
 set dont_use_cells {sg13g2_IOPad* sg13g2_sighold sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_dfrbp_2}
@@ -181,4 +188,12 @@ set cts_max_skew      0.3
 # Hold repair aims 0.1 ns above zero, which hold into the kit's SRAMs has
 # needed once routed
 set hold_margin       0.1
+set hold_area_limit   10.0
 
+# ----------------------------------------------------------------------------
+# Detailed routing
+# ----------------------------------------------------------------------------
+set filler_cells      {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+set route_time_limit  3600
+set antenna_cell      sg13g2_antennanp
+set antenna_margin    10

@@ -5,22 +5,37 @@ Corsham-VCAT runs
 Every run that decided something is listed below, newest last. Slack is at
 the slow corner in the functional mode unless the record says otherwise.
 
-=======  ==========  ===========  =========  =========  ========  ========  =====  ==========  =========
-Run      Commit      Stage        WNS (ns)   TNS (ns)   Hold      Overflow  DRC    Area (um2)  Cells
-=======  ==========  ===========  =========  =========  ========  ========  =====  ==========  =========
-syn01    44fbd10     synthesis    -0.53 est  n/a        n/a       n/a       n/a    5,539,903   139,756
-syn02    30d1b6e     synthesis    -0.84 est  n/a        n/a       n/a       n/a    4,636,063   65,732
-syn03    66f2d03*    synthesis    -0.79 est  n/a        n/a       n/a       n/a    4,667,270   67,675
-pl02     66f2d03*    placement    +1.040     0.000      n/a       857       n/a    1,664,910   79,753
-pl03     66f2d03*    placement    +1.099     0.000      n/a       689       n/a    1,664,077   79,841
-pl04     66f2d03*    placement    +1.092     0.000      n/a       1,479     n/a    n/a         n/a
-pl05     30d1b6e*    placement    +0.679     0.000      n/a       2,791     n/a    1,640,410   78,572
-pl06     30d1b6e*    placement    -1.044     n/a        n/a       9,604     n/a    n/a         n/a
-cts01    30d1b6e*    clock tree   +1.006     0.000      +0.100    n/a       n/a    1,742,962   n/a
-gr01     30d1b6e*    global rte   +0.478     n/a        -0.157    3,911     n/a    n/a         n/a
-=======  ==========  ===========  =========  =========  ========  ========  =====  ==========  =========
+=======  ==========  ===========  =========  =========  ========  ========  ======  ==========  =========
+Run      Commit      Stage        WNS (ns)   TNS (ns)   Hold      Overflow  DRC     Area (um2)  Cells
+=======  ==========  ===========  =========  =========  ========  ========  ======  ==========  =========
+syn01    44fbd10     synthesis    -0.53 est  n/a        n/a       n/a       n/a     5,539,903   139,756
+syn02    30d1b6e     synthesis    -0.84 est  n/a        n/a       n/a       n/a     4,636,063   65,732
+syn03    66f2d03*    synthesis    -0.79 est  n/a        n/a       n/a       n/a     4,667,270   67,675
+pl02     66f2d03*    placement    +1.040     0.000      n/a       857       n/a     1,664,910   79,753
+pl03     66f2d03*    placement    +1.099     0.000      n/a       689       n/a     1,664,077   79,841
+pl04     66f2d03*    placement    +1.092     0.000      n/a       1,479     n/a     n/a         n/a
+pl05     30d1b6e*    placement    +0.679     0.000      n/a       2,791     n/a     1,640,410   78,572
+pl06     30d1b6e*    placement    -1.044     n/a        n/a       9,604     n/a     n/a         n/a
+cts01    30d1b6e*    clock tree   +1.006     0.000      +0.100    n/a       n/a     1,742,962   n/a
+gr01     30d1b6e*    global rte   +0.478     n/a        -0.157    3,911     n/a     n/a         n/a
+hr01     cfc675a*    global rte   +0.522     0.000      +0.036    4,660     n/a     1,775,793   n/a
+hr02     cfc675a*    global rte   +0.498     0.000      +0.101    4,887     n/a     1,781,752   n/a
+dr01     cfc675a*    detail rte   n/a        n/a        n/a       3,838     176     1,775,793   86,865
+dr02     cfc675a*    detail rte   +0.676     0.000      +0.031    3,838     0       1,775,793   86,865
+dr02b    cfc675a*    detail rte   +0.670     0.000      +0.040    3,902     0       1,781,752   87,606
+dr03     cfc675a*    detail rte   +0.643     0.000      +0.132    3,902     0       1,799,299   89,921
+pl07     7c55d36*    placement    +0.876     0.000      n/a       847       n/a     1,635,424   78,316
+dr04     7c55d36*    detail rte   +0.859     0.000      +0.130    1,848     0       1,797,671   89,746
+pl08     ff7cee4*    placement    +1.100     0.000      n/a       1,950     n/a     1,636,850   78,515
+dr05     ff7cee4*    detail rte   +0.513     0.000      +0.136    2,297     0       1,792,874   89,913
+gds01    cfc675a*    GDS          n/a        n/a        n/a       n/a       15,474  n/a         n/a
+=======  ==========  ===========  =========  =========  ========  ========  ======  ==========  =========
 
 A star marks a copy of the working tree on top of that commit. From pl02 on,
 area is that of the standard cells once placed, overflow is the count of
 tracks over the reduced capacities of the flow's global route, and hold is
-the worse of the slow and fast corners.
+the worse of the slow and fast corners. From dr01 on, DRC is the detailed
+router's own count of violations, and slack comes from wires extracted with
+the kit's RC rules. For gds01 it is the count of the kit's deck with the flow's
+fill (6 density, 1,248 of the recommended rule Pad.fR and 14,220 off-grid
+pins inside the kit's SRAM layouts, see its record).
