@@ -196,6 +196,18 @@ doc/pads.csv: $(FLOW_DIR)/stamps/pad_map.sum
 clean-flow:
 	rm -rf $(FLOW_DIR)
 
+# ----------------------------------------------------------------------------
+# Whole sign-off
+# ----------------------------------------------------------------------------
+# Rebuilds every stage to the GDS, runs the project's own checks, then the
+# whole sign-off command. The verdict is the last line of its report.
+SIGNOFF_FULL_DIR ?= build/signoff/full
+
+.PHONY: signoff
+signoff: gds checks
+	@mkdir -p $(dir $(SIGNOFF_FULL_DIR))
+	signoff run signoff/vcat_chip.toml -j $(THREADS) --out $(SIGNOFF_FULL_DIR) | tee $(SIGNOFF_FULL_DIR).txt
+
 FORCE:
 include scripts/checks.mk
 include tools/eqcheck.mk
