@@ -29,6 +29,7 @@ dr04     7c55d36*    detail rte   +0.859     0.000      +0.130    1,848     0   
 pl08     ff7cee4*    placement    +1.100     0.000      n/a       1,950     n/a     1,636,850   78,515
 dr05     ff7cee4*    detail rte   +0.513     0.000      +0.136    2,297     0       1,792,874   89,913
 gds01    cfc675a*    GDS          n/a        n/a        n/a       n/a       15,474  n/a         n/a
+so01     7c55d36*    sign-off     pass func  n/a        -0.076    n/a       n/a     n/a         n/a
 =======  ==========  ===========  =========  =========  ========  ========  ======  ==========  =========
 
 A star marks a copy of the working tree on top of that commit. From pl02 on,
@@ -38,4 +39,5 @@ the worse of the slow and fast corners. From dr01 on, DRC is the detailed
 router's own count of violations, and slack comes from wires extracted with
 the kit's RC rules. For gds01 it is the count of the kit's deck with the flow's
 fill (6 density, 1,248 of the recommended rule Pad.fR and 14,220 off-grid
-pins inside the kit's SRAM layouts, see its record).
+pins inside the kit's SRAM layouts, see its record). The row so01 gives the verdict of the sign-off slack check in the
+functional mode and the worst hold of any mode (capture, fast corner).
