@@ -224,6 +224,8 @@ module vcat_deskew
   logic [NUM_GROUPS*MFI_W-1:0] round_min_mfi;
   logic [NUM_GROUPS-1:0]       round_candidate;
   logic [NUM_GROUPS*MFI_W-1:0] round_candidate_mfi;
+  logic [NUM_GROUPS-1:0]       round_straggler;
+  logic [NUM_GROUPS-1:0]       round_far;
 
   vcat_deskew_status u_status (
     .clk                 (clk),
@@ -253,7 +255,9 @@ module vcat_deskew
     .round_min_pos       (round_min_pos),
     .round_min_mfi       (round_min_mfi),
     .round_candidate     (round_candidate),
-    .round_candidate_mfi (round_candidate_mfi)
+    .round_candidate_mfi (round_candidate_mfi),
+    .round_straggler     (round_straggler),
+    .round_far           (round_far)
   );
 
   logic                request_valid;
@@ -281,6 +285,8 @@ module vcat_deskew
     .round_min_mfi       (round_min_mfi),
     .round_candidate     (round_candidate),
     .round_candidate_mfi (round_candidate_mfi),
+    .round_straggler     (round_straggler),
+    .round_far           (round_far),
     .read_pos            (read_pos),
     .read_mfi            (read_mfi),
     .group_reading       (group_reading),

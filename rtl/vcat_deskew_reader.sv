@@ -24,6 +24,8 @@ module vcat_deskew_reader
   input  logic [NUM_GROUPS*MFI_W-1:0]     round_min_mfi,
   input  logic [NUM_GROUPS-1:0]           round_candidate,
   input  logic [NUM_GROUPS*MFI_W-1:0]     round_candidate_mfi,
+  input  logic [NUM_GROUPS-1:0]           round_straggler,
+  input  logic [NUM_GROUPS-1:0]           round_far,
 
   output logic [NUM_GROUPS*POS_W-1:0]     read_pos,
   output logic [NUM_GROUPS*MFI_W-1:0]     read_mfi,
@@ -251,7 +253,11 @@ module vcat_deskew_reader
       anchored         <= '0;
     end else begin
       for (int g = 0; g < NUM_GROUPS; g++) begin
-        logic set_pending;
+        logic             set_pending;
+        logic             starting;
+        logic [MFI_W-1:0] start_step;
+        logic             start_ready;
+        logic             start_move;
         set_pending = 1'b0;
 
         // reader step
@@ -279,12 +285,35 @@ module vcat_deskew_reader
         // status round results
         // A group without live members, or not yet placed since reset, moves
         // its read position to the next packet start of its first candidate.
+        // While the group reads no member and a member writes, that move
+        // reports no boundary, because members that are still restarting or
+        // not yet heard from would miss the packets applied there.
+        //
+        // A group that reads no member yet keeps its read position at the
+        // next packet start of its slowest live member. Once that member has
+        // passed it, the boundary is reported when every writing member is
+        // live or the leading one is START_LEAD bytes in.
+        starting    = (sink_count[g*COUNT_W +: COUNT_W] == '0);
+        start_step  = round_min_mfi[g*MFI_W +: MFI_W] - read_mfi[g*MFI_W +: MFI_W];
+        start_ready = (start_step == '0) && (read_pos[g*POS_W +: POS_W] == '0)
+                   && (!round_straggler[g] || round_far[g]);
+        start_move  = (start_step != '0) && (start_step != '1);
         if (round_end && fresh[g]) begin
           if (round_live[g] && anchored[g]) begin
             limit_valid[g] <= 1'b1;
+            if (starting && start_ready) begin
+              read_sq[g*SQ_W +: SQ_W] <= '0;
+              limit_valid[g]          <= 1'b0;
+              set_pending             = 1'b1;
+            end else if (starting && start_move) begin
+              read_pos[g*POS_W +: POS_W] <= '0;
+              read_mfi[g*MFI_W +: MFI_W] <= round_min_mfi[g*MFI_W +: MFI_W] + 1'b1;
+              read_sq[g*SQ_W +: SQ_W]    <= '0;
+              limit_valid[g]             <= 1'b0;
+            end
           end else begin
             limit_valid[g] <= 1'b0;
-            set_pending    = 1'b1;
+            set_pending    = !starting || !round_candidate[g];
             if (round_candidate[g]) begin
               read_pos[g*POS_W +: POS_W] <= '0;
               read_mfi[g*MFI_W +: MFI_W] <= round_candidate_mfi[g*MFI_W +: MFI_W] + 1'b1;

@@ -36,11 +36,14 @@ module vcat_deskew_status
   output logic [NUM_GROUPS*POS_W-1:0]     round_min_pos,
   output logic [NUM_GROUPS*MFI_W-1:0]     round_min_mfi,
   output logic [NUM_GROUPS-1:0]           round_candidate,
-  output logic [NUM_GROUPS*MFI_W-1:0]     round_candidate_mfi
+  output logic [NUM_GROUPS*MFI_W-1:0]     round_candidate_mfi,
+  output logic [NUM_GROUPS-1:0]           round_straggler,
+  output logic [NUM_GROUPS-1:0]           round_far
 );
 
   localparam int          LEAD_W      = 15;
   localparam int          DELAY_LIMIT = 440;
+  localparam int          START_LEAD  = 256;
   localparam logic [13:0] PACKET_SPAN = 14'(ALIGNED_SPAN);
 
   // --------------------------------------------------------------------------
@@ -260,10 +263,12 @@ module vcat_deskew_status
     if (!rst_n) begin
       round_live      <= '0;
       round_candidate <= '0;
+      round_straggler <= '0;
       group_max_valid <= '0;
     end else if (round_end) begin
       round_live      <= '0;
       round_candidate <= '0;
+      round_straggler <= '0;
       group_max_valid <= round_live;
     end else if (slot_phase == 3'd4) begin
       if (check_live) begin
@@ -271,6 +276,9 @@ module vcat_deskew_status
       end
       if (check_candidate) begin
         round_candidate[group] <= 1'b1;
+      end
+      if (check_candidate && !check_live) begin
+        round_straggler[group] <= 1'b1;
       end
     end
   end
@@ -315,6 +323,17 @@ module vcat_deskew_status
 
     assign {round_min_pos[g*POS_W +: POS_W], round_min_mfi[g*MFI_W +: MFI_W],
             round_max_lead[g*LEAD_W +: LEAD_W], round_candidate_mfi[g*MFI_W +: MFI_W]} = round_q;
+  end
+
+  // A starting group stops waiting for stragglers once its most advanced
+  // live member leads the read position by START_LEAD bytes, so that the
+  // reader still catches up before that member reaches DELAY_LIMIT.
+  for (genvar g = 0; g < NUM_GROUPS; g++) begin : g_far
+    logic [LEAD_W-1:0] group_lead;
+
+    assign group_lead   = round_max_lead[g*LEAD_W +: LEAD_W];
+    assign round_far[g] = round_live[g] && !group_lead[LEAD_W-1]
+                       && (group_lead >= LEAD_W'(START_LEAD));
   end
 
   logic copy_clk;

@@ -177,9 +177,12 @@ module vcat_lcas_sink
                             || (visit_current && class_of(visit_code) == CLASS_IDLE
                                 && class_of(packet_code) == CLASS_SEQ));
 
+    // A member is waited for from its first packet that is not IDLE, so the
+    // members of a group that is already in service at the far end are
+    // waited for before their first packet is applied.
     scan_waits  = (visit_lcas && !visit_fail
                    && (class_of(visit_code) != CLASS_IDLE
-                       || (visit_rx_valid && visit_rx_ctrl == APPLIED_ADD)))
+                       || (visit_rx_valid && class_of(visit_rx_ctrl) != CLASS_IDLE)))
                   || (visit_fixed && !visit_signal_fail);
     scan_claims = visit_lcas && !visit_fail && visit_current
                   && class_of(visit_code) != CLASS_IDLE;
@@ -329,6 +332,7 @@ module vcat_lcas_sink
     end
   end
 
+  // A packet that is applied again at a repeated boundary is no new change.
   always_ff @(posedge clk) begin
     for (int m = 0; m < NUM_MEMBERS; m++) begin
       if (visit_select[m] && visit_packet && packet_legal) begin
@@ -336,6 +340,8 @@ module vcat_lcas_sink
         rx_sq[m*SQ_W +: SQ_W]  <= packet_sq;
         rx_mfi[m*2 +: 2]       <= packet_mfi;
         rx_differs[m]          <= packet_differs;
+      end else if (take_packet[m]) begin
+        rx_differs[m]          <= 1'b0;
       end
     end
   end
