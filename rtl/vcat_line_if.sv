@@ -77,6 +77,7 @@ module vcat_line_if
   logic        drop_fifo_empty;
   logic        add_full;
   logic        add_ready;
+  logic        add_discard;
   logic [6:0]  line_flags;
   logic [6:0]  core_flags;
   logic [4:0]  toggles_seen;
@@ -154,12 +155,14 @@ module vcat_line_if
     .clk               (clk),
     .rst_n             (rst_n),
     .slot_phase        (slot_phase),
+    .ready             (add_ready),
     .room              (add_ready && !add_full),
     .token_valid       (add_token_valid),
     .token_frame_start (add_token_frame_start),
     .token_kind        (add_token_kind),
     .token_member      (add_token_member),
-    .token_tu_frame    (add_token_tu_frame)
+    .token_tu_frame    (add_token_tu_frame),
+    .discard           (add_discard)
   );
 
   /* verilator lint_off PINCONNECTEMPTY */
@@ -169,7 +172,7 @@ module vcat_line_if
   ) u_add_fifo (
     .wr_clk   (clk),
     .wr_rst_n (rst_n),
-    .wr_en    (add_push && add_ready),
+    .wr_en    (add_push && add_ready && !add_discard),
     .wr_data  (add_push_word),
     .wr_full  (add_full),
     .wr_ready (add_ready),

@@ -8,13 +8,15 @@ module vcat_line_mirror
   input  logic       rst_n,
 
   input  logic [2:0] slot_phase,
+  input  logic       ready,
   input  logic       room,
 
   output logic       token_valid,
   output logic       token_frame_start,
   output logic [1:0] token_kind,
   output logic [5:0] token_member,
-  output logic [1:0] token_tu_frame
+  output logic [1:0] token_tu_frame,
+  output logic       discard
 );
 
   localparam int TU_FIRST_COL = VC4_FIRST_COL + TU_FIRST_K;
@@ -24,6 +26,8 @@ module vcat_line_mirror
   localparam logic [1:0] KIND_POH     = 2'd2;
   localparam logic [1:0] KIND_PAYLOAD = 2'd3;
 
+  localparam int SETTLE_SLOTS = 256;
+
   logic [8:0] column;
   logic [3:0] row;
   logic [1:0] tu_frame;
@@ -31,6 +35,8 @@ module vcat_line_mirror
   logic [1:0] tu_column;
   logic       issue;
   logic [1:0] kind;
+  logic       started;
+  logic [7:0] settle;
 
   // ---------------------------------------------------------------------------
   // Position kind
@@ -48,9 +54,43 @@ module vcat_line_mirror
   end
 
   // ---------------------------------------------------------------------------
-  // Token, one per slot while the add FIFO has room
+  // Resynchronization after a flush of the add FIFO
   // ---------------------------------------------------------------------------
-  assign issue = (slot_phase == 3'(SLOT_CYCLES - 1)) && room;
+  // Tokens run on at one per slot, with their words dropped, while the LINE
+  // side is in reset and for SETTLE_SLOTS slots after it. The slot rate is just
+  // above the line rate, so the frame count stays a few positions ahead of the
+  // add bus and the next frame start word is held for its own add_c1j1.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      started <= 1'b0;
+    end else if (ready) begin
+      started <= 1'b1;
+    end
+  end
+
+  // Updated only in slot cycle 4, because the word of a token issued in cycle
+  // 5 is pushed in cycle 4 of the next slot and must see the same value.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      discard <= 1'b0;
+      settle  <= '0;
+    end else if (slot_phase == 3'(SLOT_CYCLES - 2)) begin
+      if (!ready) begin
+        discard <= started;
+        settle  <= '0;
+      end else if (discard) begin
+        settle <= settle + 8'd1;
+        if (settle == 8'(SETTLE_SLOTS - 1)) begin
+          discard <= 1'b0;
+        end
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Token, one per slot while the add FIFO has room or drops words
+  // ---------------------------------------------------------------------------
+  assign issue = (slot_phase == 3'(SLOT_CYCLES - 1)) && (room || discard);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
