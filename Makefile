@@ -210,5 +210,5 @@ signoff: gds checks
 
 FORCE:
 include scripts/checks.mk
-include tools/eqcheck.mk
+include tools/equivalence.mk
 include ci.mk
