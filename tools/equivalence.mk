@@ -1,5 +1,5 @@
 # ============================================================================
-# eqcheck.mk : placed netlist proved equal to the RTL
+# equivalence.mk : placed netlist proved equal to the RTL
 # ============================================================================
 EQUIV_TOOL      := eqcheck
 REFERENCE_TOOL  := gatesyn ref
