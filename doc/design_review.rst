@@ -12,13 +12,16 @@ severity, the fix now in the specification or the reason for none, and the test
 or run that covers it. Runs are named by their testbench run name.
 
 The status column says whether the covering check exists and what it gave. The
-testbench has four runs: spi, bist, workload and lcas. The spi and bist runs
-pass. The workload and lcas runs do not pass yet, because of design faults that
-are still being traced, and a row that names one of them passes only where the
-status says so. The Murphi models pass (``make model``), and so does the
-reference model's self test (52 checks). The scan shift simulation, the reset
-check and the shift groups check pass. Sign-off timing, IR drop, DRC and LVS,
-and the hold buffer check have not run.
+testbench has four runs: spi, bist, workload and lcas. The spi, bist and
+workload runs pass, the workload with a payload fill of 100.00%. The lcas run
+does not pass yet, and a row that names it passes only where the status says
+so. The Murphi models pass (``make model``), and so does the reference
+model's self test (52 checks). The scan shift simulation, the reset check and
+the shift groups check pass. The first whole sign-off run (so01 in the run
+records) passed LVS and the functional slack at every corner, and missed
+crossings, capture hold, DRC fill density and one well rule. The hold buffers
+took 3.8% of cell area on the routed design (dr05). IR drop has not been
+measured.
 
 A POS-PHY null address, which three address bits cannot give, has no fix. At
 four groups the addresses 4 to 7 serve as one, because ``tx_ptpa`` and
@@ -137,9 +140,8 @@ The review findings are listed below.
        (specification section 12.3, see also S4).
      - Bench run workload with longest frames on the largest group,
        ``payload_fill_pct`` at least 99%
-     - Workload does not pass yet (a group's first stored frame is dropped
-       when the group first gets payload members, and some source tables are
-       incomplete). No fill figure yet
+     - Passes: ``payload_fill_pct`` 100.00 with back-to-back frames of up to
+       1,600 bytes on every group
    * - R9
      - minor
      - An ``rx_prpa`` threshold of 128 bytes on a 64-byte queue never rose
@@ -251,7 +253,7 @@ The review findings are listed below.
        flight fits (specification section 12.3).
      - Bench run workload: bursts across frame ends, with the share overflow
        and aborted frame checks
-     - These checks pass in the workload run, which fails on other checks
+     - Passes in the workload run
    * - S5
      - minor
      - ``drop_spe`` was not defined for a V3 that carries data, and the

@@ -30,6 +30,7 @@ pl08     ff7cee4*    placement    +1.100     0.000      n/a       1,950     n/a 
 dr05     ff7cee4*    detail rte   +0.513     0.000      +0.136    2,297     0       1,792,874   89,913
 gds01    cfc675a*    GDS          n/a        n/a        n/a       n/a       15,474  n/a         n/a
 so01     7c55d36*    sign-off     pass func  n/a        -0.076    n/a       n/a     n/a         n/a
+pl09     dd6eebe     placement    +0.877     0.000      n/a       n/a       n/a     1,663,720   81,435
 =======  ==========  ===========  =========  =========  ========  ========  ======  ==========  =========
 
 A star marks a copy of the working tree on top of that commit. From pl02 on,

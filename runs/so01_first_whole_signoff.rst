@@ -7,7 +7,7 @@ design of dr03 (commit cfc675a with the routing stages of the working tree),
 its GDS with seal ring and fill, and the sign-off configuration of commit
 7c55d36. The decks ran without the extra rules. The checks that finished
 before this record was written are listed below; gate simulation, power, IR
-drop, DRC, LVS and the RTL comparison were still running.
+drop and the RTL comparison were still running.
 
 Result
 ======
@@ -34,6 +34,8 @@ electrical     FAIL      33 output pads over their Liberty limits at 10 pF
 slack          FAIL      5 of 63 items: shift setup -14.86 ns, capture hold -0.076 ns
 routing        FAIL      80 nets above Metal5 (the ports on the bond pads)
 mutants        ERROR     spi run fails on the RTL as Yosys reads it
+lvs            PASS      26 of 26 items
+drc            FAIL      11 rules: fill density of the first fill, one NW.b1
 =============  ========  =====================================================
 
 Slack in the functional mode passed at every corner. The worst setup path of
