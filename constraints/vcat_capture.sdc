@@ -1,7 +1,6 @@
 # ============================================================================
 # vcat_capture.sdc : scan capture mode
 # ============================================================================
-source /opt/signoff/sdc.tcl
 source [file join [file dirname [info script]] vcat_common.sdc]
 
 # ----------------------------------------------------------------------------
@@ -25,7 +24,8 @@ set_clock_uncertainty -hold  0.050 [get_clocks scan_clk]
 # ----------------------------------------------------------------------------
 # Ports
 # ----------------------------------------------------------------------------
-set outside [at_mean_arrival scan_clk]
+# Budgets count from the clock pad's edge, as the tester sees it
+set outside [list -clock scan_clk]
 set data_in  [get_ports {drop_* add_spe add_c1j1 tx_enb_n tx_data[*] tx_mod tx_sop tx_eop tx_adr[*] rx_enb_n rx_adr[*] spi_cs_n spi_clk line_clk}]
 set data_out [get_ports {add_data[*] add_v5 tx_ptpa rx_data[*] rx_mod rx_sop rx_eop rx_err rx_val rx_prpa spi_miso}]
 set_input_delay  {*}$outside -max 20.0 $data_in

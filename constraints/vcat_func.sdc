@@ -1,7 +1,6 @@
 # ============================================================================
 # vcat_func.sdc : functional mode
 # ============================================================================
-source /opt/signoff/sdc.tcl
 source [file join [file dirname [info script]] vcat_common.sdc]
 
 # ----------------------------------------------------------------------------
@@ -27,7 +26,8 @@ create_clock -name line_clk -period 51.440 [get_ports line_clk]
 set_clock_uncertainty -setup 1.544 [get_clocks line_clk]
 set_clock_uncertainty -hold  0.050 [get_clocks line_clk]
 
-set line_outside [at_mean_arrival line_clk]
+# Budgets count from the clock pad's edge, as the board sees it
+set line_outside [list -clock line_clk]
 
 # Telecom drop and add
 set telecom_in  [get_ports {drop_data[*] drop_spe drop_v5 drop_c1j1 add_spe add_c1j1}]
@@ -52,7 +52,7 @@ create_clock -name spi_clk -period 100.0 [get_ports spi_clk]
 set_clock_uncertainty -setup 3.0   [get_clocks spi_clk]
 set_clock_uncertainty -hold  0.050 [get_clocks spi_clk]
 
-set spi_outside [at_mean_arrival spi_clk]
+set spi_outside [list -clock spi_clk]
 set spi_in  [get_ports {spi_cs_n spi_mosi}]
 set spi_out [get_ports spi_miso]
 set_input_delay  {*}$spi_outside -max 45.0 $spi_in

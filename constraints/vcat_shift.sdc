@@ -1,7 +1,6 @@
 # ============================================================================
 # vcat_shift.sdc : scan shift mode
 # ============================================================================
-source /opt/signoff/sdc.tcl
 source [file join [file dirname [info script]] vcat_common.sdc]
 
 # ----------------------------------------------------------------------------
@@ -38,7 +37,7 @@ foreach group {0 1 2 3} {
 # ----------------------------------------------------------------------------
 # Chains 2g and 2g+1 belong to group g: scan inputs on tx_data, outputs on rx_data
 foreach group {0 1 2 3} {
-  set outside [at_mean_arrival scan_group$group]
+  set outside [list -clock scan_group$group]
   set chain_in  [get_ports [list "tx_data[[expr {2 * $group}]]" "tx_data[[expr {2 * $group + 1}]]"]]
   set chain_out [get_ports [list "rx_data[[expr {2 * $group}]]" "rx_data[[expr {2 * $group + 1}]]"]]
   set_input_delay  {*}$outside -max 20.0 $chain_in
@@ -52,7 +51,7 @@ foreach group {0 1 2 3} {
 # ----------------------------------------------------------------------------
 # The functional pins still reach flop data inputs, so they are timed
 # against group 0, which also clocks the LINE and SPI flops in test mode.
-set outside [at_mean_arrival scan_group0]
+set outside [list -clock scan_group0]
 set other_in [get_ports {drop_* add_spe add_c1j1 tx_enb_n tx_mod tx_sop tx_eop tx_adr[*] rx_enb_n rx_adr[*] spi_cs_n spi_clk line_clk}]
 set other_out [get_ports {add_data[*] add_v5 tx_ptpa rx_mod rx_sop rx_eop rx_err rx_val rx_prpa spi_miso}]
 foreach bit {8 9 10 11 12 13 14 15} {
