@@ -6,8 +6,8 @@ The first whole run of the sign-off command started at 07:05 on the routed
 design of dr03 (commit cfc675a with the routing stages of the working tree),
 its GDS with seal ring and fill, and the sign-off configuration of commit
 7c55d36. The decks ran without the extra rules. The checks that finished
-before this record was written are listed below; gate simulation, power, IR
-drop and the RTL comparison were still running.
+before the run hit its 90-minute limit are listed below; gate simulation,
+power, IR drop and the RTL comparison had not finished.
 
 Result
 ======
@@ -35,6 +35,11 @@ slack          FAIL      5 of 63 items: shift setup -14.86 ns, capture hold -0.0
 routing        FAIL      80 nets above Metal5 (the ports on the bond pads)
 mutants        ERROR     spi run fails on the RTL as Yosys reads it
 lvs            PASS      26 of 26 items
+clocks         PASS      27 of 27 items
+macros         PASS      15 of 15 items
+sdc            FAIL      port budgets read 2.28 ns off against the pin edge
+exceptions     FAIL      the shift-mode bound on rst_n matches no path
+constrained    FAIL      the scan-in crossing into the chain heads
 drc            FAIL      11 rules: fill density of the first fill, one NW.b1
 =============  ========  =====================================================
 
@@ -61,6 +66,10 @@ time ``tx_data`` into functional data pins. A crossings check alone on the
 same netlist then passed 10 of 12 items: ``rst_n`` still reaches the reset
 pins of 8,700 flops in the functional mode, past the test bypass of the
 reset synchronizers that ``test_mode`` closes, which is not explained yet.
+
+The port budgets were written against the mean clock arrival at the
+registers, while the limits time them against the clock pin; they count from
+the clock alone since commit b8fc9ef, which no whole run has checked yet.
 
 Still open: the capture hold miss, the ports on TopMetal2 (they belong to the
 pad ring, and no signal wire runs above Metal5), the lcas run, and the
