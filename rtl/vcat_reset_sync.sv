@@ -22,7 +22,14 @@ module vcat_reset_sync (
     end
   end
 
-  // In test mode the reset pin drives every flop directly
-  assign sync_rst_n = test_mode ? rst_n : second_q;
+  // Test bypass as a kept mux cell: a mux written as logic is merged into
+  // the reset tree, and rst_n then stays on paths that test_mode 0 no
+  // longer blocks by case analysis alone.
+  sg13g2_mux2_2 u_bypass (
+    .A0 (second_q),
+    .A1 (rst_n),
+    .S  (test_mode),
+    .X  (sync_rst_n)
+  );
 
 endmodule

@@ -79,11 +79,21 @@ from   = ["rst_n"]
 modes  = ["capture", "shift"]
 reason = "test modes bypass the reset synchronizers; the tester holds rst_n steady around shift and capture"
 
+# The SPI domain takes rst_n without a synchronizer, because spi_clk runs
+# only inside frames: rst_n is released while spi_cs_n is high and the clock
+# stands still.
+[[crossing]]
+scheme = "other"
+from   = ["rst_n"]
+to     = ["u_core.u_spi.*"]
+modes  = ["func"]
+reason = "spi_clk runs only while spi_cs_n is low, so rst_n is released with the SPI clock stopped"
+
 [[crossing]]
 scheme = "reset"
-from   = ["rst_n", "u_core.u_clock_reset.core_soft_q", "u_core.u_clock_reset.line_soft_q"]
+from   = ["rst_n", "u_core.u_clock_reset.line_soft_q"]
 modes  = ["func"]
-reason = "pad reset and soft reset pulses, asserted asynchronously and released through each domain's reset synchronizer"
+reason = "pad reset and the LINE soft reset pulse, asserted asynchronously and released through each domain's reset synchronizer; the CORE soft reset pulse stays in its own clock"
 
 [[crossing]]
 scheme = "reset"
