@@ -33,12 +33,27 @@ foreach inst [$block getInsts] {
   dict set flop_arrival [$inst getName] $arrival
 }
 puts $report [format "%-6s %6s %10s %10s %10s" Group Flops "Early ns" "Late ns" "Spread ns"]
+set worst_spread 0.0
 foreach group [lsort -integer [dict keys $arrivals]] {
   set values [dict get $arrivals $group]
   set early [tcl::mathfunc::min {*}$values]
   set late [tcl::mathfunc::max {*}$values]
-  puts $report [format "%-6s %6d %10.3f %10.3f %10.3f" $group [llength $values] $early $late [expr {$late - $early}]]
+  set spread [expr {$late - $early}]
+  set worst_spread [expr {max($worst_spread, $spread)}]
+  puts $report [format "%-6s %6d %10.3f %10.3f %10.3f" $group [llength $values] $early $late $spread]
 }
+
+# Skew limit in each shift group
+set skew_limit 0.6
+if {[dict size $arrivals] != 4} {
+  set verdict FAIL
+} elseif {$worst_spread <= $skew_limit} {
+  set verdict PASS
+} else {
+  set verdict FAIL
+}
+puts $report [format "check shift_skew: %s worst group spread %.3f ns, limit %.2f ns, %d groups" \
+  $verdict $worst_spread $skew_limit [dict size $arrivals]]
 
 # ----------------------------------------------------------------------------
 # Each SRAM against the registers of its own wrapper
