@@ -106,6 +106,11 @@ is written only while the member's sink is disabled.
 
 Scan runs with ``test_mode`` high. The reset synchronizers are bypassed, so
 ``rst_n`` acts directly on every flop, and the SRAM enables are forced off.
+Each bypass is a kit mux cell (``u_bypass`` in every reset synchronizer)
+rather than logic, because synthesis would merge a mux written as logic into
+the reset tree. ``rst_n`` would then stay on the paths to the flops in
+functional mode, where case analysis on ``test_mode`` could no longer block
+it for timing and crossing analysis.
 The scan pins share functional pads as listed below.
 
 .. list-table::
