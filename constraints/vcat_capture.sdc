@@ -34,9 +34,10 @@ set_output_delay {*}$outside -max 10.0 $data_out
 set_output_delay {*}$outside -min 0.0  $data_out
 
 # ----------------------------------------------------------------------------
-# Asynchronous reset
+# Reset
 # ----------------------------------------------------------------------------
-# rst_n drives the flops directly in test mode and is held by the tester
-# around capture, so it carries a bound and no hold check.
-set_max_delay 8.474 -ignore_clock_latency -from [get_ports rst_n]
-set_false_path -hold -from [get_ports rst_n]
+# The tester holds rst_n high from the first shift to the last unload, since
+# a low rst_n would hold every flop in reset through the test bypass. It is
+# therefore a constant in this mode.
+set_case_analysis 1 [get_ports rst_n]
+set_case_analysis 1 [get_pins u_pad_rst_n/p2c]

@@ -24,8 +24,13 @@ create_clock -name scan_clk -period 10.0 [get_ports core_clk]
 set_clock_uncertainty -setup 0.3   [get_clocks scan_clk]
 set_clock_uncertainty -hold  0.050 [get_clocks scan_clk]
 
+# The pattern is anchored at the clock and reset unit, because functional
+# clock gates in other units sit in generate blocks of the same name.
 foreach group {0 1 2 3} {
-  set gate_output [get_pins -hierarchical "*g_group?${group}?*u_gate*u_cell/GCLK"]
+  set gate_output [get_pins -hierarchical "*u_clock_reset?g_group?${group}??u_gate?u_cell/GCLK"]
+  if {[llength $gate_output] != 1} {
+    error "shift group $group: [llength $gate_output] gate outputs found, 1 expected"
+  }
   create_generated_clock -name scan_group$group -source [get_ports core_clk] -master_clock scan_clk \
     -edges [list [expr {2 * $group + 1}] [expr {2 * $group + 2}] [expr {2 * $group + 9}]] $gate_output
   set_clock_uncertainty -setup 1.2   [get_clocks scan_group$group]
@@ -73,9 +78,10 @@ set_false_path -from [get_ports {tx_data[0] tx_data[1] tx_data[2] tx_data[3] tx_
   -to [get_pins -hierarchical */D]
 
 # ----------------------------------------------------------------------------
-# Asynchronous reset
+# Reset
 # ----------------------------------------------------------------------------
-# rst_n drives the flops directly in test mode and is held by the tester
-# during shift.
-set_max_delay 8.474 -ignore_clock_latency -from [get_ports rst_n]
-set_false_path -hold -from [get_ports rst_n]
+# The tester holds rst_n high from the first shift to the last unload, since
+# a low rst_n would hold every flop in reset through the test bypass. It is
+# therefore a constant in this mode.
+set_case_analysis 1 [get_ports rst_n]
+set_case_analysis 1 [get_pins u_pad_rst_n/p2c]

@@ -71,14 +71,6 @@ lef = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef",
 # ----------------------------------------------------------------------------
 # Crossings
 # ----------------------------------------------------------------------------
-# Test modes come first: the reset synchronizers are bypassed there, so rst_n
-# reaches every flop directly and is held by the tester around each capture.
-[[crossing]]
-scheme = "other"
-from   = ["rst_n"]
-modes  = ["capture", "shift"]
-reason = "test modes bypass the reset synchronizers; the tester holds rst_n steady around shift and capture"
-
 # The SPI domain takes rst_n without a synchronizer, because spi_clk runs
 # only inside frames: rst_n is released while spi_cs_n is high and the clock
 # stands still.
