@@ -110,7 +110,9 @@ Each bypass is a kit mux cell (``u_bypass`` in every reset synchronizer)
 rather than logic, because synthesis would merge a mux written as logic into
 the reset tree. ``rst_n`` would then stay on the paths to the flops in
 functional mode, where case analysis on ``test_mode`` could no longer block
-it for timing and crossing analysis.
+it for timing and crossing analysis. The tester must hold ``rst_n`` high from
+the first shift to the last unload, and the test mode constraints take it as
+a constant.
 The scan pins share functional pads as listed below.
 
 .. list-table::
