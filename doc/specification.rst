@@ -666,6 +666,9 @@ cycles after the pulse. The K4 unit uses them only at V5 and K4 bytes, and the
 next of these comes at least one round (378 cycles) later. ``tx_mst`` carries
 each group's 8 MST bits of the current packet (add MFI mod 8), repeated in all
 8 octets, and RS-Ack and MST change only between packets.
+An RS-Ack toggle that the sink makes at a read boundary is sent from the first
+add packet that starts after it, so it reaches ``GROUP_STATUS`` bit 2 and the
+add bus up to 16 ms after that boundary.
 
 The sink applies the packets received in packet *k* when the group's reader
 reaches the first byte of packet *k* + 1 (``rd_boundary``). Its tables
@@ -748,6 +751,17 @@ group keeps its tables. The waited members (``sink_wait``) are the members of
 an enabled LCAS group whose sink is enabled, that are not in signal fail or
 delay fail, and whose applied CTRL is not IDLE or whose last packet is ADD,
 together with every member of a fixed group that is not in signal fail.
+
+A group that reads no member yet starts only at a boundary whose packets
+name a whole sequence. The members that sent NORM, EOS or DNU in packet
+*M* - 1, together with every member in signal fail or delay fail whose applied
+CTRL is NORM, EOS or DNU, must number the SQ of the EOS member plus one, and
+no member that sent NORM or EOS may be in signal fail or delay fail. Without
+an EOS the group starts only if no member sent NORM. Until then the group
+keeps its tables and reads nothing, and the reader reports the boundary
+again about every two rounds. Two members with one SQ are not found by this
+rule and give MST = FAIL instead. A member that the far end names but that
+never aligns holds the start of its group until its sink is disabled.
 
 In an LCAS group the read order of the next packet is the members whose
 applied CTRL is NORM or EOS, in the SQ that they sent, less every member in
@@ -1396,7 +1410,10 @@ LCAS and SPI updates. ``make model`` runs them. What they leave out is
 recorded with them. The rules that their counterexamples forced are the
 fresh-MST and timeout rules of section 9.4, the five sink rules of section
 9.5, the context access in c5 as a single masked slice write (section 7.2),
-and the command written in the cycle of a boundary (section 9.4).
+and the command written in the cycle of a boundary (section 9.4). The
+control packet model starts from an idle group and adds members by ADD, so it
+does not cover a far end whose members are in service before the sink starts.
+The lcas run of the testbench covers that start (section 9.5).
 
 18 Open items
 =============

@@ -252,9 +252,11 @@ module vcat_deskew_status
       if (slot_phase == 3'd4 && member_resume && !resuming && !jumped) begin
         resume[member] <= 1'b0;
       end
-      if (jump_valid) begin
-        resume[jump_member]             <= 1'b1;
-        resume_mfi[jump_member*2 +: 2]  <= jump_mfi;
+      for (int m = 0; m < NUM_MEMBERS; m++) begin
+        if (jump_valid && jump_member == MEMBER_W'(m)) begin
+          resume[m]            <= 1'b1;
+          resume_mfi[m*2 +: 2] <= jump_mfi;
+        end
       end
     end
   end

@@ -462,7 +462,11 @@ module vcat_lcas
       member_source_enable[visit_member] <= register_data[9];
       member_sink_enable[visit_member]   <= register_data[10];
       if (config_quiet) begin
-        member_group[visit_member*GROUP_W +: GROUP_W] <= register_data[2:0];
+        for (int m = 0; m < NUM_MEMBERS; m++) begin
+          if (visit_select[m]) begin
+            member_group[m*GROUP_W +: GROUP_W] <= register_data[2:0];
+          end
+        end
       end
     end
   end

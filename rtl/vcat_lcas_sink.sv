@@ -200,6 +200,47 @@ module vcat_lcas_sink
   logic [NUM_MEMBERS-1:0]       changed;
   logic                         eval_lcas;
 
+  // Sequence named by the packets of the boundary
+  logic [1:0]                   boundary_mfi;
+  logic [NUM_MEMBERS-1:0]       boundary_fresh;
+  logic [NUM_MEMBERS-1:0]       boundary_sequence;
+  logic [NUM_MEMBERS-1:0]       boundary_payload;
+  logic [NUM_MEMBERS-1:0]       boundary_end;
+  logic [NUM_MEMBERS-1:0]       boundary_unread;
+  logic [SQ_W-1:0]              boundary_end_sq;
+
+  // A group that reads no member yet starts only when its packets name a
+  // whole sequence, SQ 0 up to the EOS with one member each, and no
+  // payload member among them has failed. Without this a member whose
+  // first packet is still on its way would leave a gap in the read order.
+  // A failed member counts with the SQ that was applied for it.
+  always_comb begin
+    boundary_mfi    = 2'(rd_boundary_mfi - MFI_W'(1));
+    boundary_end_sq = '0;
+    for (int m = 0; m < NUM_MEMBERS; m++) begin
+      logic in_group;
+      in_group             = member_group[m*GROUP_W +: GROUP_W] == rd_boundary_group
+                             && member_sink_enable[m];
+      boundary_fresh[m]    = in_group && rx_valid[m] && rx_mfi[m*2 +: 2] == boundary_mfi;
+      boundary_sequence[m] = boundary_fresh[m]
+                             ? class_of(rx_ctrl[m*3 +: 3]) == CLASS_SEQ
+                             : in_group && fail[m] && class_of(applied_ctrl[m*3 +: 3]) == CLASS_SEQ;
+      boundary_payload[m]  = boundary_fresh[m] && carries(rx_ctrl[m*3 +: 3]);
+      boundary_end[m]      = boundary_fresh[m] && rx_ctrl[m*3 +: 3] == APPLIED_EOS;
+      boundary_unread[m]   = boundary_payload[m] && fail[m];
+      if (boundary_end[m]) begin
+        boundary_end_sq = boundary_end_sq | rx_sq[m*SQ_W +: SQ_W];
+      end
+    end
+  end
+
+  logic [NUM_MEMBERS-1:0]       eval_sequence;
+  logic [SQ_W-1:0]              eval_end_sq;
+  logic                         eval_end;
+  logic                         eval_payload;
+  logic                         eval_unread;
+  logic [COUNT_W-1:0]           eval_sequence_count;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       eval_valid <= 1'b0;
@@ -209,10 +250,25 @@ module vcat_lcas_sink
       eval_valid <= rd_boundary;
       if (rd_boundary) begin
         eval_group <= rd_boundary_group;
-        eval_mfi   <= 2'(rd_boundary_mfi - MFI_W'(1));
+        eval_mfi   <= boundary_mfi;
       end
     end
   end
+
+  always_ff @(posedge clk) begin
+    if (rd_boundary) begin
+      eval_sequence <= boundary_sequence;
+      eval_end_sq   <= boundary_end_sq;
+      eval_end      <= |boundary_end;
+      eval_payload  <= |boundary_payload;
+      eval_unread   <= |boundary_unread;
+    end
+  end
+
+  vcat_lcas_count u_sequence_count (
+    .mask  (eval_sequence),
+    .count (eval_sequence_count)
+  );
 
   // Packets are compared by MFI modulo 4, which is enough because a waited
   // member is never more than one packet away from its group.
@@ -233,6 +289,14 @@ module vcat_lcas_sink
   logic [1:0]                   apply_mfi;
   logic                         apply_complete;
   logic                         apply_toggle;
+  logic                         apply_starting;
+  logic                         apply_end;
+  logic                         apply_payload;
+  logic                         apply_unread;
+  logic [SQ_W-1:0]              apply_end_sq;
+  logic [COUNT_W-1:0]           apply_sequence_count;
+  logic                         apply_whole;
+  logic                         apply_ready;
   logic                         apply_lcas;
   logic                         apply_fixed;
   logic [NUM_MEMBERS-1:0]       apply_in_group;
@@ -255,6 +319,23 @@ module vcat_lcas_sink
     end
   end
 
+  always_ff @(posedge clk) begin
+    apply_starting       <= sink_count[eval_group*COUNT_W +: COUNT_W] == '0;
+    apply_end            <= eval_end;
+    apply_payload        <= eval_payload;
+    apply_unread         <= eval_unread;
+    apply_end_sq         <= eval_end_sq;
+    apply_sequence_count <= eval_sequence_count;
+  end
+
+  // A sequence without EOS is whole only when none of it carries payload.
+  always_comb begin
+    apply_whole = !apply_unread
+                  && (apply_end ? apply_sequence_count == COUNT_W'(apply_end_sq) + COUNT_W'(1)
+                                : !apply_payload);
+    apply_ready = apply_complete && (!apply_starting || apply_whole);
+  end
+
   logic [2:0]                   new_ctrl [NUM_MEMBERS];
   logic [NUM_MEMBERS-1:0]       new_current;
   logic [NUM_MEMBERS-1:0]       new_reads;
@@ -267,7 +348,7 @@ module vcat_lcas_sink
       apply_in_group[m] = apply_valid && member_group[m*GROUP_W +: GROUP_W] == apply_group;
       apply_member[m]   = apply_in_group[m] && member_sink_enable[m];
       apply_fresh[m]    = rx_valid[m] && rx_mfi[m*2 +: 2] == apply_mfi;
-      take_packet[m]    = apply_member[m] && apply_lcas && apply_complete && apply_fresh[m];
+      take_packet[m]    = apply_member[m] && apply_lcas && apply_ready && apply_fresh[m];
       new_ctrl[m]       = applied_ctrl[m*3 +: 3];
       new_current[m]    = current[m];
       if (take_packet[m]) begin
@@ -377,7 +458,11 @@ module vcat_lcas_sink
     if (!rst_n) begin
       sink_count <= '0;
     end else if (count_valid) begin
-      sink_count[count_group*COUNT_W +: COUNT_W] <= count_value;
+      for (int g = 0; g < NUM_GROUPS; g++) begin
+        if (count_group == GROUP_W'(g)) begin
+          sink_count[g*COUNT_W +: COUNT_W] <= count_value;
+        end
+      end
     end
   end
 
@@ -393,7 +478,7 @@ module vcat_lcas_sink
       tx_rs_ack             <= '0;
       group_unexpected_ctrl <= '0;
     end else begin
-      if (apply_valid && apply_toggle) begin
+      if (apply_valid && apply_toggle && apply_ready) begin
         rs_ack[apply_group] <= !rs_ack[apply_group];
       end
       // The K4 packet carries a CRC over RS-Ack and MST, so both change only
