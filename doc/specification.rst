@@ -251,7 +251,10 @@ deskew write and no packet for the next 16,384 drop bytes (about 0.93 ms), so
 that every member has passed a V5 before its bytes are placed. Each member
 then restarts in the deskew as section 10.4 describes, so a group is read
 again only from the first packet start after its members write again, up to
-about 17 ms after the reset (0.93 ms plus one 16 ms packet).
+about 17 ms after the reset (0.93 ms plus one 16 ms packet). No K4 packet is
+taken across the reset (section 8.4). An LCAS group, whose members leave the
+read at their restart, is read again only from the boundary that applies
+packets received after the reset, which can be about 50 ms after it.
 
 After any reset that interrupts a frame, the data path recovers at frame
 boundaries, never in the middle of a frame:
@@ -272,6 +275,14 @@ boundaries, never in the middle of a frame:
   is held back for the group's next selection.
 * A frame that lost drop bytes in the reset is delivered with ``rx_err`` or not
   at all. No shortened frame leaves the chip without ``rx_err``.
+
+The CORE knows a receive frame as open from the words that it has pushed into
+the receive crossing FIFO, not from the words that the switch has taken. A
+LINE reset that comes while the first or last word of a frame is still in the
+crossing can therefore give the switch a closing word with no open frame, or
+no closing word for a frame that it saw start. The switch must discard a
+closing word outside a frame, and take a new ``rx_sop`` as the end, with
+error, of an open frame.
 
 4.3 Crossing FIFO reset
 -----------------------
@@ -600,7 +611,16 @@ after 16 ms at best and 31.5 ms at worst (reference model self test).
 
 A packet whose CRC-3 fails is discarded and counted, and the member keeps the
 fields of its last good packet. Two bad packets in a row set CRC-3 failure,
-which a good packet or loss of alignment clears. The deskew MFI of a member
+which a good packet or loss of alignment clears.
+
+Bytes lost in a reset of the drop FIFO can shift or change the bit 2 history
+of a tracked member, and a damaged packet passes CRC-3 about once in eight.
+Every tracked member therefore discards its history at such a reset. Packets
+that end before the 16,384 drop bytes of section 4.2 have passed, and the
+first packet that ends after them, are dropped without a CRC-3 check and are
+not counted, so the first packet taken arrives 17 to 33 ms after the reset.
+Alignment, frame count, MFI and CRC-3 state are kept, and a member that is not
+tracked hunts afresh. The deskew MFI of a member
 is the MFI of its last good packet, stepped at each wrap of the frame count
 from 31 to 0.
 
@@ -1088,15 +1108,20 @@ the selection. A transfer ends after 16 words or with ``rx_eop``.
 
 ``rx_prpa`` for the polled group is asserted when any of the following holds:
 
-* its queue holds at least 16 words or an end of frame, and the group is not
-  dropping the rest of a frame,
+* its queue holds at least 8 words, or an end of frame and at least one word,
+  and the group is not dropping the rest of a frame,
 * a closing word is pending for it after a reset (section 4.2),
 * a frame start held back after a LINE reset is ready.
 
 A queue has 32 words, and its last free word is kept for a closing word, so 31
-hold data. A long frame therefore always reaches 16 words and raises
+hold data. A long frame therefore always reaches 8 words and raises
 ``rx_prpa``, and because no word leaves the queue before the selection, the
-burst needs no allowance for words in flight.
+burst needs no allowance for words in flight. Readiness at 8 words rather
+than a whole 16-word transfer leaves a group fed by 15 members 23 free words
+while a round-robin switch serves the other seven ports. An end of frame
+counts only while the queue still holds a word, because the end leaves its
+count three cycles after the read that empties the queue, and a selection in
+that gap would wait for a word that may not come for milliseconds.
 
 13 Memories
 ===========

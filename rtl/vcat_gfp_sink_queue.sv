@@ -171,8 +171,10 @@ module vcat_gfp_sink_queue
   // --------------------------------------------------------------------------
   // Frame ends held and receive readiness
   // --------------------------------------------------------------------------
-  // An end leaves the count only when its word comes out of the macro, which
-  // is still before that word can reach the LINE side.
+  // An end leaves its count only when its word comes out of the macro, three
+  // cycles after the read. A queue that the read emptied must not look ready
+  // meanwhile, or a fetch would wait for a word that may not come for
+  // milliseconds, so a held end counts only while the queue has a word.
   // A queue is ready at 8 words rather than at a whole 16-word transfer, so
   // that a group fed by 15 members still has 23 free words while a
   // round-robin switch serves the other seven ports.
@@ -192,7 +194,7 @@ module vcat_gfp_sink_queue
       for (int g = 0; g < NUM_GROUPS; g++) begin
         ends[g] <= ends[g] + {5'd0, store_end && (pending_group == GROUP_W'(g))}
                            - {5'd0, out_end && (queue_out_group == GROUP_W'(g))};
-        queue_ready[g] <= (count[g] >= 6'(READY_WORDS)) || (ends[g] != '0);
+        queue_ready[g] <= (count[g] >= 6'(READY_WORDS)) || (ends[g] != '0 && count[g] != '0);
       end
     end
   end

@@ -109,6 +109,9 @@ module vcat_k4_drop
   logic                   update_fail;
   logic [14:0]            settle_count;
   logic                   settled;
+  logic [NUM_MEMBERS-1:0] history_void;
+  logic [63:0]            void_table;
+  logic                   byte_void;
 
   // SRAM ports
   logic                   sram_men;
@@ -139,6 +142,7 @@ module vcat_k4_drop
   logic                   bit2;
   logic [31:0]            packet;
   logic [2:0]             packet_crc;
+  logic                   packet_end;
   logic                   packet_done;
   logic                   packet_good;
   logic                   mfas_miss;
@@ -200,15 +204,18 @@ module vcat_k4_drop
   // One lookup serves the byte in c1 and the register access in c4.
   assign tracked_table = {1'b0, tracked};
   assign enable_table  = {1'b0, sink_enable};
+  assign void_table    = {1'b0, history_void};
   assign select_member = (slot_phase == C_READ) ? byte_member : access_member;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       byte_known   <= 1'b0;
       byte_enabled <= 1'b0;
+      byte_void    <= 1'b0;
     end else if (slot_phase == C_READ) begin
       byte_known   <= tracked_table[select_member];
       byte_enabled <= enable_table[select_member];
+      byte_void    <= void_table[select_member];
     end
   end
 
@@ -258,6 +265,27 @@ module vcat_k4_drop
   end
 
   assign settled = settle_count[14];
+
+  // The same lost bytes can shift or change a K4 bit 2 in the history of a
+  // tracked member, and a damaged packet passes CRC-3 about once in eight.
+  // Packets that end before the settling count has run, and the first one
+  // after it, are therefore dropped unchecked, so the first packet taken was
+  // received whole after the gap. An untracked member hunts afresh anyway.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      history_void <= '0;
+    end else begin
+      for (int m = 0; m < NUM_MEMBERS; m++) begin
+        if (!drop_ready) begin
+          history_void[m] <= tracked[m];
+        end else if (!sink_enable[m]) begin
+          history_void[m] <= 1'b0;
+        end else if (slot_phase == C_UPDATE && byte_valid && byte_member == 6'(m) && packet_end && settled) begin
+          history_void[m] <= 1'b0;
+        end
+      end
+    end
+  end
 
   // ---------------------------------------------------------------------------
   // SRAM port registers
@@ -391,7 +419,8 @@ module vcat_k4_drop
                     && old_ctx.index != 8'd104
                     && old_ctx.index != 8'(VC12_BYTES - 1);
   assign locked      = byte_v5 || (was_locked && !(v5_expected && old_ctx.missed));
-  assign packet_done = k4_here && old_ctx.aligned && (old_ctx.frame == 5'd31);
+  assign packet_end  = k4_here && old_ctx.aligned && (old_ctx.frame == 5'd31);
+  assign packet_done = packet_end && !byte_void;
   assign packet_good = packet_done && (packet_crc == packet[2:0]);
   assign crc_error   = packet_done && !packet_good;
   assign bip_error   = byte_v5 && v5_expected && !old_ctx.missed && (byte_data[7:6] != old_ctx.bip);

@@ -223,8 +223,10 @@ module vcat_posphy_rx
   end
 
   always_ff @(posedge clk) begin
-    if (out_take && draining && out_sop) begin
-      parked_word[queue_out_group*WORD_W +: WORD_W] <= queue_out_word;
+    for (int g = 0; g < NUM_GROUPS; g++) begin
+      if (out_take && draining && out_sop && queue_out_group == GROUP_W'(g)) begin
+        parked_word[g*WORD_W +: WORD_W] <= queue_out_word;
+      end
     end
   end
 
