@@ -87,6 +87,27 @@ set_false_path -hold -from [get_ports rst_n]
 # ----------------------------------------------------------------------------
 # tx_data[7:0] also feed the scan data pins at the heads of the chains. Those
 # pins capture only while scan enable is high, which test_mode 0 rules out in
-# this mode, so the paths from the ports to them are false here.
-set_false_path -from [get_ports {tx_data[0] tx_data[1] tx_data[2] tx_data[3] tx_data[4] tx_data[5] tx_data[6] tx_data[7]}] \
-  -to [get_pins -hierarchical */SCD]
+# this mode, so their checks are disabled here. A false path would leave the
+# line_clk to core_clk crossing without a bound. The heads are found from the
+# pads through buffers, inverters and delay cells; before the chains are
+# stitched there are none.
+set scan_heads {}
+set pending {}
+foreach bit {0 1 2 3 4 5 6 7} {
+  lappend pending [get_pins "g_pad_tx_data?${bit}?.u_pad/p2c"]
+}
+while {[llength $pending] > 0} {
+  set pin [lindex $pending 0]
+  set pending [lrange $pending 1 end]
+  foreach load [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == input"] {
+    set cell [get_property [get_cells -of_objects $load] ref_name]
+    if {[get_property $load lib_pin_name] eq "SCD"} {
+      lappend scan_heads $load
+    } elseif {[regexp {^sg13g2_(buf|inv|dlygate)} $cell]} {
+      lappend pending [get_pins -of_objects [get_cells -of_objects $load] -filter "direction == output"]
+    }
+  }
+}
+if {[llength $scan_heads] > 0} {
+  set_disable_timing $scan_heads
+}
