@@ -23,7 +23,7 @@ export SYNTH_RTL     = $(abspath $(RTL))
 export SYNTH_SDC     = $(abspath $(SDC))
 export NETLIST       = $(abspath $(FLOW_DIR))/synth/vcat_chip.v
 
-.PHONY: all synth floorplan place route-trial cts global-route route gds layout-picture flow-ci check-floorplan check-constraints pad-map image clean-flow FORCE
+.PHONY: all synth floorplan place route-trial cts global-route route eco gds layout-picture flow-ci check-floorplan check-constraints pad-map image clean-flow FORCE
 
 all: place
 
@@ -73,13 +73,14 @@ endef
 $(foreach stage,$(STAGES),$(eval $(call layout_stage,$(stage))))
 
 # After placement, outside CI
-LATE_STAGES := cts cts_repair global_route hold_repair detail_route
+LATE_STAGES := cts cts_repair global_route hold_repair detail_route eco
 
 cts_input          := $(FLOW_DIR)/detail_place/vcat_chip.odb
 cts_repair_input   := $(FLOW_DIR)/cts/vcat_chip.odb
 global_route_input := $(FLOW_DIR)/cts_repair/vcat_chip.odb
 hold_repair_input  := $(FLOW_DIR)/global_route/vcat_chip.odb
 detail_route_input := $(FLOW_DIR)/hold_repair/vcat_chip.odb
+eco_input          := $(FLOW_DIR)/detail_route/vcat_chip.odb
 
 $(foreach stage,$(LATE_STAGES),$(eval $(call layout_stage,$(stage))))
 
@@ -99,10 +100,14 @@ $(FLOW_DIR)/reports/routed_timing.txt: $(FLOW_DIR)/stamps/report_route.sum
 
 route: $(FLOW_DIR)/detail_route/vcat_chip.odb $(FLOW_DIR)/reports/routed_timing.txt
 
+# Repair of the routed design in every mode, with its own database
+eco: $(FLOW_DIR)/eco/vcat_chip.odb
+
 # Files written beside a stage's database
 $(FLOW_DIR)/floorplan/geometry.tcl: $(FLOW_DIR)/floorplan/vcat_chip.odb ;
 $(FLOW_DIR)/detail_place/vcat_chip.def: $(FLOW_DIR)/detail_place/vcat_chip.odb ;
 $(FLOW_DIR)/detail_route/vcat_chip.def: $(FLOW_DIR)/detail_route/vcat_chip.odb ;
+$(FLOW_DIR)/eco/vcat_chip.def: $(FLOW_DIR)/eco/vcat_chip.odb ;
 
 floorplan: $(FLOW_DIR)/pdn/vcat_chip.odb
 
@@ -142,7 +147,7 @@ image: $(FLOW_DIR)/reports/vcat_chip.png
 # GDS: seal ring, cell layouts and fill
 # ----------------------------------------------------------------------------
 GDS_DIR      := $(FLOW_DIR)/gds
-ROUTED_DEF   := $(FLOW_DIR)/detail_route/vcat_chip.def
+ROUTED_DEF   := $(FLOW_DIR)/eco/vcat_chip.def
 
 $(GDS_DIR)/sealring.gds: $(FLOW_DIR)/floorplan/geometry.tcl
 	@mkdir -p $(@D)
@@ -203,10 +208,13 @@ clean-flow:
 # whole sign-off command. The verdict is the last line of its report.
 SIGNOFF_FULL_DIR ?= build/signoff/full
 
+# The project's checks run on the final netlist, after the ECO stage, and
+# the run's figures are recorded in runs/signoff.csv.
 .PHONY: signoff
-signoff: gds checks
+signoff: gds
+	$(MAKE) --no-print-directory checks PLACED_NETLIST=$(FINAL_NETLIST)
 	@mkdir -p $(dir $(SIGNOFF_FULL_DIR))
-	signoff run signoff/vcat_chip.toml -j $(THREADS) --out $(SIGNOFF_FULL_DIR) | tee $(SIGNOFF_FULL_DIR).txt
+	signoff run signoff/vcat_chip.toml -j $(THREADS) --record --out $(SIGNOFF_FULL_DIR) | tee $(SIGNOFF_FULL_DIR).txt
 
 FORCE:
 include scripts/checks.mk

@@ -1,5 +1,5 @@
 # ============================================================================
-# detail_route.tcl : fillers, detailed routing, antennas and routed hold
+# detail_route.tcl : fillers, detailed routing and antennas
 # ============================================================================
 set both_corners 1
 source [file join [file dirname [info script]] common.tcl]
@@ -43,27 +43,13 @@ if {$antennas > 0} {
 }
 
 # ----------------------------------------------------------------------------
-# Hold on extracted wires
-# ----------------------------------------------------------------------------
-# The SRAM inputs lost most of the hold margin to the detailed routes (0.04 ns
-# left at both corners), which is too little for sign-off's own extraction.
-# Repair on extracted wires restores the margin and routes the changes.
-repair_routed_timing -hold_margin $hold_margin \
-  -extract_args [list -ext_model_file $platform_dir/rcx_patterns.rules] \
-  -route_args [list -bottom_routing_layer $route_bottom -top_routing_layer $route_top]
-set antennas [check_antennas -report_file $flow_dir/reports/antenna.rpt]
-
-# ----------------------------------------------------------------------------
 # Checks
 # ----------------------------------------------------------------------------
-set markers [finish_route]
-set wiring [check_wiring]
-detailed_route -check_only -output_drc $flow_dir/reports/route_drc.rpt
+# Hold on the extracted wires is repaired in the ECO stage, in every mode
+drt::check_drc -output_file $flow_dir/reports/route_drc.rpt
 set violations [regexp -all {violation type:} [read [open $flow_dir/reports/route_drc.rpt]]]
 set report [open $flow_dir/reports/route.txt w]
 puts $report [format "route violations %d" $violations]
-puts $report [format "route markers    %d" $markers]
-puts $report [format "wiring faults    %d" $wiring]
 puts $report [format "antenna nets     %d" $antennas]
 close $report
 

@@ -1,11 +1,28 @@
 # ============================================================================
-# hold_repair.tcl : hold repair on global routes at both corners
+# hold_repair.tcl : hold repair on global routes in every mode
 # ============================================================================
-set both_corners 1
 source [file join [file dirname [info script]] common.tcl]
-open_stage $flow_dir/global_route/vcat_chip.odb
-set_propagated_clock [all_clocks]
+foreach lib $fast_libs {
+  read_liberty $lib
+}
+read_db $flow_dir/global_route/vcat_chip.odb
+source $rc_script
+set_thread_count $threads
 set block [ord::get_db_block]
+
+# Each mode is timed at both corners. The test modes put the LINE and SPI
+# flops on the core_clk pad, so their crossings and the scan ports have hold
+# checks there that the functional mode does not.
+set sdc_dir [file dirname $sdc_file]
+foreach {mode file} $timing_modes {
+  read_sdc -mode $mode [file join $sdc_dir $file]
+  define_scene ${mode}_slow -mode $mode -liberty $slow_libs
+  define_scene ${mode}_fast -mode $mode -liberty $fast_libs
+}
+foreach {mode file} $timing_modes {
+  set_mode $mode
+  set_propagated_clock [all_clocks]
+}
 
 set_dont_use $dont_use_cells
 set_routing_layers -signal $routing_layers
@@ -20,7 +37,7 @@ global_route -allow_congestion
 estimate_parasitics -global_routing
 
 # ----------------------------------------------------------------------------
-# Hold at both corners
+# Hold in every mode
 # ----------------------------------------------------------------------------
 proc hold_cells {block} {
   set found {}
@@ -60,11 +77,13 @@ global_connect
 # ----------------------------------------------------------------------------
 file mkdir $flow_dir/reports
 set report [open $flow_dir/reports/hold_repair.txt w]
-foreach corner {slow fast} {
-  foreach delay {max min} {
-    set path [lindex [find_timing_paths -path_delay $delay -corner $corner -group_path_count 1 -sort_by_slack] 0]
-    puts $report [format "%-4s %-4s worst slack %8.3f ns  %s" $corner $delay \
-      [expr {[$path slack] * 1e9}] [get_full_name [$path pin]]]
+foreach {mode file} $timing_modes {
+  foreach corner {slow fast} {
+    foreach delay {max min} {
+      set path [lindex [find_timing_paths -path_delay $delay -scenes ${mode}_$corner -group_path_count 1 -sort_by_slack] 0]
+      puts $report [format "%-7s %-4s %-4s worst slack %8.3f ns  %s" $mode $corner $delay \
+        [expr {[$path slack] * 1e9}] [get_full_name [$path pin]]]
+    }
   }
 }
 

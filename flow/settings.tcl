@@ -110,7 +110,9 @@ set macro_sink_fifo   {RM_IHPSG13_1P_256x32_c2_bm_bist * 1}
 # channel of their upper pair opens east as well.
 set macro_halo        40.0
 set pin_channel       120.0
-set pin_clearance     2.0
+# The first row above a pin edge keeps 4 um from the macro: at 2 um a cell's
+# well came within 1.8 um of the SRAM's own well on another net (rule NW.b1).
+set pin_clearance     4.0
 set centre_gap        240.0
 set source_notch_gap  150.0
 set pad_band          250.0
@@ -197,3 +199,21 @@ set filler_cells      {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 set route_time_limit  3600
 set antenna_cell      sg13g2_antennanp
 set antenna_margin    10
+
+# ----------------------------------------------------------------------------
+# ECO on the routed design
+# ----------------------------------------------------------------------------
+# Modes and their constraints, beside the functional SDC
+set timing_modes      {func vcat_func.sdc shift vcat_shift.sdc capture vcat_capture.sdc}
+set limits_sdc        vcat_common.sdc
+set eco_rounds        2
+
+# Sign-off times the slow corner with its largest RC, about 10% more wire
+# capacitance than the kit's one model, which cost wire-heavy paths up to
+# 0.53 ns of setup against the flow's own figure.
+set eco_setup_margin  0.5
+
+# Share of each slew and load limit kept in hand, in percent. Sign-off read
+# the slew of a long constant net 14% above the flow's timer.
+set eco_slew_margin   20
+set eco_cap_margin    10

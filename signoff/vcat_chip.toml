@@ -6,7 +6,7 @@ design  = "design.json"
 
 [files]
 synth = "build/flow/synth/vcat_chip.v"
-def   = "build/flow/detail_route/vcat_chip.def"
+def   = "build/flow/eco/vcat_chip.def"
 gds   = "build/flow/gds/vcat_chip.gds"
 
 # ----------------------------------------------------------------------------
