@@ -13,12 +13,13 @@ SRAM_NAMES      = RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist
 SRAM_MODELS     = $(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
                   $(foreach name,$(SRAM_NAMES),$(KIT_REF)/sg13g2_sram/verilog/$(name).v)
 PLACED_NETLIST ?= $(FLOW_DIR)/detail_place/vcat_chip.v
+FINAL_NETLIST  ?= $(FLOW_DIR)/eco/vcat_chip.v
 SYNTH_NETLIST  ?= $(FLOW_DIR)/synth/vcat_chip.v
 SCAN_CHAINS    ?= $(FLOW_DIR)/scan/chains.txt
 
-.PHONY: checks check-scan check-reset check-reset-netlist check-reset-placed check-shift-groups
+.PHONY: checks check-scan check-reset check-reset-netlist check-reset-placed check-shift-groups check-ir-shift
 
-checks: check-reset check-reset-netlist check-reset-placed check-scan check-shift-groups
+checks: check-reset check-reset-netlist check-reset-placed check-scan check-shift-groups check-ir-shift
 
 # ----------------------------------------------------------------------------
 # Cell models from Liberty
@@ -89,3 +90,14 @@ check-shift-groups: $(FLOW_DIR)/detail_place/vcat_chip.odb
 	  grep -q '^check shift_groups: PASS$$' $(CHECK_DIR)/shift_groups.log || \
 	  { tail -12 $(CHECK_DIR)/shift_groups.log; exit 1; }
 	@grep -A6 '^Group gate' $(CHECK_DIR)/shift_groups.log
+
+# ----------------------------------------------------------------------------
+# Static IR drop at 1.25 times scan-shift power, on the routed design
+# ----------------------------------------------------------------------------
+# The ECO stage writes the final database with its parasitics
+check-ir-shift: $(FLOW_DIR)/eco/vcat_chip.odb
+	@mkdir -p $(CHECK_DIR)
+	$(PLACE_ROUTE) scripts/ir_shift.tcl > $(CHECK_DIR)/ir_shift.log 2>&1 && \
+	  test $$(grep -cE '^ir_shift: (VDD|VSS) worst drop .*, PASS$$' $(CHECK_DIR)/ir_shift.log) -eq 2 || \
+	  { grep -E '^(ir_shift|Error|\[ERROR)' $(CHECK_DIR)/ir_shift.log | grep -v ' source on ' | tail -12; exit 1; }
+	@grep -E '^ir_shift: (shift power|VDD|VSS)' $(CHECK_DIR)/ir_shift.log | grep -v ' source on '
