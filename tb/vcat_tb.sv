@@ -214,19 +214,34 @@ module vcat_tb;
     return REG_SOURCE + 16'(16 * group + offset);
   endfunction
 
+  bit power_up_done;
+
+  initial power_up_done = 1'b0;
+
   // A board reset: the switch drops its open frames, and the add side
   // starts from its first frame and a cleared scrambler
   task automatic pulse_reset(real length_ns);
+    realtime start;
+    start = $realtime;
     rst_n = 1'b0;
     switch_tx.abandon_frames();
     switch_rx.abandon_frames();
 
     // A line edge at this very instant still samples the outputs of the
-    // cycle before the reset
+    // cycle before the reset. From the random power-up state, a flop whose
+    // reset net is decoded from other flops is cleared in simulation only at
+    // its first clock edge, so the power-up reset is judged from the line
+    // edge after that.
     #0.01;
+    if (!power_up_done) begin
+      @(posedge line_clk);
+      #0.01;
+    end
     switch_tx.expect_ptpa_low = 1'b1;
     switch_rx.expect_prpa_low = 1'b1;
-    #(length_ns - 0.01);
+    switch_rx.reset_acted = 1'b1;
+    #(length_ns - ($realtime - start));
+    power_up_done = 1'b1;
     rst_n = 1'b1;
     switch_tx.expect_ptpa_low = 1'b0;
     switch_rx.expect_prpa_low = 1'b0;
@@ -1059,6 +1074,11 @@ module vcat_tb;
   initial begin
     $timeformat(-9, 1, " ns", 0);
     test_mode = 1'b0;
+
+    // The simulator applies an asynchronous reset only at an edge of its
+    // net, so rst_n falls at 1 ns rather than starting low.
+    rst_n = 1'b1;
+    #1.0;
     rst_n = 1'b0;
     if (!$value$plusargs("test=%s", test_name)) test_name = "spi";
     case (test_name)

@@ -19,11 +19,14 @@ module vcat_tb_spi
 
   int accesses;
 
+  // spi_cs_n rises at 1 ns, so that the frame logic sees its reset edge
   initial begin
     spi_clk = 1'b0;
-    spi_cs_n = 1'b1;
+    spi_cs_n = 1'b0;
     spi_mosi = 1'b0;
     accesses = 0;
+    #1.0;
+    spi_cs_n = 1'b1;
   end
 
   // One frame of mode 0: the master changes MOSI while the clock is low and

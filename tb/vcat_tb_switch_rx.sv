@@ -38,6 +38,7 @@ module vcat_tb_switch_rx
   int  error_frame   [GROUPS];
   bit  expect_prpa_low;
   bit  reset_nearby;
+  bit  reset_acted;
 
   // Results
   int     frames_good  [GROUPS];
@@ -66,6 +67,7 @@ module vcat_tb_switch_rx
     running = 1'b0;
     expect_prpa_low = 1'b0;
     reset_nearby = 1'b0;
+    reset_acted = 1'b0;
     first_frame_ns = -1;
     cycle = 0;
     poll_group = 0;
@@ -216,8 +218,8 @@ module vcat_tb_switch_rx
     if (running && (rx_prpa === 1'bx || rx_val === 1'bx)) fail("rx_prpa or rx_val unknown");
     cycle++;
 
-    // Words of the cycle just ended
-    if (rx_val === 1'b1) begin
+    // Words of the cycle just ended, once the power-up reset has acted
+    if (rx_val === 1'b1 && reset_acted) begin
       if (active_group < 0) fail("rx_val high with no port selected");
       else take_word(active_group);
       data_seen = 1'b1;
