@@ -1305,10 +1305,13 @@ buffers together must stay under 10% of cell area.
 
 The port budgets are taken at the pads against the clock pad's edge. An
 output budget is the period less the time by which the data must be valid.
-Outputs drive 10 pF, and inputs get an input transition at the pad. ``rst_n``
-is asynchronous and bounded, like every crossing, by a maximum delay of one
-``core_clk`` period. In shift mode every port is timed against a group clock,
-never against the 10 ns pad clock.
+Outputs drive 10 pF, and inputs get an input transition at the pad. In func
+mode ``rst_n`` is asynchronous and bounded, like every crossing, by a maximum
+delay of one ``core_clk`` period. In both test modes the tester holds
+``rst_n`` high, since a low ``rst_n`` would hold every flop in reset through
+the test bypass, and the constraints take it as a constant. In shift mode
+every port is timed against a group clock, never against the 10 ns pad
+clock.
 
 The budgets by interface and mode are listed below.
 
@@ -1387,6 +1390,12 @@ lcas          ``rst_n`` at its minimum length from a random start with the switc
               mid-traffic
 ============  ====================================================================
 
+The bench starts ``rst_n`` high and lowers it at 1 ns, so that the reset
+acts on an edge from a random start. After that first reset it judges
+``tx_ptpa``, ``rx_prpa`` and ``rx_val`` from the second ``line_clk`` edge, by
+which every LINE flop has seen its reset in simulation, and at every later
+reset at once.
+
 ``payload_fill_pct`` is the share of payload bytes of payload-carrying
 members on the add bus that belong to GFP client data frames rather than idle
 frames, in the measurement window. The window starts after the first
@@ -1419,11 +1428,17 @@ shift groups       scan flops clocked on each shift edge, at most ceil(*N*/4)
 floorplan          the placed design against the floorplan and scan targets:
                    utilization of the L, notch, pad sides, macros and halos,
                    supplies, layers, chains and clock gates
+shift skew         spread of clock arrival in each shift group after the clock
+                   tree, at most 0.6 ns
+hold buffers       hold buffer area as a share of standard cell area after the
+                   ECO stage, under 10%
+IR at shift        static drop of VDD and VSS at 1.25 times the scan-shift power
+                   with random fill, fed from the ten core pads, within 2%
 =================  ==============================================================
 
-Memory BIST on the final netlist, shift group skew, hold buffer area and IR
-drop at 1.25 times scan-shift power are planned as project checks and do not
-exist yet.
+``make signoff`` runs the scan shift and reset checks on the final netlist,
+after the ECO stage. Memory BIST on the final netlist is the bist run of the
+sign-off command's gate simulation.
 
 17.4 Protocol models
 --------------------
@@ -1448,16 +1463,17 @@ The items below are not settled yet.
 ==========================  ====================================================
 Item                        State
 ==========================  ====================================================
-cell area                   Synthesis gives about 65,700 cells against the
+cell area                   Synthesis gives about 66,200 cells against the
                             planned 32,000 (section 14.1). The group count
                             stays 8, and four groups (56,008 cells in syn02)
                             remain an option.
-timing                      syn02 misses the 118 MHz clock by an estimated
-                            0.84 ns.
-testbench                   The workload and lcas runs do not pass yet, and the
-                            cases listed in section 17.2 are not in any run.
-LINE reset recovery         A group can deliver nothing for up to about 17 ms
-                            after a LINE reset (section 4.2), while the lcas
-                            run expects frames within 3 ms. Either the restart
-                            rule of section 10.4 or the run must change.
+simulation time             The workload needs 37 ms of simulated time,
+                            because the first K4 packet is taken after about
+                            32 ms (section 8.4). Gate simulation and the power
+                            workload on the final netlist do not finish within
+                            the sign-off command's time limits.
+LINE reset at the switch    A LINE reset can give the switch a closing word
+                            with no open frame, or none (section 4.2). A
+                            reset aligned to ``line_clk`` with bookkeeping of
+                            the words in the crossing would remove it.
 ==========================  ====================================================
