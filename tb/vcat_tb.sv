@@ -799,10 +799,19 @@ module vcat_tb;
   // A frame open at the switch is closed by a word with rx_eop and rx_err
   // before the group's next rx_sop.
   task automatic line_reset_in_traffic();
-    int     frames_before [GROUPS];
-    int     add_before [GROUPS];
-    longint reset_time;
-    bit     delivered;
+    int          frames_before [GROUPS];
+    int          add_before [GROUPS];
+    longint      reset_time;
+    longint      packet;
+    bit          delivered;
+    logic [15:0] status;
+
+    // Reset once every member has passed a far-end packet start, so that the
+    // next one comes about 14 ms after the reset
+    packet = line.gen_packet_number;
+    wait (line.gen_packet_number != packet);
+    packet = line.gen_packet_number;
+    wait_us(1700.0);
     for (int group = 0; group < GROUPS; group++) begin
       line.lenient[group] = 1'b1;
       switch_rx.tolerate_until(group, $time + 2000000);
@@ -816,26 +825,52 @@ module vcat_tb;
     line.labels_settled = 1'b1;
     wait_us(600.0);
     line.check_overhead = 1'b1;
-    wait_us(1400.0);
+
+    // Every member has written again after its 0.93 ms pause, so the members
+    // of the LCAS groups have restarted and left the read. Delay fail and
+    // the wait are not checked: a group with no member left moves its read
+    // position to the next packet start at once, which ends the restart.
+    wait_us(500.0);
+    if (line.gen_packet_number != packet) fail("a far-end packet started before the restart was read");
+    for (int group = LCAS_REMOVE_GROUP; group <= LCAS_ADD_GROUP; group++) begin
+      spi.read(group_address(group, GROUP_COUNTS), status);
+      if (status[14:8] != 7'd0)
+        fail($sformatf("LCAS group %0d reads %0d members after the LINE reset", group, status[14:8]));
+      for (int sq = 0; sq < line.group_size[group]; sq++) begin
+        int member;
+        member = line.sq_member[group][sq];
+        if (member == leaving) continue;
+        spi.read(member_address(member, MEMBER_STATUS), status);
+        if (status[MEMBER_READ] !== 1'b0)
+          fail($sformatf("LCAS member %0d still read after the LINE reset (status %h)", member, status));
+      end
+    end
+    wait_us(900.0);
     for (int group = 0; group < GROUPS; group++) begin
       line.lenient_release[group] = 1'b1;
       frames_before[group] = switch_rx.frames_good[group];
       add_before[group] = line.gfp_good[group];
     end
 
-    // The drop side is read again from the first packet start after its
+    // A fixed group is read again from the first packet start after the
     // 0.93 ms pause, up to about 17 ms after the reset, and the add bus
     // shows its K4 multiframe again within 21.5 ms. Group 0 still has its
-    // failed member.
+    // failed member. An LCAS group is read again only from the boundary that
+    // applies packets taken after the reset, up to about 50 ms after it,
+    // which this run does not wait for: groups 6 and 7 are held only to the
+    // frame checks of the switch, so that nothing reaches it short or out of
+    // order, and to leaving the read at their restart.
     do begin
       wait_us(100.0);
       delivered = 1'b1;
       for (int group = 1; group < GROUPS; group++)
-        if (switch_rx.group_on[group] && switch_rx.frames_good[group] < frames_before[group] + 1) delivered = 1'b0;
+        if (line.group_fixed[group] && switch_rx.group_on[group]
+            && switch_rx.frames_good[group] < frames_before[group] + 1) delivered = 1'b0;
     end while (!(delivered && line.k4_locked) && $time - reset_time < LINE_RECOVERY_NS);
     if (!line.k4_locked) fail("no K4 multiframe on the add bus since the LINE reset");
     for (int group = 1; group < GROUPS; group++)
-      if (switch_rx.group_on[group] && switch_rx.frames_good[group] < frames_before[group] + 1)
+      if (line.group_fixed[group] && switch_rx.group_on[group]
+          && switch_rx.frames_good[group] < frames_before[group] + 1)
         fail($sformatf("group %0d delivers no frames %0.1f ms after the LINE reset", group,
                        real'($time - reset_time) / 1.0e6));
     for (int group = 0; group < GROUPS; group++)
@@ -920,7 +955,11 @@ module vcat_tb;
     if (status[MEMBER_WAITED] !== 1'b1 || status[MEMBER_READ] !== 1'b0 || status[MEMBER_DELAY_FAIL] !== 1'b0)
       fail($sformatf("joining member %0d status %h before it joins: waited, not read, no delay fail expected",
                      joining, status));
-    wait_us(1700.0 + 2000.0);
+    wait_lcas_boundary();
+
+    // RS-Ack toggles at that boundary, and the register shows it from the
+    // next add packet start, up to 16 ms later
+    wait_add_packet_start();
     for (int group = LCAS_REMOVE_GROUP; group <= LCAS_ADD_GROUP; group++) begin
       spi.read(group_address(group, GROUP_STATUS), status);
       if (status[GROUP_RS_ACK] == rs_ack[group]) fail($sformatf("group %0d RS-Ack did not toggle", group));
@@ -945,6 +984,49 @@ module vcat_tb;
     line_reset_in_traffic();
     core_reset_in_traffic();
     report_traffic();
+  endtask
+
+  // The boundary that applies packet 1 reads the joining member and drops
+  // the leaving one, in each group from 0.14 to 1.6 ms after packet 2 starts
+  localparam real BOUNDARY_POLL_US  = 50.0;
+  localparam real BOUNDARY_LIMIT_US = 2000.0;
+
+  task automatic wait_lcas_boundary();
+    logic [15:0] status;
+    bit          joined;
+    bit          left;
+    real         waited;
+    joined = 1'b0;
+    left = 1'b0;
+    waited = 0.0;
+    do begin
+      wait_us(BOUNDARY_POLL_US);
+      waited += BOUNDARY_POLL_US;
+      if (!joined) begin
+        spi.read(member_address(joining, MEMBER_STATUS), status);
+        joined = (status[MEMBER_READ] === 1'b1);
+      end
+      if (!left) begin
+        spi.read(member_address(leaving, MEMBER_STATUS), status);
+        left = (status[MEMBER_READ] === 1'b0);
+      end
+    end while (!(joined && left) && waited < BOUNDARY_LIMIT_US);
+    if (!joined) fail($sformatf("joining member %0d not read %0.0f us after packet 2 started", joining, waited));
+    if (!left) fail($sformatf("leaving member %0d still read %0.0f us after packet 2 started", leaving, waited));
+  endtask
+
+  localparam real PACKET_LIMIT_US = 17000.0;
+
+  task automatic wait_add_packet_start();
+    int  starts;
+    real waited;
+    starts = line.add_packet_starts;
+    waited = 0.0;
+    while (line.add_packet_starts == starts && waited < PACKET_LIMIT_US) begin
+      wait_us(BOUNDARY_POLL_US);
+      waited += BOUNDARY_POLL_US;
+    end
+    if (line.add_packet_starts == starts) fail($sformatf("no add packet started in %0.0f us", waited));
   endtask
 
   // The chip's add packet with MFI 1 reports SQ 8 to 15; only SQ 8 of the
@@ -1083,7 +1165,7 @@ module vcat_tb;
     if (!$value$plusargs("test=%s", test_name)) test_name = "spi";
     case (test_name)
       "workload": limit_ms = 60.0;
-      "lcas":     limit_ms = 75.0;
+      "lcas":     limit_ms = 90.0;
       default:    limit_ms = 2.0;
     endcase
     check_coders();

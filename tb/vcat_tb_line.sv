@@ -131,6 +131,7 @@ module vcat_tb_line
   logic [31:0] bit2_shift   [MEMBERS];
   int          add_packets;
   int          packet_ends;
+  int          add_packet_starts;
   logic [4:0]  add_mfi;
   logic [7:0]  mst_seen     [32][GROUPS];
   bit          mst_valid    [32][GROUPS];
@@ -154,6 +155,7 @@ module vcat_tb_line
     rei_seen = 0;
     add_packets = 0;
     packet_ends = 0;
+    add_packet_starts = 0;
     fill_on = 1'b0;
     fill_total = 0;
     fill_client = 0;
@@ -506,6 +508,10 @@ module vcat_tb_line
         if (k4_bit == 31 && packet_whole) check_add_packet(member, bit2_shift[member]);
       end
     end
+
+    // The chip starts its next add packet as the last payload round of the
+    // TU frame that sent K4 bit 32 opens, a few bytes before it reaches the bus
+    if (member == 0 && k4_locked && k4_bit == 31 && index == 4 * FRAME_VC12 - 1) add_packet_starts++;
 
     if (!is_overhead(index)) round_byte[member] = data;
     return entry;
