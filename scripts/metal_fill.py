@@ -1,5 +1,5 @@
 # ============================================================================
-# metal_fill.py : density fill of the chip GDS
+# metal_fill.py : tiled density fill of the chip GDS
 # ============================================================================
 # Run in KLayout batch mode with -rd input= and output=.
 import pya
@@ -7,31 +7,22 @@ import pya
 # ----------------------------------------------------------------------------
 # Fill rules by layer
 # ----------------------------------------------------------------------------
-# Each pass tiles what the passes before it left: tile width and height, space
-# between tiles and distance to drawn shapes, in um, each at or above the
-# kit's filler rules. The second pass uses smaller tiles nearer to the wires.
-# Fill shapes go on the filler datatype (22), which the kit's density rules
-# count with the drawn layer.
-LARGE = (5.0, 2.0, 0.6, 1.0)
-SMALL = (2.0, 2.0, 0.6, 0.5)
-
-# Routed Metal2 to Metal5 leave few gaps between wires wide enough for a
-# tile, and tiles alone leave the logic areas under the 25% window minimum.
-# What the tiles leave on these layers is filled as it lies, cut into pieces:
-# least width, largest side, space and distance to drawn shapes, in um. The
-# least width is that of the kit's own small filler.
-CHANNELS = (1.0, 5.0, 0.6, 0.5)
+# Tile width and height, space between tiles and distance to drawn shapes,
+# in um, each at or above the kit's filler rules. A second, smaller tile
+# fills what the first leaves between the wires, nearer to them. Fill shapes
+# go on the filler datatype (22), which the kit's density rules count with
+# the drawn layer.
 FILL = [
-    # name        layer  passes                     channels
-    ("Activ",         1, [(5.0,  4.0, 1.0, 1.5)],   None),
-    ("GatPoly",       5, [(5.0,  2.0, 0.8, 1.5)],   None),
-    ("Metal1",        8, [LARGE, SMALL],            None),
-    ("Metal2",       10, [LARGE, SMALL],            CHANNELS),
-    ("Metal3",       30, [LARGE, SMALL],            CHANNELS),
-    ("Metal4",       50, [LARGE, SMALL],            CHANNELS),
-    ("Metal5",       67, [LARGE, SMALL],            CHANNELS),
-    ("TopMetal1",   126, [(5.0, 10.0, 3.0, 5.0)],   None),
-    ("TopMetal2",   134, [(5.0, 10.0, 3.0, 5.0)],   None),
+    # name        layer  tile_w  tile_h  space  distance  small  small_space  small_distance
+    ("Activ",         1,    5.0,    4.0,   1.0,     1.5,   None,  None,        None),
+    ("GatPoly",       5,    5.0,    2.0,   0.8,     1.5,   None,  None,        None),
+    ("Metal1",        8,    5.0,    2.0,   0.6,     1.0,    2.0,   0.6,         0.5),
+    ("Metal2",       10,    5.0,    2.0,   0.6,     1.0,    2.0,   0.6,         0.5),
+    ("Metal3",       30,    5.0,    2.0,   0.6,     1.0,    2.0,   0.6,         0.5),
+    ("Metal4",       50,    5.0,    2.0,   0.6,     1.0,    2.0,   0.6,         0.5),
+    ("Metal5",       67,    5.0,    2.0,   0.6,     1.0,    2.0,   0.6,         0.5),
+    ("TopMetal1",   126,    5.0,   10.0,   3.0,     5.0,   None,  None,        None),
+    ("TopMetal2",   134,    5.0,   10.0,   3.0,     5.0,   None,  None,        None),
 ]
 FILLER_DATATYPE = 22
 SEAL_LAYER = (39, 4)
@@ -128,71 +119,44 @@ def free_area(name, layer, distance):
     return chip_area - blocked
 
 
-def fill_channels(region, name, layer, width, side, space):
-    """Fills the region with its own pieces and returns their count and area."""
-    box = chip_area.bbox()
-    cuts = pya.Region()
-    for start in range(box.left + um(side), box.right, um(side + space)):
-        cuts.insert(pya.Box(start, box.bottom, start + um(space), box.top))
-    for start in range(box.bottom + um(side), box.top, um(side + space)):
-        cuts.insert(pya.Box(box.left, start, box.right, start + um(space)))
-
-    # Opening by the least width drops slivers, before and after the cuts
-    half = um(width / 2.0)
-    pieces = region.sized(-half).sized(half) - cuts
-    pieces = pieces.sized(-half).sized(half)
-    pieces = pieces.with_area(um(width) * um(width), None, False)
-    cell = layout.create_cell("FILL_%s_channels" % name)
-    cell.shapes(layout.layer(layer, FILLER_DATATYPE)).insert(pieces)
-    top.insert(pya.CellInstArray(cell.cell_index(), pya.Trans()))
-    return pieces.count(), pieces.area() * dbu * dbu
-
-
 period = um(sum(BANDS["Activ"][1:] + BANDS["GatPoly"][1:]))
 summary = []
-for name, layer, passes, channels in FILL:
-    tiles = 0
-    area = 0.0
-    for tile_w, tile_h, space, distance in passes:
-        region = free_area(name, layer, distance)
-        if tiles:
-            placed = pya.Region(top.begin_shapes_rec(layout.layer(layer, FILLER_DATATYPE)))
-            region -= placed.sized(um(space))
+for name, layer, tile_w, tile_h, space, distance, small, small_space, small_distance in FILL:
 
-        # In a band the tile rows take the whole height, so the gap to the
-        # next band is the space above the tiles
-        space_y = space
-        if name in BANDS:
-            offset, height = BANDS[name]
-            bands = pya.Region()
-            box = chip_area.bbox()
-            y = box.bottom + um(offset)
-            while y < box.top:
-                bands.insert(pya.Box(box.left, y, box.right, y + um(height)))
-                y += period
-            region &= bands
-            space_y = height - tile_h
+    # In a band the tile rows take the whole height, so the gap to the next
+    # band is the space above the tiles
+    region = free_area(name, layer, distance)
+    space_y = space
+    if name in BANDS:
+        offset, height = BANDS[name]
+        bands = pya.Region()
+        box = chip_area.bbox()
+        y = box.bottom + um(offset)
+        while y < box.top:
+            bands.insert(pya.Box(box.left, y, box.right, y + um(height)))
+            y += period
+        region &= bands
+        space_y = height - tile_h
 
-        count = fill_with(region, name, layer, tile_w, tile_h, space, space_y, None)
-        tiles += count
-        area += count * tile_w * tile_h
-
-    if channels is not None:
-        width, side, space, distance = channels
-        placed = pya.Region(top.begin_shapes_rec(layout.layer(layer, FILLER_DATATYPE)))
-        region = free_area(name, layer, distance) - placed.sized(um(space))
-        count, piece_area = fill_channels(region, name, layer, width, side, space)
-        tiles += count
-        area += piece_area
+    if small is None:
+        tiles = fill_with(region, name, layer, tile_w, tile_h, space, space_y, None)
+        area = tiles * tile_w * tile_h
+    else:
+        tiles = fill_with(region, name, layer, tile_w, tile_h, space, space_y, None)
+        large = pya.Region(top.begin_shapes_rec(layout.layer(layer, FILLER_DATATYPE)))
+        remaining = free_area(name, layer, small_distance) - large.sized(um(small_space))
+        small_tiles = fill_with(remaining, name, layer, small, small, small_space, small_space, None)
+        area = tiles * tile_w * tile_h + small_tiles * small * small
+        tiles += small_tiles
 
     share = 100.0 * area / (chip_area.area() * dbu * dbu)
     summary.append((name, tiles, share))
-    print("metal_fill: %-10s %8d shapes" % (name, tiles))
+    print("metal_fill: %-10s %8d tiles" % (name, tiles))
 
 save = pya.SaveLayoutOptions()
 save.write_context_info = False
 layout.write(output, save)
 
-print("metal_fill: %-10s %8s %12s" % ("Layer", "Shapes", "Fill % area"))
+print("metal_fill: %-10s %8s %12s" % ("Layer", "Tiles", "Fill % area"))
 for name, tiles, share in summary:
     print("metal_fill: %-10s %8d %12.1f" % (name, tiles, share))
