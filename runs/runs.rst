@@ -31,6 +31,8 @@ dr05     ff7cee4*    detail rte   +0.513     0.000      +0.136    2,297     0   
 gds01    cfc675a*    GDS          n/a        n/a        n/a       n/a       15,474  n/a         n/a
 so01     7c55d36*    sign-off     pass func  n/a        -0.076    n/a       n/a     n/a         n/a
 pl09     dd6eebe     placement    +0.877     0.000      n/a       n/a       n/a     1,663,720   81,435
+so02     a7eae2e*    sign-off     -1.494     n/a        -0.648    n/a       7 rules n/a         66,238
+so03     6ac3722     sign-off     -20.342    n/a        -0.312    n/a       10 rules 1,781,600  66,238
 =======  ==========  ===========  =========  =========  ========  ========  ======  ==========  =========
 
 A star marks a copy of the working tree on top of that commit. From pl02 on,
@@ -42,3 +44,10 @@ the kit's RC rules. For gds01 it is the count of the kit's deck with the flow's
 fill (6 density, 1,248 of the recommended rule Pad.fR and 14,220 off-grid
 pins inside the kit's SRAM layouts, see its record). The row so01 gives the verdict of the sign-off slack check in the
 functional mode and the worst hold of any mode (capture, fast corner).
+
+For so02 and so03 slack is the worst of the sign-off command over every mode
+and corner, DRC the count of failing rules of the kit's deck, and cells the
+synthesized count. so02 ran with the router's routed-timing repair taken out
+of the detailed route stage (see its record); so03 is ``make signoff`` on a
+clean clone, whose worst setup comes from eight scan data checks that the
+func SDC no longer disables after the ECO.
