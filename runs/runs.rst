@@ -32,7 +32,7 @@ gds01    cfc675a*    GDS          n/a        n/a        n/a       n/a       15,4
 so01     7c55d36*    sign-off     pass func  n/a        -0.076    n/a       n/a     n/a         n/a
 pl09     dd6eebe     placement    +0.877     0.000      n/a       n/a       n/a     1,663,720   81,435
 so02     a7eae2e*    sign-off     -1.494     n/a        -0.648    n/a       7 rules n/a         66,238
-so03     6ac3722     sign-off     -20.342    n/a        -0.312    n/a       10 rules 1,781,600  66,238
+so03     6ac3722     sign-off     -20.342    n/a        -0.312    n/a       10 rules 1,860,670  66,238
 =======  ==========  ===========  =========  =========  ========  ========  ======  ==========  =========
 
 A star marks a copy of the working tree on top of that commit. From pl02 on,
