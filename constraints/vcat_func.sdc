@@ -87,10 +87,11 @@ set_false_path -hold -from [get_ports rst_n]
 # ----------------------------------------------------------------------------
 # tx_data[7:0] also feed the scan data pins at the heads of the chains. Those
 # pins capture only while scan enable is high, which test_mode 0 rules out in
-# this mode, so their checks are disabled here. A false path would leave the
-# line_clk to core_clk crossing without a bound. The heads are found from the
-# pads through buffers, inverters and delay cells; before the chains are
-# stitched there are none.
+# this mode, so the clock to SCD check arcs of the head flops are disabled. A
+# false path would leave the line_clk to core_clk crossing without a bound.
+# Disabling the SCD pin alone leaves its check under the crossing's max delay.
+# The heads are found from the pads through buffers, inverters and delay
+# cells, and before the chains are stitched there are none.
 set scan_heads {}
 set pending {}
 foreach bit {0 1 2 3 4 5 6 7} {
@@ -108,6 +109,6 @@ while {[llength $pending] > 0} {
     }
   }
 }
-if {[llength $scan_heads] > 0} {
-  set_disable_timing $scan_heads
+foreach head $scan_heads {
+  set_disable_timing -from CLK -to SCD [get_cells -of_objects $head]
 }
