@@ -132,3 +132,39 @@ reason = "board load of 10 pF from the specification, within the pad's timing ta
 hold   = { test_mode = 0 }
 stage  = "layout"
 reason = "scan flops, chains, the scan enable gate and the rx_data scan muxes are added by the layout flow; the netlists are compared in functional mode"
+
+# ----------------------------------------------------------------------------
+# Register names that the RTL comparison cannot pair
+# ----------------------------------------------------------------------------
+# Synthesis keeps both indices of an unpacked array of vectors (held_mst[2][5]),
+# while the RTL reading flattens it into one index or names it after the port
+# that it drives (held_mst[21], queue_fill, rd_gray_at_wr). Only these arrays
+# are listed. The flow's equivalence check proves the placed netlist equal to
+# the RTL with these registers paired by name.
+[[retimed]]
+registers = ["u_core.u_gfp_sink.queue_fill*", "u_core.u_gfp_sink.u_queue.ends*",
+             "u_core.u_gfp_sink.u_queue.read_ptr*", "u_core.u_gfp_sink.u_queue.write_ptr*"]
+reason    = "per-group counters and pointers of the sink queues, unpacked arrays named apart by synthesis and the RTL reading"
+
+[[retimed]]
+registers = ["u_core.u_k4.u_add.bip_ring*"]
+reason    = "per-member BIP-2 ring of the add side, an unpacked array named apart by synthesis and the RTL reading"
+
+[[retimed]]
+registers = ["u_core.u_lcas.u_source.decide_member*", "u_core.u_lcas.u_source.decide_sq*",
+             "u_core.u_lcas.u_source.held_mst*", "u_core.u_lcas.u_source.held_octet*",
+             "u_core.u_lcas.u_source.pending_member*", "u_core.u_lcas.u_source.pending_sq*",
+             "u_core.u_lcas.u_source.seq_count*", "u_core.u_lcas.u_source.tx_count*",
+             "u_core.u_lcas.u_source.wait_packets*"]
+reason    = "per-group state of the LCAS source, unpacked arrays named apart by synthesis and the RTL reading"
+
+[[retimed]]
+registers = ["u_core.u_line_if.core_flags*", "u_core.u_line_if.u_flag_sync.*",
+             "u_core.u_line_if.u_add_fifo.rd_*_at_wr*", "u_core.u_line_if.u_add_fifo.u_*_sync.*",
+             "u_core.u_line_if.u_drop_fifo.rd_*_at_wr*", "u_core.u_line_if.u_drop_fifo.u_*_sync.*",
+             "u_core.u_posphy_rx.available_line*", "u_core.u_posphy_rx.request_*_core*",
+             "u_core.u_posphy_rx.u_available_sync.*", "u_core.u_posphy_rx.u_request_sync.*",
+             "u_core.u_posphy_rx.u_crossing.rd_*_at_wr*", "u_core.u_posphy_rx.u_crossing.u_*_sync.*",
+             "u_core.u_posphy_tx.space_line*", "u_core.u_posphy_tx.u_space_sync.*",
+             "u_core.u_posphy_tx.u_fifo.rd_*_at_wr*", "u_core.u_posphy_tx.u_fifo.u_*_sync.*"]
+reason    = "synchronizer stages, an unpacked array in the synchronizer wrapper that the RTL reading names after the wrapper's output"
