@@ -4,6 +4,11 @@
 include = "signoff/vcat_chip.limits.toml"
 design  = "design.json"
 
+# The workload runs 38 ms of simulated time, which took 53 minutes on the
+# final netlist alone on one core (so03 layout), and the lcas run about twice
+# that. Every time-out of the command is therefore eight times its own.
+patience = 8
+
 [files]
 synth = "build/flow/synth/vcat_chip.v"
 def   = "build/flow/eco/vcat_chip.def"
@@ -132,6 +137,17 @@ reason = "board load of 10 pF from the specification, within the pad's timing ta
 hold   = { test_mode = 0 }
 stage  = "layout"
 reason = "scan flops, chains, the scan enable gate and the rx_data scan muxes are added by the layout flow; the netlists are compared in functional mode"
+
+# ----------------------------------------------------------------------------
+# Power at full load
+# ----------------------------------------------------------------------------
+# Client data first flows about 34 ms into the workload, once the far-end K4
+# packets have aligned every member, so power is averaged over the window in
+# which the workload measures its payload fill.
+[power]
+workload = "test=workload"
+from_ns  = "window_start_ns"
+to_ns    = "window_end_ns"
 
 # ----------------------------------------------------------------------------
 # Register names that the RTL comparison cannot pair
