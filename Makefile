@@ -207,14 +207,20 @@ clean-flow:
 # Rebuilds every stage to the GDS, runs the project's own checks, then the
 # whole sign-off command. The verdict is the last line of its report.
 SIGNOFF_FULL_DIR ?= build/signoff/full
+SIGNOFF_JOBS     ?= $(THREADS)
 
 # The project's checks run on the final netlist, after the ECO stage, and
 # the run's figures are recorded in runs/signoff.csv.
+# LCAS models, outside CI
+.PHONY: model
+model:
+	$(MAKE) --no-print-directory -C model/murphi model BUILD=$(abspath build/model)
+
 .PHONY: signoff
 signoff: gds
 	$(MAKE) --no-print-directory checks PLACED_NETLIST=$(FINAL_NETLIST)
 	@mkdir -p $(dir $(SIGNOFF_FULL_DIR))
-	signoff run signoff/vcat_chip.toml -j $(THREADS) --record --out $(SIGNOFF_FULL_DIR) | tee $(SIGNOFF_FULL_DIR).txt
+	signoff run signoff/vcat_chip.toml -j $(SIGNOFF_JOBS) --record --out $(SIGNOFF_FULL_DIR) | tee $(SIGNOFF_FULL_DIR).txt
 
 FORCE:
 include scripts/checks.mk

@@ -24,11 +24,15 @@ early: $(PLACED_DEF)
 # ----------------------------------------------------------------------------
 # Steps in order
 # ----------------------------------------------------------------------------
+# The bench, coverage and mutant runs are single-threaded simulations, one
+# per job, so they take every core that the machine has.
+CI_JOBS ?= $(shell nproc)
+
 # Every step runs, each with its own log, so that one landing reports all of
 # its failures. A step that fails, or cannot run, fails the target at the end.
 CI_STEPS := function flow equivalence early floorplan
 
-ci_function    = signoff run $(SIGNOFF_CONFIG) --only lock,design,bench -j $(THREADS) --out $(CI_DIR)/signoff_function \
+ci_function    = signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(CI_JOBS) --out $(CI_DIR)/signoff_function \
                  | tee $(CI_DIR)/signoff_function.txt \
                  && tail -n 1 $(CI_DIR)/signoff_function.txt | grep -Eq '$(SIGNOFF_VERDICT)'
 ci_flow        = $(MAKE) --no-print-directory flow-ci

@@ -17,9 +17,11 @@ FINAL_NETLIST  ?= $(FLOW_DIR)/eco/vcat_chip.v
 SYNTH_NETLIST  ?= $(FLOW_DIR)/synth/vcat_chip.v
 SCAN_CHAINS    ?= $(FLOW_DIR)/scan/chains.txt
 
-.PHONY: checks check-scan check-reset check-reset-netlist check-reset-placed check-shift-groups check-ir-shift
+.PHONY: checks check-scan check-reset check-reset-netlist check-reset-placed check-shift-groups check-ir-shift \
+        check-shift-skew check-hold-buffers
 
-checks: check-reset check-reset-netlist check-reset-placed check-scan check-shift-groups check-ir-shift
+checks: check-reset check-reset-netlist check-reset-placed check-scan check-shift-groups check-ir-shift \
+        check-shift-skew check-hold-buffers
 
 # ----------------------------------------------------------------------------
 # Cell models from Liberty
@@ -101,3 +103,25 @@ check-ir-shift: $(FLOW_DIR)/eco/vcat_chip.odb
 	  test $$(grep -cE '^ir_shift: (VDD|VSS) worst drop .*, PASS$$' $(CHECK_DIR)/ir_shift.log) -eq 2 || \
 	  { grep -E '^(ir_shift|Error|\[ERROR)' $(CHECK_DIR)/ir_shift.log | grep -v ' source on ' | tail -12; exit 1; }
 	@grep -E '^ir_shift: (shift power|VDD|VSS)' $(CHECK_DIR)/ir_shift.log | grep -v ' source on '
+
+# ----------------------------------------------------------------------------
+# Clock skew in each shift group, after the clock tree stage
+# ----------------------------------------------------------------------------
+check-shift-skew: $(FLOW_DIR)/reports/cts.txt
+	@grep -q '^check shift_skew: PASS ' $< || { grep '^check shift_skew' $< || echo "FAIL: no shift skew line in $<"; exit 1; }
+	@sed -n '1,/^check shift_skew/p' $<
+
+# ----------------------------------------------------------------------------
+# Hold buffer area on the final database
+# ----------------------------------------------------------------------------
+HOLD_AREA_LIMIT ?= 10.0
+
+check-hold-buffers: $(FLOW_DIR)/eco/vcat_chip.odb
+	@line=$$(grep '^hold buffers ' $(FLOW_DIR)/reports/eco_timing.txt) || { echo "FAIL: no hold buffer line"; exit 1; }; \
+	share=$$(echo "$$line" | sed -n 's/.* \([0-9.]*\) % of cell area.*/\1/p'); \
+	test -n "$$share" || { echo "FAIL: unparsed line: $$line"; exit 1; }; \
+	if awk -v share=$$share -v limit=$(HOLD_AREA_LIMIT) 'BEGIN { exit !(share < limit) }'; then \
+	  echo "check hold_buffers: PASS $$share % of cell area, limit $(HOLD_AREA_LIMIT) %"; \
+	else \
+	  echo "check hold_buffers: FAIL $$share % of cell area, limit $(HOLD_AREA_LIMIT) %"; exit 1; \
+	fi
