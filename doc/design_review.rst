@@ -7,21 +7,46 @@ part in it, who worked concrete cases through it and reported only faults that
 they could show. The findings of the first review are rows R1 to R15, those of
 a second review rows S1 to S5, the counterexamples of the two Murphi models of
 LCAS rows M1 to M8, and faults found while writing the specification, the
-reference model and the RTL rows D1 to D9. Each row gives the failing case, its
-severity, the fix now in the specification or the reason for none, and the test
-or run that covers it. Runs are named by their testbench run name.
+reference model and the RTL rows D1 to D9. Faults found later by runs, probes
+and reasoning are rows D10 to D18. Each row gives the failing case, its
+severity, the fix now in the specification or the reason for none, and the
+test or run that covers it.
 
-The status column says whether the covering check exists and what it gave. The
-testbench has four runs: spi, bist, workload and lcas. The spi, bist and
-workload runs pass, the workload with a payload fill of 100.00%. The lcas run
-does not pass yet, and a row that names it passes only where the status says
-so. The Murphi models pass (``make model``), and so does the reference
-model's self test (52 checks). The scan shift simulation, the reset check and
-the shift groups check pass. The first whole sign-off run (so01 in the run
-records) passed LVS and the functional slack at every corner, and missed
-crossings, capture hold, DRC fill density and one well rule. The hold buffers
-took 3.8% of cell area on the routed design (dr05). IR drop has not been
-measured.
+The status column says whether the covering check exists, what it gave and in
+which run. Testbench runs are named spi, bist, workload and lcas, and other
+runs as in the run records. All four testbench runs pass on the RTL and
+testbench of 2d36490, in the trial run made before that commit landed (lcas
+70.8 ms of simulated time) and in the CI run of bcb06d9, which has the same
+RTL and testbench. The rows call these the trial of 2d36490 and the CI of
+bcb06d9. The workload gives a payload fill of 100.00%. Coverage of the four
+runs on the tree of 2d36490 (run cov) is 94.2% of lines (2,801 of 2,973) and
+91.9% of branches (1,046 of 1,138), against 90% for each. The mutant run on
+the passing testbench is in progress. The reference model's self test (52
+checks) and the two Murphi models pass, both run on the tree of 63bf2ad. The
+chip's own LCAS source takes no add or remove command in any testbench run,
+so its decisions are checked only by the Murphi models and the reference
+model.
+
+The run so03 is ``make signoff`` on a clean clone of 6ac3722. It ended SIGNOFF
+FAIL with 18 checks passed, among them crossings (12 of 12 items), electrical
+(28 of 28), constrained (26 of 26), exceptions (3 of 3), sdc (34 of 34), LVS
+(26 of 26), equivalence, clocks, corners, macros, grid, antenna, placement,
+structure and parasitics. Shift setup and hold pass at every corner.
+Functional setup fails only on 8 scan data checks of the chain heads
+(-20.34 ns, D18), and capture hold misses by 0.312 ns on 10 scan-in paths.
+DRC fails on the fill width and space rules of Metal2 to Metal5 and on five
+grid markers, and the RTL register comparison differs on 1,141 registers. The
+testbench of 6ac3722 still failed the lcas run on two expectations that
+2d36490 removed, so so03 is cited below for its other checks. In its gate
+simulation spi, bist and workload pass on the synthesized netlist from 4
+starts, and lcas fails there as on the RTL. On the final netlist spi and bist
+pass, while workload and lcas gave no verdict within the time limit, and the
+power and IR checks, which run the workload, gave none either. The project's
+own checks pass in so03: the scan shift simulation and the reset check on the
+final netlist, the shift groups check, the hold buffer area, and IR drop at
+1.25 times scan-shift power (VDD 1.60% and VSS 0.86% at 1.25 x 41.77 mW). The
+shift skew check is not part of ``make signoff``, and gave 0.105 to 0.141 ns
+against 0.6 ns in a trial on the placed design of a7eae2e.
 
 A POS-PHY null address, which three address bits cannot give, has no fix. At
 four groups the addresses 4 to 7 serve as one, because ``tx_ptpa`` and
@@ -53,9 +78,10 @@ The review findings are listed below.
        exception.
      - Shift-mode setup and hold in sign-off at every corner, scan shift
        simulation, shift groups check
-     - Shift groups check passes (5,362, 5,362, 5,361 and 5,361 flops against
-       ceil(21,446/4) = 5,362). Scan shift simulation passes. Shift timing in
-       sign-off not run
+     - Shift setup and hold pass at every corner in so03. The scan shift
+       simulation passes on the final netlist of so03 (R2). The shift groups
+       check passes on the placed design of so03 with 4,341, 4,341, 4,340 and
+       4,340 scan flops against ceil(17,362/4) = 4,341
    * - R2
      - major
      - Scan enable from ``spi_mosi`` switched the stagger clock muxes.
@@ -66,9 +92,10 @@ The review findings are listed below.
        enable is low.
      - Scan shift simulation going shift, capture, shift with every unloaded
        bit checked
-     - Passes on the placed netlist: 8 chains of 2,680 to 2,681 flops, 64,344
-       bits compared, group order checked. Seen to fail with swapped flops
-       and with swapped group gate enables
+     - Passes on the final netlist of so03: 8 chains of 2,170 to 2,171 flops,
+       52,104 scan-out bits compared without error and none off its group edge.
+       Seen to fail with swapped flops and with swapped group gate enables when
+       the check was written
    * - R3
      - critical
      - A CORE soft reset written over SPI cleared the CORE half of the toggle
@@ -78,9 +105,11 @@ The review findings are listed below.
      - Soft reset pulses come from a counter that only ``rst_n`` resets, and
        a reset handshake flop reloads from its synchronized partner on
        release.
-     - Bench run spi (access right after each soft reset). A check of the
-       pulse length and of writes run twice
-     - spi passes. The pulse length and replay check is not written
+     - Bench run spi: an access in the first SPI frame after each soft reset,
+       with a configuration that the CORE reset must clear and the LINE reset
+       must keep. A check of the pulse length and of writes run twice
+     - spi passes (trial of 2d36490, CI of bcb06d9, so03). The pulse length and
+       a write executed twice are not in any run
    * - R4
      - major
      - A LINE reset alone in mid-traffic with the drop FIFO write pointer at
@@ -90,14 +119,17 @@ The review findings are listed below.
      - Each crossing FIFO is reset as a whole when either domain is reset,
        and its port stays blocked until both halves are out of reset (see
        also S2).
-     - Bench run lcas: ``rst_n`` at its minimum length from a random start,
-       swept over 16 ``core_clk`` offsets of an SPI write and 12 of a
-       transmit transfer, then each soft reset alone in mid-traffic. Reset
-       check (four-state)
-     - Reset check passes on RTL, synthesized and placed netlists. lcas does
-       not pass yet. Its CORE soft reset checks pass and its LINE soft reset
-       recovery fails (D7). Soft resets in each cycle of a crossing and both
-       soft resets together are not in the run
+     - Bench run lcas: ``rst_n`` for 4 ``line_clk`` periods (206 ns) from a
+       random start with the switch sending, swept over 16 ``core_clk`` offsets
+       of an SPI write and 12 of a transmit transfer, each followed by an
+       access, then a LINE soft reset and a CORE soft reset alone in
+       mid-traffic. Reset check (four-state)
+     - lcas passes (trial of 2d36490, CI of bcb06d9). The reset check passes on
+       the RTL and on the synthesized and final netlists of so03, with
+       ``rst_n`` held 3 ``line_clk`` periods (154.32 ns) and no unknown output.
+       Not in any run: ``rst_n`` at its minimum length in traffic, a soft reset
+       in each cycle of a crossing transfer, both soft resets together, and a
+       soft reset from a random start
    * - R5
      - major
      - With ``rst_n`` released while the SPI master is idle, a synchronized
@@ -106,8 +138,9 @@ The review findings are listed below.
      - The SPI frame logic is cleared while ``spi_cs_n`` is high and released
        when it falls. This reset is declared with its crossing scheme.
      - Bench run spi: the first access in the first cycle after ``rst_n`` and
-       after each soft reset
-     - spi passes
+       after each soft reset. Bench run lcas: an access after each reset of its
+       two sweeps
+     - spi and lcas pass (trial of 2d36490, CI of bcb06d9)
    * - R6
      - major
      - (a) A switch that pauses one group for 0.4 ms fills its 64-byte queue
@@ -117,10 +150,13 @@ The review findings are listed below.
        rule until the buffer overflows.
      - A full queue ends the current frame with ``rx_err`` and drops its
        rest. A failed member is read as filler until LCAS removes it.
-     - Bench run lcas: a group held off for 0.5 ms and a member failing in
-       mid-traffic, with other groups unaffected. Model self test covers (b)
-       at multiframe resolution
-     - Reference model passes (b). In the lcas run, which does not pass yet
+     - Bench run lcas: group 1 held off by the switch for 0.5 ms, and a member
+       of group 0 failing in mid-traffic while every other group must deliver
+       two more frames. Model self test covers (b) at multiframe resolution
+     - lcas passes (trial of 2d36490, CI of bcb06d9). Group 1 ends a frame with
+       ``rx_err`` and then delivers again, and group 0 ends a frame with
+       ``rx_err`` while its failed member reads V5 failure. The reference model
+       passes (b)
    * - R7
      - major
      - A 2,100-byte frame filled a 2,048-byte share before its end arrived.
@@ -128,9 +164,10 @@ The review findings are listed below.
        group stopped for good.
      - Largest frame 1,600 bytes. Longer frames are dropped as they arrive
        and counted.
-     - Bench run lcas: two oversize frames followed by normal frames on one
-       group
-     - In the lcas run, which does not pass yet
+     - Bench run lcas: two oversize frames of 1,601 to 2,001 bytes on group 5,
+       followed by normal frames that the receive scoreboard requires in order
+     - lcas passes (trial of 2d36490, CI of bcb06d9). The oversize counter is
+       not read in any run
    * - R8
      - major
      - Back-to-back 2,000-byte frames with a 64-byte burst. When frame A
@@ -140,17 +177,20 @@ The review findings are listed below.
        (specification section 12.3, see also S4).
      - Bench run workload with longest frames on the largest group,
        ``payload_fill_pct`` at least 99%
-     - Passes: ``payload_fill_pct`` 100.00 with back-to-back frames of up to
-       1,600 bytes on every group
+     - Passes: ``payload_fill_pct`` 100.00 with back-to-back 1,600-byte frames
+       on group 0 (15 members), and no transmit frame aborted or lost to
+       overflow (trial of 2d36490, so03)
    * - R9
      - minor
      - An ``rx_prpa`` threshold of 128 bytes on a 64-byte queue never rose
        during a long frame, and the group stalled into the deskew margin.
      - ``rx_prpa`` on a burst, an end of frame or a full queue, with the
        burst smaller than the queue less the words in flight.
-     - Bench run workload with long frames, and a switch that polls slowly
-     - The switch model polls round robin and never slowly, so the case is
-       not written. The lcas run holds one group off for 0.5 ms
+     - Bench run workload with frames of up to 1,600 bytes on seven groups, and
+       a switch that polls slowly
+     - workload passes (trial of 2d36490, so03), so ``rx_prpa`` rises within
+       long frames. The switch model polls round robin and takes a ready port
+       at once, so slow polling is not in any run
    * - R10
      - minor
      - The first plan gave 22 ms to the first packet. The first whole K4 bit
@@ -158,9 +198,10 @@ The review findings are listed below.
        any data flowed.
      - The bit 2 history is kept while hunting, which bounds the first packet
        at 31.5 ms from the first K4 byte.
-     - Model self test (first packet within 63 multiframes), bench run
-       workload prints the time to the first delivered frame
-     - Reference model passes. Workload does not pass yet
+     - Model self test (first packet within 63 multiframes), bench run workload
+       prints the time to the first delivered frame
+     - Reference model passes. The workload delivered its first frame 34.15 ms
+       into the run in so03, and passes (trial of 2d36490)
    * - R11
      - major
      - SRAM inputs need 0.85 to 1.05 ns of hold at the slow corner on about
@@ -168,19 +209,23 @@ The review findings are listed below.
        against the 10% hold buffer limit.
      - Each macro is clocked about 0.8 ns ahead of its own registers, and the
        mask bits of a byte lane share a register.
-     - Hold buffer area check after routing, hold slack in sign-off at every
+     - Hold buffer area check of the ECO stage, hold slack in sign-off at every
        corner
-     - Neither written nor run
+     - Hold buffers take 4.47% of cell area in the ECO stage of so03 (8,986
+       buffers, 83,098 um2), against 10%. Func and shift hold pass at every
+       corner in so03, and capture hold misses by 0.312 ns at the slow corner
+       on 10 scan-in paths from ``tx_data``. On flow run f1 of c2960e4 the
+       sign-off slack check passes hold in every mode and corner (+0.103 ns)
    * - R12
      - major
      - Eight 512x64 banks stacked in one column took 2,171 um, and with the
        context SRAM and sink FIFO 2,514 um of a 2,440 um core. Two such
        macros did not fit across the west arm (1,649 against 1,627 um).
      - Floorplan redrawn from the macro sizes (specification section 14.3).
-     - Floorplan check of macro legality, keep-outs and pin sides on the
-       placed design
-     - Passed on the first placement (syn01 netlist, 3.86 mm die). Not
-       recorded for the syn02 die
+     - Floorplan check of macro legality, keep-outs and pin sides on the placed
+       design, and the macros and placement checks of sign-off
+     - The floorplan check passes in the CI of bcb06d9. The macros (15 of 15
+       items) and placement (3 of 3) checks pass in so03
    * - R13
      - minor
      - A 3.2 mm die gave 32 slots a side. The south needed 30 signals and a
@@ -189,17 +234,19 @@ The review findings are listed below.
      - The die is at least the 3.36 mm that the pad ring needs, with two I/O
        supply pads on the south and on the east.
      - Pad map and floorplan check
-     - Pad sides passed on the first placement at the 3.86 mm die. The syn02
-       die of 3.50 mm gives an 84 um pitch (D3)
+     - The floorplan check of pad sides passes in the CI of bcb06d9. The die of
+       so03 is 3.52 mm with an 84 um pad pitch (D3)
    * - R14
      - minor
      - No unit generated V5, J2 or N2 on the add side, so a far-end sink
        seeing signal label 000 reported the member unequipped.
      - The K4 unit originates the whole VC-12 path overhead and checks V5 on
        the drop side.
-     - Bench run workload checks V5 (BIP-2, signal label, REI) of every
-       member on the add bus
-     - Workload does not pass yet
+     - Bench runs workload and lcas check V5 (BIP-2, signal label, RFI), J2, N2
+       and both K4 bits of every member on the add bus, and the workload checks
+       that no REI is sent
+     - workload and lcas pass (trial of 2d36490, CI of bcb06d9). RDI, and REI
+       after a BIP-2 error on the drop side, are not in any run
    * - R15
      - minor
      - ``rst_n`` during memory BIST drops A_BIST_EN one cycle after a BIST
@@ -207,7 +254,9 @@ The review findings are listed below.
      - No fix is possible for an asynchronous reset. Memory contents after a
        reset are undefined, and BIST restarts from its first step.
      - Bench run bist: reset during BIST, then a full BIST run passes
-     - bist passes
+     - bist passes on the RTL (trial of 2d36490, CI of bcb06d9), and on the
+       synthesized and final netlists from 4 starts each in the gate simulation
+       of so03
    * - S1
      - major
      - A member being added that arrives later than its group joins at a
@@ -216,11 +265,13 @@ The review findings are listed below.
      - Its delay is checked to fit before MST = OK, the read order changes at
        the packet boundary, and the group's read position waits there until
        the joining member has written it (specification section 9.5).
-     - Model self test (later member added hitlessly), Murphi model of the
-       LCAS packets, bench run lcas with a member added 408 bytes (1.5 ms)
-       later than its group
-     - Reference model and Murphi models pass. In the lcas run, which does
-       not pass yet
+     - Model self test (later member added hitlessly), Murphi model of the LCAS
+       packets, bench run lcas with a member added 408 bytes (1.5 ms) later
+       than its group
+     - lcas passes (trial of 2d36490, CI of bcb06d9). The joining member is
+       waited for, neither read nor in delay fail before its boundary, and read
+       after it, with no frame of its group lost. Reference model and Murphi
+       models pass
    * - S2
      - major
      - A soft reset of one domain asynchronously cleared crossing FIFO flops
@@ -230,8 +281,8 @@ The review findings are listed below.
        port and clears its own half synchronously. ``rst_n`` keeps
        asynchronous assertion.
      - Bench run lcas: each soft reset alone in mid-traffic
-     - CORE soft reset checks pass, LINE soft reset recovery fails (D7). Soft
-       resets in each cycle of a crossing transfer are not in the run
+     - lcas passes (trial of 2d36490, CI of bcb06d9). A soft reset in each
+       cycle of a crossing transfer is not in any run
    * - S3
      - major
      - After a LINE-only reset in mid-frame, the source resumed in the middle
@@ -239,11 +290,11 @@ The review findings are listed below.
      - The source discards the open transmit frame and every word until the
        next ``tx_sop``. The receive side discards the rest of an interrupted
        frame and resumes at a frame start.
-     - Bench run lcas: LINE soft reset in mid-traffic, with the scoreboard
-       checking that no shortened frame leaves without ``rx_err``
-     - Fails on the recovery after the LINE reset (D7). The bench still
-       allows one unterminated frame per group, while the design now closes
-       it with ``rx_eop`` and ``rx_err``
+     - Bench run lcas: LINE soft reset in mid-traffic, with the switch model
+       failing a frame that arrives short without ``rx_err`` and an ``rx_sop``
+       inside an open frame
+     - lcas passes (trial of 2d36490, CI of bcb06d9), after the fixes of D11
+       and D12
    * - S4
      - major
      - ``tx_ptpa`` taken from the smaller of the burst and the open frame's
@@ -253,7 +304,8 @@ The review findings are listed below.
        flight fits (specification section 12.3).
      - Bench run workload: bursts across frame ends, with the share overflow
        and aborted frame checks
-     - Passes in the workload run
+     - Passes in the workload run (trial of 2d36490, so03), which requires a
+       burst across a frame end and reads no aborted frame and no overflow
    * - S5
      - minor
      - ``drop_spe`` was not defined for a V3 that carries data, and the
@@ -264,7 +316,9 @@ The review findings are listed below.
        (AU-4 pointer 522).
      - Bench run workload: one negative and one positive TU-12 justification,
        with the member alarms checked clear
-     - Passes in the workload run. Not yet seen to fail on a bad input
+     - Passes in the workload run (trial of 2d36490, so03). Both justifications
+       are made and both members' alarms read clear. Not yet seen to fail on a
+       bad input
    * - M1
      - major
      - A member that failed and recovered still held a stale SQ at the sink,
@@ -272,8 +326,8 @@ The review findings are listed below.
      - A member that was in signal fail claims no SQ, and its MST reads FAIL,
        until its first packet after repair has been applied (specification
        section 9.5, rule 1).
-     - Murphi model of the control packets, lcas case not written
-     - Murphi model passes. Bench case not written
+     - Murphi model of the control packets. The bench case is not in any run
+     - Murphi model passes. Not in any run of the testbench
    * - M2
      - major
      - With RS-Ack toggled on every change, a recovered member produced a
@@ -282,8 +336,9 @@ The review findings are listed below.
      - RS-Ack toggles only for changes of members that were not in signal
        fail at the previous applied packet (specification section 9.5, rule
        2).
-     - Murphi model of the control packets, lcas case not written
-     - Murphi model passes. Bench case not written
+     - Murphi model of the control packets. The bench case is not in any run
+     - Murphi model passes. Not in any run of the testbench, whose lcas run
+       checks only that RS-Ack toggles after an add and a remove
    * - M3
      - major
      - With rule M2, an ADD completion whose only visible change was on a
@@ -293,8 +348,9 @@ The review findings are listed below.
        ends a wait after 15 packets without a toggle, longer than the round
        trip of about four packets (specification sections 9.4 and 9.5, rule
        3).
-     - Murphi model of the control packets, lcas case not written
-     - Murphi model passes. Bench case not written
+     - Murphi model of the control packets. The bench case is not in any run
+     - Murphi model passes. Not in any run of the testbench, where the chip's
+       LCAS source takes no command
    * - M4
      - major
      - After a timeout the source used an MST sent before the far sink had
@@ -302,24 +358,26 @@ The review findings are listed below.
      - MST received while a group waits is discarded, except in the packet
        that carries the toggle, and every MST held is discarded at the start
        of a wait and at a timeout (specification section 9.4).
-     - Murphi model of the control packets, lcas case not written
-     - Murphi model passes. Bench case not written
+     - Murphi model of the control packets. The bench case is not in any run
+     - Murphi model passes. Not in any run of the testbench, where the chip's
+       LCAS source takes no command
    * - M5
      - major
      - A CRC-3 loss on an idle member made it stale, so its later ADD was
        never acknowledged.
      - Only signal fail, never a lost packet, makes a member stale
        (specification section 9.5, rule 5).
-     - Murphi model of the control packets, lcas case not written
-     - Murphi model passes. Bench case not written
+     - Murphi model of the control packets. The bench case is not in any run
+     - Murphi model passes. Not in any run of the testbench. The lcas run
+       discards one packet by a CRC-3 error only on a member of a fixed group
    * - M6
      - major
-     - A member going from EOS to DNU cleared the EOS flag, which toggled RS-
-       Ack without a change of the read order.
+     - A member going from EOS to DNU cleared the EOS flag, which toggled
+       RS-Ack without a change of the read order.
      - NORM and EOS are compared only between two NORM or EOS words
        (specification section 9.5, rule 4).
-     - Murphi model of the control packets, lcas case not written
-     - Murphi model passes. Bench case not written
+     - Murphi model of the control packets. The bench case is not in any run
+     - Murphi model passes. Not in any run of the testbench
    * - M7
      - major
      - A register access to the context SRAM in c2 overwrote a word between
@@ -329,15 +387,16 @@ The review findings are listed below.
        (specification section 7.2).
      - Murphi model of the drop slot, bench run spi (context writes against
        tracked neighbours)
-     - Murphi model passes. spi passes
+     - Murphi model passes. spi passes (trial of 2d36490, CI of bcb06d9, so03)
    * - M8
      - major
      - A boundary that took a group's pending command cleared a new command
        written in the same cycle, so the command was lost.
      - A command written in the cycle of the boundary is kept (specification
        section 9.4).
-     - Murphi model of the drop slot, lcas case not written
-     - Murphi model passes. Bench case not written
+     - Murphi model of the drop slot. The bench case is not in any run
+     - Murphi model passes. Not in any run of the testbench, where the chip's
+       LCAS source takes no command
    * - D1
      - major
      - At a packet boundary the reader waited for every aligned member of a
@@ -348,9 +407,10 @@ The review findings are listed below.
      - The reader waits only for live members and for members whose MST is
        OK. A member that does not fit is never waited for, and is read as
        filler if its packets put it in the order.
-     - Model self test (late member stays ADD, group unharmed), bench run
-       lcas
-     - Reference model passes. In the lcas run, which does not pass yet
+     - Model self test (late member stays ADD, group unharmed). The bench case
+       is not in any run
+     - Reference model passes. The lcas run adds only a member that fits (408
+       bytes), so a member that does not fit is not in any run
    * - D2
      - major
      - A packet spans 4,352 bytes, 8.5 times a member's 512-byte deskew area.
@@ -359,9 +419,11 @@ The review findings are listed below.
        overwritten.
      - The byte index is (aligned + 256 (MFI mod 2)) mod 512, the position in
        the 512 ms multiframe modulo 512.
-     - Model self test (buffer index against the absolute position), bench
-       run workload
-     - Reference model passes. Workload does not pass yet
+     - Model self test (buffer index against the absolute position), bench runs
+       workload and lcas
+     - Reference model passes. workload and lcas pass (trial of 2d36490, CI of
+       bcb06d9). Neither run records whether its delivered data cross a packet
+       boundary
    * - D3
      - minor
      - The kit's supply pads break its rules where they abut another pad. The
@@ -373,8 +435,11 @@ The review findings are listed below.
        does. At 80 um the south side is still open (specification section
        18).
      - Pad map and floorplan check, DRC in sign-off
-     - Floorplan check passed at a 94 um pitch. At the 84 um pitch of the
-       syn02 die, 4 um of filler fits between pads. DRC not run
+     - The floorplan check passes in the CI of bcb06d9, at the 84 um pitch of
+       the 3.52 mm die (so03). DRC fails in so03 on metal fill rules and five
+       grid markers, and no failing rule is a pad rule. The 1,248 markers where
+       a bond pad meets its I/O cell lie inside the kit's cells and are not
+       counted by the sign-off command
    * - D4
      - minor
      - The MST of SQ *s* is sent only in packets whose MFI mod 8 is *s* div
@@ -384,7 +449,7 @@ The review findings are listed below.
        values whose MST arrives within a few packets.
      - Bench run lcas, which checks the MST of SQ 8 to 15 returned in the
        packet with MFI 1
-     - In the lcas run, which does not pass yet
+     - lcas passes (trial of 2d36490, CI of bcb06d9)
    * - D5
      - minor
      - After HUNT, when the PRESYNC frame was an idle frame, the descrambler
@@ -394,7 +459,8 @@ The review findings are listed below.
        standard. The workload's measurement window starts after the first
        delivered frame of every group.
      - Model self test of descrambler synchronization, bench run workload
-     - Reference model passes. Workload does not pass yet
+     - Reference model passes. workload passes (trial of 2d36490, so03), with
+       its window after the first delivered frame of every group
    * - D6
      - major
      - The K4 unit delivers the first received MST bit (the lowest SQ of the
@@ -405,8 +471,12 @@ The review findings are listed below.
      - The specification fixes the internal order: ``pkt_mst[i]`` is the MST
        of SQ 8 (MFI mod 8) + *i*, as ``tx_mst`` is indexed (specification
        section 8.3), and ``vcat_lcas`` reads it so.
-     - Bench run lcas, where the MST of any SQ shows the reversal
-     - Fixed in ``vcat_lcas``. In the lcas run, which does not pass yet
+     - Bench run lcas, which checks the MST that the chip sends for SQ 8 to 15
+       in its packet with MFI 1. A case in which the chip's source acts on
+       received MST is not in any run
+     - Fixed in ``vcat_lcas``. lcas passes (trial of 2d36490, CI of bcb06d9).
+       The chip's LCAS source takes no command in any run, so no run checks a
+       decision on received MST
    * - D7
      - minor
      - After a LINE soft reset the K4 unit makes no deskew write for 16,384
@@ -418,7 +488,11 @@ The review findings are listed below.
        10.4). Either the restart keeps members whose K4 alignment survived
        the reset, or the run waits one packet.
      - Bench run lcas (LINE soft reset in mid-traffic)
-     - Found by reasoning from the rules. lcas fails at this point
+     - The specification states the gap and when groups are read again
+       (sections 4.2 and 10.4). The lcas run holds the fixed groups to delivery
+       within 22 ms of the LINE reset and the LCAS groups to leaving the read,
+       and passes (trial of 2d36490, CI of bcb06d9). An LCAS group read again
+       after a LINE reset, about 50 ms later, is not in any run
    * - D8
      - major
      - The plan gave 32,000 cells and a 2.44 mm core. Synthesis gave 139,756
@@ -428,7 +502,9 @@ The review findings are listed below.
        derived from the measured area (specification section 14). Four groups
        (56,008 instances) remain an option.
      - Synthesis runs, floorplan stage and floorplan check
-     - syn02 still misses the plan by a factor of about two
+     - so03 records 69,209 synthesized cells, about twice the planned 32,000.
+       The die and core are derived from that area, and the floorplan check
+       passes in the CI of bcb06d9
    * - D9
      - minor
      - The SRAM enables are off in both test modes, so the flops that
@@ -437,4 +513,112 @@ The review findings are listed below.
      - None in the design, because the requirements force the enables off.
        Patterns mask these flops (specification section 5).
      - Scan shift simulation, which counts them
-     - 1,716 flops counted on the placed netlist. No pattern set exists yet
+     - 1,716 flops unknown after capture on the final netlist of so03. No
+       pattern set exists yet
+   * - D10
+     - major
+     - A far-end LCAS group of 6 members started with 4 of them in the lcas run
+       before 5bd487c. Two members had no whole packet yet at the group's first
+       read boundary, so nothing waited for them, and the group read a packet
+       in the wrong order.
+     - A group that reads no member yet starts only at a boundary whose packets
+       name a whole sequence (specification section 9.5). Fixed in
+       ``vcat_lcas_sink`` (5bd487c).
+     - Bench run lcas, whose two far-end LCAS groups are in service before the
+       sink starts
+     - lcas passes (trial of 2d36490, CI of bcb06d9)
+   * - D11
+     - major
+     - After a LINE reset alone the receive side drains the rest of each cut
+       frame. A drain that read the last word of a queue, an end of frame, left
+       the queue counted as ready for the three cycles until that end left its
+       count, so ``rx_prpa`` stayed high with nothing to send and a selection
+       waited milliseconds for a word.
+     - An end of frame counts toward readiness only while the queue holds a
+       word (specification section 12.4). Fixed in a164e3e.
+     - Bench run lcas: LINE soft reset in mid-traffic, with the switch model
+       failing a selection after ``rx_prpa`` that gets no word
+     - lcas passes (trial of 2d36490, CI of bcb06d9). The lcas errors before
+       and after this fix are given under D12
+   * - D12
+     - major
+     - Bytes lost in a drop FIFO reset could shift a member's K4 bit 2 history,
+       so a packet was assembled from bits before and after the reset. About
+       one such packet in eight passes CRC-3, with a wrong MFI, SQ and CTRL.
+     - Every member voids its history while the drop FIFO is not ready, and no
+       K4 packet is taken across the reset (specification section 8.4). Fixed
+       in a164e3e.
+     - Bench run lcas (LINE soft reset in mid-traffic)
+     - lcas passes (trial of 2d36490, CI of bcb06d9). With D11, its errors fell
+       from 7,595 in so02 to 4 in so03, all on bench expectations, and to none
+       in the trial of 2d36490
+   * - D13
+     - minor
+     - A LINE reset that comes while the first or last word of a frame is still
+       in the receive crossing FIFO can give the switch a closing word with no
+       open frame, or no closing word for a frame that it saw start, because
+       the CORE knows a frame as open from the words that it has pushed.
+     - None. The specification states the caveat and what the switch must do
+       (section 4.2) and keeps it open (section 18). A reset aligned to
+       ``line_clk`` with bookkeeping of the words in the crossing would remove
+       it.
+     - Found by reasoning. Not in any run
+     - Open. The single LINE reset of the lcas run did not meet the case, since
+       its switch model fails on a word outside a frame and on an ``rx_sop``
+       inside an open frame
+   * - D14
+     - minor
+     - Members of an LCAS group that restart after a LINE reset show DNU and
+       are not read, but never raise delay fail, while the specification says
+       that a restarting member reports delay fail and so MST = FAIL (section
+       10.4).
+     - None yet.
+     - Found by a probe. The lcas run does not read delay fail after the LINE
+       reset
+     - Open, not fixed
+   * - D15
+     - major
+     - The shift SDC found the group gates by a pattern that also matched
+       functional clock gates in generate blocks named ``g_group`` of the GFP
+       source registers, so their flops were timed as members of the wrong
+       shift group. A scan-in path missed shift setup by 1.49 ns in so02.
+     - The pattern starts at the clock and reset unit and must find exactly one
+       gate per group (3b18e04).
+     - Shift-mode setup and hold and the SDC check in sign-off
+     - sdc (34 of 34 items) and shift setup and hold at every corner pass in
+       so03
+   * - D16
+     - major
+     - Synthesis merged the reset bypass of the test modes, written as logic,
+       into the reset tree, so ``rst_n`` stayed on the reset pins of about
+       8,700 flops in func mode and the crossing check failed on it (crossings
+       check on the netlist of so01).
+     - The bypass is a kept mux cell, so ``test_mode`` at 0 blocks ``rst_n``
+       (a7eae2e).
+     - Crossing check in sign-off
+     - crossings passes in so03 (12 of 12 items)
+   * - D17
+     - minor
+     - The simulator misread run-time indexed part-select writes in the netlist
+       that Yosys writes from the RTL, so the spi run failed on the RTL as
+       Yosys reads it (mutants check of so01, 0x0556 read for 0x0555 at address
+       0x0428).
+     - Such writes in ``vcat_lcas``, ``vcat_lcas_sink`` and
+       ``vcat_deskew_status`` (5bd487c) and in ``vcat_posphy_rx`` (a164e3e) are
+       coded as loops over constant selects.
+     - The run of the mutants check without a mutant, on the RTL as Yosys reads
+       it
+     - spi, bist and workload pass on the RTL as Yosys reads it in so03, where
+       lcas failed only as on the RTL. The mutant run on the passing testbench
+       is in progress
+   * - D18
+     - major
+     - In func mode the SDC disabled the scan data pins of the chain heads,
+       which left their checks under the ``line_clk`` to ``core_clk`` maximum
+       delay, so functional setup missed by 20.34 ns on 8 chain heads in so03.
+     - The clock-to-SCD check arcs of the head flops are disabled instead
+       (c2960e4).
+     - Functional setup in the next whole sign-off
+     - No whole sign-off has run since. On flow run f1 of c2960e4 the sign-off
+       slack and electrical checks pass (setup +0.813 ns, hold +0.103 ns,
+       electrical 28 of 28)
