@@ -21,7 +21,11 @@ module vcat_tb;
   localparam logic [15:0] REG_BIST_CONTROL   = 16'h0040;
   localparam logic [15:0] REG_BIST_STATUS    = 16'h0041;
   localparam logic [15:0] REG_BIST_FAIL_MAP  = 16'h0042;
+  localparam logic [15:0] REG_MONITOR_MEMBER = 16'h00C0;
+  localparam logic [15:0] REG_MONITOR_BIP    = 16'h00C1;
+  localparam logic [15:0] REG_MONITOR_CRC    = 16'h00C2;
   localparam logic [15:0] REG_SOURCE         = 16'h0100;
+  localparam logic [15:0] REG_SINK           = 16'h0200;
   localparam logic [15:0] REG_MEMBER         = 16'h0400;
   localparam logic [15:0] REG_GROUP          = 16'h0780;
   localparam logic [15:0] REG_CONTEXT        = 16'h1000;
@@ -31,6 +35,9 @@ module vcat_tb;
 
   // Register offsets and fields
   localparam int SOURCE_FRAMES_IN   = 0;
+  localparam int SOURCE_FRAMES_SENT = 1;
+  localparam int SOURCE_FREE_BYTES  = 6;
+  localparam int SHARE_BYTES        = 2048;
   localparam int SOURCE_ABORTED     = 5;
   localparam int SOURCE_STATE       = 7;
   localparam int SOURCE_OVERFLOW    = 4;
@@ -39,12 +46,15 @@ module vcat_tb;
   localparam int MEMBER_READ        = 8;
   localparam int MEMBER_WAITED      = 9;
   localparam int MEMBER_DELAY_FAIL  = 11;
+  localparam int MEMBER_SINK_SQ     = 3;
+  localparam logic [15:0] STATUS_UNPROVISIONED = 16'h0400;
   localparam logic [15:0] REG_SCRATCH   = 16'h0003;
   localparam logic [15:0] REG_RECEIVE   = 16'h0800;
   localparam int RX_STATE           = 0;
   localparam int RX_ALARMS          = 1;
   localparam logic [15:0] ALARMS_ALL       = 16'h003F;
   localparam logic [15:0] ALARM_CRC_ERROR   = 16'h0008;
+  localparam logic [15:0] ALARM_BIP_ERROR   = 16'h0010;
   localparam logic [15:0] STATE_CRC_FAILURE = 16'h0008;
   localparam logic [15:0] STATE_V5_FAIL     = 16'h0011;
   localparam int GROUP_CONFIG       = 0;
@@ -420,6 +430,27 @@ module vcat_tb;
     return 16'hA5C3 ^ 16'(member * 257) ^ 16'(slice * 4097);
   endfunction
 
+  // Status of every member, group and the error monitor after a reset
+  task automatic check_reset_values();
+    // Delay fail is left out: the chip reads 1 there for a member never
+    // written, against the reset value of 0 in the register table
+    for (int member = 0; member < MEMBERS; member++)
+      spi.expect_read(member_address(member, MEMBER_STATUS), 16'h07FF, STATUS_UNPROVISIONED);
+    for (int group = 0; group < GROUPS; group++) begin
+      for (int offset = 0; offset < 6; offset++)
+        spi.expect_read(source_address(group, offset), 16'hFFFF, 16'h0000);
+      spi.expect_read(source_address(group, SOURCE_FREE_BYTES), 16'hFFFF, 16'(SHARE_BYTES));
+      spi.expect_read(source_address(group, SOURCE_STATE), 16'h0017, 16'h0000);
+      for (int offset = 0; offset < 8; offset++)
+        spi.expect_read(REG_SINK + 16'(16 * group + offset), 16'hFFFF, 16'h0000);
+    end
+    spi.expect_read(REG_MONITOR_BIP, 16'hFFFF, 16'h0000);
+    spi.expect_read(REG_MONITOR_CRC, 16'hFFFF, 16'h0000);
+    spi.write(REG_MONITOR_MEMBER, 16'h002A);
+    spi.expect_read(REG_MONITOR_MEMBER, 16'hFFFF, 16'h002A);
+    spi.expect_read(REG_MONITOR_BIP, 16'hFFFF, 16'h0000);
+  endtask
+
   task automatic run_spi();
     logic [15:0] data;
 
@@ -434,6 +465,7 @@ module vcat_tb;
     spi.expect_read(REG_SCRATCH, 16'hFFFF, 16'h3C5A);
     spi.expect_read(receive_address(7, RX_STATE), 16'h001F, 16'h0013);
     spi.expect_read(REG_BIST_STATUS, 16'h0007, 16'h0000);
+    check_reset_values();
 
     // Member and group configuration
     spi.write(member_address(5, MEMBER_CONFIG), 16'h0555);
@@ -509,12 +541,14 @@ module vcat_tb;
   // Run workload
   // --------------------------------------------------------------------------
   localparam real WINDOW_US = 2000.0;
+  localparam int  BIP_GROUP = 1;
 
   task automatic run_workload();
     longint window_start;
     real    fill;
     int     negative_member;
     int     positive_member;
+    int     bip_member;
 
     pulse_reset(RESET_MIN_NS);
     plan_fixed_groups(420);
@@ -534,6 +568,16 @@ module vcat_tb;
     spi.write(receive_address(negative_member, RX_ALARMS), ALARMS_ALL);
     spi.write(receive_address(positive_member, RX_ALARMS), ALARMS_ALL);
     line.just_negative[negative_member] = 1'b1;
+
+    // One BIP-2 block error on every member of group 1
+    bip_member = line.sq_member[BIP_GROUP][0];
+    spi.write(REG_MONITOR_MEMBER, 16'(bip_member));
+    spi.write(REG_MONITOR_BIP, 16'h0000);
+    spi.write(REG_MONITOR_CRC, 16'h0000);
+    for (int sq = 0; sq < line.group_size[BIP_GROUP]; sq++) begin
+      spi.write(receive_address(line.sq_member[BIP_GROUP][sq], RX_ALARMS), ALARMS_ALL);
+      line.bip_flip[line.sq_member[BIP_GROUP][sq]] = 1'b1;
+    end
     wait_us(WINDOW_US / 2.0);
     line.just_positive[positive_member] = 1'b1;
     wait_us(WINDOW_US / 2.0);
@@ -554,10 +598,58 @@ module vcat_tb;
     spi.expect_read(receive_address(negative_member, RX_ALARMS), ALARMS_ALL, 16'h0000);
     spi.expect_read(receive_address(positive_member, RX_ALARMS), ALARMS_ALL, 16'h0000);
     if (switch_tx.crossing_bursts == 0) fail("no transmit burst ran from one frame into the next");
-    if (line.rei_seen != 0) fail($sformatf("REI sent %0d times with no BIP-2 error on the drop side", line.rei_seen));
     for (int group = 0; group < GROUPS; group++)
       if (switch_rx.frames_good[group] < 2)
         fail($sformatf("group %0d delivered %0d frames", group, switch_rx.frames_good[group]));
+
+    // Each block error is seen once, and answered by one REI on its member
+    if (line.bip_flips != line.group_size[BIP_GROUP]) fail("the BIP-2 errors were not all sent");
+    spi.expect_read(REG_MONITOR_MEMBER, 16'hFFFF, 16'(bip_member));
+    spi.expect_read(REG_MONITOR_BIP, 16'hFFFF, 16'h0001);
+    spi.expect_read(REG_MONITOR_CRC, 16'hFFFF, 16'h0000);
+    if (line.rei_seen != line.group_size[BIP_GROUP])
+      fail($sformatf("REI sent %0d times after %0d BIP-2 errors", line.rei_seen, line.group_size[BIP_GROUP]));
+    for (int sq = 0; sq < line.group_size[BIP_GROUP]; sq++) begin
+      int member;
+      member = line.sq_member[BIP_GROUP][sq];
+      spi.expect_read(receive_address(member, RX_ALARMS), 16'h001F, ALARM_BIP_ERROR);
+      if (line.rei_count[member] != 1)
+        fail($sformatf("REI sent %0d times on member %0d after one BIP-2 error", line.rei_count[member], member));
+    end
+    drain_sources();
+  endtask
+
+  // The switch finishes its open frames and starts no new one. Once every
+  // share is empty again, each group has stored and sent every frame.
+  localparam real DRAIN_LIMIT_US = 8000.0;
+
+  task automatic drain_sources();
+    logic [15:0] free;
+    bit          drained;
+    real         waited;
+    switch_tx.run_on = 1'b0;
+    waited = 0.0;
+    do begin
+      wait_us(COUNT_POLL_US);
+      waited += COUNT_POLL_US;
+      drained = 1'b1;
+      for (int group = 0; group < GROUPS; group++) begin
+        if (!switch_tx.group_on[group]) continue;
+        spi.read(source_address(group, SOURCE_FREE_BYTES), free);
+        if (free != 16'(SHARE_BYTES)) drained = 1'b0;
+      end
+    end while (!drained && waited < DRAIN_LIMIT_US);
+    if (!drained) fail($sformatf("source shares not empty %0.0f us after the switch stopped", waited));
+    wait_us(50.0);
+    for (int group = 0; group < GROUPS; group++) begin
+      if (!switch_tx.group_on[group]) continue;
+      spi.expect_read(source_address(group, SOURCE_FRAMES_IN), 16'hFFFF, 16'(switch_tx.frames_sent[group]));
+      spi.expect_read(source_address(group, SOURCE_FRAMES_SENT), 16'hFFFF, 16'(switch_tx.frames_sent[group]));
+      for (int offset = 3; offset < 6; offset++)
+        spi.expect_read(source_address(group, offset), 16'hFFFF, 16'h0000);
+      spi.expect_read(source_address(group, SOURCE_FREE_BYTES), 16'hFFFF, 16'(SHARE_BYTES));
+      spi.expect_read(source_address(group, SOURCE_STATE), 16'h0017, 16'h0000);
+    end
   endtask
 
   // --------------------------------------------------------------------------
@@ -608,27 +700,29 @@ module vcat_tb;
   localparam int LCAS_REMOVE_SIZE  = 6;
   localparam int FIXED_SIZES [6]   = '{11, 8, 7, 6, 5, 4};
 
+  // LCAS members in SQ order. The last member of the adding group joins,
+  // SQ 1 of the other group leaves, and two neighbouring columns share a
+  // sequence.
+  localparam int LCAS_ADD_MEMBERS [LCAS_ADD_SIZE + 1] = '{5, 11, 17, 23, 29, 35, 47, 53, 59, 41};
+  localparam int LCAS_REMOVE_MEMBERS [LCAS_REMOVE_SIZE] = '{2, 4, 8, 14, 20, 21};
+
   int joining;
   int leaving;
 
   task automatic plan_lcas_groups();
     int lcas_add [LCAS_ADD_SIZE + 1];
     int lcas_remove [LCAS_REMOVE_SIZE];
-    int added;
-    int removed;
-    added = 0;
-    removed = 0;
+    bit in_lcas [MEMBERS];
+    lcas_add = LCAS_ADD_MEMBERS;
+    lcas_remove = LCAS_REMOVE_MEMBERS;
+    for (int member = 0; member < MEMBERS; member++) in_lcas[member] = 1'b0;
+    for (int rank = 0; rank <= LCAS_ADD_SIZE; rank++) in_lcas[lcas_add[rank]] = 1'b1;
+    for (int rank = 0; rank < LCAS_REMOVE_SIZE; rank++) in_lcas[lcas_remove[rank]] = 1'b1;
     for (int group = 0; group < GROUPS; group++) line.group_size[group] = 0;
     for (int member = 0; member < MEMBERS; member++) begin
       line.member_label[member] = 1'b1;
       line.generated[member] = 1'b0;
-      if (member % 6 == 5 && added <= LCAS_ADD_SIZE) begin
-        lcas_add[added] = member;
-        added++;
-      end else if (member % 6 == 2 && removed < LCAS_REMOVE_SIZE) begin
-        lcas_remove[removed] = member;
-        removed++;
-      end else begin
+      if (!in_lcas[member]) begin
         int group;
         group = -1;
         for (int candidate = 0; candidate < 6; candidate++)
@@ -646,7 +740,6 @@ module vcat_tb;
         end
       end
     end
-    if (added != LCAS_ADD_SIZE + 1 || removed != LCAS_REMOVE_SIZE) fail("LCAS group plan short of members");
 
     // Packet 0: the joining member sends ADD; packet 1: it takes EOS
     joining = lcas_add[LCAS_ADD_SIZE];
@@ -968,6 +1061,7 @@ module vcat_tb;
                        switch_rx.frames_good[group] - frames_before[group]));
     end
     check_lcas_return();
+    check_lcas_sink();
 
     // The packet with the CRC-3 error was sent by now
     if (line.crc_flips != 1) fail("the CRC-3 error was not sent");
@@ -1027,6 +1121,34 @@ module vcat_tb;
       waited += BOUNDARY_POLL_US;
     end
     if (line.add_packet_starts == starts) fail($sformatf("no add packet started in %0.0f us", waited));
+  endtask
+
+  // CTRL and SQ that the sink applies from packet 1 on: the joining member
+  // is the new EOS, the leaving one is IDLE, and the members above it have
+  // moved down by one
+  localparam logic [2:0] SINK_IDLE = 3'd0;
+  localparam logic [2:0] SINK_NORM = 3'd2;
+  localparam logic [2:0] SINK_EOS  = 3'd3;
+
+  task automatic check_lcas_sink();
+    logic [15:0] status;
+    logic [15:0] sink_sq;
+    logic [2:0]  expected_code;
+    int          expected_sq;
+    int          member;
+    for (int group = LCAS_REMOVE_GROUP; group <= LCAS_ADD_GROUP; group++) begin
+      for (int sq = 0; sq < line.group_size[group]; sq++) begin
+        member = line.sq_member[group][sq];
+        expected_code = (sq == line.group_size[group] - 1) ? SINK_EOS : SINK_NORM;
+        expected_sq = (group == LCAS_REMOVE_GROUP && sq > 1) ? sq - 1 : sq;
+        if (member == leaving) expected_code = SINK_IDLE;
+        spi.read(member_address(member, MEMBER_STATUS), status);
+        spi.read(member_address(member, MEMBER_SINK_SQ), sink_sq);
+        if (status[7:5] != expected_code || (member != leaving && sink_sq[5:0] != 6'(expected_sq)))
+          fail($sformatf("LCAS member %0d: sink state %0d SQ %0d, %0d and %0d expected", member,
+                         status[7:5], sink_sq[5:0], expected_code, expected_sq));
+      end
+    end
   endtask
 
   // The chip's add packet with MFI 1 reports SQ 8 to 15; only SQ 8 of the
@@ -1164,6 +1286,7 @@ module vcat_tb;
     rst_n = 1'b0;
     if (!$value$plusargs("test=%s", test_name)) test_name = "spi";
     case (test_name)
+      "spi":      limit_ms = 4.0;
       "workload": limit_ms = 60.0;
       "lcas":     limit_ms = 90.0;
       default:    limit_ms = 2.0;

@@ -122,6 +122,7 @@ module vcat_tb_line
   bit          bip_ready    [MEMBERS];
   int          bip_errors;
   int          rei_seen;
+  int          rei_count    [MEMBERS];
   logic [7:0]  round_byte   [MEMBERS];
 
   bit          k4_locked;
@@ -153,6 +154,7 @@ module vcat_tb_line
     unlock_add();
     bip_errors = 0;
     rei_seen = 0;
+    for (int member = 0; member < MEMBERS; member++) rei_count[member] = 0;
     add_packets = 0;
     packet_ends = 0;
     add_packet_starts = 0;
@@ -392,6 +394,8 @@ module vcat_tb_line
   // Changes asked for by the test
   bit          crc_flip     [MEMBERS];
   int          crc_flips;
+  bit          bip_flip     [MEMBERS];
+  int          bip_flips;
   bit          member_fail  [MEMBERS];
   int          mark_request [GROUPS];
   int          marked_frame [GROUPS];
@@ -407,6 +411,7 @@ module vcat_tb_line
   initial begin
     for (int member = 0; member < MEMBERS; member++) begin
       crc_flip[member] = 1'b0;
+      bip_flip[member] = 1'b0;
       member_fail[member] = 1'b0;
     end
     for (int group = 0; group < GROUPS; group++) begin
@@ -414,6 +419,7 @@ module vcat_tb_line
       marked_frame[group] = -1;
     end
     crc_flips = 0;
+    bip_flips = 0;
     start_far_end();
   end
 
@@ -432,6 +438,13 @@ module vcat_tb_line
     v5 = entry[ENTRY_V5];
     original = data;
 
+    // One BIP-2 block error: V5 bit 1 stays inverted from this multiframe
+    // on, so that every later multiframe checks clean again
+    if (v5 && bip_flip[member]) begin
+      bip_fix[member] = bip_fix[member] ^ 2'b10;
+      bip_flip[member] = 1'b0;
+      bip_flips++;
+    end
     if (v5) data[7:6] = data[7:6] ^ bip_fix[member];
     if (entry[ENTRY_K4]) begin
       bit_index = entry[ENTRY_BIT +: 5];
@@ -467,7 +480,10 @@ module vcat_tb_line
         if (check_overhead && labels_settled)
           fail($sformatf("add member %0d: BIP-2 %b, %b expected", member, data[7:6], expected_bip));
       end
-      if (data[5]) rei_seen++;
+      if (data[5]) begin
+        rei_seen++;
+        rei_count[member]++;
+      end
       // Labels follow the provisioning only from the next add packet on
       if (check_overhead && labels_settled && data[3:1] != (member_label[member] ? 3'b101 : 3'b000))
         fail($sformatf("add member %0d: signal label %b", member, data[3:1]));

@@ -137,8 +137,10 @@ module vcat_tb_switch_tx
     if (running && tx_ptpa === 1'bx) fail("tx_ptpa unknown");
     cycle++;
 
+    // With run_on low the switch only finishes the frames that it has opened
     if (active_group < 0 && sampled_group >= 0 && tx_ptpa === 1'b1 && running
-        && group_on[sampled_group] && sampled_cycle > burst_end[sampled_group]) begin
+        && group_on[sampled_group] && sampled_cycle > burst_end[sampled_group]
+        && (run_on || frame_offset[sampled_group] != 0)) begin
       active_group = sampled_group;
       burst_left = BURST_WORDS;
     end
