@@ -21,7 +21,12 @@ RTL and testbench. The rows call these the trial of 2d36490 and the CI of
 bcb06d9. The workload gives a payload fill of 100.00%. Coverage of the four
 runs on the tree of 2d36490 (run cov) is 94.2% of lines (2,801 of 2,973) and
 91.9% of branches (1,046 of 1,138), against 90% for each. The mutant run on
-the passing testbench is in progress. The reference model's self test (52
+the passing testbench of bcb06d9 (run mut1) caught 20 of 30 mutants drawn over
+all modules and 11 of 20 in control logic, against 26 and 14. Checks added to
+the spi, workload and lcas runs since catch 6 of its 19 survivors when each is
+run alone on the mutated RTL (2, 17, 20 and 24 of the first draw, 94 and 95
+of the second), which would give 24 of 30 and 13 of 20; the
+whole mutant check has not yet run on them. The reference model's self test (52
 checks) and the two Murphi models pass, both run on the tree of 63bf2ad. The
 chip's own LCAS source takes no add or remove command in any testbench run,
 so its decisions are checked only by the Murphi models and the reference
@@ -609,8 +614,8 @@ The review findings are listed below.
      - The run of the mutants check without a mutant, on the RTL as Yosys reads
        it
      - spi, bist and workload pass on the RTL as Yosys reads it in so03, where
-       lcas failed only as on the RTL. The mutant run on the passing testbench
-       is in progress
+       lcas failed only as on the RTL. All four runs pass on the RTL as Yosys
+       reads it in the mutant run mut1
    * - D18
      - major
      - In func mode the SDC disabled the scan data pins of the chain heads,
@@ -622,3 +627,13 @@ The review findings are listed below.
      - No whole sign-off has run since. On flow run f1 of c2960e4 the sign-off
        slack and electrical checks pass (setup +0.813 ns, hold +0.103 ns,
        electrical 28 of 28)
+   * - D19
+     - minor
+     - After a reset, ``MEMBER_STATUS`` bit 11 (delay fail) reads 1 for every
+       member that was never provisioned, while the register table of the
+       interface gives it a reset value of 0. Found by the spi run's new
+       check of every status register after reset.
+     - None yet. The RTL is frozen, and whether the table or the RTL is to
+       change is open. The spi run leaves bit 11 out of that check.
+     - Bench run spi (reset values of every status register)
+     - Open. The other bits of every member's status match the table
