@@ -204,12 +204,9 @@ set die       [expr {round($die_side * $dbu)}]
 set bus_depth [dict create VDD {281.5 296.5} VSS {300.0 318.0}]
 set straps 0
 
-proc shapes_on {block layer_name skip_net} {
+proc shapes_on {block layer_name} {
   set found {}
   foreach net_name {VDD VSS} {
-    if {$net_name eq $skip_net} {
-      continue
-    }
     foreach swire [[$block findNet $net_name] getSWires] {
       foreach box [$swire getWires] {
         if {![$box isVia] && [[$box getTechLayer] getName] eq $layer_name} {
@@ -296,8 +293,17 @@ foreach {net_name pad_master} {VDD sg13g2_IOPadVdd VSS sg13g2_IOPadVss} {
       set layer_name TopMetal2
     }
 
-    # Strap, moved along the pad until it clears the other net
-    set others [shapes_on $block $layer_name $net_name]
+    # Strap, moved along the pad until it keeps the layer's spacing from
+    # every supply wire on its layer but its ring wire. A core strap of its
+    # own net counts too, because two via arrays on the ring less than a cut
+    # pitch apart merge their cuts (TV2.a).
+    set others {}
+    foreach other [shapes_on $block $layer_name] {
+      if {$other ne $target} {
+        lappend others $other
+      }
+    }
+    set clearance [[$tech findLayer $layer_name] getSpacing]
     set strap {}
     foreach shift {0 -15 15 -25 25 -35 35} {
       set at [expr {min(max($centre + round($shift * $dbu), $span_lo), $span_hi)}]
@@ -307,9 +313,12 @@ foreach {net_name pad_master} {VDD sg13g2_IOPadVdd VSS sg13g2_IOPadVss} {
         west  { set rect [list $bus_near [expr {$at - $half}] $rx1 [expr {$at + $half}]] }
         east  { set rect [list $rx0 [expr {$at - $half}] [expr {$die - $bus_near}] [expr {$at + $half}]] }
       }
+      lassign $rect kx0 ky0 kx1 ky1
+      set keep_out [list [expr {$kx0 - $clearance}] [expr {$ky0 - $clearance}] \
+        [expr {$kx1 + $clearance}] [expr {$ky1 + $clearance}]]
       set clear 1
       foreach other $others {
-        if {[overlaps $rect $other]} {
+        if {[overlaps $keep_out $other]} {
           set clear 0
         }
       }
