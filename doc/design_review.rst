@@ -624,9 +624,8 @@ The review findings are listed below.
      - The clock-to-SCD check arcs of the head flops are disabled instead
        (c2960e4).
      - Functional setup in the next whole sign-off
-     - No whole sign-off has run since. On flow run f1 of c2960e4 the sign-off
-       slack and electrical checks pass (setup +0.813 ns, hold +0.103 ns,
-       electrical 28 of 28)
+     - Passes in so04, the ``make signoff`` run of f1f71d6: slack 51 of 51
+       items (setup +0.813 ns, hold +0.103 ns), electrical 28 of 28
    * - D19
      - minor
      - After a reset, ``MEMBER_STATUS`` bit 11 (delay fail) reads 1 for every
@@ -637,3 +636,15 @@ The review findings are listed below.
        change is open. The spi run leaves bit 11 out of that check.
      - Bench run spi (reset values of every status register)
      - Open. The other bits of every member's status match the table
+   * - D20
+     - major
+     - The lcas run passes from its own seed (7) but fails when the
+       simulator's seed is 2: no frame reaches a group within 6 ms and group
+       1 overflows without a frame ending in ``rx_err`` (RTL). In the gate
+       simulation of so04 it fails from seeds 1 and 2 on both netlists (a
+       cHEC error in sync on add group 5 at 70.2 ms, or group 3 stalled after
+       a member of group 0 failed).
+     - Not found yet. Whether the bench or the RTL is at fault is open.
+     - Gate simulation in so04 (four starts); lcas run on the RTL with seeds
+       1 and 2
+     - Open. Seed 1 passes on the RTL, seed 2 fails

@@ -31,8 +31,11 @@ dr05     ff7cee4*    detail rte   +0.513     0.000      +0.136    2,297     0   
 gds01    cfc675a*    GDS          n/a        n/a        n/a       n/a       15,474  n/a         n/a
 so01     7c55d36*    sign-off     pass func  n/a        -0.076    n/a       n/a     n/a         n/a
 pl09     dd6eebe     placement    +0.877     0.000      n/a       n/a       n/a     1,663,720   81,435
-so02     a7eae2e*    sign-off     -1.494     n/a        -0.648    n/a       7 rules n/a         66,238
-so03     6ac3722     sign-off     -20.342    n/a        -0.312    n/a       10 rules 1,860,670  66,238
+so02     a7eae2e*    sign-off     -1.494     n/a        -0.648    n/a       7       n/a         66,238
+so03     6ac3722     sign-off     -20.342    n/a        -0.312    n/a       10      1,860,670   69,209
+f1       63bf2ad*    ECO          +0.813     0.000      +0.103    n/a       5       n/a         n/a
+so04     f1f71d6     sign-off     +0.813     0.000      +0.103    n/a       6       n/a         69,209
+f2       001f441*    GDS          n/a        n/a        n/a       n/a       0       n/a         n/a
 =======  ==========  ===========  =========  =========  ========  ========  ======  ==========  =========
 
 A star marks a copy of the working tree on top of that commit. From pl02 on,
@@ -51,3 +54,13 @@ synthesized count. so02 ran with the router's routed-timing repair taken out
 of the detailed route stage (see its record); so03 is ``make signoff`` on a
 clean clone, whose worst setup comes from eight scan data checks that the
 func SDC no longer disables after the ECO.
+
+For f1 slack is that of ``signoff run --only slack,electrical`` on the flow
+run of the tree with the func SDC fix, and DRC the router's count (the five
+grid markers). so04 is ``make signoff`` on a clean clone; its layout is the
+same as f1's, and its DRC counts the failing rules of the kit's deck (the
+tiled fill's density and the grid). f2 is the flow of the tree of 001f441,
+with the grid and fill fixes, and DRC is the sign-off command's drc check on
+its GDS, which found no marker. Runs mut1 (mutants, 75 minutes on six jobs)
+and bt1 (bench of 6dfb0b9, every run passes in 691 s) are in the records of
+so03 and so04.
