@@ -404,12 +404,12 @@ module vcat_gfp_sink
   // --------------------------------------------------------------------------
   // Queues and registers
   // --------------------------------------------------------------------------
-  logic [NUM_GROUPS*6-1:0] queue_fill;
-  logic [NUM_GROUPS-1:0]   queue_dropping;
-  logic                    queue_event_valid;
-  logic [GROUP_W-1:0]      queue_event_group;
-  logic                    queue_frame;
-  logic                    queue_overflow;
+  logic [NUM_GROUPS*FILL_W-1:0] queue_fill;
+  logic [NUM_GROUPS-1:0]        queue_dropping;
+  logic                         queue_event_valid;
+  logic [GROUP_W-1:0]           queue_event_group;
+  logic                         queue_frame;
+  logic                         queue_overflow;
 
   vcat_gfp_sink_queue u_queue (
     .clk               (clk),

@@ -4,36 +4,35 @@
 module vcat_gfp_sink_queue
   import vcat_pkg::*;
 (
-  input  logic                       clk,
-  input  logic                       rst_n,
-  input  logic                       test_mode,
-  input  logic [2:0]                 slot_phase,
+  input  logic                         clk,
+  input  logic                         rst_n,
+  input  logic                         test_mode,
+  input  logic [2:0]                   slot_phase,
 
-  input  logic                       word_valid,
-  input  logic [GROUP_W-1:0]         word_group,
-  input  logic [19:0]                word,
+  input  logic                         word_valid,
+  input  logic [GROUP_W-1:0]           word_group,
+  input  logic [19:0]                  word,
 
-  input  logic [NUM_GROUPS-1:0]      queue_credit,
-  output logic                       queue_out_valid,
-  output logic [GROUP_W-1:0]         queue_out_group,
-  output logic [19:0]                queue_out_word,
-  output logic                       queue_out_last,
-  output logic [NUM_GROUPS-1:0]      queue_ready,
+  input  logic [NUM_GROUPS-1:0]        queue_credit,
+  output logic                         queue_out_valid,
+  output logic [GROUP_W-1:0]           queue_out_group,
+  output logic [19:0]                  queue_out_word,
+  output logic                         queue_out_last,
+  output logic [NUM_GROUPS-1:0]        queue_ready,
 
-  output logic [NUM_GROUPS*6-1:0]    queue_fill,
-  output logic [NUM_GROUPS-1:0]      queue_dropping,
-  output logic                       event_valid,
-  output logic [GROUP_W-1:0]         event_group,
-  output logic                       event_frame,
-  output logic                       event_overflow,
+  output logic [NUM_GROUPS*FILL_W-1:0] queue_fill,
+  output logic [NUM_GROUPS-1:0]        queue_dropping,
+  output logic                         event_valid,
+  output logic [GROUP_W-1:0]           event_group,
+  output logic                         event_frame,
+  output logic                         event_overflow,
 
-  input  logic [BIST_BUS_W-1:0]      bist_bus,
-  output logic                       bist_fail
+  input  logic [BIST_BUS_W-1:0]        bist_bus,
+  output logic                         bist_fail
 );
 
-  localparam int          QUEUE_WORDS = 32;
-  localparam int          READY_WORDS = 8;
-  localparam logic [5:0]  FULL        = 6'(QUEUE_WORDS);
+  localparam int              READY_WORDS = 8;
+  localparam logic [FILL_W-1:0] FULL      = FILL_W'(QUEUE_WORDS);
   localparam int          SOP         = 16;
   localparam int          EOP         = 17;
   localparam int          ERR         = 19;
@@ -69,17 +68,17 @@ module vcat_gfp_sink_queue
   // --------------------------------------------------------------------------
   // The last free word of a queue is kept for the word that closes a frame, so
   // a frame cut by a full queue always ends with rx_err.
-  logic [4:0] write_ptr [NUM_GROUPS];
-  logic [4:0] read_ptr  [NUM_GROUPS];
-  logic [5:0] count     [NUM_GROUPS];
-  logic [5:0] ends      [NUM_GROUPS];
+  logic [QUEUE_W-1:0] write_ptr [NUM_GROUPS];
+  logic [QUEUE_W-1:0] read_ptr  [NUM_GROUPS];
+  logic [FILL_W-1:0]  count     [NUM_GROUPS];
+  logic [FILL_W-1:0]  ends      [NUM_GROUPS];
 
-  logic [5:0] take_count;
-  logic       take_sop;
-  logic       take_eop;
-  logic       store;
-  logic       cut;
-  logic       discard_start;
+  logic [FILL_W-1:0]  take_count;
+  logic               take_sop;
+  logic               take_eop;
+  logic               store;
+  logic               cut;
+  logic               discard_start;
 
   assign take_count    = count[pending_group];
   assign take_sop      = pending_word[SOP];
@@ -164,7 +163,7 @@ module vcat_gfp_sink_queue
 
   always_comb begin
     for (int g = 0; g < NUM_GROUPS; g++) begin
-      queue_fill[g*6 +: 6] = count[g];
+      queue_fill[g*FILL_W +: FILL_W] = count[g];
     end
   end
 
@@ -176,8 +175,8 @@ module vcat_gfp_sink_queue
   // meanwhile, or a fetch would wait for a word that may not come for
   // milliseconds, so a held end counts only while the queue has a word.
   // A queue is ready at 8 words rather than at a whole 16-word transfer, so
-  // that a group fed by 15 members still has 23 free words while a
-  // round-robin switch serves the other seven ports.
+  // that a group fed by all 63 members still has 55 free words while a
+  // round-robin switch serves the other three ports.
   logic store_end;
   logic out_end;
 
@@ -192,9 +191,9 @@ module vcat_gfp_sink_queue
       queue_ready <= '0;
     end else begin
       for (int g = 0; g < NUM_GROUPS; g++) begin
-        ends[g] <= ends[g] + {5'd0, store_end && (pending_group == GROUP_W'(g))}
-                           - {5'd0, out_end && (queue_out_group == GROUP_W'(g))};
-        queue_ready[g] <= (count[g] >= 6'(READY_WORDS)) || (ends[g] != '0 && count[g] != '0);
+        ends[g] <= ends[g] + FILL_W'(store_end && (pending_group == GROUP_W'(g)))
+                           - FILL_W'(out_end && (queue_out_group == GROUP_W'(g)));
+        queue_ready[g] <= (count[g] >= FILL_W'(READY_WORDS)) || (ends[g] != '0 && count[g] != '0);
       end
     end
   end
@@ -277,7 +276,7 @@ module vcat_gfp_sink_queue
   always_ff @(posedge clk) begin
     if (pick) begin
       issued_group <= pick_group;
-      issued_last  <= count[pick_group] == 6'd1;
+      issued_last  <= count[pick_group] == FILL_W'(1);
     end
     macro_group     <= issued_group;
     macro_last      <= issued_last;

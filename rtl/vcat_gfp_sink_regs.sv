@@ -4,29 +4,29 @@
 module vcat_gfp_sink_regs
   import vcat_pkg::*;
 (
-  input  logic                       clk,
-  input  logic                       rst_n,
-  input  logic                       test_mode,
+  input  logic                         clk,
+  input  logic                         rst_n,
+  input  logic                         test_mode,
 
-  input  logic [NUM_GROUPS*2-1:0]    sync_state,
-  input  logic [NUM_GROUPS-1:0]      group_reading,
-  input  logic [NUM_GROUPS*6-1:0]    queue_fill,
-  input  logic [NUM_GROUPS-1:0]      queue_dropping,
+  input  logic [NUM_GROUPS*2-1:0]      sync_state,
+  input  logic [NUM_GROUPS-1:0]        group_reading,
+  input  logic [NUM_GROUPS*FILL_W-1:0] queue_fill,
+  input  logic [NUM_GROUPS-1:0]        queue_dropping,
 
-  input  logic                       event_valid,
-  input  logic [GROUP_W-1:0]         event_group,
-  input  logic [3:0]                 events,
-  input  logic                       queue_event_valid,
-  input  logic [GROUP_W-1:0]         queue_event_group,
-  input  logic                       queue_frame,
-  input  logic                       queue_overflow,
+  input  logic                         event_valid,
+  input  logic [GROUP_W-1:0]           event_group,
+  input  logic [3:0]                   events,
+  input  logic                         queue_event_valid,
+  input  logic [GROUP_W-1:0]           queue_event_group,
+  input  logic                         queue_frame,
+  input  logic                         queue_overflow,
 
-  input  logic                       reg_req,
-  input  logic                       reg_write,
-  input  logic [15:0]                reg_addr,
-  input  logic [15:0]                reg_wdata,
-  output logic                       reg_ack,
-  output logic [15:0]                reg_rdata
+  input  logic                         reg_req,
+  input  logic                         reg_write,
+  input  logic [15:0]                  reg_addr,
+  input  logic [15:0]                  reg_wdata,
+  output logic                         reg_ack,
+  output logic [15:0]                  reg_rdata
 );
 
   // --------------------------------------------------------------------------
@@ -200,7 +200,7 @@ module vcat_gfp_sink_regs
     value = '0;
     if (group_field < 4'(NUM_GROUPS)) begin
       if (offset == 4'(STATUS)) begin
-        value = {6'h00, queue_dropping[group], queue_fill[group*6 +: 6],
+        value = {5'h00, queue_dropping[group], 7'(queue_fill[group*FILL_W +: FILL_W]),
                  group_reading[group], sync_state[group*2 +: 2]};
       end else if (offset >= 4'(FRAMES) && offset <= 4'(OVERFLOWS)) begin
         value = value_q;

@@ -47,9 +47,10 @@ module vcat_gfp_source
   // --------------------------------------------------------------------------
   // Share size
   // --------------------------------------------------------------------------
-  // The four 512-word macros give each group 512 words up to four groups and
-  // 256 words (2 KB) above. A burst grant needs 32 free words (256 bytes).
-  localparam int SHARE_WORDS = (NUM_GROUPS <= 4) ? 512 : 256;
+  // The four 512-word macros are shared equally, 512 words (4 KB) a group at
+  // four groups and 256 words at eight. A burst grant needs 32 free words
+  // (256 bytes) at either count.
+  localparam int SHARE_WORDS = 4 * 512 / NUM_GROUPS;
   localparam int SPACE_WORDS = 32;
   localparam int ADDRESS_W   = $clog2(SHARE_WORDS);
   localparam int POINTER_W   = ADDRESS_W + 1;

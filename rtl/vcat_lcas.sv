@@ -400,6 +400,7 @@ module vcat_lcas
 
   logic                   config_write;
   logic                   config_busy;
+  logic                   config_invalid;
   logic                   config_quiet;
   logic                   config_moves;
   logic                   config_rejected;
@@ -411,13 +412,18 @@ module vcat_lcas
     config_write     = visit_register && register_write && register_offset == MEMBER_CONFIG;
     // Enables change only while the LCAS source of the member is idle.
     config_busy      = source_busy;
+    // A group field of NUM_GROUPS or more names no group.
+    config_invalid   = {1'b0, register_data[PORT_W-1:0]} >= (PORT_W+1)'(NUM_GROUPS);
     // Group and SQ change only for a member that is out of every table.
     config_quiet     = !visit_source_enable && !visit_sink_enable
                        && source_code == CODE_UNPROV && !source_payload
                        && !sink_reads && !sink_waits;
-    config_moves     = register_data[2:0] != visit_group || register_data[8:3] != source_sq;
-    config_rejected  = config_write && (config_busy || (config_moves && !config_quiet));
-    sq_write         = config_write && !config_busy && config_moves && config_quiet;
+    config_moves     = register_data[PORT_W-1:0] != PORT_W'(visit_group)
+                       || register_data[8:3] != source_sq;
+    config_rejected  = config_write
+                       && (config_busy || config_invalid || (config_moves && !config_quiet));
+    sq_write         = config_write && !config_busy && !config_invalid && config_moves
+                       && config_quiet;
     command_rejected = command_valid && !command_accept;
     command_overflow = visit_register && register_write && register_offset == MEMBER_COMMAND
                        && (register_data[0] ^ register_data[1]) && visit_after && command_held;
@@ -427,7 +433,7 @@ module vcat_lcas
     member_read_data = '0;
     case (register_offset)
       MEMBER_CONFIG: begin
-        member_read_data[2:0] = visit_group;
+        member_read_data[2:0] = PORT_W'(visit_group);
         member_read_data[8:3] = source_sq;
         member_read_data[9]   = visit_source_enable;
         member_read_data[10]  = visit_sink_enable;
@@ -458,13 +464,13 @@ module vcat_lcas
       member_group         <= '0;
       member_source_enable <= '0;
       member_sink_enable   <= '0;
-    end else if (config_write && !config_busy) begin
+    end else if (config_write && !config_busy && !config_invalid) begin
       member_source_enable[visit_member] <= register_data[9];
       member_sink_enable[visit_member]   <= register_data[10];
       if (config_quiet) begin
         for (int m = 0; m < NUM_MEMBERS; m++) begin
           if (visit_select[m]) begin
-            member_group[m*GROUP_W +: GROUP_W] <= register_data[2:0];
+            member_group[m*GROUP_W +: GROUP_W] <= register_data[GROUP_W-1:0];
           end
         end
       end
@@ -498,7 +504,7 @@ module vcat_lcas
   logic [15:0]            group_read_data;
 
   always_comb begin
-    address_group  = reg_addr[5:3];
+    address_group  = reg_addr[3 +: GROUP_W];
     address_offset = reg_addr[2:0];
     group_read_data = '0;
     case (address_offset)

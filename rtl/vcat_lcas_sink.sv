@@ -507,11 +507,11 @@ module vcat_lcas_sink
   // only the octet of the current MFI. A position with two claimants is FAIL.
   logic [2:0]                   octet_next;
   logic [2:0]                   octet_target;
-  logic [63:0]                  mst_seen;
-  logic [63:0]                  mst_double;
-  logic [63:0]                  mst_fail;
+  logic [NUM_GROUPS*8-1:0]      mst_seen;
+  logic [NUM_GROUPS*8-1:0]      mst_double;
+  logic [NUM_GROUPS*8-1:0]      mst_fail;
   logic                         pass_done;
-  logic [5:0]                   mst_index;
+  logic [GROUP_W+2:0]           mst_index;
 
   assign mst_index = {visit_group, visit_sq[2:0]};
 

@@ -4,12 +4,16 @@
 package vcat_pkg;
 
   // Sizes
-  localparam int NUM_GROUPS      = 8;
+  localparam int NUM_GROUPS      = 4;
   localparam int NUM_MEMBERS     = 63;
   localparam int MEMBER_W        = 6;
-  localparam int GROUP_W         = 3;
+  localparam int GROUP_W         = $clog2(NUM_GROUPS);
   localparam int SQ_W            = 6;
   localparam int COUNT_W         = 7;
+
+  // The POS-PHY address and the group fields of the registers stay 3 bits
+  // wide, so at four groups addresses 4 to 7 exist and have no group.
+  localparam int PORT_W          = 3;
 
   // Line frame
   localparam int LINE_POSITIONS  = 2430;
@@ -38,6 +42,12 @@ package vcat_pkg;
   localparam int BANKS           = 8;
   localparam int BANK_WORDS      = 512;
   localparam int MEMBER_BYTES    = 512;
+
+  // Sink FIFO, one queue per group
+  localparam int SINK_WORDS      = 256;
+  localparam int QUEUE_WORDS     = SINK_WORDS / NUM_GROUPS;
+  localparam int QUEUE_W         = $clog2(QUEUE_WORDS);
+  localparam int FILL_W          = QUEUE_W + 1;
 
   // Client frames
   localparam int MAX_FRAME_BYTES = 1600;

@@ -17,7 +17,7 @@ module vcat_posphy_rx
   output logic [NUM_GROUPS-1:0]      queue_credit,
 
   input  logic                       rx_enb_n,
-  input  logic [2:0]                 rx_adr,
+  input  logic [PORT_W-1:0]          rx_adr,
   output logic [15:0]                rx_data,
   output logic                       rx_mod,
   output logic                       rx_sop,
@@ -301,7 +301,7 @@ module vcat_posphy_rx
   logic [WORD_W-1:0]     head;
 
   assign select       = line_ready && !rx_enb_n && enable_last && !transfer_open;
-  assign select_valid = {1'b0, rx_adr} < (GROUP_W+1)'(NUM_GROUPS);
+  assign select_valid = {1'b0, rx_adr} < (PORT_W+1)'(NUM_GROUPS);
   assign pop          = line_ready && transfer_open && !rx_enb_n && !cross_empty;
   assign head         = cross_word[WORD_W-1:0];
 

@@ -15,7 +15,7 @@ module vcat_posphy_tx
   input  logic                    tx_mod,
   input  logic                    tx_sop,
   input  logic                    tx_eop,
-  input  logic [2:0]              tx_adr,
+  input  logic [PORT_W-1:0]       tx_adr,
   output logic                    tx_ptpa,
 
   // CORE side
@@ -39,12 +39,12 @@ module vcat_posphy_tx
   logic                   mod_q;
   logic                   sop_q;
   logic                   eop_q;
-  logic [2:0]             adr_q;
+  logic [PORT_W-1:0]      adr_q;
 
   logic                   selected;
-  logic [2:0]             port;
+  logic [PORT_W-1:0]      port;
   logic                   burst_start;
-  logic [2:0]             word_port;
+  logic [PORT_W-1:0]      word_port;
   logic                   push;
   logic                   line_ready;
   logic                   line_full;
