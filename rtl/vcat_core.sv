@@ -403,6 +403,7 @@ module vcat_core (
     .dsk_wr_mfi         (dsk_wr_mfi),
     .dsk_wr_byte        (dsk_wr_byte),
     .member_signal_fail (member_signal_fail),
+    .sink_enable        (sink_enable),
     .sink_active        (sink_active),
     .sink_group         (sink_group),
     .sink_sq            (sink_sq),

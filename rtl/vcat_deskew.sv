@@ -17,6 +17,7 @@ module vcat_deskew
 
   input  logic [NUM_MEMBERS-1:0]          member_signal_fail,
 
+  input  logic [NUM_MEMBERS-1:0]          sink_enable,
   input  logic [NUM_MEMBERS-1:0]          sink_active,
   input  logic [NUM_MEMBERS-1:0]          sink_wait,
   input  logic [NUM_MEMBERS*GROUP_W-1:0]  sink_group,
@@ -238,6 +239,7 @@ module vcat_deskew
     .lookup_valid        (lookup_valid),
     .lookup_group        (lookup_group),
     .member_signal_fail  (member_signal_fail),
+    .sink_enable         (sink_enable),
     .sink_active         (sink_active),
     .sink_wait           (sink_wait),
     .group_enable        (group_enable),

@@ -15,6 +15,7 @@ module vcat_deskew_status
   input  logic                            lookup_valid,
   input  logic [GROUP_W-1:0]              lookup_group,
   input  logic [NUM_MEMBERS-1:0]          member_signal_fail,
+  input  logic [NUM_MEMBERS-1:0]          sink_enable,
   input  logic [NUM_MEMBERS-1:0]          sink_active,
   input  logic [NUM_MEMBERS-1:0]          sink_wait,
   input  logic [NUM_GROUPS-1:0]           group_enable,
@@ -216,20 +217,27 @@ module vcat_deskew_status
   assign new_max  = !round_live[group]
                  || ($signed(lead) > $signed(round_max_lead[group*LEAD_W +: LEAD_W]));
 
+  logic [NUM_MEMBERS-1:0] delay_fail;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      member_live       <= '0;
-      member_delay_fail <= '1;
-      live_rise         <= '0;
+      member_live <= '0;
+      delay_fail  <= '1;
+      live_rise   <= '0;
     end else begin
       live_rise <= '0;
       if (slot_phase == 3'd4) begin
-        member_live[member]       <= check_live;
-        member_delay_fail[member] <= check_fail;
-        live_rise[group]          <= check_live && !member_live[member];
+        member_live[member] <= check_live;
+        delay_fail[member]  <= check_fail;
+        live_rise[group]    <= check_live && !member_live[member];
       end
     end
   end
+
+  // A member whose sink is disabled has no written position and fails the
+  // check in every round, so its delay fail is shown only once the sink is
+  // enabled. Its signal fail already keeps it out of every LCAS table.
+  assign member_delay_fail = delay_fail & sink_enable;
 
   // a jump after the member's fields were taken keeps its own mark
   logic jumped;
