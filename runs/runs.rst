@@ -36,6 +36,7 @@ so03     6ac3722     sign-off     -20.342    n/a        -0.312    n/a       10  
 f1       63bf2ad*    ECO          +0.813     0.000      +0.103    n/a       5       n/a         n/a
 so04     f1f71d6     sign-off     +0.813     0.000      +0.103    n/a       6       n/a         69,209
 f2       001f441*    GDS          n/a        n/a        n/a       n/a       0       n/a         n/a
+syn04    bc40feb     synthesis    -0.56 est  n/a        n/a       n/a       n/a     4,444,383   58,473
 =======  ==========  ===========  =========  =========  ========  ========  ======  ==========  =========
 
 A star marks a copy of the working tree on top of that commit. From pl02 on,
@@ -64,3 +65,7 @@ with the grid and fill fixes, and DRC is the sign-off command's drc check on
 its GDS, which found no marker. Runs mut1 (mutants, 75 minutes on six jobs)
 and bt1 (bench of 6dfb0b9, every run passes in 691 s) are in the records of
 so03 and so04.
+
+syn04 is the first synthesis at four groups, with the eight-group count of
+the same script beside it. Its record also gives the cells of each unit and
+the bench run of its tree, whose testbench still used eight groups.
