@@ -78,9 +78,9 @@ interface description (section 4).
 
 1. Release ``rst_n`` with the clocks running and read ``CHIP_ID`` (0x5643).
 2. Run memory BIST (section 6) before any member is provisioned.
-3. Provision the groups in ``GROUP_CONFIG`` (enable, LCAS mode, GID) and the
-   members in ``MEMBER_CONFIG`` (group, SQ for fixed groups, source and sink
-   enable).
+3. Provision the groups 0 to 3 in ``GROUP_CONFIG`` (enable, LCAS mode, GID)
+   and the members in ``MEMBER_CONFIG`` (group, SQ for fixed groups, source
+   and sink enable). A member write that names group 4 to 7 is ignored.
 4. Wait for every member to align. The first K4 packet of a member arrives
    within 31.5 ms of its first K4 byte, and its receive alarms clear.
 5. Let the switch start polling ``tx_ptpa`` and ``rx_prpa``.
@@ -96,7 +96,9 @@ selection of that group. On the receive side it selects a group only after
 seeing ``rx_prpa`` high, takes words only while ``rx_val`` is high, and keeps
 ``rx_enb_n`` low until the transfer ends after 16 words or at ``rx_eop``. The
 first word comes up to about 10 ``line_clk`` cycles after the selection.
-Frames under 64 or over 1,600 bytes are dropped and counted.
+Frames under 64 or over 1,600 bytes are dropped and counted. The POS-PHY
+addresses 4 to 7 have no group. ``tx_ptpa`` and ``rx_prpa`` stay low there,
+so a switch that keeps the polling rules never selects them.
 
 The context SRAM (0x1000 to 0x10FF) is for diagnosis. A member's context word
 is written only while the member's sink is disabled.

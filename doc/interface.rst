@@ -81,9 +81,10 @@ not running, ``add_data`` and ``add_v5`` are low until the next frame start.
 
 The switch polls a group by driving its address on ``tx_adr``. ``tx_ptpa`` in
 the cycle after edge *k* gives the status of the group whose address was
-sampled at edge *k*. ``tx_ptpa`` is low for an address of ``NUM_GROUPS`` or
-more. A CORE or LINE reset clears it at once, and it stays low until two
-``line_clk`` edges after both domains are out of reset.
+sampled at edge *k*. Groups 0 to 3 have addresses 0 to 3, and ``tx_ptpa`` is
+low when addresses 4 to 7 are polled. A CORE or LINE reset clears it at once,
+and it stays low until two ``line_clk`` edges after both domains are out of
+reset.
 
 The switch selects a group at the first edge at which ``tx_enb_n`` is low
 after being high, with the address on ``tx_adr`` at that edge. The word on
@@ -91,8 +92,10 @@ after being high, with the address on ``tx_adr`` at that edge. The word on
 taken at every following edge with ``tx_enb_n`` low. The switch may poll other
 addresses meanwhile. It may select a group only on a ``tx_ptpa`` sample high
 that was taken after its previous selection of the group, and may then send at
-most 32 words (64 bytes). A burst may end one frame and start the next. Words
-for an address of ``NUM_GROUPS`` or more are discarded. After a reset the
+most 32 words (64 bytes). A burst may end one frame and start the next. A
+transfer selected at address 4 to 7 is taken from the bus and discarded whole,
+with its ``tx_sop`` and ``tx_eop``, so no group's buffer, counters or open
+frame change. After a reset the
 port takes words only after it has seen ``tx_enb_n`` high and then low, and
 from the start of a CORE reset a group stores no word until its next
 ``tx_sop``.
@@ -106,8 +109,8 @@ refuses are listed in the specification (section 11.3).
 
 The switch polls with ``rx_adr``. ``rx_prpa`` is registered and gives the
 status of the group whose address was sampled at the previous edge, with the
-same latency as ``tx_ptpa``. It is low for an address of ``NUM_GROUPS`` or more
-and while either domain is in reset. The conditions that assert it are in the
+same latency as ``tx_ptpa``. It is low when addresses 4 to 7 are polled and
+while either domain is in reset. The conditions that assert it are in the
 specification (section 12.4).
 
 The switch selects a group at the first edge at which ``rx_enb_n`` is low
@@ -118,7 +121,9 @@ The chip then fetches up to 16 words of that group and drives each word, with
 word is ready. The first word comes up to about 10 ``line_clk`` cycles after
 the selection, and ``rx_val`` may be low between words. A transfer ends after
 16 words or with ``rx_eop``. A selection of a group with no words ready ends
-with no word. While ``rx_enb_n`` is high the transfer pauses, and a new
+with no word. A selection at address 4 to 7 gives no word, ``rx_val`` stays
+low, and the next selection is taken at the next edge at which ``rx_enb_n`` is
+low after being high. While ``rx_enb_n`` is high the transfer pauses, and a new
 selection is taken only after the transfer has ended.
 
 ``rx_err`` is high only with ``rx_eop``. A frame ends with ``rx_err`` for a
@@ -171,7 +176,8 @@ below.
      - A write to a member whose LCAS source is busy is ignored. A group or
        SQ change is accepted only for an idle member, with both enables off
        and in no table. Otherwise the enables are still written, and group and
-       SQ are kept. Either refusal sets the group's rejected bit (section
+       SQ are kept. A write whose group field is 4 to 7 is ignored whole.
+       Each refusal sets the rejected bit of the member's group (section
        4.7).
    * - ``rst_n`` or a soft reset against a POS-PHY transfer
      - No port accepts a transfer while the logic behind it is in reset.
@@ -336,9 +342,10 @@ Address  Name                  Bits   Access  Reset   Function
 4.5 Group source registers
 --------------------------
 
-Each group *g* has the source registers below at 0x0100 + 16 *g* + offset.
-Addresses of groups at or above ``NUM_GROUPS`` read 0. An access is answered
-within 10 ``core_clk`` cycles, and ``FREE_BYTES`` is current at the answer.
+Each group *g* (0 to 3) has the source registers below at 0x0100 + 16 *g* +
+offset. The rest of the range, 0x0140 to 0x01FF, reads 0 and ignores writes.
+An access is answered within 10 ``core_clk`` cycles, and ``FREE_BYTES`` is
+current at the answer.
 
 ======  ===================  =====  ======  ======  ============================================
 Offset  Name                 Bits   Access  Reset   Function
@@ -358,22 +365,23 @@ Offset  Name                 Bits   Access  Reset   Function
 7       ``SOURCE_STATE``     4      W1C     0       share overflow seen
 ======  ===================  =====  ======  ======  ============================================
 
-The reset value of ``FREE_BYTES`` is the share, 2,048 at eight groups.
+The reset value of ``FREE_BYTES`` is the share, 4,096 (512 words of 8 bytes).
 
 4.6 Group sink registers
 ------------------------
 
-Each group *g* has the sink registers below at 0x0200 + 16 *g* + offset. The
-counters step as the specification lists (section 11.5). An access is answered
-within 3 ``core_clk`` cycles.
+Each group *g* (0 to 3) has the sink registers below at 0x0200 + 16 *g* +
+offset. The rest of the range, 0x0240 to 0x02FF, reads 0 and ignores writes.
+The counters step as the specification lists (section 11.5). An access is
+answered within 3 ``core_clk`` cycles.
 
 ======  ===============  =====  ======  ======  ============================================
 Offset  Name             Bits   Access  Reset   Function
 ======  ===============  =====  ======  ======  ============================================
 0       ``SINK_STATE``   1:0    RO      0       delineation: 0 HUNT, 1 PRESYNC, 2 SYNC
 0       ``SINK_STATE``   2      RO      0       the deskew reader is reading the group
-0       ``SINK_STATE``   8:3    RO      0       words in the group's queue
-0       ``SINK_STATE``   9      RO      0       dropping the rest of a frame
+0       ``SINK_STATE``   9:3    RO      0       words in the group's queue, 0 to 64
+0       ``SINK_STATE``   10     RO      0       dropping the rest of a frame
 1       ``FRAMES``       15:0   RO      0       frames queued for delivery
 2       ``HEC_ERRORS``   15:0   RO      0       cHEC errors
 3       ``FCS_ERRORS``   15:0   RO      0       frames with a pFCS error or filler
@@ -394,7 +402,7 @@ Offsets 4 to 7 read 0. A member register is answered within 3 to 4
 ======  ==================  ======  ======  ======  ============================================
 Offset  Name                Bits    Access  Reset   Function
 ======  ==================  ======  ======  ======  ============================================
-0       ``MEMBER_CONFIG``   2:0     RW      0       group
+0       ``MEMBER_CONFIG``   2:0     RW      0       group, 0 to 3
 0       ``MEMBER_CONFIG``   8:3     RW      0       SQ: the fixed SQ in a fixed group, the
                                                     assigned SQ in an LCAS group
 0       ``MEMBER_CONFIG``   9       RW      0       source enable
@@ -406,7 +414,7 @@ Offset  Name                Bits    Access  Reset   Function
 1       ``MEMBER_STATUS``   8       RO      0       read by the sink
 1       ``MEMBER_STATUS``   9       RO      0       waited for by the sink (``sink_wait``)
 1       ``MEMBER_STATUS``   10      RO      1       signal fail
-1       ``MEMBER_STATUS``   11      RO      0       delay fail
+1       ``MEMBER_STATUS``   11      RO      0       delay fail, 0 while the sink is disabled
 2       ``MEMBER_COMMAND``  0       RW      0       write 1 (with bit 1 at 0): add. Reads 1
                                                     while this member's add is pending
 2       ``MEMBER_COMMAND``  1       RW      0       write 1 (with bit 0 at 0): remove. Reads 1
@@ -448,10 +456,12 @@ NORM, EOS or DNU in an LCAS group, or REMOVE). The group and SQ fields change
 only for a member that is idle: both enables 0, source code 0, no payload,
 and neither read nor waited for by the sink. Both conditions are taken before
 the write, so one write can set group, SQ and both enables of an idle member.
-A refused write and a rejected command set the group's rejected bit.
+A write whose group field is 4 to 7 is ignored whole, whatever the member's
+state. A refused write and a rejected command set the rejected bit of the
+member's group.
 
-Each group *g* has the registers below at 0x0780 + 8 *g* + offset. Offsets 3
-to 7 read 0. A group register is answered in 1 ``core_clk`` cycle.
+Each group *g* (0 to 3) has the registers below at 0x0780 + 8 *g* + offset.
+Offsets 3 to 7 read 0. A group register is answered in 1 ``core_clk`` cycle.
 
 ======  =================  ======  ======  ======  ============================================
 Offset  Name               Bits    Access  Reset   Function
@@ -473,8 +483,8 @@ Offset  Name               Bits    Access  Reset   Function
 2       ``GROUP_COUNTS``   14:8    RO      0       members read by the sink
 ======  =================  ======  ======  ======  ============================================
 
-Member 63 and groups at or above ``NUM_GROUPS`` are not answered, so their
-addresses read 0xDEAD.
+Member 63 and groups 4 to 7 (0x07A0 to 0x07BF) are not answered, so their
+addresses read 0xDEAD, and writes to them are ignored.
 
 4.8 Member receive registers
 ----------------------------

@@ -8,7 +8,7 @@ Corsham-VCAT specification
 Corsham-VCAT maps Ethernet frames onto the 63 VC-12 members of an STM-1 and
 back. Frames from an Ethernet switch arrive on a 16-bit POS-PHY Level 2 bus,
 are encapsulated in frame-mapped GFP and are spread over the members of one of
-up to eight virtually concatenated groups. In the receive direction the members
+four virtually concatenated groups. In the receive direction the members
 of each group are deskewed, reassembled in sequence order, delineated by the
 GFP core header and delivered to the switch. LCAS adds and removes members
 without errors in the client data. Configuration and status are reached over
@@ -24,12 +24,12 @@ The main figures of the design are listed below.
 Item                               Value
 =================================  ==========================================
 Members                            63 VC-12, all at full rate
-Groups                             8 (``NUM_GROUPS``, legal 4 to 8)
+Groups                             4 (``NUM_GROUPS``, legal 4 to 8)
 Client frames                      64 to 1,600 bytes
 Differential delay                 at least 1.5 ms within a group
 CORE clock                         118 MHz (8.474 ns)
-Cells                              about 32,000 planned, 65,732 after
-                                   synthesis (syn02, section 14.1)
+Cells                              58,473 after synthesis at four groups
+                                   (syn04, section 14.1)
 SRAM macros                        14
 Pads                               100 (80 signal)
 Core                               L-shaped, 52% utilization
@@ -596,8 +596,9 @@ Bits     Field
 With this bit order the CRC-3 of the ASCII string "123456789" is 3. Inside
 the chip an MST bit is indexed by its SQ in both directions. ``pkt_mst[i]`` is
 the MST of SQ 8 (MFI mod 8) + *i*, so ``pkt_mst[0]`` is the first MST bit
-received, and ``tx_mst[64 g + s]`` is the MST of SQ *s* of group *g*. The GID bit sent is
-the group's configured GID. The GID received is not checked.
+received, and ``tx_mst[64 g + s]`` is the MST of SQ *s* of group *g* (0 to
+3). The GID bit sent is the group's configured GID. The GID received is not
+checked.
 
 8.4 K4 alignment and member alarms
 ----------------------------------
@@ -858,6 +859,9 @@ it trails the most advanced live member of its group by more than 440 bytes,
 because the reader would have to wait for it longer than the others' buffers
 allow. A member that fails raises ``member_delay_fail``, is not waited for,
 reports MST = FAIL and is read as filler while it is in the read order.
+A member whose sink is disabled has no written position, so its
+``member_delay_fail`` is held low. Such a member is in signal fail and out of
+every LCAS table anyway.
 
 10.4 Reader
 -----------
@@ -1025,8 +1029,9 @@ reset. Otherwise it can arrive with a pFCS error.
 11.6 Sink queues
 ----------------
 
-The sink FIFO gives each group a circular queue of 32 words at address 32 *g*.
-The fields of a queue word are listed below.
+The 256-word sink FIFO is divided equally between the groups, so each group
+has a circular queue of 64 words at address 64 *g*. The fields of a queue word
+are listed below.
 
 =====  ===========================================
 Bits   Field
@@ -1049,34 +1054,43 @@ dropped. A frame that starts on a full queue is dropped whole.
 ----------
 
 Both POS-PHY buses are Level 2, 16 bits wide, in the LINE domain, with one
-port per group (ports 0 to ``NUM_GROUPS`` - 1). ``tx_data[15:8]`` and
-``rx_data[15:8]`` carry the first byte of a word. ``*_mod`` is high on a last
-word whose second byte is not valid. A transmit burst is at most 32 words (64
-bytes) and a receive burst at most 16 words (32 bytes). Polling and selection
-are in the interface description (section 2).
+port per group (ports 0 to 3). ``tx_data[15:8]`` and ``rx_data[15:8]`` carry
+the first byte of a word. ``*_mod`` is high on a last word whose second byte
+is not valid. A transmit burst is at most 32 words (64 bytes) and a receive
+burst at most 16 words (32 bytes). Polling and selection are in the interface
+description (section 2).
+
+The addresses stay 3 bits wide, so addresses 4 to 7 exist on both buses and
+have no group. ``tx_ptpa`` and ``rx_prpa`` read 0 when they are polled, a
+transmit transfer selected at one of them is discarded without changing any
+group, and a receive selection at one of them gives no word.
 
 12.2 Source share and largest frame
 -----------------------------------
 
 The four source buffers hold 4 x 512 words of 64 bits, 16,384 bytes, shared
-equally between the groups. A share is 256 words (2,048 bytes) at eight groups
-and 512 words at four, and is freed as it is read.
+equally between the groups. At four groups each group has one buffer, a share
+of 512 words (4,096 bytes), which is freed as it is read. At eight groups a
+share would be 256 words, half a buffer.
 
 A longest frame takes 8 + 1,600 + 4 = 1,612 bytes with its header word and
-pFCS, or 202 words. It leaves 54 free words in a 256-word share, which is more
-than the 32 that ``tx_ptpa`` needs (section 12.3), so the next frame can arrive
-while a longest frame waits whole. The share condition is
+pFCS, or 202 words. It leaves 310 free words in a 512-word share, which is
+more than the 32 that ``tx_ptpa`` needs (section 12.3), so the next frame can
+arrive while a longest frame waits whole. The share condition is
 
-  202 + 32 <= 256 words,
+  202 + 32 <= 512 words,
 
-with 22 words to spare.
+with 278 words to spare. A share holds two longest frames and the burst
+allowance (2 x 202 + 32 = 436 words), so a second longest frame can be
+stored whole while the first is being sent. The condition also holds for the
+256-word share of eight groups, with 22 words to spare.
 
 12.3 tx_ptpa
 ------------
 
 ``tx_ptpa`` for a group is asserted when its used words are at most its share
-less 32 words (256 bytes). It is low for addresses of ``NUM_GROUPS`` or more,
-and after a reset as section 4.2 describes. The GFP source refreshes the
+less 32 words (256 bytes), 480 of its 512 words. It is low for addresses 4 to
+7, and after a reset as section 4.2 describes. The GFP source refreshes the
 condition of each group every 8 ``core_clk`` cycles.
 
 A burst may run from the end of one frame into the next, and the bus has no
@@ -1089,7 +1103,8 @@ in the pad registers, the crossing FIFO and the writer, and up to 2 words that
 arrive while the condition waits for its refresh, 78 POS-PHY words (156 bytes,
 20 buffer words) in all. These words touch at most four frames, whose header
 words, pFCS and padding take at most 10 buffer words, and 20 + 10 is within the
-32.
+32. None of these terms depends on the share, so the allowance is the same 32
+words at four and at eight groups.
 
 Because a complete frame is always read out and its space freed, the free
 share of a group returns to the whole share when the switch stops, so the rule
@@ -1106,19 +1121,24 @@ groups share, and the LINE side drives each word as it arrives, with
 ``rx_val`` high. The first word comes up to about 10 ``line_clk`` cycles after
 the selection. A transfer ends after 16 words or with ``rx_eop``.
 
-``rx_prpa`` for the polled group is asserted when any of the following holds:
+``rx_prpa`` for the polled group (0 to 3) is asserted when any of the
+following holds:
 
 * its queue holds at least 8 words, or an end of frame and at least one word,
   and the group is not dropping the rest of a frame,
 * a closing word is pending for it after a reset (section 4.2),
 * a frame start held back after a LINE reset is ready.
 
-A queue has 32 words, and its last free word is kept for a closing word, so 31
+A queue has 64 words, and its last free word is kept for a closing word, so 63
 hold data. A long frame therefore always reaches 8 words and raises
-``rx_prpa``, and because no word leaves the queue before the selection, the
-burst needs no allowance for words in flight. Readiness at 8 words rather
-than a whole 16-word transfer leaves a group fed by 15 members 23 free words
-while a round-robin switch serves the other seven ports. An end of frame
+``rx_prpa``, a full burst of 16 words fits in the queue, and because no word
+leaves the queue before the selection, the burst needs no allowance for words
+in flight. Readiness at 8 words rather than a whole 16-word transfer leaves 55
+free words while a round-robin switch serves the other three ports. Each of
+those transfers takes at most 16 + 10 = 26 ``line_clk`` cycles (1.34 us), so
+the wait is at most 4.0 us. A group fed by all 63 members receives at most
+17.14 million bytes per second, 8.57 million words, or 35 words in that
+wait, which the 55 free words hold. An end of frame
 counts only while the queue still holds a word, because the end leaves its
 count three cycles after the read that empties the queue, and a selection in
 that gap would wait for a word that may not come for milliseconds.
@@ -1134,14 +1154,16 @@ Memory             Macro                             Count  Organisation
 Context            RM_IHPSG13_1P_64x64_c2_bm_bist    1      one word per member, 63 used
 Deskew banks       RM_IHPSG13_1P_512x64_c2_bm_bist   8      member *m* in bank *m* mod 8, 64 words per
                                                             member, byte writes by bit mask
-Source buffers     RM_IHPSG13_1P_512x64_c2_bm_bist   4      16 KB, 2 KB per group, freed as read
-Sink FIFO          RM_IHPSG13_1P_256x32_c2_bm_bist   1      32 words per group, 16-bit data and flags
+Source buffers     RM_IHPSG13_1P_512x64_c2_bm_bist   4      16 KB, one buffer of 4 KB per group, freed
+                                                            as read
+Sink FIFO          RM_IHPSG13_1P_256x32_c2_bm_bist   1      64 words per group, 16-bit data and flags
 =================  ================================  =====  ==========================================
 
 Every SRAM ties A_DLY to 1. Its functional read data is registered at the
 macro's pins with no logic before the register. The group count moves between
 4 and 8 without changing the macro count, because the source buffers stay
-four.
+four and the sink FIFO stays one. At eight groups a source buffer would hold
+two shares of 2 KB and a sink queue 32 words.
 
 ``vcat_mbist`` runs a March C- test (up w0, up r0 w1, up r1 w0, down r0 w1,
 down r1 w0, up r0) over all 14 macros at once through their BIST ports, first
@@ -1172,29 +1194,61 @@ Macro          Size                                Count  Area
 all                                                14     1.90 mm2
 =============  ==================================  =====  =========
 
-The plan estimated 32,000 cells. Synthesis of the whole chip (run syn02, eight
-groups) gives 65,732 instances, which are 65,618 standard cells, 100 pads and
-14 macros, and misses the plan by a factor of about two. The core is therefore
-derived from the measured area, as the floorplan stage of the flow does. The
-synthesized area of 4.636 mm2 holds 1.440 mm2 of pads (80 x 180 um each) and
-1.901 mm2 of macros, which leaves 1.295 mm2 of standard cells. The scan stage
-replaces plain flops by scan flops, which adds 0.250 mm2. The derivation is
-listed below for the plan and for syn02.
+The plan estimated 32,000 cells. The design is sized instead by synthesis at
+four groups (run syn04), which gives 58,473 instances: 58,359 standard cells,
+100 pads and 14 macros. The core is therefore derived from the
+measured area, as the floorplan stage of the flow does. The synthesized area
+of 4.444 mm2 holds 1.440 mm2 of pads (80 x 180 um each) and 1.901 mm2 of
+macros, which leaves 1.103 mm2 of standard cells. The scan stage replaces the
+14,188 plain flops by scan flops, 14.5 um2 larger each, which adds 0.206 mm2.
+The derivation is listed below for the plan, for eight groups (syn02) and for
+four groups (syn04).
 
-===============================  ========================  ========================
-Quantity                         Plan                      syn02
-===============================  ========================  ========================
-standard cells                   32,000                    65,618
-cell area with scan flops        0.85 mm2                  1.295 + 0.250 = 1.545 mm2
-cells and macros                 2.75 mm2                  3.446 mm2
-L area at 52%                    5.29 mm2                  6.626 mm2
-bounding square                  sqrt(5.29 x 9/8)          sqrt(6.626 x 9/8)
-                                 = 2.44 mm                 = 2.730 mm
-notch                            0.81 x 0.81 mm            0.91 x 0.91 mm
-===============================  ========================  ========================
+=========================  ====================  =========================  =========================
+Quantity                   Plan                  syn02, eight groups        syn04, four groups
+=========================  ====================  =========================  =========================
+standard cells             32,000                65,618                     58,359
+cell area with scan flops  0.85 mm2              1.295 + 0.250 = 1.545 mm2  1.103 + 0.206 = 1.309 mm2
+cells and macros           2.75 mm2              3.446 mm2                  3.210 mm2
+L area at 52%              5.29 mm2              6.626 mm2                  6.173 mm2
+bounding square            sqrt(5.29 x 9/8)      sqrt(6.626 x 9/8)          sqrt(6.173 x 9/8)
+                           = 2.44 mm             = 2.730 mm                 = 2.635 mm
+notch                      0.81 x 0.81 mm        0.91 x 0.91 mm             0.88 x 0.88 mm
+=========================  ====================  =========================  =========================
 
 A bounding square of side *a* less a notch of *a*/3 keeps 8/9 of the square,
 which gives the factor 9/8.
+
+The cells and flops of each unit at four groups are listed below. They come
+from a second synthesis of the syn04 tree that keeps the module boundaries,
+which counts 58,862 cells with the same flops.
+
+=====================================  ======  ======  ==================================================
+Unit                                   Cells   Flops   Size held by
+=====================================  ======  ======  ==================================================
+``vcat_lcas``                          20,367  3,346   sink, source and configuration state of the 63
+                                                       members, evaluated over all 63 at each boundary
+``vcat_deskew``                        11,634  3,817   written position and restart state of the 63
+                                                       members, registers of the 8 banks, read position
+                                                       of each group
+``vcat_gfp_source``                    10,536  3,117   member window of 63 bytes in two halves, frame
+                                                       store, scrambler and counters of each group
+``vcat_k4``                            5,696   963     add and drop slot pipelines, BIP-2 of the 63
+                                                       members
+``vcat_gfp_sink``                      4,228   1,524   delineation, descrambler and counters of each
+                                                       group, queue pointers
+``vcat_posphy_rx``                     1,613   386     parked words of each group, crossing FIFO
+``vcat_line_if``                       1,538   483     crossing FIFOs, column counters
+``vcat_posphy_tx``                     742     255     crossing FIFO
+``vcat_regs``, ``vcat_spi``,           1,105   297     register file, SPI slave, BIST sequencer, clock
+``vcat_mbist``, ``vcat_clock_reset``                   and reset logic
+logic between units, pads              1,403   0       ``vcat_core`` glue and the 100 pads
+=====================================  ======  ======  ==================================================
+
+Most of the size follows the 63 members rather than the groups. The LCAS,
+deskew and K4 units and the member window take 70% of the cells, and the move
+from eight to four groups took 10,770 cells (15.6%) out of the flat count, so
+no group count in the accepted range reaches the planned 32,000 cells.
 
 14.2 Die
 --------
@@ -1463,10 +1517,11 @@ The items below are not settled yet.
 ==========================  ====================================================
 Item                        State
 ==========================  ====================================================
-cell area                   Synthesis gives about 66,200 cells against the
-                            planned 32,000 (section 14.1). The group count
-                            stays 8, and four groups (56,008 cells in syn02)
-                            remain an option.
+cell area                   Synthesis at four groups gives 58,473 cells
+                            against the planned 32,000 (syn04, section 14.1).
+                            The units that hold the state of the 63 members
+                            take 70% of them, so the group count cannot close
+                            the gap.
 simulation time             The workload needs 37 ms of simulated time,
                             because the first K4 packet is taken after about
                             32 ms (section 8.4). Gate simulation and the power
