@@ -8,9 +8,10 @@ they could show. The findings of the first review are rows R1 to R15, those of
 a second review rows S1 to S5, the counterexamples of the two Murphi models of
 LCAS rows M1 to M8, and faults found while writing the specification, the
 reference model and the RTL rows D1 to D9. Faults found later by runs, probes
-and reasoning are rows D10 to D18. Each row gives the failing case, its
-severity, the fix now in the specification or the reason for none, and the
-test or run that covers it.
+and reasoning are rows D10 to D20. Row D21 records the move to four groups, a
+change of the architecture that has had no independent review yet. Each row
+gives the failing case, its severity, the fix now in the specification or the
+reason for none, and the test or run that covers it.
 
 The status column says whether the covering check exists, what it gave and in
 which run. Testbench runs are named spi, bist, workload and lcas, and other
@@ -577,10 +578,22 @@ The review findings are listed below.
        are not read, but never raise delay fail, while the specification says
        that a restarting member reports delay fail and so MST = FAIL (section
        10.4).
-     - None yet.
+     - None. The cause is in the deskew reader. A group with no live member
+       moves its read position to the next packet start of its first
+       candidate, which is the packet at which its restarting members resume,
+       so each member's restart ends at one of its next status checks, a few
+       rounds of 378 cycles (3.2 us each) after its first write. Its delay
+       fail lasts only that long, while MST is computed once per packet
+       (16 ms), so MST = FAIL is never sent. Only a member whose resume packet
+       lies one packet past the new read position keeps delay fail until the
+       read reaches it. Holding delay fail for a whole packet needs a rule for
+       how long it lasts and how it meets the start rule of section 9.5, under
+       which no member that sent NORM or EOS may be in delay fail, so it is a
+       change of the specification rather than a small fix.
      - Found by a probe. The lcas run does not read delay fail after the LINE
        reset
-     - Open, not fixed
+     - Open, not fixed. The cause was found by reading the RTL, and no run has
+       measured how long the delay fail lasts
    * - D15
      - major
      - The shift SDC found the group gates by a pattern that also matched
@@ -632,10 +645,16 @@ The review findings are listed below.
        member that was never provisioned, while the register table of the
        interface gives it a reset value of 0. Found by the spi run's new
        check of every status register after reset.
-     - None yet. The RTL is frozen, and whether the table or the RTL is to
-       change is open. The spi run leaves bit 11 out of that check.
-     - Bench run spi (reset values of every status register)
-     - Open. The other bits of every member's status match the table
+     - The deskew status masks delay fail with the member's sink enable, so
+       an unprovisioned member reads 0 after reset and later (bc40feb). A
+       member with its sink disabled has no written position, so the check
+       failed it in every round. The LCAS sink sees no change, because such a
+       member is in signal fail and out of every table.
+     - Bench run spi (reset values of every status register), once its check
+       includes bit 11
+     - Fixed in the RTL, not yet covered. The spi run of the testbench of
+       4750da6 leaves bit 11 out of its check, and at four groups it fails on
+       its eight-group expectations (syn04)
    * - D20
      - major
      - The lcas run passes from its own seed (7) but fails when the
@@ -648,3 +667,31 @@ The review findings are listed below.
      - Gate simulation in so04 (four starts); lcas run on the RTL with seeds
        1 and 2
      - Open. Seed 1 passes on the RTL, seed 2 fails
+   * - D21
+     - major
+     - At eight groups synthesis gives 69,243 cells against the planned
+       32,000 (RTL of 4750da6, beside syn04). The requirements accept 4 to 16
+       groups and ask for the count nearest the plan.
+     - Four groups (616623b). The group index width follows the group count,
+       while the POS-PHY address and the register group fields stay 3 bits,
+       so addresses 4 to 7 have no group: ``tx_ptpa`` and ``rx_prpa`` are low
+       there, a transmit transfer is discarded and a receive selection gives
+       no word. Recomputed in the specification: the source share of 512
+       words (202 + 32 <= 512, 278 words to spare, with the ``tx_ptpa``
+       allowance of 32 words independent of the share), the sink queue of 64
+       words at 64 *g* (readiness at 8 words leaves 55 free words against at
+       most 35 that a 63-member group adds while the switch serves three
+       ports), the memory table and the size derivation (section 14.1). In
+       the interface description: the group ranges, reads of groups 4 to 7,
+       the 7-bit fill of ``SINK_STATE``, ``FREE_BYTES`` at 4,096, and a member
+       write naming group 4 to 7 refused whole.
+     - syn04 (cells and flops of every unit); lint; the testbench at four
+       groups; gate simulation, equivalence and layout at four groups
+     - syn04 gives 58,473 cells and 14,188 registers, 15.6% fewer cells, and
+       the units that hold the state of the 63 members take 70% of them, so
+       the plan is not reached. Lint gives the same 26 warnings as at eight
+       groups. On the testbench of 4750da6, still at eight groups, bist
+       passes, and spi, workload and lcas fail only on groups 4 to 7 and on
+       the eight-group share (syn04). The testbench at four groups, mutants,
+       coverage, gate simulation, equivalence and layout have not run at four
+       groups, and the die of section 14.2 is still derived from syn02
