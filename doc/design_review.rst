@@ -652,9 +652,11 @@ The review findings are listed below.
        member is in signal fail and out of every table.
      - Bench run spi (reset values of every status register), once its check
        includes bit 11
-     - Fixed in the RTL, not yet covered. The spi run of the testbench of
-       4750da6 leaves bit 11 out of its check, and at four groups it fails on
-       its eight-group expectations (syn04)
+     - Fixed in the RTL, not yet covered by the testbench. Its spi run leaves
+       bit 11 out of the check, and at four groups it fails on its eight-group
+       expectations (syn04). A probe, the spi run with bit 11 added to the
+       check, read 0x0C00 (bit 11 set) for the members of 4750da6 and found no
+       status error on bc40feb
    * - D20
      - major
      - The lcas run passes from its own seed (7) but fails when the
