@@ -581,9 +581,9 @@ The review findings are listed below.
      - None. The cause is in the deskew reader. A group with no live member
        moves its read position to the next packet start of its first
        candidate, which is the packet at which its restarting members resume,
-       so each member's restart ends at one of its next status checks, a few
-       rounds of 378 cycles (3.2 us each) after its first write. Its delay
-       fail lasts only that long, while MST is computed once per packet
+       so each member's restart ends at one of its next status checks, one
+       or two rounds of 378 cycles (3.2 us each) after its first write. Its
+       delay fail lasts only that long, while MST is computed once per packet
        (16 ms), so MST = FAIL is never sent. Only a member whose resume packet
        lies one packet past the new read position keeps delay fail until the
        read reaches it. Holding delay fail for a whole packet needs a rule for
@@ -592,8 +592,10 @@ The review findings are listed below.
        change of the specification rather than a small fix.
      - Found by a probe. The lcas run does not read delay fail after the LINE
        reset
-     - Open, not fixed. The cause was found by reading the RTL, and no run has
-       measured how long the delay fail lasts
+     - Open, not fixed. A probe on the lcas run (the RTL of 0018f5d set to
+       eight groups, with the testbench's own seed) saw the delay fail
+       of every member rise 0.98 ms after the LINE reset and fall 3.2 or
+       6.4 us later, and the next MST pass came 12.9 ms after that
    * - D15
      - major
      - The shift SDC found the group gates by a pattern that also matched

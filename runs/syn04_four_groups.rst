@@ -115,6 +115,13 @@ measures the payload fill, the LCAS sequences or the reset cases at four
 groups. Gate simulation, mutants, coverage, equivalence and layout have not
 run at four groups either.
 
+With ``NUM_GROUPS`` set back to eight in a copy of the RTL of 0018f5d
+(the same four-group changes, outside the repository), the testbench of
+4750da6 passes all four runs: spi, bist, workload (``payload_fill_pct``
+100.00) and lcas. The derived sizes therefore still give the eight-group
+design. The same copy with a monitor of ``member_delay_fail`` gave the
+figures of review row D14.
+
 Verilator's lint with all warnings over the design's files, top
 ``vcat_chip``, with the kit's macro and pad models, gives 26 warnings at four
 groups as on 4750da6, of which the same 5 are in the RTL (three unused
