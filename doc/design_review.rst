@@ -694,8 +694,11 @@ The review findings are listed below.
      - syn04 gives 58,473 cells and 14,188 registers, 15.6% fewer cells, and
        the units that hold the state of the 63 members take 70% of them, so
        the plan is not reached. Lint gives the same 26 warnings as at eight
-       groups. On the testbench of 4750da6, still at eight groups, bist
+       groups, and the synthesized netlist is proved equal to the RTL. On the
+       testbench of 4750da6, still at eight groups, bist
        passes, and spi, workload and lcas fail only on groups 4 to 7 and on
-       the eight-group share (syn04). The testbench at four groups, mutants,
-       coverage, gate simulation, equivalence and layout have not run at four
-       groups, and the die of section 14.2 is still derived from syn02
+       the eight-group share (syn04). The same RTL set back to eight groups
+       passes all four runs. The testbench at four groups, mutants, coverage,
+       gate simulation, equivalence of a placed netlist and layout have not
+       run at four groups, and the die of section 14.2 is still derived from
+       syn02

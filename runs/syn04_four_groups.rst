@@ -26,7 +26,9 @@ standard cells at four groups. Registers are all plain flops (no latches),
 and 204 clock gates are instantiated in the RTL. The setup figure is the
 synthesis estimate of the layout. Its worst path at both counts runs from
 the ``rst_n`` pad to a reset pin of the POS-PHY transmit synchronizer, the
-reset crossing that syn02 describes.
+reset crossing that syn02 describes. The flow's equivalence step for the
+synthesized netlist, run without the layout that it normally waits for,
+proved the netlist equal to the RTL from reset in 15 s.
 
 Cells by unit
 =============
@@ -112,8 +114,8 @@ lcas        fail     as the workload: fixed groups short of payload members 40 m
 
 The testbench at four groups has not run on this RTL yet, so no run here
 measures the payload fill, the LCAS sequences or the reset cases at four
-groups. Gate simulation, mutants, coverage, equivalence and layout have not
-run at four groups either.
+groups. Gate simulation, mutants, coverage and layout have not run at four
+groups either, and equivalence has run only for the synthesized netlist.
 
 With ``NUM_GROUPS`` set back to eight in a copy of the RTL of 0018f5d
 (the same four-group changes, outside the repository), the testbench of
