@@ -39,7 +39,7 @@ optimized across them, and that netlist was counted by module. It gives
 58,862 cells at four groups and 69,711 at eight, 0.7% above the flat counts,
 with the same registers. Each unit's count includes its wrappers, so the
 macros are counted in the units that own them. The units are listed below in
-order of size at four groups.
+order of size at four groups, with the small fixed units and the glue last.
 
 =================================  ========  ========  =======  =======  ===============================================
 Unit                               Cells 8   Cells 4   Flops 8  Flops 4  What holds the size
@@ -92,7 +92,7 @@ Testbench and lint at four groups
 
 ``signoff run signoff/vcat_chip.toml --only design,bench -j 4`` ran on the
 tree of bc40feb with the testbench of 4750da6, which still uses eight groups
-(folder ``/var/cache/vcat/rtl4/so_bench``, 453 s of runs). The design check
+(453 s of runs). The design check
 passed (14 of 14 items) and bench failed with 6 of 9 items. The runs are
 listed below.
 
@@ -106,8 +106,8 @@ spi         fail     9 errors, all from eight-group expectations: ``FREE_BYTES``
                      (0x0428) is refused, so it reads 0 against 0x0555
 workload    fail     the members of groups 4 to 7 are refused at configuration,
                      so they stay unequipped (signal label 000) and their groups
-                     carry nothing. Groups 0 to 3 deliver every frame with no
-                     error or loss, and ``payload_fill_pct`` is 68.25
+                     carry nothing. Groups 0 to 3 deliver frames with none
+                     errored or lost, and ``payload_fill_pct`` is 68.25
 lcas        fail     as the workload: fixed groups short of payload members 40 ms
                      after provisioning, and unequipped members of groups 4 to 7
 ==========  =======  ==============================================================
