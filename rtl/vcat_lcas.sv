@@ -91,6 +91,7 @@ module vcat_lcas
   logic [NUM_MEMBERS*GROUP_W-1:0] member_group;
   logic [NUM_MEMBERS-1:0]         member_source_enable;
   logic [NUM_MEMBERS-1:0]         member_sink_enable;
+  logic [NUM_MEMBERS*SQ_W-1:0]    member_sq;
   logic [NUM_GROUPS-1:0]          group_lcas;
   logic [NUM_GROUPS-1:0]          group_gid;
   logic [NUM_GROUPS-1:0]          group_rejected;
@@ -334,6 +335,7 @@ module vcat_lcas
     .tx_ctrl              (tx_ctrl),
     .tx_sq                (tx_sq),
     .tx_gid               (tx_gid),
+    .member_sq            (member_sq),
     .src_active           (src_active),
     .src_sq               (src_sq),
     .src_count            (src_count),
@@ -371,7 +373,7 @@ module vcat_lcas
     .packet_ctrl           (packet_ctrl),
     .member_group          (member_group),
     .member_sink_enable    (member_sink_enable),
-    .member_sq             (tx_sq),
+    .member_sq             (member_sq),
     .member_signal_fail    (member_signal_fail),
     .member_delay_fail     (member_delay_fail),
     .group_enable          (group_enable),

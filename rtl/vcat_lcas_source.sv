@@ -41,6 +41,7 @@ module vcat_lcas_source
   output logic [NUM_MEMBERS*4-1:0]          tx_ctrl,
   output logic [NUM_MEMBERS*SQ_W-1:0]       tx_sq,
   output logic [NUM_GROUPS-1:0]             tx_gid,
+  output logic [NUM_MEMBERS*SQ_W-1:0]       member_sq,
   output logic [NUM_MEMBERS-1:0]            src_active,
   output logic [NUM_MEMBERS*SQ_W-1:0]       src_sq,
   output logic [NUM_GROUPS*COUNT_W-1:0]     src_count,
@@ -92,6 +93,10 @@ module vcat_lcas_source
     return code == CODE_ADD || code == CODE_NORM || code == CODE_EOS || code == CODE_DNU;
   endfunction
 
+  function automatic logic idle(input logic [2:0] code);
+    return code == CODE_UNPROV || code == CODE_IDLE;
+  endfunction
+
   function automatic logic [3:0] control_word(input logic [2:0] code);
     case (code)
       CODE_ADD:   return CTRL_ADD;
@@ -120,8 +125,10 @@ module vcat_lcas_source
       tx_ctrl[m*4 +: 4]       = control_word(code[m*3 +: 3]);
       // The previous packet announced the SQ before a renumbering.
       src_sq[m*SQ_W +: SQ_W]  = sq[m*SQ_W +: SQ_W] + SQ_W'(renumbered[m]);
+      // A member outside the group announces SQ 63; its own SQ stays for MEMBER_CONFIG
+      tx_sq[m*SQ_W +: SQ_W]   = idle(code[m*3 +: 3]) ? '1 : sq[m*SQ_W +: SQ_W];
     end
-    tx_sq = sq;
+    member_sq = sq;
   end
 
   // Visited member
