@@ -37,7 +37,7 @@ module vcat_tb;
   localparam int SOURCE_FRAMES_IN   = 0;
   localparam int SOURCE_FRAMES_SENT = 1;
   localparam int SOURCE_FREE_BYTES  = 6;
-  localparam int SHARE_BYTES        = 2048;
+  localparam int SHARE_BYTES        = 4096;
   localparam int SOURCE_ABORTED     = 5;
   localparam int SOURCE_STATE       = 7;
   localparam int SOURCE_OVERFLOW    = 4;
@@ -307,27 +307,30 @@ module vcat_tb;
     line.labels_settled = 1'b1;
   endtask
 
-  // Eight fixed groups over all 63 members, interleaved across the banks,
-  // each with SQ in reverse member order so that SQ and column order differ.
-  localparam int GROUP_SIZES [GROUPS] = '{15, 11, 9, 8, 7, 6, 4, 3};
+  // Four fixed groups over all 63 members (16, 16, 15 and 16), each spread
+  // over all eight banks, with SQ in reverse member order so that SQ and
+  // column order differ.
+  function automatic int fixed_group_of(int member);
+    return (member + member / BANKS) % GROUPS;
+  endfunction
 
   task automatic plan_fixed_groups(int max_spread);
-    int member;
+    int sizes [GROUPS];
     int filled [GROUPS];
-    for (int group = 0; group < GROUPS; group++) filled[group] = 0;
-    member = 0;
-    while (member < MEMBERS) begin
-      for (int group = 0; group < GROUPS && member < MEMBERS; group++) begin
-        if (filled[group] < GROUP_SIZES[group]) begin
-          line.member_group[member] = group;
-          line.member_sq[member] = GROUP_SIZES[group] - 1 - filled[group];
-          line.member_label[member] = 1'b1;
-          filled[group]++;
-          member++;
-        end
-      end
+    for (int group = 0; group < GROUPS; group++) begin
+      sizes[group] = 0;
+      filled[group] = 0;
     end
-    for (member = 0; member < MEMBERS; member++) begin
+    for (int member = 0; member < MEMBERS; member++) sizes[fixed_group_of(member)]++;
+    for (int member = 0; member < MEMBERS; member++) begin
+      int group;
+      group = fixed_group_of(member);
+      line.member_group[member] = group;
+      line.member_sq[member] = sizes[group] - 1 - filled[group];
+      line.member_label[member] = 1'b1;
+      filled[group]++;
+    end
+    for (int member = 0; member < MEMBERS; member++) begin
       if (line.member_sq[member] == 0) line.member_delay[member] = 40 + max_spread;
       else if (line.member_sq[member] == 1) line.member_delay[member] = 40;
       else line.member_delay[member] = 40 + int'($urandom_range(0, max_spread));
@@ -432,10 +435,8 @@ module vcat_tb;
 
   // Status of every member, group and the error monitor after a reset
   task automatic check_reset_values();
-    // Delay fail is left out: the chip reads 1 there for a member never
-    // written, against the reset value of 0 in the register table
     for (int member = 0; member < MEMBERS; member++)
-      spi.expect_read(member_address(member, MEMBER_STATUS), 16'h07FF, STATUS_UNPROVISIONED);
+      spi.expect_read(member_address(member, MEMBER_STATUS), 16'h0FFF, STATUS_UNPROVISIONED);
     for (int group = 0; group < GROUPS; group++) begin
       for (int offset = 0; offset < 6; offset++)
         spi.expect_read(source_address(group, offset), 16'hFFFF, 16'h0000);
@@ -443,6 +444,11 @@ module vcat_tb;
       spi.expect_read(source_address(group, SOURCE_STATE), 16'h0017, 16'h0000);
       for (int offset = 0; offset < 8; offset++)
         spi.expect_read(REG_SINK + 16'(16 * group + offset), 16'hFFFF, 16'h0000);
+    end
+    for (int group = GROUPS; group < ADDRESSES; group++) begin
+      spi.expect_read(source_address(group, SOURCE_FREE_BYTES), 16'hFFFF, 16'h0000);
+      spi.expect_read(REG_SINK + 16'(16 * group), 16'hFFFF, 16'h0000);
+      spi.expect_read(group_address(group, GROUP_CONFIG), 16'hFFFF, NO_ANSWER);
     end
     spi.expect_read(REG_MONITOR_BIP, 16'hFFFF, 16'h0000);
     spi.expect_read(REG_MONITOR_CRC, 16'hFFFF, 16'h0000);
@@ -467,10 +473,32 @@ module vcat_tb;
     spi.expect_read(REG_BIST_STATUS, 16'h0007, 16'h0000);
     check_reset_values();
 
-    // Member and group configuration
+    // A transfer to an address that has no group changes no group
+    switch_tx.send_stray(GROUPS + 1, 20);
+    for (int group = 0; group < GROUPS; group++) begin
+      for (int offset = 0; offset < 6; offset++)
+        spi.expect_read(source_address(group, offset), 16'hFFFF, 16'h0000);
+      spi.expect_read(source_address(group, SOURCE_FREE_BYTES), 16'hFFFF, 16'(SHARE_BYTES));
+      spi.expect_read(source_address(group, SOURCE_STATE), 16'h0007, 16'h0000);
+    end
+
+    // Group registers of groups 4 to 7 do not alias those of 0 to 3
+    spi.write(group_address(GROUPS + 1, GROUP_CONFIG), GROUP_FIXED);
+    spi.expect_read(group_address(GROUPS + 1, GROUP_CONFIG), 16'hFFFF, NO_ANSWER);
+    spi.expect_read(group_address(1, GROUP_CONFIG), 16'h0007, 16'h0000);
+
+    // A member configuration naming group 4 to 7 is ignored, and sets the
+    // rejected bit of the group that the member is in
     spi.write(member_address(5, MEMBER_CONFIG), 16'h0555);
+    spi.expect_read(member_address(5, MEMBER_CONFIG), 16'h07FF, 16'h0000);
+    spi.expect_read(group_address(0, GROUP_STATUS), 16'(1 << GROUP_REJECTED), 16'(1 << GROUP_REJECTED));
+    spi.write(group_address(0, GROUP_STATUS), 16'(1 << GROUP_REJECTED));
+    spi.expect_read(group_address(0, GROUP_STATUS), 16'(1 << GROUP_REJECTED), 16'h0000);
+
+    // Member and group configuration
+    spi.write(member_address(5, MEMBER_CONFIG), 16'h0553);
     spi.write(group_address(3, GROUP_CONFIG), GROUP_LCAS);
-    spi.expect_read(member_address(5, MEMBER_CONFIG), 16'h07FF, 16'h0555);
+    spi.expect_read(member_address(5, MEMBER_CONFIG), 16'h07FF, 16'h0553);
     spi.expect_read(group_address(3, GROUP_CONFIG), 16'h0003, GROUP_LCAS);
     spi.write(member_address(5, MEMBER_CONFIG), 16'h0000);
     spi.write(group_address(3, GROUP_CONFIG), 16'h0000);
@@ -540,8 +568,9 @@ module vcat_tb;
   // --------------------------------------------------------------------------
   // Run workload
   // --------------------------------------------------------------------------
-  localparam real WINDOW_US = 2000.0;
-  localparam int  BIP_GROUP = 1;
+  localparam real WINDOW_US   = 2000.0;
+  localparam int  BIP_GROUP   = 1;
+  localparam int  SHORT_GROUP = 2;
 
   task automatic run_workload();
     longint window_start;
@@ -553,18 +582,22 @@ module vcat_tb;
     pulse_reset(RESET_MIN_NS);
     plan_fixed_groups(420);
     switch_tx.length_mode[0] = switch_tx.LENGTH_LONGEST;
-    switch_tx.length_mode[7] = switch_tx.LENGTH_SHORT;
+    switch_tx.length_mode[SHORT_GROUP] = switch_tx.LENGTH_SHORT;
     provision(1'b0);
     wait_source_counts();
     start_traffic();
     wait_for_frames(1, 6000.0);
+
+    // A selection of an address that has no group gives no word, even
+    // while the groups have words queued
+    switch_rx.select_stray(GROUPS + 2, 20);
 
     // Measurement window, with one negative and one positive TU-12
     // justification on members of two groups
     line.fill_on = 1'b1;
     window_start = $time;
     negative_member = line.sq_member[2][1];
-    positive_member = line.sq_member[5][0];
+    positive_member = line.sq_member[3][0];
     spi.write(receive_address(negative_member, RX_ALARMS), ALARMS_ALL);
     spi.write(receive_address(positive_member, RX_ALARMS), ALARMS_ALL);
     line.just_negative[negative_member] = 1'b1;
@@ -688,17 +721,18 @@ module vcat_tb;
     end
   endtask
 
-  // Groups 0 to 5 loop back as fixed groups, small enough to be provisioned
-  // before the first add packet starts, and the six members left over stay
-  // unequipped. Groups 6 and 7 come from the far end's own LCAS sources.
-  // Group 7 adds a member that arrives 408 bytes (1.5 ms) later than the
-  // rest, and group 6 removes one. Both changes are sent in the CTRL words
-  // of packet 1 and take effect at packet 2.
-  localparam int LCAS_ADD_GROUP    = 7;
-  localparam int LCAS_REMOVE_GROUP = 6;
+  // Groups 0 and 1 loop back as fixed groups, small enough to be
+  // provisioned before the first add packet starts, and the six members left
+  // over stay unequipped. Groups 2 and 3 come from the far end's own LCAS
+  // sources. Group 3 adds a member that arrives 408 bytes (1.5 ms) later
+  // than the rest, and group 2 removes one. Both changes are sent in the
+  // CTRL words of packet 1 and take effect at packet 2.
+  localparam int LCAS_ADD_GROUP    = 3;
+  localparam int LCAS_REMOVE_GROUP = 2;
   localparam int LCAS_ADD_SIZE     = 9;
   localparam int LCAS_REMOVE_SIZE  = 6;
-  localparam int FIXED_SIZES [6]   = '{11, 8, 7, 6, 5, 4};
+  localparam int FIXED_GROUPS      = 2;
+  localparam int FIXED_SIZES [FIXED_GROUPS] = '{21, 20};
 
   // LCAS members in SQ order. The last member of the adding group joins,
   // SQ 1 of the other group leaves, and two neighbouring columns share a
@@ -725,7 +759,7 @@ module vcat_tb;
       if (!in_lcas[member]) begin
         int group;
         group = -1;
-        for (int candidate = 0; candidate < 6; candidate++)
+        for (int candidate = 0; candidate < FIXED_GROUPS; candidate++)
           if (line.group_size[candidate] < FIXED_SIZES[candidate]) begin
             group = candidate;
             break;
@@ -774,8 +808,8 @@ module vcat_tb;
     line.group_fixed[LCAS_REMOVE_GROUP] = 1'b0;
     line.build_tables();
     line.start_far_end();
-    switch_rx.source_of[LCAS_ADD_GROUP] = 8 + LCAS_ADD_GROUP;
-    switch_rx.source_of[LCAS_REMOVE_GROUP] = 8 + LCAS_REMOVE_GROUP;
+    switch_rx.source_of[LCAS_ADD_GROUP] = GROUPS + LCAS_ADD_GROUP;
+    switch_rx.source_of[LCAS_REMOVE_GROUP] = GROUPS + LCAS_REMOVE_GROUP;
   endtask
 
   task automatic stage_lcas_changes();
@@ -800,51 +834,92 @@ module vcat_tb;
     if (line.mark_request[group] != line.MARK_NONE) fail($sformatf("group %0d never sent a frame to mark", group));
   endtask
 
+  localparam real ERROR_POLL_US  = 50.0;
+  localparam real ERROR_LIMIT_US = 4000.0;
+
+  // The marked frame and the next one reach the switch within about 2 ms
+  task automatic wait_for_recovery(int group);
+    real waited;
+    waited = 0.0;
+    while (switch_rx.lossy[group] && waited < ERROR_LIMIT_US) begin
+      wait_us(ERROR_POLL_US);
+      waited += ERROR_POLL_US;
+    end
+    if (switch_rx.lossy[group]) fail($sformatf("group %0d delivered no good frame %0.0f us after its error", group, waited));
+  endtask
+
+  task automatic wait_for_error_frame(int group);
+    real waited;
+    waited = 0.0;
+    while (switch_rx.error_frame[group] >= 0 && waited < ERROR_LIMIT_US) begin
+      wait_us(ERROR_POLL_US);
+      waited += ERROR_POLL_US;
+    end
+    if (switch_rx.error_frame[group] >= 0) fail($sformatf("the pFCS frame of group %0d never arrived", group));
+  endtask
+
+  // Each fixed group takes its errors in turn, so that every loss is
+  // counted against the error that caused it
   task automatic inject_errors();
     int failed_member;
     int frames_before [GROUPS];
-    int lost_before [GROUPS];
-    int errors_before [GROUPS];
 
-    for (int group = 0; group < GROUPS; group++) begin
-      lost_before[group] = switch_rx.frames_lost[group];
-      errors_before[group] = switch_rx.frames_error[group];
-    end
+    fork
+      begin
+        int lost_before;
 
-    // pFCS: one client byte of group 2 changed, that frame ends with rx_err
-    line.mark_request[2] = line.MARK_CLIENT;
-    wait_for_mark(2);
-    switch_rx.error_frame[2] = line.marked_frame[2];
+        // pFCS: one client byte of group 0 changed, that frame ends with rx_err
+        line.mark_request[0] = line.MARK_CLIENT;
+        wait_for_mark(0);
+        switch_rx.error_frame[0] = line.marked_frame[0];
+        wait_for_error_frame(0);
 
-    // cHEC: group 3 hunts again and loses that frame and the PRESYNC one
-    line.mark_request[3] = line.MARK_HEADER;
-    switch_rx.lossy[3] = 1'b1;
-    wait_for_mark(3);
-    switch_rx.lossy_until[3] = line.marked_frame[3] + 1;
-    wait_us(300.0);
+        // tHEC: that frame of group 0 is discarded
+        lost_before = switch_rx.frames_lost[0];
+        line.mark_request[0] = line.MARK_TYPE;
+        switch_rx.lossy[0] = 1'b1;
+        wait_for_mark(0);
+        switch_rx.lossy_until[0] = line.marked_frame[0];
+        wait_for_recovery(0);
+        if (switch_rx.frames_lost[0] - lost_before != 1)
+          fail($sformatf("group 0 lost %0d frames after a tHEC error, 1 expected",
+                         switch_rx.frames_lost[0] - lost_before));
+      end
+      begin
+        int lost_before;
+        int errors_before;
 
-    // tHEC: that frame of group 4 is discarded
-    line.mark_request[4] = line.MARK_TYPE;
-    switch_rx.lossy[4] = 1'b1;
-    wait_for_mark(4);
-    switch_rx.lossy_until[4] = line.marked_frame[4];
+        // CRC-3: one packet of a member of group 1 is discarded, its data stay
+        spi.write(receive_address(line.sq_member[1][2], RX_ALARMS), ALARMS_ALL);
+        line.crc_flip[line.sq_member[1][2]] = 1'b1;
 
-    // CRC-3: one packet of a member of group 5 is discarded, its data stay
-    spi.write(receive_address(line.sq_member[5][2], RX_ALARMS), ALARMS_ALL);
-    line.crc_flip[line.sq_member[5][2]] = 1'b1;
+        // cHEC: group 1 hunts again and loses that frame and the PRESYNC one
+        lost_before = switch_rx.frames_lost[1];
+        line.mark_request[1] = line.MARK_HEADER;
+        switch_rx.lossy[1] = 1'b1;
+        wait_for_mark(1);
+        switch_rx.lossy_until[1] = line.marked_frame[1] + 1;
+        wait_for_recovery(1);
+        if (switch_rx.frames_lost[1] - lost_before != 2)
+          fail($sformatf("group 1 lost %0d frames after a cHEC error, 2 expected",
+                         switch_rx.frames_lost[1] - lost_before));
 
-    // Oversize frames of group 5 are dropped at the source
-    switch_tx.oversize_queue[5] = 2;
+        // Oversize frames of group 1 are dropped at the source
+        switch_tx.oversize_queue[1] = 2;
 
-    // Group 1 held off for 0.5 ms: its queue fills, and the group's frames
-    // go on once the switch polls it again
-    switch_rx.tolerate_until(1, $time + 2000000);
-    switch_rx.paused[1] = 1'b1;
-    wait_us(500.0);
-    switch_rx.paused[1] = 1'b0;
-    wait_us(3000.0);
-    if (switch_rx.frames_error[1] == errors_before[1]) fail("group 1 overflowed without a frame ending in rx_err");
-    if (switch_rx.lossy[1]) fail("group 1 did not recover after the hold-off");
+        // Group 1 held off for 0.5 ms: its queue fills, and the group's frames
+        // go on once the switch polls it again
+        errors_before = switch_rx.frames_error[1];
+        switch_rx.tolerate_until(1, $time + 2000000);
+        switch_rx.paused[1] = 1'b1;
+        wait_us(500.0);
+        switch_rx.paused[1] = 1'b0;
+        wait_us(3000.0);
+        if (switch_rx.frames_error[1] == errors_before) fail("group 1 overflowed without a frame ending in rx_err");
+        if (switch_rx.lossy[1]) fail("group 1 did not recover after the hold-off");
+        if (switch_tx.oversize_sent[1] != 2) fail("the oversize frames were not sent");
+      end
+    join
 
     // A member of group 0 fails in mid traffic; no other group may notice
     for (int group = 0; group < GROUPS; group++) frames_before[group] = switch_rx.frames_good[group];
@@ -859,15 +934,6 @@ module vcat_tb;
     for (int group = 1; group < GROUPS; group++)
       if (switch_rx.frames_good[group] < frames_before[group] + 2)
         fail($sformatf("group %0d stalled after a member of group 0 failed", group));
-
-    if (switch_rx.error_frame[2] >= 0) fail("the pFCS frame of group 2 never arrived");
-    if (switch_rx.frames_lost[3] - lost_before[3] != 2)
-      fail($sformatf("group 3 lost %0d frames after a cHEC error, 2 expected",
-                     switch_rx.frames_lost[3] - lost_before[3]));
-    if (switch_rx.frames_lost[4] - lost_before[4] != 1)
-      fail($sformatf("group 4 lost %0d frames after a tHEC error, 1 expected",
-                     switch_rx.frames_lost[4] - lost_before[4]));
-    if (switch_tx.oversize_sent[5] != 2) fail("the oversize frames were not sent");
     spi.expect_read(receive_address(failed_member, RX_STATE), STATE_V5_FAIL, STATE_V5_FAIL);
   endtask
 
@@ -1065,8 +1131,8 @@ module vcat_tb;
 
     // The packet with the CRC-3 error was sent by now
     if (line.crc_flips != 1) fail("the CRC-3 error was not sent");
-    spi.expect_read(receive_address(line.sq_member[5][2], RX_ALARMS), ALARM_CRC_ERROR, ALARM_CRC_ERROR);
-    spi.expect_read(receive_address(line.sq_member[5][2], RX_STATE), STATE_CRC_FAILURE, 16'h0000);
+    spi.expect_read(receive_address(line.sq_member[1][2], RX_ALARMS), ALARM_CRC_ERROR, ALARM_CRC_ERROR);
+    spi.expect_read(receive_address(line.sq_member[1][2], RX_STATE), STATE_CRC_FAILURE, 16'h0000);
     spi.read(member_address(joining, MEMBER_STATUS), status);
     if (status[MEMBER_READ] !== 1'b1) fail($sformatf("joining member %0d not read by the sink", joining));
     spi.read(member_address(leaving, MEMBER_STATUS), status);

@@ -590,7 +590,7 @@ module vcat_tb_line
   // Generated members replace the looped add bytes with the far end's own
   // VC-12 streams: each generated group's GFP frames spread over its
   // members, and its own K4 packets, whose CTRL and SQ the test stages for
-  // the next packet. Generated group g is frame source 8 + g.
+  // the next packet. Generated group g is frame source GROUPS + g.
   bit          generated     [MEMBERS];
   longint      gen_origin;
   logic [3:0]  gen_ctrl      [MEMBERS];
@@ -641,7 +641,7 @@ module vcat_tb_line
     int         source;
     int         area;
     int         length;
-    source = 8 + group;
+    source = GROUPS + group;
     if (gen_offset[group] == 0) begin
       gen_frame[group] = int'(frames_started[source]);
       length = int'($urandom_range(MIN_CLIENT, MAX_CLIENT));

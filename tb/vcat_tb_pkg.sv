@@ -11,10 +11,12 @@ package vcat_tb_pkg;
   localparam int COLUMNS       = 270;
   localparam int TU_FIRST_COL  = 18;
   localparam int MEMBERS       = 63;
-  localparam int GROUPS        = 8;
+  localparam int GROUPS        = 4;
+  localparam int ADDRESSES     = 8;
   localparam int VC12_BYTES    = 140;
   localparam int FRAME_VC12    = 35;
   localparam int FAR_END_DEPTH = 512;
+  localparam int BANKS         = 8;
 
   // Overhead bytes in the VC-12 multiframe, counted from V5
   localparam int INDEX_J2      = 35;
@@ -40,8 +42,8 @@ package vcat_tb_pkg;
   localparam int MIN_CLIENT             = 64;
   localparam int MAX_CLIENT             = 1600;
 
-  // Sources of client frames: 0-7 the switch per group, 8-15 far-end groups
-  localparam int SOURCES         = 16;
+  // Sources of client frames: 0-3 the switch per group, 4-7 far-end groups
+  localparam int SOURCES         = 2 * GROUPS;
   localparam int FRAMES_PER_SOURCE = 4096;
 
   // --------------------------------------------------------------------------

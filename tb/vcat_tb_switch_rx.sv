@@ -39,6 +39,8 @@ module vcat_tb_switch_rx
   bit  expect_prpa_low;
   bit  reset_nearby;
   bit  reset_acted;
+  int  stray_address;
+  int  stray_cycles;
 
   // Results
   int     frames_good  [GROUPS];
@@ -68,6 +70,8 @@ module vcat_tb_switch_rx
     expect_prpa_low = 1'b0;
     reset_nearby = 1'b0;
     reset_acted = 1'b0;
+    stray_address = 0;
+    stray_cycles = 0;
     first_frame_ns = -1;
     cycle = 0;
     poll_group = 0;
@@ -106,6 +110,15 @@ module vcat_tb_switch_rx
     active_group = -1;
   endfunction
 
+  // A selection of an address that has no group, which must give no word;
+  // any rx_val in the meantime fails as a word with no port selected
+  task automatic select_stray(int address, int cycles);
+    stray_address = address;
+    stray_cycles = cycles;
+    wait (stray_cycles == 0);
+    repeat (START_TIMEOUT) @(posedge line_clk);
+  endtask
+
   // Loss and errors are tolerated until a good frame arrives after the time
   function automatic void tolerate_until(int group, longint end_ns);
     lossy[group] = 1'b1;
@@ -129,6 +142,7 @@ module vcat_tb_switch_rx
     int source;
     int expected;
     int index;
+    int last;
     int length;
     source = source_of[group];
     length = frame_count[group];
@@ -152,9 +166,12 @@ module vcat_tb_switch_rx
       return;
     end
 
-    // A lost frame is reported once, and checking goes on from the match
+    // A lost frame is reported once, and checking goes on from the match.
+    // A lossy group searches every frame sent, because a LINE reset can lose
+    // more than a hundred frames of a large group before it is read again.
+    last = lossy[group] ? int'(frames_started[source]) : expected + 64;
     index = -1;
-    for (int candidate = expected; candidate < expected + 64; candidate++) begin
+    for (int candidate = expected; candidate < last; candidate++) begin
       if (frame_matches(group, source, candidate, length)) begin
         index = candidate;
         break;
@@ -216,6 +233,8 @@ module vcat_tb_switch_rx
     if (expect_prpa_low && (rx_prpa !== 1'b0 || rx_val !== 1'b0))
       fail("rx_prpa or rx_val high while the chip is in reset");
     if (running && (rx_prpa === 1'bx || rx_val === 1'bx)) fail("rx_prpa or rx_val unknown");
+    if (running && sampled_group >= GROUPS && rx_prpa !== 1'b0)
+      fail($sformatf("rx_prpa high for address %0d, which has no group", sampled_group));
     cycle++;
 
     // Words of the cycle just ended, once the power-up reset has acted
@@ -241,7 +260,7 @@ module vcat_tb_switch_rx
       end
     end
 
-    if (active_group < 0 && sampled_group >= 0 && rx_prpa === 1'b1 && running
+    if (active_group < 0 && sampled_group >= 0 && sampled_group < GROUPS && rx_prpa === 1'b1 && running
         && group_on[sampled_group] && !paused[sampled_group]
         && sampled_cycle > transfer_end[sampled_group]) begin
       active_group = sampled_group;
@@ -253,9 +272,14 @@ module vcat_tb_switch_rx
       driven_group[0] = -1;
     end else if (active_group >= 0) begin
       driven_group[0] = -1;
+    end else if (stray_cycles > 0) begin
+      rx_enb_n <= 1'b0;
+      rx_adr <= 3'(stray_address);
+      stray_cycles--;
+      driven_group[0] = -1;
     end else begin
       rx_enb_n <= 1'b1;
-      poll_group = (poll_group + 1) % GROUPS;
+      poll_group = (poll_group + 1) % ADDRESSES;
       rx_adr <= 3'(poll_group);
       driven_group[0] = poll_group;
     end

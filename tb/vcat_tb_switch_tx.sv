@@ -35,6 +35,9 @@ module vcat_tb_switch_tx
   int  frames_sent    [GROUPS];
   int  oversize_sent  [GROUPS];
   int  crossing_bursts;
+  int  stray_address;
+  int  stray_words;
+  int  stray_length;
 
   // --------------------------------------------------------------------------
   // Transfer state
@@ -54,6 +57,9 @@ module vcat_tb_switch_tx
     run_on = 1'b0;
     expect_ptpa_low = 1'b0;
     crossing_bursts = 0;
+    stray_address = 0;
+    stray_words = 0;
+    stray_length = 0;
     cycle = 0;
     poll_group = 0;
     active_group = -1;
@@ -90,6 +96,16 @@ module vcat_tb_switch_tx
     end
     active_group = -1;
   endfunction
+
+  // One frame to an address that has no group, sent without waiting for
+  // tx_ptpa, whose words the chip must discard
+  task automatic send_stray(int address, int words);
+    stray_address = address;
+    stray_length = words;
+    stray_words = words;
+    wait (stray_words == 0);
+    @(posedge line_clk);
+  endtask
 
   // Index of the frame that the next word of a group belongs to
   function automatic int current_frame(int group);
@@ -135,10 +151,12 @@ module vcat_tb_switch_tx
     if (expect_ptpa_low && tx_ptpa !== 1'b0)
       fail("tx_ptpa high while the chip is in reset");
     if (running && tx_ptpa === 1'bx) fail("tx_ptpa unknown");
+    if (running && sampled_group >= GROUPS && tx_ptpa !== 1'b0)
+      fail($sformatf("tx_ptpa high for address %0d, which has no group", sampled_group));
     cycle++;
 
     // With run_on low the switch only finishes the frames that it has opened
-    if (active_group < 0 && sampled_group >= 0 && tx_ptpa === 1'b1 && running
+    if (active_group < 0 && sampled_group >= 0 && sampled_group < GROUPS && tx_ptpa === 1'b1 && running
         && group_on[sampled_group] && sampled_cycle > burst_end[sampled_group]
         && (run_on || frame_offset[sampled_group] != 0)) begin
       active_group = sampled_group;
@@ -173,12 +191,21 @@ module vcat_tb_switch_tx
         active_group = -1;
       end
       driven_group[0] = -1;
+    end else if (stray_words > 0) begin
+      tx_enb_n <= 1'b0;
+      tx_adr <= 3'(stray_address);
+      tx_data <= 16'hC35A ^ 16'(stray_words);
+      tx_sop <= (stray_words == stray_length);
+      tx_eop <= (stray_words == 1);
+      tx_mod <= 1'b0;
+      stray_words--;
+      driven_group[0] = -1;
     end else begin
       tx_enb_n <= 1'b1;
       tx_sop <= 1'b0;
       tx_eop <= 1'b0;
       tx_mod <= 1'b0;
-      poll_group = (poll_group + 1) % GROUPS;
+      poll_group = (poll_group + 1) % ADDRESSES;
       tx_adr <= 3'(poll_group);
       driven_group[0] = poll_group;
     end
