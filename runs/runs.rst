@@ -64,3 +64,5 @@ with the grid and fill fixes, and DRC is the sign-off command's drc check on
 its GDS, which found no marker. Runs mut1 (mutants, 75 minutes on six jobs)
 and bt1 (bench of 6dfb0b9, every run passes in 691 s) are in the records of
 so03 and so04.
+Run sim01 (bench of 4750da6, every run passes in 467 s) has a record of its
+own, with a profile of the simulation.
