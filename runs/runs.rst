@@ -69,3 +69,6 @@ so03 and so04.
 syn04 is the first synthesis at four groups, with the eight-group count of
 the same script beside it. Its record also gives the cells of each unit and
 the bench run of its tree, whose testbench still used eight groups.
+
+Run sim01 (bench of 4750da6, every run passes in 467 s) has a record of its
+own, with a profile of the simulation.
