@@ -24,7 +24,8 @@ The main figures of the design are listed below.
 Item                               Value
 =================================  ==========================================
 Members                            63 VC-12, all at full rate
-Groups                             4 (``NUM_GROUPS``, legal 4 to 8)
+Groups                             4 (``NUM_GROUPS``), the only count
+                                   supported
 Client frames                      64 to 1,600 bytes
 Differential delay                 at least 1.5 ms within a group
 CORE clock                         118 MHz (8.474 ns)
@@ -34,6 +35,28 @@ SRAM macros                        14
 Pads                               100 (80 signal)
 Core                               L-shaped, 52% utilization
 =================================  ==========================================
+
+The requirements plan eight groups, with 2 KB of source buffer for each, and
+accept 4 to 16 groups, taking the count in that range that comes nearest the
+planned size of about 32,000 cells. Synthesis gave 69,243 cells for the last
+RTL at eight groups and 58,473 at four (run syn04), so the chip has four
+groups. The 14 macros stay as planned, so each group gets twice the
+planned buffers: a source share of 4 KB and a sink queue of 64 words.
+
+The sizes of sections 12 and 13 are derived for four groups, and the design
+is built and verified at four groups only. Other counts would need the
+following:
+
+* 5 to 7 groups divide neither the 2,048 source buffer words nor the 256 sink
+  FIFO words into equal shares of a power of two, which the buffer and queue
+  addresses (group number above the word pointer) require.
+* At eight groups the switch may serve seven other ports, for up to 9.4 us,
+  before it selects a ready group. A group of 63 members adds 81 words in
+  that time, so by the depth rule of section 12.4 a queue would need
+  81 + 8 + 1 = 90 words, 128 as a power of two, and the sink FIFO 1,024
+  words. A 32-word queue keeps the rule only for groups of up to 18 members.
+* More than eight groups need more than the 3 POS-PHY address bits that the
+  pad budget allows.
 
 The data path and the units that carry it are listed below.
 
@@ -1070,8 +1093,7 @@ group, and a receive selection at one of them gives no word.
 
 The four source buffers hold 4 x 512 words of 64 bits, 16,384 bytes, shared
 equally between the groups. At four groups each group has one buffer, a share
-of 512 words (4,096 bytes), which is freed as it is read. At eight groups a
-share would be 256 words, half a buffer.
+of 512 words (4,096 bytes), which is freed as it is read.
 
 A longest frame takes 8 + 1,600 + 4 = 1,612 bytes with its header word and
 pFCS, or 202 words. It leaves 310 free words in a 512-word share, which is
@@ -1082,8 +1104,7 @@ arrive while a longest frame waits whole. The share condition is
 
 with 278 words to spare. A share holds two longest frames and the burst
 allowance (2 x 202 + 32 = 436 words), so a second longest frame can be
-stored whole while the first is being sent. The condition also holds for the
-256-word share of eight groups, with 22 words to spare.
+stored whole while the first is being sent.
 
 12.3 tx_ptpa
 ------------
@@ -1103,8 +1124,7 @@ in the pad registers, the crossing FIFO and the writer, and up to 2 words that
 arrive while the condition waits for its refresh, 78 POS-PHY words (156 bytes,
 20 buffer words) in all. These words touch at most four frames, whose header
 words, pFCS and padding take at most 10 buffer words, and 20 + 10 is within the
-32. None of these terms depends on the share, so the allowance is the same 32
-words at four and at eight groups.
+32. None of these terms depends on the share.
 
 Because a complete frame is always read out and its space freed, the free
 share of a group returns to the whole share when the switch stops, so the rule
@@ -1114,34 +1134,77 @@ frames only when the switch has nothing for it.
 12.4 rx_prpa
 ------------
 
-The receive side fetches on selection and keeps no words for a group before
-it is selected. When the switch selects a group, the CORE reads up to one burst
-of 16 words from the group's queue into one 8-word crossing FIFO that all
-groups share, and the LINE side drives each word as it arrives, with
-``rx_val`` high. The first word comes up to about 10 ``line_clk`` cycles after
-the selection. A transfer ends after 16 words or with ``rx_eop``.
+The receive side fetches on selection. When the switch selects a group, the
+CORE reads the group's queue, one word per core slot, into one 8-word crossing
+FIFO that all groups share, and the LINE side drives each word as it arrives,
+with ``rx_val`` high. The first word comes up to about 10 ``line_clk`` cycles
+after the selection. A transfer ends with the first of these words:
+
+* the 16th word,
+* a word with end of frame,
+* the word that leaves the queue empty when it is read.
+
+The queue marks a word as the last one when the group's count is one at the
+read, so a transfer never waits for the line to bring more words. A word that
+arrives after that read waits for the group's next selection.
+
+Before its selection a group has at most one word outside its queue. It is
+the frame start that ends the drop after a LINE reset (section 4.2), which
+the CORE half of the receive port holds and sends as the first word of the
+group's next transfer. The closing word after a reset carries no data and is
+made at the selection. The crossing FIFO holds words of the transfer in
+progress only.
 
 ``rx_prpa`` for the polled group (0 to 3) is asserted when any of the
 following holds:
 
 * its queue holds at least 8 words, or an end of frame and at least one word,
-  and the group is not dropping the rest of a frame,
+  and the group is not dropping the rest of a frame cut by a LINE reset,
 * a closing word is pending for it after a reset (section 4.2),
-* a frame start held back after a LINE reset is ready.
+* a held frame start is waiting, and it ends its own frame or the queue
+  behind it meets the first condition.
 
-A queue has 64 words, and its last free word is kept for a closing word, so 63
-hold data. A long frame therefore always reaches 8 words and raises
-``rx_prpa``, a full burst of 16 words fits in the queue, and because no word
-leaves the queue before the selection, the burst needs no allowance for words
-in flight. Readiness at 8 words rather than a whole 16-word transfer leaves 55
-free words while a round-robin switch serves the other three ports. Each of
-those transfers takes at most 16 + 10 = 26 ``line_clk`` cycles (1.34 us), so
-the wait is at most 4.0 us. A group fed by all 63 members receives at most
-17.14 million bytes per second, 8.57 million words, or 35 words in that
-wait, which the 55 free words hold. An end of frame
-counts only while the queue still holds a word, because the end leaves its
-count three cycles after the read that empties the queue, and a selection in
-that gap would wait for a word that may not come for milliseconds.
+An end of frame counts only while the queue still holds a word, because the
+end leaves its count three cycles after the read that empties the queue, and
+a selection in that gap would wait for a word that may not come for
+milliseconds.
+
+The depth rule follows. A queue has 64 words, and its last free word is kept
+for a closing word, so 63 hold data. A long frame therefore always reaches 8
+words and raises ``rx_prpa``, and a full transfer of 16 words fits in the
+queue. A held frame start has left the queue, so it takes none of its words,
+and a transfer that begins with it takes at most 15 more. No word of a
+transfer leaves the queue before the selection, so the burst needs no
+allowance for words in flight.
+
+The CORE reads a word every 50.85 ns, while a group of all 63 members adds
+one every 116.7 ns, so the reads overtake the arrivals and every transfer ends
+within 16 + 10 = 26 ``line_clk`` cycles (1.34 us) of its selection, whatever
+the size of the group. Readiness at 8 words rather than 16 leaves 55 free
+words while a round-robin switch serves the other three ports, which takes at
+most 3 x 26 = 78 ``line_clk`` cycles (4.0 us). A group of all 63 members
+receives at most 17.14 million bytes per second, 8.57 million words, or 35
+words in that wait, which the 55 free words hold.
+
+A group of one member beside a group of 62 shows why the third end is needed.
+The small group adds a word every 7.35 us (136,000 words per second), so it is
+ready at 8 words after 58.8 us. Its transfer takes those 8 words and ends on
+the eighth, at most 18 ``line_clk`` cycles (0.93 us) after the selection,
+during which the large group adds at most 8 words at 8.43 million words per
+second. A transfer that waited for a 16th word or an end of frame would stay
+open 58.8 us longer, and the large group would receive 496 words in that
+time, against 55 free words that it fills in 6.5 us.
+
+Once the first word of a transfer has come, the LINE side has the next word
+at every following edge with ``rx_enb_n`` low, until the last. The CORE pushes
+a word every 50.85 ns, 0.59 ns sooner per word than ``line_clk`` takes one, so
+no word reaches the LINE side later than one period after the word before it.
+The switch therefore sees the end of a transfer as the first cycle in which
+``rx_val`` is low after an edge with ``rx_enb_n`` low. Words dropped after a
+LINE reset are the exception, since they leave ``rx_val`` low in
+mid-transfer. The spacing holds while the bits of the crossing's Gray-coded
+write pointer reach the LINE side within about 0.6 ns of each other, which the
+crossing bound of one ``core_clk`` period does not ensure (section 18).
 
 13 Memories
 ===========
@@ -1160,10 +1223,8 @@ Sink FIFO          RM_IHPSG13_1P_256x32_c2_bm_bist   1      64 words per group, 
 =================  ================================  =====  ==========================================
 
 Every SRAM ties A_DLY to 1. Its functional read data is registered at the
-macro's pins with no logic before the register. The group count moves between
-4 and 8 without changing the macro count, because the source buffers stay
-four and the sink FIFO stays one. At eight groups a source buffer would hold
-two shares of 2 KB and a sink queue 32 words.
+macro's pins with no logic before the register. The shares of the source
+buffers and the sink FIFO are derived for four groups (section 1).
 
 ``vcat_mbist`` runs a March C- test (up w0, up r0 w1, up r1 w0, down r0 w1,
 down r1 w0, up r0) over all 14 macros at once through their BIST ports, first
@@ -1237,7 +1298,8 @@ Unit                                   Cells   Flops   Size held by
                                                        members
 ``vcat_gfp_sink``                      4,228   1,524   delineation, descrambler and counters of each
                                                        group, queue pointers
-``vcat_posphy_rx``                     1,613   386     parked words of each group, crossing FIFO
+``vcat_posphy_rx``                     1,613   386     frame start held for each group after a LINE
+                                                       reset, crossing FIFO
 ``vcat_line_if``                       1,538   483     crossing FIFOs, column counters
 ``vcat_posphy_tx``                     742     255     crossing FIFO
 ``vcat_regs``, ``vcat_spi``,           1,105   297     register file, SPI slave, BIST sequencer, clock
@@ -1246,9 +1308,15 @@ logic between units, pads              1,403   0       ``vcat_core`` glue and th
 =====================================  ======  ======  ==================================================
 
 Most of the size follows the 63 members rather than the groups. The LCAS,
-deskew and K4 units and the member window take 70% of the cells, and the move
-from eight to four groups took 10,770 cells (15.6%) out of the flat count, so
-no group count in the accepted range reaches the planned 32,000 cells.
+deskew and K4 units and the member window (3,607 of the GFP source's cells)
+take 41,304 of the 58,862 cells in the table above (70%). The effect of the
+group count itself comes from the flat synthesis of syn04, which ran on the
+last RTL at eight groups as well: 69,243 cells at eight groups against 58,473
+at four, 10,770 cells (15.6%) fewer. The syn02 column of the derivation above
+comes from an earlier RTL at eight groups, so its difference of 7,259
+standard cells from syn04 is not the effect of the group count. The member
+units alone are above the planned 32,000 cells, so no group count in the
+accepted range reaches the plan.
 
 14.2 Die
 --------
@@ -1315,11 +1383,21 @@ Metal5.
 Static IR drop must stay within 2% per rail at 1.25 times the full-load power
 and at 1.25 times the scan-shift power with random fill. Static drop scales
 with current, so the limit at the workload's own power is 2% / 1.25 = 1.6%,
-or 19.2 mV at 1.2 V. A first estimate of core power is 30 to 60 mW, or 25 to
-50 mA, which is 5 to 10 mA for each of the five VDD pads. That estimate was
-made for the planned 32,000 cells, and no power analysis has run on a
-synthesized netlist yet. The chip is one level, so the whole budget belongs to
+or 19.2 mV at 1.2 V. The chip is one level, so the whole budget belongs to
 it.
+
+The first estimate of core power, made for the planned 32,000 cells, was 30
+to 60 mW, or 25 to 50 mA, which is 5 to 10 mA for each of the five VDD pads.
+The power measured since is listed below beside it. The so04 figures come
+from the final netlist of an eight-group RTL, and the workload's figure is
+averaged over its measurement window.
+
+============================  ==================  ==================  ==================
+Power                         First estimate      so04, eight groups  Four groups
+============================  ==================  ==================  ==================
+workload (full load)          30 to 60 mW         113.71 mW           not measured yet
+scan shift, random fill       none                41.62 mW            not measured yet
+============================  ==================  ==================  ==================
 
 16 Timing budgets
 =================
@@ -1524,11 +1602,19 @@ cell area                   Synthesis at four groups gives 58,473 cells
                             the gap.
 simulation time             The workload needs 37 ms of simulated time,
                             because the first K4 packet is taken after about
-                            32 ms (section 8.4). Gate simulation and the power
-                            workload on the final netlist do not finish within
-                            the sign-off command's time limits.
+                            32 ms (section 8.4). On the final netlist a start
+                            of the workload takes about an hour and one of the
+                            lcas run nearly two (so04).
 LINE reset at the switch    A LINE reset can give the switch a closing word
                             with no open frame, or none (section 4.2). A
                             reset aligned to ``line_clk`` with bookkeeping of
                             the words in the crossing would remove it.
+receive word spacing        A pointer bit of the receive crossing that
+                            arrives more than about 0.6 ns later than the
+                            previous word's bit delays its word by a
+                            ``line_clk`` cycle, and the switch takes the gap
+                            as the end of the transfer (section 12.4). No
+                            constraint bounds that skew yet. Starting a
+                            transfer on the LINE side only once two words, or
+                            its last word, have crossed would remove it.
 ==========================  ====================================================
