@@ -119,12 +119,28 @@ only a group whose ``rx_prpa`` it has seen high since its previous selection.
 The chip then fetches up to 16 words of that group and drives each word, with
 ``rx_val`` high, in the cycle after an edge with ``rx_enb_n`` low at which the
 word is ready. The first word comes up to about 10 ``line_clk`` cycles after
-the selection, and ``rx_val`` may be low between words. A transfer ends after
-16 words or with ``rx_eop``. A selection of a group with no words ready ends
-with no word. A selection at address 4 to 7 gives no word, ``rx_val`` stays
-low, and the next selection is taken at the next edge at which ``rx_enb_n`` is
-low after being high. While ``rx_enb_n`` is high the transfer pauses, and a new
-selection is taken only after the transfer has ended.
+the selection. A transfer ends with the first of these words:
+
+* the 16th word,
+* a word with ``rx_eop``,
+* the word that leaves the group's queue empty when the chip reads it.
+
+The third end carries no mark on the bus. After the first word the chip
+drives a word after every edge with ``rx_enb_n`` low until the last word, so
+the switch sees the end of a transfer as the first cycle in which ``rx_val``
+is low after an edge with ``rx_enb_n`` low. The specification states the
+derivation and its limits (section 12.4). Words that arrive in the queue
+after the last read wait for the next selection, so a transfer never waits
+for line data.
+
+A selection of a group with no words ready ends, with no word, within the
+time of a first word. A selection at address 4 to 7 gives no word, ``rx_val``
+stays low, and the next selection is taken at the next edge at which
+``rx_enb_n`` is low after being high. While ``rx_enb_n`` is high the transfer
+pauses, and a new selection is taken only after the transfer has ended.
+
+The first word of a transfer can be a frame start that the chip held for the
+group after a LINE reset (section 2.4). It counts as one of the 16 words.
 
 ``rx_err`` is high only with ``rx_eop``. A frame ends with ``rx_err`` for a
 pFCS error, filler from a failed member, an oversize frame, a full queue or a
