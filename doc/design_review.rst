@@ -8,10 +8,12 @@ they could show. The findings of the first review are rows R1 to R15, those of
 a second review rows S1 to S5, the counterexamples of the two Murphi models of
 LCAS rows M1 to M8, and faults found while writing the specification, the
 reference model and the RTL rows D1 to D9. Faults found later by runs, probes
-and reasoning are rows D10 to D20. Row D21 records the move to four groups, a
-change of the architecture that has had no independent review yet. Each row
-gives the failing case, its severity, the fix now in the specification or the
-reason for none, and the test or run that covers it.
+and reasoning are rows D10 to D20 and D22. Row D21 records the move to four
+groups. That change of the architecture had an independent review of its own,
+against the requirements and the changed specification and interface
+description, and its findings are rows V1 to V8. Each row gives the failing
+case, its severity, the fix now in the specification or the reason for none,
+and the test or run that covers it.
 
 The status column says whether the covering check exists, what it gave and in
 which run. Testbench runs are named spi, bist, workload and lcas, and other
@@ -702,3 +704,128 @@ The review findings are listed below.
        gate simulation, equivalence of a placed netlist and layout have not
        run at four groups, and the die of section 14.2 is still derived from
        syn02
+   * - D22
+     - major
+     - The CORE pushes the words of a receive transfer every 50.85 ns, and the
+       LINE side takes one every 51.44 ns, so a word reaches the LINE side at
+       most 0.59 ns per word ahead of that pace. The crossing's Gray-coded
+       pointer bits are bounded only to one ``core_clk`` period. A bit that
+       arrives more than that margin later than the bit of the word before it
+       delays its word by a cycle, and the switch takes the gap in ``rx_val``
+       as the end of the transfer. The chip ignores the switch's next
+       selection, and the rest of the first group's transfer reaches the
+       switch as the next group's words. Found by reasoning over the receive
+       port, the crossing FIFO and the func constraints while V1 was fixed.
+     - None yet. Either the skew of the receive crossing's pointer bits is
+       bounded well below 0.59 ns, or the LINE side starts a transfer only
+       once two words, or its last word, have crossed. The specification
+       states the condition and lists the item (sections 12.4 and 18).
+     - None. Zero-delay simulation never shows the gap. A report of the skew
+       between the bits of that pointer in the placed netlist could
+     - Open
+   * - V1
+     - critical
+     - The specification and the interface description ended a receive
+       transfer only after 16 words or with ``rx_eop``. With ``rx_prpa``
+       asserted at 8 words, a selection of a group of one member beside a
+       group of 62 would then stay open about 59 us for line data, while the
+       large group fills its 55 free words in 6.5 us and overflows.
+     - None in the design. The RTL also ends a transfer on the word that
+       leaves the group's queue empty when it is read (the queue marks that
+       word last when its count is one, and the receive port ends the
+       transfer on it). The third end, how the switch sees it, and the depth
+       rule for one member beside 62 are now stated (specification section
+       12.4, interface description section 2.3).
+     - Bench run workload at four groups with a group of one member beside
+       one of 62 (to follow)
+     - Open. The end was read from the RTL, which has had it since the
+       receive side began to fetch on selection (4db7fe4). The workload at eight groups, with
+       groups of 3 to 15 members, loses no frame (trial of 2d36490), but no
+       run counts the transfers that end this way or has a one-member group
+   * - V2
+     - minor
+     - The specification called 4 to 8 groups legal and derived shares at
+       eight groups. At eight groups a 32-word sink queue overflows beside a
+       56-member group, and at 5 to 7 groups the shares are not whole.
+     - The specification states that the sizes are derived for four groups
+       and that the design is built and verified at four only, and gives what
+       other counts would need: 128-word queues at eight groups (the depth
+       rule holds only up to 18 members with 32 words), power-of-two shares
+       that 5 to 7 groups cannot give, and more address bits above eight
+       (section 1). Addresses 4 to 7 in the interface description are those
+       without a group at four groups and stay.
+     - syn04, the testbench at four groups
+     - Fixed in the specification. syn04 synthesizes four groups. The
+       testbench at four groups has not run on this RTL yet
+   * - V3
+     - minor
+     - The die table of specification section 14.2 has no column for four
+       groups. A core side of 2,635 um gives a die of 3,400 um, a pad pitch of
+       (3,400 - 640) / 34 = 81.18 um and gaps of 1.18 um between pads, which
+       the kit's filler widths must fill.
+     - To follow: the die derived again from syn04, with a pitch whose gaps
+       the fillers fill.
+     - Floorplan check and DRC of the first layout at four groups
+     - Open
+   * - V4
+     - minor
+     - Specification section 14.1 said the move to four groups took 10,770
+       cells (15.6%), while its own table, syn02 at eight groups against
+       syn04 at four, differs by 65,618 - 58,359 = 7,259 standard cells
+       (11.1%).
+     - The text now names its figures. The 10,770 cells are the flat
+       synthesis of syn04 at both counts (69,243 for the last RTL at eight
+       groups, 58,473 at four), and the syn02 column is an earlier RTL, so its
+       difference is not the group count's. The 70% share is 41,304 of the
+       58,862 cells of the synthesis that keeps the module boundaries.
+     - syn04
+     - Fixed in the specification, with the figures of the syn04 record
+   * - V5
+     - major
+     - Specification section 17.2 still describes the workload with eight
+       fixed groups of 15, 11, 9, 8, 7, 6, 4 and 3 members, which the
+       four-group RTL refuses beyond group 3.
+     - To follow: the workload moves to four fixed groups over all 63
+       members, and section 17.2 with it.
+     - Bench run workload at four groups, with ``payload_fill_pct`` at least
+       99%
+     - Open. The eight-group workload gives 68.25% on the four-group RTL
+       (syn04)
+   * - V6
+     - major
+     - Specification section 17.2 still describes the lcas run with six fixed
+       groups and two LCAS groups.
+     - To follow: the lcas run moves to groups 0 to 3 with every assertion
+       kept, and section 17.2 with it.
+     - Bench run lcas at four groups
+     - Open. The eight-group lcas run fails on the four-group RTL, on groups 4
+       to 7 (syn04)
+   * - V7
+     - minor
+     - The requirements plan eight groups with 2 KB of source buffer a group.
+       The specification used four groups with 4 KB each and recorded neither
+       the departure nor its reason.
+     - Recorded in specification section 1. The requirements accept 4 to 16
+       groups and take the count nearest the planned size. Eight groups gave
+       69,243 cells and four 58,473 (syn04), so four are used, and the
+       unchanged macros give each group twice the planned source share and
+       sink queue.
+     - syn04
+     - Fixed in the specification
+   * - V8
+     - minor
+     - Specification section 14.1 gives ``vcat_posphy_rx`` parked words of
+       each group, while section 12.4 said the receive side keeps no words for
+       a group before its selection. The frame start held back after a LINE
+       reset is such a word, and neither ``rx_prpa`` nor the depth rule
+       counted it.
+     - Section 12.4 states that a group has at most one word outside its
+       queue before its selection, the frame start that ends the drop after a
+       LINE reset, held in the CORE half of the receive port and sent first at
+       the next selection. ``rx_prpa`` counts it when it ends its frame or the
+       queue behind it is ready, and the depth rule is unchanged, because the
+       word has left the queue and the transfer still takes at most 16 words.
+     - Bench run lcas, LINE soft reset in mid-traffic, after which every
+       fixed group must deliver frames again
+     - Fixed in the specification. The lcas run passes at eight groups (trial
+       of 2d36490), but no check shows that it held a frame start
