@@ -364,8 +364,15 @@ module vcat_gfp_sink
       end
     end
 
-    always_ff @(posedge state_clk) begin
-      data_q <= data_next;
+    // The descrambler history starts from zero, so that the first client
+    // frame after a reset is descrambled correctly even when the sink found
+    // SYNC on idle frames, which carry no payload to flush it.
+    always_ff @(posedge state_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        data_q <= '0;
+      end else begin
+        data_q <= data_next;
+      end
     end
 
     assign control[g] = control_q;
