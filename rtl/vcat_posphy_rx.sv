@@ -37,6 +37,7 @@ module vcat_posphy_rx
   localparam int         ERR        = 19;
   localparam int         LAST       = WORD_W + 1;
   localparam int         VOID       = WORD_W;
+  localparam int         START      = 2;
 
   // Closing word of a frame cut by a reset
   localparam logic [WORD_W-1:0] CLOSE_WORD = WORD_W'((1 << ERR) | (1 << EOP));
@@ -244,7 +245,7 @@ module vcat_posphy_rx
   logic [NUM_GROUPS-1:0]       available_line;
   logic                        unused;
 
-  assign unused = ^{cross_count_core, cross_count_line};
+  assign unused = ^cross_count_core;
 
   vcat_async_fifo #(
     .WIDTH (CROSS_W),
@@ -290,8 +291,14 @@ module vcat_posphy_rx
   // The port is selected by rx_adr in the cycle in which rx_enb_n falls. The
   // words of the transfer follow as they cross, one per cycle with rx_enb_n
   // low, until the word marked last.
+  //
+  // A transfer starts only with two words across, or with its last word, so
+  // that a word whose pointer bits arrive a cycle late never leaves a gap in
+  // rx_val, which the switch would take for the end of the transfer.
   logic                  enable_last;
   logic                  transfer_open;
+  logic                  flowing;
+  logic                  head_ready;
   logic                  request_flip;
   logic [GROUP_W-1:0]    transfer_group;
   logic [NUM_GROUPS-1:0] line_open;
@@ -302,13 +309,15 @@ module vcat_posphy_rx
 
   assign select       = line_ready && !rx_enb_n && enable_last && !transfer_open;
   assign select_valid = {1'b0, rx_adr} < (PORT_W+1)'(NUM_GROUPS);
-  assign pop          = line_ready && transfer_open && !rx_enb_n && !cross_empty;
+  assign head_ready   = flowing || cross_count_line >= $bits(cross_count_line)'(START) || cross_word[LAST];
+  assign pop          = line_ready && transfer_open && !rx_enb_n && !cross_empty && head_ready;
   assign head         = cross_word[WORD_W-1:0];
 
   always_ff @(posedge line_clk or negedge line_rst_n) begin
     if (!line_rst_n) begin
       enable_last    <= 1'b1;
       transfer_open  <= 1'b0;
+      flowing        <= 1'b0;
       request_flip   <= 1'b0;
       request_toggle <= 1'b0;
       request_group  <= '0;
@@ -342,6 +351,7 @@ module vcat_posphy_rx
         abort         <= abort | line_open;
         line_open     <= '0;
         transfer_open <= 1'b0;
+        flowing       <= 1'b0;
       end else if (select && select_valid && abort[rx_adr[GROUP_W-1:0]]) begin
         abort[rx_adr[GROUP_W-1:0]] <= 1'b0;
         rx_val                     <= 1'b1;
@@ -354,6 +364,7 @@ module vcat_posphy_rx
         request_group  <= rx_adr[GROUP_W-1:0];
         request_flip   <= 1'b1;
       end else if (pop) begin
+        flowing <= !cross_word[LAST];
         if (cross_word[LAST]) begin
           transfer_open <= 1'b0;
         end
