@@ -588,9 +588,13 @@ module vcat_tb;
     start_traffic();
     wait_for_frames(1, 6000.0);
 
-    // A selection of an address that has no group gives no word, even
-    // while the groups have words queued
-    switch_rx.select_stray(GROUPS + 2, 20);
+    // A selection of an address that has no group gives no word. The group
+    // with the same low address bits is held off first, so that its queue
+    // holds words that a wrong decode would deliver.
+    switch_rx.paused[SHORT_GROUP] = 1'b1;
+    wait_us(15.0);
+    switch_rx.select_stray(GROUPS + SHORT_GROUP, 20);
+    switch_rx.paused[SHORT_GROUP] = 1'b0;
 
     // Measurement window, with one negative and one positive TU-12
     // justification on members of two groups
