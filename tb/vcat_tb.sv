@@ -1046,9 +1046,15 @@ module vcat_tb;
   task automatic core_reset_in_traffic();
     logic [15:0] frames_in;
     for (int group = 0; group < GROUPS; group++) switch_rx.tolerate_until(group, $time + 1000000000);
+
+    // The add bus goes low as soon as the reset acts, at a point of the
+    // write that the bench cannot know, so the add checks stop before the
+    // write and start again once the reset is over.
+    line.hold_add();
     soft_reset(16'h0001);
     spi.expect_read(REG_CHIP_ID, 16'hFFFF, CHIP_ID);
     restart_add_checks();
+    line.add_held = 1'b0;
     for (int group = 0; group < GROUPS; group++) line.gfp_next[group] = int'(frames_started[group]);
     spi.expect_read(group_address(0, GROUP_CONFIG), 16'h0003, 16'h0000);
 

@@ -117,6 +117,7 @@ module vcat_tb_line
   // Add bus state
   // --------------------------------------------------------------------------
   bit          add_locked;
+  bit          add_held;
   longint      add_frame_base;
   logic [7:0]  bip_sum      [MEMBERS];
   bit          bip_ready    [MEMBERS];
@@ -150,8 +151,15 @@ module vcat_tb_line
     for (int member = 0; member < MEMBERS; member++) bip_ready[member] = 1'b0;
   endfunction
 
+  // The add checks stop until the test releases them again
+  function automatic void hold_add();
+    add_held = 1'b1;
+    unlock_add();
+  endfunction
+
   initial begin
     unlock_add();
+    add_held = 1'b0;
     bip_errors = 0;
     rei_seen = 0;
     for (int member = 0; member < MEMBERS; member++) rei_count[member] = 0;
@@ -777,7 +785,7 @@ module vcat_tb_line
       add_frame--;
     end
     if (add_frame >= 0) begin
-      if (!add_locked && add_v5 === 1'b1) begin
+      if (!add_locked && !add_held && add_v5 === 1'b1) begin
         if (add_position != V5_FIRST)
           fail($sformatf("add_v5 at position %0d, expected %0d", add_position, V5_FIRST));
         add_locked = 1'b1;
