@@ -8,7 +8,7 @@ they could show. The findings of the first review are rows R1 to R15, those of
 a second review rows S1 to S5, the counterexamples of the two Murphi models of
 LCAS rows M1 to M8, and faults found while writing the specification, the
 reference model and the RTL rows D1 to D9. Faults found later by runs, probes
-and reasoning are rows D10 to D20 and D22. Row D21 records the move to four
+and reasoning are rows D10 to D20 and D22 to D24. Row D21 records the move to four
 groups. That change of the architecture had an independent review of its own,
 against the requirements and the changed specification and interface
 description, and its findings are rows V1 to V8. Each row gives the failing
@@ -716,13 +716,40 @@ The review findings are listed below.
        selection, and the rest of the first group's transfer reaches the
        switch as the next group's words. Found by reasoning over the receive
        port, the crossing FIFO and the func constraints while V1 was fixed.
-     - None yet. Either the skew of the receive crossing's pointer bits is
-       bounded well below 0.59 ns, or the LINE side starts a transfer only
-       once two words, or its last word, have crossed. The specification
-       states the condition and lists the item (sections 12.4 and 18).
-     - None. Zero-delay simulation never shows the gap. A report of the skew
-       between the bits of that pointer in the placed netlist could
-     - Open
+     - The LINE side starts a transfer only once two words, or its last word,
+       have crossed, so a word that arrives a cycle late finds the one before
+       it still held (section 12.4). The first word comes one ``line_clk``
+       cycle later.
+     - All four testbench runs (run bt2). Zero-delay simulation never shows
+       a late pointer bit, so no run makes the gap itself
+     - Fixed in the RTL. The start rule is seen only through the runs that
+       still pass with it
+   * - D23
+     - minor
+     - A member outside an LCAS group (IDLE or unprovisioned) sent the SQ of
+       its ``MEMBER_CONFIG`` register in every add packet, while the source
+       table gives SQ 63 (section 9.4). Found by a trial of new lcas run
+       checks on the far-end sink of the chip's own sources.
+     - The K4 unit takes SQ 63 for those members. The sink of a fixed group
+       still takes the configured SQ from a table of its own.
+     - lcas run, once its checks of the chip's own sources are in
+     - Fixed in the RTL. All four runs pass with it (run bt2)
+   * - D24
+     - major
+     - The descrambler history of each group in the GFP sink had no reset and
+       moves only on payload bytes. A sink that reaches SYNC on idle frames,
+       which carry no payload, descrambled the first client frame with its
+       power-up history, so the frame's type header came out wrong and the
+       frame was dropped. The specification promises that frame when neither
+       side has sent a payload since reset (section 11.5). Found by running
+       the workload from random starts: one frame lost on each group from
+       one start, none from a start of zeros.
+     - The state word of each group, history included, is reset with the
+       CORE.
+     - Workload from a random start; gate simulation from three random starts
+     - Fixed in the RTL. The bench runs pass with it (run bt2); the bench
+       tolerates the loss of a first frame, so only a start that loses one
+       shows the fault
    * - V1
      - critical
      - The specification and the interface description ended a receive

@@ -1195,16 +1195,16 @@ second. A transfer that waited for a 16th word or an end of frame would stay
 open 58.8 us longer, and the large group would receive 496 words in that
 time, against 55 free words that it fills in 6.5 us.
 
-Once the first word of a transfer has come, the LINE side has the next word
-at every following edge with ``rx_enb_n`` low, until the last. The CORE pushes
-a word every 50.85 ns, 0.59 ns sooner per word than ``line_clk`` takes one, so
-no word reaches the LINE side later than one period after the word before it.
-The switch therefore sees the end of a transfer as the first cycle in which
-``rx_val`` is low after an edge with ``rx_enb_n`` low. Words dropped after a
-LINE reset are the exception, since they leave ``rx_val`` low in
-mid-transfer. The spacing holds while the bits of the crossing's Gray-coded
-write pointer reach the LINE side within about 0.6 ns of each other, which the
-crossing bound of one ``core_clk`` period does not ensure (section 18).
+The LINE side starts a transfer only once two of its words, or its last word,
+have crossed. From then on it has the next word at every following edge with
+``rx_enb_n`` low, until the last. The CORE pushes a word every 50.85 ns, 0.59
+ns sooner per word than ``line_clk`` takes one, so a word can reach the LINE
+side a cycle late only when the bits of the crossing's Gray-coded write pointer
+arrive skewed, and the second word held at the start covers that cycle. The
+start costs one ``line_clk`` cycle. The switch therefore sees the end of a
+transfer as the first cycle in which ``rx_val`` is low after an edge with
+``rx_enb_n`` low. Words dropped after a LINE reset are the exception, since
+they leave ``rx_val`` low in mid-transfer.
 
 13 Memories
 ===========
@@ -1609,12 +1609,4 @@ LINE reset at the switch    A LINE reset can give the switch a closing word
                             with no open frame, or none (section 4.2). A
                             reset aligned to ``line_clk`` with bookkeeping of
                             the words in the crossing would remove it.
-receive word spacing        A pointer bit of the receive crossing that
-                            arrives more than about 0.6 ns later than the
-                            previous word's bit delays its word by a
-                            ``line_clk`` cycle, and the switch takes the gap
-                            as the end of the transfer (section 12.4). No
-                            constraint bounds that skew yet. Starting a
-                            transfer on the LINE side only once two words, or
-                            its last word, have crossed would remove it.
 ==========================  ====================================================
