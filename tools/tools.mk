@@ -21,6 +21,12 @@ IMAGE_TOOL     := openroad
 DRAW_IMAGE      = QT_QPA_PLATFORM=offscreen $(IMAGE_TOOL) -exit
 
 # ----------------------------------------------------------------------------
+# Read-back of the hand-off views: OpenROAD's own timer and readers
+# ----------------------------------------------------------------------------
+TIMER_TOOL     := openroad
+TIMER           = $(TIMER_TOOL) -exit
+
+# ----------------------------------------------------------------------------
 # GDS stream, seal ring and fill
 # ----------------------------------------------------------------------------
 LAYOUT_TOOL    := klayout
