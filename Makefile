@@ -226,3 +226,4 @@ FORCE:
 include scripts/checks.mk
 include tools/equivalence.mk
 include ci.mk
+include scripts/handoff.mk
