@@ -102,9 +102,15 @@ $(READ_BACK)/parasitics_%.txt: $(HANDOFF_DIR)/spef/vcat_chip_%.spef $(HANDOFF_DI
 	  { tail -3 $(@D)/parasitics_$*.log; exit 1; }
 	grep '^handoff_read parasitics' $(@D)/parasitics_$*.log > $@
 
+# The notch runs from its corner in the core to 1 um short of the pad ring,
+# whose corner cell has wells that reach 0.6 um beyond its outline
+NOTCH_UM = $$(awk '$$2 ~ /^(die_side|pad_inner|notch_x|notch_y)$$/ {v[$$2] = $$3} \
+             END {print v["notch_x"], v["notch_y"], v["die_side"] - v["pad_inner"] - 1, v["die_side"] - v["pad_inner"] - 1}' \
+             $(FLOW_DIR)/floorplan/geometry.tcl)
+
 $(READ_BACK)/gds.txt: $(HANDOFF_DIR)/gds/vcat_chip.gds $(HANDOFF_DIR)/lef/vcat_chip.lef scripts/handoff_gds.py
 	@mkdir -p $(@D)
-	$(RUN_LAYOUT) scripts/handoff_gds.py -rd gds=$< -rd lef=$(HANDOFF_DIR)/lef/vcat_chip.lef \
+	$(RUN_LAYOUT) scripts/handoff_gds.py -rd gds=$< -rd lef=$(HANDOFF_DIR)/lef/vcat_chip.lef -rd notch="$(NOTCH_UM)" \
 	  > $(@D)/gds.log 2>&1 || { tail -3 $(@D)/gds.log; exit 1; }
 	grep '^handoff_gds' $(@D)/gds.log > $@
 
@@ -143,3 +149,76 @@ $(HANDOFF_DIR)/MANIFEST: $(addprefix $(HANDOFF_DIR)/,$(HANDOFF_VIEWS)) $(HANDOFF
 
 handoff: $(HANDOFF_DIR)/MANIFEST
 	@sed -n '/^# read back/,/^# sha256/p' $<
+
+# ----------------------------------------------------------------------------
+# Reports for each mode: routed timing, one mode and corner a session
+# ----------------------------------------------------------------------------
+MODE_REPORTS_DIR ?= $(dir $(abspath $(FLOW_DIR)))mode_reports
+export MODE_REPORTS_DIR
+
+MODE_TIMING := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(MODE_REPORTS_DIR)/$(mode)/$(corner)/summary.txt))
+
+$(MODE_REPORTS_DIR)/%/summary.txt: $(FINAL_ODB) $(PARASITICS_DIR).txt scripts/mode_timing.tcl scripts/corners.tcl $(SDC_ALL)
+	@mkdir -p $(@D)
+	MODE=$(word 1,$(subst /, ,$*)) CORNER=$(word 2,$(subst /, ,$*)) $(PLACE_ROUTE) scripts/mode_timing.tcl \
+	  > $(@D)/timing.log 2>&1 || { tail -3 $(@D)/timing.log; exit 1; }
+
+# ----------------------------------------------------------------------------
+# Static IR drop at 1.25 times scan-shift power and at 1.25 times workload power
+# ----------------------------------------------------------------------------
+# The workload's power per instance comes from the sign-off command's power
+# check, which simulates the workload on the final netlist (about an hour).
+POWER_DIR   ?= build/signoff/power
+IR_DIR       = $(MODE_REPORTS_DIR)/ir
+DIE_UM       = $$(awk '$$2 == "die_side" {print $$3}' $(FLOW_DIR)/floorplan/geometry.tcl)
+
+# $(1) case, $(2) log of the solver's run
+define drop_maps
+	for net in VDD VSS; do \
+	  $(PYTHON) scripts/drop_map.py --voltages $(FLOW_DIR)/ir_$(1)/$$net.voltage.csv --net $$net --supply 1.2 \
+	    --scale 1.25 --limit-pct 2.0 --die-um $(DIE_UM) --output $(IR_DIR)/$(1)_$$net.png >> $(2) || exit 1; \
+	done
+endef
+
+$(POWER_DIR)/power/instances.tsv: $(FINAL_DEF)
+	@test "$$(readlink -f build/flow)" = "$$(readlink -f $(FLOW_DIR))" || \
+	  { echo "FAIL: sign-off reads build/flow, but FLOW_DIR is $(FLOW_DIR)"; exit 1; }
+	@mkdir -p $(dir $(POWER_DIR))
+	signoff run $(SIGNOFF_CONFIG) --only power -j $(THREADS) --out $(POWER_DIR) | tee $(POWER_DIR).txt
+	grep -q '^PASS  *power ' $(POWER_DIR).txt
+	test -s $@
+
+$(IR_DIR)/shift.txt: $(FINAL_ODB) scripts/ir_shift.tcl scripts/ir_grid.tcl scripts/drop_map.py constraints/vcat_shift.sdc
+	@mkdir -p $(IR_DIR)
+	$(PLACE_ROUTE) scripts/ir_shift.tcl > $(IR_DIR)/shift.log 2>&1 || \
+	  { grep -E '^(ir_shift|Error)' $(IR_DIR)/shift.log | tail -5; exit 1; }
+	$(call drop_maps,shift,$(IR_DIR)/shift.log)
+	grep -E '^(ir_shift: (shift power|VDD|VSS)|drop_map)' $(IR_DIR)/shift.log | grep -v ' source on ' > $@
+
+$(IR_DIR)/workload.txt: $(FINAL_ODB) $(POWER_DIR)/power/instances.tsv scripts/ir_workload.tcl scripts/ir_grid.tcl \
+                        scripts/drop_map.py constraints/vcat_func.sdc
+	@mkdir -p $(IR_DIR)
+	POWER_FILE=$(abspath $(POWER_DIR))/power/instances.tsv $(PLACE_ROUTE) scripts/ir_workload.tcl \
+	  > $(IR_DIR)/workload.log 2>&1 || { grep -E '^(ir_workload|Error)' $(IR_DIR)/workload.log | tail -5; exit 1; }
+	$(call drop_maps,workload,$(IR_DIR)/workload.log)
+	grep -E '^(ir_workload: (workload power|VDD|VSS)|drop_map)' $(IR_DIR)/workload.log | grep -v ' source on ' > $@
+
+# ----------------------------------------------------------------------------
+# Summary
+# ----------------------------------------------------------------------------
+.PHONY: mode-reports
+
+$(MODE_REPORTS_DIR)/summary.txt: $(MODE_TIMING) $(IR_DIR)/shift.txt $(IR_DIR)/workload.txt
+	{ echo "# Reports for each mode, built by make mode-reports"; \
+	  echo "# commit $$(git rev-parse HEAD)"; \
+	  changed=$$(git status --porcelain --untracked-files=no | awk '{print $$2}' | tr '\n' ' '); \
+	  if [ -n "$$changed" ]; then echo "# working tree differs from the commit in: $$changed"; fi; \
+	  echo "# flow folder $(abspath $(FLOW_DIR)), reports in $(MODE_REPORTS_DIR)"; \
+	  for mode in $(HANDOFF_MODES); do for corner in $(HANDOFF_CORNERS); do \
+	    sed -n 's/^\(setup\|hold \) /'"$$mode $$corner"' &/p' $(MODE_REPORTS_DIR)/$$mode/$$corner/summary.txt; \
+	  done; done; \
+	  cat $(IR_DIR)/shift.txt $(IR_DIR)/workload.txt; } > $@.new
+	mv $@.new $@
+
+mode-reports: $(MODE_REPORTS_DIR)/summary.txt
+	@cat $<
