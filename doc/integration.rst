@@ -2,160 +2,465 @@
 Corsham-VCAT integration notes
 ==================================
 
-1 Board connections
+1 Design
+========
+
+Corsham-VCAT is a 63-member VC-12 mapper with virtual concatenation, LCAS and
+GFP on one flat die, ``vcat_chip``, in IHP SG13G2. On the board it sits
+between an STM-1 framer, which interprets the AU-4 and TU-12 pointers, and an
+Ethernet switch. The framer supplies ``line_clk`` at 19.44 MHz with the drop
+bus and the add frame timing, the switch runs POS-PHY Level 2 in both
+directions on ``line_clk``, and a host reaches the registers over SPI. The
+CORE clock of 118 MHz comes from its own oscillator on the ``core_clk`` pad and
+is asynchronous to both others. The design carries four groups
+(``NUM_GROUPS`` = 4).
+
+The views for the board, the package and the tester are built by
+``make handoff`` from the final routed database and are listed in
+section 10.
+Figures marked ho1 come from the four-group trial build ho1 (runs, record
+ho1), whose floorplan was built at 49% utilization. They will be replaced by
+the figures of the final run.
+
+2 Pads and supplies
 ===================
 
-Corsham-VCAT sits between an STM-1 framer and an Ethernet switch. The framer
-supplies ``line_clk`` at 19.44 MHz, the drop bus and the add frame timing
-(``add_c1j1``, ``add_spe``), and takes ``add_data`` and ``add_v5``. It must
-interpret the AU-4 and TU-12 pointers and deliver the VC-4 with AU-4 pointer
-522, so that J1 is at row 0, column 9. The switch runs POS-PHY Level 2 in both
-directions on ``line_clk``, and a host reaches the registers over SPI. The
-CORE clock of 118 MHz comes from its own oscillator and is asynchronous to
-both others.
+The chip has 100 pads: 80 signal pads, 5 core VDD, 5 core VSS, 5 I/O VDD and
+5 I/O VSS. The core runs at 1.2 V and is timed from 1.08 to 1.32 V. The I/O
+supply is 3.3 V, and the pad library is timed from 3.0 to 3.6 V. Every core
+supply pad must be bonded, because the static IR figures (section 6) assume
+all ten.
 
-The chip is fed from five core VDD and VSS pairs and ten I/O supply pads.
-Every core supply pad must be connected, because the static IR drop budget
-assumes all ten.
+Each side has 34 slots, counted from the west end on the north and south
+sides and from the south end on the west and east sides. A bond pad is
+70 um square, and its centre lies 105 um from the die edge. Along the side,
+the centre of slot *s* lies at 320 + *s* *p* + 40 um, where *p* is the pad
+pitch (84 um on the 3,500 um die of ho1). Slots without a pad hold I/O
+fillers. Inputs use ``sg13g2_IOPadIn`` and outputs ``sg13g2_IOPadOut30mA``.
 
-2 Board timing
+The bond pad centres of ho1 are listed below, from the pad map of the hand-off
+(``pads.csv``), in die coordinates with the origin at the southwest corner.
+
+======  =====  ================  ============  =========  =========
+Side    Slot   Pad               Cell          x (um)     y (um)
+======  =====  ================  ============  =========  =========
+west    1      core VDD          Vdd           105.0      444.0
+west    3      core VSS          Vss           105.0      612.0
+west    4      ``drop_data[0]``  In            105.0      696.0
+west    5      ``drop_data[1]``  In            105.0      780.0
+west    6      ``drop_data[2]``  In            105.0      864.0
+west    7      ``drop_data[3]``  In            105.0      948.0
+west    8      ``drop_data[4]``  In            105.0      1032.0
+west    9      ``drop_data[5]``  In            105.0      1116.0
+west    10     ``drop_data[6]``  In            105.0      1200.0
+west    11     ``drop_data[7]``  In            105.0      1284.0
+west    12     ``drop_spe``      In            105.0      1368.0
+west    13     ``drop_v5``       In            105.0      1452.0
+west    14     ``drop_c1j1``     In            105.0      1536.0
+west    15     I/O VDD           IOVdd         105.0      1620.0
+west    17     I/O VSS           IOVss         105.0      1788.0
+west    18     ``add_spe``       In            105.0      1872.0
+west    19     ``add_c1j1``      In            105.0      1956.0
+west    20     ``add_v5``        Out30mA       105.0      2040.0
+west    21     ``add_data[0]``   Out30mA       105.0      2124.0
+west    22     ``add_data[1]``   Out30mA       105.0      2208.0
+west    23     ``add_data[2]``   Out30mA       105.0      2292.0
+west    24     ``add_data[3]``   Out30mA       105.0      2376.0
+west    25     ``add_data[4]``   Out30mA       105.0      2460.0
+west    26     ``add_data[5]``   Out30mA       105.0      2544.0
+west    27     ``add_data[6]``   Out30mA       105.0      2628.0
+west    28     ``add_data[7]``   Out30mA       105.0      2712.0
+west    29     core VDD          Vdd           105.0      2796.0
+west    31     core VSS          Vss           105.0      2964.0
+north   2      core VDD          Vdd           528.0      3395.0
+north   4      core VSS          Vss           696.0      3395.0
+north   5      ``spi_clk``       In            780.0      3395.0
+north   6      ``spi_cs_n``      In            864.0      3395.0
+north   7      ``spi_mosi``      In            948.0      3395.0
+north   8      ``spi_miso``      Out30mA       1032.0     3395.0
+north   10     ``rst_n``         In            1200.0     3395.0
+north   11     ``test_mode``     In            1284.0     3395.0
+north   12     ``core_clk``      In            1368.0     3395.0
+north   14     core VDD          Vdd           1536.0     3395.0
+north   16     core VSS          Vss           1704.0     3395.0
+north   21     ``line_clk``      In            2124.0     3395.0
+north   26     I/O VDD           IOVdd         2544.0     3395.0
+north   29     I/O VSS           IOVss         2796.0     3395.0
+east    0      ``tx_enb_n``      In            3395.0     360.0
+east    1      ``tx_sop``        In            3395.0     444.0
+east    2      ``tx_eop``        In            3395.0     528.0
+east    3      ``tx_mod``        In            3395.0     612.0
+east    4      ``tx_data[0]``    In            3395.0     696.0
+east    5      ``tx_data[1]``    In            3395.0     780.0
+east    6      ``tx_data[2]``    In            3395.0     864.0
+east    7      ``tx_data[3]``    In            3395.0     948.0
+east    8      ``tx_data[4]``    In            3395.0     1032.0
+east    9      ``tx_data[5]``    In            3395.0     1116.0
+east    10     ``tx_data[6]``    In            3395.0     1200.0
+east    11     ``tx_data[7]``    In            3395.0     1284.0
+east    12     I/O VDD           IOVdd         3395.0     1368.0
+east    13     ``tx_data[8]``    In            3395.0     1452.0
+east    14     ``tx_data[9]``    In            3395.0     1536.0
+east    15     ``tx_data[10]``   In            3395.0     1620.0
+east    16     ``tx_data[11]``   In            3395.0     1704.0
+east    17     ``tx_data[12]``   In            3395.0     1788.0
+east    18     ``tx_data[13]``   In            3395.0     1872.0
+east    19     ``tx_data[14]``   In            3395.0     1956.0
+east    20     ``tx_data[15]``   In            3395.0     2040.0
+east    21     I/O VSS           IOVss         3395.0     2124.0
+east    26     I/O VDD           IOVdd         3395.0     2544.0
+east    29     I/O VSS           IOVss         3395.0     2796.0
+south   0      ``rx_enb_n``      In            360.0      105.0
+south   1      ``rx_adr[0]``     In            444.0      105.0
+south   2      ``rx_adr[1]``     In            528.0      105.0
+south   3      ``rx_adr[2]``     In            612.0      105.0
+south   4      I/O VDD           IOVdd         696.0      105.0
+south   5      ``rx_data[0]``    Out30mA       780.0      105.0
+south   6      ``rx_data[1]``    Out30mA       864.0      105.0
+south   7      ``rx_data[2]``    Out30mA       948.0      105.0
+south   8      ``rx_data[3]``    Out30mA       1032.0     105.0
+south   9      ``rx_data[4]``    Out30mA       1116.0     105.0
+south   10     ``rx_data[5]``    Out30mA       1200.0     105.0
+south   11     ``rx_data[6]``    Out30mA       1284.0     105.0
+south   12     ``rx_data[7]``    Out30mA       1368.0     105.0
+south   13     ``rx_data[8]``    Out30mA       1452.0     105.0
+south   14     ``rx_data[9]``    Out30mA       1536.0     105.0
+south   15     ``rx_data[10]``   Out30mA       1620.0     105.0
+south   16     ``rx_data[11]``   Out30mA       1704.0     105.0
+south   17     ``rx_data[12]``   Out30mA       1788.0     105.0
+south   18     ``rx_data[13]``   Out30mA       1872.0     105.0
+south   19     ``rx_data[14]``   Out30mA       1956.0     105.0
+south   20     ``rx_data[15]``   Out30mA       2040.0     105.0
+south   21     I/O VSS           IOVss         2124.0     105.0
+south   22     ``rx_mod``        Out30mA       2208.0     105.0
+south   23     ``rx_sop``        Out30mA       2292.0     105.0
+south   24     ``rx_eop``        Out30mA       2376.0     105.0
+south   25     ``rx_err``        Out30mA       2460.0     105.0
+south   26     core VDD          Vdd           2544.0     105.0
+south   27     ``rx_val``        Out30mA       2628.0     105.0
+south   28     core VSS          Vss           2712.0     105.0
+south   29     ``rx_prpa``       Out30mA       2796.0     105.0
+south   30     ``tx_adr[0]``     In            2880.0     105.0
+south   31     ``tx_adr[1]``     In            2964.0     105.0
+south   32     ``tx_adr[2]``     In            3048.0     105.0
+south   33     ``tx_ptpa``       Out30mA       3132.0     105.0
+======  =====  ================  ============  =========  =========
+
+3 Power-up and reset
+====================
+
+Both supplies must be within their ranges before ``rst_n`` is released. The
+specification states no order between them. At power-up ``test_mode`` is held
+low, ``spi_cs_n`` high and ``spi_clk`` idle, and ``rst_n`` is held low while
+``core_clk`` and ``line_clk`` run. ``rst_n`` is asynchronous: it is asserted
+at once and released through a synchronizer in each domain, so it needs no
+timing against either clock. After its release the chip is unprovisioned
+(every member sends signal label 000 and no group carries traffic), and the
+first SPI frame is executed normally.
+
+The minimum length of each reset is listed below (specification, section 4.1).
+
+=================  ==========================================  ======================================
+Reset              Minimum length                              Clears
+=================  ==========================================  ======================================
+``rst_n``          3 ``line_clk`` periods (155 ns), with       every flop with a reset, in all
+                   ``core_clk`` and ``line_clk`` running       domains, and every crossing FIFO
+CORE soft reset    64 ``core_clk`` cycles (542 ns), generated  every CORE flop with a reset, except
+                   by the chip                                 the soft reset generator and the SPI
+                                                               handshake partner
+LINE soft reset    64 ``core_clk`` cycles (542 ns, 10.5        every LINE flop with a reset
+                   ``line_clk`` periods), generated
+SPI frame reset    ``spi_cs_n`` high for one ``spi_clk``       SPI shift register, bit counter and
+                   period (100 ns)                             read buffer
+=================  ==========================================  ======================================
+
+``spi_cs_n`` must be high and ``spi_clk`` idle when ``rst_n`` rises. The CORE
+and LINE soft resets are started by bits 0 and 1 of ``SOFT_RESET`` (0x0002).
+A CORE reset returns every register to its reset value, so the chip must be
+provisioned again, and an SPI access that overlaps it is lost. A LINE reset
+keeps the configuration. During either one ``tx_ptpa`` and ``rx_prpa`` stay
+low, and ``tx_ptpa`` rises again no earlier than two ``line_clk`` edges after
+both domains are out of reset. A group can deliver nothing for up to about
+17 ms after a reset of the drop FIFO, and an LCAS group for about 50 ms
+(specification, section 4.2). SRAM contents are undefined after any reset.
+
+A typical bring-up after ``rst_n`` is released takes the steps below.
+
+1. Read ``CHIP_ID`` (0x0000), which returns 0x5643.
+2. Run memory BIST (section 7) before any member is provisioned.
+3. Provision the groups and members (interface description, section 4.7).
+4. Wait for the members to align. The first K4 packet of a member arrives
+   16 to 31.5 ms after its first K4 byte (specification, section 8.4).
+5. Let the switch start polling ``tx_ptpa`` and ``rx_prpa``.
+
+4 Board timing
 ==============
 
-All times are at the pads, against the rising edge of the clock named. The
-board budgets are listed below.
+All times are at the pads, against the rising edge of the clock named, with
+every output loaded by 10 pF and every input driven with a 1 ns edge. The
+budgets of each interface are listed below (specification, section 16.2),
+with the margin that build ho1 left on them at its worst corner. An input
+margin is how much later than its budget an input may become valid (setup)
+or how much earlier than 2 ns after the edge it may change (hold). An output
+margin is how much earlier than its budget it becomes valid (setup) and how
+long after the edge it holds beyond 0 ns (hold).
 
-.. list-table::
-   :header-rows: 1
-   :widths: 28 16 28 28
+=========================================  ========  =============  ===========  ==================
+Ports                                      Clock     Inputs valid   Outputs      Margin in ho1,
+                                                     after the      valid after  setup, hold (ns)
+                                                     edge           the edge
+=========================================  ========  =============  ===========  ==================
+``drop_*``, ``add_spe``, ``add_c1j1``      line_clk  22 ns                       25.19, 2.07
+``add_data[7:0]``, ``add_v5``              line_clk                 28 ns        18.95, 2.34
+``tx_*`` inputs, ``rx_enb_n``,             line_clk  26 ns                       17.98, 1.87
+``rx_adr[2:0]``
+``tx_ptpa``, ``rx_*`` outputs              line_clk                 24 ns        13.84, 2.29
+``spi_cs_n``, ``spi_mosi``                 spi_clk   45 ns                       47.88, 2.16
+``spi_miso``                               spi_clk                  50 ns        39.09, 2.51
+=========================================  ========  =============  ===========  ==================
 
-   * - Ports
-     - Clock
-     - Inputs valid
-     - Outputs valid
-   * - ``drop_*``, ``add_spe``, ``add_c1j1``, ``add_data``, ``add_v5``
-     - ``line_clk``
-     - from 22 ns after the edge until 2 ns after the next edge
-     - 28 ns after the edge, into 10 pF
-   * - ``tx_*``, ``rx_*``
-     - ``line_clk``
-     - from 26 ns after the edge until 2 ns after the next edge
-     - 24 ns after the edge, into 10 pF
-   * - ``spi_*``
-     - ``spi_clk``
-     - from 45 ns after the edge until 2 ns after the next edge
-     - 50 ns after the edge, into 10 pF
+Every input must stay valid until 2 ns after the edge. ``rst_n`` is
+asynchronous and ``test_mode`` must be static within a mode. The add bus
+follows ``add_c1j1`` by a fixed count of cycles, and the POS-PHY handshakes
+are described in the interface description (section 2).
 
-``rst_n`` is asynchronous. ``test_mode`` must be static in each mode.
+5 Power
+=======
 
-3 Reset sequence
+The power of each mode is listed below as far as it has been analysed, at
+the typical corner of the sign-off (1.2 V, 25 C). The pads draw their own
+current from the I/O supply buses, and their power is given apart.
+
+=======  ============================================  =====================  ======
+Mode     Activity                                      Core power             Run
+=======  ============================================  =====================  ======
+func     the testbench's workload, all 63 members at   not yet measured       ho1
+         saturating load
+shift    random fill, each scan flop toggling with     36.55 mW, pads         ho1
+         probability one half on its group's edge,     35.86 mW
+         25 MHz in each group
+capture  not analysed                                  none                   none
+=======  ============================================  =====================  ======
+
+6 Static IR drop
 ================
 
-At power-up, ``rst_n`` is held low while ``core_clk`` and ``line_clk`` run,
-for at least three ``line_clk`` periods (155 ns). ``spi_cs_n`` is held high
-and ``spi_clk`` idle while ``rst_n`` rises. The first SPI frame after that is
-executed normally, and the chip is unprovisioned: every member sends signal
-label 000, and no group carries traffic.
+Static IR drop must stay within 2% of the supply on each rail at 1.25 times
+the scan-shift power and at 1.25 times the workload power, fed from the ten
+core supply pads alone. The worst drop of each rail in ho1 is listed below,
+with the place of the worst pin. ``make mode-reports`` also draws a drop map
+of each rail (``ir/shift_VDD.png`` and the like).
 
-The CORE and LINE domains can each be reset alone through ``SOFT_RESET``, for
-64 ``core_clk`` cycles. A CORE reset returns every register to its reset
-value, so the chip must be provisioned again afterwards, and an SPI access
-that overlaps it is lost. A LINE reset keeps the configuration. In both cases
-the POS-PHY ports stay blocked until the crossing FIFOs are out of reset, and
-``tx_ptpa`` stays low until two ``line_clk`` edges after both domains are out
-of reset. A transmit frame cut by the reset is discarded, so the switch starts
-the group again with a new frame. A receive frame that the switch had begun is
-closed at the group's next selection by one word with ``rx_eop`` and
-``rx_err``, and traffic resumes at frame boundaries. After a LINE reset the
-members of a group are read again only from the first K4 packet start after
-they write again (specification, section 10.4), so a group can deliver nothing
-for up to about 17 ms (0.93 ms without writes and one 16 ms packet).
+============================  =====  ==================  ========================
+Case                          Rail   Worst drop          Worst pin at (um)
+============================  =====  ==================  ========================
+1.25 x shift (36.55 mW)       VDD    11.99 mV (1.00%)    397.0, 1821.6
+1.25 x shift (36.55 mW)       VSS    11.70 mV (0.97%)    1218.8, 1976.6
+1.25 x workload               VDD    not yet measured
+1.25 x workload               VSS    not yet measured
+============================  =====  ==================  ========================
 
-4 Bring-up
-==========
+The worst pins stand alone. At 1.25 times the shift power 95% of the VDD pins
+see at most 6.30 mV and 95% of the VSS pins at most 4.36 mV (ho1). The worst
+VDD pin lies on the west edge of the core, halfway between the two west VDD
+pads.
 
-A typical bring-up takes the steps below. The registers are described in the
-interface description (section 4).
-
-1. Release ``rst_n`` with the clocks running and read ``CHIP_ID`` (0x5643).
-2. Run memory BIST (section 6) before any member is provisioned.
-3. Provision the groups in ``GROUP_CONFIG`` (enable, LCAS mode, GID) and the
-   members in ``MEMBER_CONFIG`` (group, SQ for fixed groups, source and sink
-   enable).
-4. Wait for every member to align. The first K4 packet of a member arrives
-   within 31.5 ms of its first K4 byte, and its receive alarms clear.
-5. Let the switch start polling ``tx_ptpa`` and ``rx_prpa``.
-6. For LCAS groups, write add commands to ``MEMBER_COMMAND``, one at a time
-   per group. A member joins once the far end has reported its MST as OK,
-   which takes up to 8 packets (128 ms) after the far end has aligned.
-
-A fixed group carries traffic as soon as all its members have aligned. The
-first client frame of a group after its sink reaches SYNC may be delivered
-with ``rx_err``. The switch must keep each transmit burst to 32 words, and
-select a group only on a ``tx_ptpa`` sample taken after its previous
-selection of that group. On the receive side it selects a group only after
-seeing ``rx_prpa`` high, takes words only while ``rx_val`` is high, and keeps
-``rx_enb_n`` low until the transfer ends after 16 words or at ``rx_eop``. The
-first word comes up to about 10 ``line_clk`` cycles after the selection.
-Frames under 64 or over 1,600 bytes are dropped and counted.
-
-The context SRAM (0x1000 to 0x10FF) is for diagnosis. A member's context word
-is written only while the member's sink is disabled.
-
-5 Scan
-======
-
-Scan runs with ``test_mode`` high. The reset synchronizers are bypassed, so
-``rst_n`` acts directly on every flop, and the SRAM enables are forced off.
-Each bypass is a kit mux cell (``u_bypass`` in every reset synchronizer)
-rather than logic, because synthesis would merge a mux written as logic into
-the reset tree. ``rst_n`` would then stay on the paths to the flops in
-functional mode, where case analysis on ``test_mode`` could no longer block
-it for timing and crossing analysis. The tester must hold ``rst_n`` high from
-the first shift to the last unload, and the test mode constraints take it as
-a constant.
-The scan pins share functional pads as listed below.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 30 30 40
-
-   * - Signal
-     - Pad
-     - Use
-   * - scan clock
-     - ``core_clk``
-     - 100 MHz in shift, 25 MHz in capture
-   * - ``scan_en``
-     - ``spi_mosi``
-     - high in shift
-   * - ``scan_in[7:0]``
-     - ``tx_data[7:0]``
-     - chain *i* on bit *i*
-   * - ``scan_out[7:0]``
-     - ``rx_data[7:0]``
-     - chain *i* on bit *i*
-
-The eight chains form four shift groups, chains 2g and 2g+1 in group *g*. In
-shift the tester runs the ``core_clk`` pad at 100 MHz, and one group shifts on
-each pad edge in the order 0, 1, 2, 3, starting with group 0 on the first edge
-after ``scan_en`` rises. Each chain therefore shifts at 25 MHz, and a chain of
-length *L* is loaded in 4 *L* pad cycles. Each scan input is applied, and each
-scan output strobed, against its own group's edge, which is 10 g ns after the
-pad edge that starts a shift cycle. In capture ``scan_en`` is low, the pad
-runs at 25 MHz and all groups are clocked together.
-
-The SRAMs are disabled in both test modes, so the flops that register SRAM
-read data capture an unknown value. The pattern generator must mask them at
-unload. The scan shift simulation of the placed netlist counted 1,716 of them.
-
-6 Memory BIST
+7 Memory BIST
 =============
 
-Memory BIST tests all 14 macros with a March C- run in func mode, on a solid
-and then a column-striped background, in 10,240 ``core_clk`` cycles (about
-87 us). Writing 1 to ``BIST_CONTROL`` starts it, and ``BIST_STATUS`` shows
-running, done and fail. ``BIST_FAIL_MAP`` gives one bit per macro: 0 to 7 the
-deskew banks, 8 to 11 the source buffers, 12 the context SRAM and 13 the sink
-FIFO. BIST takes every macro, so traffic during BIST is lost, and a reset
-during BIST stops it. The next start runs from the first step. SRAM contents
-are undefined after BIST, so the chip is provisioned after it.
+Memory BIST tests all 14 macros at once with a March C- run, first on a solid
+and then on a column-striped background, in 10,240 ``core_clk`` cycles (about
+87 us, specification, section 13). It runs in func mode and takes every
+macro, so it is run before the chip is provisioned or after a CORE reset,
+and traffic during BIST is lost. The host writes 1 to ``BIST_CONTROL``, polls
+``BIST_STATUS`` until done is set, and then reads fail and ``BIST_FAIL_MAP``.
+A start while BIST runs is ignored. A reset during BIST stops it, and the
+next start runs from the first step. SRAM contents are undefined after BIST.
+
+The result registers are listed below (interface description, section 4.3).
+
+=======  =================  =====  ======  ==============================================
+Address  Name               Bits   Access  Function
+=======  =================  =====  ======  ==============================================
+0x0040   ``BIST_CONTROL``   0      WO      1 starts a run
+0x0041   ``BIST_STATUS``    0      RO      running
+0x0041   ``BIST_STATUS``    1      RO      done, set at the end of a run, cleared by a
+                                           start
+0x0041   ``BIST_STATUS``    2      RO      fail, at least one macro failed in the last run
+0x0042   ``BIST_FAIL_MAP``  13:0   RO      one bit per macro: 0 to 7 deskew banks 0 to 7,
+                                           8 to 11 source buffers 0 to 3, 12 context SRAM,
+                                           13 sink FIFO
+=======  =================  =====  ======  ==============================================
+
+8 Scan
+======
+
+8.1 Set-up
+----------
+
+Scan runs with ``test_mode`` high, which takes every flop onto the
+``core_clk`` pad, bypasses the reset synchronizers and forces the SRAM
+enables off. ``rst_n`` must be held high from the first shift to the last
+unload, because through the bypass a low ``rst_n`` holds every flop in reset.
+Scan enable is taken from the ``spi_mosi`` pad, high in shift and low in
+capture. The scan pins share functional pads as listed below.
+
+=================  ===================  ================================
+Scan signal        Pad                  Use
+=================  ===================  ================================
+scan clock         ``core_clk``         100 MHz in shift, 25 MHz in capture
+scan enable        ``spi_mosi``         high in shift
+``scan_in[7:0]``   ``tx_data[7:0]``     chain *i* on bit *i*
+``scan_out[7:0]``  ``rx_data[7:0]``     chain *i* on bit *i*
+=================  ===================  ================================
+
+8.2 Shift
+---------
+
+The eight chains form four shift groups, chains 2g and 2g+1 in group *g*. In
+shift the tester runs the ``core_clk`` pad at 100 MHz, and a phase counter
+lets one group shift on each pad edge, in the order 0, 1, 2, 3. The counter is
+held at zero while scan enable is low, so the first pad edge after scan
+enable rises clocks group 0. Each group therefore shifts at 25 MHz, on its own
+edge 10 *g* ns after the pad edge that starts a shift cycle, and no edge
+clocks more than a quarter of the scan flops. A chain of length *L* is loaded
+in *L* shift cycles, or 4 *L* pad cycles.
+
+Each scan input and output is timed against its own group's edge, with the
+budgets of the test modes (specification, section 16.2). A scan input may
+change from 2 ns after its group's edge and must be valid 20 ns after it, so
+the tester applies the pair of group *g* in that window of its own group. A
+scan output is valid from 30 ns after its group's edge until that group's
+next edge, so ``rx_data[2g]`` and ``rx_data[2g+1]`` are strobed in the last
+10 ns before group *g* shifts again. Build ho1 left at least 15.99 ns of setup
+and 2.01 ns of hold margin on the scan inputs, and 18.57 ns and 2.52 ns on the
+scan outputs, over all corners.
+
+The scan shift simulation applies all eight inputs together, 5 ns before
+group 0's edge, which is 35 ns after group 0's previous edge. That is outside
+the budget of group 0, and it works only within the setup margin that the
+layout leaves, so a tester program should keep to the windows above.
+
+8.3 Capture
+-----------
+
+For capture, scan enable is lowered, every group gate opens and the pad runs
+at 25 MHz. Inputs are timed with 20 ns and 2 ns and outputs with 10 ns
+against the pad edge. The registers that take SRAM read data capture an
+unknown value, because the macros are disabled, and must be masked at
+unload. The scan shift simulation of the ho1 placed netlist counted 1,716 of
+them.
+
+8.4 Chains and pattern format
+-----------------------------
+
+The chains of ho1 are listed below. The scan shift simulation on its placed
+netlist loaded, captured once and unloaded every chain with no bit in error
+(the check ``check-scan``).
+
+=====  =====  ==============  ==============  ======
+Chain  Group  Scan-in         Scan-out        Length
+=====  =====  ==============  ==============  ======
+0      0      ``tx_data[0]``  ``rx_data[0]``  1,789
+1      0      ``tx_data[1]``  ``rx_data[1]``  1,788
+2      1      ``tx_data[2]``  ``rx_data[2]``  1,789
+3      1      ``tx_data[3]``  ``rx_data[3]``  1,788
+4      2      ``tx_data[4]``  ``rx_data[4]``  1,789
+5      2      ``tx_data[5]``  ``rx_data[5]``  1,788
+6      3      ``tx_data[6]``  ``rx_data[6]``  1,789
+7      3      ``tx_data[7]``  ``rx_data[7]``  1,788
+=====  =====  ==============  ==============  ======
+
+The 14,308 scan flops give 3,577 to each group, and a load takes 1,789 shift
+cycles (71.6 us). The scan description of the hand-off gives each chain's
+group, pads, length and flops in order from scan-in to scan-out, as a plain
+table (``vcat_chip_scan.txt``) and as a DEF ``SCANCHAINS`` section
+(``vcat_chip_scan.def``), with one partition per shift group. Scan data
+enters each flop at SCD and leaves at Q, and no scan path inverts. A pattern
+gives, for each chain, the bits to load in scan order: the first bit shifted
+in ends in the flop next to scan-out, and the first bit unloaded is the state
+of that flop. No pattern generator has been run on this design. The
+simulation loads and checks random data only.
+
+9 Notch
+=======
+
+The core is an L, and its northeast third is kept empty for the jitter
+attenuator of the next revision, which will sit beside the ``line_clk`` pad.
+In ho1 the core spans (388.80, 389.34) to (3111.36, 3110.94) um, and the notch
+runs from (2203.68, 2203.74) um to the core's northeast corner, 907.68 by
+907.20 um. The area from the notch corner to the pad ring (3180 um on each
+axis) holds no cell, row, signal wire or grid. Every metal layer carries an
+obstruction there in the layout database, and the GDS read-back of
+``make handoff`` found no drawn shape in it, only the density fill
+(378,582 tiles in ho1), which the next revision will redraw.
+
+The pads that face the notch are the north and east slots 22 to 33. Each
+side holds there one I/O VDD pad (slot 26) and one I/O VSS pad (slot 29), and
+fillers in the other slots. ``line_clk`` is in north slot 21, the pad nearest
+the notch, with its bond pad centre at x = 2124.0 um in ho1.
+
+10 Hand-off views
+=================
+
+``make handoff`` builds the views below into ``build/handoff`` from the ECO
+stage's database and the GDS stage's output, the same layout that
+``make signoff`` judges. The parasitics are the sign-off command's own
+extraction of that layout at each corner, taken by
+``signoff run --only parasitics``. Each view is read back once by a tool that
+uses it, and a view that cannot be read fails the target. ``MANIFEST`` lists
+every file with its SHA-256 checksum, the commit it was built from (and any
+file that differed from it) and the read-back results.
+
+===========================  ====================================  ====================================
+File                         Content                               Read back by
+===========================  ====================================  ====================================
+``gds/vcat_chip.gds``        sealed and filled layout              KLayout: one top cell of the
+                                                                   abstract's size, seal ring, fill on
+                                                                   every layer, nothing drawn in the
+                                                                   notch
+``lef/vcat_chip.lef``        abstract, pins on the bond pads       OpenROAD, with each timing model
+                             (TopMetal2)
+``liberty/vcat_chip_*.lib``  func mode timing model at             OpenROAD: pins equal to the LEF's,
+                             slow_1p08V_125C, typ_1p20V_25C and    a board top linked and timed
+                             fast_1p32V_m40C, each written alone,  through the model
+                             from constraints without a driving
+                             cell
+``netlist/vcat_chip.v``      final netlist                         OpenROAD: read_verilog and link
+                                                                   against the kit, every scan flop of
+                                                                   the description found
+``spef/vcat_chip_*.spef``    parasitics at each of the three       OpenROAD: read_spef with timing,
+                             corners                               every driver annotated but the 80
+                                                                   nets from the ports to the pad cells
+``sdc/vcat_*.sdc``           func, shift and capture constraints   OpenROAD, the func file with each
+                             as sign-off times them, resolved on   SPEF
+                             the netlist
+``scan/vcat_chip_scan.txt``  scan description, plain table         the scan simulation's chain reader
+``scan/vcat_chip_scan.def``  scan description, DEF                 OpenROAD's DEF reader, against the
+                                                                   table
+``pads.csv``                 pad map with pad and bond pad         joined with the planned slots
+                             centres
+===========================  ====================================  ====================================
+
+The nets from the signal ports to the pad cells join the bond pads by
+abutment and carry no wire, so the SPEF has no parasitics for them. The
+timing models hold the functional mode alone.
+
+11 Open items
+=============
+
+The items below are open.
+
+=================================  =================================================================
+Item                               State
+=================================  =================================================================
+final figures                      The figures marked ho1 come from a trial build, whose floorplan
+                                   ran at 49% utilization because the macro floorplan did not fit
+                                   the smaller core of four groups at 52%. The final run will
+                                   replace them.
+workload power and its IR drop     not yet measured for four groups
+capture power                      not analysed
+scan patterns                      no pattern generator has run; the scan simulation checks load,
+                                   one capture and unload with random data
+board timing                       margins come from the ho1 layout alone
+=================================  =================================================================
