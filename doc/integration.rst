@@ -432,9 +432,9 @@ File                         Content                               Read back by
 ``spef/vcat_chip_*.spef``    parasitics at each of the three       OpenROAD: read_spef with timing,
                              corners                               every driver annotated but the 80
                                                                    nets from the ports to the pad cells
-``sdc/vcat_*.sdc``           func, shift and capture constraints   OpenROAD, the func file with each
-                             as sign-off times them, resolved on   SPEF
-                             the netlist
+``sdc/vcat_*.sdc``           func, shift and capture constraints   OpenROAD: each mode alone on the
+                             as sign-off times them, resolved on   final netlist, with no message but
+                             the netlist                           the one below
 ``scan/vcat_chip_scan.txt``  scan description, plain table         the scan simulation's chain reader
 ``scan/vcat_chip_scan.def``  scan description, DEF                 OpenROAD's DEF reader, against the
                                                                    table
@@ -444,7 +444,11 @@ File                         Content                               Read back by
 
 The nets from the signal ports to the pad cells join the bond pads by
 abutment and carry no wire, so the SPEF has no parasitics for them. The
-timing models hold the functional mode alone.
+shift constraints set a false path from the scan inputs to every pin named
+D, which also takes the D inputs of gates such as ``sg13g2_or4_1``. The
+reader reports each of those as no endpoint (STA-1551) and leaves it out,
+and the read-back accepts that message alone. The timing models hold the
+functional mode alone.
 
 11 Open items
 =============

@@ -108,6 +108,11 @@ NOTCH_UM = $$(awk '$$2 ~ /^(die_side|pad_inner|notch_x|notch_y)$$/ {v[$$2] = $$3
              END {print v["notch_x"], v["notch_y"], v["die_side"] - v["pad_inner"] - 1, v["die_side"] - v["pad_inner"] - 1}' \
              $(FLOW_DIR)/floorplan/geometry.tcl)
 
+$(READ_BACK)/sdc_%.txt: $(HANDOFF_DIR)/sdc/vcat_%.sdc $(HANDOFF_DIR)/netlist/vcat_chip.v scripts/handoff_read.tcl
+	@mkdir -p $(@D)
+	VIEW=sdc MODE=$* $(TIMER) scripts/handoff_read.tcl > $(@D)/sdc_$*.log 2>&1 || { tail -3 $(@D)/sdc_$*.log; exit 1; }
+	grep '^handoff_read sdc' $(@D)/sdc_$*.log > $@
+
 $(READ_BACK)/gds.txt: $(HANDOFF_DIR)/gds/vcat_chip.gds $(HANDOFF_DIR)/lef/vcat_chip.lef scripts/handoff_gds.py
 	@mkdir -p $(@D)
 	$(RUN_LAYOUT) scripts/handoff_gds.py -rd gds=$< -rd lef=$(HANDOFF_DIR)/lef/vcat_chip.lef -rd notch="$(NOTCH_UM)" \
@@ -126,6 +131,7 @@ $(READ_BACK)/scan_def.txt: $(HANDOFF_DIR)/scan/vcat_chip_scan.def $(HANDOFF_DIR)
 	grep '^handoff_read scan' $(@D)/scan_def.log > $@
 
 HANDOFF_READ := $(foreach corner,$(HANDOFF_CORNERS),$(READ_BACK)/model_$(corner).txt $(READ_BACK)/parasitics_$(corner).txt) \
+                $(foreach mode,$(HANDOFF_MODES),$(READ_BACK)/sdc_$(mode).txt) \
                 $(READ_BACK)/netlist.txt $(READ_BACK)/gds.txt $(READ_BACK)/scan_table.txt $(READ_BACK)/scan_def.txt
 
 # ----------------------------------------------------------------------------

@@ -162,6 +162,34 @@ if {$view eq "model"} {
       [dict get $counts unannotated] \
       [dict get {max setup min hold} $delay] [expr {[$path slack] * 1e9}] [get_full_name [$path pin]]]
   }
+} elseif {$view eq "sdc"} {
+  # --------------------------------------------------------------------------
+  # Constraints of one mode on the final netlist
+  # --------------------------------------------------------------------------
+  # A name that matches nothing is only a warning of the reader, so any
+  # warning fails the read-back but one. The shift mode's false path to every
+  # pin named D also takes the D inputs of gates such as sg13g2_or4_1, which
+  # the reader reports as no endpoint (STA-1551) and leaves out.
+  set mode $::env(MODE)
+  read_lef $tech_lef
+  foreach lef $cell_lefs {
+    read_lef $lef
+  }
+  foreach lib $slow_libs {
+    read_liberty $lib
+  }
+  read_verilog $out_dir/netlist/vcat_chip.v
+  link_design vcat_chip
+  tee -variable messages [list read_sdc $out_dir/sdc/vcat_$mode.sdc]
+  set warnings [lsearch -all -inline -regexp [split $messages \n] {(?i)warning|error}]
+  set no_endpoint [lsearch -all -inline -regexp $warnings {STA-1551.* is not a valid endpoint|STA-1551. message limit}]
+  set warnings [lsearch -all -inline -not -regexp $warnings {STA-1551.* is not a valid endpoint|STA-1551. message limit}]
+  check {[llength $warnings] == 0} "[llength $warnings] messages reading the $mode constraints, first [lindex $warnings 0]"
+  set clocks [lsort [lmap clock [all_clocks] {get_name $clock}]]
+  check {[llength $clocks] > 0} "no clock in the $mode constraints"
+  set path [lindex [find_timing_paths -path_delay max -group_path_count 1] 0]
+  check {$path ne ""} "no timed path in the $mode constraints"
+  puts "handoff_read sdc $mode: clocks [join $clocks {, }], [llength $no_endpoint] STA-1551 messages of pins that are no endpoint"
 } elseif {$view eq "scan"} {
   # --------------------------------------------------------------------------
   # Scan DEF on the routed design, against the plain table
