@@ -234,8 +234,8 @@ current from the I/O supply buses, and their power is given apart.
 =======  ============================================  =====================  ======
 Mode     Activity                                      Core power             Run
 =======  ============================================  =====================  ======
-func     the testbench's workload, all 63 members at   not yet measured       ho1
-         saturating load
+func     the testbench's workload, all 63 members at   not measured at four   ho1
+         saturating load                               groups
 shift    random fill, each scan flop toggling with     36.55 mW, pads         ho1
          probability one half on its group's edge,     35.86 mW
          25 MHz in each group
@@ -256,8 +256,8 @@ Case                          Rail   Worst drop          Worst pin at (um)
 ============================  =====  ==================  ========================
 1.25 x shift (36.55 mW)       VDD    11.99 mV (1.00%)    397.0, 1821.6
 1.25 x shift (36.55 mW)       VSS    11.70 mV (0.97%)    1218.8, 1976.6
-1.25 x workload               VDD    not yet measured
-1.25 x workload               VSS    not yet measured
+1.25 x workload               VDD    not measured
+1.25 x workload               VSS    not measured
 ============================  =====  ==================  ========================
 
 The worst pins stand alone. At 1.25 times the shift power 95% of the VDD pins
@@ -462,9 +462,14 @@ final figures                      The figures marked ho1 come from a trial buil
                                    ran at 49% utilization because the macro floorplan did not fit
                                    the smaller core of four groups at 52%. The final run will
                                    replace them.
-workload power and its IR drop     not yet measured for four groups
+workload power and its IR drop     not measured for four groups: the workload of the eight-group
+                                   testbench fails on the four-group netlist of ho1
 capture power                      not analysed
 scan patterns                      no pattern generator has run; the scan simulation checks load,
                                    one capture and unload with random data
 board timing                       margins come from the ho1 layout alone
+Liberty revisions                  the timing models and the mode reports use the kit's standard
+                                   cell Liberty (revision 0.1.4), the sign-off command the
+                                   platform's copy (0.1.3); on ho1 the kit's files read the worst
+                                   setup 0.16 ns and the worst hold 0.036 ns lower
 =================================  =================================================================

@@ -36,6 +36,7 @@ so03     6ac3722     sign-off     -20.342    n/a        -0.312    n/a       10  
 f1       63bf2ad*    ECO          +0.813     0.000      +0.103    n/a       5       n/a         n/a
 so04     f1f71d6     sign-off     +0.813     0.000      +0.103    n/a       6       n/a         69,209
 f2       001f441*    GDS          n/a        n/a        n/a       n/a       0       n/a         n/a
+ho1      4750da6*    GDS          +0.323     0.000      +0.097    846       0       1,552,720   59,695
 =======  ==========  ===========  =========  =========  ========  ========  ======  ==========  =========
 
 A star marks a copy of the working tree on top of that commit. From pl02 on,
@@ -64,3 +65,9 @@ with the grid and fill fixes, and DRC is the sign-off command's drc check on
 its GDS, which found no marker. Runs mut1 (mutants, 75 minutes on six jobs)
 and bt1 (bench of 6dfb0b9, every run passes in 691 s) are in the records of
 so03 and so04.
+
+ho1 is a trial of four groups (``NUM_GROUPS`` = 4, at 49% utilization) that
+built the hand-off views and the mode reports. Its slack is the worst of the
+mode reports over every mode and corner, with the sign-off command's
+extraction and the kit's Liberty. Overflow is that of the flow's last global
+route, DRC the router's count, and cells the synthesized count.
