@@ -58,7 +58,8 @@ Hand-off
 ========
 
 ``signoff run --only parasitics`` took 206 s, and ``make handoff`` then took
-about 90 s. Every view was read back::
+141 s into an empty hand-off folder (commit cb98e09 with the two local
+changes). Every view was read back::
 
   handoff_read model slow_1p08V_125C: macro 3500.0 x 3500.0 um, 80 pins, 72 setup and 72 hold paths through the model
   handoff_read parasitics slow_1p08V_125C: 80 pad nets without wires, worst setup slack 0.324 ns at u_core.u_lcas.u_sink.sink_active[3]$_DFFE_PN0P_/D
