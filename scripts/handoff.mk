@@ -1,5 +1,5 @@
 # ============================================================================
-# handoff.mk : hand-off views of the signed-off layout
+# handoff.mk : hand-off views and mode reports of the final layout
 # ============================================================================
 HANDOFF_DIR     ?= $(dir $(abspath $(FLOW_DIR)))handoff
 PARASITICS_DIR  ?= build/signoff/parasitics
@@ -52,7 +52,7 @@ HANDOFF_SDC := $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/sdc/vcat_$(mode).s
 
 $(HANDOFF_DIR)/lef/vcat_chip.lef: $(FINAL_ODB) scripts/handoff_views.tcl $(SDC_ALL) $(SETTINGS)
 	@mkdir -p $(HANDOFF_LOGS)
-	$(PLACE_ROUTE) scripts/handoff_views.tcl > $(HANDOFF_LOGS)/views.log 2>&1
+	$(PLACE_ROUTE) scripts/handoff_views.tcl > $(HANDOFF_LOGS)/views.log 2>&1 || { tail -3 $(HANDOFF_LOGS)/views.log; exit 1; }
 	grep '^handoff_views:' $(HANDOFF_LOGS)/views.log
 
 $(HANDOFF_SDC) $(HANDOFF_LOGS)/pads_placed.csv: $(HANDOFF_DIR)/lef/vcat_chip.lef ;
