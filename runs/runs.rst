@@ -37,6 +37,7 @@ f1       63bf2ad*    ECO          +0.813     0.000      +0.103    n/a       5   
 so04     f1f71d6     sign-off     +0.813     0.000      +0.103    n/a       6       n/a         69,209
 f2       001f441*    GDS          n/a        n/a        n/a       n/a       0       n/a         n/a
 syn04    bc40feb     synthesis    -0.56 est  n/a        n/a       n/a       n/a     4,444,383   58,473
+ho1      4750da6*    GDS          +0.323     0.000      +0.097    846       0       1,552,720   59,695
 =======  ==========  ===========  =========  =========  ========  ========  ======  ==========  =========
 
 A star marks a copy of the working tree on top of that commit. From pl02 on,
@@ -72,3 +73,9 @@ the bench run of its tree, whose testbench still used eight groups.
 
 Run sim01 (bench of 4750da6, every run passes in 467 s) has a record of its
 own, with a profile of the simulation.
+
+ho1 is a trial of four groups (``NUM_GROUPS`` = 4, at 49% utilization) that
+built the hand-off views and the mode reports. Its slack is the worst of the
+mode reports over every mode and corner, with the sign-off command's
+extraction and the kit's Liberty. Overflow is that of the flow's last global
+route, DRC the router's count, and cells the synthesized count.
