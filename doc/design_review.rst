@@ -19,7 +19,10 @@ runs as in the run records. All four testbench runs pass on the RTL and
 testbench of 2d36490, in the trial run made before that commit landed (lcas
 70.8 ms of simulated time) and in the CI run of bcb06d9, which has the same
 RTL and testbench. The rows call these the trial of 2d36490 and the CI of
-bcb06d9. The workload gives a payload fill of 100.00%. Coverage of the four
+bcb06d9. The workload gives a payload fill of 100.00%. At four groups the
+bench check of 4cb0006 runs the design and bench checks of sign-off on that
+tree, and all four runs pass, with a payload fill of 100.00% and 426 s for
+the four runs together. Coverage of the four
 runs on the tree of 2d36490 (run cov) is 94.2% of lines (2,801 of 2,973) and
 91.9% of branches (1,046 of 1,138), against 90% for each. The mutant run on
 the passing testbench of bcb06d9 (run mut1) caught 20 of 30 mutants drawn over
@@ -170,10 +173,11 @@ The review findings are listed below.
        group stopped for good.
      - Largest frame 1,600 bytes. Longer frames are dropped as they arrive
        and counted.
-     - Bench run lcas: two oversize frames of 1,601 to 2,001 bytes on group 5,
-       followed by normal frames that the receive scoreboard requires in order
-     - lcas passes (trial of 2d36490, CI of bcb06d9). The oversize counter is
-       not read in any run
+     - Bench run lcas: two oversize frames of 1,601 to 2,001 bytes on group 1
+       (group 5 at eight groups), followed by normal frames that the receive
+       scoreboard requires in order
+     - lcas passes (trial of 2d36490, CI of bcb06d9, and at four groups the
+       bench check of 4cb0006). The oversize counter is not read in any run
    * - R8
      - major
      - Back-to-back 2,000-byte frames with a 64-byte burst. When frame A
@@ -185,17 +189,18 @@ The review findings are listed below.
        ``payload_fill_pct`` at least 99%
      - Passes: ``payload_fill_pct`` 100.00 with back-to-back 1,600-byte frames
        on group 0 (15 members), and no transmit frame aborted or lost to
-       overflow (trial of 2d36490, so03)
+       overflow (trial of 2d36490, so03). At four groups 100.00 with them on
+       group 0 (16 members) in the bench check of 4cb0006
    * - R9
      - minor
      - An ``rx_prpa`` threshold of 128 bytes on a 64-byte queue never rose
        during a long frame, and the group stalled into the deskew margin.
      - ``rx_prpa`` on a burst, an end of frame or a full queue, with the
        burst smaller than the queue less the words in flight.
-     - Bench run workload with frames of up to 1,600 bytes on seven groups, and
-       a switch that polls slowly
-     - workload passes (trial of 2d36490, so03), so ``rx_prpa`` rises within
-       long frames. The switch model polls round robin and takes a ready port
+     - Bench run workload with frames of up to 1,600 bytes on seven groups
+       (three at four groups), and a switch that polls slowly
+     - workload passes (trial of 2d36490, so03, and at four groups the bench
+       check of 4cb0006), so ``rx_prpa`` rises within long frames. The switch model polls round robin and takes a ready port
        at once, so slow polling is not in any run
    * - R10
      - minor
@@ -657,16 +662,38 @@ The review findings are listed below.
        its eight-group expectations (syn04)
    * - D20
      - major
-     - The lcas run passes from its own seed (7) but fails when the
-       simulator's seed is 2: no frame reaches a group within 6 ms and group
-       1 overflows without a frame ending in ``rx_err`` (RTL). In the gate
-       simulation of so04 it fails from seeds 1 and 2 on both netlists (a
-       cHEC error in sync on add group 5 at 70.2 ms, or group 3 stalled after
-       a member of group 0 failed).
-     - Not found yet. Whether the bench or the RTL is at fault is open.
-     - Gate simulation in so04 (four starts); lcas run on the RTL with seeds
-       1 and 2
-     - Open. Seed 1 passes on the RTL, seed 2 fails
+     - The lcas run passed from seed 7 but failed from other seeds of the
+       simulator, which also reseed the testbench. At eight groups seed 2 gave
+       no frame of group 0 within 6 ms and a stalled group 3 (RTL), and the
+       gate simulation of so04 failed from seeds 1 and 2 (a cHEC error in sync
+       on add group 5 at 70.2 ms, or group 3 stalled after a member of group
+       0 failed). At four groups seed 2 gave a cHEC error in sync on add group
+       1 at 70.16 ms, and seed 13 no frame of group 2 within 6 ms. Each of
+       these fails the same from a start of zeros, of ones and at random.
+     - Two causes, neither in the start state. First, the add checker of the
+       testbench stayed in SYNC for 5.7 us after the CORE soft reset, while
+       the chip drives ``add_data`` low from the reset on, and it took the
+       zero bytes for a core header. The add checks are now held from before
+       the reset write until the reset is over (4cb0006). Second, a window of
+       scrambled payload passed the cHEC by chance while group 2 hunted, so
+       its sink went to PRESYNC with a PLI of 46,854 and waited 28.7 ms for
+       the next header. This follows section 11.5 of the specification, and
+       the proposed change is to take a header in HUNT only when its PLI is at
+       most 1,608 bytes, in the RTL and the specification. That change has not
+       been made. The eight-group failures were not probed. The cHEC error of
+       so04 at 70.2 ms matches the first cause in time and message, and the
+       silent groups match the second.
+     - Bench run lcas from seed 2, the start that failed; lcas on the RTL
+       from seeds 1 to 14
+     - First cause fixed. On the RTL of d9237ff seeds 2, 8 to 12 and 14 pass
+       with the fix, and 1 and 3 to 7 passed before it. lcas from seed 2
+       passes in the bench check of 4cb0006 (simulated 70.8 ms). Second cause
+       open. Seed 13 fails, and passes on a copy of the RTL with the proposed
+       HUNT rule. The probes also found that the descrambler history of each
+       sink group has no reset, so from a random start the first client frame
+       after delineation on idle frames is lost, against section 11.5. No run
+       fails on it, because the testbench accepts a loss before the first good
+       frame. Gate simulation has not run at four groups
    * - D21
      - major
      - At eight groups synthesis gives 69,243 cells against the planned
