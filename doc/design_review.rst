@@ -8,10 +8,12 @@ they could show. The findings of the first review are rows R1 to R15, those of
 a second review rows S1 to S5, the counterexamples of the two Murphi models of
 LCAS rows M1 to M8, and faults found while writing the specification, the
 reference model and the RTL rows D1 to D9. Faults found later by runs, probes
-and reasoning are rows D10 to D20. Row D21 records the move to four groups, a
-change of the architecture that has had no independent review yet. Each row
-gives the failing case, its severity, the fix now in the specification or the
-reason for none, and the test or run that covers it.
+and reasoning are rows D10 to D20 and D22. Row D21 records the move to four
+groups. That change of the architecture had an independent review of its own,
+against the requirements and the changed specification and interface
+description, and its findings are rows V1 to V8. Each row gives the failing
+case, its severity, the fix now in the specification or the reason for none,
+and the test or run that covers it.
 
 The status column says whether the covering check exists, what it gave and in
 which run. Testbench runs are named spi, bist, workload and lcas, and other
@@ -586,9 +588,9 @@ The review findings are listed below.
      - None. The cause is in the deskew reader. A group with no live member
        moves its read position to the next packet start of its first
        candidate, which is the packet at which its restarting members resume,
-       so each member's restart ends at one of its next status checks, a few
-       rounds of 378 cycles (3.2 us each) after its first write. Its delay
-       fail lasts only that long, while MST is computed once per packet
+       so each member's restart ends at one of its next status checks, one
+       or two rounds of 378 cycles (3.2 us each) after its first write. Its
+       delay fail lasts only that long, while MST is computed once per packet
        (16 ms), so MST = FAIL is never sent. Only a member whose resume packet
        lies one packet past the new read position keeps delay fail until the
        read reaches it. Holding delay fail for a whole packet needs a rule for
@@ -597,8 +599,10 @@ The review findings are listed below.
        change of the specification rather than a small fix.
      - Found by a probe. The lcas run does not read delay fail after the LINE
        reset
-     - Open, not fixed. The cause was found by reading the RTL, and no run has
-       measured how long the delay fail lasts
+     - Open, not fixed. A probe on the lcas run (the RTL of 0018f5d set to
+       eight groups, with the testbench's own seed) saw the delay fail
+       of every member rise 0.98 ms after the LINE reset and fall 3.2 or
+       6.4 us later, and the next MST pass came 12.9 ms after that
    * - D15
      - major
      - The shift SDC found the group gates by a pattern that also matched
@@ -657,9 +661,11 @@ The review findings are listed below.
        member is in signal fail and out of every table.
      - Bench run spi (reset values of every status register), once its check
        includes bit 11
-     - Fixed in the RTL, not yet covered. The spi run of the testbench of
-       4750da6 leaves bit 11 out of its check, and at four groups it fails on
-       its eight-group expectations (syn04)
+     - Fixed in the RTL, not yet covered by the testbench. Its spi run leaves
+       bit 11 out of the check, and at four groups it fails on its eight-group
+       expectations (syn04). A probe, the spi run with bit 11 added to the
+       check, read 0x0C00 (bit 11 set) for the members of 4750da6 and found no
+       status error on bc40feb
    * - D20
      - major
      - The lcas run passed from seed 7 but failed from other seeds of the
@@ -717,8 +723,136 @@ The review findings are listed below.
      - syn04 gives 58,473 cells and 14,188 registers, 15.6% fewer cells, and
        the units that hold the state of the 63 members take 70% of them, so
        the plan is not reached. Lint gives the same 26 warnings as at eight
-       groups. On the testbench of 4750da6, still at eight groups, bist
+       groups, and the synthesized netlist is proved equal to the RTL. On the
+       testbench of 4750da6, still at eight groups, bist
        passes, and spi, workload and lcas fail only on groups 4 to 7 and on
-       the eight-group share (syn04). The testbench at four groups, mutants,
-       coverage, gate simulation, equivalence and layout have not run at four
-       groups, and the die of section 14.2 is still derived from syn02
+       the eight-group share (syn04). The same RTL set back to eight groups
+       passes all four runs. The testbench at four groups, mutants, coverage,
+       gate simulation, equivalence of a placed netlist and layout have not
+       run at four groups, and the die of section 14.2 is still derived from
+       syn02
+   * - D22
+     - major
+     - The CORE pushes the words of a receive transfer every 50.85 ns, and the
+       LINE side takes one every 51.44 ns, so a word reaches the LINE side at
+       most 0.59 ns per word ahead of that pace. The crossing's Gray-coded
+       pointer bits are bounded only to one ``core_clk`` period. A bit that
+       arrives more than that margin later than the bit of the word before it
+       delays its word by a cycle, and the switch takes the gap in ``rx_val``
+       as the end of the transfer. The chip ignores the switch's next
+       selection, and the rest of the first group's transfer reaches the
+       switch as the next group's words. Found by reasoning over the receive
+       port, the crossing FIFO and the func constraints while V1 was fixed.
+     - None yet. Either the skew of the receive crossing's pointer bits is
+       bounded well below 0.59 ns, or the LINE side starts a transfer only
+       once two words, or its last word, have crossed. The specification
+       states the condition and lists the item (sections 12.4 and 18).
+     - None. Zero-delay simulation never shows the gap. A report of the skew
+       between the bits of that pointer in the placed netlist could
+     - Open
+   * - V1
+     - critical
+     - The specification and the interface description ended a receive
+       transfer only after 16 words or with ``rx_eop``. With ``rx_prpa``
+       asserted at 8 words, a selection of a group of one member beside a
+       group of 62 would then stay open about 59 us for line data, while the
+       large group fills its 55 free words in 6.5 us and overflows.
+     - None in the design. The RTL also ends a transfer on the word that
+       leaves the group's queue empty when it is read (the queue marks that
+       word last when its count is one, and the receive port ends the
+       transfer on it). The third end, how the switch sees it, and the depth
+       rule for one member beside 62 are now stated (specification section
+       12.4, interface description section 2.3).
+     - Bench run workload at four groups with a group of one member beside
+       one of 62 (to follow)
+     - Open. The end was read from the RTL, which has had it since the
+       receive side began to fetch on selection (4db7fe4). The workload at eight groups, with
+       groups of 3 to 15 members, loses no frame (trial of 2d36490), but no
+       run counts the transfers that end this way or has a one-member group
+   * - V2
+     - minor
+     - The specification called 4 to 8 groups legal and derived shares at
+       eight groups. At eight groups a 32-word sink queue overflows beside a
+       56-member group, and at 5 to 7 groups the shares are not whole.
+     - The specification states that the sizes are derived for four groups
+       and that the design is built and verified at four only, and gives what
+       other counts would need: 128-word queues at eight groups (the depth
+       rule holds only up to 18 members with 32 words), power-of-two shares
+       that 5 to 7 groups cannot give, and more address bits above eight
+       (section 1). Addresses 4 to 7 in the interface description are those
+       without a group at four groups and stay.
+     - syn04, the testbench at four groups
+     - Fixed in the specification. syn04 synthesizes four groups. The
+       testbench at four groups has not run on this RTL yet
+   * - V3
+     - minor
+     - The die table of specification section 14.2 has no column for four
+       groups. A core side of 2,635 um gives a die of 3,400 um, a pad pitch of
+       (3,400 - 640) / 34 = 81.18 um and gaps of 1.18 um between pads, which
+       the kit's filler widths must fill.
+     - To follow: the die derived again from syn04, with a pitch whose gaps
+       the fillers fill.
+     - Floorplan check and DRC of the first layout at four groups
+     - Open
+   * - V4
+     - minor
+     - Specification section 14.1 said the move to four groups took 10,770
+       cells (15.6%), while its own table, syn02 at eight groups against
+       syn04 at four, differs by 65,618 - 58,359 = 7,259 standard cells
+       (11.1%).
+     - The text now names its figures. The 10,770 cells are the flat
+       synthesis of syn04 at both counts (69,243 for the last RTL at eight
+       groups, 58,473 at four), and the syn02 column is an earlier RTL, so its
+       difference is not the group count's. The 70% share is 41,304 of the
+       58,862 cells of the synthesis that keeps the module boundaries.
+     - syn04
+     - Fixed in the specification, with the figures of the syn04 record
+   * - V5
+     - major
+     - Specification section 17.2 still describes the workload with eight
+       fixed groups of 15, 11, 9, 8, 7, 6, 4 and 3 members, which the
+       four-group RTL refuses beyond group 3.
+     - To follow: the workload moves to four fixed groups over all 63
+       members, and section 17.2 with it.
+     - Bench run workload at four groups, with ``payload_fill_pct`` at least
+       99%
+     - Open. The eight-group workload gives 68.25% on the four-group RTL
+       (syn04)
+   * - V6
+     - major
+     - Specification section 17.2 still describes the lcas run with six fixed
+       groups and two LCAS groups.
+     - To follow: the lcas run moves to groups 0 to 3 with every assertion
+       kept, and section 17.2 with it.
+     - Bench run lcas at four groups
+     - Open. The eight-group lcas run fails on the four-group RTL, on groups 4
+       to 7 (syn04)
+   * - V7
+     - minor
+     - The requirements plan eight groups with 2 KB of source buffer a group.
+       The specification used four groups with 4 KB each and recorded neither
+       the departure nor its reason.
+     - Recorded in specification section 1. The requirements accept 4 to 16
+       groups and take the count nearest the planned size. Eight groups gave
+       69,243 cells and four 58,473 (syn04), so four are used, and the
+       unchanged macros give each group twice the planned source share and
+       sink queue.
+     - syn04
+     - Fixed in the specification
+   * - V8
+     - minor
+     - Specification section 14.1 gives ``vcat_posphy_rx`` parked words of
+       each group, while section 12.4 said the receive side keeps no words for
+       a group before its selection. The frame start held back after a LINE
+       reset is such a word, and neither ``rx_prpa`` nor the depth rule
+       counted it.
+     - Section 12.4 states that a group has at most one word outside its
+       queue before its selection, the frame start that ends the drop after a
+       LINE reset, held in the CORE half of the receive port and sent first at
+       the next selection. ``rx_prpa`` counts it when it ends its frame or the
+       queue behind it is ready, and the depth rule is unchanged, because the
+       word has left the queue and the transfer still takes at most 16 words.
+     - Bench run lcas, LINE soft reset in mid-traffic, after which every
+       fixed group must deliver frames again
+     - Fixed in the specification. The lcas run passes at eight groups (trial
+       of 2d36490), but no check shows that it held a frame start

@@ -26,7 +26,9 @@ standard cells at four groups. Registers are all plain flops (no latches),
 and 204 clock gates are instantiated in the RTL. The setup figure is the
 synthesis estimate of the layout. Its worst path at both counts runs from
 the ``rst_n`` pad to a reset pin of the POS-PHY transmit synchronizer, the
-reset crossing that syn02 describes.
+reset crossing that syn02 describes. The flow's equivalence step for the
+synthesized netlist, run without the layout that it normally waits for,
+proved the netlist equal to the RTL from reset in 15 s.
 
 Cells by unit
 =============
@@ -37,7 +39,7 @@ optimized across them, and that netlist was counted by module. It gives
 58,862 cells at four groups and 69,711 at eight, 0.7% above the flat counts,
 with the same registers. Each unit's count includes its wrappers, so the
 macros are counted in the units that own them. The units are listed below in
-order of size at four groups.
+order of size at four groups, with the small fixed units and the glue last.
 
 =================================  ========  ========  =======  =======  ===============================================
 Unit                               Cells 8   Cells 4   Flops 8  Flops 4  What holds the size
@@ -90,7 +92,7 @@ Testbench and lint at four groups
 
 ``signoff run signoff/vcat_chip.toml --only design,bench -j 4`` ran on the
 tree of bc40feb with the testbench of 4750da6, which still uses eight groups
-(folder ``/var/cache/vcat/rtl4/so_bench``, 453 s of runs). The design check
+(453 s of runs). The design check
 passed (14 of 14 items) and bench failed with 6 of 9 items. The runs are
 listed below.
 
@@ -104,16 +106,23 @@ spi         fail     9 errors, all from eight-group expectations: ``FREE_BYTES``
                      (0x0428) is refused, so it reads 0 against 0x0555
 workload    fail     the members of groups 4 to 7 are refused at configuration,
                      so they stay unequipped (signal label 000) and their groups
-                     carry nothing. Groups 0 to 3 deliver every frame with no
-                     error or loss, and ``payload_fill_pct`` is 68.25
+                     carry nothing. Groups 0 to 3 deliver frames with none
+                     errored or lost, and ``payload_fill_pct`` is 68.25
 lcas        fail     as the workload: fixed groups short of payload members 40 ms
                      after provisioning, and unequipped members of groups 4 to 7
 ==========  =======  ==============================================================
 
 The testbench at four groups has not run on this RTL yet, so no run here
 measures the payload fill, the LCAS sequences or the reset cases at four
-groups. Gate simulation, mutants, coverage, equivalence and layout have not
-run at four groups either.
+groups. Gate simulation, mutants, coverage and layout have not run at four
+groups either, and equivalence has run only for the synthesized netlist.
+
+With ``NUM_GROUPS`` set back to eight in a copy of the RTL of 0018f5d
+(the same four-group changes, outside the repository), the testbench of
+4750da6 passes all four runs: spi, bist, workload (``payload_fill_pct``
+100.00) and lcas. The derived sizes therefore still give the eight-group
+design. The same copy with a monitor of ``member_delay_fail`` gave the
+figures of review row D14.
 
 Verilator's lint with all warnings over the design's files, top
 ``vcat_chip``, with the kit's macro and pad models, gives 26 warnings at four
