@@ -812,21 +812,26 @@ The review findings are listed below.
      - Specification section 17.2 still describes the workload with eight
        fixed groups of 15, 11, 9, 8, 7, 6, 4 and 3 members, which the
        four-group RTL refuses beyond group 3.
-     - To follow: the workload moves to four fixed groups over all 63
-       members, and section 17.2 with it.
+     - The workload runs four fixed groups of 16, 16, 15 and 16 members over
+       all 63, each spread over the eight banks (6d0c43a). Section 17.2 is
+       still to follow.
      - Bench run workload at four groups, with ``payload_fill_pct`` at least
        99%
-     - Open. The eight-group workload gives 68.25% on the four-group RTL
-       (syn04)
+     - Passes with ``payload_fill_pct`` 100.00 in the bench check of 4cb0006.
+       The eight-group workload gave 68.25% on the four-group RTL (syn04).
+       Section 17.2 still describes eight groups
    * - V6
      - major
      - Specification section 17.2 still describes the lcas run with six fixed
        groups and two LCAS groups.
-     - To follow: the lcas run moves to groups 0 to 3 with every assertion
-       kept, and section 17.2 with it.
+     - The lcas run keeps two fixed groups of 21 and 20 members beside LCAS
+       groups 2 and 3, and the errors that were spread over groups 0 to 5 run
+       on groups 0 and 1 in turn, with every assertion kept (6d0c43a).
+       Section 17.2 is still to follow.
      - Bench run lcas at four groups
-     - Open. The eight-group lcas run fails on the four-group RTL, on groups 4
-       to 7 (syn04)
+     - lcas passes from seed 2 in the bench check of 4cb0006, and from 13 of
+       14 seeds on the RTL. Seed 13 fails (D20). Section 17.2 still describes
+       eight groups
    * - V7
      - minor
      - The requirements plan eight groups with 2 KB of source buffer a group.
