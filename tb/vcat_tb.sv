@@ -1020,7 +1020,7 @@ module vcat_tb;
     // shows its K4 multiframe again within 21.5 ms. Group 0 still has its
     // failed member. An LCAS group is read again only from the boundary that
     // applies packets taken after the reset, up to about 50 ms after it,
-    // which this run does not wait for: groups 6 and 7 are held only to the
+    // which this run does not wait for: groups 2 and 3 are held only to the
     // frame checks of the switch, so that nothing reaches it short or out of
     // order, and to leaving the read at their restart.
     do begin
