@@ -691,8 +691,8 @@ The review findings are listed below.
        silent groups match the second.
      - Bench run lcas from seed 2, the start that failed; lcas on the RTL
        from seeds 1 to 14
-     - First cause fixed. On the RTL of d9237ff seeds 2, 8 to 12 and 14 pass
-       with the fix, and 1 and 3 to 7 passed before it. lcas from seed 2
+     - First cause fixed. On the RTL of d9237ff seeds 1 to 12 and 14 pass
+       with the testbench of edbeeee. lcas from seed 2
        passes in the bench check of 4cb0006 (simulated 70.8 ms). Second cause
        open. Seed 13 fails, and passes on a copy of the RTL with the proposed
        HUNT rule. The probes also found that the descrambler history of each
