@@ -63,11 +63,17 @@ proc column_rows {y0} {
 }
 set deskew_w [expr {2 * $bank_w + $centre_gap}]
 
-# Sink FIFO against the south edge, pins up toward the deskew block
+# Sink FIFO in the south band east of the deskew block, pins up. Under the
+# deskew block it would raise the block by its height and pin channel, which
+# leaves the corridor below the source buffers too narrow in a core sized
+# for four groups.
 set deskew_x0 [snap_x [expr {$core_x0 + $pad_band}]]
-set fifo_x    [snap_x [expr {$deskew_x0 + $bank_w + ($centre_gap - $fifo_w) / 2.0}]]
+set deskew_y0 [snap_y [expr {$core_y0 + $south_band}]]
+set fifo_x    [snap_x [expr {$deskew_x0 + 2 * $bank_w + $centre_gap + $macro_halo + $site_width_um}]]
 set fifo_y    [snap_y [expr {$core_y0 + $macro_halo}]]
-set deskew_y0 [snap_y [expr {$fifo_y + $fifo_h + $pin_channel + $macro_halo}]]
+if {$fifo_x + $fifo_w + $macro_halo > $core_x1} {
+  error "sink FIFO finds no room east of the deskew block"
+}
 
 # Source buffers beside the notch, under the north band
 set source_x   [snap_x [expr {$notch_x - $source_notch_gap - $bank_w}]]
@@ -86,11 +92,15 @@ if {$deskew_x0 + $deskew_w > $core_x1 - $pad_band} {
 
 # Context SRAM in the north band, pins down toward the K4 logic. It stands
 # west of the source buffers, so that no macro lies under its pins, and
-# reaches into the west band only at the corner, where the west side has no
-# signal pads.
-set context_x [snap_x [expr {min($core_x0 + $pad_band, $source_x - $macro_halo - $context_w)}]]
+# reaches into the west band only at the corner. In a narrow north arm it
+# keeps its halo from the source buffers by height alone, since it lies
+# above their top.
+set context_x [snap_x [expr {max($core_x0 + $macro_halo + $site_width_um,
+                                 min($core_x0 + $pad_band, $source_x - $macro_halo - $context_w))}]]
 set context_y [expr {[snap_y [expr {$core_y1 - $macro_halo - $context_h}]] - $row_height_um}]
-if {$context_x < $core_x0 + $macro_halo} {
+set source_top [expr {[lindex [column_rows $source_y0] end] + $bank_h}]
+if {$context_x + $context_w > $source_x ||
+    ($context_x + $context_w + $macro_halo > $source_x && $context_y - $source_top < $macro_halo)} {
   error "context SRAM finds no room west of the source buffers"
 }
 

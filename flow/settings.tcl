@@ -118,6 +118,12 @@ set source_notch_gap  150.0
 set pad_band          250.0
 set pad_band_least    150.0
 
+# The deskew block stands lower than a full pad band above the south edge,
+# which the receive logic alone fills, to widen the corridor below the
+# source buffers. In a core sized for four groups the full band left a
+# corridor of 130 um, which held most of the overflow of global routing.
+set south_band        200.0
+
 # The source buffers stand high in the north band, where only supply pads
 # and line_clk face them, to widen the corridor over the deskew block. Into
 # that corridor the centre gap opens, and at 65 um it held most of the
