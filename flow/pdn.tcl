@@ -39,7 +39,7 @@ add_pdn_stripe -grid core_grid -layer TopMetal1 -width $tm1_strap_width -pitch $
   -offset $tm1_offset -extend_to_core_ring
 add_pdn_stripe -grid core_grid -layer TopMetal2 -width $tm2_strap_width -pitch $tm2_strap_pitch \
   -offset $tm2_offset -extend_to_core_ring
-add_pdn_connect -grid core_grid -layers {Metal1 TopMetal1}
+add_pdn_connect -grid core_grid -layers {Metal1 TopMetal1} -max_columns $stack_columns
 add_pdn_connect -grid core_grid -layers {TopMetal1 TopMetal2}
 
 # SRAM supply pins run upright on Metal4: Metal5 straps cross them and carry
@@ -193,167 +193,282 @@ foreach net_name {VDD VSS} {
 # ----------------------------------------------------------------------------
 # Feed from the core supply pads alone
 # ----------------------------------------------------------------------------
-# Each core supply pad gets one strap from its bus to the ring wire of its
-# net. In the pads the VSS bus lies between the VDD bus and the core on every
-# layer but TopMetal2, which carries VDD alone, so VDD straps run on
-# TopMetal2. VSS straps run on TopMetal1 on the north and south sides and on
-# TopMetal2 on the others. The vias are copies of those at the ring's own
-# corners.
-set half      [expr {round($ring_width * $dbu / 2)}]
-set die       [expr {round($die_side * $dbu)}]
-set bus_depth [dict create VDD {281.5 296.5} VSS {300.0 318.0}]
-set straps 0
+# Each core supply pad feeds the ring wire of its net through a TopMetal1 and
+# a TopMetal2 strap of the feed width, joined by via arrays wherever they
+# overlap each other or a wire of their net on the other layer. In the pads
+# the VSS bus lies between the VDD bus and the core on TopMetal1, and only
+# VDD has a bus on TopMetal2, so the VDD TopMetal1 strap starts clear of the
+# pad and the VSS TopMetal2 strap starts over its TopMetal1 bus. The inner
+# net crosses the outer ring on the layer that the ring does not use, where
+# the outer net's grid straps are cut back to make way.
+set die         [expr {round($die_side * $dbu)}]
+set feed_half   [expr {round($feed_width * $dbu / 2)}]
+set pad_edge    [expr {round($pad_inner * $dbu)}]
+set bus_start   [dict create VDD,TopMetal2 281.5 VDD,TopMetal1 [expr {$pad_inner + 1.64}] \
+                             VSS,TopMetal1 300.0 VSS,TopMetal2 300.0]
+set spacing     [dict create TopMetal1 1640 TopMetal2 2000]
+set top_via     [dict create]
+foreach swire [[$block findNet VDD] getSWires] {
+  foreach box [$swire getWires] {
+    if {[$box isVia] && [$box getBlockVia] ne "NULL" &&
+        [[[$box getBlockVia] getTopLayer] getName] eq "TopMetal2"} {
+      set top_via [$box getBlockVia]
+    }
+  }
+}
 
-proc shapes_on {block layer_name} {
+# Side of a pad, and rectangles in its frame: along the edge and in from it
+proc pad_side {box} {
+  set depth [expr {round($::pad_inner * $::dbu)}]
+  if {[$box yMax] <= $depth} {
+    return south
+  } elseif {[$box yMin] >= $::die - $depth} {
+    return north
+  } elseif {[$box xMax] <= $depth} {
+    return west
+  }
+  return east
+}
+
+proc side_rect {side along0 along1 depth0 depth1} {
+  switch $side {
+    south { return [list $along0 $depth0 $along1 $depth1] }
+    north { return [list $along0 [expr {$::die - $depth1}] $along1 [expr {$::die - $depth0}]] }
+    west  { return [list $depth0 $along0 $depth1 $along1] }
+    east  { return [list [expr {$::die - $depth1}] $along0 [expr {$::die - $depth0}] $along1] }
+  }
+}
+
+proc side_depth {side rect} {
+  lassign $rect x0 y0 x1 y1
+  switch $side {
+    south { return [list $y0 $y1] }
+    north { return [list [expr {$::die - $y1}] [expr {$::die - $y0}]] }
+    west  { return [list $x0 $x1] }
+    east  { return [list [expr {$::die - $x1}] [expr {$::die - $x0}]] }
+  }
+}
+
+proc grown {rect margin} {
+  lassign $rect x0 y0 x1 y1
+  return [list [expr {$x0 - $margin}] [expr {$y0 - $margin}] [expr {$x1 + $margin}] [expr {$y1 + $margin}]]
+}
+
+proc common {a b} {
+  lassign $a ax0 ay0 ax1 ay1
+  lassign $b bx0 by0 bx1 by1
+  return [list [expr {max($ax0, $bx0)}] [expr {max($ay0, $by0)}] [expr {min($ax1, $bx1)}] [expr {min($ay1, $by1)}]]
+}
+
+# Wires of a net as {box layer rect}
+proc net_wires {net_name} {
   set found {}
-  foreach net_name {VDD VSS} {
-    foreach swire [[$block findNet $net_name] getSWires] {
-      foreach box [$swire getWires] {
-        if {![$box isVia] && [[$box getTechLayer] getName] eq $layer_name} {
-          lappend found [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-        }
+  foreach swire [[$::block findNet $net_name] getSWires] {
+    foreach box [$swire getWires] {
+      if {![$box isVia]} {
+        lappend found [list $box [[$box getTechLayer] getName] [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]]
       }
     }
   }
   return $found
 }
 
-foreach {net_name pad_master} {VDD sg13g2_IOPadVdd VSS sg13g2_IOPadVss} {
-  set net [$block findNet $net_name]
-  set rings {}
-  set corner_via NULL
-  foreach swire [$net getSWires] {
+proc delete_vias {net_name rect {cut_top {}}} {
+  foreach swire [[$::block findNet $net_name] getSWires] {
     foreach box [$swire getWires] {
-      if {[$box getWireShapeType] ne "RING"} {
+      if {![$box isVia]} {
         continue
       }
-      if {[$box isVia]} {
-        if {$corner_via eq "NULL"} {
-          set corner_via [$box getBlockVia]
-        }
-      } else {
-        lappend rings [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      set via [$box getBlockVia]
+      if {$cut_top ne {} && ($via eq "NULL" || [[$via getTopLayer] getName] ne $cut_top)} {
+        continue
+      }
+      if {[overlaps $rect [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]]} {
+        odb::dbSBox_destroy $box
       }
     }
   }
-  if {$corner_via eq "NULL"} {
-    error "no ring via on $net_name"
-  }
-  set swire [odb::dbSWire_create $net ROUTED]
-  lassign [dict get $bus_depth $net_name] bus_near bus_far
-  set bus_near [expr {round($bus_near * $dbu)}]
+}
 
+# Via array between TopMetal1 and TopMetal2 filling a rectangle
+proc top_via_array {swire rect} {
+  lassign $rect x0 y0 x1 y1
+  set params [$::top_via getViaParams]
+  set cut [$params getXCutSize]
+  set space [$params getXCutSpacing]
+  set margin 600
+  set columns [expr {($x1 - $x0 - 2 * $margin + $space) / ($cut + $space)}]
+  set rows [expr {($y1 - $y0 - 2 * $margin + $space) / ($cut + $space)}]
+  if {$columns < 1 || $rows < 1} {
+    return
+  }
+  set name "feed_via_${rows}_${columns}"
+  set via [$::block findVia $name]
+  if {$via eq "NULL"} {
+    set via [odb::dbVia_create $::block $name]
+    $via setViaGenerateRule [$::top_via getViaGenerateRule]
+    foreach setter {setXBottomEnclosure setYBottomEnclosure setXTopEnclosure setYTopEnclosure} {
+      $params $setter 500
+    }
+    $params setNumCutRows $rows
+    $params setNumCutCols $columns
+    $via setViaParams $params
+  }
+  odb::dbSBox_create $swire $via [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}] STRIPE
+}
+
+set feeds 0
+foreach {net_name other_name pad_master} {VDD VSS sg13g2_IOPadVdd VSS VDD sg13g2_IOPadVss} {
   foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] ne $pad_master} {
       continue
     }
     set pad [$inst getBBox]
-    set centre_x [expr {([$pad xMin] + [$pad xMax]) / 2}]
-    set centre_y [expr {([$pad yMin] + [$pad yMax]) / 2}]
-    set ring_depth [expr {round($pad_inner * $dbu)}]
-    if {[$pad yMax] <= $ring_depth} {
-      set side south
-    } elseif {[$pad yMin] >= $die - $ring_depth} {
-      set side north
-    } elseif {[$pad xMax] <= $ring_depth} {
-      set side west
-    } else {
-      set side east
-    }
-
-    # Ring wire of this net on the pad's side, and the span that both share
-    set target {}
-    foreach ring $rings {
-      lassign $ring layer x0 y0 x1 y1
-      switch $side {
-        south { set hit [expr {$layer eq "TopMetal2" && $y1 < $die / 2 && $x0 < [$pad xMax] && $x1 > [$pad xMin]}] }
-        north { set hit [expr {$layer eq "TopMetal2" && $y0 > $die / 2 && $x0 < [$pad xMax] && $x1 > [$pad xMin]}] }
-        west  { set hit [expr {$layer eq "TopMetal1" && $x1 < $die / 2 && $y0 < [$pad yMax] && $y1 > [$pad yMin]}] }
-        east  { set hit [expr {$layer eq "TopMetal1" && $x0 > $die / 2 && $y0 < [$pad yMax] && $y1 > [$pad yMin]}] }
-      }
-      if {$hit} {
-        set target [lrange $ring 1 end]
-      }
-    }
-    if {$target eq {}} {
-      error "no $net_name ring wire faces pad [$inst getName]"
-    }
-    lassign $target rx0 ry0 rx1 ry1
-    # The VDD pin on TopMetal2 stops 7.5 um short of the pad's ends
-    set inset [expr {$net_name eq "VDD" ? round(7.5 * $dbu) : 0}]
+    set side [pad_side $pad]
+    set ring_layer [expr {$side in {south north} ? "TopMetal2" : "TopMetal1"}]
+    set cross_layer [expr {$ring_layer eq "TopMetal2" ? "TopMetal1" : "TopMetal2"}]
     if {$side in {south north}} {
-      set span_lo [expr {max([$pad xMin] + $inset, $rx0) + $half}]
-      set span_hi [expr {min([$pad xMax] - $inset, $rx1) - $half}]
-      set centre  $centre_x
-      set layer_name [expr {$net_name eq "VDD" ? "TopMetal2" : "TopMetal1"}]
+      set centre [expr {([$pad xMin] + [$pad xMax]) / 2}]
     } else {
-      set span_lo [expr {max([$pad yMin] + $inset, $ry0) + $half}]
-      set span_hi [expr {min([$pad yMax] - $inset, $ry1) - $half}]
-      set centre  $centre_y
-      set layer_name TopMetal2
+      set centre [expr {([$pad yMin] + [$pad yMax]) / 2}]
     }
+    set along0 [expr {$centre - $feed_half}]
+    set along1 [expr {$centre + $feed_half}]
 
-    # Strap, moved along the pad until it keeps the layer's spacing from
-    # every supply wire on its layer but its ring wire. A core strap of its
-    # own net counts too, because two via arrays on the ring less than a cut
-    # pitch apart merge their cuts (TV2.a).
-    set others {}
-    foreach other [shapes_on $block $layer_name] {
-      if {$other ne $target} {
-        lappend others $other
-      }
-    }
-    set clearance [[$tech findLayer $layer_name] getSpacing]
-    set strap {}
-    foreach shift {0 -15 15 -25 25 -35 35} {
-      set at [expr {min(max($centre + round($shift * $dbu), $span_lo), $span_hi)}]
-      switch $side {
-        south { set rect [list [expr {$at - $half}] $bus_near [expr {$at + $half}] $ry1] }
-        north { set rect [list [expr {$at - $half}] $ry0 [expr {$at + $half}] [expr {$die - $bus_near}]] }
-        west  { set rect [list $bus_near [expr {$at - $half}] $rx1 [expr {$at + $half}]] }
-        east  { set rect [list $rx0 [expr {$at - $half}] [expr {$die - $bus_near}] [expr {$at + $half}]] }
-      }
-      lassign $rect kx0 ky0 kx1 ky1
-      set keep_out [list [expr {$kx0 - $clearance}] [expr {$ky0 - $clearance}] \
-        [expr {$kx1 + $clearance}] [expr {$ky1 + $clearance}]]
-      set clear 1
-      foreach other $others {
-        if {[overlaps $keep_out $other]} {
-          set clear 0
+    # Ring wires of both nets facing the pad, by depth from the die edge
+    set span [side_rect $side $along0 $along1 $pad_edge [expr {$die / 2}]]
+    foreach name [list $net_name $other_name] {
+      set ring($name) {}
+      foreach wire [net_wires $name] {
+        lassign $wire box layer rect
+        if {[$box getWireShapeType] eq "RING" && $layer eq $ring_layer && [overlaps $rect $span]} {
+          set depth [side_depth $side $rect]
+          if {$ring($name) eq {} || [lindex $depth 0] < [lindex $ring($name) 0]} {
+            set ring($name) $depth
+          }
         }
       }
-      if {$clear} {
-        set strap $rect
-        break
+      if {$ring($name) eq {}} {
+        error "no $name ring wire faces pad [$inst getName]"
       }
     }
-    if {$strap eq {}} {
-      error "no clear strap from pad [$inst getName] to the ring"
-    }
-    odb::dbSBox_create $swire [$tech findLayer $layer_name] {*}$strap STRIPE
-    lassign $strap sx0 sy0 sx1 sy1
+    lassign $ring($net_name) own0 own1
+    lassign $ring($other_name) other0 other1
+    set outer [expr {$own0 < $other0}]
 
-    # Via on the ring wire, and on the pad bus where only TopMetal1 carries it
-    if {$side in {south north}} {
-      if {$layer_name eq "TopMetal1"} {
-        odb::dbSBox_create $swire $corner_via [expr {($sx0 + $sx1) / 2}] [expr {($ry0 + $ry1) / 2}] STRIPE
+    # Strap on each layer: the outer net stops at its ring wire, the inner
+    # net crosses the outer ring on the other layer and stops short on the
+    # ring's layer
+    set pieces {}
+    foreach layer {TopMetal1 TopMetal2} {
+      set start [expr {round([dict get $bus_start $net_name,$layer] * $dbu)}]
+      if {$outer || $layer eq $cross_layer} {
+        set end $own1
+      } else {
+        set end [expr {$other0 - round(5.0 * $dbu)}]
       }
-    } else {
-      odb::dbSBox_create $swire $corner_via [expr {($rx0 + $rx1) / 2}] [expr {($sy0 + $sy1) / 2}] STRIPE
-      if {$net_name eq "VSS"} {
-        set bus_mid [expr {round(($bus_near + $bus_far * $dbu) / 2)}]
-        if {$side eq "east"} {
-          set bus_mid [expr {$die - $bus_mid}]
+      lappend pieces $layer [side_rect $side $along0 $along1 $start $end]
+    }
+
+    # Straps of the other net that the pieces would meet are cut back
+    # toward the core, with their vias
+    foreach {layer rect} $pieces {
+      set keep_out [grown $rect [dict get $spacing $layer]]
+      foreach wire [net_wires $other_name] {
+        lassign $wire box wire_layer wire_rect
+        if {$wire_layer ne $layer || ![overlaps $wire_rect $keep_out]} {
+          continue
         }
-        odb::dbSBox_create $swire $corner_via $bus_mid [expr {($sy0 + $sy1) / 2}] STRIPE
+        if {[$box getWireShapeType] ne "STRIPE"} {
+          error "$net_name feed of pad [$inst getName] meets the $other_name [$box getWireShapeType] on $layer"
+        }
+        lassign [side_depth $side $keep_out] cut0 cut1
+        lassign [side_depth $side $wire_rect] wire0 wire1
+        if {$wire1 <= $cut1} {
+          error "$net_name feed of pad [$inst getName] would remove a whole $other_name strap on $layer"
+        }
+        if {$side in {south north}} {
+          set wire_along [list [lindex $wire_rect 0] [lindex $wire_rect 2]]
+        } else {
+          set wire_along [list [lindex $wire_rect 1] [lindex $wire_rect 3]]
+        }
+        set kept [side_rect $side {*}$wire_along $cut1 $wire1]
+        set removed [side_rect $side {*}$wire_along $wire0 $cut1]
+        set owner [$box getSWire]
+        odb::dbSBox_destroy $box
+        odb::dbSBox_create $owner [[ord::get_db_tech] findLayer $layer] {*}$kept STRIPE
+        delete_vias $other_name $removed
       }
     }
-    incr straps
+
+    # Straps of the own net beside a piece would leave a notch: the piece
+    # grows over them
+    set grown_pieces {}
+    foreach {layer rect} $pieces {
+      set near [grown $rect [dict get $spacing $layer]]
+      foreach wire [net_wires $net_name] {
+        lassign $wire box wire_layer wire_rect
+        if {$wire_layer ne $layer || [$box getWireShapeType] ne "STRIPE" || ![overlaps $wire_rect $near]} {
+          continue
+        }
+        lassign $rect x0 y0 x1 y1
+        lassign $wire_rect wx0 wy0 wx1 wy1
+        if {$side in {south north}} {
+          set rect [list [expr {min($x0, $wx0)}] $y0 [expr {max($x1, $wx1)}] $y1]
+        } else {
+          set rect [list $x0 [expr {min($y0, $wy0)}] $x1 [expr {max($y1, $wy1)}]]
+        }
+      }
+      lappend grown_pieces $layer $rect
+    }
+    set pieces $grown_pieces
+
+    set swire [odb::dbSWire_create [$block findNet $net_name] ROUTED]
+    foreach {layer rect} $pieces {
+      odb::dbSBox_create $swire [[ord::get_db_tech] findLayer $layer] {*}$rect STRIPE
+    }
+
+    # Via arrays where a piece overlaps a wire of the own net on the other
+    # layer, within the feed width and merged where they overlap each other
+    set feed_span [side_rect $side $along0 $along1 0 $die]
+    set arrays {}
+    foreach {layer rect} $pieces {
+      foreach wire [net_wires $net_name] {
+        lassign $wire box wire_layer wire_rect
+        if {$wire_layer eq $layer || $wire_layer ni {TopMetal1 TopMetal2} || ![overlaps $rect $wire_rect]} {
+          continue
+        }
+        lappend arrays [common [common $rect $wire_rect] $feed_span]
+      }
+    }
+    set merged 1
+    while {$merged} {
+      set merged 0
+      for {set a 0} {$a < [llength $arrays] && !$merged} {incr a} {
+        for {set b [expr {$a + 1}]} {$b < [llength $arrays] && !$merged} {incr b} {
+          set first [lindex $arrays $a]
+          set second [lindex $arrays $b]
+          if {[overlaps [grown $first 1] $second]} {
+            lassign $first ax0 ay0 ax1 ay1
+            lassign $second bx0 by0 bx1 by1
+            set union [list [expr {min($ax0, $bx0)}] [expr {min($ay0, $by0)}] [expr {max($ax1, $bx1)}] [expr {max($ay1, $by1)}]]
+            set arrays [lreplace $arrays $b $b]
+            set arrays [lreplace $arrays $a $a $union]
+            set merged 1
+          }
+        }
+      }
+    }
+    foreach rect $arrays {
+      delete_vias $net_name [grown $rect 2000] TopMetal2
+      top_via_array $swire $rect
+    }
+    incr feeds
   }
 }
-puts "pdn: $straps pad straps"
-if {$straps != 10} {
-  error "expected a strap from each of the ten core supply pads, made $straps"
+puts "pdn: $feeds pad feeds"
+if {$feeds != 10} {
+  error "expected a feed from each of the ten core supply pads, made $feeds"
 }
 check_power_grid -net VDD
 check_power_grid -net VSS

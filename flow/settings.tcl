@@ -68,29 +68,29 @@ set supply_masters    {VDD sg13g2_IOPadVdd VSS sg13g2_IOPadVss IOVDD sg13g2_IOPa
 set pads_south {
   rx_enb_n rx_adr[0] rx_adr[1] rx_adr[2] IOVDD
   rx_data[0] rx_data[1] rx_data[2] rx_data[3] rx_data[4] rx_data[5] rx_data[6] rx_data[7]
-  rx_data[8] rx_data[9] rx_data[10] rx_data[11] rx_data[12] rx_data[13] rx_data[14] rx_data[15]
-  IOVSS rx_mod rx_sop rx_eop rx_err VDD rx_val VSS rx_prpa
+  rx_data[8] rx_data[9] rx_data[10] VDD rx_data[11] VSS rx_data[12] rx_data[13] rx_data[14] rx_data[15]
+  IOVSS rx_mod rx_sop rx_eop rx_err rx_val rx_prpa
   tx_adr[0] tx_adr[1] tx_adr[2] tx_ptpa
 }
 set pads_west {
-  - VDD - VSS
-  drop_data[0] drop_data[1] drop_data[2] drop_data[3] drop_data[4] drop_data[5] drop_data[6] drop_data[7]
-  drop_spe drop_v5 drop_c1j1 IOVDD - IOVSS add_spe add_c1j1 add_v5
-  add_data[0] add_data[1] add_data[2] add_data[3] add_data[4] add_data[5] add_data[6] add_data[7]
-  VDD - VSS - -
+  - drop_data[0] drop_data[1] drop_data[2] drop_data[3] drop_data[4] drop_data[5] drop_data[6] drop_data[7]
+  drop_spe VDD - VSS drop_v5 drop_c1j1 IOVDD - IOVSS add_spe add_c1j1 add_v5
+  add_data[0] add_data[1] add_data[2] add_data[3] add_data[4] add_data[5] VDD - VSS add_data[6] add_data[7]
+  - -
 }
 set pads_north {
-  - - VDD - VSS spi_clk spi_cs_n spi_mosi spi_miso - rst_n test_mode core_clk
+  - - - - - spi_clk spi_cs_n spi_mosi spi_miso - rst_n test_mode core_clk
   - VDD - VSS - - - - line_clk
   - - - - IOVDD - - IOVSS - - - -
 }
+# The I/O supply pads of the east side stand at the start of its
+# notch-facing part, to leave the core-facing part to the transmit pads and
+# a core supply pair.
 set pads_east {
   tx_enb_n tx_sop tx_eop tx_mod
-  tx_data[0] tx_data[1] tx_data[2] tx_data[3] tx_data[4] tx_data[5] tx_data[6] tx_data[7]
-  IOVDD
-  tx_data[8] tx_data[9] tx_data[10] tx_data[11] tx_data[12] tx_data[13] tx_data[14] tx_data[15]
-  IOVSS
-  - - - - IOVDD - - IOVSS - - - -
+  tx_data[0] tx_data[1] tx_data[2] tx_data[3] tx_data[4] tx_data[5] VDD - VSS
+  tx_data[6] tx_data[7] tx_data[8] tx_data[9] tx_data[10] tx_data[11] tx_data[12] tx_data[13] tx_data[14] tx_data[15]
+  IOVDD - IOVSS - - IOVDD - - IOVSS - -
 }
 
 # ----------------------------------------------------------------------------
@@ -134,20 +134,27 @@ set corridor_least    120.0
 # ----------------------------------------------------------------------------
 # Power grid
 # ----------------------------------------------------------------------------
-# TopMetal1 and TopMetal2 carry no signals, so their straps are twice the
-# usual width, which took the placed estimate of static drop on VDD from
-# 1.43% to 1.30%.
+# TopMetal1 and TopMetal2 carry no signals, so their straps are sized for
+# the specification's static drop at the measured power. TopMetal2 straps
+# stay at 5 um, the widest that the kit's wide-metal spacing leaves alone,
+# and both pitches leave room for the two ring wires along the notch between
+# the straps. A feed strap stays under 50 um wide, so that it runs beside the
+# other net's ring wire for less than the wide-metal rule's run length.
 set ring_width        5.0
 set ring_spacing      2.0
 set ring_offset       4.5
 set rail_width        0.44
 set m5_strap_width    2.2
 set m5_strap_pitch    30.0
-set tm1_strap_width   4.4
-set tm1_strap_pitch   75.6
-set tm2_strap_width   4.4
-set tm2_strap_pitch   75.6
+set tm1_strap_width   9.0
+set tm1_strap_pitch   50.4
+set tm2_strap_width   5.0
+set tm2_strap_pitch   50.4
+set feed_width        48.0
 
+# Via stacks from the rails to TopMetal1 are held to five cuts across, so
+# that a wide strap takes no more signal tracks below it than before.
+set stack_columns     5
 # ----------------------------------------------------------------------------
 # Scan
 # ----------------------------------------------------------------------------
