@@ -103,5 +103,43 @@ foreach inst [$block getInsts] {
 place_bondpad -bond $pad_bond_master $pad_cells -offset [list 5.0 [expr {-$bond_pad_um}]]
 remove_io_rows
 
+# ----------------------------------------------------------------------------
+# Signal ports on the I/O cells' Metal5 pin shapes
+# ----------------------------------------------------------------------------
+# The bond pads leave every port on TopMetal2, above the signal layers, so
+# each signal port is drawn on the Metal5 shape of its I/O cell's pad pin,
+# which lies under the bond pad's own connection. The supply ports stay on
+# the bond pads, where the grid is fed.
+set moved 0
+foreach bterm [$block getBTerms] {
+  if {[[$bterm getNet] getSigType] in {POWER GROUND}} {
+    continue
+  }
+  set shape {}
+  foreach iterm [[$bterm getNet] getITerms] {
+    set master [[$iterm getInst] getMaster]
+    if {![string match PAD* [$master getType]] || [$master getName] eq $pad_bond_master} {
+      continue
+    }
+    foreach geometry [$iterm getGeometries] {
+      lassign $geometry layer rect
+      if {[$layer getName] eq "Metal5"} {
+        set shape [list $layer [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax]]
+      }
+    }
+  }
+  if {$shape eq {}} {
+    error "no Metal5 pin shape on the I/O cell of port [$bterm getName]"
+  }
+  foreach bpin [$bterm getBPins] {
+    odb::dbBPin_destroy $bpin
+  }
+  set bpin [odb::dbBPin_create $bterm]
+  odb::dbBox_create $bpin {*}$shape
+  $bpin setPlacementStatus FIRM
+  incr moved
+}
+puts "pads: $moved signal ports on Metal5"
+
 puts "pads: $placed placed"
 save_stage pads
