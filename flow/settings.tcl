@@ -200,9 +200,10 @@ set cts_buffers       {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set cts_root_buffer   sg13g2_buf_16
 set cts_max_skew      0.3
 
-# Hold repair aims 0.1 ns above zero, which hold into the kit's SRAMs has
-# needed once routed
-set hold_margin       0.1
+# Hold repair aims 0.13 ns above zero. Hold into the kit's SRAMs needed
+# 0.1 ns once routed, and sign-off read register-to-register hold up to
+# 0.015 ns below the flow's own figure.
+set hold_margin       0.13
 set hold_area_limit   10.0
 
 # ----------------------------------------------------------------------------
@@ -223,8 +224,9 @@ set eco_rounds        2
 
 # Sign-off times the slow corner with its largest RC, about 10% more wire
 # capacitance than the kit's one model, which cost wire-heavy paths up to
-# 0.53 ns of setup against the flow's own figure.
-set eco_setup_margin  0.5
+# 0.53 ns of setup against the flow's own figure. The margin of 1.2 ns keeps
+# the long LCAS paths of the four-group floorplan above 0.8 ns in sign-off.
+set eco_setup_margin  1.2
 
 # Share of each slew and load limit kept in hand, in percent. Sign-off read
 # the slew of a long constant net 14% above the flow's timer.
