@@ -68,29 +68,29 @@ set supply_masters    {VDD sg13g2_IOPadVdd VSS sg13g2_IOPadVss IOVDD sg13g2_IOPa
 set pads_south {
   rx_enb_n rx_adr[0] rx_adr[1] rx_adr[2] IOVDD
   rx_data[0] rx_data[1] rx_data[2] rx_data[3] rx_data[4] rx_data[5] rx_data[6] rx_data[7]
-  rx_data[8] rx_data[9] rx_data[10] rx_data[11] rx_data[12] rx_data[13] rx_data[14] rx_data[15]
-  IOVSS rx_mod rx_sop rx_eop rx_err VDD rx_val VSS rx_prpa
+  rx_data[8] rx_data[9] rx_data[10] VDD rx_data[11] VSS rx_data[12] rx_data[13] rx_data[14] rx_data[15]
+  IOVSS rx_mod rx_sop rx_eop rx_err rx_val rx_prpa
   tx_adr[0] tx_adr[1] tx_adr[2] tx_ptpa
 }
 set pads_west {
-  - VDD - VSS
-  drop_data[0] drop_data[1] drop_data[2] drop_data[3] drop_data[4] drop_data[5] drop_data[6] drop_data[7]
-  drop_spe drop_v5 drop_c1j1 IOVDD - IOVSS add_spe add_c1j1 add_v5
-  add_data[0] add_data[1] add_data[2] add_data[3] add_data[4] add_data[5] add_data[6] add_data[7]
-  VDD - VSS - -
+  - drop_data[0] drop_data[1] drop_data[2] drop_data[3] drop_data[4] drop_data[5] drop_data[6] drop_data[7]
+  drop_spe VDD - VSS drop_v5 drop_c1j1 IOVDD - IOVSS add_spe add_c1j1 add_v5
+  add_data[0] add_data[1] add_data[2] add_data[3] add_data[4] add_data[5] VDD - VSS add_data[6] add_data[7]
+  - -
 }
 set pads_north {
-  - - VDD - VSS spi_clk spi_cs_n spi_mosi spi_miso - rst_n test_mode core_clk
+  - - - - - spi_clk spi_cs_n spi_mosi spi_miso - rst_n test_mode core_clk
   - VDD - VSS - - - - line_clk
   - - - - IOVDD - - IOVSS - - - -
 }
+# The I/O supply pads of the east side stand at the start of its
+# notch-facing part, to leave the core-facing part to the transmit pads and
+# a core supply pair.
 set pads_east {
   tx_enb_n tx_sop tx_eop tx_mod
-  tx_data[0] tx_data[1] tx_data[2] tx_data[3] tx_data[4] tx_data[5] tx_data[6] tx_data[7]
-  IOVDD
-  tx_data[8] tx_data[9] tx_data[10] tx_data[11] tx_data[12] tx_data[13] tx_data[14] tx_data[15]
-  IOVSS
-  - - - - IOVDD - - IOVSS - - - -
+  tx_data[0] tx_data[1] tx_data[2] tx_data[3] tx_data[4] tx_data[5] VDD - VSS
+  tx_data[6] tx_data[7] tx_data[8] tx_data[9] tx_data[10] tx_data[11] tx_data[12] tx_data[13] tx_data[14] tx_data[15]
+  IOVDD - IOVSS - - IOVDD - - IOVSS - -
 }
 
 # ----------------------------------------------------------------------------
@@ -118,6 +118,12 @@ set source_notch_gap  150.0
 set pad_band          250.0
 set pad_band_least    150.0
 
+# The deskew block stands lower than a full pad band above the south edge,
+# which the receive logic alone fills, to widen the corridor below the
+# source buffers. In a core sized for four groups the full band left a
+# corridor of 130 um, which held most of the overflow of global routing.
+set south_band        200.0
+
 # The source buffers stand high in the north band, where only supply pads
 # and line_clk face them, to widen the corridor over the deskew block. Into
 # that corridor the centre gap opens, and at 65 um it held most of the
@@ -128,20 +134,27 @@ set corridor_least    120.0
 # ----------------------------------------------------------------------------
 # Power grid
 # ----------------------------------------------------------------------------
-# TopMetal1 and TopMetal2 carry no signals, so their straps are twice the
-# usual width, which took the placed estimate of static drop on VDD from
-# 1.43% to 1.30%.
+# TopMetal1 and TopMetal2 carry no signals, so their straps are sized for
+# the specification's static drop at the measured power. TopMetal2 straps
+# stay at 5 um, the widest that the kit's wide-metal spacing leaves alone,
+# and both pitches leave room for the two ring wires along the notch between
+# the straps. A feed strap stays under 50 um wide, so that it runs beside the
+# other net's ring wire for less than the wide-metal rule's run length.
 set ring_width        5.0
 set ring_spacing      2.0
 set ring_offset       4.5
 set rail_width        0.44
 set m5_strap_width    2.2
 set m5_strap_pitch    30.0
-set tm1_strap_width   4.4
-set tm1_strap_pitch   75.6
-set tm2_strap_width   4.4
-set tm2_strap_pitch   75.6
+set tm1_strap_width   9.0
+set tm1_strap_pitch   50.4
+set tm2_strap_width   5.0
+set tm2_strap_pitch   50.4
+set feed_width        48.0
 
+# Via stacks from the rails to TopMetal1 are held to five cuts across, so
+# that a wide strap takes no more signal tracks below it than before.
+set stack_columns     5
 # ----------------------------------------------------------------------------
 # Scan
 # ----------------------------------------------------------------------------
@@ -187,9 +200,10 @@ set cts_buffers       {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set cts_root_buffer   sg13g2_buf_16
 set cts_max_skew      0.3
 
-# Hold repair aims 0.1 ns above zero, which hold into the kit's SRAMs has
-# needed once routed
-set hold_margin       0.1
+# Hold repair aims 0.13 ns above zero. Hold into the kit's SRAMs needed
+# 0.1 ns once routed, and sign-off read register-to-register hold up to
+# 0.015 ns below the flow's own figure.
+set hold_margin       0.13
 set hold_area_limit   10.0
 
 # ----------------------------------------------------------------------------
@@ -210,8 +224,9 @@ set eco_rounds        2
 
 # Sign-off times the slow corner with its largest RC, about 10% more wire
 # capacitance than the kit's one model, which cost wire-heavy paths up to
-# 0.53 ns of setup against the flow's own figure.
-set eco_setup_margin  0.5
+# 0.53 ns of setup against the flow's own figure. The margin of 1.2 ns keeps
+# the long LCAS paths of the four-group floorplan above 0.8 ns in sign-off.
+set eco_setup_margin  1.2
 
 # Share of each slew and load limit kept in hand, in percent. Sign-off read
 # the slew of a long constant net 14% above the flow's timer.
