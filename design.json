@@ -97,7 +97,7 @@
       "+test=spi",
       "+test=bist",
       "+test=workload",
-      "+test=lcas +verilator+rand+reset+2 +verilator+seed+2"
+      "+test=lcas +verilator+rand+reset+2 +verilator+seed+13"
     ]
   },
   "spec": "doc/specification.rst",

@@ -683,23 +683,19 @@ The review findings are listed below.
        the reset write until the reset is over (4cb0006). Second, a window of
        scrambled payload passed the cHEC by chance while group 2 hunted, so
        its sink went to PRESYNC with a PLI of 46,854 and waited 28.7 ms for
-       the next header. This follows section 11.5 of the specification, and
-       the proposed change is to take a header in HUNT only when its PLI is at
-       most 1,608 bytes, in the RTL and the specification. That change has not
-       been made. The eight-group failures were not probed. The cHEC error of
-       so04 at 70.2 ms matches the first cause in time and message, and the
-       silent groups match the second.
-     - Bench run lcas from seed 2, the start that failed; lcas on the RTL
-       from seeds 1 to 14
-     - First cause fixed. On the RTL of d9237ff seeds 1 to 12 and 14 pass
-       with the testbench of edbeeee. lcas from seed 2
-       passes in the bench check of 4cb0006 (simulated 70.8 ms). Second cause
-       open. Seed 13 fails, and passes on a copy of the RTL with the proposed
-       HUNT rule. The probes also found that the descrambler history of each
-       sink group has no reset, so from a random start the first client frame
-       after delineation on idle frames is lost, against section 11.5. No run
-       fails on it, because the testbench accepts a loss before the first good
-       frame. Gate simulation has not run at four groups
+       the next header. Section 11.5 allowed it. HUNT now takes a header
+       only with a PLI of at most 1,608 bytes, in the RTL and the
+       specification. The eight-group failures were not probed. The cHEC
+       error of so04 at 70.2 ms matches the first cause in time and message,
+       and the silent groups match the second.
+     - Bench run lcas from seed 13, the start of the second cause (design
+       description); seed 2 run alone on the same binary; gate simulation
+       from three random starts and all ones
+     - Both causes fixed. The lcas run from seed 13 passes with the HUNT rule
+       in the bench check bt3, and from seed 2 on the same build. On the RTL
+       of d9237ff, before the rule, seeds 1 to 12 and 14 passed with the
+       testbench of edbeeee. The descrambler history fault that the probes
+       found is row D24
    * - D21
      - major
      - At eight groups synthesis gives 69,243 cells against the planned

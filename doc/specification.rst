@@ -1019,8 +1019,12 @@ moment. A member without payload reads 0.
 ---------------------
 
 Each group's sink delineates by the cHEC. In HUNT it checks a 4-byte window at
-every byte offset. One correct header moves it to PRESYNC, and the next correct
-header at PLI distance to SYNC. A cHEC error in PRESYNC or SYNC returns it to
+every byte offset. One correct header with a PLI of at most 1,608 bytes (the
+payload area of a longest client frame) moves it to PRESYNC, and the next
+correct header at PLI distance to SYNC. The PLI bound keeps a false match in
+scrambled payload, whose PLI is random, from holding the group in PRESYNC for
+up to 65,535 bytes, which at six members takes about 40 ms. A far end that
+sends longer frames is still followed once the sink is in SYNC. A cHEC error in PRESYNC or SYNC returns it to
 HUNT, whose window starts one byte after the first byte of the failed header.
 No single-bit correction is made. Frames are delivered only from SYNC, so the
 frame whose header ends HUNT is never delivered. The descrambler runs on

@@ -179,8 +179,11 @@ module vcat_gfp_sink
     s2_oversize_event <= 1'b0;
 
     if (state_1 == HUNT) begin
-      // hunt: a correct core header in any four-byte window
-      if (control[g1].fill == 3'd3 && core_ok) begin
+      // Hunt takes a correct core header in any four-byte window, but only
+      // with a PLI that a deliverable frame can have. A false match in
+      // scrambled payload gives a random PLI, and one of up to 65,535 bytes
+      // would hold the group in PRESYNC for many milliseconds.
+      if (control[g1].fill == 3'd3 && core_ok && pli <= 16'(MAX_FRAME_BYTES + HEADER_GAP)) begin
         s2_state      <= PRESYNC;
         s2_fill       <= '0;
         s2_header_cnt <= '0;
