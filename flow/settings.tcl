@@ -107,14 +107,16 @@ set macro_sink_fifo   {RM_IHPSG13_1P_256x32_c2_bm_bist * 1}
 # two macros back to back share theirs. The channels and the centre gap were
 # widened from 60 and 160 um, at which global routing overflowed at the
 # channel mouths. The source buffers stand off the notch, so that the
-# channel of their upper pair opens east as well.
+# channel of their upper pair opens east as well. At 150 um the context SRAM
+# in the north band lacked 2 um west of them in the core of the final
+# four-group netlist.
 set macro_halo        40.0
 set pin_channel       120.0
 # The first row above a pin edge keeps 4 um from the macro: at 2 um a cell's
 # well came within 1.8 um of the SRAM's own well on another net (rule NW.b1).
 set pin_clearance     4.0
 set centre_gap        240.0
-set source_notch_gap  150.0
+set source_notch_gap  140.0
 set pad_band          250.0
 set pad_band_least    150.0
 
