@@ -60,14 +60,38 @@ set pad_inner [expr {$ring_edge + $pad_depth_um}]
 set ring_side [expr {2 * $pad_inner + $pad_slots_side * $pad_width_um}]
 set core_need [expr {max($width, $height) + 2 * ($pad_inner + $pad_to_core_min)}]
 set die_side  [expr {max($ring_side, 20.0 * ceil($core_need / 20.0))}]
-set pad_pitch [expr {floor(($die_side - 2 * $pad_inner) / $pad_slots_side)}]
 
-set core_x0   [expr {round(($die_side - $width) / 2.0 / $site_width_um) * $site_width_um}]
-set core_y0   [expr {round(($die_side - $height) / 2.0 / $row_height_um) * $row_height_um}]
+# Last slot of the north and east sides that holds a pad other than I/O
+# supply: it must face the core, not the notch
+proc last_core_slot {slots} {
+  set last -1
+  for {set slot 0} {$slot < [llength $slots]} {incr slot} {
+    if {[lindex $slots $slot] ni {- IOVDD IOVSS}} {
+      set last $slot
+    }
+  }
+  return $last
+}
+set north_last [last_core_slot $pads_north]
+set east_last  [last_core_slot $pads_east]
+
+# The notch grows with the die faster than the slots move, so a die that
+# leaves a core pad facing the notch grows in steps of 20 um.
+while {1} {
+  set pad_pitch [expr {floor(($die_side - 2 * $pad_inner) / $pad_slots_side)}]
+  set core_x0   [expr {round(($die_side - $width) / 2.0 / $site_width_um) * $site_width_um}]
+  set core_y0   [expr {round(($die_side - $height) / 2.0 / $row_height_um) * $row_height_um}]
+  set notch_x   [expr {$core_x0 + round($width * (1.0 - $notch_fraction) / $site_width_um) * $site_width_um}]
+  set notch_y   [expr {$core_y0 + round($height * (1.0 - $notch_fraction) / $row_height_um) * $row_height_um}]
+  set north_centre [expr {$pad_inner + $north_last * $pad_pitch + $pad_width_um / 2}]
+  set east_centre  [expr {$pad_inner + $east_last * $pad_pitch + $pad_width_um / 2}]
+  if {$north_centre <= $notch_x && $east_centre <= $notch_y} {
+    break
+  }
+  set die_side [expr {$die_side + 20.0}]
+}
 set core_x1   [expr {$core_x0 + $width}]
 set core_y1   [expr {$core_y0 + $height}]
-set notch_x   [expr {$core_x0 + round($width * (1.0 - $notch_fraction) / $site_width_um) * $site_width_um}]
-set notch_y   [expr {$core_y0 + round($height * (1.0 - $notch_fraction) / $row_height_um) * $row_height_um}]
 set l_area    [expr {$width * $height - ($core_x1 - $notch_x) * ($core_y1 - $notch_y)}]
 
 initialize_floorplan -site $site_name \
