@@ -75,8 +75,14 @@ if {$fifo_x + $fifo_w + $macro_halo > $core_x1} {
   error "sink FIFO finds no room east of the deskew block"
 }
 
-# Source buffers beside the notch, under the north band
-set source_x   [snap_x [expr {$notch_x - $source_notch_gap - $bank_w}]]
+# Source buffers beside the notch, under the north band. In a narrow north
+# arm they move toward the notch, as far as the context SRAM west of them
+# needs.
+set source_x   [snap_x [expr {max($notch_x - $source_notch_gap - $bank_w,
+                                  $core_x0 + $macro_halo + $context_w + 2 * $site_width_um)}]]
+if {$notch_x - $source_x - $bank_w < $pin_channel} {
+  error [format "source buffers %.0f um from the notch" [expr {$notch_x - $source_x - $bank_w}]]
+}
 set column_h   [expr {[lindex [column_rows $core_y0] end] + $bank_h - $core_y0}]
 set deskew_top [expr {[lindex [column_rows $deskew_y0] end] + $bank_h}]
 set source_y0  [expr {[snap_y [expr {$core_y1 - $source_north_band - $column_h}]] - $row_height_um}]
