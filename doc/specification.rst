@@ -84,23 +84,31 @@ upward. Fillers take the remaining slots.
 =====  =====  =============================================================
 Side   Pads   Order
 =====  =====  =============================================================
-West   28     core VDD, core VSS, ``drop_data[0]`` to ``drop_data[7]``,
-              ``drop_spe``, ``drop_v5``, ``drop_c1j1``, I/O VDD, I/O VSS,
+West   28     ``drop_data[0]`` to ``drop_data[7]``, ``drop_spe``, core VDD,
+              core VSS, ``drop_v5``, ``drop_c1j1``, I/O VDD, I/O VSS,
               ``add_spe``, ``add_c1j1``, ``add_v5``, ``add_data[0]`` to
-              ``add_data[7]``, core VDD, core VSS
-North  14     core VDD, core VSS, ``spi_clk``, ``spi_cs_n``, ``spi_mosi``,
-              ``spi_miso``, ``rst_n``, ``test_mode``, ``core_clk``, core
-              VDD, core VSS, ``line_clk``, then in the notch-facing part
-              I/O VDD, I/O VSS
+              ``add_data[5]``, core VDD, core VSS, ``add_data[6]``,
+              ``add_data[7]``
+North  12     ``spi_clk``, ``spi_cs_n``, ``spi_mosi``, ``spi_miso``,
+              ``rst_n``, ``test_mode``, ``core_clk``, core VDD, core VSS,
+              ``line_clk``, then in the notch-facing part I/O VDD, I/O VSS
 South  34     ``rx_enb_n``, ``rx_adr[0]`` to ``rx_adr[2]``, I/O VDD,
-              ``rx_data[0]`` to ``rx_data[15]``, I/O VSS, ``rx_mod``,
-              ``rx_sop``, ``rx_eop``, ``rx_err``, core VDD, ``rx_val``, core
-              VSS, ``rx_prpa``, ``tx_adr[0]`` to ``tx_adr[2]``, ``tx_ptpa``
-East   24     ``tx_enb_n``, ``tx_sop``, ``tx_eop``, ``tx_mod``,
-              ``tx_data[0]`` to ``tx_data[7]``, I/O VDD, ``tx_data[8]`` to
-              ``tx_data[15]``, I/O VSS, then in the notch-facing part I/O
-              VDD, I/O VSS
+              ``rx_data[0]`` to ``rx_data[10]``, core VDD, ``rx_data[11]``,
+              core VSS, ``rx_data[12]`` to ``rx_data[15]``, I/O VSS,
+              ``rx_mod``, ``rx_sop``, ``rx_eop``, ``rx_err``, ``rx_val``,
+              ``rx_prpa``, ``tx_adr[0]`` to ``tx_adr[2]``, ``tx_ptpa``
+East   26     ``tx_enb_n``, ``tx_sop``, ``tx_eop``, ``tx_mod``,
+              ``tx_data[0]`` to ``tx_data[5]``, core VDD, core VSS,
+              ``tx_data[6]`` to ``tx_data[15]``, then in the notch-facing
+              part I/O VDD, I/O VSS, I/O VDD, I/O VSS
 =====  =====  =============================================================
+
+Each core supply pair stands near the middle of the part of its side that
+faces the core, and the west side has one pair for each arm of the L, so
+that no point of the core is far from a feed (section 15). The I/O supply
+pads of the east side stand at the start of its notch-facing part, which
+leaves the core-facing part to the 20 transmit pads and the core supply
+pair.
 
 ``line_clk`` is the north pad nearest the notch, so that the jitter
 attenuator of the next revision can sit beside it. The kit's supply pads
@@ -108,7 +116,10 @@ break its rules where they abut another pad, so two supply pads never sit in
 neighbouring slots, and a supply pad has a signal pad beside it only where the
 pitch leaves room for a filler. Inputs use ``sg13g2_IOPadIn`` and outputs
 ``sg13g2_IOPadOut30mA``. The flow places the pads from this order and writes
-the resulting slot table with coordinates.
+the resulting slot table with the centre of each I/O cell and of its bond pad.
+Each signal port is drawn on the Metal5 shape of its I/O cell's pad pin,
+because signals stay on Metal1 to Metal5, and the supply ports stay on their
+bond pads, where the grid is fed.
 
 3 Clocking
 ==========
@@ -1172,26 +1183,28 @@ Macro          Size                                Count  Area
 all                                                14     1.90 mm2
 =============  ==================================  =====  =========
 
-The plan estimated 32,000 cells. Synthesis of the whole chip (run syn02, eight
-groups) gives 65,732 instances, which are 65,618 standard cells, 100 pads and
-14 macros, and misses the plan by a factor of about two. The core is therefore
-derived from the measured area, as the floorplan stage of the flow does. The
-synthesized area of 4.636 mm2 holds 1.440 mm2 of pads (80 x 180 um each) and
-1.901 mm2 of macros, which leaves 1.295 mm2 of standard cells. The scan stage
-replaces plain flops by scan flops, which adds 0.250 mm2. The derivation is
-listed below for the plan and for syn02.
+The plan estimated 32,000 cells. Synthesis of the whole chip at eight groups
+(run syn02) gave 65,732 instances and missed the plan by a factor of about
+two, so the group count is four and the core is derived from the measured
+area, as the floorplan stage of the flow does. At four groups (run pg01)
+synthesis gives 59,695 instances with an area of 4.460 mm2, which holds
+1.440 mm2 of pads (80 x 180 um each), 1.901 mm2 of macros and 1.119 mm2 of
+standard cells. The scan stage replaces plain flops by scan flops, which adds
+0.208 mm2. The derivation is listed below for the plan, for syn02 and for
+pg01.
 
-===============================  ========================  ========================
-Quantity                         Plan                      syn02
-===============================  ========================  ========================
-standard cells                   32,000                    65,618
-cell area with scan flops        0.85 mm2                  1.295 + 0.250 = 1.545 mm2
-cells and macros                 2.75 mm2                  3.446 mm2
-L area at 52%                    5.29 mm2                  6.626 mm2
-bounding square                  sqrt(5.29 x 9/8)          sqrt(6.626 x 9/8)
-                                 = 2.44 mm                 = 2.730 mm
-notch                            0.81 x 0.81 mm            0.91 x 0.91 mm
-===============================  ========================  ========================
+===============================  ==================  ====================  ====================
+Quantity                         Plan                syn02 (8 groups)      pg01 (4 groups)
+===============================  ==================  ====================  ====================
+standard cells                   32,000              65,618                59,581
+cell area with scan flops        0.85 mm2            1.545 mm2             1.119 + 0.208
+                                                                           = 1.327 mm2
+cells and macros                 2.75 mm2            3.446 mm2             3.228 mm2
+L area at 52%                    5.29 mm2            6.626 mm2             6.207 mm2
+bounding square                  sqrt(5.29 x 9/8)    sqrt(6.626 x 9/8)     sqrt(6.207 x 9/8)
+                                 = 2.44 mm           = 2.730 mm            = 2.643 mm
+notch                            0.81 x 0.81 mm      0.91 x 0.91 mm        0.881 x 0.881 mm
+===============================  ==================  ====================  ====================
 
 A bounding square of side *a* less a notch of *a*/3 keeps 8/9 of the square,
 which gives the factor 9/8.
@@ -1210,17 +1223,23 @@ and the core keeps at least 60 um from it, so a core wider than
 them. The core-facing part of the east side holds its 20 transmit pads and two
 I/O supply pads.
 
-The die for the plan and for syn02 is listed below.
+The die for the plan, for syn02 and for pg01 is listed below.
 
-===============================  ==================  ==========================
-Quantity                         Plan                syn02
-===============================  ==================  ==========================
-core side                        2,440 um            2,730 um
-core with clearance              3,200 um            2,730 + 760 = 3,490 um
-die                              3,360 um (ring)     3,500 um (core)
-pad pitch                        80 um               (3,500 - 640) / 34 = 84 um
-gap between pads                 0                   4 um, for fillers
-===============================  ==================  ==========================
+===============================  ==================  ==========================  ==========================
+Quantity                         Plan                syn02 (8 groups)            pg01 (4 groups)
+===============================  ==================  ==========================  ==========================
+core side                        2,440 um            2,730 um                    2,643 um
+core with clearance              3,200 um            2,730 + 760 = 3,490 um      2,643 + 760 = 3,403 um
+die                              3,360 um (ring)     3,500 um (core)             3,420 um (core)
+die area                         11.29 mm2           12.25 mm2                   11.70 mm2
+pad pitch                        80 um               (3,500 - 640) / 34 = 84 um  (3,420 - 640) / 34 = 81 um
+gap between pads                 0                   4 um, for fillers           1 um, for a filler
+===============================  ==================  ==========================  ==========================
+
+At four groups the core L spans 388.32 to 3,031.20 um in x and 389.34 to
+3,031.56 um in y, and the notch starts at (2,150.40, 2,150.82) um. The
+specification's goal for the die area is at most 12,390,400 um2 (3,520 x
+3,520 um), and pg01's die takes 11,696,400 um2.
 
 14.3 Macro placement
 --------------------
@@ -1236,13 +1255,24 @@ The placement follows the data flow and the macro sizes. A pair of 512x64
 macros with its channel takes about 784 x 443 um.
 
 * The eight deskew banks form two columns of two facing pairs in the south
-  arm, about 1,650 x 965 um, with the read scheduler and bank mux in the
-  centre gap, so that every bank is within about 0.9 mm of it.
-* The four source buffers form two facing pairs, about 784 x 965 um, against
-  the notch's west edge beside the GFP source logic and close to the west add
-  pads.
-* The context SRAM lies along the north band beside the K4 unit.
-* The sink FIFO lies in the south band beside the receive pads.
+  arm, about 1,809 x 1,045 um, with the read scheduler and bank mux in the
+  centre gap, so that every bank is within about 0.9 mm of it. The block
+  stands 200 um above the south edge, less than a full pad band, because
+  the 2,643 um core has no more height to spare (see below).
+* The four source buffers form two facing pairs, about 784 x 1,045 um, 150 um
+  west of the notch beside the GFP source logic and close to the west add
+  pads, with the top of the column 153 um below the north edge.
+* The context SRAM lies along the north band beside the K4 unit. Where the
+  north arm is too narrow to keep a halo beside the source buffers, it stands
+  diagonally above the top source buffer with 45 um between them in height.
+* The sink FIFO lies in the south band east of the deskew block, with its
+  pins up, near the ``rx_val`` and ``rx_prpa`` pads.
+
+At four groups the column of source buffers and the deskew block with the
+sink FIFO under it did not fit the height of the core with a corridor of at
+least 120 um between them, which global routing needs (run pl03). With the
+sink FIFO beside the deskew block and the block lowered, the corridor is
+183 um.
 
 The POS-PHY transmit path from the east pads to the source buffers runs
 through the channel between the deskew block and the notch line, registered on
@@ -1251,21 +1281,105 @@ the way.
 15 Power
 ========
 
+15.1 Grid
+---------
+
 The grid uses Metal1 rails, Metal5 straps that also cross each SRAM's Metal4
 supply pins, TopMetal1 and TopMetal2, with a core ring on TopMetal1 and
 TopMetal2 that follows the L. Nothing of the grid enters the notch. It is fed
-only from the ten core supply pads, two pairs on the west, two on the north
-and one on the south toward the southeast corner. Signals route on Metal1 to
-Metal5.
+only from the ten core supply pads: two pairs on the west, one for each arm
+of the L, and one pair each on the north, south and east, near the middle of
+the part of the side that faces the core. Signals route on Metal1 to Metal5,
+so the two top metals carry supply alone. The grid is listed below.
+
+================  ===========  ========  ==========  =====================================
+Layer             Direction    Width     Pitch       Connection
+================  ===========  ========  ==========  =====================================
+Metal1 rails      horizontal   0.44 um   3.78 um     to TopMetal1 by via stacks of at
+                                                     most five cuts across
+Metal5            horizontal   2.2 um    30 um       over the SRAMs only, to their Metal4
+                                                     pins and to TopMetal1
+TopMetal1         vertical     9 um      50.4 um     to TopMetal2 at every crossing
+TopMetal2         horizontal   5 um      50.4 um     to the ring
+Ring              both         5 um      7 um        TopMetal2 on the north and south,
+                                                     TopMetal1 on the west and east
+Feed              to the pad   48 um     one a pad   TopMetal1 and TopMetal2
+================  ===========  ========  ==========  =====================================
+
+The pitch is that of one net, and the straps of VDD and VSS alternate at half
+of it. TopMetal2 straps stay at 5 um, the widest that the kit's wide-metal
+spacing rule leaves alone, and both pitches leave room for the two ring wires
+along the notch between the straps. The via stacks to the rails are held to
+five cuts across, so that a strap takes about 2 um of Metal2 to Metal4 below
+it rather than its full width.
+
+Each core supply pad feeds the ring wire of its net through a TopMetal1 and a
+TopMetal2 strap 48 um wide, joined by via arrays wherever they overlap each
+other or a wire of their net on the other layer, so both nets have the same
+layer mix. In the pads the VSS bus lies between the VDD bus and the core on
+TopMetal1, and only VDD has a bus on TopMetal2, so the VDD TopMetal1 strap
+starts clear of the pad and the VSS TopMetal2 strap starts over its
+TopMetal1 bus. VDD is the outer ring wire. VSS crosses it on the layer that
+the ring does not use, where the VDD straps of the grid are cut back. A feed
+stays under 50 um wide, so that it runs beside the other net's ring wire for
+less than the run length of the wide-metal rule.
+
+15.2 Static drop
+----------------
 
 Static IR drop must stay within 2% per rail at 1.25 times the full-load power
 and at 1.25 times the scan-shift power with random fill. Static drop scales
 with current, so the limit at the workload's own power is 2% / 1.25 = 1.6%,
-or 19.2 mV at 1.2 V. A first estimate of core power is 30 to 60 mW, or 25 to
-50 mA, which is 5 to 10 mA for each of the five VDD pads. That estimate was
-made for the planned 32,000 cells, and no power analysis has run on a
-synthesized netlist yet. The chip is one level, so the whole budget belongs to
-it.
+or 19.2 mV at 1.2 V. The chip is one level, so the whole budget belongs to
+it. The grid is sized for about 1.3% at the workload's power, which leaves a
+quarter of the budget for the pads' own buses and for local peaks.
+
+The first grid was sized for an estimate of 30 to 60 mW. At eight groups the
+workload drew 113.71 mW (run so04), or 19.0 mA for each of the five pads of a
+net, and VSS dropped 1.94%. That grid had 4.4 um straps at 75.6 um on both
+top metals and 5 um feed straps. A VSS feed reached the ring through one or
+two via arrays of 2 x 2 cuts (0.55 ohm each at 2.2 ohm a cut), so a feed on
+the west took about 1.1 ohm, or 21 mV at 19 mA, in its vias alone. The drop of
+the reworked grid is derived below for a pad current *I* = *P* / (1.2 V x 5).
+The mesh is taken as a sheet whose resistance is that of the strap layer times
+its pitch over its width, and a feed spreads into it over a half plane from
+the half-width of the feed (2.5 or 24 um) to about half the distance between
+feeds (900 um), which gives a resistance of the sheet's times ln(900 / r) / pi.
+The estimate for the so04 grid lies above the 23.3 mV that so04 measured,
+so it errs on the safe side.
+
+=================================  =======================  =======================
+Element                            so04 grid                Reworked grid
+=================================  =======================  =======================
+TopMetal1 mesh (0.021 ohm/sq)      0.361 ohm/sq             0.118 ohm/sq
+TopMetal2 mesh (0.0145 ohm/sq)     0.249 ohm/sq             0.146 ohm/sq
+mesh, geometric mean               0.300 ohm/sq             0.131 ohm/sq
+crossing TopMetal1 to TopMetal2    4 cuts, 0.55 ohm         8 cuts, 0.28 ohm
+VSS feed, strap and vias           0.9 to 1.4 ohm           about 0.05 ohm
+spreading from one feed            0.56 ohm                 0.15 ohm
+drop at 19.0 mA (113.71 mW)        about 28 mV, 2.4%        about 4 mV, 0.33%
+=================================  =======================  =======================
+
+The estimate leaves out the rails and via stacks between a cell and the
+nearest strap of its net, at most 25.2 um of Metal1 (7.7 ohm) and one stack
+of five cuts a level (about 17 ohm), which matter only where cells of high
+current cluster.
+
+15.3 Measured drop
+------------------
+
+The drop of each rail in run pg01 is listed below, against the
+specification's limits.
+
+=======================================  ========  ========  =======
+Case                                     VDD       VSS       Limit
+=======================================  ========  ========  =======
+1.25 x scan-shift power (36.99 mW)       0.26%     0.87%     2.0%
+=======================================  ========  ========  =======
+
+At scan-shift power the worst VSS pin lies beside the four group clock
+gates, which the shift check takes at four times their power because their
+trunk runs at 100 MHz.
 
 16 Timing budgets
 =================
