@@ -358,16 +358,46 @@ foreach {net_name other_name pad_master} {VDD VSS sg13g2_IOPadVdd VSS VDD sg13g2
 
     # Strap on each layer: the outer net stops at its ring wire, the inner
     # net crosses the outer ring on the other layer and stops short on the
-    # ring's layer
-    set pieces {}
-    foreach layer {TopMetal1 TopMetal2} {
-      set start [expr {round([dict get $bus_start $net_name,$layer] * $dbu)}]
-      if {$outer || $layer eq $cross_layer} {
-        set end $own1
-      } else {
-        set end [expr {$other0 - round(5.0 * $dbu)}]
+    # ring's layer. The feed moves along the pad until every grid strap of
+    # its own net that comes near a piece lies wholly within it, because a
+    # strap beside it would leave a notch and one over its edge would widen
+    # it past the kit's slit limit.
+    set found 0
+    foreach shift {0 -4 4 -8 8 -12 12 -16 16} {
+      set along0 [expr {$centre + round($shift * $dbu) - $feed_half}]
+      set along1 [expr {$centre + round($shift * $dbu) + $feed_half}]
+      set pieces {}
+      set clear 1
+      foreach layer {TopMetal1 TopMetal2} {
+        set start [expr {round([dict get $bus_start $net_name,$layer] * $dbu)}]
+        if {$outer || $layer eq $cross_layer} {
+          set end $own1
+        } else {
+          set end [expr {$other0 - round(5.0 * $dbu)}]
+        }
+        set rect [side_rect $side $along0 $along1 $start $end]
+        lappend pieces $layer $rect
+        foreach wire [net_wires $net_name] {
+          lassign $wire box wire_layer wire_rect
+          if {$wire_layer ne $layer || [$box getWireShapeType] ne "STRIPE" ||
+              ![overlaps $wire_rect [grown $rect [dict get $spacing $layer]]]} {
+            continue
+          }
+          lassign $wire_rect wx0 wy0 wx1 wy1
+          set inside [expr {$side in {south north} ? $wx0 >= $along0 && $wx1 <= $along1
+                                                   : $wy0 >= $along0 && $wy1 <= $along1}]
+          if {!$inside} {
+            set clear 0
+          }
+        }
       }
-      lappend pieces $layer [side_rect $side $along0 $along1 $start $end]
+      if {$clear} {
+        set found 1
+        break
+      }
+    }
+    if {!$found} {
+      error "no place for the $net_name feed of pad [$inst getName] clear of its grid straps"
     }
 
     # Straps of the other net that the pieces would meet are cut back
@@ -401,27 +431,6 @@ foreach {net_name other_name pad_master} {VDD VSS sg13g2_IOPadVdd VSS VDD sg13g2
       }
     }
 
-    # Straps of the own net beside a piece would leave a notch: the piece
-    # grows over them
-    set grown_pieces {}
-    foreach {layer rect} $pieces {
-      set near [grown $rect [dict get $spacing $layer]]
-      foreach wire [net_wires $net_name] {
-        lassign $wire box wire_layer wire_rect
-        if {$wire_layer ne $layer || [$box getWireShapeType] ne "STRIPE" || ![overlaps $wire_rect $near]} {
-          continue
-        }
-        lassign $rect x0 y0 x1 y1
-        lassign $wire_rect wx0 wy0 wx1 wy1
-        if {$side in {south north}} {
-          set rect [list [expr {min($x0, $wx0)}] $y0 [expr {max($x1, $wx1)}] $y1]
-        } else {
-          set rect [list $x0 [expr {min($y0, $wy0)}] $x1 [expr {max($y1, $wy1)}]]
-        }
-      }
-      lappend grown_pieces $layer $rect
-    }
-    set pieces $grown_pieces
 
     set swire [odb::dbSWire_create [$block findNet $net_name] ROUTED]
     foreach {layer rect} $pieces {

@@ -138,8 +138,8 @@ set corridor_least    120.0
 # the specification's static drop at the measured power. TopMetal2 straps
 # stay at 5 um, the widest that the kit's wide-metal spacing leaves alone,
 # and both pitches leave room for the two ring wires along the notch between
-# the straps. A feed strap stays under 50 um wide, so that it runs beside the
-# other net's ring wire for less than the wide-metal rule's run length.
+# the straps. A feed strap stays under 30 um wide, above which the kit wants
+# slits in a top metal (rule Slt.c).
 set ring_width        5.0
 set ring_spacing      2.0
 set ring_offset       4.5
@@ -150,7 +150,7 @@ set tm1_strap_width   9.0
 set tm1_strap_pitch   50.4
 set tm2_strap_width   5.0
 set tm2_strap_pitch   50.4
-set feed_width        48.0
+set feed_width        28.0
 
 # Via stacks from the rails to TopMetal1 are held to five cuts across, so
 # that a wide strap takes no more signal tracks below it than before.
