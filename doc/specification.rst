@@ -1303,7 +1303,7 @@ TopMetal1         vertical     9 um      50.4 um     to TopMetal2 at every cross
 TopMetal2         horizontal   5 um      50.4 um     to the ring
 Ring              both         5 um      7 um        TopMetal2 on the north and south,
                                                      TopMetal1 on the west and east
-Feed              to the pad   48 um     one a pad   TopMetal1 and TopMetal2
+Feed              to the pad   28 um     one a pad   TopMetal1 and TopMetal2
 ================  ===========  ========  ==========  =====================================
 
 The pitch is that of one net, and the straps of VDD and VSS alternate at half
@@ -1314,15 +1314,16 @@ five cuts across, so that a strap takes about 2 um of Metal2 to Metal4 below
 it rather than its full width.
 
 Each core supply pad feeds the ring wire of its net through a TopMetal1 and a
-TopMetal2 strap 48 um wide, joined by via arrays wherever they overlap each
+TopMetal2 strap 28 um wide, joined by via arrays wherever they overlap each
 other or a wire of their net on the other layer, so both nets have the same
 layer mix. In the pads the VSS bus lies between the VDD bus and the core on
 TopMetal1, and only VDD has a bus on TopMetal2, so the VDD TopMetal1 strap
 starts clear of the pad and the VSS TopMetal2 strap starts over its
 TopMetal1 bus. VDD is the outer ring wire. VSS crosses it on the layer that
 the ring does not use, where the VDD straps of the grid are cut back. A feed
-stays under 50 um wide, so that it runs beside the other net's ring wire for
-less than the run length of the wide-metal rule.
+stays under 30 um wide, above which the kit wants slits in a top metal, and
+it moves along its pad until every grid strap of its own net near it lies
+wholly within it.
 
 15.2 Static drop
 ----------------
@@ -1343,7 +1344,7 @@ the west took about 1.1 ohm, or 21 mV at 19 mA, in its vias alone. The drop of
 the reworked grid is derived below for a pad current *I* = *P* / (1.2 V x 5).
 The mesh is taken as a sheet whose resistance is that of the strap layer times
 its pitch over its width, and a feed spreads into it over a half plane from
-the half-width of the feed (2.5 or 24 um) to about half the distance between
+the half-width of the feed (2.5 or 14 um) to about half the distance between
 feeds (900 um), which gives a resistance of the sheet's times ln(900 / r) / pi.
 The estimate for the so04 grid lies above the 23.3 mV that so04 measured,
 so it errs on the safe side.
@@ -1355,9 +1356,9 @@ TopMetal1 mesh (0.021 ohm/sq)      0.361 ohm/sq             0.118 ohm/sq
 TopMetal2 mesh (0.0145 ohm/sq)     0.249 ohm/sq             0.146 ohm/sq
 mesh, geometric mean               0.300 ohm/sq             0.131 ohm/sq
 crossing TopMetal1 to TopMetal2    4 cuts, 0.55 ohm         8 cuts, 0.28 ohm
-VSS feed, strap and vias           0.9 to 1.4 ohm           about 0.05 ohm
-spreading from one feed            0.56 ohm                 0.15 ohm
-drop at 19.0 mA (113.71 mW)        about 28 mV, 2.4%        about 4 mV, 0.33%
+VSS feed, strap and vias           0.9 to 1.4 ohm           about 0.08 ohm
+spreading from one feed            0.56 ohm                 0.17 ohm
+drop at 19.0 mA (113.71 mW)        about 28 mV, 2.4%        about 5 mV, 0.40%
 =================================  =======================  =======================
 
 The estimate leaves out the rails and via stacks between a cell and the
