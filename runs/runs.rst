@@ -36,6 +36,7 @@ so03     6ac3722     sign-off     -20.342    n/a        -0.312    n/a       10  
 f1       63bf2ad*    ECO          +0.813     0.000      +0.103    n/a       5       n/a         n/a
 so04     f1f71d6     sign-off     +0.813     0.000      +0.103    n/a       6       n/a         69,209
 f2       001f441*    GDS          n/a        n/a        n/a       n/a       0       n/a         n/a
+pg01     8f13775*    sign-off     +0.846     0.000      +0.129    5,261     0       1,403,014   59,695
 =======  ==========  ===========  =========  =========  ========  ========  ======  ==========  =========
 
 A star marks a copy of the working tree on top of that commit. From pl02 on,
@@ -64,3 +65,8 @@ with the grid and fill fixes, and DRC is the sign-off command's drc check on
 its GDS, which found no marker. Runs mut1 (mutants, 75 minutes on six jobs)
 and bt1 (bench of 6dfb0b9, every run passes in 691 s) are in the records of
 so03 and so04.
+
+pg01 is the flow to the GDS at four groups (the tree's RTL set to
+``NUM_GROUPS = 4``) with the reworked grid, pad map, ports and floorplan,
+and slack and hold are those of the sign-off command's timing check. DRC is
+the router's count, and the kit's deck is in the run's record.
