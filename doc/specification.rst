@@ -1369,13 +1369,14 @@ current cluster.
 15.3 Measured drop
 ------------------
 
-The drop of each rail in run pg01 is listed below, against the
-specification's limits.
+The drop of each rail in run pg03 (28 um feeds) is listed below, against
+the specification's limits. The drop at the workload's power has not been
+measured on this grid yet.
 
 =======================================  ========  ========  =======
 Case                                     VDD       VSS       Limit
 =======================================  ========  ========  =======
-1.25 x scan-shift power (36.99 mW)       0.26%     0.87%     2.0%
+1.25 x scan-shift power (37.52 mW)       0.37%     0.84%     2.0%
 =======================================  ========  ========  =======
 
 At scan-shift power the worst VSS pin lies beside the four group clock
