@@ -38,6 +38,7 @@ so04     f1f71d6     sign-off     +0.813     0.000      +0.103    n/a       6   
 f2       001f441*    GDS          n/a        n/a        n/a       n/a       0       n/a         n/a
 syn04    bc40feb     synthesis    -0.56 est  n/a        n/a       n/a       n/a     4,444,383   58,473
 ho1      4750da6*    GDS          +0.323     0.000      +0.097    846       0       1,552,720   59,695
+pg01     8f13775*    sign-off     +0.846     0.000      +0.129    5,261     0       1,403,014   59,695
 =======  ==========  ===========  =========  =========  ========  ========  ======  ==========  =========
 
 A star marks a copy of the working tree on top of that commit. From pl02 on,
@@ -79,3 +80,8 @@ built the hand-off views and the mode reports. Its slack is the worst of the
 mode reports over every mode and corner, with the sign-off command's
 extraction and the kit's Liberty. Overflow is that of the flow's last global
 route, DRC the router's count, and cells the synthesized count.
+
+pg01 is the flow to the GDS at four groups (the tree's RTL set to
+``NUM_GROUPS = 4``) with the reworked grid, pad map, ports and floorplan,
+and slack and hold are those of the sign-off command's timing check. DRC is
+the router's count, and the kit's deck is in the run's record.
