@@ -1607,28 +1607,32 @@ both sides and an SPI master. Its four runs are listed below.
 Run           Content
 ============  ====================================================================
 spi           first access in the first cycle after ``rst_n``, global registers,
-              an unanswered address, member and group configuration, context
+              an unanswered address, member and group configuration, the
+              registers of groups 4 to 7, a frame sent to address 5, context
               words of members whose sink is disabled while the next members
               are tracked, a frame cut short, and an access right after each
               soft reset
 bist          a full BIST pass, then a reset in mid-BIST followed by a full pass
-workload      eight fixed groups of 15, 11, 9, 8, 7, 6, 4 and 3 members over all
-              63 members, SQ in reverse member order, delays spread over 420
-              bytes, longest frames on one group and short ones on another,
-              saturating load, and one negative and one positive TU-12
-              justification in a 2 ms window. It prints ``payload_fill_pct`` and
-              the time to the first delivered frame, and checks V5, BIP-2, REI
-              and the GFP stream on the add bus, the group counts, that no
-              transmit frame is aborted or overflows, that a burst runs across a
-              frame end, and that every group delivers frames
+workload      four fixed groups of 16, 16, 15 and 16 members over all 63
+              members, each spread over the eight deskew banks, SQ in reverse
+              member order, delays spread over 420 bytes, longest frames on
+              group 0 and the shortest on group 2, saturating load, and one
+              negative and one positive TU-12 justification in a 2 ms window.
+              It prints ``payload_fill_pct`` and the time to the first
+              delivered frame, and checks V5, BIP-2, REI and the GFP stream on
+              the add bus, the group counts, that no transmit frame is aborted
+              or overflows, that a burst runs across a frame end, that every
+              group delivers frames, and that a selection at address 6 in
+              mid-traffic gives no word
 lcas          ``rst_n`` at its minimum length from a random start with the switch
               sending, swept over 16 ``core_clk`` offsets of an SPI write and 12
-              of a transmit transfer. Then six fixed groups and two groups fed
-              by the far end's LCAS sources, one of which adds a member that
-              arrives 408 bytes (1.5 ms) later than the rest while the other
-              removes a member. pFCS, cHEC, tHEC and CRC-3 errors, oversize
-              frames, a group held off for 0.5 ms and a member failing in
-              mid-traffic. Last, a LINE soft reset and a CORE soft reset in
+              of a transmit transfer. Then fixed groups 0 and 1 (21 and 20
+              members) and groups 2 and 3 fed by the far end's LCAS sources,
+              one of which adds a member that arrives 408 bytes (1.5 ms) later
+              than the rest while the other removes a member. pFCS, cHEC, tHEC
+              and CRC-3 errors on groups 0 and 1 in turn, oversize frames, a
+              group held off for 0.5 ms and a member failing in mid-traffic.
+              Last, a LINE soft reset and a CORE soft reset in
               mid-traffic
 ============  ====================================================================
 
