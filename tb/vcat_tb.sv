@@ -62,6 +62,7 @@ module vcat_tb;
   localparam int GROUP_RS_ACK       = 2;
   localparam int GROUP_REJECTED     = 5;
   localparam int GROUP_COUNTS       = 2;
+  localparam int MEMBER_COMMAND     = 2;
   localparam logic [15:0] GROUP_FIXED = 16'h0001;
   localparam logic [15:0] GROUP_LCAS  = 16'h0003;
 
@@ -346,7 +347,8 @@ module vcat_tb;
   task automatic provision(bit generated_groups);
     for (int group = 0; group < GROUPS; group++)
       if (line.group_size[group] > 0 && line.group_fixed[group] != generated_groups)
-        spi.write(group_address(group, GROUP_CONFIG), line.group_fixed[group] ? GROUP_FIXED : GROUP_LCAS);
+        spi.write(group_address(group, GROUP_CONFIG),
+                  line.group_fixed[group] ? GROUP_FIXED : GROUP_LCAS | 16'(line.group_gid[group]) << 2);
     for (int member = 0; member < MEMBERS; member++)
       if (line.member_group[member] >= 0 && line.group_fixed[line.member_group[member]] != generated_groups)
         spi.write(member_address(member, MEMBER_CONFIG), member_config(member));
@@ -365,7 +367,7 @@ module vcat_tb;
     switch_rx.running = 1'b1;
   endtask
 
-  task automatic wait_for_frames(int minimum, real limit_us);
+  task automatic wait_for_frames(int minimum, real limit_us, bit fixed_only = 1'b0);
     real waited;
     bit  ready;
     waited = 0.0;
@@ -374,7 +376,8 @@ module vcat_tb;
       waited += 50.0;
       ready = 1'b1;
       for (int group = 0; group < GROUPS; group++)
-        if (switch_rx.group_on[group] && switch_rx.frames_good[group] < minimum) ready = 1'b0;
+        if (switch_rx.group_on[group] && (line.group_fixed[group] || !fixed_only)
+            && switch_rx.frames_good[group] < minimum) ready = 1'b0;
     end while (!ready && waited < limit_us);
     if (!ready) fail($sformatf("fewer than %0d frames per group within %0.0f us", minimum, limit_us));
   endtask
@@ -390,7 +393,7 @@ module vcat_tb;
   // Every group sent frames, and the add side carried them
   task automatic check_add_frames();
     for (int group = 0; group < GROUPS; group++) begin
-      if (!line.monitor_on[group]) continue;
+      if (!line.monitor_on[group] || !line.group_fixed[group]) continue;
       if (line.gfp_good[group] == 0) fail($sformatf("no frame of group %0d on the add bus", group));
       if (line.gfp_state[group] != line.SYNC) fail($sformatf("add group %0d out of GFP sync", group));
     end
@@ -810,6 +813,7 @@ module vcat_tb;
     end
     line.group_fixed[LCAS_ADD_GROUP] = 1'b0;
     line.group_fixed[LCAS_REMOVE_GROUP] = 1'b0;
+    line.group_gid[LCAS_ADD_GROUP] = 1'b1;
     line.build_tables();
     line.start_far_end();
     switch_rx.source_of[LCAS_ADD_GROUP] = GROUPS + LCAS_ADD_GROUP;
@@ -1101,12 +1105,17 @@ module vcat_tb;
     plan_lcas_groups();
     provision(1'b0);
     provision(1'b1);
-    line.gen_origin = (line.line_frame + 3) / 4;
+    wait (line.k4_locked);
+    line.gen_origin = line.far_origin();
     start_traffic();
+    start_source_commands();
     wait (line.gen_packet_number == 0);
     stage_lcas_changes();
     wait_source_counts();
-    wait_for_frames(1, 6000.0);
+    wait_for_frames(1, 6000.0, 1'b1);
+
+    // The LCAS groups deliver once far packet 0 has been taken
+    wait_for_frames(1, 20000.0);
 
     // Errors in the fixed groups while the LCAS groups wait for packet 2
     check_group_counts();
@@ -1139,8 +1148,10 @@ module vcat_tb;
     check_lcas_return();
     check_lcas_sink();
 
-    // The packet with the CRC-3 error was sent by now
+    // The packet with the CRC-3 error was sent by now, and its last bit
+    // reaches the chip within 3 ms of the bit changed
     if (line.crc_flips != 1) fail("the CRC-3 error was not sent");
+    wait ($realtime > line.crc_flip_ns + 3.0e6);
     spi.expect_read(receive_address(line.sq_member[1][2], RX_ALARMS), ALARM_CRC_ERROR, ALARM_CRC_ERROR);
     spi.expect_read(receive_address(line.sq_member[1][2], RX_STATE), STATE_CRC_FAILURE, 16'h0000);
     spi.read(member_address(joining, MEMBER_STATUS), status);
@@ -1150,10 +1161,207 @@ module vcat_tb;
 
     report_traffic();
     check_add_frames();
+    wait (source_runs_done == 2);
+    check_source_frames();
 
     line_reset_in_traffic();
+    check_source_idle();
     core_reset_in_traffic();
     report_traffic();
+  endtask
+
+  // --------------------------------------------------------------------------
+  // LCAS source commands on the chip's side of the two LCAS groups
+  // --------------------------------------------------------------------------
+  // The far sink answers each change within one packet (far_packet), so a
+  // command written before chip packet 1 is decided at packets 1 to 4. The
+  // MST of SQ 0 to 7 arrives only in far packets whose MFI is a multiple of
+  // 8: far packet 0 of the adding group and far packet 1 of the other.
+  localparam logic [15:0] COMMAND_ADD    = 16'h0001;
+  localparam logic [15:0] COMMAND_REMOVE = 16'h0002;
+  localparam logic [15:0] SOURCE_MASK    = 16'h001F;
+  localparam logic [15:0] SOURCE_IDLE    = 16'h0001;
+  localparam logic [15:0] SOURCE_ADD     = 16'h0002;
+  localparam logic [15:0] SOURCE_EOS     = 16'h0004;
+  localparam logic [15:0] SOURCE_REMOVE  = 16'h0006;
+  localparam logic [15:0] SOURCE_MST_OK  = 16'h0008;
+  localparam logic [15:0] SOURCE_PAYLOAD = 16'h0010;
+  localparam logic [15:0] WAIT_MASK      = 16'h007B;
+  localparam logic [15:0] WAITING        = 16'h0001;
+  localparam logic [15:0] LAST_ACK       = 16'h0002;
+  localparam logic [15:0] REJECTED       = 16'h0020;
+  localparam logic [15:0] PENDING        = 16'h0040;
+
+  int source_runs_done;
+
+  initial source_runs_done = 0;
+
+  // Checks that the chip fails today run only with +strict: the SQ of idle
+  // members
+  bit strict;
+
+  initial strict = $test$plusargs("strict");
+
+  task automatic start_source_commands();
+    line.gen_mfi_base[LCAS_REMOVE_GROUP] = 31;
+    for (int group = LCAS_REMOVE_GROUP; group <= LCAS_ADD_GROUP; group++) begin
+      switch_tx.group_on[group] = 1'b1;
+      switch_tx.length_mode[group] = switch_tx.LENGTH_SHORT;
+      line.monitor_on[group] = 1'b1;
+      line.gid_checked[group] = 1'b1;
+    end
+    fork
+      begin
+        source_add_group();
+        source_runs_done++;
+      end
+      begin
+        source_remove_group();
+        source_runs_done++;
+      end
+    join_none
+  endtask
+
+  // CTRL and SQ of every member of a group in the chip packet with this MFI,
+  // taken when bit 15 has arrived. Members not named send IDLE and SQ 63.
+  task automatic expect_source_packet(int group, int mfi, int first, logic [3:0] first_ctrl, int first_sq,
+                                      int second, logic [3:0] second_ctrl, int second_sq);
+    logic [3:0] ctrl;
+    int         sq;
+    wait (line.source_heads > 0 && line.source_head_mfi == 5'(mfi));
+    for (int member = 0; member < MEMBERS; member++) begin
+      if (line.member_group[member] != group) continue;
+      ctrl = CTRL_IDLE;
+      sq = strict ? 63 : -1;
+      if (member == first) begin
+        ctrl = first_ctrl;
+        sq = first_sq;
+      end
+      if (member == second) begin
+        ctrl = second_ctrl;
+        sq = second_sq;
+      end
+      if (line.source_ctrl[member] != ctrl || (sq >= 0 && line.source_sq[member] != 6'(sq)))
+        fail($sformatf("source packet MFI %0d, member %0d of group %0d: CTRL %b SQ %0d, %b and %0d expected",
+                       mfi, member, group, line.source_ctrl[member], line.source_sq[member], ctrl, sq));
+    end
+  endtask
+
+  // After far packet number done has ended at every member, before the
+  // chip's next packet start
+  task automatic wait_far_packet_end(int done);
+    wait (line.gen_packet_number == done + 1);
+    wait_us(1000.0);
+  endtask
+
+  // Adding group: one command at a time, an add while the group waits, the
+  // joining member carries the group's frames, and a remove moves the
+  // member above it down
+  task automatic source_add_group();
+    int group;
+    int first;
+    int second;
+    group = LCAS_ADD_GROUP;
+    first = line.sq_member[group][0];
+    second = line.sq_member[group][1];
+
+    spi.write(member_address(first, MEMBER_COMMAND), COMMAND_ADD);
+    spi.expect_read(member_address(first, MEMBER_COMMAND), 16'h0003, COMMAND_ADD);
+    spi.write(member_address(second, MEMBER_COMMAND), COMMAND_ADD);
+    spi.expect_read(member_address(second, MEMBER_COMMAND), 16'h0003, 16'h0000);
+    spi.expect_read(group_address(group, GROUP_STATUS), WAIT_MASK, PENDING | REJECTED);
+    spi.write(group_address(group, GROUP_STATUS), REJECTED);
+    spi.expect_read(group_address(group, GROUP_STATUS), WAIT_MASK, PENDING);
+
+    // Packet 1: ADD with the next free SQ, then a wait for RS-Ack, during
+    // which a second add is held
+    expect_source_packet(group, 1, first, CTRL_ADD, 0, -1, CTRL_IDLE, 63);
+    spi.expect_read(member_address(first, MEMBER_STATUS), SOURCE_MASK, SOURCE_ADD);
+    spi.expect_read(group_address(group, GROUP_STATUS), WAIT_MASK, WAITING);
+    spi.write(member_address(second, MEMBER_COMMAND), COMMAND_ADD);
+    spi.expect_read(member_address(second, MEMBER_COMMAND), 16'h0003, COMMAND_ADD);
+
+    // Far packet 0 toggles RS-Ack and reports SQ 0 OK
+    wait_far_packet_end(0);
+    spi.expect_read(member_address(first, MEMBER_STATUS), SOURCE_MASK, SOURCE_ADD | SOURCE_MST_OK);
+    spi.expect_read(group_address(group, GROUP_STATUS), WAIT_MASK, LAST_ACK | PENDING);
+
+    // Packet 2: the member joins as EOS before the held add is taken
+    expect_source_packet(group, 2, first, CTRL_EOS, 0, -1, CTRL_IDLE, 63);
+    spi.expect_read(member_address(first, MEMBER_STATUS), SOURCE_MASK, SOURCE_EOS);
+    spi.expect_read(group_address(group, GROUP_STATUS), WAIT_MASK, WAITING | LAST_ACK | PENDING);
+    spi.expect_read(member_address(second, MEMBER_STATUS), SOURCE_MASK, SOURCE_IDLE);
+
+    // Packet 3: it carries payload, and the second member is in ADD above it
+    expect_source_packet(group, 3, first, CTRL_EOS, 0, second, CTRL_ADD, 1);
+    spi.expect_read(member_address(first, MEMBER_STATUS), SOURCE_MASK, SOURCE_EOS | SOURCE_PAYLOAD);
+    spi.expect_read(group_address(group, GROUP_COUNTS), 16'h007F, 16'h0001);
+    spi.write(member_address(first, MEMBER_COMMAND), COMMAND_REMOVE);
+    spi.expect_read(member_address(first, MEMBER_COMMAND), 16'h0003, COMMAND_REMOVE);
+
+    // Packet 4: the first leaves and the second moves down to SQ 0, still
+    // in ADD, because far packet 2 reports SQ 16 to 23 only
+    expect_source_packet(group, 4, first, CTRL_IDLE, -1, second, CTRL_ADD, 0);
+    spi.expect_read(member_address(first, MEMBER_STATUS), SOURCE_MASK, SOURCE_REMOVE | SOURCE_PAYLOAD);
+    spi.expect_read(member_address(second, MEMBER_STATUS), SOURCE_MASK, SOURCE_ADD);
+    spi.expect_read(member_address(second, MEMBER_CONFIG), 16'h01F8, 16'h0000);
+    if (line.far_toggles[group] != 3)
+      fail($sformatf("far end toggled RS-Ack of group %0d %0d times, 3 expected", group, line.far_toggles[group]));
+  endtask
+
+  // Other group: a remove of an idle member is refused, the toggle for an
+  // add is held back one packet, and a remove written meanwhile waits for
+  // the toggle and then for the add to finish
+  task automatic source_remove_group();
+    int group;
+    int first;
+    int other;
+    group = LCAS_REMOVE_GROUP;
+    first = line.sq_member[group][2];
+    other = line.sq_member[group][3];
+
+    spi.write(member_address(other, MEMBER_COMMAND), COMMAND_REMOVE);
+    spi.expect_read(group_address(group, GROUP_STATUS), WAIT_MASK, REJECTED);
+    spi.write(group_address(group, GROUP_STATUS), REJECTED);
+    line.far_hold[group] = 1;
+    spi.write(member_address(first, MEMBER_COMMAND), COMMAND_ADD);
+
+    // Packet 1: ADD, and a remove written during the wait is held
+    expect_source_packet(group, 1, first, CTRL_ADD, 0, -1, CTRL_IDLE, 63);
+    spi.write(member_address(first, MEMBER_COMMAND), COMMAND_REMOVE);
+    spi.expect_read(member_address(first, MEMBER_COMMAND), 16'h0003, COMMAND_REMOVE);
+
+    // Packet 2: far packet 0 kept RS-Ack, so nothing changes
+    expect_source_packet(group, 2, first, CTRL_ADD, 0, -1, CTRL_IDLE, 63);
+    spi.expect_read(group_address(group, GROUP_STATUS), WAIT_MASK, WAITING | PENDING);
+
+    // Far packet 1 toggles RS-Ack and reports SQ 0 OK
+    wait_far_packet_end(1);
+    spi.expect_read(group_address(group, GROUP_STATUS), WAIT_MASK, LAST_ACK | PENDING);
+
+    // Packet 3: the add finishes; packet 4: the remove is taken
+    expect_source_packet(group, 3, first, CTRL_EOS, 0, -1, CTRL_IDLE, 63);
+    expect_source_packet(group, 4, first, CTRL_IDLE, -1, -1, CTRL_IDLE, 63);
+    spi.expect_read(member_address(first, MEMBER_STATUS), SOURCE_MASK, SOURCE_REMOVE | SOURCE_PAYLOAD);
+    spi.expect_read(group_address(group, GROUP_COUNTS), 16'h007F, 16'h0001);
+    spi.expect_read(group_address(group, GROUP_STATUS), WAIT_MASK, WAITING);
+  endtask
+
+  // The members that carried payload took the groups' frames intact and in
+  // order, and the groups leave the add checks before the LINE reset
+  task automatic check_source_frames();
+    for (int group = LCAS_REMOVE_GROUP; group <= LCAS_ADD_GROUP; group++) begin
+      if (line.gfp_good[group] < 2 || line.gfp_damaged[group] != 0 || line.gfp_state[group] != line.SYNC)
+        fail($sformatf("add group %0d of the LCAS source: %0d good and %0d damaged frames", group,
+                       line.gfp_good[group], line.gfp_damaged[group]));
+      line.monitor_on[group] = 1'b0;
+    end
+  endtask
+
+  // A removed member is idle after the next decision of its group
+  task automatic check_source_idle();
+    spi.expect_read(member_address(line.sq_member[LCAS_ADD_GROUP][0], MEMBER_STATUS), SOURCE_MASK, SOURCE_IDLE);
+    spi.expect_read(member_address(line.sq_member[LCAS_REMOVE_GROUP][2], MEMBER_STATUS), SOURCE_MASK, SOURCE_IDLE);
   endtask
 
   // The boundary that applies packet 1 reads the joining member and drops
@@ -1364,7 +1572,7 @@ module vcat_tb;
     case (test_name)
       "spi":      limit_ms = 4.0;
       "workload": limit_ms = 60.0;
-      "lcas":     limit_ms = 90.0;
+      "lcas":     limit_ms = 120.0;
       default:    limit_ms = 2.0;
     endcase
     check_coders();

@@ -402,6 +402,7 @@ module vcat_tb_line
   // Changes asked for by the test
   bit          crc_flip     [MEMBERS];
   int          crc_flips;
+  realtime     crc_flip_ns;
   bit          bip_flip     [MEMBERS];
   int          bip_flips;
   bit          member_fail  [MEMBERS];
@@ -460,6 +461,7 @@ module vcat_tb_line
         data[6] = ~data[6];
         crc_flip[member] = 1'b0;
         crc_flips++;
+        crc_flip_ns = $realtime;
       end
     end
     if (entry[ENTRY_CORRUPT]) data = data ^ 8'h10;
@@ -518,6 +520,7 @@ module vcat_tb_line
           if (mfas_shift == 11'b0111_1111_110) begin
             k4_locked = 1'b1;
             k4_bit = 10;
+            add_packet_frame = add_byte_frame - 3 - 4 * 10;
           end
         end
       end
@@ -529,6 +532,7 @@ module vcat_tb_line
         bit2_shift[member] = {bit2_shift[member][30:0], data[6]};
         entry[ENTRY_K4] = 1'b1;
         entry[ENTRY_BIT +: 5] = k4_bit;
+        if (k4_bit == 14 && packet_whole) note_source_head(member, bit2_shift[member][14:0]);
         if (k4_bit == 31 && packet_whole) check_add_packet(member, bit2_shift[member]);
       end
     end
@@ -551,9 +555,9 @@ module vcat_tb_line
     for (int group = 0; group < GROUPS; group++) begin
       if (!monitor_on[group]) continue;
       if (fill_on) fill_total += group_size[group];
-      for (int sq = 0; sq < group_size[group]; sq++) begin
+      for (int sq = 0; sq < (group_fixed[group] ? group_size[group] : source_count[group]); sq++) begin
         int owner;
-        owner = sq_member[group][sq];
+        owner = group_fixed[group] ? sq_member[group][sq] : source_order[group][sq];
         mark = consume_gfp(group, round_byte[owner]);
         if (mark != MARK_NONE && mark == mark_request[group]) begin
           far_buffer[owner][(far_written[owner] - 1) % FAR_END_DEPTH][ENTRY_CORRUPT] = 1'b1;
@@ -585,6 +589,10 @@ module vcat_tb_line
       mst_seen[add_mfi][group] = packet[10:3];
       mst_valid[add_mfi][group] = 1'b1;
     end
+    if (packet[15:12] != 4'b0000) fail($sformatf("add member %0d: K4 packet bits 17-20 are %b", member, packet[15:12]));
+    if (group >= 0 && gid_checked[group] && packet[16] != group_gid[group])
+      fail($sformatf("add member %0d: GID %b, group %0d sends %b", member, packet[16], group, group_gid[group]));
+    source_carries[member] = (packet[20:17] == CTRL_NORM || packet[20:17] == CTRL_EOS);
     if (check_overhead && labels_settled && member_label[member] && group >= 0 && group_fixed[group]) begin
       if (packet[20:17] != CTRL_FIXED || packet[26:21] != 6'(member_sq[member]))
         fail($sformatf("add member %0d: CTRL %b SQ %0d, fixed SQ %0d expected", member,
@@ -726,8 +734,7 @@ module vcat_tb_line
       gen_bip_sum[member] = data;
     end else begin
       if (index == INDEX_K4) begin
-        if (bit_index == 0)
-          gen_packet[member] = k4_packet(5'(packet), gen_sq[member], gen_ctrl[member], 1'b0, 1'b0, 8'h00);
+        if (bit_index == 0 || bit_index == 20) gen_packet[member] = far_packet(member, packet, bit_index);
         data = {K4_BIT1_FRAME[31 - bit_index], gen_packet[member][31 - bit_index], 6'd0};
       end else if (is_overhead(index)) begin
         data = 8'h00;
@@ -742,6 +749,145 @@ module vcat_tb_line
     end
     entry = {23'd0, (index == 0), data};
     return entry;
+  endfunction
+
+  // --------------------------------------------------------------------------
+  // Far-end sink of the chip's LCAS sources
+  // --------------------------------------------------------------------------
+  // The generated members of a group also carry the return direction of the
+  // chip's own source of that group: RS-Ack, and the MST of the SQ octet
+  // that the far packet's MFI selects. The far sink takes CTRL and SQ of the
+  // chip's packet as soon as packet bit 15 has arrived and answers in the
+  // far packet whose bit 21 comes next, without waiting for the CRC-3, so
+  // that a change takes one packet instead of about four. This needs the far
+  // packets to start 2 ms before the chip's (far_origin).
+  longint      add_byte_frame;
+  longint      add_packet_frame;
+  int          source_heads;
+  logic [4:0]  source_head_mfi;
+  logic [3:0]  source_ctrl    [MEMBERS];
+  logic [5:0]  source_sq      [MEMBERS];
+  logic [3:0]  acked_ctrl     [MEMBERS];
+  logic [5:0]  acked_sq       [MEMBERS];
+  bit          source_carries [MEMBERS];
+  int          source_order   [GROUPS][64];
+  int          source_count   [GROUPS];
+  bit          group_gid      [GROUPS];
+  bit          gid_checked    [GROUPS];
+  int          gen_mfi_base   [GROUPS];
+  bit          far_rs_ack     [GROUPS];
+  int          far_toggles    [GROUPS];
+  int          far_hold       [GROUPS];
+  longint      far_decided    [GROUPS];
+  bit          mst_fail       [GROUPS][64];
+
+  initial begin
+    add_packet_frame = -1;
+    source_heads = 0;
+    source_head_mfi = '0;
+    for (int member = 0; member < MEMBERS; member++) begin
+      source_ctrl[member] = CTRL_IDLE;
+      source_sq[member] = 6'd63;
+      acked_ctrl[member] = CTRL_IDLE;
+      acked_sq[member] = 6'd63;
+      source_carries[member] = 1'b0;
+    end
+    for (int group = 0; group < GROUPS; group++) begin
+      source_count[group] = 0;
+      group_gid[group] = 1'b0;
+      gid_checked[group] = 1'b0;
+      gen_mfi_base[group] = 0;
+      far_rs_ack[group] = 1'b0;
+      far_toggles[group] = 0;
+      far_hold[group] = 0;
+      far_decided[group] = -1;
+      for (int sq = 0; sq < 64; sq++) mst_fail[group][sq] = 1'b0;
+    end
+  end
+
+  // Far multiframe that starts 2 ms before the first chip packet start after
+  // the next one, counted from the chip packet seen at the add K4 lock
+  function automatic longint far_origin();
+    longint start;
+    start = add_packet_frame + 4 * 32 - 16;
+    while (start < add_byte_frame + 8) start += 4 * 32;
+    return (start - 1) / 4;
+  endfunction
+
+  function automatic void note_source_head(int member, logic [14:0] head);
+    source_ctrl[member] = head[3:0];
+    source_sq[member] = head[9:4];
+    if (member == MEMBERS - 1) begin
+      source_head_mfi = head[14:10];
+      source_heads++;
+    end
+  endfunction
+
+  // Payload members of the next packet: NORM and EOS of this one, by SQ
+  function automatic void next_source_order();
+    for (int group = 0; group < GROUPS; group++) source_count[group] = 0;
+    for (int sq = 0; sq < 64; sq++)
+      for (int member = 0; member < MEMBERS; member++)
+        if (member_group[member] >= 0 && source_carries[member] && source_sq[member] == 6'(sq)) begin
+          source_order[member_group[member]][source_count[member_group[member]]] = member;
+          source_count[member_group[member]]++;
+        end
+  endfunction
+
+  function automatic int control_class(logic [3:0] ctrl);
+    if (ctrl == CTRL_ADD) return 1;
+    if (ctrl == CTRL_NORM || ctrl == CTRL_EOS || ctrl == CTRL_DNU) return 2;
+    return 0;
+  endfunction
+
+  // A change is a new CTRL class, a new SQ, or EOS moving between NORM and
+  // EOS words, as the sink rules of the specification count it
+  function automatic bit source_changed(int group);
+    for (int member = 0; member < MEMBERS; member++) begin
+      if (member_group[member] != group) continue;
+      if (control_class(source_ctrl[member]) != control_class(acked_ctrl[member])) return 1'b1;
+      if (control_class(source_ctrl[member]) != 0 && source_sq[member] != acked_sq[member]) return 1'b1;
+      if ((source_ctrl[member] == CTRL_NORM || source_ctrl[member] == CTRL_EOS)
+          && (acked_ctrl[member] == CTRL_NORM || acked_ctrl[member] == CTRL_EOS)
+          && source_ctrl[member] != acked_ctrl[member]) return 1'b1;
+    end
+    return 1'b0;
+  endfunction
+
+  // MST of one SQ octet: OK where exactly one member claims the SQ
+  function automatic logic [7:0] far_mst(int group, logic [2:0] octet);
+    logic [7:0] mst;
+    int         claims;
+    for (int rank = 0; rank < 8; rank++) begin
+      claims = 0;
+      for (int member = 0; member < MEMBERS; member++)
+        if (member_group[member] == group && control_class(source_ctrl[member]) != 0
+            && source_sq[member] == {octet, 3'(rank)}) claims++;
+      mst[7 - rank] = (claims != 1) || mst_fail[group][{octet, 3'(rank)}];
+    end
+    return mst;
+  endfunction
+
+  function automatic logic [31:0] far_packet(int member, longint packet, int bit_index);
+    int         group;
+    logic [4:0] mfi;
+    group = member_group[member];
+    mfi = 5'(packet + gen_mfi_base[group]);
+    if (bit_index == 20 && far_decided[group] != packet) begin
+      far_decided[group] = packet;
+      if (far_hold[group] > 0) begin
+        far_hold[group]--;
+      end else if (source_changed(group)) begin
+        far_rs_ack[group] = !far_rs_ack[group];
+        far_toggles[group]++;
+        for (int other = 0; other < MEMBERS; other++)
+          if (member_group[other] == group) begin
+            acked_ctrl[other] = source_ctrl[other];
+            acked_sq[other] = source_sq[other];
+          end
+      end
+    end
+    return k4_packet(mfi, gen_sq[member], gen_ctrl[member], 1'b0, far_rs_ack[group], far_mst(group, mfi[2:0]));
   endfunction
 
   // --------------------------------------------------------------------------
@@ -802,11 +948,15 @@ module vcat_tb_line
       end else begin
         index = add_locked ? ((phase + 3) % 4) * FRAME_VC12 + position_slot[add_position] : -1;
         // Looped back unchecked until add_v5 shows the frame phase
+        add_byte_frame = add_frame;
         entry = (index >= 0) ? check_add_byte(index, member, add_data, add_v5) : {23'd0, add_v5, add_data};
         if (generated[member]) entry = generate_byte(member, add_frame, add_position);
         far_buffer[member][far_written[member] % FAR_END_DEPTH] = entry;
         far_written[member]++;
         if (index >= 0 && member == MEMBERS - 1 && !is_overhead(index)) check_add_round();
+        if (index == 4 * FRAME_VC12 - 1 && member == MEMBERS - 1 && k4_locked && k4_bit == 31) begin
+          next_source_order();
+        end
       end
     end
 

@@ -19,6 +19,9 @@ module vcat_tb_spi
 
   int accesses;
 
+  // Threads of the test that meet here take turns frame by frame
+  semaphore frame_lock = new(1);
+
   // spi_cs_n rises at 1 ns, so that the frame logic sees its reset edge
   initial begin
     spi_clk = 1'b0;
@@ -32,6 +35,7 @@ module vcat_tb_spi
   // One frame of mode 0: the master changes MOSI while the clock is low and
   // samples MISO on the rising edge.
   task automatic transfer(input logic [47:0] outgoing, input int bits, output logic [47:0] incoming);
+    frame_lock.get(1);
     incoming = '0;
     spi_cs_n = 1'b0;
     for (int bit_index = bits - 1; bit_index >= 0; bit_index--) begin
@@ -47,6 +51,7 @@ module vcat_tb_spi
     spi_cs_n = 1'b1;
     #(FRAME_GAP_NS);
     accesses++;
+    frame_lock.put(1);
   endtask
 
   task automatic write(input logic [15:0] address, input logic [15:0] data);
