@@ -267,6 +267,7 @@ module vcat_tb;
 
   function automatic void restart_add_checks();
     line.unlock_add();
+    line.forget_sync();
     line.labels_settled = 1'b0;
     line.add_packets = 0;
     for (int mfi = 0; mfi < 32; mfi++)
@@ -659,6 +660,60 @@ module vcat_tb;
     drain_sources();
   endtask
 
+  // A fixed group's read waits at each position until its slowest member
+  // has written it. Once payload flows, the sink finds SYNC at the same
+  // stream byte as the add checker, so it must do so soon after the slowest
+  // member has brought that round to the drop side, and with +strict not
+  // before.
+  localparam real START_POLL_US  = 20.0;
+  localparam real START_SLACK_US = 200.0;
+  localparam real START_LIMIT_US = 40000.0;
+
+  bit deskew_start_done;
+
+  task automatic check_deskew_start();
+    logic [15:0] state;
+    bit          synced [GROUPS];
+    int          open_groups;
+    real         waited;
+    open_groups = 0;
+    for (int group = 0; group < GROUPS; group++) begin
+      synced[group] = !(line.group_size[group] > 0 && line.group_fixed[group]);
+      if (!synced[group]) open_groups++;
+    end
+    waited = 0.0;
+    while (open_groups > 0 && waited < START_LIMIT_US) begin
+      wait_us(START_POLL_US);
+      waited += START_POLL_US;
+      for (int group = 0; group < GROUPS; group++) begin
+        if (synced[group]) continue;
+        spi.read(REG_SINK + 16'(16 * group), state);
+        if (state[1:0] == 2'd2) begin
+          synced[group] = 1'b1;
+          open_groups--;
+          check_group_start(group, $realtime);
+        end
+      end
+    end
+    if (open_groups > 0) fail($sformatf("%0d fixed groups not in GFP sync %0.0f us after provisioning", open_groups, waited));
+    deskew_start_done = 1'b1;
+  endtask
+
+  function automatic void check_group_start(int group, realtime synced);
+    realtime slowest;
+    slowest = 0;
+    for (int member = 0; member < MEMBERS; member++) begin
+      if (line.member_group[member] != group) continue;
+      if (line.sync_seen[member] == 0 && strict)
+        fail($sformatf("group %0d in GFP sync at %0t, before member %0d brought the round of the add side's SYNC",
+                       group, synced, member));
+      else if (line.sync_seen[member] > slowest) slowest = line.sync_seen[member];
+    end
+    if (slowest > 0 && synced - slowest > START_SLACK_US * 1000.0)
+      fail($sformatf("group %0d in GFP sync %0.1f us after its slowest member brought the round of the add side's SYNC",
+                     group, (synced - slowest) / 1000.0));
+  endfunction
+
   // The switch finishes its open frames and starts no new one. Once every
   // share is empty again, each group has stored and sent every frame.
   localparam real DRAIN_LIMIT_US = 8000.0;
@@ -778,6 +833,9 @@ module vcat_tb;
         end else begin
           line.member_sq[member] = line.group_size[group];
           line.group_size[group]++;
+          // SQ 1 of each fixed group trails SQ 0 by the full 408 bytes
+          if (line.member_sq[member] == 0) line.member_delay[member] = 40;
+          if (line.member_sq[member] == 1) line.member_delay[member] = 40 + 408;
         end
       end
     end
@@ -1105,6 +1163,11 @@ module vcat_tb;
     plan_lcas_groups();
     provision(1'b0);
     provision(1'b1);
+    for (int group = 0; group < GROUPS; group++) line.hunt_at_packet[group] = line.group_fixed[group];
+    deskew_start_done = 1'b0;
+    fork
+      check_deskew_start();
+    join_none
     wait (line.k4_locked);
     line.gen_origin = line.far_origin();
     start_traffic();
@@ -1113,6 +1176,7 @@ module vcat_tb;
     stage_lcas_changes();
     wait_source_counts();
     wait_for_frames(1, 6000.0, 1'b1);
+    wait (deskew_start_done);
 
     // The LCAS groups deliver once far packet 0 has been taken
     wait_for_frames(1, 20000.0);
@@ -1197,7 +1261,8 @@ module vcat_tb;
   initial source_runs_done = 0;
 
   // Checks that the chip fails today run only with +strict: the SQ of idle
-  // members
+  // members, and the read waiting for a fixed member that has not yet
+  // written its first byte
   bit strict;
 
   initial strict = $test$plusargs("strict");

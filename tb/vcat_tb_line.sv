@@ -353,6 +353,7 @@ module vcat_tb_line
       // A client frame whose header found the delineation is lost to it,
       // as at any receiver, so the first checked frame may be the next one
       if (gfp_state[group] == PRESYNC) gfp_skip_allowed[group] = gfp_presync_client[group];
+      if (!sync_marked[group]) mark_sync(group);
       gfp_state[group] = SYNC;
       start_area(group, int'(plain[31:16]));
       if (fill_on && plain[31:16] != 16'd0) fill_client += 4;
@@ -393,8 +394,50 @@ module vcat_tb_line
   localparam int ENTRY_K4      = 9;
   localparam int ENTRY_BIT     = 10;
   localparam int ENTRY_CORRUPT = 20;
+  localparam int ENTRY_SYNC    = 21;
 
   int          far_buffer  [MEMBERS][FAR_END_DEPTH];
+
+  // The round in which the add checker of a group first reached SYNC is
+  // marked on every member, and timed as each member brings it to the drop
+  // side
+  bit          sync_marked [GROUPS];
+  realtime     sync_seen   [MEMBERS];
+
+  function automatic void forget_sync();
+    for (int group = 0; group < GROUPS; group++) sync_marked[group] = 1'b0;
+    for (int member = 0; member < MEMBERS; member++) sync_seen[member] = 0;
+  endfunction
+
+  function automatic void mark_sync(int group);
+    sync_marked[group] = 1'b1;
+    for (int member = 0; member < MEMBERS; member++)
+      if (member_group[member] == group && !generated[member])
+        far_buffer[member][(far_written[member] - 1) % FAR_END_DEPTH][ENTRY_SYNC] = 1'b1;
+  endfunction
+
+  initial forget_sync();
+
+  // A group whose payload starts at the next packet is hunted from that
+  // packet's first byte, as the sink's read is, so that bytes left over
+  // from the power-up state of the add side give neither a different SYNC
+  // nor a different descrambler history
+  bit          hunt_at_packet [GROUPS];
+
+  initial
+    for (int group = 0; group < GROUPS; group++) hunt_at_packet[group] = 1'b0;
+
+  function automatic void hunt_from_packet();
+    for (int group = 0; group < GROUPS; group++)
+      if (hunt_at_packet[group]) begin
+        restart_gfp(group);
+        gfp_history[group] = '0;
+        hunt_at_packet[group] = 1'b0;
+        sync_marked[group] = 1'b0;
+        for (int member = 0; member < MEMBERS; member++)
+          if (member_group[member] == group) sync_seen[member] = 0;
+      end
+  endfunction
   int          far_written [MEMBERS];
   int          far_read    [MEMBERS];
   logic [1:0]  bip_fix     [MEMBERS];
@@ -465,6 +508,7 @@ module vcat_tb_line
       end
     end
     if (entry[ENTRY_CORRUPT]) data = data ^ 8'h10;
+    if (entry[ENTRY_SYNC]) sync_seen[member] = $realtime;
     if (!v5) bip_fix[member] = bip_fix[member] ^ bip_of(data ^ original);
 
     if (member_fail[member]) begin
@@ -956,6 +1000,7 @@ module vcat_tb_line
         if (index >= 0 && member == MEMBERS - 1 && !is_overhead(index)) check_add_round();
         if (index == 4 * FRAME_VC12 - 1 && member == MEMBERS - 1 && k4_locked && k4_bit == 31) begin
           next_source_order();
+          hunt_from_packet();
         end
       end
     end
