@@ -8,10 +8,10 @@ they could show. The findings of the first review are rows R1 to R15, those of
 a second review rows S1 to S5, the counterexamples of the two Murphi models of
 LCAS rows M1 to M8, and faults found while writing the specification, the
 reference model and the RTL rows D1 to D9. Faults found later by runs, probes
-and reasoning are rows D10 to D20. Row D21 records the move to four groups, a
-change of the architecture that has had no independent review yet. Each row
-gives the failing case, its severity, the fix now in the specification or the
-reason for none, and the test or run that covers it.
+and reasoning are rows D10 to D20 and D22 to D26. Row D21 records the move to
+four groups, a change of the architecture that has had no independent review
+yet. Each row gives the failing case, its severity, the fix now in the
+specification or the reason for none, and the test or run that covers it.
 
 The status column says whether the covering check exists, what it gave and in
 which run. Testbench runs are named spi, bist, workload and lcas, and other
@@ -29,9 +29,9 @@ run alone on the mutated RTL (2, 17, 20 and 24 of the first draw, 94 and 95
 of the second), which would give 24 of 30 and 13 of 20; the
 whole mutant check has not yet run on them. The reference model's self test (52
 checks) and the two Murphi models pass, both run on the tree of 63bf2ad. The
-chip's own LCAS source takes no add or remove command in any testbench run,
-so its decisions are checked only by the Murphi models and the reference
-model.
+lcas run adds and removes members of the chip's own LCAS source by command
+(D22), while a member failing after it joined, the RS-Ack timeout and a
+toggle with no change outstanding are in no run (D25).
 
 The run so03 is ``make signoff`` on a clean clone of 6ac3722. It ended SIGNOFF
 FAIL with 18 checks passed, among them crossings (12 of 12 items), electrical
@@ -695,3 +695,90 @@ The review findings are listed below.
        the eight-group share (syn04). The testbench at four groups, mutants,
        coverage, gate simulation, equivalence and layout have not run at four
        groups, and the die of section 14.2 is still derived from syn02
+   * - D22
+     - major
+     - The chip's own LCAS source took no add or remove command in any
+       testbench run, so its decisions, the fresh-MST rules, the single
+       pending command and the wait for RS-Ack were checked only by the
+       Murphi model of the control packets and the reference model.
+     - The far end of the lcas run also holds a sink for the chip's source
+       of both LCAS groups. It reads CTRL and SQ of each chip packet once
+       bit 15 has arrived and answers in the far packet whose bit 21 comes
+       next, with an RS-Ack toggle for every change and the MST of the SQ
+       octet that its MFI selects, so that each change takes one packet. Its
+       packets start 2 ms ahead of the chip's for this, and the MFI of one
+       group is offset so that SQ 0 to 7 are reported one packet later there.
+     - Bench run lcas. In one group a member is added by command (ADD with SQ
+       0, then EOS once MST is OK), a second add written meanwhile is held
+       until the first has joined, and a remove of the first moves the second
+       down to SQ 0 while it waits in ADD. In the other, a remove of an idle
+       member and a second pending command are refused, the far end holds
+       back one toggle, and a remove written during the wait is taken only
+       after the toggle and after the pending add has joined. CTRL, SQ and
+       GID of every member in every add packet, the source state, MST and
+       payload bits, ``GROUP_STATUS`` and ``GROUP_COUNTS`` are checked, and
+       the frames that the joined member carries on the add bus must be
+       intact and in order
+     - lcas passes in the trial of 1512b1e, in which the run takes 99.3 ms of
+       simulated time (341 s) against 70.8 ms before. spi, bist and workload
+       pass in the same trial
+   * - D23
+     - minor
+     - An idle member of an LCAS group sends CTRL IDLE with the SQ of its
+       ``MEMBER_CONFIG`` register, where the source state table of the
+       specification (section 9.4) gives SQ 63. Found by a trial of the D22
+       checks with the SQ of idle members included: every idle member of
+       both LCAS groups, in every add packet.
+     - None yet. The add-side SQ table would have to give 63 for a member
+       whose source code is unprovisioned or IDLE, or the table changed to
+       what the chip sends.
+     - Bench run lcas with ``+strict``, which adds the SQ of idle members to
+       its check of every member's CTRL and SQ
+     - Open. lcas with the SQ of idle members checked failed on all 14 idle
+       members in each of packets 1 to 4, in a trial of the checks of
+       98b9612 with that SQ included. The runs of the design description
+       leave it out
+   * - D24
+     - minor
+     - How a group's read starts once its members are aligned was in no run.
+       A read that started a packet late, or before its slowest member had
+       written the first payload position, would show only as frames lost at
+       the start, which the switch model tolerates.
+     - The fixed groups of the lcas run are provisioned before the first add
+       packet, so every member takes packet 0 and carries payload from
+       packet 1, and SQ 1 of each trails SQ 0 by 408 bytes (1.5 ms). The add
+       checker marks the round in which it reaches SYNC, and the far end
+       times that round as each member brings it to the drop side.
+     - Bench run lcas: ``SINK_STATE`` of each fixed group must show SYNC
+       within 200 us of the moment its slowest member has brought the marked
+       round, and with ``+strict`` not before it (D26)
+     - lcas passes in the trial of 1512b1e
+   * - D25
+     - minor
+     - Three source cases of the specification (section 9.4) are in no run:
+       a member in the sequence that the far end reports with MST = FAIL
+       (NORM or EOS to DNU, and back to NORM on OK), the RS-Ack timeout
+       after 15 packets, and a toggle with no change outstanding. The MST of
+       SQ 0 to 7 comes only in far packets whose MFI is a multiple of 8, so
+       the report after the one that let a member join comes 8 packets
+       (128 ms) later, and the timeout needs 15 packets.
+     - None. Each would lengthen the lcas run by 130 to 240 ms of simulated
+       time.
+     - Not in any run
+     - Open
+   * - D26
+     - minor
+     - A member of a fixed group that is aligned but has not yet written its
+       first byte is not waited for, although the specification (section
+       10.4) has a waited member hold its group's read position until it has
+       written it. In the lcas run with SQ 1 of fixed group 1 trailing by 408
+       bytes, the sink reached SYNC by 18.13 ms on bytes of a round that this
+       member brings to the drop side only at 18.52 ms, so the read did not
+       wait for it.
+     - None yet. The deskew reader would wait for such a member once the
+       group has started, or the specification would say that a member is
+       waited for only from its first write.
+     - Bench run lcas with ``+strict`` (D24)
+     - Open. Failed in a trial of the check of 1512b1e with the lower bound
+       always on. The runs of the design description check only the 200 us
+       bound
