@@ -8,10 +8,12 @@ they could show. The findings of the first review are rows R1 to R15, those of
 a second review rows S1 to S5, the counterexamples of the two Murphi models of
 LCAS rows M1 to M8, and faults found while writing the specification, the
 reference model and the RTL rows D1 to D9. Faults found later by runs, probes
-and reasoning are rows D10 to D20 and D22 to D26. Row D21 records the move to
-four groups, a change of the architecture that has had no independent review
-yet. Each row gives the failing case, its severity, the fix now in the
-specification or the reason for none, and the test or run that covers it.
+and reasoning are rows D10 to D20 and D22 to D27. Row D21 records the move to
+four groups. That change of the architecture had an independent review of its own,
+against the requirements and the changed specification and interface
+description, and its findings are rows V1 to V8. Each row gives the failing
+case, its severity, the fix now in the specification or the reason for none,
+and the test or run that covers it.
 
 The status column says whether the covering check exists, what it gave and in
 which run. Testbench runs are named spi, bist, workload and lcas, and other
@@ -19,7 +21,10 @@ runs as in the run records. All four testbench runs pass on the RTL and
 testbench of 2d36490, in the trial run made before that commit landed (lcas
 70.8 ms of simulated time) and in the CI run of bcb06d9, which has the same
 RTL and testbench. The rows call these the trial of 2d36490 and the CI of
-bcb06d9. The workload gives a payload fill of 100.00%. Coverage of the four
+bcb06d9. The workload gives a payload fill of 100.00%. At four groups the
+bench check of 4cb0006 runs the design and bench checks of sign-off on that
+tree, and all four runs pass, with a payload fill of 100.00% and 426 s for
+the four runs together. Coverage of the four
 runs on the tree of 2d36490 (run cov) is 94.2% of lines (2,801 of 2,973) and
 91.9% of branches (1,046 of 1,138), against 90% for each. The mutant run on
 the passing testbench of bcb06d9 (run mut1) caught 20 of 30 mutants drawn over
@@ -30,8 +35,8 @@ of the second), which would give 24 of 30 and 13 of 20; the
 whole mutant check has not yet run on them. The reference model's self test (52
 checks) and the two Murphi models pass, both run on the tree of 63bf2ad. The
 lcas run adds and removes members of the chip's own LCAS source by command
-(D22), while a member failing after it joined, the RS-Ack timeout and a
-toggle with no change outstanding are in no run (D25).
+(D23), while a member failing after it joined, the RS-Ack timeout and a
+toggle with no change outstanding are in no run (D26).
 
 The run so03 is ``make signoff`` on a clean clone of 6ac3722. It ended SIGNOFF
 FAIL with 18 checks passed, among them crossings (12 of 12 items), electrical
@@ -170,10 +175,11 @@ The review findings are listed below.
        group stopped for good.
      - Largest frame 1,600 bytes. Longer frames are dropped as they arrive
        and counted.
-     - Bench run lcas: two oversize frames of 1,601 to 2,001 bytes on group 5,
-       followed by normal frames that the receive scoreboard requires in order
-     - lcas passes (trial of 2d36490, CI of bcb06d9). The oversize counter is
-       not read in any run
+     - Bench run lcas: two oversize frames of 1,601 to 2,001 bytes on group 1
+       (group 5 at eight groups), followed by normal frames that the receive
+       scoreboard requires in order
+     - lcas passes (trial of 2d36490, CI of bcb06d9, and at four groups the
+       bench check of 4cb0006). The oversize counter is not read in any run
    * - R8
      - major
      - Back-to-back 2,000-byte frames with a 64-byte burst. When frame A
@@ -185,17 +191,18 @@ The review findings are listed below.
        ``payload_fill_pct`` at least 99%
      - Passes: ``payload_fill_pct`` 100.00 with back-to-back 1,600-byte frames
        on group 0 (15 members), and no transmit frame aborted or lost to
-       overflow (trial of 2d36490, so03)
+       overflow (trial of 2d36490, so03). At four groups 100.00 with them on
+       group 0 (16 members) in the bench check of 4cb0006
    * - R9
      - minor
      - An ``rx_prpa`` threshold of 128 bytes on a 64-byte queue never rose
        during a long frame, and the group stalled into the deskew margin.
      - ``rx_prpa`` on a burst, an end of frame or a full queue, with the
        burst smaller than the queue less the words in flight.
-     - Bench run workload with frames of up to 1,600 bytes on seven groups, and
-       a switch that polls slowly
-     - workload passes (trial of 2d36490, so03), so ``rx_prpa`` rises within
-       long frames. The switch model polls round robin and takes a ready port
+     - Bench run workload with frames of up to 1,600 bytes on seven groups
+       (three at four groups), and a switch that polls slowly
+     - workload passes (trial of 2d36490, so03, and at four groups the bench
+       check of 4cb0006), so ``rx_prpa`` rises within long frames. The switch model polls round robin and takes a ready port
        at once, so slow polling is not in any run
    * - R10
      - minor
@@ -581,9 +588,9 @@ The review findings are listed below.
      - None. The cause is in the deskew reader. A group with no live member
        moves its read position to the next packet start of its first
        candidate, which is the packet at which its restarting members resume,
-       so each member's restart ends at one of its next status checks, a few
-       rounds of 378 cycles (3.2 us each) after its first write. Its delay
-       fail lasts only that long, while MST is computed once per packet
+       so each member's restart ends at one of its next status checks, one
+       or two rounds of 378 cycles (3.2 us each) after its first write. Its
+       delay fail lasts only that long, while MST is computed once per packet
        (16 ms), so MST = FAIL is never sent. Only a member whose resume packet
        lies one packet past the new read position keeps delay fail until the
        read reaches it. Holding delay fail for a whole packet needs a rule for
@@ -592,8 +599,10 @@ The review findings are listed below.
        change of the specification rather than a small fix.
      - Found by a probe. The lcas run does not read delay fail after the LINE
        reset
-     - Open, not fixed. The cause was found by reading the RTL, and no run has
-       measured how long the delay fail lasts
+     - Open, not fixed. A probe on the lcas run (the RTL of 0018f5d set to
+       eight groups, with the testbench's own seed) saw the delay fail
+       of every member rise 0.98 ms after the LINE reset and fall 3.2 or
+       6.4 us later, and the next MST pass came 12.9 ms after that
    * - D15
      - major
      - The shift SDC found the group gates by a pattern that also matched
@@ -652,21 +661,45 @@ The review findings are listed below.
        member is in signal fail and out of every table.
      - Bench run spi (reset values of every status register), once its check
        includes bit 11
-     - Fixed in the RTL, not yet covered. The spi run of the testbench of
-       4750da6 leaves bit 11 out of its check, and at four groups it fails on
-       its eight-group expectations (syn04)
+     - Fixed in the RTL, not yet covered by the testbench. Its spi run leaves
+       bit 11 out of the check, and at four groups it fails on its eight-group
+       expectations (syn04). A probe, the spi run with bit 11 added to the
+       check, read 0x0C00 (bit 11 set) for the members of 4750da6 and found no
+       status error on bc40feb
    * - D20
      - major
-     - The lcas run passes from its own seed (7) but fails when the
-       simulator's seed is 2: no frame reaches a group within 6 ms and group
-       1 overflows without a frame ending in ``rx_err`` (RTL). In the gate
-       simulation of so04 it fails from seeds 1 and 2 on both netlists (a
-       cHEC error in sync on add group 5 at 70.2 ms, or group 3 stalled after
-       a member of group 0 failed).
-     - Not found yet. Whether the bench or the RTL is at fault is open.
-     - Gate simulation in so04 (four starts); lcas run on the RTL with seeds
-       1 and 2
-     - Open. Seed 1 passes on the RTL, seed 2 fails
+     - The lcas run passed from seed 7 but failed from other seeds of the
+       simulator, which also reseed the testbench. At eight groups seed 2 gave
+       no frame of group 0 within 6 ms and a stalled group 3 (RTL), and the
+       gate simulation of so04 failed from seeds 1 and 2 (a cHEC error in sync
+       on add group 5 at 70.2 ms, or group 3 stalled after a member of group
+       0 failed). At four groups seed 2 gave a cHEC error in sync on add group
+       1 at 70.16 ms, and seed 13 no frame of group 2 within 6 ms. Each of
+       these fails the same from a start of zeros, of ones and at random.
+     - Two causes, neither in the start state. First, the add checker of the
+       testbench stayed in SYNC for 5.7 us after the CORE soft reset, while
+       the chip drives ``add_data`` low from the reset on, and it took the
+       zero bytes for a core header. The add checks are now held from before
+       the reset write until the reset is over (4cb0006). Second, a window of
+       scrambled payload passed the cHEC by chance while group 2 hunted, so
+       its sink went to PRESYNC with a PLI of 46,854 and waited 28.7 ms for
+       the next header. This follows section 11.5 of the specification, and
+       the proposed change is to take a header in HUNT only when its PLI is at
+       most 1,608 bytes, in the RTL and the specification. That change has not
+       been made. The eight-group failures were not probed. The cHEC error of
+       so04 at 70.2 ms matches the first cause in time and message, and the
+       silent groups match the second.
+     - Bench run lcas from seed 2, the start that failed; lcas on the RTL
+       from seeds 1 to 14
+     - First cause fixed. On the RTL of d9237ff seeds 1 to 12 and 14 pass
+       with the testbench of edbeeee. lcas from seed 2
+       passes in the bench check of 4cb0006 (simulated 70.8 ms). Second cause
+       open. Seed 13 fails, and passes on a copy of the RTL with the proposed
+       HUNT rule. The probes also found that the descrambler history of each
+       sink group has no reset, so from a random start the first client frame
+       after delineation on idle frames is lost, against section 11.5. No run
+       fails on it, because the testbench accepts a loss before the first good
+       frame. Gate simulation has not run at four groups
    * - D21
      - major
      - At eight groups synthesis gives 69,243 cells against the planned
@@ -690,12 +723,34 @@ The review findings are listed below.
      - syn04 gives 58,473 cells and 14,188 registers, 15.6% fewer cells, and
        the units that hold the state of the 63 members take 70% of them, so
        the plan is not reached. Lint gives the same 26 warnings as at eight
-       groups. On the testbench of 4750da6, still at eight groups, bist
+       groups, and the synthesized netlist is proved equal to the RTL. On the
+       testbench of 4750da6, still at eight groups, bist
        passes, and spi, workload and lcas fail only on groups 4 to 7 and on
-       the eight-group share (syn04). The testbench at four groups, mutants,
-       coverage, gate simulation, equivalence and layout have not run at four
-       groups, and the die of section 14.2 is still derived from syn02
+       the eight-group share (syn04). The same RTL set back to eight groups
+       passes all four runs. The testbench at four groups, mutants, coverage,
+       gate simulation, equivalence of a placed netlist and layout have not
+       run at four groups, and the die of section 14.2 is still derived from
+       syn02
    * - D22
+     - major
+     - The CORE pushes the words of a receive transfer every 50.85 ns, and the
+       LINE side takes one every 51.44 ns, so a word reaches the LINE side at
+       most 0.59 ns per word ahead of that pace. The crossing's Gray-coded
+       pointer bits are bounded only to one ``core_clk`` period. A bit that
+       arrives more than that margin later than the bit of the word before it
+       delays its word by a cycle, and the switch takes the gap in ``rx_val``
+       as the end of the transfer. The chip ignores the switch's next
+       selection, and the rest of the first group's transfer reaches the
+       switch as the next group's words. Found by reasoning over the receive
+       port, the crossing FIFO and the func constraints while V1 was fixed.
+     - None yet. Either the skew of the receive crossing's pointer bits is
+       bounded well below 0.59 ns, or the LINE side starts a transfer only
+       once two words, or its last word, have crossed. The specification
+       states the condition and lists the item (sections 12.4 and 18).
+     - None. Zero-delay simulation never shows the gap. A report of the skew
+       between the bits of that pointer in the placed netlist could
+     - Open
+   * - D23
      - major
      - The chip's own LCAS source took no add or remove command in any
        testbench run, so its decisions, the fresh-MST rules, the single
@@ -722,11 +777,11 @@ The review findings are listed below.
      - lcas passes in the trial of 1512b1e, in which the run takes 99.3 ms of
        simulated time (341 s) against 70.8 ms before. spi, bist and workload
        pass in the same trial
-   * - D23
+   * - D24
      - minor
      - An idle member of an LCAS group sends CTRL IDLE with the SQ of its
        ``MEMBER_CONFIG`` register, where the source state table of the
-       specification (section 9.4) gives SQ 63. Found by a trial of the D22
+       specification (section 9.4) gives SQ 63. Found by a trial of the D23
        checks with the SQ of idle members included: every idle member of
        both LCAS groups, in every add packet.
      - None yet. The add-side SQ table would have to give 63 for a member
@@ -738,7 +793,7 @@ The review findings are listed below.
        members in each of packets 1 to 4, in a trial of the checks of
        98b9612 with that SQ included. The runs of the design description
        leave it out
-   * - D24
+   * - D25
      - minor
      - How a group's read starts once its members are aligned was in no run.
        A read that started a packet late, or before its slowest member had
@@ -751,9 +806,9 @@ The review findings are listed below.
        times that round as each member brings it to the drop side.
      - Bench run lcas: ``SINK_STATE`` of each fixed group must show SYNC
        within 200 us of the moment its slowest member has brought the marked
-       round, and with ``+strict`` not before it (D26)
+       round, and with ``+strict`` not before it (D27)
      - lcas passes in the trial of 1512b1e
-   * - D25
+   * - D26
      - minor
      - Three source cases of the specification (section 9.4) are in no run:
        a member in the sequence that the far end reports with MST = FAIL
@@ -766,7 +821,7 @@ The review findings are listed below.
        time.
      - Not in any run
      - Open
-   * - D26
+   * - D27
      - minor
      - A member of a fixed group that is aligned but has not yet written its
        first byte is not waited for, although the specification (section
@@ -778,7 +833,118 @@ The review findings are listed below.
      - None yet. The deskew reader would wait for such a member once the
        group has started, or the specification would say that a member is
        waited for only from its first write.
-     - Bench run lcas with ``+strict`` (D24)
+     - Bench run lcas with ``+strict`` (D25)
      - Open. Failed in a trial of the check of 1512b1e with the lower bound
        always on. The runs of the design description check only the 200 us
        bound
+   * - V1
+     - critical
+     - The specification and the interface description ended a receive
+       transfer only after 16 words or with ``rx_eop``. With ``rx_prpa``
+       asserted at 8 words, a selection of a group of one member beside a
+       group of 62 would then stay open about 59 us for line data, while the
+       large group fills its 55 free words in 6.5 us and overflows.
+     - None in the design. The RTL also ends a transfer on the word that
+       leaves the group's queue empty when it is read (the queue marks that
+       word last when its count is one, and the receive port ends the
+       transfer on it). The third end, how the switch sees it, and the depth
+       rule for one member beside 62 are now stated (specification section
+       12.4, interface description section 2.3).
+     - Bench run workload at four groups with a group of one member beside
+       one of 62 (to follow)
+     - Open. The end was read from the RTL, which has had it since the
+       receive side began to fetch on selection (4db7fe4). The workload at eight groups, with
+       groups of 3 to 15 members, loses no frame (trial of 2d36490), but no
+       run counts the transfers that end this way or has a one-member group
+   * - V2
+     - minor
+     - The specification called 4 to 8 groups legal and derived shares at
+       eight groups. At eight groups a 32-word sink queue overflows beside a
+       56-member group, and at 5 to 7 groups the shares are not whole.
+     - The specification states that the sizes are derived for four groups
+       and that the design is built and verified at four only, and gives what
+       other counts would need: 128-word queues at eight groups (the depth
+       rule holds only up to 18 members with 32 words), power-of-two shares
+       that 5 to 7 groups cannot give, and more address bits above eight
+       (section 1). Addresses 4 to 7 in the interface description are those
+       without a group at four groups and stay.
+     - syn04, the testbench at four groups
+     - Fixed in the specification. syn04 synthesizes four groups. The
+       testbench at four groups has not run on this RTL yet
+   * - V3
+     - minor
+     - The die table of specification section 14.2 has no column for four
+       groups. A core side of 2,635 um gives a die of 3,400 um, a pad pitch of
+       (3,400 - 640) / 34 = 81.18 um and gaps of 1.18 um between pads, which
+       the kit's filler widths must fill.
+     - To follow: the die derived again from syn04, with a pitch whose gaps
+       the fillers fill.
+     - Floorplan check and DRC of the first layout at four groups
+     - Open
+   * - V4
+     - minor
+     - Specification section 14.1 said the move to four groups took 10,770
+       cells (15.6%), while its own table, syn02 at eight groups against
+       syn04 at four, differs by 65,618 - 58,359 = 7,259 standard cells
+       (11.1%).
+     - The text now names its figures. The 10,770 cells are the flat
+       synthesis of syn04 at both counts (69,243 for the last RTL at eight
+       groups, 58,473 at four), and the syn02 column is an earlier RTL, so its
+       difference is not the group count's. The 70% share is 41,304 of the
+       58,862 cells of the synthesis that keeps the module boundaries.
+     - syn04
+     - Fixed in the specification, with the figures of the syn04 record
+   * - V5
+     - major
+     - Specification section 17.2 still describes the workload with eight
+       fixed groups of 15, 11, 9, 8, 7, 6, 4 and 3 members, which the
+       four-group RTL refuses beyond group 3.
+     - The workload runs four fixed groups of 16, 16, 15 and 16 members over
+       all 63, each spread over the eight banks (6d0c43a). Section 17.2 is
+       still to follow.
+     - Bench run workload at four groups, with ``payload_fill_pct`` at least
+       99%
+     - Passes with ``payload_fill_pct`` 100.00 in the bench check of 4cb0006.
+       The eight-group workload gave 68.25% on the four-group RTL (syn04).
+       Section 17.2 still describes eight groups
+   * - V6
+     - major
+     - Specification section 17.2 still describes the lcas run with six fixed
+       groups and two LCAS groups.
+     - The lcas run keeps two fixed groups of 21 and 20 members beside LCAS
+       groups 2 and 3, and the errors that were spread over groups 0 to 5 run
+       on groups 0 and 1 in turn, with every assertion kept (6d0c43a).
+       Section 17.2 is still to follow.
+     - Bench run lcas at four groups
+     - lcas passes from seed 2 in the bench check of 4cb0006, and from 13 of
+       14 seeds on the RTL. Seed 13 fails (D20). Section 17.2 still describes
+       eight groups
+   * - V7
+     - minor
+     - The requirements plan eight groups with 2 KB of source buffer a group.
+       The specification used four groups with 4 KB each and recorded neither
+       the departure nor its reason.
+     - Recorded in specification section 1. The requirements accept 4 to 16
+       groups and take the count nearest the planned size. Eight groups gave
+       69,243 cells and four 58,473 (syn04), so four are used, and the
+       unchanged macros give each group twice the planned source share and
+       sink queue.
+     - syn04
+     - Fixed in the specification
+   * - V8
+     - minor
+     - Specification section 14.1 gives ``vcat_posphy_rx`` parked words of
+       each group, while section 12.4 said the receive side keeps no words for
+       a group before its selection. The frame start held back after a LINE
+       reset is such a word, and neither ``rx_prpa`` nor the depth rule
+       counted it.
+     - Section 12.4 states that a group has at most one word outside its
+       queue before its selection, the frame start that ends the drop after a
+       LINE reset, held in the CORE half of the receive port and sent first at
+       the next selection. ``rx_prpa`` counts it when it ends its frame or the
+       queue behind it is ready, and the depth rule is unchanged, because the
+       word has left the queue and the transfer still takes at most 16 words.
+     - Bench run lcas, LINE soft reset in mid-traffic, after which every
+       fixed group must deliver frames again
+     - Fixed in the specification. The lcas run passes at eight groups (trial
+       of 2d36490), but no check shows that it held a frame start
