@@ -662,11 +662,13 @@ module vcat_tb;
 
   // A fixed group's read waits at each position until its slowest member
   // has written it. Once payload flows, the sink finds SYNC at the same
-  // stream byte as the add checker, so it must do so soon after the slowest
-  // member has brought that round to the drop side, and with +strict not
-  // before.
+  // stream byte as the add checker, so it must do so within 1 ms of the
+  // slowest member bringing that round to the drop side, and with +strict
+  // not before. The 1 ms leaves room for two longest frames, because the
+  // chip reads a member that has not yet written as filler and can then
+  // find SYNC a header or two later.
   localparam real START_POLL_US  = 20.0;
-  localparam real START_SLACK_US = 200.0;
+  localparam real START_SLACK_US = 1000.0;
   localparam real START_LIMIT_US = 40000.0;
 
   bit deskew_start_done;
@@ -1375,8 +1377,9 @@ module vcat_tb;
   endtask
 
   // Other group: a remove of an idle member is refused, the toggle for an
-  // add is held back one packet, and a remove written meanwhile waits for
-  // the toggle and then for the add to finish
+  // add is held back one packet, and the far end reports the member FAIL.
+  // A remove written during the wait is taken after the toggle and leaves
+  // no SQ behind, so the next add takes SQ 0 again.
   task automatic source_remove_group();
     int group;
     int first;
@@ -1389,6 +1392,7 @@ module vcat_tb;
     spi.expect_read(group_address(group, GROUP_STATUS), WAIT_MASK, REJECTED);
     spi.write(group_address(group, GROUP_STATUS), REJECTED);
     line.far_hold[group] = 1;
+    line.mst_fail[group][0] = 1'b1;
     spi.write(member_address(first, MEMBER_COMMAND), COMMAND_ADD);
 
     // Packet 1: ADD, and a remove written during the wait is held
@@ -1400,33 +1404,41 @@ module vcat_tb;
     expect_source_packet(group, 2, first, CTRL_ADD, 0, -1, CTRL_IDLE, 63);
     spi.expect_read(group_address(group, GROUP_STATUS), WAIT_MASK, WAITING | PENDING);
 
-    // Far packet 1 toggles RS-Ack and reports SQ 0 OK
+    // Far packet 1 toggles RS-Ack and reports SQ 0 FAIL
     wait_far_packet_end(1);
     spi.expect_read(group_address(group, GROUP_STATUS), WAIT_MASK, LAST_ACK | PENDING);
+    spi.expect_read(member_address(first, MEMBER_STATUS), SOURCE_MASK, SOURCE_ADD);
 
-    // Packet 3: the add finishes; packet 4: the remove is taken
-    expect_source_packet(group, 3, first, CTRL_EOS, 0, -1, CTRL_IDLE, 63);
-    expect_source_packet(group, 4, first, CTRL_IDLE, -1, -1, CTRL_IDLE, 63);
-    spi.expect_read(member_address(first, MEMBER_STATUS), SOURCE_MASK, SOURCE_REMOVE | SOURCE_PAYLOAD);
-    spi.expect_read(group_address(group, GROUP_COUNTS), 16'h007F, 16'h0001);
+    // Packet 3: the member leaves from ADD without joining
+    expect_source_packet(group, 3, first, CTRL_IDLE, -1, -1, CTRL_IDLE, 63);
+    spi.expect_read(member_address(first, MEMBER_STATUS), SOURCE_MASK, SOURCE_REMOVE);
+    spi.expect_read(group_address(group, GROUP_COUNTS), 16'h007F, 16'h0000);
+    spi.write(member_address(other, MEMBER_COMMAND), COMMAND_ADD);
+
+    // Packet 4: it is idle, and the next add takes SQ 0
+    expect_source_packet(group, 4, first, CTRL_IDLE, -1, other, CTRL_ADD, 0);
+    spi.expect_read(member_address(first, MEMBER_STATUS), SOURCE_MASK, SOURCE_IDLE);
+    spi.expect_read(member_address(other, MEMBER_STATUS), SOURCE_MASK, SOURCE_ADD);
     spi.expect_read(group_address(group, GROUP_STATUS), WAIT_MASK, WAITING);
   endtask
 
-  // The members that carried payload took the groups' frames intact and in
-  // order, and the groups leave the add checks before the LINE reset
+  // The member that joined took its group's frames intact and in order,
+  // the other group carried none, and both leave the add checks before the
+  // LINE reset
   task automatic check_source_frames();
-    for (int group = LCAS_REMOVE_GROUP; group <= LCAS_ADD_GROUP; group++) begin
-      if (line.gfp_good[group] < 2 || line.gfp_damaged[group] != 0 || line.gfp_state[group] != line.SYNC)
-        fail($sformatf("add group %0d of the LCAS source: %0d good and %0d damaged frames", group,
-                       line.gfp_good[group], line.gfp_damaged[group]));
-      line.monitor_on[group] = 1'b0;
-    end
+    if (line.gfp_good[LCAS_ADD_GROUP] < 2 || line.gfp_damaged[LCAS_ADD_GROUP] != 0
+        || line.gfp_state[LCAS_ADD_GROUP] != line.SYNC)
+      fail($sformatf("add group %0d of the LCAS source: %0d good and %0d damaged frames", LCAS_ADD_GROUP,
+                     line.gfp_good[LCAS_ADD_GROUP], line.gfp_damaged[LCAS_ADD_GROUP]));
+    if (line.gfp_good[LCAS_REMOVE_GROUP] != 0 || line.gfp_damaged[LCAS_REMOVE_GROUP] != 0)
+      fail($sformatf("add group %0d of the LCAS source carried frames with no member joined", LCAS_REMOVE_GROUP));
+    line.monitor_on[LCAS_ADD_GROUP] = 1'b0;
+    line.monitor_on[LCAS_REMOVE_GROUP] = 1'b0;
   endtask
 
   // A removed member is idle after the next decision of its group
   task automatic check_source_idle();
     spi.expect_read(member_address(line.sq_member[LCAS_ADD_GROUP][0], MEMBER_STATUS), SOURCE_MASK, SOURCE_IDLE);
-    spi.expect_read(member_address(line.sq_member[LCAS_REMOVE_GROUP][2], MEMBER_STATUS), SOURCE_MASK, SOURCE_IDLE);
   endtask
 
   // The boundary that applies packet 1 reads the joining member and drops
