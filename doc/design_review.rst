@@ -28,11 +28,24 @@ the four runs together. Coverage of the four
 runs on the tree of 2d36490 (run cov) is 94.2% of lines (2,801 of 2,973) and
 91.9% of branches (1,046 of 1,138), against 90% for each. The mutant run on
 the passing testbench of bcb06d9 (run mut1) caught 20 of 30 mutants drawn over
-all modules and 11 of 20 in control logic, against 26 and 14. Checks added to
-the spi, workload and lcas runs since catch 6 of its 19 survivors when each is
-run alone on the mutated RTL (2, 17, 20 and 24 of the first draw, 94 and 95
-of the second), which would give 24 of 30 and 13 of 20; the
-whole mutant check has not yet run on them. The reference model's self test (52
+all modules and 11 of 20 in control logic. The mutant run mut2, the sign-off
+command's design, bench and mutants checks on the four-group tree of d91d80e,
+caught 23 of 30 over all modules (one more proved equivalent) and 14 of 20 in
+control logic, against 26 and 14, so the first bar is still missed. Of its
+survivors, five change no output by reasoning: ``visit_pass`` of
+``vcat_lcas`` without reset (read only with ``visit_valid``, which is reset
+and loaded in the same cycle), ``row`` of ``vcat_line_add`` without reset
+(read only once a frame pulse has set ``framed`` and cleared it), the held
+value of ``anchored`` in the branch that requires it to be 1, bit 1 of the
+LINE soft reset count inverted (the pulse still lasts 64 cycles), and
+``check_candidate`` of ``vcat_deskew_status`` loaded in every slot phase
+but 3 (its member fields are stable from phase 0 and it is read only in
+phase 4). One needs a frame queued in the same core cycle as a delineation
+event (``held_index`` of ``vcat_gfp_sink_regs``), and one the RS-Ack
+timeout of 15 packets (``wait_packets``), which no run reaches (D26). The
+others, a group bit of one member in the LCAS sink's boundary evaluation,
+the REI and signal fail logic of single members, the sink's idle CTRL
+write, ``visit_current`` and ``add_ok`` of a group, have no test yet. The reference model's self test (52
 checks) and the two Murphi models pass, both run on the tree of 63bf2ad. The
 lcas run adds and removes members of the chip's own LCAS source by command
 (D23), while a member failing after it joined, the RS-Ack timeout and a
