@@ -787,10 +787,10 @@ The review findings are listed below.
        member in every add packet, the source state, MST and payload bits,
        ``GROUP_STATUS`` and ``GROUP_COUNTS`` are checked, and the frames that
        the joined member carries on the add bus must be intact and in order
-     - lcas passes in the trial of 1512b1e (seed 7) and in the trial of the
-       commit that follows this row (seeds 2 and 7), in which the run takes
-       99.8 ms of simulated time (357 s) against 70.8 ms before. spi, bist
-       and workload pass in both trials
+     - lcas passes in the trial of 1512b1e (seed 7) and in the trial of
+       d91d80e (seeds 2 and 7), in which the run takes 99.8 ms of simulated
+       time (357 s) against 70.8 ms before. spi, bist and workload pass in
+       both trials, and in the bench check of mut2
    * - D24
      - minor
      - An idle member of an LCAS group sends CTRL IDLE with the SQ of its
@@ -821,8 +821,7 @@ The review findings are listed below.
      - Bench run lcas: ``SINK_STATE`` of each fixed group must show SYNC
        within 1 ms of the moment its slowest member has brought the marked
        round, and with ``+strict`` not before it (D27)
-     - lcas passes with seeds 2 and 7 in the trial of the commit that
-       follows this row. With a bound of 200 us it failed at seed 2 (SYNC
+     - lcas passes with seeds 2 and 7 in the trial of d91d80e. With a bound of 200 us it failed at seed 2 (SYNC
        326 and 449 us after the slowest member), which the bound of 1 ms
        allows for (D27)
    * - D26
