@@ -8,8 +8,8 @@ they could show. The findings of the first review are rows R1 to R15, those of
 a second review rows S1 to S5, the counterexamples of the two Murphi models of
 LCAS rows M1 to M8, and faults found while writing the specification, the
 reference model and the RTL rows D1 to D9. Faults found later by runs, probes
-and reasoning are rows D10 to D20 and D22 to D24. Row D21 records the move to four
-groups. That change of the architecture had an independent review of its own,
+and reasoning are rows D10 to D20 and D22 to D28. Row D21 records the move to
+four groups. That change of the architecture had an independent review of its own,
 against the requirements and the changed specification and interface
 description, and its findings are rows V1 to V8. Each row gives the failing
 case, its severity, the fix now in the specification or the reason for none,
@@ -28,15 +28,28 @@ the four runs together. Coverage of the four
 runs on the tree of 2d36490 (run cov) is 94.2% of lines (2,801 of 2,973) and
 91.9% of branches (1,046 of 1,138), against 90% for each. The mutant run on
 the passing testbench of bcb06d9 (run mut1) caught 20 of 30 mutants drawn over
-all modules and 11 of 20 in control logic, against 26 and 14. Checks added to
-the spi, workload and lcas runs since catch 6 of its 19 survivors when each is
-run alone on the mutated RTL (2, 17, 20 and 24 of the first draw, 94 and 95
-of the second), which would give 24 of 30 and 13 of 20; the
-whole mutant check has not yet run on them. The reference model's self test (52
+all modules and 11 of 20 in control logic. The mutant run mut2, the sign-off
+command's design, bench and mutants checks on the four-group tree of d91d80e,
+caught 23 of 30 over all modules (one more proved equivalent) and 14 of 20 in
+control logic, against 26 and 14, so the first bar is still missed. Of its
+survivors, five change no output by reasoning: ``visit_pass`` of
+``vcat_lcas`` without reset (read only with ``visit_valid``, which is reset
+and loaded in the same cycle), ``row`` of ``vcat_line_add`` without reset
+(read only once a frame pulse has set ``framed`` and cleared it), the held
+value of ``anchored`` in the branch that requires it to be 1, bit 1 of the
+LINE soft reset count inverted (the pulse still lasts 64 cycles), and
+``check_candidate`` of ``vcat_deskew_status`` loaded in every slot phase
+but 3 (its member fields are stable from phase 0 and it is read only in
+phase 4). One needs a frame queued in the same core cycle as a delineation
+event (``held_index`` of ``vcat_gfp_sink_regs``), and one the RS-Ack
+timeout of 15 packets (``wait_packets``), which no run reaches (D27). The
+others, a group bit of one member in the LCAS sink's boundary evaluation,
+the REI and signal fail logic of single members, the sink's idle CTRL
+write, ``visit_current`` and ``add_ok`` of a group, have no test yet. The reference model's self test (52
 checks) and the two Murphi models pass, both run on the tree of 63bf2ad. The
-chip's own LCAS source takes no add or remove command in any testbench run,
-so its decisions are checked only by the Murphi models and the reference
-model.
+lcas run adds and removes members of the chip's own LCAS source by command
+(D25), while a member failing after it joined, the RS-Ack timeout and a
+toggle with no change outstanding are in no run (D27).
 
 The run so03 is ``make signoff`` on a clean clone of 6ac3722. It ended SIGNOFF
 FAIL with 18 checks passed, among them crossings (12 of 12 items), electrical
@@ -755,8 +768,11 @@ The review findings are listed below.
        checks on the far-end sink of the chip's own sources.
      - The K4 unit takes SQ 63 for those members. The sink of a fixed group
        still takes the configured SQ from a table of its own.
-     - lcas run, once its checks of the chip's own sources are in
-     - Fixed in the RTL. All four runs pass with it (run bt2)
+     - Bench run lcas: the SQ of every idle member in each add packet of both
+       LCAS groups (D25)
+     - Fixed in the RTL. The check failed on all 14 idle members in each of
+       packets 1 to 4 before the fix, and the lcas run passes with it after
+       (run bt4)
    * - D24
      - major
      - The descrambler history of each group in the GFP sink had no reset and
@@ -773,6 +789,80 @@ The review findings are listed below.
      - Fixed in the RTL. The bench runs pass with it (run bt2); the bench
        tolerates the loss of a first frame, so only a start that loses one
        shows the fault
+   * - D25
+     - major
+     - The chip's own LCAS source took no add or remove command in any
+       testbench run, so its decisions, the fresh-MST rules, the single
+       pending command and the wait for RS-Ack were checked only by the
+       Murphi model of the control packets and the reference model.
+     - The far end of the lcas run also holds a sink for the chip's source
+       of both LCAS groups. It reads CTRL and SQ of each chip packet once
+       bit 15 has arrived and answers in the far packet whose bit 21 comes
+       next, with an RS-Ack toggle for every change and the MST of the SQ
+       octet that its MFI selects, so that each change takes one packet. Its
+       packets start 2 ms ahead of the chip's for this, and the MFI of one
+       group is offset so that SQ 0 to 7 are reported one packet later there.
+     - Bench run lcas. In one group a member is added by command (ADD with SQ
+       0, then EOS once MST is OK), a second add written meanwhile is held
+       until the first has joined, and a remove of the first moves the second
+       down to SQ 0 while it waits in ADD. In the other, a remove of an idle
+       member and a second pending command are refused, the far end holds
+       back one toggle and then reports the added member FAIL, so it stays
+       in ADD, a remove written during the wait is taken only after the
+       toggle, and the next add takes SQ 0 again. CTRL, SQ and GID of every
+       member in every add packet, the source state, MST and payload bits,
+       ``GROUP_STATUS`` and ``GROUP_COUNTS`` are checked, and the frames that
+       the joined member carries on the add bus must be intact and in order
+     - lcas passes in the trial of 1512b1e (seed 7) and in the trial of
+       d91d80e (seeds 2 and 7), in which the run takes 99.8 ms of simulated
+       time (357 s) against 70.8 ms before. spi, bist and workload pass in
+       both trials, and in the bench check of mut2
+   * - D26
+     - minor
+     - How a group's read starts once its members are aligned was in no run.
+       A read that started a packet late, or before its slowest member had
+       written the first payload position, would show only as frames lost at
+       the start, which the switch model tolerates.
+     - The fixed groups of the lcas run are provisioned before the first add
+       packet, so every member takes packet 0 and carries payload from
+       packet 1, and SQ 1 of each trails SQ 0 by 408 bytes (1.5 ms). The add
+       checker marks the round in which it reaches SYNC, and the far end
+       times that round as each member brings it to the drop side.
+     - Bench run lcas: ``SINK_STATE`` of each fixed group must show SYNC
+       within 1 ms of the moment its slowest member has brought the marked
+       round, and with ``+strict`` not before it (D28)
+     - lcas passes with seeds 2 and 7 in the trial of d91d80e. With a bound of 200 us it failed at seed 2 (SYNC
+       326 and 449 us after the slowest member), which the bound of 1 ms
+       allows for (D28)
+   * - D27
+     - minor
+     - Three source cases of the specification (section 9.4) are in no run:
+       a member in the sequence that the far end reports with MST = FAIL
+       (NORM or EOS to DNU, and back to NORM on OK), the RS-Ack timeout
+       after 15 packets, and a toggle with no change outstanding. The MST of
+       SQ 0 to 7 comes only in far packets whose MFI is a multiple of 8, so
+       the report after the one that let a member join comes 8 packets
+       (128 ms) later, and the timeout needs 15 packets.
+     - None. Each would lengthen the lcas run by 130 to 240 ms of simulated
+       time.
+     - Not in any run
+     - Open
+   * - D28
+     - minor
+     - A member of a fixed group that is aligned but has not yet written its
+       first byte is not waited for, although the specification (section
+       10.4) has a waited member hold its group's read position until it has
+       written it. In the lcas run with SQ 1 of fixed group 1 trailing by 408
+       bytes, the sink reached SYNC by 18.13 ms on bytes of a round that this
+       member brings to the drop side only at 18.52 ms, so the read did not
+       wait for it.
+     - None yet. The deskew reader would wait for such a member once the
+       group has started, or the specification would say that a member is
+       waited for only from its first write.
+     - Bench run lcas with ``+strict`` (D26)
+     - Open. Failed in a trial of the check of 1512b1e with the lower bound
+       always on. The runs of the design description check only the 1 ms
+       bound
    * - V1
      - critical
      - The specification and the interface description ended a receive
