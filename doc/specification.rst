@@ -1632,7 +1632,9 @@ lcas          ``rst_n`` at its minimum length from a random start with the switc
               than the rest while the other removes a member. pFCS, cHEC, tHEC
               and CRC-3 errors on groups 0 and 1 in turn, oversize frames, a
               group held off for 0.5 ms and a member failing in mid-traffic.
-              Last, a LINE soft reset and a CORE soft reset in
+              The chip's own LCAS sources of groups 2 and 3 take add and remove
+              commands, answered by a far-end sink with RS-Ack and MST, and the
+              deskew start of the fixed groups is timed. Last, a LINE soft reset and a CORE soft reset in
               mid-traffic
 ============  ====================================================================
 
