@@ -39,6 +39,8 @@ f2       001f441*    GDS          n/a        n/a        n/a       n/a       0   
 syn04    bc40feb     synthesis    -0.56 est  n/a        n/a       n/a       n/a     4,444,383   58,473
 ho1      4750da6*    GDS          +0.323     0.000      +0.097    846       0       1,552,720   59,695
 pg01     8f13775*    sign-off     +0.846     0.000      +0.129    5,261     0       1,403,014   59,695
+so05     324a622     sign-off     pass       n/a        pass      n/a       n/a     n/a         58,636
+so06     5596f65     sign-off     +0.862     0.000      +0.101    15,874    0       1,534,100   58,636
 =======  ==========  ===========  =========  =========  ========  ========  ======  ==========  =========
 
 A star marks a copy of the working tree on top of that commit. From pl02 on,
@@ -85,3 +87,12 @@ pg01 is the flow to the GDS at four groups (the tree's RTL set to
 ``NUM_GROUPS = 4``) with the reworked grid, pad map, ports and floorplan,
 and slack and hold are those of the sign-off command's timing check. DRC is
 the router's count, and the kit's deck is in the run's record.
+
+so05 is ``make signoff`` on a clean clone of 324a622, whose sign-off command
+was killed for want of memory after 84 minutes, with 18 checks passed and
+none failed, so it gives no figures beyond those checks' verdicts. so06 is
+the flow of a clean clone of 5596f65 (the 28 um pad feeds added) with every
+sign-off check that reads the layout; its DRC is the sign-off command's drc
+check, which passes. Bench bt4 (testbench of c0d8288, every run passes in
+591 s) and mutant run mut2 (tree of d91d80e, 23 of 30 and 14 of 20) are in
+the record of so05 and so06.
