@@ -1280,7 +1280,18 @@ macros, which leaves 1.103 mm2 of standard cells. The scan stage replaces the
 The derivation is listed below for the plan, for eight groups (syn02) and for
 four groups (syn04).
 
-=========================  ====================  =========================  ==================
+=========================  ====================  =========================  =========================
+Quantity                   Plan                  syn02, eight groups        syn04, four groups
+=========================  ====================  =========================  =========================
+standard cells             32,000                65,618                     58,359
+cell area with scan flops  0.85 mm2              1.295 + 0.250 = 1.545 mm2  1.103 + 0.206 = 1.309 mm2
+cells and macros           2.75 mm2              3.446 mm2                  3.210 mm2
+L area at 52%              5.29 mm2              6.626 mm2                  6.173 mm2
+bounding square            sqrt(5.29 x 9/8)      sqrt(6.626 x 9/8)          sqrt(6.173 x 9/8)
+                           = 2.44 mm             = 2.730 mm                 = 2.635 mm
+notch                      0.81 x 0.81 mm        0.91 x 0.91 mm             0.88 x 0.88 mm
+=========================  ====================  =========================  =========================
+
 A bounding square of side *a* less a notch of *a*/3 keeps 8/9 of the square,
 which gives the factor 9/8.
 
@@ -1336,23 +1347,31 @@ and the core keeps at least 60 um from it, so a core wider than
 them. The core-facing part of the east side holds its 20 transmit pads and two
 I/O supply pads.
 
-The die for the plan, for syn02 and for pg01 is listed below.
+The die must also keep every core pad of the north and east sides facing the
+core, that is with its centre below the notch edge. The east side holds 23
+such slots (20 transmit pads and a core supply pair with a filler slot), and
+the last centre lies at 320 + 22 x 81 + 40 = 2,142 um. The floorplan grows the
+die in 20 um steps until it does. The die for the plan, for syn02 and for the
+final four-group netlist of run so06 is listed below.
 
 ===============================  ==================  ==========================  ==========================
-Quantity                         Plan                syn02 (8 groups)            pg01 (4 groups)
+Quantity                         Plan                syn02 (8 groups)            so06 (4 groups)
 ===============================  ==================  ==========================  ==========================
-core side                        2,440 um            2,730 um                    2,643 um
-core with clearance              3,200 um            2,730 + 760 = 3,490 um      2,643 + 760 = 3,403 um
-die                              3,360 um (ring)     3,500 um (core)             3,420 um (core)
+core side                        2,440 um            2,730 um                    2,636 um
+core with clearance              3,200 um            2,730 + 760 = 3,490 um      2,636 + 760 = 3,396 um
+die from the core                3,360 um (ring)     3,500 um                    3,400 um
+notch edge on the east side      n/a                 n/a                         2,139 um at 3,400 um,
+                                                                                 2,151 um at 3,420 um
+die                              3,360 um            3,500 um                    3,420 um (east pads)
 die area                         11.29 mm2           12.25 mm2                   11.70 mm2
 pad pitch                        80 um               (3,500 - 640) / 34 = 84 um  (3,420 - 640) / 34 = 81 um
 gap between pads                 0                   4 um, for fillers           1 um, for a filler
 ===============================  ==================  ==========================  ==========================
 
-At four groups the core L spans 388.32 to 3,031.20 um in x and 389.34 to
-3,031.56 um in y, and the notch starts at (2,150.40, 2,150.82) um. The
-specification's goal for the die area is at most 12,390,400 um2 (3,520 x
-3,520 um), and pg01's die takes 11,696,400 um2.
+At four groups the core L spans 392.16 to 3,027.84 um in x and 393.12 to
+3,027.78 um in y, and the notch starts at (2,149.44, 2,150.82) um. The L holds
+6,173,799 um2. The specification's goal for the die area is at most
+12,390,400 um2 (3,520 x 3,520 um), and the die of so06 takes 11,696,400 um2.
 
 14.3 Macro placement
 --------------------
@@ -1371,8 +1390,8 @@ macros with its channel takes about 784 x 443 um.
   arm, about 1,809 x 1,045 um, with the read scheduler and bank mux in the
   centre gap, so that every bank is within about 0.9 mm of it. The block
   stands 200 um above the south edge, less than a full pad band, because
-  the 2,643 um core has no more height to spare (see below).
-* The four source buffers form two facing pairs, about 784 x 1,045 um, 150 um
+  the 2,636 um core has no more height to spare (see below).
+* The four source buffers form two facing pairs, about 784 x 1,045 um, 140 um
   west of the notch beside the GFP source logic and close to the west add
   pads, with the top of the column 153 um below the north edge.
 * The context SRAM lies along the north band beside the K4 unit. Where the
@@ -1482,19 +1501,16 @@ current cluster.
 15.3 Measured drop
 ------------------
 
-The drop of each rail in run pg03 (28 um feeds) is listed below, against
-the specification's limits. The drop at the workload's power has not been
-measured on this grid yet.
+The drop of each rail in run so06 is listed below, against the
+specification's limits. The workload drew 99.54 mW in its measurement window,
+and scan shift with random fill 37.44 mW in the core.
 
 =======================================  ========  ========  =======
 Case                                     VDD       VSS       Limit
 =======================================  ========  ========  =======
-1.25 x scan-shift power (37.52 mW)       0.37%     0.84%     2.0%
+workload power (99.54 mW)                0.33%     0.45%     1.6%
+1.25 x scan-shift power (37.44 mW)       0.59%     0.88%     2.0%
 =======================================  ========  ========  =======
-
-At scan-shift power the worst VSS pin lies beside the four group clock
-gates, which the shift check takes at four times their power because their
-trunk runs at 100 MHz.
 
 The first estimate of core power, made for the planned 32,000 cells, was 30
 to 60 mW, or 25 to 50 mA, which is 5 to 10 mA for each of the five VDD pads.
@@ -1503,10 +1519,10 @@ from the final netlist of an eight-group RTL, and the workload's figure is
 averaged over its measurement window.
 
 ============================  ==================  ==================  ==================
-Power                         First estimate      so04, eight groups  Four groups
+Power                         First estimate      so04, eight groups  so06, four groups
 ============================  ==================  ==================  ==================
-workload (full load)          30 to 60 mW         113.71 mW           not measured yet
-scan shift, random fill       none                41.62 mW            not measured yet
+workload (full load)          30 to 60 mW         113.71 mW           99.54 mW
+scan shift, random fill       none                41.62 mW            37.44 mW
 ============================  ==================  ==================  ==================
 
 16 Timing budgets
