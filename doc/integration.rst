@@ -18,9 +18,10 @@ is asynchronous to both others. The design carries four groups
 The views for the board, the package and the tester are built by
 ``make handoff`` from the final routed database and are listed in
 section 10.
-Figures marked ho1 come from the four-group trial build ho1 (runs, record
-ho1), whose floorplan was built at 49% utilization. They will be replaced by
-the figures of the final run.
+The pad map, power and IR figures come from run so06, the layout of the
+tree of 5596f65. Figures marked ho1 come from the four-group trial build ho1
+(runs, record ho1), whose floorplan was built at 49% utilization, and have
+not yet been taken again on the layout of so06.
 
 2 Pads and supplies
 ===================
@@ -35,116 +36,116 @@ Each side has 34 slots, counted from the west end on the north and south
 sides and from the south end on the west and east sides. A bond pad is
 70 um square, and its centre lies 105 um from the die edge. Along the side,
 the centre of slot *s* lies at 320 + *s* *p* + 40 um, where *p* is the pad
-pitch (84 um on the 3,500 um die of ho1). Slots without a pad hold I/O
+pitch (81 um on the 3,420 um die). Slots without a pad hold I/O
 fillers. Inputs use ``sg13g2_IOPadIn`` and outputs ``sg13g2_IOPadOut30mA``.
 
-The bond pad centres of ho1 are listed below, from the pad map of the hand-off
-(``pads.csv``), in die coordinates with the origin at the southwest corner.
+The bond pad centres are listed below, from the pad map (``doc/pads.csv``) of
+run so06, in die coordinates with the origin at the southwest corner.
 
-======  =====  ================  ============  =========  =========
-Side    Slot   Pad               Cell          x (um)     y (um)
-======  =====  ================  ============  =========  =========
-west    1      core VDD          Vdd           105.0      444.0
-west    3      core VSS          Vss           105.0      612.0
-west    4      ``drop_data[0]``  In            105.0      696.0
-west    5      ``drop_data[1]``  In            105.0      780.0
-west    6      ``drop_data[2]``  In            105.0      864.0
-west    7      ``drop_data[3]``  In            105.0      948.0
-west    8      ``drop_data[4]``  In            105.0      1032.0
-west    9      ``drop_data[5]``  In            105.0      1116.0
-west    10     ``drop_data[6]``  In            105.0      1200.0
-west    11     ``drop_data[7]``  In            105.0      1284.0
-west    12     ``drop_spe``      In            105.0      1368.0
-west    13     ``drop_v5``       In            105.0      1452.0
-west    14     ``drop_c1j1``     In            105.0      1536.0
-west    15     I/O VDD           IOVdd         105.0      1620.0
-west    17     I/O VSS           IOVss         105.0      1788.0
-west    18     ``add_spe``       In            105.0      1872.0
-west    19     ``add_c1j1``      In            105.0      1956.0
-west    20     ``add_v5``        Out30mA       105.0      2040.0
-west    21     ``add_data[0]``   Out30mA       105.0      2124.0
-west    22     ``add_data[1]``   Out30mA       105.0      2208.0
-west    23     ``add_data[2]``   Out30mA       105.0      2292.0
-west    24     ``add_data[3]``   Out30mA       105.0      2376.0
-west    25     ``add_data[4]``   Out30mA       105.0      2460.0
-west    26     ``add_data[5]``   Out30mA       105.0      2544.0
-west    27     ``add_data[6]``   Out30mA       105.0      2628.0
-west    28     ``add_data[7]``   Out30mA       105.0      2712.0
-west    29     core VDD          Vdd           105.0      2796.0
-west    31     core VSS          Vss           105.0      2964.0
-north   2      core VDD          Vdd           528.0      3395.0
-north   4      core VSS          Vss           696.0      3395.0
-north   5      ``spi_clk``       In            780.0      3395.0
-north   6      ``spi_cs_n``      In            864.0      3395.0
-north   7      ``spi_mosi``      In            948.0      3395.0
-north   8      ``spi_miso``      Out30mA       1032.0     3395.0
-north   10     ``rst_n``         In            1200.0     3395.0
-north   11     ``test_mode``     In            1284.0     3395.0
-north   12     ``core_clk``      In            1368.0     3395.0
-north   14     core VDD          Vdd           1536.0     3395.0
-north   16     core VSS          Vss           1704.0     3395.0
-north   21     ``line_clk``      In            2124.0     3395.0
-north   26     I/O VDD           IOVdd         2544.0     3395.0
-north   29     I/O VSS           IOVss         2796.0     3395.0
-east    0      ``tx_enb_n``      In            3395.0     360.0
-east    1      ``tx_sop``        In            3395.0     444.0
-east    2      ``tx_eop``        In            3395.0     528.0
-east    3      ``tx_mod``        In            3395.0     612.0
-east    4      ``tx_data[0]``    In            3395.0     696.0
-east    5      ``tx_data[1]``    In            3395.0     780.0
-east    6      ``tx_data[2]``    In            3395.0     864.0
-east    7      ``tx_data[3]``    In            3395.0     948.0
-east    8      ``tx_data[4]``    In            3395.0     1032.0
-east    9      ``tx_data[5]``    In            3395.0     1116.0
-east    10     ``tx_data[6]``    In            3395.0     1200.0
-east    11     ``tx_data[7]``    In            3395.0     1284.0
-east    12     I/O VDD           IOVdd         3395.0     1368.0
-east    13     ``tx_data[8]``    In            3395.0     1452.0
-east    14     ``tx_data[9]``    In            3395.0     1536.0
-east    15     ``tx_data[10]``   In            3395.0     1620.0
-east    16     ``tx_data[11]``   In            3395.0     1704.0
-east    17     ``tx_data[12]``   In            3395.0     1788.0
-east    18     ``tx_data[13]``   In            3395.0     1872.0
-east    19     ``tx_data[14]``   In            3395.0     1956.0
-east    20     ``tx_data[15]``   In            3395.0     2040.0
-east    21     I/O VSS           IOVss         3395.0     2124.0
-east    26     I/O VDD           IOVdd         3395.0     2544.0
-east    29     I/O VSS           IOVss         3395.0     2796.0
-south   0      ``rx_enb_n``      In            360.0      105.0
-south   1      ``rx_adr[0]``     In            444.0      105.0
-south   2      ``rx_adr[1]``     In            528.0      105.0
-south   3      ``rx_adr[2]``     In            612.0      105.0
-south   4      I/O VDD           IOVdd         696.0      105.0
-south   5      ``rx_data[0]``    Out30mA       780.0      105.0
-south   6      ``rx_data[1]``    Out30mA       864.0      105.0
-south   7      ``rx_data[2]``    Out30mA       948.0      105.0
-south   8      ``rx_data[3]``    Out30mA       1032.0     105.0
-south   9      ``rx_data[4]``    Out30mA       1116.0     105.0
-south   10     ``rx_data[5]``    Out30mA       1200.0     105.0
-south   11     ``rx_data[6]``    Out30mA       1284.0     105.0
-south   12     ``rx_data[7]``    Out30mA       1368.0     105.0
-south   13     ``rx_data[8]``    Out30mA       1452.0     105.0
-south   14     ``rx_data[9]``    Out30mA       1536.0     105.0
-south   15     ``rx_data[10]``   Out30mA       1620.0     105.0
-south   16     ``rx_data[11]``   Out30mA       1704.0     105.0
-south   17     ``rx_data[12]``   Out30mA       1788.0     105.0
-south   18     ``rx_data[13]``   Out30mA       1872.0     105.0
-south   19     ``rx_data[14]``   Out30mA       1956.0     105.0
-south   20     ``rx_data[15]``   Out30mA       2040.0     105.0
-south   21     I/O VSS           IOVss         2124.0     105.0
-south   22     ``rx_mod``        Out30mA       2208.0     105.0
-south   23     ``rx_sop``        Out30mA       2292.0     105.0
-south   24     ``rx_eop``        Out30mA       2376.0     105.0
-south   25     ``rx_err``        Out30mA       2460.0     105.0
-south   26     core VDD          Vdd           2544.0     105.0
-south   27     ``rx_val``        Out30mA       2628.0     105.0
-south   28     core VSS          Vss           2712.0     105.0
-south   29     ``rx_prpa``       Out30mA       2796.0     105.0
-south   30     ``tx_adr[0]``     In            2880.0     105.0
-south   31     ``tx_adr[1]``     In            2964.0     105.0
-south   32     ``tx_adr[2]``     In            3048.0     105.0
-south   33     ``tx_ptpa``       Out30mA       3132.0     105.0
-======  =====  ================  ============  =========  =========
+======  =====  ================  =========  =========
+Side    Slot   Pad               x (um)     y (um)
+======  =====  ================  =========  =========
+west    1      ``drop_data[0]``  105.0      441.0
+west    2      ``drop_data[1]``  105.0      522.0
+west    3      ``drop_data[2]``  105.0      603.0
+west    4      ``drop_data[3]``  105.0      684.0
+west    5      ``drop_data[4]``  105.0      765.0
+west    6      ``drop_data[5]``  105.0      846.0
+west    7      ``drop_data[6]``  105.0      927.0
+west    8      ``drop_data[7]``  105.0      1008.0
+west    9      ``drop_spe``      105.0      1089.0
+west    10     core VDD          105.0      1170.0
+west    12     core VSS          105.0      1332.0
+west    13     ``drop_v5``       105.0      1413.0
+west    14     ``drop_c1j1``     105.0      1494.0
+west    15     I/O VDD           105.0      1575.0
+west    17     I/O VSS           105.0      1737.0
+west    18     ``add_spe``       105.0      1818.0
+west    19     ``add_c1j1``      105.0      1899.0
+west    20     ``add_v5``        105.0      1980.0
+west    21     ``add_data[0]``   105.0      2061.0
+west    22     ``add_data[1]``   105.0      2142.0
+west    23     ``add_data[2]``   105.0      2223.0
+west    24     ``add_data[3]``   105.0      2304.0
+west    25     ``add_data[4]``   105.0      2385.0
+west    26     ``add_data[5]``   105.0      2466.0
+west    27     core VDD          105.0      2547.0
+west    29     core VSS          105.0      2709.0
+west    30     ``add_data[6]``   105.0      2790.0
+west    31     ``add_data[7]``   105.0      2871.0
+north   5      ``spi_clk``       765.0      3315.0
+north   6      ``spi_cs_n``      846.0      3315.0
+north   7      ``spi_mosi``      927.0      3315.0
+north   8      ``spi_miso``      1008.0     3315.0
+north   10     ``rst_n``         1170.0     3315.0
+north   11     ``test_mode``     1251.0     3315.0
+north   12     ``core_clk``      1332.0     3315.0
+north   14     core VDD          1494.0     3315.0
+north   16     core VSS          1656.0     3315.0
+north   21     ``line_clk``      2061.0     3315.0
+north   26     I/O VDD           2466.0     3315.0
+north   29     I/O VSS           2709.0     3315.0
+east    0      ``tx_enb_n``      3315.0     360.0
+east    1      ``tx_sop``        3315.0     441.0
+east    2      ``tx_eop``        3315.0     522.0
+east    3      ``tx_mod``        3315.0     603.0
+east    4      ``tx_data[0]``    3315.0     684.0
+east    5      ``tx_data[1]``    3315.0     765.0
+east    6      ``tx_data[2]``    3315.0     846.0
+east    7      ``tx_data[3]``    3315.0     927.0
+east    8      ``tx_data[4]``    3315.0     1008.0
+east    9      ``tx_data[5]``    3315.0     1089.0
+east    10     core VDD          3315.0     1170.0
+east    12     core VSS          3315.0     1332.0
+east    13     ``tx_data[6]``    3315.0     1413.0
+east    14     ``tx_data[7]``    3315.0     1494.0
+east    15     ``tx_data[8]``    3315.0     1575.0
+east    16     ``tx_data[9]``    3315.0     1656.0
+east    17     ``tx_data[10]``   3315.0     1737.0
+east    18     ``tx_data[11]``   3315.0     1818.0
+east    19     ``tx_data[12]``   3315.0     1899.0
+east    20     ``tx_data[13]``   3315.0     1980.0
+east    21     ``tx_data[14]``   3315.0     2061.0
+east    22     ``tx_data[15]``   3315.0     2142.0
+east    23     I/O VDD           3315.0     2223.0
+east    25     I/O VSS           3315.0     2385.0
+east    28     I/O VDD           3315.0     2628.0
+east    31     I/O VSS           3315.0     2871.0
+south   0      ``rx_enb_n``      360.0      105.0
+south   1      ``rx_adr[0]``     441.0      105.0
+south   2      ``rx_adr[1]``     522.0      105.0
+south   3      ``rx_adr[2]``     603.0      105.0
+south   4      I/O VDD           684.0      105.0
+south   5      ``rx_data[0]``    765.0      105.0
+south   6      ``rx_data[1]``    846.0      105.0
+south   7      ``rx_data[2]``    927.0      105.0
+south   8      ``rx_data[3]``    1008.0     105.0
+south   9      ``rx_data[4]``    1089.0     105.0
+south   10     ``rx_data[5]``    1170.0     105.0
+south   11     ``rx_data[6]``    1251.0     105.0
+south   12     ``rx_data[7]``    1332.0     105.0
+south   13     ``rx_data[8]``    1413.0     105.0
+south   14     ``rx_data[9]``    1494.0     105.0
+south   15     ``rx_data[10]``   1575.0     105.0
+south   16     core VDD          1656.0     105.0
+south   17     ``rx_data[11]``   1737.0     105.0
+south   18     core VSS          1818.0     105.0
+south   19     ``rx_data[12]``   1899.0     105.0
+south   20     ``rx_data[13]``   1980.0     105.0
+south   21     ``rx_data[14]``   2061.0     105.0
+south   22     ``rx_data[15]``   2142.0     105.0
+south   23     I/O VSS           2223.0     105.0
+south   24     ``rx_mod``        2304.0     105.0
+south   25     ``rx_sop``        2385.0     105.0
+south   26     ``rx_eop``        2466.0     105.0
+south   27     ``rx_err``        2547.0     105.0
+south   28     ``rx_val``        2628.0     105.0
+south   29     ``rx_prpa``       2709.0     105.0
+south   30     ``tx_adr[0]``     2790.0     105.0
+south   31     ``tx_adr[1]``     2871.0     105.0
+south   32     ``tx_adr[2]``     2952.0     105.0
+south   33     ``tx_ptpa``       3033.0     105.0
+======  =====  ================  =========  =========
 
 3 Power-up and reset
 ====================
@@ -234,10 +235,11 @@ current from the I/O supply buses, and their power is given apart.
 =======  ============================================  =====================  ======
 Mode     Activity                                      Core power             Run
 =======  ============================================  =====================  ======
-func     the testbench's workload, all 63 members at   not measured at four   ho1
-         saturating load                               groups
-shift    random fill, each scan flop toggling with     36.55 mW, pads         ho1
-         probability one half on its group's edge,     35.86 mW
+func     the testbench's workload, all 63 members at   99.54 mW, averaged     so06
+         saturating load                               over its measurement
+                                                       window
+shift    random fill, each scan flop toggling with     37.44 mW               so06
+         probability one half on its group's edge,
          25 MHz in each group
 capture  not analysed                                  none                   none
 =======  ============================================  =====================  ======
@@ -247,23 +249,20 @@ capture  not analysed                                  none                   no
 
 Static IR drop must stay within 2% of the supply on each rail at 1.25 times
 the scan-shift power and at 1.25 times the workload power, fed from the ten
-core supply pads alone. The worst drop of each rail in ho1 is listed below,
-with the place of the worst pin. ``make mode-reports`` also draws a drop map
-of each rail (``ir/shift_VDD.png`` and the like).
+core supply pads alone. The worst drop of each rail in run so06 is listed
+below. The sign-off command measures it at the workload's own power, against
+2% / 1.25 = 1.6%, and the project's own check at 1.25 times the scan-shift
+power. ``make mode-reports`` also draws a drop map of each rail
+(``ir/shift_VDD.png`` and the like).
 
-============================  =====  ==================  ========================
-Case                          Rail   Worst drop          Worst pin at (um)
-============================  =====  ==================  ========================
-1.25 x shift (36.55 mW)       VDD    11.99 mV (1.00%)    397.0, 1821.6
-1.25 x shift (36.55 mW)       VSS    11.70 mV (0.97%)    1218.8, 1976.6
-1.25 x workload               VDD    not measured
-1.25 x workload               VSS    not measured
-============================  =====  ==================  ========================
-
-The worst pins stand alone. At 1.25 times the shift power 95% of the VDD pins
-see at most 6.30 mV and 95% of the VSS pins at most 4.36 mV (ho1). The worst
-VDD pin lies on the west edge of the core, halfway between the two west VDD
-pads.
+==============================  =====  ==================  ========================
+Case                            Rail   Worst drop          Worst pin at (um)
+==============================  =====  ==================  ========================
+1.25 x shift (37.44 mW)         VDD    7.13 mV (0.59%)     394.0, 1463.3
+1.25 x shift (37.44 mW)         VSS    10.52 mV (0.88%)    591.1, 1519.2
+workload (99.54 mW)             VDD    3.92 mV (0.33%)     not reported
+workload (99.54 mW)             VSS    5.46 mV (0.45%)     not reported
+==============================  =====  ==================  ========================
 
 7 Memory BIST
 =============
