@@ -34,7 +34,7 @@ def main():
     free = list(placed)
     joined = []
     for slot in slots:
-        x, y = float(slot["centre_x_um"]), float(slot["centre_y_um"])
+        x, y = float(slot["cell_x_um"]), float(slot["cell_y_um"])
         match = [pad for pad in free if pad["pad"] == slot["pad"]
                  and abs(float(pad["pad_x_um"]) - x) <= TOLERANCE_UM
                  and abs(float(pad["pad_y_um"]) - y) <= TOLERANCE_UM]
