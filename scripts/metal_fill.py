@@ -163,9 +163,10 @@ def drop_crowded(name, layer):
     kept_cell = layout.create_cell("FILL_%s" % name)
     kept_cell.shapes(index).insert(kept)
     top.insert(pya.CellInstArray(kept_cell.cell_index(), pya.Trans()))
-    for cell in [layout.cell(number) for number in range(layout.cells())]:
-        if cell.name.startswith("FILL_%s_" % name):
-            cell.shapes(index).clear()
+    # A pass cell that placed no tile would stay behind as a second top cell
+    passes = [layout.cell(number) for number in range(layout.cells())]
+    for cell in [cell for cell in passes if cell.name.startswith("FILL_%s_" % name)]:
+        layout.delete_cell(cell.cell_index())
     stored = pya.Region(kept_cell.shapes(index))
     stored.merged_semantics = False
     count = stored.count()
