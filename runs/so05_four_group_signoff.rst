@@ -119,3 +119,21 @@ the bench check bt4 (every run passes, 591 s) and in no gate simulation or
 mutant run. The last mutant run, mut2 on the tree of d91d80e, caught 23 of 30
 over all modules and 14 of 20 in control logic. ``runs/signoff.csv`` still
 holds the figures of so04 and was not renewed.
+
+Hand-off of so06
+================
+
+``make handoff`` on the database of so06 stopped twice, and each stop was
+fixed at its cause. The pad map step still read the centre columns of the
+pad map from before the I/O cell and bond pad centres were added::
+
+  KeyError: 'centre_x_um'
+
+and the read-back of the GDS found a second top cell, a fill pass cell that
+had placed no tile::
+
+  handoff_gds: top cells ['FILL_Metal1_2x3_b', 'vcat_chip'], expected vcat_chip alone
+
+The fill step now deletes its pass cells once their tiles are kept. The fill
+of so06 was made again with it, and the drc check has not run on that GDS;
+the tiles are the same, and only empty cells are gone.
