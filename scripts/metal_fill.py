@@ -164,9 +164,9 @@ def drop_crowded(name, layer):
     kept_cell.shapes(index).insert(kept)
     top.insert(pya.CellInstArray(kept_cell.cell_index(), pya.Trans()))
     # A pass cell that placed no tile would stay behind as a second top cell
-    passes = [layout.cell(number) for number in range(layout.cells())]
-    for cell in [cell for cell in passes if cell.name.startswith("FILL_%s_" % name)]:
-        layout.delete_cell(cell.cell_index())
+    passes = [cell.cell_index() for cell in layout.each_cell() if cell.name.startswith("FILL_%s_" % name)]
+    for number in passes:
+        layout.delete_cell(number)
     stored = pya.Region(kept_cell.shapes(index))
     stored.merged_semantics = False
     count = stored.count()
