@@ -135,5 +135,11 @@ had placed no tile::
   handoff_gds: top cells ['FILL_Metal1_2x3_b', 'vcat_chip'], expected vcat_chip alone
 
 The fill step now deletes its pass cells once their tiles are kept. The fill
-of so06 was made again with it, and the drc check has not run on that GDS;
-the tiles are the same, and only empty cells are gone.
+of so06 was made again with it, with the same tile count on every layer
+(Metal1 172,419 to TopMetal2 16,233), and ``make handoff`` then built and read
+back every view::
+
+  handoff_gds: top cell vcat_chip, 3420.0 x 3420.0 um as in the abstract, seal ring on 39/4 spans the die
+  handoff_gds: notch (2149.44,2150.82;3099,3099) holds no drawn shape, and 358659 fill tiles
+
+The drc check has not run on that GDS, whose tiles are those that it passed.
