@@ -332,9 +332,12 @@ module vcat_tb;
       line.member_label[member] = 1'b1;
       filled[group]++;
     end
+    // Every third member trails by whole multiframes, so that its drop V5
+    // and its BIP-2 result fall inside the add bus V5 row
     for (int member = 0; member < MEMBERS; member++) begin
       if (line.member_sq[member] == 0) line.member_delay[member] = 40 + max_spread;
       else if (line.member_sq[member] == 1) line.member_delay[member] = 40;
+      else if (member % 3 == 0) line.member_delay[member] = VC12_BYTES * int'($urandom_range(1, (40 + max_spread) / VC12_BYTES));
       else line.member_delay[member] = 40 + int'($urandom_range(0, max_spread));
     end
     line.build_tables();
@@ -600,6 +603,22 @@ module vcat_tb;
     switch_rx.select_stray(GROUPS + SHORT_GROUP, 20);
     switch_rx.paused[SHORT_GROUP] = 1'b0;
 
+    // One BIP-2 block error on every member, each answered by one REI on
+    // its own member only
+    bip_member = line.sq_member[BIP_GROUP][0];
+    spi.write(REG_MONITOR_MEMBER, 16'(bip_member));
+    spi.write(REG_MONITOR_BIP, 16'h0000);
+    spi.write(REG_MONITOR_CRC, 16'h0000);
+    for (int member = 0; member < MEMBERS; member++) begin
+      spi.write(receive_address(member, RX_ALARMS), ALARMS_ALL);
+      line.bip_flip[member] = 1'b1;
+    end
+    for (int poll = 0; poll < 20 && line.bip_flips < MEMBERS; poll++) wait_us(50.0);
+    if (line.bip_flips != MEMBERS) fail($sformatf("%0d of %0d BIP-2 errors sent", line.bip_flips, MEMBERS));
+    wait_us(100.0);
+    for (int member = 0; member < MEMBERS; member++)
+      spi.expect_read(receive_address(member, RX_ALARMS), 16'h001F, ALARM_BIP_ERROR);
+
     // Measurement window, with one negative and one positive TU-12
     // justification on members of two groups
     line.fill_on = 1'b1;
@@ -609,16 +628,6 @@ module vcat_tb;
     spi.write(receive_address(negative_member, RX_ALARMS), ALARMS_ALL);
     spi.write(receive_address(positive_member, RX_ALARMS), ALARMS_ALL);
     line.just_negative[negative_member] = 1'b1;
-
-    // One BIP-2 block error on every member of group 1
-    bip_member = line.sq_member[BIP_GROUP][0];
-    spi.write(REG_MONITOR_MEMBER, 16'(bip_member));
-    spi.write(REG_MONITOR_BIP, 16'h0000);
-    spi.write(REG_MONITOR_CRC, 16'h0000);
-    for (int sq = 0; sq < line.group_size[BIP_GROUP]; sq++) begin
-      spi.write(receive_address(line.sq_member[BIP_GROUP][sq], RX_ALARMS), ALARMS_ALL);
-      line.bip_flip[line.sq_member[BIP_GROUP][sq]] = 1'b1;
-    end
     wait_us(WINDOW_US / 2.0);
     line.just_positive[positive_member] = 1'b1;
     wait_us(WINDOW_US / 2.0);
@@ -644,19 +653,14 @@ module vcat_tb;
         fail($sformatf("group %0d delivered %0d frames", group, switch_rx.frames_good[group]));
 
     // Each block error is seen once, and answered by one REI on its member
-    if (line.bip_flips != line.group_size[BIP_GROUP]) fail("the BIP-2 errors were not all sent");
     spi.expect_read(REG_MONITOR_MEMBER, 16'hFFFF, 16'(bip_member));
     spi.expect_read(REG_MONITOR_BIP, 16'hFFFF, 16'h0001);
     spi.expect_read(REG_MONITOR_CRC, 16'hFFFF, 16'h0000);
-    if (line.rei_seen != line.group_size[BIP_GROUP])
-      fail($sformatf("REI sent %0d times after %0d BIP-2 errors", line.rei_seen, line.group_size[BIP_GROUP]));
-    for (int sq = 0; sq < line.group_size[BIP_GROUP]; sq++) begin
-      int member;
-      member = line.sq_member[BIP_GROUP][sq];
-      spi.expect_read(receive_address(member, RX_ALARMS), 16'h001F, ALARM_BIP_ERROR);
+    if (line.rei_seen != MEMBERS)
+      fail($sformatf("REI sent %0d times after %0d BIP-2 errors", line.rei_seen, MEMBERS));
+    for (int member = 0; member < MEMBERS; member++)
       if (line.rei_count[member] != 1)
         fail($sformatf("REI sent %0d times on member %0d after one BIP-2 error", line.rei_count[member], member));
-    end
     drain_sources();
   endtask
 
