@@ -177,8 +177,8 @@ inside SPI frames. Every crossing between the domains goes through
 The line carries one byte every 51.44 ns in each direction. The CORE gives
 every line byte a slot of six ``core_clk`` cycles, 50.844 ns, so slots run
 1.17% faster than bytes and the line FIFOs cannot fill. The counter
-``slot_phase`` (0 to 5) runs freely in the line interface, and units keep
-registered copies of it.
+``slot_phase`` (0 to 5) runs freely in the line interface, and each unit
+that works in slots decodes its own cycles from it.
 
 3.3 Shift groups
 ----------------
