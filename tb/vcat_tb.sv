@@ -800,8 +800,11 @@ module vcat_tb;
 
   // LCAS members in SQ order. The last member of the adding group joins,
   // SQ 1 of the other group leaves, and two neighbouring columns share a
-  // sequence.
-  localparam int LCAS_ADD_MEMBERS [LCAS_ADD_SIZE + 1] = '{5, 11, 17, 23, 29, 35, 47, 53, 59, 41};
+  // sequence. The far end of group 2 numbers its packets one MFI below that
+  // of group 3, so a sink that counted an on-time member of group 3 in group
+  // 2 would miss its packet at every boundary of group 2. The joining member
+  // trails by a packet and is not checked this way.
+  localparam int LCAS_ADD_MEMBERS [LCAS_ADD_SIZE + 1] = '{5, 11, 41, 23, 29, 35, 47, 53, 59, 17};
   localparam int LCAS_REMOVE_MEMBERS [LCAS_REMOVE_SIZE] = '{2, 4, 8, 14, 20, 21};
 
   int joining;
