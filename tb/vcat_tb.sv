@@ -428,6 +428,284 @@ module vcat_tb;
   endtask
 
   // --------------------------------------------------------------------------
+  // Receive counters
+  // --------------------------------------------------------------------------
+  localparam int  SINK_FRAMES      = 1;
+  localparam int  SINK_HEC_ERRORS  = 2;
+  localparam int  SINK_FCS_ERRORS  = 3;
+  localparam int  SINK_DROPPED     = 4;
+  localparam int  SINK_OVERSIZE    = 5;
+  localparam int  SINK_OVERFLOWS   = 6;
+  localparam int  SINK_NOT_BELOW   = 32767;
+  localparam int  SINK_IN_FLIGHT   = 2;
+  localparam real SINK_READ_NS     = 5300.0;
+  localparam int  SINK_FRAME_WAIT  = 60000;
+  localparam int  SINK_READ_TRIES  = 4;
+
+  // Value of each counter as far as the bench knows it, exact unless a
+  // check says otherwise
+  int sink_known [GROUPS][SINK_OVERFLOWS + 1];
+  int sink_fail_errors;
+  bit sink_baseline_done;
+  int sink_checks_open;
+
+  initial begin
+    for (int group = 0; group < GROUPS; group++)
+      for (int offset = 0; offset <= SINK_OVERFLOWS; offset++) sink_known[group][offset] = 0;
+    sink_baseline_done = 1'b0;
+    sink_checks_open = 0;
+  end
+
+  function automatic logic [15:0] sink_address(int group, int offset);
+    return REG_SINK + 16'(16 * group + offset);
+  endfunction
+
+  function automatic string sink_name(int offset);
+    case (offset)
+      SINK_FRAMES:     return "FRAMES";
+      SINK_HEC_ERRORS: return "HEC_ERRORS";
+      SINK_FCS_ERRORS: return "FCS_ERRORS";
+      SINK_DROPPED:    return "DROPPED";
+      SINK_OVERSIZE:   return "OVERSIZE";
+      default:         return "OVERFLOWS";
+    endcase
+  endfunction
+
+  // The counters wrap at 16 bits, so a bound is a distance from its low end
+  function automatic void judge_sink(int group, int offset, logic [15:0] value, int low, int high, string when);
+    if (16'(value - 16'(low)) <= 16'(high - low)) return;
+    if (high == low)
+      fail($sformatf("group %0d %s reads %0d %s, %0d expected", group, sink_name(offset), value, when,
+                     16'(low)));
+    else if (high - low >= SINK_NOT_BELOW)
+      fail($sformatf("group %0d %s reads %0d %s, at least %0d expected", group, sink_name(offset), value,
+                     when, 16'(low)));
+    else
+      fail($sformatf("group %0d %s reads %0d %s, %0d to %0d expected", group, sink_name(offset), value,
+                     when, 16'(low), 16'(high)));
+  endfunction
+
+  task automatic expect_sink(int group, int offset, int low, int high, string when);
+    logic [15:0] value;
+    spi.read(sink_address(group, offset), value);
+    judge_sink(group, offset, value, low, high, when);
+  endtask
+
+  task automatic expect_sink_errors(int group, string when);
+    for (int offset = SINK_HEC_ERRORS; offset <= SINK_OVERFLOWS; offset++)
+      expect_sink(group, offset, sink_known[group][offset], sink_known[group][offset], when);
+  endtask
+
+  // The chip counts a good frame when its end is queued, before the switch
+  // can take it. The read starts as the switch takes a frame end and samples
+  // the counter about 3 us later. The switch takes an end within 6 us of its
+  // queueing, and the next end is queued at least one shortest frame (76
+  // line bytes, 13 us at 21 members) later, so the count is exact. A read
+  // that waited for another SPI access is repeated at the next frame.
+  task automatic expect_sink_frames(int group, string when);
+    logic [15:0] value;
+    int          good;
+    int          waited;
+    realtime     start;
+    for (int attempt = 0; attempt < SINK_READ_TRIES; attempt++) begin
+      good = switch_rx.frames_good[group];
+      waited = 0;
+      while (switch_rx.frames_good[group] == good && waited < SINK_FRAME_WAIT) begin
+        @(posedge line_clk);
+        waited++;
+      end
+      if (switch_rx.frames_good[group] == good) begin
+        fail($sformatf("group %0d delivered no frame to time its FRAMES read %s", group, when));
+        return;
+      end
+      good = switch_rx.frames_good[group];
+      start = $realtime;
+      spi.read(sink_address(group, SINK_FRAMES), value);
+      if ($realtime - start > SINK_READ_NS) continue;
+      judge_sink(group, SINK_FRAMES, value, good, good, when);
+      sink_known[group][SINK_FRAMES] = good;
+      return;
+    end
+    fail($sformatf("group %0d FRAMES read %s was held up by other SPI accesses %0d times", group, when,
+                   SINK_READ_TRIES));
+  endtask
+
+  // Bound while frames flow: every frame that the switch took is counted,
+  // and the 63 data words of a queue and the 8 of the crossing hold at most
+  // two more frame ends, since a frame takes at least 38 words
+  task automatic expect_sink_frames_near(int group, int slack, string when);
+    logic [15:0] value;
+    int          first;
+    int          last;
+    first = switch_rx.frames_good[group];
+    spi.read(sink_address(group, SINK_FRAMES), value);
+    last = switch_rx.frames_good[group];
+    judge_sink(group, SINK_FRAMES, value, first, last + slack, when);
+  endtask
+
+  // Members begin to carry payload at different add packet starts, and
+  // until all do the sink sees part of the idle stream mixed with zeros,
+  // which gives cHEC counts that the bench does not model. The error
+  // counters are therefore taken once frames flow, and must not move after.
+  task automatic read_sink_errors(int group);
+    logic [15:0] value;
+    for (int offset = SINK_HEC_ERRORS; offset <= SINK_OVERFLOWS; offset++) begin
+      spi.read(sink_address(group, offset), value);
+      sink_known[group][offset] = int'(value);
+    end
+  endtask
+
+  // Workload
+  task automatic check_sink_window();
+    for (int group = 0; group < GROUPS; group++) read_sink_errors(group);
+    for (int group = 0; group < GROUPS; group++) expect_sink_frames(group, "in the measurement window");
+    for (int group = 0; group < GROUPS; group++) expect_sink_errors(group, "in the measurement window");
+    sink_checks_open--;
+  endtask
+
+  task automatic check_sink_drain();
+    for (int group = 0; group < GROUPS; group++) begin
+      expect_sink_frames_near(group, SINK_IN_FLIGHT, "while the shares drain");
+      expect_sink_errors(group, "while the shares drain");
+    end
+    sink_checks_open--;
+  endtask
+
+  // Lcas run: the baseline is taken before the first marked byte can reach
+  // a sink, which waits for members that trail by 408 bytes (1.5 ms)
+  task automatic take_sink_baseline();
+    for (int group = 0; group < GROUPS; group++) read_sink_errors(group);
+    sink_baseline_done = 1'b1;
+    sink_checks_open--;
+  endtask
+
+  task automatic expect_sink_event(int group, int offset, string when);
+    wait (sink_baseline_done);
+    sink_known[group][offset]++;
+    expect_sink(group, offset, sink_known[group][offset], sink_known[group][offset], when);
+  endtask
+
+  // cHEC error: one count, and the lost frames count nowhere. OVERFLOWS is
+  // left for the hold-off that starts meanwhile.
+  task automatic check_sink_header_error(int group);
+    expect_sink_event(group, SINK_HEC_ERRORS, "after its cHEC error");
+    for (int offset = SINK_FCS_ERRORS; offset < SINK_OVERFLOWS; offset++)
+      expect_sink(group, offset, sink_known[group][offset], sink_known[group][offset], "after its cHEC error");
+    sink_checks_open--;
+  endtask
+
+  // Hold-off: each frame sent but neither taken good by the switch nor
+  // dropped as oversize at the source was cut or dropped on the full queue
+  int sink_hold_next [GROUPS];
+  int sink_hold_good [GROUPS];
+
+  function automatic void mark_sink_hold_off(int group);
+    sink_hold_next[group] = switch_rx.next_index[group];
+    sink_hold_good[group] = switch_rx.frames_good[group];
+  endfunction
+
+  function automatic void count_sink_overflows(int group);
+    int source;
+    int forwarded;
+    source = switch_rx.source_of[group];
+    forwarded = 0;
+    for (int index = sink_hold_next[group]; index < switch_rx.next_index[group]; index++)
+      if (stored_length(source, index) <= MAX_CLIENT) forwarded++;
+    sink_known[group][SINK_OVERFLOWS] += forwarded - (switch_rx.frames_good[group] - sink_hold_good[group]);
+  endfunction
+
+  task automatic check_sink_hold_off(int group);
+    wait (sink_baseline_done);
+    expect_sink_errors(group, "after its hold-off");
+    expect_sink_frames(group, "after its hold-off");
+    sink_checks_open--;
+  endtask
+
+  // Failed member: its filler ends every later frame with rx_err, so no
+  // good frame is queued once the read has passed the failure, at most
+  // 1.7 ms after it at this group's delays and well inside the 2.5 ms wait.
+  // Each rx_err frame that the switch took since counts in FCS_ERRORS, with
+  // up to two more still queued. Filler that meets a core or payload header
+  // gives cHEC or tHEC counts that the bench cannot predict, so those are
+  // held only to their last known values.
+  task automatic check_sink_member_fail(int group);
+    logic [15:0] value;
+    int          first;
+    int          last;
+    expect_sink(group, SINK_FRAMES, switch_rx.frames_good[group], switch_rx.frames_good[group],
+                "after its member failed");
+    first = switch_rx.frames_error[group] - sink_fail_errors;
+    spi.read(sink_address(group, SINK_FCS_ERRORS), value);
+    last = switch_rx.frames_error[group] - sink_fail_errors;
+    judge_sink(group, SINK_FCS_ERRORS, value, sink_known[group][SINK_FCS_ERRORS] + first,
+               sink_known[group][SINK_FCS_ERRORS] + last + SINK_IN_FLIGHT, "after its member failed");
+    expect_sink(group, SINK_HEC_ERRORS, sink_known[group][SINK_HEC_ERRORS],
+                sink_known[group][SINK_HEC_ERRORS] + SINK_NOT_BELOW, "after its member failed");
+    expect_sink(group, SINK_DROPPED, sink_known[group][SINK_DROPPED],
+                sink_known[group][SINK_DROPPED] + SINK_NOT_BELOW, "after its member failed");
+    expect_sink(group, SINK_OVERSIZE, sink_known[group][SINK_OVERSIZE], sink_known[group][SINK_OVERSIZE],
+                "after its member failed");
+    expect_sink(group, SINK_OVERFLOWS, sink_known[group][SINK_OVERFLOWS], sink_known[group][SINK_OVERFLOWS],
+                "after its member failed");
+    sink_checks_open--;
+  endtask
+
+  // LCAS changes are hitless, so those groups count no error
+  task automatic check_sink_groups(int first_group, int last_group, string when);
+    for (int group = first_group; group <= last_group; group++) begin
+      expect_sink_errors(group, when);
+      expect_sink_frames(group, when);
+    end
+    sink_checks_open--;
+  endtask
+
+  // Before the LINE reset: exact where traffic is clean. The counts of the
+  // group with a failed member still rise, so they are taken as they stand.
+  task automatic take_sink_snapshot(int failed_group);
+    logic [15:0] value;
+    for (int group = 0; group < GROUPS; group++)
+      for (int offset = SINK_HEC_ERRORS; offset <= SINK_OVERFLOWS; offset++) begin
+        spi.read(sink_address(group, offset), value);
+        if (group == failed_group && offset <= SINK_DROPPED) begin
+          judge_sink(group, offset, value, sink_known[group][offset], sink_known[group][offset] + SINK_NOT_BELOW,
+                     "before the LINE reset");
+          sink_known[group][offset] = int'(value);
+        end else begin
+          judge_sink(group, offset, value, sink_known[group][offset], sink_known[group][offset],
+                     "before the LINE reset");
+        end
+      end
+    sink_checks_open--;
+  endtask
+
+  // After the LINE reset: the CORE keeps its counters. Drop bytes lost in
+  // the reset damage frames in ways the bench cannot count, so cHEC, tHEC
+  // and pFCS counts are held only to their values before it. A good frame
+  // queued before the reset may be cut at the switch, so FRAMES can be one
+  // above the switch's count besides the frames in flight.
+  task automatic check_sink_line_reset();
+    for (int group = 0; group < GROUPS; group++) begin
+      expect_sink_frames_near(group, SINK_IN_FLIGHT + 1, "after the LINE reset");
+      for (int offset = SINK_HEC_ERRORS; offset <= SINK_DROPPED; offset++)
+        expect_sink(group, offset, sink_known[group][offset], sink_known[group][offset] + SINK_NOT_BELOW,
+                    "after the LINE reset");
+      for (int offset = SINK_OVERSIZE; offset <= SINK_OVERFLOWS; offset++)
+        expect_sink(group, offset, sink_known[group][offset], sink_known[group][offset], "after the LINE reset");
+    end
+    sink_checks_open--;
+  endtask
+
+  // After a CORE reset nothing is provisioned, so every counter stays 0
+  task automatic check_sink_cleared();
+    for (int group = 0; group < GROUPS; group++)
+      for (int offset = SINK_FRAMES; offset <= SINK_OVERFLOWS; offset++) begin
+        expect_sink(group, offset, 0, 0, "after the CORE reset");
+        sink_known[group][offset] = 0;
+      end
+    sink_checks_open--;
+  endtask
+
+  // --------------------------------------------------------------------------
   // Run spi
   // --------------------------------------------------------------------------
   task automatic spi_cs_n_glitch();
@@ -627,6 +905,10 @@ module vcat_tb;
     positive_member = line.sq_member[3][0];
     spi.write(receive_address(negative_member, RX_ALARMS), ALARMS_ALL);
     spi.write(receive_address(positive_member, RX_ALARMS), ALARMS_ALL);
+    sink_checks_open++;
+    fork
+      check_sink_window();
+    join_none
     line.just_negative[negative_member] = 1'b1;
     wait_us(WINDOW_US / 2.0);
     line.just_positive[positive_member] = 1'b1;
@@ -638,6 +920,7 @@ module vcat_tb;
     $display("FIGURE window_start_ns %0d", window_start);
     $display("FIGURE window_end_ns %0d", $time);
     $display("FIGURE cycles %0d", core_cycles);
+    wait (sink_checks_open == 0);
 
     report_traffic();
     check_add_frames();
@@ -661,7 +944,12 @@ module vcat_tb;
     for (int member = 0; member < MEMBERS; member++)
       if (line.rei_count[member] != 1)
         fail($sformatf("REI sent %0d times on member %0d after one BIP-2 error", line.rei_count[member], member));
+    sink_checks_open++;
+    fork
+      check_sink_drain();
+    join_none
     drain_sources();
+    wait (sink_checks_open == 0);
   endtask
 
   // A fixed group's read waits at each position until its slowest member
@@ -936,6 +1224,11 @@ module vcat_tb;
     int failed_member;
     int frames_before [GROUPS];
 
+    sink_checks_open++;
+    fork
+      take_sink_baseline();
+    join_none
+
     fork
       begin
         int lost_before;
@@ -945,6 +1238,7 @@ module vcat_tb;
         wait_for_mark(0);
         switch_rx.error_frame[0] = line.marked_frame[0];
         wait_for_error_frame(0);
+        expect_sink_event(0, SINK_FCS_ERRORS, "after its pFCS error");
 
         // tHEC: that frame of group 0 is discarded
         lost_before = switch_rx.frames_lost[0];
@@ -956,6 +1250,9 @@ module vcat_tb;
         if (switch_rx.frames_lost[0] - lost_before != 1)
           fail($sformatf("group 0 lost %0d frames after a tHEC error, 1 expected",
                          switch_rx.frames_lost[0] - lost_before));
+        sink_known[0][SINK_DROPPED]++;
+        expect_sink_errors(0, "after its tHEC error");
+        expect_sink_frames(0, "after its tHEC error");
       end
       begin
         int lost_before;
@@ -975,6 +1272,10 @@ module vcat_tb;
         if (switch_rx.frames_lost[1] - lost_before != 2)
           fail($sformatf("group 1 lost %0d frames after a cHEC error, 2 expected",
                          switch_rx.frames_lost[1] - lost_before));
+        sink_checks_open++;
+        fork
+          check_sink_header_error(1);
+        join_none
 
         // Oversize frames of group 1 are dropped at the source
         switch_tx.oversize_queue[1] = 2;
@@ -982,6 +1283,7 @@ module vcat_tb;
         // Group 1 held off for 0.5 ms: its queue fills, and the group's frames
         // go on once the switch polls it again
         errors_before = switch_rx.frames_error[1];
+        mark_sink_hold_off(1);
         switch_rx.tolerate_until(1, $time + 2000000);
         switch_rx.paused[1] = 1'b1;
         wait_us(500.0);
@@ -990,8 +1292,14 @@ module vcat_tb;
         if (switch_rx.frames_error[1] == errors_before) fail("group 1 overflowed without a frame ending in rx_err");
         if (switch_rx.lossy[1]) fail("group 1 did not recover after the hold-off");
         if (switch_tx.oversize_sent[1] != 2) fail("the oversize frames were not sent");
+        count_sink_overflows(1);
       end
     join
+
+    sink_checks_open++;
+    fork
+      check_sink_hold_off(1);
+    join_none
 
     // A member of group 0 fails in mid traffic; no other group may notice
     for (int group = 0; group < GROUPS; group++) frames_before[group] = switch_rx.frames_good[group];
@@ -1007,6 +1315,11 @@ module vcat_tb;
       if (switch_rx.frames_good[group] < frames_before[group] + 2)
         fail($sformatf("group %0d stalled after a member of group 0 failed", group));
     spi.expect_read(receive_address(failed_member, RX_STATE), STATE_V5_FAIL, STATE_V5_FAIL);
+    sink_fail_errors = frames_before[0];
+    sink_checks_open++;
+    fork
+      check_sink_member_fail(0);
+    join_none
   endtask
 
   // A selection made just before a soft reset may get no word
@@ -1042,7 +1355,12 @@ module vcat_tb;
     packet = line.gen_packet_number;
     wait (line.gen_packet_number != packet);
     packet = line.gen_packet_number;
+    sink_checks_open++;
+    fork
+      take_sink_snapshot(0);
+    join_none
     wait_us(1700.0);
+    wait (sink_checks_open == 0);
     for (int group = 0; group < GROUPS; group++) begin
       line.lenient[group] = 1'b1;
       switch_rx.tolerate_until(group, $time + 2000000);
@@ -1082,6 +1400,10 @@ module vcat_tb;
       frames_before[group] = switch_rx.frames_good[group];
       add_before[group] = line.gfp_good[group];
     end
+    sink_checks_open++;
+    fork
+      check_sink_line_reset();
+    join_none
 
     // A fixed group is read again from the first packet start after the
     // 0.93 ms pause, up to about 17 ms after the reset, and the add bus
@@ -1125,6 +1447,10 @@ module vcat_tb;
     line.add_held = 1'b0;
     for (int group = 0; group < GROUPS; group++) line.gfp_next[group] = int'(frames_started[group]);
     spi.expect_read(group_address(0, GROUP_CONFIG), 16'h0003, 16'h0000);
+    sink_checks_open++;
+    fork
+      check_sink_cleared();
+    join_none
 
     // The switch first ends the frame that the reset cut, then starts anew
     wait_us(600.0);
@@ -1137,6 +1463,7 @@ module vcat_tb;
     for (int group = 0; group < GROUPS; group++)
       if (switch_rx.frame_open[group])
         fail($sformatf("rx group %0d: frame left open 600 us after the CORE reset", group));
+    wait (sink_checks_open == 0);
   endtask
 
   task automatic run_lcas();
@@ -1204,6 +1531,10 @@ module vcat_tb;
       fail($sformatf("joining member %0d status %h before it joins: waited, not read, no delay fail expected",
                      joining, status));
     wait_lcas_boundary();
+    sink_checks_open++;
+    fork
+      check_sink_groups(LCAS_REMOVE_GROUP, LCAS_ADD_GROUP, "after the LCAS change");
+    join_none
 
     // RS-Ack toggles at that boundary, and the register shows it from the
     // next add packet start, up to 16 ms later
@@ -1234,8 +1565,10 @@ module vcat_tb;
     wait (source_runs_done == 2);
     check_source_frames();
 
+    wait (sink_checks_open == 0);
     line_reset_in_traffic();
     check_source_idle();
+    wait (sink_checks_open == 0);
     core_reset_in_traffic();
     report_traffic();
   endtask
