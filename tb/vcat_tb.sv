@@ -473,16 +473,21 @@ module vcat_tb;
 
   // The counters wrap at 16 bits, so a bound is a distance from its low end
   function automatic void judge_sink(int group, int offset, logic [15:0] value, int low, int high, string when);
-    if (16'(value - 16'(low)) <= 16'(high - low)) return;
+    logic [15:0] first;
+    logic [15:0] last;
+    logic [15:0] span;
+    first = 16'(low);
+    last = 16'(high);
+    span = 16'(high - low);
+    if (16'(value - first) <= span) return;
     if (high == low)
-      fail($sformatf("group %0d %s reads %0d %s, %0d expected", group, sink_name(offset), value, when,
-                     16'(low)));
+      fail($sformatf("group %0d %s reads %0d %s, %0d expected", group, sink_name(offset), value, when, first));
     else if (high - low >= SINK_NOT_BELOW)
       fail($sformatf("group %0d %s reads %0d %s, at least %0d expected", group, sink_name(offset), value,
-                     when, 16'(low)));
+                     when, first));
     else
       fail($sformatf("group %0d %s reads %0d %s, %0d to %0d expected", group, sink_name(offset), value,
-                     when, 16'(low), 16'(high)));
+                     when, first, last));
   endfunction
 
   task automatic expect_sink(int group, int offset, int low, int high, string when);
@@ -545,7 +550,7 @@ module vcat_tb;
 
   // Members begin to carry payload at different add packet starts, and
   // until all do the sink sees part of the idle stream mixed with zeros,
-  // which gives cHEC counts that the bench does not model. The error
+  // which gives error counts that the bench does not model. The error
   // counters are therefore taken once frames flow, and must not move after.
   task automatic read_sink_errors(int group);
     logic [15:0] value;
