@@ -35,9 +35,9 @@ set stream [open $::env(POWER_FILE)]
 gets $stream header
 set columns [split $header \t]
 set name_column  [lsearch -exact $columns instance]
-set power_column [lsearch -exact $columns total_mw]
+set power_column [lsearch -exact $columns total_w]
 if {$name_column < 0 || $power_column < 0} {
-  error "no instance or total_mw column in $::env(POWER_FILE): $header"
+  error "no instance or total_w column in $::env(POWER_FILE): $header"
 }
 set listed [dict create]
 while {[gets $stream line] >= 0} {
@@ -46,7 +46,7 @@ while {[gets $stream line] >= 0} {
   if {![string is double -strict $power]} {
     error "unparsed line in $::env(POWER_FILE): $line"
   }
-  dict set listed [lindex $fields $name_column] $power
+  dict set listed [lindex $fields $name_column] [expr {1e3 * $power}]
 }
 close $stream
 
