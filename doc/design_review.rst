@@ -31,21 +31,37 @@ the passing testbench of bcb06d9 (run mut1) caught 20 of 30 mutants drawn over
 all modules and 11 of 20 in control logic. The mutant run mut2, the sign-off
 command's design, bench and mutants checks on the four-group tree of d91d80e,
 caught 23 of 30 over all modules (one more proved equivalent) and 14 of 20 in
-control logic, against 26 and 14, so the first bar is still missed. Of its
-survivors, five change no output by reasoning: ``visit_pass`` of
-``vcat_lcas`` without reset (read only with ``visit_valid``, which is reset
-and loaded in the same cycle), ``row`` of ``vcat_line_add`` without reset
-(read only once a frame pulse has set ``framed`` and cleared it), the held
-value of ``anchored`` in the branch that requires it to be 1, bit 1 of the
-LINE soft reset count inverted (the pulse still lasts 64 cycles), and
-``check_candidate`` of ``vcat_deskew_status`` loaded in every slot phase
-but 3 (its member fields are stable from phase 0 and it is read only in
-phase 4). One needs a frame queued in the same core cycle as a delineation
-event (``held_index`` of ``vcat_gfp_sink_regs``), and one the RS-Ack
-timeout of 15 packets (``wait_packets``), which no run reaches (D27). The
-others, a group bit of one member in the LCAS sink's boundary evaluation,
-the REI and signal fail logic of single members, the sink's idle CTRL
-write, ``visit_current`` and ``add_ok`` of a group, have no test yet. The reference model's self test (52
+control logic, and so07, ``make signoff`` on 80716f8, gave the same figures.
+Two survivors of those runs then got tests: the REI clear of one member
+(one BIP-2 error on every member in the workload, with every third member
+trailing by whole multiframes so that its result arrives while the add bus V5
+row is sent), the group bit of member 41 in the LCAS sink's boundary
+evaluation (member 41 on time in the adding group, which leaves the joining
+member, now 17, unchecked in that way). The sink's receive counters, which
+no run had read after traffic, are now checked in the workload and the lcas
+run, and the signal fail logic of one member, a control survivor, is caught
+in the lcas run of the new plan. Run mut3, the design, bench, coverage
+and mutants checks on the testbench of d633b1d, caught 25 of 30 over all
+modules and 15 of 20 in control logic, against 26 and 14, so the first bar
+is still missed. Of its survivors over all modules, four change no output
+in any functional mode by reasoning: ``visit_pass`` of ``vcat_lcas`` without
+reset (read only with ``visit_valid``, which is reset and loaded in the same
+cycle), ``row`` of ``vcat_line_add`` without reset (read only once a frame
+pulse has set ``framed`` and cleared it), the held value of ``anchored`` in
+the branch that requires it to be 1, and ``held_index`` of
+``vcat_gfp_sink_regs``, which holds a queue event that meets a stream event
+in the same cycle. The stream reports only in slot cycle 4 and the queue only
+in slot cycle 1, every register on both paths is clocked in every cycle with
+no enable, and all of them reset with the slot counter, so the two never meet
+while the four group gates are open (a probe of all four runs of 80716f8
+counted no such cycle). The fifth, ``wait_packets`` stuck, times out the
+RS-Ack wait of group 3 after 7 packets instead of 15, and needs a wait of at
+least 112 ms without a toggle, which no run reaches (D27). Of the control
+survivors, bit 1 of the LINE soft reset count inverted (the pulse still lasts
+64 cycles) and ``check_candidate`` of ``vcat_deskew_status`` loaded in every
+slot phase but 3 (its member fields are stable from phase 0 and it is read
+only in phase 4) change no output by reasoning, and the sink's idle CTRL
+write, ``visit_current`` and ``add_ok`` of a group have no test yet. The reference model's self test (52
 checks) and the two Murphi models pass, both run on the tree of 63bf2ad. The
 lcas run adds and removes members of the chip's own LCAS source by command
 (D25), while a member failing after it joined, the RS-Ack timeout and a

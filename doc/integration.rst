@@ -18,10 +18,9 @@ is asynchronous to both others. The design carries four groups
 The views for the board, the package and the tester are built by
 ``make handoff`` from the final routed database and are listed in
 section 10.
-The pad map, power and IR figures come from run so06, the layout of the
-tree of 5596f65. Figures marked ho1 come from the four-group trial build ho1
-(runs, record ho1), whose floorplan was built at 49% utilization, and have
-not yet been taken again on the layout of so06.
+The figures come from run so07, ``make signoff`` on a clean checkout of
+80716f8, and from the hand-off views and mode reports built on its database
+(runs, record so07).
 
 2 Pads and supplies
 ===================
@@ -40,7 +39,7 @@ pitch (81 um on the 3,420 um die). Slots without a pad hold I/O
 fillers. Inputs use ``sg13g2_IOPadIn`` and outputs ``sg13g2_IOPadOut30mA``.
 
 The bond pad centres are listed below, from the pad map (``doc/pads.csv``) of
-run so06, in die coordinates with the origin at the southwest corner.
+run so07, in die coordinates with the origin at the southwest corner.
 
 ======  =====  ================  =========  =========
 Side    Slot   Pad               x (um)     y (um)
@@ -200,24 +199,24 @@ A typical bring-up after ``rst_n`` is released takes the steps below.
 All times are at the pads, against the rising edge of the clock named, with
 every output loaded by 10 pF and every input driven with a 1 ns edge. The
 budgets of each interface are listed below (specification, section 16.2),
-with the margin that build ho1 left on them at its worst corner. An input
+with the margin that the mode reports of run so07 give at the worst corner. An input
 margin is how much later than its budget an input may become valid (setup)
 or how much earlier than 2 ns after the edge it may change (hold). An output
 margin is how much earlier than its budget it becomes valid (setup) and how
 long after the edge it holds beyond 0 ns (hold).
 
 =========================================  ========  =============  ===========  ==================
-Ports                                      Clock     Inputs valid   Outputs      Margin in ho1,
+Ports                                      Clock     Inputs valid   Outputs      Margin in so07,
                                                      after the      valid after  setup, hold (ns)
                                                      edge           the edge
 =========================================  ========  =============  ===========  ==================
-``drop_*``, ``add_spe``, ``add_c1j1``      line_clk  22 ns                       25.19, 2.07
-``add_data[7:0]``, ``add_v5``              line_clk                 28 ns        18.95, 2.34
-``tx_*`` inputs, ``rx_enb_n``,             line_clk  26 ns                       17.98, 1.87
+``drop_*``, ``add_spe``, ``add_c1j1``      line_clk  22 ns                       24.95, 2.09
+``add_data[7:0]``, ``add_v5``              line_clk                 28 ns        15.22, 2.87
+``tx_*`` inputs, ``rx_enb_n``,             line_clk  26 ns                       17.75, 1.89
 ``rx_adr[2:0]``
-``tx_ptpa``, ``rx_*`` outputs              line_clk                 24 ns        13.84, 2.29
-``spi_cs_n``, ``spi_mosi``                 spi_clk   45 ns                       47.88, 2.16
-``spi_miso``                               spi_clk                  50 ns        39.09, 2.51
+``tx_ptpa``, ``rx_*`` outputs              line_clk                 24 ns        13.12, 2.48
+``spi_cs_n``, ``spi_mosi``                 spi_clk   45 ns                       48.11, 1.77
+``spi_miso``                               spi_clk                  50 ns        38.07, 2.74
 =========================================  ========  =============  ===========  ==================
 
 Every input must stay valid until 2 ns after the edge. ``rst_n`` is
@@ -235,33 +234,40 @@ current from the I/O supply buses, and their power is given apart.
 =======  ============================================  =====================  ======
 Mode     Activity                                      Core power             Run
 =======  ============================================  =====================  ======
-func     the testbench's workload, all 63 members at   99.54 mW, averaged     so06
+func     the testbench's workload, all 63 members at   88.50 mW, averaged     so07
          saturating load                               over its measurement
                                                        window
-shift    random fill, each scan flop toggling with     37.44 mW               so06
+shift    random fill, each scan flop toggling with     37.44 mW               so07
          probability one half on its group's edge,
          25 MHz in each group
 capture  not analysed                                  none                   none
 =======  ============================================  =====================  ======
+
+In the workload the pad cells draw another 11.04 mW, so the chip draws
+99.54 mW in all (sign-off power check of so07). Of the core power, 36.81 mW
+is in the clock network.
 
 6 Static IR drop
 ================
 
 Static IR drop must stay within 2% of the supply on each rail at 1.25 times
 the scan-shift power and at 1.25 times the workload power, fed from the ten
-core supply pads alone. The worst drop of each rail in run so06 is listed
+core supply pads alone. The worst drop of each rail in run so07 is listed
 below. The sign-off command measures it at the workload's own power, against
-2% / 1.25 = 1.6%, and the project's own check at 1.25 times the scan-shift
-power. ``make mode-reports`` also draws a drop map of each rail
-(``ir/shift_VDD.png`` and the like).
+2% / 1.25 = 1.6%, and ``make mode-reports`` at 1.25 times the scan-shift and
+the workload power, against 2%, with its own model of the pads as sources.
+The mode reports also draw a drop map of each rail (``ir/shift_VDD.png`` and
+the like).
 
 ==============================  =====  ==================  ========================
 Case                            Rail   Worst drop          Worst pin at (um)
 ==============================  =====  ==================  ========================
 1.25 x shift (37.44 mW)         VDD    7.13 mV (0.59%)     394.0, 1463.3
 1.25 x shift (37.44 mW)         VSS    10.52 mV (0.88%)    591.1, 1519.2
-workload (99.54 mW)             VDD    3.92 mV (0.33%)     not reported
-workload (99.54 mW)             VSS    5.46 mV (0.45%)     not reported
+1.25 x workload (88.50 mW)      VDD    8.55 mV (0.71%)     1183.2, 2325.1
+1.25 x workload (88.50 mW)      VSS    11.30 mV (0.94%)    2496.7, 1557.0
+workload, sign-off (88.50 mW)   VDD    3.92 mV (0.33%)     2123.76, 2195.67
+workload, sign-off (88.50 mW)   VSS    5.46 mV (0.46%)     1095.36, 1829.23
 ==============================  =====  ==================  ========================
 
 7 Memory BIST
@@ -331,8 +337,8 @@ change from 2 ns after its group's edge and must be valid 20 ns after it, so
 the tester applies the pair of group *g* in that window of its own group. A
 scan output is valid from 30 ns after its group's edge until that group's
 next edge, so ``rx_data[2g]`` and ``rx_data[2g+1]`` are strobed in the last
-10 ns before group *g* shifts again. Build ho1 left at least 15.99 ns of setup
-and 2.01 ns of hold margin on the scan inputs, and 18.57 ns and 2.52 ns on the
+10 ns before group *g* shifts again. Run so07 left at least 15.35 ns of setup
+and 2.01 ns of hold margin on the scan inputs, and 18.54 ns and 2.48 ns on the
 scan outputs, over all corners.
 
 The scan shift simulation applies all eight inputs together, 5 ns before
@@ -347,31 +353,31 @@ For capture, scan enable is lowered, every group gate opens and the pad runs
 at 25 MHz. Inputs are timed with 20 ns and 2 ns and outputs with 10 ns
 against the pad edge. The registers that take SRAM read data capture an
 unknown value, because the macros are disabled, and must be masked at
-unload. The scan shift simulation of the ho1 placed netlist counted 1,716 of
-them.
+unload. The scan shift simulation of the so07 placed netlist counted 1,716
+of them.
 
 8.4 Chains and pattern format
 -----------------------------
 
-The chains of ho1 are listed below. The scan shift simulation on its placed
+The chains of so07 are listed below. The scan shift simulation on its placed
 netlist loaded, captured once and unloaded every chain with no bit in error
 (the check ``check-scan``).
 
 =====  =====  ==============  ==============  ======
 Chain  Group  Scan-in         Scan-out        Length
 =====  =====  ==============  ==============  ======
-0      0      ``tx_data[0]``  ``rx_data[0]``  1,789
-1      0      ``tx_data[1]``  ``rx_data[1]``  1,788
-2      1      ``tx_data[2]``  ``rx_data[2]``  1,789
-3      1      ``tx_data[3]``  ``rx_data[3]``  1,788
-4      2      ``tx_data[4]``  ``rx_data[4]``  1,789
-5      2      ``tx_data[5]``  ``rx_data[5]``  1,788
-6      3      ``tx_data[6]``  ``rx_data[6]``  1,789
-7      3      ``tx_data[7]``  ``rx_data[7]``  1,788
+0      0      ``tx_data[0]``  ``rx_data[0]``  1,774
+1      0      ``tx_data[1]``  ``rx_data[1]``  1,773
+2      1      ``tx_data[2]``  ``rx_data[2]``  1,774
+3      1      ``tx_data[3]``  ``rx_data[3]``  1,773
+4      2      ``tx_data[4]``  ``rx_data[4]``  1,774
+5      2      ``tx_data[5]``  ``rx_data[5]``  1,773
+6      3      ``tx_data[6]``  ``rx_data[6]``  1,773
+7      3      ``tx_data[7]``  ``rx_data[7]``  1,773
 =====  =====  ==============  ==============  ======
 
-The 14,308 scan flops give 3,577 to each group, and a load takes 1,789 shift
-cycles (71.6 us). The scan description of the hand-off gives each chain's
+The 14,187 scan flops give 3,547 to each of groups 0 to 2 and 3,546 to group
+3, and a load takes 1,774 shift cycles (71.0 us). The scan description of the hand-off gives each chain's
 group, pads, length and flops in order from scan-in to scan-out, as a plain
 table (``vcat_chip_scan.txt``) and as a DEF ``SCANCHAINS`` section
 (``vcat_chip_scan.def``), with one partition per shift group. Scan data
@@ -386,18 +392,21 @@ simulation loads and checks random data only.
 
 The core is an L, and its northeast third is kept empty for the jitter
 attenuator of the next revision, which will sit beside the ``line_clk`` pad.
-In ho1 the core spans (388.80, 389.34) to (3111.36, 3110.94) um, and the notch
-runs from (2203.68, 2203.74) um to the core's northeast corner, 907.68 by
-907.20 um. The area from the notch corner to the pad ring (3180 um on each
-axis) holds no cell, row, signal wire or grid. Every metal layer carries an
+In so07 the core spans (392.16, 393.12) to (3027.84, 3027.78) um, and the notch
+runs from (2149.44, 2150.82) um to the core's northeast corner, 878.40 by
+876.96 um. The area from the notch corner to 1 um short of the pad ring
+(3099 um on each axis) holds no cell, row, signal wire or grid. Every metal layer carries an
 obstruction there in the layout database, and the GDS read-back of
 ``make handoff`` found no drawn shape in it, only the density fill
-(378,582 tiles in ho1), which the next revision will redraw.
+(358,659 tiles in so07), which the next revision will redraw.
 
-The pads that face the notch are the north and east slots 22 to 33. Each
-side holds there one I/O VDD pad (slot 26) and one I/O VSS pad (slot 29), and
-fillers in the other slots. ``line_clk`` is in north slot 21, the pad nearest
-the notch, with its bond pad centre at x = 2124.0 um in ho1.
+The pads that face the notch wholly are the north and east slots 23 to 33,
+and slot 22 faces its edge. The north side holds there one I/O VDD pad (slot
+26) and one I/O VSS pad (slot 29), the east side I/O VDD in slots 23 and 28
+and I/O VSS in slots 25 and 31, and both sides fillers in the other slots.
+East slot 22 holds ``tx_data[15]``, whose centre lies 8.8 um south of the
+notch edge. ``line_clk`` is in north slot 21, the signal pad nearest the
+notch, with its bond pad centre at x = 2061.0 um.
 
 10 Hand-off views
 =================
@@ -457,18 +466,16 @@ The items below are open.
 =================================  =================================================================
 Item                               State
 =================================  =================================================================
-final figures                      The figures marked ho1 come from a trial build, whose floorplan
-                                   ran at 49% utilization because the macro floorplan did not fit
-                                   the smaller core of four groups at 52%. The final run will
-                                   replace them.
-workload power and its IR drop     not measured for four groups: the workload of the eight-group
-                                   testbench fails on the four-group netlist of ho1
 capture power                      not analysed
 scan patterns                      no pattern generator has run; the scan simulation checks load,
                                    one capture and unload with random data
-board timing                       margins come from the ho1 layout alone
-Liberty revisions                  the timing models and the mode reports use the kit's standard
-                                   cell Liberty (revision 0.1.4), the sign-off command the
-                                   platform's copy (0.1.3); on ho1 the kit's files read the worst
-                                   setup 0.16 ns and the worst hold 0.036 ns lower
+scan input timing of the           the scan shift simulation applies all eight inputs 35 ns after
+simulation                         group 0's edge, outside that group's 20 ns budget (section 8.2)
+Liberty revisions                  the timing models, the hand-off read-back and the mode reports
+                                   use the kit's standard cell Liberty (revision 0.1.4), the
+                                   sign-off command the platform's copy (0.1.3); on so07 the kit's
+                                   files read the worst setup 0.13 ns and the worst hold 0.032 ns
+                                   lower (0.729 against 0.862 ns, 0.069 against 0.101 ns)
+sign-off                           the design is not signed off: the mutant bar of the sign-off
+                                   command is missed
 =================================  =================================================================

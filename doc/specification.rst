@@ -1352,10 +1352,10 @@ core, that is with its centre below the notch edge. The east side holds 23
 such slots (20 transmit pads and a core supply pair with a filler slot), and
 the last centre lies at 320 + 22 x 81 + 40 = 2,142 um. The floorplan grows the
 die in 20 um steps until it does. The die for the plan, for syn02 and for the
-final four-group netlist of run so06 is listed below.
+final four-group netlist of run so07 is listed below.
 
 ===============================  ==================  ==========================  ==========================
-Quantity                         Plan                syn02 (8 groups)            so06 (4 groups)
+Quantity                         Plan                syn02 (8 groups)            so07 (4 groups)
 ===============================  ==================  ==========================  ==========================
 core side                        2,440 um            2,730 um                    2,636 um
 core with clearance              3,200 um            2,730 + 760 = 3,490 um      2,636 + 760 = 3,396 um
@@ -1371,7 +1371,7 @@ gap between pads                 0                   4 um, for fillers          
 At four groups the core L spans 392.16 to 3,027.84 um in x and 393.12 to
 3,027.78 um in y, and the notch starts at (2,149.44, 2,150.82) um. The L holds
 6,173,799 um2. The specification's goal for the die area is at most
-12,390,400 um2 (3,520 x 3,520 um), and the die of so06 takes 11,696,400 um2.
+12,390,400 um2 (3,520 x 3,520 um), and the die of so07 takes 11,696,400 um2.
 
 14.3 Macro placement
 --------------------
@@ -1501,14 +1501,16 @@ current cluster.
 15.3 Measured drop
 ------------------
 
-The drop of each rail in run so06 is listed below, against the
-specification's limits. The workload drew 99.54 mW in its measurement window,
-and scan shift with random fill 37.44 mW in the core.
+The drop of each rail in run so07 is listed below, against the
+specification's limits. The chip drew 99.54 mW in the workload's measurement
+window, 88.50 mW of it in the core and 11.04 mW in the pad cells, whose
+current the drop leaves out, and scan shift with random fill 37.44 mW in the
+core.
 
 =======================================  ========  ========  =======
 Case                                     VDD       VSS       Limit
 =======================================  ========  ========  =======
-workload power (99.54 mW)                0.33%     0.45%     1.6%
+workload power (88.50 mW in the core)    0.33%     0.46%     1.6%
 1.25 x scan-shift power (37.44 mW)       0.59%     0.88%     2.0%
 =======================================  ========  ========  =======
 
@@ -1516,10 +1518,10 @@ The first estimate of core power, made for the planned 32,000 cells, was 30
 to 60 mW, or 25 to 50 mA, which is 5 to 10 mA for each of the five VDD pads.
 The power measured since is listed below beside it. The so04 figures come
 from the final netlist of an eight-group RTL, and the workload's figure is
-averaged over its measurement window.
+the chip's, pad cells included, averaged over its measurement window.
 
 ============================  ==================  ==================  ==================
-Power                         First estimate      so04, eight groups  so06, four groups
+Power                         First estimate      so04, eight groups  so07, four groups
 ============================  ==================  ==================  ==================
 workload (full load)          30 to 60 mW         113.71 mW           99.54 mW
 scan shift, random fill       none                41.62 mW            37.44 mW
@@ -1631,15 +1633,17 @@ spi           first access in the first cycle after ``rst_n``, global registers,
 bist          a full BIST pass, then a reset in mid-BIST followed by a full pass
 workload      four fixed groups of 16, 16, 15 and 16 members over all 63
               members, each spread over the eight deskew banks, SQ in reverse
-              member order, delays spread over 420 bytes, longest frames on
-              group 0 and the shortest on group 2, saturating load, and one
-              negative and one positive TU-12 justification in a 2 ms window.
-              It prints ``payload_fill_pct`` and the time to the first
-              delivered frame, and checks V5, BIP-2, REI and the GFP stream on
-              the add bus, the group counts, that no transmit frame is aborted
-              or overflows, that a burst runs across a frame end, that every
-              group delivers frames, and that a selection at address 6 in
-              mid-traffic gives no word
+              member order, delays spread over 420 bytes with every third
+              member trailing by whole multiframes, longest frames on group 0
+              and the shortest on group 2, saturating load, one BIP-2 error on
+              every member, and one negative and one positive TU-12
+              justification in a 2 ms window. It prints ``payload_fill_pct``
+              and the time to the first delivered frame, and checks V5, BIP-2,
+              one REI on each member and the GFP stream on the add bus, the
+              group counts, every receive counter of every group, that no
+              transmit frame is aborted or overflows, that a burst runs across
+              a frame end, that every group delivers frames, and that a
+              selection at address 6 in mid-traffic gives no word
 lcas          ``rst_n`` at its minimum length from a random start with the switch
               sending, swept over 16 ``core_clk`` offsets of an SPI write and 12
               of a transmit transfer. Then fixed groups 0 and 1 (21 and 20
@@ -1647,7 +1651,8 @@ lcas          ``rst_n`` at its minimum length from a random start with the switc
               one of which adds a member that arrives 408 bytes (1.5 ms) later
               than the rest while the other removes a member. pFCS, cHEC, tHEC
               and CRC-3 errors on groups 0 and 1 in turn, oversize frames, a
-              group held off for 0.5 ms and a member failing in mid-traffic.
+              group held off for 0.5 ms and a member failing in mid-traffic,
+              each checked in every receive counter of every group.
               The chip's own LCAS sources of groups 2 and 3 take add and remove
               commands, answered by a far-end sink with RS-Ack and MST, and the
               deskew start of the fixed groups is timed. Last, a LINE soft reset and a CORE soft reset in
@@ -1670,8 +1675,9 @@ The time scales bound what a run can reach. An STM-1 frame is 125 us (14,750
 ``core_clk`` cycles), a K4 packet 16 ms, and a full MST report 8 packets. The
 traffic runs need a whole K4 packet before traffic flows, and the lcas run
 uses SQ values whose MST arrives within a few packets. No run yet sends
-undersize frames, resets both soft domains together, or holds the cases of the
-Murphi counterexamples (section 17.4). The design review lists which checks
+undersize frames, sends the sink a frame over 1,600 bytes or a PLI of 1 to 8,
+resets both soft domains together, or holds the cases of the Murphi
+counterexamples (section 17.4). The design review lists which checks
 have run and with what result.
 
 17.3 Project checks

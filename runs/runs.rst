@@ -41,6 +41,7 @@ ho1      4750da6*    GDS          +0.323     0.000      +0.097    846       0   
 pg01     8f13775*    sign-off     +0.846     0.000      +0.129    5,261     0       1,403,014   59,695
 so05     324a622     sign-off     pass       n/a        pass      n/a       n/a     n/a         58,636
 so06     5596f65     sign-off     +0.862     0.000      +0.101    15,874    0       1,534,100   58,636
+so07     80716f8     sign-off     +0.862     0.000      +0.101    15,874    0       1,534,131   58,636
 =======  ==========  ===========  =========  =========  ========  ========  ======  ==========  =========
 
 A star marks a copy of the working tree on top of that commit. From pl02 on,
@@ -96,3 +97,21 @@ sign-off check that reads the layout; its DRC is the sign-off command's drc
 check, which passes. Bench bt4 (testbench of c0d8288, every run passes in
 591 s) and mutant run mut2 (tree of d91d80e, 23 of 30 and 14 of 20) are in
 the record of so05 and so06.
+
+so07 is ``make signoff`` on a clean clone of 80716f8, the first whole run at
+four groups to finish: SIGNOFF OPEN with 27 checks passed and the mutant bar
+open (23 of 30 and 14 of 20). Its slack is the worst of the sign-off command
+over every mode and corner, overflow that of the flow's last global route,
+DRC the sign-off command's drc check, area the placed cell area and cells the
+synthesized count. The record of so07 holds the hand-off views built on its
+database, and record mr01 the reports for each mode on it. Mutant run mut3
+is the design, bench, coverage and mutant checks on the testbench of
+d633b1d, which adds checks after 80716f8: every run passes (501 s), coverage
+is 96.95% of lines and 95.53% of branches, and the mutant check caught 25 of
+30 over all modules and 15 of 20 in control logic in 90 minutes on four
+jobs. The review table reads its survivors.
+
+``runs/signoff.csv`` holds the figures that so07 recorded, with the five
+bench figures renewed by ``signoff run --only bench --record`` on the
+testbench of d633b1d (run rec1: payload fill 100%, 4.44 million cycles, window
+from 35.62 to 37.63 ms).
