@@ -1975,6 +1975,61 @@ module vcat_tb;
   endtask
 
   // --------------------------------------------------------------------------
+  // Run rsack: an add that the far end never answers
+  // --------------------------------------------------------------------------
+  // The drop bus carries no member, so no RS-Ack toggle can arrive. The add
+  // starts the wait at packet P, and the wait must still hold once P + 8 has
+  // started. The timeout itself, 16 packets (256 ms) after P, lies beyond
+  // every run.
+  localparam int RSACK_GROUP  = 3;
+  localparam int RSACK_MEMBER = 26;
+  localparam int RSACK_SPAN   = 8;
+
+  task automatic run_rsack();
+    int         member;
+    int         first_mfi;
+    int         starts;
+    logic [15:0] status;
+
+    pulse_reset(RESET_MIN_NS);
+    for (int other = 0; other < MEMBERS; other++) line.member_fail[other] = 1'b1;
+    member = RSACK_MEMBER;
+    line.member_group[member] = RSACK_GROUP;
+    line.member_sq[member] = 0;
+    line.group_fixed[RSACK_GROUP] = 1'b0;
+    line.group_gid[RSACK_GROUP] = 1'b1;
+    line.gid_checked[RSACK_GROUP] = 1'b1;
+    line.build_tables();
+
+    spi.write(group_address(RSACK_GROUP, GROUP_CONFIG), GROUP_LCAS | 16'(line.group_gid[RSACK_GROUP]) << 2);
+    spi.write(member_address(member, MEMBER_CONFIG), member_config(member));
+    spi.write(member_address(member, MEMBER_COMMAND), COMMAND_ADD);
+    spi.expect_read(member_address(member, MEMBER_COMMAND), 16'h0003, COMMAND_ADD);
+    spi.expect_read(group_address(RSACK_GROUP, GROUP_STATUS), WAIT_MASK, PENDING);
+
+    // Packet P: the member is in ADD with SQ 0, and the group waits
+    wait (line.source_heads > 0 && line.source_ctrl[member] == CTRL_ADD);
+    first_mfi = int'(line.source_head_mfi);
+    starts = line.add_packet_starts;
+    if (line.source_sq[member] != 6'd0)
+      fail($sformatf("rsack member %0d sent SQ %0d in ADD, 0 expected", member, line.source_sq[member]));
+    spi.expect_read(member_address(member, MEMBER_STATUS), SOURCE_MASK, SOURCE_ADD);
+    spi.expect_read(group_address(RSACK_GROUP, GROUP_STATUS), WAIT_MASK, WAITING);
+
+    // Packets P + 1 to P + 7 repeat it
+    for (int packet = 1; packet < RSACK_SPAN; packet++) begin
+      expect_source_packet(RSACK_GROUP, (first_mfi + packet) % 32, member, CTRL_ADD, 0, -1, CTRL_IDLE, 63);
+      spi.expect_read(group_address(RSACK_GROUP, GROUP_STATUS), WAIT_MASK, WAITING);
+    end
+
+    // Just after P + 8 starts, still waiting with no timeout alarm
+    wait (line.add_packet_starts == starts + RSACK_SPAN);
+    wait_us(200.0);
+    spi.expect_read(group_address(RSACK_GROUP, GROUP_STATUS), WAIT_MASK, WAITING);
+    spi.expect_read(member_address(member, MEMBER_STATUS), SOURCE_MASK, SOURCE_ADD);
+  endtask
+
+  // --------------------------------------------------------------------------
   // Run selection and watchdog
   // --------------------------------------------------------------------------
   string test_name;
@@ -1994,6 +2049,7 @@ module vcat_tb;
       "spi":      limit_ms = 4.0;
       "workload": limit_ms = 60.0;
       "lcas":     limit_ms = 120.0;
+      "rsack":    limit_ms = 180.0;
       default:    limit_ms = 2.0;
     endcase
     check_coders();
@@ -2004,6 +2060,7 @@ module vcat_tb;
       "bist":     run_bist();
       "workload": run_workload();
       "lcas":     run_lcas();
+      "rsack":    run_rsack();
       default:    fail($sformatf("no run named %s", test_name));
     endcase
     $display("simulated time %0.3f ms", $realtime / 1.0e6);
