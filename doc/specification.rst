@@ -1619,7 +1619,9 @@ cases of the lcas run.
 
 The self-checking testbench drives ``vcat_chip`` with a far end that loops the
 add bus into the drop bus with a per-member delay, a POS-PHY switch model on
-both sides and an SPI master. Its four runs are listed below.
+both sides and an SPI master. Its five runs are listed below. The first four
+run on the RTL and on both netlists. The rsack run simulates 144 ms, so it runs
+on the RTL alone, for coverage and mutants.
 
 ============  ====================================================================
 Run           Content
@@ -1657,6 +1659,11 @@ lcas          ``rst_n`` at its minimum length from a random start with the switc
               commands, answered by a far-end sink with RS-Ack and MST, and the
               deskew start of the fixed groups is timed. Last, a LINE soft reset and a CORE soft reset in
               mid-traffic
+rsack         one member of LCAS group 0 put in ADD by command while no member
+              reaches the drop bus, so that RS-Ack never toggles. The member
+              must send ADD with SQ 0 in every packet, and the group must still
+              wait with no timeout alarm once the eighth packet after the add
+              has started
 ============  ====================================================================
 
 The bench starts ``rst_n`` high and lowers it at 1 ns, so that the reset
@@ -1676,9 +1683,9 @@ The time scales bound what a run can reach. An STM-1 frame is 125 us (14,750
 traffic runs need a whole K4 packet before traffic flows, and the lcas run
 uses SQ values whose MST arrives within a few packets. No run yet sends
 undersize frames, sends the sink a frame over 1,600 bytes or a PLI of 1 to 8,
-resets both soft domains together, or holds the cases of the Murphi
-counterexamples (section 17.4). The design review lists which checks
-have run and with what result.
+reaches the RS-Ack timeout, resets both soft domains together, or holds the
+cases of the Murphi counterexamples (section 17.4). The design review lists
+which checks have run and with what result.
 
 17.3 Project checks
 -------------------

@@ -1979,9 +1979,8 @@ module vcat_tb;
   // --------------------------------------------------------------------------
   // The drop bus carries no member, so no RS-Ack toggle can arrive. The add
   // starts the wait at packet P, and the wait must still hold once P + 8 has
-  // started. The timeout itself, 16 packets (256 ms) after P, lies beyond
-  // every run.
-  localparam int RSACK_GROUP  = 3;
+  // started. The timeout itself, after 15 packets, lies beyond every run.
+  localparam int RSACK_GROUP  = 0;
   localparam int RSACK_MEMBER = 26;
   localparam int RSACK_SPAN   = 8;
 
