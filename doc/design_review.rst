@@ -16,7 +16,7 @@ case, its severity, the fix now in the specification or the reason for none,
 and the test or run that covers it.
 
 The status column says whether the covering check exists, what it gave and in
-which run. Testbench runs are named spi, bist, workload and lcas, and other
+which run. Testbench runs are named spi, bist, workload, lcas and rsack, and other
 runs as in the run records. All four testbench runs pass on the RTL and
 testbench of 2d36490, in the trial run made before that commit landed (lcas
 70.8 ms of simulated time) and in the CI run of bcb06d9, which has the same
@@ -54,9 +54,14 @@ in the same cycle. The stream reports only in slot cycle 4 and the queue only
 in slot cycle 1, every register on both paths is clocked in every cycle with
 no enable, and all of them reset with the slot counter, so the two never meet
 while the four group gates are open (a probe of all four runs of 80716f8
-counted no such cycle). The fifth, ``wait_packets`` stuck, times out the
-RS-Ack wait of group 3 after 7 packets instead of 15, and needs a wait of at
-least 112 ms without a toggle, which no run reaches (D27). Of the control
+counted no such cycle). The fifth holds bit 0 of group 0's RS-Ack wait
+counter at 1 (the index 12 of ``wait_packets`` counts bits of the flattened
+array), which ends a wait without a toggle after about half of the 15
+packets. It is caught by the rsack run, an add on group 0 that the far end
+never answers (D27). Run so08, ``make signoff`` on 04dcfff, still had that
+run wait on group 3 and caught 25 of 30 and 15 of 20. Run mut4, the design,
+bench, coverage and mutant checks on e456f54, where it waits on group 0,
+caught 26 of 30 and 15 of 20, which meets both bars. Of the control
 survivors, bit 1 of the LINE soft reset count inverted (the pulse still lasts
 64 cycles) and ``check_candidate`` of ``vcat_deskew_status`` loaded in every
 slot phase but 3 (its member fields are stable from phase 0 and it is read
@@ -64,8 +69,8 @@ only in phase 4) change no output by reasoning, and the sink's idle CTRL
 write, ``visit_current`` and ``add_ok`` of a group have no test yet. The reference model's self test (52
 checks) and the two Murphi models pass, both run on the tree of 63bf2ad. The
 lcas run adds and removes members of the chip's own LCAS source by command
-(D25), while a member failing after it joined, the RS-Ack timeout and a
-toggle with no change outstanding are in no run (D27).
+(D25), while a member failing after it joined, the RS-Ack timeout after 15
+packets and a toggle with no change outstanding are in no run (D27).
 
 The run so03 is ``make signoff`` on a clean clone of 6ac3722. It ended SIGNOFF
 FAIL with 18 checks passed, among them crossings (12 of 12 items), electrical
@@ -859,10 +864,17 @@ The review findings are listed below.
        SQ 0 to 7 comes only in far packets whose MFI is a multiple of 8, so
        the report after the one that let a member join comes 8 packets
        (128 ms) later, and the timeout needs 15 packets.
-     - None. Each would lengthen the lcas run by 130 to 240 ms of simulated
-       time.
-     - Not in any run
-     - Open
+     - None for the first and the third, which would lengthen the lcas run
+       by 130 ms or more. The wait itself has a run of its own, rsack, on the
+       RTL alone: an add on group 0 with no member on the drop bus, so that
+       RS-Ack never toggles.
+     - Bench run rsack: ADD with SQ 0 in every packet, and the group still
+       waiting with no timeout alarm once the eighth packet after the add
+       has started (144 ms)
+     - Partly open. rsack passes in 422 s on the RTL of e456f54, and fails on
+       bit 0 of group 0's wait counter held at 1 by hand. The timeout after
+       15 packets, the MST = FAIL case and a toggle with no change
+       outstanding are in no run
    * - D28
      - minor
      - A member of a fixed group that is aligned but has not yet written its

@@ -12,7 +12,7 @@ vcat_chip,exceptions,20
 vcat_chip,hold_slack_ns,0.101351
 vcat_chip,max_delays_ns,8.474
 vcat_chip,period_ns,8.474
-vcat_chip,power_mw,99.5426
+vcat_chip,power_mw,99.41
 vcat_chip,setup_slack_ns,0.862492
 vcat_chip,synth_cells,58636
 vcat_chip,timed_endpoints,96498
