@@ -28,6 +28,46 @@ proc open_stage {database} {
   set_thread_count $::threads
 }
 
+# The platform's RC script sets the via resistance for its parasitic
+# estimates, at a tenth of the technology LEF's cut resistance, and that
+# value stays in the database. Extraction reads the database, so the LEF's
+# value is put back before each extraction.
+proc restore_cut_resistance {} {
+  set tech [ord::get_db_tech]
+  set lef [open $::tech_lef]
+  set layer ""
+  while {[gets $lef line] >= 0} {
+    regsub {#.*} $line "" line
+    if {[regexp {^\s*LAYER\s+(\S+)\s*$} $line -> name]} {
+      set layer $name
+    } elseif {[regexp {^\s*END\s+(\S+)} $line -> name] && $name eq $layer} {
+      set layer ""
+    } elseif {$layer ne "" && [regexp {^\s*RESISTANCE\s+([0-9.eE+-]+)\s*;} $line -> ohms]} {
+      set db_layer [$tech findLayer $layer]
+      if {$db_layer ne "NULL" && [$db_layer getType] eq "CUT"} {
+        $db_layer setResistance $ohms
+      }
+    }
+  }
+  close $lef
+}
+
+# Copy of a SPEF with its capacitance unit scaled
+proc scale_spef {from to scale} {
+  set in [open $from]
+  set out [open $to w]
+  while {[gets $in line] >= 0} {
+    if {[regexp {^\*C_UNIT\s+(\S+)\s+(\S+)} $line -> value unit]} {
+      puts $out "*C_UNIT [expr {$value * $scale}] $unit"
+      break
+    }
+    puts $out $line
+  }
+  fcopy $in $out
+  close $in
+  close $out
+}
+
 proc save_stage {name} {
   file mkdir $::flow_dir/$name
   write_db $::flow_dir/$name/vcat_chip.odb

@@ -40,11 +40,19 @@ foreach {layer share} $route_adjustments {
   set_global_routing_layer_adjustment $layer $share
 }
 
-# The kit's rules file holds one RC model, which every scene reads
+# The kit's rules file holds one RC model, scaled for each corner
 proc extract {} {
+  restore_cut_resistance
   extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules
   write_spef $::flow_dir/eco/vcat_chip.spef
-  read_spef $::flow_dir/eco/vcat_chip.spef
+  foreach {corner scale} $::rc_corner_scale {
+    set spef $::flow_dir/eco/vcat_chip_$corner.spef
+    scale_spef $::flow_dir/eco/vcat_chip.spef $spef $scale
+    foreach {mode file} $::timing_modes {
+      read_spef -corner ${mode}_$corner $spef
+    }
+  }
+  read_spef -corner limits_slow $::flow_dir/eco/vcat_chip_slow.spef
 }
 
 proc worst_slack {scene delay} {

@@ -9,11 +9,14 @@ set block [ord::get_db_block]
 set out_dir $flow_dir/reports
 file mkdir $out_dir
 
-# The kit's rules file holds one RC model, which both corners read
+# The kit's rules file holds one RC model, scaled for each corner
+restore_cut_resistance
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $flow_dir/detail_route/vcat_chip.spef
-foreach corner {slow fast} {
-  read_spef -corner $corner $flow_dir/detail_route/vcat_chip.spef
+foreach {corner scale} $rc_corner_scale {
+  set spef $flow_dir/detail_route/vcat_chip_$corner.spef
+  scale_spef $flow_dir/detail_route/vcat_chip.spef $spef $scale
+  read_spef -corner $corner $spef
 }
 
 # ----------------------------------------------------------------------------

@@ -224,11 +224,15 @@ set timing_modes      {func vcat_func.sdc shift vcat_shift.sdc capture vcat_capt
 set limits_sdc        vcat_common.sdc
 set eco_rounds        2
 
-# Sign-off times the slow corner with its largest RC, about 10% more wire
-# capacitance than the kit's one model, which cost wire-heavy paths up to
-# 0.53 ns of setup against the flow's own figure. The margin of 1.2 ns keeps
-# the long LCAS paths of the four-group floorplan above 0.8 ns in sign-off.
-set eco_setup_margin  1.2
+# Sign-off reads the slow corner with 12% more wire capacitance than the
+# kit's one RC model and the fast corner with 12% less, so each routed scene
+# reads a copy of the extraction scaled alike.
+set rc_corner_scale   {slow 1.12 fast 0.88}
+
+# With the scaled extraction and the LEF's cut resistance, the flow read
+# hold on the worst SRAM input within 0.01 ns of sign-off, and setup about
+# 0.25 ns below it, because the flow's Liberty is the slower revision.
+set eco_setup_margin  1.0
 
 # Share of each slew and load limit kept in hand, in percent. Sign-off read
 # the slew of a long constant net 14% above the flow's timer.
