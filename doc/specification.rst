@@ -1501,17 +1501,18 @@ current cluster.
 15.3 Measured drop
 ------------------
 
-The drop of each rail in run so07 is listed below, against the
-specification's limits. The chip drew 99.54 mW in the workload's measurement
-window, 88.50 mW of it in the core and 11.04 mW in the pad cells, whose
-current the drop leaves out, and scan shift with random fill 37.44 mW in the
-core.
+The drop of each rail in run so10 is listed below, against the
+specification's limits. The chip drew 99.53 mW in the workload's measurement
+window, 88.48 mW of it in the core and 11.05 mW in the pad cells, whose
+current the drop leaves out, and scan shift with random fill 38.10 mW in the
+core. The workload case is the sign-off command's ir check, and the shift
+case the project's own, which reads the via resistance of the technology LEF.
 
 =======================================  ========  ========  =======
 Case                                     VDD       VSS       Limit
 =======================================  ========  ========  =======
-workload power (88.50 mW in the core)    0.33%     0.46%     1.6%
-1.25 x scan-shift power (37.44 mW)       0.59%     0.88%     2.0%
+workload power (88.48 mW in the core)    0.33%     0.46%     1.6%
+1.25 x scan-shift power (38.10 mW)       0.75%     1.27%     2.0%
 =======================================  ========  ========  =======
 
 The first estimate of core power, made for the planned 32,000 cells, was 30
@@ -1521,10 +1522,10 @@ from the final netlist of an eight-group RTL, and the workload's figure is
 the chip's, pad cells included, averaged over its measurement window.
 
 ============================  ==================  ==================  ==================
-Power                         First estimate      so04, eight groups  so07, four groups
+Power                         First estimate      so04, eight groups  so10, four groups
 ============================  ==================  ==================  ==================
-workload (full load)          30 to 60 mW         113.71 mW           99.54 mW
-scan shift, random fill       none                41.62 mW            37.44 mW
+workload (full load)          30 to 60 mW         113.71 mW           99.53 mW
+scan shift, random fill       none                41.62 mW            38.10 mW
 ============================  ==================  ==================  ==================
 
 16 Timing budgets

@@ -43,6 +43,8 @@ so05     324a622     sign-off     pass       n/a        pass      n/a       n/a 
 so06     5596f65     sign-off     +0.862     0.000      +0.101    15,874    0       1,534,100   58,636
 so07     80716f8     sign-off     +0.862     0.000      +0.101    15,874    0       1,534,131   58,636
 so08     04dcfff     sign-off     +0.862     0.000      +0.101    15,874    0       1,534,131   58,636
+so09     37e9282     sign-off     +0.862     0.000      +0.101    15,874    0       1,534,131   58,636
+so10     35a5aa0     sign-off     +1.417     0.000      +0.144    15,874    0       1,556,600   58,636
 =======  ==========  ===========  =========  =========  ========  ========  ======  ==========  =========
 
 A star marks a copy of the working tree on top of that commit. From pl02 on,
@@ -125,4 +127,15 @@ check caught 26 of 30 over all modules and 15 of 20 in control logic, which
 meets both bars. Its only failing item was the pending row of the mutant bar,
 which was then removed (see the record of so08).
 
-``runs/signoff.csv`` holds the figures that so08 recorded.
+so09 is ``make signoff`` on a clean clone of 37e9282, whose testbench is that
+of mut4: SIGNOFF PASS with 28 checks passed, the first whole run that signs
+the chip off, on the layout of so08.
+
+so10 is ``make signoff`` on a clean clone of 35a5aa0, in which the routed
+stages extract with the technology LEF's via resistance and read each corner
+with the sign-off command's RC scale: SIGNOFF PASS with 28 checks passed,
+setup +1.417 ns and hold +0.144 ns over every mode and corner. Its area is
+the placed cell area of the sign-off command's figures. Record mr02 holds
+the reports for each mode on its database.
+
+``runs/signoff.csv`` holds the figures that so10 recorded.
