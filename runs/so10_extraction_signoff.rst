@@ -80,7 +80,25 @@ drc, lvs       3 of 3, 26 of 26                 3 of 3, 26 of 26
 goals          2 of 2                           2 of 2
 =============  ===============================  ===============================
 
-Slack in so10 by mode at the worst corner is listed below.
+The report's check lines, with the seconds from the start of the sign-off
+run at which each check ended, were::
+
+  PASS  bench        9 of 9 items passed, 882 s
+  PASS  coverage     3 of 3 items passed, 2559 s
+  PASS  lvs          26 of 26 items passed, 3919 s
+  PASS  electrical   28 of 28 items passed, 4249 s
+  PASS  slack        51 of 51 items passed, 4251 s
+  PASS  drc          3 of 3 items passed, 5764 s
+  PASS  power        5 of 5 items passed, 6814 s
+  PASS  ir           2 of 2 items passed, 6917 s
+  PASS  rtl          7 of 7 items passed, 7898 s
+  PASS  gatesim      8 of 8 items passed, 8132 s
+  PASS  mutants      2 of 2 items passed, 9024 s
+  PASS  goals        2 of 2 items passed, 0 s
+
+The die is 3,420 x 3,420 um (11,696,400 um2), with 82,115 placed cells and
+1,556,645 um2 of cell area. Slack in so10 by mode at the worst corner is
+listed below.
 
 ========  ============  ============
 Mode      Setup (ns)    Hold (ns)
