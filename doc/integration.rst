@@ -473,9 +473,11 @@ scan input timing of the           the scan shift simulation applies all eight i
 simulation                         group 0's edge, outside that group's 20 ns budget (section 8.2)
 Liberty revisions                  the timing models, the hand-off read-back and the mode reports
                                    use the kit's standard cell Liberty (revision 0.1.4), the
-                                   sign-off command the platform's copy (0.1.3); on so07 the kit's
-                                   files read the worst setup 0.13 ns and the worst hold 0.032 ns
-                                   lower (0.729 against 0.862 ns, 0.069 against 0.101 ns)
-sign-off                           the design is not signed off: the mutant bar of the sign-off
-                                   command is missed
+                                   sign-off command the platform's copy (0.1.3); on so10 the kit's
+                                   files read the worst setup 0.19 ns and the worst hold 0.008 ns
+                                   lower (1.223 against 1.417 ns, 0.136 against 0.144 ns)
+hand-off views                     built and read back on the database of so07, not yet on that
+                                   of so10, whose layout the sign-off run passed
+release bars                       not run; the design's own bench alone catches 25 of 30
+                                   mutants over all modules, one below the release bar
 =================================  =================================================================
