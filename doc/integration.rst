@@ -476,8 +476,6 @@ Liberty revisions                  the timing models, the hand-off read-back and
                                    sign-off command the platform's copy (0.1.3); on so10 the kit's
                                    files read the worst setup 0.19 ns and the worst hold 0.008 ns
                                    lower (1.223 against 1.417 ns, 0.136 against 0.144 ns)
-hand-off views                     built and read back on the database of so07, not yet on that
-                                   of so10, whose layout the sign-off run passed
 release bars                       not run; the design's own bench alone catches 25 of 30
                                    mutants over all modules, one below the release bar
 =================================  =================================================================

@@ -6,7 +6,8 @@ mr02: reports for each mode on the so10 layout
 POWER_DIR=build/signoff/full`` ran in the clone of so10, on its routed
 database and on the parasitics and the power of its sign-off run. The
 summary says that the clone differed from 35a5aa0 only in the renewed
-``runs/signoff.csv``. The hand-off views were not built again.
+``runs/signoff.csv``. The hand-off views of the same database are in the
+record of so10.
 
 Timing
 ======

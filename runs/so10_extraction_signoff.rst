@@ -120,9 +120,25 @@ within the limit of 2%.
 Not checked
 ===========
 
+Hand-off views
+==============
+
+``make handoff THREADS=4 PARASITICS_DIR=build/signoff/full`` then ran in the
+clone of so10 in two minutes and read every view back. Lines of its
+manifest::
+
+  handoff_read model slow_1p08V_125C: macro 3420.0 x 3420.0 um, 80 pins, 72 setup and 72 hold paths through the model
+  handoff_read parasitics slow_1p08V_125C: 80 pad nets without wires, worst setup slack 1.224 ns at u_core.u_lcas.u_sink.visit_code[2]$_DFF_P_/D
+  handoff_read parasitics fast_1p32V_m40C: 80 pad nets without wires, worst hold slack 0.136 ns at u_core.u_deskew.g_bank[1].u_bank.u_sram.u_macro/A_ADDR[6]
+  handoff_read netlist: 270073 instances, 80 ports, 14187 scan flops of the description found
+  handoff_gds: top cell vcat_chip, 3420.0 x 3420.0 um as in the abstract, seal ring on 39/4 spans the die
+  handoff_read scan: 8 chains of 14187 flops in the DEF, in the order of the table
+
+Not checked
+===========
+
 The lock check has nothing to compare in a clone outside the project's home.
-The hand-off views were built on the database of so07 (``make handoff``) and
-not again on so10. Record mr02 holds the reports for each mode and the IR drop
+Record mr02 holds the reports for each mode and the IR drop
 at 1.25 times the shift and the workload power on the so10 database. The
 release bars were not run; the design's own bench alone catches 83.3% of the
 mutants over all modules, below the 85% that binds at a release.
