@@ -48,6 +48,16 @@ The mutant check notes that the design's own bench alone catches 83.3% over
 all modules, which is what binds at a release, since the rsack run is an
 extra bench. The survivors are those of mut4.
 
+The rsack run on the final netlist
+==================================
+
+The rsack run stays out of gate simulation because of its length. To learn
+whether it passes there, the gate-simulation binary of so09's final netlist
+was run by hand with ``+test=rsack``, once from all ones
+(``+verilator+rand+reset+1``) and once from seed 2, beside so10. Both ended
+with BENCH PASS at 144 ms, after 5,419 and 5,408 s on one core each. The
+synthesized netlist and seeds 1 and 3 were not run.
+
 Not checked
 ===========
 
