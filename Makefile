@@ -201,26 +201,30 @@ doc/pads.csv: $(FLOW_DIR)/stamps/pad_map.sum
 clean-flow:
 	rm -rf $(FLOW_DIR)
 
-# ----------------------------------------------------------------------------
-# Whole sign-off
-# ----------------------------------------------------------------------------
-# Rebuilds every stage to the GDS, runs the project's own checks, then the
-# whole sign-off command. The verdict is the last line of its report.
-SIGNOFF_FULL_DIR ?= build/signoff/full
-SIGNOFF_JOBS     ?= $(THREADS)
-
-# The project's checks run on the final netlist, after the ECO stage, and
-# the run's figures are recorded in runs/signoff.csv.
 # LCAS models, outside CI
 .PHONY: model
 model:
 	$(MAKE) --no-print-directory -C model/murphi model BUILD=$(abspath build/model)
 
+# ----------------------------------------------------------------------------
+# Whole sign-off
+# ----------------------------------------------------------------------------
+# Rebuilds every stage to the GDS, runs the project's own checks, then the
+# whole sign-off command. The verdict is the last line of its report, and
+# the target fails unless it is SIGNOFF PASS.
+SIGNOFF_FULL_DIR ?= build/signoff/full
+SIGNOFF_JOBS     ?= $(THREADS)
+SIGNOFF_FLAGS    ?=
+
+# The project's checks run on the final netlist, after the ECO stage, and
+# the run's figures are recorded in runs/signoff.csv. SIGNOFF_FLAGS=--release
+# holds the run to the release bars.
 .PHONY: signoff
 signoff: gds
 	$(MAKE) --no-print-directory checks PLACED_NETLIST=$(FINAL_NETLIST)
 	@mkdir -p $(dir $(SIGNOFF_FULL_DIR))
-	signoff run signoff/vcat_chip.toml -j $(SIGNOFF_JOBS) --record --out $(SIGNOFF_FULL_DIR) | tee $(SIGNOFF_FULL_DIR).txt
+	signoff run signoff/vcat_chip.toml -j $(SIGNOFF_JOBS) --record $(SIGNOFF_FLAGS) --out $(SIGNOFF_FULL_DIR) | tee $(SIGNOFF_FULL_DIR).txt
+	tail -n 1 $(SIGNOFF_FULL_DIR).txt | grep -q '^SIGNOFF PASS'
 
 FORCE:
 include scripts/checks.mk
