@@ -341,10 +341,29 @@ next edge, so ``rx_data[2g]`` and ``rx_data[2g+1]`` are strobed in the last
 and 2.01 ns of hold margin on the scan inputs, and 18.54 ns and 2.48 ns on the
 scan outputs, over all corners.
 
-The scan shift simulation applies all eight inputs together, 5 ns before
-group 0's edge, which is 35 ns after group 0's previous edge. That is outside
-the budget of group 0, and it works only within the setup margin that the
-layout leaves, so a tester program should keep to the windows above.
+Every other input and output is timed against group 0, which also clocks the
+LINE and SPI flops in the test modes. A functional input, ``line_clk``,
+``spi_clk`` and ``tx_data[15:8]`` included, may change from 2 ns to 20 ns
+after group 0's edge, and a functional output is valid from 30 ns after that
+edge until the next one. With scan enable high every scan flop takes its scan
+data, so the values on the functional inputs do not matter in shift.
+
+The windows in one shift cycle are listed below, counted from the edge of
+group 0.
+
+============================================  ===========  =====================
+Pads                                          Action       After group 0's edge
+============================================  ===========  =====================
+``tx_data[2g]``, ``tx_data[2g+1]``            change       10 *g* + 2 to
+                                                           10 *g* + 20 ns
+``rx_data[2g]``, ``rx_data[2g+1]``            strobe       10 *g* + 30 to
+                                                           10 *g* + 40 ns
+other inputs                                  change       2 to 20 ns
+other outputs                                 strobe       30 to 40 ns
+============================================  ===========  =====================
+
+The windows of the later groups run into the next cycle, which begins with
+group 0's next edge at 40 ns.
 
 8.3 Capture
 -----------
@@ -355,6 +374,34 @@ against the pad edge. The registers that take SRAM read data capture an
 unknown value, because the macros are disabled, and must be masked at
 unload. The scan shift simulation of the so07 placed netlist counted 1,716
 of them.
+
+Scan enable and ``rst_n`` are constants in the constraints of both test
+modes, so no timing check covers a change of either. The phase counter and
+the group gates see every pad edge, so the tester changes scan enable only in
+a pause of the pad, 2 to 20 ns after the last pad edge and at least 20 ns
+before the next one, which are the budgets of every other input. The steps
+between shift and capture are listed below.
+
+=====================================  ======================================
+Step                                   Time
+=====================================  ======================================
+last shift edge, group 3               0 ns
+scan enable falls                      2 to 20 ns
+capture edge, every group              40 ns
+scan enable rises, new inputs          42 to 60 ns
+first shift edge, group 0              80 ns
+=====================================  ======================================
+
+A capture edge clocks every group, so after it every input has the window of
+2 to 20 ns after that edge. The first shift edge after scan enable rises
+always clocks group 0.
+
+The scan shift simulation follows sections 8.2 and 8.3. Every input changes at
+a random time inside its window, the functional inputs with random values,
+and each scan output is strobed 4 ns before its group's next edge. The
+netlist runs without delays and would accept a change at the wrong time, so
+a monitor in the testbench holds every input change at the pads to the window
+of its own group's latest edge and fails the run on any change outside it.
 
 8.4 Chains and pattern format
 -----------------------------
