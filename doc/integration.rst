@@ -516,8 +516,6 @@ Item                               State
 capture power                      not analysed
 scan patterns                      no pattern generator has run; the scan simulation checks load,
                                    one capture and unload with random data
-scan input timing of the           the scan shift simulation applies all eight inputs 35 ns after
-simulation                         group 0's edge, outside that group's 20 ns budget (section 8.2)
 Liberty revisions                  the timing models, the hand-off read-back and the mode reports
                                    use the kit's standard cell Liberty (revision 0.1.4), the
                                    sign-off command the platform's copy (0.1.3); on so10 the kit's
