@@ -15,35 +15,62 @@ description, and its findings are rows V1 to V8. Each row gives the failing
 case, its severity, the fix now in the specification or the reason for none,
 and the test or run that covers it.
 
-The status column says whether the covering check exists, what it gave and in
-which run. Testbench runs are named spi, bist, workload, lcas and rsack, and other
-runs as in the run records. All four testbench runs pass on the RTL and
-testbench of 2d36490, in the trial run made before that commit landed (lcas
-70.8 ms of simulated time) and in the CI run of bcb06d9, which has the same
-RTL and testbench. The rows call these the trial of 2d36490 and the CI of
-bcb06d9. The workload gives a payload fill of 100.00%. At four groups the
-bench check of 4cb0006 runs the design and bench checks of sign-off on that
-tree, and all four runs pass, with a payload fill of 100.00% and 426 s for
-the four runs together. Coverage of the four
-runs on the tree of 2d36490 (run cov) is 94.2% of lines (2,801 of 2,973) and
-91.9% of branches (1,046 of 1,138), against 90% for each. The mutant run on
-the passing testbench of bcb06d9 (run mut1) caught 20 of 30 mutants drawn over
-all modules and 11 of 20 in control logic. The mutant run mut2, the sign-off
-command's design, bench and mutants checks on the four-group tree of d91d80e,
-caught 23 of 30 over all modules (one more proved equivalent) and 14 of 20 in
-control logic, and so07, ``make signoff`` on 80716f8, gave the same figures.
-Two survivors of those runs then got tests: the REI clear of one member
-(one BIP-2 error on every member in the workload, with every third member
-trailing by whole multiframes so that its result arrives while the add bus V5
-row is sent), the group bit of member 41 in the LCAS sink's boundary
-evaluation (member 41 on time in the adding group, which leaves the joining
-member, now 17, unchecked in that way). The sink's receive counters, which
-no run had read after traffic, are now checked in the workload and the lcas
-run, and the signal fail logic of one member, a control survivor, is caught
-in the lcas run of the new plan. Run mut3, the design, bench, coverage
-and mutants checks on the testbench of d633b1d, caught 25 of 30 over all
-modules and 15 of 20 in control logic, against 26 and 14, so the first bar
-is still missed. Of its survivors over all modules, four change no output
+The status column says whether the covering check exists, what it gave and
+in which run. Testbench runs are named spi, bist, workload, lcas and rsack,
+and other runs as in the run records. Most rows cite run so10, which is
+``make signoff`` on a clean clone of 35a5aa0 and ended SIGNOFF PASS with 28
+checks passed. The RTL has not changed since its freeze at 1ae7ebc, nor the
+testbench since e456f54, so the RTL, testbench and netlists of so10 are those
+of the design. In so10 the bench check runs spi, bist, workload and lcas on
+the RTL, lcas from seed 13 with random reset values, and gate simulation runs
+the same four from three random starts and from all ones on the synthesized
+and the final netlist. All of them pass, and a row that says that one of
+these runs passes in so10 means both. A row cites an earlier run where no
+later run repeats its check, or to keep a failure and its fix.
+
+The figures of so10 that the rows cite are listed below.
+
+===================  ==========================================================
+Check                so10
+===================  ==========================================================
+bench                spi, bist, workload and lcas pass on the RTL,
+                     ``payload_fill_pct`` 100.00
+gate simulation      8 of 8 items, the four runs from four starts on both
+                     netlists
+coverage             96.95% of lines and 95.62% of branches, against 90% each
+mutants              26 of 30 over all modules and 15 of 20 in control logic,
+                     rsack included
+slack                51 of 51 items, worst setup +1.417 ns and hold +0.144 ns
+other checks         crossings 12 of 12, sdc 34 of 34, electrical 28 of 28,
+                     drc 3 of 3, lvs 26 of 26
+scan shift           passes through all eight chains on the final netlist
+reset check          no unknown control output on the RTL and the synthesized
+                     and final netlists
+shift groups         3,547, 3,547, 3,547 and 3,546 scan flops
+shift skew           0.121 ns, against 0.6 ns
+hold buffers         4.72% of cell area, against 10%
+IR at shift          VDD 0.75% and VSS 1.27% at 1.25 times scan-shift power
+floorplan            passes on the placed design in the clone of so10
+===================  ==========================================================
+
+The rsack run, an extra bench, runs on the RTL in the coverage and mutants
+checks of so10 and counts toward both figures. Without it the design's own
+bench catches 25 of 30 mutants over all modules. The rsack run also passed by
+hand on the final netlist of so09, from all ones and from seed 2. Record mr02
+gives the timing of each mode at each corner and the IR drop at 1.25 times the
+workload power on the database of so10. The reference model's self test (52
+checks) and the two Murphi models pass, both run on the tree of 63bf2ad, and
+the model files have not changed since. The lcas run adds and removes members
+of the chip's own LCAS source by command (D25), while a member failing after it
+joined, the RS-Ack timeout after 15 packets and a toggle with no change
+outstanding are in no run (D27).
+
+The mutants check of so10 leaves the survivors of run mut4, the design,
+bench, coverage and mutant checks on e456f54. The run before it, mut3 on the
+testbench of d633b1d, caught 25 of 30 over all modules and 15 of 20 in
+control logic.
+
+Of its survivors over all modules, four change no output
 in any functional mode by reasoning: ``visit_pass`` of ``vcat_lcas`` without
 reset (read only with ``visit_valid``, which is reset and loaded in the same
 cycle), ``row`` of ``vcat_line_add`` without reset (read only once a frame
@@ -66,32 +93,7 @@ survivors, bit 1 of the LINE soft reset count inverted (the pulse still lasts
 64 cycles) and ``check_candidate`` of ``vcat_deskew_status`` loaded in every
 slot phase but 3 (its member fields are stable from phase 0 and it is read
 only in phase 4) change no output by reasoning, and the sink's idle CTRL
-write, ``visit_current`` and ``add_ok`` of a group have no test yet. The reference model's self test (52
-checks) and the two Murphi models pass, both run on the tree of 63bf2ad. The
-lcas run adds and removes members of the chip's own LCAS source by command
-(D25), while a member failing after it joined, the RS-Ack timeout after 15
-packets and a toggle with no change outstanding are in no run (D27).
-
-The run so03 is ``make signoff`` on a clean clone of 6ac3722. It ended SIGNOFF
-FAIL with 18 checks passed, among them crossings (12 of 12 items), electrical
-(28 of 28), constrained (26 of 26), exceptions (3 of 3), sdc (34 of 34), LVS
-(26 of 26), equivalence, clocks, corners, macros, grid, antenna, placement,
-structure and parasitics. Shift setup and hold pass at every corner.
-Functional setup fails only on 8 scan data checks of the chain heads
-(-20.34 ns, D18), and capture hold misses by 0.312 ns on 10 scan-in paths.
-DRC fails on the fill width and space rules of Metal2 to Metal5 and on five
-grid markers, and the RTL register comparison differs on 1,141 registers. The
-testbench of 6ac3722 still failed the lcas run on two expectations that
-2d36490 removed, so so03 is cited below for its other checks. In its gate
-simulation spi, bist and workload pass on the synthesized netlist from 4
-starts, and lcas fails there as on the RTL. On the final netlist spi and bist
-pass, while workload and lcas gave no verdict within the time limit, and the
-power and IR checks, which run the workload, gave none either. The project's
-own checks pass in so03: the scan shift simulation and the reset check on the
-final netlist, the shift groups check, the hold buffer area, and IR drop at
-1.25 times scan-shift power (VDD 1.60% and VSS 0.86% at 1.25 x 41.77 mW). The
-shift skew check is not part of ``make signoff``, and gave 0.105 to 0.141 ns
-against 0.6 ns in a trial on the placed design of a7eae2e.
+write, ``visit_current`` and ``add_ok`` of a group have no test yet.
 
 A POS-PHY null address, which three address bits cannot give, has no fix. At
 four groups the addresses 4 to 7 serve as one, because ``tx_ptpa`` and
@@ -123,10 +125,10 @@ The review findings are listed below.
        exception.
      - Shift-mode setup and hold in sign-off at every corner, scan shift
        simulation, shift groups check
-     - Shift setup and hold pass at every corner in so03. The scan shift
-       simulation passes on the final netlist of so03 (R2). The shift groups
-       check passes on the placed design of so03 with 4,341, 4,341, 4,340 and
-       4,340 scan flops against ceil(17,362/4) = 4,341
+     - Shift setup and hold pass at every corner in so10 (worst +2.028 ns and
+       +0.147 ns). The scan shift simulation passes on the final netlist of
+       so10 (R2). The shift groups check of so10 passes with 3,547, 3,547,
+       3,547 and 3,546 scan flops against ceil(14,187/4) = 3,547
    * - R2
      - major
      - Scan enable from ``spi_mosi`` switched the stagger clock muxes.
@@ -153,8 +155,8 @@ The review findings are listed below.
      - Bench run spi: an access in the first SPI frame after each soft reset,
        with a configuration that the CORE reset must clear and the LINE reset
        must keep. A check of the pulse length and of writes run twice
-     - spi passes (trial of 2d36490, CI of bcb06d9, so03). The pulse length and
-       a write executed twice are not in any run
+     - spi passes in so10. The pulse length and a write executed twice are not
+       in any run
    * - R4
      - major
      - A LINE reset alone in mid-traffic with the drop FIFO write pointer at
@@ -169,12 +171,12 @@ The review findings are listed below.
        of an SPI write and 12 of a transmit transfer, each followed by an
        access, then a LINE soft reset and a CORE soft reset alone in
        mid-traffic. Reset check (four-state)
-     - lcas passes (trial of 2d36490, CI of bcb06d9). The reset check passes on
-       the RTL and on the synthesized and final netlists of so03, with
-       ``rst_n`` held 3 ``line_clk`` periods (154.32 ns) and no unknown output.
-       Not in any run: ``rst_n`` at its minimum length in traffic, a soft reset
-       in each cycle of a crossing transfer, both soft resets together, and a
-       soft reset from a random start
+     - lcas passes in so10. The reset check passes on the RTL and on the
+       synthesized and final netlists of so10, with ``rst_n`` held 3
+       ``line_clk`` periods (154.32 ns) and no unknown output. Not in any run:
+       ``rst_n`` at its minimum length in traffic, a soft reset in each cycle
+       of a crossing transfer, both soft resets together, and a soft reset from
+       a random start
    * - R5
      - major
      - With ``rst_n`` released while the SPI master is idle, a synchronized
@@ -185,7 +187,7 @@ The review findings are listed below.
      - Bench run spi: the first access in the first cycle after ``rst_n`` and
        after each soft reset. Bench run lcas: an access after each reset of its
        two sweeps
-     - spi and lcas pass (trial of 2d36490, CI of bcb06d9)
+     - spi and lcas pass in so10
    * - R6
      - major
      - (a) A switch that pauses one group for 0.4 ms fills its 64-byte queue
@@ -198,10 +200,10 @@ The review findings are listed below.
      - Bench run lcas: group 1 held off by the switch for 0.5 ms, and a member
        of group 0 failing in mid-traffic while every other group must deliver
        two more frames. Model self test covers (b) at multiframe resolution
-     - lcas passes (trial of 2d36490, CI of bcb06d9). Group 1 ends a frame with
-       ``rx_err`` and then delivers again, and group 0 ends a frame with
-       ``rx_err`` while its failed member reads V5 failure. The reference model
-       passes (b)
+     - lcas passes in so10. Group 1 ends a frame with ``rx_err`` and then
+       delivers again, and group 0 ends a frame with ``rx_err`` while its
+       failed member reads V5 failure. The reference model's self test, run on
+       the tree of 63bf2ad, passes (b)
    * - R7
      - major
      - A 2,100-byte frame filled a 2,048-byte share before its end arrived.
@@ -209,11 +211,10 @@ The review findings are listed below.
        group stopped for good.
      - Largest frame 1,600 bytes. Longer frames are dropped as they arrive
        and counted.
-     - Bench run lcas: two oversize frames of 1,601 to 2,001 bytes on group 1
-       (group 5 at eight groups), followed by normal frames that the receive
-       scoreboard requires in order
-     - lcas passes (trial of 2d36490, CI of bcb06d9, and at four groups the
-       bench check of 4cb0006). The oversize counter is not read in any run
+     - Bench run lcas: two oversize frames of 1,601 to 2,001 bytes on group 1,
+       followed by normal frames that the receive scoreboard requires in order
+     - lcas passes in so10. The source's oversize count is not read after an
+       oversize frame in any run
    * - R8
      - major
      - Back-to-back 2,000-byte frames with a 64-byte burst. When frame A
@@ -223,21 +224,20 @@ The review findings are listed below.
        (specification section 12.3, see also S4).
      - Bench run workload with longest frames on the largest group,
        ``payload_fill_pct`` at least 99%
-     - Passes: ``payload_fill_pct`` 100.00 with back-to-back 1,600-byte frames
-       on group 0 (15 members), and no transmit frame aborted or lost to
-       overflow (trial of 2d36490, so03). At four groups 100.00 with them on
-       group 0 (16 members) in the bench check of 4cb0006
+     - Passes in so10 with ``payload_fill_pct`` 100.00, back-to-back 1,600-byte
+       frames on group 0 (16 members), and no transmit frame aborted or lost to
+       overflow
    * - R9
      - minor
      - An ``rx_prpa`` threshold of 128 bytes on a 64-byte queue never rose
        during a long frame, and the group stalled into the deskew margin.
      - ``rx_prpa`` on a burst, an end of frame or a full queue, with the
        burst smaller than the queue less the words in flight.
-     - Bench run workload with frames of up to 1,600 bytes on seven groups
-       (three at four groups), and a switch that polls slowly
-     - workload passes (trial of 2d36490, so03, and at four groups the bench
-       check of 4cb0006), so ``rx_prpa`` rises within long frames. The switch model polls round robin and takes a ready port
-       at once, so slow polling is not in any run
+     - Bench run workload with frames of up to 1,600 bytes on three of the four
+       groups, and a switch that polls slowly
+     - workload passes in so10, so ``rx_prpa`` rises within long frames. The
+       switch model polls round robin and takes a ready port at once, so slow
+       polling is not in any run
    * - R10
      - minor
      - The first plan gave 22 ms to the first packet. The first whole K4 bit
@@ -247,8 +247,8 @@ The review findings are listed below.
        at 31.5 ms from the first K4 byte.
      - Model self test (first packet within 63 multiframes), bench run workload
        prints the time to the first delivered frame
-     - Reference model passes. The workload delivered its first frame 34.15 ms
-       into the run in so03, and passes (trial of 2d36490)
+     - Reference model passes (tree of 63bf2ad). In so10 the workload delivered
+       its first frame 33.95 ms into the run, and passes
    * - R11
      - major
      - SRAM inputs need 0.85 to 1.05 ns of hold at the slow corner on about
@@ -258,11 +258,9 @@ The review findings are listed below.
        mask bits of a byte lane share a register.
      - Hold buffer area check of the ECO stage, hold slack in sign-off at every
        corner
-     - Hold buffers take 4.47% of cell area in the ECO stage of so03 (8,986
-       buffers, 83,098 um2), against 10%. Func and shift hold pass at every
-       corner in so03, and capture hold misses by 0.312 ns at the slow corner
-       on 10 scan-in paths from ``tx_data``. On flow run f1 of c2960e4 the
-       sign-off slack check passes hold in every mode and corner (+0.103 ns)
+     - Hold buffers take 4.72% of cell area in so10, against 10%. Hold passes
+       in every mode and corner in so10, worst +0.144 ns. Capture hold missed
+       by 0.312 ns on 10 scan-in paths in so03, until the fix of D18
    * - R12
      - major
      - Eight 512x64 banks stacked in one column took 2,171 um, and with the
@@ -271,8 +269,8 @@ The review findings are listed below.
      - Floorplan redrawn from the macro sizes (specification section 14.3).
      - Floorplan check of macro legality, keep-outs and pin sides on the placed
        design, and the macros and placement checks of sign-off
-     - The floorplan check passes in the CI of bcb06d9. The macros (15 of 15
-       items) and placement (3 of 3) checks pass in so03
+     - The floorplan check passes on the placed design in the clone of so10,
+       and the macros and placement checks pass in so10
    * - R13
      - minor
      - A 3.2 mm die gave 32 slots a side. The south needed 30 signals and a
@@ -281,8 +279,8 @@ The review findings are listed below.
      - The die is at least the 3.36 mm that the pad ring needs, with two I/O
        supply pads on the south and on the east.
      - Pad map and floorplan check
-     - The floorplan check of pad sides passes in the CI of bcb06d9. The die of
-       so03 is 3.52 mm with an 84 um pad pitch (D3)
+     - The floorplan check of pad sides passes in the clone of so10. The die of
+       so10 is 3,420 um with an 81 um pad pitch (D3, V3)
    * - R14
      - minor
      - No unit generated V5, J2 or N2 on the add side, so a far-end sink
@@ -290,10 +288,9 @@ The review findings are listed below.
      - The K4 unit originates the whole VC-12 path overhead and checks V5 on
        the drop side.
      - Bench runs workload and lcas check V5 (BIP-2, signal label, RFI), J2, N2
-       and both K4 bits of every member on the add bus, and the workload checks
-       that no REI is sent
-     - workload and lcas pass (trial of 2d36490, CI of bcb06d9). RDI, and REI
-       after a BIP-2 error on the drop side, are not in any run
+       and both K4 bits of every member on the add bus. The workload sends one
+       BIP-2 error on every member and checks that exactly one REI answers each
+     - workload and lcas pass in so10. RDI is not checked in any run
    * - R15
      - minor
      - ``rst_n`` during memory BIST drops A_BIST_EN one cycle after a BIST
@@ -301,9 +298,7 @@ The review findings are listed below.
      - No fix is possible for an asynchronous reset. Memory contents after a
        reset are undefined, and BIST restarts from its first step.
      - Bench run bist: reset during BIST, then a full BIST run passes
-     - bist passes on the RTL (trial of 2d36490, CI of bcb06d9), and on the
-       synthesized and final netlists from 4 starts each in the gate simulation
-       of so03
+     - bist passes in so10
    * - S1
      - major
      - A member being added that arrives later than its group joins at a
@@ -315,10 +310,10 @@ The review findings are listed below.
      - Model self test (later member added hitlessly), Murphi model of the LCAS
        packets, bench run lcas with a member added 408 bytes (1.5 ms) later
        than its group
-     - lcas passes (trial of 2d36490, CI of bcb06d9). The joining member is
-       waited for, neither read nor in delay fail before its boundary, and read
-       after it, with no frame of its group lost. Reference model and Murphi
-       models pass
+     - lcas passes in so10. The joining member is waited for, neither read nor
+       in delay fail before its boundary, and read after it, with no frame of
+       its group lost. The reference model and the Murphi models pass (tree of
+       63bf2ad)
    * - S2
      - major
      - A soft reset of one domain asynchronously cleared crossing FIFO flops
@@ -328,8 +323,8 @@ The review findings are listed below.
        port and clears its own half synchronously. ``rst_n`` keeps
        asynchronous assertion.
      - Bench run lcas: each soft reset alone in mid-traffic
-     - lcas passes (trial of 2d36490, CI of bcb06d9). A soft reset in each
-       cycle of a crossing transfer is not in any run
+     - lcas passes in so10. A soft reset in each cycle of a crossing transfer
+       is not in any run
    * - S3
      - major
      - After a LINE-only reset in mid-frame, the source resumed in the middle
@@ -340,8 +335,7 @@ The review findings are listed below.
      - Bench run lcas: LINE soft reset in mid-traffic, with the switch model
        failing a frame that arrives short without ``rx_err`` and an ``rx_sop``
        inside an open frame
-     - lcas passes (trial of 2d36490, CI of bcb06d9), after the fixes of D11
-       and D12
+     - lcas passes in so10, as it has since the fixes of D11 and D12
    * - S4
      - major
      - ``tx_ptpa`` taken from the smaller of the burst and the open frame's
@@ -351,8 +345,8 @@ The review findings are listed below.
        flight fits (specification section 12.3).
      - Bench run workload: bursts across frame ends, with the share overflow
        and aborted frame checks
-     - Passes in the workload run (trial of 2d36490, so03), which requires a
-       burst across a frame end and reads no aborted frame and no overflow
+     - workload passes in so10. It requires a burst across a frame end and
+       reads no aborted frame and no overflow
    * - S5
      - minor
      - ``drop_spe`` was not defined for a V3 that carries data, and the
@@ -363,9 +357,8 @@ The review findings are listed below.
        (AU-4 pointer 522).
      - Bench run workload: one negative and one positive TU-12 justification,
        with the member alarms checked clear
-     - Passes in the workload run (trial of 2d36490, so03). Both justifications
-       are made and both members' alarms read clear. Not yet seen to fail on a
-       bad input
+     - workload passes in so10. Both justifications are made and both members'
+       alarms read clear. Not yet seen to fail on a bad input
    * - M1
      - major
      - A member that failed and recovered still held a stale SQ at the sink,
@@ -374,7 +367,8 @@ The review findings are listed below.
        until its first packet after repair has been applied (specification
        section 9.5, rule 1).
      - Murphi model of the control packets. The bench case is not in any run
-     - Murphi model passes. Not in any run of the testbench
+     - Murphi model passes (tree of 63bf2ad). Not in any run of the testbench,
+       in which no failed member recovers
    * - M2
      - major
      - With RS-Ack toggled on every change, a recovered member produced a
@@ -384,8 +378,9 @@ The review findings are listed below.
        fail at the previous applied packet (specification section 9.5, rule
        2).
      - Murphi model of the control packets. The bench case is not in any run
-     - Murphi model passes. Not in any run of the testbench, whose lcas run
-       checks only that RS-Ack toggles after an add and a remove
+     - Murphi model passes (tree of 63bf2ad). Not in any run of the testbench,
+       in which no failed member recovers. The lcas run of so10 checks only
+       that RS-Ack toggles after an add and a remove
    * - M3
      - major
      - With rule M2, an ADD completion whose only visible change was on a
@@ -396,8 +391,10 @@ The review findings are listed below.
        trip of about four packets (specification sections 9.4 and 9.5, rule
        3).
      - Murphi model of the control packets. The bench case is not in any run
-     - Murphi model passes. Not in any run of the testbench, where the chip's
-       LCAS source takes no command
+     - Murphi model passes (tree of 63bf2ad). Not in any run of the testbench.
+       The lcas run of so10 commands the chip's LCAS source (D25), but no
+       member there fails and recovers, and the rsack run ends before the
+       15-packet timeout (D27)
    * - M4
      - major
      - After a timeout the source used an MST sent before the far sink had
@@ -406,8 +403,10 @@ The review findings are listed below.
        that carries the toggle, and every MST held is discarded at the start
        of a wait and at a timeout (specification section 9.4).
      - Murphi model of the control packets. The bench case is not in any run
-     - Murphi model passes. Not in any run of the testbench, where the chip's
-       LCAS source takes no command
+     - Murphi model passes (tree of 63bf2ad). Not in any run of the testbench,
+       because no run reaches the timeout (D27). In the lcas run of so10 the
+       chip's source completes an ADD on the OK that comes with the RS-Ack
+       toggle, and keeps a member in ADD on a FAIL there (D25)
    * - M5
      - major
      - A CRC-3 loss on an idle member made it stale, so its later ADD was
@@ -415,8 +414,9 @@ The review findings are listed below.
      - Only signal fail, never a lost packet, makes a member stale
        (specification section 9.5, rule 5).
      - Murphi model of the control packets. The bench case is not in any run
-     - Murphi model passes. Not in any run of the testbench. The lcas run
-       discards one packet by a CRC-3 error only on a member of a fixed group
+     - Murphi model passes (tree of 63bf2ad). Not in any run of the testbench.
+       The lcas run of so10 discards one packet by a CRC-3 error only on a
+       member of a fixed group
    * - M6
      - major
      - A member going from EOS to DNU cleared the EOS flag, which toggled
@@ -424,7 +424,7 @@ The review findings are listed below.
      - NORM and EOS are compared only between two NORM or EOS words
        (specification section 9.5, rule 4).
      - Murphi model of the control packets. The bench case is not in any run
-     - Murphi model passes. Not in any run of the testbench
+     - Murphi model passes (tree of 63bf2ad). Not in any run of the testbench
    * - M7
      - major
      - A register access to the context SRAM in c2 overwrote a word between
@@ -434,7 +434,7 @@ The review findings are listed below.
        (specification section 7.2).
      - Murphi model of the drop slot, bench run spi (context writes against
        tracked neighbours)
-     - Murphi model passes. spi passes (trial of 2d36490, CI of bcb06d9, so03)
+     - Murphi model passes (tree of 63bf2ad). spi passes in so10
    * - M8
      - major
      - A boundary that took a group's pending command cleared a new command
@@ -442,8 +442,9 @@ The review findings are listed below.
      - A command written in the cycle of the boundary is kept (specification
        section 9.4).
      - Murphi model of the drop slot. The bench case is not in any run
-     - Murphi model passes. Not in any run of the testbench, where the chip's
-       LCAS source takes no command
+     - Murphi model passes (tree of 63bf2ad). Not in any run of the testbench.
+       The lcas run of so10 writes commands to the chip's source while a group
+       waits (D25), but none in the cycle of a boundary
    * - D1
      - major
      - At a packet boundary the reader waited for every aligned member of a
@@ -456,8 +457,9 @@ The review findings are listed below.
        filler if its packets put it in the order.
      - Model self test (late member stays ADD, group unharmed). The bench case
        is not in any run
-     - Reference model passes. The lcas run adds only a member that fits (408
-       bytes), so a member that does not fit is not in any run
+     - Reference model passes (tree of 63bf2ad). The lcas run adds only a
+       member that fits (408 bytes), so a member that does not fit is not in
+       any run
    * - D2
      - major
      - A packet spans 4,352 bytes, 8.5 times a member's 512-byte deskew area.
@@ -468,8 +470,8 @@ The review findings are listed below.
        the 512 ms multiframe modulo 512.
      - Model self test (buffer index against the absolute position), bench runs
        workload and lcas
-     - Reference model passes. workload and lcas pass (trial of 2d36490, CI of
-       bcb06d9). Neither run records whether its delivered data cross a packet
+     - Reference model passes (tree of 63bf2ad). workload and lcas pass in
+       so10. Neither run records whether its delivered data cross a packet
        boundary
    * - D3
      - minor
@@ -478,15 +480,14 @@ The review findings are listed below.
        fits between a supply pad and its neighbour.
      - No two supply pads sit in neighbouring slots, and a supply pad has a
        signal pad beside it only where the pitch leaves room for a filler
-       (specification section 2). The 94 um pitch of the first placement
-       does. At 80 um the south side is still open (specification section
-       18).
+       (specification section 2). At four groups the 3,420 um die gives an 81
+       um pitch, which leaves 1 um between pads for a filler (specification
+       section 14.2).
      - Pad map and floorplan check, DRC in sign-off
-     - The floorplan check passes in the CI of bcb06d9, at the 84 um pitch of
-       the 3.52 mm die (so03). DRC fails in so03 on metal fill rules and five
-       grid markers, and no failing rule is a pad rule. The 1,248 markers where
-       a bond pad meets its I/O cell lie inside the kit's cells and are not
-       counted by the sign-off command
+     - DRC passes in so10 (3 of 3 items) at the 81 um pitch, and the floorplan
+       check passes in its clone. The 1,248 markers of the kit's recommended
+       rule Pad.fR, where a bond pad meets its I/O cell, lie inside the kit's
+       cells and are not counted by the sign-off command (gds01)
    * - D4
      - minor
      - The MST of SQ *s* is sent only in packets whose MFI mod 8 is *s* div
@@ -496,7 +497,7 @@ The review findings are listed below.
        values whose MST arrives within a few packets.
      - Bench run lcas, which checks the MST of SQ 8 to 15 returned in the
        packet with MFI 1
-     - lcas passes (trial of 2d36490, CI of bcb06d9)
+     - lcas passes in so10
    * - D5
      - minor
      - After HUNT, when the PRESYNC frame was an idle frame, the descrambler
@@ -506,7 +507,7 @@ The review findings are listed below.
        standard. The workload's measurement window starts after the first
        delivered frame of every group.
      - Model self test of descrambler synchronization, bench run workload
-     - Reference model passes. workload passes (trial of 2d36490, so03), with
+     - Reference model passes (tree of 63bf2ad). workload passes in so10, with
        its window after the first delivered frame of every group
    * - D6
      - major
@@ -519,11 +520,12 @@ The review findings are listed below.
        of SQ 8 (MFI mod 8) + *i*, as ``tx_mst`` is indexed (specification
        section 8.3), and ``vcat_lcas`` reads it so.
      - Bench run lcas, which checks the MST that the chip sends for SQ 8 to 15
-       in its packet with MFI 1. A case in which the chip's source acts on
-       received MST is not in any run
-     - Fixed in ``vcat_lcas``. lcas passes (trial of 2d36490, CI of bcb06d9).
-       The chip's LCAS source takes no command in any run, so no run checks a
-       decision on received MST
+       in its packet with MFI 1, and the chip's source acting on the received
+       MST of SQ 0 (D25)
+     - Fixed in ``vcat_lcas``. lcas passes in so10. Its far end reports SQ 0 OK
+       to the chip's source in one LCAS group, which completes the ADD, and
+       FAIL in the other, which keeps the member in ADD. No run checks a
+       decision on the received MST of another SQ
    * - D7
      - minor
      - After a LINE soft reset the K4 unit makes no deskew write for 16,384
@@ -538,20 +540,21 @@ The review findings are listed below.
      - The specification states the gap and when groups are read again
        (sections 4.2 and 10.4). The lcas run holds the fixed groups to delivery
        within 22 ms of the LINE reset and the LCAS groups to leaving the read,
-       and passes (trial of 2d36490, CI of bcb06d9). An LCAS group read again
-       after a LINE reset, about 50 ms later, is not in any run
+       and passes in so10. An LCAS group read again after a LINE reset, about
+       50 ms later, is not in any run
    * - D8
      - major
      - The plan gave 32,000 cells and a 2.44 mm core. Synthesis gave 139,756
        instances in syn01 and 65,732 in syn02 (65,618 standard cells), so the
        L at 52% grows to 6.63 mm2 and the die to 3.50 mm.
      - Units reworked for area between syn01 and syn02. The core and die are
-       derived from the measured area (specification section 14). Four groups
-       (56,008 instances) remain an option.
+       derived from the measured area (specification section 14). The group
+       count went to four later (D21).
      - Synthesis runs, floorplan stage and floorplan check
-     - so03 records 69,209 synthesized cells, about twice the planned 32,000.
-       The die and core are derived from that area, and the floorplan check
-       passes in the CI of bcb06d9
+     - so10 records 58,636 synthesized cells at four groups, about 1.8 times
+       the planned 32,000, which stays a pending item of the project. The 3,420
+       um die and the core are derived from the measured area, the size check
+       passes in so10, and the floorplan check in its clone
    * - D9
      - minor
      - The SRAM enables are off in both test modes, so the flops that
@@ -560,8 +563,9 @@ The review findings are listed below.
      - None in the design, because the requirements force the enables off.
        Patterns mask these flops (specification section 5).
      - Scan shift simulation, which counts them
-     - 1,716 flops unknown after capture on the final netlist of so03. No
-       pattern set exists yet
+     - The scan shift simulation of the placed netlist of so07 counted 1,716
+       such flops (integration notes, section 8.3). No pattern generator has
+       run on the design
    * - D10
      - major
      - A far-end LCAS group of 6 members started with 4 of them in the lcas run
@@ -573,7 +577,7 @@ The review findings are listed below.
        ``vcat_lcas_sink`` (5bd487c).
      - Bench run lcas, whose two far-end LCAS groups are in service before the
        sink starts
-     - lcas passes (trial of 2d36490, CI of bcb06d9)
+     - lcas passes in so10
    * - D11
      - major
      - After a LINE reset alone the receive side drains the rest of each cut
@@ -585,8 +589,8 @@ The review findings are listed below.
        word (specification section 12.4). Fixed in a164e3e.
      - Bench run lcas: LINE soft reset in mid-traffic, with the switch model
        failing a selection after ``rx_prpa`` that gets no word
-     - lcas passes (trial of 2d36490, CI of bcb06d9). The lcas errors before
-       and after this fix are given under D12
+     - lcas passes in so10. The lcas errors before and after this fix are given
+       under D12
    * - D12
      - major
      - Bytes lost in a drop FIFO reset could shift a member's K4 bit 2 history,
@@ -596,9 +600,8 @@ The review findings are listed below.
        K4 packet is taken across the reset (specification section 8.4). Fixed
        in a164e3e.
      - Bench run lcas (LINE soft reset in mid-traffic)
-     - lcas passes (trial of 2d36490, CI of bcb06d9). With D11, its errors fell
-       from 7,595 in so02 to 4 in so03, all on bench expectations, and to none
-       in the trial of 2d36490
+     - lcas passes in so10. With D11, its errors fell from 7,595 in so02 to 4
+       in so03, all on bench expectations
    * - D13
      - minor
      - A LINE reset that comes while the first or last word of a frame is still
@@ -610,9 +613,9 @@ The review findings are listed below.
        ``line_clk`` with bookkeeping of the words in the crossing would remove
        it.
      - Found by reasoning. Not in any run
-     - Open. The single LINE reset of the lcas run did not meet the case, since
-       its switch model fails on a word outside a frame and on an ``rx_sop``
-       inside an open frame
+     - Open. The single LINE reset of the lcas run, which passes in so10, did
+       not meet the case, since its switch model fails on a word outside a
+       frame and on an ``rx_sop`` inside an open frame
    * - D14
      - minor
      - Members of an LCAS group that restart after a LINE reset show DNU and
@@ -647,7 +650,7 @@ The review findings are listed below.
        gate per group (3b18e04).
      - Shift-mode setup and hold and the SDC check in sign-off
      - sdc (34 of 34 items) and shift setup and hold at every corner pass in
-       so03
+       so10 (worst +2.028 ns and +0.147 ns)
    * - D16
      - major
      - Synthesis merged the reset bypass of the test modes, written as logic,
@@ -657,7 +660,7 @@ The review findings are listed below.
      - The bypass is a kept mux cell, so ``test_mode`` at 0 blocks ``rst_n``
        (a7eae2e).
      - Crossing check in sign-off
-     - crossings passes in so03 (12 of 12 items)
+     - crossings passes in so10 (12 of 12 items)
    * - D17
      - minor
      - The simulator misread run-time indexed part-select writes in the netlist
@@ -669,9 +672,8 @@ The review findings are listed below.
        coded as loops over constant selects.
      - The run of the mutants check without a mutant, on the RTL as Yosys reads
        it
-     - spi, bist and workload pass on the RTL as Yosys reads it in so03, where
-       lcas failed only as on the RTL. All four runs pass on the RTL as Yosys
-       reads it in the mutant run mut1
+     - The mutants check passes in so10 (26 of 30 and 15 of 20 caught), with
+       its run without a mutant on the RTL as Yosys reads it
    * - D18
      - major
      - In func mode the SDC disabled the scan data pins of the chain heads,
@@ -679,9 +681,10 @@ The review findings are listed below.
        delay, so functional setup missed by 20.34 ns on 8 chain heads in so03.
      - The clock-to-SCD check arcs of the head flops are disabled instead
        (c2960e4).
-     - Functional setup in the next whole sign-off
-     - Passes in so04, the ``make signoff`` run of f1f71d6: slack 51 of 51
-       items (setup +0.813 ns, hold +0.103 ns), electrical 28 of 28
+     - Functional setup in every whole sign-off
+     - Passes in so10: slack 51 of 51 items (setup +1.417 ns, hold +0.144 ns)
+       and electrical 28 of 28. It first passed in so04, the ``make signoff``
+       run of f1f71d6
    * - D19
      - minor
      - After a reset, ``MEMBER_STATUS`` bit 11 (delay fail) reads 1 for every
@@ -725,11 +728,11 @@ The review findings are listed below.
      - Bench run lcas from seed 13, the start of the second cause (design
        description); seed 2 run alone on the same binary; gate simulation
        from three random starts and all ones
-     - Both causes fixed. The lcas run from seed 13 passes with the HUNT rule
-       in the bench check bt3, and from seed 2 on the same build. On the RTL
-       of d9237ff, before the rule, seeds 1 to 12 and 14 passed with the
-       testbench of edbeeee. The descrambler history fault that the probes
-       found is row D24
+     - Both causes fixed, the first in the testbench (4cb0006) and the second
+       by the HUNT rule of the RTL. lcas passes in so10, from seed 13 on the
+       RTL. Seed 2 run alone passed on the build of the bench check bt3 and in
+       the trial of d91d80e (D26). The descrambler history fault that the
+       probes found is row D24
    * - D21
      - major
      - At eight groups synthesis gives 69,243 cells against the planned
@@ -750,17 +753,14 @@ The review findings are listed below.
        write naming group 4 to 7 refused whole.
      - syn04 (cells and flops of every unit); lint; the testbench at four
        groups; gate simulation, equivalence and layout at four groups
-     - syn04 gives 58,473 cells and 14,188 registers, 15.6% fewer cells, and
-       the units that hold the state of the 63 members take 70% of them, so
-       the plan is not reached. Lint gives the same 26 warnings as at eight
-       groups, and the synthesized netlist is proved equal to the RTL. On the
-       testbench of 4750da6, still at eight groups, bist
-       passes, and spi, workload and lcas fail only on groups 4 to 7 and on
-       the eight-group share (syn04). The same RTL set back to eight groups
-       passes all four runs. The testbench at four groups, mutants, coverage,
-       gate simulation, equivalence of a placed netlist and layout have not
-       run at four groups, and the die of section 14.2 is still derived from
-       syn02
+     - syn04 gives 58,473 cells and 14,188 registers, 15.6% fewer cells than at
+       eight groups, and the units that hold the state of the 63 members take
+       70% of them, so the plan is not reached. Lint gives the same 26 warnings
+       as at eight groups. At four groups so10 passes every check of the
+       sign-off command, the testbench, gate simulation, coverage, mutants,
+       equivalence and layout included, with 58,636 synthesized cells, and the
+       die of specification section 14.2 is derived from the four-group netlist
+       of so07
    * - D22
      - major
      - The CORE pushes the words of a receive transfer every 50.85 ns, and the
@@ -777,10 +777,10 @@ The review findings are listed below.
        have crossed, so a word that arrives a cycle late finds the one before
        it still held (section 12.4). The first word comes one ``line_clk``
        cycle later.
-     - All four testbench runs (run bt2). Zero-delay simulation never shows
-       a late pointer bit, so no run makes the gap itself
-     - Fixed in the RTL. The start rule is seen only through the runs that
-       still pass with it
+     - All four testbench runs. Zero-delay simulation never shows a late
+       pointer bit, so no run makes the gap itself
+     - Fixed in the RTL. All four runs pass with it in so10. The start rule is
+       seen only through the runs that still pass with it
    * - D23
      - minor
      - A member outside an LCAS group (IDLE or unprovisioned) sent the SQ of
@@ -792,8 +792,7 @@ The review findings are listed below.
      - Bench run lcas: the SQ of every idle member in each add packet of both
        LCAS groups (D25)
      - Fixed in the RTL. The check failed on all 14 idle members in each of
-       packets 1 to 4 before the fix, and the lcas run passes with it after
-       (run bt4)
+       packets 1 to 4 before the fix, and lcas passes with it in so10
    * - D24
      - major
      - The descrambler history of each group in the GFP sink had no reset and
@@ -807,9 +806,8 @@ The review findings are listed below.
      - The state word of each group, history included, is reset with the
        CORE.
      - Workload from a random start; gate simulation from three random starts
-     - Fixed in the RTL. The bench runs pass with it (run bt2); the bench
-       tolerates the loss of a first frame, so only a start that loses one
-       shows the fault
+     - Fixed in the RTL. workload passes in so10. The bench tolerates the loss
+       of a first frame, so only a start that loses one shows the fault
    * - D25
      - major
      - The chip's own LCAS source took no add or remove command in any
@@ -834,10 +832,7 @@ The review findings are listed below.
        member in every add packet, the source state, MST and payload bits,
        ``GROUP_STATUS`` and ``GROUP_COUNTS`` are checked, and the frames that
        the joined member carries on the add bus must be intact and in order
-     - lcas passes in the trial of 1512b1e (seed 7) and in the trial of
-       d91d80e (seeds 2 and 7), in which the run takes 99.8 ms of simulated
-       time (357 s) against 70.8 ms before. spi, bist and workload pass in
-       both trials, and in the bench check of mut2
+     - lcas passes in so10, with every check listed here
    * - D26
      - minor
      - How a group's read starts once its members are aligned was in no run.
@@ -923,18 +918,23 @@ The review findings are listed below.
        (section 1). Addresses 4 to 7 in the interface description are those
        without a group at four groups and stay.
      - syn04, the testbench at four groups
-     - Fixed in the specification. syn04 synthesizes four groups. The
-       testbench at four groups has not run on this RTL yet
+     - Fixed in the specification. syn04 synthesizes four groups, and the
+       testbench at four groups passes in so10
    * - V3
      - minor
      - The die table of specification section 14.2 has no column for four
        groups. A core side of 2,635 um gives a die of 3,400 um, a pad pitch of
        (3,400 - 640) / 34 = 81.18 um and gaps of 1.18 um between pads, which
        the kit's filler widths must fill.
-     - To follow: the die derived again from syn04, with a pitch whose gaps
-       the fillers fill.
-     - Floorplan check and DRC of the first layout at four groups
-     - Open
+     - The die is derived again at four groups (specification section 14.2). It
+       grows in 20 um steps until every core pad of the north and east sides
+       faces the core, which gives 3,420 um, an 81 um pitch and a gap of 1 um
+       between pads for a filler.
+     - Floorplan check and DRC of the layout at four groups
+     - Fixed in the specification and the floorplan. The floorplan check passes
+       in the clone of so10, and DRC in so10 (3 of 3 items). At the first try
+       (so05) the floorplan gave 3,400 um, where the notch edge lay 2.5 um
+       below the centre of east slot 22, and the floorplan check failed
    * - V4
      - minor
      - Specification section 14.1 said the move to four groups took 10,770
@@ -954,13 +954,12 @@ The review findings are listed below.
        fixed groups of 15, 11, 9, 8, 7, 6, 4 and 3 members, which the
        four-group RTL refuses beyond group 3.
      - The workload runs four fixed groups of 16, 16, 15 and 16 members over
-       all 63, each spread over the eight banks (6d0c43a). Section 17.2 is
-       still to follow.
+       all 63, each spread over the eight banks (6d0c43a), as specification
+       section 17.2 now describes.
      - Bench run workload at four groups, with ``payload_fill_pct`` at least
        99%
-     - Passes with ``payload_fill_pct`` 100.00 in the bench check of 4cb0006.
-       The eight-group workload gave 68.25% on the four-group RTL (syn04).
-       Section 17.2 still describes eight groups
+     - Passes in so10 with ``payload_fill_pct`` 100.00. The eight-group
+       workload gave 68.25% on the four-group RTL (syn04)
    * - V6
      - major
      - Specification section 17.2 still describes the lcas run with six fixed
@@ -968,11 +967,10 @@ The review findings are listed below.
      - The lcas run keeps two fixed groups of 21 and 20 members beside LCAS
        groups 2 and 3, and the errors that were spread over groups 0 to 5 run
        on groups 0 and 1 in turn, with every assertion kept (6d0c43a).
-       Section 17.2 is still to follow.
+       Specification section 17.2 now describes it.
      - Bench run lcas at four groups
-     - lcas passes from seed 2 in the bench check of 4cb0006, and from 13 of
-       14 seeds on the RTL. Seed 13 fails (D20). Section 17.2 still describes
-       eight groups
+     - lcas passes in so10, from seed 13 on the RTL. Seed 13 failed until the
+       HUNT rule of D20
    * - V7
      - minor
      - The requirements plan eight groups with 2 KB of source buffer a group.
@@ -1000,5 +998,5 @@ The review findings are listed below.
        word has left the queue and the transfer still takes at most 16 words.
      - Bench run lcas, LINE soft reset in mid-traffic, after which every
        fixed group must deliver frames again
-     - Fixed in the specification. The lcas run passes at eight groups (trial
-       of 2d36490), but no check shows that it held a frame start
+     - Fixed in the specification. lcas passes in so10, but no check shows that
+       it held a frame start
