@@ -1047,6 +1047,136 @@ module vcat_tb;
   endtask
 
   // --------------------------------------------------------------------------
+  // Run narrow: a group of one member beside a group of 62
+  // --------------------------------------------------------------------------
+  localparam int  NARROW_GROUP    = 0;
+  localparam int  WIDE_GROUP      = 1;
+  localparam int  NARROW_MEMBER   = 0;
+  localparam int  NARROW_SPREAD   = 140;
+  localparam int  NARROW_FRAMES   = 24;
+  localparam real NARROW_LIMIT_US = 12000.0;
+  localparam real QUEUE_POLL_US   = 20.0;
+
+  bit narrow_polling;
+  bit narrow_poll_done;
+  int queue_peak [GROUPS];
+
+  // Member 0 alone in group 0 and the other 62 in group 1, with SQ in
+  // reverse member order and delays spread over one multiframe
+  task automatic plan_narrow_groups();
+    int filled;
+    filled = 0;
+    for (int member = 0; member < MEMBERS; member++) begin
+      line.member_label[member] = 1'b1;
+      if (member == NARROW_MEMBER) begin
+        line.member_group[member] = NARROW_GROUP;
+        line.member_sq[member] = 0;
+      end else begin
+        line.member_group[member] = WIDE_GROUP;
+        line.member_sq[member] = MEMBERS - 2 - filled;
+        filled++;
+      end
+      line.member_delay[member] = 40 + int'($urandom_range(0, NARROW_SPREAD));
+    end
+    line.build_tables();
+    line.start_far_end();
+  endtask
+
+  // Queue depth from SINK_STATE, sampled while traffic flows
+  task automatic poll_queue_depth();
+    logic [15:0] state;
+    for (int group = 0; group < GROUPS; group++) queue_peak[group] = 0;
+    while (narrow_polling) begin
+      for (int group = NARROW_GROUP; group <= WIDE_GROUP; group++) begin
+        spi.read(sink_address(group, 0), state);
+        if (int'(state[9:3]) > queue_peak[group]) queue_peak[group] = int'(state[9:3]);
+      end
+      wait_us(QUEUE_POLL_US);
+    end
+    narrow_poll_done = 1'b1;
+  endtask
+
+  task automatic run_narrow();
+    int  good_start      [GROUPS];
+    int  lost_start      [GROUPS];
+    int  errored_start   [GROUPS];
+    int  transfers_start [GROUPS];
+    int  ends_start      [GROUPS];
+    int  transfers       [GROUPS];
+    int  empty_ends      [GROUPS];
+    bit  enough;
+    real waited;
+
+    pulse_reset(RESET_MIN_NS);
+    plan_narrow_groups();
+    switch_tx.length_mode[NARROW_GROUP] = switch_tx.LENGTH_SHORT;
+    switch_tx.length_mode[WIDE_GROUP] = switch_tx.LENGTH_LONGEST;
+    provision(1'b0);
+    wait_source_counts();
+    start_traffic();
+    wait_for_frames(1, 6000.0);
+
+    // Counts from the first delivered frame of both groups on
+    for (int group = NARROW_GROUP; group <= WIDE_GROUP; group++) begin
+      read_sink_errors(group);
+      good_start[group] = switch_rx.frames_good[group];
+      lost_start[group] = switch_rx.frames_lost[group];
+      errored_start[group] = switch_rx.frames_error[group];
+      transfers_start[group] = switch_rx.transfers[group];
+      ends_start[group] = switch_rx.empty_ends[group];
+    end
+    narrow_polling = 1'b1;
+    narrow_poll_done = 1'b0;
+    fork
+      poll_queue_depth();
+    join_none
+
+    waited = 0.0;
+    do begin
+      wait_us(50.0);
+      waited += 50.0;
+      enough = 1'b1;
+      for (int group = NARROW_GROUP; group <= WIDE_GROUP; group++)
+        if (switch_rx.frames_good[group] - good_start[group] < NARROW_FRAMES) enough = 1'b0;
+    end while (!enough && waited < NARROW_LIMIT_US);
+    if (!enough) fail($sformatf("fewer than %0d frames per group within %0.0f us", NARROW_FRAMES, waited));
+    narrow_polling = 1'b0;
+    wait (narrow_poll_done);
+
+    for (int group = NARROW_GROUP; group <= WIDE_GROUP; group++) begin
+      transfers[group] = switch_rx.transfers[group] - transfers_start[group];
+      empty_ends[group] = switch_rx.empty_ends[group] - ends_start[group];
+      $display("group %0d of %0d members: %0d frames, %0d transfers, %0d ended on an empty queue, %0d words at most",
+               group, line.group_size[group], switch_rx.frames_good[group] - good_start[group],
+               transfers[group], empty_ends[group], queue_peak[group]);
+    end
+    $display("FIGURE queue_empty_ends %0d", empty_ends[NARROW_GROUP]);
+    $display("FIGURE queue_empty_ends_wide %0d", empty_ends[WIDE_GROUP]);
+    $display("FIGURE queue_peak_words_wide %0d", queue_peak[WIDE_GROUP]);
+    $display("first frame delivered at %0d ns", switch_rx.first_frame_ns);
+
+    // The one-member group holds about 15 ms of short frames in its share,
+    // so the run ends with frames in flight instead of draining them
+    report_traffic();
+    check_add_frames();
+    check_group_counts();
+    check_source_clean();
+    if (empty_ends[NARROW_GROUP] == 0)
+      fail($sformatf("no transfer of group %0d ended on the word that empties its queue", NARROW_GROUP));
+    for (int group = NARROW_GROUP; group <= WIDE_GROUP; group++) begin
+      expect_sink(group, SINK_OVERFLOWS, 0, 0, "at the end");
+      expect_sink_errors(group, "at the end");
+      expect_sink_frames(group, "at the end");
+      if (switch_rx.frames_lost[group] != lost_start[group])
+        fail($sformatf("group %0d lost %0d frames after its first", group,
+                       switch_rx.frames_lost[group] - lost_start[group]));
+      if (switch_rx.frames_error[group] != errored_start[group])
+        fail($sformatf("group %0d delivered %0d frames with rx_err after its first", group,
+                       switch_rx.frames_error[group] - errored_start[group]));
+    end
+  endtask
+
+  // --------------------------------------------------------------------------
   // Run lcas: resets from a random start, far-end LCAS, errors, and a reset
   // of each domain alone in mid traffic
   // --------------------------------------------------------------------------
@@ -2047,6 +2177,7 @@ module vcat_tb;
     case (test_name)
       "spi":      limit_ms = 4.0;
       "workload": limit_ms = 60.0;
+      "narrow":   limit_ms = 55.0;
       "lcas":     limit_ms = 120.0;
       "rsack":    limit_ms = 180.0;
       default:    limit_ms = 2.0;
@@ -2058,6 +2189,7 @@ module vcat_tb;
       "spi":      run_spi();
       "bist":     run_bist();
       "workload": run_workload();
+      "narrow":   run_narrow();
       "lcas":     run_lcas();
       "rsack":    run_rsack();
       default:    fail($sformatf("no run named %s", test_name));

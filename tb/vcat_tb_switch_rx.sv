@@ -48,6 +48,11 @@ module vcat_tb_switch_rx
   int     frames_lost  [GROUPS];
   longint first_frame_ns;
 
+  // Transfers by their end as the switch sees it: fewer than the full burst
+  // and no rx_eop on the last word means that the queue ran empty
+  int     transfers    [GROUPS];
+  int     empty_ends   [GROUPS];
+
   // --------------------------------------------------------------------------
   // Transfer state
   // --------------------------------------------------------------------------
@@ -59,6 +64,7 @@ module vcat_tb_switch_rx
   int         active_group;
   bit         data_seen;
   int         transfer_words;
+  bit         last_eop;
   int         wait_cycles;
   bit         frame_open   [GROUPS];
   int         frame_count  [GROUPS];
@@ -78,6 +84,7 @@ module vcat_tb_switch_rx
     active_group = -1;
     data_seen = 1'b0;
     transfer_words = 0;
+    last_eop = 1'b0;
     wait_cycles = 0;
     for (int group = 0; group < GROUPS; group++) begin
       group_on[group] = 1'b0;
@@ -91,6 +98,8 @@ module vcat_tb_switch_rx
       frames_good[group] = 0;
       frames_error[group] = 0;
       frames_lost[group] = 0;
+      transfers[group] = 0;
+      empty_ends[group] = 0;
       transfer_end[group] = -1;
       frame_open[group] = 1'b0;
       frame_count[group] = 0;
@@ -242,6 +251,7 @@ module vcat_tb_switch_rx
       if (active_group < 0) fail("rx_val high with no port selected");
       else take_word(active_group);
       data_seen = 1'b1;
+      last_eop = rx_eop;
       transfer_words++;
       if (transfer_words == BURST_WORDS + 1)
         fail($sformatf("rx group %0d: transfer longer than %0d words", active_group, BURST_WORDS));
@@ -251,6 +261,8 @@ module vcat_tb_switch_rx
     if (active_group >= 0) begin
       wait_cycles++;
       if (data_seen && rx_val !== 1'b1) begin
+        transfers[active_group]++;
+        if (transfer_words < BURST_WORDS && !last_eop) empty_ends[active_group]++;
         transfer_end[active_group] = cycle;
         active_group = -1;
       end else if (!data_seen && wait_cycles > START_TIMEOUT) begin
@@ -266,6 +278,7 @@ module vcat_tb_switch_rx
       active_group = sampled_group;
       data_seen = 1'b0;
       transfer_words = 0;
+      last_eop = 1'b0;
       wait_cycles = 0;
       rx_enb_n <= 1'b0;
       rx_adr <= 3'(sampled_group);
