@@ -97,6 +97,7 @@
       "+test=spi",
       "+test=bist",
       "+test=workload",
+      "+test=narrow",
       "+test=lcas +verilator+rand+reset+2 +verilator+seed+13"
     ]
   },
