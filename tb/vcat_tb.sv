@@ -48,6 +48,7 @@ module vcat_tb;
   localparam int MEMBER_DELAY_FAIL  = 11;
   localparam int MEMBER_SINK_SQ     = 3;
   localparam logic [15:0] STATUS_UNPROVISIONED = 16'h0400;
+  localparam logic [15:0] STATUS_ALL           = 16'h0FFF;
   localparam logic [15:0] REG_SCRATCH   = 16'h0003;
   localparam logic [15:0] REG_RECEIVE   = 16'h0800;
   localparam int RX_STATE           = 0;
@@ -723,10 +724,20 @@ module vcat_tb;
     return 16'hA5C3 ^ 16'(member * 257) ^ 16'(slice * 4097);
   endfunction
 
+  // Every status bit of every member, delay fail included
+  task automatic check_member_reset_values(string when);
+    logic [15:0] status;
+    for (int member = 0; member < MEMBERS; member++) begin
+      spi.read(member_address(member, MEMBER_STATUS), status);
+      if ((status & STATUS_ALL) != STATUS_UNPROVISIONED)
+        fail($sformatf("member %0d status %h %s, %h expected (delay fail %b)", member, status & STATUS_ALL,
+                       when, STATUS_UNPROVISIONED, status[MEMBER_DELAY_FAIL]));
+    end
+  endtask
+
   // Status of every member, group and the error monitor after a reset
   task automatic check_reset_values();
-    for (int member = 0; member < MEMBERS; member++)
-      spi.expect_read(member_address(member, MEMBER_STATUS), 16'h0FFF, STATUS_UNPROVISIONED);
+    check_member_reset_values("after rst_n");
     for (int group = 0; group < GROUPS; group++) begin
       for (int offset = 0; offset < 6; offset++)
         spi.expect_read(source_address(group, offset), 16'hFFFF, 16'h0000);
@@ -812,12 +823,18 @@ module vcat_tb;
     spi.expect_read(REG_CHIP_ID, 16'hFFFF, CHIP_ID);
 
     // Register access after each soft reset, in the first frame after it;
-    // the LINE reset is still running during that frame
+    // the LINE reset is still running during that frame. The CORE reset
+    // comes while members 4 to 11 have their sinks enabled, and leaves every
+    // member unprovisioned for the LINE reset, which keeps CORE registers.
+    // The add bus restarts its frames after either reset, which the lcas run
+    // checks, so the add checks stop here.
+    line.hold_add();
     for (int domain = 0; domain < 2; domain++) begin
       spi.write(group_address(2, GROUP_CONFIG), GROUP_FIXED);
       spi.write(REG_SOFT_RESET, 16'(1 << domain));
       spi.expect_read(REG_CHIP_ID, 16'hFFFF, CHIP_ID);
       spi.expect_read(group_address(2, GROUP_CONFIG), 16'h0003, (domain == 0) ? 16'h0000 : GROUP_FIXED);
+      check_member_reset_values((domain == 0) ? "after the CORE reset" : "after the LINE reset");
     end
     spi.read(REG_SOFT_RESET, data);
     if (data != 16'h0000) fail($sformatf("SOFT_RESET reads %h", data));
