@@ -1373,6 +1373,77 @@ module vcat_tb;
     if (switch_rx.error_frame[group] >= 0) fail($sformatf("the pFCS frame of group %0d never arrived", group));
   endtask
 
+  // The far end replaces idle frames of a fixed group with two client
+  // frames over 1,600 bytes and eight payload areas of 1 to 8 bytes. The
+  // switch stops sending to the group first, so the chip sends only idle
+  // frames once every frame that the switch finished has been on the add
+  // bus. Each oversize frame arrives as its first 1,600 bytes with rx_err,
+  // the short ones not at all, and the group's next frame arrives whole.
+  localparam real INSERT_POLL_US  = 10.0;
+  localparam real INSERT_LIMIT_US = 3000.0;
+
+  task automatic send_far_end_frames(int group);
+    logic [15:0] state;
+    int          errors_before;
+    int          lost_before;
+    int          good_before;
+    real         waited;
+
+    // Chip source idle
+    switch_tx.group_on[group] = 1'b0;
+    waited = 0.0;
+    while ((switch_tx.active_group == group
+            || next_forwarded(group, line.gfp_next[group]) < switch_tx.current_frame(group))
+           && waited < INSERT_LIMIT_US) begin
+      wait_us(INSERT_POLL_US);
+      waited += INSERT_POLL_US;
+    end
+    if (waited >= INSERT_LIMIT_US)
+      fail($sformatf("add group %0d still sends frames %0.0f us after the switch stopped", group, waited));
+
+    // Far-end frames in place of idle frames
+    errors_before = switch_rx.frames_error[group];
+    lost_before = switch_rx.frames_lost[group];
+    line.plan_insert(group);
+    switch_rx.oversize_source[group] = GROUPS + group;
+    switch_rx.oversize_before[group] = next_forwarded(group, switch_tx.current_frame(group));
+    switch_rx.oversize_next[group] = line.insert_first;
+    switch_rx.oversize_end[group] = line.insert_first + line.INSERT_OVERSIZE;
+    waited = 0.0;
+    while ((line.insert_armed || line.insert_sent < line.insert_length) && waited < INSERT_LIMIT_US) begin
+      wait_us(INSERT_POLL_US);
+      waited += INSERT_POLL_US;
+    end
+    if (line.insert_armed || line.insert_sent < line.insert_length)
+      fail($sformatf("far end sent %0d of its %0d bytes on group %0d", line.insert_sent, line.insert_length,
+                     group));
+    switch_tx.group_on[group] = 1'b1;
+
+    // Delivery, counters and delineation
+    waited = 0.0;
+    while (switch_rx.oversize_next[group] < switch_rx.oversize_end[group] && waited < ERROR_LIMIT_US) begin
+      wait_us(ERROR_POLL_US);
+      waited += ERROR_POLL_US;
+    end
+    if (switch_rx.oversize_next[group] < switch_rx.oversize_end[group])
+      fail($sformatf("group %0d delivered %0d of %0d oversize frames", group,
+                     switch_rx.oversize_next[group] - line.insert_first, line.INSERT_OVERSIZE));
+    good_before = switch_rx.frames_good[group];
+    wait (sink_baseline_done);
+    sink_known[group][SINK_OVERSIZE] += line.INSERT_OVERSIZE;
+    sink_known[group][SINK_DROPPED] += line.SHORT_AREAS;
+    expect_sink_frames(group, "after the far-end oversize and short frames");
+    expect_sink_errors(group, "after the far-end oversize and short frames");
+    spi.read(sink_address(group, 0), state);
+    if (state[1:0] != 2'd2)
+      fail($sformatf("group %0d sink state %0d after the short frames, SYNC expected", group, state[1:0]));
+    if (switch_rx.frames_error[group] - errors_before != line.INSERT_OVERSIZE
+        || switch_rx.frames_lost[group] != lost_before || switch_rx.frames_good[group] == good_before)
+      fail($sformatf("group %0d after the far-end frames: %0d frames with rx_err, %0d lost, %0d good",
+                     group, switch_rx.frames_error[group] - errors_before,
+                     switch_rx.frames_lost[group] - lost_before, switch_rx.frames_good[group] - good_before));
+  endtask
+
   // Each fixed group takes its errors in turn, so that every loss is
   // counted against the error that caused it
   task automatic inject_errors();
@@ -1408,6 +1479,9 @@ module vcat_tb;
         sink_known[0][SINK_DROPPED]++;
         expect_sink_errors(0, "after its tHEC error");
         expect_sink_frames(0, "after its tHEC error");
+
+        // Oversize and short frames from the far end
+        send_far_end_frames(0);
       end
       begin
         int lost_before;

@@ -395,6 +395,7 @@ module vcat_tb_line
   localparam int ENTRY_BIT     = 10;
   localparam int ENTRY_CORRUPT = 20;
   localparam int ENTRY_SYNC    = 21;
+  localparam int ENTRY_FLIP    = 22;
 
   int          far_buffer  [MEMBERS][FAR_END_DEPTH];
 
@@ -508,6 +509,7 @@ module vcat_tb_line
       end
     end
     if (entry[ENTRY_CORRUPT]) data = data ^ 8'h10;
+    data = data ^ entry[ENTRY_FLIP +: 8];
     if (entry[ENTRY_SYNC]) sync_seen[member] = $realtime;
     if (!v5) bip_fix[member] = bip_fix[member] ^ bip_of(data ^ original);
 
@@ -593,6 +595,122 @@ module vcat_tb_line
     return index == 0 || index == INDEX_J2 || index == INDEX_N2 || index == INDEX_K4;
   endfunction
 
+  // --------------------------------------------------------------------------
+  // Far-end frames in place of idle frames of a fixed group
+  // --------------------------------------------------------------------------
+  // The far end replaces a run of the chip's idle frames on the drop side
+  // with frames of its own: client frames over 1,600 bytes, then payload
+  // areas of 1 to 8 bytes. The run is a whole number of idle frames. Its
+  // last six payload bytes repeat the last six that the chip scrambled, so
+  // that the sink's descrambler history is the chip's again for the frame
+  // after the run. Client bytes come from frame source GROUPS + group.
+  localparam int INSERT_BYTES = 4096;
+  localparam int INSERT_OVERSIZE = 2;
+  localparam int OVERSIZE_LENGTHS [INSERT_OVERSIZE] = '{MAX_CLIENT + 1, MAX_CLIENT + 403};
+  localparam int SHORT_AREAS = 8;
+  localparam int SHORT_PLIS [SHORT_AREAS] = '{8, 4, 1, 2, 3, 5, 6, 7};
+
+  int          insert_group;
+  bit          insert_armed;
+  int          insert_first;
+  int          insert_length;
+  int          insert_sent;
+  logic [42:0] insert_history;
+  logic [7:0]  insert_stream [INSERT_BYTES];
+
+  initial begin
+    insert_group = -1;
+    insert_armed = 1'b0;
+    insert_length = 0;
+    insert_sent = 0;
+  end
+
+  // Lengths go to the frame store before the first byte leaves
+  function automatic void plan_insert(int group);
+    int source;
+    source = GROUPS + group;
+    insert_group = group;
+    insert_first = int'(frames_started[source]);
+    for (int frame = 0; frame < INSERT_OVERSIZE; frame++) begin
+      frame_length[source][(insert_first + frame) % FRAMES_PER_SOURCE] = OVERSIZE_LENGTHS[frame];
+      frames_started[source]++;
+    end
+    insert_length = 0;
+    insert_sent = 0;
+    insert_armed = 1'b1;
+  endfunction
+
+  function automatic void insert_header(int pli);
+    logic [31:0] header;
+    header = core_header(16'(pli));
+    for (int offset = 0; offset < 4; offset++) begin
+      insert_stream[insert_length] = header[31 - 8 * offset -: 8];
+      insert_length++;
+    end
+  endfunction
+
+  function automatic void insert_payload(logic [7:0] plain);
+    logic [7:0] data;
+    data = plain ^ scramble_key(insert_history);
+    insert_history = {insert_history[34:0], data};
+    insert_stream[insert_length] = data;
+    insert_length++;
+  endfunction
+
+  function automatic void start_insert(int group);
+    logic [31:0] payload_header;
+    logic [31:0] crc;
+    logic [7:0]  plain;
+    int          source;
+    int          length;
+    source = GROUPS + group;
+    payload_header = {TYPE_ETHERNET, hec16(TYPE_ETHERNET)};
+    insert_history = gfp_history[group];
+    insert_armed = 1'b0;
+
+    // Oversize client frames with their pFCS
+    for (int frame = 0; frame < INSERT_OVERSIZE; frame++) begin
+      length = OVERSIZE_LENGTHS[frame];
+      insert_header(length + 8);
+      for (int offset = 0; offset < 4; offset++) insert_payload(payload_header[31 - 8 * offset -: 8]);
+      crc = 32'hFFFF_FFFF;
+      for (int offset = 0; offset < length; offset++) begin
+        plain = frame_byte(source, insert_first + frame, offset);
+        crc = crc32_byte(crc, plain);
+        insert_payload(plain);
+      end
+      for (int offset = 0; offset < 4; offset++) insert_payload(~crc[31 - 8 * offset -: 8]);
+    end
+
+    // Short payload areas: the payload header, then the pFCS of no client
+    for (int frame = 0; frame < SHORT_AREAS; frame++) begin
+      insert_header(SHORT_PLIS[frame]);
+      for (int offset = 0; offset < SHORT_PLIS[frame]; offset++)
+        insert_payload((offset < 4) ? payload_header[31 - 8 * offset -: 8] : 8'h00);
+    end
+
+    for (int offset = 0; offset < 6; offset++)
+      insert_stream[insert_length - 6 + offset] = 8'(gfp_history[group] >> (8 * (5 - offset)));
+    if (insert_length % 4 != 0)
+      fail($sformatf("far-end run of %0d bytes is no whole number of idle frames", insert_length));
+  endfunction
+
+  // Starts after an idle frame; every add byte it replaces must be idle
+  function automatic void insert_byte(int group, int owner);
+    logic [7:0] idle;
+    if (group != insert_group) return;
+    if (insert_armed && gfp_state[group] == SYNC && gfp_left[group] == 0 && gfp_count[group] == 0
+        && gfp_length[group] == 0) start_insert(group);
+    if (insert_sent >= insert_length) return;
+    idle = CORE_MASK[31 - 8 * (insert_sent % 4) -: 8];
+    if (round_byte[owner] != idle)
+      fail($sformatf("add group %0d sent %h, not an idle frame, while the far end replaced its idle frames",
+                     group, round_byte[owner]));
+    far_buffer[owner][(far_written[owner] - 1) % FAR_END_DEPTH][ENTRY_FLIP +: 8] =
+      insert_stream[insert_sent] ^ round_byte[owner];
+    insert_sent++;
+  endfunction
+
   // Payload rounds go to the GFP checkers in SQ order once complete
   function automatic void check_add_round();
     int mark;
@@ -602,6 +720,7 @@ module vcat_tb_line
       for (int sq = 0; sq < (group_fixed[group] ? group_size[group] : source_count[group]); sq++) begin
         int owner;
         owner = group_fixed[group] ? sq_member[group][sq] : source_order[group][sq];
+        insert_byte(group, owner);
         mark = consume_gfp(group, round_byte[owner]);
         if (mark != MARK_NONE && mark == mark_request[group]) begin
           far_buffer[owner][(far_written[owner] - 1) % FAR_END_DEPTH][ENTRY_CORRUPT] = 1'b1;

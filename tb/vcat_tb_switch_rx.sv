@@ -36,6 +36,14 @@ module vcat_tb_switch_rx
   bit  lossy_first   [GROUPS];
   longint lossy_end_ns [GROUPS];
   int  error_frame   [GROUPS];
+
+  // Far-end oversize frames due between two frames of the group's source,
+  // from frame source oversize_source: each arrives as its first 1,600
+  // bytes ending with rx_err, in order, before frame oversize_before
+  int  oversize_source [GROUPS];
+  int  oversize_next   [GROUPS];
+  int  oversize_end    [GROUPS];
+  int  oversize_before [GROUPS];
   bit  expect_prpa_low;
   bit  reset_nearby;
   bit  reset_acted;
@@ -95,6 +103,10 @@ module vcat_tb_switch_rx
       lossy_first[group] = 1'b0;
       lossy_end_ns[group] = -1;
       error_frame[group] = -1;
+      oversize_source[group] = -1;
+      oversize_next[group] = 0;
+      oversize_end[group] = 0;
+      oversize_before[group] = 0;
       frames_good[group] = 0;
       frames_error[group] = 0;
       frames_lost[group] = 0;
@@ -160,7 +172,21 @@ module vcat_tb_switch_rx
 
     if (error) begin
       frames_error[group]++;
-      if (error_frame[group] >= 0) begin
+      if (oversize_next[group] < oversize_end[group]) begin
+        index = oversize_next[group];
+        if (expected != oversize_before[group] && !lossy[group])
+          fail($sformatf("rx group %0d: frame %0d lost before the oversize frame %0d", group,
+                         expected, index));
+        if (length != MAX_CLIENT)
+          fail($sformatf("rx group %0d: oversize frame %0d of %0d bytes arrives with %0d, %0d expected", group,
+                         index, stored_length(oversize_source[group], index), length, MAX_CLIENT));
+        for (int offset = 0; offset < length && offset < MAX_CLIENT; offset++)
+          if (frame_buffer[group][offset] != frame_byte(oversize_source[group], index, offset)) begin
+            fail($sformatf("rx group %0d: oversize frame %0d differs at byte %0d", group, index, offset));
+            break;
+          end
+        oversize_next[group]++;
+      end else if (error_frame[group] >= 0) begin
         if (expected != error_frame[group] && !lossy[group])
           fail($sformatf("rx group %0d: frame %0d lost before the damaged frame %0d", group,
                          expected, error_frame[group]));
@@ -193,6 +219,9 @@ module vcat_tb_switch_rx
     end
     if (index != expected && !lossy[group])
       fail($sformatf("rx group %0d: frame %0d came where frame %0d was due", group, index, expected));
+    if (oversize_next[group] < oversize_end[group] && index >= oversize_before[group])
+      fail($sformatf("rx group %0d: frame %0d came before oversize frame %0d", group, index,
+                     oversize_next[group]));
     if (error_frame[group] >= 0 && index >= error_frame[group]) begin
       fail($sformatf("rx group %0d: frame %0d came without rx_err", group, error_frame[group]));
       error_frame[group] = -1;
