@@ -39,6 +39,7 @@ module vcat_tb;
   localparam int SOURCE_FREE_BYTES  = 6;
   localparam int SHARE_BYTES        = 4096;
   localparam int SOURCE_ABORTED     = 5;
+  localparam int SOURCE_OVERSIZE    = 3;
   localparam int SOURCE_STATE       = 7;
   localparam int SOURCE_OVERFLOW    = 4;
   localparam int MEMBER_CONFIG      = 0;
@@ -1521,6 +1522,7 @@ module vcat_tb;
         if (switch_rx.frames_error[1] == errors_before) fail("group 1 overflowed without a frame ending in rx_err");
         if (switch_rx.lossy[1]) fail("group 1 did not recover after the hold-off");
         if (switch_tx.oversize_sent[1] != 2) fail("the oversize frames were not sent");
+        spi.expect_read(source_address(1, SOURCE_OVERSIZE), 16'hFFFF, 16'd2);
         count_sink_overflows(1);
       end
     join
