@@ -1250,7 +1250,7 @@ module vcat_tb;
   // 2 would miss its packet at every boundary of group 2. The joining member
   // trails by a packet and is not checked this way.
   localparam int LCAS_ADD_MEMBERS [LCAS_ADD_SIZE + 1] = '{5, 11, 41, 23, 29, 35, 47, 53, 59, 17};
-  localparam int LCAS_REMOVE_MEMBERS [LCAS_REMOVE_SIZE] = '{2, 4, 8, 14, 20, 21};
+  localparam int LCAS_REMOVE_MEMBERS [LCAS_REMOVE_SIZE] = '{26, 4, 8, 14, 20, 21};
 
   int joining;
   int leaving;
