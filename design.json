@@ -98,7 +98,8 @@
       "+test=bist",
       "+test=workload",
       "+test=narrow",
-      "+test=lcas +verilator+rand+reset+2 +verilator+seed+13"
+      "+test=lcas +verilator+rand+reset+2 +verilator+seed+13",
+      "+test=rsack"
     ]
   },
   "spec": "doc/specification.rst",

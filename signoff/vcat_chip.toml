@@ -150,20 +150,6 @@ from_ns  = "window_start_ns"
 to_ns    = "window_end_ns"
 
 # ----------------------------------------------------------------------------
-# Long runs on the RTL alone
-# ----------------------------------------------------------------------------
-# The RS-Ack wait run simulates 144 ms, about 7 minutes on the RTL and nearly
-# two hours on each netlist, so it is an extra bench for coverage and mutants
-# and stays out of gate simulation.
-[[extra_bench]]
-top       = "vcat_tb"
-files     = ["tb/vcat_tb_pkg.sv", "tb/vcat_tb_report.sv", "tb/vcat_tb_line.sv",
-             "tb/vcat_tb_switch_tx.sv", "tb/vcat_tb_switch_rx.sv", "tb/vcat_tb_spi.sv",
-             "tb/vcat_tb.sv"]
-timescale = "1ns/1ps"
-plusargs  = ["+test=rsack"]
-
-# ----------------------------------------------------------------------------
 # Register names that the RTL comparison cannot pair
 # ----------------------------------------------------------------------------
 # Synthesis keeps both indices of an unpacked array of vectors (held_mst[2][5]),
