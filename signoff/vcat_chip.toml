@@ -4,10 +4,11 @@
 include = "signoff/vcat_chip.limits.toml"
 design  = "design.json"
 
-# The workload runs 38 ms of simulated time, which took 53 minutes on the
-# final netlist alone on one core (so03 layout), and the lcas run about twice
-# that. Every time-out of the command is therefore eight times its own.
-patience = 8
+# On the final netlist one start of the lcas run (100 ms simulated) took up
+# to 77 minutes in so10, and one of the rsack run (144 ms) 90 minutes by hand
+# on the so09 netlist. Every time-out of the command is therefore twelve
+# times its own.
+patience = 12
 
 [files]
 synth = "build/flow/synth/vcat_chip.v"
