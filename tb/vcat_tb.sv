@@ -1326,6 +1326,12 @@ module vcat_tb;
     line.start_far_end();
     switch_rx.source_of[LCAS_ADD_GROUP] = GROUPS + LCAS_ADD_GROUP;
     switch_rx.source_of[LCAS_REMOVE_GROUP] = GROUPS + LCAS_REMOVE_GROUP;
+
+    // The reset took the next frame from the switch's own count of these
+    // groups, which the far end's frames do not follow, so checking
+    // restarts from the far end's count.
+    for (int group = LCAS_REMOVE_GROUP; group <= LCAS_ADD_GROUP; group++)
+      switch_rx.next_index[group] = int'(frames_started[switch_rx.source_of[group]]);
   endtask
 
   task automatic stage_lcas_changes();
