@@ -12,7 +12,7 @@ module vcat_tb;
   localparam int  ADD_LATENCY       = 3;
   localparam int  TX_BURST_WORDS    = 32;
   localparam real LINE_PERIOD_NS    = 51.44;
-  localparam real RESET_MIN_NS      = 4.0 * LINE_PERIOD_NS;
+  localparam real RESET_MIN_NS      = 3.0 * LINE_PERIOD_NS;
 
   // Registers
   localparam logic [15:0] REG_CHIP_ID        = 16'h0000;
