@@ -65,35 +65,77 @@ of the chip's own LCAS source by command (D25), while a member failing after it
 joined, the RS-Ack timeout after 15 packets and a toggle with no change
 outstanding are in no run (D27).
 
-The mutants check of so10 leaves the survivors of run mut4, the design,
-bench, coverage and mutant checks on e456f54. The run before it, mut3 on the
-testbench of d633b1d, caught 25 of 30 over all modules and 15 of 20 in
-control logic.
+The mutants check draws the same 30 mutants over all modules and 20 in
+control logic as long as the RTL is unchanged, and so10 caught 26 and 15 of
+them, the rsack run included. Its survivors were read again against the RTL
+and the mutated netlist that the check wrote. The verdict on each is listed
+below.
 
-Of its survivors over all modules, four change no output
-in any functional mode by reasoning: ``visit_pass`` of ``vcat_lcas`` without
-reset (read only with ``visit_valid``, which is reset and loaded in the same
-cycle), ``row`` of ``vcat_line_add`` without reset (read only once a frame
-pulse has set ``framed`` and cleared it), the held value of ``anchored`` in
-the branch that requires it to be 1, and ``held_index`` of
-``vcat_gfp_sink_regs``, which holds a queue event that meets a stream event
-in the same cycle. The stream reports only in slot cycle 4 and the queue only
-in slot cycle 1, every register on both paths is clocked in every cycle with
-no enable, and all of them reset with the slot counter, so the two never meet
-while the four group gates are open (a probe of all four runs of 80716f8
-counted no such cycle). The fifth holds bit 0 of group 0's RS-Ack wait
-counter at 1 (the index 12 of ``wait_packets`` counts bits of the flattened
-array), which ends a wait without a toggle after about half of the 15
-packets. It is caught by the rsack run, an add on group 0 that the far end
-never answers (D27). Run so08, ``make signoff`` on 04dcfff, still had that
-run wait on group 3 and caught 25 of 30 and 15 of 20. Run mut4, the design,
-bench, coverage and mutant checks on e456f54, where it waits on group 0,
-caught 26 of 30 and 15 of 20, which meets both bars. Of the control
-survivors, bit 1 of the LINE soft reset count inverted (the pulse still lasts
-64 cycles) and ``check_candidate`` of ``vcat_deskew_status`` loaded in every
-slot phase but 3 (its member fields are stable from phase 0 and it is read
-only in phase 4) change no output by reasoning, and the sink's idle CTRL
-write, ``visit_current`` and ``add_ok`` of a group have no test yet.
+=========================================  ============================================
+Survivor                                   Verdict
+=========================================  ============================================
+``visit_pass`` of ``vcat_lcas`` never      Changes no output. The register has no
+reset                                      enable, so it is loaded at every edge, in
+                                           reset too, and every reader also needs
+                                           ``visit_valid``, which is reset and can
+                                           first rise at the same edge that loads
+                                           ``visit_pass`` with the design's value.
+``row`` of ``vcat_line_add`` never reset   Changes no output. ``column``, ``framed``
+                                           and ``running`` still reset, no output reads
+                                           ``row`` before the first registered frame
+                                           pulse, and that pulse forces the row to 0
+                                           while ``framed`` is still 0.
+held value of ``anchored`` in              Can change an output, and no run reaches it.
+``vcat_deskew_reader`` stuck at 1          The mutated netlist sets ``anchored`` of
+                                           group 1 at every round end that finds the
+                                           group fresh, so a first round whose
+                                           candidate is already live keeps the read at
+                                           MFI 0, position 0 instead of moving it to
+                                           the candidate's packet start. Every fixed
+                                           group of the runs loops back the chip's own
+                                           add MFI, which starts at 0, and its first
+                                           candidate is not live. A probe with the add
+                                           MFI starting at 17 delivered no frame of
+                                           group 1 with the mutant and passed without
+                                           it. A test needs a far end that gives a
+                                           fixed group a drop MFI other than the chip's
+                                           own.
+``held_index`` bit 0 of                    Changes no output while scan enable is low.
+``vcat_gfp_sink_regs`` stuck at 1          It is read only while a queue event meets a
+                                           stream event in one cycle. Stream events
+                                           reach the counters in slot phase 4 and queue
+                                           events in phase 1, and every register on
+                                           both paths loads in every cycle and resets
+                                           with the slot counter.
+bit 0 of group 0's RS-Ack wait count       Caught by the rsack run, an add on group 0
+stuck at 1                                 that the far end never answers. The wait
+                                           then ends after about half of its 15
+                                           packets.
+bit 1 of the LINE soft reset count         Changes no output. From its load value of 63
+inverted (control)                         the count still reaches 0 after 63 steps, so
+                                           the pulse lasts 64 cycles.
+``check_candidate`` of                     Changes no output. It reads only member
+``vcat_deskew_status`` loaded in every     fields that load in phase 0 and hold through
+slot phase but 3 (control)                 phase 5, and it is used only in phase 4.
+applied CTRL of a member forced to IDLE    Caught by the lcas run since f6bcab0, in
+on every scan visit (control)              which member 26, the member that the mutated
+                                           netlist names, takes SQ 0 of LCAS group 2
+                                           and its sink state is read back. Seen to
+                                           fail with the mutation applied by hand to
+                                           the RTL.
+``visit_current`` forced to 0 below        Can change an output, no test yet. It
+member 47 (control)                        changes the MST claim and the unexpected
+                                           CTRL flag, but the lcas run checks the MST
+                                           of SQ 0 to 7 only in add packets whose MFI
+                                           is a multiple of 8, and the next of these
+                                           comes after the run ends.
+``add_ok`` of group 2 never loaded         Can change an output, no test yet. An add on
+(control)                                  group 2 whose MST returns OK would never
+                                           complete, but the lcas run's far end reports
+                                           its first add on group 2 as FAIL on purpose,
+                                           and the MST of the second arrives only after
+                                           the run ends.
+=========================================  ============================================
 
 A POS-PHY null address, which three address bits cannot give, has no fix. At
 four groups the addresses 4 to 7 serve as one, because ``tx_ptpa`` and
