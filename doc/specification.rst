@@ -1620,9 +1620,10 @@ cases of the lcas run.
 
 The self-checking testbench drives ``vcat_chip`` with a far end that loops the
 add bus into the drop bus with a per-member delay, a POS-PHY switch model on
-both sides and an SPI master. Its five runs are listed below. The first four
-run on the RTL and on both netlists. The rsack run simulates 144 ms, so it runs
-on the RTL alone, for coverage and mutants.
+both sides and an SPI master. Its runs are listed below. The first six are
+the runs of the design description and run on the RTL and on both netlists.
+The lcas_source run simulates 314 ms, so it runs on the RTL alone, for
+coverage and mutants.
 
 ============  ====================================================================
 Run           Content
@@ -1631,8 +1632,9 @@ spi           first access in the first cycle after ``rst_n``, global registers,
               an unanswered address, member and group configuration, the
               registers of groups 4 to 7, a frame sent to address 5, context
               words of members whose sink is disabled while the next members
-              are tracked, a frame cut short, and an access right after each
-              soft reset
+              are tracked, a frame cut short, an access right after each
+              soft reset, and the status of every member after ``rst_n`` and
+              after each soft reset
 bist          a full BIST pass, then a reset in mid-BIST followed by a full pass
 workload      four fixed groups of 16, 16, 15 and 16 members over all 63
               members, each spread over the eight deskew banks, SQ in reverse
@@ -1647,15 +1649,25 @@ workload      four fixed groups of 16, 16, 15 and 16 members over all 63
               transmit frame is aborted or overflows, that a burst runs across
               a frame end, that every group delivers frames, and that a
               selection at address 6 in mid-traffic gives no word
+narrow        fixed group 0 of one member beside fixed group 1 of 62 members,
+              both at saturating load. It prints ``queue_empty_ends``, the
+              receive transfers of group 0 that end on the word that empties
+              its queue, which must be above 0, and checks that neither group
+              loses a frame, delivers one with ``rx_err`` or overflows its
+              queue
 lcas          ``rst_n`` at its minimum length from a random start with the switch
               sending, swept over 16 ``core_clk`` offsets of an SPI write and 12
               of a transmit transfer. Then fixed groups 0 and 1 (21 and 20
               members) and groups 2 and 3 fed by the far end's LCAS sources,
               one of which adds a member that arrives 408 bytes (1.5 ms) later
               than the rest while the other removes a member. pFCS, cHEC, tHEC
-              and CRC-3 errors on groups 0 and 1 in turn, oversize frames, a
-              group held off for 0.5 ms and a member failing in mid-traffic,
-              each checked in every receive counter of every group.
+              and CRC-3 errors on groups 0 and 1 in turn, oversize frames from
+              the switch, a group held off for 0.5 ms and a member failing in
+              mid-traffic, each checked in every receive counter of every
+              group. On the drop side the far end sends group 0 two client
+              frames over 1,600 bytes and eight payload areas with a PLI of
+              1 to 8, which must reach the switch as the first 1,600 bytes
+              with ``rx_err`` and not at all, counted OVERSIZE and DROPPED.
               The chip's own LCAS sources of groups 2 and 3 take add and remove
               commands, answered by a far-end sink with RS-Ack and MST, and the
               deskew start of the fixed groups is timed. Last, a LINE soft reset and a CORE soft reset in
@@ -1665,6 +1677,11 @@ rsack         one member of LCAS group 0 put in ADD by command while no member
               must send ADD with SQ 0 in every packet, and the group must still
               wait with no timeout alarm once the eighth packet after the add
               has started
+lcas_source   19 packets of three of the chip's LCAS groups, answered by a far
+              sink. A member of the sequence is reported FAIL after it joined
+              (DNU, then NORM on OK) while the payload must go on over the
+              member above it, an add is never answered until the RS-Ack
+              timeout, and RS-Ack toggles with no change outstanding
 ============  ====================================================================
 
 The bench starts ``rst_n`` high and lowers it at 1 ns, so that the reset
@@ -1683,10 +1700,9 @@ The time scales bound what a run can reach. An STM-1 frame is 125 us (14,750
 ``core_clk`` cycles), a K4 packet 16 ms, and a full MST report 8 packets. The
 traffic runs need a whole K4 packet before traffic flows, and the lcas run
 uses SQ values whose MST arrives within a few packets. No run yet sends
-undersize frames, sends the sink a frame over 1,600 bytes or a PLI of 1 to 8,
-reaches the RS-Ack timeout, resets both soft domains together, or holds the
-cases of the Murphi counterexamples (section 17.4). The design review lists
-which checks have run and with what result.
+undersize frames, resets both soft domains together, or holds the sink cases
+of the Murphi counterexamples (section 17.4). The design review lists which
+checks have run and with what result.
 
 17.3 Project checks
 -------------------
