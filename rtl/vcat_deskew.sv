@@ -227,6 +227,8 @@ module vcat_deskew
   logic [NUM_GROUPS*MFI_W-1:0] round_candidate_mfi;
   logic [NUM_GROUPS-1:0]       round_straggler;
   logic [NUM_GROUPS-1:0]       round_far;
+  logic [NUM_GROUPS-1:0]       round_skew;
+  logic [NUM_GROUPS-1:0]       round_hold;
 
   vcat_deskew_status u_status (
     .clk                 (clk),
@@ -259,7 +261,9 @@ module vcat_deskew
     .round_candidate     (round_candidate),
     .round_candidate_mfi (round_candidate_mfi),
     .round_straggler     (round_straggler),
-    .round_far           (round_far)
+    .round_far           (round_far),
+    .round_skew          (round_skew),
+    .round_hold          (round_hold)
   );
 
   logic                request_valid;
@@ -289,6 +293,8 @@ module vcat_deskew
     .round_candidate_mfi (round_candidate_mfi),
     .round_straggler     (round_straggler),
     .round_far           (round_far),
+    .round_skew          (round_skew),
+    .round_hold          (round_hold),
     .read_pos            (read_pos),
     .read_mfi            (read_mfi),
     .group_reading       (group_reading),

@@ -26,6 +26,8 @@ module vcat_deskew_reader
   input  logic [NUM_GROUPS*MFI_W-1:0]     round_candidate_mfi,
   input  logic [NUM_GROUPS-1:0]           round_straggler,
   input  logic [NUM_GROUPS-1:0]           round_far,
+  input  logic [NUM_GROUPS-1:0]           round_skew,
+  input  logic [NUM_GROUPS-1:0]           round_hold,
 
   output logic [NUM_GROUPS*POS_W-1:0]     read_pos,
   output logic [NUM_GROUPS*MFI_W-1:0]     read_mfi,
@@ -56,6 +58,8 @@ module vcat_deskew_reader
   logic [NUM_GROUPS-1:0]       boundary_pending;
   logic [NUM_GROUPS-1:0]       eligible;
   logic [NUM_GROUPS-1:0]       anchored;
+  logic [NUM_GROUPS-1:0]       holding;
+  logic [NUM_GROUPS-1:0]       reported;
 
   assign group_reading = limit_valid;
 
@@ -251,6 +255,8 @@ module vcat_deskew_reader
       settle_age       <= '0;
       boundary_pending <= '0;
       anchored         <= '0;
+      holding          <= '0;
+      reported         <= '0;
     end else begin
       for (int g = 0; g < NUM_GROUPS; g++) begin
         logic             set_pending;
@@ -292,24 +298,36 @@ module vcat_deskew_reader
         // A group that reads no member yet keeps its read position at the
         // next packet start of its slowest live member. Once that member has
         // passed it, the boundary is reported when every writing member is
-        // live or the leading one is START_LEAD bytes in.
+        // live or the leading one is START_LEAD bytes in. Once it has been
+        // reported there and the leading member is SKEW_SPAN bytes in, the
+        // read position moves to the next packet start, so that no member
+        // of a group that waits to start exceeds DELAY_LIMIT.
+        //
+        // A newly placed group reads nothing while a member that it waits for
+        // has not yet written at all, so that its read starts at a packet
+        // start that this member has written too.
         starting    = (sink_count[g*COUNT_W +: COUNT_W] == '0);
         start_step  = round_min_mfi[g*MFI_W +: MFI_W] - read_mfi[g*MFI_W +: MFI_W];
         start_ready = (start_step == '0) && (read_pos[g*POS_W +: POS_W] == '0)
                    && (!round_straggler[g] || round_far[g]);
-        start_move  = (start_step != '0) && (start_step != '1);
+        start_move  = ((start_step != '0) && (start_step != '1))
+                   || ((start_step == '0) && reported[g] && round_skew[g]);
         if (round_end && fresh[g]) begin
-          if (round_live[g] && anchored[g]) begin
+          if (round_live[g] && anchored[g] && holding[g] && round_hold[g]) begin
+            limit_valid[g] <= 1'b0;
+          end else if (round_live[g] && anchored[g]) begin
+            holding[g]     <= 1'b0;
             limit_valid[g] <= 1'b1;
-            if (starting && start_ready) begin
-              read_sq[g*SQ_W +: SQ_W] <= '0;
-              limit_valid[g]          <= 1'b0;
-              set_pending             = 1'b1;
-            end else if (starting && start_move) begin
+            if (starting && start_move) begin
               read_pos[g*POS_W +: POS_W] <= '0;
               read_mfi[g*MFI_W +: MFI_W] <= round_min_mfi[g*MFI_W +: MFI_W] + 1'b1;
               read_sq[g*SQ_W +: SQ_W]    <= '0;
               limit_valid[g]             <= 1'b0;
+              reported[g]                <= 1'b0;
+            end else if (starting && start_ready) begin
+              read_sq[g*SQ_W +: SQ_W] <= '0;
+              limit_valid[g]          <= 1'b0;
+              set_pending             = 1'b1;
             end
           end else begin
             limit_valid[g] <= 1'b0;
@@ -319,12 +337,15 @@ module vcat_deskew_reader
               read_mfi[g*MFI_W +: MFI_W] <= round_candidate_mfi[g*MFI_W +: MFI_W] + 1'b1;
               read_sq[g*SQ_W +: SQ_W]    <= '0;
               anchored[g]                <= 1'b1;
+              holding[g]                 <= 1'b1;
+              reported[g]                <= 1'b0;
             end
           end
         end
 
         // boundary report and settling
         if (set_pending) begin
+          reported[g]         <= 1'b1;
           boundary_pending[g] <= 1'b1;
         end else if (emit && emit_group == GROUP_W'(g)) begin
           boundary_pending[g] <= 1'b0;

@@ -39,12 +39,15 @@ module vcat_deskew_status
   output logic [NUM_GROUPS-1:0]           round_candidate,
   output logic [NUM_GROUPS*MFI_W-1:0]     round_candidate_mfi,
   output logic [NUM_GROUPS-1:0]           round_straggler,
-  output logic [NUM_GROUPS-1:0]           round_far
+  output logic [NUM_GROUPS-1:0]           round_far,
+  output logic [NUM_GROUPS-1:0]           round_skew,
+  output logic [NUM_GROUPS-1:0]           round_hold
 );
 
   localparam int          LEAD_W      = 15;
   localparam int          DELAY_LIMIT = 440;
   localparam int          START_LEAD  = 256;
+  localparam int          SKEW_SPAN   = 408;
   localparam logic [13:0] PACKET_SPAN = 14'(ALIGNED_SPAN);
 
   // --------------------------------------------------------------------------
@@ -174,6 +177,7 @@ module vcat_deskew_status
   logic              check_fail;
   logic              check_live;
   logic              check_candidate;
+  logic              check_unwritten;
   logic              resuming;
 
   assign resuming = member_resume && !resume_reached;
@@ -200,6 +204,7 @@ module vcat_deskew_status
       check_live      <= member_waited && enabled && member_valid && !member_failed
                       && !resuming && !lead_fail && !spread_fail;
       check_candidate <= member_valid && !member_failed;
+      check_unwritten <= !member_valid && member_waited && enabled && !member_failed;
     end
   end
 
@@ -218,6 +223,7 @@ module vcat_deskew_status
                  || ($signed(lead) > $signed(round_max_lead[group*LEAD_W +: LEAD_W]));
 
   logic [NUM_MEMBERS-1:0] delay_fail;
+  logic [NUM_GROUPS-1:0]  round_unwritten;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -274,11 +280,13 @@ module vcat_deskew_status
       round_live      <= '0;
       round_candidate <= '0;
       round_straggler <= '0;
+      round_unwritten <= '0;
       group_max_valid <= '0;
     end else if (round_end) begin
       round_live      <= '0;
       round_candidate <= '0;
       round_straggler <= '0;
+      round_unwritten <= '0;
       group_max_valid <= round_live;
     end else if (slot_phase == 3'd4) begin
       if (check_live) begin
@@ -289,6 +297,9 @@ module vcat_deskew_status
       end
       if (check_candidate && !check_live) begin
         round_straggler[group] <= 1'b1;
+      end
+      if (check_unwritten) begin
+        round_unwritten[group] <= 1'b1;
       end
     end
   end
@@ -337,13 +348,19 @@ module vcat_deskew_status
 
   // A starting group stops waiting for stragglers once its most advanced
   // live member leads the read position by START_LEAD bytes, so that the
-  // reader still catches up before that member reaches DELAY_LIMIT.
+  // reader still catches up before that member reaches DELAY_LIMIT. At a
+  // lead of SKEW_SPAN, the most by which a member's first write can trail,
+  // a waited member that has not yet written stops holding a newly placed
+  // group, and a starting group moves on to its next packet start.
   for (genvar g = 0; g < NUM_GROUPS; g++) begin : g_far
     logic [LEAD_W-1:0] group_lead;
 
-    assign group_lead   = round_max_lead[g*LEAD_W +: LEAD_W];
-    assign round_far[g] = round_live[g] && !group_lead[LEAD_W-1]
-                       && (group_lead >= LEAD_W'(START_LEAD));
+    assign group_lead    = round_max_lead[g*LEAD_W +: LEAD_W];
+    assign round_far[g]  = round_live[g] && !group_lead[LEAD_W-1]
+                        && (group_lead >= LEAD_W'(START_LEAD));
+    assign round_skew[g] = round_live[g] && !group_lead[LEAD_W-1]
+                        && (group_lead >= LEAD_W'(SKEW_SPAN));
+    assign round_hold[g] = round_unwritten[g] && !round_skew[g];
   end
 
   logic copy_clk;
