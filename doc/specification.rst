@@ -288,7 +288,9 @@ again only from the first packet start after its members write again, up to
 about 17 ms after the reset (0.93 ms plus one 16 ms packet). No K4 packet is
 taken across the reset (section 8.4). An LCAS group, whose members leave the
 read at their restart, is read again only from the boundary that applies
-packets received after the reset, which can be about 50 ms after it.
+packets received after the reset, which can be about 50 ms after it. Its
+members go on claiming their SQs meanwhile, so the MST that the chip sends is
+not changed by the reset, except in the two cases of section 10.4.
 
 After any reset that interrupts a frame, the data path recovers at frame
 boundaries, never in the middle of a frame:
@@ -893,9 +895,10 @@ it trails the most advanced live member of its group by more than 440 bytes,
 because the reader would have to wait for it longer than the others' buffers
 allow. A member that fails raises ``member_delay_fail``, is not waited for,
 reports MST = FAIL and is read as filler while it is in the read order.
-A member whose sink is disabled has no written position, so its
-``member_delay_fail`` is held low. Such a member is in signal fail and out of
-every LCAS table anyway.
+A member whose sink is enabled but that has not written since the CORE was
+reset also fails. A member whose sink is disabled has no written position, so
+its ``member_delay_fail`` is held low. Such a member is in signal fail and out
+of every LCAS table anyway.
 
 10.4 Reader
 -----------
@@ -909,14 +912,58 @@ waited for but not yet read is held to the 440-byte rule against the most
 advanced live member (section 10.3), so a member that joins later than its
 group holds the group's read position until it has written it. The scheduler
 picks a group whose read position is complete, takes the next member in SQ
-order, and reads its byte. After reset, or while a group has no live member,
-the group starts at the next packet start of the first member that writes.
+order, and reads its byte. A live member is one that the reader waits for,
+that has written, and that is in neither signal fail nor delay fail.
+
+After reset, or while a group has no live member, the group's read position
+moves to the next packet start of the first member that writes. The group
+then reads nothing while a member that it waits for has not yet written at
+all, as happens between a member's K4 alignment and its first packet (section
+8.4). It starts once every such member has written, or once its most advanced
+live member leads the read position by 408 bytes, the required differential
+delay, so that a member that never writes cannot hold its group. A member
+whose first write lies before the read position is then waited for from the
+start. This wait applies only when the group is placed. In a group that is
+being read, a member that has not yet written is read as filler.
+
+A group that has no member in its read order (``sink_count`` 0), such as an
+LCAS group before it starts (section 9.5), keeps its read position at a packet
+start and reports the boundary there about every two rounds once every live
+member has reached it. A member that has written but is not live holds these
+reports back until the most advanced live member is 256 bytes in. Once the
+boundary has been reported and that member is 408 bytes in, the read position
+moves to the next packet start, so that no member of a group that waits to
+start fails the 440-byte rule. The read position also moves on when its
+slowest live member is already past the next packet start.
 
 A member restarts after its first write following a reset, and after any
 jump in its write positions. From then until its group's read position reaches
 the first packet start at or after that write, the member is neither read
-(it gives filler) nor waited for, and it reports delay fail, so its MST is
-FAIL.
+(it gives filler) nor waited for, and it reports delay fail. A member that
+restarts alone while its group is read therefore reports delay fail until the
+read reaches that packet start, for up to one packet (16 ms). In an LCAS group
+it reports MST = FAIL meanwhile (section 9.5).
+
+After a reset of the drop FIFO every member writes again within about 4 us of
+the end of the pause of section 4.2, past the bytes lost in the reset, so every
+member restarts and each group soon has no live member. At the end of the
+first round in which none is live, the read position moves to the next packet
+start of the first member, where the other members resume too, and each
+restart ends at the member's next status check. The delay fail of each member
+therefore lasts one or two rounds (3.2 to 6.4 us). An LCAS member that was
+read goes to DNU at the boundary reported with this move, goes on claiming its
+SQ, and is read again once its group starts anew. The MST that the chip sends
+is therefore not changed by the reset, with two exceptions:
+
+* A member whose first write after the pause lies after the packet start to
+  which its group's read position moves, because the members of the group
+  straddle a packet start when they resume, stays in restart until the read
+  position moves on to the following packet start. The group waits to start
+  by then, so this happens once its most advanced live member is 408 bytes
+  past the first packet start, and the member reports FAIL for up to about
+  3 ms.
+* An add packet whose MST pass (section 9.3) falls within the restart reports
+  FAIL for the restarting SQs of its octet.
 
 The timing of one member byte through the banks is listed below.
 
