@@ -975,15 +975,14 @@ module vcat_tb;
     wait (sink_checks_open == 0);
   endtask
 
-  // A fixed group's read waits at each position until its slowest member
-  // has written it. Once payload flows, the sink finds SYNC at the same
-  // stream byte as the add checker, so it must do so within 1 ms of the
-  // slowest member bringing that round to the drop side, and with +strict
-  // not before. The 1 ms leaves room for two longest frames, because the
-  // chip reads a member that has not yet written as filler and can then
-  // find SYNC a header or two later.
+  // A fixed group starts at a packet start that every member has written,
+  // and its read then waits at each position for its slowest member. Once
+  // payload flows, the sink finds SYNC at the same stream byte as the add
+  // checker, so it must do so after the slowest member has brought that
+  // round to the drop side, and within 200 us of it. That covers the poll
+  // and the read lag, and is less than one longest frame of these groups.
   localparam real START_POLL_US  = 20.0;
-  localparam real START_SLACK_US = 1000.0;
+  localparam real START_SLACK_US = 200.0;
   localparam real START_LIMIT_US = 40000.0;
 
   bit deskew_start_done;
@@ -1021,11 +1020,14 @@ module vcat_tb;
     slowest = 0;
     for (int member = 0; member < MEMBERS; member++) begin
       if (line.member_group[member] != group) continue;
-      if (line.sync_seen[member] == 0 && strict)
+      if (line.sync_seen[member] == 0)
         fail($sformatf("group %0d in GFP sync at %0t, before member %0d brought the round of the add side's SYNC",
                        group, synced, member));
       else if (line.sync_seen[member] > slowest) slowest = line.sync_seen[member];
     end
+    if (slowest > 0)
+      $display("group %0d in GFP sync %0.1f us after its slowest member brought the round of the add side's SYNC",
+               group, (synced - slowest) / 1000.0);
     if (slowest > 0 && synced - slowest > START_SLACK_US * 1000.0)
       fail($sformatf("group %0d in GFP sync %0.1f us after its slowest member brought the round of the add side's SYNC",
                      group, (synced - slowest) / 1000.0));
@@ -1571,7 +1573,9 @@ module vcat_tb;
     join_none
   endtask
 
-  localparam longint LINE_RECOVERY_NS = 22_000_000;
+  localparam longint     LINE_RECOVERY_NS = 22_000_000;
+  localparam longint     LCAS_WATCH_NS    = 21_000_000;
+  localparam logic [2:0] SINK_DNU         = 3'd4;
 
   // A LINE reset alone: the CORE keeps its configuration and stored frames.
   // The add bus stops and resumes at a frame start, so the add checker
@@ -1585,6 +1589,7 @@ module vcat_tb;
     longint      reset_time;
     longint      packet;
     bit          delivered;
+    bit          watch_failed;
     logic [15:0] status;
 
     // Reset once every member has passed a far-end packet start, so that the
@@ -1604,6 +1609,7 @@ module vcat_tb;
     end
     line.check_overhead = 1'b0;
     reset_time = $time;
+    watch_failed = 1'b0;
     soft_reset(16'h0002);
     spi.expect_read(group_address(0, GROUP_CONFIG), 16'h0003, GROUP_FIXED);
     wait_us(20.0);
@@ -1613,9 +1619,10 @@ module vcat_tb;
     line.check_overhead = 1'b1;
 
     // Every member has written again after its 0.93 ms pause, so the members
-    // of the LCAS groups have restarted and left the read. Delay fail and
-    // the wait are not checked: a group with no member left moves its read
-    // position to the next packet start at once, which ends the restart.
+    // of the LCAS groups have restarted and left the read. A group with no
+    // member left moves its read position to the next packet start at once,
+    // which ends the restart within two rounds: each member is then in DNU,
+    // waited for, and out of delay fail.
     wait_us(500.0);
     if (line.gen_packet_number != packet) fail("a far-end packet started before the restart was read");
     for (int group = LCAS_REMOVE_GROUP; group <= LCAS_ADD_GROUP; group++) begin
@@ -1625,10 +1632,13 @@ module vcat_tb;
       for (int sq = 0; sq < line.group_size[group]; sq++) begin
         int member;
         member = line.sq_member[group][sq];
-        if (member == leaving) continue;
         spi.read(member_address(member, MEMBER_STATUS), status);
-        if (status[MEMBER_READ] !== 1'b0)
-          fail($sformatf("LCAS member %0d still read after the LINE reset (status %h)", member, status));
+        if (status[MEMBER_DELAY_FAIL] !== 1'b0)
+          fail($sformatf("LCAS member %0d in delay fail after its restart (status %h)", member, status));
+        if (member == leaving) continue;
+        if (status[MEMBER_READ] !== 1'b0 || status[MEMBER_WAITED] !== 1'b1 || status[7:5] !== SINK_DNU)
+          fail($sformatf("LCAS member %0d after the LINE reset: status %h, DNU, waited and not read expected",
+                         member, status));
       end
     end
     wait_us(900.0);
@@ -1649,14 +1659,28 @@ module vcat_tb;
     // applies packets taken after the reset, up to about 50 ms after it,
     // which this run does not wait for: groups 2 and 3 are held only to the
     // frame checks of the switch, so that nothing reaches it short or out of
-    // order, and to leaving the read at their restart.
+    // order, and to leaving the read at their restart. While they wait to
+    // start, their members pass the next packet start, and none may fail
+    // the delay check as they lead the waiting read position.
     do begin
       wait_us(100.0);
       delivered = 1'b1;
       for (int group = 1; group < GROUPS; group++)
         if (line.group_fixed[group] && switch_rx.group_on[group]
             && switch_rx.frames_good[group] < frames_before[group] + 1) delivered = 1'b0;
-    end while (!(delivered && line.k4_locked) && $time - reset_time < LINE_RECOVERY_NS);
+      for (int group = LCAS_REMOVE_GROUP; group <= LCAS_ADD_GROUP; group++)
+        for (int sq = 0; sq < line.group_size[group]; sq++) begin
+          int member;
+          member = line.sq_member[group][sq];
+          spi.read(member_address(member, MEMBER_STATUS), status);
+          if (status[MEMBER_DELAY_FAIL] !== 1'b0 && !watch_failed) begin
+            fail($sformatf("LCAS member %0d in delay fail %0.2f ms after the LINE reset", member,
+                           real'($time - reset_time) / 1.0e6));
+            watch_failed = 1'b1;
+          end
+        end
+    end while (!(delivered && line.k4_locked && $time - reset_time >= LCAS_WATCH_NS)
+               && $time - reset_time < LINE_RECOVERY_NS);
     if (!line.k4_locked) fail("no K4 multiframe on the add bus since the LINE reset");
     for (int group = 1; group < GROUPS; group++)
       if (line.group_fixed[group] && switch_rx.group_on[group]
@@ -1835,12 +1859,6 @@ module vcat_tb;
   int source_runs_done;
 
   initial source_runs_done = 0;
-
-  // A check that the chip fails today runs only with +strict: the read
-  // waiting for a fixed member that has not yet written its first byte
-  bit strict;
-
-  initial strict = $test$plusargs("strict");
 
   task automatic start_source_commands();
     line.gen_mfi_base[LCAS_REMOVE_GROUP] = 31;
