@@ -1575,6 +1575,7 @@ module vcat_tb;
 
   localparam longint     LINE_RECOVERY_NS = 22_000_000;
   localparam longint     LCAS_WATCH_NS    = 21_000_000;
+  localparam longint     MST_RECOVERY_NS  = 150_000_000;
   localparam logic [2:0] SINK_DNU         = 3'd4;
 
   // A LINE reset alone: the CORE keeps its configuration and stored frames.
@@ -1690,6 +1691,36 @@ module vcat_tb;
     for (int group = 0; group < GROUPS; group++)
       if (line.monitor_on[group] && (line.lenient[group] || line.gfp_good[group] == add_before[group]))
         fail($sformatf("add group %0d carries no good frame after the LINE reset", group));
+    check_mst_after_reset(reset_time);
+  endtask
+
+  // The restart after a LINE reset leaves the MST that the chip sends as it
+  // was. Every whole add packet after the reset, up to the first one that
+  // reports SQ 0 to 7 (MFI a multiple of 8), reports each SQ of the two LCAS
+  // sequences OK and every other SQ FAIL.
+  task automatic check_mst_after_reset(longint reset_time);
+    int         sequence_size [GROUPS];
+    bit         seen;
+    logic [7:0] expected;
+    sequence_size[LCAS_REMOVE_GROUP] = LCAS_REMOVE_SIZE - 1;
+    sequence_size[LCAS_ADD_GROUP] = LCAS_ADD_SIZE + 1;
+    do begin
+      wait_us(100.0);
+      seen = 1'b0;
+      for (int mfi = 0; mfi < 32; mfi += 8)
+        if (line.mst_valid[mfi][LCAS_REMOVE_GROUP] && line.mst_valid[mfi][LCAS_ADD_GROUP]) seen = 1'b1;
+    end while (!seen && $time - reset_time < MST_RECOVERY_NS);
+    if (!seen) fail("no add packet of the LCAS groups with SQ 0 to 7 since the LINE reset");
+    for (int mfi = 0; mfi < 32; mfi++)
+      for (int group = LCAS_REMOVE_GROUP; group <= LCAS_ADD_GROUP; group++) begin
+        if (!line.mst_valid[mfi][group]) continue;
+        for (int rank = 0; rank < 8; rank++)
+          expected[7 - rank] = (8 * (mfi % 8) + rank) >= sequence_size[group];
+        $display("add packet MFI %0d after the LINE reset: group %0d MST %b", mfi, group, line.mst_seen[mfi][group]);
+        if (line.mst_seen[mfi][group] !== expected)
+          fail($sformatf("add packet MFI %0d after the LINE reset reports MST %b for group %0d, %b expected",
+                         mfi, line.mst_seen[mfi][group], group, expected));
+      end
   endtask
 
   // A CORE reset alone: the LINE side ports stay consistent, the first
@@ -2295,7 +2326,7 @@ module vcat_tb;
       "spi":      limit_ms = 4.0;
       "workload": limit_ms = 60.0;
       "narrow":   limit_ms = 55.0;
-      "lcas":     limit_ms = 120.0;
+      "lcas":     limit_ms = 170.0;
       "rsack":    limit_ms = 180.0;
       default:    limit_ms = 2.0;
     endcase
