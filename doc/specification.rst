@@ -720,9 +720,13 @@ steps. The payload tables (``src_*``, ``src_count``), ``tx_rs_ack`` and
 that announced it one packet later. ``tx_ctrl``, ``tx_sq``, ``tx_provisioned``
 and ``tx_mst`` change during a pass over the 63 members that ends about 80
 cycles after the pulse. The K4 unit uses them only at V5 and K4 bytes, and the
-next of these comes at least one round (378 cycles) later. ``tx_mst`` carries
-each group's 8 MST bits of the current packet (add MFI mod 8), repeated in all
-8 octets, and RS-Ack and MST change only between packets.
+next of these comes at least one round (378 cycles) later. The K4 unit takes
+``tx_mst`` once, at the start of a packet and before the pass, so that the
+CRC-3 covers the bits sent. The pass after the start of packet *k* therefore
+computes each group's 8 MST bits for packet *k* + 1 (add MFI + 1, mod 8),
+repeated in all 8 octets, and the MST sent in a packet gives the claims at
+the start of the packet before it. RS-Ack and MST change only between
+packets.
 An RS-Ack toggle that the sink makes at a read boundary is sent from the first
 add packet that starts after it, so it reaches ``GROUP_STATUS`` bit 2 and the
 add bus up to 16 ms after that boundary.
@@ -845,7 +849,7 @@ The MST of SQ *s* of a group is OK when exactly one member claims it. A member
 claims its SQ when its sink is enabled in an LCAS group, it is not in signal
 fail or delay fail, its last change was applied, and its applied CTRL is not
 IDLE. Two claimants of one SQ give FAIL. ``tx_mst`` is computed in the pass
-that follows ``add_packet_start`` (section 9.3). A sequence CTRL from a member
+that follows ``add_packet_start``, for the next packet (section 9.3). A sequence CTRL from a member
 held as idle, or a CTRL that is not defined, sets the sticky unexpected-CTRL
 bit of the member's group.
 

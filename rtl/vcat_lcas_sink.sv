@@ -501,10 +501,11 @@ module vcat_lcas_sink
   // MST of the next add packet
   // --------------------------------------------------------------------------
 
-  // The pass after add_packet_start collects, for every group, the MST of the
-  // eight SQs that this packet reports (add MFI modulo 8). The same octet is
-  // driven in all eight octet positions of tx_mst, because the K4 unit reads
-  // only the octet of the current MFI. A position with two claimants is FAIL.
+  // The K4 unit takes tx_mst at the start of a packet, before the pass, so the
+  // pass after add_packet_start collects the MST of the eight SQs that the
+  // next packet reports (add MFI + 1, modulo 8). The same octet is driven in
+  // all eight octet positions of tx_mst, because the K4 unit reads only the
+  // octet of its MFI. A position with two claimants is FAIL.
   logic [2:0]                   octet_next;
   logic [2:0]                   octet_target;
   logic [NUM_GROUPS*8-1:0]      mst_seen;
@@ -526,7 +527,7 @@ module vcat_lcas_sink
     end else begin
       pass_done <= visit_last;
       if (add_packet_start) begin
-        octet_target <= octet_next;
+        octet_target <= octet_next + 3'd1;
         octet_next   <= octet_next + 3'd1;
         mst_seen     <= '0;
         mst_double   <= '0;
