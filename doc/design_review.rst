@@ -8,7 +8,7 @@ they could show. The findings of the first review are rows R1 to R15, those of
 a second review rows S1 to S5, the counterexamples of the two Murphi models of
 LCAS rows M1 to M8, and faults found while writing the specification, the
 reference model and the RTL rows D1 to D9. Faults found later by runs, probes
-and reasoning are rows D10 to D20 and D22 to D28. Row D21 records the move to
+and reasoning are rows D10 to D20 and D22 to D30. Row D21 records the move to
 four groups. That change of the architecture had an independent review of its own,
 against the requirements and the changed specification and interface
 description, and its findings are rows V1 to V8. Each row gives the failing
@@ -181,10 +181,14 @@ The review findings are listed below.
        enable is low.
      - Scan shift simulation going shift, capture, shift with every unloaded
        bit checked
-     - Passes on the final netlist of so03: 8 chains of 2,170 to 2,171 flops,
-       52,104 scan-out bits compared without error and none off its group edge.
-       Seen to fail with swapped flops and with swapped group gate enables when
-       the check was written
+     - Passes on the final netlist of so10 in run sc01, with the scan testbench
+       of bc06956: 8 chains of 1,773 to 1,774 flops and 42,576 scan-out bits
+       compared without error, none off its group edge, every input changed
+       inside its shift window and each output strobed inside its window. The
+       scan shift check inside so10 passed with the earlier testbench, which
+       applied the inputs outside group 0's window. Seen to fail with swapped
+       flops and swapped group gate enables when the check was written, and
+       with inputs moved out of their windows (sc01)
    * - R3
      - critical
      - A CORE soft reset written over SPI cleared the CORE half of the toggle
@@ -253,10 +257,21 @@ The review findings are listed below.
        group stopped for good.
      - Largest frame 1,600 bytes. Longer frames are dropped as they arrive
        and counted.
-     - Bench run lcas: two oversize frames of 1,601 to 2,001 bytes on group 1,
-       followed by normal frames that the receive scoreboard requires in order
-     - lcas passes in so10. The source's oversize count is not read after an
-       oversize frame in any run
+     - Bench run lcas: two oversize frames of 1,601 to 2,001 bytes from the
+       switch on group 1, followed by normal frames that the receive scoreboard
+       requires in order, and two client frames of 1,601 and 2,003 bytes and
+       eight payload areas with a PLI of 1 to 8 from the far end on group 0
+     - lcas passes in bt6. Group 1's OVERSIZE_DROPS reads exactly 2 after its
+       two oversize frames. Each far-end oversize frame reaches the switch as
+       its first 1,600 bytes ending with rx_err, the sink's OVERSIZE count of
+       group 0 rises by exactly 2, no byte of the short payload areas reaches
+       the switch, DROPPED rises by exactly 8, and the group's next frames
+       arrive whole and in order. These checks were seen to fail with each
+       count expected one higher, with one byte of an oversize frame changed
+       and with the PLI 8 area made PLI 12 (trials of 060b2be). PLI 1 to 3
+       carry no payload header and PLI 7 carries the bytes that bring the
+       descrambler back in step, so the length rule alone is shown by PLI 4, 5,
+       6 and 8
    * - R8
      - major
      - Back-to-back 2,000-byte frames with a 64-byte burst. When frame A
@@ -664,24 +679,24 @@ The review findings are listed below.
        are not read, but never raise delay fail, while the specification says
        that a restarting member reports delay fail and so MST = FAIL (section
        10.4).
-     - None. The cause is in the deskew reader. A group with no live member
-       moves its read position to the next packet start of its first
-       candidate, which is the packet at which its restarting members resume,
-       so each member's restart ends at one of its next status checks, one
-       or two rounds of 378 cycles (3.2 us each) after its first write. Its
-       delay fail lasts only that long, while MST is computed once per packet
-       (16 ms), so MST = FAIL is never sent. Only a member whose resume packet
-       lies one packet past the new read position keeps delay fail until the
-       read reaches it. Holding delay fail for a whole packet needs a rule for
-       how long it lasts and how it meets the start rule of section 9.5, under
-       which no member that sent NORM or EOS may be in delay fail, so it is a
-       change of the specification rather than a small fix.
-     - Found by a probe. The lcas run does not read delay fail after the LINE
-       reset
-     - Open, not fixed. A probe on the lcas run (the RTL of 0018f5d set to
-       eight groups, with the testbench's own seed) saw the delay fail
-       of every member rise 0.98 ms after the LINE reset and fall 3.2 or
-       6.4 us later, and the next MST pass came 12.9 ms after that
+     - Settled in specification sections 4.2 and 10.4 (704dbad). After a reset
+       of the drop FIFO a restarting member is in delay fail for 3.2 to 6.4 us,
+       goes to DNU and keeps claiming its SQ, so the MST that the chip sends is
+       unchanged, except in the two cases that section 10.4 states. An LCAS
+       group waiting to start kept its read position while its members wrote
+       past it, so they exceeded the 440-byte limit once per packet for up to
+       1.5 ms; the read position of such a group now moves on once its leader
+       is 408 bytes in (8cb1410)
+     - Bench run lcas after its LINE reset: every LCAS member in DNU, waited
+       for, not read and out of delay fail, delay fail polled for 21 ms, and
+       the MST of the LCAS groups in the chip's add packets up to the first
+       packet that carries SQ 0 to 7
+     - lcas passes in bt6. On the RTL of a1cc43e the delay fail poll fails
+       (LCAS member 21 in delay fail 16.08 ms after the LINE reset), and the
+       MST check failed on every RTL until the MST octet fault was fixed (D30).
+       The check of DNU, waited and not read after the reset has not been seen
+       to fail. The two exceptions of section 10.4 (members that straddle a
+       packet start, and an MST pass inside the restart) are in no run
    * - D15
      - major
      - The shift SDC found the group gates by a pattern that also matched
@@ -738,13 +753,14 @@ The review findings are listed below.
        member with its sink disabled has no written position, so the check
        failed it in every round. The LCAS sink sees no change, because such a
        member is in signal fail and out of every table.
-     - Bench run spi (reset values of every status register), once its check
-       includes bit 11
-     - Fixed in the RTL, not yet covered by the testbench. Its spi run leaves
-       bit 11 out of the check, and at four groups it fails on its eight-group
-       expectations (syn04). A probe, the spi run with bit 11 added to the
-       check, read 0x0C00 (bit 11 set) for the members of 4750da6 and found no
-       status error on bc40feb
+     - Bench run spi: bits 11 to 0 of MEMBER_STATUS of every member after rst_n
+       and after each soft reset
+     - Covered. The spi run checks MEMBER_STATUS of all 63 members against
+       0x0400 (delay fail 0) after rst_n, after the CORE soft reset (taken with
+       members 4 to 11 sink-enabled) and after the LINE soft reset, and passes
+       in bt6. The check after rst_n has held bit 11 since 6d0c43a, and the
+       checks after the soft resets were added in d1696fe. Expecting delay fail
+       at 1 failed on every member at all three points (189 errors)
    * - D20
      - major
      - The lcas run passed from seed 7 but failed from other seeds of the
@@ -886,12 +902,15 @@ The review findings are listed below.
        packet 1, and SQ 1 of each trails SQ 0 by 408 bytes (1.5 ms). The add
        checker marks the round in which it reaches SYNC, and the far end
        times that round as each member brings it to the drop side.
-     - Bench run lcas: ``SINK_STATE`` of each fixed group must show SYNC
-       within 1 ms of the moment its slowest member has brought the marked
-       round, and with ``+strict`` not before it (D28)
-     - lcas passes with seeds 2 and 7 in the trial of d91d80e. With a bound of 200 us it failed at seed 2 (SYNC
-       326 and 449 us after the slowest member), which the bound of 1 ms
-       allows for (D28)
+     - Bench run lcas: SINK_STATE of each fixed group must show SYNC after its
+       slowest member has brought the marked round and within 200 us of it, in
+       every run
+     - Both bounds run in every lcas run since 2801957, without the former
+       +strict switch, and the upper bound is 200 us. lcas passes in bt6, and
+       in trials of 2801957 from seeds 13, 2 and 7 with SYNC 18.0 to 37.4 us
+       after the slowest member. On the RTL of a1cc43e the same checks fail
+       both bounds at seed 13 (group 1 in sync before member 33 brought the
+       round, and group 0 at 262.6 us)
    * - D27
      - minor
      - Three source cases of the specification (section 9.4) are in no run:
@@ -921,13 +940,38 @@ The review findings are listed below.
        bytes, the sink reached SYNC by 18.13 ms on bytes of a round that this
        member brings to the drop side only at 18.52 ms, so the read did not
        wait for it.
-     - None yet. The deskew reader would wait for such a member once the
-       group has started, or the specification would say that a member is
-       waited for only from its first write.
-     - Bench run lcas with ``+strict`` (D26)
-     - Open. Failed in a trial of the check of 1512b1e with the lower bound
-       always on. The runs of the design description check only the 1 ms
-       bound
+     - The deskew reader waits for such a member when a group is placed
+       (8cb1410, an RTL change after freeze with this row and the failing lower
+       bound as its reason). A newly placed group reads nothing while a member
+       that it waits for has not yet written, until that member writes or the
+       group's most advanced live member leads by 408 bytes, so a member that
+       never writes cannot stall it. A member that aligns again while its group
+       runs is not affected. Specification section 10.4 states the rule
+       (704dbad)
+     - Bench run lcas, whose SYNC lower bound (D26) runs in every run
+     - Fixed in the RTL. lcas passes in bt6, and in trials of 2801957 from
+       seeds 13, 2 and 7 both fixed groups reach SYNC 18.0 to 37.4 us after
+       their slowest member brought the marked round. On the RTL of a1cc43e the
+       lower bound fails at seeds 13 and 7 (group 1 in sync at 18.25 and 18.13
+       ms, before member 33 brought the round). A member that never writes is
+       in no run
+   * - D30
+     - major
+     - The K4 unit takes tx_mst once, at the start of each add packet, while
+       the LCAS sink computed in the pass after that start the MST octet of the
+       same packet. Packet k therefore carried the octet of packet k - 1 under
+       the SQs of octet k, so the far end read every MST one packet late and
+       for the wrong SQs. Found by the lcas run's new check of the MST after
+       the LINE reset (D14): the MFI 8 packet carried all FAIL for groups 2 and
+       3 where the pass had computed 11100000 and 00000000. No run had checked
+       the MST of SQ 0 to 7 once the LCAS groups were up.
+     - The pass after the start of packet k computes the octet of packet k + 1
+       (734c888, an RTL change after freeze with this row as its reason), and
+       specification sections 9.3 and 9.5 say so.
+     - Bench run lcas: the MST of the LCAS groups in the chip's add packets
+       after the LINE reset, up to the first packet that carries SQ 0 to 7
+     - Fixed in the RTL. lcas passes in bt6, and from seeds 13 and 2 on the RTL
+       of 734c888. The check fails on the RTL of a1cc43e at the MFI 8 packet
    * - V1
      - critical
      - The specification and the interface description ended a receive
@@ -941,12 +985,15 @@ The review findings are listed below.
        transfer on it). The third end, how the switch sees it, and the depth
        rule for one member beside 62 are now stated (specification section
        12.4, interface description section 2.3).
-     - Bench run workload at four groups with a group of one member beside
-       one of 62 (to follow)
-     - Open. The end was read from the RTL, which has had it since the
-       receive side began to fetch on selection (4db7fe4). The workload at eight groups, with
-       groups of 3 to 15 members, loses no frame (trial of 2d36490), but no
-       run counts the transfers that end this way or has a one-member group
+     - Bench run narrow: member 0 alone in fixed group 0 beside fixed group 1
+       of 62 members, both at saturating load
+     - Checked by the run narrow (db4b831), which passes in bt6. Of group 0's
+       96 receive transfers after its first frame, 72 ended on the word that
+       left its queue empty (FIGURE queue_empty_ends), the queue of group 1 was
+       seen at 33 words at most, and neither group lost a frame, delivered one
+       with rx_err or counted an overflow. With the third end removed from the
+       RTL by hand the run failed with 9,483 errors. Gate simulation of the run
+       is still to come, in the next whole sign-off run
    * - V2
      - minor
      - The specification called 4 to 8 groups legal and derived shares at
