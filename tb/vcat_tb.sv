@@ -2257,7 +2257,7 @@ module vcat_tb;
   // --------------------------------------------------------------------------
   // The drop bus carries no member, so no RS-Ack toggle can arrive. The add
   // starts the wait at packet P, and the wait must still hold once P + 8 has
-  // started. The timeout itself, after 15 packets, lies beyond every run.
+  // started. The timeout itself is in the lcas_source run.
   localparam int RSACK_GROUP  = 0;
   localparam int RSACK_MEMBER = 26;
   localparam int RSACK_SPAN   = 8;
@@ -2307,6 +2307,279 @@ module vcat_tb;
   endtask
 
   // --------------------------------------------------------------------------
+  // Run lcas_source: a member failing after it joined, the RS-Ack timeout
+  // and toggles with no change outstanding
+  // --------------------------------------------------------------------------
+  // Three LCAS groups of the chip's source, each with its far-end members
+  // generated so that the far sink answers in one packet (D25). Far packet
+  // k starts 2 ms before chip packet k + 1, and all far MFIs start at 0, so
+  // the MST of SQ 0 to 7 comes only in far packets 0, 8 and 16. Chip packet
+  // k is the k-th after the one in which the commands are written.
+  localparam int FAIL_GROUP      = 0;
+  localparam int TIMEOUT_GROUP   = 1;
+  localparam int STRAY_GROUP     = 2;
+  localparam int FAIL_FIRST      = 5;
+  localparam int FAIL_SECOND     = 11;
+  localparam int TIMEOUT_MEMBER  = 17;
+  localparam int STRAY_MEMBER    = 23;
+  localparam int TIMEOUT_PACKETS = 16;
+  localparam int LAST_PACKET     = 19;
+  localparam real FRAME_LIMIT_US = 6000.0;
+  localparam logic [15:0] SOURCE_NORM    = 16'h0003;
+  localparam logic [15:0] SOURCE_DNU     = 16'h0005;
+  localparam logic [15:0] UNEXPECTED_ACK = 16'h0008;
+  localparam logic [15:0] ACK_TIMEOUT    = 16'h0010;
+
+  logic [4:0] source_base;
+  bit         source_base_known;
+
+  function automatic int source_mfi(int packet);
+    return (int'(source_base) + packet) % 32;
+  endfunction
+
+  // No far-end multiframe is sent until its origin is known
+  function automatic void place_source_member(int member, int group, int sq);
+    line.member_group[member] = group;
+    line.member_sq[member] = sq;
+    line.member_label[member] = 1'b1;
+    line.member_delay[member] = 40 + int'($urandom_range(0, 8));
+    line.generated[member] = 1'b1;
+  endfunction
+
+  task automatic plan_source_groups();
+    line.gen_origin = longint'(1) << 40;
+    for (int group = FAIL_GROUP; group <= STRAY_GROUP; group++) begin
+      line.group_fixed[group] = 1'b0;
+      line.group_gid[group] = 1'b1;
+      line.gid_checked[group] = 1'b1;
+    end
+    place_source_member(FAIL_FIRST, FAIL_GROUP, 0);
+    place_source_member(FAIL_SECOND, FAIL_GROUP, 1);
+    place_source_member(TIMEOUT_MEMBER, TIMEOUT_GROUP, 0);
+    place_source_member(STRAY_MEMBER, STRAY_GROUP, 0);
+    line.build_tables();
+    line.start_far_end();
+  endtask
+
+  // Good frames of a group on the add bus, counted from a mark
+  task automatic wait_add_frames(int group, int from, int minimum, string when);
+    real waited;
+    waited = 0.0;
+    while (line.gfp_good[group] - from < minimum && waited < FRAME_LIMIT_US) begin
+      wait_us(ERROR_POLL_US);
+      waited += ERROR_POLL_US;
+    end
+    if (line.gfp_good[group] - from < minimum)
+      fail($sformatf("add group %0d carried %0d good frames %s, at least %0d expected", group,
+                     line.gfp_good[group] - from, when, minimum));
+  endtask
+
+  function automatic void check_add_clean(int group);
+    if (line.gfp_damaged[group] != 0 || line.gfp_state[group] != line.SYNC)
+      fail($sformatf("add group %0d of the LCAS source: %0d damaged frames, GFP state %0d", group,
+                     line.gfp_damaged[group], line.gfp_state[group]));
+  endfunction
+
+  // Member A joins at SQ 0 and B is added at SQ 1. Far packet 8 reports SQ 0
+  // FAIL and SQ 1 OK, so at packet 10 A leaves the payload as DNU while B
+  // joins, and far packet 16 reports SQ 0 OK again, so at packet 18 A
+  // returns as NORM below B without a wait. The group's frames stay intact
+  // on the add bus throughout.
+  task automatic source_fail_group();
+    int group;
+    int first;
+    int second;
+    int frames_mark;
+    group = FAIL_GROUP;
+    first = FAIL_FIRST;
+    second = FAIL_SECOND;
+
+    spi.write(member_address(first, MEMBER_COMMAND), COMMAND_ADD);
+    spi.expect_read(group_address(group, GROUP_STATUS), WAIT_MASK, PENDING);
+    wait (source_base_known);
+
+    // Packet 1: A in ADD
+    expect_source_packet(group, source_mfi(1), first, CTRL_ADD, 0, -1, CTRL_IDLE, 63);
+    spi.expect_read(member_address(first, MEMBER_STATUS), SOURCE_MASK, SOURCE_ADD);
+    spi.expect_read(group_address(group, GROUP_STATUS), WAIT_MASK, WAITING);
+
+    // Packet 2: A joins, and the add of B waits
+    expect_source_packet(group, source_mfi(2), first, CTRL_EOS, 0, -1, CTRL_IDLE, 63);
+    spi.expect_read(member_address(first, MEMBER_STATUS), SOURCE_MASK, SOURCE_EOS);
+    spi.expect_read(group_address(group, GROUP_STATUS), WAIT_MASK, WAITING | LAST_ACK);
+    spi.write(member_address(second, MEMBER_COMMAND), COMMAND_ADD);
+
+    // Packet 3: A carries payload, B in ADD
+    expect_source_packet(group, source_mfi(3), first, CTRL_EOS, 0, second, CTRL_ADD, 1);
+    spi.expect_read(member_address(first, MEMBER_STATUS), SOURCE_MASK, SOURCE_EOS | SOURCE_PAYLOAD);
+    spi.expect_read(member_address(second, MEMBER_STATUS), SOURCE_MASK, SOURCE_ADD);
+    spi.expect_read(group_address(group, GROUP_STATUS), WAIT_MASK, WAITING);
+    spi.expect_read(group_address(group, GROUP_COUNTS), 16'h007F, 16'h0001);
+    line.mst_fail[group][0] = 1'b1;
+
+    // Packets 4 to 9: no status of SQ 0 to 7 yet
+    for (int packet = 4; packet < 10; packet++) begin
+      expect_source_packet(group, source_mfi(packet), first, CTRL_EOS, 0, second, CTRL_ADD, 1);
+      spi.expect_read(group_address(group, GROUP_STATUS), WAIT_MASK, LAST_ACK);
+    end
+    wait_far_packet_end(8);
+    spi.expect_read(member_address(first, MEMBER_STATUS), SOURCE_MASK, SOURCE_EOS | SOURCE_PAYLOAD);
+    spi.expect_read(member_address(second, MEMBER_STATUS), SOURCE_MASK, SOURCE_ADD | SOURCE_MST_OK);
+
+    // Packet 10: A to DNU, B joins as EOS and starts a wait
+    expect_source_packet(group, source_mfi(10), first, CTRL_DNU, 0, second, CTRL_EOS, 1);
+    spi.expect_read(member_address(first, MEMBER_STATUS), SOURCE_MASK, SOURCE_DNU | SOURCE_PAYLOAD);
+    spi.expect_read(member_address(second, MEMBER_STATUS), SOURCE_MASK, SOURCE_EOS);
+    spi.expect_read(group_address(group, GROUP_STATUS), WAIT_MASK, WAITING | LAST_ACK);
+    line.mst_fail[group][0] = 1'b0;
+    wait_add_frames(group, 0, 2, "while A carried it alone");
+
+    // Packets 11 to 17: B carries the group alone
+    expect_source_packet(group, source_mfi(11), first, CTRL_DNU, 0, second, CTRL_EOS, 1);
+    spi.expect_read(member_address(first, MEMBER_STATUS), SOURCE_MASK, SOURCE_DNU);
+    spi.expect_read(member_address(second, MEMBER_STATUS), SOURCE_MASK, SOURCE_EOS | SOURCE_PAYLOAD);
+    spi.expect_read(group_address(group, GROUP_STATUS), WAIT_MASK, 16'h0000);
+    spi.expect_read(group_address(group, GROUP_COUNTS), 16'h007F, 16'h0001);
+    frames_mark = line.gfp_good[group];
+    for (int packet = 12; packet < 18; packet++)
+      expect_source_packet(group, source_mfi(packet), first, CTRL_DNU, 0, second, CTRL_EOS, 1);
+    wait_add_frames(group, frames_mark, 2, "while B carried it alone");
+    wait_far_packet_end(16);
+    spi.expect_read(member_address(first, MEMBER_STATUS), SOURCE_MASK, SOURCE_DNU | SOURCE_MST_OK);
+
+    // Packet 18: A back as NORM, with no wait
+    expect_source_packet(group, source_mfi(18), first, CTRL_NORM, 0, second, CTRL_EOS, 1);
+    spi.expect_read(member_address(first, MEMBER_STATUS), SOURCE_MASK, SOURCE_NORM | SOURCE_MST_OK);
+    spi.expect_read(member_address(second, MEMBER_STATUS), SOURCE_MASK,
+                    SOURCE_EOS | SOURCE_PAYLOAD | SOURCE_MST_OK);
+    spi.expect_read(group_address(group, GROUP_STATUS), WAIT_MASK, 16'h0000);
+
+    // Packet 19: both carry payload
+    expect_source_packet(group, source_mfi(LAST_PACKET), first, CTRL_NORM, 0, second, CTRL_EOS, 1);
+    frames_mark = line.gfp_good[group];
+    spi.expect_read(member_address(first, MEMBER_STATUS), SOURCE_MASK,
+                    SOURCE_NORM | SOURCE_PAYLOAD | SOURCE_MST_OK);
+    spi.expect_read(group_address(group, GROUP_COUNTS), 16'h007F, 16'h0002);
+    wait_add_frames(group, frames_mark, 2, "after A returned");
+    check_add_clean(group);
+    if (line.far_toggles[group] != 4)
+      fail($sformatf("far end toggled RS-Ack of group %0d %0d times, 4 expected", group, line.far_toggles[group]));
+  endtask
+
+  // The far end holds back its answers for 16 packets. The wait that starts
+  // at packet 1 must hold through packet 16 and end at the start of packet
+  // 17 with the timeout alarm, once the 15 packets after the change have
+  // gone without a toggle. The MST OK of far packets 0 and 8, sent during
+  // the wait, must not complete the add. Far packet 16 then brings the held
+  // toggle with no change outstanding, and its MST OK completes it.
+  task automatic source_timeout_group();
+    int group;
+    int member;
+    int frames_mark;
+    group = TIMEOUT_GROUP;
+    member = TIMEOUT_MEMBER;
+
+    line.far_hold[group] = TIMEOUT_PACKETS;
+    spi.write(member_address(member, MEMBER_COMMAND), COMMAND_ADD);
+    wait (source_base_known);
+
+    // Packets 1 to 16: ADD with SQ 0 and waiting
+    for (int packet = 1; packet <= TIMEOUT_PACKETS; packet++) begin
+      expect_source_packet(group, source_mfi(packet), member, CTRL_ADD, 0, -1, CTRL_IDLE, 63);
+      spi.expect_read(member_address(member, MEMBER_STATUS), SOURCE_MASK, SOURCE_ADD);
+      spi.expect_read(group_address(group, GROUP_STATUS), WAIT_MASK, WAITING);
+    end
+
+    // Packet 17: timed out, still in ADD
+    expect_source_packet(group, source_mfi(TIMEOUT_PACKETS + 1), member, CTRL_ADD, 0, -1, CTRL_IDLE, 63);
+    spi.expect_read(member_address(member, MEMBER_STATUS), SOURCE_MASK, SOURCE_ADD);
+    spi.expect_read(group_address(group, GROUP_STATUS), WAIT_MASK, ACK_TIMEOUT);
+    spi.write(group_address(group, GROUP_STATUS), ACK_TIMEOUT);
+    spi.expect_read(group_address(group, GROUP_STATUS), WAIT_MASK, 16'h0000);
+
+    // Far packet 16: the late toggle
+    wait_far_packet_end(TIMEOUT_PACKETS);
+    spi.expect_read(group_address(group, GROUP_STATUS), WAIT_MASK, LAST_ACK | UNEXPECTED_ACK);
+    spi.expect_read(member_address(member, MEMBER_STATUS), SOURCE_MASK, SOURCE_ADD | SOURCE_MST_OK);
+    spi.write(group_address(group, GROUP_STATUS), UNEXPECTED_ACK);
+    spi.expect_read(group_address(group, GROUP_STATUS), WAIT_MASK, LAST_ACK);
+
+    // Packet 18: the member joins and waits again
+    expect_source_packet(group, source_mfi(18), member, CTRL_EOS, 0, -1, CTRL_IDLE, 63);
+    spi.expect_read(member_address(member, MEMBER_STATUS), SOURCE_MASK, SOURCE_EOS);
+    spi.expect_read(group_address(group, GROUP_STATUS), WAIT_MASK, WAITING | LAST_ACK);
+
+    // Packet 19: acknowledged by far packet 17, and carrying payload
+    expect_source_packet(group, source_mfi(LAST_PACKET), member, CTRL_EOS, 0, -1, CTRL_IDLE, 63);
+    frames_mark = line.gfp_good[group];
+    spi.expect_read(member_address(member, MEMBER_STATUS), SOURCE_MASK, SOURCE_EOS | SOURCE_PAYLOAD);
+    spi.expect_read(group_address(group, GROUP_STATUS), WAIT_MASK, 16'h0000);
+    wait_add_frames(group, frames_mark, 2, "after its member joined");
+    check_add_clean(group);
+    if (line.far_toggles[group] != 2)
+      fail($sformatf("far end toggled RS-Ack of group %0d %0d times, 2 expected", group, line.far_toggles[group]));
+  endtask
+
+  // An idle group gets a toggle with no change outstanding in far packet
+  // 0. The next add then waits for a toggle of its own.
+  task automatic source_stray_group();
+    int group;
+    int member;
+    group = STRAY_GROUP;
+    member = STRAY_MEMBER;
+
+    line.far_spurious[group] = 1;
+    wait (source_base_known);
+    expect_source_packet(group, source_mfi(1), -1, CTRL_IDLE, 63, -1, CTRL_IDLE, 63);
+
+    // Far packet 0: the stray toggle
+    wait_far_packet_end(0);
+    spi.expect_read(group_address(group, GROUP_STATUS), WAIT_MASK, LAST_ACK | UNEXPECTED_ACK);
+    spi.expect_read(member_address(member, MEMBER_STATUS), SOURCE_MASK, SOURCE_IDLE);
+    spi.write(group_address(group, GROUP_STATUS), UNEXPECTED_ACK);
+    spi.expect_read(group_address(group, GROUP_STATUS), WAIT_MASK, LAST_ACK);
+    spi.write(member_address(member, MEMBER_COMMAND), COMMAND_ADD);
+
+    // Packet 2: ADD and waiting, until far packet 1 answers
+    expect_source_packet(group, source_mfi(2), member, CTRL_ADD, 0, -1, CTRL_IDLE, 63);
+    spi.expect_read(group_address(group, GROUP_STATUS), WAIT_MASK, WAITING | LAST_ACK);
+    wait_far_packet_end(1);
+    spi.expect_read(group_address(group, GROUP_STATUS), WAIT_MASK, 16'h0000);
+  endtask
+
+  task automatic run_lcas_source();
+    pulse_reset(RESET_MIN_NS);
+    plan_source_groups();
+    provision(1'b1);
+    wait (line.k4_locked);
+    line.gen_origin = line.far_origin();
+    for (int group = FAIL_GROUP; group <= TIMEOUT_GROUP; group++) begin
+      switch_tx.group_on[group] = 1'b1;
+      line.monitor_on[group] = 1'b1;
+    end
+    switch_tx.length_mode[TIMEOUT_GROUP] = switch_tx.LENGTH_SHORT;
+    switch_tx.run_on = 1'b1;
+    switch_tx.running = 1'b1;
+    source_base_known = 1'b0;
+
+    // Packet 1 is the first whole one that the add checker sees
+    fork
+      begin
+        wait (line.source_heads > 0);
+        source_base = line.source_head_mfi - 5'd1;
+        if (line.gen_packet_number != 0)
+          fail($sformatf("far packet %0d under way at chip packet 1, 0 expected", line.gen_packet_number));
+        line.labels_settled = 1'b1;
+        source_base_known = 1'b1;
+      end
+      source_fail_group();
+      source_timeout_group();
+      source_stray_group();
+    join
+    report_traffic();
+  endtask
+
+  // --------------------------------------------------------------------------
   // Run selection and watchdog
   // --------------------------------------------------------------------------
   string test_name;
@@ -2323,24 +2596,26 @@ module vcat_tb;
     rst_n = 1'b0;
     if (!$value$plusargs("test=%s", test_name)) test_name = "spi";
     case (test_name)
-      "spi":      limit_ms = 4.0;
-      "workload": limit_ms = 60.0;
-      "narrow":   limit_ms = 55.0;
-      "lcas":     limit_ms = 170.0;
-      "rsack":    limit_ms = 180.0;
-      default:    limit_ms = 2.0;
+      "spi":         limit_ms = 4.0;
+      "workload":    limit_ms = 60.0;
+      "narrow":      limit_ms = 55.0;
+      "lcas":        limit_ms = 170.0;
+      "rsack":       limit_ms = 180.0;
+      "lcas_source": limit_ms = 340.0;
+      default:       limit_ms = 2.0;
     endcase
     check_coders();
     check_model_vectors();
     #1.0;
     case (test_name)
-      "spi":      run_spi();
-      "bist":     run_bist();
-      "workload": run_workload();
-      "narrow":   run_narrow();
-      "lcas":     run_lcas();
-      "rsack":    run_rsack();
-      default:    fail($sformatf("no run named %s", test_name));
+      "spi":         run_spi();
+      "bist":        run_bist();
+      "workload":    run_workload();
+      "narrow":      run_narrow();
+      "lcas":        run_lcas();
+      "rsack":       run_rsack();
+      "lcas_source": run_lcas_source();
+      default:       fail($sformatf("no run named %s", test_name));
     endcase
     $display("simulated time %0.3f ms", $realtime / 1.0e6);
     if (errors == 0) $display("BENCH PASS");

@@ -941,6 +941,7 @@ module vcat_tb_line
   bit          far_rs_ack     [GROUPS];
   int          far_toggles    [GROUPS];
   int          far_hold       [GROUPS];
+  int          far_spurious   [GROUPS];
   longint      far_decided    [GROUPS];
   bit          mst_fail       [GROUPS][64];
 
@@ -963,6 +964,7 @@ module vcat_tb_line
       far_rs_ack[group] = 1'b0;
       far_toggles[group] = 0;
       far_hold[group] = 0;
+      far_spurious[group] = 0;
       far_decided[group] = -1;
       for (int sq = 0; sq < 64; sq++) mst_fail[group][sq] = 1'b0;
     end
@@ -1036,11 +1038,14 @@ module vcat_tb_line
     logic [4:0] mfi;
     group = member_group[member];
     mfi = 5'(packet + gen_mfi_base[group]);
+    // Held answers first, then a toggle for a change or for none if the
+    // test asks for a stray one
     if (bit_index == 20 && far_decided[group] != packet) begin
       far_decided[group] = packet;
       if (far_hold[group] > 0) begin
         far_hold[group]--;
-      end else if (source_changed(group)) begin
+      end else if (source_changed(group) || far_spurious[group] > 0) begin
+        if (far_spurious[group] > 0) far_spurious[group]--;
         far_rs_ack[group] = !far_rs_ack[group];
         far_toggles[group]++;
         for (int other = 0; other < MEMBERS; other++)
