@@ -322,6 +322,7 @@ module vcat_core (
   logic [NUM_MEMBERS-1:0]          src_active;
   logic [NUM_MEMBERS*GROUP_W-1:0]  src_group;
   logic [NUM_MEMBERS*SQ_W-1:0]     src_sq;
+  logic [NUM_GROUPS*SQ_VALUES-1:0] src_sq_map;
   logic [NUM_GROUPS*COUNT_W-1:0]   src_count;
   logic [NUM_MEMBERS-1:0]          sink_active;
   logic [NUM_MEMBERS*GROUP_W-1:0]  sink_group;
@@ -358,6 +359,7 @@ module vcat_core (
     .src_active         (src_active),
     .src_group          (src_group),
     .src_sq             (src_sq),
+    .src_sq_map         (src_sq_map),
     .src_count          (src_count),
     .sink_active        (sink_active),
     .sink_group         (sink_group),
@@ -527,6 +529,7 @@ module vcat_core (
     .src_active    (src_active),
     .src_group     (src_group),
     .src_sq        (src_sq),
+    .src_sq_map    (src_sq_map),
     .src_count     (src_count),
     .reg_req       (reg_req),
     .reg_write     (reg_write),

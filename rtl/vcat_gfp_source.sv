@@ -29,6 +29,7 @@ module vcat_gfp_source
   input  logic [NUM_MEMBERS-1:0]            src_active,
   input  logic [NUM_MEMBERS*GROUP_W-1:0]    src_group,
   input  logic [NUM_MEMBERS*SQ_W-1:0]       src_sq,
+  input  logic [NUM_GROUPS*SQ_VALUES-1:0]   src_sq_map,
   input  logic [NUM_GROUPS*COUNT_W-1:0]     src_count,
 
   // Register bus
@@ -56,6 +57,7 @@ module vcat_gfp_source
   localparam int POINTER_W   = ADDRESS_W + 1;
 
   logic [NUM_GROUPS-1:0][COUNT_W-1:0]   group_count;
+  logic [NUM_GROUPS-1:0][SQ_VALUES-1:0] group_sq_map;
   logic [NUM_GROUPS-1:0][POINTER_W-1:0] read_word;
   logic [NUM_GROUPS-1:0][POINTER_W-1:0] committed_word;
   logic [NUM_GROUPS-1:0][POINTER_W-1:0] allocated_word;
@@ -93,6 +95,7 @@ module vcat_gfp_source
   always_comb begin
     for (int group = 0; group < NUM_GROUPS; group++) begin
       group_count[group]   = src_count[group*COUNT_W +: COUNT_W];
+      group_sq_map[group]  = src_sq_map[group*SQ_VALUES +: SQ_VALUES];
       frame_waiting[group] = (committed_word[group] != read_word[group]);
     end
   end
@@ -168,6 +171,7 @@ module vcat_gfp_source
     .test_mode       (test_mode),
     .fill_start      (fill_start),
     .group_count     (group_count),
+    .group_sq_map    (group_sq_map),
     .committed_word  (committed_word),
     .read_word       (read_word),
     .frame_sending   (frame_sending),

@@ -15,6 +15,7 @@ module vcat_gfp_source_reader
   // Round control
   input  logic                                   fill_start,
   input  logic [NUM_GROUPS-1:0][COUNT_W-1:0]     group_count,
+  input  logic [NUM_GROUPS-1:0][SQ_VALUES-1:0]   group_sq_map,
 
   // Share pointers
   input  logic [NUM_GROUPS-1:0][POINTER_W-1:0]   committed_word,
@@ -75,6 +76,7 @@ module vcat_gfp_source_reader
   logic [GROUP_W-1:0]      group;
   logic [COUNT_W-1:0]      count;
   logic [SQ_W-1:0]         member_rank;
+  logic [SQ_W-1:0]         member_sq;
   logic [BYTE_W-1:0]       byte_pointer;
   logic                    in_frame;
   logic                    idle_frame;
@@ -91,6 +93,11 @@ module vcat_gfp_source_reader
   logic                    round_done;
   logic [INDEX_W-1:0]      frame_pli;
   logic                    frame_waiting;
+  logic [SQ_VALUES-1:0]    sq_left;
+  logic [7:0]              eighth_any;
+  logic [7:0]              eighth_first;
+  logic [2:0]              eighth_low [8];
+  logic [SQ_W-1:0]         next_sq;
 
   assign group     = group_index[GROUP_W-1:0];
   assign lane      = byte_pointer[2:0];
@@ -120,6 +127,40 @@ module vcat_gfp_source_reader
   assign round_done    = (COUNT_W'(member_rank) + COUNT_W'(1) == count);
   assign frame_waiting = (committed_word[group] != byte_pointer[BYTE_W-1:3]);
 
+  // --------------------------------------------------------------------------
+  // SQ of the next payload member
+  // --------------------------------------------------------------------------
+  // A member in DNU keeps its SQ but takes no byte, so the round skips the
+  // SQs that the group's map leaves clear. The lowest SQ left is found by
+  // eighths, because one priority chain over 64 SQs is too slow for the
+  // one-cycle loop through member_sq.
+  always_comb begin
+    for (int sq = 0; sq < SQ_VALUES; sq++) begin
+      sq_left[sq] = group_sq_map[group][sq] && (state == LOAD || SQ_W'(sq) > member_sq);
+    end
+
+    for (int e = 0; e < 8; e++) begin
+      eighth_any[e] = |sq_left[8*e +: 8];
+      eighth_low[e] = '0;
+      for (int b = 7; b >= 0; b--) begin
+        if (sq_left[8*e + b]) begin
+          eighth_low[e] = 3'(b);
+        end
+      end
+    end
+
+    for (int e = 0; e < 8; e++) begin
+      eighth_first[e] = eighth_any[e] && !(|(eighth_any & ((8'd1 << e) - 8'd1)));
+    end
+
+    next_sq = '0;
+    for (int e = 0; e < 8; e++) begin
+      if (eighth_first[e]) begin
+        next_sq = next_sq | {3'(e), eighth_low[e]};
+      end
+    end
+  end
+
   assign read_request = (state == FETCH);
   assign read_group   = group;
   assign read_address = byte_pointer[ADDRESS_W+2:3];
@@ -133,6 +174,7 @@ module vcat_gfp_source_reader
       group_index  <= '0;
       count        <= '0;
       member_rank  <= '0;
+      member_sq    <= '0;
       byte_pointer <= '0;
       in_frame     <= 1'b0;
       idle_frame   <= 1'b0;
@@ -166,6 +208,7 @@ module vcat_gfp_source_reader
             scrambler    <= saved_scrambler[group];
             count        <= group_count[group];
             member_rank  <= '0;
+            member_sq    <= next_sq;
             word_held    <= 1'b0;
             if (group_count[group] == '0) begin
               group_index <= group_index + 1'b1;
@@ -202,6 +245,7 @@ module vcat_gfp_source_reader
 
         EMIT: begin
           member_rank <= member_rank + 1'b1;
+          member_sq   <= next_sq;
           index       <= index + 1'b1;
           if (scrambled) begin
             scrambler <= {scrambler[SCRAMBLER_W-9:0], line_byte};
@@ -311,7 +355,7 @@ module vcat_gfp_source_reader
   always_ff @(posedge clk) begin
     if (state == EMIT) begin
       stream_group    <= group;
-      stream_sequence <= member_rank;
+      stream_sequence <= member_sq;
       stream_byte     <= line_byte;
     end
   end

@@ -40,6 +40,7 @@ module vcat_lcas
   output logic [NUM_MEMBERS-1:0]            src_active,
   output logic [NUM_MEMBERS*GROUP_W-1:0]    src_group,
   output logic [NUM_MEMBERS*SQ_W-1:0]       src_sq,
+  output logic [NUM_GROUPS*SQ_VALUES-1:0]   src_sq_map,
   output logic [NUM_GROUPS*COUNT_W-1:0]     src_count,
 
   // sink tables to the deskew reader and the K4 unit
@@ -338,6 +339,7 @@ module vcat_lcas
     .member_sq            (member_sq),
     .src_active           (src_active),
     .src_sq               (src_sq),
+    .src_sq_map           (src_sq_map),
     .src_count            (src_count),
     .visit_code           (source_code),
     .visit_sq             (source_sq),

@@ -44,6 +44,7 @@ module vcat_lcas_source
   output logic [NUM_MEMBERS*SQ_W-1:0]       member_sq,
   output logic [NUM_MEMBERS-1:0]            src_active,
   output logic [NUM_MEMBERS*SQ_W-1:0]       src_sq,
+  output logic [NUM_GROUPS*SQ_VALUES-1:0]   src_sq_map,
   output logic [NUM_GROUPS*COUNT_W-1:0]     src_count,
 
   // visited member
@@ -494,6 +495,50 @@ module vcat_lcas_source
           tx_gid[g]                       <= group_gid[g];
         end else if (count_step && visit_group == GROUP_W'(g)) begin
           tx_count[g] <= tx_count[g] + COUNT_W'(1);
+        end
+      end
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Payload SQ map
+  // --------------------------------------------------------------------------
+  // The pass marks the SQ of every member that carries payload after it, and
+  // the next packet start publishes the marks with src_active and src_count.
+  // A mark is written one cycle after its visit, which keeps the SQ decode
+  // off the pass logic, and the pass ends long before the next packet start.
+
+  logic                            mark_valid;
+  logic [GROUP_W-1:0]              mark_group;
+  logic [SQ_W-1:0]                 mark_sq;
+  logic [NUM_GROUPS*SQ_VALUES-1:0] carrier_sq;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      mark_valid <= 1'b0;
+    end else begin
+      mark_valid <= count_step;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    mark_group <= visit_group;
+    mark_sq    <= next_sq;
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      carrier_sq <= '0;
+      src_sq_map <= '0;
+    end else if (add_packet_start) begin
+      carrier_sq <= '0;
+      src_sq_map <= carrier_sq;
+    end else begin
+      for (int g = 0; g < NUM_GROUPS; g++) begin
+        for (int s = 0; s < SQ_VALUES; s++) begin
+          if (mark_valid && mark_group == GROUP_W'(g) && mark_sq == SQ_W'(s)) begin
+            carrier_sq[g*SQ_VALUES + s] <= 1'b1;
+          end
         end
       end
     end

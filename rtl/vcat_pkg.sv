@@ -9,6 +9,7 @@ package vcat_pkg;
   localparam int MEMBER_W        = 6;
   localparam int GROUP_W         = $clog2(NUM_GROUPS);
   localparam int SQ_W            = 6;
+  localparam int SQ_VALUES       = 1 << SQ_W;
   localparam int COUNT_W         = 7;
 
   // The POS-PHY address and the group fields of the registers stay 3 bits
