@@ -695,8 +695,10 @@ BIP-2 and CRC-3 errors of one member chosen by software are also counted.
 
 The GFP stream of a group is split byte by byte over the members that carry
 its payload, in ascending SQ. In each payload round the group supplies one
-byte per payload member, the first to the lowest SQ. The receive side reads
-the members of a group in the same order at the same aligned position.
+byte per payload member, the first to the lowest SQ. A member in DNU keeps its
+SQ but takes no byte, so the payload members above it take the bytes in the
+same order as before. The receive side reads the members of a group in the
+same order at the same aligned position.
 
 9.2 Fixed groups
 ----------------
@@ -714,22 +716,36 @@ The CTRL that a member sends in packet *k* describes its payload in packet
 boundary.
 
 The source decides at ``add_packet_start``, and its tables change in two
-steps. The payload tables (``src_*``, ``src_count``), ``tx_rs_ack`` and
-``tx_gid`` change in the cycle after the pulse, and ``src_*`` take the
-``tx_*`` published at the previous packet, so the payload follows the packet
-that announced it one packet later. ``tx_ctrl``, ``tx_sq``, ``tx_provisioned``
-and ``tx_mst`` change during a pass over the 63 members that ends about 80
-cycles after the pulse. The K4 unit uses them only at V5 and K4 bytes, and the
-next of these comes at least one round (378 cycles) later. The K4 unit takes
-``tx_mst`` once, at the start of a packet and before the pass, so that the
-CRC-3 covers the bits sent. The pass after the start of packet *k* therefore
-computes each group's 8 MST bits for packet *k* + 1 (add MFI + 1, mod 8),
-repeated in all 8 octets, and the MST sent in a packet gives the claims at
-the start of the packet before it. RS-Ack and MST change only between
-packets.
+steps. The payload tables, ``tx_rs_ack`` and ``tx_gid`` change in the cycle
+after the pulse, and the payload tables take the ``tx_*`` published at the
+previous packet, so the payload follows the packet that announced it one
+packet later. ``tx_ctrl``, ``tx_sq``, ``tx_provisioned`` and ``tx_mst`` change
+during a pass over the 63 members that ends about 80 cycles after the pulse.
+The K4 unit uses them only at V5 and K4 bytes, and the next of these comes at
+least one round (378 cycles) later. The K4 unit takes ``tx_mst`` once, at the
+start of a packet and before the pass, so that the CRC-3 covers the bits sent.
+The pass after the start of packet *k* therefore computes each group's 8 MST
+bits for packet *k* + 1 (add MFI + 1, mod 8), repeated in all 8 octets, and
+the MST sent in a packet gives the claims at the start of the packet before
+it. RS-Ack and MST change only between packets.
 An RS-Ack toggle that the sink makes at a read boundary is sent from the first
 add packet that starts after it, so it reaches ``GROUP_STATUS`` bit 2 and the
 add bus up to 16 ms after that boundary.
+
+The payload tables, which the GFP source reads, are listed below. The pass
+marks ``src_sq_map`` and counts ``src_count`` from the states that it writes,
+and the next pulse copies both.
+
+================  ============  ===================================================
+Table             Bits          Content
+================  ============  ===================================================
+``src_active``    1 per member  the member carries payload (NORM, EOS or FIXED)
+``src_group``     2 per member  the member's group, from its configuration
+``src_sq``        6 per member  the SQ that the member sent in the previous packet
+``src_sq_map``    64 per group  bit *s* set when the member at SQ *s* carries
+                                payload
+``src_count``     7 per group   the number of payload members
+================  ============  ===================================================
 
 The sink applies the packets received in packet *k* when the group's reader
 reaches the first byte of packet *k* + 1 (``rd_boundary``). Its tables
@@ -1075,7 +1091,9 @@ payload round. A read in the ``win_swap`` cycle still returns the previous
 round's byte, and the K4 unit never reads in that cycle. ``win_rd_byte`` is
 valid in the cycle after ``win_rd_en``. The fill starts 16
 ``core_clk`` cycles after ``win_swap``, using the source tables of that
-moment. A member without payload reads 0.
+moment. In each round the fill takes the SQs set in a group's ``src_sq_map``
+in ascending order, one byte each, and writes every byte to the payload
+member of the group whose ``src_sq`` it is. A member without payload reads 0.
 
 11.5 Sink delineation
 ---------------------
