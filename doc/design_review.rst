@@ -447,11 +447,13 @@ The review findings are listed below.
        ends a wait after 15 packets without a toggle, longer than the round
        trip of about four packets (specification sections 9.4 and 9.5, rule
        3).
-     - Murphi model of the control packets. The bench case is not in any run
-     - Murphi model passes (tree of 63bf2ad). Not in any run of the testbench.
-       The lcas run of so10 commands the chip's LCAS source (D25), but no
-       member there fails and recovers, and the rsack run ends before the
-       15-packet timeout (D27)
+     - Murphi model of the control packets. Extra bench run lcas_source for the
+       timeout
+     - Murphi model passes (tree of 63bf2ad). The source's timeout is in the
+       extra bench run lcas_source, which passes in bt6: a wait that no toggle
+       ends times out at the 16th packet start after the change, with the
+       alarm. The sink rule that EOS moving between NORM members toggles RS-Ack
+       is in no run of the testbench
    * - M4
      - major
      - After a timeout the source used an MST sent before the far sink had
@@ -459,11 +461,14 @@ The review findings are listed below.
      - MST received while a group waits is discarded, except in the packet
        that carries the toggle, and every MST held is discarded at the start
        of a wait and at a timeout (specification section 9.4).
-     - Murphi model of the control packets. The bench case is not in any run
-     - Murphi model passes (tree of 63bf2ad). Not in any run of the testbench,
-       because no run reaches the timeout (D27). In the lcas run of so10 the
-       chip's source completes an ADD on the OK that comes with the RS-Ack
-       toggle, and keeps a member in ADD on a FAIL there (D25)
+     - Murphi model of the control packets. Extra bench run lcas_source: MST OK
+       sent by the far end while the group waits with no toggle
+     - Murphi model passes (tree of 63bf2ad). lcas_source passes in bt6: the
+       MST OK that the far end sends for an ADD member in far packets 0 and 8
+       while its group waits is not used, the member stays in ADD through the
+       timeout and joins on the status received after it, and MST OK reads 0
+       after each change. The discard at the timeout itself has nothing to
+       discard in that run
    * - M5
      - major
      - A CRC-3 loss on an idle member made it stale, so its later ADD was
@@ -920,17 +925,29 @@ The review findings are listed below.
        SQ 0 to 7 comes only in far packets whose MFI is a multiple of 8, so
        the report after the one that let a member join comes 8 packets
        (128 ms) later, and the timeout needs 15 packets.
-     - None for the first and the third, which would lengthen the lcas run
-       by 130 ms or more. The wait itself has a run of its own, rsack, on the
-       RTL alone: an add on group 0 with no member on the drop bus, so that
-       RS-Ack never toggles.
-     - Bench run rsack: ADD with SQ 0 in every packet, and the group still
-       waiting with no timeout alarm once the eighth packet after the add
-       has started (144 ms)
-     - Partly open. rsack passes in 422 s on the RTL of e456f54, and fails on
-       bit 0 of group 0's wait counter held at 1 by hand. The timeout after
-       15 packets, the MST = FAIL case and a toggle with no change
-       outstanding are in no run
+     - A run of its own, lcas_source, on the RTL alone in the extra bench, with
+       three of the chip's LCAS groups whose far sink answers each change in
+       one packet and reports SQ 0 to 7 in far packets 0, 8 and 16.
+       Specification section 9.4 now states that the timeout comes at the 16th
+       packet start after the change and that a group that times out makes no
+       other decision there. The wait of rsack stays in the design's own runs
+     - Extra bench run lcas_source (19 packets, 314 ms): EOS at SQ 0 to DNU at
+       packet 10 while SQ 1 joins, and back to NORM at packet 18; an add whose
+       answers the far end holds for 16 packets; a toggle with no change
+       outstanding on an idle group and after the timeout. Bench run rsack for
+       the wait itself
+     - lcas_source passes in bt6. The timeout comes at the start of packet 17
+       for a change at packet 1, with no alarm through packet 16, and a write
+       of 1 clears it. The member stays in ADD on the MST OK sent during the
+       wait and joins on the status received after it. A toggle with no change
+       outstanding sets the stray-toggle bit and the last RS-Ack, and the next
+       add still waits for a toggle of its own. In the MST = FAIL case the
+       states, CTRL, SQ and GROUP_STATUS are right, and the frames on the add
+       bus stay whole while SQ 1 carries the group alone, which failed before
+       the fix of D29. Each check was seen to fail on a fault made by hand in a
+       copy of the RTL. The reference model, unlike the RTL and the
+       specification, still makes a decision at the packet start of a timeout,
+       and a NORM member (rather than EOS) going to DNU is in no run
    * - D28
      - minor
      - A member of a fixed group that is aligned but has not yet written its
@@ -955,6 +972,35 @@ The review findings are listed below.
        lower bound fails at seeds 13 and 7 (group 1 in sync at 18.25 and 18.13
        ms, before member 33 brought the round). A member that never writes is
        in no run
+   * - D29
+     - major
+     - While the far end reports a member of the chip's LCAS group FAIL and the
+       source moves it to DNU (it keeps its SQ and carries no payload), the
+       members above it carry the group. The GFP source matched the stream's
+       byte position among the payload members against each member's own SQ, so
+       with a DNU member at SQ 0 the group's bytes reached no member, the
+       member at SQ 1 sent zeros, and 40 frames were lost until the first
+       member came back. The receive side matched read positions 0 to the count
+       less one against each member's SQ in the same way, so a far-end member
+       in DNU below a payload member left the members above it unread. Found by
+       the extra bench run lcas_source (D27), the receive side by reading the
+       RTL. This breaks specification section 9.1 and makes LCAS fail to be
+       hitless on a member failure.
+     - The LCAS source publishes, with the other payload tables, a map of the
+       SQs of each group that carry payload (src_sq_map), and the GFP source
+       reader walks the marked SQs in ascending order, so a DNU member takes no
+       byte (b13d1a8, an RTL change after freeze with this row as its reason).
+       Specification sections 9.1, 9.3 and 11.4 describe the map (4b487b1).
+       Synthesis grew by about 2,300 cells. The receive side is to be fixed in
+       the same way.
+     - Extra bench run lcas_source: SQ 0 of the chip's group 0 in DNU for eight
+       packets while SQ 1 carries the group, with every frame on the add bus
+       checked; a far-end member in DNU below two payload members at the chip's
+       sink
+     - Add side fixed in the RTL. lcas_source passes in bt6, with 88 good
+       frames on the add side of group 0 and none damaged, and on the RTL
+       before b13d1a8 it fails (frame 44 damaged, a cHEC error in sync, no good
+       frame while SQ 1 carried the group alone). Receive side open
    * - D30
      - major
      - The K4 unit takes tx_mst once, at the start of each add packet, while

@@ -787,9 +787,10 @@ order:
    an add puts an IDLE member in ADD with the next free SQ.
 
 Every change of step 2 starts a wait for RS-Ack. The wait ends when RS-Ack
-toggles, or after 15 packets without a toggle, which sets the group's timeout
-alarm. The round trip takes about four packets, so a toggle never arrives
-after the timeout.
+toggles, or after 15 whole packets without a toggle, at the 16th packet start
+after the change (256 ms), which sets the group's timeout alarm. A group whose
+wait times out makes no other decision at that packet start. The round trip
+takes about four packets, so a toggle never arrives after the timeout.
 
 The source uses only fresh MST, which is MST received after the last change
 was acknowledged:

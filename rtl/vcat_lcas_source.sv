@@ -82,8 +82,9 @@ module vcat_lcas_source
   localparam logic [2:0] CODE_REMOVE   = 3'd6;
   localparam logic [2:0] CODE_FIXED    = 3'd7;
 
-  // The RS-Ack timeout is 15 packets (240 ms), well above the round trip of
-  // about five packets, so a toggle never arrives after it has expired.
+  // The RS-Ack timeout is 15 whole packets, so a wait without a toggle ends at
+  // the 16th packet start after its change (256 ms). That is well above the
+  // round trip of about five packets, so a toggle never arrives after it.
   localparam logic [3:0] ACK_TIMEOUT   = 4'd15;
 
   function automatic logic carries(input logic [2:0] code);
