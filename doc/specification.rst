@@ -1827,16 +1827,12 @@ The items below are not settled yet.
 ==========================  ====================================================
 Item                        State
 ==========================  ====================================================
-cell area                   Synthesis at four groups gives 58,473 cells
-                            against the planned 32,000 (syn04, section 14.1).
-                            The units that hold the state of the 63 members
-                            take 70% of them, so the group count cannot close
-                            the gap.
-simulation time             The workload needs 37 ms of simulated time,
+simulation time             The workload needs 39 ms of simulated time,
                             because the first K4 packet is taken after about
-                            32 ms (section 8.4). On the final netlist a start
-                            of the workload takes about an hour and one of the
-                            lcas run nearly two (so04).
+                            32 ms (section 8.4), and the lcas and rsack runs
+                            about 145 ms each. On the final netlist one start
+                            of the lcas run took up to 77 minutes at 100 ms
+                            (so10).
 LINE reset at the switch    A LINE reset can give the switch a closing word
                             with no open frame, or none (section 4.2). A
                             reset aligned to ``line_clk`` with bookkeeping of
