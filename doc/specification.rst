@@ -1411,8 +1411,12 @@ south side needs 26 receive pads, 4 transmit pads, one core supply pair and
 two I/O supply pads, which is 34 slots of 80 um. With 70 um of seal ring,
 70 um of bond pad and 180 um of pad depth at each end, the ring alone gives a
 side of 2 x (70 + 70 + 180) + 34 x 80 = 3,360 um. The ring is 320 um deep,
-and the core keeps at least 60 um from it, so a core wider than
-3,360 - 2 x 380 = 2,600 um sets the die instead. Such a die is rounded up to
+and the core keeps at least 40 um from it, so a core wider than
+3,360 - 2 x 360 = 2,640 um sets the die instead. The clearance holds the core
+ring (4.5 um of offset and two 5 um rings 2 um apart, 16.5 um in all) and the
+turn of the pad wires into the core. It was 60 um up to so11, and the fixes of
+review rows D28 to D30 grew the core past what 60 um leaves in a die of
+3,420 um. Such a die is rounded up to
 20 um and spreads the same 34 slots at a wider pitch, with fillers between
 them. The core-facing part of the east side holds its 20 transmit pads and two
 I/O supply pads.

@@ -48,7 +48,7 @@ set pad_width_um      80.0
 set pad_slots_side    34
 set target_util       0.52
 set notch_fraction    [expr {1.0 / 3.0}]
-set pad_to_core_min   60.0
+set pad_to_core_min   40.0
 set row_height_um     3.78
 set site_width_um     0.48
 
