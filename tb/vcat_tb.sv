@@ -2307,8 +2307,8 @@ module vcat_tb;
   endtask
 
   // --------------------------------------------------------------------------
-  // Run lcas_source: a member failing after it joined, the RS-Ack timeout
-  // and toggles with no change outstanding
+  // Run lcas_source: a member failing after it joined, the RS-Ack timeout,
+  // toggles with no change outstanding, and a far-end member in DNU
   // --------------------------------------------------------------------------
   // Three LCAS groups of the chip's source, each with its far-end members
   // generated so that the far sink answers in one packet (D25). Far packet
@@ -2324,11 +2324,16 @@ module vcat_tb;
   localparam int STRAY_MEMBER    = 23;
   localparam int TIMEOUT_PACKETS = 16;
   localparam int LAST_PACKET     = 19;
+  localparam int DNU_GROUP       = 3;
+  localparam int DNU_SIZE        = 3;
+  localparam int DNU_MEMBERS [DNU_SIZE] = '{29, 35, 41};
   localparam real FRAME_LIMIT_US = 6000.0;
+  localparam real SINK_SETTLE_US = 4000.0;
   localparam logic [15:0] SOURCE_NORM    = 16'h0003;
   localparam logic [15:0] SOURCE_DNU     = 16'h0005;
   localparam logic [15:0] UNEXPECTED_ACK = 16'h0008;
   localparam logic [15:0] ACK_TIMEOUT    = 16'h0010;
+  localparam logic [2:0]  SINK_DNU       = 3'd4;
 
   logic [4:0] source_base;
   bit         source_base_known;
@@ -2357,6 +2362,20 @@ module vcat_tb;
     place_source_member(FAIL_SECOND, FAIL_GROUP, 1);
     place_source_member(TIMEOUT_MEMBER, TIMEOUT_GROUP, 0);
     place_source_member(STRAY_MEMBER, STRAY_GROUP, 0);
+
+    // Far-end source of the receive group: NORM below EOS from far packet 0
+    line.group_fixed[DNU_GROUP] = 1'b0;
+    line.group_gid[DNU_GROUP] = 1'b1;
+    line.gid_checked[DNU_GROUP] = 1'b1;
+    for (int sq = 0; sq < DNU_SIZE; sq++) begin
+      int member;
+      member = DNU_MEMBERS[sq];
+      place_source_member(member, DNU_GROUP, sq);
+      line.gen_ctrl[member] = (sq == DNU_SIZE - 1) ? CTRL_EOS : CTRL_NORM;
+      line.gen_sq[member] = 6'(sq);
+      line.gen_next_ctrl[member] = line.gen_ctrl[member];
+      line.gen_next_sq[member] = line.gen_sq[member];
+    end
     line.build_tables();
     line.start_far_end();
   endtask
@@ -2547,6 +2566,103 @@ module vcat_tb;
     spi.expect_read(group_address(group, GROUP_STATUS), WAIT_MASK, 16'h0000);
   endtask
 
+  // --------------------------------------------------------------------------
+  // Far-end member in DNU below payload members, at the chip's sink
+  // --------------------------------------------------------------------------
+  task automatic wait_receive_frames(int group, int from, int minimum, string when);
+    real waited;
+    waited = 0.0;
+    while (switch_rx.frames_good[group] - from < minimum && waited < FRAME_LIMIT_US) begin
+      wait_us(ERROR_POLL_US);
+      waited += ERROR_POLL_US;
+    end
+    if (switch_rx.frames_good[group] - from < minimum)
+      fail($sformatf("rx group %0d delivered %0d good frames %s, at least %0d expected", group,
+                     switch_rx.frames_good[group] - from, when, minimum));
+  endtask
+
+  // Applied CTRL and SQ, read bit and count of the group. Every member that
+  // the far end names stays waited for, DNU included.
+  task automatic expect_receive_state(int group, int dnu_sq, string when);
+    logic [15:0] status;
+    logic [15:0] sink_sq;
+    logic [2:0]  code;
+    bit          read;
+    int          count;
+    count = 0;
+    for (int sq = 0; sq < DNU_SIZE; sq++) begin
+      code = (sq == DNU_SIZE - 1) ? SINK_EOS : SINK_NORM;
+      if (sq == dnu_sq) code = SINK_DNU;
+      read = (sq != dnu_sq);
+      if (read) count++;
+      spi.read(member_address(DNU_MEMBERS[sq], MEMBER_STATUS), status);
+      spi.read(member_address(DNU_MEMBERS[sq], MEMBER_SINK_SQ), sink_sq);
+      if (status[7:5] != code || status[MEMBER_READ] !== read || status[MEMBER_WAITED] !== 1'b1
+          || sink_sq[5:0] != 6'(sq))
+        fail($sformatf("%s: member %0d of group %0d has sink state %0d, read %b, waited %b, SQ %0d; %0d, %b, 1 and %0d expected",
+                       when, DNU_MEMBERS[sq], group, status[7:5], status[MEMBER_READ], status[MEMBER_WAITED],
+                       sink_sq[5:0], code, read, sq));
+    end
+    spi.read(group_address(group, GROUP_COUNTS), status);
+    if (status[14:8] != 7'(count))
+      fail($sformatf("%s: group %0d reads %0d members, %0d expected", when, group, status[14:8], count));
+  endtask
+
+  // The far source puts SQ 0 in DNU in far packets 3 to 5 and spreads its
+  // stream over SQ 1 and 2 alone in packets 4 to 6. SQ 0 returns as NORM in
+  // far packet 6 and carries payload again from packet 7. Neither change
+  // is a new CTRL class, SQ or EOS, so the chip's RS-Ack must not toggle,
+  // and the group's frames must reach the switch whole and in order.
+  task automatic receive_dnu_group();
+    int          group;
+    int          dnu_member;
+    int          frames_mark;
+    int          errors_mark;
+    int          lost_mark;
+    logic [15:0] status;
+    logic        rs_ack;
+    group = DNU_GROUP;
+    dnu_member = DNU_MEMBERS[0];
+
+    // Far packet 2: all three read, SQ 0 goes DNU in the next
+    wait (line.gen_packet_number == 2);
+    wait_us(SINK_SETTLE_US);
+    wait_receive_frames(group, 0, 2, "before its DNU member");
+    expect_receive_state(group, -1, "before DNU");
+    spi.read(group_address(group, GROUP_STATUS), status);
+    rs_ack = status[GROUP_RS_ACK];
+    errors_mark = switch_rx.frames_error[group];
+    lost_mark = switch_rx.frames_lost[group];
+    line.gen_next_ctrl[dnu_member] = CTRL_DNU;
+
+    // Far packet 5: SQ 0 applied as DNU since the boundary of packet 4
+    wait (line.gen_packet_number == 5);
+    wait_us(SINK_SETTLE_US);
+    expect_receive_state(group, 0, "SQ 0 in DNU");
+    spi.read(group_address(group, GROUP_STATUS), status);
+    if (status[GROUP_RS_ACK] != rs_ack) fail($sformatf("group %0d RS-Ack toggled when SQ 0 went to DNU", group));
+    frames_mark = switch_rx.frames_good[group];
+    line.gen_next_ctrl[dnu_member] = CTRL_NORM;
+    wait (line.gen_packet_number == 7);
+    if (switch_rx.frames_good[group] - frames_mark < 3)
+      fail($sformatf("rx group %0d delivered %0d good frames while SQ 0 was in DNU, at least 3 expected", group,
+                     switch_rx.frames_good[group] - frames_mark));
+
+    // Far packet 8: SQ 0 read again since the boundary of packet 7
+    wait_us(SINK_SETTLE_US);
+    frames_mark = switch_rx.frames_good[group];
+    wait (line.gen_packet_number == 8);
+    wait_us(SINK_SETTLE_US);
+    expect_receive_state(group, -1, "after DNU");
+    spi.read(group_address(group, GROUP_STATUS), status);
+    if (status[GROUP_RS_ACK] != rs_ack)
+      fail($sformatf("group %0d RS-Ack toggled when SQ 0 returned from DNU", group));
+    wait_receive_frames(group, frames_mark, 3, "after SQ 0 returned from DNU");
+    if (switch_rx.frames_error[group] != errors_mark || switch_rx.frames_lost[group] != lost_mark)
+      fail($sformatf("rx group %0d: %0d frames with rx_err and %0d lost around the DNU of SQ 0", group,
+                     switch_rx.frames_error[group] - errors_mark, switch_rx.frames_lost[group] - lost_mark));
+  endtask
+
   task automatic run_lcas_source();
     pulse_reset(RESET_MIN_NS);
     plan_source_groups();
@@ -2562,6 +2678,14 @@ module vcat_tb;
     switch_tx.running = 1'b1;
     source_base_known = 1'b0;
 
+    // The far source's frames, checked once the sink has found them
+    switch_rx.source_of[DNU_GROUP] = GROUPS + DNU_GROUP;
+    switch_rx.next_index[DNU_GROUP] = 0;
+    switch_rx.lossy[DNU_GROUP] = 1'b1;
+    switch_rx.lossy_first[DNU_GROUP] = 1'b1;
+    switch_rx.group_on[DNU_GROUP] = 1'b1;
+    switch_rx.running = 1'b1;
+
     // Packet 1 is the first whole one that the add checker sees
     fork
       begin
@@ -2575,6 +2699,7 @@ module vcat_tb;
       source_fail_group();
       source_timeout_group();
       source_stray_group();
+      receive_dnu_group();
     join
     report_traffic();
   endtask
