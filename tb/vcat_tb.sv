@@ -2612,7 +2612,13 @@ module vcat_tb;
   // stream over SQ 1 and 2 alone in packets 4 to 6. SQ 0 returns as NORM in
   // far packet 6 and carries payload again from packet 7. Neither change
   // is a new CTRL class, SQ or EOS, so the chip's RS-Ack must not toggle,
-  // and the group's frames must reach the switch whole and in order.
+  // and the group's frames must reach the switch whole and in order. RS-Ack
+  // is read once a packet, after the add packet that would carry a toggle
+  // made at that packet's boundary, so that two toggles cannot cancel.
+  localparam int DNU_FIRST_PACKET = 3;
+  localparam int DNU_LAST_PACKET  = 5;
+  localparam int DNU_END_PACKET   = 8;
+
   task automatic receive_dnu_group();
     int          group;
     int          dnu_member;
@@ -2625,7 +2631,7 @@ module vcat_tb;
     dnu_member = DNU_MEMBERS[0];
 
     // Far packet 2: all three read, SQ 0 goes DNU in the next
-    wait (line.gen_packet_number == 2);
+    wait (line.gen_packet_number == DNU_FIRST_PACKET - 1);
     wait_us(SINK_SETTLE_US);
     wait_receive_frames(group, 0, 2, "before its DNU member");
     expect_receive_state(group, -1, "before DNU");
@@ -2633,30 +2639,34 @@ module vcat_tb;
     rs_ack = status[GROUP_RS_ACK];
     errors_mark = switch_rx.frames_error[group];
     lost_mark = switch_rx.frames_lost[group];
+    frames_mark = 0;
     line.gen_next_ctrl[dnu_member] = CTRL_DNU;
 
-    // Far packet 5: SQ 0 applied as DNU since the boundary of packet 4
-    wait (line.gen_packet_number == 5);
-    wait_us(SINK_SETTLE_US);
-    expect_receive_state(group, 0, "SQ 0 in DNU");
-    spi.read(group_address(group, GROUP_STATUS), status);
-    if (status[GROUP_RS_ACK] != rs_ack) fail($sformatf("group %0d RS-Ack toggled when SQ 0 went to DNU", group));
-    frames_mark = switch_rx.frames_good[group];
-    line.gen_next_ctrl[dnu_member] = CTRL_NORM;
-    wait (line.gen_packet_number == 7);
-    if (switch_rx.frames_good[group] - frames_mark < 3)
-      fail($sformatf("rx group %0d delivered %0d good frames while SQ 0 was in DNU, at least 3 expected", group,
-                     switch_rx.frames_good[group] - frames_mark));
+    for (int packet = DNU_FIRST_PACKET; packet <= DNU_END_PACKET; packet++) begin
+      wait (line.gen_packet_number == packet);
+
+      // Frames carried by SQ 1 and 2 alone
+      if (packet == DNU_LAST_PACKET + 2 && switch_rx.frames_good[group] - frames_mark < 3)
+        fail($sformatf("rx group %0d delivered %0d good frames while SQ 0 was in DNU, at least 3 expected", group,
+                       switch_rx.frames_good[group] - frames_mark));
+
+      wait_us(SINK_SETTLE_US);
+      spi.read(group_address(group, GROUP_STATUS), status);
+      if (status[GROUP_RS_ACK] != rs_ack)
+        fail($sformatf("group %0d RS-Ack toggled at the boundary that applied far packet %0d", group, packet - 1));
+      rs_ack = status[GROUP_RS_ACK];
+
+      // SQ 0 applied as DNU since the boundary of packet 4, NORM from far packet 6 on
+      if (packet == DNU_LAST_PACKET) begin
+        expect_receive_state(group, 0, "SQ 0 in DNU");
+        frames_mark = switch_rx.frames_good[group];
+        line.gen_next_ctrl[dnu_member] = CTRL_NORM;
+      end
+      if (packet == DNU_LAST_PACKET + 2) frames_mark = switch_rx.frames_good[group];
+    end
 
     // Far packet 8: SQ 0 read again since the boundary of packet 7
-    wait_us(SINK_SETTLE_US);
-    frames_mark = switch_rx.frames_good[group];
-    wait (line.gen_packet_number == 8);
-    wait_us(SINK_SETTLE_US);
     expect_receive_state(group, -1, "after DNU");
-    spi.read(group_address(group, GROUP_STATUS), status);
-    if (status[GROUP_RS_ACK] != rs_ack)
-      fail($sformatf("group %0d RS-Ack toggled when SQ 0 returned from DNU", group));
     wait_receive_frames(group, frames_mark, 3, "after SQ 0 returned from DNU");
     if (switch_rx.frames_error[group] != errors_mark || switch_rx.frames_lost[group] != lost_mark)
       fail($sformatf("rx group %0d: %0d frames with rx_err and %0d lost around the DNU of SQ 0", group,
