@@ -2333,7 +2333,6 @@ module vcat_tb;
   localparam logic [15:0] SOURCE_DNU     = 16'h0005;
   localparam logic [15:0] UNEXPECTED_ACK = 16'h0008;
   localparam logic [15:0] ACK_TIMEOUT    = 16'h0010;
-  localparam logic [2:0]  SINK_DNU       = 3'd4;
 
   logic [4:0] source_base;
   bit         source_base_known;
