@@ -327,6 +327,7 @@ module vcat_core (
   logic [NUM_MEMBERS-1:0]          sink_active;
   logic [NUM_MEMBERS*GROUP_W-1:0]  sink_group;
   logic [NUM_MEMBERS*SQ_W-1:0]     sink_sq;
+  logic [NUM_GROUPS*SQ_VALUES-1:0] sink_sq_map;
   logic [NUM_GROUPS*COUNT_W-1:0]   sink_count;
   logic [NUM_MEMBERS-1:0]          sink_wait;
   logic [NUM_GROUPS-1:0]           group_enable;
@@ -364,6 +365,7 @@ module vcat_core (
     .sink_active        (sink_active),
     .sink_group         (sink_group),
     .sink_sq            (sink_sq),
+    .sink_sq_map        (sink_sq_map),
     .sink_count         (sink_count),
     .sink_wait          (sink_wait),
     .sink_enable        (sink_enable),
@@ -409,6 +411,7 @@ module vcat_core (
     .sink_active        (sink_active),
     .sink_group         (sink_group),
     .sink_sq            (sink_sq),
+    .sink_sq_map        (sink_sq_map),
     .sink_count         (sink_count),
     .sink_wait          (sink_wait),
     .group_enable       (group_enable),

@@ -22,6 +22,7 @@ module vcat_deskew
   input  logic [NUM_MEMBERS-1:0]          sink_wait,
   input  logic [NUM_MEMBERS*GROUP_W-1:0]  sink_group,
   input  logic [NUM_MEMBERS*SQ_W-1:0]     sink_sq,
+  input  logic [NUM_GROUPS*SQ_VALUES-1:0] sink_sq_map,
   input  logic [NUM_GROUPS*COUNT_W-1:0]   sink_count,
   input  logic [NUM_GROUPS-1:0]           group_enable,
 
@@ -280,6 +281,7 @@ module vcat_deskew
     .sink_active         (sink_active),
     .sink_group          (sink_group),
     .sink_sq             (sink_sq),
+    .sink_sq_map         (sink_sq_map),
     .sink_count          (sink_count),
     .group_enable        (group_enable),
     .member_live         (member_live),

@@ -12,6 +12,7 @@ module vcat_deskew_reader
   input  logic [NUM_MEMBERS-1:0]          sink_active,
   input  logic [NUM_MEMBERS*GROUP_W-1:0]  sink_group,
   input  logic [NUM_MEMBERS*SQ_W-1:0]     sink_sq,
+  input  logic [NUM_GROUPS*SQ_VALUES-1:0] sink_sq_map,
   input  logic [NUM_GROUPS*COUNT_W-1:0]   sink_count,
   input  logic [NUM_GROUPS-1:0]           group_enable,
 
@@ -49,6 +50,9 @@ module vcat_deskew_reader
   // --------------------------------------------------------------------------
   // Group state
   // --------------------------------------------------------------------------
+  // read_sq is the lowest SQ that the group's read position has still to
+  // read. The SQ read is the next one in the group's map at or above it,
+  // because members in DNU or dropped from the read leave gaps.
   logic [NUM_GROUPS*SQ_W-1:0]  read_sq;
   logic [NUM_GROUPS*POS_W-1:0] limit_pos;
   logic [NUM_GROUPS*MFI_W-1:0] limit_mfi;
@@ -107,12 +111,11 @@ module vcat_deskew_reader
     end
   end
 
-  logic               select_valid;
-  logic [GROUP_W-1:0] select_group;
-  logic [SQ_W-1:0]    select_sq;
-  logic [POS_W-1:0]   select_pos;
-  logic [MFI_W-1:0]   select_mfi;
-  logic [COUNT_W-1:0] select_count;
+  logic                 select_valid;
+  logic [GROUP_W-1:0]   select_group;
+  logic [SQ_VALUES-1:0] select_left;
+  logic [POS_W-1:0]     select_pos;
+  logic [MFI_W-1:0]     select_mfi;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -126,25 +129,70 @@ module vcat_deskew_reader
     end
   end
 
+  // SQs still to read in each group, formed ahead of the pick
+  logic [NUM_GROUPS*SQ_VALUES-1:0] group_left;
+
+  always_comb begin
+    for (int g = 0; g < NUM_GROUPS; g++) begin
+      for (int sq = 0; sq < SQ_VALUES; sq++) begin
+        group_left[g*SQ_VALUES + sq] = sink_sq_map[g*SQ_VALUES + sq]
+                                    && (SQ_W'(sq) >= read_sq[g*SQ_W +: SQ_W]);
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (slot_phase == 3'd0) begin
       select_group <= pick_group;
-      select_sq    <= read_sq[pick_group*SQ_W +: SQ_W];
       select_pos   <= read_pos[pick_group*POS_W +: POS_W];
       select_mfi   <= read_mfi[pick_group*MFI_W +: MFI_W];
-      select_count <= sink_count[pick_group*COUNT_W +: COUNT_W];
+      select_left  <= group_left[pick_group*SQ_VALUES +: SQ_VALUES];
     end
   end
 
   // --------------------------------------------------------------------------
-  // Phase 1: member lookup by SQ, and the group's next position
+  // Phase 1: lowest SQ left and member lookup
   // --------------------------------------------------------------------------
+  // Searched by eighths to keep the priority chain short
+  logic [7:0]             eighth_any;
+  logic [7:0]             eighth_many;
+  logic [7:0]             eighth_first;
+  logic [2:0]             eighth_low [8];
+  logic [SQ_W-1:0]        select_sq;
+  logic                   select_last;
+
+  always_comb begin
+    for (int e = 0; e < 8; e++) begin
+      eighth_any[e]  = |select_left[8*e +: 8];
+      eighth_many[e] = |(select_left[8*e +: 8] & (select_left[8*e +: 8] - 8'd1));
+      eighth_low[e]  = '0;
+      for (int b = 7; b >= 0; b--) begin
+        if (select_left[8*e + b]) begin
+          eighth_low[e] = 3'(b);
+        end
+      end
+    end
+
+    for (int e = 0; e < 8; e++) begin
+      eighth_first[e] = eighth_any[e] && !(|(eighth_any & ((8'd1 << e) - 8'd1)));
+    end
+
+    select_sq = '0;
+    for (int e = 0; e < 8; e++) begin
+      if (eighth_first[e]) begin
+        select_sq = select_sq | {3'(e), eighth_low[e]};
+      end
+    end
+  end
+
+  assign select_last = !(|eighth_many) && !(|(eighth_any & (eighth_any - 8'd1)));
+
   logic [NUM_MEMBERS-1:0] match;
   logic                   match_valid;
+  logic [SQ_W-1:0]        step_sq;
   logic                   last_sq;
   logic                   last_pos;
 
-  assign last_sq  = ({1'b0, select_sq} + 1'b1) >= select_count;
   assign last_pos = select_pos == LAST_POS;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -158,10 +206,12 @@ module vcat_deskew_reader
   always_ff @(posedge clk) begin
     if (slot_phase == 3'd1) begin
       for (int m = 0; m < NUM_MEMBERS; m++) begin
-        match[m] <= sink_active[m]
+        match[m] <= sink_active[m] && (|eighth_any)
                  && (sink_group[m*GROUP_W +: GROUP_W] == select_group)
                  && (sink_sq[m*SQ_W +: SQ_W] == select_sq);
       end
+      step_sq <= select_sq;
+      last_sq <= select_last;
     end
   end
 
@@ -229,7 +279,7 @@ module vcat_deskew_reader
   // --------------------------------------------------------------------------
   // Group state updates
   // --------------------------------------------------------------------------
-  // The reader advances at phase 1 and the status round ends at phase 5, so
+  // The reader advances at phase 2 and the status round ends at phase 5, so
   // the two never write the same group in one cycle.
   logic               emit;
   logic [GROUP_W-1:0] emit_group;
@@ -267,7 +317,7 @@ module vcat_deskew_reader
         set_pending = 1'b0;
 
         // reader step
-        if (slot_phase == 3'd1 && select_valid && select_group == GROUP_W'(g)) begin
+        if (slot_phase == 3'd2 && select_valid && select_group == GROUP_W'(g)) begin
           if (last_sq) begin
             read_sq[g*SQ_W +: SQ_W] <= '0;
             if (last_pos) begin
@@ -279,7 +329,7 @@ module vcat_deskew_reader
               read_pos[g*POS_W +: POS_W] <= select_pos + 1'b1;
             end
           end else begin
-            read_sq[g*SQ_W +: SQ_W] <= select_sq + 1'b1;
+            read_sq[g*SQ_W +: SQ_W] <= step_sq + 1'b1;
           end
         end
 

@@ -41,6 +41,7 @@ module vcat_lcas_sink
   // tables to the deskew reader
   output logic [NUM_MEMBERS-1:0]            sink_active,
   output logic [NUM_MEMBERS*SQ_W-1:0]       sink_sq,
+  output logic [NUM_GROUPS*SQ_VALUES-1:0]   sink_sq_map,
   output logic [NUM_GROUPS*COUNT_W-1:0]     sink_count,
   output logic [NUM_MEMBERS-1:0]            sink_wait,
 
@@ -461,6 +462,33 @@ module vcat_lcas_sink
       for (int g = 0; g < NUM_GROUPS; g++) begin
         if (count_group == GROUP_W'(g)) begin
           sink_count[g*COUNT_W +: COUNT_W] <= count_value;
+        end
+      end
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Read order map
+  // --------------------------------------------------------------------------
+  // A member in DNU keeps its SQ and leaves a gap in the read order, so the
+  // reader walks the SQs of this map rather than 0 to sink_count - 1. A
+  // group's map is cleared with its count and marked again from the member
+  // visits, and the scan visits every member within about 150 cycles. The
+  // reader does not read the group for a whole status round (378 cycles)
+  // after its boundary. A visit that read the old tables lands in the
+  // clearing cycle, where the clear wins.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      sink_sq_map <= '0;
+    end else begin
+      for (int g = 0; g < NUM_GROUPS; g++) begin
+        for (int s = 0; s < SQ_VALUES; s++) begin
+          if (count_valid && count_group == GROUP_W'(g)) begin
+            sink_sq_map[g*SQ_VALUES + s] <= 1'b0;
+          end else if (visit_valid && visit_reads && visit_group == GROUP_W'(g)
+                       && visit_sq == SQ_W'(s)) begin
+            sink_sq_map[g*SQ_VALUES + s] <= 1'b1;
+          end
         end
       end
     end
