@@ -750,9 +750,27 @@ Table             Bits          Content
 The sink applies the packets received in packet *k* when the group's reader
 reaches the first byte of packet *k* + 1 (``rd_boundary``). Its tables
 (``sink_*``) change 2 ``core_clk`` cycles later and ``sink_count`` 3 cycles
-later. A received packet is matched to the boundary by its MFI mod 4.
-``sink_wait`` is refreshed by the member scan and is at most about 64 cycles
-old.
+later. The group's ``sink_sq_map`` is cleared with ``sink_count`` and marked
+again as the controller visits each member, which takes at most two scans of
+the members (about 150 cycles). The reader reads the group next only after a
+whole status round (378 cycles), when the map is complete again. A
+received packet is matched to the boundary by its MFI mod 4. ``sink_wait`` is
+refreshed by the member scan and is at most about 64 cycles old.
+
+The sink tables, which the deskew reader reads, are listed below.
+
+=================  ============  ==================================================
+Table              Bits          Content
+=================  ============  ==================================================
+``sink_active``    1 per member  the member is in its group's read order
+``sink_group``     2 per member  the member's group, from its configuration
+``sink_sq``        6 per member  the SQ applied for the member, the configured SQ
+                                 in a fixed group
+``sink_sq_map``    64 per group  bit *s* set when a member in the read order has
+                                 SQ *s*
+``sink_count``     7 per group   the number of members in the read order
+``sink_wait``      1 per member  the member is waited for (section 9.5)
+=================  ============  ==================================================
 
 The controller reaches its member state through one access port, one member per
 cycle, written back in the next cycle. A received packet goes first, then a
@@ -845,7 +863,9 @@ In an LCAS group the read order of the next packet is the members whose
 applied CTRL is NORM or EOS, in the SQ that they sent, less every member in
 signal fail or delay fail. A member that fails is read as filler until its
 group's next boundary, and is then dropped from the read as if it had sent
-DNU. In a fixed group every member whose sink is enabled is read, in its
+DNU. A member in DNU or dropped from the read keeps its SQ, so the read order
+can have gaps, and the members above a gap are read in SQ order as before.
+In a fixed group every member whose sink is enabled is read, in its
 configured SQ, and a failed member is read as filler (section 10.4).
 
 The rules below were found by the Murphi model of the control packets
@@ -932,8 +952,11 @@ reduction in one cycle. It waits for every member in ``sink_wait`` or
 waited for but not yet read is held to the 440-byte rule against the most
 advanced live member (section 10.3), so a member that joins later than its
 group holds the group's read position until it has written it. The scheduler
-picks a group whose read position is complete, takes the next member in SQ
-order, and reads its byte. A live member is one that the reader waits for,
+picks a group whose read position is complete, takes the next SQ that is set
+in the group's ``sink_sq_map``, and reads the byte of the member in the read
+order that has this SQ. The SQs of a position are taken in ascending order,
+one a slot, and after the highest one the read moves to the next position.
+A gap in the map costs no slot. A live member is one that the reader waits for,
 that has written, and that is in neither signal fail nor delay fail.
 
 After reset, or while a group has no live member, the group's read position
