@@ -989,18 +989,32 @@ The review findings are listed below.
      - The LCAS source publishes, with the other payload tables, a map of the
        SQs of each group that carry payload (src_sq_map), and the GFP source
        reader walks the marked SQs in ascending order, so a DNU member takes no
-       byte (b13d1a8, an RTL change after freeze with this row as its reason).
-       Specification sections 9.1, 9.3 and 11.4 describe the map (4b487b1).
-       Synthesis grew by about 2,300 cells. The receive side is to be fixed in
-       the same way.
+       byte (b13d1a8). The LCAS sink keeps per group a map of the SQs in the
+       read order (sink_sq_map), cleared with sink_count at each boundary and
+       marked again from the member visits within about 150 cycles, and the
+       deskew reader takes in each slot the lowest SQ of the map at or above
+       the group's next SQ, so a member in DNU or dropped from the read costs
+       no slot (e7221a5). Both are RTL changes after freeze with this row as
+       their reason, and specification sections 9.1, 9.3, 9.5, 10.4 and 11.4
+       describe the maps. Synthesis grew by about 4,500 cells in all, to
+       63,404.
      - Extra bench run lcas_source: SQ 0 of the chip's group 0 in DNU for eight
        packets while SQ 1 carries the group, with every frame on the add bus
        checked; a far-end member in DNU below two payload members at the chip's
        sink
-     - Add side fixed in the RTL. lcas_source passes in bt6, with 88 good
-       frames on the add side of group 0 and none damaged, and on the RTL
-       before b13d1a8 it fails (frame 44 damaged, a cHEC error in sync, no good
-       frame while SQ 1 carried the group alone). Receive side open
+     - Fixed in the RTL on both sides. lcas_source passes in the trial of
+       e7221a5's tree (every run of the design description and lcas_source,
+       BENCH PASS). Before b13d1a8 it failed on the add side (frame 44 damaged,
+       a cHEC error in sync, no good frame while SQ 1 carried the group alone),
+       and before e7221a5 on the receive side (frame 59 with rx_err, no good
+       frame while the far SQ 0 was in DNU, 32 frames lost). That the sink map
+       is complete before the reader returns to a group rests on an argument (a
+       whole status round of at least 377 cycles passes after each boundary)
+       and on a probe that compared the map with the tables at every read of
+       the workload and lcas_source, not on an assertion. A member dropped from
+       the read for signal or delay fail below payload members, a DNU in the
+       middle of a sequence and fixed groups with gaps in their SQs are in no
+       run
    * - D30
      - major
      - The K4 unit takes tx_mst once, at the start of each add packet, while

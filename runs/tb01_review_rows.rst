@@ -7,8 +7,9 @@ review rows that no run covered (specification section 17.2), each built with
 the sign-off command's own Verilator options and run alone. Three of the new
 checks failed on the RTL of a1cc43e and led to RTL changes after freeze
 (rows D28, D29 and D30), and one failed on a fault of the testbench itself.
-Run bt6 is the sign-off command's design and bench checks on the tree that
-holds all of them.
+Run bt6 is the sign-off command's design and bench checks on 3f16f6c, the
+tree that holds all of them: design 14 of 14 and bench 11 of 11 items, the six
+runs taking 1,871 s together on a loaded machine.
 
 MST sent one packet late (D30)
 ==============================
@@ -68,8 +69,12 @@ in DNU below two payload members. On the RTL it fails on the receive side::
   rx group 3 delivered 0 good frames while SQ 0 was in DNU, at least 3 expected
   rx group 3: frame 91 came where frame 59 was due
 
-The deskew reader matches read positions 0 to the count less one against each
-member's SQ, so the members above the DNU member are not read.
+The deskew reader matched read positions 0 to the count less one against each
+member's SQ, so the members above the DNU member were not read. e7221a5 has
+the LCAS sink keep a map of the SQs in the read order of each group, and the
+reader takes the lowest SQ of the map at or above the next one to read. The
+run then passes, with 240 frames of that group received and none errored, and
+so do the six runs of the design description on the same tree.
 
 A fault of the testbench
 ========================
