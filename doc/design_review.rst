@@ -16,17 +16,22 @@ case, its severity, the fix now in the specification or the reason for none,
 and the test or run that covers it.
 
 The status column says whether the covering check exists, what it gave and
-in which run. Testbench runs are named spi, bist, workload, lcas and rsack,
-and other runs as in the run records. Most rows cite run so10, which is
+in which run. Testbench runs are named spi, bist, workload, narrow, lcas,
+rsack and lcas_source, and other runs as in the run records. Run so10 is
 ``make signoff`` on a clean clone of 35a5aa0 and ended SIGNOFF PASS with 28
-checks passed. The RTL has not changed since its freeze at 1ae7ebc, nor the
-testbench since e456f54, so the RTL, testbench and netlists of so10 are those
-of the design. In so10 the bench check runs spi, bist, workload and lcas on
-the RTL, lcas from seed 13 with random reset values, and gate simulation runs
+checks passed. In so10 the bench check ran spi, bist, workload and lcas on
+the RTL, lcas from seed 13 with random reset values, and gate simulation ran
 the same four from three random starts and from all ones on the synthesized
-and the final netlist. All of them pass, and a row that says that one of
-these runs passes in so10 means both. A row cites an earlier run where no
-later run repeats its check, or to keep a failure and its fix.
+and the final netlist, and a row that says that one of these runs passes in
+so10 means both. After so10 the testbench gained the checks of rows V1, D14,
+D19, D26 to D29, R7 and the PLI drop, and three of them found faults of the
+RTL, which was changed after freeze for rows D28, D29 and D30 (record tb01).
+Run bt6 is the sign-off command's design and bench checks on 3f16f6c, which
+holds every fix, and all six runs of the design description pass in it. Run
+fl4 is the flow to the GDS and the project's own checks on the same commit.
+A row that cites so10 for a layout or sign-off check therefore gives the
+figure of the older RTL, and no whole sign-off run has been made on the
+present one yet.
 
 The figures of so10 that the rows cite are listed below.
 
@@ -53,21 +58,22 @@ IR at shift          VDD 0.75% and VSS 1.27% at 1.25 times scan-shift power
 floorplan            passes on the placed design in the clone of so10
 ===================  ==========================================================
 
-The rsack run, an extra bench, runs on the RTL in the coverage and mutants
-checks of so10 and counts toward both figures. Without it the design's own
-bench catches 25 of 30 mutants over all modules. The rsack run also passed by
-hand on the final netlist of so09, from all ones and from seed 2. Record mr02
-gives the timing of each mode at each corner and the IR drop at 1.25 times the
-workload power on the database of so10. The reference model's self test (52
-checks) and the two Murphi models pass, both run on the tree of 63bf2ad, and
-the model files have not changed since. The lcas run adds and removes members
-of the chip's own LCAS source by command (D25), while a member failing after it
-joined, the RS-Ack timeout after 15 packets and a toggle with no change
-outstanding are in no run (D27).
+In so10 the rsack run was an extra bench, which counted toward coverage and
+mutants on the RTL; it is now one of the design's own runs, and lcas_source
+is the extra bench. The rsack run passed by hand on the final netlist of so09,
+from all ones and from seed 2. Record mr02 gives the timing of each mode at
+each corner and the IR drop at 1.25 times the workload power on the database
+of so10. The reference model's self test (52 checks) and the two Murphi
+models pass, both run on the tree of 63bf2ad, and the model files have not
+changed since. The reference model still makes a source decision at the
+packet start of an RS-Ack timeout, which the RTL and the specification do
+not (D27).
 
 The mutants check draws the same 30 mutants over all modules and 20 in
 control logic as long as the RTL is unchanged, and so10 caught 26 and 15 of
-them, the rsack run included. Its survivors were read again against the RTL
+them, the rsack run included. The fixes of D28 to D30 change the RTL of the
+deskew reader and status, the LCAS source and sink and the GFP source
+reader, so the draw on the present RTL may differ. Its survivors were read again against the RTL
 and the mutated netlist that the check wrote. The verdict on each is listed
 below.
 
@@ -450,7 +456,7 @@ The review findings are listed below.
      - Murphi model of the control packets. Extra bench run lcas_source for the
        timeout
      - Murphi model passes (tree of 63bf2ad). The source's timeout is in the
-       extra bench run lcas_source, which passes in bt6: a wait that no toggle
+       extra bench run lcas_source, which passes on the RTL of e7221a5 (record tb01): a wait that no toggle
        ends times out at the 16th packet start after the change, with the
        alarm. The sink rule that EOS moving between NORM members toggles RS-Ack
        is in no run of the testbench
@@ -463,7 +469,7 @@ The review findings are listed below.
        of a wait and at a timeout (specification section 9.4).
      - Murphi model of the control packets. Extra bench run lcas_source: MST OK
        sent by the far end while the group waits with no toggle
-     - Murphi model passes (tree of 63bf2ad). lcas_source passes in bt6: the
+     - Murphi model passes (tree of 63bf2ad). lcas_source passes on the RTL of e7221a5 (record tb01): the
        MST OK that the far end sends for an ADD member in far packets 0 and 8
        while its group waits is not used, the member stays in ADD through the
        timeout and joins on the status received after it, and MST OK reads 0
@@ -936,7 +942,7 @@ The review findings are listed below.
        answers the far end holds for 16 packets; a toggle with no change
        outstanding on an idle group and after the timeout. Bench run rsack for
        the wait itself
-     - lcas_source passes in bt6. The timeout comes at the start of packet 17
+     - lcas_source passes on the RTL of e7221a5 (record tb01). The timeout comes at the start of packet 17
        for a change at packet 1, with no alarm through packet 16, and a write
        of 1 clears it. The member stays in ADD on the MST OK sent during the
        wait and joins on the status received after it. A toggle with no change

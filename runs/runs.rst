@@ -45,6 +45,10 @@ so07     80716f8     sign-off     +0.862     0.000      +0.101    15,874    0   
 so08     04dcfff     sign-off     +0.862     0.000      +0.101    15,874    0       1,534,131   58,636
 so09     37e9282     sign-off     +0.862     0.000      +0.101    15,874    0       1,534,131   58,636
 so10     35a5aa0     sign-off     +1.417     0.000      +0.144    15,874    0       1,556,600   58,636
+sc01     bc06956*    scan check   n/a        n/a        n/a       n/a       n/a     n/a         n/a
+tb01     734c888     bench        n/a        n/a        n/a       n/a       n/a     n/a         n/a
+bt6      3f16f6c     bench        n/a        n/a        n/a       n/a       n/a     n/a         n/a
+fl4      3f16f6c     GDS          +1.000     0.000      +0.141    1,901     0       1,653,800   63,404
 =======  ==========  ===========  =========  =========  ========  ========  ======  ==========  =========
 
 A star marks a copy of the working tree on top of that commit. From pl02 on,
@@ -137,5 +141,18 @@ with the sign-off command's RC scale: SIGNOFF PASS with 28 checks passed,
 setup +1.417 ns and hold +0.144 ns over every mode and corner. Its area is
 the placed cell area of the sign-off command's figures. Record mr02 holds
 the reports for each mode on its database.
+
+sc01 is the scan shift check with every input inside its shift window, on
+the final netlist of so10. tb01 is the set of bench runs that added checks
+for the open review rows and found the faults of rows D28, D29 and D30, and
+bt6 the sign-off command's design and bench checks on the tree with every
+fix: all six runs of the design description pass.
+
+fl4 is the flow to the sealed and filled GDS and the project's own checks on
+a clean clone of 3f16f6c, the first layout of the fixed RTL, with the core
+40 um from the pad ring in a die of 3,400 um. Its slack is the flow's own ECO
+report (Liberty 0.1.4), its overflow that of the global route with the flow's
+reduced capacities, its DRC count the detailed router's, and its area the
+standard cell area after the ECO.
 
 ``runs/signoff.csv`` holds the figures that so10 recorded.

@@ -117,9 +117,6 @@ VDD 0.69% and VSS 1.14% with the LEF's values, against 0.59% and 0.88%
 with the platform's, so the figures of earlier runs were too low. Both stay
 within the limit of 2%.
 
-Not checked
-===========
-
 Hand-off views
 ==============
 
@@ -138,6 +135,9 @@ Not checked
 ===========
 
 The lock check has nothing to compare in a clone outside the project's home.
+The bench of so10 had no check for the review rows V1, D14, D19, D27 and D28,
+and later runs found three faults of its RTL (rows D28, D29 and D30, record
+tb01), so so10 signs off an RTL that has them.
 Record mr02 holds the reports for each mode and the IR drop
 at 1.25 times the shift and the workload power on the so10 database. The
 release bars were not run; the design's own bench alone catches 83.3% of the
