@@ -20,7 +20,11 @@ The views for the board, the package and the tester are built by
 section 10.
 The figures come from run so07, ``make signoff`` on a clean checkout of
 80716f8, and from the hand-off views and mode reports built on its database
-(runs, record so07).
+(runs, record so07), except where a section names another run. The RTL was
+changed after so07 for review rows D28 to D30, and its first layout, run fl4,
+has a die of 3,400 um, 15,041 scan flops and chains of 1,880 to 1,881 flops.
+The pad centres of section 2 are those of fl4. The hand-off views and mode
+reports of that layout have not been built yet.
 
 2 Pads and supplies
 ===================
@@ -35,11 +39,11 @@ Each side has 34 slots, counted from the west end on the north and south
 sides and from the south end on the west and east sides. A bond pad is
 70 um square, and its centre lies 105 um from the die edge. Along the side,
 the centre of slot *s* lies at 320 + *s* *p* + 40 um, where *p* is the pad
-pitch (81 um on the 3,420 um die). Slots without a pad hold I/O
+pitch (81 um on the 3,400 um die). Slots without a pad hold I/O
 fillers. Inputs use ``sg13g2_IOPadIn`` and outputs ``sg13g2_IOPadOut30mA``.
 
 The bond pad centres are listed below, from the pad map (``doc/pads.csv``) of
-run so07, in die coordinates with the origin at the southwest corner.
+run fl4, in die coordinates with the origin at the southwest corner.
 
 ======  =====  ================  =========  =========
 Side    Slot   Pad               x (um)     y (um)
@@ -72,44 +76,44 @@ west    27     core VDD          105.0      2547.0
 west    29     core VSS          105.0      2709.0
 west    30     ``add_data[6]``   105.0      2790.0
 west    31     ``add_data[7]``   105.0      2871.0
-north   5      ``spi_clk``       765.0      3315.0
-north   6      ``spi_cs_n``      846.0      3315.0
-north   7      ``spi_mosi``      927.0      3315.0
-north   8      ``spi_miso``      1008.0     3315.0
-north   10     ``rst_n``         1170.0     3315.0
-north   11     ``test_mode``     1251.0     3315.0
-north   12     ``core_clk``      1332.0     3315.0
-north   14     core VDD          1494.0     3315.0
-north   16     core VSS          1656.0     3315.0
-north   21     ``line_clk``      2061.0     3315.0
-north   26     I/O VDD           2466.0     3315.0
-north   29     I/O VSS           2709.0     3315.0
-east    0      ``tx_enb_n``      3315.0     360.0
-east    1      ``tx_sop``        3315.0     441.0
-east    2      ``tx_eop``        3315.0     522.0
-east    3      ``tx_mod``        3315.0     603.0
-east    4      ``tx_data[0]``    3315.0     684.0
-east    5      ``tx_data[1]``    3315.0     765.0
-east    6      ``tx_data[2]``    3315.0     846.0
-east    7      ``tx_data[3]``    3315.0     927.0
-east    8      ``tx_data[4]``    3315.0     1008.0
-east    9      ``tx_data[5]``    3315.0     1089.0
-east    10     core VDD          3315.0     1170.0
-east    12     core VSS          3315.0     1332.0
-east    13     ``tx_data[6]``    3315.0     1413.0
-east    14     ``tx_data[7]``    3315.0     1494.0
-east    15     ``tx_data[8]``    3315.0     1575.0
-east    16     ``tx_data[9]``    3315.0     1656.0
-east    17     ``tx_data[10]``   3315.0     1737.0
-east    18     ``tx_data[11]``   3315.0     1818.0
-east    19     ``tx_data[12]``   3315.0     1899.0
-east    20     ``tx_data[13]``   3315.0     1980.0
-east    21     ``tx_data[14]``   3315.0     2061.0
-east    22     ``tx_data[15]``   3315.0     2142.0
-east    23     I/O VDD           3315.0     2223.0
-east    25     I/O VSS           3315.0     2385.0
-east    28     I/O VDD           3315.0     2628.0
-east    31     I/O VSS           3315.0     2871.0
+north   5      ``spi_clk``       765.0      3295.0
+north   6      ``spi_cs_n``      846.0      3295.0
+north   7      ``spi_mosi``      927.0      3295.0
+north   8      ``spi_miso``      1008.0     3295.0
+north   10     ``rst_n``         1170.0     3295.0
+north   11     ``test_mode``     1251.0     3295.0
+north   12     ``core_clk``      1332.0     3295.0
+north   14     core VDD          1494.0     3295.0
+north   16     core VSS          1656.0     3295.0
+north   21     ``line_clk``      2061.0     3295.0
+north   26     I/O VDD           2466.0     3295.0
+north   29     I/O VSS           2709.0     3295.0
+east    0      ``tx_enb_n``      3295.0     360.0
+east    1      ``tx_sop``        3295.0     441.0
+east    2      ``tx_eop``        3295.0     522.0
+east    3      ``tx_mod``        3295.0     603.0
+east    4      ``tx_data[0]``    3295.0     684.0
+east    5      ``tx_data[1]``    3295.0     765.0
+east    6      ``tx_data[2]``    3295.0     846.0
+east    7      ``tx_data[3]``    3295.0     927.0
+east    8      ``tx_data[4]``    3295.0     1008.0
+east    9      ``tx_data[5]``    3295.0     1089.0
+east    10     core VDD          3295.0     1170.0
+east    12     core VSS          3295.0     1332.0
+east    13     ``tx_data[6]``    3295.0     1413.0
+east    14     ``tx_data[7]``    3295.0     1494.0
+east    15     ``tx_data[8]``    3295.0     1575.0
+east    16     ``tx_data[9]``    3295.0     1656.0
+east    17     ``tx_data[10]``   3295.0     1737.0
+east    18     ``tx_data[11]``   3295.0     1818.0
+east    19     ``tx_data[12]``   3295.0     1899.0
+east    20     ``tx_data[13]``   3295.0     1980.0
+east    21     ``tx_data[14]``   3295.0     2061.0
+east    22     ``tx_data[15]``   3295.0     2142.0
+east    23     I/O VDD           3295.0     2223.0
+east    25     I/O VSS           3295.0     2385.0
+east    28     I/O VDD           3295.0     2628.0
+east    31     I/O VSS           3295.0     2871.0
 south   0      ``rx_enb_n``      360.0      105.0
 south   1      ``rx_adr[0]``     441.0      105.0
 south   2      ``rx_adr[1]``     522.0      105.0

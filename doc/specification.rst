@@ -1448,27 +1448,29 @@ The die must also keep every core pad of the north and east sides facing the
 core, that is with its centre below the notch edge. The east side holds 23
 such slots (20 transmit pads and a core supply pair with a filler slot), and
 the last centre lies at 320 + 22 x 81 + 40 = 2,142 um. The floorplan grows the
-die in 20 um steps until it does. The die for the plan, for syn02 and for the
-final four-group netlist of run so07 is listed below.
+die in 20 um steps until it does. The die for the plan, for syn02, for the four-group netlist of run so07
+(with 60 um of clearance) and for the netlist with the fixes of review rows
+D28 to D30 (run fl4, 40 um) is listed below.
 
-===============================  ==================  ==========================  ==========================
-Quantity                         Plan                syn02 (8 groups)            so07 (4 groups)
-===============================  ==================  ==========================  ==========================
-core side                        2,440 um            2,730 um                    2,636 um
-core with clearance              3,200 um            2,730 + 760 = 3,490 um      2,636 + 760 = 3,396 um
-die from the core                3,360 um (ring)     3,500 um                    3,400 um
-notch edge on the east side      n/a                 n/a                         2,139 um at 3,400 um,
-                                                                                 2,151 um at 3,420 um
-die                              3,360 um            3,500 um                    3,420 um (east pads)
-die area                         11.29 mm2           12.25 mm2                   11.70 mm2
-pad pitch                        80 um               (3,500 - 640) / 34 = 84 um  (3,420 - 640) / 34 = 81 um
-gap between pads                 0                   4 um, for fillers           1 um, for a filler
-===============================  ==================  ==========================  ==========================
+========================  ==============  ====================  ======================  ======================
+Quantity                  Plan            syn02 (8 groups)      so07 (4 groups)         fl4 (4 groups)
+========================  ==============  ====================  ======================  ======================
+core side                 2,440 um        2,730 um              2,636 um                2,671 um
+core with clearance       3,200 um        2,730 + 760 =         2,636 + 760 =           2,671 + 720 =
+                                          3,490 um              3,396 um                3,391 um
+die from the core         3,360 um        3,500 um              3,400 um                3,400 um
+notch edge, east side     n/a             n/a                   2,139 um at 3,400 um,   2,143 um at 3,400 um
+                                                                2,151 um at 3,420 um
+die                       3,360 um        3,500 um              3,420 um (east pads)    3,400 um
+die area                  11.29 mm2       12.25 mm2             11.70 mm2               11.56 mm2
+pad pitch                 80 um           84 um                 81 um                   81 um
+gap between pads          0               4 um, for fillers     1 um, for a filler      1 um, for a filler
+========================  ==============  ====================  ======================  ======================
 
-At four groups the core L spans 392.16 to 3,027.84 um in x and 393.12 to
-3,027.78 um in y, and the notch starts at (2,149.44, 2,150.82) um. The L holds
-6,173,799 um2. The specification's goal for the die area is at most
-12,390,400 um2 (3,520 x 3,520 um), and the die of so07 takes 11,696,400 um2.
+In fl4 the core L spans 364.32 to 3,035.52 um in x and 362.88 to 3,035.34 um
+in y, and the notch starts at (2,145.12, 2,143.26) um. The L holds 6,344,367
+um2. The specification's goal for the die area is at most 11,696,400 um2
+(3,420 x 3,420 um), and the die of fl4 takes 11,560,000 um2.
 
 14.3 Macro placement
 --------------------
