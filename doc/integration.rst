@@ -525,6 +525,8 @@ Liberty revisions                  the timing models, the hand-off read-back and
                                    sign-off command the platform's copy (0.1.3); on so10 the kit's
                                    files read the worst setup 0.19 ns and the worst hold 0.008 ns
                                    lower (1.223 against 1.417 ns, 0.136 against 0.144 ns)
-release bars                       not run; the design's own bench alone catches 25 of 30
-                                   mutants over all modules, one below the release bar
+sign-off of the present RTL        the fixes of review rows D28 to D30 came after so10, and no
+                                   whole sign-off run, release run or hand-off build has been
+                                   made on them; the rsack run is now one of the design's own
+                                   runs, which in so10 gave 26 of 30 mutants over all modules
 =================================  =================================================================
