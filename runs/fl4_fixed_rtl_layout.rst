@@ -63,4 +63,30 @@ tracks on the flow's reduced capacities (so10: 12,951).
 Not checked
 ===========
 
-@FL4PART@
+Run fl4 went on with the sign-off command's layout and timing checks on the
+same build (``signoff run --only`` with four jobs). Every check that ended
+passed::
+
+  PASS  size         2 of 2 items passed, 15 s
+  PASS  placement    3 of 3 items passed, 70 s
+  PASS  structure    6 of 6 items passed, 93 s
+  PASS  antenna      1 of 1 items passed, 221 s
+  PASS  crossings    12 of 12 items passed, 292 s
+  PASS  grid         11 of 11 items passed, 295 s
+  PASS  equiv        6 of 6 items passed, 311 s
+  PASS  parasitics   3 of 3 items passed, 482 s
+  PASS  electrical   28 of 28 items passed, 484 s
+  PASS  corners      15 of 15 items passed, 493 s
+  PASS  slack        51 of 51 items passed, 494 s
+  PASS  exceptions   3 of 3 items passed, 1051 s
+  PASS  clocks       27 of 27 items passed, 1051 s
+  PASS  constrained  26 of 26 items passed, 1051 s
+  PASS  sdc          34 of 34 items passed, 1055 s
+  PASS  macros       15 of 15 items passed, 1070 s
+  PASS  routing      6 of 6 items passed, 1071 s
+
+DRC, LVS, power, IR and the goals had not ended after 25 minutes. The run was
+stopped then, to give its cores to the CI checks of the same tree, so the GDS
+of the 3,400 um die has not been through DRC or LVS. The worst slack figures
+of this run were not written, because the command writes them only at the end.
+Gate simulation, coverage and mutants were not part of fl4.
