@@ -218,12 +218,16 @@ SIGNOFF_FLAGS    ?=
 
 # The project's checks run on the final netlist, after the ECO stage, and
 # the run's figures are recorded in runs/signoff.csv. SIGNOFF_FLAGS=--release
-# holds the run to the release bars.
+# holds the run to the release bars instead. A release run compares its
+# figures with the committed record and cannot write one, so it leaves out
+# --record.
+SIGNOFF_RECORD = $(if $(filter --release,$(SIGNOFF_FLAGS)),,--record)
+
 .PHONY: signoff
 signoff: gds
 	$(MAKE) --no-print-directory checks PLACED_NETLIST=$(FINAL_NETLIST)
 	@mkdir -p $(dir $(SIGNOFF_FULL_DIR))
-	signoff run signoff/vcat_chip.toml -j $(SIGNOFF_JOBS) --record $(SIGNOFF_FLAGS) --out $(SIGNOFF_FULL_DIR) | tee $(SIGNOFF_FULL_DIR).txt
+	signoff run signoff/vcat_chip.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) $(SIGNOFF_FLAGS) --out $(SIGNOFF_FULL_DIR) | tee $(SIGNOFF_FULL_DIR).txt
 	tail -n 1 $(SIGNOFF_FULL_DIR).txt | grep -q '^SIGNOFF PASS'
 
 FORCE:
