@@ -138,28 +138,47 @@ if {$view eq "model"} {
   read_spef $out_dir/spef/vcat_chip_$corner.spef
 
   # The nets from the ports to the pad cells join the bond pads by abutment
-  # and have no wire to extract. Every other driver must be annotated.
+  # and have no wire to extract, and a driver whose net has no load has no
+  # wire either. Every other driver must be annotated.
   tee -variable annotation {report_parasitic_annotation -report_unannotated}
   set counts {}
   set section ""
   set bare {}
+  set loadless {}
   foreach line [split $annotation \n] {
     if {[regexp {^Found (\d+) (unannotated|partially unannotated) drivers} $line -> count section]} {
       dict set counts $section $count
     } elseif {$section ne "" && [string trim $line] ne ""} {
       set driver [string trim $line]
-      if {[llength [get_ports -quiet $driver]] == 0 && ![regexp {u_pad(_\w+)?/pad$} $driver]} {
+      if {[llength [get_ports -quiet $driver]] != 0 || [regexp {u_pad(_\w+)?/pad$} $driver]} {
+        continue
+      }
+      set pin [get_pins -quiet $driver]
+      set loads {}
+      if {[llength $pin] == 1} {
+        set net [get_nets -quiet -of_objects $pin]
+        if {[llength $net] == 1} {
+          set loads [concat [get_pins -quiet -of_objects $net -filter "direction == input"] \
+                       [get_ports -quiet -of_objects $net -filter "direction == output"]]
+        }
+      }
+      if {$section eq "unannotated" && [llength $pin] == 1 && [llength $loads] == 0} {
+        lappend loadless $driver
+      } else {
         lappend bare "$section $driver"
       }
     }
   }
   check {[dict size $counts] == 2} "unparsed annotation report"
   check {[llength $bare] == 0} "[llength $bare] drivers without parasitics, first [lindex $bare 0]"
+  if {[llength $loadless] > 0} {
+    puts "handoff_read parasitics $corner: [llength $loadless] drivers with no load and no wire: [join $loadless { }]"
+  }
   foreach delay {max min} {
     set path [lindex [find_timing_paths -path_delay $delay -group_path_count 1 -sort_by_slack] 0]
     check {$path ne ""} "no $delay path"
     puts [format "handoff_read parasitics %s: %d pad nets without wires, worst %s slack %.3f ns at %s" $corner \
-      [dict get $counts unannotated] \
+      [expr {[dict get $counts unannotated] - [llength $loadless]}] \
       [dict get {max setup min hold} $delay] [expr {[$path slack] * 1e9}] [get_full_name [$path pin]]]
   }
 } elseif {$view eq "sdc"} {
