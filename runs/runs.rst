@@ -51,6 +51,10 @@ bt6      3f16f6c     bench        n/a        n/a        n/a       n/a       n/a 
 fl4      3f16f6c     GDS          +1.000     0.000      +0.141    1,901     0       1,653,800   63,404
 so11     e3ac3e4     sign-off     pass       n/a        pass      n/a       n/a     n/a         58,916
 ci11     71429d3     CI checks    n/a        n/a        n/a       n/a       n/a     n/a         n/a
+rc01     4737a7b*    sign-off     +1.104     0.000      +0.146    n/a       n/a     1,654,330   63,370
+dl01     4737a7b*    DRC, LVS     n/a        n/a        n/a       n/a       0       n/a         n/a
+so12     bd3e05e     release      +1.104     0.000      +0.146    1,901     0       1,654,330   63,370
+mr03     bd3e05e     mode rpts    +0.927     0.000      +0.141    n/a       n/a     n/a         n/a
 =======  ==========  ===========  =========  =========  ========  ========  ======  ==========  =========
 
 A star marks a copy of the working tree on top of that commit. From pl02 on,
@@ -166,4 +170,15 @@ coverage passed (lines 97.4%, branches 96.0% by the design's own runs), and
 the mutant check was still running when the session ended, with 25 of the
 30 mutants drawn over all modules caught by then and four still running.
 
-``runs/signoff.csv`` holds the figures that so10 recorded.
+rc01 is the sign-off command's bench, size, placement, routing,
+exceptions, slack, constrained and power checks with ``--record`` on the
+build of fl4, in a clone of 4737a7b, which renewed ``runs/signoff.csv``
+(committed as bd3e05e), and dl01 its DRC and LVS checks on the same build
+(drc 3 of 3, lvs 26 of 26). so12 is the release run of release 1.1,
+``make signoff SIGNOFF_FLAGS=--release`` on a clean clone brought to
+bd3e05e before its checks, which ended SIGNOFF PASS; its layout equals that
+of fl4, and its slack, area and cells are the sign-off command's. mr03 is
+the reports of each mode on the so12 database, with the kit's Liberty
+(revision 0.1.4).
+
+``runs/signoff.csv`` holds the figures that rc01 recorded.
