@@ -17,69 +17,77 @@ and the test or run that covers it.
 
 The status column says whether the covering check exists, what it gave and
 in which run. Testbench runs are named spi, bist, workload, narrow, lcas,
-rsack and lcas_source, and other runs as in the run records. Run so10 is
-``make signoff`` on a clean clone of 35a5aa0 and ended SIGNOFF PASS with 28
-checks passed. In so10 the bench check ran spi, bist, workload and lcas on
-the RTL, lcas from seed 13 with random reset values, and gate simulation ran
-the same four from three random starts and from all ones on the synthesized
-and the final netlist, and a row that says that one of these runs passes in
-so10 means both. After so10 the testbench gained the checks of rows V1, D14,
-D19, D26 to D29, R7 and the PLI drop, and three of them found faults of the
-RTL, which was changed after freeze for rows D28, D29 and D30 (record tb01).
-Run bt6 is the sign-off command's design and bench checks on 3f16f6c, which
-holds every fix, and all six runs of the design description pass in it. Run
-fl4 is the flow to the GDS and the project's own checks on the same commit.
-A row that cites so10 for a layout or sign-off check therefore gives the
-figure of the older RTL, and no whole sign-off run has been made on the
-present one yet.
+rsack and lcas_source, and other runs as in the run records. Run so12 is the
+release run, ``make signoff SIGNOFF_FLAGS=--release`` with empty build and
+home folders on a clean clone of ea9a6d7, which was brought to bd3e05e after
+the flow and before the checks (that commit renews only the record, which the
+flow does not read). It ended SIGNOFF PASS with 30 checks passed and frozen, rebuilt, levels and
+faults not applicable. Its
+bench check ran the six runs of the design description on the RTL (lcas
+from seed 13 with random reset values), and its gate simulation ran the six runs from all ones and from three random
+starts on the synthesized and on the final netlist. A row that says that one
+of the six runs passes in so12 means all of that. An extra bench does not
+run at a release, so the extra-bench run lcas_source last passed in ci11, as
+the run without a mutant of the mutant check on the RTL as Yosys reads it
+(71429d3, the same RTL and testbench), and in the trial of e7221a5 (record
+tb01). Run so10, the last whole
+run before the RTL was changed after freeze for rows D28, D29 and D30
+(record tb01), is cited only where a row gives the history of a fix.
 
-The figures of so10 that the rows cite are listed below.
+The figures of so12 that the rows cite are listed below.
 
 ===================  ==========================================================
-Check                so10
+Check                so12
 ===================  ==========================================================
-bench                spi, bist, workload and lcas pass on the RTL,
+bench                all six runs pass on the RTL,
                      ``payload_fill_pct`` 100.00
-gate simulation      8 of 8 items, the four runs from four starts on both
-                     netlists
-coverage             96.95% of lines and 95.62% of branches, against 90% each
-mutants              26 of 30 over all modules and 15 of 20 in control logic,
-                     rsack included
-slack                51 of 51 items, worst setup +1.417 ns and hold +0.144 ns
+gate simulation      12 of 12 items, the six runs from four starts on both netlists
+coverage             97.43% of lines and 95.97% of branches, against 90% each
+mutants              27 of 30 over all modules and 17 of 20 in control logic,
+                     the design's own runs alone
+slack                51 of 51 items, worst setup +1.104 ns (func) and +1.723
+                     ns (shift), worst hold +0.146 ns in both
 other checks         crossings 12 of 12, sdc 34 of 34, electrical 28 of 28,
-                     drc 3 of 3, lvs 26 of 26
-scan shift           passes through all eight chains on the final netlist
+                     drc 3 of 3, lvs 26 of 26, rtl 7 of 7
+scan shift           passes through all eight chains on the final netlist,
+                     45,144 bits
 reset check          no unknown control output on the RTL and the synthesized
                      and final netlists
-shift groups         3,547, 3,547, 3,547 and 3,546 scan flops
-shift skew           0.121 ns, against 0.6 ns
-hold buffers         4.72% of cell area, against 10%
-IR at shift          VDD 0.75% and VSS 1.27% at 1.25 times scan-shift power
-floorplan            passes on the placed design in the clone of so10
+shift groups         3,761, 3,760, 3,760 and 3,760 scan flops of 15,041
+shift skew           0.113 ns, against 0.6 ns
+hold buffers         5.25% of cell area, against 10%
+IR at shift          VDD 0.86% and VSS 0.57% at 1.25 times scan-shift power
+floorplan            passes on the placed design in the clone of so12
 ===================  ==========================================================
 
-In so10 the rsack run was an extra bench, which counted toward coverage and
-mutants on the RTL; it is now one of the design's own runs, and lcas_source
-is the extra bench. The rsack run passed by hand on the final netlist of so09,
-from all ones and from seed 2. Record mr02 gives the timing of each mode at
-each corner and the IR drop at 1.25 times the workload power on the database
-of so10. The reference model's self test (52 checks) and the two Murphi
-models pass, both run on the tree of 63bf2ad, and the model files have not
-changed since. The reference model still makes a source decision at the
-packet start of an RS-Ack timeout, which the RTL and the specification do
-not (D27).
+Record mr03 gives the timing of each mode at each corner and the IR drop at
+1.25 times the workload power on the database of so12. The reference
+model's self test (52 checks) and the two Murphi models pass, both run on the
+tree of 63bf2ad, and the model files have not changed since. The reference
+model still makes a source decision at the packet start of an RS-Ack
+timeout, which the RTL and the specification do not (D27).
 
-The mutants check draws the same 30 mutants over all modules and 20 in
-control logic as long as the RTL is unchanged, and so10 caught 26 and 15 of
-them, the rsack run included. The fixes of D28 to D30 change the RTL of the
-deskew reader and status, the LCAS source and sink and the GFP source
-reader, so the draw on the present RTL may differ. Its survivors were read again against the RTL
-and the mutated netlist that the check wrote. The verdict on each is listed
-below.
+The mutants check draws 30 mutants over all modules and 20 in control
+logic from the text of each expression, so the fixes of D28 to D30 moved a
+few of them. At the release bars only the design's own runs count, and in
+so12 they caught 27 of 30 and 17 of 20 (the lcas run caught the popcount of
+the sink's sequence count, the scan visit of ``visit_current`` and the
+applied CTRL forced to IDLE, which survived in so10), and one mutant of each
+draw was proved equivalent (a bit of the saturated payload index of the GFP
+sink, and ``s1_valid`` of the add-side K4 pipeline). Each survivor was read
+against the RTL and the mutated netlist that the check wrote. The verdict on
+each is listed below.
 
 =========================================  ============================================
 Survivor                                   Verdict
 =========================================  ============================================
+``held_index`` bit 0 of                    Changes no output while scan enable is low.
+``vcat_gfp_sink_regs`` stuck at 1          It is read only while a queue event meets a
+                                           stream event in one cycle. Stream events
+                                           reach the counters in slot phase 4 and queue
+                                           events in phase 1, and every register on
+                                           both paths loads in every cycle and resets
+                                           with the slot counter.
 ``visit_pass`` of ``vcat_lcas`` never      Changes no output. The register has no
 reset                                      enable, so it is loaded at every edge, in
                                            reset too, and every reader also needs
@@ -91,57 +99,31 @@ reset                                      enable, so it is loaded at every edge
                                            ``row`` before the first registered frame
                                            pulse, and that pulse forces the row to 0
                                            while ``framed`` is still 0.
-held value of ``anchored`` in              Can change an output, and no run reaches it.
-``vcat_deskew_reader`` stuck at 1          The mutated netlist sets ``anchored`` of
-                                           group 1 at every round end that finds the
-                                           group fresh, so a first round whose
-                                           candidate is already live keeps the read at
-                                           MFI 0, position 0 instead of moving it to
-                                           the candidate's packet start. Every fixed
-                                           group of the runs loops back the chip's own
-                                           add MFI, which starts at 0, and its first
-                                           candidate is not live. A probe with the add
-                                           MFI starting at 17 delivered no frame of
-                                           group 1 with the mutant and passed without
-                                           it. A test needs a far end that gives a
-                                           fixed group a drop MFI other than the chip's
-                                           own.
-``held_index`` bit 0 of                    Changes no output while scan enable is low.
-``vcat_gfp_sink_regs`` stuck at 1          It is read only while a queue event meets a
-                                           stream event in one cycle. Stream events
-                                           reach the counters in slot phase 4 and queue
-                                           events in phase 1, and every register on
-                                           both paths loads in every cycle and resets
-                                           with the slot counter.
-bit 0 of group 0's RS-Ack wait count       Caught by the rsack run, an add on group 0
-stuck at 1                                 that the far end never answers. The wait
-                                           then ends after about half of its 15
-                                           packets.
 bit 1 of the LINE soft reset count         Changes no output. From its load value of 63
 inverted (control)                         the count still reaches 0 after 63 steps, so
                                            the pulse lasts 64 cycles.
 ``check_candidate`` of                     Changes no output. It reads only member
 ``vcat_deskew_status`` loaded in every     fields that load in phase 0 and hold through
 slot phase but 3 (control)                 phase 5, and it is used only in phase 4.
-applied CTRL of a member forced to IDLE    Caught by the lcas run since f6bcab0, in
-on every scan visit (control)              which member 26, the member that the mutated
-                                           netlist names, takes SQ 0 of LCAS group 2
-                                           and its sink state is read back. Seen to
-                                           fail with the mutation applied by hand to
-                                           the RTL.
-``visit_current`` forced to 0 below        Can change an output, no test yet. It
-member 47 (control)                        changes the MST claim and the unexpected
-                                           CTRL flag, but the lcas run checks the MST
-                                           of SQ 0 to 7 only in add packets whose MFI
-                                           is a multiple of 8, and the next of these
-                                           comes after the run ends.
-``add_ok`` of group 2 never loaded         Can change an output, no test yet. An add on
-(control)                                  group 2 whose MST returns OK would never
-                                           complete, but the lcas run's far end reports
-                                           its first add on group 2 as FAIL on purpose,
-                                           and the MST of the second arrives only after
-                                           the run ends.
+``add_ok`` of a group never loaded         Can change an output, no test yet. An add
+(``!visit_pass`` stuck at 0, control)      whose MST returns OK on that group would
+                                           never complete, but the lcas run's far end
+                                           reports its first add on group 2 as FAIL on
+                                           purpose, and the MST of the second arrives
+                                           only after the run ends. The extra-bench run
+                                           lcas_source completes adds on OK, but an
+                                           extra bench does not count at a release.
 =========================================  ============================================
+
+One survivor of the so10 draw is no longer drawn and stays a weakness. The
+held value of ``anchored`` in ``vcat_deskew_reader`` stuck at 1 can change an
+output, and no run reaches it: it keeps the first read of a fixed group at
+MFI 0, position 0 when its first candidate is already live. Every fixed group
+of the runs loops back the chip's own add MFI, which starts at 0, and a probe
+with the add MFI starting at 17 delivered no frame of group 1 with the
+mutant. A test needs a far end that gives a fixed group a drop MFI other than
+the chip's own. The rsack run catches bit 0 of an RS-Ack wait count stuck at
+1, which no other run of the design description catches.
 
 A POS-PHY null address, which three address bits cannot give, has no fix. At
 four groups the addresses 4 to 7 serve as one, because ``tx_ptpa`` and
@@ -173,10 +155,10 @@ The review findings are listed below.
        exception.
      - Shift-mode setup and hold in sign-off at every corner, scan shift
        simulation, shift groups check
-     - Shift setup and hold pass at every corner in so10 (worst +2.028 ns and
-       +0.147 ns). The scan shift simulation passes on the final netlist of
-       so10 (R2). The shift groups check of so10 passes with 3,547, 3,547,
-       3,547 and 3,546 scan flops against ceil(14,187/4) = 3,547
+     - Shift setup and hold pass at every corner in so12 (worst +1.723 ns and
+       +0.146 ns). The scan shift simulation passes on the final netlist of
+       so12 (R2). The shift groups check of so12 passes with 3,761, 3,760,
+       3,760 and 3,760 scan flops against ceil(15,041/4) = 3,761
    * - R2
      - major
      - Scan enable from ``spi_mosi`` switched the stagger clock muxes.
@@ -187,14 +169,13 @@ The review findings are listed below.
        enable is low.
      - Scan shift simulation going shift, capture, shift with every unloaded
        bit checked
-     - Passes on the final netlist of so10 in run sc01, with the scan testbench
-       of bc06956: 8 chains of 1,773 to 1,774 flops and 42,576 scan-out bits
-       compared without error, none off its group edge, every input changed
-       inside its shift window and each output strobed inside its window. The
-       scan shift check inside so10 passed with the earlier testbench, which
-       applied the inputs outside group 0's window. Seen to fail with swapped
-       flops and swapped group gate enables when the check was written, and
-       with inputs moved out of their windows (sc01)
+     - Passes on the final netlist of so12: 8 chains of 1,880 to 1,881 flops
+       and 45,144 scan-out bits compared without error, none off its group
+       edge, every input changed inside its shift window and each output
+       strobed inside its window (the testbench of bc06956, first run in
+       sc01 on the final netlist of so10). Seen to fail with swapped flops and
+       swapped group gate enables when the check was written, and with inputs
+       moved out of their windows (sc01)
    * - R3
      - critical
      - A CORE soft reset written over SPI cleared the CORE half of the toggle
@@ -207,7 +188,7 @@ The review findings are listed below.
      - Bench run spi: an access in the first SPI frame after each soft reset,
        with a configuration that the CORE reset must clear and the LINE reset
        must keep. A check of the pulse length and of writes run twice
-     - spi passes in so10. The pulse length and a write executed twice are not
+     - spi passes in so12. The pulse length and a write executed twice are not
        in any run
    * - R4
      - major
@@ -223,8 +204,8 @@ The review findings are listed below.
        of an SPI write and 12 of a transmit transfer, each followed by an
        access, then a LINE soft reset and a CORE soft reset alone in
        mid-traffic. Reset check (four-state)
-     - lcas passes in so10. The reset check passes on the RTL and on the
-       synthesized and final netlists of so10, with ``rst_n`` held 3
+     - lcas passes in so12. The reset check passes on the RTL and on the
+       synthesized and final netlists of so12, with ``rst_n`` held 3
        ``line_clk`` periods (154.32 ns) and no unknown output. Not in any run:
        ``rst_n`` at its minimum length in traffic, a soft reset in each cycle
        of a crossing transfer, both soft resets together, and a soft reset from
@@ -239,7 +220,7 @@ The review findings are listed below.
      - Bench run spi: the first access in the first cycle after ``rst_n`` and
        after each soft reset. Bench run lcas: an access after each reset of its
        two sweeps
-     - spi and lcas pass in so10
+     - spi and lcas pass in so12
    * - R6
      - major
      - (a) A switch that pauses one group for 0.4 ms fills its 64-byte queue
@@ -252,7 +233,7 @@ The review findings are listed below.
      - Bench run lcas: group 1 held off by the switch for 0.5 ms, and a member
        of group 0 failing in mid-traffic while every other group must deliver
        two more frames. Model self test covers (b) at multiframe resolution
-     - lcas passes in so10. Group 1 ends a frame with ``rx_err`` and then
+     - lcas passes in so12. Group 1 ends a frame with ``rx_err`` and then
        delivers again, and group 0 ends a frame with ``rx_err`` while its
        failed member reads V5 failure. The reference model's self test, run on
        the tree of 63bf2ad, passes (b)
@@ -267,7 +248,7 @@ The review findings are listed below.
        switch on group 1, followed by normal frames that the receive scoreboard
        requires in order, and two client frames of 1,601 and 2,003 bytes and
        eight payload areas with a PLI of 1 to 8 from the far end on group 0
-     - lcas passes in bt6. Group 1's OVERSIZE_DROPS reads exactly 2 after its
+     - lcas passes in so12. Group 1's OVERSIZE_DROPS reads exactly 2 after its
        two oversize frames. Each far-end oversize frame reaches the switch as
        its first 1,600 bytes ending with rx_err, the sink's OVERSIZE count of
        group 0 rises by exactly 2, no byte of the short payload areas reaches
@@ -287,7 +268,7 @@ The review findings are listed below.
        (specification section 12.3, see also S4).
      - Bench run workload with longest frames on the largest group,
        ``payload_fill_pct`` at least 99%
-     - Passes in so10 with ``payload_fill_pct`` 100.00, back-to-back 1,600-byte
+     - Passes in so12 with ``payload_fill_pct`` 100.00, back-to-back 1,600-byte
        frames on group 0 (16 members), and no transmit frame aborted or lost to
        overflow
    * - R9
@@ -298,7 +279,7 @@ The review findings are listed below.
        burst smaller than the queue less the words in flight.
      - Bench run workload with frames of up to 1,600 bytes on three of the four
        groups, and a switch that polls slowly
-     - workload passes in so10, so ``rx_prpa`` rises within long frames. The
+     - workload passes in so12, so ``rx_prpa`` rises within long frames. The
        switch model polls round robin and takes a ready port at once, so slow
        polling is not in any run
    * - R10
@@ -310,7 +291,7 @@ The review findings are listed below.
        at 31.5 ms from the first K4 byte.
      - Model self test (first packet within 63 multiframes), bench run workload
        prints the time to the first delivered frame
-     - Reference model passes (tree of 63bf2ad). In so10 the workload delivered
+     - Reference model passes (tree of 63bf2ad). In so12 the workload delivered
        its first frame 33.95 ms into the run, and passes
    * - R11
      - major
@@ -321,8 +302,8 @@ The review findings are listed below.
        mask bits of a byte lane share a register.
      - Hold buffer area check of the ECO stage, hold slack in sign-off at every
        corner
-     - Hold buffers take 4.72% of cell area in so10, against 10%. Hold passes
-       in every mode and corner in so10, worst +0.144 ns. Capture hold missed
+     - Hold buffers take 5.25% of cell area in so12, against 10%. Hold passes
+       in every mode and corner in so12, worst +0.146 ns. Capture hold missed
        by 0.312 ns on 10 scan-in paths in so03, until the fix of D18
    * - R12
      - major
@@ -332,8 +313,8 @@ The review findings are listed below.
      - Floorplan redrawn from the macro sizes (specification section 14.3).
      - Floorplan check of macro legality, keep-outs and pin sides on the placed
        design, and the macros and placement checks of sign-off
-     - The floorplan check passes on the placed design in the clone of so10,
-       and the macros and placement checks pass in so10
+     - The floorplan check passes on the placed design in the clone of so12,
+       and the macros and placement checks pass in so12
    * - R13
      - minor
      - A 3.2 mm die gave 32 slots a side. The south needed 30 signals and a
@@ -342,8 +323,8 @@ The review findings are listed below.
      - The die is at least the 3.36 mm that the pad ring needs, with two I/O
        supply pads on the south and on the east.
      - Pad map and floorplan check
-     - The floorplan check of pad sides passes in the clone of so10. The die of
-       so10 is 3,420 um with an 81 um pad pitch (D3, V3)
+     - The floorplan check of pad sides passes in the clone of so12. The die of
+       so12 is 3,400 um with an 81 um pad pitch (D3, V3)
    * - R14
      - minor
      - No unit generated V5, J2 or N2 on the add side, so a far-end sink
@@ -353,7 +334,7 @@ The review findings are listed below.
      - Bench runs workload and lcas check V5 (BIP-2, signal label, RFI), J2, N2
        and both K4 bits of every member on the add bus. The workload sends one
        BIP-2 error on every member and checks that exactly one REI answers each
-     - workload and lcas pass in so10. RDI is not checked in any run
+     - workload and lcas pass in so12. RDI is not checked in any run
    * - R15
      - minor
      - ``rst_n`` during memory BIST drops A_BIST_EN one cycle after a BIST
@@ -361,7 +342,7 @@ The review findings are listed below.
      - No fix is possible for an asynchronous reset. Memory contents after a
        reset are undefined, and BIST restarts from its first step.
      - Bench run bist: reset during BIST, then a full BIST run passes
-     - bist passes in so10
+     - bist passes in so12
    * - S1
      - major
      - A member being added that arrives later than its group joins at a
@@ -373,7 +354,7 @@ The review findings are listed below.
      - Model self test (later member added hitlessly), Murphi model of the LCAS
        packets, bench run lcas with a member added 408 bytes (1.5 ms) later
        than its group
-     - lcas passes in so10. The joining member is waited for, neither read nor
+     - lcas passes in so12. The joining member is waited for, neither read nor
        in delay fail before its boundary, and read after it, with no frame of
        its group lost. The reference model and the Murphi models pass (tree of
        63bf2ad)
@@ -386,7 +367,7 @@ The review findings are listed below.
        port and clears its own half synchronously. ``rst_n`` keeps
        asynchronous assertion.
      - Bench run lcas: each soft reset alone in mid-traffic
-     - lcas passes in so10. A soft reset in each cycle of a crossing transfer
+     - lcas passes in so12. A soft reset in each cycle of a crossing transfer
        is not in any run
    * - S3
      - major
@@ -398,7 +379,7 @@ The review findings are listed below.
      - Bench run lcas: LINE soft reset in mid-traffic, with the switch model
        failing a frame that arrives short without ``rx_err`` and an ``rx_sop``
        inside an open frame
-     - lcas passes in so10, as it has since the fixes of D11 and D12
+     - lcas passes in so12, as it has since the fixes of D11 and D12
    * - S4
      - major
      - ``tx_ptpa`` taken from the smaller of the burst and the open frame's
@@ -408,7 +389,7 @@ The review findings are listed below.
        flight fits (specification section 12.3).
      - Bench run workload: bursts across frame ends, with the share overflow
        and aborted frame checks
-     - workload passes in so10. It requires a burst across a frame end and
+     - workload passes in so12. It requires a burst across a frame end and
        reads no aborted frame and no overflow
    * - S5
      - minor
@@ -420,7 +401,7 @@ The review findings are listed below.
        (AU-4 pointer 522).
      - Bench run workload: one negative and one positive TU-12 justification,
        with the member alarms checked clear
-     - workload passes in so10. Both justifications are made and both members'
+     - workload passes in so12. Both justifications are made and both members'
        alarms read clear. Not yet seen to fail on a bad input
    * - M1
      - major
@@ -442,7 +423,7 @@ The review findings are listed below.
        2).
      - Murphi model of the control packets. The bench case is not in any run
      - Murphi model passes (tree of 63bf2ad). Not in any run of the testbench,
-       in which no failed member recovers. The lcas run of so10 checks only
+       in which no failed member recovers. The lcas run checks only
        that RS-Ack toggles after an add and a remove
    * - M3
      - major
@@ -456,7 +437,7 @@ The review findings are listed below.
      - Murphi model of the control packets. Extra bench run lcas_source for the
        timeout
      - Murphi model passes (tree of 63bf2ad). The source's timeout is in the
-       extra bench run lcas_source, which passes on the RTL of e7221a5 (record tb01): a wait that no toggle
+       extra bench run lcas_source, which passes in ci11 and tb01: a wait that no toggle
        ends times out at the 16th packet start after the change, with the
        alarm. The sink rule that EOS moving between NORM members toggles RS-Ack
        is in no run of the testbench
@@ -469,7 +450,7 @@ The review findings are listed below.
        of a wait and at a timeout (specification section 9.4).
      - Murphi model of the control packets. Extra bench run lcas_source: MST OK
        sent by the far end while the group waits with no toggle
-     - Murphi model passes (tree of 63bf2ad). lcas_source passes on the RTL of e7221a5 (record tb01): the
+     - Murphi model passes (tree of 63bf2ad). lcas_source passes in ci11 and tb01: the
        MST OK that the far end sends for an ADD member in far packets 0 and 8
        while its group waits is not used, the member stays in ADD through the
        timeout and joins on the status received after it, and MST OK reads 0
@@ -483,7 +464,7 @@ The review findings are listed below.
        (specification section 9.5, rule 5).
      - Murphi model of the control packets. The bench case is not in any run
      - Murphi model passes (tree of 63bf2ad). Not in any run of the testbench.
-       The lcas run of so10 discards one packet by a CRC-3 error only on a
+       The lcas run discards one packet by a CRC-3 error only on a
        member of a fixed group
    * - M6
      - major
@@ -502,7 +483,7 @@ The review findings are listed below.
        (specification section 7.2).
      - Murphi model of the drop slot, bench run spi (context writes against
        tracked neighbours)
-     - Murphi model passes (tree of 63bf2ad). spi passes in so10
+     - Murphi model passes (tree of 63bf2ad). spi passes in so12
    * - M8
      - major
      - A boundary that took a group's pending command cleared a new command
@@ -511,7 +492,7 @@ The review findings are listed below.
        section 9.4).
      - Murphi model of the drop slot. The bench case is not in any run
      - Murphi model passes (tree of 63bf2ad). Not in any run of the testbench.
-       The lcas run of so10 writes commands to the chip's source while a group
+       The lcas run writes commands to the chip's source while a group
        waits (D25), but none in the cycle of a boundary
    * - D1
      - major
@@ -539,7 +520,7 @@ The review findings are listed below.
      - Model self test (buffer index against the absolute position), bench runs
        workload and lcas
      - Reference model passes (tree of 63bf2ad). workload and lcas pass in
-       so10. Neither run records whether its delivered data cross a packet
+       so12. Neither run records whether its delivered data cross a packet
        boundary
    * - D3
      - minor
@@ -548,11 +529,11 @@ The review findings are listed below.
        fits between a supply pad and its neighbour.
      - No two supply pads sit in neighbouring slots, and a supply pad has a
        signal pad beside it only where the pitch leaves room for a filler
-       (specification section 2). At four groups the 3,420 um die gives an 81
+       (specification section 2). At four groups the 3,400 um die gives an 81
        um pitch, which leaves 1 um between pads for a filler (specification
        section 14.2).
      - Pad map and floorplan check, DRC in sign-off
-     - DRC passes in so10 (3 of 3 items) at the 81 um pitch, and the floorplan
+     - DRC passes in so12 (3 of 3 items) at the 81 um pitch, and the floorplan
        check passes in its clone. The 1,248 markers of the kit's recommended
        rule Pad.fR, where a bond pad meets its I/O cell, lie inside the kit's
        cells and are not counted by the sign-off command (gds01)
@@ -565,7 +546,7 @@ The review findings are listed below.
        values whose MST arrives within a few packets.
      - Bench run lcas, which checks the MST of SQ 8 to 15 returned in the
        packet with MFI 1
-     - lcas passes in so10
+     - lcas passes in so12
    * - D5
      - minor
      - After HUNT, when the PRESYNC frame was an idle frame, the descrambler
@@ -575,7 +556,7 @@ The review findings are listed below.
        standard. The workload's measurement window starts after the first
        delivered frame of every group.
      - Model self test of descrambler synchronization, bench run workload
-     - Reference model passes (tree of 63bf2ad). workload passes in so10, with
+     - Reference model passes (tree of 63bf2ad). workload passes in so12, with
        its window after the first delivered frame of every group
    * - D6
      - major
@@ -590,7 +571,7 @@ The review findings are listed below.
      - Bench run lcas, which checks the MST that the chip sends for SQ 8 to 15
        in its packet with MFI 1, and the chip's source acting on the received
        MST of SQ 0 (D25)
-     - Fixed in ``vcat_lcas``. lcas passes in so10. Its far end reports SQ 0 OK
+     - Fixed in ``vcat_lcas``. lcas passes in so12. Its far end reports SQ 0 OK
        to the chip's source in one LCAS group, which completes the ADD, and
        FAIL in the other, which keeps the member in ADD. No run checks a
        decision on the received MST of another SQ
@@ -608,7 +589,7 @@ The review findings are listed below.
      - The specification states the gap and when groups are read again
        (sections 4.2 and 10.4). The lcas run holds the fixed groups to delivery
        within 22 ms of the LINE reset and the LCAS groups to leaving the read,
-       and passes in so10. An LCAS group read again after a LINE reset, about
+       and passes in so12. An LCAS group read again after a LINE reset, about
        50 ms later, is not in any run
    * - D8
      - major
@@ -619,10 +600,11 @@ The review findings are listed below.
        derived from the measured area (specification section 14). The group
        count went to four later (D21).
      - Synthesis runs, floorplan stage and floorplan check
-     - so10 records 58,636 synthesized cells at four groups, about 1.8 times
-       the planned 32,000, which stays a pending item of the project. The 3,420
-       um die and the core are derived from the measured area, the size check
-       passes in so10, and the floorplan check in its clone
+     - so12 records 63,370 synthesized cells at four groups, about twice the
+       requirements' estimate of 32,000. The specification now sizes the design
+       from the synthesized count at four groups (section 14.1). The 3,400 um
+       die and the core are derived from the measured area, the size check
+       passes in so12, and the floorplan check in its clone
    * - D9
      - minor
      - The SRAM enables are off in both test modes, so the flops that
@@ -645,7 +627,7 @@ The review findings are listed below.
        ``vcat_lcas_sink`` (5bd487c).
      - Bench run lcas, whose two far-end LCAS groups are in service before the
        sink starts
-     - lcas passes in so10
+     - lcas passes in so12
    * - D11
      - major
      - After a LINE reset alone the receive side drains the rest of each cut
@@ -657,7 +639,7 @@ The review findings are listed below.
        word (specification section 12.4). Fixed in a164e3e.
      - Bench run lcas: LINE soft reset in mid-traffic, with the switch model
        failing a selection after ``rx_prpa`` that gets no word
-     - lcas passes in so10. The lcas errors before and after this fix are given
+     - lcas passes in so12. The lcas errors before and after this fix are given
        under D12
    * - D12
      - major
@@ -668,7 +650,7 @@ The review findings are listed below.
        K4 packet is taken across the reset (specification section 8.4). Fixed
        in a164e3e.
      - Bench run lcas (LINE soft reset in mid-traffic)
-     - lcas passes in so10. With D11, its errors fell from 7,595 in so02 to 4
+     - lcas passes in so12. With D11, its errors fell from 7,595 in so02 to 4
        in so03, all on bench expectations
    * - D13
      - minor
@@ -681,7 +663,7 @@ The review findings are listed below.
        ``line_clk`` with bookkeeping of the words in the crossing would remove
        it.
      - Found by reasoning. Not in any run
-     - Open. The single LINE reset of the lcas run, which passes in so10, did
+     - Open. The single LINE reset of the lcas run, which passes in so12, did
        not meet the case, since its switch model fails on a word outside a
        frame and on an ``rx_sop`` inside an open frame
    * - D14
@@ -702,7 +684,7 @@ The review findings are listed below.
        for, not read and out of delay fail, delay fail polled for 21 ms, and
        the MST of the LCAS groups in the chip's add packets up to the first
        packet that carries SQ 0 to 7
-     - lcas passes in bt6. On the RTL of a1cc43e the delay fail poll fails
+     - lcas passes in so12. On the RTL of a1cc43e the delay fail poll fails
        (LCAS member 21 in delay fail 16.08 ms after the LINE reset), and the
        MST check failed on every RTL until the MST octet fault was fixed (D30).
        The check of DNU, waited and not read after the reset has not been seen
@@ -718,7 +700,7 @@ The review findings are listed below.
        gate per group (3b18e04).
      - Shift-mode setup and hold and the SDC check in sign-off
      - sdc (34 of 34 items) and shift setup and hold at every corner pass in
-       so10 (worst +2.028 ns and +0.147 ns)
+       so12 (worst +1.723 ns and +0.146 ns)
    * - D16
      - major
      - Synthesis merged the reset bypass of the test modes, written as logic,
@@ -728,7 +710,7 @@ The review findings are listed below.
      - The bypass is a kept mux cell, so ``test_mode`` at 0 blocks ``rst_n``
        (a7eae2e).
      - Crossing check in sign-off
-     - crossings passes in so10 (12 of 12 items)
+     - crossings passes in so12 (12 of 12 items)
    * - D17
      - minor
      - The simulator misread run-time indexed part-select writes in the netlist
@@ -740,8 +722,8 @@ The review findings are listed below.
        coded as loops over constant selects.
      - The run of the mutants check without a mutant, on the RTL as Yosys reads
        it
-     - The mutants check passes in so10 (26 of 30 and 15 of 20 caught), with
-       its run without a mutant on the RTL as Yosys reads it
+     - The mutants check passes in so12 (27 of 30 and 17 of 20 caught), with its run without a
+       mutant on the RTL as Yosys reads it
    * - D18
      - major
      - In func mode the SDC disabled the scan data pins of the chain heads,
@@ -750,7 +732,7 @@ The review findings are listed below.
      - The clock-to-SCD check arcs of the head flops are disabled instead
        (c2960e4).
      - Functional setup in every whole sign-off
-     - Passes in so10: slack 51 of 51 items (setup +1.417 ns, hold +0.144 ns)
+     - Passes in so12: slack 51 of 51 items (setup +1.104 ns, hold +0.146 ns)
        and electrical 28 of 28. It first passed in so04, the ``make signoff``
        run of f1f71d6
    * - D19
@@ -769,7 +751,7 @@ The review findings are listed below.
      - Covered. The spi run checks MEMBER_STATUS of all 63 members against
        0x0400 (delay fail 0) after rst_n, after the CORE soft reset (taken with
        members 4 to 11 sink-enabled) and after the LINE soft reset, and passes
-       in bt6. The check after rst_n has held bit 11 since 6d0c43a, and the
+       in so12. The check after rst_n has held bit 11 since 6d0c43a, and the
        checks after the soft resets were added in d1696fe. Expecting delay fail
        at 1 failed on every member at all three points (189 errors)
    * - D20
@@ -798,7 +780,7 @@ The review findings are listed below.
        description); seed 2 run alone on the same binary; gate simulation
        from three random starts and all ones
      - Both causes fixed, the first in the testbench (4cb0006) and the second
-       by the HUNT rule of the RTL. lcas passes in so10, from seed 13 on the
+       by the HUNT rule of the RTL. lcas passes in so12, from seed 13 on the
        RTL. Seed 2 run alone passed on the build of the bench check bt3 and in
        the trial of d91d80e (D26). The descrambler history fault that the
        probes found is row D24
@@ -825,11 +807,12 @@ The review findings are listed below.
      - syn04 gives 58,473 cells and 14,188 registers, 15.6% fewer cells than at
        eight groups, and the units that hold the state of the 63 members take
        70% of them, so the plan is not reached. Lint gives the same 26 warnings
-       as at eight groups. At four groups so10 passes every check of the
-       sign-off command, the testbench, gate simulation, coverage, mutants,
-       equivalence and layout included, with 58,636 synthesized cells, and the
-       die of specification section 14.2 is derived from the four-group netlist
-       of so07
+       as at eight groups. At four groups so12 passes every check of the
+       sign-off command at the release bars, the testbench, gate simulation,
+       coverage, mutants, equivalence and layout included, with 63,370
+       synthesized cells, and the die of specification section 14.2 is derived
+       from the four-group netlist with the fixes of D28 to D30 (fl4, whose
+       layout so12 rebuilt unchanged)
    * - D22
      - major
      - The CORE pushes the words of a receive transfer every 50.85 ns, and the
@@ -846,9 +829,9 @@ The review findings are listed below.
        have crossed, so a word that arrives a cycle late finds the one before
        it still held (section 12.4). The first word comes one ``line_clk``
        cycle later.
-     - All four testbench runs. Zero-delay simulation never shows a late
-       pointer bit, so no run makes the gap itself
-     - Fixed in the RTL. All four runs pass with it in so10. The start rule is
+     - All testbench runs. Zero-delay simulation never shows a late pointer
+       bit, so no run makes the gap itself
+     - Fixed in the RTL. All six runs pass with it in so12. The start rule is
        seen only through the runs that still pass with it
    * - D23
      - minor
@@ -861,7 +844,7 @@ The review findings are listed below.
      - Bench run lcas: the SQ of every idle member in each add packet of both
        LCAS groups (D25)
      - Fixed in the RTL. The check failed on all 14 idle members in each of
-       packets 1 to 4 before the fix, and lcas passes with it in so10
+       packets 1 to 4 before the fix, and lcas passes with it in so12
    * - D24
      - major
      - The descrambler history of each group in the GFP sink had no reset and
@@ -875,7 +858,7 @@ The review findings are listed below.
      - The state word of each group, history included, is reset with the
        CORE.
      - Workload from a random start; gate simulation from three random starts
-     - Fixed in the RTL. workload passes in so10. The bench tolerates the loss
+     - Fixed in the RTL. workload passes in so12. The bench tolerates the loss
        of a first frame, so only a start that loses one shows the fault
    * - D25
      - major
@@ -901,7 +884,7 @@ The review findings are listed below.
        member in every add packet, the source state, MST and payload bits,
        ``GROUP_STATUS`` and ``GROUP_COUNTS`` are checked, and the frames that
        the joined member carries on the add bus must be intact and in order
-     - lcas passes in so10, with every check listed here
+     - lcas passes in so12, with every check listed here
    * - D26
      - minor
      - How a group's read starts once its members are aligned was in no run.
@@ -917,7 +900,7 @@ The review findings are listed below.
        slowest member has brought the marked round and within 200 us of it, in
        every run
      - Both bounds run in every lcas run since 2801957, without the former
-       +strict switch, and the upper bound is 200 us. lcas passes in bt6, and
+       +strict switch, and the upper bound is 200 us. lcas passes in so12, and
        in trials of 2801957 from seeds 13, 2 and 7 with SYNC 18.0 to 37.4 us
        after the slowest member. On the RTL of a1cc43e the same checks fail
        both bounds at seed 13 (group 1 in sync before member 33 brought the
@@ -942,7 +925,7 @@ The review findings are listed below.
        answers the far end holds for 16 packets; a toggle with no change
        outstanding on an idle group and after the timeout. Bench run rsack for
        the wait itself
-     - lcas_source passes on the RTL of e7221a5 (record tb01). The timeout comes at the start of packet 17
+     - lcas_source passes in ci11 and tb01. The timeout comes at the start of packet 17
        for a change at packet 1, with no alarm through packet 16, and a write
        of 1 clears it. The member stays in ADD on the MST OK sent during the
        wait and joins on the status received after it. A toggle with no change
@@ -972,7 +955,7 @@ The review findings are listed below.
        runs is not affected. Specification section 10.4 states the rule
        (704dbad)
      - Bench run lcas, whose SYNC lower bound (D26) runs in every run
-     - Fixed in the RTL. lcas passes in bt6, and in trials of 2801957 from
+     - Fixed in the RTL. lcas passes in so12, and in trials of 2801957 from
        seeds 13, 2 and 7 both fixed groups reach SYNC 18.0 to 37.4 us after
        their slowest member brought the marked round. On the RTL of a1cc43e the
        lower bound fails at seeds 13 and 7 (group 1 in sync at 18.25 and 18.13
@@ -1002,15 +985,14 @@ The review findings are listed below.
        the group's next SQ, so a member in DNU or dropped from the read costs
        no slot (e7221a5). Both are RTL changes after freeze with this row as
        their reason, and specification sections 9.1, 9.3, 9.5, 10.4 and 11.4
-       describe the maps. Synthesis grew by about 4,500 cells in all, to
-       63,404.
+       describe the maps. Synthesis grew by about 4,700 cells in all, to
+       63,370 (so12).
      - Extra bench run lcas_source: SQ 0 of the chip's group 0 in DNU for eight
        packets while SQ 1 carries the group, with every frame on the add bus
        checked; a far-end member in DNU below two payload members at the chip's
        sink
-     - Fixed in the RTL on both sides. lcas_source passes in the trial of
-       e7221a5's tree (every run of the design description and lcas_source,
-       BENCH PASS). Before b13d1a8 it failed on the add side (frame 44 damaged,
+     - Fixed in the RTL on both sides. lcas_source passes in ci11 and in the
+       trial of e7221a5's tree. Before b13d1a8 it failed on the add side (frame 44 damaged,
        a cHEC error in sync, no good frame while SQ 1 carried the group alone),
        and before e7221a5 on the receive side (frame 59 with rx_err, no good
        frame while the far SQ 0 was in DNU, 32 frames lost). That the sink map
@@ -1036,7 +1018,7 @@ The review findings are listed below.
        specification sections 9.3 and 9.5 say so.
      - Bench run lcas: the MST of the LCAS groups in the chip's add packets
        after the LINE reset, up to the first packet that carries SQ 0 to 7
-     - Fixed in the RTL. lcas passes in bt6, and from seeds 13 and 2 on the RTL
+     - Fixed in the RTL. lcas passes in so12, and from seeds 13 and 2 on the RTL
        of 734c888. The check fails on the RTL of a1cc43e at the MFI 8 packet
    * - V1
      - critical
@@ -1053,13 +1035,12 @@ The review findings are listed below.
        12.4, interface description section 2.3).
      - Bench run narrow: member 0 alone in fixed group 0 beside fixed group 1
        of 62 members, both at saturating load
-     - Checked by the run narrow (db4b831), which passes in bt6. Of group 0's
+     - Checked by the run narrow (db4b831), which passes in so12. Of group 0's
        96 receive transfers after its first frame, 72 ended on the word that
        left its queue empty (FIGURE queue_empty_ends), the queue of group 1 was
        seen at 33 words at most, and neither group lost a frame, delivered one
        with rx_err or counted an overflow. With the third end removed from the
-       RTL by hand the run failed with 9,483 errors. Gate simulation of the run
-       is still to come, in the next whole sign-off run
+       RTL by hand the run failed with 9,483 errors
    * - V2
      - minor
      - The specification called 4 to 8 groups legal and derived shares at
@@ -1074,7 +1055,7 @@ The review findings are listed below.
        without a group at four groups and stay.
      - syn04, the testbench at four groups
      - Fixed in the specification. syn04 synthesizes four groups, and the
-       testbench at four groups passes in so10
+       testbench at four groups passes in so12
    * - V3
      - minor
      - The die table of specification section 14.2 has no column for four
@@ -1083,13 +1064,17 @@ The review findings are listed below.
        the kit's filler widths must fill.
      - The die is derived again at four groups (specification section 14.2). It
        grows in 20 um steps until every core pad of the north and east sides
-       faces the core, which gives 3,420 um, an 81 um pitch and a gap of 1 um
-       between pads for a filler.
+       faces the core. With 60 um between the core and the pad ring that gave
+       3,420 um, and with the 40 um of the present floorplan (3c3f2d4) it gives
+       3,400 um, in both cases an 81 um pitch and a gap of 1 um between pads
+       for a filler.
      - Floorplan check and DRC of the layout at four groups
      - Fixed in the specification and the floorplan. The floorplan check passes
-       in the clone of so10, and DRC in so10 (3 of 3 items). At the first try
-       (so05) the floorplan gave 3,400 um, where the notch edge lay 2.5 um
-       below the centre of east slot 22, and the floorplan check failed
+       in the clone of so12, and DRC in so12 (3 of 3 items), on the 3,400 um
+       die, whose notch edge lies at 2,143 um, above the centre of east slot 22
+       at 2,142 um. At the first try (so05) the floorplan gave 3,400 um with a
+       smaller core, where the notch edge lay 2.5 um below that centre, and
+       the floorplan check failed
    * - V4
      - minor
      - Specification section 14.1 said the move to four groups took 10,770
@@ -1113,7 +1098,7 @@ The review findings are listed below.
        section 17.2 now describes.
      - Bench run workload at four groups, with ``payload_fill_pct`` at least
        99%
-     - Passes in so10 with ``payload_fill_pct`` 100.00. The eight-group
+     - Passes in so12 with ``payload_fill_pct`` 100.00. The eight-group
        workload gave 68.25% on the four-group RTL (syn04)
    * - V6
      - major
@@ -1124,7 +1109,7 @@ The review findings are listed below.
        on groups 0 and 1 in turn, with every assertion kept (6d0c43a).
        Specification section 17.2 now describes it.
      - Bench run lcas at four groups
-     - lcas passes in so10, from seed 13 on the RTL. Seed 13 failed until the
+     - lcas passes in so12, from seed 13 on the RTL. Seed 13 failed until the
        HUNT rule of D20
    * - V7
      - minor
@@ -1153,5 +1138,5 @@ The review findings are listed below.
        word has left the queue and the transfer still takes at most 16 words.
      - Bench run lcas, LINE soft reset in mid-traffic, after which every
        fixed group must deliver frames again
-     - Fixed in the specification. lcas passes in so10, but no check shows that
+     - Fixed in the specification. lcas passes in so12, but no check shows that
        it held a frame start
