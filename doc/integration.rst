@@ -18,13 +18,16 @@ is asynchronous to both others. The design carries four groups
 The views for the board, the package and the tester are built by
 ``make handoff`` from the final routed database and are listed in
 section 10.
-The figures come from run so07, ``make signoff`` on a clean checkout of
-80716f8, and from the hand-off views and mode reports built on its database
-(runs, record so07), except where a section names another run. The RTL was
-changed after so07 for review rows D28 to D30, and its first layout, run fl4,
-has a die of 3,400 um, 15,041 scan flops and chains of 1,880 to 1,881 flops.
-The pad centres of section 2 are those of fl4. The hand-off views and mode
-reports of that layout have not been built yet.
+The figures come from run so12, the release run
+``make signoff SIGNOFF_FLAGS=--release`` on a clean clone of ea9a6d7, which
+was brought to bd3e05e (adding only the recorded sign-off figures) before its
+checks, and from the hand-off views and the mode reports built on its
+database (runs, records so12 and mr03), except where a section names another
+run. Run so12 carries the RTL with the fixes of review rows D28 to D30, and
+its layout is that of run fl4, with a die of 3,400 um, 15,041 scan flops and
+chains of 1,880 to 1,881 flops. The hand-off views were built from the so12
+database by the scripts of 1088607, which differ from bd3e05e only in the
+read-back of the parasitics (section 11), and every view was read back.
 
 2 Pads and supplies
 ===================
@@ -43,7 +46,8 @@ pitch (81 um on the 3,400 um die). Slots without a pad hold I/O
 fillers. Inputs use ``sg13g2_IOPadIn`` and outputs ``sg13g2_IOPadOut30mA``.
 
 The bond pad centres are listed below, from the pad map (``doc/pads.csv``) of
-run fl4, in die coordinates with the origin at the southwest corner.
+run fl4, in die coordinates with the origin at the southwest corner. The
+hand-off pad map of so12 gives the same centres.
 
 ======  =====  ================  =========  =========
 Side    Slot   Pad               x (um)     y (um)
@@ -203,24 +207,25 @@ A typical bring-up after ``rst_n`` is released takes the steps below.
 All times are at the pads, against the rising edge of the clock named, with
 every output loaded by 10 pF and every input driven with a 1 ns edge. The
 budgets of each interface are listed below (specification, section 16.2),
-with the margin that the mode reports of run so07 give at the worst corner. An input
-margin is how much later than its budget an input may become valid (setup)
-or how much earlier than 2 ns after the edge it may change (hold). An output
-margin is how much earlier than its budget it becomes valid (setup) and how
-long after the edge it holds beyond 0 ns (hold).
+with the margin that the mode reports on the so12 database (record mr03) give
+at the worst corner. An input margin is how much later than its budget an
+input may become valid (setup) or how much earlier than 2 ns after the edge
+it may change (hold). An output margin is how much earlier than its budget
+it becomes valid (setup) and how long after the edge it holds beyond 0 ns
+(hold).
 
 =========================================  ========  =============  ===========  ==================
-Ports                                      Clock     Inputs valid   Outputs      Margin in so07,
+Ports                                      Clock     Inputs valid   Outputs      Margin in mr03,
                                                      after the      valid after  setup, hold (ns)
                                                      edge           the edge
 =========================================  ========  =============  ===========  ==================
-``drop_*``, ``add_spe``, ``add_c1j1``      line_clk  22 ns                       24.95, 2.09
-``add_data[7:0]``, ``add_v5``              line_clk                 28 ns        15.22, 2.87
-``tx_*`` inputs, ``rx_enb_n``,             line_clk  26 ns                       17.75, 1.89
+``drop_*``, ``add_spe``, ``add_c1j1``      line_clk  22 ns                       24.93, 2.02
+``add_data[7:0]``, ``add_v5``              line_clk                 28 ns        17.61, 2.50
+``tx_*`` inputs, ``rx_enb_n``,             line_clk  26 ns                       15.25, 1.94
 ``rx_adr[2:0]``
-``tx_ptpa``, ``rx_*`` outputs              line_clk                 24 ns        13.12, 2.48
-``spi_cs_n``, ``spi_mosi``                 spi_clk   45 ns                       48.11, 1.77
-``spi_miso``                               spi_clk                  50 ns        38.07, 2.74
+``tx_ptpa``, ``rx_*`` outputs              line_clk                 24 ns        13.44, 2.39
+``spi_cs_n``, ``spi_mosi``                 spi_clk   45 ns                       48.06, 1.75
+``spi_miso``                               spi_clk                  50 ns        38.31, 2.66
 =========================================  ========  =============  ===========  ==================
 
 Every input must stay valid until 2 ns after the edge. ``rst_n`` is
@@ -238,41 +243,42 @@ current from the I/O supply buses, and their power is given apart.
 =======  ============================================  =====================  ======
 Mode     Activity                                      Core power             Run
 =======  ============================================  =====================  ======
-func     the testbench's workload, all 63 members at   88.50 mW, averaged     so07
-         saturating load                               over its measurement
-                                                       window
-shift    random fill, each scan flop toggling with     37.44 mW               so07
+func     the testbench's workload, all 63 members at   96.15 mW,        so12
+         saturating load                               averaged over its
+                                                       measurement window
+shift    random fill, each scan flop toggling with     39.08 mW               so12
          probability one half on its group's edge,
          25 MHz in each group
 capture  not analysed                                  none                   none
 =======  ============================================  =====================  ======
 
 In the workload the pad cells draw another 11.04 mW, so the chip draws
-99.54 mW in all (sign-off power check of so07). Of the core power, 36.81 mW
-is in the clock network.
+107.19 mW in all (sign-off power check of so12). Of the core power,
+39.70 mW is in the clock network.
 
 6 Static IR drop
 ================
 
 Static IR drop must stay within 2% of the supply on each rail at 1.25 times
 the scan-shift power and at 1.25 times the workload power, fed from the ten
-core supply pads alone. The worst drop of each rail in run so07 is listed
-below. The sign-off command measures it at the workload's own power, against
-2% / 1.25 = 1.6%, and ``make mode-reports`` at 1.25 times the scan-shift and
-the workload power, against 2%, with its own model of the pads as sources.
+core supply pads alone. The worst drop of each rail on the so12 layout is
+listed below. The sign-off command measures it at the workload's own power,
+against 2% / 1.25 = 1.6%, and ``make mode-reports`` (mr03) at 1.25 times the
+scan-shift and the workload power, against 2%, with its own model of the pads
+as sources. The project's own check in so12 gives the same scan-shift drop.
 The mode reports also draw a drop map of each rail (``ir/shift_VDD.png`` and
 the like).
 
-==============================  =====  ==================  ========================
-Case                            Rail   Worst drop          Worst pin at (um)
-==============================  =====  ==================  ========================
-1.25 x shift (37.44 mW)         VDD    7.13 mV (0.59%)     394.0, 1463.3
-1.25 x shift (37.44 mW)         VSS    10.52 mV (0.88%)    591.1, 1519.2
-1.25 x workload (88.50 mW)      VDD    8.55 mV (0.71%)     1183.2, 2325.1
-1.25 x workload (88.50 mW)      VSS    11.30 mV (0.94%)    2496.7, 1557.0
-workload, sign-off (88.50 mW)   VDD    3.92 mV (0.33%)     2123.76, 2195.67
-workload, sign-off (88.50 mW)   VSS    5.46 mV (0.46%)     1095.36, 1829.23
-==============================  =====  ==================  ========================
+===============================  =====  ==================  ========================
+Case                             Rail   Worst drop          Worst pin at (um)
+===============================  =====  ==================  ========================
+1.25 x shift (39.08 mW)          VDD    10.38 mV (0.86%)    796.4, 1931.9
+1.25 x shift (39.08 mW)          VSS    6.84 mV (0.57%)     847.6, 1950.6
+1.25 x workload (96.15 mW)       VDD    10.06 mV (0.84%)    1596.9, 1047.2
+1.25 x workload (96.15 mW)       VSS    10.43 mV (0.87%)    2468.9, 1126.0
+workload, sign-off (96.15 mW)    VDD    4.58 mV (0.38%)     1737.56, 1659.87
+workload, sign-off (96.15 mW)    VSS    4.96 mV (0.41%)     1734.60, 1663.58
+===============================  =====  ==================  ========================
 
 7 Memory BIST
 =============
@@ -341,9 +347,9 @@ change from 2 ns after its group's edge and must be valid 20 ns after it, so
 the tester applies the pair of group *g* in that window of its own group. A
 scan output is valid from 30 ns after its group's edge until that group's
 next edge, so ``rx_data[2g]`` and ``rx_data[2g+1]`` are strobed in the last
-10 ns before group *g* shifts again. Run so07 left at least 15.35 ns of setup
-and 2.01 ns of hold margin on the scan inputs, and 18.54 ns and 2.48 ns on the
-scan outputs, over all corners.
+10 ns before group *g* shifts again. The mode reports on the so12 database
+(mr03) leave at least 15.59 ns of setup and 2.19 ns of hold margin on the scan
+inputs, and 19.07 ns and 2.54 ns on the scan outputs, over all corners.
 
 Every other input and output is timed against group 0, which also clocks the
 LINE and SPI flops in the test modes. A functional input, ``line_clk``,
@@ -376,8 +382,9 @@ For capture, scan enable is lowered, every group gate opens and the pad runs
 at 25 MHz. Inputs are timed with 20 ns and 2 ns and outputs with 10 ns
 against the pad edge. The registers that take SRAM read data capture an
 unknown value, because the macros are disabled, and must be masked at
-unload. The scan shift simulation of the so07 placed netlist counted 1,716
-of them.
+unload. The scan shift simulation of so12 on its final netlist captured an
+unknown value in 1,716 flops, which patterns must mask. Its log gives that
+count alone, not how many of the flops take SRAM read data.
 
 Scan enable and ``rst_n`` are constants in the constraints of both test
 modes, so no timing check covers a change of either. The phase counter and
@@ -410,52 +417,54 @@ of its own group's latest edge and fails the run on any change outside it.
 8.4 Chains and pattern format
 -----------------------------
 
-The chains of so07 are listed below. The scan shift simulation on its placed
+The chains of so12 are listed below. The scan shift simulation on its final
 netlist loaded, captured once and unloaded every chain with no bit in error
 (the check ``check-scan``).
 
 =====  =====  ==============  ==============  ======
 Chain  Group  Scan-in         Scan-out        Length
 =====  =====  ==============  ==============  ======
-0      0      ``tx_data[0]``  ``rx_data[0]``  1,774
-1      0      ``tx_data[1]``  ``rx_data[1]``  1,773
-2      1      ``tx_data[2]``  ``rx_data[2]``  1,774
-3      1      ``tx_data[3]``  ``rx_data[3]``  1,773
-4      2      ``tx_data[4]``  ``rx_data[4]``  1,774
-5      2      ``tx_data[5]``  ``rx_data[5]``  1,773
-6      3      ``tx_data[6]``  ``rx_data[6]``  1,773
-7      3      ``tx_data[7]``  ``rx_data[7]``  1,773
+0      0      ``tx_data[0]``  ``rx_data[0]``  1,881
+1      0      ``tx_data[1]``  ``rx_data[1]``  1,880
+2      1      ``tx_data[2]``  ``rx_data[2]``  1,880
+3      1      ``tx_data[3]``  ``rx_data[3]``  1,880
+4      2      ``tx_data[4]``  ``rx_data[4]``  1,880
+5      2      ``tx_data[5]``  ``rx_data[5]``  1,880
+6      3      ``tx_data[6]``  ``rx_data[6]``  1,880
+7      3      ``tx_data[7]``  ``rx_data[7]``  1,880
 =====  =====  ==============  ==============  ======
 
-The 14,187 scan flops give 3,547 to each of groups 0 to 2 and 3,546 to group
-3, and a load takes 1,774 shift cycles (71.0 us). The scan description of the hand-off gives each chain's
-group, pads, length and flops in order from scan-in to scan-out, as a plain
-table (``vcat_chip_scan.txt``) and as a DEF ``SCANCHAINS`` section
-(``vcat_chip_scan.def``), with one partition per shift group. Scan data
-enters each flop at SCD and leaves at Q, and no scan path inverts. A pattern
-gives, for each chain, the bits to load in scan order: the first bit shifted
-in ends in the flop next to scan-out, and the first bit unloaded is the state
-of that flop. No pattern generator has been run on this design. The
-simulation loads and checks random data only.
+The 15,041 scan flops give 3,761 to group 0 and 3,760 to each of groups 1 to
+3, and a load takes 1,881 shift cycles (75.2 us). The scan description of the
+hand-off gives each chain's group, pads, length and flops in order from
+scan-in to scan-out, as a plain table (``vcat_chip_scan.txt``) and as a DEF
+``SCANCHAINS`` section (``vcat_chip_scan.def``), with one partition per shift
+group. Scan data enters each flop at SCD and leaves at Q, and no scan path
+inverts. A pattern gives, for each chain, the bits to load in scan order: the
+first bit shifted in ends in the flop next to scan-out, and the first bit
+unloaded is the state of that flop. No pattern generator has been run on this
+design. The simulation loads and checks random data only.
 
 9 Notch
 =======
 
 The core is an L, and its northeast third is kept empty for the jitter
 attenuator of the next revision, which will sit beside the ``line_clk`` pad.
-In so07 the core spans (392.16, 393.12) to (3027.84, 3027.78) um, and the notch
-runs from (2149.44, 2150.82) um to the core's northeast corner, 878.40 by
-876.96 um. The area from the notch corner to 1 um short of the pad ring
-(3099 um on each axis) holds no cell, row, signal wire or grid. Every metal layer carries an
-obstruction there in the layout database, and the GDS read-back of
-``make handoff`` found no drawn shape in it, only the density fill
-(358,659 tiles in so07), which the next revision will redraw.
+In so12 the core spans (364.32, 362.88) to (3035.52, 3035.34) um, and the
+notch runs from (2145.12, 2143.26) um to the core's northeast corner, 890.40
+by 892.08 um. The area from the notch corner to 1 um short of the pad ring
+(3079 um on each axis) holds no cell, row, signal wire or grid. Every metal
+layer carries an obstruction there in the layout database, and the floorplan
+check of so12 found no object in it. The density fill of the GDS covers the
+notch too (347,066 fill tiles and no drawn shape, by the GDS read-back of
+``make handoff`` on the so12 database), and the next revision will redraw
+it there.
 
 The pads that face the notch wholly are the north and east slots 23 to 33,
 and slot 22 faces its edge. The north side holds there one I/O VDD pad (slot
 26) and one I/O VSS pad (slot 29), the east side I/O VDD in slots 23 and 28
 and I/O VSS in slots 25 and 31, and both sides fillers in the other slots.
-East slot 22 holds ``tx_data[15]``, whose centre lies 8.8 um south of the
+East slot 22 holds ``tx_data[15]``, whose centre lies 1.3 um south of the
 notch edge. ``line_clk`` is in north slot 21, the signal pad nearest the
 notch, with its bond pad centre at x = 2061.0 um.
 
@@ -522,11 +531,18 @@ scan patterns                      no pattern generator has run; the scan simula
                                    one capture and unload with random data
 Liberty revisions                  the timing models, the hand-off read-back and the mode reports
                                    use the kit's standard cell Liberty (revision 0.1.4), the
-                                   sign-off command the platform's copy (0.1.3); on so10 the kit's
-                                   files read the worst setup 0.19 ns and the worst hold 0.008 ns
-                                   lower (1.223 against 1.417 ns, 0.136 against 0.144 ns)
-sign-off of the present RTL        the fixes of review rows D28 to D30 came after so10, and no
-                                   whole sign-off run, release run or hand-off build has been
-                                   made on them; the rsack run is now one of the design's own
-                                   runs, which in so10 gave 26 of 30 mutants over all modules
+                                   sign-off command the platform's copy (0.1.3); on the so12
+                                   layout the kit's files (mode reports of mr03) read the worst
+                                   setup 0.18 ns and the worst hold 0.005 ns lower than so12
+                                   (0.927 against 1.104 ns, 0.141 against 0.146 ns)
+sign-off of the present RTL        so12, the release run of the RTL with the fixes of review rows
+                                   D28 to D30, ended SIGNOFF PASS; its bench check passed 11 of
+                                   11 items, the rsack run among them, and the workload figures
+                                   of sections 5 and 6 rest on its power check
+cells without a load               after timing repair the final layout keeps three cells whose
+                                   outputs drive no load (the inverter ``_055812_`` and the
+                                   repair buffers ``rebuffer7614`` and ``rebuffer7627``), and
+                                   their nets carry no parasitics; the read-back of the SPEF lists
+                                   them apart since 1088607, and the hand-off of so12 was built
+                                   and read back with it
 =================================  =================================================================

@@ -1470,7 +1470,8 @@ gap between pads          0               4 um, for fillers     1 um, for a fill
 In fl4 the core L spans 364.32 to 3,035.52 um in x and 362.88 to 3,035.34 um
 in y, and the notch starts at (2,145.12, 2,143.26) um. The L holds 6,344,367
 um2. The specification's goal for the die area is at most 11,696,400 um2
-(3,420 x 3,420 um), and the die of fl4 takes 11,560,000 um2.
+(3,420 x 3,420 um), and the die of fl4 takes 11,560,000 um2. The release run
+so12 rebuilt the same layout.
 
 14.3 Macro placement
 --------------------
@@ -1600,32 +1601,35 @@ current cluster.
 15.3 Measured drop
 ------------------
 
-The drop of each rail in run so10 is listed below, against the
-specification's limits. The chip drew 99.53 mW in the workload's measurement
-window, 88.48 mW of it in the core and 11.05 mW in the pad cells, whose
-current the drop leaves out, and scan shift with random fill 38.10 mW in the
-core. The workload case is the sign-off command's ir check, and the shift
-case the project's own, which reads the via resistance of the technology LEF.
+The drop of each rail in the release run so12 is listed below, against the
+specification's limits. The chip drew 107.19 mW in the workload's
+measurement window, 96.15 mW of it in the core and 11.04 mW in the pad
+cells, whose current the drop leaves out, and scan shift with random fill
+39.08 mW in the core. The workload case is the sign-off command's ir check,
+and the shift case the project's own, which reads the via resistance of the
+technology LEF.
 
 =======================================  ========  ========  =======
 Case                                     VDD       VSS       Limit
 =======================================  ========  ========  =======
-workload power (88.48 mW in the core)    0.33%     0.46%     1.6%
-1.25 x scan-shift power (38.10 mW)       0.75%     1.27%     2.0%
+workload power (96.15 mW in the core)    0.38%     0.41%     1.6%
+1.25 x scan-shift power (39.08 mW)       0.86%     0.57%     2.0%
 =======================================  ========  ========  =======
 
 The first estimate of core power, made for the planned 32,000 cells, was 30
 to 60 mW, or 25 to 50 mA, which is 5 to 10 mA for each of the five VDD pads.
 The power measured since is listed below beside it. The so04 figures come
-from the final netlist of an eight-group RTL, and the workload's figure is
-the chip's, pad cells included, averaged over its measurement window.
+from the final netlist of an eight-group RTL, so10 from the four-group RTL
+before the fixes of review rows D28 to D30, and so12 from the release. The
+workload's figure is the chip's, pad cells included, averaged over its
+measurement window.
 
-============================  ==================  ==================  ==================
-Power                         First estimate      so04, eight groups  so10, four groups
-============================  ==================  ==================  ==================
-workload (full load)          30 to 60 mW         113.71 mW           99.53 mW
-scan shift, random fill       none                41.62 mW            38.10 mW
-============================  ==================  ==================  ==================
+============================  ==================  ==================  ==================  ==================
+Power                         First estimate      so04, eight groups  so10, four groups   so12, release 1.1
+============================  ==================  ==================  ==================  ==================
+workload (full load)          30 to 60 mW         113.71 mW           99.53 mW            107.19 mW
+scan shift, random fill       none                41.62 mW            38.10 mW            39.08 mW
+============================  ==================  ==================  ==================  ==================
 
 16 Timing budgets
 =================
@@ -1860,8 +1864,8 @@ simulation time             The workload needs 39 ms of simulated time,
                             because the first K4 packet is taken after about
                             32 ms (section 8.4), and the lcas and rsack runs
                             about 145 ms each. On the final netlist one start
-                            of the lcas run took up to 77 minutes at 100 ms
-                            (so10).
+                            of the lcas run took up to 7,452 s and one of the
+                            rsack run up to 6,987 s, under load (so12).
 LINE reset at the switch    A LINE reset can give the switch a closing word
                             with no open frame, or none (section 4.2). A
                             reset aligned to ``line_clk`` with bookkeeping of
