@@ -97,16 +97,18 @@ module vcat_async_fifo #(
   assign wr_bin_next  = wr_bin_q + PTR_W'(push);
   assign wr_gray_next = wr_bin_next ^ (wr_bin_next >> 1);
 
-  // Cleared synchronously while the read half is out of service
+  // Cleared synchronously while the read half is out of service. A cleared
+  // FIFO reads as not full, so that the first cycle back in service does not
+  // show a full flag that was never true; push is held off by wr_active.
   always_ff @(posedge wr_clk or negedge wr_rst_n) begin
     if (!wr_rst_n) begin
       wr_bin_q  <= '0;
       wr_gray_q <= '0;
-      wr_full_q <= 1'b1;
+      wr_full_q <= 1'b0;
     end else if (!wr_active) begin
       wr_bin_q  <= '0;
       wr_gray_q <= '0;
-      wr_full_q <= 1'b1;
+      wr_full_q <= 1'b0;
     end else begin
       wr_bin_q  <= wr_bin_next;
       wr_gray_q <= wr_gray_next;
