@@ -80,7 +80,10 @@ module vcat_line_if
   logic        add_discard;
   logic [6:0]  line_flags;
   logic [6:0]  core_flags;
+  logic [4:0]  toggles_late;
   logic [4:0]  toggles_seen;
+  logic        alarms_primed;
+  logic        alarms_armed;
   logic [4:0]  events;
   logic [4:0]  alarms;
   logic        line_access;
@@ -226,15 +229,26 @@ module vcat_line_if
     .q     (core_flags)
   );
 
+  // A reset of either domain moves the toggles with no event behind it, so a
+  // flip counts only while the drop FIFO's LINE half is in service, from two
+  // cycles after it returns, once the toggles have passed both stages below.
+  // The toggles take one stage more than the alive flag, so a LINE reset
+  // stops the count before its cleared toggles arrive.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      toggles_seen <= '0;
+      toggles_late  <= '0;
+      toggles_seen  <= '0;
+      alarms_primed <= 1'b0;
+      alarms_armed  <= 1'b0;
     end else begin
-      toggles_seen <= core_flags[4:0];
+      toggles_late  <= core_flags[4:0];
+      toggles_seen  <= toggles_late;
+      alarms_primed <= drop_ready;
+      alarms_armed  <= alarms_primed && drop_ready;
     end
   end
 
-  assign events = toggles_seen ^ core_flags[4:0];
+  assign events = (alarms_armed && drop_ready) ? (toggles_seen ^ toggles_late) : 5'b0;
 
   // ---------------------------------------------------------------------------
   // Registers 0x0080-0x00BF
