@@ -70,13 +70,34 @@ module vcat_posphy_rx
   // --------------------------------------------------------------------------
   // The LINE side sets the group one cycle before it flips the toggle, so the
   // group is stable when the toggle is seen here.
+  //
+  // A CORE reset clears the synchronizer too, so seen_toggle reloads until
+  // two cycles after the crossing is ready, when the LINE toggle has come
+  // through. The toggle takes one stage more than the crossing's alive flag,
+  // so a LINE reset, which clears the toggle, stops the requests before the
+  // cleared toggle arrives.
   logic new_request;
   logic request_waiting;
   logic request_close;
   logic request_parked;
   logic request_void;
+  logic request_toggle_late;
+  logic request_primed;
+  logic request_armed;
 
-  assign request_waiting = request_toggle_core != seen_toggle;
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      request_toggle_late <= 1'b0;
+      request_primed      <= 1'b0;
+      request_armed       <= 1'b0;
+    end else begin
+      request_toggle_late <= request_toggle_core;
+      request_primed      <= core_ready;
+      request_armed       <= request_primed && core_ready;
+    end
+  end
+
+  assign request_waiting = request_armed && (request_toggle_late != seen_toggle);
   assign new_request     = core_ready && !busy && !cross_full && request_waiting;
   assign request_close   = close_pending[request_group_core];
   assign request_parked  = !request_close && parked_valid[request_group_core];
@@ -169,7 +190,7 @@ module vcat_posphy_rx
       parked_valid  <= '0;
     end else if (!core_ready) begin
       // LINE side in reset: frames it had begun are closed later
-      seen_toggle   <= request_toggle_core;
+      seen_toggle   <= request_toggle_late;
       busy          <= 1'b0;
       core_open     <= '0;
       close_pending <= close_pending | core_open;
@@ -181,8 +202,11 @@ module vcat_posphy_rx
       end
     end else begin
       available <= (queue_ready & ~skip) | close_pending | parked_ready;
+      if (!request_armed) begin
+        seen_toggle <= request_toggle_late;
+      end
       if (new_request) begin
-        seen_toggle <= request_toggle_core;
+        seen_toggle <= request_toggle_late;
         fetch_group <= request_group_core;
         burst_count <= request_parked ? 5'd1 : 5'd0;
         busy        <= !request_close && !request_void && !(request_parked && request_word[EOP]);
