@@ -320,6 +320,8 @@ module vcat_posphy_rx
   // that a word whose pointer bits arrive a cycle late never leaves a gap in
   // rx_val, which the switch would take for the end of the transfer.
   logic                  enable_last;
+  logic                  grant_rst_n;
+  logic                  core_up;
   logic                  transfer_open;
   logic                  flowing;
   logic                  head_ready;
@@ -331,7 +333,29 @@ module vcat_posphy_rx
   logic                  select_valid;
   logic [WORD_W-1:0]     head;
 
-  assign select       = line_ready && !rx_enb_n && enable_last && !transfer_open;
+  // A CORE reset blocks selection and clears rx_prpa at once, because the
+  // alive flag of the crossing takes two line edges to fall.
+  assign grant_rst_n = line_rst_n & rst_n;
+
+  vcat_sync #(
+    .WIDTH (1)
+  ) u_core_up_sync (
+    .clk   (line_clk),
+    .rst_n (grant_rst_n),
+    .d     (1'b1),
+    .q     (core_up)
+  );
+
+  always_ff @(posedge line_clk or negedge grant_rst_n) begin
+    if (!grant_rst_n) begin
+      rx_prpa <= 1'b0;
+    end else begin
+      rx_prpa <= core_up && line_ready && select_valid
+              && (abort[rx_adr[GROUP_W-1:0]] || available_line[rx_adr[GROUP_W-1:0]]);
+    end
+  end
+
+  assign select       = core_up && line_ready && !rx_enb_n && enable_last && !transfer_open;
   assign select_valid = {1'b0, rx_adr} < (PORT_W+1)'(NUM_GROUPS);
   assign head_ready   = flowing || cross_count_line >= $bits(cross_count_line)'(START) || cross_word[LAST];
   assign pop          = line_ready && transfer_open && !rx_enb_n && !cross_empty && head_ready;
@@ -348,7 +372,6 @@ module vcat_posphy_rx
       transfer_group <= '0;
       line_open      <= '0;
       abort          <= '0;
-      rx_prpa        <= 1'b0;
       rx_val         <= 1'b0;
       rx_sop         <= 1'b0;
       rx_eop         <= 1'b0;
@@ -358,8 +381,6 @@ module vcat_posphy_rx
     end else begin
       enable_last  <= rx_enb_n;
       request_flip <= 1'b0;
-      rx_prpa      <= line_ready && select_valid
-                   && (abort[rx_adr[GROUP_W-1:0]] || available_line[rx_adr[GROUP_W-1:0]]);
       rx_val       <= 1'b0;
       rx_sop       <= 1'b0;
       rx_eop       <= 1'b0;
