@@ -319,7 +319,12 @@ module vcat_posphy_rx
   // A transfer starts only with two words across, or with its last word, so
   // that a word whose pointer bits arrive a cycle late never leaves a gap in
   // rx_val, which the switch would take for the end of the transfer.
+  //
+  // After a last word without a mark the switch learns of the end only at its
+  // next edge with rx_enb_n low, so that edge is not taken as a selection.
   logic                  enable_last;
+  logic                  end_unmarked;
+  logic [3:0]            word_count;
   logic                  grant_rst_n;
   logic                  core_up;
   logic                  transfer_open;
@@ -355,7 +360,7 @@ module vcat_posphy_rx
     end
   end
 
-  assign select       = core_up && line_ready && !rx_enb_n && enable_last && !transfer_open;
+  assign select       = core_up && line_ready && !rx_enb_n && enable_last && !transfer_open && !end_unmarked;
   assign select_valid = {1'b0, rx_adr} < (PORT_W+1)'(NUM_GROUPS);
   assign head_ready   = flowing || cross_count_line >= $bits(cross_count_line)'(START) || cross_word[LAST];
   assign pop          = line_ready && transfer_open && !rx_enb_n && !cross_empty && head_ready;
@@ -364,6 +369,8 @@ module vcat_posphy_rx
   always_ff @(posedge line_clk or negedge line_rst_n) begin
     if (!line_rst_n) begin
       enable_last    <= 1'b1;
+      end_unmarked   <= 1'b0;
+      word_count     <= '0;
       transfer_open  <= 1'b0;
       flowing        <= 1'b0;
       request_flip   <= 1'b0;
@@ -391,6 +398,10 @@ module vcat_posphy_rx
         request_toggle <= !request_toggle;
       end
 
+      if (!rx_enb_n) begin
+        end_unmarked <= 1'b0;
+      end
+
       if (!line_ready) begin
         // CORE side in reset: frames open at the switch are closed later
         abort         <= abort | line_open;
@@ -406,6 +417,7 @@ module vcat_posphy_rx
       end else if (select && select_valid) begin
         transfer_open  <= 1'b1;
         transfer_group <= rx_adr[GROUP_W-1:0];
+        word_count     <= '0;
         request_group  <= rx_adr[GROUP_W-1:0];
         request_flip   <= 1'b1;
       end else if (pop) begin
@@ -414,6 +426,8 @@ module vcat_posphy_rx
           transfer_open <= 1'b0;
         end
         if (!cross_word[VOID]) begin
+          end_unmarked              <= cross_word[LAST] && !head[EOP] && (word_count != 4'(RX_BURST - 1));
+          word_count                <= word_count + 4'd1;
           line_open[transfer_group] <= !head[EOP];
           rx_val                    <= 1'b1;
           rx_data                   <= head[15:0];
