@@ -114,12 +114,18 @@ while either domain is in reset. The conditions that assert it are in the
 specification (section 12.4).
 
 The switch selects a group at the first edge at which ``rx_enb_n`` is low
-after being high, with the address on ``rx_adr`` at that edge, and it selects
-only a group whose ``rx_prpa`` it has seen high since its previous selection.
+after being high, with the address on ``rx_adr`` at that edge. It selects a
+group only on an ``rx_prpa`` sample high that it took after its previous
+transfer of that group ended, because a sample taken earlier can still show
+the words of that transfer. The switch may poll other addresses during a
+transfer and its pauses, and only ``rx_adr`` at a selecting edge counts.
 The chip then fetches up to 16 words of that group and drives each word, with
 ``rx_val`` high, in the cycle after an edge with ``rx_enb_n`` low at which the
-word is ready. The first word comes up to about 10 ``line_clk`` cycles after
-the selection. A transfer ends with the first of these words:
+word is ready. While ``rx_enb_n`` stays low, the first word comes at most 9
+``line_clk`` cycles after the selecting edge. The bound is set by the two
+synchronizers of the crossing, the wait for the group's read slot in the CORE
+and the start on two words (specification, section 12.4). A transfer ends
+with the first of these words:
 
 * the 16th word,
 * a word with ``rx_eop``,
@@ -128,10 +134,14 @@ the selection. A transfer ends with the first of these words:
 The third end carries no mark on the bus. After the first word the chip
 drives a word after every edge with ``rx_enb_n`` low until the last word, so
 the switch sees the end of a transfer as the first cycle in which ``rx_val``
-is low after an edge with ``rx_enb_n`` low. The specification states the
-derivation and its limits (section 12.4). Words that arrive in the queue
-after the last read wait for the next selection, so a transfer never waits
-for line data.
+is low after an edge with ``rx_enb_n`` low. After a word that ends a transfer
+without a mark, an edge that follows at once with ``rx_enb_n`` low is not a
+selection, and the transfer ends there as the switch sees it. If the switch
+raises ``rx_enb_n`` right after such a word, the transfer has ended all the
+same, so the next edge with ``rx_enb_n`` low is a selection with the address
+on ``rx_adr`` at that edge. The specification states the derivation and its
+limits (section 12.4). Words that arrive in the queue after the last read wait
+for the next selection, so a transfer never waits for line data.
 
 A selection of a group with no words ready ends, with no word, within the
 time of a first word. A selection at address 4 to 7 gives no word, ``rx_val``

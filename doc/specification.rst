@@ -1245,8 +1245,9 @@ frames only when the switch has nothing for it.
 The receive side fetches on selection. When the switch selects a group, the
 CORE reads the group's queue, one word per core slot, into one 8-word crossing
 FIFO that all groups share, and the LINE side drives each word as it arrives,
-with ``rx_val`` high. The first word comes up to about 10 ``line_clk`` cycles
-after the selection. A transfer ends with the first of these words:
+with ``rx_val`` high. While ``rx_enb_n`` stays low, the first word comes at
+most 9 ``line_clk`` cycles after the selecting edge, as derived at the end of
+this section. A transfer ends with the first of these words:
 
 * the 16th word,
 * a word with end of frame,
@@ -1277,27 +1278,34 @@ end leaves its count three cycles after the read that empties the queue, and
 a selection in that gap would wait for a word that may not come for
 milliseconds.
 
-The depth rule follows. A queue has 64 words, and its last free word is kept
-for a closing word, so 63 hold data. A long frame therefore always reaches 8
-words and raises ``rx_prpa``, and a full transfer of 16 words fits in the
-queue. A held frame start has left the queue, so it takes none of its words,
+The depth rule follows. It holds for a switch that selects a group only on an
+``rx_prpa`` sample taken after its previous transfer of that group ended
+(interface description, section 2.3). Such a sample shows the queue after the
+last read of that transfer, because ``rx_prpa`` follows the read before the
+last word reaches the bus. A queue has 64 words, and its last free word is
+kept for a closing word, so 63 hold data. A long frame therefore always
+reaches 8 words and raises ``rx_prpa``, and a full transfer of 16 words fits
+in the queue. A held frame start has left the queue, so it takes none of its words,
 and a transfer that begins with it takes at most 15 more. No word of a
 transfer leaves the queue before the selection, so the burst needs no
 allowance for words in flight.
 
 The CORE reads a word every 50.85 ns, while a group of all 63 members adds
 one every 116.7 ns, so the reads overtake the arrivals and every transfer ends
-within 16 + 10 = 26 ``line_clk`` cycles (1.34 us) of its selection, whatever
+within 16 + 9 = 25 ``line_clk`` cycles (1.29 us) of its selection, whatever
 the size of the group. Readiness at 8 words rather than 16 leaves 55 free
 words while a round-robin switch serves the other three ports, which takes at
-most 3 x 26 = 78 ``line_clk`` cycles (4.0 us). A group of all 63 members
-receives at most 17.14 million bytes per second, 8.57 million words, or 35
-words in that wait, which the 55 free words hold.
+most 3 x 25 = 75 ``line_clk`` cycles (3.86 us). A group of all 63 members
+receives at most 17.14 million bytes per second, 8.57 million words, or 34
+words in that wait, which the 55 free words hold. They also hold while a group
+that has just started reads its backlog with every spare read slot (section
+10.4), faster than its line rate, because the reader makes at most one read
+per slot. That is 19.67 million bytes per second, or 38 words in the wait.
 
 A group of one member beside a group of 62 shows why the third end is needed.
 The small group adds a word every 7.35 us (136,000 words per second), so it is
 ready at 8 words after 58.8 us. Its transfer takes those 8 words and ends on
-the eighth, at most 18 ``line_clk`` cycles (0.93 us) after the selection,
+the eighth, at most 17 ``line_clk`` cycles (0.87 us) after the selection,
 during which the large group adds at most 8 words at 8.43 million words per
 second. A transfer that waited for a 16th word or an end of frame would stay
 open 58.8 us longer, and the large group would receive 496 words in that
@@ -1312,7 +1320,28 @@ arrive skewed, and the second word held at the start covers that cycle. The
 start costs one ``line_clk`` cycle. The switch therefore sees the end of a
 transfer as the first cycle in which ``rx_val`` is low after an edge with
 ``rx_enb_n`` low. Words dropped after a LINE reset are the exception, since
-they leave ``rx_val`` low in mid-transfer.
+they leave ``rx_val`` low in mid-transfer. After a word that ends a transfer
+without a mark, the next edge is not a selection if ``rx_enb_n`` is still low
+at it, because a selection needs ``rx_enb_n`` high at the edge before, so the
+transfer ends there as the switch sees it.
+
+The bound on the first word follows from the crossing, with the wire delay of
+up to one ``core_clk`` period that every crossing path is allowed. The LINE
+side passes the selection on as a toggle one edge after the selecting edge,
+and its two-flop synchronizer presents it to the CORE within 3 ``core_clk``
+cycles. The CORE reads the group's queue at the next read cycle of a slot,
+within 7 cycles, or within 12 when the request meets the drain of a frame cut
+by a LINE reset, which finishes its current word first. The macro puts the
+first two words into the crossing FIFO 3 and 9 cycles after that read. The
+write pointer of the second word therefore reaches the LINE side at most
+51.44 ns plus 20 ``core_clk`` cycles (221 ns) after the selecting edge, 36 ns
+before edge 5, or 25 cycles (263 ns) during a drain, 45 ns before edge 6. It
+is taken at that edge, and two more synchronizer stages and the output
+register drive the first word after edge 8, or 9 during a drain. The pointer
+of the first word arrives 6 cycles sooner and is taken by edge 4 (5 during a
+drain), so a first word that ends its transfer alone, or that is taken at the
+same edge as the second, comes no later although it waits one edge more for
+the registered empty flag.
 
 13 Memories
 ===========
