@@ -97,7 +97,7 @@ transfer selected at address 4 to 7 is taken from the bus and discarded whole,
 with its ``tx_sop`` and ``tx_eop``, so no group's buffer, counters or open
 frame change. After a reset the
 port takes words only after it has seen ``tx_enb_n`` high and then low, and
-from the start of a CORE reset a group stores no word until its next
+from the start of a CORE or LINE reset a group stores no word until its next
 ``tx_sop``.
 
 ``tx_sop`` marks the first word of a frame and ``tx_eop`` the last, with
@@ -183,8 +183,10 @@ below.
        again by the member's next byte.
    * - LCAS command against the decision pass
      - A command written during the pass that follows ``add_packet_start`` is
-       held and applied when the pass ends. A second command written in the
-       same pass is rejected and sets the group's rejected bit. A command that
+       held. When the pass ends it is checked like a new command and, if
+       accepted, becomes the group's pending command, which is taken at the
+       next boundary at the earliest. A second command written in the same
+       pass is rejected and sets the group's rejected bit. A command that
        meets the boundary taking the previous one of its group is kept as the
        new pending command.
    * - LCAS command against member failure
@@ -209,12 +211,16 @@ below.
      - No port accepts a transfer while the logic behind it is in reset.
        ``tx_ptpa`` and ``rx_prpa`` are low, and ``tx_ptpa`` stays low until
        two ``line_clk`` edges after both domains are out of reset. The open
-       transmit frame of every group is discarded and counted as aborted, and
-       the port takes words again only after ``tx_enb_n`` high then low. A
+       transmit frame of every group is discarded, and the port takes words
+       again only after ``tx_enb_n`` high then low. A CORE reset or ``rst_n``
+       clears ``ABORTED``, so the frame that it discards is not counted, and
+       a LINE reset alone counts it. After a CORE or LINE reset alone, a
        receive frame open at the switch is closed at the group's next
-       selection by one word carrying ``rx_eop`` and ``rx_err``. After a LINE
-       reset the rest of the cut frame is dropped and the group resumes at a
-       frame start.
+       selection by one word carrying ``rx_eop`` and ``rx_err``
+       (specification, section 4.2). After ``rst_n``, or both soft resets
+       together, no closing word is sent, and the switch ends an open frame
+       at the next ``rx_sop``. After a LINE reset alone the rest of the cut
+       frame is dropped and the group resumes at a frame start.
    * - ``rst_n`` or a CORE reset against an SPI frame
      - An access that overlaps the reset is lost, and a read in that window
        returns 0. The next frame that starts after the reset ends is executed
@@ -382,12 +388,12 @@ Offset  Name                 Bits   Access  Reset   Function
 3       ``OVERSIZE_DROPS``   15:0   RO      0       frames over 1,600 bytes dropped
 4       ``UNDERSIZE_DROPS``  15:0   RO      0       frames under 64 bytes dropped
 5       ``ABORTED``          15:0   RO      0       open frames discarded (``tx_sop`` inside a
-                                                    frame, reset, no space)
+                                                    frame, LINE reset, no space)
 6       ``FREE_BYTES``       15:0   RO      share   free bytes in the share, 8 per word
 7       ``SOURCE_STATE``     0      RO      0       input frame open
 7       ``SOURCE_STATE``     1      RO      0       stored frame waiting
 7       ``SOURCE_STATE``     2      RO      0       frame being sent
-7       ``SOURCE_STATE``     3      RO      0       burst space, the condition of ``tx_ptpa``
+7       ``SOURCE_STATE``     3      RO      1       burst space, the condition of ``tx_ptpa``
 7       ``SOURCE_STATE``     4      W1C     0       share overflow seen
 ======  ===================  =====  ======  ======  ============================================
 
@@ -405,7 +411,9 @@ answered within 3 ``core_clk`` cycles.
 Offset  Name             Bits   Access  Reset   Function
 ======  ===============  =====  ======  ======  ============================================
 0       ``SINK_STATE``   1:0    RO      0       delineation: 0 HUNT, 1 PRESYNC, 2 SYNC
-0       ``SINK_STATE``   2      RO      0       the deskew reader is reading the group
+0       ``SINK_STATE``   2      RO      0       the deskew reader holds a current read
+                                                limit for the group, also while an LCAS
+                                                group waits to start
 0       ``SINK_STATE``   9:3    RO      0       words in the group's queue, 0 to 64
 0       ``SINK_STATE``   10     RO      0       dropping the rest of a frame
 1       ``FRAMES``       15:0   RO      0       frames queued for delivery

@@ -297,10 +297,10 @@ boundaries, never in the middle of a frame:
 
 * A CORE or LINE reset clears ``tx_ptpa`` asynchronously, and it stays low
   until two ``line_clk`` edges after both domains are out of reset. The GFP
-  source discards the open transmit frame of every group and counts it as
-  aborted. The transmit port takes words again only after it has seen
-  ``tx_enb_n`` high and then low, and from the start of a CORE reset no word
-  is stored until the group's next ``tx_sop``.
+  source discards the open transmit frame of every group, and a LINE reset
+  alone counts it as aborted. The transmit port takes words again only after
+  it has seen ``tx_enb_n`` high and then low, and from the start of a CORE or
+  LINE reset a group stores no word until its next ``tx_sop``.
 * After a CORE reset, the LINE side remembers every group whose receive frame
   was open at the switch. The next selection of such a group gets one closing
   word with ``rx_eop`` and ``rx_err`` set and data 0.
