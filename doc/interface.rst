@@ -278,22 +278,28 @@ and a write to it is ignored. An address outside every range reads 0xDEAD,
 and so do the addresses of the LCAS range above the last member and the last
 group.
 
-=====================  ==========================================  ==========================================
-Range                  Units                                       Content
-=====================  ==========================================  ==========================================
-0x0000 to 0x003F       ``vcat_regs``                               global registers (section 4.2)
-0x0040 to 0x007F       ``vcat_mbist``                              memory BIST (section 4.3)
-0x0080 to 0x00FF       ``vcat_line_if``, ``vcat_k4``               line alarms and error monitor (section 4.4)
-0x0100 + 16 *g*        ``vcat_gfp_source``, ``vcat_posphy_tx``     group *g* source (section 4.5)
-0x0200 + 16 *g*        ``vcat_deskew``, ``vcat_gfp_sink``          group *g* sink (section 4.6)
-0x0400 + 8 *m*         ``vcat_lcas``                               member *m* configuration, LCAS status
-                                                                   and command (section 4.7)
-0x0780 + 8 *g*         ``vcat_lcas``                               group *g* configuration and LCAS status
-                                                                   (section 4.7)
-0x0800 + 16 *m*        ``vcat_k4``                                 member *m* receive status and alarms
-                                                                   (section 4.8)
-0x1000 + 4 *m* + *k*   ``vcat_k4``                                 context word *m*, slice *k* (section 4.9)
-=====================  ==========================================  ==========================================
+================  ==========================================  ============================================
+Range             Units                                       Content
+================  ==========================================  ============================================
+0x0000 to 0x003F  ``vcat_regs``                               global registers (section 4.2)
+0x0040 to 0x007F  ``vcat_mbist``                              memory BIST (section 4.3)
+0x0080 to 0x00FF  ``vcat_line_if``, ``vcat_k4``               line alarms and error monitor (section 4.4)
+0x0100 to 0x01FF  ``vcat_gfp_source``, ``vcat_posphy_tx``     group *g* source at 0x0100 + 16 *g*
+                                                              (section 4.5)
+0x0200 to 0x02FF  ``vcat_deskew``, ``vcat_gfp_sink``          group *g* sink at 0x0200 + 16 *g*
+                                                              (section 4.6)
+0x0400 to 0x07FF  ``vcat_lcas``                               member *m* configuration, LCAS status and
+                                                              command at 0x0400 + 8 *m* (section 4.7)
+0x0400 to 0x07FF  ``vcat_lcas``                               group *g* configuration and LCAS status at
+                                                              0x0780 + 8 *g* (section 4.7)
+0x0800 to 0x0BFF  ``vcat_k4``                                 member *m* receive status and alarms at
+                                                              0x0800 + 16 *m* (section 4.8)
+0x1000 to 0x10FF  ``vcat_k4``                                 context word *m*, slice *k* at
+                                                              0x1000 + 4 *m* + *k* (section 4.9)
+================  ==========================================  ============================================
+
+The addresses 0x0300 to 0x03FF, 0x0C00 to 0x0FFF and 0x1100 up lie outside
+every range.
 
 The access types are listed below.
 
@@ -398,6 +404,7 @@ Offset  Name                 Bits   Access  Reset   Function
 ======  ===================  =====  ======  ======  ============================================
 
 The reset value of ``FREE_BYTES`` is the share, 4,096 (512 words of 8 bytes).
+An empty share has burst space, so ``SOURCE_STATE`` reads 0x08 after reset.
 
 4.6 Group sink registers
 ------------------------
@@ -426,6 +433,14 @@ Offset  Name             Bits   Access  Reset   Function
 7       reserved         15:0   RO      0       reads 0
 ======  ===============  =====  ======  ======  ============================================
 
+``SINK_STATE`` bit 2 is 0 until the group is placed and every member that it
+waits for has written, while it has no live member, until the end of a status
+round in which a member turns live, and for one or two rounds (3.2 to 6.4 us)
+after each boundary that the reader reports (specification, section 10.4).
+An LCAS group that waits to start reports its boundary about every two rounds
+once its slowest live member has passed it, so the bit stays 0 from then
+until the group starts or its read position moves on.
+
 4.7 LCAS registers
 ------------------
 
@@ -442,7 +457,10 @@ Offset  Name                Bits    Access  Reset   Function
 0       ``MEMBER_CONFIG``   9       RW      0       source enable
 0       ``MEMBER_CONFIG``   10      RW      0       sink enable
 1       ``MEMBER_STATUS``   2:0     RO      0       source state code
-1       ``MEMBER_STATUS``   3       RO      0       MST OK received for the member
+1       ``MEMBER_STATUS``   3       RO      0       the MST held for the member is OK. The
+                                                    held MST is discarded at the start of
+                                                    each wait and at a timeout
+                                                    (specification, section 9.4).
 1       ``MEMBER_STATUS``   4       RO      0       the member carries payload at the source
 1       ``MEMBER_STATUS``   7:5     RO      0       sink state code
 1       ``MEMBER_STATUS``   8       RO      0       read by the sink
@@ -473,16 +491,19 @@ Code  State        Meaning
 
 The sink state codes give the CTRL applied by the sink and are listed below.
 
-====  =========================
+====  ============================================================
 Code  Applied CTRL
-====  =========================
+====  ============================================================
 0     IDLE
 1     ADD
 2     NORM
 3     EOS
-4     DNU
+4     DNU, also for a member dropped from the read for a failure
 5     FIXED
-====  =========================
+====  ============================================================
+
+A failed member whose packet is applied at a boundary shows the CTRL of that
+packet instead, with bit 8 at 0.
 
 A command write with both or neither of bits 0 and 1 set is ignored. A write
 to ``MEMBER_CONFIG`` is ignored while the member's LCAS source is busy (ADD,

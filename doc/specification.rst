@@ -451,7 +451,11 @@ high in cycle *n*, ``add_data`` and ``add_v5`` carry position *p* in cycle
 *n* + *p* + 3. Output starts at the first ``add_c1j1`` that finds a frame-start
 word at the head of the add FIFO. A slip, which is a frame start away from
 position 0 or an empty FIFO, drives ``add_data`` and ``add_v5`` low, sets a
-sticky slip alarm, and output restarts at the next frame start.
+sticky slip alarm, and output restarts at the next frame start. A missing
+``add_c1j1`` sets the add frame error, and the add output runs on its own
+count. An ``add_c1j1`` off the count sets the same error, restarts the count
+at that pulse and slips, so the output restarts at the next frame start of
+the new count.
 
 The 252 TU-12 bytes of each row form four rounds of 63 consecutive positions,
 members 0 to 62 in order. In a round every member is at the same VC-12 byte
