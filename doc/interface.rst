@@ -489,6 +489,10 @@ Code  State        Meaning
 7     FIXED        source enabled in an enabled fixed group
 ====  ===========  ====================================================
 
+The source state code follows a configuration write at the next
+``add_packet_start``, up to 16 ms later, so a member is idle for a group or SQ
+change only from then.
+
 The sink state codes give the CTRL applied by the sink and are listed below.
 
 ====  ============================================================

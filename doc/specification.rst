@@ -167,9 +167,11 @@ group clocks (4)    group gates  25 MHz     40.0 ns    1.2 ns       0.05 ns     
 ==================  ===========  =========  =========  ===========  ===========  =======
 
 ``line_clk`` clocks the telecom and POS-PHY buses. ``spi_clk`` runs only
-inside SPI frames. Every crossing between the domains goes through
-``vcat_sync`` or ``vcat_async_fifo`` and is bounded by a maximum delay of one
-``core_clk`` period.
+inside SPI frames. Six ``core_clk`` periods must stay shorter than one
+``line_clk`` period, which needs ``core_clk`` above 116.64 MHz at 19.44 MHz,
+and the design is timed at 118 MHz. Every crossing between the domains goes
+through ``vcat_sync`` or ``vcat_async_fifo`` and is bounded by a maximum delay
+of one ``core_clk`` period.
 
 3.2 Core slot
 -------------
@@ -645,10 +647,11 @@ checked.
 
 The drop side finds the bit 1 multiframe when the last 11 bit 1 values equal
 the MFAS. Alignment is lost after two multiframes in a row with a mismatch in
-their MFAS bits (frames 0 to 10). The last 31 bit 2 values are kept while
-hunting, so the first packet is accepted at the end of the multiframe in which
-the MFAS is first found. From the first K4 byte, the first packet arrives
-after 16 ms at best and 31.5 ms at worst (reference model self test).
+their MFAS bits (frames 0 to 10). Loss of V5 also ends the K4 alignment. The
+last 31 bit 2 values are kept while hunting, so the first packet is accepted
+at the end of the multiframe in which the MFAS is first found. From the first
+K4 byte, the first packet arrives after 16 ms at best and 31.5 ms at worst
+(reference model self test).
 
 A packet whose CRC-3 fails is discarded and counted, and the member keeps the
 fields of its last good packet. Two bad packets in a row set CRC-3 failure,
@@ -787,15 +790,16 @@ the remaining cycles.
 The source states of a member, and the CTRL and SQ that it sends in each, are
 listed below.
 
-=======  ==============  ==============================================================
-State    CTRL sent       Meaning
-=======  ==============  ==============================================================
-IDLE     IDLE, SQ 63     not in the group
-ADD      ADD             next SQ above the sequence, waiting for MST = OK
-NORM     NORM or EOS     carries payload, EOS on the highest SQ of the sequence
-DNU      DNU             in the sequence, keeps its SQ, carries no payload
-REMOVE   IDLE            leaving, returns to IDLE at the next decision of its group
-=======  ==============  ==============================================================
+=======  ======================  ==============================================================
+State    CTRL sent               Meaning
+=======  ======================  ==============================================================
+IDLE     IDLE, SQ 63             not in the group
+ADD      ADD                     next SQ above the sequence, waiting for MST = OK
+NORM     NORM or EOS             carries payload, EOS on the highest SQ of the sequence
+DNU      DNU                     in the sequence, keeps its SQ, carries no payload
+REMOVE   IDLE, with the SQ that  leaving, returns to IDLE at the next decision of its group
+         it had in the sequence
+=======  ======================  ==============================================================
 
 A group is free when it is enabled in LCAS mode and is not waiting for
 RS-Ack. At each packet boundary a free group applies the following, in this
@@ -805,8 +809,9 @@ order:
    OK. A member in REMOVE goes to IDLE.
 2. At most one change. The ADD member joins the sequence as NORM, and becomes
    EOS, once its MST is OK. Otherwise the pending command is taken: a remove
-   puts the member in REMOVE and moves the members above it down one SQ, and
-   an add puts an IDLE member in ADD with the next free SQ.
+   puts the member in REMOVE and moves the members above it, a member in ADD
+   included, down one SQ, and an add puts an IDLE member in ADD with the next
+   free SQ.
 
 Every change of step 2 starts a wait for RS-Ack. The wait ends when RS-Ack
 toggles, or after 15 whole packets without a toggle, at the 16th packet start
@@ -830,7 +835,7 @@ and is rejected, with the group's sticky rejected bit, when the group is not in
 LCAS mode, another command is pending, or the member is in the wrong state (an
 add needs an unprovisioned or IDLE member with its source enabled, a remove a
 member in ADD, NORM, EOS or DNU). A command written during the pass that
-follows ``add_packet_start`` is held and applied when the pass ends, and a
+follows ``add_packet_start`` is held and checked when the pass ends, and a
 second command written in the same pass is rejected. A command that meets the
 boundary taking the previous one of its group is kept.
 
@@ -990,7 +995,13 @@ the first packet start at or after that write, the member is neither read
 (it gives filler) nor waited for, and it reports delay fail. A member that
 restarts alone while its group is read therefore reports delay fail until the
 read reaches that packet start, for up to one packet (16 ms). In an LCAS group
-it reports MST = FAIL meanwhile (section 9.5).
+it reports MST = FAIL meanwhile (section 9.5). A path change or a TU-12
+pointer jump can instead leave a member's K4 multiframe count a VC-12
+multiframe or more off, because the count advances at every V5, a bridged one
+included. The member is then misaligned until two MFAS checks fail and it
+aligns again (section 8.4), and its group's frames end with ``rx_err``
+meanwhile. This lasts up to two multiframes (32 ms), the hunt of up to
+31.5 ms and one packet, or 79.5 ms in all.
 
 After a reset of the drop FIFO every member writes again within about 4 us of
 the end of the pause of section 4.2, past the bytes lost in the reset, so every
@@ -1179,8 +1190,9 @@ Bits   Field
 =====  ===========================================
 
 The last free word of a queue is kept for a closing word. A frame that reaches
-it ends there with end of frame and error, and the rest of the frame is
-dropped. A frame that starts on a full queue is dropped whole.
+it ends there. The word stored there keeps its data and carries end of frame
+and error, and the rest of the frame is dropped. A frame that starts on a full
+queue is dropped whole.
 
 12 POS-PHY and flow control
 ===========================
