@@ -198,7 +198,12 @@ A typical bring-up after ``rst_n`` is released takes the steps below.
 2. Run memory BIST (section 7) before any member is provisioned.
 3. Provision the groups and members (interface description, section 4.7).
 4. Wait for the members to align. The first K4 packet of a member arrives
-   16 to 31.5 ms after its first K4 byte (specification, section 8.4).
+   16 to 31.5 ms after its first K4 byte (specification, section 8.4). A
+   group is read from the packet start that follows the first packet of its
+   last member, 16 to 32 ms after provisioning. Its first frame follows once
+   the GFP sink has found two core headers (specification, section 11.5).
+   Unless a false header is found, that takes at most two longest frames of
+   the group's stream, which is about 12 ms in a group of one member.
 5. Let the switch start polling ``tx_ptpa`` and ``rx_prpa``.
 
 4 Board timing
