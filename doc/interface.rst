@@ -97,7 +97,7 @@ transfer selected at address 4 to 7 is taken from the bus and discarded whole,
 with its ``tx_sop`` and ``tx_eop``, so no group's buffer, counters or open
 frame change. After a reset the
 port takes words only after it has seen ``tx_enb_n`` high and then low, and
-from the start of a CORE reset a group stores no word until its next
+from the start of a CORE or LINE reset a group stores no word until its next
 ``tx_sop``.
 
 ``tx_sop`` marks the first word of a frame and ``tx_eop`` the last, with
@@ -114,12 +114,18 @@ while either domain is in reset. The conditions that assert it are in the
 specification (section 12.4).
 
 The switch selects a group at the first edge at which ``rx_enb_n`` is low
-after being high, with the address on ``rx_adr`` at that edge, and it selects
-only a group whose ``rx_prpa`` it has seen high since its previous selection.
+after being high, with the address on ``rx_adr`` at that edge. It selects a
+group only on an ``rx_prpa`` sample high that it took after its previous
+transfer of that group ended, because a sample taken earlier can still show
+the words of that transfer. The switch may poll other addresses during a
+transfer and its pauses, and only ``rx_adr`` at a selecting edge counts.
 The chip then fetches up to 16 words of that group and drives each word, with
 ``rx_val`` high, in the cycle after an edge with ``rx_enb_n`` low at which the
-word is ready. The first word comes up to about 10 ``line_clk`` cycles after
-the selection. A transfer ends with the first of these words:
+word is ready. While ``rx_enb_n`` stays low, the first word comes at most 9
+``line_clk`` cycles after the selecting edge. The bound is set by the two
+synchronizers of the crossing, the wait for the group's read slot in the CORE
+and the start on two words (specification, section 12.4). A transfer ends
+with the first of these words:
 
 * the 16th word,
 * a word with ``rx_eop``,
@@ -128,10 +134,14 @@ the selection. A transfer ends with the first of these words:
 The third end carries no mark on the bus. After the first word the chip
 drives a word after every edge with ``rx_enb_n`` low until the last word, so
 the switch sees the end of a transfer as the first cycle in which ``rx_val``
-is low after an edge with ``rx_enb_n`` low. The specification states the
-derivation and its limits (section 12.4). Words that arrive in the queue
-after the last read wait for the next selection, so a transfer never waits
-for line data.
+is low after an edge with ``rx_enb_n`` low. After a word that ends a transfer
+without a mark, an edge that follows at once with ``rx_enb_n`` low is not a
+selection, and the transfer ends there as the switch sees it. If the switch
+raises ``rx_enb_n`` right after such a word, the transfer has ended all the
+same, so the next edge with ``rx_enb_n`` low is a selection with the address
+on ``rx_adr`` at that edge. The specification states the derivation and its
+limits (section 12.4). Words that arrive in the queue after the last read wait
+for the next selection, so a transfer never waits for line data.
 
 A selection of a group with no words ready ends, with no word, within the
 time of a first word. A selection at address 4 to 7 gives no word, ``rx_val``
@@ -173,8 +183,10 @@ below.
        again by the member's next byte.
    * - LCAS command against the decision pass
      - A command written during the pass that follows ``add_packet_start`` is
-       held and applied when the pass ends. A second command written in the
-       same pass is rejected and sets the group's rejected bit. A command that
+       held. When the pass ends it is checked like a new command and, if
+       accepted, becomes the group's pending command, which is taken at the
+       next boundary at the earliest. A second command written in the same
+       pass is rejected and sets the group's rejected bit. A command that
        meets the boundary taking the previous one of its group is kept as the
        new pending command.
    * - LCAS command against member failure
@@ -199,12 +211,16 @@ below.
      - No port accepts a transfer while the logic behind it is in reset.
        ``tx_ptpa`` and ``rx_prpa`` are low, and ``tx_ptpa`` stays low until
        two ``line_clk`` edges after both domains are out of reset. The open
-       transmit frame of every group is discarded and counted as aborted, and
-       the port takes words again only after ``tx_enb_n`` high then low. A
+       transmit frame of every group is discarded, and the port takes words
+       again only after ``tx_enb_n`` high then low. A CORE reset or ``rst_n``
+       clears ``ABORTED``, so the frame that it discards is not counted, and
+       a LINE reset alone counts it. After a CORE or LINE reset alone, a
        receive frame open at the switch is closed at the group's next
-       selection by one word carrying ``rx_eop`` and ``rx_err``. After a LINE
-       reset the rest of the cut frame is dropped and the group resumes at a
-       frame start.
+       selection by one word carrying ``rx_eop`` and ``rx_err``
+       (specification, section 4.2). After ``rst_n``, or both soft resets
+       together, no closing word is sent, and the switch ends an open frame
+       at the next ``rx_sop``. After a LINE reset alone the rest of the cut
+       frame is dropped and the group resumes at a frame start.
    * - ``rst_n`` or a CORE reset against an SPI frame
      - An access that overlaps the reset is lost, and a read in that window
        returns 0. The next frame that starts after the reset ends is executed
@@ -262,22 +278,28 @@ and a write to it is ignored. An address outside every range reads 0xDEAD,
 and so do the addresses of the LCAS range above the last member and the last
 group.
 
-=====================  ==========================================  ==========================================
-Range                  Units                                       Content
-=====================  ==========================================  ==========================================
-0x0000 to 0x003F       ``vcat_regs``                               global registers (section 4.2)
-0x0040 to 0x007F       ``vcat_mbist``                              memory BIST (section 4.3)
-0x0080 to 0x00FF       ``vcat_line_if``, ``vcat_k4``               line alarms and error monitor (section 4.4)
-0x0100 + 16 *g*        ``vcat_gfp_source``, ``vcat_posphy_tx``     group *g* source (section 4.5)
-0x0200 + 16 *g*        ``vcat_deskew``, ``vcat_gfp_sink``          group *g* sink (section 4.6)
-0x0400 + 8 *m*         ``vcat_lcas``                               member *m* configuration, LCAS status
-                                                                   and command (section 4.7)
-0x0780 + 8 *g*         ``vcat_lcas``                               group *g* configuration and LCAS status
-                                                                   (section 4.7)
-0x0800 + 16 *m*        ``vcat_k4``                                 member *m* receive status and alarms
-                                                                   (section 4.8)
-0x1000 + 4 *m* + *k*   ``vcat_k4``                                 context word *m*, slice *k* (section 4.9)
-=====================  ==========================================  ==========================================
+================  ==========================================  ============================================
+Range             Units                                       Content
+================  ==========================================  ============================================
+0x0000 to 0x003F  ``vcat_regs``                               global registers (section 4.2)
+0x0040 to 0x007F  ``vcat_mbist``                              memory BIST (section 4.3)
+0x0080 to 0x00FF  ``vcat_line_if``, ``vcat_k4``               line alarms and error monitor (section 4.4)
+0x0100 to 0x01FF  ``vcat_gfp_source``, ``vcat_posphy_tx``     group *g* source at 0x0100 + 16 *g*
+                                                              (section 4.5)
+0x0200 to 0x02FF  ``vcat_deskew``, ``vcat_gfp_sink``          group *g* sink at 0x0200 + 16 *g*
+                                                              (section 4.6)
+0x0400 to 0x07FF  ``vcat_lcas``                               member *m* configuration, LCAS status and
+                                                              command at 0x0400 + 8 *m* (section 4.7)
+0x0400 to 0x07FF  ``vcat_lcas``                               group *g* configuration and LCAS status at
+                                                              0x0780 + 8 *g* (section 4.7)
+0x0800 to 0x0BFF  ``vcat_k4``                                 member *m* receive status and alarms at
+                                                              0x0800 + 16 *m* (section 4.8)
+0x1000 to 0x10FF  ``vcat_k4``                                 context word *m*, slice *k* at
+                                                              0x1000 + 4 *m* + *k* (section 4.9)
+================  ==========================================  ============================================
+
+The addresses 0x0300 to 0x03FF, 0x0C00 to 0x0FFF and 0x1100 up lie outside
+every range.
 
 The access types are listed below.
 
@@ -372,16 +394,17 @@ Offset  Name                 Bits   Access  Reset   Function
 3       ``OVERSIZE_DROPS``   15:0   RO      0       frames over 1,600 bytes dropped
 4       ``UNDERSIZE_DROPS``  15:0   RO      0       frames under 64 bytes dropped
 5       ``ABORTED``          15:0   RO      0       open frames discarded (``tx_sop`` inside a
-                                                    frame, reset, no space)
+                                                    frame, LINE reset, no space)
 6       ``FREE_BYTES``       15:0   RO      share   free bytes in the share, 8 per word
 7       ``SOURCE_STATE``     0      RO      0       input frame open
 7       ``SOURCE_STATE``     1      RO      0       stored frame waiting
 7       ``SOURCE_STATE``     2      RO      0       frame being sent
-7       ``SOURCE_STATE``     3      RO      0       burst space, the condition of ``tx_ptpa``
+7       ``SOURCE_STATE``     3      RO      1       burst space, the condition of ``tx_ptpa``
 7       ``SOURCE_STATE``     4      W1C     0       share overflow seen
 ======  ===================  =====  ======  ======  ============================================
 
 The reset value of ``FREE_BYTES`` is the share, 4,096 (512 words of 8 bytes).
+An empty share has burst space, so ``SOURCE_STATE`` reads 0x08 after reset.
 
 4.6 Group sink registers
 ------------------------
@@ -395,7 +418,9 @@ answered within 3 ``core_clk`` cycles.
 Offset  Name             Bits   Access  Reset   Function
 ======  ===============  =====  ======  ======  ============================================
 0       ``SINK_STATE``   1:0    RO      0       delineation: 0 HUNT, 1 PRESYNC, 2 SYNC
-0       ``SINK_STATE``   2      RO      0       the deskew reader is reading the group
+0       ``SINK_STATE``   2      RO      0       the deskew reader holds a current read
+                                                limit for the group, also while an LCAS
+                                                group waits to start
 0       ``SINK_STATE``   9:3    RO      0       words in the group's queue, 0 to 64
 0       ``SINK_STATE``   10     RO      0       dropping the rest of a frame
 1       ``FRAMES``       15:0   RO      0       frames queued for delivery
@@ -407,6 +432,14 @@ Offset  Name             Bits   Access  Reset   Function
 6       ``OVERFLOWS``    15:0   RO      0       frames ended or dropped on a full queue
 7       reserved         15:0   RO      0       reads 0
 ======  ===============  =====  ======  ======  ============================================
+
+``SINK_STATE`` bit 2 is 0 until the group is placed and every member that it
+waits for has written, while it has no live member, until the end of a status
+round in which a member turns live, and for one or two rounds (3.2 to 6.4 us)
+after each boundary that the reader reports (specification, section 10.4).
+An LCAS group that waits to start reports its boundary about every two rounds
+once its slowest live member has passed it, so the bit stays 0 from then
+until the group starts or its read position moves on.
 
 4.7 LCAS registers
 ------------------
@@ -424,7 +457,10 @@ Offset  Name                Bits    Access  Reset   Function
 0       ``MEMBER_CONFIG``   9       RW      0       source enable
 0       ``MEMBER_CONFIG``   10      RW      0       sink enable
 1       ``MEMBER_STATUS``   2:0     RO      0       source state code
-1       ``MEMBER_STATUS``   3       RO      0       MST OK received for the member
+1       ``MEMBER_STATUS``   3       RO      0       the MST held for the member is OK. The
+                                                    held MST is discarded at the start of
+                                                    each wait and at a timeout
+                                                    (specification, section 9.4).
 1       ``MEMBER_STATUS``   4       RO      0       the member carries payload at the source
 1       ``MEMBER_STATUS``   7:5     RO      0       sink state code
 1       ``MEMBER_STATUS``   8       RO      0       read by the sink
@@ -453,18 +489,25 @@ Code  State        Meaning
 7     FIXED        source enabled in an enabled fixed group
 ====  ===========  ====================================================
 
+The source state code follows a configuration write at the next
+``add_packet_start``, up to 16 ms later, so a member is idle for a group or SQ
+change only from then.
+
 The sink state codes give the CTRL applied by the sink and are listed below.
 
-====  =========================
+====  ============================================================
 Code  Applied CTRL
-====  =========================
+====  ============================================================
 0     IDLE
 1     ADD
 2     NORM
 3     EOS
-4     DNU
+4     DNU, also for a member dropped from the read for a failure
 5     FIXED
-====  =========================
+====  ============================================================
+
+A failed member whose packet is applied at a boundary shows the CTRL of that
+packet instead, with bit 8 at 0.
 
 A command write with both or neither of bits 0 and 1 set is ignored. A write
 to ``MEMBER_CONFIG`` is ignored while the member's LCAS source is busy (ADD,

@@ -167,9 +167,11 @@ group clocks (4)    group gates  25 MHz     40.0 ns    1.2 ns       0.05 ns     
 ==================  ===========  =========  =========  ===========  ===========  =======
 
 ``line_clk`` clocks the telecom and POS-PHY buses. ``spi_clk`` runs only
-inside SPI frames. Every crossing between the domains goes through
-``vcat_sync`` or ``vcat_async_fifo`` and is bounded by a maximum delay of one
-``core_clk`` period.
+inside SPI frames. Six ``core_clk`` periods must stay shorter than one
+``line_clk`` period, which needs ``core_clk`` above 116.64 MHz at 19.44 MHz,
+and the design is timed at 118 MHz. Every crossing between the domains goes
+through ``vcat_sync`` or ``vcat_async_fifo`` and is bounded by a maximum delay
+of one ``core_clk`` period.
 
 3.2 Core slot
 -------------
@@ -297,10 +299,10 @@ boundaries, never in the middle of a frame:
 
 * A CORE or LINE reset clears ``tx_ptpa`` asynchronously, and it stays low
   until two ``line_clk`` edges after both domains are out of reset. The GFP
-  source discards the open transmit frame of every group and counts it as
-  aborted. The transmit port takes words again only after it has seen
-  ``tx_enb_n`` high and then low, and from the start of a CORE reset no word
-  is stored until the group's next ``tx_sop``.
+  source discards the open transmit frame of every group, and a LINE reset
+  alone counts it as aborted. The transmit port takes words again only after
+  it has seen ``tx_enb_n`` high and then low, and from the start of a CORE or
+  LINE reset a group stores no word until its next ``tx_sop``.
 * After a CORE reset, the LINE side remembers every group whose receive frame
   was open at the switch. The next selection of such a group gets one closing
   word with ``rx_eop`` and ``rx_err`` set and data 0.
@@ -451,7 +453,11 @@ high in cycle *n*, ``add_data`` and ``add_v5`` carry position *p* in cycle
 *n* + *p* + 3. Output starts at the first ``add_c1j1`` that finds a frame-start
 word at the head of the add FIFO. A slip, which is a frame start away from
 position 0 or an empty FIFO, drives ``add_data`` and ``add_v5`` low, sets a
-sticky slip alarm, and output restarts at the next frame start.
+sticky slip alarm, and output restarts at the next frame start. A missing
+``add_c1j1`` sets the add frame error, and the add output runs on its own
+count. An ``add_c1j1`` off the count sets the same error, restarts the count
+at that pulse and slips, so the output restarts at the next frame start of
+the new count.
 
 The 252 TU-12 bytes of each row form four rounds of 63 consecutive positions,
 members 0 to 62 in order. In a round every member is at the same VC-12 byte
@@ -641,10 +647,11 @@ checked.
 
 The drop side finds the bit 1 multiframe when the last 11 bit 1 values equal
 the MFAS. Alignment is lost after two multiframes in a row with a mismatch in
-their MFAS bits (frames 0 to 10). The last 31 bit 2 values are kept while
-hunting, so the first packet is accepted at the end of the multiframe in which
-the MFAS is first found. From the first K4 byte, the first packet arrives
-after 16 ms at best and 31.5 ms at worst (reference model self test).
+their MFAS bits (frames 0 to 10). Loss of V5 also ends the K4 alignment. The
+last 31 bit 2 values are kept while hunting, so the first packet is accepted
+at the end of the multiframe in which the MFAS is first found. From the first
+K4 byte, the first packet arrives after 16 ms at best and 31.5 ms at worst
+(reference model self test).
 
 A packet whose CRC-3 fails is discarded and counted, and the member keeps the
 fields of its last good packet. Two bad packets in a row set CRC-3 failure,
@@ -783,15 +790,16 @@ the remaining cycles.
 The source states of a member, and the CTRL and SQ that it sends in each, are
 listed below.
 
-=======  ==============  ==============================================================
-State    CTRL sent       Meaning
-=======  ==============  ==============================================================
-IDLE     IDLE, SQ 63     not in the group
-ADD      ADD             next SQ above the sequence, waiting for MST = OK
-NORM     NORM or EOS     carries payload, EOS on the highest SQ of the sequence
-DNU      DNU             in the sequence, keeps its SQ, carries no payload
-REMOVE   IDLE            leaving, returns to IDLE at the next decision of its group
-=======  ==============  ==============================================================
+=======  ======================  ==============================================================
+State    CTRL sent               Meaning
+=======  ======================  ==============================================================
+IDLE     IDLE, SQ 63             not in the group
+ADD      ADD                     next SQ above the sequence, waiting for MST = OK
+NORM     NORM or EOS             carries payload, EOS on the highest SQ of the sequence
+DNU      DNU                     in the sequence, keeps its SQ, carries no payload
+REMOVE   IDLE, with the SQ that  leaving, returns to IDLE at the next decision of its group
+         it had in the sequence
+=======  ======================  ==============================================================
 
 A group is free when it is enabled in LCAS mode and is not waiting for
 RS-Ack. At each packet boundary a free group applies the following, in this
@@ -801,8 +809,9 @@ order:
    OK. A member in REMOVE goes to IDLE.
 2. At most one change. The ADD member joins the sequence as NORM, and becomes
    EOS, once its MST is OK. Otherwise the pending command is taken: a remove
-   puts the member in REMOVE and moves the members above it down one SQ, and
-   an add puts an IDLE member in ADD with the next free SQ.
+   puts the member in REMOVE and moves the members above it, a member in ADD
+   included, down one SQ, and an add puts an IDLE member in ADD with the next
+   free SQ.
 
 Every change of step 2 starts a wait for RS-Ack. The wait ends when RS-Ack
 toggles, or after 15 whole packets without a toggle, at the 16th packet start
@@ -826,7 +835,7 @@ and is rejected, with the group's sticky rejected bit, when the group is not in
 LCAS mode, another command is pending, or the member is in the wrong state (an
 add needs an unprovisioned or IDLE member with its source enabled, a remove a
 member in ADD, NORM, EOS or DNU). A command written during the pass that
-follows ``add_packet_start`` is held and applied when the pass ends, and a
+follows ``add_packet_start`` is held and checked when the pass ends, and a
 second command written in the same pass is rejected. A command that meets the
 boundary taking the previous one of its group is kept.
 
@@ -986,7 +995,13 @@ the first packet start at or after that write, the member is neither read
 (it gives filler) nor waited for, and it reports delay fail. A member that
 restarts alone while its group is read therefore reports delay fail until the
 read reaches that packet start, for up to one packet (16 ms). In an LCAS group
-it reports MST = FAIL meanwhile (section 9.5).
+it reports MST = FAIL meanwhile (section 9.5). A path change or a TU-12
+pointer jump can instead leave a member's K4 multiframe count a VC-12
+multiframe or more off, because the count advances at every V5, a bridged one
+included. The member is then misaligned until two MFAS checks fail and it
+aligns again (section 8.4), and its group's frames end with ``rx_err``
+meanwhile. This lasts up to two multiframes (32 ms), the hunt of up to
+31.5 ms and one packet, or 79.5 ms in all.
 
 After a reset of the drop FIFO every member writes again within about 4 us of
 the end of the pause of section 4.2, past the bytes lost in the reset, so every
@@ -1175,8 +1190,9 @@ Bits   Field
 =====  ===========================================
 
 The last free word of a queue is kept for a closing word. A frame that reaches
-it ends there with end of frame and error, and the rest of the frame is
-dropped. A frame that starts on a full queue is dropped whole.
+it ends there. The word stored there keeps its data and carries end of frame
+and error, and the rest of the frame is dropped. A frame that starts on a full
+queue is dropped whole.
 
 12 POS-PHY and flow control
 ===========================
@@ -1245,8 +1261,9 @@ frames only when the switch has nothing for it.
 The receive side fetches on selection. When the switch selects a group, the
 CORE reads the group's queue, one word per core slot, into one 8-word crossing
 FIFO that all groups share, and the LINE side drives each word as it arrives,
-with ``rx_val`` high. The first word comes up to about 10 ``line_clk`` cycles
-after the selection. A transfer ends with the first of these words:
+with ``rx_val`` high. While ``rx_enb_n`` stays low, the first word comes at
+most 9 ``line_clk`` cycles after the selecting edge, as derived at the end of
+this section. A transfer ends with the first of these words:
 
 * the 16th word,
 * a word with end of frame,
@@ -1277,27 +1294,34 @@ end leaves its count three cycles after the read that empties the queue, and
 a selection in that gap would wait for a word that may not come for
 milliseconds.
 
-The depth rule follows. A queue has 64 words, and its last free word is kept
-for a closing word, so 63 hold data. A long frame therefore always reaches 8
-words and raises ``rx_prpa``, and a full transfer of 16 words fits in the
-queue. A held frame start has left the queue, so it takes none of its words,
+The depth rule follows. It holds for a switch that selects a group only on an
+``rx_prpa`` sample taken after its previous transfer of that group ended
+(interface description, section 2.3). Such a sample shows the queue after the
+last read of that transfer, because ``rx_prpa`` follows the read before the
+last word reaches the bus. A queue has 64 words, and its last free word is
+kept for a closing word, so 63 hold data. A long frame therefore always
+reaches 8 words and raises ``rx_prpa``, and a full transfer of 16 words fits
+in the queue. A held frame start has left the queue, so it takes none of its words,
 and a transfer that begins with it takes at most 15 more. No word of a
 transfer leaves the queue before the selection, so the burst needs no
 allowance for words in flight.
 
 The CORE reads a word every 50.85 ns, while a group of all 63 members adds
 one every 116.7 ns, so the reads overtake the arrivals and every transfer ends
-within 16 + 10 = 26 ``line_clk`` cycles (1.34 us) of its selection, whatever
+within 16 + 9 = 25 ``line_clk`` cycles (1.29 us) of its selection, whatever
 the size of the group. Readiness at 8 words rather than 16 leaves 55 free
 words while a round-robin switch serves the other three ports, which takes at
-most 3 x 26 = 78 ``line_clk`` cycles (4.0 us). A group of all 63 members
-receives at most 17.14 million bytes per second, 8.57 million words, or 35
-words in that wait, which the 55 free words hold.
+most 3 x 25 = 75 ``line_clk`` cycles (3.86 us). A group of all 63 members
+receives at most 17.14 million bytes per second, 8.57 million words, or 34
+words in that wait, which the 55 free words hold. They also hold while a group
+that has just started reads its backlog with every spare read slot (section
+10.4), faster than its line rate, because the reader makes at most one read
+per slot. That is 19.67 million bytes per second, or 38 words in the wait.
 
 A group of one member beside a group of 62 shows why the third end is needed.
 The small group adds a word every 7.35 us (136,000 words per second), so it is
 ready at 8 words after 58.8 us. Its transfer takes those 8 words and ends on
-the eighth, at most 18 ``line_clk`` cycles (0.93 us) after the selection,
+the eighth, at most 17 ``line_clk`` cycles (0.87 us) after the selection,
 during which the large group adds at most 8 words at 8.43 million words per
 second. A transfer that waited for a 16th word or an end of frame would stay
 open 58.8 us longer, and the large group would receive 496 words in that
@@ -1312,7 +1336,28 @@ arrive skewed, and the second word held at the start covers that cycle. The
 start costs one ``line_clk`` cycle. The switch therefore sees the end of a
 transfer as the first cycle in which ``rx_val`` is low after an edge with
 ``rx_enb_n`` low. Words dropped after a LINE reset are the exception, since
-they leave ``rx_val`` low in mid-transfer.
+they leave ``rx_val`` low in mid-transfer. After a word that ends a transfer
+without a mark, the next edge is not a selection if ``rx_enb_n`` is still low
+at it, because a selection needs ``rx_enb_n`` high at the edge before, so the
+transfer ends there as the switch sees it.
+
+The bound on the first word follows from the crossing, with the wire delay of
+up to one ``core_clk`` period that every crossing path is allowed. The LINE
+side passes the selection on as a toggle one edge after the selecting edge,
+and its two-flop synchronizer presents it to the CORE within 3 ``core_clk``
+cycles. The CORE reads the group's queue at the next read cycle of a slot,
+within 7 cycles, or within 12 when the request meets the drain of a frame cut
+by a LINE reset, which finishes its current word first. The macro puts the
+first two words into the crossing FIFO 3 and 9 cycles after that read. The
+write pointer of the second word therefore reaches the LINE side at most
+51.44 ns plus 20 ``core_clk`` cycles (221 ns) after the selecting edge, 36 ns
+before edge 5, or 25 cycles (263 ns) during a drain, 45 ns before edge 6. It
+is taken at that edge, and two more synchronizer stages and the output
+register drive the first word after edge 8, or 9 during a drain. The pointer
+of the first word arrives 6 cycles sooner and is taken by edge 4 (5 during a
+drain), so a first word that ends its transfer alone, or that is taken at the
+same edge as the second, comes no later although it waits one edge more for
+the registered empty flag.
 
 13 Memories
 ===========
