@@ -135,12 +135,8 @@ The third end carries no mark on the bus. After the first word the chip
 drives a word after every edge with ``rx_enb_n`` low until the last word, so
 the switch sees the end of a transfer as the first cycle in which ``rx_val``
 is low after an edge with ``rx_enb_n`` low. After a word that ends a transfer
-without a mark, an edge that follows at once with ``rx_enb_n`` low is not a
-selection, and the transfer ends there as the switch sees it. If the switch
-raises ``rx_enb_n`` right after such a word, the transfer has ended all the
-same, so the next edge with ``rx_enb_n`` low is a selection with the address
-on ``rx_adr`` at that edge. The specification states the derivation and its
-limits (section 12.4). Words that arrive in the queue after the last read wait
+without a mark, the next edge with ``rx_enb_n`` low is not a selection, also
+after a pause, and the transfer ends there as the switch sees it. Words that arrive in the queue after the last read wait
 for the next selection, so a transfer never waits for line data.
 
 A selection of a group with no words ready ends, with no word, within the

@@ -297,8 +297,9 @@ not changed by the reset, except in the two cases of section 10.4.
 After any reset that interrupts a frame, the data path recovers at frame
 boundaries, never in the middle of a frame:
 
-* A CORE or LINE reset clears ``tx_ptpa`` asynchronously, and it stays low
-  until two ``line_clk`` edges after both domains are out of reset. The GFP
+* A CORE or LINE reset clears ``tx_ptpa`` and ``rx_prpa`` asynchronously, and
+  they stay low, and no selection is taken on either port, until two
+  ``line_clk`` edges after both domains are out of reset. The GFP
   source discards the open transmit frame of every group, and a LINE reset
   alone counts it as aborted. The transmit port takes words again only after
   it has seen ``tx_enb_n`` high and then low, and from the start of a CORE or
@@ -1337,21 +1338,21 @@ start costs one ``line_clk`` cycle. The switch therefore sees the end of a
 transfer as the first cycle in which ``rx_val`` is low after an edge with
 ``rx_enb_n`` low. Words dropped after a LINE reset are the exception, since
 they leave ``rx_val`` low in mid-transfer. After a word that ends a transfer
-without a mark, the next edge is not a selection if ``rx_enb_n`` is still low
-at it, because a selection needs ``rx_enb_n`` high at the edge before, so the
-transfer ends there as the switch sees it.
+without a mark, the next edge with ``rx_enb_n`` low is not a selection, also
+when the switch pauses before it, and the transfer ends there as the switch
+sees it.
 
 The bound on the first word follows from the crossing, with the wire delay of
 up to one ``core_clk`` period that every crossing path is allowed. The LINE
 side passes the selection on as a toggle one edge after the selecting edge,
-and its two-flop synchronizer presents it to the CORE within 3 ``core_clk``
-cycles. The CORE reads the group's queue at the next read cycle of a slot,
+and its two-flop synchronizer and one more CORE stage present it to the CORE
+within 4 ``core_clk`` cycles. The CORE reads the group's queue at the next read cycle of a slot,
 within 7 cycles, or within 12 when the request meets the drain of a frame cut
 by a LINE reset, which finishes its current word first. The macro puts the
 first two words into the crossing FIFO 3 and 9 cycles after that read. The
 write pointer of the second word therefore reaches the LINE side at most
-51.44 ns plus 20 ``core_clk`` cycles (221 ns) after the selecting edge, 36 ns
-before edge 5, or 25 cycles (263 ns) during a drain, 45 ns before edge 6. It
+51.44 ns plus 21 ``core_clk`` cycles (229 ns) after the selecting edge, 28 ns
+before edge 5, or 26 cycles (272 ns) during a drain, 37 ns before edge 6. It
 is taken at that edge, and two more synchronizer stages and the output
 register drive the first word after edge 8, or 9 during a drain. The pointer
 of the first word arrives 6 cycles sooner and is taken by edge 4 (5 during a
