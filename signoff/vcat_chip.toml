@@ -116,8 +116,9 @@ reason = "SPI request and answer fields, held until the toggle handshake that ca
 [[crossing]]
 scheme = "other"
 from   = ["u_core.u_clock_reset.u_core_sync.second_q"]
-to     = ["u_core.u_posphy_tx.tx_ptpa", "u_core.u_posphy_tx.u_core_up_sync.stage_q"]
-reason = "the CORE reset clears tx_ptpa at once so that no transfer is accepted while the CORE is in reset; tx_ptpa is released only through its own synchronizer"
+to     = ["u_core.u_posphy_tx.tx_ptpa", "u_core.u_posphy_tx.u_core_up_sync.stage_q",
+          "u_core.u_posphy_rx.rx_prpa", "u_core.u_posphy_rx.u_core_up_sync.stage_q"]
+reason = "the CORE reset clears tx_ptpa and rx_prpa at once so that no transfer is accepted while the CORE is in reset; each is released only through its own synchronizer"
 
 [[crossing]]
 scheme = "other"
