@@ -841,9 +841,10 @@ every member is unprovisioned, RS-Ack is 0 and nothing is pending.
 --------
 
 The sink keeps the last good packet of every member. At a read boundary of a
-group, where the reader starts packet *M*, it applies the packets with MFI
-*M* - 1, but only if every waited member has delivered one. Otherwise the
-group keeps its tables. The waited members (``sink_wait``) are the members of
+group, where the reader starts packet *M*, it applies the packet with MFI
+*M* - 1 of each member that has delivered one. A member whose packet failed
+its CRC-3 check keeps its applied CTRL and SQ, while the packets of the other
+members are applied. The waited members (``sink_wait``) are the members of
 an enabled LCAS group whose sink is enabled, that are not in signal fail or
 delay fail, and whose applied CTRL is not IDLE or whose last packet is ADD,
 together with every member of a fixed group that is not in signal fail.
@@ -866,16 +867,30 @@ group's next boundary, and is then dropped from the read as if it had sent
 DNU. A member in DNU or dropped from the read keeps its SQ, so the read order
 can have gaps, and the members above a gap are read in SQ order as before.
 In a fixed group every member whose sink is enabled is read, in its
-configured SQ, and a failed member is read as filler (section 10.4).
+configured SQ, and a failed member is read as filler (section 10.4). A member
+whose sink is disabled leaves the read order of its fixed group at the group's
+next boundary and is read as filler until then.
+
+A lost packet keeps its member's old CTRL and SQ for one more packet. A change
+that the far end makes on two members at once, such as a remove that moves the
+members above down one SQ, can then be applied in two steps. For that packet two members
+can share an SQ or both send EOS, and frames of that packet can be lost. Two
+members that share an SQ give MST = FAIL for it.
 
 The rules below were found by the Murphi model of the control packets
 (section 17.4):
 
-1. A member that was in signal fail claims no SQ, and its MST reads FAIL,
-   until its first packet after repair has been applied.
-2. RS-Ack toggles at a boundary that applies a change of a member that was not
-   in signal fail at the previous applied packet. A change is a new CTRL
-   class (IDLE, ADD or sequence), a new SQ, or a move of EOS.
+1. A member that was in signal fail is stale. It claims no SQ, and its MST
+   reads FAIL, until a packet that it sent after repair has been applied, or
+   has been received and is no change from its applied CTRL and SQ. A member
+   outside an enabled LCAS group is not stale while it is out of signal fail.
+2. RS-Ack toggles for a change that a boundary applies to a member that is
+   not stale. A change is a new CTRL class (IDLE, ADD or sequence), a new SQ,
+   or a move of EOS. The toggle is made at the first boundary, from that one
+   on, at which every waited member has delivered its packet, and one toggle
+   covers every change applied since the last one. A change that a lost packet splits over two boundaries
+   is therefore acknowledged once, after its last part. A group's start
+   toggles RS-Ack only for a member that was not stale before it.
 3. EOS moving between NORM members counts as a change.
 4. NORM and EOS are compared only between two NORM or EOS words, so DNU never
    toggles RS-Ack through the EOS comparison.
@@ -884,17 +899,23 @@ The rules below were found by the Murphi model of the control packets
 
 The MST of SQ *s* of a group is OK when exactly one member claims it. A member
 claims its SQ when its sink is enabled in an LCAS group, it is not in signal
-fail or delay fail, its last change was applied, and its applied CTRL is not
-IDLE. Two claimants of one SQ give FAIL. ``tx_mst`` is computed in the pass
-that follows ``add_packet_start``, for the next packet (section 9.3). A sequence CTRL from a member
-held as idle, or a CTRL that is not defined, sets the sticky unexpected-CTRL
-bit of the member's group.
+fail or delay fail, it is not stale, and its applied CTRL is not IDLE. Two claimants of one SQ give FAIL. ``tx_mst`` is computed in the pass
+that follows ``add_packet_start``, for the next packet (section 9.3).
+
+A sequence CTRL received from a member of an LCAS group that is held as idle
+and is not stale, or a CTRL that is not defined, sets the sticky
+unexpected-CTRL bit of the member's group at each such packet. When a group
+starts while every member is held as idle and sends NORM or EOS, the bit is
+therefore set by each member that was not stale before the start.
 
 A member that is being added and arrives later than its group must not
 corrupt the group. Its delay is checked to fit (section 10.3) before its MST
 is reported OK, and it is waited for from its first ADD packet, so the
 group's read position waits for it at the boundary at which it joins
-(section 10.4). A member that does not fit is never waited for.
+(section 10.4). A member that does not fit is never waited for. Its IDLE
+packets arrive after the boundaries of their MFI and are never applied, but
+each of them that is no change ends its staleness, so the boundary that
+applies its first ADD packet toggles RS-Ack once.
 
 The MST of SQ *s* is sent only in packets whose MFI mod 8 equals *s* div 8, so
 a full MST report takes 8 packets (128 ms).

@@ -55,6 +55,7 @@ type
     applied : array [member_t] of packet_t;
     current : array [member_t] of boolean;
     rs_ack  : boolean;
+    pending : boolean;
   end;
 
   return_t : record
@@ -163,6 +164,14 @@ begin
           | (!isundefined(sink.rx[m].ctrl) & sink.rx[m].ctrl = C_ADD));
 end;
 
+-- a new CTRL class, a new SQ or a move of EOS
+function differs(old : packet_t; new : packet_t) : boolean;
+begin
+  return class_of(old.ctrl) != class_of(new.ctrl)
+       | (carries(old.ctrl) & carries(new.ctrl) & old.ctrl != new.ctrl)
+       | (class_of(old.ctrl) != K_IDLE & old.sq != new.sq);
+end;
+
 function caught_up(m : member_t) : boolean;
 begin
   return chan[m].count = 0 | chan[m].entry[0].age < lag;
@@ -253,6 +262,9 @@ ruleset m : member_t do
   begin
     sink.rx[m] := chan[m].entry[0].pkt;
     sink.fresh[m] := chan[m].entry[0].age = lag;
+    if !differs(sink.applied[m], sink.rx[m]) then
+      sink.current[m] := true;
+    endif;
     pop(m);
   end;
 
@@ -383,19 +395,15 @@ begin
   complete := forall m : member_t do waited(m) -> sink.fresh[m] endforall;
   changed := false;
 
-  -- apply the packets of the period that ends
+  -- apply each packet of the period that ends, a lost one keeps its member
   for m : member_t do
-    if complete & sink.fresh[m] then
+    if sink.fresh[m] then
       old := sink.applied[m];
       if sink.current[m] & class_of(old.ctrl) = K_IDLE then
         assert class_of(sink.rx[m].ctrl) != K_SEQ "sequence control word from an idle member";
       endif;
-      if class_of(old.ctrl) != class_of(sink.rx[m].ctrl)
-         | (carries(old.ctrl) & carries(sink.rx[m].ctrl) & old.ctrl != sink.rx[m].ctrl)
-         | (class_of(old.ctrl) != K_IDLE & old.sq != sink.rx[m].sq) then
-        if sink.current[m] then
-          changed := true;
-        endif;
+      if differs(old, sink.rx[m]) & sink.current[m] then
+        changed := true;
       endif;
       sink.applied[m] := sink.rx[m];
       sink.current[m] := true;
@@ -408,28 +416,34 @@ begin
       sink.applied[m].ctrl := C_DNU;
     endif;
   endfor;
-  if changed then
+  -- a lost packet may hold the rest of a change, so the toggle waits for it
+  if !complete then
+    sink.pending := sink.pending | changed;
+  elsif changed | sink.pending then
     sink.rs_ack := !sink.rs_ack;
+    sink.pending := false;
   endif;
   if evaluations < 2 & forall m : member_t do fail[m] | sink.fresh[m] endforall then
     evaluations := evaluations + 1;
   endif;
 
-  -- ownership among the members that delivered this packet
-  eos := 0;
-  for m : member_t do
-    if reads(m) & sink.applied[m].ctrl = C_EOS then
-      eos := eos + 1;
-    endif;
-  endfor;
-  assert eos <= 1 "two members send EOS";
-  for a : member_t do
-    for b : member_t do
-      if a != b & reads(a) & reads(b) then
-        assert sink.applied[a].sq != sink.applied[b].sq "two members read with one SQ";
+  -- ownership, once every waited member has delivered this packet
+  if complete then
+    eos := 0;
+    for m : member_t do
+      if reads(m) & sink.applied[m].ctrl = C_EOS then
+        eos := eos + 1;
       endif;
     endfor;
-  endfor;
+    assert eos <= 1 "two members send EOS";
+    for a : member_t do
+      for b : member_t do
+        if a != b & reads(a) & reads(b) then
+          assert sink.applied[a].sq != sink.applied[b].sq "two members read with one SQ";
+        endif;
+      endfor;
+    endfor;
+  endif;
 
   -- data and order against what the source announced
   excused := hit;
@@ -534,6 +548,7 @@ startstate
     src.awaiting := false;
     src.last_ack := false;
     sink.rs_ack := false;
+    sink.pending := false;
     ret.valid := false;
     lag := 0;
   end;
