@@ -289,7 +289,7 @@ module vcat_lcas_sink
   logic [GROUP_W-1:0]           apply_group;
   logic [1:0]                   apply_mfi;
   logic                         apply_complete;
-  logic                         apply_toggle;
+  logic                         apply_changed;
   logic                         apply_starting;
   logic                         apply_end;
   logic                         apply_payload;
@@ -310,13 +310,13 @@ module vcat_lcas_sink
       apply_group    <= '0;
       apply_mfi      <= '0;
       apply_complete <= 1'b0;
-      apply_toggle   <= 1'b0;
+      apply_changed  <= 1'b0;
     end else begin
       apply_valid    <= eval_valid;
       apply_group    <= eval_group;
       apply_mfi      <= eval_mfi;
       apply_complete <= ~|missing;
-      apply_toggle   <= (~|missing) && (|changed);
+      apply_changed  <= |changed;
     end
   end
 
@@ -334,7 +334,7 @@ module vcat_lcas_sink
     apply_whole = !apply_unread
                   && (apply_end ? apply_sequence_count == COUNT_W'(apply_end_sq) + COUNT_W'(1)
                                 : !apply_payload);
-    apply_ready = apply_complete && (!apply_starting || apply_whole);
+    apply_ready = !apply_starting || apply_whole;
   end
 
   logic [2:0]                   new_ctrl [NUM_MEMBERS];
@@ -406,7 +406,13 @@ module vcat_lcas_sink
           current[m]             <= new_current[m];
           sink_active[m]         <= new_reads[m];
         end
-        // A member that was in signal fail claims no SQ until a packet is applied.
+        // A good packet that agrees with the applied state also ends the
+        // staleness, because a member that arrives later than its group
+        // never has its idle packets applied.
+        if (visit_select[m] && visit_packet && packet_legal && !packet_differs) begin
+          current[m] <= 1'b1;
+        end
+        // stale while in signal fail
         if (member_signal_fail[m]) begin
           current[m] <= 1'b0;
         end
@@ -499,15 +505,30 @@ module vcat_lcas_sink
   // --------------------------------------------------------------------------
 
   logic [NUM_GROUPS-1:0]        rs_ack;
+  logic [NUM_GROUPS-1:0]        ack_pending;
 
+  // RS-Ack toggles only at a boundary with every waited packet in, once for
+  // the changes applied since the last toggle. A lost packet may hold the
+  // rest of a change, and the MST sent with an early toggle would show the
+  // change half done.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       rs_ack                <= '0;
+      ack_pending           <= '0;
       tx_rs_ack             <= '0;
       group_unexpected_ctrl <= '0;
     end else begin
-      if (apply_valid && apply_toggle && apply_ready) begin
-        rs_ack[apply_group] <= !rs_ack[apply_group];
+      if (apply_valid && apply_ready) begin
+        if (apply_complete && (apply_changed || ack_pending[apply_group])) begin
+          rs_ack[apply_group] <= !rs_ack[apply_group];
+        end
+        ack_pending[apply_group] <= !apply_complete
+                                    && (apply_changed || ack_pending[apply_group]);
+      end
+      for (int g = 0; g < NUM_GROUPS; g++) begin
+        if (!group_enable[g] || !group_lcas[g]) begin
+          ack_pending[g] <= 1'b0;
+        end
       end
       // The K4 packet carries a CRC over RS-Ack and MST, so both change only
       // between packets.
