@@ -873,9 +873,9 @@ next boundary and is read as filler until then.
 
 A lost packet keeps its member's old CTRL and SQ for one more packet. A change
 that the far end makes on two members at once, such as a remove that moves the
-members above down one SQ, can then be applied in two steps. For that packet two members
-can share an SQ or both send EOS, and frames of that packet can be lost. Two
-members that share an SQ give MST = FAIL for it.
+members above down one SQ, can then be applied in two steps. For that packet
+two members can share an SQ or both send EOS, and frames of that packet can be
+lost. Two members that share an SQ give MST = FAIL for it.
 
 The rules below were found by the Murphi model of the control packets
 (section 17.4):
@@ -888,9 +888,10 @@ The rules below were found by the Murphi model of the control packets
    not stale. A change is a new CTRL class (IDLE, ADD or sequence), a new SQ,
    or a move of EOS. The toggle is made at the first boundary, from that one
    on, at which every waited member has delivered its packet, and one toggle
-   covers every change applied since the last one. A change that a lost packet splits over two boundaries
-   is therefore acknowledged once, after its last part. A group's start
-   toggles RS-Ack only for a member that was not stale before it.
+   covers every change applied since the last one. A change that a lost
+   packet splits over two boundaries is therefore acknowledged once, after
+   its last part. A group's start toggles RS-Ack only for a member that was
+   not stale before it.
 3. EOS moving between NORM members counts as a change.
 4. NORM and EOS are compared only between two NORM or EOS words, so DNU never
    toggles RS-Ack through the EOS comparison.
@@ -899,14 +900,15 @@ The rules below were found by the Murphi model of the control packets
 
 The MST of SQ *s* of a group is OK when exactly one member claims it. A member
 claims its SQ when its sink is enabled in an LCAS group, it is not in signal
-fail or delay fail, it is not stale, and its applied CTRL is not IDLE. Two claimants of one SQ give FAIL. ``tx_mst`` is computed in the pass
-that follows ``add_packet_start``, for the next packet (section 9.3).
+fail or delay fail, it is not stale, and its applied CTRL is not IDLE. Two
+claimants of one SQ give FAIL. ``tx_mst`` is computed in the pass that follows
+``add_packet_start``, for the next packet (section 9.3).
 
-A sequence CTRL received from a member of an LCAS group that is held as idle
-and is not stale, or a CTRL that is not defined, sets the sticky
-unexpected-CTRL bit of the member's group at each such packet. When a group
-starts while every member is held as idle and sends NORM or EOS, the bit is
-therefore set by each member that was not stale before the start.
+In an LCAS group, a CTRL that is not defined, or a sequence CTRL from a member
+that is held as idle and is not stale, sets the sticky unexpected-CTRL bit of
+the member's group at each such packet. When a group starts while every
+member is held as idle and sends NORM or EOS, the bit is therefore set by each
+member that was not stale before the start.
 
 A member that is being added and arrives later than its group must not
 corrupt the group. Its delay is checked to fit (section 10.3) before its MST
@@ -914,8 +916,8 @@ is reported OK, and it is waited for from its first ADD packet, so the
 group's read position waits for it at the boundary at which it joins
 (section 10.4). A member that does not fit is never waited for. Its IDLE
 packets arrive after the boundaries of their MFI and are never applied, but
-each of them that is no change ends its staleness, so the boundary that
-applies its first ADD packet toggles RS-Ack once.
+one received after its signal fail ends its staleness (rule 1), so the
+boundary that applies its first ADD packet toggles RS-Ack once.
 
 The MST of SQ *s* is sent only in packets whose MFI mod 8 equals *s* div 8, so
 a full MST report takes 8 packets (128 ms).
