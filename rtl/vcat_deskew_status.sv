@@ -85,7 +85,7 @@ module vcat_deskew_status
   logic [MFI_W-1:0]   member_mfi;
   logic               member_valid;
   logic               member_failed;
-  logic               member_active;
+  logic               member_read;
   logic               member_waited;
   logic               member_resume;
   logic [1:0]         member_resume_mfi;
@@ -103,7 +103,7 @@ module vcat_deskew_status
       member_mfi    <= lookup_mfi;
       member_valid  <= lookup_valid;
       member_failed <= member_signal_fail[member];
-      member_active <= sink_active[member];
+      member_read   <= sink_active[member] && member_live[member];
       member_waited <= sink_wait[member] || sink_active[member];
       member_resume <= resume[member];
       member_resume_mfi <= resume_mfi[member*2 +: 2];
@@ -165,9 +165,9 @@ module vcat_deskew_status
   // Phase 3: delay check
   // --------------------------------------------------------------------------
   // A member may lead the read position by at most DELAY_LIMIT bytes. The
-  // reader waits for an active member that trails, so a member that is not
-  // yet active is also checked against the most advanced live member of the
-  // last round, which the reader will fall behind while it waits.
+  // reader waits for a live member that trails, so a member that was not
+  // read in the last round, in a fixed group too, is also checked against
+  // the most advanced live member of that round.
   logic [NUM_GROUPS*LEAD_W-1:0] group_max_lead;
   logic [NUM_GROUPS-1:0]        group_max_valid;
 
@@ -195,7 +195,7 @@ module vcat_deskew_status
   assign spread = {max_lead[LEAD_W-1], max_lead} - {lead[LEAD_W-1], lead};
 
   assign lead_fail   = far_ahead || (!far_behind && !lead[LEAD_W-1] && (lead > LEAD_W'(DELAY_LIMIT)));
-  assign spread_fail = !member_active && max_valid
+  assign spread_fail = !member_read && max_valid
                     && (far_behind || (!spread[LEAD_W] && (spread > (LEAD_W+1)'(DELAY_LIMIT))));
 
   always_ff @(posedge clk) begin
