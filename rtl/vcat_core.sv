@@ -232,6 +232,7 @@ module vcat_core (
   // K4 unit
   // ==========================================================================
   logic                           dsk_wr_valid;
+  logic                           dsk_wr_clear;
   logic [MEMBER_W-1:0]            dsk_wr_member;
   logic [POS_W-1:0]               dsk_wr_pos;
   logic [MFI_W-1:0]               dsk_wr_mfi;
@@ -272,6 +273,7 @@ module vcat_core (
     .drop_word             (drop_word),
     .drop_pop              (drop_pop),
     .dsk_wr_valid          (dsk_wr_valid),
+    .dsk_wr_clear          (dsk_wr_clear),
     .dsk_wr_member         (dsk_wr_member),
     .dsk_wr_pos            (dsk_wr_pos),
     .dsk_wr_mfi            (dsk_wr_mfi),
@@ -402,6 +404,7 @@ module vcat_core (
     .test_mode          (test_mode),
     .slot_phase         (slot_phase),
     .dsk_wr_valid       (dsk_wr_valid),
+    .dsk_wr_clear       (dsk_wr_clear),
     .dsk_wr_member      (dsk_wr_member),
     .dsk_wr_pos         (dsk_wr_pos),
     .dsk_wr_mfi         (dsk_wr_mfi),

@@ -10,6 +10,7 @@ module vcat_deskew
   input  logic [2:0]                      slot_phase,
 
   input  logic                            dsk_wr_valid,
+  input  logic                            dsk_wr_clear,
   input  logic [MEMBER_W-1:0]             dsk_wr_member,
   input  logic [POS_W-1:0]                dsk_wr_pos,
   input  logic [MFI_W-1:0]                dsk_wr_mfi,
@@ -47,8 +48,10 @@ module vcat_deskew
   // Write capture
   // --------------------------------------------------------------------------
   // Bytes arrive at most once a slot in any phase and are issued at phase 0,
-  // so the bank sees writes only at the end of phase 2.
+  // so the bank sees writes only at the end of phase 2. A clear takes the
+  // same path but writes no byte.
   logic                capture_valid;
+  logic                capture_clear;
   logic [MEMBER_W-1:0] capture_member;
   logic [POS_W-1:0]    capture_pos;
   logic [MFI_W-1:0]    capture_mfi;
@@ -61,12 +64,13 @@ module vcat_deskew
     if (!rst_n) begin
       capture_valid <= 1'b0;
     end else begin
-      capture_valid <= dsk_wr_valid || (capture_valid && !issue);
+      capture_valid <= dsk_wr_valid || dsk_wr_clear || (capture_valid && !issue);
     end
   end
 
   always_ff @(posedge clk) begin
-    if (dsk_wr_valid) begin
+    if (dsk_wr_valid || dsk_wr_clear) begin
+      capture_clear  <= dsk_wr_clear;
       capture_member <= dsk_wr_member;
       capture_pos    <= dsk_wr_pos;
       capture_mfi    <= dsk_wr_mfi;
@@ -78,6 +82,8 @@ module vcat_deskew
   // Write request, valid in phase 1
   // --------------------------------------------------------------------------
   logic                write_valid;
+  logic                write_update;
+  logic                write_clear;
   logic [MEMBER_W-1:0] write_member;
   logic [POS_W-1:0]    write_pos;
   logic [MFI_W-1:0]    write_mfi;
@@ -86,14 +92,17 @@ module vcat_deskew
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      write_valid <= 1'b0;
+      write_valid  <= 1'b0;
+      write_update <= 1'b0;
     end else begin
-      write_valid <= issue;
+      write_valid  <= issue && !capture_clear;
+      write_update <= issue;
     end
   end
 
   always_ff @(posedge clk) begin
     if (issue) begin
+      write_clear  <= capture_clear;
       write_member <= capture_member;
       write_pos    <= capture_pos;
       write_mfi    <= capture_mfi;
@@ -109,6 +118,7 @@ module vcat_deskew
   // A member's next position moves only after the bank has taken the byte.
   logic                written_valid;
   logic                written_done;
+  logic                written_clear;
   logic [MEMBER_W-1:0] written_member;
   logic [POS_W-1:0]    written_pos;
   logic [MFI_W-1:0]    written_mfi;
@@ -118,7 +128,7 @@ module vcat_deskew
       written_valid <= 1'b0;
       written_done  <= 1'b0;
     end else begin
-      written_valid <= write_valid;
+      written_valid <= write_update;
       written_done  <= written_valid;
     end
   end
@@ -129,6 +139,7 @@ module vcat_deskew
   logic [MFI_W-1:0] following_mfi;
 
   always_ff @(posedge clk) begin
+    written_clear  <= write_clear;
     written_member <= write_member;
     written_pos    <= write_pos;
     written_mfi    <= write_mfi;
@@ -158,7 +169,7 @@ module vcat_deskew
       if (!rst_n) begin
         entry_q <= '0;
       end else begin
-        entry_q <= {1'b1, following_mfi, following_pos};
+        entry_q <= {!written_clear, following_mfi, following_pos};
       end
     end
 
@@ -196,7 +207,7 @@ module vcat_deskew
   logic [NUM_GROUPS*POS_W-1:0] read_pos;
   logic [NUM_GROUPS*MFI_W-1:0] read_mfi;
 
-  assign jump_found = written_done
+  assign jump_found = written_done && !written_clear
                    && (!lookup_valid || ({written_mfi, written_pos} != {lookup_mfi, lookup_pos}));
 
   always_ff @(posedge clk or negedge rst_n) begin

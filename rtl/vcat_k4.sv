@@ -18,6 +18,7 @@ module vcat_k4
 
   // Deskew write
   output logic                           dsk_wr_valid,
+  output logic                           dsk_wr_clear,
   output logic [MEMBER_W-1:0]            dsk_wr_member,
   output logic [POS_W-1:0]               dsk_wr_pos,
   output logic [MFI_W-1:0]               dsk_wr_mfi,
@@ -104,6 +105,7 @@ module vcat_k4
     .drop_word          (drop_word),
     .drop_pop           (drop_pop),
     .dsk_wr_valid       (dsk_wr_valid),
+    .dsk_wr_clear       (dsk_wr_clear),
     .dsk_wr_member      (dsk_wr_member),
     .dsk_wr_pos         (dsk_wr_pos),
     .dsk_wr_mfi         (dsk_wr_mfi),

@@ -18,6 +18,7 @@ module vcat_k4_drop
 
   // Deskew write
   output logic                   dsk_wr_valid,
+  output logic                   dsk_wr_clear,
   output logic [MEMBER_W-1:0]    dsk_wr_member,
   output logic [POS_W-1:0]       dsk_wr_pos,
   output logic [MFI_W-1:0]       dsk_wr_mfi,
@@ -543,21 +544,27 @@ module vcat_k4_drop
   // ---------------------------------------------------------------------------
   // c3 results, registered toward deskew, LCAS and the status
   // ---------------------------------------------------------------------------
+  // A member without alignment or MFI clears its written position at every
+  // byte, so that deskew never waits for it at the position of its last
+  // write and takes its next write as a restart.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       dsk_wr_valid     <= 1'b0;
+      dsk_wr_clear     <= 1'b0;
       pkt_valid        <= 1'b0;
       update_valid     <= 1'b0;
       update_bip_error <= 1'b0;
       update_crc_error <= 1'b0;
     end else begin
       dsk_wr_valid     <= 1'b0;
+      dsk_wr_clear     <= 1'b0;
       pkt_valid        <= 1'b0;
       update_valid     <= 1'b0;
       update_bip_error <= 1'b0;
       update_crc_error <= 1'b0;
       if (slot_phase == C_UPDATE && byte_valid && byte_enabled) begin
         dsk_wr_valid     <= payload && old_ctx.aligned && old_ctx.mfi_valid && settled;
+        dsk_wr_clear     <= !(old_ctx.aligned && old_ctx.mfi_valid);
         pkt_valid        <= packet_good && settled;
         update_valid     <= 1'b1;
         update_bip_error <= bip_error;
