@@ -188,9 +188,10 @@ A CORE reset returns every register to its reset value, so the chip must be
 provisioned again, and an SPI access that overlaps it is lost. A LINE reset
 keeps the configuration. During either one ``tx_ptpa`` and ``rx_prpa`` stay
 low, and ``tx_ptpa`` rises again no earlier than two ``line_clk`` edges after
-both domains are out of reset. A group can deliver nothing for up to about
-17 ms after a reset of the drop FIFO, and an LCAS group for about 50 ms
-(specification, section 4.2). SRAM contents are undefined after any reset.
+both domains are out of reset. A group can deliver nothing for up to 18.4 ms
+after a reset of the drop FIFO (a 0.93 ms pause, one 16 ms packet and 1.5 ms
+of differential delay), and an LCAS group for about 50 ms (specification,
+section 4.2). SRAM contents are undefined after any reset.
 
 A typical bring-up after ``rst_n`` is released takes the steps below.
 

@@ -284,8 +284,10 @@ After a reset of the drop FIFO (``rst_n``, CORE or LINE), the K4 unit makes no
 deskew write and no packet for the next 16,384 drop bytes (about 0.93 ms), so
 that every member has passed a V5 before its bytes are placed. Each member
 then restarts in the deskew as section 10.4 describes, so a group is read
-again only from the first packet start after its members write again, up to
-about 17 ms after the reset (0.93 ms plus one 16 ms packet). No K4 packet is
+again only from the packet start after the first write of its first member,
+once its slowest member has written that packet start too. This takes up to
+18.4 ms after the reset, which is the 0.93 ms pause plus one 16 ms packet plus
+the 408 bytes (1.5 ms) by which the slowest member may trail. No K4 packet is
 taken across the reset (section 8.4). An LCAS group, whose members leave the
 read at their restart, is read again only from the boundary that applies
 packets received after the reset, which can be about 50 ms after it. Its
