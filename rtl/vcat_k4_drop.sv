@@ -272,6 +272,8 @@ module vcat_k4_drop
   // Packets that end before the settling count has run, and the first one
   // after it, are therefore dropped unchecked, so the first packet taken was
   // received whole after the gap. An untracked member hunts afresh anyway.
+  // Until the next V5 the lost bytes also move the K4 byte, so MFAS checks
+  // in the same span are not counted either.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       history_void <= '0;
@@ -505,7 +507,7 @@ module vcat_k4_drop
         mfas_miss           = (bit1 != MFAS[4'd10 - old_ctx.frame[3:0]]);
         new_ctx.history[30] = mfas_miss || (mfas_cur && old_ctx.frame != 5'd0);
         if (old_ctx.frame == 5'd10) begin
-          mfas_failed       = new_ctx.history[30];
+          mfas_failed       = new_ctx.history[30] && !byte_void;
           new_ctx.mfas_prev = mfas_failed;
           if (mfas_failed && old_ctx.mfas_prev) begin
             new_ctx.aligned   = 1'b0;
