@@ -18,6 +18,7 @@ module vcat_k4_drop
 
   // Deskew write
   output logic                   dsk_wr_valid,
+  output logic                   dsk_wr_clear,
   output logic [MEMBER_W-1:0]    dsk_wr_member,
   output logic [POS_W-1:0]       dsk_wr_pos,
   output logic [MFI_W-1:0]       dsk_wr_mfi,
@@ -271,6 +272,8 @@ module vcat_k4_drop
   // Packets that end before the settling count has run, and the first one
   // after it, are therefore dropped unchecked, so the first packet taken was
   // received whole after the gap. An untracked member hunts afresh anyway.
+  // Until the next V5 the lost bytes also move the K4 byte, so MFAS checks
+  // in the same span are not counted either.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       history_void <= '0;
@@ -504,7 +507,7 @@ module vcat_k4_drop
         mfas_miss           = (bit1 != MFAS[4'd10 - old_ctx.frame[3:0]]);
         new_ctx.history[30] = mfas_miss || (mfas_cur && old_ctx.frame != 5'd0);
         if (old_ctx.frame == 5'd10) begin
-          mfas_failed       = new_ctx.history[30];
+          mfas_failed       = new_ctx.history[30] && !byte_void;
           new_ctx.mfas_prev = mfas_failed;
           if (mfas_failed && old_ctx.mfas_prev) begin
             new_ctx.aligned   = 1'b0;
@@ -543,21 +546,27 @@ module vcat_k4_drop
   // ---------------------------------------------------------------------------
   // c3 results, registered toward deskew, LCAS and the status
   // ---------------------------------------------------------------------------
+  // A member without alignment or MFI clears its written position at every
+  // byte, so that deskew never waits for it at the position of its last
+  // write and takes its next write as a restart.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       dsk_wr_valid     <= 1'b0;
+      dsk_wr_clear     <= 1'b0;
       pkt_valid        <= 1'b0;
       update_valid     <= 1'b0;
       update_bip_error <= 1'b0;
       update_crc_error <= 1'b0;
     end else begin
       dsk_wr_valid     <= 1'b0;
+      dsk_wr_clear     <= 1'b0;
       pkt_valid        <= 1'b0;
       update_valid     <= 1'b0;
       update_bip_error <= 1'b0;
       update_crc_error <= 1'b0;
       if (slot_phase == C_UPDATE && byte_valid && byte_enabled) begin
         dsk_wr_valid     <= payload && old_ctx.aligned && old_ctx.mfi_valid && settled;
+        dsk_wr_clear     <= !(old_ctx.aligned && old_ctx.mfi_valid);
         pkt_valid        <= packet_good && settled;
         update_valid     <= 1'b1;
         update_bip_error <= bip_error;
