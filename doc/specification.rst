@@ -666,8 +666,10 @@ Every tracked member therefore discards its history at such a reset. Packets
 that end before the 16,384 drop bytes of section 4.2 have passed, and the
 first packet that ends after them, are dropped without a CRC-3 check and are
 not counted, so the first packet taken arrives 17 to 33 ms after the reset.
-Alignment, frame count, MFI and CRC-3 state are kept, and a member that is not
-tracked hunts afresh. The deskew MFI of a member
+Until its next V5 the lost bytes also move a member's K4 byte, so an MFAS
+check made while the history is discarded is not counted either. Alignment,
+frame count, MFI and CRC-3 state are kept, and a member that is not tracked
+hunts afresh. The deskew MFI of a member
 is the MFI of its last good packet, stepped at each wrap of the frame count
 from 31 to 0.
 
@@ -966,8 +968,10 @@ Of these, 32 are given to the delay alarm, which allows a lead of 440 bytes
 ----------------
 
 A member fails the delay check when its write position leads its group's read
-position by more than 440 bytes. A member that is not yet read also fails when
-it trails the most advanced live member of its group by more than 440 bytes,
+position by more than 440 bytes. A member that was not read in the last round
+(outside the read order, or in it but not live, as a member of a fixed group
+that restarts) also fails when it trails the most advanced live member of its
+group by more than 440 bytes,
 because the reader would have to wait for it longer than the others' buffers
 allow. A member that fails raises ``member_delay_fail``, is not waited for,
 reports MST = FAIL and is read as filler while it is in the read order.
@@ -975,6 +979,9 @@ A member whose sink is enabled but that has not written since the CORE was
 reset also fails. A member whose sink is disabled has no written position, so
 its ``member_delay_fail`` is held low. Such a member is in signal fail and out
 of every LCAS table anyway.
+A member without K4 alignment or MFI clears its written position at each of
+its bytes, so it is read as filler and never waited for at the position of an
+earlier write, and its next write is a restart (section 10.4).
 
 10.4 Reader
 -----------
