@@ -163,7 +163,7 @@ files     = ["tb/vcat_tb_pkg.sv", "tb/vcat_tb_report.sv", "tb/vcat_tb_line.sv",
              "tb/vcat_tb_switch_tx.sv", "tb/vcat_tb_switch_rx.sv", "tb/vcat_tb_spi.sv",
              "tb/vcat_tb.sv"]
 timescale = "1ns/1ps"
-plusargs  = ["+test=lcas_source"]
+plusargs  = ["+test=lcas_source", "+test=receive_resets"]
 
 # ----------------------------------------------------------------------------
 # Register names that the RTL comparison cannot pair

@@ -2714,6 +2714,288 @@ module vcat_tb;
   endtask
 
   // --------------------------------------------------------------------------
+  // Run receive_resets: receive port and line alarms across soft resets
+  // --------------------------------------------------------------------------
+  localparam logic [15:0] REG_LINE_ALARMS   = 16'h0080;
+  localparam logic [15:0] LINE_ALARMS_ALL   = 16'h001F;
+  localparam logic [15:0] LINE_FAULT_BITS   = 16'h000D;
+  localparam real         ALARM_WAIT_US     = 300.0;
+  localparam int          ALARM_RESETS      = 6;
+  localparam int          PAUSE_WORD        = 7;
+  localparam int          PAUSE_CASES       = 6;
+  localparam int          FIRST_WORD_CYCLES = 10;
+  localparam real         PAUSE_LIMIT_US    = 3000.0;
+  localparam int          SETTLE_EDGES      = 40;
+  localparam int          PRPA_WATCH_EDGES  = 8;
+  localparam int          RECOVERY_FRAMES   = 8;
+  localparam real         RECOVERY_LIMIT_US = 60000.0;
+
+  // Clear LINE_ALARMS and see it stay clear with both buses in order
+  task automatic clear_line_alarms(string when);
+    logic [15:0] alarms;
+    spi.write(REG_LINE_ALARMS, LINE_ALARMS_ALL);
+    wait_us(ALARM_WAIT_US);
+    spi.read(REG_LINE_ALARMS, alarms);
+    if ((alarms & LINE_ALARMS_ALL) != 16'h0000)
+      fail($sformatf("LINE_ALARMS %h with both buses in order %s, 0 expected", alarms, when));
+  endtask
+
+  task automatic alarms_after_reset(logic [15:0] domains, string when);
+    logic [15:0] alarms;
+    clear_line_alarms($sformatf("before SOFT_RESET = %0d %s", domains, when));
+    spi.write(REG_SOFT_RESET, domains);
+    wait_us(ALARM_WAIT_US);
+    spi.read(REG_LINE_ALARMS, alarms);
+    if ((alarms & LINE_ALARMS_ALL) != 16'h0000)
+      fail($sformatf("LINE_ALARMS %h %0.0f us after SOFT_RESET = %0d %s, 0 expected", alarms, ALARM_WAIT_US,
+                     domains, when));
+  endtask
+
+  // One missing drop_c1j1, one stray add_c1j1 and one add_spe error
+  task automatic raise_line_alarms();
+    logic [15:0] alarms;
+    line.drop_c1j1_missing = 1'b1;
+    line.add_c1j1_stray = 1'b1;
+    line.add_spe_wrong = 1'b1;
+    wait_us(ALARM_WAIT_US);
+    spi.read(REG_LINE_ALARMS, alarms);
+    if ((alarms & LINE_FAULT_BITS) != LINE_FAULT_BITS)
+      fail($sformatf("bus faults raised LINE_ALARMS %h, bits 0, 2 and 3 expected", alarms));
+  endtask
+
+  // Sticky line alarms across every kind of soft reset. A LINE reset clears
+  // the LINE event toggles, so the faults are raised again before the last.
+  task automatic line_alarm_resets();
+    line.hold_add();
+    for (int count = 0; count < ALARM_RESETS; count++) alarms_after_reset(16'h0001, "with buses in order");
+    alarms_after_reset(16'h0002, "with buses in order");
+    alarms_after_reset(16'h0003, "with buses in order");
+    raise_line_alarms();
+    alarms_after_reset(16'h0001, "after bus faults");
+    alarms_after_reset(16'h0002, "after bus faults and a CORE reset");
+    raise_line_alarms();
+    alarms_after_reset(16'h0003, "after bus faults");
+    clear_line_alarms("after the soft resets");
+    restart_add_checks();
+    line.add_held = 1'b0;
+  endtask
+
+  // Each group must deliver frames again, the first one tolerated as damaged
+  task automatic wait_recovery(string when);
+    int  start [GROUPS];
+    bit  ready;
+    real waited;
+    for (int group = 0; group < GROUPS; group++) start[group] = switch_rx.frames_good[group];
+    waited = 0.0;
+    do begin
+      wait_us(100.0);
+      waited += 100.0;
+      ready = 1'b1;
+      for (int group = 0; group < GROUPS; group++)
+        if (switch_rx.group_on[group] && switch_rx.frames_good[group] - start[group] < RECOVERY_FRAMES) ready = 1'b0;
+    end while (!ready && waited < RECOVERY_LIMIT_US);
+    for (int group = 0; group < GROUPS; group++)
+      if (switch_rx.group_on[group] && switch_rx.frames_good[group] - start[group] < RECOVERY_FRAMES)
+        fail($sformatf("rx group %0d delivered %0d good frames %s, at least %0d expected", group,
+                       switch_rx.frames_good[group] - start[group], when, RECOVERY_FRAMES));
+    $display("groups delivering again %0.0f us %s", waited, when);
+  endtask
+
+  // The switch sends nothing across a reset, so that the add checks know
+  // the first frame that the chip can store after it
+  task automatic hold_transmit();
+    switch_tx.running = 1'b0;
+    switch_tx.hold_poll = WIDE_GROUP;
+    do @(posedge line_clk); while (switch_tx.active_group >= 0);
+    for (int group = 0; group < GROUPS; group++) line.lenient[group] = 1'b1;
+  endtask
+
+  task automatic release_transmit();
+    for (int group = 0; group < GROUPS; group++) line.gfp_next[group] = int'(frames_started[group]);
+    switch_tx.hold_poll = -1;
+    switch_tx.running = 1'b1;
+  endtask
+
+  // The CORE lost its configuration: provision again and restart the checks
+  task automatic after_core_reset();
+    restart_add_checks();
+    line.add_held = 1'b0;
+    for (int group = 0; group < GROUPS; group++) begin
+      line.lenient_release[group] = 1'b1;
+      switch_rx.lossy[group] = 1'b1;
+      switch_rx.lossy_first[group] = 1'b1;
+    end
+    provision(1'b0);
+    wait_source_counts();
+  endtask
+
+  // The hold starts between transfers, after the edge just passed
+  task automatic hold_receive(int address);
+    do begin
+      @(posedge line_clk);
+      #1.0;
+    end while (switch_rx.active_group >= 0);
+    switch_rx.hold_enable = 1'b1;
+    switch_rx.hold_address = address;
+    switch_rx.hold = 1'b1;
+  endtask
+
+  task automatic release_receive();
+    for (int group = 0; group < GROUPS; group++) switch_rx.transfer_end[group] = switch_rx.cycle;
+    switch_rx.hold = 1'b0;
+  endtask
+
+  // The small group pauses after its seventh word. Where its eighth word
+  // empties the queue, the resume edge ends the transfer and must not select.
+  task automatic pause_after_unmarked_end();
+    int  ends_start;
+    real waited;
+    ends_start = switch_rx.pause_ends;
+    switch_rx.first_word_peak = 0;
+    switch_rx.first_word_limit = FIRST_WORD_CYCLES;
+    switch_rx.pause_word[NARROW_GROUP] = PAUSE_WORD;
+    waited = 0.0;
+    while (switch_rx.pause_ends - ends_start < PAUSE_CASES && waited < PAUSE_LIMIT_US) begin
+      wait_us(50.0);
+      waited += 50.0;
+    end
+    do begin
+      @(posedge line_clk);
+      #1.0;
+    end while (switch_rx.active_group >= 0);
+    switch_rx.pause_word[NARROW_GROUP] = 0;
+    repeat (SETTLE_EDGES) @(posedge line_clk);
+    switch_rx.first_word_limit = 0;
+    $display("%0d transfers of group %0d ended on an unmarked word before a pause, first word within %0d cycles",
+             switch_rx.pause_ends - ends_start, NARROW_GROUP, switch_rx.first_word_peak);
+    if (switch_rx.pause_ends - ends_start < PAUSE_CASES)
+      fail($sformatf("%0d transfers of group %0d ended on an unmarked word before a pause in %0.0f us, %0d expected",
+                     switch_rx.pause_ends - ends_start, NARROW_GROUP, waited, PAUSE_CASES));
+  endtask
+
+  // A CORE reset while the switch polls a group with rx_prpa high and
+  // selects it at the first edge after tx_ptpa has fallen
+  bit watch_fall;
+
+  task automatic select_at_core_reset();
+    bit     ready;
+    int     edges;
+    longint fall_ns;
+
+    for (int group = 0; group < GROUPS; group++) switch_rx.tolerate_until(group, $time + 1000000000);
+    hold_transmit();
+    hold_receive(WIDE_GROUP);
+    edges = 0;
+    do begin
+      @(posedge line_clk);
+      edges++;
+      ready = edges > 4 * TX_BURST_WORDS && switch_tx.active_group < 0 && tx_ptpa === 1'b1 && rx_prpa === 1'b1;
+    end while (!ready && edges < 10000);
+    if (!ready) begin
+      fail($sformatf("rx_prpa and tx_ptpa of group %0d never high together before the CORE reset", WIDE_GROUP));
+      return;
+    end
+
+    // tx_ptpa falls at once with the reset, and rx_enb_n goes low for the
+    // next edge only
+    line.hold_add();
+    watch_fall = 1'b1;
+    fork
+      spi.write(REG_SOFT_RESET, 16'h0001);
+      begin
+        @(negedge tx_ptpa);
+        if (watch_fall) switch_rx.hold_enable = 1'b0;
+      end
+    join_none
+    for (int step = 0; step < 400 && switch_rx.hold_enable; step++) #50.0;
+    watch_fall = 1'b0;
+    if (switch_rx.hold_enable) begin
+      fail("tx_ptpa did not fall within 20 us of the CORE reset write");
+      return;
+    end
+    fall_ns = $time;
+    @(posedge line_clk);
+    #1.0;
+    switch_rx.hold_enable = 1'b1;
+    for (int edge_index = 1; edge_index <= PRPA_WATCH_EDGES; edge_index++) begin
+      @(posedge line_clk);
+      if (rx_prpa !== 1'b0)
+        fail($sformatf("rx_prpa high for group %0d at edge %0d after tx_ptpa fell, in the CORE reset",
+                       WIDE_GROUP, edge_index));
+    end
+    $display("CORE reset seen at %0d ns, selection of group %0d at the next edge", fall_ns, WIDE_GROUP);
+    wait_us(5.0);
+    release_receive();
+
+    // Frames open at the switch are closed by their closing words
+    wait_us(100.0);
+    for (int group = 0; group < GROUPS; group++)
+      if (switch_rx.frame_open[group])
+        fail($sformatf("rx group %0d: frame left open 100 us after the CORE reset", group));
+  endtask
+
+  // The switch stops after an odd number of selections since the LINE
+  // reset, so that the request toggle of the port stands at 1
+  task automatic core_reset_between_transfers();
+    do begin
+      @(posedge line_clk);
+      #1.0;
+    end while (switch_rx.active_group >= 0 || switch_rx.selections % 2 == 0);
+    switch_rx.hold_enable = 1'b1;
+    switch_rx.hold_address = NARROW_GROUP;
+    switch_rx.hold = 1'b1;
+    $display("switch stopped after %0d selections since the LINE reset", switch_rx.selections);
+    line.hold_add();
+    hold_transmit();
+    for (int group = 0; group < GROUPS; group++) switch_rx.tolerate_until(group, $time + 1000000000);
+    spi.write(REG_SOFT_RESET, 16'h0001);
+    wait_us(5.0);
+    release_transmit();
+    release_receive();
+  endtask
+
+  task automatic run_receive_resets();
+    pulse_reset(RESET_MIN_NS);
+    plan_narrow_groups();
+    switch_tx.length_mode[NARROW_GROUP] = switch_tx.LENGTH_SHORT;
+    switch_tx.length_mode[WIDE_GROUP] = switch_tx.LENGTH_LONGEST;
+
+    // Line alarms
+    line_alarm_resets();
+
+    // Traffic on a group of one member beside a group of 62
+    provision(1'b0);
+    wait_source_counts();
+    start_traffic();
+    wait_for_frames(1, 6000.0);
+
+    // Pause after an unmarked last word
+    pause_after_unmarked_end();
+
+    // Selection in the first edges of a CORE reset, then a LINE reset that
+    // brings the request toggle back to 0
+    select_at_core_reset();
+    line.hold_add();
+    hold_receive(NARROW_GROUP);
+    soft_reset(16'h0002);
+    wait_us(5.0);
+    switch_rx.selections = 0;
+    release_transmit();
+    release_receive();
+    after_core_reset();
+    wait_recovery("after the CORE reset in a selection");
+
+    // CORE reset between transfers with the request toggle at 1
+    core_reset_between_transfers();
+    after_core_reset();
+    wait_recovery("after the CORE reset between transfers");
+
+    report_traffic();
+    check_add_frames();
+    check_group_counts();
+  endtask
+
+  // --------------------------------------------------------------------------
   // Run selection and watchdog
   // --------------------------------------------------------------------------
   string test_name;
@@ -2736,6 +3018,7 @@ module vcat_tb;
       "lcas":        limit_ms = 170.0;
       "rsack":       limit_ms = 180.0;
       "lcas_source": limit_ms = 340.0;
+      "receive_resets": limit_ms = 200.0;
       default:       limit_ms = 2.0;
     endcase
     check_coders();
@@ -2749,6 +3032,7 @@ module vcat_tb;
       "lcas":        run_lcas();
       "rsack":       run_rsack();
       "lcas_source": run_lcas_source();
+      "receive_resets": run_receive_resets();
       default:       fail($sformatf("no run named %s", test_name));
     endcase
     $display("simulated time %0.3f ms", $realtime / 1.0e6);

@@ -102,9 +102,20 @@ module vcat_tb_line
   int line_position;
   longint line_frame;
 
+  // Bus faults, each taken once at the next frame: drop_c1j1 left out,
+  // add_c1j1 raised at FAULT_POSITION, add_spe inverted there
+  localparam int FAULT_POSITION = 1000;
+
+  bit drop_c1j1_missing;
+  bit add_c1j1_stray;
+  bit add_spe_wrong;
+
   initial begin
     line_position = POSITIONS - 1;
     line_frame = -1;
+    drop_c1j1_missing = 1'b0;
+    add_c1j1_stray = 1'b0;
+    add_spe_wrong = 1'b0;
     drop_data = 8'h00;
     drop_spe = 1'b0;
     drop_v5 = 1'b0;
@@ -1139,6 +1150,18 @@ module vcat_tb_line
     add_c1j1 <= (line_position == 0);
     drop_c1j1 <= (line_position == 0);
     add_spe <= (member >= 0);
+    if (line_position == 0 && drop_c1j1_missing) begin
+      drop_c1j1 <= 1'b0;
+      drop_c1j1_missing = 1'b0;
+    end
+    if (line_position == FAULT_POSITION && add_c1j1_stray) begin
+      add_c1j1 <= 1'b1;
+      add_c1j1_stray = 1'b0;
+    end
+    if (line_position == FAULT_POSITION && add_spe_wrong) begin
+      add_spe <= (member < 0);
+      add_spe_wrong = 1'b0;
+    end
 
     // Justification: V3 with data, or no data in the byte after V3
     drop_member = member;

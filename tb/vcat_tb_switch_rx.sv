@@ -50,6 +50,19 @@ module vcat_tb_switch_rx
   int  stray_address;
   int  stray_cycles;
 
+  // Held by the test: rx_enb_n and rx_adr follow hold_enable and
+  // hold_address, and no selection is made
+  bit  hold;
+  bit  hold_enable;
+  int  hold_address;
+
+  // A transfer of the group pauses for one edge after its word pause_word
+  // (0 never). Its end is then taken from rx_val alone after an edge with
+  // rx_enb_n low, and every first word must come within first_word_limit
+  // cycles of its selection (0 unchecked).
+  int  pause_word [GROUPS];
+  int  first_word_limit;
+
   // Results
   int     frames_good  [GROUPS];
   int     frames_error [GROUPS];
@@ -60,6 +73,12 @@ module vcat_tb_switch_rx
   // and no rx_eop on the last word means that the queue ran empty
   int     transfers    [GROUPS];
   int     empty_ends   [GROUPS];
+
+  // Selections of groups 0 to 3, transfers whose unmarked last word came
+  // just before a pause, and the latest first word in cycles
+  int     selections;
+  int     pause_ends;
+  int     first_word_peak;
 
   // --------------------------------------------------------------------------
   // Transfer state
@@ -74,6 +93,10 @@ module vcat_tb_switch_rx
   int         transfer_words;
   bit         last_eop;
   int         wait_cycles;
+  bit         enable_current;
+  bit         enable_previous;
+  bit         pausing;
+  bit         paused_transfer;
   bit         frame_open   [GROUPS];
   int         frame_count  [GROUPS];
   int         next_index   [GROUPS];
@@ -94,6 +117,17 @@ module vcat_tb_switch_rx
     transfer_words = 0;
     last_eop = 1'b0;
     wait_cycles = 0;
+    hold = 1'b0;
+    hold_enable = 1'b1;
+    hold_address = 0;
+    first_word_limit = 0;
+    selections = 0;
+    pause_ends = 0;
+    first_word_peak = 0;
+    enable_current = 1'b1;
+    enable_previous = 1'b1;
+    pausing = 1'b0;
+    paused_transfer = 1'b0;
     for (int group = 0; group < GROUPS; group++) begin
       group_on[group] = 1'b0;
       paused[group] = 1'b0;
@@ -113,6 +147,7 @@ module vcat_tb_switch_rx
       transfers[group] = 0;
       empty_ends[group] = 0;
       transfer_end[group] = -1;
+      pause_word[group] = 0;
       frame_open[group] = 1'b0;
       frame_count[group] = 0;
       next_index[group] = 0;
@@ -265,9 +300,14 @@ module vcat_tb_switch_rx
   always @(posedge line_clk) begin
     int sampled_group;
     int sampled_cycle;
+    bit marked;
+    bit paced;
 
     sampled_group = driven_group[PRPA_DELAY];
     sampled_cycle = driven_cycle[PRPA_DELAY];
+    enable_previous = enable_current;
+    enable_current = rx_enb_n;
+    marked = 1'b0;
     if (expect_prpa_low && (rx_prpa !== 1'b0 || rx_val !== 1'b0))
       fail("rx_prpa or rx_val high while the chip is in reset");
     if (running && (rx_prpa === 1'bx || rx_val === 1'bx)) fail("rx_prpa or rx_val unknown");
@@ -279,21 +319,38 @@ module vcat_tb_switch_rx
     if (rx_val === 1'b1 && reset_acted) begin
       if (active_group < 0) fail("rx_val high with no port selected");
       else take_word(active_group);
+      if (active_group >= 0 && !data_seen) begin
+        if (wait_cycles > first_word_peak) first_word_peak = wait_cycles;
+        if (first_word_limit > 0 && wait_cycles > first_word_limit && !reset_nearby)
+          fail($sformatf("rx group %0d: first word %0d cycles after the selection, %0d at most", active_group,
+                         wait_cycles, first_word_limit));
+      end
       data_seen = 1'b1;
       last_eop = rx_eop;
       transfer_words++;
+      marked = rx_eop || transfer_words == BURST_WORDS;
       if (transfer_words == BURST_WORDS + 1)
         fail($sformatf("rx group %0d: transfer longer than %0d words", active_group, BURST_WORDS));
     end
 
     // End of a transfer: the chip drops rx_val after its last word
+    paced = active_group >= 0 && pause_word[active_group] > 0;
     if (active_group >= 0) begin
       wait_cycles++;
-      if (data_seen && rx_val !== 1'b1) begin
+      if (paced && data_seen && (marked || (rx_val !== 1'b1 && !enable_previous))) begin
+        transfers[active_group]++;
+        if (transfer_words < BURST_WORDS && !last_eop) empty_ends[active_group]++;
+        if (paused_transfer && transfer_words == pause_word[active_group] + 1 && !last_eop) pause_ends++;
+        transfer_end[active_group] = cycle;
+        active_group = -1;
+      end else if (!paced && data_seen && rx_val !== 1'b1) begin
         transfers[active_group]++;
         if (transfer_words < BURST_WORDS && !last_eop) empty_ends[active_group]++;
         transfer_end[active_group] = cycle;
         active_group = -1;
+      end else if (!data_seen && first_word_limit > 0 && wait_cycles == first_word_limit + 1 && !reset_nearby) begin
+        fail($sformatf("rx group %0d: selected after rx_prpa, no word within %0d cycles", active_group,
+                       first_word_limit));
       end else if (!data_seen && wait_cycles > START_TIMEOUT) begin
         if (!reset_nearby) fail($sformatf("rx group %0d: selected after rx_prpa, no word came", active_group));
         transfer_end[active_group] = cycle;
@@ -302,18 +359,34 @@ module vcat_tb_switch_rx
     end
 
     if (active_group < 0 && sampled_group >= 0 && sampled_group < GROUPS && rx_prpa === 1'b1 && running
-        && group_on[sampled_group] && !paused[sampled_group]
+        && group_on[sampled_group] && !paused[sampled_group] && !hold
         && sampled_cycle > transfer_end[sampled_group]) begin
       active_group = sampled_group;
       data_seen = 1'b0;
       transfer_words = 0;
       last_eop = 1'b0;
       wait_cycles = 0;
+      pausing = 1'b0;
+      paused_transfer = 1'b0;
+      selections++;
       rx_enb_n <= 1'b0;
       rx_adr <= 3'(sampled_group);
       driven_group[0] = -1;
     end else if (active_group >= 0) begin
+      // Pause and resume, seen by the chip one edge later
+      if (pausing) begin
+        rx_enb_n <= 1'b0;
+        pausing = 1'b0;
+      end else if (paced && rx_val === 1'b1 && transfer_words == pause_word[active_group]) begin
+        rx_enb_n <= 1'b1;
+        pausing = 1'b1;
+        paused_transfer = 1'b1;
+      end
       driven_group[0] = -1;
+    end else if (hold) begin
+      rx_enb_n <= hold_enable;
+      rx_adr <= 3'(hold_address);
+      driven_group[0] = hold_address;
     end else if (stray_cycles > 0) begin
       rx_enb_n <= 1'b0;
       rx_adr <= 3'(stray_address);

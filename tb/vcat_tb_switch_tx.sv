@@ -39,6 +39,9 @@ module vcat_tb_switch_tx
   int  stray_words;
   int  stray_length;
 
+  // Address polled alone between bursts (-1 polls every address)
+  int  hold_poll;
+
   // --------------------------------------------------------------------------
   // Transfer state
   // --------------------------------------------------------------------------
@@ -57,6 +60,7 @@ module vcat_tb_switch_tx
     run_on = 1'b0;
     expect_ptpa_low = 1'b0;
     crossing_bursts = 0;
+    hold_poll = -1;
     stray_address = 0;
     stray_words = 0;
     stray_length = 0;
@@ -205,7 +209,7 @@ module vcat_tb_switch_tx
       tx_sop <= 1'b0;
       tx_eop <= 1'b0;
       tx_mod <= 1'b0;
-      poll_group = (poll_group + 1) % ADDRESSES;
+      poll_group = (hold_poll >= 0) ? hold_poll : (poll_group + 1) % ADDRESSES;
       tx_adr <= 3'(poll_group);
       driven_group[0] = poll_group;
     end
