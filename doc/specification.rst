@@ -1725,67 +1725,80 @@ The self-checking testbench drives ``vcat_chip`` with a far end that loops the
 add bus into the drop bus with a per-member delay, a POS-PHY switch model on
 both sides and an SPI master. Its runs are listed below. The first six are
 the runs of the design description and run on the RTL and on both netlists.
-The lcas_source run simulates 314 ms, so it runs on the RTL alone, for
-coverage and mutants.
+The lcas_source run simulates 314 ms and the receive_resets run 110 ms, so
+they run on the RTL alone, for coverage and mutants.
 
-============  ====================================================================
-Run           Content
-============  ====================================================================
-spi           first access in the first cycle after ``rst_n``, global registers,
-              an unanswered address, member and group configuration, the
-              registers of groups 4 to 7, a frame sent to address 5, context
-              words of members whose sink is disabled while the next members
-              are tracked, a frame cut short, an access right after each
-              soft reset, and the status of every member after ``rst_n`` and
-              after each soft reset
-bist          a full BIST pass, then a reset in mid-BIST followed by a full pass
-workload      four fixed groups of 16, 16, 15 and 16 members over all 63
-              members, each spread over the eight deskew banks, SQ in reverse
-              member order, delays spread over 420 bytes with every third
-              member trailing by whole multiframes, longest frames on group 0
-              and the shortest on group 2, saturating load, one BIP-2 error on
-              every member, and one negative and one positive TU-12
-              justification in a 2 ms window. It prints ``payload_fill_pct``
-              and the time to the first delivered frame, and checks V5, BIP-2,
-              one REI on each member and the GFP stream on the add bus, the
-              group counts, every receive counter of every group, that no
-              transmit frame is aborted or overflows, that a burst runs across
-              a frame end, that every group delivers frames, and that a
-              selection at address 6 in mid-traffic gives no word
-narrow        fixed group 0 of one member beside fixed group 1 of 62 members,
-              both at saturating load. It prints ``queue_empty_ends``, the
-              receive transfers of group 0 that end on the word that empties
-              its queue, which must be above 0, and checks that neither group
-              loses a frame, delivers one with ``rx_err`` or overflows its
-              queue
-lcas          ``rst_n`` at its minimum length from a random start with the switch
-              sending, swept over 16 ``core_clk`` offsets of an SPI write and 12
-              of a transmit transfer. Then fixed groups 0 and 1 (21 and 20
-              members) and groups 2 and 3 fed by the far end's LCAS sources,
-              one of which adds a member that arrives 408 bytes (1.5 ms) later
-              than the rest while the other removes a member. pFCS, cHEC, tHEC
-              and CRC-3 errors on groups 0 and 1 in turn, oversize frames from
-              the switch, a group held off for 0.5 ms and a member failing in
-              mid-traffic, each checked in every receive counter of every
-              group. On the drop side the far end sends group 0 two client
-              frames over 1,600 bytes and eight payload areas with a PLI of
-              1 to 8, which must reach the switch as the first 1,600 bytes
-              with ``rx_err`` and not at all, counted OVERSIZE and DROPPED.
-              The chip's own LCAS sources of groups 2 and 3 take add and remove
-              commands, answered by a far-end sink with RS-Ack and MST, and the
-              deskew start of the fixed groups is timed. Last, a LINE soft reset and a CORE soft reset in
-              mid-traffic
-rsack         one member of LCAS group 0 put in ADD by command while no member
-              reaches the drop bus, so that RS-Ack never toggles. The member
-              must send ADD with SQ 0 in every packet, and the group must still
-              wait with no timeout alarm once the eighth packet after the add
-              has started
-lcas_source   19 packets of three of the chip's LCAS groups, answered by a far
-              sink. A member of the sequence is reported FAIL after it joined
-              (DNU, then NORM on OK) while the payload must go on over the
-              member above it, an add is never answered until the RS-Ack
-              timeout, and RS-Ack toggles with no change outstanding
-============  ====================================================================
+==============  ====================================================================
+Run             Content
+==============  ====================================================================
+spi             first access in the first cycle after ``rst_n``, global registers,
+                an unanswered address, member and group configuration, the
+                registers of groups 4 to 7, a frame sent to address 5, context
+                words of members whose sink is disabled while the next members
+                are tracked, a frame cut short, an access right after each
+                soft reset, and the status of every member after ``rst_n`` and
+                after each soft reset
+bist            a full BIST pass, then a reset in mid-BIST followed by a full pass
+workload        four fixed groups of 16, 16, 15 and 16 members over all 63
+                members, each spread over the eight deskew banks, SQ in reverse
+                member order, delays spread over 420 bytes with every third
+                member trailing by whole multiframes, longest frames on group 0
+                and the shortest on group 2, saturating load, one BIP-2 error on
+                every member, and one negative and one positive TU-12
+                justification in a 2 ms window. It prints ``payload_fill_pct``
+                and the time to the first delivered frame, and checks V5, BIP-2,
+                one REI on each member and the GFP stream on the add bus, the
+                group counts, every receive counter of every group, that no
+                transmit frame is aborted or overflows, that a burst runs across
+                a frame end, that every group delivers frames, and that a
+                selection at address 6 in mid-traffic gives no word
+narrow          fixed group 0 of one member beside fixed group 1 of 62 members,
+                both at saturating load. It prints ``queue_empty_ends``, the
+                receive transfers of group 0 that end on the word that empties
+                its queue, which must be above 0, and checks that neither group
+                loses a frame, delivers one with ``rx_err`` or overflows its
+                queue
+lcas            ``rst_n`` at its minimum length from a random start with the switch
+                sending, swept over 16 ``core_clk`` offsets of an SPI write and 12
+                of a transmit transfer. Then fixed groups 0 and 1 (21 and 20
+                members) and groups 2 and 3 fed by the far end's LCAS sources,
+                one of which adds a member that arrives 408 bytes (1.5 ms) later
+                than the rest while the other removes a member. pFCS, cHEC, tHEC
+                and CRC-3 errors on groups 0 and 1 in turn, oversize frames from
+                the switch, a group held off for 0.5 ms and a member failing in
+                mid-traffic, each checked in every receive counter of every
+                group. On the drop side the far end sends group 0 two client
+                frames over 1,600 bytes and eight payload areas with a PLI of
+                1 to 8, which must reach the switch as the first 1,600 bytes
+                with ``rx_err`` and not at all, counted OVERSIZE and DROPPED.
+                The chip's own LCAS sources of groups 2 and 3 take add and remove
+                commands, answered by a far-end sink with RS-Ack and MST, and the
+                deskew start of the fixed groups is timed. Last, a LINE soft reset and a CORE soft reset in
+                mid-traffic
+rsack           one member of LCAS group 0 put in ADD by command while no member
+                reaches the drop bus, so that RS-Ack never toggles. The member
+                must send ADD with SQ 0 in every packet, and the group must still
+                wait with no timeout alarm once the eighth packet after the add
+                has started
+lcas_source     19 packets of three of the chip's LCAS groups, answered by a far
+                sink. A member of the sequence is reported FAIL after it joined
+                (DNU, then NORM on OK) while the payload must go on over the
+                member above it, an add is never answered until the RS-Ack
+                timeout, and RS-Ack toggles with no change outstanding
+receive_resets  six CORE soft resets with both buses in order, one LINE and one
+                of both domains, then each kind again after a missing
+                ``drop_c1j1``, a stray ``add_c1j1`` and an ``add_spe`` error,
+                with ``LINE_ALARMS`` read 300 us after every reset, which must
+                be 0. Then fixed group 0 of one member beside group 1 of 62,
+                where the switch pauses group 0 for one edge after its seventh
+                word and every first word must come within 10 cycles of its
+                selection. A CORE reset while group 1 is polled with
+                ``rx_prpa`` high and selected at the first edge after
+                ``tx_ptpa`` falls, after which ``rx_prpa`` must stay low and no
+                word come. Last, a CORE reset after an odd number of selections
+                since a LINE reset, after which every selection must get its
+                own group's words
+==============  ====================================================================
 
 The bench starts ``rst_n`` high and lowers it at 1 ns, so that the reset
 acts on an edge from a random start. After that first reset it judges
@@ -1803,9 +1816,9 @@ The time scales bound what a run can reach. An STM-1 frame is 125 us (14,750
 ``core_clk`` cycles), a K4 packet 16 ms, and a full MST report 8 packets. The
 traffic runs need a whole K4 packet before traffic flows, and the lcas run
 uses SQ values whose MST arrives within a few packets. No run yet sends
-undersize frames, resets both soft domains together, or holds the sink cases
-of the Murphi counterexamples (section 17.4). The design review lists which
-checks have run and with what result.
+undersize frames, resets both soft domains together in traffic, or holds the
+sink cases of the Murphi counterexamples (section 17.4). The design review
+lists which checks have run and with what result.
 
 17.3 Project checks
 -------------------

@@ -157,6 +157,8 @@ to_ns    = "window_end_ns"
 # (about 310 ms of simulated time), because the far end reports the status
 # of SQ 0 to 7 only in every eighth packet. It is an extra bench for coverage
 # and mutants and stays out of gate simulation.
+# The receive_resets run aligns every member three times, after rst_n and
+# after each of its two CORE resets, and runs here for the same reason.
 [[extra_bench]]
 top       = "vcat_tb"
 files     = ["tb/vcat_tb_pkg.sv", "tb/vcat_tb_report.sv", "tb/vcat_tb_line.sv",
