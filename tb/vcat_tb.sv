@@ -2726,6 +2726,7 @@ module vcat_tb;
   localparam int          FIRST_WORD_CYCLES = 10;
   localparam real         PAUSE_LIMIT_US    = 3000.0;
   localparam int          SETTLE_EDGES      = 40;
+  localparam int          SHARE_FRAMES      = SHARE_BYTES / (MIN_CLIENT + 8);
   localparam int          PRPA_WATCH_EDGES  = 8;
   localparam int          RECOVERY_FRAMES   = 8;
   localparam real         RECOVERY_LIMIT_US = 60000.0;
@@ -2827,6 +2828,12 @@ module vcat_tb;
     end
     provision(1'b0);
     wait_source_counts();
+
+    // Frames taken before the group carries payload again need not reach
+    // the add bus, so its checks start from the frames that a share holds
+    for (int group = 0; group < GROUPS; group++)
+      if (line.gfp_next[group] < int'(frames_started[group]) - SHARE_FRAMES)
+        line.gfp_next[group] = int'(frames_started[group]) - SHARE_FRAMES;
   endtask
 
   // The hold starts between transfers, after the edge just passed
