@@ -138,6 +138,10 @@ module vcat_tb_line
   logic [7:0]  mst_seen     [32][GROUPS];
   bit          mst_valid    [32][GROUPS];
 
+  // RS-Ack of each member's last add packet, and that packet's start count
+  logic        add_rs_ack    [MEMBERS];
+  int          add_rs_packet [MEMBERS];
+
   // Fill measurement over member payload bytes of monitored groups
   bit          fill_on;
   longint      fill_total;
@@ -162,7 +166,11 @@ module vcat_tb_line
     add_held = 1'b0;
     bip_errors = 0;
     rei_seen = 0;
-    for (int member = 0; member < MEMBERS; member++) rei_count[member] = 0;
+    for (int member = 0; member < MEMBERS; member++) begin
+      rei_count[member] = 0;
+      add_rs_ack[member] = 1'b0;
+      add_rs_packet[member] = -1;
+    end
     add_packets = 0;
     packet_ends = 0;
     add_packet_starts = 0;
@@ -579,6 +587,10 @@ module vcat_tb_line
         entry[ENTRY_K4] = 1'b1;
         entry[ENTRY_BIT +: 5] = k4_bit;
         if (k4_bit == 14 && packet_whole) note_source_head(member, bit2_shift[member][14:0]);
+        if (k4_bit == 20 && packet_whole) begin
+          add_rs_ack[member] = data[6];
+          add_rs_packet[member] = add_packet_starts;
+        end
         if (k4_bit == 31 && packet_whole) check_add_packet(member, bit2_shift[member]);
       end
     end
@@ -781,6 +793,12 @@ module vcat_tb_line
   logic [7:0]  gen_bip_sum   [MEMBERS];
   longint      gen_packet_done;
   longint      gen_packet_number;
+
+  // One bit 2 value of a chosen far packet inverted, so that the packet
+  // fails its CRC-3
+  longint      gen_flip_packet [MEMBERS];
+  int          gen_flip_bit    [MEMBERS];
+  int          gen_flips;
   int          gen_count     [GROUPS];
   longint      gen_round_key [GROUPS];
   logic [7:0]  gen_round     [GROUPS][64];
@@ -802,7 +820,10 @@ module vcat_tb_line
       gen_next_sq[member] = 6'd63;
       gen_rank[member] = -1;
       gen_bip_sum[member] = 8'h00;
+      gen_flip_packet[member] = -1;
+      gen_flip_bit[member] = 0;
     end
+    gen_flips = 0;
     for (int group = 0; group < GROUPS; group++) begin
       gen_count[group] = 0;
       gen_round_key[group] = -1;
@@ -899,6 +920,10 @@ module vcat_tb_line
       if (index == INDEX_K4) begin
         if (bit_index == 0 || bit_index == 20) gen_packet[member] = far_packet(member, packet, bit_index);
         data = {K4_BIT1_FRAME[31 - bit_index], gen_packet[member][31 - bit_index], 6'd0};
+        if (packet == gen_flip_packet[member] && bit_index == gen_flip_bit[member]) begin
+          data[6] = ~data[6];
+          gen_flips++;
+        end
       end else if (is_overhead(index)) begin
         data = 8'h00;
       end else begin
