@@ -1725,8 +1725,8 @@ The self-checking testbench drives ``vcat_chip`` with a far end that loops the
 add bus into the drop bus with a per-member delay, a POS-PHY switch model on
 both sides and an SPI master. Its runs are listed below. The first six are
 the runs of the design description and run on the RTL and on both netlists.
-The lcas_source run simulates 314 ms, so it runs on the RTL alone, for
-coverage and mutants.
+The lcas_source and sink_changes runs simulate 314 ms and 114 ms, so they run
+on the RTL alone, for coverage and mutants.
 
 ============  ====================================================================
 Run           Content
@@ -1785,6 +1785,18 @@ lcas_source   19 packets of three of the chip's LCAS groups, answered by a far
               (DNU, then NORM on OK) while the payload must go on over the
               member above it, an add is never answered until the RS-Ack
               timeout, and RS-Ack toggles with no change outstanding
+sink_changes  three far-end LCAS groups at the chip's sink. In the far packet
+              in which SQ 0 of two groups fails its CRC-3, SQ 1 of one group
+              goes to DNU (NORM again two packets later) and SQ 1 of the other
+              leaves while SQ 2 moves down. A member whose path is 350 bytes
+              longer than those of the 48 members of its group sends ADD from
+              the packet that reaches the chip after the group's boundary 3.
+              Every change must be applied at the next boundary of its group
+              while the member with the bad packet keeps its state, RS-Ack
+              must toggle exactly once for the remove and once for the add,
+              from the first add packet after the boundary that applied it,
+              and never for DNU, and no frame of the three groups may be lost
+              or end with ``rx_err``
 ============  ====================================================================
 
 The bench starts ``rst_n`` high and lowers it at 1 ns, so that the reset

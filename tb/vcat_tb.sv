@@ -2714,6 +2714,286 @@ module vcat_tb;
   endtask
 
   // --------------------------------------------------------------------------
+  // Run sink_changes: LCAS sink changes beside a CRC-3 error, and the add
+  // of a member that arrives later than its group
+  // --------------------------------------------------------------------------
+  // Three far-end LCAS groups. In far packet 3 the SQ 0 member of groups 0
+  // and 1 has one SQ bit inverted, so that its packet fails CRC-3, while
+  // group 0 puts SQ 1 in DNU (NORM again from packet 5) and group 1 removes
+  // SQ 1 and moves SQ 2 down. Group 2 holds 48 members in sequence and one
+  // idle member whose path is 350 bytes longer than any of theirs. It sends
+  // ADD from packet 2, which reaches the chip after the group's boundary 3.
+  localparam int CHANGE_DNU_GROUP    = 0;
+  localparam int CHANGE_REMOVE_GROUP = 1;
+  localparam int CHANGE_ADD_GROUP    = 2;
+  localparam int CHANGE_SMALL_SIZE   = 3;
+  localparam int CHANGE_LARGE_SIZE   = 48;
+  localparam int CHANGE_DNU_MEMBERS    [CHANGE_SMALL_SIZE] = '{3, 12, 21};
+  localparam int CHANGE_REMOVE_MEMBERS [CHANGE_SMALL_SIZE] = '{6, 15, 24};
+  localparam int CHANGE_LATE_MEMBER  = 62;
+  localparam int CHANGE_LATE_BYTES   = 350;
+  localparam int CHANGE_ADD_PACKET   = 2;
+  localparam int CHANGE_PACKET       = 3;
+  localparam int CHANGE_RETURN       = 5;
+  localparam int CHANGE_LAST_PACKET  = 6;
+  localparam int CHANGE_SQ_BIT       = 10;
+  localparam real CHANGE_POLL_US     = 50.0;
+  localparam real CHANGE_READ_US     = 200.0;
+  localparam logic [2:0] SINK_ADD    = 3'd1;
+
+  // Add packets, counted by their starts, that may and that must carry the
+  // RS-Ack toggle of a group's change
+  int change_low  [GROUPS];
+  int change_high [GROUPS];
+  bit change_done;
+
+  task automatic plan_change_groups();
+    bit taken [MEMBERS];
+    int count;
+    line.gen_origin = longint'(1) << 40;
+    for (int member = 0; member < MEMBERS; member++) taken[member] = 1'b0;
+    for (int group = CHANGE_DNU_GROUP; group <= CHANGE_ADD_GROUP; group++) begin
+      line.group_fixed[group] = 1'b0;
+      line.group_gid[group] = 1'b1;
+      line.gid_checked[group] = 1'b1;
+      change_low[group] = 1 << 30;
+      change_high[group] = 1 << 30;
+    end
+    for (int sq = 0; sq < CHANGE_SMALL_SIZE; sq++) begin
+      place_source_member(CHANGE_DNU_MEMBERS[sq], CHANGE_DNU_GROUP, sq);
+      place_source_member(CHANGE_REMOVE_MEMBERS[sq], CHANGE_REMOVE_GROUP, sq);
+      taken[CHANGE_DNU_MEMBERS[sq]] = 1'b1;
+      taken[CHANGE_REMOVE_MEMBERS[sq]] = 1'b1;
+    end
+    taken[CHANGE_LATE_MEMBER] = 1'b1;
+    count = 0;
+    for (int member = 0; member < MEMBERS && count < CHANGE_LARGE_SIZE; member++) begin
+      if (taken[member]) continue;
+      place_source_member(member, CHANGE_ADD_GROUP, count);
+      count++;
+    end
+    for (int member = 0; member < MEMBERS; member++) begin
+      if (!line.generated[member]) continue;
+      line.gen_ctrl[member] = (line.member_sq[member] == ((line.member_group[member] == CHANGE_ADD_GROUP)
+                               ? CHANGE_LARGE_SIZE : CHANGE_SMALL_SIZE) - 1) ? CTRL_EOS : CTRL_NORM;
+      line.gen_sq[member] = 6'(line.member_sq[member]);
+    end
+
+    // Idle until its ADD, on a path 350 bytes longer than the group's
+    place_source_member(CHANGE_LATE_MEMBER, CHANGE_ADD_GROUP, CHANGE_LARGE_SIZE);
+    line.member_delay[CHANGE_LATE_MEMBER] = 48 + CHANGE_LATE_BYTES;
+    line.gen_ctrl[CHANGE_LATE_MEMBER] = CTRL_IDLE;
+    line.gen_sq[CHANGE_LATE_MEMBER] = 6'd63;
+    for (int member = 0; member < MEMBERS; member++) begin
+      line.gen_next_ctrl[member] = line.gen_ctrl[member];
+      line.gen_next_sq[member] = line.gen_sq[member];
+    end
+    line.build_tables();
+    line.start_far_end();
+  endtask
+
+  // A waited flag or SQ below 0 is not checked
+  task automatic expect_change_member(int member, logic [2:0] code, bit read, int waited, int sq, string when);
+    logic [15:0] status;
+    logic [15:0] sink_sq;
+    spi.read(member_address(member, MEMBER_STATUS), status);
+    spi.read(member_address(member, MEMBER_SINK_SQ), sink_sq);
+    if (status[7:5] != code || status[MEMBER_READ] !== read || (waited >= 0 && status[MEMBER_WAITED] !== waited[0])
+        || (sq >= 0 && sink_sq[5:0] != 6'(sq)))
+      fail($sformatf("%s: member %0d of group %0d has sink state %0d, read %b, waited %b, SQ %0d; %0d, %b, %0d and %0d expected",
+                     when, member, line.member_group[member], status[7:5], status[MEMBER_READ],
+                     status[MEMBER_WAITED], sink_sq[5:0], code, read, waited, sq));
+  endtask
+
+  task automatic expect_change_count(int group, int count, string when);
+    logic [15:0] status;
+    spi.read(group_address(group, GROUP_COUNTS), status);
+    if (status[14:8] != 7'(count))
+      fail($sformatf("%s: group %0d reads %0d members, %0d expected", when, group, status[14:8], count));
+  endtask
+
+  // Applied state of the three groups after the boundary of far packet
+  // number packet
+  task automatic expect_change_state(int packet);
+    string when;
+    bit    dnu;
+    bit    moved;
+    when = $sformatf("after boundary %0d", packet);
+    dnu = (packet > CHANGE_PACKET && packet <= CHANGE_RETURN);
+    moved = (packet > CHANGE_PACKET);
+    expect_change_member(CHANGE_DNU_MEMBERS[0], SINK_NORM, 1'b1, 1'b1, 0, when);
+    expect_change_member(CHANGE_DNU_MEMBERS[1], dnu ? SINK_DNU : SINK_NORM, !dnu, 1'b1, 1, when);
+    expect_change_member(CHANGE_DNU_MEMBERS[2], SINK_EOS, 1'b1, 1'b1, 2, when);
+    expect_change_count(CHANGE_DNU_GROUP, dnu ? 2 : 3, when);
+    expect_change_member(CHANGE_REMOVE_MEMBERS[0], SINK_NORM, 1'b1, 1'b1, 0, when);
+    expect_change_member(CHANGE_REMOVE_MEMBERS[1], moved ? SINK_IDLE : SINK_NORM, !moved, moved ? 0 : 1,
+                         moved ? -1 : 1, when);
+    expect_change_member(CHANGE_REMOVE_MEMBERS[2], SINK_EOS, 1'b1, 1'b1, moved ? 1 : 2, when);
+    expect_change_count(CHANGE_REMOVE_GROUP, moved ? 2 : 3, when);
+    expect_change_member(line.sq_member[CHANGE_ADD_GROUP][0], SINK_NORM, 1'b1, 1'b1, 0, when);
+    expect_change_member(line.sq_member[CHANGE_ADD_GROUP][CHANGE_LARGE_SIZE - 1], SINK_EOS, 1'b1, 1'b1,
+                         CHANGE_LARGE_SIZE - 1, when);
+    expect_change_member(CHANGE_LATE_MEMBER, moved ? SINK_ADD : SINK_IDLE, 1'b0, moved ? 1 : -1,
+                         moved ? CHANGE_LARGE_SIZE : -1, when);
+    expect_change_count(CHANGE_ADD_GROUP, CHANGE_LARGE_SIZE, when);
+  endtask
+
+  // The boundary that applies a member's change lies between the last poll
+  // that shows the old sink state and the first that shows the new one. An
+  // add packet that starts between the two may or may not carry its toggle.
+  // A late boundary is still found, so that RS-Ack is judged against it.
+  task automatic find_change_boundary(int group, int member, logic [2:0] code);
+    logic [15:0] status;
+    int          old_starts;
+    bit          late;
+    late = 1'b0;
+    wait (line.gen_packet_number == CHANGE_PACKET + 1);
+    do begin
+      old_starts = line.add_packet_starts;
+      wait_us(CHANGE_POLL_US);
+      spi.read(member_address(member, MEMBER_STATUS), status);
+      if (status[7:5] != code && line.gen_packet_number > CHANGE_PACKET + 1 && !late) begin
+        fail($sformatf("member %0d of group %0d: sink state %0d when far packet %0d starts, %0d expected from boundary %0d",
+                       member, group, status[7:5], CHANGE_PACKET + 2, code, CHANGE_PACKET + 1));
+        late = 1'b1;
+      end
+    end while (status[7:5] != code && !change_done);
+    if (status[7:5] != code) return;
+    change_low[group] = old_starts + 1;
+    change_high[group] = line.add_packet_starts + 1;
+  endtask
+
+  // RS-Ack sent by a group, read 200 us after each add packet start and
+  // compared with bit 21 of that packet on the add bus
+  task automatic watch_rs_ack(int group, bit toggles);
+    logic [15:0] status;
+    logic        base;
+    logic        expected;
+    logic        sent;
+    int          member;
+    int          index;
+    int          previous;
+    int          changed;
+    member = line.sq_member[group][0];
+    spi.read(group_address(group, GROUP_STATUS), status);
+    base = status[GROUP_RS_ACK];
+    previous = -1;
+    changed = 0;
+    sent = base;
+    while (1) begin
+      index = line.add_packet_starts;
+      wait (line.add_packet_starts != index || change_done);
+      if (change_done) break;
+      index = line.add_packet_starts;
+      wait_us(CHANGE_READ_US);
+      if (previous >= 0 && (line.add_rs_packet[member] != previous || line.add_rs_ack[member] !== sent))
+        fail($sformatf("group %0d: add packet %0d sent RS-Ack %b on member %0d (packet %0d seen), GROUP_STATUS %b",
+                       group, previous, line.add_rs_ack[member], member, line.add_rs_packet[member], sent));
+      spi.read(group_address(group, GROUP_STATUS), status);
+      sent = status[GROUP_RS_ACK];
+      if (!toggles || index < change_low[group]) expected = base;
+      else if (index >= change_high[group]) expected = !base;
+      else expected = sent;
+      if (index >= change_high[group]) changed++;
+      if (sent !== expected)
+        fail($sformatf("group %0d: RS-Ack %b in add packet %0d, %b expected (change applied before add packet %0d)",
+                       group, sent, index, expected, change_high[group]));
+      previous = index;
+    end
+    if (toggles && changed == 0)
+      fail($sformatf("group %0d: no add packet seen after the boundary that applied its change", group));
+  endtask
+
+  task automatic run_sink_changes();
+    int frames_mark [GROUPS];
+    int errors_mark [GROUPS];
+    int lost_mark   [GROUPS];
+
+    pulse_reset(RESET_MIN_NS);
+    plan_change_groups();
+    provision(1'b1);
+    wait (line.k4_locked);
+    line.gen_origin = line.far_origin();
+    for (int group = CHANGE_DNU_GROUP; group <= CHANGE_ADD_GROUP; group++) begin
+      switch_rx.source_of[group] = GROUPS + group;
+      switch_rx.next_index[group] = 0;
+      switch_rx.lossy[group] = 1'b1;
+      switch_rx.lossy_first[group] = 1'b1;
+      switch_rx.group_on[group] = 1'b1;
+    end
+    switch_rx.running = 1'b1;
+    wait (line.source_heads > 0);
+    line.labels_settled = 1'b1;
+
+    // Packet 2: the late member sends ADD
+    wait (line.gen_packet_number == CHANGE_ADD_PACKET - 1);
+    line.gen_next_ctrl[CHANGE_LATE_MEMBER] = CTRL_ADD;
+    line.gen_next_sq[CHANGE_LATE_MEMBER] = 6'(CHANGE_LARGE_SIZE);
+
+    // Packet 3: the changes, beside a CRC-3 error on SQ 0 of groups 0 and 1
+    wait (line.gen_packet_number == CHANGE_PACKET - 1);
+    for (int group = CHANGE_DNU_GROUP; group <= CHANGE_REMOVE_GROUP; group++) begin
+      int member;
+      member = line.sq_member[group][0];
+      spi.write(receive_address(member, RX_ALARMS), ALARMS_ALL);
+      line.gen_flip_packet[member] = CHANGE_PACKET;
+      line.gen_flip_bit[member] = CHANGE_SQ_BIT;
+    end
+    line.gen_next_ctrl[CHANGE_DNU_MEMBERS[1]] = CTRL_DNU;
+    line.gen_next_ctrl[CHANGE_REMOVE_MEMBERS[1]] = CTRL_IDLE;
+    line.gen_next_sq[CHANGE_REMOVE_MEMBERS[1]] = 6'd63;
+    line.gen_next_sq[CHANGE_REMOVE_MEMBERS[2]] = 6'd1;
+
+    // Every group read in sequence before the changes
+    wait (line.gen_packet_number == CHANGE_PACKET);
+    change_done = 1'b0;
+    fork
+      watch_rs_ack(CHANGE_DNU_GROUP, 1'b0);
+      watch_rs_ack(CHANGE_REMOVE_GROUP, 1'b1);
+      watch_rs_ack(CHANGE_ADD_GROUP, 1'b1);
+      find_change_boundary(CHANGE_REMOVE_GROUP, CHANGE_REMOVE_MEMBERS[1], SINK_IDLE);
+      find_change_boundary(CHANGE_ADD_GROUP, CHANGE_LATE_MEMBER, SINK_ADD);
+    join_none
+    wait_us(SINK_SETTLE_US);
+    expect_change_state(CHANGE_PACKET);
+    for (int group = CHANGE_DNU_GROUP; group <= CHANGE_ADD_GROUP; group++) begin
+      if (switch_rx.frames_good[group] == 0) fail($sformatf("rx group %0d delivered no frame before the changes", group));
+      frames_mark[group] = switch_rx.frames_good[group];
+      errors_mark[group] = switch_rx.frames_error[group];
+      lost_mark[group] = switch_rx.frames_lost[group];
+    end
+
+    for (int packet = CHANGE_PACKET + 1; packet <= CHANGE_LAST_PACKET; packet++) begin
+      wait (line.gen_packet_number == packet);
+      if (packet == CHANGE_RETURN - 1) line.gen_next_ctrl[CHANGE_DNU_MEMBERS[1]] = CTRL_NORM;
+      wait_us(SINK_SETTLE_US);
+      expect_change_state(packet);
+      if (packet == CHANGE_PACKET + 1) begin
+        if (line.gen_flips != 2) fail($sformatf("%0d far packets sent with an inverted bit, 2 expected", line.gen_flips));
+        for (int group = CHANGE_DNU_GROUP; group <= CHANGE_REMOVE_GROUP; group++) begin
+          spi.expect_read(receive_address(line.sq_member[group][0], RX_ALARMS), ALARM_CRC_ERROR, ALARM_CRC_ERROR);
+          spi.expect_read(receive_address(line.sq_member[group][0], RX_STATE), STATE_CRC_FAILURE, 16'h0000);
+        end
+      end
+      for (int group = CHANGE_DNU_GROUP; group <= CHANGE_ADD_GROUP; group++) begin
+        if (switch_rx.frames_good[group] - frames_mark[group] < 2)
+          fail($sformatf("rx group %0d delivered %0d good frames in the packet before boundary %0d, at least 2 expected",
+                         group, switch_rx.frames_good[group] - frames_mark[group], packet));
+        frames_mark[group] = switch_rx.frames_good[group];
+      end
+    end
+
+    // Frames whole throughout
+    change_done = 1'b1;
+    for (int group = CHANGE_DNU_GROUP; group <= CHANGE_ADD_GROUP; group++)
+      if (switch_rx.frames_error[group] != errors_mark[group] || switch_rx.frames_lost[group] != lost_mark[group])
+        fail($sformatf("rx group %0d: %0d frames with rx_err and %0d lost from far packet %0d to %0d", group,
+                       switch_rx.frames_error[group] - errors_mark[group],
+                       switch_rx.frames_lost[group] - lost_mark[group], CHANGE_PACKET, CHANGE_LAST_PACKET));
+    report_traffic();
+  endtask
+
+  // --------------------------------------------------------------------------
   // Run selection and watchdog
   // --------------------------------------------------------------------------
   string test_name;
@@ -2736,6 +3016,7 @@ module vcat_tb;
       "lcas":        limit_ms = 170.0;
       "rsack":       limit_ms = 180.0;
       "lcas_source": limit_ms = 340.0;
+      "sink_changes": limit_ms = 180.0;
       default:       limit_ms = 2.0;
     endcase
     check_coders();
@@ -2749,6 +3030,7 @@ module vcat_tb;
       "lcas":        run_lcas();
       "rsack":       run_rsack();
       "lcas_source": run_lcas_source();
+      "sink_changes": run_sink_changes();
       default:       fail($sformatf("no run named %s", test_name));
     endcase
     $display("simulated time %0.3f ms", $realtime / 1.0e6);
