@@ -156,17 +156,18 @@ to_ns    = "window_end_ns"
 # ----------------------------------------------------------------------------
 # The lcas_source run follows the chip's LCAS source through 19 packets
 # (about 310 ms of simulated time), because the far end reports the status
-# of SQ 0 to 7 only in every eighth packet. It is an extra bench for coverage
-# and mutants and stays out of gate simulation.
-# The receive_resets run aligns every member three times, after rst_n and
-# after each of its two CORE resets, and runs here for the same reason.
+# of SQ 0 to 7 only in every eighth packet. The receive_resets run aligns
+# every member three times, after rst_n and after each of its two CORE
+# resets (about 110 ms), and the sink_changes run follows the chip's LCAS
+# sink through seven far-end packets (about 114 ms). They are extra benches
+# for coverage and mutants and stay out of gate simulation.
 [[extra_bench]]
 top       = "vcat_tb"
 files     = ["tb/vcat_tb_pkg.sv", "tb/vcat_tb_report.sv", "tb/vcat_tb_line.sv",
              "tb/vcat_tb_switch_tx.sv", "tb/vcat_tb_switch_rx.sv", "tb/vcat_tb_spi.sv",
              "tb/vcat_tb.sv"]
 timescale = "1ns/1ps"
-plusargs  = ["+test=lcas_source", "+test=receive_resets"]
+plusargs  = ["+test=lcas_source", "+test=receive_resets", "+test=sink_changes"]
 
 # ----------------------------------------------------------------------------
 # Register names that the RTL comparison cannot pair
