@@ -476,6 +476,13 @@ module vcat_tb_line
     start_far_end();
   end
 
+  // A path length change in mid-run: a shorter path skips bytes, a longer
+  // one repeats them
+  function automatic void change_delay(int member, int delay);
+    far_read[member] += member_delay[member] - delay;
+    member_delay[member] = delay;
+  endfunction
+
   function automatic logic [1:0] bip_of(logic [7:0] value);
     return {value[7] ^ value[5] ^ value[3] ^ value[1], value[6] ^ value[4] ^ value[2] ^ value[0]};
   endfunction

@@ -15,7 +15,7 @@ package vcat_tb_pkg;
   localparam int ADDRESSES     = 8;
   localparam int VC12_BYTES    = 140;
   localparam int FRAME_VC12    = 35;
-  localparam int FAR_END_DEPTH = 512;
+  localparam int FAR_END_DEPTH = 1024;
   localparam int BANKS         = 8;
 
   // Overhead bytes in the VC-12 multiframe, counted from V5
