@@ -2714,6 +2714,323 @@ module vcat_tb;
   endtask
 
   // --------------------------------------------------------------------------
+  // Run realign: a late fixed member, a member that realigns, a LINE reset
+  // --------------------------------------------------------------------------
+  localparam int     LATE_GROUP          = 0;
+  localparam int     REALIGN_GROUP       = 1;
+  localparam int     LATE_SQ             = 5;
+  localparam int     LATE_EXTRA          = 480;
+  localparam int     NEAR_SPREAD         = 60;
+  localparam int     REALIGN_BASE        = 540;
+  localparam int     GROUP_SPREAD        = 408;
+  localparam int     PATH_STEP           = 899;
+  localparam real    PATH_STEP_US        = 3000.0;
+  localparam real    REALIGN_POLL_US     = 250.0;
+  localparam real    REALIGN_LIMIT_US    = 40000.0;
+  localparam real    FIRST_PACKET_US     = 20000.0;
+  localparam real    LATE_SETTLE_US      = 4000.0;
+  localparam real    SYNC_LIMIT_US       = 60000.0;
+  localparam real    ALIGN_POLL_US       = 1000.0;
+  localparam real    LINE_WATCH_US       = 20000.0;
+  localparam real    LINE_READ_BOUND_US  = 19000.0;
+  localparam real    LINE_BASELINE_US    = 2000.0;
+  localparam longint NEVER_NS            = 64'd1_000_000_000_000;
+  localparam logic [15:0] STATE_MULTIFRAME = 16'h0002;
+  localparam logic [15:0] ALARM_MULTIFRAME = 16'h0002;
+  localparam int     CONTEXT_MFAS_SLICE  = 1;
+  localparam int     CONTEXT_MFAS_BIT    = 1;
+  localparam int     CONTEXT_MFI_SLICE   = 3;
+  localparam int     CONTEXT_MFI_BIT     = 6;
+
+  // Fixed groups of 14, 16, 4 and 5 members, interleaved over the banks,
+  // with SQ in reverse member order. The rest stay unprovisioned.
+  int realign_sizes [GROUPS] = '{14, 16, 4, 5};
+
+  function automatic logic [15:0] context_address(int member, int slice);
+    return REG_CONTEXT + 16'(4 * member + slice);
+  endfunction
+
+  task automatic plan_realign_groups();
+    int filled [GROUPS];
+    for (int group = 0; group < GROUPS; group++) filled[group] = 0;
+    for (int member = 0; member < MEMBERS; member++) begin
+      int group;
+      group = -1;
+      for (int step = 0; step < GROUPS && group < 0; step++)
+        if (filled[(member + step) % GROUPS] < realign_sizes[(member + step) % GROUPS])
+          group = (member + step) % GROUPS;
+      if (group < 0) continue;
+      line.member_group[member] = group;
+      line.member_sq[member] = realign_sizes[group] - 1 - filled[group];
+      line.member_label[member] = 1'b1;
+      filled[group]++;
+    end
+
+    // Group 0: 13 members within 60 bytes and SQ 5 trailing them by 480.
+    // Group 1 spans 408 bytes above a base that lets its slowest member
+    // (SQ 0) take a path 899 bytes shorter. Groups 2 and 3 span 408 bytes.
+    for (int member = 0; member < MEMBERS; member++) begin
+      int group;
+      int sq;
+      group = line.member_group[member];
+      sq = line.member_sq[member];
+      if (group == LATE_GROUP)
+        line.member_delay[member] = (sq == LATE_SQ) ? 40 + NEAR_SPREAD + LATE_EXTRA
+                                                    : 40 + int'($urandom_range(0, NEAR_SPREAD));
+      else if (group >= 0) begin
+        int base;
+        base = (group == REALIGN_GROUP) ? REALIGN_BASE : 40;
+        if (sq == 0) line.member_delay[member] = base + GROUP_SPREAD;
+        else if (sq == 1) line.member_delay[member] = base;
+        else line.member_delay[member] = base + int'($urandom_range(0, GROUP_SPREAD));
+      end
+    end
+    line.build_tables();
+    line.start_far_end();
+  endtask
+
+  // A fixed member that trails the most advanced live member by more than
+  // 440 bytes fails the delay check on its own, and the others stay clean
+  task automatic check_late_member();
+    logic [15:0] state;
+    logic [15:0] status;
+    real         waited;
+    int          late;
+    late = line.sq_member[LATE_GROUP][LATE_SQ];
+    waited = 0.0;
+    do begin
+      wait_us(START_POLL_US);
+      waited += START_POLL_US;
+      spi.read(sink_address(LATE_GROUP, 0), state);
+    end while (state[1:0] != 2'd2 && waited < SYNC_LIMIT_US);
+    if (state[1:0] != 2'd2)
+      fail($sformatf("group %0d with a trailing member not in GFP sync %0.0f us after provisioning", LATE_GROUP, waited));
+    else
+      $display("group %0d in GFP sync at %0t", LATE_GROUP, $time);
+    wait_us(LATE_SETTLE_US);
+    for (int sq = 0; sq < line.group_size[LATE_GROUP]; sq++) begin
+      int member;
+      member = line.sq_member[LATE_GROUP][sq];
+      spi.read(member_address(member, MEMBER_STATUS), status);
+      if (member == late && status[MEMBER_DELAY_FAIL] !== 1'b1)
+        fail($sformatf("member %0d trailing group %0d by %0d bytes: status %h, delay fail expected",
+                       member, LATE_GROUP, LATE_EXTRA, status));
+      if (member != late && status[11:10] !== 2'b00)
+        fail($sformatf("member %0d of group %0d: status %h beside the trailing member %0d, no fail expected",
+                       member, LATE_GROUP, status, late));
+    end
+  endtask
+
+  // The slowest member of group 1 takes a path 899 bytes shorter for 3 ms,
+  // loses its K4 multiframe and finds it again. Until its first packet
+  // after that it is read as filler: the others stay out of delay fail and
+  // the group goes on delivering frames, with rx_err.
+  task automatic realign_member();
+    logic [15:0] state;
+    logic [15:0] status;
+    logic [15:0] slice;
+    bit          reported [MEMBERS];
+    int          member;
+    int          frames_before;
+    int          delivered;
+    real         waited;
+    realtime     aligned_at;
+    member = line.sq_member[REALIGN_GROUP][0];
+    for (int other = 0; other < MEMBERS; other++) reported[other] = 1'b0;
+
+    waited = 0.0;
+    while (switch_rx.frames_good[REALIGN_GROUP] < 2 && waited < SYNC_LIMIT_US) begin
+      wait_us(100.0);
+      waited += 100.0;
+    end
+    if (switch_rx.frames_good[REALIGN_GROUP] < 2)
+      fail($sformatf("group %0d delivered %0d frames before its path change", REALIGN_GROUP,
+                     switch_rx.frames_good[REALIGN_GROUP]));
+
+    switch_rx.tolerate_until(REALIGN_GROUP, NEVER_NS);
+    line.change_delay(member, line.member_delay[member] - PATH_STEP);
+    wait_us(PATH_STEP_US);
+    line.change_delay(member, line.member_delay[member] + PATH_STEP);
+    $display("member %0d of group %0d back on its own path at %0t", member, REALIGN_GROUP, $time);
+
+    waited = 0.0;
+    do begin
+      wait_us(REALIGN_POLL_US);
+      waited += REALIGN_POLL_US;
+      spi.read(receive_address(member, RX_STATE), state);
+    end while (!(state & STATE_MULTIFRAME) && waited < REALIGN_LIMIT_US);
+    if (!(state & STATE_MULTIFRAME)) begin
+      fail($sformatf("member %0d kept its K4 multiframe %0.0f us after its path changed back", member, waited));
+      return;
+    end
+    waited = 0.0;
+    do begin
+      wait_us(REALIGN_POLL_US);
+      waited += REALIGN_POLL_US;
+      spi.read(receive_address(member, RX_STATE), state);
+    end while (state != 16'h0000 && waited < REALIGN_LIMIT_US);
+    if (state != 16'h0000) begin
+      fail($sformatf("member %0d not aligned again %0.0f us after losing its K4 multiframe (state %h)",
+                     member, waited, state));
+      return;
+    end
+    aligned_at = $realtime;
+    $display("member %0d aligned again at %0t", member, aligned_at);
+    spi.read(context_address(member, CONTEXT_MFI_SLICE), slice);
+    if (slice[CONTEXT_MFI_BIT]) begin
+      fail($sformatf("member %0d has a packet as soon as it is aligned again", member));
+      return;
+    end
+
+    frames_before = switch_rx.frames_good[REALIGN_GROUP] + switch_rx.frames_error[REALIGN_GROUP];
+    do begin
+      wait_us(REALIGN_POLL_US);
+      spi.read(context_address(member, CONTEXT_MFI_SLICE), slice);
+      if (slice[CONTEXT_MFI_BIT]) break;
+      for (int sq = 1; sq < line.group_size[REALIGN_GROUP]; sq++) begin
+        int other;
+        other = line.sq_member[REALIGN_GROUP][sq];
+        spi.read(member_address(other, MEMBER_STATUS), status);
+        if (status[11:10] !== 2'b00 && !reported[other]) begin
+          fail($sformatf("member %0d of group %0d: status %h %0.2f ms after member %0d aligned again without a packet, no fail expected",
+                         other, REALIGN_GROUP, status, ($realtime - aligned_at) / 1.0e6, member));
+          reported[other] = 1'b1;
+        end
+      end
+    end while ($realtime - aligned_at < FIRST_PACKET_US * 1000.0);
+    delivered = switch_rx.frames_good[REALIGN_GROUP] + switch_rx.frames_error[REALIGN_GROUP] - frames_before;
+    $display("member %0d took its first packet %0.2f ms after it was aligned again, group %0d delivered %0d frames meanwhile",
+             member, ($realtime - aligned_at) / 1.0e6, REALIGN_GROUP, delivered);
+    if (!slice[CONTEXT_MFI_BIT])
+      fail($sformatf("member %0d took no packet %0.0f us after it was aligned again", member, FIRST_PACKET_US));
+    if (delivered == 0)
+      fail($sformatf("group %0d delivered no frame in the %0.2f ms in which member %0d was aligned without a packet",
+                     REALIGN_GROUP, ($realtime - aligned_at) / 1.0e6, member));
+  endtask
+
+  // Bytes lost in a LINE reset run to the next drop frame start and leave
+  // each member's byte index short until its next V5, so its next K4 byte
+  // is taken from the wrong position. The reset is written just after a
+  // frame start while the add side sends K4 multiframe bit 7, so that this
+  // byte falls in MFAS frames 0 to 10 for every delay of the run.
+  localparam int RESET_K4_BIT = 7;
+
+  task automatic wait_mfas_frame();
+    wait (line.k4_locked && line.k4_bit == RESET_K4_BIT);
+    @(negedge line_clk);
+    while (!drop_c1j1) @(negedge line_clk);
+  endtask
+
+  // A LINE reset alone keeps every member's K4 multiframe and frame count,
+  // so no MFAS check fails, and each group is read again within 18.4 ms.
+  // Its first short frames are then delivered within 0.6 ms more.
+  task automatic line_reset_alignment();
+    logic [15:0] state;
+    logic [15:0] slice;
+    logic [15:0] alarms;
+    bit          tracked [MEMBERS];
+    bit          reported [MEMBERS];
+    int          frames_before [GROUPS];
+    realtime     read_again [GROUPS];
+    realtime     reset_time;
+    for (int member = 0; member < MEMBERS; member++) begin
+      tracked[member] = line.member_group[member] >= 0;
+      reported[member] = 1'b0;
+      if (!tracked[member]) continue;
+      spi.read(receive_address(member, RX_STATE), state);
+      if (state & STATE_MULTIFRAME) fail($sformatf("member %0d out of its K4 multiframe before the LINE reset", member));
+      spi.write(receive_address(member, RX_ALARMS), ALARMS_ALL);
+    end
+
+    wait_mfas_frame();
+    $display("LINE reset at %0t", $time);
+    for (int group = 0; group < GROUPS; group++) begin
+      line.lenient[group] = 1'b1;
+      if (group != LATE_GROUP) switch_rx.tolerate_until(group, $time + 2000000);
+      read_again[group] = 0;
+    end
+    line.check_overhead = 1'b0;
+    reset_time = $realtime;
+    soft_reset(16'h0002);
+    wait_us(20.0);
+    restart_add_checks();
+    line.labels_settled = 1'b1;
+    wait_us(600.0);
+    line.check_overhead = 1'b1;
+
+    // Frames still queued at the reset leave first
+    wait_us(LINE_BASELINE_US - 620.0);
+    for (int group = 0; group < GROUPS; group++) begin
+      line.lenient_release[group] = 1'b1;
+      frames_before[group] = switch_rx.frames_good[group];
+    end
+    fork
+      while ($realtime - reset_time < LINE_WATCH_US * 1000.0) begin
+        wait_us(100.0);
+        for (int group = 0; group < GROUPS; group++)
+          if (read_again[group] == 0 && switch_rx.frames_good[group] > frames_before[group])
+            read_again[group] = $realtime;
+      end
+      while ($realtime - reset_time < LINE_WATCH_US * 1000.0) begin
+        for (int member = 0; member < MEMBERS; member++) begin
+          if (!tracked[member] || reported[member]) continue;
+          spi.read(receive_address(member, RX_STATE), state);
+          spi.read(context_address(member, CONTEXT_MFAS_SLICE), slice);
+          if (state & STATE_MULTIFRAME) begin
+            fail($sformatf("member %0d: K4 multiframe lost %0.2f ms after the LINE reset", member,
+                           ($realtime - reset_time) / 1.0e6));
+            reported[member] = 1'b1;
+          end else if (slice[CONTEXT_MFAS_BIT]) begin
+            fail($sformatf("member %0d: MFAS check failed %0.2f ms after the LINE reset", member,
+                           ($realtime - reset_time) / 1.0e6));
+            reported[member] = 1'b1;
+          end
+        end
+        wait_us(ALIGN_POLL_US);
+      end
+    join
+
+    for (int member = 0; member < MEMBERS; member++) begin
+      if (!tracked[member]) continue;
+      spi.read(receive_address(member, RX_ALARMS), alarms);
+      if ((alarms & ALARM_MULTIFRAME) && !reported[member])
+        fail($sformatf("member %0d: loss of multiframe seen after the LINE reset (alarms %h)", member, alarms));
+    end
+    for (int group = 0; group < GROUPS; group++) begin
+      if (group == LATE_GROUP) continue;
+      if (read_again[group] == 0)
+        fail($sformatf("group %0d delivered no frame %0.1f ms after the LINE reset", group, LINE_WATCH_US / 1000.0));
+      else begin
+        $display("group %0d delivers again %0.2f ms after the LINE reset", group,
+                 (read_again[group] - reset_time) / 1.0e6);
+        if (read_again[group] - reset_time > LINE_READ_BOUND_US * 1000.0)
+          fail($sformatf("group %0d delivers again %0.2f ms after the LINE reset, %0.1f ms at most",
+                         group, (read_again[group] - reset_time) / 1.0e6, LINE_READ_BOUND_US / 1000.0));
+      end
+    end
+  endtask
+
+  task automatic run_realign();
+    pulse_reset(RESET_MIN_NS);
+    plan_realign_groups();
+    for (int group = 0; group < GROUPS; group++)
+      if (group != LATE_GROUP) switch_tx.length_mode[group] = switch_tx.LENGTH_SHORT;
+    provision(1'b0);
+    wait_source_counts();
+    start_traffic();
+    switch_rx.tolerate_until(LATE_GROUP, NEVER_NS);
+
+    // The trailing member on group 0 and the realignment on group 1 run
+    // side by side, the LINE reset after both
+    fork
+      check_late_member();
+      realign_member();
+    join
+    line_reset_alignment();
+    report_traffic();
+  endtask
+
+  // --------------------------------------------------------------------------
   // Run selection and watchdog
   // --------------------------------------------------------------------------
   string test_name;
@@ -2736,6 +3053,7 @@ module vcat_tb;
       "lcas":        limit_ms = 170.0;
       "rsack":       limit_ms = 180.0;
       "lcas_source": limit_ms = 340.0;
+      "realign":     limit_ms = 200.0;
       default:       limit_ms = 2.0;
     endcase
     check_coders();
@@ -2749,6 +3067,7 @@ module vcat_tb;
       "lcas":        run_lcas();
       "rsack":       run_rsack();
       "lcas_source": run_lcas_source();
+      "realign":     run_realign();
       default:       fail($sformatf("no run named %s", test_name));
     endcase
     $display("simulated time %0.3f ms", $realtime / 1.0e6);
