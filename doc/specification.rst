@@ -1725,8 +1725,8 @@ The self-checking testbench drives ``vcat_chip`` with a far end that loops the
 add bus into the drop bus with a per-member delay, a POS-PHY switch model on
 both sides and an SPI master. Its runs are listed below. The first six are
 the runs of the design description and run on the RTL and on both netlists.
-The lcas_source run simulates 314 ms, so it runs on the RTL alone, for
-coverage and mutants.
+The lcas_source and realign runs simulate 314 and about 90 ms, so they run
+on the RTL alone, for coverage and mutants.
 
 ============  ====================================================================
 Run           Content
@@ -1785,6 +1785,19 @@ lcas_source   19 packets of three of the chip's LCAS groups, answered by a far
               (DNU, then NORM on OK) while the payload must go on over the
               member above it, an add is never answered until the RS-Ack
               timeout, and RS-Ack toggles with no change outstanding
+realign       fixed groups of 14, 16, 4 and 5 members. One member of group 0
+              trails the others by 480 bytes from provisioning on, and 4 ms
+              after the group reaches GFP sync it alone must report delay
+              fail. The slowest member of group 1 takes a path 899 bytes
+              shorter for 3 ms and loses its K4 multiframe. From its new
+              alignment to its first packet the other members must report no
+              fail while the group delivers frames. Last, a LINE soft reset
+              just after a drop frame start, while the add side sends K4
+              multiframe bit 7, so that the members lose bytes ahead of a K4
+              byte in MFAS frames 0 to 10. No member may then lose its
+              multiframe or fail an MFAS check within 20 ms, and groups 1 to
+              3 must deliver frames again within 19 ms (the 18.4 ms of
+              section 4.2 and the delineation of the first short frames)
 ============  ====================================================================
 
 The bench starts ``rst_n`` high and lowers it at 1 ns, so that the reset

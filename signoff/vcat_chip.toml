@@ -155,15 +155,17 @@ to_ns    = "window_end_ns"
 # ----------------------------------------------------------------------------
 # The lcas_source run follows the chip's LCAS source through 19 packets
 # (about 310 ms of simulated time), because the far end reports the status
-# of SQ 0 to 7 only in every eighth packet. It is an extra bench for coverage
-# and mutants and stays out of gate simulation.
+# of SQ 0 to 7 only in every eighth packet. The realign run waits about
+# 35 ms for a member to find its K4 multiframe again and then for its first
+# packet (about 90 ms in all). Both are extra benches for coverage and
+# mutants and stay out of gate simulation.
 [[extra_bench]]
 top       = "vcat_tb"
 files     = ["tb/vcat_tb_pkg.sv", "tb/vcat_tb_report.sv", "tb/vcat_tb_line.sv",
              "tb/vcat_tb_switch_tx.sv", "tb/vcat_tb_switch_rx.sv", "tb/vcat_tb_spi.sv",
              "tb/vcat_tb.sv"]
 timescale = "1ns/1ps"
-plusargs  = ["+test=lcas_source"]
+plusargs  = ["+test=lcas_source", "+test=realign"]
 
 # ----------------------------------------------------------------------------
 # Register names that the RTL comparison cannot pair
