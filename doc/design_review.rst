@@ -6,9 +6,9 @@ The plan was reviewed against the requirements alone by reviewers who had no
 part in it, who worked concrete cases through it and reported only faults that
 they could show. The findings of the first review are rows R1 to R15, those of
 a second review rows S1 to S5, the counterexamples of the two Murphi models of
-LCAS rows M1 to M8, and faults found while writing the specification, the
+LCAS rows M1 to M9, and faults found while writing the specification, the
 reference model and the RTL rows D1 to D9. Faults found later by runs, probes
-and reasoning are rows D10 to D20 and D22 to D30. Row D21 records the move to
+and reasoning are rows D10 to D20 and D22 to D39. Row D21 records the move to
 four groups. That change of the architecture had an independent review of its own,
 against the requirements and the changed specification and interface
 description, and its findings are rows V1 to V8. Each row gives the failing
@@ -407,22 +407,22 @@ The review findings are listed below.
      - major
      - A member that failed and recovered still held a stale SQ at the sink,
        and its MST = OK completed the ADD of another member with the same SQ.
-     - A member that was in signal fail claims no SQ, and its MST reads FAIL,
-       until its first packet after repair has been applied (specification
-       section 9.5, rule 1).
+     - A member that was in signal fail is stale. It claims no SQ, and its
+       MST reads FAIL, until a packet that it sent after repair has been
+       applied, or has been received and is no change from its applied CTRL
+       and SQ (specification section 9.5, rule 1).
      - Murphi model of the control packets. The bench case is not in any run
-     - Murphi model passes (tree of 63bf2ad). Not in any run of the testbench,
+     - Murphi model passes (tree of 4f6720c). Not in any run of the testbench,
        in which no failed member recovers
    * - M2
      - major
      - With RS-Ack toggled on every change, a recovered member produced a
        second toggle, which the source took as the acknowledgement of its
        next change.
-     - RS-Ack toggles only for changes of members that were not in signal
-       fail at the previous applied packet (specification section 9.5, rule
-       2).
+     - RS-Ack toggles only for changes of members that are not stale
+       (specification section 9.5, rule 2).
      - Murphi model of the control packets. The bench case is not in any run
-     - Murphi model passes (tree of 63bf2ad). Not in any run of the testbench,
+     - Murphi model passes (tree of 4f6720c). Not in any run of the testbench,
        in which no failed member recovers. The lcas run checks only
        that RS-Ack toggles after an add and a remove
    * - M3
@@ -436,7 +436,7 @@ The review findings are listed below.
        3).
      - Murphi model of the control packets. Extra bench run lcas_source for the
        timeout
-     - Murphi model passes (tree of 63bf2ad). The source's timeout is in the
+     - Murphi model passes (tree of 4f6720c). The source's timeout is in the
        extra bench run lcas_source, which passes in ci11 and tb01: a wait that no toggle
        ends times out at the 16th packet start after the change, with the
        alarm. The sink rule that EOS moving between NORM members toggles RS-Ack
@@ -450,7 +450,7 @@ The review findings are listed below.
        of a wait and at a timeout (specification section 9.4).
      - Murphi model of the control packets. Extra bench run lcas_source: MST OK
        sent by the far end while the group waits with no toggle
-     - Murphi model passes (tree of 63bf2ad). lcas_source passes in ci11 and tb01: the
+     - Murphi model passes (tree of 4f6720c). lcas_source passes in ci11 and tb01: the
        MST OK that the far end sends for an ADD member in far packets 0 and 8
        while its group waits is not used, the member stays in ADD through the
        timeout and joins on the status received after it, and MST OK reads 0
@@ -463,7 +463,7 @@ The review findings are listed below.
      - Only signal fail, never a lost packet, makes a member stale
        (specification section 9.5, rule 5).
      - Murphi model of the control packets. The bench case is not in any run
-     - Murphi model passes (tree of 63bf2ad). Not in any run of the testbench.
+     - Murphi model passes (tree of 4f6720c). Not in any run of the testbench.
        The lcas run discards one packet by a CRC-3 error only on a
        member of a fixed group
    * - M6
@@ -473,7 +473,7 @@ The review findings are listed below.
      - NORM and EOS are compared only between two NORM or EOS words
        (specification section 9.5, rule 4).
      - Murphi model of the control packets. The bench case is not in any run
-     - Murphi model passes (tree of 63bf2ad). Not in any run of the testbench
+     - Murphi model passes (tree of 4f6720c). Not in any run of the testbench
    * - M7
      - major
      - A register access to the context SRAM in c2 overwrote a word between
@@ -483,7 +483,7 @@ The review findings are listed below.
        (specification section 7.2).
      - Murphi model of the drop slot, bench run spi (context writes against
        tracked neighbours)
-     - Murphi model passes (tree of 63bf2ad). spi passes in so12
+     - Murphi model passes (tree of 4f6720c). spi passes in so12
    * - M8
      - major
      - A boundary that took a group's pending command cleared a new command
@@ -491,9 +491,23 @@ The review findings are listed below.
      - A command written in the cycle of the boundary is kept (specification
        section 9.4).
      - Murphi model of the drop slot. The bench case is not in any run
-     - Murphi model passes (tree of 63bf2ad). Not in any run of the testbench.
+     - Murphi model passes (tree of 4f6720c). Not in any run of the testbench.
        The lcas run writes commands to the chip's source while a group
        waits (D25), but none in the cycle of a boundary
+   * - M9
+     - major
+     - With each member's packet applied on its own (row D38) and RS-Ack
+       toggled at once, a remove whose packet on the removed member was lost
+       toggled RS-Ack for the renumbered member alone, and the MST sent with
+       that toggle let the source complete an ADD on the removed member's
+       status.
+     - RS-Ack toggles only at a boundary at which every waited member has
+       delivered its packet, once for all changes applied since the last
+       toggle (specification section 9.5, rule 2).
+     - Murphi model of the control packets; extra-bench run sink_changes for
+       the held toggle
+     - Murphi model passes (tree of 4f6720c). sink_changes passes on the RTL of
+       4f6720c with the remove's toggle one boundary late (tb02)
    * - D1
      - major
      - At a packet boundary the reader waited for every aligned member of a
@@ -586,10 +600,11 @@ The review findings are listed below.
        10.4). Either the restart keeps members whose K4 alignment survived
        the reset, or the run waits one packet.
      - Bench run lcas (LINE soft reset in mid-traffic)
-     - The specification states the gap and when groups are read again
-       (sections 4.2 and 10.4). The lcas run holds the fixed groups to delivery
-       within 22 ms of the LINE reset and the LCAS groups to leaving the read,
-       and passes in so12. An LCAS group read again after a LINE reset, about
+     - The specification states the gap and bounds the time until groups are
+       read again at 18.4 ms (sections 4.2 and 10.4). The lcas run holds the
+       fixed groups to delivery within 22 ms of the LINE reset and the LCAS
+       groups to leaving the read, and passes in so12, and the realign run
+       holds groups of 4 and 5 members to delivery within 19 ms (tb02). An LCAS group read again after a LINE reset, about
        50 ms later, is not in any run
    * - D8
      - major
@@ -1020,6 +1035,158 @@ The review findings are listed below.
        after the LINE reset, up to the first packet that carries SQ 0 to 7
      - Fixed in the RTL. lcas passes in so12, and from seeds 13 and 2 on the RTL
        of 734c888. The check fails on the RTL of a1cc43e at the MFI 8 packet
+   * - D31
+     - critical
+     - A CORE soft reset cleared both the receive port's request synchronizer
+       and ``seen_toggle``, which left reset on the same edge as the
+       crossing's alive flag. Its last reload therefore took the
+       synchronizer's reset value 0, and with the LINE request toggle at 1 the
+       CORE served a request that the switch never made. The first selection
+       after the reset got no word, and each group's words then went to the
+       next selection, which could be another group's, until a LINE reset.
+     - ``seen_toggle`` reloads from a copy of the request one CORE stage
+       behind the synchronizer until two cycles after the crossing is ready,
+       so the LINE toggle has come through (628fd7a, an RTL change after
+       freeze with this row as its reason). The extra stage also keeps a
+       request cleared by a LINE reset from being served, because the toggle
+       then arrives after the alive flag has fallen.
+     - Extra-bench run receive_resets: a CORE reset between transfers after an
+       odd number of selections since a LINE reset, after which every
+       selection must get its own group's words
+     - Fixed in the RTL. receive_resets failed on the RTL of 97d672e (the first
+       selection after the reset got no word, later words came outside a
+       frame) and passes on that of 4f6720c (tb02)
+   * - D32
+     - major
+     - ``rx_prpa`` and the receive selection were qualified only by the
+       crossing's LINE-side ready flag, which falls two ``line_clk`` edges
+       after a CORE reset starts. In those edges ``rx_prpa`` stayed high for a
+       polled group with 8 words, and a selection was taken and flipped the
+       request toggle with the CORE in reset.
+     - A CORE reset clears ``rx_prpa`` asynchronously, and ``rx_prpa`` and the
+       selection wait for a LINE synchronizer of the CORE's reset, as on the
+       transmit side (a05e568). Specification section 4.2 states it for both
+       ports.
+     - Extra-bench run receive_resets: a CORE reset while a group is polled
+       and selected at the first edge after ``tx_ptpa`` falls
+     - Fixed in the RTL. receive_resets failed on the RTL of 97d672e
+       (``rx_prpa`` high at the first edge after ``tx_ptpa`` fell) and passes
+       on that of 4f6720c (tb02)
+   * - D33
+     - major
+     - After the word that ended a transfer without a mark, a pause of one
+       edge and a resume with ``rx_enb_n`` low was taken as a new selection.
+       The switch cannot see the end before that resume, so its own next
+       selection was ignored and got no word within the first-word time.
+     - After a word that ends a transfer without a mark, the next edge with
+       ``rx_enb_n`` low is not a selection (bb27021). Interface description
+       section 2.3 and specification section 12.4 state the rule.
+     - Extra-bench run receive_resets: one member beside 62, the switch pausing
+       one edge after the seventh word of the small group, six cases
+     - Fixed in the RTL. receive_resets failed on the RTL of 97d672e (six
+       selections with no word within 10 cycles) and passes on that of
+       4f6720c, with a first word at most 9 cycles after its selection (tb02)
+   * - D34
+     - major
+     - A member aligned again on K4 but without an MFI made no deskew write
+       and was not in signal fail, and its deskew entry kept the position of
+       its last write. The reader counted it live and waited for it there, so
+       every other member of its group reported delay fail and the group
+       delivered nothing until the member took its first packet, about 10 ms
+       later.
+     - A member without alignment or MFI clears its written position at each
+       of its bytes, so it is read as filler and its next write is a restart
+       (36e0af3). Specification section 10.3 states it.
+     - Extra-bench run realign: the slowest member of a fixed group of 16 on a
+       path 899 bytes shorter for 3 ms, then polled from its new alignment to
+       its first packet
+     - Fixed in the RTL. realign failed on the RTL of 97d672e (15 members in
+       delay fail, no frame in 10.61 ms) and passes on that of 4f6720c (tb02)
+   * - D35
+     - major
+     - After a LINE soft reset a member could lose its K4 multiframe, although
+       alignment and frame count are kept across it. Bytes lost in the reset
+       move the member's K4 byte until its next V5, so the MFAS check of that
+       multiframe could fail, and a second failure then ended the alignment.
+       Groups were read again 45 to 62 ms after the reset.
+     - MFAS checks made while the member's history is discarded after a drop
+       FIFO reset are not counted (f5792ef), and specification section 8.4
+       says so. The recovery after a drop FIFO reset is bounded at 18.4 ms
+       (0.93 ms, one packet and 1.5 ms of differential delay) in
+       specification section 4.2 and the integration notes (c669011). A
+       second cause remains open: from a random start (seed 7) two members
+       still lose their multiframe about 2 ms after the reset.
+     - Extra-bench run realign: a LINE reset just after a drop frame start
+       while the add side sends K4 multiframe bit 7, with the MFAS state of
+       every member polled for 20 ms and delivery within 19 ms
+     - Mended in part. realign failed on the RTL of 97d672e (16 members with a
+       failed MFAS check) and passes on that of 4f6720c from the default start.
+       From seed 7 two members still lose their multiframe on both RTLs (tb02,
+       pending item ``k4_line_reset``)
+   * - D36
+     - major
+     - In a fixed group, a member that trailed the others by 466 to 525 bytes
+       from provisioning on was read and waited for, and the 13 others reported
+       delay fail, because the trailing rule applied only to members outside
+       the read order.
+     - The trailing rule applies to every member not read in the last round,
+       outside the read order or in it but not live, still one member per slot
+       (6bea1be). Specification section 10.3 states it.
+     - Extra-bench run realign: a fixed group of 14 with one member 480 bytes
+       behind, whose status must show delay fail 4 ms after GFP sync while
+       the others show none
+     - Fixed in the RTL. realign failed on the RTL of 97d672e (the trailing
+       member without a fail, the 13 others in delay fail) and passes on that
+       of 4f6720c (tb02)
+   * - D37
+     - minor
+     - A soft reset alone raised line alarms. The drop FIFO's full flag held
+       the 1 of its out-of-service state in its first cycle back, so a push
+       counted as an overflow, and ``toggles_seen`` reloaded the reset value of
+       its synchronizer after a CORE reset, so every LINE toggle at 1 read as
+       a new event. A LINE reset, which clears the toggles, was read as events
+       too.
+     - A crossing FIFO's full flag is 0 while the FIFO is out of service
+       (ce49189). The alarm toggles pass one more CORE stage and count only
+       while the drop FIFO's LINE half is in service, from two cycles after it
+       returns (ab20f61).
+     - Extra-bench run receive_resets: ``LINE_ALARMS`` read 300 us after six
+       CORE resets, a LINE reset and both together, with both buses in order
+       and after each kind of line fault
+     - Fixed in the RTL. receive_resets failed on the RTL of 97d672e
+       (``LINE_ALARMS`` 0002 after 5 of 6 CORE resets, 0013 after the faults)
+       and passes on that of 4f6720c (tb02)
+   * - D38
+     - critical
+     - The LCAS sink applied a group's packets at a boundary only when every
+       waited member had delivered one. A CRC-3 error in one member's packet
+       made the whole group keep its tables, so a DNU or a remove sent in the
+       same packet cost a packet of data (27 to 38 frames lost or with
+       ``rx_err``).
+     - Each member's packet is applied on its own, and a member whose packet
+       failed its CRC-3 keeps its applied state (aa7772d). RS-Ack toggles at
+       the first boundary at which every waited packet is in, so a change
+       applied beside a lost packet is acknowledged one boundary later (row
+       M9). Specification section 9.5 states both rules.
+     - Extra-bench run sink_changes: a DNU and a remove in the packet in which
+       SQ 0 of the same group fails its CRC-3
+     - Fixed in the RTL. sink_changes failed on the RTL of 97d672e (both groups
+       kept their tables, 13 frames lost in each) and passes on that of
+       4f6720c (tb02)
+   * - D39
+     - major
+     - The ADD of a member that arrives later than its group never toggled
+       RS-Ack. Its idle packets all arrived after the boundaries of their MFI,
+       so none was applied, and the member stayed stale from its signal fail
+       at bring-up.
+     - A good packet that agrees with the member's applied state also ends its
+       staleness (aa7772d), so the boundary that applies its ADD toggles
+       RS-Ack once. Specification section 9.5, rule 1, states it.
+     - Extra-bench run sink_changes: a member 350 bytes later than the 48 of
+       its group sends ADD from the packet that reaches the chip after the
+       group's boundary 3
+     - Fixed in the RTL. sink_changes failed on the RTL of 97d672e (no RS-Ack
+       toggle after the late ADD) and passes on that of 4f6720c (tb02)
    * - V1
      - critical
      - The specification and the interface description ended a receive
