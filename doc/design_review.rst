@@ -8,7 +8,7 @@ they could show. The findings of the first review are rows R1 to R15, those of
 a second review rows S1 to S5, the counterexamples of the two Murphi models of
 LCAS rows M1 to M9, and faults found while writing the specification, the
 reference model and the RTL rows D1 to D9. Faults found later by runs, probes
-and reasoning are rows D10 to D20 and D22 to D39. Row D21 records the move to
+and reasoning are rows D10 to D20 and D22 to D40. Row D21 records the move to
 four groups. That change of the architecture had an independent review of its own,
 against the requirements and the changed specification and interface
 description, and its findings are rows V1 to V8. Each row gives the failing
@@ -1114,15 +1114,17 @@ The review findings are listed below.
        says so. The recovery after a drop FIFO reset is bounded at 18.4 ms
        (0.93 ms, one packet and 1.5 ms of differential delay) in
        specification section 4.2 and the integration notes (c669011). A
-       second cause remains open: from a random start (seed 7) two members
-       still lose their multiframe about 2 ms after the reset.
+       second cause remains: the V5 that the reset discards in the drop FIFO
+       is bridged and counted as missed, so one more missing V5 ends the
+       alignment (loss of V5). A trial that counts no missed V5 until the
+       settling count has run passed, and is not in this layout.
      - Extra-bench run realign: a LINE reset just after a drop frame start
        while the add side sends K4 multiframe bit 7, with the MFAS state of
        every member polled for 20 ms and delivery within 19 ms
      - Mended in part. realign failed on the RTL of 97d672e (16 members with a
        failed MFAS check) and passes on that of 4f6720c from the default start.
-       From seed 7 two members still lose their multiframe on both RTLs (tb02,
-       pending item ``k4_line_reset``)
+       From seed 7 two members still lose their alignment by loss of V5 on
+       both RTLs (tb02, pending item ``k4_line_reset``). Open
    * - D36
      - major
      - In a fixed group, a member that trailed the others by 466 to 525 bytes
@@ -1187,6 +1189,20 @@ The review findings are listed below.
        group's boundary 3
      - Fixed in the RTL. sink_changes failed on the RTL of 97d672e (no RS-Ack
        toggle after the late ADD) and passes on that of 4f6720c (tb02)
+   * - D40
+     - major
+     - From one random start (seed 11 with random reset values) the realign
+       run lost GFP delineation on the add side of groups 1 to 3 at 16.45 ms,
+       and the chip drove 14,120 words of group 2 on the receive port with no
+       ``rx_sop`` from 17.87 to 43.8 ms. The same seed without random reset
+       values passes.
+     - None yet. The reset lists of the GFP sink, the sink queue, the receive
+       port and the source reader were read and are complete, and the state
+       that causes it was not found.
+     - Extra-bench run realign from seed 11 with random reset values, run by
+       hand
+     - Open. Fails on the RTL of 97d672e and of 4f6720c (tb02, pending item
+       ``random_start_rx``)
    * - V1
      - critical
      - The specification and the interface description ended a receive

@@ -79,9 +79,30 @@ random reset values it fails on both RTLs::
   group 2 delivered no frame 20.0 ms after the LINE reset
 
 so the loss of alignment across a LINE reset (D35) is mended only in part,
-and the seed 7 case stands in the pending list. From seed 11 the run fails
-on both RTLs with add-side GFP errors (``add group 1: cHEC error in sync``)
-and ``rx group 2: word outside a frame``, whose cause was not found.
+and the seed 7 case stands in the pending list. The seed changes only the
+member delays, and the same loss occurs without random reset values. A trace
+of member 2 (path of 162 bytes) showed a loss of V5, not an MFAS failure::
+
+  67.8299 ms  last V5 pushed into the drop FIFO before the reset
+  68.2536 ms  LINE reset, drop FIFO out of service until 68.2543 ms
+  68.3299 ms  V5 on the bus, discarded, since pushes wait for drop_c1j1
+  68.4550 ms  expected position without V5: bridged, frame 6 to 7, missed = 1
+  68.8299 ms  V5 missing, since the add output that loops back was blank
+  68.9550 ms  expected again with missed = 1: loss of V5, alignment lost
+
+The drop side counts every bridged expected position as a missed V5
+(``locked`` and ``missed`` in ``vcat_k4_drop``), also one that a drop FIFO
+reset moved or swallowed. A trial that counts no position as missed until the
+settling count of 16,384 bytes has run passed from seed 7 and from the default
+start. It is not in this layout.
+
+From seed 11 with random reset values the run fails on both RTLs and passes
+from the same seed without them. From 16.45 ms the add side of groups 1 to 3
+loses GFP delineation (``add group 1: cHEC error in sync``), and from 17.87 to
+43.8 ms the chip drives 14,120 words of group 2 on the receive port with no
+``rx_sop`` (``rx group 2: word outside a frame``). The reset lists of the GFP
+sink, the sink queue, the receive port and the source reader were read and
+are complete. The state that causes it was not found.
 
 Unchecked
 =========
