@@ -18,16 +18,13 @@ is asynchronous to both others. The design carries four groups
 The views for the board, the package and the tester are built by
 ``make handoff`` from the final routed database and are listed in
 section 10.
-The figures come from run so12, the release run
-``make signoff SIGNOFF_FLAGS=--release`` on a clean clone of ea9a6d7, which
-was brought to bd3e05e (adding only the recorded sign-off figures) before its
-checks, and from the hand-off views and the mode reports built on its
-database (runs, records so12 and mr03), except where a section names another
-run. Run so12 carries the RTL with the fixes of review rows D28 to D30, and
-its layout is that of run fl4, with a die of 3,400 um, 15,041 scan flops and
-chains of 1,880 to 1,881 flops. The hand-off views were built from the so12
-database by the scripts of 1088607, which differ from bd3e05e only in the
-read-back of the parasitics (section 11), and every view was read back.
+The figures come from run so13, ``make signoff`` on a clone of 4f6720c,
+and from the hand-off views and the mode reports built on its database (runs
+ho13 and mr04), except where a section names another run. Run so13 carries
+the RTL of 4f6720c, and its layout is that of run fl5, with a die of
+3,400 um, 15,067 scan flops and chains of 1,883 to 1,884 flops. The hand-off
+views were built from the same database at 4f6720c, and every view was read
+back.
 
 2 Pads and supplies
 ===================
@@ -45,9 +42,9 @@ the centre of slot *s* lies at 320 + *s* *p* + 40 um, where *p* is the pad
 pitch (81 um on the 3,400 um die). Slots without a pad hold I/O
 fillers. Inputs use ``sg13g2_IOPadIn`` and outputs ``sg13g2_IOPadOut30mA``.
 
-The bond pad centres are listed below, from the pad map (``doc/pads.csv``) of
-run fl4, in die coordinates with the origin at the southwest corner. The
-hand-off pad map of so12 gives the same centres.
+The bond pad centres are listed below, from the hand-off pad map of ho13, in
+die coordinates with the origin at the southwest corner. The pad map of run
+fl4 (``doc/pads.csv``) gives the same centres.
 
 ======  =====  ================  =========  =========
 Side    Slot   Pad               x (um)     y (um)
@@ -252,7 +249,7 @@ Mode     Activity                                      Core power             Ru
 func     the testbench's workload, all 63 members at   96.15 mW,        so12
          saturating load                               averaged over its
                                                        measurement window
-shift    random fill, each scan flop toggling with     39.08 mW               so12
+shift    random fill, each scan flop toggling with     38.35 mW               so13
          probability one half on its group's edge,
          25 MHz in each group
 capture  not analysed                                  none                   none
@@ -267,24 +264,25 @@ In the workload the pad cells draw another 11.04 mW, so the chip draws
 
 Static IR drop must stay within 2% of the supply on each rail at 1.25 times
 the scan-shift power and at 1.25 times the workload power, fed from the ten
-core supply pads alone. The worst drop of each rail on the so12 layout is
-listed below. The sign-off command measures it at the workload's own power,
-against 2% / 1.25 = 1.6%, and ``make mode-reports`` (mr03) at 1.25 times the
+core supply pads alone. The worst drop of each rail is listed below with the
+run that measured it. The sign-off command measures it at the workload's own
+power, against 2% / 1.25 = 1.6%, and ``make mode-reports`` at 1.25 times the
 scan-shift and the workload power, against 2%, with its own model of the pads
-as sources. The project's own check in so12 gives the same scan-shift drop.
-The mode reports also draw a drop map of each rail (``ir/shift_VDD.png`` and
-the like).
+as sources. The project's own check measures the scan-shift case with the
+same model, and its figures in so13 are given. The workload cases were
+measured on the layout of fl4 (so12 and mr03). The mode reports also draw a
+drop map of each rail (``ir/shift_VDD.png`` and the like).
 
-===============================  =====  ==================  ========================
-Case                             Rail   Worst drop          Worst pin at (um)
-===============================  =====  ==================  ========================
-1.25 x shift (39.08 mW)          VDD    10.38 mV (0.86%)    796.4, 1931.9
-1.25 x shift (39.08 mW)          VSS    6.84 mV (0.57%)     847.6, 1950.6
-1.25 x workload (96.15 mW)       VDD    10.06 mV (0.84%)    1596.9, 1047.2
-1.25 x workload (96.15 mW)       VSS    10.43 mV (0.87%)    2468.9, 1126.0
-workload, sign-off (96.15 mW)    VDD    4.58 mV (0.38%)     1737.56, 1659.87
-workload, sign-off (96.15 mW)    VSS    4.96 mV (0.41%)     1734.60, 1663.58
-===============================  =====  ==================  ========================
+===============================  =====  ==================  ========================  ======
+Case                             Rail   Worst drop          Worst pin at (um)         Run
+===============================  =====  ==================  ========================  ======
+1.25 x shift (38.35 mW)          VDD    10.38 mV (0.87%)    799.3, 2037.7             so13
+1.25 x shift (38.35 mW)          VSS    7.96 mV (0.66%)     799.4, 2040.9             so13
+1.25 x workload (96.15 mW)       VDD    10.06 mV (0.84%)    1596.9, 1047.2            mr03
+1.25 x workload (96.15 mW)       VSS    10.43 mV (0.87%)    2468.9, 1126.0            mr03
+workload, sign-off (96.15 mW)    VDD    4.58 mV (0.38%)     1737.56, 1659.87          so12
+workload, sign-off (96.15 mW)    VSS    4.96 mV (0.41%)     1734.60, 1663.58          so12
+===============================  =====  ==================  ========================  ======
 
 7 Memory BIST
 =============
@@ -388,7 +386,7 @@ For capture, scan enable is lowered, every group gate opens and the pad runs
 at 25 MHz. Inputs are timed with 20 ns and 2 ns and outputs with 10 ns
 against the pad edge. The registers that take SRAM read data capture an
 unknown value, because the macros are disabled, and must be masked at
-unload. The scan shift simulation of so12 on its final netlist captured an
+unload. The scan shift simulation of so13 on its final netlist captured an
 unknown value in 1,716 flops, which patterns must mask. Its log gives that
 count alone, not how many of the flops take SRAM read data.
 
@@ -423,25 +421,25 @@ of its own group's latest edge and fails the run on any change outside it.
 8.4 Chains and pattern format
 -----------------------------
 
-The chains of so12 are listed below. The scan shift simulation on its final
-netlist loaded, captured once and unloaded every chain with no bit in error
-(the check ``check-scan``).
+The chains of fl5 are listed below. The scan shift simulation of so13 on its
+final netlist loaded, captured once and unloaded every chain with no bit in
+error (the check ``check-scan``).
 
 =====  =====  ==============  ==============  ======
 Chain  Group  Scan-in         Scan-out        Length
 =====  =====  ==============  ==============  ======
-0      0      ``tx_data[0]``  ``rx_data[0]``  1,881
-1      0      ``tx_data[1]``  ``rx_data[1]``  1,880
-2      1      ``tx_data[2]``  ``rx_data[2]``  1,880
-3      1      ``tx_data[3]``  ``rx_data[3]``  1,880
-4      2      ``tx_data[4]``  ``rx_data[4]``  1,880
-5      2      ``tx_data[5]``  ``rx_data[5]``  1,880
-6      3      ``tx_data[6]``  ``rx_data[6]``  1,880
-7      3      ``tx_data[7]``  ``rx_data[7]``  1,880
+0      0      ``tx_data[0]``  ``rx_data[0]``  1,884
+1      0      ``tx_data[1]``  ``rx_data[1]``  1,883
+2      1      ``tx_data[2]``  ``rx_data[2]``  1,884
+3      1      ``tx_data[3]``  ``rx_data[3]``  1,883
+4      2      ``tx_data[4]``  ``rx_data[4]``  1,884
+5      2      ``tx_data[5]``  ``rx_data[5]``  1,883
+6      3      ``tx_data[6]``  ``rx_data[6]``  1,883
+7      3      ``tx_data[7]``  ``rx_data[7]``  1,883
 =====  =====  ==============  ==============  ======
 
-The 15,041 scan flops give 3,761 to group 0 and 3,760 to each of groups 1 to
-3, and a load takes 1,881 shift cycles (75.2 us). The scan description of the
+The 15,067 scan flops give 3,767 to each of groups 0 to 2 and 3,766 to group
+3, and a load takes 1,884 shift cycles (75.4 us). The scan description of the
 hand-off gives each chain's group, pads, length and flops in order from
 scan-in to scan-out, as a plain table (``vcat_chip_scan.txt``) and as a DEF
 ``SCANCHAINS`` section (``vcat_chip_scan.def``), with one partition per shift
@@ -456,15 +454,14 @@ design. The simulation loads and checks random data only.
 
 The core is an L, and its northeast third is kept empty for the jitter
 attenuator of the next revision, which will sit beside the ``line_clk`` pad.
-In so12 the core spans (364.32, 362.88) to (3035.52, 3035.34) um, and the
-notch runs from (2145.12, 2143.26) um to the core's northeast corner, 890.40
+In fl5 the core spans (363.84, 362.88) to (3036.48, 3035.34) um, and the
+notch runs from (2145.60, 2143.26) um to the core's northeast corner, 890.88
 by 892.08 um. The area from the notch corner to 1 um short of the pad ring
 (3079 um on each axis) holds no cell, row, signal wire or grid. Every metal
 layer carries an obstruction there in the layout database, and the floorplan
-check of so12 found no object in it. The density fill of the GDS covers the
-notch too (347,066 fill tiles and no drawn shape, by the GDS read-back of
-``make handoff`` on the so12 database), and the next revision will redraw
-it there.
+check of fl5 found no object in it. The density fill of the GDS covers the
+notch too (346,832 fill tiles and no drawn shape, by the GDS read-back of
+ho13), and the next revision will redraw it there.
 
 The pads that face the notch wholly are the north and east slots 23 to 33,
 and slot 22 faces its edge. The north side holds there one I/O VDD pad (slot
@@ -545,10 +542,7 @@ sign-off of the present RTL        so12, the release run of the RTL with the fix
                                    D28 to D30, ended SIGNOFF PASS; its bench check passed 11 of
                                    11 items, the rsack run among them, and the workload figures
                                    of sections 5 and 6 rest on its power check
-cells without a load               after timing repair the final layout keeps three cells whose
-                                   outputs drive no load (the inverter ``_055812_`` and the
-                                   repair buffers ``rebuffer7614`` and ``rebuffer7627``), and
-                                   their nets carry no parasitics; the read-back of the SPEF lists
-                                   them apart since 1088607, and the hand-off of so12 was built
-                                   and read back with it
+cells without a load               the read-back of the SPEF lists drivers whose nets have no
+                                   load and no parasitics apart since 1088607, and in ho13 it
+                                   listed none at any of the three corners
 =================================  =================================================================

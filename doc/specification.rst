@@ -1527,15 +1527,15 @@ core, that is with its centre below the notch edge. The east side holds 23
 such slots (20 transmit pads and a core supply pair with a filler slot), and
 the last centre lies at 320 + 22 x 81 + 40 = 2,142 um. The floorplan grows the
 die in 20 um steps until it does. The die for the plan, for syn02, for the four-group netlist of run so07
-(with 60 um of clearance) and for the netlist with the fixes of review rows
-D28 to D30 (run fl4, 40 um) is listed below.
+(with 60 um of clearance) and for the netlist of run fl5 (40 um) is listed
+below.
 
 ========================  ==============  ====================  ======================  ======================
-Quantity                  Plan            syn02 (8 groups)      so07 (4 groups)         fl4 (4 groups)
+Quantity                  Plan            syn02 (8 groups)      so07 (4 groups)         fl5 (4 groups)
 ========================  ==============  ====================  ======================  ======================
-core side                 2,440 um        2,730 um              2,636 um                2,671 um
-core with clearance       3,200 um        2,730 + 760 =         2,636 + 760 =           2,671 + 720 =
-                                          3,490 um              3,396 um                3,391 um
+core side                 2,440 um        2,730 um              2,636 um                2,673 um
+core with clearance       3,200 um        2,730 + 760 =         2,636 + 760 =           2,673 + 720 =
+                                          3,490 um              3,396 um                3,393 um
 die from the core         3,360 um        3,500 um              3,400 um                3,400 um
 notch edge, east side     n/a             n/a                   2,139 um at 3,400 um,   2,143 um at 3,400 um
                                                                 2,151 um at 3,420 um
@@ -1545,11 +1545,11 @@ pad pitch                 80 um           84 um                 81 um           
 gap between pads          0               4 um, for fillers     1 um, for a filler      1 um, for a filler
 ========================  ==============  ====================  ======================  ======================
 
-In fl4 the core L spans 364.32 to 3,035.52 um in x and 362.88 to 3,035.34 um
-in y, and the notch starts at (2,145.12, 2,143.26) um. The L holds 6,344,367
+In fl5 the core L spans 363.84 to 3,036.48 um in x and 362.88 to 3,035.34 um
+in y, and the notch starts at (2,145.60, 2,143.26) um. The L holds 6,347,787
 um2. The specification's goal for the die area is at most 11,696,400 um2
-(3,420 x 3,420 um), and the die of fl4 takes 11,560,000 um2. The release run
-so12 rebuilt the same layout.
+(3,420 x 3,420 um), and the die of fl5 takes 11,560,000 um2. The sign-off run
+so13 checked the same layout.
 
 14.3 Macro placement
 --------------------
@@ -1679,19 +1679,20 @@ current cluster.
 15.3 Measured drop
 ------------------
 
-The drop of each rail in the release run so12 is listed below, against the
-specification's limits. The chip drew 107.19 mW in the workload's
-measurement window, 96.15 mW of it in the core and 11.04 mW in the pad
-cells, whose current the drop leaves out, and scan shift with random fill
-39.08 mW in the core. The workload case is the sign-off command's ir check,
-and the shift case the project's own, which reads the via resistance of the
-technology LEF.
+The drop of each rail is listed below against the specification's limits,
+the workload case from the release run so12 on the layout of fl4 and the
+shift case from the sign-off run so13 on the layout of fl5. In so12 the chip
+drew 107.19 mW in the workload's measurement window, 96.15 mW of it in the
+core and 11.04 mW in the pad cells, whose current the drop leaves out. In
+so13 scan shift with random fill drew 38.35 mW in the core. The workload case
+is the sign-off command's ir check, and the shift case the project's own,
+which reads the via resistance of the technology LEF.
 
 =======================================  ========  ========  =======
 Case                                     VDD       VSS       Limit
 =======================================  ========  ========  =======
 workload power (96.15 mW in the core)    0.38%     0.41%     1.6%
-1.25 x scan-shift power (39.08 mW)       0.86%     0.57%     2.0%
+1.25 x scan-shift power (38.35 mW)       0.87%     0.66%     2.0%
 =======================================  ========  ========  =======
 
 The first estimate of core power, made for the planned 32,000 cells, was 30
