@@ -19,8 +19,10 @@ The views for the board, the package and the tester are built by
 ``make handoff`` from the final routed database and are listed in
 section 10.
 The figures come from run so13, ``make signoff`` on a clone of 4f6720c,
-and from the hand-off views and the mode reports built on its database (runs
-ho13 and mr04), except where a section names another run. Run so13 carries
+and from the hand-off views built on its database (run ho13), except where a
+section names another run. The port margins, the workload power and its IR
+drop are still those of the layout of release 1.1 (runs so12 and mr03),
+because so13 had not measured them when its session ended. Run so13 carries
 the RTL of 4f6720c, and its layout is that of run fl5, with a die of
 3,400 um, 15,067 scan flops and chains of 1,883 to 1,884 flops. The hand-off
 views were built from the same database at 4f6720c, and every view was read
