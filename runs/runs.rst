@@ -55,6 +55,11 @@ rc01     4737a7b*    sign-off     +1.104     0.000      +0.146    n/a       n/a 
 dl01     4737a7b*    DRC, LVS     n/a        n/a        n/a       n/a       0       n/a         n/a
 so12     bd3e05e     release      +1.104     0.000      +0.146    1,901     0       1,654,330   63,370
 mr03     bd3e05e     mode rpts    +0.927     0.000      +0.141    n/a       n/a     n/a         n/a
+tb02     4f6720c     RTL bench    n/a        n/a        n/a       n/a       n/a     n/a         n/a
+trial1   0e94c2e     ECO          +1.058     0.000      +0.143    n/a       n/a     n/a         63,438
+fl5      b4b5ca0     GDS          +0.982     0.000      +0.143    1,818     0       n/a         63,528
+pre13    b4b5ca0     sign-off     +1.144     0.000      +0.142    n/a       n/a     n/a         n/a
+so13     4f6720c*    sign-off     +1.144     0.000      +0.142    1,818     0       n/a         63,528
 =======  ==========  ===========  =========  =========  ========  ========  ======  ==========  =========
 
 A star marks a copy of the working tree on top of that commit. From pl02 on,
@@ -182,3 +187,18 @@ the reports of each mode on the so12 database, with the kit's Liberty
 (revision 0.1.4).
 
 ``runs/signoff.csv`` holds the figures that rc01 recorded.
+
+tb02 is the set of bench runs that check review rows D31 to D39: the
+extra-bench runs receive_resets, sink_changes and realign failed on the RTL
+of 97d672e and pass on that of 4f6720c, realign from its default start only.
+trial1 is the flow to the ECO stage on 0e94c2e, with the receive port and
+LCAS sink fixes but not yet the deskew ones, which showed the sink's new
+``current`` update at +0.494 ns as routed and +1.058 ns after the ECO. fl5 is
+the flow to the sealed and filled GDS on a clean clone of b4b5ca0, the first
+tree with every RTL fix of D31 to D39; its slack and hold are the flow's own
+ECO report (Liberty 0.1.4), its overflow the global route's total and its
+cells the synthesized count. pre13 is the sign-off command's crossings,
+slack, electrical, sdc and clocks checks on the build of fl5, all passed.
+so13 is ``make signoff`` on that build, brought to 4f6720c before its checks,
+which was stopped at the end of the session before every check had ended
+(record so13); its slack is the sign-off command's.
