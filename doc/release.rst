@@ -109,3 +109,74 @@ run compares its figures with ``runs/signoff.csv``, which a whole run
 without the flag writes. CI runs ``make ci`` on every landing. The tools the
 project needs are listed in the README and the tool bindings in the tools
 description.
+
+6 After release 1.1
+===================
+
+The RTL of 4f6720c carries the fixes listed below, made after release 1.1,
+with the extra-bench runs receive_resets, realign and sink_changes that check
+them (record tb02). Its layout (run fl5) is not signed off yet, so it is not a
+release. Run so13, ``make signoff`` on a clean clone of that tree, passed the
+project's own checks and 23 of the sign-off command's checks, and was stopped
+at the end of the session with gate simulation, mutants, power, IR drop, the
+RTL comparison, goals and record not ended. The hand-off views were built from
+its database (run ho13) and every view was read back. The mode reports of that
+layout were not built.
+
+=========  ==================================================================
+Row        Change
+=========  ==================================================================
+D31        a receive request is no longer replayed after a CORE reset
+D32        ``rx_prpa`` is low and no selection is taken from the start of a
+           CORE reset
+D33        after a word that ends a transfer without a mark, the next edge
+           with ``rx_enb_n`` low is not a selection, also after a pause
+D34        a member without K4 alignment or MFI is read as filler and never
+           holds its group
+D35        MFAS checks in the span of a drop FIFO reset are not counted, and
+           the recovery after such a reset is bounded at 18.4 ms (in part)
+D36        a member of a fixed group that trails by more than 440 bytes fails,
+           not the others
+D37        a soft reset alone raises no line alarm
+D38        an LCAS group applies each member's packet on its own, so a CRC-3
+           error in one packet no longer holds the other members' changes
+D39        the ADD of a member that arrives later than its group toggles
+           RS-Ack once
+=========  ==================================================================
+
+The figures of the layout of 4f6720c that so13 measured are listed below.
+
+====================================  ================================================  =========
+Figure                                Value                                             Run
+====================================  ================================================  =========
+worst setup slack, every mode         +1.144 ns (func, slow corner)                     pre13, so13
+worst hold slack                      +0.142 ns (shift, fast corner)                    pre13, so13
+synthesized cells                     63,528                                            fl5
+die                                   3,400 x 3,400 um, 11,560,000 um2                  fl5
+IR drop at 1.25 x scan-shift power    VDD 0.87%, VSS 0.66% at 1.25 x 38.35 mW           so13
+payload fill of the workload          100.00%                                           so13
+coverage, lines and branches          97.3% and 95.9%, the design's own runs            so13
+DRC and LVS                           clean (drc 3 of 3, lvs 26 of 26)                  so13
+gate simulation                       spi, bist, workload and narrow on both netlists,  so13
+                                      lcas and rsack on the synthesized one
+====================================  ================================================  =========
+
+The items below are open for that tree, besides those of section 4.
+
+=================================  ==============================================================
+Item                               State
+=================================  ==============================================================
+K4 alignment across a LINE reset   a member whose V5 falls in the drop FIFO's gap and whose next
+                                   V5 is missing too loses its alignment by loss of V5 (row
+                                   D35, realign from seed 7); cause found, mend not in the RTL
+random start of the realign run    from seed 11 with random reset values the add side loses
+                                   delineation and receive words leave without ``rx_sop`` (row
+                                   D40); cause not found
+RS-Ack beside a lost packet        a change applied at a boundary at which a waited packet was
+                                   lost is acknowledged one boundary later (row M9)
+frames after a CORE reset          frames that the chip takes for a group before it carries
+                                   payload again never reach the add bus, and the specification
+                                   does not say so
+sign-off                           gate simulation, mutants, power, IR drop, the RTL comparison,
+                                   goals and record of so13 had not ended
+=================================  ==============================================================
