@@ -34,6 +34,14 @@ tb01). Run so10, the last whole
 run before the RTL was changed after freeze for rows D28, D29 and D30
 (record tb01), is cited only where a row gives the history of a fix.
 
+Rows D31 to D40 and M9 cite record tb02 and run so13, ``make signoff`` on
+the layout of 4f6720c, which holds their fixes. so13 was stopped at the end of
+its session before its gate simulation and mutant checks had ended. Its bench
+and coverage checks passed, so every run of the design description and of the
+extra bench, receive_resets, sink_changes and realign among them, passes on
+the RTL of 4f6720c. The other rows still cite so12, whose RTL lacked those
+fixes, and the mutant draw of so12.
+
 The figures of so12 that the rows cite are listed below.
 
 ===================  ==========================================================
