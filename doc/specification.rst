@@ -1989,8 +1989,8 @@ simulation time             The workload needs 39 ms of simulated time,
 V5 across a LINE reset      A V5 that a reset of the drop FIFO discards is
                             bridged and counted as missed (section 8.4), so a
                             member whose next V5 is missing too loses its
-                            alignment, although this section keeps it across
-                            a LINE reset (section 4.2).
+                            alignment, which section 4.2 keeps across a LINE
+                            reset.
 LINE reset at the switch    A LINE reset can give the switch a closing word
                             with no open frame, or none (section 4.2). A
                             reset aligned to ``line_clk`` with bookkeeping of
