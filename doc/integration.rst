@@ -21,8 +21,8 @@ section 10.
 The figures come from run so13, ``make signoff`` on a clone of 4f6720c,
 and from the hand-off views built on its database (run ho13), except where a
 section names another run. The port margins, the workload power and its IR
-drop are still those of the layout of release 1.1 (runs so12 and mr03),
-because so13 had not measured them when its session ended. Run so13 carries
+drop are still given for the layout of release 1.1 (runs so12 and mr03). The
+same figures of this layout are in records so13 and mr04. Run so13 carries
 the RTL of 4f6720c, and its layout is that of run fl5, with a die of
 3,400 um, 15,067 scan flops and chains of 1,883 to 1,884 flops. The hand-off
 views were built from the same database at 4f6720c, and every view was read

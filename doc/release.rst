@@ -117,11 +117,11 @@ The RTL of 4f6720c carries the fixes listed below, made after release 1.1,
 with the extra-bench runs receive_resets, realign and sink_changes that check
 them (record tb02). Its layout (run fl5) is not signed off yet, so it is not a
 release. Run so13, ``make signoff`` on a clean clone of that tree, passed the
-project's own checks and 23 of the sign-off command's checks, and was stopped
-at the end of the session with gate simulation, mutants, power, IR drop, the
-RTL comparison, goals and record not ended. The hand-off views were built from
-its database (run ho13) and every view was read back. The mode reports of that
-layout were not built.
+project's own checks and 25 of the sign-off command's checks, and was stopped
+at the end of the session with gate simulation, mutants, IR drop, goals and
+record not ended. The hand-off views (run ho13) and the reports of each mode
+(run mr04) were built from its database, and every hand-off view was read
+back.
 
 =========  ==================================================================
 Row        Change
@@ -157,6 +157,9 @@ IR drop at 1.25 x scan-shift power    VDD 0.87%, VSS 0.66% at 1.25 x 38.35 mW   
 payload fill of the workload          100.00%                                           so13
 coverage, lines and branches          97.3% and 95.9%, the design's own runs            so13
 DRC and LVS                           clean (drc 3 of 3, lvs 26 of 26)                  so13
+workload power                        106.69 mW, 95.65 mW of it in the core             so13
+IR drop at 1.25 x workload power      VDD 0.87%, VSS 0.93% at 1.25 x 95.65 mW           mr04
+worst setup and hold, mode reports    +1.005 ns and +0.137 ns (Liberty 0.1.4)           mr04
 gate simulation                       spi, bist, workload and narrow on both netlists,  so13
                                       lcas and rsack on the synthesized one
 ====================================  ================================================  =========
@@ -177,6 +180,6 @@ RS-Ack beside a lost packet        a change applied at a boundary at which a wai
 frames after a CORE reset          frames that the chip takes for a group before it carries
                                    payload again never reach the add bus, and the specification
                                    does not say so
-sign-off                           gate simulation, mutants, power, IR drop, the RTL comparison,
-                                   goals and record of so13 had not ended
+sign-off                           gate simulation, mutants, IR drop, goals and record of so13
+                                   had not ended
 =================================  ==============================================================

@@ -60,6 +60,7 @@ trial1   0e94c2e     ECO          +1.058     0.000      +0.143    n/a       n/a 
 fl5      b4b5ca0     GDS          +0.982     0.000      +0.143    1,818     0       n/a         63,528
 pre13    b4b5ca0     sign-off     +1.144     0.000      +0.142    n/a       n/a     n/a         n/a
 so13     4f6720c*    sign-off     +1.144     0.000      +0.142    1,818     0       n/a         63,528
+mr04     4f6720c     mode rpts    +1.005     0.000      +0.137    n/a       n/a     n/a         n/a
 =======  ==========  ===========  =========  =========  ========  ========  ======  ==========  =========
 
 A star marks a copy of the working tree on top of that commit. From pl02 on,
@@ -202,3 +203,5 @@ slack, electrical, sdc and clocks checks on the build of fl5, all passed.
 so13 is ``make signoff`` on that build, brought to 4f6720c before its checks,
 which was stopped at the end of the session before every check had ended
 (record so13); its slack is the sign-off command's.
+mr04 is ``make mode-reports`` on the so13 database, with the parasitics of
+its own extraction run and the workload power of so13 (Liberty 0.1.4).
