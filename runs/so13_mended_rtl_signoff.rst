@@ -13,7 +13,7 @@ and home folders, and the script went on as below, on 15 cores::
 The commits between b4b5ca0 and 4f6720c change only the testbench, the
 documents and the sign-off configuration, which the flow does not read, and
 make found every stage up to date after the pull. The run was stopped at
-07:30 by the end of the session, with gate simulation, mutants, power, IR drop, the RTL comparison, goals and record still running, so it gave
+07:30 by the end of the session, with gate simulation, mutants, IR drop, goals and record still running, so it gave
 no verdict.
 
 Result
@@ -58,6 +58,8 @@ The sign-off command's checks that ended before the stop::
   PASS  clocks       27 of 27 items passed, 9083 s
   PASS  exceptions   3 of 3 items passed, 9083 s
   PASS  sdc          34 of 34 items passed, 9084 s
+  PASS  rtl          7 of 7 items passed, 11668 s
+  PASS  power        5 of 5 items passed, 11723 s
 
 The worst setup path is now from the line mirror's token member to the K4 add
 stage (``u_line_if.u_mirror.token_member[4]`` to ``u_k4.u_add.s1_sq[4]``,
@@ -77,6 +79,8 @@ shift skew                     0.113 ns            0.130 ns
 IR at 1.25 x shift power       0.86%, 0.57%        0.87%, 0.66%
 coverage, design's own runs    97.43%, 95.97%      97.3%, 95.9%
 payload fill                   100.00%             100.00%
+workload power                 107.19 mW           106.69 mW
+IR at 1.25 x workload power    0.84%, 0.87% (mr03) 0.87%, 0.93% (mr04)
 =============================  ==================  ==================
 
 Not checked
@@ -102,9 +106,10 @@ reached the state below when the run was stopped::
   final         rsack      not ended    not ended    not ended    not ended
   ============  =========  ===========  ===========  ===========  ===========
 
-The checks that had not ended (gate simulation, mutants, power, IR drop, the RTL comparison, goals and record) have no result for this layout, so it is
-not signed off. The mode reports were not built, because they take the
-workload power of the run. The hand-off views were built from the same
-database (run ho13) and every view was read back, with no driver left
-without a load.
+The checks that had not ended (gate simulation, mutants, IR drop, goals and record) have no result for this layout, so it is
+not signed off. The hand-off views (run ho13) and the reports of each mode
+(run mr04, all modes and corners met, worst setup +1.005 ns and hold +0.137
+ns with Liberty 0.1.4) were built from the same database while the run went
+on, and every hand-off view was read back, with no driver left without a
+load.
 
