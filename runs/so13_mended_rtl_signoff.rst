@@ -67,21 +67,21 @@ stage (``u_line_if.u_mirror.token_member[4]`` to ``u_k4.u_add.s1_sq[4]``,
 next. The mended sink's ``current`` update had lengthened that path to +0.494
 ns as routed in the trial flow of 0e94c2e, and the ECO stage recovered it.
 
-=============================  ==================  ==================
+=============================  =====================  ======================
 Figure                         so12                so13
-=============================  ==================  ==================
-synthesized cells              63,370              63,528 (fl5)
-worst setup, all modes         +1.104 ns           +1.144 ns
-worst hold, all modes          +0.146 ns           +0.142 ns
-hold buffers                   5.25%               4.58%
-scan flops                     15,041              15,067
-shift skew                     0.113 ns            0.130 ns
-IR at 1.25 x shift power       0.86%, 0.57%        0.87%, 0.66%
-coverage, design's own runs    97.43%, 95.97%      97.3%, 95.9%
-payload fill                   100.00%             100.00%
-workload power                 107.19 mW           106.69 mW
-IR at 1.25 x workload power    0.84%, 0.87% (mr03) 0.87%, 0.93% (mr04)
-=============================  ==================  ==================
+=============================  =====================  ======================
+synthesized cells              63,370                 63,528 (fl5)
+worst setup, all modes         +1.104 ns              +1.144 ns
+worst hold, all modes          +0.146 ns              +0.142 ns
+hold buffers                   5.25%                  4.58%
+scan flops                     15,041                 15,067
+shift skew                     0.113 ns               0.130 ns
+IR at 1.25 x shift power       0.86%, 0.57%           0.87%, 0.66%
+coverage, design's own runs    97.43%, 95.97%         97.3%, 95.9%
+payload fill                   100.00%                100.00%
+workload power                 107.19 mW              106.69 mW
+IR at 1.25 x workload power    0.84%, 0.87% (mr03)    0.87%, 0.93% (mr04)
+=============================  =====================  ======================
 
 Not checked
 ===========
