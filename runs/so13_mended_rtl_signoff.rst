@@ -68,7 +68,7 @@ next. The mended sink's ``current`` update had lengthened that path to +0.494
 ns as routed in the trial flow of 0e94c2e, and the ECO stage recovered it.
 
 =============================  =====================  ======================
-Figure                         so12                so13
+Figure                         so12                   so13
 =============================  =====================  ======================
 synthesized cells              63,370                 63,528 (fl5)
 worst setup, all modes         +1.104 ns              +1.144 ns
