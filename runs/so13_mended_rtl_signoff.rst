@@ -13,7 +13,7 @@ and home folders, and the script went on as below, on 15 cores::
 The commits between b4b5ca0 and 4f6720c change only the testbench, the
 documents and the sign-off configuration, which the flow does not read, and
 make found every stage up to date after the pull. The run was stopped at
-07:30 by the end of the session, with gate simulation, mutants, IR drop, goals and record still running, so it gave
+about 07:25 by the end of the session, with gate simulation, mutants, IR drop, goals and record still running, so it gave
 no verdict.
 
 Result
