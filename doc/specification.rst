@@ -667,7 +667,10 @@ that end before the 16,384 drop bytes of section 4.2 have passed, and the
 first packet that ends after them, are dropped without a CRC-3 check and are
 not counted, so the first packet taken arrives 17 to 33 ms after the reset.
 Until its next V5 the lost bytes also move a member's K4 byte, so an MFAS
-check made while the history is discarded is not counted either. Alignment,
+check made while the history is discarded is not counted either. The same
+reset can discard one V5 of a member and, where the add bus is looped back to
+the drop bus, blank the next one, so no expected V5 counts as missing until
+the 16,384 drop bytes have passed. Alignment,
 frame count, MFI and CRC-3 state are kept, and a member that is not tracked
 hunts afresh. The deskew MFI of a member
 is the MFI of its last good packet, stepped at each wrap of the frame count
@@ -1986,11 +1989,6 @@ simulation time             The workload needs 39 ms of simulated time,
                             about 145 ms each. On the final netlist one start
                             of the lcas run took up to 7,452 s and one of the
                             rsack run up to 6,987 s, under load (so12).
-V5 across a LINE reset      A V5 that a reset of the drop FIFO discards is
-                            bridged and counted as missed (section 8.4), so a
-                            member whose next V5 is missing too loses its
-                            alignment, which section 4.2 keeps across a LINE
-                            reset.
 LINE reset at the switch    A LINE reset can give the switch a closing word
                             with no open frame, or none (section 4.2). A
                             reset aligned to ``line_clk`` with bookkeeping of

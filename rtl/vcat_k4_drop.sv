@@ -421,7 +421,7 @@ module vcat_k4_drop
                     && old_ctx.index != 8'd69
                     && old_ctx.index != 8'd104
                     && old_ctx.index != 8'(VC12_BYTES - 1);
-  assign locked      = byte_v5 || (was_locked && !(v5_expected && old_ctx.missed));
+  assign locked      = byte_v5 || (was_locked && !(v5_expected && old_ctx.missed && settled));
   assign packet_end  = k4_here && old_ctx.aligned && (old_ctx.frame == 5'd31);
   assign packet_done = packet_end && !byte_void;
   assign packet_good = packet_done && (packet_crc == packet[2:0]);
@@ -439,9 +439,12 @@ module vcat_k4_drop
     mfas_failed = 1'b0;
 
     // V5 state, flywheel over one missing V5
+    // A drop FIFO reset can discard one V5 of a member and blank the next
+    // one on a looped-back add bus, so no V5 counts as missed until the
+    // settling count has run.
     if (byte_v5) begin
       new_ctx.missed = 1'b0;
-    end else if (v5_expected) begin
+    end else if (v5_expected && settled) begin
       new_ctx.missed = 1'b1;
     end
 
