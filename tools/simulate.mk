@@ -12,3 +12,8 @@ simulate     = timeout $(SIM_TIMEOUT) $(SIM_TOOL) sim -f $(1) --top $(2) --seed 
 
 # Netlists run from X on zero-delay cell models
 simulate_netlist = $(call simulate,$(1),$(2)) -nospecify
+
+# Two-state build of a timed testbench from a file list, a top and a build
+# folder, with Verilator's options; the program is the folder's bench
+build_bench  = $(SIM_TOOL) verilate --binary --timing -j $(SIM_THREADS) -Wno-fatal -Wno-lint -Wno-style \
+               --timescale 1ns/1ps --top-module $(2) --Mdir $(3) -o bench -f $(1)
