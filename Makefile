@@ -210,8 +210,9 @@ model:
 # Whole sign-off
 # ----------------------------------------------------------------------------
 # Rebuilds every stage to the GDS, runs the project's own checks, then the
-# whole sign-off command. The verdict is the last line of its report, and
-# the target fails unless it is SIGNOFF PASS.
+# whole sign-off command beside the long testbench runs. The verdict is the
+# last line of its report, and the target fails unless it is SIGNOFF PASS
+# and every long run passes.
 SIGNOFF_FULL_DIR ?= build/signoff/full
 SIGNOFF_JOBS     ?= $(THREADS)
 SIGNOFF_FLAGS    ?=
@@ -226,12 +227,19 @@ SIGNOFF_RECORD = $(if $(filter --release,$(SIGNOFF_FLAGS)),,--record)
 .PHONY: signoff
 signoff: gds
 	$(MAKE) --no-print-directory checks PLACED_NETLIST=$(FINAL_NETLIST)
-	@mkdir -p $(dir $(SIGNOFF_FULL_DIR))
-	signoff run signoff/vcat_chip.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) $(SIGNOFF_FLAGS) --out $(SIGNOFF_FULL_DIR) | tee $(SIGNOFF_FULL_DIR).txt
+	@mkdir -p $(dir $(SIGNOFF_FULL_DIR)) $(SCENARIO_DIR)
+	$(MAKE) --no-print-directory -j $(words $(SCENARIOS)) scenarios > $(SCENARIO_DIR).txt 2>&1 & scenarios=$$!; \
+	signoff run signoff/vcat_chip.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) $(SIGNOFF_FLAGS) --out $(SIGNOFF_FULL_DIR) | tee $(SIGNOFF_FULL_DIR).txt; \
+	verdict=$$?; \
+	wait $$scenarios; \
+	long=$$?; \
+	cat $(SCENARIO_DIR).txt; \
+	[ $$verdict -eq 0 ] && [ $$long -eq 0 ]
 	tail -n 1 $(SIGNOFF_FULL_DIR).txt | grep -q '^SIGNOFF PASS'
 
 FORCE:
 include scripts/checks.mk
+include scripts/scenarios.mk
 include tools/equivalence.mk
 include ci.mk
 include scripts/handoff.mk

@@ -152,26 +152,6 @@ from_ns  = "window_start_ns"
 to_ns    = "window_end_ns"
 
 # ----------------------------------------------------------------------------
-# Long runs on the RTL alone
-# ----------------------------------------------------------------------------
-# The lcas_source run follows the chip's LCAS source through 19 packets
-# (about 310 ms of simulated time), because the far end reports the status
-# of SQ 0 to 7 only in every eighth packet. The receive_resets run aligns
-# every member three times, after rst_n and after each of its two CORE
-# resets (about 110 ms), the sink_changes run follows the chip's LCAS sink
-# through seven far-end packets (about 114 ms), and the realign run waits
-# about 35 ms for a member to find its K4 multiframe again and then for its
-# first packet (about 90 ms in all). They are extra benches for coverage and
-# mutants and stay out of gate simulation.
-[[extra_bench]]
-top       = "vcat_tb"
-files     = ["tb/vcat_tb_pkg.sv", "tb/vcat_tb_report.sv", "tb/vcat_tb_line.sv",
-             "tb/vcat_tb_switch_tx.sv", "tb/vcat_tb_switch_rx.sv", "tb/vcat_tb_spi.sv",
-             "tb/vcat_tb.sv"]
-timescale = "1ns/1ps"
-plusargs  = ["+test=lcas_source", "+test=receive_resets", "+test=sink_changes", "+test=realign"]
-
-# ----------------------------------------------------------------------------
 # Register names that the RTL comparison cannot pair
 # ----------------------------------------------------------------------------
 # Synthesis keeps both indices of an unpacked array of vectors (held_mst[2][5]),
