@@ -15,30 +15,33 @@ description, and its findings are rows V1 to V8. Each row gives the failing
 case, its severity, the fix now in the specification or the reason for none,
 and the test or run that covers it.
 
-The status column says whether the covering check exists, what it gave and
-in which run. Testbench runs are named spi, bist, workload, narrow, lcas,
-rsack and lcas_source, and other runs as in the run records. Run so12 is the
-release run, ``make signoff SIGNOFF_FLAGS=--release`` with empty build and
-home folders on a clean clone of ea9a6d7, which was brought to bd3e05e after
-the flow and before the checks (that commit renews only the record, which the
-flow does not read). It ended SIGNOFF PASS with 30 checks passed and frozen, rebuilt, levels and
-faults not applicable. Its
-bench check ran the six runs of the design description on the RTL (lcas
-from seed 13 with random reset values), and its gate simulation ran the six runs from all ones and from three random
-starts on the synthesized and on the final netlist. A row that says that one
-of the six runs passes in so12 means all of that. An extra bench does not
-run at a release, so the extra-bench run lcas_source last passed in ci11, as
-the run without a mutant of the mutant check on the RTL as Yosys reads it
-(71429d3, the same RTL and testbench), and in the trial of e7221a5 (record
-tb01). Run so10, the last whole
-run before the RTL was changed after freeze for rows D28, D29 and D30
-(record tb01), is cited only where a row gives the history of a fix.
+The status column says whether the covering check exists, what it gave and in
+which run. Testbench runs are named spi, bist, workload, narrow, lcas, rsack
+and lcas_source, and other runs as in the run records. Run so12 is the release
+run, ``make signoff SIGNOFF_FLAGS=--release`` with empty build and home
+folders on a clean clone of ea9a6d7, which was brought to bd3e05e after the
+flow and before the checks (that commit renews only the record, which the flow
+does not read). It ended SIGNOFF PASS with 30 checks passed and frozen,
+rebuilt, levels and faults not applicable. Its bench check ran the six runs of
+the design description on the RTL (lcas from seed 13 with random reset
+values), and its gate simulation ran the six runs from all ones and from three
+random starts on the synthesized and on the final netlist. A row that says
+that one of the six runs passes in so12 means all of that. The long runs
+lcas_source, receive_resets, sink_changes and realign run on the RTL alone
+through ``make scenarios``, outside CI and outside the coverage and mutant
+checks. Until e078db0 they were an extra bench of the sign-off configuration,
+which does not run at a release, so on the RTL of so12 lcas_source last passed
+in ci11, as the run without a mutant of the mutant check on the RTL as Yosys
+reads it (71429d3, the same RTL and testbench), and in the trial of e7221a5
+(record tb01). Run so10, the last whole run before the RTL was changed after
+freeze for rows D28, D29 and D30 (record tb01), is cited only where a row
+gives the history of a fix.
 
 Rows D31 to D40 and M9 cite record tb02 and run so13, ``make signoff`` on
 the layout of 4f6720c, which holds their fixes. so13 was stopped at the end of
 its session before its gate simulation and mutant checks had ended. Its bench
-and coverage checks passed, so every run of the design description and of the
-extra bench, receive_resets, sink_changes and realign among them, passes on
+and coverage checks passed, and the long runs still ran in them as an extra
+bench, so every run of the design description and every long run passes on
 the RTL of 4f6720c. The other rows still cite so12, whose RTL lacked those
 fixes, and the mutant draw of so12.
 
@@ -118,9 +121,9 @@ slot phase but 3 (control)                 phase 5, and it is used only in phase
                                            never complete, but the lcas run's far end
                                            reports its first add on group 2 as FAIL on
                                            purpose, and the MST of the second arrives
-                                           only after the run ends. The extra-bench run
-                                           lcas_source completes adds on OK, but an
-                                           extra bench does not count at a release.
+                                           only after the run ends. The long run
+                                           lcas_source completes adds on OK, but it
+                                           is not part of the mutant check.
 =========================================  ============================================
 
 One survivor of the so10 draw is no longer drawn and stays a weakness. The
@@ -442,10 +445,10 @@ The review findings are listed below.
        ends a wait after 15 packets without a toggle, longer than the round
        trip of about four packets (specification sections 9.4 and 9.5, rule
        3).
-     - Murphi model of the control packets. Extra bench run lcas_source for the
+     - Murphi model of the control packets. Long run lcas_source for the
        timeout
      - Murphi model passes (tree of 4f6720c). The source's timeout is in the
-       extra bench run lcas_source, which passes in ci11 and tb01: a wait that no toggle
+       long run lcas_source, which passes in ci11 and tb01: a wait that no toggle
        ends times out at the 16th packet start after the change, with the
        alarm. The sink rule that EOS moving between NORM members toggles RS-Ack
        is in no run of the testbench
@@ -456,7 +459,7 @@ The review findings are listed below.
      - MST received while a group waits is discarded, except in the packet
        that carries the toggle, and every MST held is discarded at the start
        of a wait and at a timeout (specification section 9.4).
-     - Murphi model of the control packets. Extra bench run lcas_source: MST OK
+     - Murphi model of the control packets. Long run lcas_source: MST OK
        sent by the far end while the group waits with no toggle
      - Murphi model passes (tree of 4f6720c). lcas_source passes in ci11 and tb01: the
        MST OK that the far end sends for an ADD member in far packets 0 and 8
@@ -512,7 +515,7 @@ The review findings are listed below.
      - RS-Ack toggles only at a boundary at which every waited member has
        delivered its packet, once for all changes applied since the last
        toggle (specification section 9.5, rule 2).
-     - Murphi model of the control packets; extra-bench run sink_changes for
+     - Murphi model of the control packets; long run sink_changes for
        the held toggle
      - Murphi model passes (tree of 4f6720c). sink_changes passes on the RTL of
        4f6720c with the remove's toggle one boundary late (tb02)
@@ -937,13 +940,13 @@ The review findings are listed below.
        SQ 0 to 7 comes only in far packets whose MFI is a multiple of 8, so
        the report after the one that let a member join comes 8 packets
        (128 ms) later, and the timeout needs 15 packets.
-     - A run of its own, lcas_source, on the RTL alone in the extra bench, with
+     - A long run of its own, lcas_source, on the RTL alone, with
        three of the chip's LCAS groups whose far sink answers each change in
        one packet and reports SQ 0 to 7 in far packets 0, 8 and 16.
        Specification section 9.4 now states that the timeout comes at the 16th
        packet start after the change and that a group that times out makes no
        other decision there. The wait of rsack stays in the design's own runs
-     - Extra bench run lcas_source (19 packets, 314 ms): EOS at SQ 0 to DNU at
+     - Long run lcas_source (19 packets, 314 ms): EOS at SQ 0 to DNU at
        packet 10 while SQ 1 joins, and back to NORM at packet 18; an add whose
        answers the far end holds for 16 packets; a toggle with no change
        outstanding on an idle group and after the timeout. Bench run rsack for
@@ -995,7 +998,7 @@ The review findings are listed below.
        member came back. The receive side matched read positions 0 to the count
        less one against each member's SQ in the same way, so a far-end member
        in DNU below a payload member left the members above it unread. Found by
-       the extra bench run lcas_source (D27), the receive side by reading the
+       the run lcas_source (D27), the receive side by reading the
        RTL. This breaks specification section 9.1 and makes LCAS fail to be
        hitless on a member failure.
      - The LCAS source publishes, with the other payload tables, a map of the
@@ -1010,7 +1013,7 @@ The review findings are listed below.
        their reason, and specification sections 9.1, 9.3, 9.5, 10.4 and 11.4
        describe the maps. Synthesis grew by about 4,700 cells in all, to
        63,370 (so12).
-     - Extra bench run lcas_source: SQ 0 of the chip's group 0 in DNU for eight
+     - Long run lcas_source: SQ 0 of the chip's group 0 in DNU for eight
        packets while SQ 1 carries the group, with every frame on the add bus
        checked; a far-end member in DNU below two payload members at the chip's
        sink
@@ -1058,7 +1061,7 @@ The review findings are listed below.
        freeze with this row as its reason). The extra stage also keeps a
        request cleared by a LINE reset from being served, because the toggle
        then arrives after the alive flag has fallen.
-     - Extra-bench run receive_resets: a CORE reset between transfers after an
+     - Long run receive_resets: a CORE reset between transfers after an
        odd number of selections since a LINE reset, after which every
        selection must get its own group's words
      - Fixed in the RTL. receive_resets failed on the RTL of 97d672e (the first
@@ -1075,7 +1078,7 @@ The review findings are listed below.
        selection wait for a LINE synchronizer of the CORE's reset, as on the
        transmit side (a05e568). Specification section 4.2 states it for both
        ports.
-     - Extra-bench run receive_resets: a CORE reset while a group is polled
+     - Long run receive_resets: a CORE reset while a group is polled
        and selected at the first edge after ``tx_ptpa`` falls
      - Fixed in the RTL. receive_resets failed on the RTL of 97d672e
        (``rx_prpa`` high at the first edge after ``tx_ptpa`` fell) and passes
@@ -1089,7 +1092,7 @@ The review findings are listed below.
      - After a word that ends a transfer without a mark, the next edge with
        ``rx_enb_n`` low is not a selection (bb27021). Interface description
        section 2.3 and specification section 12.4 state the rule.
-     - Extra-bench run receive_resets: one member beside 62, the switch pausing
+     - Long run receive_resets: one member beside 62, the switch pausing
        one edge after the seventh word of the small group, six cases
      - Fixed in the RTL. receive_resets failed on the RTL of 97d672e (six
        selections with no word within 10 cycles) and passes on that of
@@ -1105,7 +1108,7 @@ The review findings are listed below.
      - A member without alignment or MFI clears its written position at each
        of its bytes, so it is read as filler and its next write is a restart
        (36e0af3). Specification section 10.3 states it.
-     - Extra-bench run realign: the slowest member of a fixed group of 16 on a
+     - Long run realign: the slowest member of a fixed group of 16 on a
        path 899 bytes shorter for 3 ms, then polled from its new alignment to
        its first packet
      - Fixed in the RTL. realign failed on the RTL of 97d672e (15 members in
@@ -1126,7 +1129,7 @@ The review findings are listed below.
        is bridged and counted as missed, so one more missing V5 ends the
        alignment (loss of V5). A trial that counts no missed V5 until the
        settling count has run passed, and is not in this layout.
-     - Extra-bench run realign: a LINE reset just after a drop frame start
+     - Long run realign: a LINE reset just after a drop frame start
        while the add side sends K4 multiframe bit 7, with the MFAS state of
        every member polled for 20 ms and delivery within 19 ms
      - Mended in part. realign failed on the RTL of 97d672e (16 members with a
@@ -1142,7 +1145,7 @@ The review findings are listed below.
      - The trailing rule applies to every member not read in the last round,
        outside the read order or in it but not live, still one member per slot
        (6bea1be). Specification section 10.3 states it.
-     - Extra-bench run realign: a fixed group of 14 with one member 480 bytes
+     - Long run realign: a fixed group of 14 with one member 480 bytes
        behind, whose status must show delay fail 4 ms after GFP sync while
        the others show none
      - Fixed in the RTL. realign failed on the RTL of 97d672e (the trailing
@@ -1160,7 +1163,7 @@ The review findings are listed below.
        (ce49189). The alarm toggles pass one more CORE stage and count only
        while the drop FIFO's LINE half is in service, from two cycles after it
        returns (ab20f61).
-     - Extra-bench run receive_resets: ``LINE_ALARMS`` read 300 us after six
+     - Long run receive_resets: ``LINE_ALARMS`` read 300 us after six
        CORE resets, a LINE reset and both together, with both buses in order
        and after each kind of line fault
      - Fixed in the RTL. receive_resets failed on the RTL of 97d672e
@@ -1178,7 +1181,7 @@ The review findings are listed below.
        the first boundary at which every waited packet is in, so a change
        applied beside a lost packet is acknowledged one boundary later (row
        M9). Specification section 9.5 states both rules.
-     - Extra-bench run sink_changes: a DNU and a remove in the packet in which
+     - Long run sink_changes: a DNU and a remove in the packet in which
        SQ 0 of the same group fails its CRC-3
      - Fixed in the RTL. sink_changes failed on the RTL of 97d672e (both groups
        kept their tables, 13 frames lost in each) and passes on that of
@@ -1192,7 +1195,7 @@ The review findings are listed below.
      - A good packet that agrees with the member's applied state also ends its
        staleness (aa7772d), so the boundary that applies its ADD toggles
        RS-Ack once. Specification section 9.5, rule 1, states it.
-     - Extra-bench run sink_changes: a member 350 bytes later than the 48 of
+     - Long run sink_changes: a member 350 bytes later than the 48 of
        its group sends ADD from the packet that reaches the chip after the
        group's boundary 3
      - Fixed in the RTL. sink_changes failed on the RTL of 97d672e (no RS-Ack
@@ -1207,7 +1210,7 @@ The review findings are listed below.
      - None yet. The reset lists of the GFP sink, the sink queue, the receive
        port and the source reader were read and are complete, and the state
        that causes it was not found.
-     - Extra-bench run realign from seed 11 with random reset values, run by
+     - Long run realign from seed 11 with random reset values, run by
        hand
      - Open. Fails on the RTL of 97d672e and of 4f6720c (tb02, pending item
        ``random_start_rx``)

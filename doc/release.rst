@@ -114,14 +114,14 @@ description.
 ===================
 
 The RTL of 4f6720c carries the fixes listed below, made after release 1.1,
-with the extra-bench runs receive_resets, realign and sink_changes that check
-them (record tb02). Its layout (run fl5) is not signed off yet, so it is not a
-release. Run so13, ``make signoff`` on a clean clone of that tree, passed the
-project's own checks and 25 of the sign-off command's checks, and was stopped
-at the end of the session with gate simulation, mutants, IR drop, goals and
-record not ended. The hand-off views (run ho13) and the reports of each mode
-(run mr04) were built from its database, and every hand-off view was read
-back.
+with the long runs receive_resets, realign and sink_changes that check them
+(record tb02), which ``make scenarios`` runs on the RTL outside CI. Its layout
+(run fl5) is not signed off yet, so it is not a release. Run so13,
+``make signoff`` on a clean clone of that tree, passed the project's own
+checks and 25 of the sign-off command's checks, and was stopped at the end of
+the session with gate simulation, mutants, IR drop, goals and record not
+ended. The hand-off views (run ho13) and the reports of each mode (run mr04)
+were built from its database, and every hand-off view was read back.
 
 =========  ==================================================================
 Row        Change
