@@ -3486,7 +3486,18 @@ module vcat_tb;
   // byte falls in MFAS frames 0 to 10 for every delay of the run.
   localparam int RESET_K4_BIT = 7;
 
+  // End of the reset write, for a watch of the drop bus
+  event    line_reset_written;
+  realtime line_reset_end;
+
+  // When set, the reset waits for the step to bit 7 and so falls in add TU
+  // frame 1, which carries V5
+  bit      reset_at_step;
+
+  initial reset_at_step = 1'b0;
+
   task automatic wait_mfas_frame();
+    if (reset_at_step) wait (line.k4_bit != RESET_K4_BIT);
     wait (line.k4_locked && line.k4_bit == RESET_K4_BIT);
     @(negedge line_clk);
     while (!drop_c1j1) @(negedge line_clk);
@@ -3495,7 +3506,7 @@ module vcat_tb;
   // A LINE reset alone keeps every member's K4 multiframe and frame count,
   // so no MFAS check fails, and each group is read again within 18.4 ms.
   // Its first short frames are then delivered within 0.6 ms more.
-  task automatic line_reset_alignment();
+  task automatic line_reset_alignment(int skipped_group);
     logic [15:0] state;
     logic [15:0] slice;
     logic [15:0] alarms;
@@ -3517,12 +3528,14 @@ module vcat_tb;
     $display("LINE reset at %0t", $time);
     for (int group = 0; group < GROUPS; group++) begin
       line.lenient[group] = 1'b1;
-      if (group != LATE_GROUP) switch_rx.tolerate_until(group, $time + 2000000);
+      if (group != skipped_group) switch_rx.tolerate_until(group, $time + 2000000);
       read_again[group] = 0;
     end
     line.check_overhead = 1'b0;
     reset_time = $realtime;
     soft_reset(16'h0002);
+    line_reset_end = $realtime;
+    -> line_reset_written;
     wait_us(20.0);
     restart_add_checks();
     line.labels_settled = 1'b1;
@@ -3568,7 +3581,7 @@ module vcat_tb;
         fail($sformatf("member %0d: loss of multiframe seen after the LINE reset (alarms %h)", member, alarms));
     end
     for (int group = 0; group < GROUPS; group++) begin
-      if (group == LATE_GROUP) continue;
+      if (group == skipped_group) continue;
       if (read_again[group] == 0)
         fail($sformatf("group %0d delivered no frame %0.1f ms after the LINE reset", group, LINE_WATCH_US / 1000.0));
       else begin
@@ -3597,7 +3610,104 @@ module vcat_tb;
       check_late_member();
       realign_member();
     join
-    line_reset_alignment();
+    line_reset_alignment(LATE_GROUP);
+    report_traffic();
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Run realign_v5: a LINE reset that costs members two V5s in a row
+  // --------------------------------------------------------------------------
+  localparam int  V5_FIRST_MEMBER = 47;
+  localparam int  V5_GROUP_SIZE   = 4;
+  localparam real V5_WATCH_US     = 700.0;
+  localparam real V5_GAP_US       = 510.0;
+  localparam real V5_REOPEN_US    = 2.0;
+  localparam logic [15:0] ALARM_V5 = 16'h0001;
+
+  // The reset lands early in a drop frame that is also add TU frame 1. A
+  // path of 141 to 174 bytes puts a member's drop V5 later in that frame,
+  // where the drop FIFO discards it, and loops its next V5 from the add V5
+  // that the reset blanks. Members 47 to 62 are used because their add V5
+  // comes last in the V5 round.
+  int v5_delays [GROUPS][V5_GROUP_SIZE] = '{'{40, 150, 168, 320},
+                                            '{60, 144, 171, 280},
+                                            '{90, 155, 162, 400},
+                                            '{120, 147, 158, 360}};
+
+  task automatic plan_v5_groups();
+    for (int member = V5_FIRST_MEMBER; member < MEMBERS; member++) begin
+      int group;
+      int sq;
+      group = member % GROUPS;
+      sq = (member - V5_FIRST_MEMBER) / GROUPS;
+      line.member_group[member] = group;
+      line.member_sq[member] = sq;
+      line.member_label[member] = 1'b1;
+      line.member_delay[member] = v5_delays[group][sq];
+    end
+    line.build_tables();
+    line.start_far_end();
+  endtask
+
+  // Seen from the far end: a drop V5 that comes after the reset write and
+  // before the drop frame start at which the FIFO takes bytes again, with
+  // no V5 of the same member in the next multiframe
+  task automatic watch_lost_v5(output int lost);
+    realtime discarded [MEMBERS];
+    realtime reopened;
+    int      member;
+    for (int other = 0; other < MEMBERS; other++) discarded[other] = 0;
+    reopened = 0;
+    @(line_reset_written);
+
+    while ($realtime - line_reset_end < V5_WATCH_US * 1000.0) begin
+      @(negedge line_clk);
+      if (reopened == 0 && drop_c1j1 && $realtime - line_reset_end > V5_REOPEN_US * 1000.0)
+        reopened = $realtime;
+      if (!drop_spe || !drop_v5) continue;
+      member = line.position_member[line.line_position];
+      if (line.member_group[member] < 0) continue;
+      if (reopened == 0)
+        discarded[member] = $realtime;
+      else if (discarded[member] > 0 && $realtime - discarded[member] < V5_GAP_US * 1000.0)
+        discarded[member] = -1;
+    end
+
+    lost = 0;
+    for (int other = 0; other < MEMBERS; other++)
+      if (discarded[other] > 0) begin
+        $display("member %0d: V5 at %0t in the discarded span, none in the next multiframe", other,
+                 discarded[other]);
+        lost++;
+      end
+  endtask
+
+  task automatic run_realign_v5();
+    logic [15:0] alarms;
+    int          lost;
+    pulse_reset(RESET_MIN_NS);
+    plan_v5_groups();
+    for (int group = 0; group < GROUPS; group++) switch_tx.length_mode[group] = switch_tx.LENGTH_SHORT;
+    provision(1'b0);
+    wait_source_counts();
+    start_traffic();
+    wait_for_frames(2, SYNC_LIMIT_US);
+
+    reset_at_step = 1'b1;
+    fork
+      line_reset_alignment(-1);
+      watch_lost_v5(lost);
+    join
+
+    // Without a member that lost two V5s the case is not exercised
+    if (lost == 0)
+      fail("LINE reset: 0 members lost a V5 in the reset and the next V5 on the drop bus, at least 1 expected");
+    for (int member = 0; member < MEMBERS; member++) begin
+      if (line.member_group[member] < 0) continue;
+      spi.read(receive_address(member, RX_ALARMS), alarms);
+      if (alarms & ALARM_V5)
+        fail($sformatf("member %0d: loss of V5 seen after the LINE reset (alarms %h), none expected", member, alarms));
+    end
     report_traffic();
   endtask
 
@@ -3627,6 +3737,7 @@ module vcat_tb;
       "receive_resets": limit_ms = 200.0;
       "sink_changes": limit_ms = 180.0;
       "realign":     limit_ms = 200.0;
+      "realign_v5":  limit_ms = 100.0;
       default:       limit_ms = 2.0;
     endcase
     check_coders();
@@ -3643,6 +3754,7 @@ module vcat_tb;
       "receive_resets": run_receive_resets();
       "sink_changes": run_sink_changes();
       "realign":     run_realign();
+      "realign_v5":  run_realign_v5();
       default:       fail($sformatf("no run named %s", test_name));
     endcase
     $display("simulated time %0.3f ms", $realtime / 1.0e6);
