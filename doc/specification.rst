@@ -1908,6 +1908,16 @@ realign         fixed groups of 14, 16, 4 and 5 members. One member of group 0
                 multiframe or fail an MFAS check within 20 ms, and groups 1 to
                 3 must deliver frames again within 19 ms (the 18.4 ms of
                 section 4.2 and the delineation of the first short frames)
+realign_v5      fixed groups 0 to 3 of four members each (members 47 to 62) on
+                fixed paths of 40 to 400 bytes, eight of them 144 to 171 bytes
+                long. A LINE soft reset just after the drop frame start of add
+                TU frame 1, in which the add side sends K4 multiframe bit 7.
+                These eight members then have a drop V5 in the bytes that the
+                drop FIFO discards, and their next V5 is looped back from the
+                add V5 that the reset blanked. The far end must see at least
+                one such member. No member may then lose its multiframe, fail
+                an MFAS check or report loss of V5 within 20 ms, and every
+                group must deliver frames again within 19 ms
 ==============  ====================================================================
 
 The bench starts ``rst_n`` high and lowers it at 1 ns, so that the reset
