@@ -1807,8 +1807,8 @@ The self-checking testbench drives ``vcat_chip`` with a far end that loops the
 add bus into the drop bus with a per-member delay, a POS-PHY switch model on
 both sides and an SPI master. Its runs are listed below. The first six are
 the runs of the design description and run on the RTL and on both netlists.
-The lcas_source, receive_resets, sink_changes and realign runs simulate 314,
-110, 114 and about 90 ms. They are the long runs, which ``make scenarios``
+The lcas_source, receive_resets, sink_changes, realign and realign_v5 runs
+simulate 314, 110, 114, about 90 and 41 ms. They are the long runs, which ``make scenarios``
 runs on the RTL alone, outside CI and outside the coverage and mutant checks.
 A long run passes when its last line ahead of the simulator's closing report
 is ``BENCH PASS`` and no line reports a failure. ``make signoff`` runs them

@@ -2,7 +2,7 @@
 # scenarios.mk : long testbench runs on the RTL
 # ============================================================================
 SCENARIO_DIR  ?= build/scenarios
-SCENARIOS     ?= lcas_source receive_resets sink_changes realign
+SCENARIOS     ?= lcas_source receive_resets sink_changes realign realign_v5
 
 # Same sources and core clock period as the sign-off bench
 design_field   = $(shell $(PYTHON) -c "import json; print($(1))" 2>/dev/null)
