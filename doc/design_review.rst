@@ -1119,23 +1119,27 @@ The review findings are listed below.
        alignment and frame count are kept across it. Bytes lost in the reset
        move the member's K4 byte until its next V5, so the MFAS check of that
        multiframe could fail, and a second failure then ended the alignment.
-       Groups were read again 45 to 62 ms after the reset.
+       A member whose V5 fell in the bytes that the reset discarded, with its
+       next V5 blank on a looped-back add bus, lost its alignment by loss of
+       V5. Groups were read again 45 to 62 ms after the reset.
      - MFAS checks made while the member's history is discarded after a drop
-       FIFO reset are not counted (f5792ef), and specification section 8.4
-       says so. The recovery after a drop FIFO reset is bounded at 18.4 ms
-       (0.93 ms, one packet and 1.5 ms of differential delay) in
-       specification section 4.2 and the integration notes (c669011). A
-       second cause remains: the V5 that the reset discards in the drop FIFO
-       is bridged and counted as missed, so one more missing V5 ends the
-       alignment (loss of V5). A trial that counts no missed V5 until the
-       settling count has run passed, and is not in this layout.
+       FIFO reset are not counted (f5792ef), and no expected V5 counts as
+       missing until the settling count of 16,384 drop bytes has run, since
+       the reset can discard one V5 and blank the next on a looped-back add
+       bus (a627b52). Specification section 8.4 states both rules. The
+       recovery after a drop FIFO reset is bounded at 18.4 ms (0.93 ms, one
+       packet and 1.5 ms of differential delay) in specification section 4.2
+       and the integration notes (c669011).
      - Long run realign: a LINE reset just after a drop frame start
        while the add side sends K4 multiframe bit 7, with the MFAS state of
-       every member polled for 20 ms and delivery within 19 ms
-     - Mended in part. realign failed on the RTL of 97d672e (16 members with a
-       failed MFAS check) and passes on that of 4f6720c from the default start.
-       From seed 7 two members still lose their alignment by loss of V5 on
-       both RTLs (tb02, pending item ``k4_line_reset``). Open
+       every member polled for 20 ms and delivery within 19 ms. Long run
+       realign_v5: the same reset with eight members whose V5 falls in the
+       discarded bytes and whose next V5 is blank, with loss of V5 read too
+     - realign failed on the RTL of 97d672e (16 members with a failed MFAS
+       check) and passes on that of 4f6720c from the default start.
+       realign_v5 fails on the RTL of 5ff0b84 (members 51 to 58 lose their
+       multiframe by loss of V5) and passes on that of a627b52, as does
+       realign from seed 7 (tb03). Closed
    * - D36
      - major
      - In a fixed group, a member that trailed the others by 466 to 525 bytes
