@@ -13,6 +13,7 @@ module vcat_tb;
   localparam int  TX_BURST_WORDS    = 32;
   localparam real LINE_PERIOD_NS    = 51.44;
   localparam real RESET_MIN_NS      = 3.0 * LINE_PERIOD_NS;
+  localparam int  POWER_UP_CYCLES   = 320;
 
   // Registers
   localparam logic [15:0] REG_CHIP_ID        = 16'h0000;
@@ -241,14 +242,13 @@ module vcat_tb;
     switch_rx.abandon_frames();
 
     // A line edge at this very instant still samples the outputs of the
-    // cycle before the reset. From the random power-up state, a flop whose
-    // reset net is decoded from other flops is cleared in simulation only at
-    // its first clock edge, so the power-up reset is judged from the line
-    // edge after that.
+    // cycle before the reset. The power-up reset is judged from the line
+    // edge after that, and the add checks held since power-up resume there.
     #0.01;
     if (!power_up_done) begin
       @(posedge line_clk);
       #0.01;
+      line.add_held = 1'b0;
     end
     switch_tx.expect_ptpa_low = 1'b1;
     switch_rx.expect_prpa_low = 1'b1;
@@ -3721,11 +3721,7 @@ module vcat_tb;
     $timeformat(-9, 1, " ns", 0);
     test_mode = 1'b0;
 
-    // The simulator applies an asynchronous reset only at an edge of its
-    // net, so rst_n falls at 1 ns rather than starting low.
     rst_n = 1'b1;
-    #1.0;
-    rst_n = 1'b0;
     if (!$value$plusargs("test=%s", test_name)) test_name = "spi";
     case (test_name)
       "spi":         limit_ms = 4.0;
@@ -3742,7 +3738,18 @@ module vcat_tb;
     endcase
     check_coders();
     check_model_vectors();
+
+    // The simulator applies an asynchronous reset only at an edge of its
+    // net, so rst_n stays high until every reset net has released from the
+    // random start, and the run's first reset then gives each a falling edge.
+    // A soft reset pulse left running (up to 128 counts) or one stray write to
+    // SOFT_RESET can hold a domain reset for about 140 core cycles, and the
+    // LINE synchronizer adds three line cycles. 320 core cycles cover twice
+    // that. The add checks are held meanwhile, because the add bus is not
+    // yet reset.
     #1.0;
+    line.hold_add();
+    #(POWER_UP_CYCLES * core_period_ns);
     case (test_name)
       "spi":         run_spi();
       "bist":        run_bist();
