@@ -1923,11 +1923,13 @@ realign_v5      fixed groups 0 to 3 of four members each (members 47 to 62) on
                 group must deliver frames again within 19 ms
 ==============  ====================================================================
 
-The bench starts ``rst_n`` high and lowers it at 1 ns, so that the reset
-acts on an edge from a random start. After that first reset it judges
-``tx_ptpa``, ``rx_prpa`` and ``rx_val`` from the second ``line_clk`` edge, by
-which every LINE flop has seen its reset in simulation, and at every later
-reset at once.
+Every run holds ``rst_n`` high for 320 ``core_clk`` cycles before its first
+reset and checks no output meanwhile, because from a random start a soft reset
+pulse can keep a domain in reset for about 160 cycles and the simulator applies
+an asynchronous reset only at a falling edge of its net. After that first reset
+it judges ``tx_ptpa``, ``rx_prpa`` and ``rx_val`` from the second ``line_clk``
+edge, by which every LINE flop has seen its reset in simulation, and at every
+later reset at once.
 
 ``payload_fill_pct`` is the share of payload bytes of payload-carrying
 members on the add bus that belong to GFP client data frames rather than idle
