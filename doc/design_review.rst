@@ -1205,19 +1205,29 @@ The review findings are listed below.
      - Fixed in the RTL. sink_changes failed on the RTL of 97d672e (no RS-Ack
        toggle after the late ADD) and passes on that of 4f6720c (tb02)
    * - D40
-     - major
+     - minor
      - From one random start (seed 11 with random reset values) the realign
        run lost GFP delineation on the add side of groups 1 to 3 at 16.45 ms,
        and the chip drove 14,120 words of group 2 on the receive port with no
        ``rx_sop`` from 17.87 to 43.8 ms. The same seed without random reset
-       values passes.
-     - None yet. The reset lists of the GFP sink, the sink queue, the receive
-       port and the source reader were read and are complete, and the state
-       that causes it was not found.
-     - Long run realign from seed 11 with random reset values, run by
-       hand
-     - Open. Fails on the RTL of 97d672e and of 4f6720c (tb02, pending item
-       ``random_start_rx``)
+       values passes. spi, workload and narrow failed from other random
+       starts for the same cause.
+     - None in the design. The random start left the synchronized CORE reset
+       low, so the bench's fall of ``rst_n`` at 1 ns gave it no falling edge.
+       The two-state simulator applies an asynchronous reset only at an edge
+       of its net or of the clock, so flops behind a clock gate that stays
+       closed during reset (GFP source reader context and writer, member
+       window, GFP sink group state, deskew entries, counters) kept their
+       random values. Silicon clears them by the level of the reset. Each run
+       now holds ``rst_n`` high for 320 ``core_clk`` cycles, twice the longest
+       time in which every reset net can release from any start, before the
+       power-up reset (specification section 17.2, 84d6461).
+     - Long run realign and the runs spi, workload and narrow from random
+       starts with random reset values, run by hand
+     - realign from seed 11, spi from seeds 1, 2, 4, 5 and 11, and workload
+       and narrow from seed 1, all with random reset values, failed on the
+       testbench of 11e9a62 and pass on that of 84d6461 (record tb03).
+       Closed
    * - V1
      - critical
      - The specification and the interface description ended a receive

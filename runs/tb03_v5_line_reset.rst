@@ -1,9 +1,10 @@
-========================================================
-tb03: loss of V5 across a LINE reset, and the long runs
-========================================================
+=====================================================================
+tb03: loss of V5 across a LINE reset, random starts and the long runs
+=====================================================================
 
 Run tb03 is the set of testbench runs made for the second cause of review row
-D35 and for the move of the long runs out of the sign-off configuration. The
+D35, for the random start of row D40 and for the move of the long runs out
+of the sign-off configuration. The
 bench was built with the sign-off command's Verilator options from the
 project's sources, and each run was made alone.
 
@@ -52,6 +53,50 @@ The column of 5ff0b84 gives the sign-off runs of so13 for the design's runs
 and tb02 for the long runs. The column of a627b52 was run on the testbench of
 5ff0b84, except realign_v5 and realign from the default start, which ran on
 the testbench of 6813464.
+
+Random starts (D40)
+===================
+
+From seed 11 with random reset values (``+verilator+rand+reset+2``) the
+realign run failed on the RTL of 97d672e, 4f6720c and a627b52. Probes in a copy of the RTL
+showed the sequence::
+
+  0 ns       u_core_sync.second_q starts at 0, so core_rst_n starts low
+  1 ns       rst_n falls; core_rst_n has no falling edge
+  165 ns     CORE released; source reader byte pointers 4312, 7310, 2481, 6249
+  16.2466 ms group 0's reader starts a frame at byte 4312 from an unwritten word
+  16.5246 ms add group 1: cHEC error in sync
+  17.872 ms  rx group 2: word outside a frame
+
+The two-state simulator runs an asynchronous reset branch only at an edge of
+the reset net or of the clock. Flops clocked through a clock gate that stays
+closed during reset (GFP source reader context and writer, member window,
+source and sink counters, GFP sink group state, deskew entries) therefore kept
+their random values. Silicon clears them by the level of the reset, so the
+design has no fault. A trial in which both flops of every reset synchronizer
+started at 1 passed, which confirmed the cause. The testbench now holds
+``rst_n`` high for 320 ``core_clk`` cycles before the power-up reset, twice
+the longest time in which a soft reset pulse, a register access left in
+flight and the reset synchronizers can all release from any start, so that
+every reset net falls (84d6461). The add-side checks are held over that
+time.
+
+==============================================  ==================  ==================
+Run, with ``+verilator+rand+reset+2``           Testbench 11e9a62   Testbench 84d6461
+==============================================  ==================  ==================
+realign, seed 11                                FAIL (15,204)       PASS
+spi, seeds 1, 2, 4, 5, 11                       FAIL (58 to 66)     PASS
+spi, seed 13                                    PASS                PASS
+workload, seed 1                                FAIL (27,886)       PASS
+narrow, seed 1                                  FAIL (16)           PASS
+lcas, seed 13                                   PASS                PASS
+bist, seed 11                                   PASS                PASS
+==============================================  ==================  ==================
+
+The figures in brackets are error counts. The six runs of the design
+description and realign_v5 also pass from the default start on the testbench
+of 84d6461. The sign-off command's gate simulation, which starts netlists
+from three random states, ran on the earlier testbench in so14.
 
 Long runs
 =========
