@@ -37,13 +37,16 @@ reads it (71429d3, the same RTL and testbench), and in the trial of e7221a5
 freeze for rows D28, D29 and D30 (record tb01), is cited only where a row
 gives the history of a fix.
 
-Rows D31 to D40 and M9 cite record tb02 and run so13, ``make signoff`` on
-the layout of 4f6720c, which holds their fixes. so13 was stopped at the end of
-its session before its gate simulation and mutant checks had ended. Its bench
-and coverage checks passed, and the long runs still ran in them as an extra
-bench, so every run of the design description and every long run passes on
-the RTL of 4f6720c. The other rows still cite so12, whose RTL lacked those
-fixes, and the mutant draw of so12.
+Rows D31 to D40 and M9 cite records tb02 and tb03 and run so13, ``make
+signoff`` on the layout of 4f6720c, which holds their fixes but the last one
+of D35. so13 was stopped at the end of its session before its gate simulation
+and mutant checks had ended. Its bench and coverage checks passed, and the
+long runs still ran in them as an extra bench, so every run of the design
+description and every long run passes on the RTL of 4f6720c. Run so14,
+``make signoff`` on the layout of a627b52, which holds every fix, was stopped
+too before its gate simulation and mutant checks had ended (record so14),
+and the long runs passed beside it. The other rows still cite so12, whose RTL
+lacked those fixes, and the mutant draw of so12.
 
 The figures of so12 that the rows cite are listed below.
 
@@ -85,7 +88,11 @@ so12 they caught 27 of 30 and 17 of 20 (the lcas run caught the popcount of
 the sink's sequence count, the scan visit of ``visit_current`` and the
 applied CTRL forced to IDLE, which survived in so10), and one mutant of each
 draw was proved equivalent (a bit of the saturated payload index of the GFP
-sink, and ``s1_valid`` of the add-side K4 pipeline). Each survivor was read
+sink, and ``s1_valid`` of the add-side K4 pipeline). Run cf14, the mutant
+check on the RTL of a627b52 with the testbench of c5407a4, caught 27 of 30
+and 17 of 20, and its survivors and the two mutants proved equivalent are
+the same as in so12. Each
+survivor was read
 against the RTL and the mutated netlist that the check wrote. The verdict on
 each is listed below.
 

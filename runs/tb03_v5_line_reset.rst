@@ -112,6 +112,15 @@ does not know (``BENCH ERROR at 2.0 ns: no run named bogus``). Its two-state
 build gave the same output as the sign-off command's build on spi, in the
 same time (12 s).
 
+Run lr01 is ``make scenarios`` on a clone of c5407a4, the testbench with
+the new power-up, beside other runs on the machine::
+
+  scenario realign_v5: BENCH PASS in 496 s
+  scenario realign: BENCH PASS in 1032 s
+  scenario receive_resets: BENCH PASS in 1156 s
+  scenario sink_changes: BENCH PASS in 1196 s
+  scenario lcas_source: BENCH PASS in 2216 s
+
 Unchecked
 =========
 
