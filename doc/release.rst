@@ -113,15 +113,17 @@ description.
 6 After release 1.1
 ===================
 
-The RTL of 4f6720c carries the fixes listed below, made after release 1.1,
-with the long runs receive_resets, realign and sink_changes that check them
-(record tb02), which ``make scenarios`` runs on the RTL outside CI. Its layout
-(run fl5) is not signed off yet, so it is not a release. Run so13,
-``make signoff`` on a clean clone of that tree, passed the project's own
-checks and 25 of the sign-off command's checks, and was stopped at the end of
-the session with gate simulation, mutants, IR drop, goals and record not
-ended. The hand-off views (run ho13) and the reports of each mode (run mr04)
-were built from its database, and every hand-off view was read back.
+The RTL of a627b52 carries the fixes listed below, made after release 1.1,
+with the long runs receive_resets, realign, realign_v5 and sink_changes that
+check them (records tb02 and tb03), which ``make scenarios`` runs on the RTL
+outside CI. Its layout (run so14) is not signed off yet, so it is not a
+release. Run so14, ``make signoff`` on a clean clone of e078db0, passed the
+project's own checks, the long runs and 19 of the sign-off command's checks,
+and was stopped before its gate simulation and mutant checks had ended. DRC,
+power, IR drop, routing, macros, rtl and goals ran apart on its build (run
+so14b), and the checks of CI ran on the final testbench (run cf14). The
+hand-off views (run ho14) and the reports of each mode (run mr05) were built
+from its database, and every hand-off view was read back.
 
 =========  ==================================================================
 Row        Change
@@ -133,8 +135,9 @@ D33        after a word that ends a transfer without a mark, the next edge
            with ``rx_enb_n`` low is not a selection, also after a pause
 D34        a member without K4 alignment or MFI is read as filler and never
            holds its group
-D35        MFAS checks in the span of a drop FIFO reset are not counted, and
-           the recovery after such a reset is bounded at 18.4 ms (in part)
+D35        MFAS checks in the span of a drop FIFO reset are not counted, no
+           V5 counts as missing until the drop FIFO has settled, and the
+           recovery after such a reset is bounded at 18.4 ms
 D36        a member of a fixed group that trails by more than 440 bytes fails,
            not the others
 D37        a soft reset alone raises no line alarm
@@ -142,26 +145,29 @@ D38        an LCAS group applies each member's packet on its own, so a CRC-3
            error in one packet no longer holds the other members' changes
 D39        the ADD of a member that arrives later than its group toggles
            RS-Ack once
+D40        the testbench holds ``rst_n`` high for 320 ``core_clk`` cycles
+           before the power-up reset, so that random starts are reset in
+           two-state simulation (testbench only)
 =========  ==================================================================
 
-The figures of the layout of 4f6720c that so13 measured are listed below.
+The figures of the layout of a627b52 that so14 and the runs on its build
+measured are listed below.
 
 ====================================  ================================================  =========
 Figure                                Value                                             Run
 ====================================  ================================================  =========
-worst setup slack, every mode         +1.144 ns (func, slow corner)                     pre13, so13
-worst hold slack                      +0.142 ns (shift, fast corner)                    pre13, so13
-synthesized cells                     63,528                                            fl5
-die                                   3,400 x 3,400 um, 11,560,000 um2                  fl5
-IR drop at 1.25 x scan-shift power    VDD 0.87%, VSS 0.66% at 1.25 x 38.35 mW           so13
-payload fill of the workload          100.00%                                           so13
-coverage, lines and branches          97.3% and 95.9%, the design's own runs            so13
-DRC and LVS                           clean (drc 3 of 3, lvs 26 of 26)                  so13
-workload power                        106.69 mW, 95.65 mW of it in the core             so13
-IR drop at 1.25 x workload power      VDD 0.87%, VSS 0.93% at 1.25 x 95.65 mW           mr04
-worst setup and hold, mode reports    +1.005 ns and +0.137 ns (Liberty 0.1.4)           mr04
-gate simulation                       spi, bist, workload and narrow on both netlists,  so13
-                                      lcas and rsack on the synthesized one
+worst setup slack, every mode         +1.108 ns (func, slow corner, a recovery check)   so14
+worst hold slack                      +0.153 ns (fast corner)                           so14
+synthesized cells                     63,561                                            so14
+die                                   3,400 x 3,400 um, 11,560,000 um2                  so14
+IR drop at 1.25 x scan-shift power    VDD 1.12%, VSS 0.82% at 1.25 x 39.75 mW           so14
+payload fill of the workload          100.00%                                           cf14
+coverage, lines and branches          97.78% and 96.78%, the design's own runs          cf14
+mutants caught                        27 of 30 and 17 of 20                             cf14
+DRC and LVS                           clean (drc 3 of 3, lvs 26 of 26)                  so14b, so14
+worst setup and hold, mode reports    +1.011 ns and +0.139 ns (Liberty 0.1.4)           mr05
+gate simulation                       spi, bist and workload on both netlists, narrow,  so14
+                                      lcas and rsack in part
 ====================================  ================================================  =========
 
 The items below are open for that tree, besides those of section 4.
@@ -169,17 +175,11 @@ The items below are open for that tree, besides those of section 4.
 =================================  ==============================================================
 Item                               State
 =================================  ==============================================================
-K4 alignment across a LINE reset   a member whose V5 falls in the drop FIFO's gap and whose next
-                                   V5 is missing too loses its alignment by loss of V5 (row
-                                   D35, realign from seed 7); cause found, mend not in the RTL
-random start of the realign run    from seed 11 with random reset values the add side loses
-                                   delineation and receive words leave without ``rx_sop`` (row
-                                   D40); cause not found
 RS-Ack beside a lost packet        a change applied at a boundary at which a waited packet was
                                    lost is acknowledged one boundary later (row M9)
 frames after a CORE reset          frames that the chip takes for a group before it carries
                                    payload again never reach the add bus, and the specification
                                    does not say so
-sign-off                           gate simulation, mutants, IR drop, goals and record of so13
-                                   had not ended
+sign-off                           gate simulation of lcas and rsack on the final netlist, and
+                                   the whole run with the final testbench, have not ended
 =================================  ==============================================================

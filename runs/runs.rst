@@ -61,6 +61,12 @@ fl5      b4b5ca0     GDS          +0.982     0.000      +0.143    1,818     0   
 pre13    b4b5ca0     sign-off     +1.144     0.000      +0.142    n/a       n/a     n/a         n/a
 so13     4f6720c*    sign-off     +1.144     0.000      +0.142    1,818     0       n/a         63,528
 mr04     4f6720c     mode rpts    +1.005     0.000      +0.137    n/a       n/a     n/a         n/a
+tb03     c5407a4     RTL bench    n/a        n/a        n/a       n/a       n/a     n/a         n/a
+so14     e078db0     sign-off     +1.108     0.000      +0.153    3,009     0       n/a         63,561
+so14b    e078db0     sign-off     n/a        n/a        n/a       n/a       n/a     n/a         n/a
+cf14     c5407a4     CI checks    n/a        n/a        n/a       n/a       n/a     n/a         n/a
+lr01     c5407a4     long runs    n/a        n/a        n/a       n/a       n/a     n/a         n/a
+mr05     e078db0     mode rpts    +1.011     0.000      +0.139    n/a       n/a     n/a         n/a
 =======  ==========  ===========  =========  =========  ========  ========  ======  ==========  =========
 
 A star marks a copy of the working tree on top of that commit. From pl02 on,
@@ -205,3 +211,17 @@ which was stopped at the end of the session before every check had ended
 (record so13); its slack is the sign-off command's.
 mr04 is ``make mode-reports`` on the so13 database, with the parasitics of
 its own extraction run and the workload power of so13 (Liberty 0.1.4).
+
+tb03 is the set of bench runs for the last cause of review row D35 (realign_v5
+fails on the RTL of 5ff0b84 and passes on that of a627b52) and for row D40
+(random starts pass once the testbench holds ``rst_n`` high before the
+power-up reset). so14 is ``make signoff`` on a clean clone of e078db0, the
+layout of a627b52, stopped before gate simulation and mutants had ended
+(record so14); its overflow is the global route's total and its DRC the
+detailed router's count. so14b is the sign-off command's DRC, power, IR,
+routing, macros, rtl and goals checks on the so14 build. cf14 is the checks
+that CI makes with the sign-off command (lock, design, bench, coverage and
+mutants) on c5407a4, the final testbench, and lr01 the long runs of ``make
+scenarios`` on the same tree. mr05 is ``make mode-reports`` on the so14
+database, with the parasitics of the hand-off's own extraction and the
+workload power of so14b (Liberty 0.1.4).
