@@ -18,15 +18,15 @@ is asynchronous to both others. The design carries four groups
 The views for the board, the package and the tester are built by
 ``make handoff`` from the final routed database and are listed in
 section 10.
-The figures come from run so13, ``make signoff`` on a clone of 4f6720c,
-and from the hand-off views built on its database (run ho13), except where a
-section names another run. The port margins, the workload power and its IR
-drop are still given for the layout of release 1.1 (runs so12 and mr03). The
-same figures of this layout are in records so13 and mr04. Run so13 carries
-the RTL of 4f6720c, and its layout is that of run fl5, with a die of
-3,400 um, 15,067 scan flops and chains of 1,883 to 1,884 flops. The hand-off
-views were built from the same database at 4f6720c, and every view was read
-back.
+The figures come from run so14, ``make signoff`` on a clean clone of
+e078db0 (the RTL of a627b52), from the reports of each mode on its database
+(run mr05) and from the hand-off views built on that database (run ho14),
+except where a section names another run. The layout is the one that so14
+built, with a die of 3,400 um, 15,067 scan flops and chains of 1,883 to
+1,884 flops, and every hand-off view of ho14 was read back. The workload
+power and its IR drop are still given for the layout of release 1.1 (runs
+so12 and mr03), because the power and IR checks of this layout had not
+ended.
 
 2 Pads and supplies
 ===================
@@ -44,7 +44,7 @@ the centre of slot *s* lies at 320 + *s* *p* + 40 um, where *p* is the pad
 pitch (81 um on the 3,400 um die). Slots without a pad hold I/O
 fillers. Inputs use ``sg13g2_IOPadIn`` and outputs ``sg13g2_IOPadOut30mA``.
 
-The bond pad centres are listed below, from the hand-off pad map of ho13, in
+The bond pad centres are listed below, from the hand-off pad map of ho14, in
 die coordinates with the origin at the southwest corner. The pad map of run
 fl4 (``doc/pads.csv``) gives the same centres.
 
@@ -212,7 +212,7 @@ A typical bring-up after ``rst_n`` is released takes the steps below.
 All times are at the pads, against the rising edge of the clock named, with
 every output loaded by 10 pF and every input driven with a 1 ns edge. The
 budgets of each interface are listed below (specification, section 16.2),
-with the margin that the mode reports on the so12 database (record mr03) give
+with the margin that the mode reports on the so14 database (run mr05) give
 at the worst corner. An input margin is how much later than its budget an
 input may become valid (setup) or how much earlier than 2 ns after the edge
 it may change (hold). An output margin is how much earlier than its budget
@@ -220,17 +220,17 @@ it becomes valid (setup) and how long after the edge it holds beyond 0 ns
 (hold).
 
 =========================================  ========  =============  ===========  ==================
-Ports                                      Clock     Inputs valid   Outputs      Margin in mr03,
+Ports                                      Clock     Inputs valid   Outputs      Margin in mr05,
                                                      after the      valid after  setup, hold (ns)
                                                      edge           the edge
 =========================================  ========  =============  ===========  ==================
-``drop_*``, ``add_spe``, ``add_c1j1``      line_clk  22 ns                       24.93, 2.02
-``add_data[7:0]``, ``add_v5``              line_clk                 28 ns        17.61, 2.50
-``tx_*`` inputs, ``rx_enb_n``,             line_clk  26 ns                       15.25, 1.94
+``drop_*``, ``add_spe``, ``add_c1j1``      line_clk  22 ns                       25.213, 2.074
+``add_data[7:0]``, ``add_v5``              line_clk                 28 ns        18.416, 2.437
+``tx_*`` inputs, ``rx_enb_n``,             line_clk  26 ns                       17.698, 1.908
 ``rx_adr[2:0]``
-``tx_ptpa``, ``rx_*`` outputs              line_clk                 24 ns        13.44, 2.39
-``spi_cs_n``, ``spi_mosi``                 spi_clk   45 ns                       48.06, 1.75
-``spi_miso``                               spi_clk                  50 ns        38.31, 2.66
+``tx_ptpa``, ``rx_*`` outputs              line_clk                 24 ns        13.248, 2.429
+``spi_cs_n``, ``spi_mosi``                 spi_clk   45 ns                       49.103, 1.722
+``spi_miso``                               spi_clk                  50 ns        39.916, 2.175
 =========================================  ========  =============  ===========  ==================
 
 Every input must stay valid until 2 ns after the edge. ``rst_n`` is
@@ -248,10 +248,10 @@ current from the I/O supply buses, and their power is given apart.
 =======  ============================================  =====================  ======
 Mode     Activity                                      Core power             Run
 =======  ============================================  =====================  ======
-func     the testbench's workload, all 63 members at   96.15 mW,        so12
+func     the testbench's workload, all 63 members at   96.15 mW,              so12
          saturating load                               averaged over its
                                                        measurement window
-shift    random fill, each scan flop toggling with     38.35 mW               so13
+shift    random fill, each scan flop toggling with     39.75 mW               so14
          probability one half on its group's edge,
          25 MHz in each group
 capture  not analysed                                  none                   none
@@ -271,15 +271,16 @@ run that measured it. The sign-off command measures it at the workload's own
 power, against 2% / 1.25 = 1.6%, and ``make mode-reports`` at 1.25 times the
 scan-shift and the workload power, against 2%, with its own model of the pads
 as sources. The project's own check measures the scan-shift case with the
-same model, and its figures in so13 are given. The workload cases were
-measured on the layout of fl4 (so12 and mr03). The mode reports also draw a
+same model, and its figures in so14 are given. The workload cases were
+measured on the layout of fl4 (so12 and mr03), because the power and IR
+checks of the so14 layout had not ended. The mode reports also draw a
 drop map of each rail (``ir/shift_VDD.png`` and the like).
 
 ===============================  =====  ==================  ========================  ======
 Case                             Rail   Worst drop          Worst pin at (um)         Run
 ===============================  =====  ==================  ========================  ======
-1.25 x shift (38.35 mW)          VDD    10.38 mV (0.87%)    799.3, 2037.7             so13
-1.25 x shift (38.35 mW)          VSS    7.96 mV (0.66%)     799.4, 2040.9             so13
+1.25 x shift (39.75 mW)          VDD    13.41 mV (1.12%)    798.7, 2068.2             so14
+1.25 x shift (39.75 mW)          VSS    9.86 mV (0.82%)     903.3, 2056.6             so14
 1.25 x workload (96.15 mW)       VDD    10.06 mV (0.84%)    1596.9, 1047.2            mr03
 1.25 x workload (96.15 mW)       VSS    10.43 mV (0.87%)    2468.9, 1126.0            mr03
 workload, sign-off (96.15 mW)    VDD    4.58 mV (0.38%)     1737.56, 1659.87          so12
@@ -353,9 +354,10 @@ change from 2 ns after its group's edge and must be valid 20 ns after it, so
 the tester applies the pair of group *g* in that window of its own group. A
 scan output is valid from 30 ns after its group's edge until that group's
 next edge, so ``rx_data[2g]`` and ``rx_data[2g+1]`` are strobed in the last
-10 ns before group *g* shifts again. The mode reports on the so12 database
-(mr03) leave at least 15.59 ns of setup and 2.19 ns of hold margin on the scan
-inputs, and 19.07 ns and 2.54 ns on the scan outputs, over all corners.
+10 ns before group *g* shifts again. The mode reports on the so14 database
+(mr05) leave at least 15.582 ns of setup and 2.104 ns of hold margin on the
+scan inputs, and 17.558 ns and 2.571 ns on the scan outputs, over all
+corners.
 
 Every other input and output is timed against group 0, which also clocks the
 LINE and SPI flops in the test modes. A functional input, ``line_clk``,
@@ -388,7 +390,7 @@ For capture, scan enable is lowered, every group gate opens and the pad runs
 at 25 MHz. Inputs are timed with 20 ns and 2 ns and outputs with 10 ns
 against the pad edge. The registers that take SRAM read data capture an
 unknown value, because the macros are disabled, and must be masked at
-unload. The scan shift simulation of so13 on its final netlist captured an
+unload. The scan shift simulation of so14 on its final netlist captured an
 unknown value in 1,716 flops, which patterns must mask. Its log gives that
 count alone, not how many of the flops take SRAM read data.
 
@@ -423,9 +425,9 @@ of its own group's latest edge and fails the run on any change outside it.
 8.4 Chains and pattern format
 -----------------------------
 
-The chains of fl5 are listed below. The scan shift simulation of so13 on its
-final netlist loaded, captured once and unloaded every chain with no bit in
-error (the check ``check-scan``).
+The chains of so14 are listed below. The scan shift simulation of so14 on
+its final netlist loaded, captured once and unloaded every chain with no bit
+in error, 45,216 scan-out bits in all (the check ``check-scan``).
 
 =====  =====  ==============  ==============  ======
 Chain  Group  Scan-in         Scan-out        Length
@@ -456,14 +458,14 @@ design. The simulation loads and checks random data only.
 
 The core is an L, and its northeast third is kept empty for the jitter
 attenuator of the next revision, which will sit beside the ``line_clk`` pad.
-In fl5 the core spans (363.84, 362.88) to (3036.48, 3035.34) um, and the
+In so14 the core spans (363.84, 362.88) to (3036.48, 3035.34) um, and the
 notch runs from (2145.60, 2143.26) um to the core's northeast corner, 890.88
 by 892.08 um. The area from the notch corner to 1 um short of the pad ring
 (3079 um on each axis) holds no cell, row, signal wire or grid. Every metal
 layer carries an obstruction there in the layout database, and the floorplan
-check of fl5 found no object in it. The density fill of the GDS covers the
-notch too (346,832 fill tiles and no drawn shape, by the GDS read-back of
-ho13), and the next revision will redraw it there.
+check on the build of so14 found no object in it. The density fill of the
+GDS covers the notch too (346,869 fill tiles and no drawn shape, by the GDS
+read-back of ho14), and the next revision will redraw it there.
 
 The pads that face the notch wholly are the north and east slots 23 to 33,
 and slot 22 faces its edge. The north side holds there one I/O VDD pad (slot
@@ -503,8 +505,9 @@ File                         Content                               Read back by
                                                                    against the kit, every scan flop of
                                                                    the description found
 ``spef/vcat_chip_*.spef``    parasitics at each of the three       OpenROAD: read_spef with timing,
-                             corners                               every driver annotated but the 80
-                                                                   nets from the ports to the pad cells
+                             corners                               every driver with a load annotated
+                                                                   but the 80 nets from the ports to
+                                                                   the pad cells
 ``sdc/vcat_*.sdc``           func, shift and capture constraints   OpenROAD: each mode alone on the
                              as sign-off times them, resolved on   final netlist, with no message but
                              the netlist                           the one below
@@ -516,12 +519,13 @@ File                         Content                               Read back by
 ===========================  ====================================  ====================================
 
 The nets from the signal ports to the pad cells join the bond pads by
-abutment and carry no wire, so the SPEF has no parasitics for them. The
-shift constraints set a false path from the scan inputs to every pin named
-D, which also takes the D inputs of gates such as ``sg13g2_or4_1``. The
-reader reports each of those as no endpoint (STA-1551) and leaves it out,
-and the read-back accepts that message alone. The timing models hold the
-functional mode alone.
+abutment and carry no wire, so the SPEF has no parasitics for them. A
+driver whose net has no load has none either, and the read-back lists it
+apart (section 11). The shift constraints set a false path from the scan
+inputs to every pin named D, which also takes the D inputs of gates such as
+``sg13g2_or4_1``. The reader reports each of those as no endpoint (STA-1551)
+and leaves it out, and the read-back accepts that message alone. The timing
+models hold the functional mode alone.
 
 11 Open items
 =============
@@ -536,15 +540,20 @@ scan patterns                      no pattern generator has run; the scan simula
                                    one capture and unload with random data
 Liberty revisions                  the timing models, the hand-off read-back and the mode reports
                                    use the kit's standard cell Liberty (revision 0.1.4), the
-                                   sign-off command the platform's copy (0.1.3); on the so12
-                                   layout the kit's files (mode reports of mr03) read the worst
-                                   setup 0.18 ns and the worst hold 0.005 ns lower than so12
-                                   (0.927 against 1.104 ns, 0.141 against 0.146 ns)
-sign-off of the present RTL        so12, the release run of the RTL with the fixes of review rows
-                                   D28 to D30, ended SIGNOFF PASS; its bench check passed 11 of
-                                   11 items, the rsack run among them, and the workload figures
-                                   of sections 5 and 6 rest on its power check
+                                   sign-off command the platform's copy (0.1.3). On the so14
+                                   layout the kit's files (mode reports of mr05) read the worst
+                                   setup 0.097 ns and the worst hold 0.014 ns lower than so14
+                                   (1.011 against 1.108 ns, 0.139 against 0.153 ns)
+sign-off of the present RTL        so14 has no verdict. It was stopped before gate simulation of
+                                   lcas and rsack on the final netlist, of narrow from two starts
+                                   on it and of the other starts of lcas and rsack on the
+                                   synthesized netlist, the mutant check and the record had
+                                   ended, and every check that had ended passed. The last
+                                   SIGNOFF PASS is so12, release 1.1, on the RTL before the fixes
+                                   of review rows D31 to D39, and the workload figures of
+                                   sections 5 and 6 still rest on its power check
 cells without a load               the read-back of the SPEF lists drivers whose nets have no
-                                   load and no parasitics apart since 1088607, and in ho13 it
-                                   listed none at any of the three corners
+                                   load and no parasitics apart since 1088607. In ho14 it lists
+                                   one (``rebuffer6617``, left by timing repair) at each of the
+                                   three corners
 =================================  =================================================================
