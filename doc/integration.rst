@@ -23,10 +23,10 @@ e078db0 (the RTL of a627b52), from the reports of each mode on its database
 (run mr05) and from the hand-off views built on that database (run ho14),
 except where a section names another run. The layout is the one that so14
 built, with a die of 3,400 um, 15,067 scan flops and chains of 1,883 to
-1,884 flops, and every hand-off view of ho14 was read back. The workload
-power and its IR drop are still given for the layout of release 1.1 (runs
-so12 and mr03), because the power and IR checks of this layout had not
-ended.
+1,884 flops, and every hand-off view of ho14 was read back. The sign-off
+command's checks that so14 left open were run apart on the same build (run
+so14b). Its power and IR checks had not ended, so the workload power and its
+IR drop are still given for the layout of release 1.1 (runs so12 and mr03).
 
 2 Pads and supplies
 ===================
@@ -272,9 +272,10 @@ power, against 2% / 1.25 = 1.6%, and ``make mode-reports`` at 1.25 times the
 scan-shift and the workload power, against 2%, with its own model of the pads
 as sources. The project's own check measures the scan-shift case with the
 same model, and its figures in so14 are given. The workload cases were
-measured on the layout of fl4 (so12 and mr03), because the power and IR
-checks of the so14 layout had not ended. The mode reports also draw a
-drop map of each rail (``ir/shift_VDD.png`` and the like).
+measured on the layout of fl4 (so12 and mr03), because the power check of
+so14b, on which the workload IR drop of so14b and mr05 rests, had not ended.
+The mode reports also draw a drop map of each rail (``ir/shift_VDD.png`` and
+the like).
 
 ===============================  =====  ==================  ========================  ======
 Case                             Rail   Worst drop          Worst pin at (um)         Run
@@ -548,9 +549,11 @@ sign-off of the present RTL        so14 has no verdict. It was stopped before ga
                                    lcas and rsack on the final netlist, of narrow from two starts
                                    on it and of the other starts of lcas and rsack on the
                                    synthesized netlist, the mutant check and the record had
-                                   ended, and every check that had ended passed. The last
-                                   SIGNOFF PASS is so12, release 1.1, on the RTL before the fixes
-                                   of review rows D31 to D39, and the workload figures of
+                                   ended, and every check that had ended passed. On the same
+                                   build so14b passed the macros, routing, drc (3 of 3) and rtl
+                                   checks, and its power, ir and goals checks had not ended. The
+                                   last SIGNOFF PASS is so12, release 1.1, on the RTL before the
+                                   fixes of review rows D31 to D39, and the workload figures of
                                    sections 5 and 6 still rest on its power check
 cells without a load               the read-back of the SPEF lists drivers whose nets have no
                                    load and no parasitics apart since 1088607. In ho14 it lists
