@@ -122,8 +122,9 @@ project's own checks, the long runs and 19 of the sign-off command's checks,
 and was stopped before its gate simulation and mutant checks had ended. DRC,
 power, IR drop, routing, macros, rtl and goals ran apart on its build (run
 so14b), and the checks of CI ran on the final testbench (run cf14). The
-hand-off views (run ho14) and the reports of each mode (run mr05) were built
-from its database, and every hand-off view was read back.
+hand-off views (run ho14) and the timing reports of each mode (run mr05) were
+built from its database, and every hand-off view was read back. Power and IR
+drop at workload power had not ended.
 
 =========  ==================================================================
 Row        Change

@@ -222,6 +222,7 @@ detailed router's count. so14b is the sign-off command's DRC, power, IR,
 routing, macros, rtl and goals checks on the so14 build. cf14 is the checks
 that CI makes with the sign-off command (lock, design, bench, coverage and
 mutants) on c5407a4, the final testbench, and lr01 the long runs of ``make
-scenarios`` on the same tree. mr05 is ``make mode-reports`` on the so14
-database, with the parasitics of the hand-off's own extraction and the
-workload power of so14b (Liberty 0.1.4).
+scenarios`` on the same tree. mr05 is the timing of each mode and corner of
+``make mode-reports`` on the so14 database, with the parasitics of the
+hand-off's own extraction (Liberty 0.1.4); its IR part waits for the
+workload power of so14b, which had not ended.

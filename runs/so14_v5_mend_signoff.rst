@@ -88,6 +88,20 @@ shift skew                     0.130 ns               0.124 ns
 IR at 1.25 x shift power       0.87%, 0.66%           1.12%, 0.82%
 =============================  =====================  ======================
 
+Checks run apart (so14b)
+========================
+
+``signoff run --only drc,power,ir,routing,macros,rtl,goals -j 3`` on the so14
+build, from 13:00, beside run cf14::
+
+  PASS  macros       15 of 15 items passed, 212 s
+  PASS  routing      6 of 6 items passed, 7074 s
+  PASS  drc          3 of 3 items passed, 7405 s
+  PASS  rtl          7 of 7 items passed, 7633 s
+
+Power, IR drop and goals had not ended at the stop, because the workload's
+simulation on the final netlist for its activity was still running.
+
 Hand-off views (ho14)
 =====================
 
@@ -109,6 +123,7 @@ Unchecked
 
 - Gate simulation of lcas and rsack on the final netlist, narrow from two
   starts on it, the mutant check and the record were not ended in so14, and
-  so14 has no verdict.
+  so14 has no verdict. Power, IR drop at workload power and goals did not
+  end in so14b either.
 - The testbench of e078db0 still has the power-up of review row D40; the
   long run realign_v5 and the new power-up came after it (record tb03).
