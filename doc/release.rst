@@ -116,15 +116,16 @@ description.
 The RTL of a627b52 carries the fixes listed below, made after release 1.1,
 with the long runs receive_resets, realign, realign_v5 and sink_changes that
 check them (records tb02 and tb03), which ``make scenarios`` runs on the RTL
-outside CI. Its layout (run so14) is not signed off yet, so it is not a
-release. Run so14, ``make signoff`` on a clean clone of e078db0, passed the
-project's own checks, the long runs and 19 of the sign-off command's checks,
-and was stopped before its gate simulation and mutant checks had ended. DRC,
-power, IR drop, routing, macros, rtl and goals ran apart on its build (run
-so14b), and the checks of CI ran on the final testbench (run cf14). The
-hand-off views (run ho14) and the timing reports of each mode (run mr05) were
-built from its database, and every hand-off view was read back. Power and IR
-drop at workload power had not ended.
+outside CI. Its layout is signed off. Run so15, ``make signoff`` with empty
+build and home folders on a clean clone of fd405aa, rebuilt every stage,
+passed the project's own checks and the five long runs, and ended::
+
+  SIGNOFF PASS vcat_chip: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+so15 ran without the release bars, so the tree is not yet a release. Its
+routed layout is byte for byte that of run so14. The hand-off views (run
+ho15) and the timing and IR reports of each mode (run mr06) were built from
+its database, and every hand-off view was read back.
 
 =========  ==================================================================
 Row        Change
@@ -151,24 +152,26 @@ D40        the testbench holds ``rst_n`` high for 320 ``core_clk`` cycles
            two-state simulation (testbench only)
 =========  ==================================================================
 
-The figures of the layout of a627b52 that so14 and the runs on its build
-measured are listed below.
+The figures of the layout of a627b52 are listed below, each with its run.
 
 ====================================  ================================================  =========
 Figure                                Value                                             Run
 ====================================  ================================================  =========
-worst setup slack, every mode         +1.108 ns (func, slow corner, a recovery check)   so14
-worst hold slack                      +0.153 ns (fast corner)                           so14
-synthesized cells                     63,561                                            so14
-die                                   3,400 x 3,400 um, 11,560,000 um2                  so14
-IR drop at 1.25 x scan-shift power    VDD 1.12%, VSS 0.82% at 1.25 x 39.75 mW           so14
-payload fill of the workload          100.00%                                           cf14
-coverage, lines and branches          97.78% and 96.78%, the design's own runs          cf14
-mutants caught                        27 of 30 and 17 of 20                             cf14
-DRC and LVS                           clean (drc 3 of 3, lvs 26 of 26)                  so14b, so14
-worst setup and hold, mode reports    +1.011 ns and +0.139 ns (Liberty 0.1.4)           mr05
-gate simulation                       spi, bist and workload on both netlists, narrow,  so14
-                                      lcas and rsack in part
+worst setup slack, every mode         +1.108 ns (func, slow corner, a recovery check)   so15
+worst hold slack                      +0.153 ns (fast corner)                           so15
+synthesized cells                     63,527 (the sign-off command's count)             so15
+placed cell area                      1,682,451 um2                                     so15
+die                                   3,400 x 3,400 um, 11,560,000 um2                  so15
+workload power                        108.7 mW, 97.63 mW of it in the core              so15, mr06
+static IR drop at workload power      VDD 0.436%, VSS 0.415%                            so15
+IR drop at 1.25 x scan-shift power    VDD 1.12%, VSS 0.82% at 1.25 x 39.75 mW           so15
+IR drop at 1.25 x workload power      VDD 0.88%, VSS 0.94% at 1.25 x 97.63 mW           mr06
+payload fill of the workload          100.00%                                           so15
+coverage, lines and branches          97.78% and 96.78%, the design's own runs          so15
+mutants, all modules and control      27 of 30 and 17 of 20, the design's own runs      so15
+gate simulation                       the six runs from four starts on both netlists    so15
+DRC and LVS                           clean (drc 3 of 3, lvs 26 of 26)                  so15
+worst setup and hold, mode reports    +1.011 ns and +0.139 ns (Liberty 0.1.4)           mr06
 ====================================  ================================================  =========
 
 The items below are open for that tree, besides those of section 4.
@@ -181,6 +184,5 @@ RS-Ack beside a lost packet        a change applied at a boundary at which a wai
 frames after a CORE reset          frames that the chip takes for a group before it carries
                                    payload again never reach the add bus, and the specification
                                    does not say so
-sign-off                           gate simulation of lcas and rsack on the final netlist, and
-                                   the whole run with the final testbench, have not ended
+release run                        no run with the release bars has been made on this tree
 =================================  ==============================================================
