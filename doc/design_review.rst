@@ -42,59 +42,71 @@ signoff`` on the layout of 4f6720c, which holds their fixes but the last one
 of D35. so13 was stopped at the end of its session before its gate simulation
 and mutant checks had ended. Its bench and coverage checks passed, and the
 long runs still ran in them as an extra bench, so every run of the design
-description and every long run passes on the RTL of 4f6720c. Run so14,
-``make signoff`` on the layout of a627b52, which holds every fix, was stopped
-too before its gate simulation and mutant checks had ended (record so14),
-and the long runs passed beside it. The other rows still cite so12, whose RTL
-lacked those fixes, and the mutant draw of so12.
+description and every long run passes on the RTL of 4f6720c. Run so15,
+``make signoff`` with empty build and home folders on a clean clone of
+fd405aa (the RTL of a627b52, which holds every fix, and the testbench with
+the power-up of D40), ended SIGNOFF PASS with 29 checks passed, and the five
+long runs passed beside it (record so15). Its bench and gate simulation
+checks ran the six runs exactly as so12 did, so a row that says that one of
+the six runs passes in so12 holds for so15 too. The other rows still cite
+so12 and the mutant draw of so12, which so15 drew again.
 
-The figures of so12 that the rows cite are listed below.
+The figures of so12 and so15 that the rows cite are listed below.
 
-===================  ==========================================================
-Check                so12
-===================  ==========================================================
-bench                all six runs pass on the RTL,
-                     ``payload_fill_pct`` 100.00
-gate simulation      12 of 12 items, the six runs from four starts on both netlists
-coverage             97.43% of lines and 95.97% of branches, against 90% each
-mutants              27 of 30 over all modules and 17 of 20 in control logic,
-                     the design's own runs alone
-slack                51 of 51 items, worst setup +1.104 ns (func) and +1.723
-                     ns (shift), worst hold +0.146 ns in both
-other checks         crossings 12 of 12, sdc 34 of 34, electrical 28 of 28,
-                     drc 3 of 3, lvs 26 of 26, rtl 7 of 7
-scan shift           passes through all eight chains on the final netlist,
-                     45,144 bits
-reset check          no unknown control output on the RTL and the synthesized
-                     and final netlists
-shift groups         3,761, 3,760, 3,760 and 3,760 scan flops of 15,041
-shift skew           0.113 ns, against 0.6 ns
-hold buffers         5.25% of cell area, against 10%
-IR at shift          VDD 0.86% and VSS 0.57% at 1.25 times scan-shift power
-floorplan            passes on the placed design in the clone of so12
-===================  ==========================================================
+===================  ==================================  ==================================
+Check                so12                                so15
+===================  ==================================  ==================================
+bench                all six runs pass on the RTL,       all six runs pass on the RTL,
+                     ``payload_fill_pct`` 100.00         ``payload_fill_pct`` 100.00
+gate simulation      12 of 12 items, the six runs from   12 of 12 items, the six runs from
+                     four starts on both netlists        four starts on both netlists
+coverage             97.43% of lines and 95.97% of       97.78% of lines and 96.78% of
+                     branches, against 90% each          branches, against 90% each
+mutants              27 of 30 over all modules and 17    27 of 30 and 17 of 20, the same
+                     of 20 in control logic, the         survivors
+                     design's own runs alone
+slack                51 of 51 items, worst setup         51 of 51 items, worst setup
+                     +1.104 ns (func) and +1.723 ns      +1.108 ns (func) and +2.009 ns
+                     (shift), worst hold +0.146 ns       (shift), worst hold +0.153 ns
+other checks         crossings 12 of 12, sdc 34 of 34,   the same counts
+                     electrical 28 of 28, drc 3 of 3,
+                     lvs 26 of 26, rtl 7 of 7
+scan shift           passes through all eight chains     passes through all eight chains
+                     on the final netlist, 45,144 bits   on the final netlist, 45,216 bits
+reset check          no unknown control output on the    the same
+                     RTL and the synthesized and final
+                     netlists
+shift groups         3,761, 3,760, 3,760 and 3,760       3,767, 3,767, 3,767 and 3,766
+                     scan flops of 15,041                scan flops of 15,067
+shift skew           0.113 ns, against 0.6 ns            0.124 ns, against 0.6 ns
+hold buffers         5.25% of cell area, against 10%     5.93% of cell area, against 10%
+IR at shift          VDD 0.86% and VSS 0.57% at 1.25     VDD 1.12% and VSS 0.82% at 1.25
+                     times scan-shift power              times scan-shift power
+IR at workload       VDD 0.38% and VSS 0.41%             VDD 0.44% and VSS 0.41%
+floorplan            passes on the placed design in      passes on the same layout in the
+                     the clone of so12                   build of so14 (run ci14)
+===================  ==================================  ==================================
 
-Record mr03 gives the timing of each mode at each corner and the IR drop at
-1.25 times the workload power on the database of so12. The reference
+Records mr03 and so15 (run mr06) give the timing of each mode at each
+corner and the IR drop at 1.25 times the workload power on the databases of
+so12 and so15. The reference
 model's self test (52 checks) and the two Murphi models pass, both run on the
 tree of 63bf2ad, and the model files have not changed since. The reference
 model still makes a source decision at the packet start of an RS-Ack
 timeout, which the RTL and the specification do not (D27).
 
-The mutants check draws 30 mutants over all modules and 20 in control
-logic from the text of each expression, so the fixes of D28 to D30 moved a
-few of them. At the release bars only the design's own runs count, and in
-so12 they caught 27 of 30 and 17 of 20 (the lcas run caught the popcount of
-the sink's sequence count, the scan visit of ``visit_current`` and the
-applied CTRL forced to IDLE, which survived in so10), and one mutant of each
-draw was proved equivalent (a bit of the saturated payload index of the GFP
-sink, and ``s1_valid`` of the add-side K4 pipeline). Run cf14, the mutant
-check on the RTL of a627b52 with the testbench of c5407a4, caught 27 of 30
-and 17 of 20, and its survivors and the two mutants proved equivalent are
-the same as in so12. Each
-survivor was read
-against the RTL and the mutated netlist that the check wrote. The verdict on
-each is listed below.
+The mutants check draws 30 mutants over all modules and 20 in control logic
+from the text of each expression, so the fixes of D28 to D30 moved a few of
+them. At the release bars only the design's own runs count, and in so12 they
+caught 27 of 30 and 17 of 20 (the lcas run caught the popcount of the sink's
+sequence count, the scan visit of ``visit_current`` and the applied CTRL
+forced to IDLE, which survived in so10), and one mutant of each draw was
+proved equivalent (a bit of the saturated payload index of the GFP sink, and
+``s1_valid`` of the add-side K4 pipeline). Runs cf14 and so15, the mutant
+check on the RTL of a627b52 with the testbench of c5407a4 and of fd405aa, each
+caught 27 of 30 and 17 of 20, and their survivors and the two mutants proved
+equivalent are the same as in so12. Each survivor was read against the RTL and
+the mutated netlist that the check wrote. The verdict on each is listed below.
 
 =========================================  ============================================
 Survivor                                   Verdict
