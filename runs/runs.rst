@@ -67,6 +67,9 @@ so14b    e078db0     sign-off     n/a        n/a        n/a       n/a       n/a 
 cf14     c5407a4     CI checks    n/a        n/a        n/a       n/a       n/a     n/a         n/a
 lr01     c5407a4     long runs    n/a        n/a        n/a       n/a       n/a     n/a         n/a
 mr05     e078db0     mode rpts    +1.011     0.000      +0.139    n/a       n/a     n/a         n/a
+so15     fd405aa     sign-off     +1.108     0.000      +0.153    3,009     0       1,682,451   63,527
+ho15     fd405aa     hand-off     n/a        n/a        n/a       n/a       n/a     n/a         n/a
+mr06     fd405aa     mode rpts    +1.011     0.000      +0.139    n/a       n/a     n/a         n/a
 =======  ==========  ===========  =========  =========  ========  ========  ======  ==========  =========
 
 A star marks a copy of the working tree on top of that commit. From pl02 on,
@@ -226,3 +229,12 @@ scenarios`` on the same tree. mr05 is the timing of each mode and corner of
 ``make mode-reports`` on the so14 database, with the parasitics of the
 hand-off's own extraction (Liberty 0.1.4); its IR part waits for the
 workload power of so14b, which had not ended.
+
+so15 is ``make signoff`` on a clean clone of fd405aa, the first whole run on
+the layout of a627b52 to end, with SIGNOFF PASS (record so15). Its layout is
+byte for byte that of so14, so its overflow and DRC are those of so14's
+global route and detailed router; its area is the sign-off command's cell
+area and its cells the command's synthesized count. ho15 is ``make
+handoff`` and mr06 ``make mode-reports`` on the so15 database, the latter
+with the workload power of so15's power check, which gives the IR drop at
+1.25 times workload power that mr05 lacked (Liberty 0.1.4).
