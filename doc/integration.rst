@@ -18,15 +18,15 @@ is asynchronous to both others. The design carries four groups
 The views for the board, the package and the tester are built by
 ``make handoff`` from the final routed database and are listed in
 section 10.
-The figures come from run so14, ``make signoff`` on a clean clone of
-e078db0 (the RTL of a627b52), from the reports of each mode on its database
-(run mr05) and from the hand-off views built on that database (run ho14),
-except where a section names another run. The layout is the one that so14
-built, with a die of 3,400 um, 15,067 scan flops and chains of 1,883 to
-1,884 flops, and every hand-off view of ho14 was read back. The sign-off
-command's checks that so14 left open were run apart on the same build (run
-so14b). Its power and IR checks had not ended, so the workload power and its
-IR drop are still given for the layout of release 1.1 (runs so12 and mr03).
+The figures come from run so15, ``make signoff`` on a clean clone of
+fd405aa (the RTL of a627b52), which ended in SIGNOFF PASS, from the reports
+of each mode on its database (run mr06) and from the hand-off views built on
+that database (run ho15), except where a section names another run. so15 was
+not run as a release. Its layout has a die of 3,400 um, 15,067 scan flops and
+chains of 1,883 to 1,884 flops, and every hand-off view of ho15 was read
+back. The routed DEF and both netlists of so15 are identical to those of the
+earlier build so14, so a check that ran on the so14 build holds for this
+layout too.
 
 2 Pads and supplies
 ===================
@@ -44,7 +44,7 @@ the centre of slot *s* lies at 320 + *s* *p* + 40 um, where *p* is the pad
 pitch (81 um on the 3,400 um die). Slots without a pad hold I/O
 fillers. Inputs use ``sg13g2_IOPadIn`` and outputs ``sg13g2_IOPadOut30mA``.
 
-The bond pad centres are listed below, from the hand-off pad map of ho14, in
+The bond pad centres are listed below, from the hand-off pad map of ho15, in
 die coordinates with the origin at the southwest corner. The pad map of run
 fl4 (``doc/pads.csv``) gives the same centres.
 
@@ -212,7 +212,7 @@ A typical bring-up after ``rst_n`` is released takes the steps below.
 All times are at the pads, against the rising edge of the clock named, with
 every output loaded by 10 pF and every input driven with a 1 ns edge. The
 budgets of each interface are listed below (specification, section 16.2),
-with the margin that the mode reports on the so14 database (run mr05) give
+with the margin that the mode reports on the so15 database (run mr06) give
 at the worst corner. An input margin is how much later than its budget an
 input may become valid (setup) or how much earlier than 2 ns after the edge
 it may change (hold). An output margin is how much earlier than its budget
@@ -220,7 +220,7 @@ it becomes valid (setup) and how long after the edge it holds beyond 0 ns
 (hold).
 
 =========================================  ========  =============  ===========  ==================
-Ports                                      Clock     Inputs valid   Outputs      Margin in mr05,
+Ports                                      Clock     Inputs valid   Outputs      Margin in mr06,
                                                      after the      valid after  setup, hold (ns)
                                                      edge           the edge
 =========================================  ========  =============  ===========  ==================
@@ -248,18 +248,23 @@ current from the I/O supply buses, and their power is given apart.
 =======  ============================================  =====================  ======
 Mode     Activity                                      Core power             Run
 =======  ============================================  =====================  ======
-func     the testbench's workload, all 63 members at   96.15 mW,              so12
+func     the testbench's workload, all 63 members at   97.63 mW,              mr06
          saturating load                               averaged over its
                                                        measurement window
-shift    random fill, each scan flop toggling with     39.75 mW               so14
+shift    random fill, each scan flop toggling with     39.75 mW               so15
          probability one half on its group's edge,
          25 MHz in each group
 capture  not analysed                                  none                   none
 =======  ============================================  =====================  ======
 
-In the workload the pad cells draw another 11.04 mW, so the chip draws
-107.19 mW in all (sign-off power check of so12). Of the core power,
-39.70 mW is in the clock network.
+The sign-off power check of so15 puts the whole chip at 108.71 mW in the
+workload, of which the pad cells draw 11.08 mW. Its activity comes from the
+workload simulated on the final netlist, counted from 35.6 to 37.6 ms of the
+run's 39.0 ms, and every one of the 319,736 pins was annotated. The
+simulation has no cell delays, so glitch power is left out. The share of the
+clock network has been derived only for the layout of release 1.1, where it
+was 39.70 mW of 96.15 mW in the core (so12), and was not derived again for
+so15.
 
 6 Static IR drop
 ================
@@ -271,21 +276,19 @@ run that measured it. The sign-off command measures it at the workload's own
 power, against 2% / 1.25 = 1.6%, and ``make mode-reports`` at 1.25 times the
 scan-shift and the workload power, against 2%, with its own model of the pads
 as sources. The project's own check measures the scan-shift case with the
-same model, and its figures in so14 are given. The workload cases were
-measured on the layout of fl4 (so12 and mr03), because the power check of
-so14b, on which the workload IR drop of so14b and mr05 rests, had not ended.
+same model, and its figures in so15 are given.
 The mode reports also draw a drop map of each rail (``ir/shift_VDD.png`` and
 the like).
 
 ===============================  =====  ==================  ========================  ======
 Case                             Rail   Worst drop          Worst pin at (um)         Run
 ===============================  =====  ==================  ========================  ======
-1.25 x shift (39.75 mW)          VDD    13.41 mV (1.12%)    798.7, 2068.2             so14
-1.25 x shift (39.75 mW)          VSS    9.86 mV (0.82%)     903.3, 2056.6             so14
-1.25 x workload (96.15 mW)       VDD    10.06 mV (0.84%)    1596.9, 1047.2            mr03
-1.25 x workload (96.15 mW)       VSS    10.43 mV (0.87%)    2468.9, 1126.0            mr03
-workload, sign-off (96.15 mW)    VDD    4.58 mV (0.38%)     1737.56, 1659.87          so12
-workload, sign-off (96.15 mW)    VSS    4.96 mV (0.41%)     1734.60, 1663.58          so12
+1.25 x shift (39.75 mW)          VDD    13.41 mV (1.12%)    798.7, 2068.2             so15
+1.25 x shift (39.75 mW)          VSS    9.86 mV (0.82%)     903.3, 2056.6             so15
+1.25 x workload (97.63 mW)       VDD    10.53 mV (0.88%)    2047.1, 2166.3            mr06
+1.25 x workload (97.63 mW)       VSS    11.22 mV (0.94%)    2465.6, 1481.4            mr06
+workload, sign-off (97.63 mW)    VDD    5.24 mV (0.44%)     1589.04, 1259.25          so15
+workload, sign-off (97.63 mW)    VSS    4.98 mV (0.41%)     1183.92, 1662.81          so15
 ===============================  =====  ==================  ========================  ======
 
 7 Memory BIST
@@ -355,8 +358,8 @@ change from 2 ns after its group's edge and must be valid 20 ns after it, so
 the tester applies the pair of group *g* in that window of its own group. A
 scan output is valid from 30 ns after its group's edge until that group's
 next edge, so ``rx_data[2g]`` and ``rx_data[2g+1]`` are strobed in the last
-10 ns before group *g* shifts again. The mode reports on the so14 database
-(mr05) leave at least 15.582 ns of setup and 2.104 ns of hold margin on the
+10 ns before group *g* shifts again. The mode reports on the so15 database
+(mr06) leave at least 15.582 ns of setup and 2.104 ns of hold margin on the
 scan inputs, and 17.558 ns and 2.571 ns on the scan outputs, over all
 corners.
 
@@ -391,7 +394,7 @@ For capture, scan enable is lowered, every group gate opens and the pad runs
 at 25 MHz. Inputs are timed with 20 ns and 2 ns and outputs with 10 ns
 against the pad edge. The registers that take SRAM read data capture an
 unknown value, because the macros are disabled, and must be masked at
-unload. The scan shift simulation of so14 on its final netlist captured an
+unload. The scan shift simulation of so15 on its final netlist captured an
 unknown value in 1,716 flops, which patterns must mask. Its log gives that
 count alone, not how many of the flops take SRAM read data.
 
@@ -426,7 +429,7 @@ of its own group's latest edge and fails the run on any change outside it.
 8.4 Chains and pattern format
 -----------------------------
 
-The chains of so14 are listed below. The scan shift simulation of so14 on
+The chains of so15 are listed below. The scan shift simulation of so15 on
 its final netlist loaded, captured once and unloaded every chain with no bit
 in error, 45,216 scan-out bits in all (the check ``check-scan``).
 
@@ -459,14 +462,14 @@ design. The simulation loads and checks random data only.
 
 The core is an L, and its northeast third is kept empty for the jitter
 attenuator of the next revision, which will sit beside the ``line_clk`` pad.
-In so14 the core spans (363.84, 362.88) to (3036.48, 3035.34) um, and the
+In so15 the core spans (363.84, 362.88) to (3036.48, 3035.34) um, and the
 notch runs from (2145.60, 2143.26) um to the core's northeast corner, 890.88
 by 892.08 um. The area from the notch corner to 1 um short of the pad ring
 (3079 um on each axis) holds no cell, row, signal wire or grid. Every metal
 layer carries an obstruction there in the layout database, and the floorplan
-check on the build of so14 found no object in it. The density fill of the
-GDS covers the notch too (346,869 fill tiles and no drawn shape, by the GDS
-read-back of ho14), and the next revision will redraw it there.
+check of run ci14, on the so14 build of the same layout, found no object in
+it. The density fill of the GDS covers the notch too (346,869 fill tiles and
+no drawn shape, by the GDS read-back of ho15), and the next revision will redraw it there.
 
 The pads that face the notch wholly are the north and east slots 23 to 33,
 and slot 22 faces its edge. The north side holds there one I/O VDD pad (slot
@@ -541,22 +544,12 @@ scan patterns                      no pattern generator has run; the scan simula
                                    one capture and unload with random data
 Liberty revisions                  the timing models, the hand-off read-back and the mode reports
                                    use the kit's standard cell Liberty (revision 0.1.4), the
-                                   sign-off command the platform's copy (0.1.3). On the so14
-                                   layout the kit's files (mode reports of mr05) read the worst
-                                   setup 0.097 ns and the worst hold 0.014 ns lower than so14
+                                   sign-off command the platform's copy (0.1.3). On the so15
+                                   layout the kit's files (mode reports of mr06) read the worst
+                                   setup 0.097 ns and the worst hold 0.014 ns lower than so15
                                    (1.011 against 1.108 ns, 0.139 against 0.153 ns)
-sign-off of the present RTL        so14 has no verdict. It was stopped before gate simulation of
-                                   lcas and rsack on the final netlist, of narrow from two starts
-                                   on it and of the other starts of lcas and rsack on the
-                                   synthesized netlist, the mutant check and the record had
-                                   ended, and every check that had ended passed. On the same
-                                   build so14b passed the macros, routing, drc (3 of 3) and rtl
-                                   checks, and its power, ir and goals checks had not ended. The
-                                   last SIGNOFF PASS is so12, release 1.1, on the RTL before the
-                                   fixes of review rows D31 to D39, and the workload figures of
-                                   sections 5 and 6 still rest on its power check
 cells without a load               the read-back of the SPEF lists drivers whose nets have no
-                                   load and no parasitics apart since 1088607. In ho14 it lists
+                                   load and no parasitics apart since 1088607. In ho15 it lists
                                    one (``rebuffer6617``, left by timing repair) at each of the
                                    three corners
 =================================  =================================================================
