@@ -1682,36 +1682,40 @@ current cluster.
 15.3 Measured drop
 ------------------
 
-The drop of each rail is listed below against the specification's limits,
-the workload case from the release run so12 on the layout of fl4 and the
-shift case from the sign-off run so13 on the layout of fl5. In so12 the chip
-drew 107.19 mW in the workload's measurement window, 96.15 mW of it in the
-core and 11.04 mW in the pad cells, whose current the drop leaves out. In
-so13 scan shift with random fill drew 38.35 mW in the core. The workload case
-is the sign-off command's ir check, and the shift case the project's own,
-which reads the via resistance of the technology LEF.
+The drop of each rail is listed below against the specification's limits.
+Every case was measured on the present layout, the one that the sign-off run
+so15 signed off. In so15 the chip drew 108.71 mW in the workload's
+measurement window, 97.63 mW of it in the core and 11.08 mW in the pad cells,
+whose current the drop leaves out, and scan shift with random fill drew
+39.75 mW in the core. The workload case at its own power is the sign-off
+command's ir check of so15, and the shift case the project's own check in
+so15, which reads the via resistance of the technology LEF. The workload case
+at 1.25 times its power comes from the mode reports on the so15 database (run
+mr06), with the same model as the shift case.
 
 =======================================  ========  ========  =======
 Case                                     VDD       VSS       Limit
 =======================================  ========  ========  =======
-workload power (96.15 mW in the core)    0.38%     0.41%     1.6%
-1.25 x scan-shift power (38.35 mW)       0.87%     0.66%     2.0%
+workload power (97.63 mW in the core)    0.44%     0.41%     1.6%
+1.25 x workload power (97.63 mW)         0.88%     0.94%     2.0%
+1.25 x scan-shift power (39.75 mW)       1.12%     0.82%     2.0%
 =======================================  ========  ========  =======
 
 The first estimate of core power, made for the planned 32,000 cells, was 30
 to 60 mW, or 25 to 50 mA, which is 5 to 10 mA for each of the five VDD pads.
 The power measured since is listed below beside it. The so04 figures come
 from the final netlist of an eight-group RTL, so10 from the four-group RTL
-before the fixes of review rows D28 to D30, and so12 from the release. The
-workload's figure is the chip's, pad cells included, averaged over its
-measurement window.
+before the fixes of review rows D28 to D30, so12 from release 1.1 and so15
+from the present layout. The workload's figure is the chip's, pad cells
+included, averaged over its measurement window.
 
-============================  ==================  ==================  ==================  ==================
-Power                         First estimate      so04, eight groups  so10, four groups   so12, release 1.1
-============================  ==================  ==================  ==================  ==================
-workload (full load)          30 to 60 mW         113.71 mW           99.53 mW            107.19 mW
-scan shift, random fill       none                41.62 mW            38.10 mW            39.08 mW
-============================  ==================  ==================  ==================  ==================
+=======================  ==============  =============  =============  =============  =============
+Power                    First estimate  so04, eight    so10, four     so12, release  so15, present
+                                         groups         groups         1.1            layout
+=======================  ==============  =============  =============  =============  =============
+workload (full load)     30 to 60 mW     113.71 mW      99.53 mW       107.19 mW      108.71 mW
+scan shift, random fill  none            41.62 mW       38.10 mW       39.08 mW       39.75 mW
+=======================  ==============  =============  =============  =============  =============
 
 16 Timing budgets
 =================
@@ -2003,7 +2007,14 @@ simulation time             The workload needs 39 ms of simulated time,
                             32 ms (section 8.4), and the lcas and rsack runs
                             about 145 ms each. On the final netlist one start
                             of the lcas run took up to 7,452 s and one of the
-                            rsack run up to 6,987 s, under load (so12).
+                            rsack run up to 6,987 s, under load (so12). In
+                            so15 the RTL runs of the bench check took 1,820 s
+                            in all, against the 40 s that gate simulation and
+                            mutants assume. Gate simulation ended 14,127 s
+                            and the mutant check 16,325 s after the sign-off
+                            command started, with about 11 jobs on 15 cores.
+                            CI of fd405aa took 4,969 s against the aim of 20
+                            minutes.
 LINE reset at the switch    A LINE reset can give the switch a closing word
                             with no open frame, or none (section 4.2). A
                             reset aligned to ``line_clk`` with bookkeeping of
