@@ -179,8 +179,6 @@ The items below are open for that tree, besides those of section 4.
 =================================  ==============================================================
 Item                               State
 =================================  ==============================================================
-RS-Ack beside a lost packet        a change applied at a boundary at which a waited packet was
-                                   lost is acknowledged one boundary later (row M9)
 frames after a CORE reset          frames that the chip takes for a group before it carries
                                    payload again never reach the add bus, and the specification
                                    does not say so

@@ -1141,8 +1141,8 @@ read. A frame is stored word-aligned in 64-bit words: a header word with the
 core header as sent and the payload header (10 01 13 52), the client bytes,
 then the pFCS. A group with no complete frame sends idle frames.
 
-The frames that the source refuses are listed below. Each is counted in the
-group's own counter (interface description, section 4.5).
+The frames that the source refuses are listed below, each with the group's
+counter that counts it (interface description, section 4.5).
 
 ==========================================  ==================================
 Case                                        Outcome
@@ -1150,7 +1150,9 @@ Case                                        Outcome
 client frame over 1,600 bytes               dropped as it arrives, oversize
 client frame under 64 bytes                 dropped at its end, undersize
 ``tx_sop`` inside an open frame             open frame discarded, aborted
-reset of either domain                      open frame discarded, aborted
+LINE reset alone                            open frame discarded, aborted
+CORE reset or ``rst_n``                     open frame discarded, not counted
+                                            (the reset clears the counters)
 no space left in the share                  open frame discarded, aborted,
                                             sticky overflow bit set
 ==========================================  ==================================
