@@ -70,6 +70,7 @@ mr05     e078db0     mode rpts    +1.011     0.000      +0.139    n/a       n/a 
 so15     fd405aa     sign-off     +1.108     0.000      +0.153    3,009     0       1,682,451   63,527
 ho15     fd405aa     hand-off     n/a        n/a        n/a       n/a       n/a     n/a         n/a
 mr06     fd405aa     mode rpts    +1.011     0.000      +0.139    n/a       n/a     n/a         n/a
+so16     9738dfe     release      +1.108     0.000      +0.153    3,009     0       1,682,451   63,527
 =======  ==========  ===========  =========  =========  ========  ========  ======  ==========  =========
 
 A star marks a copy of the working tree on top of that commit. From pl02 on,
@@ -238,3 +239,8 @@ area and its cells the command's synthesized count. ho15 is ``make
 handoff`` and mr06 ``make mode-reports`` on the so15 database, the latter
 with the workload power of so15's power check, which gives the IR drop at
 1.25 times workload power that mr05 lacked (Liberty 0.1.4).
+
+so16 is the release run of release 1.2, ``make signoff
+SIGNOFF_FLAGS=--release`` on a clean clone of 9738dfe (record so16). Its
+routed DEF and netlists are byte for byte those of so15, so its overflow and
+DRC are again those of so14's global route and detailed router.
