@@ -49,7 +49,11 @@ the power-up of D40), ended SIGNOFF PASS with 29 checks passed, and the five
 long runs passed beside it (record so15). Its bench and gate simulation
 checks ran the six runs exactly as so12 did, so a row that says that one of
 the six runs passes in so12 holds for so15 too. The other rows still cite
-so12 and the mutant draw of so12, which so15 drew again.
+so12 and the mutant draw of so12, which so15 drew again. Run so16, the
+release run of release 1.2 on a clean clone of 9738dfe (the RTL, testbench
+and flow of so15), ended SIGNOFF PASS with 30 checks passed at the release
+bars, rebuilt the layout of so15 byte for byte, and gave every figure of the
+so15 column below, with the same six mutant survivors (record so16).
 
 The figures of so12 and so15 that the rows cite are listed below.
 

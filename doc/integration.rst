@@ -21,12 +21,13 @@ section 10.
 The figures come from run so15, ``make signoff`` on a clean clone of
 fd405aa (the RTL of a627b52), which ended in SIGNOFF PASS, from the reports
 of each mode on its database (run mr06) and from the hand-off views built on
-that database (run ho15), except where a section names another run. so15 was
-not run as a release. Its layout has a die of 3,400 um, 15,067 scan flops and
-chains of 1,883 to 1,884 flops, and every hand-off view of ho15 was read
-back. The routed DEF and both netlists of so15 are identical to those of the
-earlier build so14, so a check that ran on the so14 build holds for this
-layout too.
+that database (run ho15), except where a section names another run. Its
+layout has a die of 3,400 um, 15,067 scan flops and chains of 1,883 to 1,884
+flops, and every hand-off view of ho15 was read back. The routed DEF and both
+netlists of so15 are identical to those of the earlier build so14, so a check
+that ran on the so14 build holds for this layout too. Run so16, the release
+run of release 1.2, rebuilt the same layout byte for byte and ended in
+SIGNOFF PASS at the release bars with the figures of so15.
 
 2 Pads and supplies
 ===================
