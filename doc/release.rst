@@ -125,15 +125,13 @@ testbench time                     the six runs took 1,867 s on the RTL in so16,
                                    that gate simulation and mutants assume; gate simulation
                                    ended 14,192 s and the mutant check 15,515 s after the
                                    sign-off command started
-frames after a CORE reset          frames that the chip takes for a group before it carries
-                                   payload again never reach the add bus, and the specification
-                                   does not say so
 runs not yet in the testbench      a member dropped from the read for signal or delay fail below
                                    payload members, a DNU in the middle of a sequence, the sink
                                    rules of rows M1, M2 and M8, both soft resets together, RDI,
                                    undersize frames, a true V5 loss after the drop FIFO has
-                                   settled; the held value of ``anchored`` in the deskew reader
-                                   has no test
+                                   settled, frames stored after a CORE reset and sent once the
+                                   group carries payload again; the held value of ``anchored``
+                                   in the deskew reader has no test
 unloaded cell                      ``rebuffer6617`` of the final layout drives no load after
                                    timing repair
 Liberty revisions                  the flow, hand-off models and mode reports read revision 0.1.4

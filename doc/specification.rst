@@ -1139,7 +1139,11 @@ Each group stores whole frames in its share of the source buffers (section
 12.2) and sends them only when complete, with scrambling added as they are
 read. A frame is stored word-aligned in 64-bit words: a header word with the
 core header as sent and the payload header (10 01 13 52), the client bytes,
-then the pFCS. A group with no complete frame sends idle frames.
+then the pFCS. A group with no complete frame sends idle frames. A group
+that carries no payload, such as after a CORE reset until it is provisioned
+again, sends nothing; the frames in its share wait and are sent once it
+carries payload, and ``tx_ptpa`` holds the switch while the share is full
+(section 12.3).
 
 The frames that the source refuses are listed below, each with the group's
 counter that counts it (interface description, section 4.5).
@@ -1288,10 +1292,11 @@ arrive while the condition waits for its refresh, 78 POS-PHY words (156 bytes,
 words, pFCS and padding take at most 10 buffer words, and 20 + 10 is within the
 32. None of these terms depends on the share.
 
-Because a complete frame is always read out and its space freed, the free
-share of a group returns to the whole share when the switch stops, so the rule
-cannot leave a group waiting for space that never comes. A group sends idle
-frames only when the switch has nothing for it.
+Because a complete frame is always read out and its space freed once the
+group carries payload, the free share of such a group returns to the whole
+share when the switch stops, so the rule cannot leave it waiting for space
+that never comes. A group that carries payload sends idle frames only when the
+switch has nothing for it.
 
 12.4 rx_prpa
 ------------
