@@ -197,7 +197,9 @@ A typical bring-up after ``rst_n`` is released takes the steps below.
 
 1. Read ``CHIP_ID`` (0x0000), which returns 0x5643.
 2. Run memory BIST (section 7) before any member is provisioned.
-3. Provision the groups and members (interface description, section 4.7).
+3. Provision the members of each group, then enable the group (interface
+   description, section 4.7). A fixed group enabled before its members are
+   written can start them one packet apart (specification, section 9.2).
 4. Wait for the members to align. The first K4 packet of a member arrives
    16 to 31.5 ms after its first K4 byte (specification, section 8.4). A
    group is read from the packet start that follows the first packet of its

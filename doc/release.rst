@@ -130,8 +130,12 @@ runs not yet in the testbench      a member dropped from the read for signal or 
                                    rules of rows M1, M2 and M8, both soft resets together, RDI,
                                    undersize frames, a true V5 loss after the drop FIFO has
                                    settled, frames stored after a CORE reset and sent once the
-                                   group carries payload again; the held value of ``anchored``
-                                   in the deskew reader has no test
+                                   group carries payload again, a fixed group provisioned across
+                                   a packet start (the last two only in probe pr01); the held
+                                   value of ``anchored`` in the deskew reader has no test
+first stored frame                 a group that starts to carry payload with a frame stored
+                                   sends it with no idle frame ahead, so a far end that is
+                                   hunting loses it (specification section 11.3, probe pr01)
 unloaded cell                      ``rebuffer6617`` of the final layout drives no load after
                                    timing repair
 Liberty revisions                  the flow, hand-off models and mode reports read revision 0.1.4

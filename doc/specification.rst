@@ -723,6 +723,15 @@ member's configuration register. Every provisioned member carries payload all
 the time, and the sink reads its members in SQ order. The signoff workload
 uses fixed groups.
 
+A fixed member's source state becomes FIXED at the ``add_packet_start`` after
+the later of its ``MEMBER_CONFIG`` write and its group's enable (interface
+description, section 4.7), and the member carries payload from the packet
+start after that (section 9.3). Members whose writes fall on both sides of a
+packet start therefore begin one packet (16 ms) apart, and the frames sent
+meanwhile are spread over only some of the members, so a far end that reads
+every member loses them. Writing all members of a fixed group before its
+enable starts them at one packet start.
+
 9.3 LCAS timing
 ---------------
 
@@ -1143,7 +1152,9 @@ then the pFCS. A group with no complete frame sends idle frames. A group
 that carries no payload, such as after a CORE reset until it is provisioned
 again, sends nothing; the frames in its share wait and are sent once it
 carries payload, and ``tx_ptpa`` holds the switch while the share is full
-(section 12.3).
+(section 12.3). The first frame sent once the group carries payload has no
+idle frame ahead of it, so a far end that is hunting takes its core header for
+the delineation and loses that frame (section 11.5).
 
 The frames that the source refuses are listed below, each with the group's
 counter that counts it (interface description, section 4.5).

@@ -71,6 +71,7 @@ so15     fd405aa     sign-off     +1.108     0.000      +0.153    3,009     0   
 ho15     fd405aa     hand-off     n/a        n/a        n/a       n/a       n/a     n/a         n/a
 mr06     fd405aa     mode rpts    +1.011     0.000      +0.139    n/a       n/a     n/a         n/a
 so16     9738dfe     release      +1.108     0.000      +0.153    3,009     0       1,682,451   63,527
+pr01     df3c7bd*    RTL probe    n/a        n/a        n/a       n/a       n/a     n/a         n/a
 =======  ==========  ===========  =========  =========  ========  ========  ======  ==========  =========
 
 A star marks a copy of the working tree on top of that commit. From pl02 on,
@@ -244,3 +245,10 @@ so16 is the release run of release 1.2, ``make signoff
 SIGNOFF_FLAGS=--release`` on a clean clone of 9738dfe (record so16). Its
 routed DEF and netlists are byte for byte those of so15, so its overflow and
 DRC are again those of so14's global route and detailed router.
+
+pr01 is a simulation probe on the RTL of df3c7bd, three runs added to a
+working copy of the testbench that are not part of it (record pr01). It
+showed that a group keeps the frames it takes while it carries no payload
+and sends them once it does, and that a fixed group provisioned across a
+packet start loses the frames sent while only some of its members carry
+payload.
