@@ -79,6 +79,16 @@ final netlists of so16 are byte for byte those of so15, so the hand-off views
 the database of so15, are those of this release. Every hand-off view of ho15
 was read back.
 
+Later commits change only documents and run records: specification sections
+9.2, 11.3 and 12.3 and the bring-up order of the integration notes, after
+the simulation probe pr01. Run so17, the same release run on a clean clone of
+df3c7bd, rebuilt every stage with the figures of so16 and passed the
+project's own checks and the long runs, and every check of the sign-off
+command that ended passed. Its gate simulation and mutant check had not
+ended when it was stopped at the end of the working session, so it gives no
+verdict. The hand-off views (ho17) and mode reports (mr07) of its build give
+the read-back lines and figures of ho15 and mr06.
+
 Releases 1.1 (bd3e05e, release run so12) and 1.0 (49f6843, not signed off)
 stay as they were recorded.
 
@@ -111,8 +121,8 @@ worst setup and hold, mode reports    +1.011 ns and +0.139 ns (Liberty 0.1.4)   
 4 Open items
 ============
 
-The open items are listed below. Each stands in the sign-off configuration's
-pending list, the design review table or the integration notes.
+The open items are listed below. The testbench time also stands in the
+sign-off configuration's pending list.
 
 =================================  ==============================================================
 Item                               State
@@ -141,6 +151,7 @@ unloaded cell                      ``rebuffer6617`` of the final layout drives n
 Liberty revisions                  the flow, hand-off models and mode reports read revision 0.1.4
                                    of the kit's cell Liberty, the sign-off command revision 0.1.3
 capture power                      not analysed
+release run so17                   stopped before its gate simulation and mutant check ended
 =================================  ==============================================================
 
 5 Build and check

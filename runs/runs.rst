@@ -72,6 +72,9 @@ ho15     fd405aa     hand-off     n/a        n/a        n/a       n/a       n/a 
 mr06     fd405aa     mode rpts    +1.011     0.000      +0.139    n/a       n/a     n/a         n/a
 so16     9738dfe     release      +1.108     0.000      +0.153    3,009     0       1,682,451   63,527
 pr01     df3c7bd*    RTL probe    n/a        n/a        n/a       n/a       n/a     n/a         n/a
+so17     df3c7bd     release      +1.108     0.000      n/a       n/a       n/a     n/a         n/a
+ho17     df3c7bd     hand-off     n/a        n/a        n/a       n/a       n/a     n/a         n/a
+mr07     df3c7bd     mode rpts    +1.011     0.000      +0.139    n/a       n/a     n/a         n/a
 =======  ==========  ===========  =========  =========  ========  ========  ======  ==========  =========
 
 A star marks a copy of the working tree on top of that commit. From pl02 on,
@@ -252,3 +255,11 @@ showed that a group keeps the frames it takes while it carries no payload
 and sends them once it does, and that a fixed group provisioned across a
 packet start loses the frames sent while only some of its members carry
 payload.
+
+so17 is the release run of df3c7bd, stopped at the end of the working
+session before gate simulation and the mutant check ended, so it gives no
+verdict (record so17). Its WNS is that of its slack check's setup report;
+its hold, area and cells come from checks or reports that had not ended.
+ho17 is ``make handoff`` and mr07 ``make mode-reports`` on the so17 build,
+with the parasitics and power of so17's own checks; both give the read-back
+lines and figures of ho15 and mr06.
